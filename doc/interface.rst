@@ -1,0 +1,409 @@
+.. ============================================================================
+.. interface.rst  Mossbank-CCU ports, formats and registers
+.. ============================================================================
+
+=====================================
+Mossbank-CCU Interface Specification
+=====================================
+
+Mossbank-CCU feeds one 8x8 tile array with configuration contexts. This
+document gives what is seen at the ports and in the ring registers of both
+levels, fully enough to verify the block from its ports. Widths are given for
+``ROW_BRANCHES`` = 4, the value in ``mossbank_pkg``.
+
+1. Conventions
+==============
+
+1.1 Clock cycles
+----------------
+
+Every core-side port is sampled and driven on the rising edge of ``clk``, and
+every ring port on the rising edge of ``ring_clk``. A latency of N cycles means
+that an input sampled at edge k causes an output register to change at edge
+k + N - 1, so that a receiver sampling at edge k + N sees the new value. The
+swap latency of 5 cycles is counted this way: five registers lie between the
+switch port and ``tile_swap``.
+
+1.2 Tiles, quadrants, banks and branches
+----------------------------------------
+
+The array tile t (0 to 63) lies in array row r = t[5:3] and column c = t[2:0].
+The tile is served by the quadrant, bank and branch below.
+
+The mapping of a tile to the hardware that serves it is given in the table.
+
+==================  ===========================  ============================
+Item                Value                        Note
+==================  ===========================  ============================
+quadrant q          2 * r[2] + c[2]              instance ``u_quadrant<q>``
+bank b              r[1:0]                       one 256x128 SRAM per tile row
+tile in row         c[1:0]
+quadrant tile       {b, c[1:0]}                  0 to 15
+bank word address   {slot[5:0], c[1:0]}          8 bits
+branch              b * ROW_BRANCHES / 4         owns whole banks
+tile_select         index of the tile in its     {b[0], c[1:0]} for 2 branches,
+                    branch                       c[1:0] for 4
+==================  ===========================  ============================
+
+``ROW_BRANCHES`` may be 2 or 4, since every branch owns whole banks. A branch
+serves 16 / ``ROW_BRANCHES`` tiles (``BRANCH_TILES``), and ``SELECT_BITS`` =
+log2(``BRANCH_TILES``). At the top, branch g = q * ``ROW_BRANCHES`` + branch
+uses ``tile_data[120*g +: 120]``, ``tile_select[SELECT_BITS*g +: SELECT_BITS]``,
+``tile_write[g]`` and ``tile_swap[g]``.
+
+2. Top-level ports
+==================
+
+The ports of ``mossbank`` are listed below by interface.
+
+========================  =====  ======  ===================================
+Port                      Dir    Width   Function
+========================  =====  ======  ===================================
+clk                       in     1       core clock, 1.0 GHz
+rst_n                     in     1       core reset, active low, asynchronous
+                                         assertion; also ARESETn of the AXI port
+ring_clk                  in     1       ring clock, 100 MHz, asynchronous
+ring_rst_n                in     1       ring reset, active low, asynchronous
+                                         assertion
+scan_en                   in     1       scan shift enable (0 in mission mode)
+scan_in                   in     10      scan chain inputs
+scan_out                  out    10      scan chain outputs
+switch_valid              in     1       switch command valid
+switch_op                 in     2       1 stage, 2 swap, 0 and 3 ignored
+switch_context            in     6       slot to stage
+axi_arid                  out    4       always 0
+axi_araddr                out    40      burst address, beat aligned
+axi_arlen                 out    8       beats - 1
+axi_arsize                out    3       always 5 (32 bytes)
+axi_arburst               out    2       always 1 (INCR)
+axi_arvalid               out    1
+axi_arready               in     1
+axi_rid                   in     4       a beat with rid other than 0 is an
+                                         error beat
+axi_rdata                 in     256
+axi_rresp                 in     2       any value but 0 is an error beat
+axi_rlast                 in     1
+axi_rvalid                in     1
+axi_rready                out    1       high whenever the core is out of reset
+ring_in_valid             in     1       ring frame word valid
+ring_in_data              in     16      ring frame word
+ring_out_valid            out    1
+ring_out_data             out    16
+tile_data                 out    1920    16 branches of 120 bits
+tile_select               out    32      16 branches of 2 bits
+tile_write                out    16      shadow write strobe, one per branch
+tile_swap                 out    16      swap strobe, one per branch
+========================  =====  ======  ===================================
+
+Scan chain k of the top is assigned as follows: chains 2q and 2q + 1 are the
+core and ring chains of quadrant q, chain 8 is the top's core chain and chain 9
+the top's ring chain. In the RTL the scan outputs are driven low, and the chains
+are stitched after placement.
+
+3. Quadrant ports
+=================
+
+The ports of ``mossbank_quadrant`` are listed below. ``rst_n`` and
+``ring_rst_n`` of the quadrant are synchronous resets, registered at the top in
+the domain of their clock.
+
+========================  =====  ======  ===================================
+Port                      Dir    Width   Function
+========================  =====  ======  ===================================
+clk                       in     1       core clock
+rst_n                     in     1       synchronous core reset, active low
+ring_clk                  in     1       ring clock
+ring_rst_n                in     1       synchronous ring reset, active low
+scan_en                   in     1
+scan_in                   in     2       0 core chain, 1 ring chain
+scan_out                  out    2
+link_valid                in     1       record valid
+link_record               in     153     record, section 5
+link_credit               out    1       one pulse for each FIFO entry freed
+link_done                 out    1       one pulse for each image finished
+command_stage             in     1       stage strobe
+command_swap              in     1       swap strobe
+command_context           in     6       slot of the stage
+ring_in_valid             in     1
+ring_in_data              in     16
+ring_out_valid            out    1
+ring_out_data             out    16
+tile_data                 out    480     4 branches of 120 bits
+tile_select               out    8
+tile_write                out    4
+tile_swap                 out    4
+========================  =====  ======  ===================================
+
+4. Context images
+=================
+
+4.1 Image layout
+----------------
+
+An image is 64 records, one for each tile in tile order 0 to 63, starting at
+the first byte of the image's first beat. Byte j of beat k is image byte
+32k + j and is carried on ``axi_rdata[8j+7:8j]``. Records are byte aligned and
+follow each other without gaps. Bytes after the 64th record are ignored.
+
+4.2 Record format
+-----------------
+
+Each record starts with a header byte. Bits [7:6] give the type and bits [5:0]
+the record's length in bytes, the header included.
+
+The three record types are given below. Data byte i of a word is bits
+[8i+7:8i], for i from 0 to 14.
+
+========  ====  ========================  ===============  ===================
+Type      Code  Bytes after the header    Length           Word written
+========  ====  ========================  ===============  ===================
+unchanged 0     none                      1                the base word
+full      1     data bytes 0 to 14        16               the record's word
+delta     2     mask[7:0], mask[14:8],    3 + ones(mask)   the base word with
+                then one byte for each                     each masked byte
+                set mask bit, lowest                       replaced
+                first
+========  ====  ========================  ===============  ===================
+
+A record is malformed, and the image has a length error, when any of these
+holds: the type is 3; the length differs from the table; bit 7 of the second
+mask byte is set; or the record's last byte lies beyond the descriptor's last
+beat.
+
+5. Link record
+==============
+
+The top sends each record to its quadrant as one 153-bit link record.
+
+=============  =========  =============================================
+Field          Bits       Meaning
+=============  =========  =============================================
+last           152        the quadrant's last record of this image
+close          151        closing record: writes nothing
+tile           150:147    quadrant tile {bank, tile in row}
+target         146:141    target slot
+base           140:135    base slot
+mask           134:120    bytes taken from ``data``
+data           119:0      record bytes, placed at their byte positions
+=============  =========  =============================================
+
+An unchanged record has a mask of 0, a full record a mask of all ones, and a
+delta record its own mask with each delta byte moved to its byte position. The
+quadrant reads the base word unless the mask is all ones. The word written is
+``(base & ~m) | (data & m)``, where m expands each mask bit to its byte.
+
+Each quadrant starts with ``LINK_CREDITS`` = 4 credits after a core reset. The
+top sends a record only while it holds a credit, and the quadrant pulses
+``link_credit`` once for each record that leaves its FIFO.
+
+The quadrant pulses ``link_done`` once for each record with ``last`` set, after
+every record before it has been written to its bank.
+
+6. Operation rules
+==================
+
+6.1 Loads
+---------
+
+A descriptor push is accepted when its length is 1 to 256 beats, the descriptor
+queue (two entries) has room and the table of loads in flight (8 entries) has
+room. Otherwise it is refused and counted in ``REFUSED_COUNT``. From its
+acceptance until all four quadrants have returned its done token, the load is
+in flight and its target slot is busy.
+
+The AXI reader splits an image into INCR bursts of at most 128 beats that never
+cross a 4 KB boundary, and issues them in address order. The image is retired
+after the rlast of every burst issued for it. It is in error if any of its beats
+was an error beat.
+
+An image in error is dropped: the decoder sends one closing record (``last``
+and ``close`` set) to each of the four quadrants, so that each returns one done
+token. It is counted in ``DROPPED_COUNT`` and in ``AXI_ERROR_COUNT``.
+
+A good image is decoded one record a cycle in tile order. The record of each
+quadrant's last tile (27, 31, 59 and 63 for quadrants 0 to 3) carries ``last``.
+A record is sent only after its checks pass. On a length error the image is
+dropped at that record: nothing from it is sent, a closing record goes to each
+quadrant that has not yet been sent its record with ``last``, the target slot's
+bit in ``PARTIAL_SLOTS`` is set, and the image is counted in ``DROPPED_COUNT``.
+
+Quadrants handle records in order. The n-th done token of each quadrant belongs
+to the n-th accepted load, and a load leaves the table when all four tokens are
+in. Loads are applied in the order in which they were accepted, so a load whose
+base slot is an earlier load's target reads the words that the earlier load
+wrote.
+
+6.2 Stage
+---------
+
+A stage command for an idle slot is issued by the command unit in the cycle
+after it is sampled. A stage command for a busy slot waits until no load in
+flight names the slot, and is then issued. Once issued, every branch writes its
+tiles in tile_select order, one a cycle, all branches in the same cycles.
+
+The fixed stage latency is 9 cycles: for a stage sampled at edge n on an idle
+slot, the first ``tile_write`` is high after edge n + 8 and the last after edge
+n + 7 + ``BRANCH_TILES``. The words are read from the slot, corrected and
+delivered.
+
+A stage command is dropped and counted in ``STAGE_DROP_COUNT`` when, at the
+cycle in which it reaches the command unit, another stage is waiting, or
+another stage was issued fewer than ``BRANCH_TILES`` cycles before. Stage
+commands sampled ``BRANCH_TILES`` cycles apart are therefore both taken.
+
+6.3 Swap
+--------
+
+A swap command raises ``tile_swap`` at every branch of every quadrant for one
+cycle, after edge n + 4 for a command sampled at edge n (latency 5). It is never
+delayed or dropped. When the swap is sampled fewer than 4 + ``BRANCH_TILES``
+cycles after the last issued stage was sampled (8 cycles for 4 branches), or
+while a stage waits, ``tile_swap`` does not follow the last ``tile_write``, and
+bit 0 of ``FLAGS`` is set. A swap sampled 4 + ``BRANCH_TILES`` or more cycles
+after a stage of an idle slot follows its last ``tile_write``.
+
+6.4 Pipelines at the quadrant ports
+-----------------------------------
+
+The top registers each command in its switch port register (edge n), the
+command unit (n + 1) and a spine register (n + 2), which drives the quadrant's
+command ports. Inside the quadrant, ``command_swap`` sampled at edge k sets
+``tile_swap`` after edge k + 1. ``command_stage`` sampled at edge k is followed
+by the bank address register (k + 1), the SRAM read (k + 2), the read capture
+register (k + 3), the corrected word register (k + 4) and the row branch
+register (k + 5), so the first ``tile_write`` is high after edge k + 5.
+
+The transmitter's record register drives a spine register, which drives
+``link_valid`` and ``link_record``. ``link_credit`` and ``link_done`` leave the
+quadrant from registers and pass one spine register at the top.
+
+6.5 Errors
+----------
+
+Words are stored as Hsiao (128,120) codewords {check[7:0], data[119:0]}. Data
+bit i has an odd-weight column: the i-th 3-of-8 pattern in increasing order for
+i from 0 to 55, the (i-56)-th 5-of-8 pattern for i from 56 to 111, and the
+(i-112)-th 7-of-8 pattern for i from 112 to 119. Check bit j is the XOR of the
+data bits whose column has bit j set.
+
+A read with a syndrome of odd weight is corrected and counted in
+``CORRECTED_COUNT``. A read with a nonzero syndrome of even weight is a double
+error and is counted in ``UNCORRECTABLE_COUNT``. A stage delivers the data bits
+of such a word as read. A record whose base word has a double error writes its
+merged word with check bits 0 and 1 inverted, so that it still reads as a double
+error. Every base read and every stage read is checked.
+
+When ``INJECT_ARM`` is written, the next codeword that the expander writes to
+the bank named in ``INJECT_CONTROL`` has bit ``INJECT_BIT_0`` inverted, and bit
+``INJECT_BIT_1`` too when ``INJECT_CONTROL[8]`` is set.
+
+7. Register ring
+================
+
+7.1 Frames
+----------
+
+A frame is two words on consecutive ring cycles with ``ring_in_valid`` high:
+a command word and a data word. The ring runs from ``ring_in`` through quadrant
+nodes 0 to 3 and the top node to ``ring_out``, one ring cycle a node, so that a
+frame leaves at ``ring_out`` 5 ring cycles after it entered, plus the input and
+output registers of the top.
+
+The command word is given below.
+
+========  ===============================================================
+Bits      Field
+========  ===============================================================
+15:13     hop: 0 to 3 address quadrant nodes 0 to 3, 4 the top node
+12        write (1) or read (0)
+11        answered, set by the node that took the frame
+10        refused, set with answered when an event write is refused
+9:5       reserved, passed unchanged
+4:0       register address
+========  ===============================================================
+
+Every node subtracts one from the hop field as the frame passes. A node takes a
+frame that reaches it with a hop of 0 and answered clear. On a read it replaces
+the data word with the register's value; a read of an unused address returns 0.
+A frame that no node takes leaves the ring unanswered.
+
+7.2 Crossings
+-------------
+
+Configuration registers live in the ring domain only. An event write carries
+the values of its node's configuration registers, taken in the ring cycle of
+the write, to the core through a request and acknowledge handshake. An event
+write is refused (answered and refused set, ``RING_REFUSED_COUNT`` incremented)
+while the core is in reset or while the node's previous event is still
+crossing. An event is performed once or not at all, and never repeated.
+
+Every status register has a copy in the ring domain that the core refreshes
+continuously, and a read is answered from that copy.
+
+7.3 Top node registers (hop 4)
+------------------------------
+
+The top node's registers are listed below. All are 16 bits wide. Counters
+saturate at 65,535 and are cleared by a core reset, except
+``RING_REFUSED_COUNT``, which a ring reset clears.
+
+=======  ====================  =======  =====================================
+Address  Name                  Kind     Contents
+=======  ====================  =======  =====================================
+0x00     DESCRIPTOR_ADDRESS_0  config   image address bits [20:5]
+0x01     DESCRIPTOR_ADDRESS_1  config   image address bits [36:21]
+0x02     DESCRIPTOR_ADDRESS_2  config   [2:0] image address bits [39:37]
+0x03     DESCRIPTOR_LENGTH     config   [8:0] length in beats
+0x04     DESCRIPTOR_SLOTS      config   [5:0] target slot, [13:8] base slot
+0x08     DESCRIPTOR_PUSH       event    push the descriptor; reads 0
+0x10     LOAD_STATUS           status   [1:0] queue occupancy, [7:4] loads
+                                        in flight
+0x11     REFUSED_COUNT         status   descriptors refused
+0x12     DROPPED_COUNT         status   images dropped
+0x13     AXI_ERROR_COUNT       status   images dropped for an error beat
+0x14     STAGE_DROP_COUNT      status   stage commands dropped
+0x15     COMPLETED_COUNT       status   loads that left the table
+0x16     FLAGS                 status   [0] swap before the end of staging
+0x18     PARTIAL_SLOTS_0       status   slots 0 to 15 dropped on a length error
+0x19     PARTIAL_SLOTS_1       status   slots 16 to 31
+0x1A     PARTIAL_SLOTS_2       status   slots 32 to 47
+0x1B     PARTIAL_SLOTS_3       status   slots 48 to 63
+0x1F     RING_REFUSED_COUNT    ring     event writes refused by this node
+=======  ====================  =======  =====================================
+
+Unused bits read 0. Configuration registers reset to 0 on a ring reset.
+
+7.4 Quadrant node registers (hop 0 to 3)
+----------------------------------------
+
+The registers of each quadrant node are listed below.
+
+=======  ====================  =======  =====================================
+Address  Name                  Kind     Contents
+=======  ====================  =======  =====================================
+0x00     INJECT_CONTROL        config   [1:0] bank, [8] invert a second bit
+0x01     INJECT_BIT_0          config   [6:0] codeword bit to invert
+0x02     INJECT_BIT_1          config   [6:0] second codeword bit
+0x08     INJECT_ARM            event    arm the injection; reads 0
+0x10     CORRECTED_COUNT       status   single errors corrected
+0x11     UNCORRECTABLE_COUNT   status   double errors detected
+0x12     INJECT_STATUS         status   [0] injection armed
+0x1F     RING_REFUSED_COUNT    ring     event writes refused by this node
+=======  ====================  =======  =====================================
+
+8. Resets
+=========
+
+Both resets are asserted asynchronously and released through a reset
+synchronizer in their own domain. All core logic of both levels leaves reset at
+the same edge, the fifth rising ``clk`` edge at which ``rst_n`` is sampled high.
+A switch command sampled at the sixth edge or later is taken, and ``axi_arvalid``
+and ``axi_rready`` are low until then. All ring logic leaves reset at the fifth
+rising ``ring_clk`` edge at which ``ring_rst_n`` is sampled high, and a frame
+word sampled at the sixth edge or later is taken.
+
+A core reset alone clears the core state, the descriptor queue, the table of
+loads in flight, the link credits and all counters but ``RING_REFUSED_COUNT``.
+A ring reset alone clears the ring registers. Neither starts a crossing. The
+minimum length of each reset is 4 ``ring_clk`` cycles and 16 ``clk`` cycles,
+whichever is longer.
