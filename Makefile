@@ -1,0 +1,30 @@
+# ============================================================================
+# Makefile  Mossbank-CCU build, checks and sign-off
+# ============================================================================
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -eu -o pipefail -c
+LEVELS       := mossbank_quadrant mossbank
+SIGNOFF_JOBS ?= 12
+
+.PHONY: all ci bench mutants early signoff-lock
+
+all: ci
+
+-include flow/flow.mk
+-include model/model.mk
+-include scripts/checks.mk
+
+# Function checks at both levels
+bench:
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/$$level.bench; \
+	done
+
+mutants:
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/$$level.mutants; \
+	done
+
+signoff-lock:
+	signoff lock
