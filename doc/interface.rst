@@ -154,16 +154,16 @@ the record's length in bytes, the header included.
 The three record types are given below. Data byte i of a word is bits
 [8i+7:8i], for i from 0 to 14.
 
-========  ====  ========================  ===============  ===================
-Type      Code  Bytes after the header    Length           Word written
-========  ====  ========================  ===============  ===================
-unchanged 0     none                      1                the base word
-full      1     data bytes 0 to 14        16               the record's word
-delta     2     mask[7:0], mask[14:8],    3 + ones(mask)   the base word with
-                then one byte for each                     each masked byte
-                set mask bit, lowest                       replaced
-                first
-========  ====  ========================  ===============  ===================
+==========  ====  ========================  ===============  ===================
+Type        Code  Bytes after the header    Length           Word written
+==========  ====  ========================  ===============  ===================
+unchanged   0     none                      1                the base word
+full        1     data bytes 0 to 14        16               the record's word
+delta       2     mask[7:0], mask[14:8],    3 + ones(mask)   the base word with
+                  then one byte for each                     each masked byte
+                  set mask bit, lowest                       replaced
+                  first
+==========  ====  ========================  ===============  ===================
 
 A record is malformed, and the image has a length error, when any of these
 holds: the type is 3; the length differs from the table; bit 7 of the second
@@ -238,7 +238,7 @@ wrote.
 
 A stage command for an idle slot is issued by the command unit in the cycle
 after it is sampled. A stage command for a busy slot waits until no load in
-flight names the slot, and is then issued. Once issued, every branch writes its
+flight targets the slot, and is then issued. Once issued, every branch writes its
 tiles in tile_select order, one a cycle, all branches in the same cycles.
 
 The fixed stage latency is 9 cycles: for a stage sampled at edge n on an idle
@@ -259,7 +259,11 @@ cycle, after edge n + 4 for a command sampled at edge n (latency 5). It is never
 delayed or dropped. When the swap is sampled fewer than 4 + ``BRANCH_TILES``
 cycles after the last issued stage was sampled (8 cycles for 4 branches), or
 while a stage waits, ``tile_swap`` does not follow the last ``tile_write``, and
-bit 0 of ``FLAGS`` is set. A swap sampled 4 + ``BRANCH_TILES`` or more cycles
+bit 0 of ``FLAGS`` is set. The rule is applied at the command unit: the flag
+is set when the swap reaches it fewer than 4 + ``BRANCH_TILES`` cycles after the
+last stage was issued, or while a stage waits. For a stage of an idle slot,
+which is issued in the cycle after it is sampled, this is the same as counting
+from the samples at the port. A swap sampled 4 + ``BRANCH_TILES`` or more cycles
 after a stage of an idle slot follows its last ``tile_write``.
 
 6.4 Pipelines at the quadrant ports
@@ -295,7 +299,9 @@ error. Every base read and every stage read is checked.
 
 When ``INJECT_ARM`` is written, the next codeword that the expander writes to
 the bank named in ``INJECT_CONTROL`` has bit ``INJECT_BIT_0`` inverted, and bit
-``INJECT_BIT_1`` too when ``INJECT_CONTROL[8]`` is set.
+``INJECT_BIT_1`` too when ``INJECT_CONTROL[8]`` is set. With both bits equal,
+the two inversions cancel and the codeword is written unchanged. A second arm
+before the injection has taken place still gives one injection.
 
 7. Register ring
 ================
@@ -322,9 +328,16 @@ Bits      Field
 4:0       register address
 ========  ===============================================================
 
+A word with ``ring_in_valid`` high that follows a cycle with it low always
+starts a frame, and while it stays high the words alternate between command and
+data, so frames may follow each other without a gap. A lone valid word is
+passed on as a command word and no node takes it.
+
 Every node subtracts one from the hop field as the frame passes. A node takes a
 frame that reaches it with a hop of 0 and answered clear. On a read it replaces
 the data word with the register's value; a read of an unused address returns 0.
+A write to a status register, to ``RING_REFUSED_COUNT`` or to an unused address
+is answered and has no effect.
 A frame that no node takes leaves the ring unanswered.
 
 7.2 Crossings
@@ -335,7 +348,11 @@ the values of its node's configuration registers, taken in the ring cycle of
 the write, to the core through a request and acknowledge handshake. An event
 write is refused (answered and refused set, ``RING_REFUSED_COUNT`` incremented)
 while the core is in reset or while the node's previous event is still
-crossing. An event is performed once or not at all, and never repeated.
+crossing. An event is performed once or not at all, and never repeated. The
+core reset reaches the ring domain through a synchronizer, so a push written
+in the first ring cycles of a core reset may be answered as taken and then be
+lost with the rest of the core state. A push that is answered as taken after a
+core reset has ended is performed exactly once.
 
 Every status register has a copy in the ring domain that the core refreshes
 continuously, and a read is answered from that copy.
@@ -371,12 +388,14 @@ Address  Name                  Kind     Contents
 0x1F     RING_REFUSED_COUNT    ring     event writes refused by this node
 =======  ====================  =======  =====================================
 
-Unused bits read 0. Configuration registers reset to 0 on a ring reset.
+Unused bits read 0. Configuration registers reset to 0 on a ring reset. The
+``PARTIAL_SLOTS`` and ``FLAGS`` bits are sticky until a core reset.
 
 7.4 Quadrant node registers (hop 0 to 3)
 ----------------------------------------
 
-The registers of each quadrant node are listed below.
+The registers of each quadrant node are listed below. Their counters saturate
+at 65,535 and are cleared like those of the top node.
 
 =======  ====================  =======  =====================================
 Address  Name                  Kind     Contents
@@ -407,3 +426,137 @@ loads in flight, the link credits and all counters but ``RING_REFUSED_COUNT``.
 A ring reset alone clears the ring registers. Neither starts a crossing. The
 minimum length of each reset is 4 ``ring_clk`` cycles and 16 ``clk`` cycles,
 whichever is longer.
+
+9. Request conflicts
+====================
+
+Where two requests meet on one slot, word, queue, register or port, the
+outcome is given in this section. Where the order is free, every outcome
+listed is correct, and a testbench must accept each of them.
+
+9.1 Switch commands
+-------------------
+
+The outcomes for switch commands are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Requests
+     - Outcome
+   * - stage, load of its slot
+     - The stage waits while any load in flight targets its slot, and is then
+       issued (section 6.2). For a load accepted in the cycle in which the
+       stage reaches the command unit, the order is free: the stage either
+       waits for the load or is issued at once. A stage issued at once
+       delivers only words from before the load.
+   * - swap, unfinished stage
+     - The swap fires at its fixed latency and ``FLAGS[0]`` is set
+       (section 6.3). The stage's remaining ``tile_write`` pulses follow
+       ``tile_swap``.
+   * - swap, waiting stage
+     - The swap fires and ``FLAGS[0]`` is set. The stage is issued later as
+       usual.
+   * - two stages
+     - The second is dropped and counted in ``STAGE_DROP_COUNT`` if, in the
+       cycle in which it reaches the command unit, the first waits or was
+       issued fewer than ``BRANCH_TILES`` cycles before. Otherwise both are
+       performed in order.
+   * - two swaps
+     - Each raises ``tile_swap`` for one cycle at its own latency.
+   * - command, core reset
+     - A command sampled before the sixth edge after the release of
+       ``rst_n`` is ignored (section 8). For a command sampled before the
+       reset was asserted and still in the pipeline, the order is free: it
+       completes or is lost, and a stage cut short may leave only some
+       shadows written.
+
+9.2 Loads and images
+--------------------
+
+The outcomes for descriptors, images and bank accesses are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Requests
+     - Outcome
+   * - push, full queue or table
+     - The descriptor is refused and counted in ``REFUSED_COUNT``. Its
+       event is acknowledged at once, so the node can take the next event,
+       and the frame is answered without the refused bit. ``LOAD_STATUS``
+       shows the occupancy.
+   * - push, core reset
+     - The push is refused in the ring domain: the frame is answered with
+       the refused bit and ``RING_REFUSED_COUNT`` is incremented. The core
+       sees nothing.
+   * - push, previous event still crossing
+     - The push is refused in the same way.
+   * - event, reset of either domain in its crossing
+     - The event is performed once or not at all, never twice.
+   * - configuration write, event in its crossing
+     - The event carries the values taken in the ring cycle of its own
+       write. A later configuration write changes only later events.
+   * - base read, write in the expander pipeline
+     - The read takes the newest write to the same bank word by bypass, so
+       the newest write wins and loads are applied in the order of their
+       acceptance.
+   * - stage read, expander access at one bank
+     - The stage read takes the bank port and the expander waits. The stage
+       latency is unchanged.
+   * - two images with error beats in a row
+     - Each is dropped on its own, with one closing record to each quadrant
+       and one count in ``DROPPED_COUNT`` and in ``AXI_ERROR_COUNT``. The
+       table entries leave in acceptance order, and the next good load is
+       matched to its own done tokens.
+   * - error beat and length error in one image
+     - The error beat decides: no record of the image is sent, each quadrant
+       gets one closing record, ``PARTIAL_SLOTS`` is unchanged, and the image
+       is counted in ``DROPPED_COUNT`` and ``AXI_ERROR_COUNT``.
+   * - arm, write in the expander pipeline
+     - The injection goes into the first codeword written to the named bank
+       after the arm reaches the core. For a write that is in the pipeline
+       when the arm arrives, the order is free. A second arm before the
+       injection is taken still gives one injection.
+
+A length error at record k sends closing records only to the quadrants that
+have not yet been sent their record with ``last``, as given below. In every
+case each quadrant returns one done token for the image, the target slot's
+bit in ``PARTIAL_SLOTS`` is set and ``DROPPED_COUNT`` is incremented once.
+
+================  ==============================  ============================
+Record k          Closing records to quadrants    Last record already sent
+================  ==============================  ============================
+0 to 27           0, 1, 2, 3                      none
+28 to 31          1, 2, 3                         0
+32 to 59          2, 3                            0, 1
+60 to 63          3                               0, 1, 2
+================  ==============================  ============================
+
+9.3 Ring
+--------
+
+The outcomes for ring frames are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Requests
+     - Outcome
+   * - read, write of one register
+     - Frames are performed at the node in ring order. A read after a write
+       of a configuration register returns the written value, and a read
+       before it the old one.
+   * - status read, event just before it
+     - The read may show the value from before the event until the copy is
+       next refreshed (section 7.2).
+   * - status read, core reset
+     - The order is free: the read returns the last value copied before the
+       reset or the value after reset.
+   * - frame, ring reset
+     - A frame word sampled before the sixth ``ring_clk`` edge after the
+       release of ``ring_rst_n`` is ignored, and a frame in the ring when the
+       reset is asserted is lost (section 8).

@@ -1,0 +1,290 @@
+.. ============================================================================
+.. design_review.rst  Review findings of the Mossbank-CCU plan
+.. ============================================================================
+
+==========================
+Mossbank-CCU Design Review
+==========================
+
+1. Findings
+===========
+
+The plan was worked through concrete cases of operation, limits, errors,
+resets and budgets, and each finding below has its failing case. The plan and
+the Mossbank-CCU Specification have been fixed for every finding that shows a
+fix. Runs that have not happened yet are named as planned. Testbench runs are
+named by their ``+test`` value.
+
+1.1 First reading
+-----------------
+
+The findings of the first reading are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 33 32 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - high
+     - A stage of slot 5, sent after the descriptor for slot 5 is written
+       but before the decoder reaches the image, reads the old words. The
+       image then overwrites them unseen, since only the image header named
+       the slot.
+     - The descriptor names the target and base slots, and the target is
+       busy from the moment the descriptor is accepted.
+     - ``loads`` (a stage in each cycle of a load, from push to the last
+       done token)
+   * - DR-2
+     - medium
+     - Images A and B both target slot 5. A's done tokens clear a single busy
+       bit while B's records are still in the links, so a stage of slot 5
+       mixes words of A and B.
+     - A table of loads in flight replaces the busy bits, and a stage waits
+       while any entry targets its slot.
+     - ``loads`` (two loads to one slot with a stage between), credit link
+       model
+   * - DR-3
+     - high
+     - A length error at record 20 drops the image after records 0 to 19 are
+       written. No quadrant gets a last record, no done token returns, and
+       the slot stays busy until reset.
+     - Decoding starts once the image is in the buffer, a record is sent only
+       after its checks, a dropped image sends closing records, and
+       ``PARTIAL_SLOTS`` marks the slot.
+     - ``images`` (length errors at the first, a middle and the last record,
+       then a load and stage of the same slot)
+   * - DR-4
+     - medium
+     - A swap sent 4 cycles after a stage, trusting the staging time of 4
+       cycles, raises ``tile_swap`` before the writes of tiles 2 and 3,
+       because the stage's own latency was left out.
+     - The specification gives the stage latency (9 cycles) and the least
+       stage-to-swap spacing (4 + ``BRANCH_TILES``, 8 cycles).
+     - ``switch`` (a swap at the least spacing, and one cycle earlier with
+       ``FLAGS[0]`` set)
+   * - DR-5
+     - medium
+     - A ring status read is answered before the core's acknowledge has
+       crossed, so it returns the previous read's data.
+     - Every status register has a ring-domain copy that the core refreshes
+       continuously, and reads are answered from it.
+     - ``ring`` (back-to-back reads of two changing status registers)
+   * - DR-6
+     - high
+     - After an odd number of ring writes, a core reset alone clears the
+       core's acknowledge toggle, and the held write is performed again (a
+       descriptor queued twice). A ring reset alone makes the core take a
+       write of reset values.
+     - A reset of one side starts no crossing, no event is repeated, and each
+       reset lasts long enough for the other clock's synchronizer (see also
+       DR-15 and DR-21).
+     - ``core_reset`` and ``ring_reset`` (each reset after odd and even
+       numbers of writes, in each cycle of a crossing)
+   * - DR-7
+     - high
+     - A core reset in mid-burst leaves beats in the AXI slave, which the
+       next burst takes as its own. An error response on the first of two
+       bursts frees the buffer while the second is still arriving.
+     - ``rst_n`` is also the AXI port's ARESETn, and an image retires only
+       after the rlast of every burst issued for it, errors included.
+     - ``core_reset`` (reset in mid-burst), ``axi`` (an error on each burst
+       of a two-burst image)
+   * - DR-8
+     - medium
+     - A 6-beat descriptor for a 10-beat image makes the decoder wait forever
+       or decode an earlier image's beats. Lengths of 0 or over 256 beats
+       wrap ``axi_arlen`` or the buffer address.
+     - A record that ends past the descriptor's last beat is a length error.
+       Descriptors of 0 or over 256 beats are refused and counted.
+     - ``images`` (short descriptor), ``loads`` (zero and oversize
+       descriptors)
+   * - DR-9
+     - high
+     - With 12 um channels and an 80 um east slice, a quadrant is 88 um wide,
+       leaving two pair channels of 10.5 um for two expanders each, about
+       915 um2 of cells in 550 to 880 um2.
+     - Channels between quadrants only as wide as the grid and ring need,
+       pair channels with only the bank interface, codecs and merge in the
+       north band, buses over the SRAMs on M5, and ``ROW_BRANCHES`` = 2 as
+       the fallback.
+     - first quadrant placement (band utilization, congestion map, layout
+       picture)
+   * - DR-10
+     - high
+     - At the top, the quadrant clock pins that launch the tile ports arrive
+       about 285 ps before the top's own port registers, so the port register
+       window (5% or 30 ps of the mean) fails.
+     - The top's configuration lists the quadrant clock pins under
+       ``[[timing.offset]]`` with that reason, and the flat script holds the
+       port registers of both levels to the window.
+     - top sign-off timing run, flat port register script
+   * - DR-11
+     - high
+     - Unbalanced gated branches (84 ps seen with a trunk of its own), the
+       clock gate delay and the 25 ps driving cell in the quadrant's timing
+       model add up to about 134 ps against the 100 ps skew limit.
+     - Skew split 10, 45 and 45 ps (taps, quadrant, top), few clock gates at
+       one level above the leaves with balanced subtrees, and the top tap
+       matched to quadrant views written without ``set_driving_cell``.
+     - clock tree runs at both levels, flat skew script
+   * - DR-12
+     - medium
+     - Clock nets on M5 and above leave the quadrant, whose signals stop at
+       M5, without a horizontal clock layer.
+     - Quadrant clock on M4 and M5, top clock on M5 to M7 (trunk layer in
+       DR-22).
+     - quadrant clock tree run, routing layer check
+   * - DR-13
+     - low
+     - The farthest register is 640 um of Manhattan distance from the clock
+       pin, so the insertion delay is about 575 ps, not 450 ps, against the
+       600 ps limit.
+     - The estimate is carried as 575 ps, and the trunk taps are measured
+       against the built quadrant tree before the top tap is fixed.
+     - flat insertion delay script
+
+1.2 Second reading
+------------------
+
+The findings of a second reading of the plan are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 33 32 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-14
+     - high
+     - An image dropped for an AXI error returns no done tokens, so its table
+       entry stays and the tokens of later loads are matched to it.
+     - One closing record to each quadrant for an image dropped on an error
+       beat.
+     - ``axi`` (an error image, then a good load of another slot and its
+       stage)
+   * - DR-15
+     - high
+     - During a reset of one side, toggles that follow each other rotate and
+       never settle, which gives false register writes. The same happens at
+       power-up with both resets.
+     - Each reset is passed into the other domain, acceptance is blocked at
+       both ends, both toggles and synchronizers are cleared, and the
+       crossing is released only when both ends are clear.
+     - ``ring_reset``, ``reset_lengths``
+   * - DR-16
+     - medium
+     - A late length error makes quadrants that already received their last
+       record return a second done token.
+     - Closing records go only to the quadrants not yet sent their last
+       record.
+     - ``images`` (a length error at record 63, then a load and stage of
+       another slot)
+   * - DR-17
+     - medium
+     - A stage that arrives while another stage waits or is still reading is
+       undefined.
+     - It is dropped and counted. The command unit tracks the running stage
+       for ``BRANCH_TILES`` cycles.
+     - ``switch``
+   * - DR-18
+     - high
+     - A descriptor pushed during a core reset is acknowledged and lost.
+     - The ring node refuses event writes while the core is in reset and
+       counts the refusal in ``RING_REFUSED_COUNT``, a ring-domain register.
+     - ``core_reset``
+   * - DR-19
+     - medium
+     - A push to a full queue is undefined, and the ring has no
+       back-pressure.
+     - The push is refused, acknowledged at once and counted. Queue
+       occupancy and the refusal count are readable.
+     - ``ring``
+
+1.3 Findings of the work
+------------------------
+
+The findings made while the specification documents were written are listed
+below. Those marked open wait for a change of the Mossbank-CCU Interface
+Specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 33 32 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-20
+     - low
+     - With ``ROW_BRANCHES`` = 3, a branch would own one and a third banks,
+       which the bank and branch mapping cannot serve.
+     - The accepted values are 2 and 4.
+     - first synthesis, which fixes the value
+   * - DR-21
+     - medium
+     - The plan resends every configuration register after either reset. After
+       a ring reset alone, the resend carries the defaults into the core as
+       writes, and after a core reset alone it starts a crossing that a
+       one-sided reset must not start.
+     - Configuration registers live in the ring domain only, and each event
+       carries a snapshot of its node's configuration. The core keeps no copy,
+       so nothing is resent.
+     - ``ring_reset``, ``core_reset``
+   * - DR-22
+     - medium
+     - The plan puts the top's clock trunk on M7, which is a vertical layer in
+       ASAP7, while the trunk runs east to west along the spine.
+     - The trunk runs on M6 with double width and spacing, with drops to the
+       quadrant clock pins on M5.
+     - top clock tree run
+   * - DR-23
+     - medium
+     - A stage of a busy slot is sampled at edge n and issued 20 cycles
+       later. A swap sampled at n + 22 is more than 4 + ``BRANCH_TILES``
+       cycles after the stage was sampled and no stage waits, so
+       ``FLAGS[0]`` stays clear although ``tile_swap`` comes before the last
+       ``tile_write``.
+     - Open. The spacing is to be counted from the stage's issue: the flag is
+       set when the swap reaches the command unit fewer than
+       4 + ``BRANCH_TILES`` cycles after the last stage was issued.
+     - ``switch`` (a swap a few cycles after a waiting stage is issued)
+   * - DR-24
+     - medium
+     - A push taken by the top node in the first ring cycles after ``rst_n``
+       is asserted, before the core reset has passed the ring-side
+       synchronizer, is answered without the refused bit and then lost when
+       the crossing is cleared. It is neither queued nor counted.
+     - Open. The refusal is to start in the ring cycle in which the ring
+       domain sees the core reset, at most 3 ``ring_clk`` cycles after
+       ``rst_n`` is asserted. A push taken before it is answered as taken and
+       performed once or not at all.
+     - ``core_reset`` (pushes in each ring cycle around the assertion)
+   * - DR-25
+     - low
+     - No bound is given for the refresh of the status copies, so a test
+       that reads a counter after an event cannot tell a late refresh from a
+       missed count.
+     - Open. A bound in ``ring_clk`` cycles is to be stated once the ring
+       node's handshake is built.
+     - ``ring``
+   * - DR-26
+     - low
+     - Two records that name one bank word come from two images, with the
+       other three records of that tile row between them. An expander that
+       holds at most four records never meets a queued write to the word it
+       reads, so no testbench run reaches the bypass.
+     - None in the design, since the bypass keeps the read-modify-write order
+       safe at any depth. The bypass is proved in the expander pipeline model,
+       and the coverage report excludes it with this reason if no run reaches
+       it.
+     - expander pipeline model, testbench coverage
