@@ -330,8 +330,11 @@ Bits      Field
 
 A word with ``ring_in_valid`` high that follows a cycle with it low always
 starts a frame, and while it stays high the words alternate between command and
-data, so frames may follow each other without a gap. A lone valid word is
-passed on as a command word and no node takes it.
+data, so frames may follow each other without a gap. A node acts on a write
+to a configuration register at the data word, and on an event write at the
+command word, whose edge also decides the refusal. A frame cut short after its
+command word therefore stores nothing, except an event write, which is started
+or refused as usual.
 
 Every node subtracts one from the hop field as the frame passes. A node takes a
 frame that reaches it with a hop of 0 and answered clear. On a read it replaces
@@ -349,13 +352,19 @@ the write, to the core through a request and acknowledge handshake. An event
 write is refused (answered and refused set, ``RING_REFUSED_COUNT`` incremented)
 while the core is in reset or while the node's previous event is still
 crossing. An event is performed once or not at all, and never repeated. The
-core reset reaches the ring domain through a synchronizer, so a push written
-in the first ring cycles of a core reset may be answered as taken and then be
-lost with the rest of the core state. A push that is answered as taken after a
-core reset has ended is performed exactly once.
+core reset reaches the ring domain through a synchronizer, so an event written
+in the first 3 ring cycles of a core reset may be answered as taken and then be
+lost with the rest of the core state, and events are still refused for up to
+4 ring cycles and 3 clk cycles after a core reset ends. An event that is
+answered as taken outside these windows is performed exactly once, 4 clk cycles
+after its command word at most. An event write whose command word follows the
+previous event's command word by 3 ring cycles or more (one idle cycle between
+two event frames) is never refused while the core is out of reset.
 
 Every status register has a copy in the ring domain that the core refreshes
-continuously, and a read is answered from that copy.
+continuously, and a read is answered from that copy. The copy is at most
+6 ring cycles and 4 clk cycles older than the core's value. While the ring
+domain sees the core in reset, the copies read 0.
 
 7.3 Top node registers (hop 4)
 ------------------------------
@@ -424,8 +433,10 @@ word sampled at the sixth edge or later is taken.
 A core reset alone clears the core state, the descriptor queue, the table of
 loads in flight, the link credits and all counters but ``RING_REFUSED_COUNT``.
 A ring reset alone clears the ring registers. Neither starts a crossing. The
-minimum length of each reset is 4 ``ring_clk`` cycles and 16 ``clk`` cycles,
-whichever is longer.
+minimum length of each reset is 4 ``ring_clk`` cycles and at least 16 ``clk``
+cycles as well. The design needs 3 ring cycles (two synchronizer stages and one
+cycle for a late first sample) and one more clk cycle, so 4 ring cycles leave
+one ring cycle of margin.
 
 9. Request conflicts
 ====================
