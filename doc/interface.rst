@@ -197,7 +197,8 @@ top sends a record only while it holds a credit, and the quadrant pulses
 ``link_credit`` once for each record that leaves its FIFO.
 
 The quadrant pulses ``link_done`` once for each record with ``last`` set, after
-every record before it has been written to its bank.
+that record, unless it is a closing record, and every record before it have
+been written to their banks.
 
 6. Operation rules
 ==================
@@ -209,7 +210,10 @@ A descriptor push is accepted when its length is 1 to 256 beats, the descriptor
 queue (two entries) has room and the table of loads in flight (8 entries) has
 room. Otherwise it is refused and counted in ``REFUSED_COUNT``. From its
 acceptance until all four quadrants have returned its done token, the load is
-in flight and its target slot is busy.
+in flight and its target slot is busy. A load accepted while a stage of its
+target slot is already issued does not change what that stage delivers,
+because the load's first bank write comes more than 4 + ``BRANCH_TILES``
+cycles after its acceptance: its image must first be fetched and decoded.
 
 The AXI reader splits an image into INCR bursts of at most 128 beats that never
 cross a 4 KB boundary, and issues them in address order. The image is retired
