@@ -259,7 +259,9 @@ quadrant's done token, which follows the write of its last record.
 --------------------------
 
 The decoder checks and counts the word in read capture for every base read and
-every stage read, including a base read whose word the bypass then replaces.
+every stage read, except a base read whose word the bypass replaces: the SRAM
+still holds an older word at that address, which may never have been written,
+so its errors are neither used nor counted.
 The double-error mark of the merged word comes from the word actually used: the
 decoder's result for a word from the SRAM, or the source entry's mark for a
 bypassed word. The encoder works on the oldest waiting entry, inverts check
