@@ -1,0 +1,480 @@
+.. ============================================================================
+.. flow.rst  Implementation flow of both levels through placement
+.. ============================================================================
+
+====================================
+Mossbank-CCU Implementation Flow
+====================================
+
+Mossbank-CCU is implemented on ASAP7 as a top, ``mossbank``, and four
+copies of one hardened partition, ``mossbank_quadrant``. The flow is a small
+Tcl library that drives Yosys and OpenROAD, run by make from the project
+root. Every stage reads the database of the stage before it and writes its
+own, ``build/<level>/<stage>.odb``. All numbers in this document are in um,
+ps and fF unless stated.
+
+1. Structure
+============
+
+1.1 Files
+---------
+
+The library holds the stages that both levels share, and each level keeps
+its own settings and scripts beside it. The files are listed below.
+
+=====================================  =========================================
+File                                   Contents
+=====================================  =========================================
+``flow/flow.mk``                       make targets, content stamps, logs
+``flow/lib/make_setup.tcl``            technology set-up, generated from the kit
+``flow/lib/synth.tcl``                 Yosys synthesis of one level
+``flow/lib/floorplan.tcl``             outline, ties, scan swap, macros, taps,
+                                       grid
+``flow/lib/scan.tcl``                  swap of flops to scan flops
+``flow/lib/place.tcl``                 global placement, repair, legalization
+``flow/lib/abstract.tcl``              LEF and Liberty views of a block
+``flow/lib/outline.tcl``               outline of both levels from synthesis
+``flow/lib/common.tcl``                views, constraints, estimates, records
+``flow/lib/checks.tcl``                checks that stop a stage
+``flow/lib/case.tcl``                  one fault input on the floorplan
+``flow/<level>/setup.tcl``             the level's settings by stage
+``flow/<level>/floorplan.tcl``         macros, pins and keep-outs
+``flow/<level>/power.tcl``             power grid
+``flow/<level>/clock.tcl``             clock tree (first version)
+``flow/<level>/eco.tcl``               repair round on a routed database
+                                       (first version)
+``constraints/<level>_<mode>.sdc``     constraints, modes ``func`` and ``shift``
+``tests/cases/*``                      fault inputs of the flow's checks
+=====================================  =========================================
+
+1.2 Targets
+-----------
+
+The make targets are listed below. Each writes its log to
+``build/<level>/logs/<stage>.log`` and its figures to
+``build/<level>/reports/<stage>_figures.txt``.
+
+======================  ====================================================
+Target                  Result
+======================  ====================================================
+``setup``               ``build/setup/``: merged Liberty, lists, layer RC
+``quadrant-synth``      ``build/mossbank_quadrant/synth.v``
+``quadrant-floorplan``  ``build/mossbank_quadrant/floorplan.odb``
+``quadrant-place``      ``build/mossbank_quadrant/place.odb``
+``quadrant-abstract``   ``build/mossbank_quadrant/abstract/``: LEF, Liberty
+                        at SS, TT and FF
+``top-synth``           ``build/mossbank/synth.v``
+``top-floorplan``       ``build/mossbank/floorplan.odb``
+``top-place``           ``build/mossbank/place.odb``
+``flow-outline``        both outlines from the two syntheses (section 5.1)
+``flow-checks``         the fault inputs of section 9, each of which must fail
+======================  ====================================================
+
+Every tool runs with ``FLOW_THREADS`` threads (8 by default). A stage reruns
+when the content of its inputs changes: each has a stamp that holds the hash
+of its committed inputs (RTL as listed in ``designs/<level>.json``, scripts
+and constraints), and the stamp is rewritten only when the hash changes, so
+file dates alone never decide. Generated inputs (the set-up, the netlist, the
+previous database) are ordinary make prerequisites.
+
+2. Technology set-up
+====================
+
+``make setup`` generates ``build/setup/`` from the installed platform
+(``$FLOW_HOME/platforms/asap7``) and checks the kit directory
+(``$PDK_ROOT/asap7``). It narrows the kit and copies nothing into the
+repository. Its contents are listed below.
+
+=========================  ===================================================
+Item                       Content
+=========================  ===================================================
+``asap7_SS.lib``,          one merged Liberty file per corner with the AO,
+``asap7_TT.lib``,          INVBUF, OA, SEQ and SIMPLE families in LVT and SLVT
+``asap7_FF.lib``           (404 cells); the SRAM views stay the kit's, beside
+don't-use                  the platform's ``*x1p*`` and ``*xp*`` cells; flops
+                           without a scan twin (DFFHQx4, DFFLQx4, DFFLQN*),
+                           SDFL*, latches, ICG*
+synthesis don't-use        the above, with SDFH* (the scan swap places them)
+                           and every SLVT cell
+scan map                   DFFHQNx1, x2, x3 to SDFHx1, x2, x3
+hold cells                 HB1xp67 to HB4xp67 and BUFx2, freed from don't-use
+                           only for hold repair
+tie cells                  TIELOx1, TIEHIx1
+clock cells                BUFx4, x8, x12, x16f, x24 and INVx2, x4, x8, x13,
+                           all LVT; root BUFx24
+``layer_rc.tcl``, ``.txt`` per-layer R and C, table in section 2.2
+margins                    setup margins by stage, section 2.3
+=========================  ===================================================
+
+RVT is not read. The block is closed at SS at 1.0 GHz, where RVT only adds
+delay, and its leakage advantage can be taken later by a swap on the routed
+database. DFFASRHQNx1 stays allowed although it has no scan twin, because the
+two reset synchronizers need an asynchronous clear, and they are kept off the
+chains.
+
+2.1 SLVT share
+--------------
+
+Synthesis maps to LVT only, and placement repair keeps SLVT on its don't-use
+list, so SLVT enters the design only through timing repair after the clock
+tree. The share is the number of instances whose master ends in
+``_ASAP7_75t_SL`` over all standard cell instances, taps, fill and decap left
+out. Every stage from placement on measures it, and the flow stops above 25%.
+
+2.2 Layer RC
+------------
+
+The table is generated from the platform's ``setRC.tcl``, whose values come
+from a correlation on other designs. They are first values, to be replaced
+by this block's own correlation with OpenRCX extraction.
+
+=======  ==================  ====================  ===================
+Layer    R (kohm/um)         C (fF/um)             Source
+=======  ==================  ====================  ===================
+M1       7.04e-2             1e-10                 platform
+M2       4.62e-2             0.185                 platform
+M3       3.63e-2             0.154                 platform
+M4       2.03e-2             0.189                 platform
+M5       1.93e-2             0.172                 platform
+M6       1.19e-2             0.176                 platform
+M7       1.25e-2             0.147                 platform
+M8       8.4e-3              0.147 (as M7)         extraction rules
+M9       8.9e-3              0.147 (as M7)         extraction rules
+=======  ==================  ====================  ===================
+
+The platform sets M1 capacitance to a token positive value because its fit
+gave a negative one. M8 and M9 carry only the top's mesh, and the platform
+gives them no resistance, which stops the grid analysis. Signal wires are
+estimated with the platform's average (3.23e-2 kohm/um, 0.173 fF/um). Clock
+wires are estimated on the level's clock layer (M5 in the quadrant, M7 at the
+top), because the platform's clock average (51 ohm/um) is more than twice
+the resistance of M5.
+
+2.3 Stage margins
+-----------------
+
+Each stage closes setup against the period less the uncertainty and its
+margin. The margins below are first values. They are to be set by the
+correlation of each stage's timing with extracted sign-off on the 200 worst
+endpoints.
+
+============  ==========  ================================================
+Stage         Margin      Use
+============  ==========  ================================================
+synthesis     150         ABC delay target 1000 - 30 - 150 = 820 ps
+placement     60          reported against the placed WNS
+clock tree    30          repair after the tree
+route         10          repair after global route and in ECOs
+hold          20          hold repair at FF and SS
+============  ==========  ================================================
+
+3. Synthesis
+============
+
+Each level is read with ``read_slang`` and synthesized flat with ``synth
+-flatten -noabc``, without an adder map. Flops are then named after the
+register that they hold, mapped by ``dfflibmap`` to DFFHQN cells (the
+don't-use list leaves no other flop but DFFASRHQNx1), and ABC maps the logic
+once, for delay, to the 820 ps target with a BUFx2 driver and a 4 fF load.
+The RTL instantiates the clock gates (ICGx1) and the SRAMs, which stay as
+black boxes. The top is synthesized with ``mossbank_quadrant`` as a black box,
+and the parameters that the front end passes to its instances are removed.
+
+The flops of ``mossbank_synchronizer`` and ``mossbank_reset_synchronizer`` are
+found by their source file and written to ``unscanned_flops.txt``, since
+flattening names them after the nets that they drive.
+
+4. Scan flops
+=============
+
+At the floorplan, before timing is read, every DFFHQN flop except those of
+``unscanned_flops.txt`` is replaced by the SDFH flop of the same drive, under
+the same name, with SE on ``scan_en`` and SI on a single tie-low net. The tie
+net is set dont_touch, so that no repair buffers it, and it is replaced when
+the chains are stitched by location after placement. SDFH has only a QN
+output, as DFFHQN has, so the swap changes no logic.
+
+5. Floorplan
+============
+
+5.1 Outline
+-----------
+
+The top's core is sized so that the synthesized cell area of both levels and
+the 18 SRAMs fill 53% of it, and it is a 3:1 rectangle. ``make flow-outline``
+computes it. Both outlines sit on a grid of 0.432 in x (a multiple of the
+0.054 site and the 0.048 M5 track) and 2.16 in y (a multiple of the 0.27 row
+and the 0.048 M4 track), so that every quadrant copy keeps its rows and pin
+tracks on the top's grids.
+
+The derivation for ``ROW_BRANCHES`` = 4 is given below, from the first
+synthesis of both levels.
+
+=====================================  ==========================================
+Quantity                               Value
+=====================================  ==========================================
+quadrant cells (synthesized)           4,125 um2
+top cells (synthesized)                2,232 um2
+SRAMs                                  16 x 1,404.5 + 2 x 2,793.0 = 28,058 um2
+total                                  4 x 4,125 + 2,232 + 28,058 = 46,790 um2
+top core for 53%                       46,790 / 0.53 = 88,283 um2
+top core, 3:1                          514.512 x 170.640 (1191 x 0.432,
+                                       79 x 2.16), 53.3%
+top die                                core and a 2.16 margin: 518.832 x 174.960
+east slice                             85.968 (two SRAMs of 33.25, decoder
+                                       between)
+channels                               4 x 3.024
+spine under the quadrants              10.80
+strip for the tile port buffers        2.16
+quadrant die                           (514.512 - 85.968) / 4 - 3.024 = 104.112
+                                       wide, 170.64 - 10.80 - 2.16 = 157.68 high
+quadrant core                          101.952 x 155.520 (1.08 margin)
+quadrant utilization (synthesized)     (4,125 + 5,618) / 15,856 = 61.4%
+=====================================  ==========================================
+
+With ``ROW_BRANCHES`` = 2 the quadrant synthesizes to 2,442 um2 of cells, and
+the same rule gives a top core of 476.064 x 157.680 and a quadrant core of
+92.448 x 142.560 at 61.2%. The setup files then take these numbers.
+
+5.2 Quadrant
+------------
+
+The quadrant is built in three bands that follow the data flow from south to
+north, as listed below.
+
+=====================  ===========  =============================================
+Band                   Height       Contents
+=====================  ===========  =============================================
+link                   15.12        link receiver, command register, ring node
+bank                   84.0         four context bank SRAMs, their interfaces
+north                  56.4         codecs, merge and bypass, row branches
+=====================  ===========  =============================================
+
+The four banks are found by query and placed by their bank index, west to
+east, in two facing pairs: bank 0 MY and bank 1 R0, then bank 2 MY and bank
+3 R0. The pins of each pair face each other across a channel of 17.5 (15.4 of
+rows once the 1.08 halos are taken), which holds the address, write data and
+read capture registers and the hold buffers of two banks. The pinless backs
+of banks 1 and 2 meet in the middle, and banks 0 and 3 are flush with the
+core edges, so that no short row stands beside a macro. Soft blockages 3.0
+deep cover each pair channel at both mouths. Taps are placed every 25 in a
+checkerboard, with a minimum row width of one tap so that the channel rows get
+theirs.
+
+The pins are placed by group and edge as listed below.
+
+====================================  ========  ===================================
+Group                                 Edge      Place
+====================================  ========  ===================================
+tile, per branch                      north     that branch's quarter of the edge
+link                                  south     west 2% to 44%
+``clk``, ``rst_n``                    south     centre, 49% to 51%
+command                               south     56% to 70%
+scan                                  south     74% to 86%
+``ring_in_*``, ``ring_clk``,          west      2 to 20 above the core's bottom
+``ring_rst_n``
+``ring_out_*``                        east      2 to 20 above the core's bottom
+====================================  ========  ===================================
+
+5.3 Top
+-------
+
+The four quadrants are placed R0 in a row at x = 2.16 + 107.136 q and
+y = 12.96, with channels of 3.024 that carry the ring hop and the grid. Above
+them a strip of 2.16 (eight rows) along the north core edge holds the buffers
+of the tile ports, which would otherwise find no row near their pins. The channels' mouths toward the spine get soft blockages.
+The two image buffers stand in the east slice, flush with the north core
+edge, facing each other across 16.4 for the record decoder: buffer 0 MY with
+its pins east, buffer 1 R0 with its pins west, flush with the east core edge.
+
+Each tile pin of the top is placed on M5 at the die's north edge, right above
+the quadrant pin that drives it, from the quadrant's LEF. The switch command
+takes the 35 west of the east slice on the south edge and AXI4 the south edge
+under the slice. ``clk`` and ``rst_n`` sit at the southeast corner on the east
+edge. The ring, its clock and reset, and scan are on the west edge.
+
+5.4 Macro checks
+----------------
+
+Every macro must lie inside the core, on its master's grid, in R0 or MY, and
+overlap no other macro. The SRAM grid is the site in x and the M4 track in y,
+since the SRAM pins are M4 stubs on a 0.288 pitch. The quadrant grid is the
+0.432 x 2.16 grid of section 5.1.
+
+6. Power grid
+=============
+
+Both grids follow the platform's ASAP7 pitches. Their layers are listed
+below.
+
+=====================  ============================  ============================
+Layer                  Quadrant                      Top
+=====================  ============================  ============================
+M1, M2                 rails, width 0.018            rails, width 0.018
+M5                     0.12 at 5.4                   0.12 at 5.4
+M6                     0.288 at 5.4, block pins      0.288 at 5.4
+M7                                                   0.544 at 10.8
+M8, M9                                               1.6 at 21.6, block pins on M9
+SRAMs                  M4 pins to the M5 straps      M4 pins to the M5 straps
+quadrants                                            M6 pins to the M7 straps
+=====================  ============================  ============================
+
+The vias from M6 to M7 use a cut pitch of 0.078 and those from M8 to M9 a
+cut pitch of 0.114, because pdngen's default arrays there break the kit's
+via spacing rules. After the grid, every supply pin must be on VDD or VSS
+and each net must pass ``check_power_grid``.
+
+7. Placement
+============
+
+Placement reads the slow corner only. Every port that switches gets a BUFx2,
+the clocks and ``scan_en`` aside, which the tree and the scan step buffer.
+Global
+placement is timing and routability driven at a target density of 0.62 in
+the quadrant and 0.60 at the top, on the signal layers M2 to M5 in the
+quadrant and M2 to M7 at the top. ``repair_design`` then fixes slew,
+capacitance and fanout with LVT cells, and ``detailed_placement`` legalizes.
+The placed report is taken at SS with the scan flops and clock gates in,
+ideal clocks, 5% derates, the SRAMs' 10% and 30 ps of setup uncertainty.
+
+8. Constraints
+==============
+
+8.1 Clocks and variation
+------------------------
+
+Each level has one SDC per mode. The clocks and their settings are listed
+below.
+
+=============  ==========  ==========  ===========  ===========
+Clock          func        shift       Setup unc.   Hold unc.
+=============  ==========  ==========  ===========  ===========
+``clk``        1000        10000       30           10
+``ring_clk``   10000       10000       30           10
+=============  ==========  ==========  ===========  ===========
+
+Cells and nets carry 5% derates early and late, and the SRAMs, which have a
+typical view only, 10%. ``scan_en`` is held at 0 in ``func`` and at 1 in
+``shift``. Every lookup in the SDC goes through a helper that stops the read
+when a pattern matches nothing. Bus ports are named with a trailing ``*``
+(``link_record*``), because this OpenSTA fails on the pattern ``[*]``.
+
+8.2 Drivers and loads
+---------------------
+
+The locked limits set no driver or load. Every input, clocks included, is
+driven by a BUFx2_ASAP7_75t_L, the buffer that the flow puts at every port,
+with a drive of 2. Every output is loaded with 4 fF, about one ASAP7 gate
+input (0.6) and 20 of M4 or M5 (0.17 per um), which is the load that a
+quadrant pin sees at the top and a short route to a tile. The views of the
+quadrant are written without the driving cell.
+
+8.3 Top budgets
+---------------
+
+The top's external delays are the specification's, counted from the mean
+clock arrival. They are listed below.
+
+==================================  ========  ==========  =======
+Ports                               Clock     func        shift
+==================================  ========  ==========  =======
+``tile_*``, output                  clk       350         350
+``switch_*``, input                 clk       450         450
+``axi_*``, input and output         clk       550         550
+``ring_in_*``, ``ring_out_*``       ring_clk  4000        4000
+core scan chains 0, 2, 4, 6, 8      clk       150         4000
+ring scan chains 1, 3, 5, 7, 9      ring_clk  4000        4000
+==================================  ========  ==========  =======
+
+In ``func`` the core chains keep 150, so that the route from the west edge to
+the far quadrant (about 430 of buffered wire) fits within the quadrant's own
+scan budget below.
+
+8.4 Quadrant budgets
+--------------------
+
+The quadrant's budgets are derived from the top's floorplan. They are listed
+below, with the top's share that each covers.
+
+==================================  ========  ==========  ==========  =============================================
+Ports                               Clock     func        shift       Top's share
+==================================  ========  ==========  ==========  =============================================
+link and command inputs, ``rst_n``  clk       200         200         spine register clock to output (about 75),
+                                                                      20 of route and a buffer (about 45), trunk
+                                                                      tap skew (10), the rest for the quadrant's
+                                                                      own skew
+``link_credit``, ``link_done``      clk       200         200         route to the spine register and a buffer
+                                                                      (about 45), its setup (about 36), tap skew
+tile outputs                        clk       400         400         the specification's 350, the top's port
+                                                                      buffer (about 45) and 2.16 of wire
+``ring_in_*``, ``ring_rst_n``       ring_clk  5500        5500        the neighbour's output half (5000) and 500
+                                                                      for the channel hop and ring clock skew
+``ring_out_*``                      ring_clk  5000        5000        half of the 10000 ring period
+``scan_in[0]``, ``scan_out[0]``     clk       500         4500        top port budget (150 or 4000) and the route
+                                                                      from the west edge (about 300)
+``scan_in[1]``, ``scan_out[1]``     ring_clk  5500, 5000  4500        as the ring in ``func``, as the core chain in
+                                                                      ``shift``
+==================================  ========  ==========  ==========  =============================================
+
+The ring budgets add up to more than the period (5000 + 5500), so that two
+neighbours that each meet their own budget also meet the hop between them.
+
+8.5 Exceptions
+--------------
+
+The exceptions and their reasons are listed below.
+
+==============================================  ==========================================
+Exception                                       Reason
+==============================================  ==========================================
+``set_case_analysis`` on ``scan_en``            selects the mode
+``set_max_delay 1000 -ignore_clock_latency``    the ring nodes' crossings: toggles pass
+between ``ring_clk`` and ``clk``, both ways     two-flop synchronizers and data is held
+                                                stable, so each crossing is bounded to one
+                                                core period
+``set_false_path -hold`` between the clocks     the clocks have no phase relation
+``set_max_delay 1000`` and                      top only: asynchronous assertion of the
+``set_false_path -hold`` from ``rst_n`` and     reset synchronizers
+``ring_rst_n``
+==============================================  ==========================================
+
+9. Checks
+=========
+
+The flow stops on each fault listed below, and prints it on a line that starts
+with ``FLOW-CHECK``. ``make flow-checks`` applies each fault input of
+``tests/cases`` to the quadrant's floorplan and requires its check to fail
+with the message named.
+
+=======================  ===================================  ===========================
+Check                    Fault                                Fault input
+=======================  ===================================  ===========================
+constraint matches       an SDC pattern matches no object     ``sdc_missing_port.sdc``
+nothing
+unconstrained endpoint   an endpoint has no timing check      ``sdc_unconstrained.sdc``
+illegal macro            outside the core                     ``macro_outside_core.tcl``
+                         off its grid                         ``macro_off_grid.tcl``
+                         overlapping                          ``macro_overlap.tcl``
+                         wrong orientation                    ``macro_rotated.tcl``
+unconnected supply       a macro that the grid does not reach ``supply_unconnected.tcl``
+=======================  ===================================  ===========================
+
+OpenSTA's ``check_setup`` does not count an output port that has no delay, so
+the check also counts the endpoints of the unconstrained path group, less the
+register clock pins. The check is made in ``func`` only, because the kit's
+ICG passes no edge in OpenSTA while SE is held at 1, which leaves the gated
+registers untimed in ``shift``. Until the scan chains are stitched, the top
+lists the quadrants' scan inputs and its own scan outputs as waiting, and the
+check fails once a listed pattern has no unconstrained endpoint left.
+
+10. Views of the quadrant
+=========================
+
+The quadrant's LEF and its Liberty at SS, TT and FF are written from the
+placed database, each corner in its own session, with the SDC read without a
+driving cell. The Liberty writer gives every bus bit a pin of its own with
+escaped brackets, and the LEF writer escapes them too, so the flow gathers
+the bits into bus groups and takes the escapes out. The views come from a
+database without a clock tree, so their clock-tree arcs are estimates and the
+top's timing across the quadrant pins means little until the views are
+written from the tree-built database.

@@ -1,0 +1,182 @@
+# ============================================================================
+# flow.mk  Implementation targets of both levels through placement
+# ============================================================================
+
+FLOW_THREADS ?= 8
+PYTHON       ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+OPENROAD     ?= openroad
+YOSYS        ?= yosys
+
+SETUP_DIR    := build/setup
+SETUP        := $(SETUP_DIR)/setup.tcl
+QUADRANT     := build/mossbank_quadrant
+TOP          := build/mossbank
+CORNERS      := SS TT FF
+
+# Sources as listed in each level's design file
+design_files  = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+QUADRANT_SOURCES ?= $(call design_files,designs/mossbank_quadrant.json)
+TOP_SOURCES      ?= $(call design_files,designs/mossbank.json)
+
+FLOW_LIBRARY := flow/lib/common.tcl flow/lib/checks.tcl
+
+.PHONY: setup quadrant-synth quadrant-floorplan quadrant-place quadrant-abstract \
+        top-synth top-floorplan top-place flow-outline flow-checks flow-force
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+
+# A stamp holds the hash of its inputs and is rewritten only when that hash
+# changes, so a stage reruns on new content whatever the file dates are.
+define content_stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(sort $(filter-out flow-force,$^)) | sha256sum | cut -d' ' -f1 > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+# One logged tool run: $(call run_logged,LEVEL,STAGE,COMMAND)
+define run_logged
+	@mkdir -p $(1)/logs
+	@echo "flow: $(2) of $(notdir $(1)), log in $(1)/logs/$(2).log"
+	@start=$$(date +%s); \
+	set -o pipefail; \
+	$(3) 2>&1 | tee $(1)/logs/$(2).log > /dev/null || { echo "flow: $(2) failed, see $(1)/logs/$(2).log"; tail -20 $(1)/logs/$(2).log; exit 1; }; \
+	echo "flow: $(2) took $$(( $$(date +%s) - start )) s" | tee -a $(1)/logs/$(2).log
+endef
+
+flow_environment = FLOW_SETUP=$(SETUP) FLOW_THREADS=$(FLOW_THREADS)
+
+# ============================================================================
+# Set-up
+# ============================================================================
+
+setup: $(SETUP)
+
+$(SETUP_DIR)/inputs.stamp: flow/lib/make_setup.tcl flow-force
+	$(content_stamp)
+
+$(SETUP): $(SETUP_DIR)/inputs.stamp
+	$(call run_logged,$(SETUP_DIR),setup,tclsh flow/lib/make_setup.tcl $(SETUP_DIR))
+
+# ============================================================================
+# Quadrant
+# ============================================================================
+
+quadrant-synth:     $(QUADRANT)/synth.v
+quadrant-floorplan: $(QUADRANT)/floorplan.odb
+quadrant-place:     $(QUADRANT)/place.odb
+quadrant-abstract:  $(QUADRANT)/abstract/mossbank_quadrant.lef \
+                    $(foreach corner,$(CORNERS),$(QUADRANT)/abstract/mossbank_quadrant_$(corner).lib)
+
+$(QUADRANT)/synth.stamp: $(QUADRANT_SOURCES) flow/lib/synth.tcl flow/mossbank_quadrant/setup.tcl flow-force
+	$(content_stamp)
+
+$(QUADRANT)/synth.v: $(QUADRANT)/synth.stamp $(SETUP)
+	$(call run_logged,$(QUADRANT),synth,env $(flow_environment) FLOW_BLOCK=mossbank_quadrant \
+	  FLOW_OUTPUT=$(QUADRANT) FLOW_SOURCES="$(QUADRANT_SOURCES)" $(YOSYS) -c flow/lib/synth.tcl)
+
+$(QUADRANT)/floorplan.stamp: $(FLOW_LIBRARY) flow/lib/floorplan.tcl flow/lib/scan.tcl \
+    flow/mossbank_quadrant/setup.tcl flow/mossbank_quadrant/floorplan.tcl flow/mossbank_quadrant/power.tcl \
+    constraints/mossbank_quadrant_func.sdc flow-force
+	$(content_stamp)
+
+$(QUADRANT)/floorplan.odb: $(QUADRANT)/floorplan.stamp $(QUADRANT)/synth.v
+	$(call run_logged,$(QUADRANT),floorplan,env $(flow_environment) FLOW_BLOCK=mossbank_quadrant \
+	  FLOW_OUTPUT=$(QUADRANT) $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/lib/floorplan.tcl)
+
+$(QUADRANT)/place.stamp: $(FLOW_LIBRARY) flow/lib/place.tcl flow/mossbank_quadrant/setup.tcl \
+    constraints/mossbank_quadrant_func.sdc flow-force
+	$(content_stamp)
+
+$(QUADRANT)/place.odb: $(QUADRANT)/place.stamp $(QUADRANT)/floorplan.odb
+	$(call run_logged,$(QUADRANT),place,env $(flow_environment) FLOW_BLOCK=mossbank_quadrant \
+	  FLOW_OUTPUT=$(QUADRANT) $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/lib/place.tcl)
+
+$(QUADRANT)/abstract.stamp: $(FLOW_LIBRARY) flow/lib/abstract.tcl constraints/mossbank_quadrant_func.sdc flow-force
+	$(content_stamp)
+
+# Each corner's view is written in a session of its own, because with several
+# corners loaded every view would get the slow corner's clock-to-output.
+$(QUADRANT)/abstract/mossbank_quadrant_%.lib: $(QUADRANT)/abstract.stamp $(QUADRANT)/place.odb
+	$(call run_logged,$(QUADRANT),abstract_$*,env $(flow_environment) FLOW_BLOCK=mossbank_quadrant \
+	  FLOW_OUTPUT=$(QUADRANT) FLOW_CORNER=$* $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/lib/abstract.tcl)
+
+$(QUADRANT)/abstract/mossbank_quadrant.lef: $(QUADRANT)/abstract.stamp $(QUADRANT)/place.odb
+	$(call run_logged,$(QUADRANT),abstract_lef,env $(flow_environment) FLOW_BLOCK=mossbank_quadrant \
+	  FLOW_OUTPUT=$(QUADRANT) FLOW_CORNER=LEF $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/lib/abstract.tcl)
+
+# ============================================================================
+# Top
+# ============================================================================
+
+top-synth:     $(TOP)/synth.v
+top-floorplan: $(TOP)/floorplan.odb
+top-place:     $(TOP)/place.odb
+
+QUADRANT_VIEWS := $(QUADRANT)/abstract/mossbank_quadrant.lef \
+                  $(foreach corner,$(CORNERS),$(QUADRANT)/abstract/mossbank_quadrant_$(corner).lib)
+
+$(TOP)/synth.stamp: $(TOP_SOURCES) flow/lib/synth.tcl flow/mossbank/setup.tcl flow-force
+	$(content_stamp)
+
+$(TOP)/synth.v: $(TOP)/synth.stamp $(SETUP)
+	$(call run_logged,$(TOP),synth,env $(flow_environment) FLOW_BLOCK=mossbank \
+	  FLOW_OUTPUT=$(TOP) FLOW_SOURCES="$(TOP_SOURCES)" $(YOSYS) -c flow/lib/synth.tcl)
+
+$(TOP)/floorplan.stamp: $(FLOW_LIBRARY) flow/lib/floorplan.tcl flow/lib/scan.tcl \
+    flow/mossbank/setup.tcl flow/mossbank/floorplan.tcl flow/mossbank/power.tcl \
+    constraints/mossbank_func.sdc flow-force
+	$(content_stamp)
+
+$(TOP)/floorplan.odb: $(TOP)/floorplan.stamp $(TOP)/synth.v $(QUADRANT_VIEWS)
+	$(call run_logged,$(TOP),floorplan,env $(flow_environment) FLOW_BLOCK=mossbank \
+	  FLOW_OUTPUT=$(TOP) $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/lib/floorplan.tcl)
+
+$(TOP)/place.stamp: $(FLOW_LIBRARY) flow/lib/place.tcl flow/mossbank/setup.tcl \
+    constraints/mossbank_func.sdc flow-force
+	$(content_stamp)
+
+$(TOP)/place.odb: $(TOP)/place.stamp $(TOP)/floorplan.odb
+	$(call run_logged,$(TOP),place,env $(flow_environment) FLOW_BLOCK=mossbank \
+	  FLOW_OUTPUT=$(TOP) $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/lib/place.tcl)
+
+# ============================================================================
+# Outline
+# ============================================================================
+
+# Sizes of both levels from the two syntheses, for the setup files
+flow-outline: $(QUADRANT)/synth.v $(TOP)/synth.v
+	tclsh flow/lib/outline.tcl $(QUADRANT)/reports/synth_stat.txt $(TOP)/reports/synth_stat.txt
+
+# ============================================================================
+# Failure demonstrations
+# ============================================================================
+
+# Each case must stop its check with the message named beside it.
+FLOW_CASES := \
+    sdc_missing_port:matches_nothing \
+    sdc_unconstrained:unconstrained_endpoints \
+    macro_outside_core:macro_outside_core \
+    macro_off_grid:macro_off_grid \
+    macro_overlap:macro_overlap \
+    macro_rotated:macro_orientation \
+    supply_unconnected:unconnected_supply
+
+flow-checks: $(QUADRANT)/floorplan.odb
+	@mkdir -p $(QUADRANT)/logs
+	@for entry in $(FLOW_CASES); do \
+	  name=$${entry%%:*}; message=$${entry#*:}; \
+	  log=$(QUADRANT)/logs/case_$$name.log; \
+	  if env $(flow_environment) FLOW_BLOCK=mossbank_quadrant FLOW_OUTPUT=$(QUADRANT) FLOW_CASE=$$name \
+	       $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/lib/case.tcl > $$log 2>&1; then \
+	    echo "flow-checks: $$name passed, but it must fail"; \
+	  elif ! grep -q "FLOW-CHECK $$message" $$log; then \
+	    echo "flow-checks: $$name failed without '$$message', see $$log"; \
+	  else \
+	    echo "flow-checks: $$name fails as it must: $$(grep -m1 "FLOW-CHECK $$message" $$log)"; \
+	  fi; \
+	done | tee $(QUADRANT)/logs/flow-checks.log; \
+	! grep -q "must fail\|failed without" $(QUADRANT)/logs/flow-checks.log
+
+flow-force:

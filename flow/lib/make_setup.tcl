@@ -1,0 +1,430 @@
+# ============================================================================
+# make_setup.tcl  Technology set-up generated from the installed kit
+# ============================================================================
+#
+# Usage: tclsh flow/lib/make_setup.tcl OUTPUT_DIR
+# Every file written here is generated, and none of them is committed.
+
+package require Tcl 8.6
+
+if {[llength $argv] != 1} {
+    puts stderr "usage: make_setup.tcl OUTPUT_DIR"
+    exit 2
+}
+set output [file normalize [lindex $argv 0]]
+file mkdir $output
+
+foreach name {FLOW_HOME PDK_ROOT} {
+    if {![info exists ::env($name)] || ![file isdirectory $::env($name)]} {
+        puts stderr "make_setup: $name is not set to a directory"
+        exit 1
+    }
+}
+set platform [file join $::env(FLOW_HOME) platforms asap7]
+set kit      [file join $::env(PDK_ROOT) asap7]
+foreach directory [list $platform $kit] {
+    if {![file isdirectory $directory]} {
+        puts stderr "make_setup: $directory is missing"
+        exit 1
+    }
+}
+
+proc fail {message} {
+    puts stderr "make_setup: $message"
+    exit 1
+}
+
+proc read_text {path} {
+    set channel [open $path rb]
+    set data [read $channel]
+    close $channel
+    if {[file extension $path] eq ".gz"} {
+        set data [zlib gunzip $data]
+    }
+    return [encoding convertfrom utf-8 $data]
+}
+
+# Each file is written beside its place and renamed, so that a tool reading
+# the set-up never sees half a file.
+proc write_text {path text} {
+    set channel [open $path.partial w]
+    puts -nonewline $channel $text
+    close $channel
+    file rename -force $path.partial $path
+}
+
+# ============================================================================
+# Corners and flavours
+# ============================================================================
+
+set corners   {SS TT FF}
+set flavours  {LVT SLVT}
+set families  {AO INVBUF OA SEQ SIMPLE}
+set suffix(LVT)  L
+set suffix(SLVT) SL
+
+set library_dir [file join $platform lib NLDM]
+
+proc kit_liberty {family flavour corner} {
+    global library_dir
+    set found [glob -nocomplain -directory $library_dir \
+        "asap7sc7p5t_${family}_${flavour}_${corner}_nldm_2*.lib*"]
+    if {[llength $found] != 1} {
+        fail "expected one $family $flavour $corner Liberty file, found [llength $found]"
+    }
+    return [lindex $found 0]
+}
+
+# ============================================================================
+# Liberty merge
+# ============================================================================
+
+# Split the text between the library's opening brace and its first cell into
+# top-level statements, by brace depth.
+proc header_statements {text} {
+    set statements {}
+    set depth 0
+    set start 0
+    set length [string length $text]
+    for {set index 0} {$index < $length} {incr index} {
+        set char [string index $text $index]
+        if {$char eq "\{"} {
+            incr depth
+        } elseif {$char eq "\}"} {
+            incr depth -1
+            if {$depth == 0} {
+                lappend statements [string trim [string range $text $start $index]]
+                set start [expr {$index + 1}]
+            }
+        } elseif {$char eq ";" && $depth == 0} {
+            lappend statements [string trim [string range $text $start $index]]
+            set start [expr {$index + 1}]
+        }
+    }
+    return $statements
+}
+
+proc split_library {path} {
+    set text [read_text $path]
+    if {![regexp -indices {\nlibrary\s*\([^)]*\)\s*\{} $text opening]} {
+        fail "$path has no library group"
+    }
+    set body_start [expr {[lindex $opening 1] + 1}]
+    if {![regexp -indices -start $body_start {\n\s*cell\s*\(} $text first_cell]} {
+        fail "$path has no cell"
+    }
+    set cells_start [lindex $first_cell 0]
+    set closing [string last "\}" $text]
+    set header [string range $text $body_start [expr {$cells_start - 1}]]
+    regsub -all {/\*.*?\*/} $header {} header
+    set cells  [string range $text $cells_start [expr {$closing - 1}]]
+    return [list [header_statements $header] $cells]
+}
+
+proc statement_key {statement} {
+    if {[regexp {^(\w+)\s*\(\s*([^)]*?)\s*\)\s*\{} $statement -> kind name]} {
+        return "$kind $name"
+    }
+    if {[regexp {^(\w+)\s*:} $statement -> attribute]} {
+        return "attribute $attribute"
+    }
+    if {[regexp {^(\w+)\s*\(} $statement -> attribute]} {
+        return "complex [string map {" " ""} $statement]"
+    }
+    return "other $statement"
+}
+
+proc merge_corner {corner target} {
+    global flavours families
+    set header {}
+    set seen [dict create]
+    set cells {}
+    set cell_names {}
+    foreach flavour $flavours {
+        foreach family $families {
+            set path [kit_liberty $family $flavour $corner]
+            lassign [split_library $path] statements body
+            foreach statement $statements {
+                set key [statement_key $statement]
+                set unique [string match {normalized_driver_waveform *} $key]
+                if {$unique} { set key "$key [string length $statement] [string range $statement 0 200]" }
+                if {[dict exists $seen $key]} {
+                    set previous [dict get $seen $key]
+                    set templated [regexp {^(lu_table_template|power_lut_template) } $key]
+                    if {$templated && $previous ne $statement} {
+                        fail "$path redefines $key differently"
+                    }
+                    continue
+                }
+                dict set seen $key $statement
+                lappend header $statement
+            }
+            foreach {match name} [regexp -all -inline {\n\s*cell\s*\(\s*([A-Za-z0-9_]+)\s*\)} $body] {
+                lappend cell_names $name
+            }
+            lappend cells $body
+        }
+    }
+    if {[llength $cell_names] != [llength [lsort -unique $cell_names]]} {
+        fail "$corner: a cell appears in two Liberty files"
+    }
+    set text "/* Generated by flow/lib/make_setup.tcl from the ASAP7 platform views. */\n"
+    append text "library (mossbank_asap7_$corner) \{\n"
+    foreach statement $header {
+        if {[string index $statement end] eq ";" || [string index $statement end] eq "\}"} {
+            append text "  $statement\n"
+        } else {
+            append text "  $statement ;\n"
+        }
+    }
+    append text [join $cells "\n"]
+    append text "\n\}\n"
+    write_text $target $text
+    return $cell_names
+}
+
+set cells_in_corner {}
+foreach corner $corners {
+    set names [merge_corner $corner [file join $output asap7_$corner.lib]]
+    dict set cells_in_corner $corner [lsort $names]
+    puts "make_setup: asap7_$corner.lib holds [llength $names] cells"
+}
+if {[dict get $cells_in_corner SS] ne [dict get $cells_in_corner FF] ||
+    [dict get $cells_in_corner SS] ne [dict get $cells_in_corner TT]} {
+    fail "the corners do not hold the same cells"
+}
+set all_cells [dict get $cells_in_corner SS]
+
+proc matching {patterns} {
+    global all_cells
+    set found {}
+    foreach pattern $patterns {
+        set hits [lsearch -all -inline -glob $all_cells $pattern]
+        if {![llength $hits]} { fail "no kit cell matches $pattern" }
+        lappend found {*}$hits
+    }
+    return [lsort -unique $found]
+}
+
+proc require_cells {names} {
+    global all_cells
+    foreach name $names {
+        if {[lsearch -exact $all_cells $name] < 0} { fail "kit cell $name is missing" }
+    }
+    return $names
+}
+
+set lvt_lef [file join $platform lef asap7sc7p5t_28_L_1x_220121a.lef]
+set physical_cells {}
+foreach {match name} [regexp -all -inline -line {^MACRO\s+(\S+)} [read_text $lvt_lef]] {
+    lappend physical_cells $name
+}
+
+proc require_physical {names} {
+    global physical_cells
+    foreach name $names {
+        if {[lsearch -exact $physical_cells $name] < 0} { fail "kit LEF macro $name is missing" }
+    }
+    return $names
+}
+
+# ============================================================================
+# Cell lists
+# ============================================================================
+
+# The platform bars the fractional drive cells to ease congestion.
+set platform_bars {*x1p*_ASAP7* *xp*_ASAP7*}
+
+# Flops that have no scan twin, latches and falling-edge cells. The
+# asynchronous DFFASRHQNx1 stays allowed because the reset synchronizers need
+# it, and they are kept off the scan chains.
+set no_scan_twin  {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DFFLQNx*_ASAP7_75t_*
+                   SDFL*_ASAP7_75t_* DHLx*_ASAP7_75t_* DLLx*_ASAP7_75t_*}
+
+# Clock gates are instantiated by the RTL only, and scan flops come in by the
+# swap after synthesis.
+set synthesis_only {ICG*_ASAP7_75t_* SDFH*_ASAP7_75t_*}
+
+set dont_use [lsort -unique [concat \
+    [matching $platform_bars] [matching $no_scan_twin] \
+    [matching {ICG*_ASAP7_75t_*}]]]
+set synthesis_dont_use [lsort -unique [concat $dont_use \
+    [matching $synthesis_only] [matching {*_ASAP7_75t_SL}]]]
+
+set scan_map {}
+foreach strength {1 2 3} {
+    set flop [require_cells DFFHQNx${strength}_ASAP7_75t_L]
+    set twin [require_cells SDFHx${strength}_ASAP7_75t_L]
+    lappend scan_map $flop $twin
+}
+
+set hold_cells  [require_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L
+                                HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+                                BUFx2_ASAP7_75t_L}]
+set tie_low     [require_cells TIELOx1_ASAP7_75t_L]
+set tie_high    [require_cells TIEHIx1_ASAP7_75t_L]
+set tap_cell    [require_physical TAPCELL_ASAP7_75t_L]
+set port_buffer [require_cells BUFx2_ASAP7_75t_L]
+set clock_buffers [require_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
+                                  BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+                                  BUFx24_ASAP7_75t_L}]
+set clock_inverters [require_cells {INVx2_ASAP7_75t_L INVx4_ASAP7_75t_L
+                                    INVx8_ASAP7_75t_L INVx13_ASAP7_75t_L}]
+set clock_gate  [require_cells ICGx1_ASAP7_75t_L]
+set filler_cells [require_physical {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+                                 DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+                                 DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L
+                                 DECAPx10_ASAP7_75t_L}]
+
+foreach cell [concat $clock_buffers $clock_inverters] {
+    if {![string match *_ASAP7_75t_L $cell] || ![regexp {^(BUF|INV)} $cell]} {
+        fail "clock cell $cell is not an LVT buffer or inverter"
+    }
+    if {[lsearch -exact $dont_use $cell] >= 0} { fail "clock cell $cell is barred" }
+}
+
+# ============================================================================
+# Layer RC
+# ============================================================================
+
+set rc_source [file join $platform setRC.tcl]
+set layer_rows {}
+set via_rows {}
+foreach line [split [read_text $rc_source] "\n"] {
+    if {[regexp {^\s*set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line -> layer resistance capacitance]} {
+        lappend layer_rows [list $layer $resistance $capacitance platform]
+    } elseif {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> via resistance]} {
+        lappend via_rows [list $via $resistance]
+    } elseif {[regexp {^\s*set_wire_rc\s+-signal\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line -> resistance capacitance]} {
+        set signal_rc [list $resistance $capacitance]
+    }
+}
+if {[llength $layer_rows] != 7 || [llength $via_rows] != 8 || ![info exists signal_rc]} {
+    fail "$rc_source did not give M1 to M7, V1 to V8 and the signal wire"
+}
+
+# M8 and M9 carry only the top's power mesh. The platform gives them no
+# resistance, which stops the grid analysis, so the extraction rules' sheet
+# values are used and the capacitance of M7 is repeated.
+set m7_capacitance [lindex [lindex $layer_rows 6] 2]
+lappend layer_rows [list M8 8.4E-03 $m7_capacitance rcx_rules]
+lappend layer_rows [list M9 8.9E-03 $m7_capacitance rcx_rules]
+if {![file exists [file join $platform rcx_patterns.rules]]} {
+    fail "the extraction rules are missing"
+}
+
+set rc_tcl "# Generated by flow/lib/make_setup.tcl from $rc_source\n"
+append rc_tcl "# Resistance in kohm/um, capacitance in fF/um\n"
+set rc_table [format "%-6s %-14s %-14s %s\n" layer kohm_per_um ff_per_um source]
+foreach row $layer_rows {
+    lassign $row layer resistance capacitance origin
+    append rc_tcl [format "set_layer_rc -layer %-3s -resistance %-12s -capacitance %s\n" \
+        $layer $resistance $capacitance]
+    append rc_table [format "%-6s %-14s %-14s %s\n" $layer $resistance $capacitance $origin]
+}
+foreach row $via_rows {
+    lassign $row via resistance
+    append rc_tcl [format "set_layer_rc -via %-3s -resistance %s\n" $via $resistance]
+    append rc_table [format "%-6s %-14s %-14s %s\n" $via $resistance - platform]
+}
+write_text [file join $output layer_rc.tcl] $rc_tcl
+write_text [file join $output layer_rc.txt] $rc_table
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+set macros {fakeram_256x128 fakeram7_256x256}
+foreach macro $macros {
+    foreach kind {lef lib} directory {lef lib/NLDM} {
+        set path [file join $platform $directory $macro.$kind]
+        if {![file exists $path]} { fail "$path is missing" }
+        dict set macro_views $macro $kind $path
+    }
+}
+
+# ============================================================================
+# Set-up file
+# ============================================================================
+
+proc tcl_list {name values} {
+    set text "set setup($name) \{\n"
+    foreach value $values { append text "    $value\n" }
+    append text "\}\n"
+    return $text
+}
+
+set lefs [list [file join $platform lef asap7sc7p5t_28_L_1x_220121a.lef] \
+               [file join $platform lef asap7sc7p5t_28_SL_1x_220121a.lef]]
+set tech_lef [file join $platform lef asap7_tech_1x_201209.lef]
+foreach path [concat $lefs [list $tech_lef]] {
+    if {![file exists $path]} { fail "$path is missing" }
+}
+
+set text "# Generated by flow/lib/make_setup.tcl from $platform and $kit\n\n"
+append text "# Kit\n"
+append text "set setup(platform)     $platform\n"
+append text "set setup(kit)          $kit\n"
+append text "set setup(tech_lef)     $tech_lef\n"
+append text [tcl_list cell_lefs $lefs]
+append text "set setup(site)         asap7sc7p5t\n"
+append text "set setup(tracks)       [file join $platform openRoad make_tracks.tcl]\n"
+append text "set setup(rcx_rules)    [file join $platform rcx_patterns.rules]\n"
+append text "set setup(layer_rc)     [file join $output layer_rc.tcl]\n"
+append text "set setup(gds)          [list [list [file join $platform gds asap7sc7p5t_28_L_220121a.gds] [file join $platform gds asap7sc7p5t_28_SL_220121a.gds]]]\n\n"
+
+append text "# Corners\n"
+append text "set setup(corners)      {SS TT FF}\n"
+append text "set setup(slow)         SS\n"
+append text "set setup(typical)      TT\n"
+append text "set setup(fast)         FF\n"
+foreach corner $corners {
+    append text "set setup(lib,$corner)       [file join $output asap7_$corner.lib]\n"
+}
+append text "\n# Macros, typical view only\n"
+dict for {macro views} $macro_views {
+    append text "set setup(lef,$macro) [dict get $views lef]\n"
+    append text "set setup(lib,$macro) [dict get $views lib]\n"
+}
+append text "set setup(macros)       [list $macros]\n\n"
+
+append text "# Cell lists\n"
+append text [tcl_list dont_use $dont_use]
+append text [tcl_list synthesis_dont_use $synthesis_dont_use]
+append text "set setup(scan_map)     [list $scan_map]\n"
+append text [tcl_list hold_cells $hold_cells]
+append text "set setup(tie_low)      {$tie_low L}\n"
+append text "set setup(tie_high)     {$tie_high H}\n"
+append text "set setup(tap_cell)     $tap_cell\n"
+append text "set setup(port_buffer)  $port_buffer\n"
+append text [tcl_list clock_buffers $clock_buffers]
+append text "set setup(clock_root)   BUFx24_ASAP7_75t_L\n"
+append text [tcl_list clock_inverters $clock_inverters]
+append text "set setup(clock_gate)   $clock_gate\n"
+append text [tcl_list filler_cells $filler_cells]
+append text "\n# Threshold flavours\n"
+append text "set setup(lvt_pattern)  *_ASAP7_75t_L\n"
+append text "set setup(slvt_pattern) *_ASAP7_75t_SL\n"
+append text "set setup(slvt_limit)   0.25\n\n"
+
+append text "# Setup margins by stage, ps\n"
+append text "set setup(margin,synthesis)  150\n"
+append text "set setup(margin,placement)  60\n"
+append text "set setup(margin,clock)      30\n"
+append text "set setup(margin,route)      10\n"
+append text "set setup(margin,hold)       20\n\n"
+
+append text "# Wire estimates\n"
+append text "set setup(signal_rc)    {$signal_rc}\n"
+write_text [file join $output setup.tcl] $text
+
+set summary "Generated by flow/lib/make_setup.tcl\n\n"
+append summary [format "%-22s %s\n" "corners" $corners]
+append summary [format "%-22s %d\n" "cells per corner" [llength $all_cells]]
+append summary [format "%-22s %d\n" "dont_use" [llength $dont_use]]
+append summary [format "%-22s %d\n" "synthesis dont_use" [llength $synthesis_dont_use]]
+append summary [format "%-22s %s\n" "hold cells" [join $hold_cells]]
+append summary [format "%-22s %s\n" "clock cells" [join [concat $clock_buffers $clock_inverters]]]
+append summary "\n$rc_table"
+write_text [file join $output summary.txt] $summary
+puts "make_setup: wrote [file join $output setup.tcl]"

@@ -1,0 +1,65 @@
+# ============================================================================
+# setup.tcl  Top-level settings by stage
+# ============================================================================
+
+set block(name)               mossbank
+set block(sdc,func)           constraints/mossbank_func.sdc
+set block(sdc,shift)          constraints/mossbank_shift.sdc
+set block(period)             1000
+set block(setup_uncertainty)  30
+set block(output_load)        4
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+set block(black_boxes)        {mossbank_quadrant}
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+set block(scan_enable)        scan_en
+set block(unscanned_modules)  {mossbank_synchronizer mossbank_reset_synchronizer}
+# Until the chains are stitched the quadrant's scan pins connect to nothing
+# inside it, so the paths through them have no check.
+set block(unchecked_endpoints) {scan_out* u_quadrant*/scan_in*}
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Core of 1191 x 0.432 um by 79 x 2.16 um, a 3:1 rectangle on the site, row
+# and M5 track grids. The margin of 2.16 um keeps the quadrants on their grid.
+set block(core_width)         514.512
+set block(core_height)        170.64
+set block(core_margin)        2.160
+
+# Quadrants along the north edge under a strip for the tile port buffers,
+# the spine under them
+set block(port_strip)         2.16
+set block(quadrant_channel)   3.024
+set block(macro_halo)         1.08
+
+set block(macro_masters)      {fakeram7_256x256}
+set block(hard_blocks)        {mossbank_quadrant}
+set block(macro_count)        6
+set block(macro_orientations) {R0 MY}
+# Quadrant grid: the site and the M5 track in x, the row and the M4 track
+# in y, so that every copy keeps its rows and pins on the top's grids
+set block(macro_grid)         {fakeram7_256x256 {0.054 0.048} mossbank_quadrant {0.432 2.16}}
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+set block(pin_layer)          M9
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+set block(signal_layers)      M2-M7
+set block(clock_layers)       M5-M7
+set block(clock_rc_layer)     M7
+set block(place_density)      0.60

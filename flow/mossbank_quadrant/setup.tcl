@@ -1,0 +1,64 @@
+# ============================================================================
+# setup.tcl  Quadrant partition settings by stage
+# ============================================================================
+
+set block(name)               mossbank_quadrant
+set block(sdc,func)           constraints/mossbank_quadrant_func.sdc
+set block(sdc,shift)          constraints/mossbank_quadrant_shift.sdc
+set block(period)             1000
+set block(setup_uncertainty)  30
+set block(output_load)        4
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+set block(black_boxes)        {}
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+set block(scan_enable)        scan_en
+# Both stages of every synchronizer stay off the chains.
+set block(unscanned_modules)  {mossbank_synchronizer mossbank_reset_synchronizer}
+set block(unchecked_endpoints) {}
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Core of 236 x 0.432 um by 72 x 2.16 um, so that the outline sits on the
+# site, row and M5 track grids. The margin keeps the edge pins clear of the
+# rails.
+set block(core_width)         101.952
+set block(core_height)        155.520
+set block(core_margin)        1.080
+
+# Bands from south to north
+set block(link_band)          15.12
+set block(bank_band)          84.00
+set block(macro_halo)         1.08
+
+set block(macro_masters)      {fakeram_256x128}
+set block(macro_count)        4
+set block(macro_orientations) {R0 MY}
+# SRAM grid: the site in x, and in y the M4 tracks that its pin stubs
+# (0.288 um apart) must sit on
+set block(macro_grid)         {fakeram_256x128 {0.054 0.048}}
+set block(hard_blocks)        {}
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+set block(pin_layer)          M6
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+set block(signal_layers)      M2-M5
+set block(clock_layers)       M4-M5
+set block(clock_rc_layer)     M5
+set block(place_density)      0.62
