@@ -9,7 +9,8 @@ Mossbank-CCU Interface Specification
 Mossbank-CCU feeds one 8x8 tile array with configuration contexts. This
 document gives what is seen at the ports and in the ring registers of both
 levels, fully enough to verify the block from its ports. Widths are given for
-``ROW_BRANCHES`` = 4, the value in ``mossbank_pkg``.
+``ROW_BRANCHES`` = 2, the value in ``mossbank_pkg``, with each branch
+serving two banks (8 tiles).
 
 1. Conventions
 ==============
@@ -89,10 +90,10 @@ ring_in_valid             in     1       ring frame word valid
 ring_in_data              in     16      ring frame word
 ring_out_valid            out    1
 ring_out_data             out    16
-tile_data                 out    1920    16 branches of 120 bits
-tile_select               out    32      16 branches of 2 bits
-tile_write                out    16      shadow write strobe, one per branch
-tile_swap                 out    16      swap strobe, one per branch
+tile_data                 out    960     8 branches of 120 bits
+tile_select               out    24      8 branches of 3 bits
+tile_write                out    8       shadow write strobe, one per branch
+tile_swap                 out    8       swap strobe, one per branch
 ========================  =====  ======  ===================================
 
 Scan chain k of the top is assigned as follows: chains 2q and 2q + 1 are the
@@ -128,10 +129,10 @@ ring_in_valid             in     1
 ring_in_data              in     16
 ring_out_valid            out    1
 ring_out_data             out    16
-tile_data                 out    480     4 branches of 120 bits
-tile_select               out    8
-tile_write                out    4
-tile_swap                 out    4
+tile_data                 out    240     2 branches of 120 bits
+tile_select               out    6
+tile_write                out    2
+tile_swap                 out    2
 ========================  =====  ======  ===================================
 
 4. Context images
@@ -261,7 +262,7 @@ commands sampled ``BRANCH_TILES`` cycles apart are therefore both taken.
 A swap command raises ``tile_swap`` at every branch of every quadrant for one
 cycle, after edge n + 4 for a command sampled at edge n (latency 5). It is never
 delayed or dropped. When the swap is sampled fewer than 4 + ``BRANCH_TILES``
-cycles after the last issued stage was sampled (8 cycles for 4 branches), or
+cycles after the last issued stage was sampled (12 cycles for 2 branches), or
 while a stage waits, ``tile_swap`` does not follow the last ``tile_write``, and
 bit 0 of ``FLAGS`` is set. The rule is applied at the command unit: the flag
 is set when the swap reaches it fewer than 4 + ``BRANCH_TILES`` cycles after the

@@ -29,10 +29,10 @@ set block(unchecked_endpoints) {scan_out* u_quadrant*/scan_in*}
 # Floorplan
 # ============================================================================
 
-# Core of 1191 x 0.432 um by 79 x 2.16 um, a 3:1 rectangle on the site, row
+# Core of 1101 x 0.432 um by 73 x 2.16 um, a 3:1 rectangle on the site, row
 # and M5 track grids. The margin of 2.16 um keeps the quadrants on their grid.
-set block(core_width)         514.512
-set block(core_height)        170.64
+set block(core_width)         475.632
+set block(core_height)        157.680
 set block(core_margin)        2.160
 
 # Quadrants along the north edge under a strip for the tile port buffers,

@@ -28,11 +28,11 @@ set block(unchecked_endpoints) {}
 # Floorplan
 # ============================================================================
 
-# Core of 236 x 0.432 um by 72 x 2.16 um, so that the outline sits on the
+# Core of 214 x 0.432 um by 66 x 2.16 um, so that the outline sits on the
 # site, row and M5 track grids. The margin keeps the edge pins clear of the
 # rails.
-set block(core_width)         101.952
-set block(core_height)        155.520
+set block(core_width)         92.448
+set block(core_height)        142.560
 set block(core_margin)        1.080
 
 # Bands from south to north
