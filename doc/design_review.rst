@@ -13,7 +13,9 @@ The plan was worked through concrete cases of operation, limits, errors,
 resets and budgets, and each finding below has its failing case. The plan and
 the Mossbank-CCU Specification have been fixed for every finding that shows a
 fix. Runs that have not happened yet are named as planned. Testbench runs are
-named by their ``+test`` value.
+named by their ``+test`` value, and model runs by their name in the
+Mossbank-CCU Protocol Models. The change from four to two row branches after
+the first synthesis was reviewed in the same way (section 1.5).
 
 1.1 First reading
 -----------------
@@ -64,8 +66,9 @@ The findings of the first reading are listed below.
        cycles, raises ``tile_swap`` before the writes of tiles 2 and 3,
        because the stage's own latency was left out.
      - The specification gives the stage latency (9 cycles) and the least
-       stage-to-swap spacing (4 + ``BRANCH_TILES``, 8 cycles).
-     - ``switch`` (a swap at the least spacing, and one cycle earlier with
+       stage-to-swap spacing (4 + ``BRANCH_TILES``, 12 cycles with two
+       branches).
+     - ``switch`` (a swap 12 cycles after a stage, and one cycle earlier with
        ``FLAGS[0]`` set)
    * - DR-5
      - medium
@@ -111,7 +114,8 @@ The findings of the first reading are listed below.
      - Channels between quadrants only as wide as the grid and ring need,
        pair channels with only the bank interface, codecs and merge in the
        north band, buses over the SRAMs on M5, and ``ROW_BRANCHES`` = 2 as
-       the fallback.
+       the fallback. Two branches were later chosen for size (DR-29), which
+       gives one expander for each facing pair.
      - first quadrant placement (band utilization, congestion map, layout
        picture)
    * - DR-10
@@ -168,8 +172,8 @@ The findings of a second reading of the plan are listed below.
        entry stays and the tokens of later loads are matched to it.
      - One closing record to each quadrant for an image dropped on an error
        beat.
-     - ``axi`` (an error image, then a good load of another slot and its
-       stage)
+     - ``axi`` (an AXI-error image, then a second load, each completing on
+       its own tokens), model run ``credit_plan_axi``
    * - DR-15
      - high
      - During a reset of one side, toggles that follow each other rotate and
@@ -185,15 +189,16 @@ The findings of a second reading of the plan are listed below.
        record return a second done token.
      - Closing records go only to the quadrants not yet sent their last
        record.
-     - ``images`` (a length error at record 63, then a load and stage of
-       another slot)
+     - ``images`` (a length error at quadrant 3's last record, then a second
+       load), model run ``credit_plan_length``
    * - DR-17
      - medium
      - A stage that arrives while another stage waits or is still reading is
        undefined.
      - It is dropped and counted. The command unit tracks the running stage
-       for ``BRANCH_TILES`` cycles.
-     - ``switch``
+       for ``BRANCH_TILES`` cycles from its issue.
+     - ``switch`` (stages 1 cycle apart, the second dropped, and 8 cycles
+       apart, both taken), model run ``credit_plan_stage``
    * - DR-18
      - high
      - A descriptor pushed during a core reset is acknowledged and lost.
@@ -212,8 +217,7 @@ The findings of a second reading of the plan are listed below.
 ------------------------
 
 The findings made while the specification documents were written are listed
-below. Those marked open wait for a change of the Mossbank-CCU Interface
-Specification.
+below. Those marked open are not yet settled by a run.
 
 .. list-table::
    :header-rows: 1
@@ -229,7 +233,7 @@ Specification.
      - With ``ROW_BRANCHES`` = 3, a branch would own one and a third banks,
        which the bank and branch mapping cannot serve.
      - The accepted values are 2 and 4.
-     - first synthesis, which fixes the value
+     - first synthesis (R01 and R02), which set 2
    * - DR-21
      - medium
      - The plan resends every configuration register after either reset. After
@@ -244,8 +248,9 @@ Specification.
      - medium
      - The plan puts the top's clock trunk on M7, which is a vertical layer in
        ASAP7, while the trunk runs east to west along the spine.
-     - The trunk runs on M6 with double width and spacing, with drops to the
-       quadrant clock pins on M5.
+     - Open. The first version of the top's tree routes on M5 to M7 and
+       estimates its wires on M7. The layer of the east-west run is to be
+       checked, and moved to M6 if needed, in the first top clock tree run.
      - top clock tree run
    * - DR-23
      - medium
@@ -254,37 +259,117 @@ Specification.
        cycles after the stage was sampled and no stage waits, so
        ``FLAGS[0]`` stays clear although ``tile_swap`` comes before the last
        ``tile_write``.
-     - Open. The spacing is to be counted from the stage's issue: the flag is
-       set when the swap reaches the command unit fewer than
-       4 + ``BRANCH_TILES`` cycles after the last stage was issued.
-     - ``switch`` (a swap a few cycles after a waiting stage is issued)
+     - The spacing is counted from the stage's issue, which for a waiting
+       stage is its release: the flag is set when the swap reaches the
+       command unit fewer than 4 + ``BRANCH_TILES`` cycles after it.
+     - ``switch`` (a stage of a busy slot, then a swap 12 cycles after it is
+       sampled, ``FLAGS[0]`` set), model run ``credit_swap_sampled``
    * - DR-24
      - medium
      - A push taken by the top node in the first ring cycles after ``rst_n``
        is asserted, before the core reset has passed the ring-side
        synchronizer, is answered without the refused bit and then lost when
        the crossing is cleared. It is neither queued nor counted.
-     - Open. The refusal is to start in the ring cycle in which the ring
-       domain sees the core reset, at most 3 ``ring_clk`` cycles after
-       ``rst_n`` is asserted. A push taken before it is answered as taken and
-       performed once or not at all.
+     - The refusal starts in the ring cycle in which the ring domain sees
+       the core reset. A push taken in the first 3 ring cycles of a core
+       reset is answered as taken and performed once or not at all, which the
+       specification states.
      - ``core_reset`` (pushes in each ring cycle around the assertion)
    * - DR-25
      - low
      - No bound is given for the refresh of the status copies, so a test
        that reads a counter after an event cannot tell a late refresh from a
        missed count.
-     - Open. A bound in ``ring_clk`` cycles is to be stated once the ring
-       node's handshake is built.
+     - A copy is at most 6 ring cycles and 4 ``clk`` cycles older than the
+       core's value. The error counters add two cycles, since the per-cycle
+       sum is registered first.
      - ``ring``
    * - DR-26
      - low
-     - Two records that name one bank word come from two images, with the
-       other three records of that tile row between them. An expander that
-       holds at most four records never meets a queued write to the word it
-       reads, so no testbench run reaches the bypass.
+     - Two records that name one bank word come from two images, and the
+       first image's ``last`` record, or its closing record, waits at the
+       FIFO head until every branch has drained. The first write is then in
+       the SRAM before the second record enters its expander, so no run from
+       the top's ports reaches the bypass.
      - None in the design, since the bypass keeps the read-modify-write order
-       safe at any depth. The bypass is proved in the expander pipeline model,
-       and the coverage report excludes it with this reason if no run reaches
-       it.
-     - expander pipeline model, testbench coverage
+       safe at any depth. The bypass is checked by the expander pipeline
+       model and reached by a test at the quadrant's own ports. The coverage
+       report of the top-level runs excludes it with this reason.
+     - expander pipeline model, quadrant port test (planned), ``images`` (a
+       length error after a bank's first record, then a load based on that
+       slot)
+
+1.4 Findings of the models
+--------------------------
+
+The protocol models found the cases below under earlier or broken rules.
+Their other counterexamples belong to DR-14, DR-16, DR-17, DR-23 and DR-26.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 33 32 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-27
+     - high
+     - A core reset that reaches the top one cycle before the quadrants
+       restores 4 credits while records still sit in the quadrant FIFOs,
+       which then overflow. One that reaches the quadrants alone loses
+       records and credits, and the loads in flight never complete.
+     - The core reset passes registers of the same depth to both levels, so
+       all core logic leaves reset at the same edge. A slot whose load is cut
+       short holds a mix of old and new words, which the specification
+       states.
+     - ``core_reset`` (a core reset in mid-traffic, then new loads complete),
+       model runs ``credit_top_reset`` and ``credit_quadrant_reset``
+   * - DR-28
+     - high
+     - A write queue entry freed as soon as its write is granted is lost to
+       a younger record whose base read the SRAM sampled one edge before the
+       write, so the younger record merges onto the old word.
+     - An entry stays in the queue until two edges after its grant, and the
+       bypass takes the newest entry in any state.
+     - model run ``expander_no_retain``, ``images`` (a length error after a
+       bank's first record, then a load based on that slot)
+
+1.5 Change to two row branches
+------------------------------
+
+The first synthesis gave 124,181 cells in all at four branches and 82,646 at
+two, so ``ROW_BRANCHES`` was set to 2, nearer the specification's 101,000. The
+findings of the review of that change are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 33 32 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-29
+     - medium
+     - A host that keeps the plan's spacing sends a swap 8 cycles after a
+       stage. With two branches the last ``tile_write`` is high after edge
+       n + 15, so ``tile_swap`` (after n + 12) does not follow the writes of
+       tiles 4 to 7 of every branch.
+     - The least spacing is 4 + ``BRANCH_TILES`` = 12 cycles, and the
+       stage-drop window is 8 cycles. The specification, the interface and
+       the integration notes give the two-branch figures.
+     - ``switch`` (a swap 12 cycles after a stage, and 11 cycles after with
+       ``FLAGS[0]`` set)
+   * - DR-30
+     - medium
+     - A branch owns two banks but one decoder. A stage read of bank 1 and a
+       base read of bank 0 issued in the same cycle return two words to that
+       decoder in the same cycle, and one is lost.
+     - The two banks act as one port toward the expander: a stage read due
+       in either bank stalls the branch, so at most one word returns a
+       cycle.
+     - expander pipeline model (one port with the bank bit as the top
+       address bit), ``workload`` (stages during loads)

@@ -22,7 +22,8 @@ the netlist, SPEF and the SDC of each mode.
 2. Ports by edge
 ================
 
-The ports are listed below by edge. The widths are for ``ROW_BRANCHES`` = 4.
+The ports are listed below by edge. The block has two row branches in each
+quadrant, 8 in all.
 Each budget is an external delay counted from the mean clock arrival at the
 block's port registers: an input budget is the time that the chip uses before
 the pin, and an output budget the time that the chip may use after the pin
@@ -37,8 +38,8 @@ until the next clock edge.
      - Mode
      - Budget
    * - north
-     - ``tile_data[1919:0]``, ``tile_select[31:0]``, ``tile_write[15:0]``,
-       ``tile_swap[15:0]``
+     - ``tile_data[959:0]``, ``tile_select[23:0]``, ``tile_write[7:0]``,
+       ``tile_swap[7:0]``
      - func
      - 350 ps out
    * - south, east part
@@ -67,10 +68,13 @@ until the next clock edge.
      - shift
      - 4 ns each way
 
-The tile pins of branch g (g = 4q + branch) stand above quadrant q, so the
+The tile pins of branch g (g = 2q + branch) stand above quadrant q, so the
 tiles of each quadrant's 4 x 4 corner of the array are fed from the part of
-the north edge above that quadrant. The pin positions follow the outline,
-which is fixed by the first synthesis.
+the north edge above that quadrant. Branch 0 of a quadrant serves its tile
+rows 0 and 1, and branch 1 its rows 2 and 3. Each branch drives 8 tiles, which
+``tile_select`` (3 bits) names as {row bit 0, tile in row}. The die is about
+480 x 162 um, from the sizing run, and the pin positions will be confirmed by
+placement.
 
 3. Clocks and resets
 ====================
@@ -168,19 +172,17 @@ stage of s sent after step 4 waits for the load.
 
 A stage of slot s is one cycle of ``switch_valid`` high with ``switch_op`` = 1
 and ``switch_context`` = s. For a stage of an idle slot, the first
-``tile_write`` comes 9 cycles after the command and the last 8 +
-``BRANCH_TILES`` cycles after it. Stages must be at least ``BRANCH_TILES``
-cycles apart (4 cycles). A stage sent while another waits, or sooner than
-that, is dropped and counted in ``STAGE_DROP_COUNT``. For a fixed latency,
-stage a slot only after its load is complete.
+``tile_write`` comes 9 cycles after the command and the last 16 cycles after
+it. Stages must be at least 8 cycles apart. A stage sent while another waits,
+or sooner than that, is dropped and counted in ``STAGE_DROP_COUNT``. For a
+fixed latency, stage a slot only after its load is complete.
 
 5.4 Swap
 --------
 
 A swap is one cycle of ``switch_valid`` high with ``switch_op`` = 2. Every
 ``tile_swap`` is high for one cycle, 5 cycles after the command. After a stage
-of an idle slot, send the swap at least 4 + ``BRANCH_TILES`` cycles (8
-cycles) after the stage. After a stage of a busy slot, send it only once a
+of an idle slot, send the swap at least 12 cycles after the stage. After a stage of a busy slot, send it only once a
 read of ``COMPLETED_COUNT`` has shown the load complete. ``FLAGS[0]`` (0x16)
 is set by a swap that came before the end of staging.
 
@@ -193,24 +195,23 @@ The error correction of quadrant q can be tested as follows: write
 then ``INJECT_ARM`` (0x08). The next codeword written to that bank carries the
 error. ``INJECT_STATUS`` (0x12) shows the injection armed, and
 ``CORRECTED_COUNT`` (0x10) and ``UNCORRECTABLE_COUNT`` (0x11) count the reads
-that find it.
+that find it. Arming again before the injection has happened changes its
+settings but still gives one injection.
 
 6. Figures to be measured
 =========================
 
 The figures below are not yet measured. They will be entered here from the
-runs named.
+runs named. ``ROW_BRANCHES`` is 2, chosen at the first synthesis of both
+levels, which gave 82,646 cells in all before scan.
 
 ==========================================  ==================================
 Figure                                      Source
 ==========================================  ==================================
-outline and pin positions                   first synthesis, floorplan
-instances of each level, ``ROW_BRANCHES``   first synthesis
+outline and pin positions                   first placement of both levels
+instances of each level after scan          placement
 insertion delay and skew of ``clk``         clock tree runs, flat script
 stage and swap latency                      testbench, ``workload`` run
-time from release until events are taken    testbench, ``reset_lengths`` run
-least spacing of event writes to one node   testbench, ``ring`` run
-refresh time of the status copies           testbench, ``ring`` run
 power at TT                                 ``workload`` activity
 static IR drop at each level                sign-off runs
 scan chain lengths                          scan stitching

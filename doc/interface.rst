@@ -73,8 +73,10 @@ switch_valid              in     1       switch command valid
 switch_op                 in     2       1 stage, 2 swap, 0 and 3 ignored
 switch_context            in     6       slot to stage
 axi_arid                  out    4       always 0
-axi_araddr                out    40      burst address, beat aligned
-axi_arlen                 out    8       beats - 1
+axi_araddr                out    40      burst address, beat aligned, not
+                                         reset, valid while ``axi_arvalid``
+axi_arlen                 out    8       beats - 1, not reset, valid while
+                                         ``axi_arvalid``
 axi_arsize                out    3       always 5 (32 bytes)
 axi_arburst               out    2       always 1 (INCR)
 axi_arvalid               out    1
@@ -85,7 +87,8 @@ axi_rdata                 in     256
 axi_rresp                 in     2       any value but 0 is an error beat
 axi_rlast                 in     1
 axi_rvalid                in     1
-axi_rready                out    1       high whenever the core is out of reset
+axi_rready                out    1       high whenever the core is out of
+                                         reset (section 8)
 ring_in_valid             in     1       ring frame word valid
 ring_in_data              in     16      ring frame word
 ring_out_valid            out    1
@@ -189,17 +192,25 @@ data           119:0      record bytes, placed at their byte positions
 =============  =========  =============================================
 
 An unchanged record has a mask of 0, a full record a mask of all ones, and a
-delta record its own mask with each delta byte moved to its byte position. The
-quadrant reads the base word unless the mask is all ones. The word written is
+delta record its own mask with each delta byte moved to its byte position.
+Data bytes outside the mask are 0 in every record. The quadrant reads the base
+word unless the mask is all ones. The word written is
 ``(base & ~m) | (data & m)``, where m expands each mask bit to its byte.
 
-Each quadrant starts with ``LINK_CREDITS`` = 4 credits after a core reset. The
-top sends a record only while it holds a credit, and the quadrant pulses
-``link_credit`` once for each record that leaves its FIFO.
+A closing record has ``last`` and ``close`` set, a tile field of 15, the
+load's target and base slots, a mask of 0 and data of 0. The quadrant ignores
+its tile field.
 
-The quadrant pulses ``link_done`` once for each record with ``last`` set, after
-that record, unless it is a closing record, and every record before it have
-been written to their banks.
+Each quadrant starts with ``LINK_CREDITS`` = 4 credits after a core reset. The
+top sends a record only while it holds a credit. The quadrant pulses
+``link_credit`` once for each record that leaves its FIFO, which a record does
+when it enters the input register of its branch's expander, or a closing
+record when it is consumed.
+
+A record with ``last`` set waits at the head of the FIFO until every branch of
+the quadrant has written all records before it. ``link_done`` then pulses once:
+after the edge at which the SRAM samples the write of that record, or, for a
+closing record, after the edge at which it leaves the FIFO.
 
 6. Operation rules
 ==================
@@ -209,17 +220,25 @@ been written to their banks.
 
 A descriptor push is accepted when its length is 1 to 256 beats, the descriptor
 queue (two entries) has room and the table of loads in flight (8 entries) has
-room. Otherwise it is refused and counted in ``REFUSED_COUNT``. From its
-acceptance until all four quadrants have returned its done token, the load is
-in flight and its target slot is busy. A load accepted while a stage of its
-target slot is already issued does not change what that stage delivers,
-because the load's first bank write comes more than 4 + ``BRANCH_TILES``
-cycles after its acceptance: its image must first be fetched and decoded.
+room. Otherwise it is refused and counted in ``REFUSED_COUNT``. A descriptor
+leaves the queue, and the occupancy in ``LOAD_STATUS``, when its fetch starts.
+Fetches run one at a time, and a fetch starts only when an image buffer is free
+and the decoder has taken the previous image.
+
+From its acceptance until all four quadrants have returned its done token, the
+load is in flight and its target slot is busy. A load accepted while a stage
+of its target slot is already issued does not change what that stage
+delivers, because the load's first bank write comes more than
+4 + ``BRANCH_TILES`` cycles after its acceptance: its image must first be
+fetched and decoded.
 
 The AXI reader splits an image into INCR bursts of at most 128 beats that never
-cross a 4 KB boundary, and issues them in address order. The image is retired
-after the rlast of every burst issued for it. It is in error if any of its beats
-was an error beat.
+cross a 4 KB boundary, and issues them in address order. ``axi_arvalid`` is low
+for at least one cycle after each AR handshake. A burst ends at the beat with
+``axi_rlast`` set, and the number of beats is not checked against
+``axi_arlen``. A beat that arrives while no fetch is active is ignored. The
+image is retired after the rlast of every burst issued for it. It is in error
+if any of its beats was an error beat.
 
 An image in error is dropped: the decoder sends one closing record (``last``
 and ``close`` set) to each of the four quadrants, so that each returns one done
@@ -231,6 +250,8 @@ A record is sent only after its checks pass. On a length error the image is
 dropped at that record: nothing from it is sent, a closing record goes to each
 quadrant that has not yet been sent its record with ``last``, the target slot's
 bit in ``PARTIAL_SLOTS`` is set, and the image is counted in ``DROPPED_COUNT``.
+``PARTIAL_SLOTS`` and both drop counters change when the image buffer is
+freed, a few cycles after the error is found.
 
 Quadrants handle records in order. The n-th done token of each quadrant belongs
 to the n-th accepted load, and a load leaves the table when all four tokens are
@@ -248,13 +269,19 @@ tiles in tile_select order, one a cycle, all branches in the same cycles.
 
 The fixed stage latency is 9 cycles: for a stage sampled at edge n on an idle
 slot, the first ``tile_write`` is high after edge n + 8 and the last after edge
-n + 7 + ``BRANCH_TILES``. The words are read from the slot, corrected and
-delivered.
+n + 7 + ``BRANCH_TILES`` (n + 15 for 2 branches). The words are read from the
+slot, corrected and delivered.
+
+``tile_select``, ``tile_write`` and ``tile_swap`` are 0 after a core reset.
+``tile_data`` is unknown from reset until the first stage. Between stages
+``tile_data`` and ``tile_select`` hold their last values.
 
 A stage command is dropped and counted in ``STAGE_DROP_COUNT`` when, at the
 cycle in which it reaches the command unit, another stage is waiting, or
-another stage was issued fewer than ``BRANCH_TILES`` cycles before. Stage
-commands sampled ``BRANCH_TILES`` cycles apart are therefore both taken.
+another stage was issued fewer than ``BRANCH_TILES`` cycles before, a waiting
+stage counting as issued when it is released. Stage commands for idle slots
+sampled ``BRANCH_TILES`` cycles apart (8 for 2 branches) are therefore both
+taken.
 
 6.3 Swap
 --------
@@ -300,13 +327,17 @@ A read with a syndrome of odd weight is corrected and counted in
 error and is counted in ``UNCORRECTABLE_COUNT``. A stage delivers the data bits
 of such a word as read. A record whose base word has a double error writes its
 merged word with check bits 0 and 1 inverted, so that it still reads as a double
-error. Every base read and every stage read is checked.
+error. Every base read and every stage read is checked, except a base read
+whose word the bypass replaces: the SRAM word there may never have been
+written, so it is neither used nor counted. A count reaches the counter two
+cycles after the read, because the sum of all branches is registered first.
 
 When ``INJECT_ARM`` is written, the next codeword that the expander writes to
 the bank named in ``INJECT_CONTROL`` has bit ``INJECT_BIT_0`` inverted, and bit
 ``INJECT_BIT_1`` too when ``INJECT_CONTROL[8]`` is set. With both bits equal,
-the two inversions cancel and the codeword is written unchanged. A second arm
-before the injection has taken place still gives one injection.
+the two inversions cancel and the codeword is written unchanged. The bank and
+bit numbers are copied at the arm. A second arm before the injection has taken
+place still gives one injection, with the settings of the second arm.
 
 7. Register ring
 ================
@@ -316,9 +347,9 @@ before the injection has taken place still gives one injection.
 
 A frame is two words on consecutive ring cycles with ``ring_in_valid`` high:
 a command word and a data word. The ring runs from ``ring_in`` through quadrant
-nodes 0 to 3 and the top node to ``ring_out``, one ring cycle a node, so that a
-frame leaves at ``ring_out`` 5 ring cycles after it entered, plus the input and
-output registers of the top.
+nodes 0 to 3 and the top node to ``ring_out``, one ring cycle a node. The top
+registers both of its ring ports, so a frame leaves at ``ring_out`` 7 ring
+cycles after it entered.
 
 The command word is given below.
 
@@ -352,8 +383,9 @@ A frame that no node takes leaves the ring unanswered.
 -------------
 
 Configuration registers live in the ring domain only. An event write carries
-the values of its node's configuration registers, taken in the ring cycle of
-the write, to the core through a request and acknowledge handshake. An event
+the values of its node's configuration registers, taken at the edge of its
+command word and so holding every configuration write of an earlier frame, to
+the core through a request and acknowledge handshake. An event
 write is refused (answered and refused set, ``RING_REFUSED_COUNT`` incremented)
 while the core is in reset or while the node's previous event is still
 crossing. An event is performed once or not at all, and never repeated. The
@@ -364,12 +396,15 @@ lost with the rest of the core state, and events are still refused for up to
 answered as taken outside these windows is performed exactly once, 4 clk cycles
 after its command word at most. An event write whose command word follows the
 previous event's command word by 3 ring cycles or more (one idle cycle between
-two event frames) is never refused while the core is out of reset.
+two event frames) is never refused while the core is out of reset. After a
+ring reset ends, an event write at the first ring edge may be refused.
 
 Every status register has a copy in the ring domain that the core refreshes
 continuously, and a read is answered from that copy. The copy is at most
 6 ring cycles and 4 clk cycles older than the core's value. While the ring
-domain sees the core in reset, the copies read 0.
+domain sees the core in reset, the copies read 0. A ring reset neither clears
+nor refreshes them, so a read just after a ring reset may return a value from
+before it.
 
 7.3 Top node registers (hop 4)
 ------------------------------
@@ -430,18 +465,22 @@ Address  Name                  Kind     Contents
 Both resets are asserted asynchronously and released through a reset
 synchronizer in their own domain. All core logic of both levels leaves reset at
 the same edge, the fifth rising ``clk`` edge at which ``rst_n`` is sampled high.
-A switch command sampled at the sixth edge or later is taken, and ``axi_arvalid``
-and ``axi_rready`` are low until then. All ring logic leaves reset at the fifth
-rising ``ring_clk`` edge at which ``ring_rst_n`` is sampled high, and a frame
-word sampled at the sixth edge or later is taken.
+A switch command sampled at the sixth edge or later is taken. ``axi_arvalid``
+and ``axi_rready`` are low until then, and ``axi_rready`` is high after the
+sixth edge, so the first beat can be taken at the seventh. All ring logic
+leaves reset at the fifth rising ``ring_clk`` edge at which ``ring_rst_n`` is
+sampled high, and a frame word sampled at the sixth edge or later is taken.
 
 A core reset alone clears the core state, the descriptor queue, the table of
 loads in flight, the link credits and all counters but ``RING_REFUSED_COUNT``.
+A slot whose load is cut short by a core reset holds a mix of old and new
+words.
 A ring reset alone clears the ring registers. Neither starts a crossing. The
 minimum length of each reset is 4 ``ring_clk`` cycles and at least 16 ``clk``
-cycles as well. The design needs 3 ring cycles (two synchronizer stages and one
-cycle for a late first sample) and one more clk cycle, so 4 ring cycles leave
-one ring cycle of margin.
+cycles as well. The design needs 3 ring cycles for a ring reset, and 3 ring
+cycles and one clk cycle for a core reset (two synchronizer stages and one
+cycle for a late first sample), so 4 ring cycles leave one ring cycle of
+margin.
 
 9. Request conflicts
 ====================
@@ -473,7 +512,8 @@ The outcomes for switch commands are given below.
        ``tile_swap``.
    * - swap, waiting stage
      - The swap fires and ``FLAGS[0]`` is set. The stage is issued later as
-       usual.
+       usual. A stage released in the cycle in which the swap reaches the
+       command unit is issued in that cycle, and both commands go out.
    * - two stages
      - The second is dropped and counted in ``STAGE_DROP_COUNT`` if, in the
        cycle in which it reaches the command unit, the first waits or was
@@ -519,8 +559,9 @@ The outcomes for descriptors, images and bank accesses are given below.
      - The read takes the newest write to the same bank word by bypass, so
        the newest write wins and loads are applied in the order of their
        acceptance.
-   * - stage read, expander access at one bank
-     - The stage read takes the bank port and the expander waits. The stage
+   * - stage read, expander access in one branch
+     - The stage read takes the bank port, and the expander of the branch
+       waits while a stage read is due in either of its banks. The stage
        latency is unchanged.
    * - two images with error beats in a row
      - Each is dropped on its own, with one closing record to each quadrant
@@ -534,8 +575,7 @@ The outcomes for descriptors, images and bank accesses are given below.
    * - arm, write in the expander pipeline
      - The injection goes into the first codeword written to the named bank
        after the arm reaches the core. For a write that is in the pipeline
-       when the arm arrives, the order is free. A second arm before the
-       injection is taken still gives one injection.
+       when the arm arrives, the order is free.
 
 A length error at record k sends closing records only to the quadrants that
 have not yet been sent their record with ``last``, as given below. In every

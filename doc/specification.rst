@@ -19,35 +19,39 @@ shadow and active words in every tile with one strobe.
 The block is built on ASAP7 and closed at 1.0 GHz at the SS corner (0.63 V,
 100 C). It has two levels: the top, ``mossbank``, and four copies of the
 hardened partition ``mossbank_quadrant`` (``u_quadrant0`` to ``u_quadrant3``).
-The ports, record formats and registers are given in the Mossbank-CCU
-Interface Specification and are not repeated here. The integration view is in
-the Mossbank-CCU Integration Notes.
+Each quadrant has two row branches (``ROW_BRANCHES`` = 2), so the array is fed
+by 8 branches of 8 tiles each. The ports, record formats and registers are
+given in the Mossbank-CCU Interface Specification and are not repeated here.
+The integration view is in the Mossbank-CCU Integration Notes.
 
 The targets of the block are listed below. Figures marked as estimates rest on
-the plan and are replaced by measured figures as the runs give them.
+the plan or on typical-only SRAM views, and are replaced by measured figures as
+the runs give them.
 
-===============================  ==========================  ==================
-Item                             Specification               Plan
-===============================  ==========================  ==================
+===============================  ==========================  ===================
+Item                             Specification               Design
+===============================  ==========================  ===================
 core clock ``clk``               1.0 GHz at SS, 5% OCV       LVT cells
 SLVT share                       at most 25% of instances    to be measured
 ring clock ``ring_clk``          100 MHz, asynchronous
-instances                        about 101,000, 18 SRAMs     38,000 unique
-                                                             (estimate)
+instances                        about 101,000, 18 SRAMs     82,646 cells at
+                                                             synthesis, 32,876
+                                                             unique
+row branches per quadrant        2 to 4                      2 (planned 4)
 swap latency                     at most 6 cycles            5 cycles
-staging time                     16 / ``ROW_BRANCHES``       4 cycles
+staging time                     16 / ``ROW_BRANCHES``       8 cycles
                                  cycles
 core clock insertion delay       at most 600 ps              575 ps (estimate)
 core clock skew, both levels     at most 100 ps              10 + 45 + 45 ps
-starting utilization             53%, 3:1 outline            480 x 160 um
-                                                             (estimate)
-channels between quadrants       at most 12 um               4 um
+starting utilization             53%, 3:1 outline            475.632 x 157.680
+                                                             um core, 53.3%
+channels between quadrants       at most 12 um               3.024 um
 static IR drop                   3% per rail                 1.5% + 1.5%
 layer RC against extraction      within 5%                   to be measured
 stage margins                    within 10 ps of sign-off    to be measured
                                  or pessimistic, 200 worst
                                  endpoints
-===============================  ==========================  ==================
+===============================  ==========================  ===================
 
 2. Operation
 ============
@@ -67,13 +71,13 @@ entries), and its target slot counts as busy until all four quadrants have
 returned the image's done token. Descriptors of 0 or more than 256 beats, and
 pushes to a full queue or table, are refused and counted.
 
-The AXI reader fetches the image into whichever image buffer is free, in INCR
-bursts of at most 128 beats that never cross a 4 KB boundary. The record
-decoder starts on an image only once its last beat is in the buffer, so an
-error beat drops the image before any record leaves the top. The decoder then
-takes one record a cycle in tile order, checks its length against its type,
-its mask and the descriptor's last beat, and sends it over the credit link of
-the tile's quadrant.
+The AXI reader fetches one image at a time into a free image buffer, in INCR
+bursts of at most 128 beats that never cross a 4 KB boundary, and retires it
+after the rlast of every burst. The record decoder starts on an image only
+once it is retired, so an error beat drops the image before any record leaves
+the top. The decoder then takes one record a cycle in tile order, checks its
+length against its type, its mask and the descriptor's last beat, and sends it
+over the credit link of the tile's quadrant.
 
 In the quadrant, the delta expander of the tile's branch reads the base word,
 corrects it, merges the record's bytes, encodes the result and writes it to the
@@ -84,18 +88,18 @@ matches the n-th token of every quadrant to the n-th accepted load.
 2.2 Stage
 ---------
 
-The switch command ``stage`` names a slot. Every branch reads its tiles from
-that slot in turn, corrects each word and writes one tile's shadow each cycle
-(``tile_data``, ``tile_select``, ``tile_write``). All branches run in the same
-cycles, so the array is staged in 16 / ``ROW_BRANCHES`` cycles, which is
-``BRANCH_TILES``. A stage of a busy slot waits until no load in flight targets
-the slot, and then has no fixed latency. Stage reads have priority over
-expander traffic at every bank.
+The switch command ``stage`` names a slot. Every branch reads its 8 tiles from
+that slot in turn, bank 0 of the branch first, corrects each word and writes
+one tile's shadow each cycle (``tile_data``, ``tile_select``, ``tile_write``).
+All 8 branches run in the same cycles, so the array is staged in
+16 / ``ROW_BRANCHES`` = 8 cycles, which is ``BRANCH_TILES``. A stage of a busy
+slot waits until no load in flight targets the slot, and then has no fixed
+latency. Stage reads have priority over expander traffic in every branch.
 
 2.3 Swap
 --------
 
-The switch command ``swap`` raises ``tile_swap`` at all 16 row branches in the
+The switch command ``swap`` raises ``tile_swap`` at all 8 row branches in the
 same cycle, a fixed 5 cycles after the command is sampled at its port. A swap
 is never delayed or dropped. A swap that comes before the last ``tile_write``
 of a stage still fires, and ``FLAGS[0]`` records it. The switch port has no
@@ -127,16 +131,16 @@ n+8   row branch register                 quadrant   stage
 
 The first ``tile_write`` is high after edge n + 8, which is a stage latency of
 9 cycles. The last ``tile_write`` of the stage is high after edge
-n + 7 + ``BRANCH_TILES``. A swap sampled at edge m raises ``tile_swap`` after
-edge m + 4, a swap latency of 5 cycles against the specification's limit of 6.
-The swap follows the last ``tile_write`` when m + 4 > n + 7 + ``BRANCH_TILES``,
-so the least spacing between a stage and a swap at the switch port is
-4 + ``BRANCH_TILES`` cycles, or 4 + 16 / ``ROW_BRANCHES``. That is 8 cycles for
-4 branches and 12 cycles for 2 branches.
+n + 7 + ``BRANCH_TILES``, which is n + 15. A swap sampled at edge m raises
+``tile_swap`` after edge m + 4, a swap latency of 5 cycles against the
+specification's limit of 6. The swap follows the last ``tile_write`` when
+m + 4 > n + 7 + ``BRANCH_TILES``, so the least spacing between a stage and a
+swap at the switch port is 4 + ``BRANCH_TILES`` = 12 cycles. The plan's four
+branches would have given 8 cycles.
 
 Every quadrant receives its commands from its own spine register, and the four
 spine registers have the same depth, so ``tile_swap`` rises in the same cycle
-at every branch of every quadrant.
+at all 8 branches.
 
 2.5 Errors
 ----------
@@ -159,13 +163,18 @@ port is given in the Mossbank-CCU Interface Specification, section 9.
 ----------------------
 
 ``rst_n`` and ``ring_rst_n`` are asserted asynchronously. The top synchronizes
-each in its own domain with ``mossbank_reset_synchronizer`` and sends it to
-every quadrant as a registered synchronous reset of the same depth. The core
-logic of both levels leaves reset at the fifth rising ``clk`` edge at which
-``rst_n`` is sampled high, and the ring logic at the fifth rising ``ring_clk``
-edge at which ``ring_rst_n`` is sampled high. All four quadrants therefore
-leave reset in the same cycle as the top. Every register resets
-synchronously, so both clocks must run while a reset is asserted.
+each in its own domain with ``mossbank_reset_synchronizer`` (released at edge
+2), passes it through a top register (edge 3) and a spine register for each
+quadrant (edge 4), and the quadrant registers it once more (edge 5). The top's
+own logic takes a fifth register of the same depth. Every core register of
+both levels therefore leaves reset at the same edge, and so does every ring
+register. Every register resets synchronously, so both clocks must run while a
+reset is asserted.
+
+The core reset must reach the top and all quadrants in the same cycle. A reset
+of the top alone restores 4 credits while records still sit in the quadrant
+FIFOs, which then overflow. A reset of the quadrants alone loses records and
+credits in flight, so the loads in flight never complete.
 
 3.2 Effect of each reset alone
 ------------------------------
@@ -192,6 +201,9 @@ of each reset alone is given below.
    * - configuration registers
      - kept
      - reset to 0
+   * - status copies in the ring domain
+     - read 0 while the ring sees the core in reset
+     - kept, not refreshed during the reset
    * - event in its crossing
      - performed once or not at all
      - performed once or not at all
@@ -206,35 +218,30 @@ of each reset alone is given below.
      - frames pass, event writes refused
      - ``ring_out_valid`` low, ``ring_in`` ignored
    * - tile port
-     - ``tile_write`` and ``tile_swap`` low
+     - ``tile_select``, ``tile_write`` and ``tile_swap`` 0
      - runs on
 
 3.3 Minimum reset length
 ------------------------
 
-A reset must last until the other domain has seen it and cleared its own end
-of every crossing. The other domain takes it through a two-flop synchronizer,
-clears its toggles and synchronizer stages in the next cycle, and one more
-cycle covers the unknown phase between the two clocks. The need is therefore
-4 cycles of the other clock, as counted below.
+A reset must last until the other domain has seen it and both ends of every
+crossing are stopped. The other domain sees it through a two-flop synchronizer,
+and one more cycle covers a first sample that just misses the change. The ring
+node's needs are given below.
 
-====================================================  =========================
-Step                                                  Cycles of the other clock
-====================================================  =========================
-two-flop synchronizer                                 2
-clear of the toggles and synchronizer stages          1
-unknown phase of the asynchronous clocks              1
-total                                                 4
-====================================================  =========================
+==============  ======================================  =======================
+Reset           Need                                    Made of
+==============  ======================================  =======================
+ring reset      3 ``ring_clk`` cycles                   2 synchronizer stages,
+                                                        1 late first sample
+core reset      3 ``ring_clk`` cycles and 1 ``clk``     as above, and the core
+                cycle                                   side's own clear
+==============  ======================================  =======================
 
-The core reset thus needs 4 ``ring_clk`` cycles and the ring reset 4 ``clk``
-cycles. In its own domain a reset needs no more, because the reset
-synchronizer asserts asynchronously and holds its output for two edges after
-release, so every stage of the distribution sees the reset. The specification
-sets one minimum for both resets: 4 ``ring_clk`` cycles and 16 ``clk`` cycles,
-whichever is longer. The 16 ``clk`` cycles cover the ring reset's need with
-margin when ``clk`` is slowed. The resulting minimum is given below for each
-mode.
+The specification sets one minimum for both resets: 4 ``ring_clk`` cycles and
+16 ``clk`` cycles, whichever is longer. The 4 ring cycles leave one ring cycle
+of margin. The 16 ``clk`` cycles bind only in shift mode, where both clocks
+run at 10 ns. The resulting minimum is given below for each mode.
 
 =======  ==============  ==========  ============  ======
 Mode     Binding figure  ``clk``     ``ring_clk``  Time
@@ -249,25 +256,46 @@ shift    16 ``clk``      16 cycles   16 cycles     160 ns
 The only crossings between ``clk`` and ``ring_clk`` are inside the ring nodes
 (``mossbank_ring_node``), one in each quadrant and one at the top.
 Configuration registers live in the ring domain only. An event write (a
-descriptor push or an injection arm) takes a snapshot of its node's
-configuration registers in the ring cycle of the write and carries it to the
-core by a request toggle and an acknowledge toggle, each through a two-flop
-synchronizer, while the snapshot is held stable. The core sees the event as a
-one-cycle pulse, with the snapshot stable until the next event. Since the
-core keeps no copy of the configuration, nothing is resent after a reset, and
-no event is repeated.
+descriptor push or an injection arm) starts or is refused at the edge of its
+command word. A started event takes a snapshot of its node's configuration
+registers at that edge, which holds every configuration write of an earlier
+frame, and carries it to the core by a request toggle and an acknowledge
+toggle, each through a two-flop synchronizer, while the snapshot is held
+stable. The core sees the event as a one-cycle pulse, with the snapshot
+stable until the next event. Since the core keeps no copy of the
+configuration, nothing is resent after a reset, and no event is repeated.
 
-Every status register has a copy in the ring domain, which the core refreshes
-continuously through the same kind of handshake. A ring read is answered from
-that copy in the frame's own ring cycle, so a status read may not yet show the
-effect of an event written just before it.
+The status registers are copied as one wide snapshot. The core loads all of
+its node's status values into a hold register and toggles a request, and the
+ring side loads all copies at once and answers with its acknowledge. A ring
+read is answered from the copies in the frame's own ring cycle.
 
-A reset of either domain is passed to the other end of every node. While
-either end is in reset, both ends refuse to start a crossing, and both toggles
-and their synchronizers are cleared. The crossing opens again only when both
-ends are clear. An event write is refused, answered with the refused bit and
-counted in ``RING_REFUSED_COUNT`` while the core is in reset or while the
-node's previous event is still crossing.
+Either reset stops the link at both ends. The signals that carry the stop
+between the domains, and their synchronizers, are never cleared. They are
+listed below.
+
+===================  ===========  =============================================
+Signal               From         Meaning
+===================  ===========  =============================================
+``core_reset_hold``  core         set by the core reset, held until the core
+                                  sees ``ring_stop``
+``core_stop``        core         set in reset, while ``core_reset_hold`` is
+                                  set and while the core sees ``ring_stop``
+``ring_stop``        ring         set by the ring reset or when the ring sees
+                                  the core in reset, cleared only at an edge
+                                  at which the ring sees ``core_stop`` and no
+                                  core reset
+===================  ===========  =============================================
+
+The ring side clears its toggles and their synchronizers only while it sees
+both stops, and the core side clears its own while ``core_stop`` is set. A
+side's toggles therefore change only while the other side ignores them, so a
+reset never looks like a toggle. The status copies are cleared while the ring
+sees the core in reset, because every status value of a core in reset is 0.
+During a ring reset they are neither cleared nor refreshed.
+
+The latencies, refusal windows and copy age that follow from this are given
+in the Mossbank-CCU Interface Specification, section 7.2.
 
 4. Units and levels
 ===================
@@ -286,32 +314,39 @@ and has its own file.
      - Function
      - Pipeline
    * - ``axi_reader``
-     - descriptor queue of two, AR bursts, R beats into the free image
-       buffer, retirement after the rlast of every burst, error marking
-     - AR outputs registered, R beat registered at the port and written in
-       the next cycle
+     - descriptor queue of two, one fetch at a time into the free image
+       buffer, AR bursts, retirement after the rlast of every burst, error
+       marking, hand-off of the retired image to the decoder
+     - next burst planned a cycle ahead, AR outputs registered, R beat
+       registered at the port and written in the next cycle
    * - ``image_buffer``
      - two 256x256 SRAMs used as ping-pong buffers, one written by the
        reader while the other is read by the decoder
-     - SRAM read and read capture register
+     - SRAM read into the decoder's prefetch FIFO
    * - ``record_decoder``
-     - two-beat window, one record a cycle, length checks, steering to the
-       quadrant, closing records
-     - buffer read, window register, offset add and 32-way byte select,
-       check, record register
+     - prefetch FIFO, two-beat window, one record a cycle, length checks,
+       steering to the quadrant, credits, closing records, drop counters and
+       ``PARTIAL_SLOTS``
+     - section 4.3
    * - ``link_transmitter`` (4)
      - credit counter, record register, spine register of one quadrant
      - record register, spine register
    * - ``command_unit``
-     - switch port register, table of loads in flight, done-token matching,
-       stage wait, issue and drop, swap, ``FLAGS``
+     - switch port register, descriptor admission, table of loads in flight,
+       done-token matching, stage wait, issue and drop, swap, ``FLAGS``
      - switch port register, command unit, spine register
    * - ``ring_node``
      - top node, five configuration and twelve status registers
-     - one ring register a node
+     - one ring register a node, registered ring ports at the top
    * - ``reset_synchronizer``
      - one for each reset, followed by the registered distribution
      - 5 edges to the last register of both levels
+
+The command unit decides a stage in the cycle in which it reaches it. A load
+enters the table at the edge after its push is accepted, so a stage that
+reaches the command unit in the cycle of a push for its slot is issued at
+once and delivers only words from before the load. The order is free there,
+as the Mossbank-CCU Interface Specification, section 9.1, allows.
 
 4.2 Quadrant
 ------------
@@ -327,20 +362,21 @@ The quadrant's units are listed below.
      - Pipeline
    * - ``link_receiver``
      - record FIFO with one entry for each of the 4 credits, dispatch to the
-       branch, credit and done returns
+       branch in record order, a ``last`` record held at the head until every
+       branch has drained, credit and done returns
      - FIFO, registered ``link_credit`` and ``link_done``
    * - ``context_bank`` (4)
-     - one 256x128 SRAM per tile row, port arbitration with stage reads
-       first
+     - one 256x128 SRAM per tile row, port registers with stage reads first
      - address and write data registers, SRAM, read capture register
-   * - ``delta_expander`` (one a branch)
-     - base read, correction, merge, encoding and write, bypass, stage reads
-       and correction, error counts, injection
-     - section 4.3
+   * - ``delta_expander`` (2)
+     - one a branch, serving two banks: base read, correction, merge,
+       encoding and write, bypass, stage reads and correction, error counts,
+       injection
+     - section 4.4
    * - ``secded_encoder``, ``secded_decoder``
      - Hsiao (128,120) code
      - combinational
-   * - ``row_branch`` (one a branch)
+   * - ``row_branch`` (2)
      - registered ``tile_data``, ``tile_select``, ``tile_write`` and
        ``tile_swap``
      - one register, buffers only to the pin
@@ -351,42 +387,110 @@ The quadrant's units are listed below.
      - inside ``mossbank_quadrant``, one tile a cycle for ``BRANCH_TILES``
        cycles
      - quadrant command register
+   * - error counters
+     - inside ``mossbank_quadrant``, sum of all branches registered before
+       the saturating add
+     - two registers
 
 Both levels use the wrappers ``mossbank_sram_256x256``,
 ``mossbank_sram_256x128``, ``mossbank_clock_gate``, ``mossbank_synchronizer``
 and ``mossbank_reset_synchronizer``. No SRAM, clock gate or synchronizer is
 instantiated outside them.
 
-4.3 Delta expander pipeline
----------------------------
+4.3 Record decoder
+------------------
 
-Each branch has one expander, which serves the banks of its branch. A record
-is issued with its base read, passes the SRAM read and the read capture
-register, is corrected and merged, encoded, and then waits in a short write
-queue until its bank port is free. A full record needs no base read. Each bank
-port is granted to a stage read first, then to the oldest queued write, then
-to a base read, so stage reads keep their fixed latency and writes leave the
-queue in record order. The merge takes its base word from the newest queued
-write to the same word when there is one (the bypass), and from the read
-otherwise. The expander stops issuing records while it holds as many as its
-depth. The pipeline, its stalls and its bypass are defined cycle by cycle in
-the Mossbank-CCU Protocol Models.
+The decoder takes an image from the AXI reader once the reader has retired it
+and reads its beats from the image buffer. A two-entry prefetch FIFO holds the
+beats read ahead. Two beats in the FIFO or on their way from the SRAM give
+0.67 beats a cycle, more than the 0.56 beats a cycle that the longest legal
+record (18 bytes) needs at one record a cycle.
 
-Two records that name one bank word belong to one tile in two images, so the
-other three records of that tile row lie between them at the bank. The bypass
-is therefore reached from the ports only when the expander holds more than
-four records, and its coverage comes from the protocol model otherwise.
+The FIFO feeds a two-beat window of 64 bytes in which beat k sits in half
+k[0], so byte b of beat k is window byte {k[0], b}. The window never shifts,
+and a half is refilled with beat k + 2 once the offset has left beat k. The
+offset loop is the one path that must close in one cycle. Every window byte is
+taken as a possible header, and its length field is added to its byte position
+ahead of the loop, so the loop itself is a 64-way select of these sums. Bit 5
+of the selected sum carries into the beat index.
 
-4.4 Sizing
+The stages of the decoder are listed below.
+
+========  =====================================================  ===========
+Stage     Work                                                   Register
+========  =====================================================  ===========
+read      image buffer read, two beats ahead                     prefetch
+                                                                 FIFO
+window    FIFO head into its window half                         window
+0         64-way select of the precomputed sums, next offset,    offset
+          credit taken for the tile's quadrant
+1         rotation of the window by the offset to 18 bytes,      stage 1
+          record end against the descriptor's last beat
+2         type and length checks, prefix counts of the mask      stage 2
+3         delta bytes placed at their byte positions             record
+========  =====================================================  ===========
+
+From the cycle in which the decoder takes an image to the first ``link_valid``
+at the quadrant is 10 cycles. The decoder takes a credit at stage 0, three
+cycles before the record reaches the link transmitter. A record that fails its
+checks at stage 2 may have up to two records behind it that have taken
+credits, and the decoder gives those credits back in the first cycle of the
+close. It then sends the closing records, one a cycle, the lowest quadrant
+that holds a credit first, and frees the image buffer. The drop counters and
+``PARTIAL_SLOTS`` change at that point.
+
+4.4 Delta expander
+------------------
+
+Each branch has one expander, with one SEC-DED decoder and one encoder, and
+serves the two banks of its branch. The two banks act as one port toward the
+expander: a stage read due in either bank stalls the branch, and a word read
+from either bank returns through the branch's one decoder.
+
+A record is issued with its base read, passes the SRAM read and the read
+capture register, is corrected and merged, encoded, and then waits in a write
+queue of three entries until its bank port is free. A full record needs no
+base read. The port is granted to a stage read first, then to the oldest
+queued write, then to a base read, so stage reads keep their fixed latency and
+writes leave the queue in record order. The merge takes its base word from the
+newest queued write to the same word when there is one (the bypass), and from
+the read otherwise. The expander stops issuing records while it holds three.
+The pipeline, its stalls and its bypass are defined cycle by cycle in the
+Mossbank-CCU Protocol Models, section 3.
+
+Two records that name one bank word belong to one tile in two images. The
+first image's ``last`` record waits at the FIFO head until every branch has
+drained, and so does a closing record, so the first write is in the SRAM
+before the second record enters its expander. The bypass therefore cannot be
+reached from the top's ports. It is reached by a test at the quadrant's own
+ports, which sends two records for one word with no ``last`` record between
+them, and it is checked by the expander pipeline model.
+
+4.5 Sizing
 ----------
 
-The size estimates are 17,000 instances at the top and 21,000 in each
-quadrant, 38,000 unique and 101,000 in all. The cell count of each level is to
-be measured by the first synthesis. ``ROW_BRANCHES`` in ``mossbank_pkg`` moves
-the size most, since each branch has one expander and one codec. It is set
-once, after the first synthesis, to bring the total nearest 101,000 instances,
-and is never overridden at an instance. Its accepted values are 4 (planned)
-and 2, because every branch must own whole banks.
+``ROW_BRANCHES`` in ``mossbank_pkg`` moves the size most, since each branch has
+one expander and one codec while the banks stay one per tile row. It was set
+once, after the first synthesis of both levels, to the value whose total came
+nearest the specification's 101,000 instances, and it is never overridden at
+an instance. The plan took 4. Each branch must own whole banks, so 2 and 4 are
+the only values that the mapping serves.
+
+The counts of the first synthesis are given below (R01 and R02: First
+Synthesis and Sizing). They are mapped cells before scan flops are swapped in,
+SRAMs included.
+
+====================  ===================  ===================
+Figure                4 branches (plan)    2 branches (built)
+====================  ===================  ===================
+quadrant cells        26,976               16,590
+top cells             16,277               16,286
+total of both levels  124,181              82,646
+distance to 101,000   23,181               18,354
+====================  ===================  ===================
+
+Two branches came nearer, so each branch owns two banks and serves 8 tiles,
+and staging takes 8 cycles. Nothing was padded and no function was cut.
 
 5. Memories
 ===========
@@ -416,15 +520,26 @@ corrected model.
 -----------
 
 The die is a 3:1 rectangle sized for 53% starting utilization, counted as the
-synthesized cell area of both levels plus the 18 SRAMs over the core. The SRAMs
-take 28,058 um2 (2 x 2,793.0 plus 16 x 1,404.5). For a synthesized cell area A,
-the core area is (A + 28,058) / 0.53, its width is the square root of three
-times that area, and its height is a third of the width.
+synthesized cell area of both levels plus the 18 SRAMs over the core. Both
+outlines sit on a grid of 0.432 um in x (site and M5 track) and 2.16 um in y
+(row and M4 track), so that every quadrant copy keeps its rows and pin tracks
+on the top's grids. The derivation from the sizing run is given below.
 
-The plan's outline of 480 x 160 um (76,800 um2) holds 40,704 um2 at 53%, which
-leaves 12,646 um2 for standard cells, or 0.125 um2 for each of 101,000
-instances. The first synthesis measures A and fixes the outline, which then
-joins the limits.
+=====================================  =========================================
+Quantity                               Value
+=====================================  =========================================
+quadrant, cells and SRAMs              2,421 + 5,618 = 8,039 um2
+top, cells and SRAMs                   2,219 + 5,586 = 7,805 um2
+total                                  4 x 8,039 + 7,805 = 39,960 um2
+top core for 53%                       39,960 / 0.53 = 75,396 um2
+top core, 3:1 on the grid              475.632 x 157.680 um (1101 x 0.432,
+                                       73 x 2.16), 53.3%
+top die                                479.952 x 162.000 um (2.16 um margin)
+=====================================  =========================================
+
+The plan's outline at four branches was about 480 x 160 um, and the first
+synthesis at four branches gave 514.512 x 170.640 um. The figures above are
+from the sizing run and will be confirmed by placement.
 
 6.2 Placement of the levels
 ---------------------------
@@ -440,106 +555,105 @@ The layout follows the data flow from the south and east to the north.
   | banks   |  |         |  |         |  |         |  | command, links   |
   | link rx |  |         |  |         |  |         |  | AXI reader       |
   +---------+--+---------+--+---------+--+---------+--+------------------+
-  | spine: links, swap registers, clock trunk, ring return            clk|
+  | spine: links, command and reset copies, clock, ring return        clk|
   +----------------------------------------------------------------------+
   west edge: ring, scan      south edge, east part: AXI4, switch command
 
-The width of the plan's outline is divided as below. The channels are made only
-as wide as the power grid and the ring need.
+The width of the top core is divided as below. The channels are made only as
+wide as the power grid and the ring hop need.
 
-============================  =========
+============================  ==========
 Item                          Width (um)
-============================  =========
-4 quadrants of 96             384
-4 channels of 4               16
-east slice                    80
-total                         480
-============================  =========
-
-The height is divided as below. The spine's height is set by the links and
-command lines, 4 x 164 signals that all pass the east end of quadrant 3. They
-run on the horizontal layers M4 and M6 (20.8 and 15.6 tracks per um) and
-partly on M2. With about half of those tracks free, about 30 um are needed.
-
 ============================  ==========
-Item                          Height (um)
-============================  ==========
-north strip, port buffers     3
-quadrants                     127
-spine                         30
-total                         160
+4 quadrants of 94.608         378.432
+4 channels of 3.024           12.096
+east slice                    85.104
+total                         475.632
 ============================  ==========
 
-All these sizes are estimates to be fixed by the first synthesis and the first
-quadrant placement.
+The height is divided as below.
+
+=============================  ===========
+Item                           Height (um)
+=============================  ===========
+north strip, port buffers      2.16
+quadrants                      144.72
+spine                          10.80
+total                          157.68
+=============================  ===========
+
+The spine carries 4 x 164 link and command wires past the east end of quadrant
+3, on the top's horizontal layers. Its height is a first value, and the first
+top placement will show whether the wires fit.
 
 6.3 Quadrant
 ------------
 
-The four copies stand in a row along the north edge, all R0. Each quadrant has
-three bands that follow the data flow, listed below from north to south.
+The four copies stand in a row along the north edge, all R0. A quadrant's die
+is 94.608 x 144.72 um and its core 92.448 x 142.56 um, which its cells and
+SRAMs fill to 61.0%. The core has three bands that follow the data flow,
+listed below from south to north.
 
 =========================  ===========  ==========================================
 Band                       Height (um)  Contents
 =========================  ===========  ==========================================
-north                      33           codecs, merge and bypass logic, row
-                                        branches, ring node
-bank                       84 + 2       four SRAMs with halos, pair channels
-south                      8            link receiver, command register
+link                       15.12        link receiver, command register, ring node
+bank                       84.00        four SRAMs, pair channels
+north                      43.44        codecs, merge and bypass logic, row
+                                        branches
 =========================  ===========  ==========================================
 
 The bank band holds the four SRAMs in two facing pairs, each pair MY then R0
-from west to east, so that each pair's pins face its channel. A pair channel
-holds only the bank interface: address, write data and read capture registers,
-and the hold buffers at the SRAM inputs. The width of the bank band is divided
-as below.
+from west to east, so that each pair's pins face its channel. Branch 0 owns
+the west pair and branch 1 the east pair. A pair channel holds only the bank
+interface: address, write data and read capture registers, and the hold
+buffers at the SRAM inputs. The pinless backs of banks 1 and 2 meet in the
+middle, and banks 0 and 3 are flush with the core edges. The width of the bank
+band is divided as below.
 
-============================  =========
+============================  ==========
 Item                          Width (um)
-============================  =========
-4 SRAMs of 16.72              66.88
-2 pair channels of 12.0       24.00
-gap between the pairs         2.00
-2 outer gaps of 1.56          3.12
-total                         96.00
-============================  =========
+============================  ==========
+4 SRAMs of 16.72              66.880
+2 pair channels of 12.784     25.568
+total                         92.448
+============================  ==========
 
-Vertical buses cross the bank band on M5 over the SRAMs and on M3 in the pair
-channels. If the first placement shows the bank band crowded,
-``ROW_BRANCHES`` = 2 gives one expander for each facing pair, and the outline
-is recomputed.
+A pair channel keeps 10.624 um of rows between the 1.08 um halos. Vertical
+buses cross the bank band on M5 over the SRAMs and on M3 in the pair channels.
+Soft blockages cover the mouths of each pair channel.
 
 6.4 Top
 -------
 
 The east slice holds the two image SRAMs, facing each other across the record
-decoder (13.5 um between them), the AXI reader along the south edge under its
-pins, and the command unit and link transmitters on its west side. The spine
-along the south edge, under the quadrants, carries the four links, the command
-spine registers, the clock trunk and the ring return. Each link's spine
-register is placed next to its quadrant. Each group of tile pins stands right
-above the quadrant pins that drive it, and the north strip holds the port
-buffers.
+decoder (about 15.6 um between them) and flush with the north core edge, the
+AXI reader along the south edge under its pins, and the command unit and link
+transmitters on its west side. The spine along the south edge, under the
+quadrants, carries the four links, the command and reset spine registers, the
+clock and the ring return. Each link's spine register is placed next to its
+quadrant. Each group of tile pins stands right above the quadrant pins that
+drive it, and the north strip holds the port buffers.
 
 6.5 Pins
 --------
 
-The pin edges and layers are given below. North and south edges use the
-vertical layers and west and east edges the horizontal ones.
+The pin edges and layers are given below. North and south edges use M5 and
+west and east edges M4.
 
 ===========  ========================================  =============  ======
-Level        Ports                                     Edge           Layers
+Level        Ports                                     Edge           Layer
 ===========  ========================================  =============  ======
-top          ``tile_*`` (1,984)                        north          M5, M7
-top          ``axi_*`` (324)                           south, east    M5, M7
+top          ``tile_*`` (1,000)                        north          M5
+top          ``axi_*`` (324)                           south, east    M5
                                                        part
-top          ``switch_*`` (9)                          south, east    M5, M7
+top          ``switch_*`` (9)                          south, east    M5
                                                        part
-top          ring, ``ring_clk``, ``ring_rst_n``, scan  west           M4, M6
-top          ``clk``, ``rst_n``                        southeast      M5
+top          ring, ``ring_clk``, ``ring_rst_n``, scan  west           M4
+top          ``clk``, ``rst_n``                        southeast      M4
                                                        corner
-quadrant     ``tile_*`` (496)                          north          M3, M5
-quadrant     link, command, scan                       south          M3, M5
+quadrant     ``tile_*`` (250)                          north          M5
+quadrant     link, command, scan                       south          M5
 quadrant     ``clk``, ``rst_n``                        south, centre  M5
 quadrant     ``ring_in_*``, ``ring_clk``,              west           M4
              ``ring_rst_n``
@@ -562,38 +676,38 @@ straps over the SRAMs are on M5.
 ==================
 
 The clock enters at the southeast corner. The farthest quadrant register is
-about 640 um of Manhattan distance away (432 um along the spine to quadrant
-0's clock pin, 30 um north to it, and about 175 um inside the quadrant). The
-core clock is held to 600 ps of insertion delay and 100 ps of skew across both
-levels, from the ``clk`` pin to every register and SRAM clock pin.
+about 640 um of Manhattan distance away (about 430 um along the spine to
+quadrant 0's clock pin, 13 um north to it, and about 190 um inside the
+quadrant). The core clock is held to 600 ps of insertion delay and 100 ps of
+skew across both levels, from the ``clk`` pin to every register and SRAM clock
+pin.
 
 The insertion delay and skew budgets are split as below.
 
 ================================  ================  ===========
 Part                              Insertion (ps)    Skew (ps)
 ================================  ================  ===========
-top trunk to quadrant clock pins  290               10
+top tree to quadrant clock pins   290               10
 quadrant tree                     285               45
 top's own tree                    matched tap       45
 total                             575 (estimate)    100
 ================================  ================  ===========
 
-The top's tree is a trunk of LVT buffers placed by script along the spine, with
-taps of equal delay at the four quadrant clock pins. Each quadrant builds its
-own tree from its clock pin at the centre of its south edge. The trunk taps are
-measured against the built quadrant tree before the top's own tap is fixed.
-The top's registers hang on a delayed tap matched to the routed quadrant's
-latency, taken from views written from an SDC without ``set_driving_cell``.
-SRAM clock pins hang on the register tree, not on a macro tree of their own.
+Each quadrant builds its own tree from its clock pin at the centre of its
+south edge. The top's tree runs from the southeast corner along the spine,
+with the four quadrant clock pins as sinks whose taps are to be matched to the
+built quadrant trees before the top's own tap is fixed. The top's registers
+hang on a delayed tap matched to the routed quadrant's latency, taken from
+views written from an SDC without ``set_driving_cell``. SRAM clock pins hang on
+the register tree, not on a macro tree of their own. The first version of the
+top's tree is built by the clock tree tool with balanced levels, and the
+matched taps are still to be made.
 
 Clock gates are few, one for each register group, at one level directly above
 their leaves, and each gated net gets a subtree balanced against the ungated
-ones. Clock nets use M4 and M5 in the quadrant, with double width and spacing
-on the M5 trunk, and M5 to M7 at the top. The top's trunk runs east to west
-along the spine on M6, the horizontal layer, with double width and spacing,
-and drops to the quadrant clock pins on M5. The clock cells are LVT buffers
-and inverters only. The ring clock enters at the west and is not balanced
-against the core clock.
+ones. Clock nets use M4 and M5 in the quadrant and M5 to M7 at the top. The
+clock cells are LVT buffers and inverters only. The ring clock enters at the
+west and is not balanced against the core clock.
 
 At the top, each quadrant clock pin stands for its registers one quadrant tree
 earlier, so the top's port register check sees it about 285 ps before the
@@ -642,15 +756,18 @@ The expected critical paths and their pipelining are listed below.
    :widths: 30 70
 
    * - Path
-     - Plan
+     - Design
    * - bank read, correct, merge, encode, write
      - read capture register in the pair channel next to the SRAM pins
-       (0.240 ns clock to output with the derate), then correct and merge,
-       encode and write in stages of their own, with bypass
+       (0.240 ns clock to output with the derate), a select of the branch's
+       two banks by their read valid, then correct and merge, encode and
+       write in stages of their own, with the bypass source chosen a cycle
+       ahead
    * - record alignment
-     - length carried in the header, so the offset recurrence is a 6-bit add,
-       then a 32-way byte select of a two-beat window
-   * - spine links and commands, up to 450 um
+     - length carried in the header and added to each byte position ahead
+       of the loop, so the offset recurrence is a 64-way select of 6-bit
+       sums, with extraction, checks and delta placement in later stages
+   * - spine links and commands, up to 430 um
      - one spine register for each quadrant, placed next to it
    * - tile outputs
      - registered in the row branch, buffers only to the pin
@@ -701,9 +818,9 @@ shift    1            scan shift, both clocks at 10 ns
 =======  ===========  ==================================================
 
 Every flop is on a scan chain except the first stage of each synchronizer and
-the reset synchronizers. No chain mixes the two clock domains, and no chain
-ends on a synchronizer's first stage. The ten top-level chains are assigned
-as below.
+the flops of the reset synchronizers. The second stage of a synchronizer is a
+scan flop, so a chain may pass through it but never ends on a first stage. No chain mixes the two clock domains. The ten top-level
+chains are assigned as below.
 
 ==========  ==============  ===========
 Chain       Level           Domain
@@ -747,22 +864,26 @@ Specification, tests the quadrant where it stands. Its runs, selected by
        chained through their base slots
    * - ``images``
      - every record type, short descriptors, length errors at the first, a
-       middle and the last record, then a load and stage of another slot
+       middle and the last record, a length error at quadrant 3's last
+       record then a second load, a length error after a bank's first record
+       then a load based on that slot
    * - ``axi``
      - bursts at 4 KB boundaries, back-pressure, an error beat on each burst
-       of a two-burst image, two error images in a row, an error image then
-       a good load of another slot and its stage
+       of a two-burst image, two error images in a row, an AXI-error image
+       then a second load, each completing on its own tokens, and its stage
    * - ``switch``
-     - stage latency, a swap at the least spacing and one cycle earlier,
-       stages that wait, are running or are dropped, ignored operation codes
+     - stage latency, a swap 12 cycles after a stage and one cycle earlier,
+       stages 1 cycle apart (the second dropped) and 8 cycles apart (both
+       taken), a stage of a busy slot then a swap 12 cycles after it is
+       sampled (``FLAGS[0]`` set), stages that wait, ignored operation codes
    * - ``ring``
      - hop addressing, reads and writes of every register, unanswered frames,
        back-to-back reads of changing status registers, pushes to a full
-       queue, events refused while crossing
+       queue, events refused while crossing, events 3 ring cycles apart
    * - ``core_reset``
-     - a core reset alone in mid-traffic and in mid-burst, pushes during it,
-       an access in the first cycle after it, after odd and even numbers of
-       event writes
+     - a core reset alone in mid-traffic and in mid-burst, then new loads
+       complete, pushes in each ring cycle around its assertion, an access in
+       the first cycle after it, after odd and even numbers of event writes
    * - ``ring_reset``
      - a ring reset alone in mid-traffic and in each cycle of a crossing,
        configuration defaults, an access in the first cycle after it
@@ -771,13 +892,17 @@ Specification, tests the quadrant where it stands. Its runs, selected by
        state and in each cycle of a transfer between the clocks
    * - ``ecc``
      - single and double injections in every bank, the counters, double
-       errors through the expander and the stage
+       errors through the expander and the stage, a second arm before the
+       injection
 
 The workload run prints ``FIGURE stage_cycles`` (first to last ``tile_write``
 of one stage), ``FIGURE swap_latency_cycles`` (from the cycle in which the swap
-is sampled at its port to the cycle in which ``tile_swap`` is high at all 16
+is sampled at its port to the cycle in which ``tile_swap`` is high at all 8
 branches) and ``FIGURE row_branches``. The locked goals bound the swap latency
 to 6 cycles and the product of stage cycles and row branches to 16.
+
+The bypass of section 4.4 cannot be reached from the top's ports, so it needs
+a test at the quadrant's own ports in addition to these runs.
 
 11.2 Protocol models
 --------------------
@@ -786,8 +911,40 @@ Two Murphi models are checked before the RTL of the link and the expander, one
 of the credit link with record order, done tokens, stage and swap commands and
 one side's reset, and one of the expander's read-modify-write pipeline on one
 bank with stage reads, bypass and stall. They are run by ``make model`` and
-described in the Mossbank-CCU Protocol Models. Each counterexample becomes a
-testbench case.
+described in the Mossbank-CCU Protocol Models. Each counterexample found under
+an earlier or broken rule is a bench test, listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 60 16
+
+   * - Model run
+     - Test
+     - Bench run
+   * - ``credit_plan_axi``
+     - an AXI-error image, then a second load, each completing on its own
+       four tokens
+     - ``axi``
+   * - ``credit_plan_length``
+     - a length error at quadrant 3's last record, after quadrants 0 to 2
+       have had theirs, then a second load: one token per quadrant and image
+     - ``images``
+   * - ``credit_plan_stage``
+     - stages 1 cycle apart (the second dropped and counted) and 8 cycles
+       apart (both taken)
+     - ``switch``
+   * - ``credit_swap_sampled``
+     - a stage of a busy slot, then a swap 12 cycles after the stage is
+       sampled but before its last ``tile_write``: ``FLAGS[0]`` set
+     - ``switch``
+   * - ``credit_top_reset``, ``credit_quadrant_reset``
+     - a core reset in mid-traffic with records in the FIFOs and tokens in
+       flight, then new loads complete
+     - ``core_reset``
+   * - ``expander_no_retain``
+     - a length error after a bank's first record, then a load based on
+       that slot: the tile's word is built on the dropped load's word
+     - ``images``
 
 11.3 Project checks
 -------------------
