@@ -1,0 +1,248 @@
+# ============================================================================
+# scan_chains.tcl  Scan chains stitched by location, one clock each
+# ============================================================================
+
+# Sourced by a stage that has the placed design loaded, the chains are
+# stitched in place. Run alone, it reads FLOW_SCAN_INPUT and writes
+# FLOW_SCAN_OUTPUT.
+set scan_standalone [expr {[ord::get_db_block] eq "NULL" || [ord::get_db_block] eq ""}]
+if {$scan_standalone} {
+    source flow/lib/common.tcl
+    read_db $::env(FLOW_SCAN_INPUT)
+}
+
+set chip_block [ord::get_db_block]
+set dbu [$chip_block getDefUnits]
+
+# ============================================================================
+# Clock domains
+# ============================================================================
+
+# Each clock port is followed through buffers, inverters and clock gates to
+# the flop clock pins.
+set scan_domain [dict create]
+foreach clock {clk ring_clk} {
+    set nets [list [[$chip_block findBTerm $clock] getNet]]
+    set seen [dict create]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set instance [$iterm getInst]
+            set master [[$instance getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {[regexp {^(BUF|INV|HB)} $master]} {
+                lappend nets [[$instance findITerm Y] getNet]
+            } elseif {[regexp {^ICG} $master] && $pin eq "CLK"} {
+                lappend nets [[$instance findITerm GCLK] getNet]
+            } elseif {[regexp {^SDF} $master] && $pin eq "CLK"} {
+                dict set scan_domain $instance $clock
+            }
+        }
+    }
+}
+
+# ============================================================================
+# Flops of each chain
+# ============================================================================
+
+# A synchronizer's first stage may go metastable, so it stays off the
+# chains even if it is a scan flop, and keeps its SI tied low.
+set members [dict create clk {} ring_clk {}]
+foreach instance [$chip_block getInsts] {
+    if {![string match SDFH* [[$instance getMaster] getName]]} continue
+    if {[string match *first_stage* [$instance getName]]} continue
+    if {![dict exists $scan_domain $instance]} {
+        error "scan: [$instance getName] is on neither clk nor ring_clk"
+    }
+    dict lappend members [dict get $scan_domain $instance] $instance
+}
+
+# The top's chains 0 to 7 pass through the quadrants in the netlist.
+if {$::env(FLOW_BLOCK) eq "mossbank"} {
+    set chains {8 clk 9 ring_clk}
+} else {
+    set chains {0 clk 1 ring_clk}
+}
+
+# Serpentine order: bands of eight rows from south to north, west to east in
+# even bands and back in odd ones
+set band [expr {round(2.16 * $dbu)}]
+proc serpentine_order {flops band} {
+    set placed {}
+    foreach instance $flops {
+        lassign [$instance getLocation] x y
+        set index [expr {$y / $band}]
+        set key [expr {$index % 2 ? -$x : $x}]
+        lappend placed [list $index $key $instance]
+    }
+    set placed [lsort -integer -index 1 $placed]
+    set placed [lsort -integer -index 0 $placed]
+    return [lmap entry $placed {lindex $entry 2}]
+}
+
+# ============================================================================
+# Stitching
+# ============================================================================
+
+# The database keeps bus bits with escaped brackets.
+proc find_port {name} {
+    set bterm [[ord::get_db_block] findBTerm [string map {[ \\[ ] \\]} $name]]
+    if {$bterm eq "NULL" || $bterm eq ""} { error "scan: no port $name" }
+    return $bterm
+}
+
+proc port_net {name} {
+    return [[find_port $name] getNet]
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+set tie_net [$chip_block findNet scan_tie_low]
+if {$tie_net ne "NULL" && $tie_net ne ""} { $tie_net setDoNotTouch 0 }
+
+set report_lines {}
+foreach {chain clock} $chains {
+    set flops [serpentine_order [dict get $members $clock] $band]
+    if {![llength $flops]} { error "scan: no scan flop on $clock" }
+
+    # A port buffer on scan_in, if the flow put one there, keeps its place
+    # ahead of the chain. SI pins found there are from an earlier stitch.
+    set in_net [port_net "scan_in\[$chain\]"]
+    set port_buffer ""
+    foreach iterm [$in_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[string match BUF* $master] && $port_buffer eq ""} {
+            set port_buffer [$iterm getInst]
+        } elseif {[[$iterm getMTerm] getName] ne "SI"} {
+            error "scan: scan_in\[$chain\] already drives [[$iterm getInst] getName]"
+        }
+    }
+    # Without one, a buffer like the flow's other port buffers is added at
+    # the pin, for legalization to move into the rows.
+    if {$port_buffer eq ""} {
+        set port_buffer [odb::dbInst_create $chip_block [[ord::get_db] findMaster $setup(port_buffer)] "scan_in_buffer_$chain"]
+        set pin [[find_port "scan_in\[$chain\]"] getBBox]
+        set core [$chip_block getCoreArea]
+        set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$port_buffer getMaster] getWidth])}]
+        set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$port_buffer getMaster] getHeight])}]
+        $port_buffer setLocation $x $y
+        $port_buffer setPlacementStatus PLACED
+        [$port_buffer findITerm A] connect $in_net
+        [$port_buffer findITerm Y] connect [odb::dbNet_create $chip_block "scan_in_buffered_$chain"]
+    }
+    set in_net [[$port_buffer findITerm Y] getNet]
+
+    set previous $in_net
+    foreach instance $flops {
+        set si [$instance findITerm SI]
+        $si disconnect
+        $si connect $previous
+        set qn [$instance findITerm QN]
+        set previous [$qn getNet]
+        if {$previous eq "NULL" || $previous eq ""} {
+            set previous [odb::dbNet_create $chip_block "scan_chain_${chain}_[$instance getId]"]
+            $qn connect $previous
+        }
+    }
+
+    # The last flop drives scan_out, through the port buffer where there is
+    # one. What drove it before (the RTL's constant) is left without a load.
+    set out_net [port_net "scan_out\[$chain\]"]
+    set driver [net_driver $out_net]
+    if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set buffer_input [[$driver getInst] findITerm A]
+        set old_net [$buffer_input getNet]
+        $buffer_input disconnect
+        $buffer_input connect $previous
+    } else {
+        set old_net $out_net
+        if {$driver ne ""} { $driver disconnect }
+        [find_port "scan_out\[$chain\]"] connect $previous
+        if {$driver ne ""} {
+            set old_net [odb::dbNet_create $chip_block "scan_unused_$chain"]
+            $driver connect $old_net
+        }
+    }
+
+    # Constant drivers left without a load are removed.
+    if {$old_net ne "NULL" && $old_net ne ""} {
+        set loads 0
+        foreach iterm [$old_net getITerms] {
+            if {[$iterm isInputSignal]} { incr loads }
+        }
+        if {!$loads && ![llength [$old_net getBTerms]]} {
+            foreach iterm [$old_net getITerms] {
+                set cell [$iterm getInst]
+                if {[regexp {^TIE} [[$cell getMaster] getName]]} { odb::dbInst_destroy $cell }
+            }
+            odb::dbNet_destroy $old_net
+        }
+    }
+
+    set length [llength $flops]
+    lappend report_lines [format "%-6s %-9s %7d  %-9s %s  %s" $chain $clock $length \
+        [expr {$length % 2 ? "inverted" : "true"}] \
+        [string map {\\ {}} [[lindex $flops 0] getName]] [string map {\\ {}} [[lindex $flops end] getName]]]
+    puts "scan: chain $chain on $clock holds $length flops"
+}
+
+# The tie net now feeds only first stages, if any.
+if {$tie_net ne "NULL" && $tie_net ne ""} {
+    set loads 0
+    foreach iterm [$tie_net getITerms] {
+        if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {!$loads} {
+        foreach iterm [$tie_net getITerms] { odb::dbInst_destroy [$iterm getInst] }
+        odb::dbNet_destroy $tie_net
+    }
+}
+
+# ============================================================================
+# Chain report
+# ============================================================================
+
+# The top's quadrant chains are listed from the quadrant's own report.
+set quadrant_lengths [dict create]
+if {$::env(FLOW_BLOCK) eq "mossbank"} {
+    set quadrant_report [file dirname $output]/mossbank_quadrant/reports/scan_chains.txt
+    if {![file exists $quadrant_report]} { error "scan: $quadrant_report is missing" }
+    set channel [open $quadrant_report]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^([01])\s+(\S+)\s+(\d+)\s+(\S+)} $line -> port clock length polarity]} {
+            dict set quadrant_lengths $port [list $clock $length $polarity]
+        }
+    }
+    close $channel
+    set through {}
+    for {set chain 0} {$chain < 8} {incr chain} {
+        set port [expr {$chain % 2}]
+        if {![dict exists $quadrant_lengths $port]} { error "scan: $quadrant_report lists no chain $port" }
+        lassign [dict get $quadrant_lengths $port] clock length polarity
+        lappend through [format "%-6s %-9s %7d  %-9s %s  %s" $chain $clock $length $polarity \
+            "u_quadrant[expr {$chain / 2}]/scan_in\[$port\]" "u_quadrant[expr {$chain / 2}]/scan_out\[$port\]"]
+    }
+    set report_lines [concat $through $report_lines]
+}
+
+file mkdir $output/reports
+set channel [open $output/reports/scan_chains.txt w]
+puts $channel [format "%-6s %-9s %7s  %-9s %s  %s" chain clock length output "first flop (after scan_in)" "last flop (drives scan_out)"]
+foreach line $report_lines { puts $channel $line }
+close $channel
+puts "scan: chains in $output/reports/scan_chains.txt"
+
+if {$scan_standalone} {
+    write_db $::env(FLOW_SCAN_OUTPUT)
+    puts "scan: wrote $::env(FLOW_SCAN_OUTPUT)"
+}

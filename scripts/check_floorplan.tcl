@@ -1,0 +1,569 @@
+# ============================================================================
+# check_floorplan.tcl  Placed design against floorplan and scan targets
+# ============================================================================
+
+set failed 0
+
+proc report {verdict item figure} {
+    global failed
+    if {$verdict ne "PASS"} { set failed 1 }
+    puts [format "%-4s  %-22s %s" $verdict $item $figure]
+}
+
+proc verdict {ok} { expr {$ok ? "PASS" : "FAIL"} }
+
+proc plain {name} { string map {\\ {}} $name }
+
+proc um {value} {
+    global dbu
+    format %.3f [expr {$value / double($dbu)}]
+}
+
+# A macro's signal pins face the side that holds most of their shapes.
+proc pin_side {instance} {
+    set box [$instance getBBox]
+    set centre [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set west 0
+    set east 0
+    foreach iterm [$instance getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set pin [$iterm getBBox]
+        if {([$pin xMin] + [$pin xMax]) / 2.0 < $centre} { incr west } else { incr east }
+    }
+    if {$west && !$east} { return west }
+    if {$east && !$west} { return east }
+    return mixed
+}
+
+# Edge of the die that a port's shapes touch
+proc port_edge {bterm} {
+    global die
+    set edges {}
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[$box xMin] <= [$die xMin]} { lappend edges west }
+            if {[$box xMax] >= [$die xMax]} { lappend edges east }
+            if {[$box yMin] <= [$die yMin]} { lappend edges south }
+            if {[$box yMax] >= [$die yMax]} { lappend edges north }
+        }
+    }
+    set edges [lsort -unique $edges]
+    if {[llength $edges] == 1} { return [lindex $edges 0] }
+    if {![llength $edges]} { return none }
+    return [join $edges +]
+}
+
+proc port_centre {bterm} {
+    set box [$bterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+
+# Drivers of a net, skipping buffers and inverters: {kind object inversions}
+proc source_of {net} {
+    set inversions 0
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {$net eq "NULL" || $net eq ""} { return [list open {} $inversions] }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [list port $bterm $inversions] }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} { return [list open {} $inversions] }
+        set instance [$driver getInst]
+        set master [[$instance getMaster] getName]
+        if {[regexp {^(BUF|HB)} $master]} {
+            set net [[$instance findITerm A] getNet]
+        } elseif {[regexp {^INV} $master]} {
+            set net [[$instance findITerm A] getNet]
+            incr inversions
+        } else {
+            return [list pin $driver $inversions]
+        }
+    }
+    return [list open {} $inversions]
+}
+
+# Anything that cannot be read fails the check.
+if {[catch {
+
+# ============================================================================
+# Database and settings
+# ============================================================================
+
+set level $::env(CHECK_LEVEL)
+set odb   $::env(CHECK_ODB)
+if {![file exists $odb]} { error "no database $odb" }
+read_db $odb
+source flow/$level/setup.tcl
+
+set chip_block [ord::get_db_block]
+set dbu  [$chip_block getDefUnits]
+set die  [$chip_block getDieArea]
+set core [$chip_block getCoreArea]
+set die_width [expr {[$die xMax] - [$die xMin]}]
+set halo [expr {round($block(macro_halo) * $dbu)}]
+
+set srams {}
+set hard_blocks {}
+set cells {}
+foreach instance [$chip_block getInsts] {
+    set master [$instance getMaster]
+    if {[$master isBlock]} {
+        if {[$master getName] in $block(hard_blocks)} {
+            lappend hard_blocks $instance
+        } else {
+            lappend srams $instance
+        }
+    } else {
+        lappend cells $instance
+    }
+}
+if {![llength $srams]} { error "no SRAM in $odb" }
+
+set unplaced 0
+foreach instance $cells {
+    if {![$instance isPlaced]} { incr unplaced }
+}
+if {$unplaced} { error "$unplaced standard cells are not placed" }
+
+puts "check_floorplan: $level from $odb"
+
+# ============================================================================
+# Utilization
+# ============================================================================
+
+# Standard cells over the core that macros and their halos leave free, held
+# to the placer's target density
+set cell_area 0.0
+set fixed_area 0.0
+foreach instance $cells {
+    set master [$instance getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight]}]
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+        set fixed_area [expr {$fixed_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_area [expr {double([$core dx]) * [$core dy]}]
+set macro_area 0.0
+set blocked_area 0.0
+foreach instance [concat $srams $hard_blocks] {
+    set box [$instance getBBox]
+    set macro_area [expr {$macro_area + double([$box getDX]) * [$box getDY]}]
+    set margin [expr {$instance in $srams ? $halo : 0}]
+    set x1 [expr {max([$box xMin] - $margin, [$core xMin])}]
+    set y1 [expr {max([$box yMin] - $margin, [$core yMin])}]
+    set x2 [expr {min([$box xMax] + $margin, [$core xMax])}]
+    set y2 [expr {min([$box yMax] + $margin, [$core yMax])}]
+    set blocked_area [expr {$blocked_area + double($x2 - $x1) * ($y2 - $y1)}]
+}
+set density [expr {$cell_area / ($core_area - $blocked_area - $fixed_area)}]
+set utilization [expr {($cell_area + $fixed_area + $macro_area) / $core_area}]
+report [verdict [expr {$density <= $block(place_density)}]] "cell density" \
+    [format "%.1f%% of the free core, target %.0f%% (core %.1f%% with macros)" \
+        [expr {100 * $density}] [expr {100 * $block(place_density)}] [expr {100 * $utilization}]]
+
+# The specification's starting utilization: synthesized cells of both levels
+# and all SRAMs over the top's core
+if {$level eq "mossbank"} {
+    set synthesized 0.0
+    foreach {report copies} [list $::env(CHECK_QUADRANT_STAT) 4 $::env(CHECK_TOP_STAT) 1] {
+        set channel [open $report]
+        set text [read $channel]
+        close $channel
+        if {![regexp {Chip area for module '\\[^']+': ([0-9.]+)} $text -> area]} {
+            error "$report has no chip area"
+        }
+        set synthesized [expr {$synthesized + $copies * $area}]
+    }
+    set start [expr {100 * $synthesized / ($core_area / $dbu / $dbu)}]
+    report [verdict [expr {abs($start - 53.0) <= 1.0}]] "start utilization" \
+        [format "%.1f%% at the top outline, specification 53%% +-1" $start]
+}
+
+# ============================================================================
+# Keep-outs
+# ============================================================================
+
+# Halos: no standard cell within the halo of an SRAM
+set intruders {}
+foreach instance $cells {
+    set c [$instance getBBox]
+    foreach sram $srams {
+        set m [$sram getBBox]
+        if {[$c xMin] < [$m xMax] + $halo && [$c xMax] > [$m xMin] - $halo &&
+            [$c yMin] < [$m yMax] + $halo && [$c yMax] > [$m yMin] - $halo} {
+            lappend intruders [plain [$instance getName]]
+        }
+    }
+}
+report [verdict [expr {$halo > 0 && ![llength $intruders]}]] "halos" \
+    "[um $halo] um around [llength $srams] SRAMs, [llength $intruders] cells inside[expr {[llength $intruders] ? ", first [lindex $intruders 0]" : ""}]"
+
+# Channel mouths: each end of a channel that opens onto rows needs a
+# blockage across it. The channels are the gaps between facing SRAM pairs and,
+# at the top, the gap east of each quadrant, whose mouth faces the spine.
+set sorted {}
+foreach sram $srams { lappend sorted [list [[$sram getBBox] xMin] $sram] }
+set sorted [lsort -integer -index 0 $sorted]
+set channels {}
+for {set index 0} {$index + 1 < [llength $sorted]} {incr index 2} {
+    set west [[lindex $sorted $index 1] getBBox]
+    set east [[lindex $sorted [expr {$index + 1}] 1] getBBox]
+    set y1 [expr {max([$west yMin], [$east yMin])}]
+    set y2 [expr {min([$west yMax], [$east yMax])}]
+    lappend channels [list [$west xMax] [$east xMin] $y1 south]
+    lappend channels [list [$west xMax] [$east xMin] $y2 north]
+}
+if {[llength $hard_blocks]} {
+    set gap [expr {round($block(quadrant_channel) * $dbu)}]
+    foreach quadrant $hard_blocks {
+        set box [$quadrant getBBox]
+        lappend channels [list [$box xMax] [expr {[$box xMax] + $gap}] [$box yMin] south]
+    }
+}
+set open_mouths {}
+set mouths 0
+set reach [expr {round(5.0 * $dbu)}]
+foreach channel $channels {
+    lassign $channel x1 x2 end side
+    # An end within 5 um of the core edge opens onto no rows.
+    if {$side eq "north" && [$core yMax] - $end < $reach} continue
+    if {$side eq "south" && $end - [$core yMin] < $reach} continue
+    incr mouths
+    set covered 0
+    foreach blockage [$chip_block getBlockages] {
+        set b [$blockage getBBox]
+        set overlap [expr {min([$b xMax], $x2) - max([$b xMin], $x1)}]
+        if {$overlap < ($x2 - $x1) / 2} continue
+        if {$side eq "south" && [$b yMin] <= $end + $dbu / 2 && [$b yMax] > $end} { set covered 1 }
+        if {$side eq "north" && [$b yMax] >= $end - $dbu / 2 && [$b yMin] < $end} { set covered 1 }
+    }
+    if {!$covered} { lappend open_mouths "$side end of [um $x1]-[um $x2] at y [um $end]" }
+}
+report [verdict [expr {$mouths > 0 && ![llength $open_mouths]}]] "channel mouths" \
+    "[expr {$mouths - [llength $open_mouths]}] of $mouths mouths blocked[expr {[llength $open_mouths] ? ", open: [join $open_mouths {; }]" : ""}]"
+
+# ============================================================================
+# Pin sides
+# ============================================================================
+
+# Each port group and the edge that the floorplan gives it
+if {$level eq "mossbank_quadrant"} {
+    set rules {
+        {tile_*}                                  north  {}
+        {link_*}                                  south  {}
+        {command_*}                               south  {}
+        {clk rst_n}                               south  centre
+        {scan_*}                                  south  {}
+        {ring_in_* ring_clk ring_rst_n}           west   {}
+        {ring_out_*}                              east   {}
+    }
+} else {
+    set rules {
+        {tile_*}                                  north  {}
+        {axi_* switch_*}                          south  east_part
+        {ring_in_* ring_out_* ring_clk ring_rst_n} west  {}
+        {scan_*}                                  west   {}
+        {clk rst_n}                               {south east} southeast
+    }
+}
+set ruled [dict create]
+foreach {patterns edges place} $rules {
+    set misplaced {}
+    set count 0
+    foreach bterm [$chip_block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        set name [plain [$bterm getName]]
+        set hit 0
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} { set hit 1 }
+        }
+        if {!$hit || [dict exists $ruled $name]} continue
+        dict set ruled $name 1
+        incr count
+        set edge [port_edge $bterm]
+        lassign [port_centre $bterm] x y
+        set ok [expr {$edge in $edges}]
+        switch -- $place {
+            centre    { set ok [expr {$ok && abs($x - ([$die xMin] + $die_width / 2.0)) <= 0.05 * $die_width}] }
+            east_part { set ok [expr {$ok && $x >= [$die xMin] + 2.0 * $die_width / 3.0}] }
+            southeast { set ok [expr {$ok && ([$die xMax] - $x) + ($y - [$die yMin]) <= 10.0 * $dbu}] }
+        }
+        if {!$ok} { lappend misplaced "$name on $edge at ([um $x] [um $y])" }
+    }
+    set where [join $edges " or "]
+    if {$place ne ""} { append where ", [string map {_ { }} $place]" }
+    report [verdict [expr {$count && ![llength $misplaced]}]] "pins [lindex $patterns 0]" \
+        "$count ports, $where[expr {[llength $misplaced] ? ", wrong: [lindex $misplaced 0][expr {[llength $misplaced] > 1 ? " and [expr {[llength $misplaced] - 1}] more" : ""}]" : ""}]"
+}
+set unruled {}
+foreach bterm [$chip_block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {![dict exists $ruled [plain [$bterm getName]]]} { lappend unruled [plain [$bterm getName]] }
+}
+report [verdict [expr {![llength $unruled]}]] "pins without a rule" "[llength $unruled][expr {[llength $unruled] ? ", first [lindex $unruled 0]" : ""}]"
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+# SRAMs in facing pairs from west to east: the west one's pins face east.
+foreach entry $sorted {
+    set instance [lindex $entry 1]
+    set index [lsearch -exact [lmap item $sorted {lindex $item 1}] $instance]
+    set facing [expr {$index % 2 ? "west" : "east"}]
+    lappend expected_side $instance $facing
+}
+foreach instance [concat $srams $hard_blocks] {
+    set name [plain [$instance getName]]
+    set master [[$instance getMaster] getName]
+    set box [$instance getBBox]
+    set orientation [$instance getOrient]
+    lassign [dict get $block(macro_grid) $master] grid_x grid_y
+    set faults {}
+    if {$instance in $hard_blocks} {
+        set allowed {R0}
+        set side "-"
+    } else {
+        set allowed {R0 MY}
+        set side [pin_side $instance]
+        set want [dict get $expected_side $instance]
+        if {$side ne $want} { lappend faults "pins face $side, floorplan $want" }
+    }
+    if {$orientation ni $allowed} { lappend faults "orientation $orientation" }
+    if {[$box xMin] % round($grid_x * $dbu) || [$box yMin] % round($grid_y * $dbu)} {
+        lappend faults "off the $grid_x x $grid_y grid"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        lappend faults "outside the core"
+    }
+    report [verdict [expr {![llength $faults]}]] "macro $name" \
+        "$orientation, pins $side, at ([um [$box xMin]] [um [$box yMin]])[expr {[llength $faults] ? ", [join $faults {, }]" : ""}]"
+}
+
+# ============================================================================
+# Scan chains
+# ============================================================================
+
+# Clock domains: each clock port traced through buffers, inverters and clock
+# gates to the flop clock pins
+set domain [dict create]
+foreach clock {clk ring_clk} {
+    set bterm [$chip_block findBTerm $clock]
+    if {$bterm eq "NULL" || $bterm eq ""} { error "no port $clock" }
+    set nets [list [$bterm getNet]]
+    set seen [dict create]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set instance [$iterm getInst]
+            set master [[$instance getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {[regexp {^(BUF|INV|HB)} $master]} {
+                lappend nets [[$instance findITerm Y] getNet]
+            } elseif {[regexp {^ICG} $master] && $pin eq "CLK"} {
+                lappend nets [[$instance findITerm GCLK] getNet]
+            } elseif {[regexp {^(DFF|SDF)} $master] && $pin eq "CLK"} {
+                dict set domain [$instance getName] $clock
+            }
+        }
+    }
+}
+
+# Every flop is a scan flop except synchronizer first stages and the reset
+# synchronizers, whose flops have an asynchronous clear.
+set flops 0
+set first_stages [dict create]
+set reset_flops 0
+set unscanned {}
+set scan_flops [dict create]
+foreach instance $cells {
+    set master [[$instance getMaster] getName]
+    if {![regexp {^(DFF|SDF)} $master]} continue
+    incr flops
+    set name [$instance getName]
+    if {[string match *first_stage* [plain $name]]} {
+        dict set first_stages $name 1
+    } elseif {[regexp {^DFFASR} $master]} {
+        incr reset_flops
+    } elseif {![regexp {^SDFH} $master]} {
+        lappend unscanned [plain $name]
+    }
+    if {[regexp {^SDFH} $master] && ![dict exists $first_stages $name]} {
+        dict set scan_flops $name 1
+    }
+}
+report [verdict [expr {$flops && ![llength $unscanned]}]] "scan flops" \
+    "$flops flops, [dict size $scan_flops] on SDFH, [dict size $first_stages] first stages and $reset_flops reset synchronizer flops exempt, [llength $unscanned] others unscanned[expr {[llength $unscanned] ? ": [join [lrange $unscanned 0 3] {, }][expr {[llength $unscanned] > 4 ? " ..." : ""}]" : ""}]"
+
+# Chains traced back from each scan output to a scan input
+if {$level eq "mossbank_quadrant"} {
+    set chain_plan {0 clk 1 ring_clk}
+} else {
+    set chain_plan {0 quadrant 1 quadrant 2 quadrant 3 quadrant 4 quadrant 5 quadrant 6 quadrant 7 quadrant 8 clk 9 ring_clk}
+}
+set chained [dict create]
+foreach {chain clock} $chain_plan {
+    set bterm [$chip_block findBTerm "scan_out\\\[$chain\\\]"]
+    if {$bterm eq "NULL" || $bterm eq ""} { set bterm [$chip_block findBTerm "scan_out\[$chain\]"] }
+    if {$bterm eq "NULL" || $bterm eq ""} {
+        report FAIL "chain $chain" "no port scan_out\[$chain\]"
+        continue
+    }
+    lassign [source_of [$bterm getNet]] kind object inversions
+    set members {}
+    set faults {}
+    set domains [dict create]
+    set start ""
+    while {$kind eq "pin"} {
+        set instance [$object getInst]
+        set name [$instance getName]
+        set master [[$instance getMaster] getName]
+        if {$clock eq "quadrant"} {
+            set quadrant [expr {$chain / 2}]
+            set port [expr {$chain % 2}]
+            if {[plain $name] ne "u_quadrant$quadrant" || [plain [[$object getMTerm] getName]] ne "scan_out\[$port\]"} {
+                lappend faults "driven by [plain $name]/[plain [[$object getMTerm] getName]]"
+                break
+            }
+            set through [$instance findITerm "scan_in\[$port\]"]
+            if {$through eq "NULL" || $through eq ""} { set through [$instance findITerm "scan_in\\\[$port\\\]"] }
+            lappend members $instance
+            lassign [source_of [$through getNet]] kind object more
+            incr inversions $more
+            continue
+        }
+        if {[regexp {^TIE} $master]} {
+            lappend faults "not stitched, [expr {[llength $members] ? "SI of [plain [[lindex $members end] getName]]" : "scan_out\[$chain\]"}] is tied"
+            break
+        }
+        if {![regexp {^SDFH} $master] || [[$object getMTerm] getName] ne "QN"} {
+            lappend faults "reaches [plain $name]/[[$object getMTerm] getName] ($master)"
+            break
+        }
+        if {[dict exists $chained $name]} {
+            lappend faults "[plain $name] is on two chains"
+            break
+        }
+        dict set chained $name 1
+        lappend members $instance
+        incr inversions
+        if {[dict exists $first_stages $name]} { lappend faults "holds first stage [plain $name]" }
+        if {[dict exists $domain $name]} {
+            dict incr domains [dict get $domain $name]
+        } else {
+            dict incr domains unclocked
+        }
+        lassign [source_of [[$instance findITerm SI] getNet]] kind object more
+        incr inversions $more
+    }
+    if {$kind eq "port"} {
+        set start [plain [$object getName]]
+        if {$start ne "scan_in\[$chain\]"} { lappend faults "starts at $start" }
+    } elseif {$kind eq "open"} {
+        lappend faults "open"
+    } elseif {$kind eq "pin" && ![llength $faults]} {
+        lappend faults "not stitched"
+    }
+    if {$clock ne "quadrant" && [llength $members]} {
+        if {[dict size $domains] != 1 || ![dict exists $domains $clock]} {
+            lappend faults "domains [join [lmap {d n} $domains {list $d $n}] {, }], expected $clock"
+        }
+        if {[llength $members] && [dict exists $first_stages [[lindex $members 0] getName]]} {
+            lappend faults "ends on a first stage"
+        }
+    }
+    set length [llength $members]
+    set ends [expr {$length ? ", last [plain [[lindex $members 0] getName]], first [plain [[lindex $members end] getName]]" : ""}]
+    if {$clock eq "quadrant"} {
+        set figure "through u_quadrant[expr {$chain / 2}] scan port [expr {$chain % 2}]"
+    } else {
+        set figure "$clock, $length flops, [expr {$inversions % 2 ? "inverting" : "not inverting"}]$ends"
+    }
+    report [verdict [expr {![llength $faults]}]] "chain $chain" \
+        "$figure[expr {[llength $faults] ? ", [join $faults {, }]" : ""}]"
+}
+set left_out 0
+foreach name [dict keys $scan_flops] {
+    if {![dict exists $chained $name]} { incr left_out }
+}
+report [verdict [expr {!$left_out}]] "chain coverage" \
+    "[dict size $chained] of [dict size $scan_flops] scan flops on a chain, $left_out left out"
+
+# ============================================================================
+# Routing layers
+# ============================================================================
+
+set tech [[ord::get_db] getTech]
+set limit [expr {$level eq "mossbank_quadrant" ? "M5" : "M7"}]
+set limit_level [[$tech findLayer $limit] getRoutingLevel]
+set signal_top [lindex [split $block(signal_layers) -] end]
+set clock_top [lindex [split $block(clock_layers) -] end]
+set stored [$chip_block getMaxRoutingLayer]
+set settings_ok [expr {$signal_top eq $limit &&
+    [[$tech findLayer $clock_top] getRoutingLevel] <= $limit_level && $stored > 0 && $stored <= $limit_level}]
+report [verdict $settings_ok] "routing layer setting" \
+    "signals to $signal_top, clock to $clock_top, database to M$stored, specification $limit"
+
+set high_pins {}
+foreach bterm [$chip_block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getRoutingLevel] > $limit_level} {
+                lappend high_pins "[plain [$bterm getName]] on [[$box getTechLayer] getName]"
+            }
+        }
+    }
+}
+report [verdict [expr {![llength $high_pins]}]] "pin layers" \
+    "[llength $high_pins] signal pins above $limit[expr {[llength $high_pins] ? ", first [lindex $high_pins 0]" : ""}]"
+
+set high_shapes 0
+set first_high ""
+foreach net [$chip_block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+        foreach shape [$swire getWires] {
+            if {[$shape isVia]} continue
+            set layer [$shape getTechLayer]
+            if {$layer ne "NULL" && [$layer getRoutingLevel] > $limit_level} {
+                incr high_shapes
+                if {$first_high eq ""} { set first_high "[plain [$net getName]] on [$layer getName]" }
+            }
+        }
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL" && $wire ne ""} {
+        set decoder [odb::dbWireDecoder]
+        $decoder begin $wire
+        while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$opcode ni [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} continue
+            set layer [$decoder getLayer]
+            if {[$layer getRoutingLevel] > $limit_level} {
+                incr high_shapes
+                if {$first_high eq ""} { set first_high "[plain [$net getName]] on [$layer getName]" }
+            }
+        }
+    }
+}
+report [verdict [expr {!$high_shapes}]] "signal shapes" \
+    "$high_shapes pre-routed signal shapes above $limit[expr {$high_shapes ? ", first $first_high" : ""}]"
+
+} message]} {
+    report FAIL "read" $message
+    puts "check_floorplan: FAIL, the check could not run"
+    exit 2
+}
+
+puts "check_floorplan: [expr {$failed ? "FAIL" : "PASS"}]"
+exit $failed
