@@ -59,7 +59,8 @@
   },
   "macros": [
     "fakeram7_256x256",
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "mossbank_quadrant"
   ],
   "bench": {
     "top": "mossbank_tb",
