@@ -120,3 +120,14 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in at the floorplan and the chains are stitched by location after placement, so the RTL ties scan_out low and leaves scan_in unread"
+
+# ============================================================================
+# Quadrant-level bench
+# ============================================================================
+
+# Drives the quadrant's link and command ports with sequences that the top
+# never sends, so that the expander's bypass and write queue are reached.
+[[extra_bench]]
+top      = "mossbank_quadrant_tb"
+files    = ["tb/mossbank_quadrant_tb_pkg.sv", "tb/mossbank_quadrant_tb.sv"]
+plusargs = ["+test=bypass", "+test=stage_interleave", "+test=link", "+test=ecc", "+test=resets"]
