@@ -80,7 +80,7 @@
       "+test=ring",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=reset_lengths",
+      "+test=reset_lengths +verilator+rand+reset+2",
       "+test=ecc"
     ]
   },
