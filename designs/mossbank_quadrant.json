@@ -81,7 +81,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=reset_lengths +verilator+rand+reset+2",
-      "+test=ecc"
+      "+test=ecc",
+      "+test=length_errors"
     ]
   },
   "flow": {
