@@ -373,3 +373,15 @@ findings of the review of that change are listed below.
        cycle.
      - expander pipeline model (one port with the bank bit as the top
        address bit), ``workload`` (stages during loads)
+   * - DR-31
+     - high
+     - Every malformed record took its quadrant's link credit when it was
+       decoded, and the drop gave back only the credits of the records
+       behind it. Each length error therefore cost that quadrant one credit,
+       and after four the decoder waited for ever in its close state, so no
+       later load completed.
+     - The malformed record's credit is given back in the cycle that finds
+       it, and the credits of the records behind it in the first cycle of
+       the close.
+     - ``length_errors`` (repeated length errors at every quadrant, then
+       loads and stages of their slots)

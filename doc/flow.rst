@@ -1,5 +1,5 @@
 .. ============================================================================
-.. flow.rst  Implementation flow of both levels through placement
+.. flow.rst  Implementation flow of both levels to GDS
 .. ============================================================================
 
 ====================================
@@ -32,17 +32,23 @@ File                                   Contents
                                        grid
 ``flow/lib/scan.tcl``                  swap of flops to scan flops
 ``flow/lib/place.tcl``                 global placement, repair, legalization
-``flow/lib/abstract.tcl``              LEF and Liberty views of a block
+``flow/lib/scan_chains.tcl``           chains stitched by location
+``flow/lib/cts.tcl``                   clock tree, repair, legalization
+``flow/lib/route.tcl``                 global route, repair, detailed route
+``flow/lib/final.tcl``                 fill, final database, netlist, SPEF
+``flow/lib/stream.py``                 GDS from the DEF and the kit's layouts
+``flow/lib/abstract.tcl``              LEF and Liberty views of a routed level
+``flow/lib/picture.py``                layout picture of a GDS
 ``flow/lib/outline.tcl``               outline of both levels from synthesis
-``flow/lib/common.tcl``                views, constraints, estimates, records
+``flow/lib/common.tcl``                views, constraints, estimates, clock
+                                       helpers, records
 ``flow/lib/checks.tcl``                checks that stop a stage
 ``flow/lib/case.tcl``                  one fault input on the floorplan
 ``flow/<level>/setup.tcl``             the level's settings by stage
 ``flow/<level>/floorplan.tcl``         macros, pins and keep-outs
 ``flow/<level>/power.tcl``             power grid
-``flow/<level>/clock.tcl``             clock tree (first version)
+``flow/<level>/clock.tcl``             clock tree of the level
 ``flow/<level>/eco.tcl``               repair round on a routed database
-                                       (first version)
 ``constraints/<level>_<mode>.sdc``     constraints, modes ``func`` and ``shift``
 ``tests/cases/*``                      fault inputs of the flow's checks
 =====================================  =========================================
@@ -61,13 +67,19 @@ Target                  Result
 ``quadrant-synth``      ``build/mossbank_quadrant/synth.v``
 ``quadrant-floorplan``  ``build/mossbank_quadrant/floorplan.odb``
 ``quadrant-place``      ``build/mossbank_quadrant/place.odb``
-``quadrant-abstract``   ``build/mossbank_quadrant/abstract/``: LEF, Liberty
-                        at SS, TT and FF
-``top-synth``           ``build/mossbank/synth.v``
-``top-floorplan``       ``build/mossbank/floorplan.odb``
-``top-place``           ``build/mossbank/place.odb``
+``quadrant-scan``       ``scan.odb``, the chains stitched
+``quadrant-cts``        ``cts.odb``, clock tree and repair
+``quadrant-route``      ``route.odb``, routed
+``quadrant-final``      ``final.odb`` and ``final.gds``, with ``final.def``,
+                        ``final.v`` and ``final.spef``
+``quadrant-views``      ``views/``: LEF, Liberty at SS, TT and FF
+``top-synth`` to        the same stages of ``build/mossbank``, on the
+``top-final``           quadrant's views
+``views``               ``build/views/``: GDS, LEF, Liberty, netlist, SPEF and
+                        SDC of both levels
 ``flow-outline``        both outlines from the two syntheses (section 5.1)
-``flow-checks``         the fault inputs of section 9, each of which must fail
+``flow-checks``         the fault inputs of section 13, each of which must
+                        fail
 ======================  ====================================================
 
 Every tool runs with ``FLOW_THREADS`` threads (8 by default). A stage reruns
@@ -180,9 +192,11 @@ The RTL instantiates the clock gates (ICGx1) and the SRAMs, which stay as
 black boxes. The top is synthesized with ``mossbank_quadrant`` as a black box,
 and the parameters that the front end passes to its instances are removed.
 
-The flops of ``mossbank_synchronizer`` and ``mossbank_reset_synchronizer`` are
-found by their source file and written to ``unscanned_flops.txt``, since
-flattening names them after the nets that they drive.
+The first stage of every ``mossbank_synchronizer`` and both flops of each
+``mossbank_reset_synchronizer`` are found by their source file and written to
+``unscanned_flops.txt``, since flattening names a second stage after the net
+that it drives. Only these flops stay off the scan chains. The second stage
+of a synchronizer is an ordinary scan flop.
 
 4. Scan flops
 =============
@@ -207,34 +221,34 @@ computes it. Both outlines sit on a grid of 0.432 in x (a multiple of the
 and the 0.048 M4 track), so that every quadrant copy keeps its rows and pin
 tracks on the top's grids.
 
-The derivation for ``ROW_BRANCHES`` = 4 is given below, from the first
-synthesis of both levels.
+The derivation for ``ROW_BRANCHES`` = 2 is given below, from the synthesis
+of both levels.
 
 =====================================  ==========================================
 Quantity                               Value
 =====================================  ==========================================
-quadrant cells (synthesized)           4,125 um2
-top cells (synthesized)                2,232 um2
+quadrant cells (synthesized)           2,421 um2
+top cells (synthesized)                2,219 um2
 SRAMs                                  16 x 1,404.5 + 2 x 2,793.0 = 28,058 um2
-total                                  4 x 4,125 + 2,232 + 28,058 = 46,790 um2
-top core for 53%                       46,790 / 0.53 = 88,283 um2
-top core, 3:1                          514.512 x 170.640 (1191 x 0.432,
-                                       79 x 2.16), 53.3%
-top die                                core and a 2.16 margin: 518.832 x 174.960
-east slice                             85.968 (two SRAMs of 33.25, decoder
+total                                  4 x 2,421 + 2,219 + 28,058 = 39,960 um2
+top core for 53%                       39,960 / 0.53 = 75,396 um2
+top core, 3:1                          475.632 x 157.680 (1101 x 0.432,
+                                       73 x 2.16), 53.3%
+top die                                core and a 2.16 margin: 479.952 x 162.000
+east slice                             85.104 (two SRAMs of 33.25, decoder
                                        between)
 channels                               4 x 3.024
 spine under the quadrants              10.80
 strip for the tile port buffers        2.16
-quadrant die                           (514.512 - 85.968) / 4 - 3.024 = 104.112
-                                       wide, 170.64 - 10.80 - 2.16 = 157.68 high
-quadrant core                          101.952 x 155.520 (1.08 margin)
-quadrant utilization (synthesized)     (4,125 + 5,618) / 15,856 = 61.4%
+quadrant die                           (475.632 - 85.536) / 4 - 3.024, on the
+                                       grid: 94.608 wide, 157.68 - 10.80 - 2.16
+                                       = 144.72 high
+quadrant core                          92.448 x 142.560 (1.08 margin)
+quadrant utilization (synthesized)     (2,421 + 5,618) / 13,179 = 61.0%
 =====================================  ==========================================
 
-With ``ROW_BRANCHES`` = 2 the quadrant synthesizes to 2,442 um2 of cells, and
-the same rule gives a top core of 476.064 x 157.680 and a quadrant core of
-92.448 x 142.560 at 61.2%. The setup files then take these numbers.
+The first synthesis, at ``ROW_BRANCHES`` = 4, gave 4,125 um2 of quadrant
+cells and a top core of 514.512 x 170.640. The branch count then moved to 2.
 
 5.2 Quadrant
 ------------
@@ -247,14 +261,15 @@ Band                   Height       Contents
 =====================  ===========  =============================================
 link                   15.12        link receiver, command register, ring node
 bank                   84.0         four context bank SRAMs, their interfaces
-north                  56.4         codecs, merge and bypass, row branches
+north                  43.44        codecs, merge and bypass, row branches
 =====================  ===========  =============================================
 
 The four banks are found by query and placed by their bank index, west to
 east, in two facing pairs: bank 0 MY and bank 1 R0, then bank 2 MY and bank
-3 R0. The pins of each pair face each other across a channel of 17.5 (15.4 of
-rows once the 1.08 halos are taken), which holds the address, write data and
-read capture registers and the hold buffers of two banks. The pinless backs
+3 R0. The pins of each pair face each other across a channel of 12.78 (10.62
+of rows once the 1.08 halos are taken), which holds the address, write data
+and read capture registers and the hold buffers of two banks, the two banks
+that one branch serves. The pinless backs
 of banks 1 and 2 meet in the middle, and banks 0 and 3 are flush with the
 core edges, so that no short row stands beside a macro. Soft blockages 3.0
 deep cover each pair channel at both mouths. Taps are placed every 25 in a
@@ -266,7 +281,7 @@ The pins are placed by group and edge as listed below.
 ====================================  ========  ===================================
 Group                                 Edge      Place
 ====================================  ========  ===================================
-tile, per branch                      north     that branch's quarter of the edge
+tile, per branch                      north     that branch's half of the edge
 link                                  south     west 2% to 44%
 ``clk``, ``rst_n``                    south     centre, 49% to 51%
 command                               south     56% to 70%
@@ -279,13 +294,15 @@ scan                                  south     74% to 86%
 5.3 Top
 -------
 
-The four quadrants are placed R0 in a row at x = 2.16 + 107.136 q and
+The four quadrants are placed R0 in a row at x = 2.16 + 97.632 q and
 y = 12.96, with channels of 3.024 that carry the ring hop and the grid. Above
 them a strip of 2.16 (eight rows) along the north core edge holds the buffers
-of the tile ports, which would otherwise find no row near their pins. The channels' mouths toward the spine get soft blockages.
-The two image buffers stand in the east slice, flush with the north core
-edge, facing each other across 16.4 for the record decoder: buffer 0 MY with
-its pins east, buffer 1 R0 with its pins west, flush with the east core edge.
+of the tile ports, which would otherwise find no row near their pins. The
+spine below them is 10.80 high, and the channels' mouths toward it get soft
+blockages. The two image buffers stand in the east slice, flush with the
+north core edge, facing each other across 15.57 for the record decoder:
+buffer 0 MY with its pins east, buffer 1 R0 with its pins west, flush with
+the east core edge.
 
 Each tile pin of the top is placed on M5 at the die's north edge, right above
 the quadrant pin that drives it, from the quadrant's LEF. The switch command
@@ -328,12 +345,13 @@ and each net must pass ``check_power_grid``.
 ============
 
 Placement reads the slow corner only. Every port that switches gets a BUFx2,
-the clocks and ``scan_en`` aside, which the tree and the scan step buffer.
-Global
-placement is timing and routability driven at a target density of 0.62 in
-the quadrant and 0.60 at the top, on the signal layers M2 to M5 in the
-quadrant and M2 to M7 at the top. ``repair_design`` then fixes slew,
-capacitance and fanout with LVT cells, and ``detailed_placement`` legalizes.
+the clocks and ``scan_en`` aside. Global placement is timing and routability
+driven at a target density of 0.62 in the quadrant and 0.60 at the top, on
+the signal layers M2 to M5 in the quadrant and M2 to M7 at the top.
+``repair_design`` then fixes slew, capacitance and fanout with LVT cells, and
+``detailed_placement`` legalizes. Repair skips a net under case analysis, so
+the case analysis on ``scan_en`` is lifted while it runs, and ``scan_en``
+gets its buffer tree there (4,500 loads in the quadrant).
 The placed report is taken at SS with the scan flops and clock gates in,
 ideal clocks, 5% derates, the SRAMs' 10% and 30 ps of setup uncertainty.
 
@@ -438,8 +456,124 @@ between ``ring_clk`` and ``clk``, both ways     two-flop synchronizers and data 
 ``ring_rst_n``
 ==============================================  ==========================================
 
-9. Checks
-=========
+9. Scan chains
+==============
+
+After placement, ``flow/lib/scan_chains.tcl`` stitches the scan flops of each
+clock domain into one chain, in serpentine order over bands of eight rows,
+and writes ``scan.odb`` and ``reports/scan_chains.txt``. The quadrant has
+chain 0 on ``clk`` and chain 1 on ``ring_clk``. The top stitches its own
+chains 8 (``clk``) and 9 (``ring_clk``), and chains 0 to 7 pass through the
+quadrants, chain 2q and 2q + 1 through quadrant q. A chain that holds an odd
+number of flops comes out inverted, because SDFH has only a QN output.
+
+10. Clock trees
+===============
+
+10.1 Quadrant
+-------------
+
+The quadrant's tree is built from its clock pin at the centre of the south
+edge with the LVT buffers of the set-up's clock-cell list, on M4 and M5, and
+estimated on M5. The SRAM clock pins are taken off the net before the tree
+is built, so that no separate macro tree runs ahead of the registers.
+Afterwards each gets a buffer of its own on the register tree of its
+nearest flop, driven from two levels above that flop's leaf. The SRAM then
+sees the clock ahead of the flops that write it, which covers its 50 ps
+input hold time without hold buffers in the crowded pair channels, and the
+read paths gain the same amount. The tree builder balances the clock gates' input pins, not the
+registers behind them, so each gated branch arrives early by the depth of its
+own subtree. After the tree, BUFx4 delay buffers are put ahead of each gate
+until the mean arrival of its registers lies within 10 ps of the mean of the
+ungated registers. The pin net and the root buffer's net get a rule of
+double width and spacing. Lower nets keep the default rule, because global
+routing gives up a rule net by net on a crowded layer and runs its whole
+congestion loop again each time.
+
+The constraints are then read again with ``::clock_tree_built`` set, since
+the port budgets count from the mean arrival at the registers. Setup is
+repaired at SS with the clock tree margin, hold at SS and FF with a 20 ps
+margin and the hold cells freed, and the cells are legalized.
+
+10.2 Top
+--------
+
+The top's tree has three parts, listed below.
+
+=======================  ==================================================
+Part                     Structure
+=======================  ==================================================
+input buffer             one BUFx12 in the core beside the clock pin, which
+                         feeds the trunk and the own root, so that the port's
+                         driver sees one light load
+trunk                    a BUFx24 at the clock pin, BUFx16f repeaters at most
+                         95 apart along the spine to the point midway between
+                         the clock pins of quadrants 1 and 2, then two halves
+                         and one BUFx12 tap 4.32 below each quadrant clock pin
+own tree                 a BUFx24 own root at the clock pin, below which the
+                         tree builder buffers the top's registers, its clock
+                         gates and image buffer SRAMs, gated branches balanced
+                         as in the quadrant
+delayed own tap          BUFx4 delay buffers ahead of the own root, until the
+                         top's registers arrive with the quadrants' registers
+                         (tap arrival plus the routed quadrant's mean
+                         insertion delay at SS)
+=======================  ==================================================
+
+The trunk is put in by script before the tree builder runs, and the builder
+is given only the own root's net, the gated clocks and ``ring_clk``, so that
+it never buffers the trunk again. The builder splits the names that it is
+given at spaces and looks them up with the database's escapes, so they are
+passed as one string. The own tap is matched in a second session
+(``flow/mossbank/clock_tap.tcl``) on the repaired tree, which then writes
+``cts.odb``. The builder clusters its upper buffers at the own root, in the
+crowded corner under the AXI4 pins, and repair puts the buffers of long nets
+on the straight line between their ends, across the quadrant row. The
+clock tree stage therefore legalizes with a search of 200 by 100. The trunk and tap nets get the rule of
+double width and spacing. The top's clock nets route on M5 to M7. M7 runs
+vertically on this kit, so the trunk's horizontal run along the spine lies
+on M6, the one horizontal layer in that range. The router has no per-net
+layer setting, so this follows from the clock layer range alone.
+
+11. Routing
+===========
+
+Global routing leaves 15% of every layer's tracks free for the detailed
+router and writes its congestion report. The platform's 25% did not converge
+on the quadrant's pair channels once the hold buffers were in. Timing is
+then repaired on the global routes (setup with the route margin, hold with
+20 ps), the cells are legalized and the changed nets routed again. The kit's
+technology LEF has no antenna rules, so the antenna check has nothing to
+find and no diode is inserted. Detailed routing follows with the flow's
+thread count, and its remaining violations are written to
+``reports/route_drc.rpt``.
+
+12. Final database, GDS and views
+=================================
+
+``final.tcl`` fills every row with the kit's filler and decap cells, writes
+``final.odb``, ``final.def`` and the netlist ``final.v`` (taps and fill left
+out), and then extracts parasitics with OpenRCX and the platform's rules into
+``final.spef``. The database and the DEF are written first, because
+extraction drops the router's patches.
+
+``stream.py`` reads the DEF in KLayout with the platform's layer map and the
+LEF files of the set-up, empties every cell that the DEF made from a LEF,
+fills it again from the kit's GDS, and writes ``final.gds`` with the cells as
+instances. The SRAM macros have no GDS and stay empty. At the top the
+quadrant's own ``final.gds`` is read the same way.
+
+A level's LEF and its Liberty at SS, TT and FF are written from the final
+database, each corner in its own session, with the extracted SPEF and with
+the SDC read without a driving cell, which the model would otherwise count
+into every arc. The Liberty writer gives every bus bit a pin of its own with
+escaped brackets, and the LEF writer escapes them too, so the flow gathers
+the bits into bus groups and takes the escapes out. The top is floorplanned,
+placed and timed on the quadrant's views. ``make views`` copies the GDS, LEF,
+Liberty, netlist, SPEF and SDC of both levels to ``build/views``.
+
+13. Checks
+==========
 
 The flow stops on each fault listed below, and prints it on a line that starts
 with ``FLOW-CHECK``. ``make flow-checks`` applies each fault input of
@@ -467,14 +601,3 @@ registers untimed in ``shift``. Until the scan chains are stitched, the top
 lists the quadrants' scan inputs and its own scan outputs as waiting, and the
 check fails once a listed pattern has no unconstrained endpoint left.
 
-10. Views of the quadrant
-=========================
-
-The quadrant's LEF and its Liberty at SS, TT and FF are written from the
-placed database, each corner in its own session, with the SDC read without a
-driving cell. The Liberty writer gives every bus bit a pin of its own with
-escaped brackets, and the LEF writer escapes them too, so the flow gathers
-the bits into bus groups and takes the escapes out. The views come from a
-database without a clock tree, so their clock-tree arcs are estimates and the
-top's timing across the quadrant pins means little until the views are
-written from the tree-built database.

@@ -891,9 +891,12 @@ Specification, tests the quadrant where it stands. Its runs, selected by
      - both resets at the minimum length, alone and together, from a random
        state and in each cycle of a transfer between the clocks
    * - ``ecc``
-     - single and double injections in every bank, the counters, double
-       errors through the expander and the stage, a second arm before the
-       injection
+     - single and double injections in every bank, a single-bit error on
+       every data bit of every decoder, the counters, double errors through
+       the expander and the stage, a second arm before the injection
+   * - ``length_errors``
+     - repeated length errors at every quadrant, each followed by loads and
+       stages of the same slots, so that a lost link credit shows as a hang
 
 The workload run prints ``FIGURE stage_cycles`` (first to last ``tile_write``
 of one stage), ``FIGURE swap_latency_cycles`` (from the cycle in which the swap
@@ -901,8 +904,10 @@ is sampled at its port to the cycle in which ``tile_swap`` is high at all 8
 branches) and ``FIGURE row_branches``. The locked goals bound the swap latency
 to 6 cycles and the product of stage cycles and row branches to 16.
 
-The bypass of section 4.4 cannot be reached from the top's ports, so it needs
-a test at the quadrant's own ports in addition to these runs.
+The bypass of section 4.4 cannot be reached from the top's ports. A second
+testbench drives the quadrant's own ports with records that the top never
+sends (runs ``bypass``, ``stage_interleave``, ``link``, ``ecc`` and
+``resets``), and counts for the quadrant's coverage and mutants.
 
 11.2 Protocol models
 --------------------
