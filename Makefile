@@ -30,12 +30,13 @@ signoff-lock:
 	signoff lock
 
 # Early constraint and tap checks: the placed quadrant, the synthesized top
-early: quadrant-place top-synth
-	signoff run signoff/mossbank_quadrant.toml -j $(SIGNOFF_JOBS) --early build/mossbank_quadrant/place.odb \
+early: quadrant-scan top-synth
+	signoff run signoff/mossbank_quadrant.toml -j $(SIGNOFF_JOBS) --early build/mossbank_quadrant/scan.odb \
 	  --out build/signoff/mossbank_quadrant.early
 	signoff run signoff/mossbank.toml -j $(SIGNOFF_JOBS) --early build/mossbank/synth.v \
 	  --out build/signoff/mossbank.early
 
 # Continuous integration: lock, design, bench and mutants at both levels,
 # the quadrant through global placement, early checks and the floorplan check
-ci: signoff-lock mutants quadrant-place early check-floorplan
+ci: signoff-lock mutants quadrant-scan early
+	$(MAKE) check-floorplan LEVEL=mossbank_quadrant CHECK_ODB=build/mossbank_quadrant/scan.odb

@@ -53,7 +53,11 @@ set_case_analysis 1 [require get_ports scan_en]
 # Drivers and loads
 # ============================================================================
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# The top's views are written without a driving cell, which the timing
+# model would otherwise count into every arc.
+if {![info exists ::abstract_view] || !$::abstract_view} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # ============================================================================

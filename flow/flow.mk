@@ -1,17 +1,22 @@
 # ============================================================================
-# flow.mk  Implementation targets of both levels through placement
+# flow.mk  Implementation targets of both levels to GDS
 # ============================================================================
 
 FLOW_THREADS ?= 8
 PYTHON       ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 OPENROAD     ?= openroad
 YOSYS        ?= yosys
+KLAYOUT      ?= klayout
 
 SETUP_DIR    := build/setup
 SETUP        := $(SETUP_DIR)/setup.tcl
 QUADRANT     := build/mossbank_quadrant
 TOP          := build/mossbank
 CORNERS      := SS TT FF
+
+# Views of the routed quadrant that the top is built on
+QUADRANT_VIEWS := $(QUADRANT)/views/mossbank_quadrant.lef \
+                  $(foreach corner,$(CORNERS),$(QUADRANT)/views/mossbank_quadrant_$(corner).lib)
 
 # Sources as listed in each level's design file
 design_files  = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
@@ -20,8 +25,10 @@ TOP_SOURCES      ?= $(call design_files,designs/mossbank.json)
 
 FLOW_LIBRARY := flow/lib/common.tcl flow/lib/checks.tcl
 
-.PHONY: setup quadrant-synth quadrant-floorplan quadrant-place quadrant-abstract \
-        top-synth top-floorplan top-place flow-outline flow-checks flow-force
+.PHONY: setup quadrant-synth quadrant-floorplan quadrant-place \
+        quadrant-scan quadrant-cts quadrant-route quadrant-final quadrant-views \
+        top-synth top-floorplan top-place top-scan top-cts top-route top-final \
+        views flow-pictures flow-outline flow-checks flow-force
 
 # ============================================================================
 # Content stamps
@@ -66,8 +73,11 @@ $(SETUP): $(SETUP_DIR)/inputs.stamp
 quadrant-synth:     $(QUADRANT)/synth.v
 quadrant-floorplan: $(QUADRANT)/floorplan.odb
 quadrant-place:     $(QUADRANT)/place.odb
-quadrant-abstract:  $(QUADRANT)/abstract/mossbank_quadrant.lef \
-                    $(foreach corner,$(CORNERS),$(QUADRANT)/abstract/mossbank_quadrant_$(corner).lib)
+quadrant-scan:      $(QUADRANT)/scan.odb
+quadrant-cts:       $(QUADRANT)/cts.odb
+quadrant-route:     $(QUADRANT)/route.odb
+quadrant-final:     $(QUADRANT)/final.odb $(QUADRANT)/final.gds
+quadrant-views:     $(QUADRANT_VIEWS)
 
 $(QUADRANT)/synth.stamp: $(QUADRANT_SOURCES) flow/lib/synth.tcl flow/mossbank_quadrant/setup.tcl flow-force
 	$(content_stamp)
@@ -93,19 +103,6 @@ $(QUADRANT)/place.odb: $(QUADRANT)/place.stamp $(QUADRANT)/floorplan.odb
 	$(call run_logged,$(QUADRANT),place,env $(flow_environment) FLOW_BLOCK=mossbank_quadrant \
 	  FLOW_OUTPUT=$(QUADRANT) $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/lib/place.tcl)
 
-$(QUADRANT)/abstract.stamp: $(FLOW_LIBRARY) flow/lib/abstract.tcl constraints/mossbank_quadrant_func.sdc flow-force
-	$(content_stamp)
-
-# Each corner's view is written in a session of its own, because with several
-# corners loaded every view would get the slow corner's clock-to-output.
-$(QUADRANT)/abstract/mossbank_quadrant_%.lib: $(QUADRANT)/abstract.stamp $(QUADRANT)/place.odb
-	$(call run_logged,$(QUADRANT),abstract_$*,env $(flow_environment) FLOW_BLOCK=mossbank_quadrant \
-	  FLOW_OUTPUT=$(QUADRANT) FLOW_CORNER=$* $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/lib/abstract.tcl)
-
-$(QUADRANT)/abstract/mossbank_quadrant.lef: $(QUADRANT)/abstract.stamp $(QUADRANT)/place.odb
-	$(call run_logged,$(QUADRANT),abstract_lef,env $(flow_environment) FLOW_BLOCK=mossbank_quadrant \
-	  FLOW_OUTPUT=$(QUADRANT) FLOW_CORNER=LEF $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/lib/abstract.tcl)
-
 # ============================================================================
 # Top
 # ============================================================================
@@ -113,9 +110,11 @@ $(QUADRANT)/abstract/mossbank_quadrant.lef: $(QUADRANT)/abstract.stamp $(QUADRAN
 top-synth:     $(TOP)/synth.v
 top-floorplan: $(TOP)/floorplan.odb
 top-place:     $(TOP)/place.odb
+top-scan:      $(TOP)/scan.odb
+top-cts:       $(TOP)/cts.odb
+top-route:     $(TOP)/route.odb
+top-final:     $(TOP)/final.odb $(TOP)/final.gds
 
-QUADRANT_VIEWS := $(QUADRANT)/abstract/mossbank_quadrant.lef \
-                  $(foreach corner,$(CORNERS),$(QUADRANT)/abstract/mossbank_quadrant_$(corner).lib)
 
 $(TOP)/synth.stamp: $(TOP_SOURCES) flow/lib/synth.tcl flow/mossbank/setup.tcl flow-force
 	$(content_stamp)
@@ -140,6 +139,106 @@ $(TOP)/place.stamp: $(FLOW_LIBRARY) flow/lib/place.tcl flow/mossbank/setup.tcl \
 $(TOP)/place.odb: $(TOP)/place.stamp $(TOP)/floorplan.odb
 	$(call run_logged,$(TOP),place,env $(flow_environment) FLOW_BLOCK=mossbank \
 	  FLOW_OUTPUT=$(TOP) $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/lib/place.tcl)
+
+# ============================================================================
+# Scan chains, clock tree, routing and GDS of either level
+# ============================================================================
+
+# These stages are the same at both levels: build/LEVEL/STAGE.odb from the
+# stage before, the level's own settings in flow/LEVEL/.
+.PRECIOUS: build/%/scan.odb build/%/cts.odb build/%/route.odb build/%/final.odb build/%/final.gds \
+           build/%/cts.stamp build/%/route.stamp build/%/final.stamp build/%/views.stamp
+
+# Chains are stitched by location on the placed database. The top lists the
+# quadrant's chains in its own report, so it waits for the quadrant's.
+$(TOP)/scan.odb: $(QUADRANT)/scan.odb
+build/%/scan.odb: build/%/place.odb flow/lib/scan_chains.tcl
+	$(call run_logged,build/$*,scan,env $(flow_environment) FLOW_BLOCK=$* FLOW_OUTPUT=build/$* \
+	  FLOW_SCAN_INPUT=build/$*/place.odb FLOW_SCAN_OUTPUT=build/$*/scan.odb \
+	  $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/lib/scan_chains.tcl)
+
+build/%/cts.stamp: $(FLOW_LIBRARY) flow/lib/cts.tcl flow/%/setup.tcl flow/%/clock.tcl constraints/%_func.sdc flow-force
+	$(content_stamp)
+
+build/%/cts.odb: build/%/cts.stamp build/%/scan.odb
+	$(call run_logged,build/$*,cts,env $(flow_environment) FLOW_BLOCK=$* FLOW_OUTPUT=build/$* \
+	  $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/lib/cts.tcl)
+
+# The top's own tap is matched to the quadrants in a second session, on the
+# tree after its repair and legalization.
+$(TOP)/cts.odb: $(TOP)/cts.stamp $(TOP)/scan.odb flow/mossbank/clock_tap.tcl $(QUADRANT)/final.odb
+	$(call run_logged,$(TOP),cts,env $(flow_environment) FLOW_BLOCK=mossbank FLOW_OUTPUT=$(TOP) \
+	  $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/lib/cts.tcl)
+	$(call run_logged,$(TOP),clock_tap,env $(flow_environment) FLOW_BLOCK=mossbank FLOW_OUTPUT=$(TOP) \
+	  $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/mossbank/clock_tap.tcl)
+
+build/%/route.stamp: $(FLOW_LIBRARY) flow/lib/route.tcl flow/%/setup.tcl constraints/%_func.sdc flow-force
+	$(content_stamp)
+
+build/%/route.odb: build/%/route.stamp build/%/cts.odb
+	$(call run_logged,build/$*,route,env $(flow_environment) FLOW_BLOCK=$* FLOW_OUTPUT=build/$* \
+	  $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/lib/route.tcl)
+
+build/%/final.stamp: $(FLOW_LIBRARY) flow/lib/final.tcl flow/lib/stream.py flow/%/setup.tcl flow/%/eco.tcl flow-force
+	$(content_stamp)
+
+# Fill, the final database, its DEF, netlist and extracted SPEF
+build/%/final.odb: build/%/final.stamp build/%/route.odb
+	$(call run_logged,build/$*,final,env $(flow_environment) FLOW_BLOCK=$* FLOW_OUTPUT=build/$* \
+	  $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/lib/final.tcl)
+
+# The GDS is streamed from the DEF with the platform's layer map, the cells
+# kept as instances of the kit's own layouts.
+build/%/final.gds: build/%/final.odb
+	$(call run_logged,build/$*,stream,$(KLAYOUT) -zz -r flow/lib/stream.py -rd level=$* -rd output=build/$* \
+	  -rd setup=$(SETUP))
+
+# ============================================================================
+# Views
+# ============================================================================
+
+build/%/views.stamp: $(FLOW_LIBRARY) flow/lib/abstract.tcl constraints/%_func.sdc flow-force
+	$(content_stamp)
+
+# Each corner's Liberty is written in a session of its own, because with
+# several corners loaded every view would get the slow corner's
+# clock-to-output.
+$(QUADRANT)/views/mossbank_quadrant.lef: $(QUADRANT)/views.stamp $(QUADRANT)/final.odb
+	$(call run_logged,$(QUADRANT),views_lef,env $(flow_environment) FLOW_BLOCK=mossbank_quadrant \
+	  FLOW_OUTPUT=$(QUADRANT) FLOW_CORNER=LEF $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/lib/abstract.tcl)
+
+$(TOP)/views/mossbank.lef: $(TOP)/views.stamp $(TOP)/final.odb
+	$(call run_logged,$(TOP),views_lef,env $(flow_environment) FLOW_BLOCK=mossbank \
+	  FLOW_OUTPUT=$(TOP) FLOW_CORNER=LEF $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/lib/abstract.tcl)
+
+$(QUADRANT)/views/mossbank_quadrant_%.lib: $(QUADRANT)/views.stamp $(QUADRANT)/final.odb
+	$(call run_logged,$(QUADRANT),views_$*,env $(flow_environment) FLOW_BLOCK=mossbank_quadrant \
+	  FLOW_OUTPUT=$(QUADRANT) FLOW_CORNER=$* $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/lib/abstract.tcl)
+
+$(TOP)/views/mossbank_%.lib: $(TOP)/views.stamp $(TOP)/final.odb
+	$(call run_logged,$(TOP),views_$*,env $(flow_environment) FLOW_BLOCK=mossbank \
+	  FLOW_OUTPUT=$(TOP) FLOW_CORNER=$* $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/lib/abstract.tcl)
+
+# Hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC
+HANDOFF := build/views
+views: $(QUADRANT_VIEWS) $(QUADRANT)/final.gds $(TOP)/views/mossbank.lef $(TOP)/final.gds \
+       $(foreach corner,$(CORNERS),$(TOP)/views/mossbank_$(corner).lib)
+	@mkdir -p $(HANDOFF)
+	@for level in mossbank_quadrant mossbank; do \
+	  cp build/$$level/final.gds $(HANDOFF)/$$level.gds; \
+	  cp build/$$level/final.v $(HANDOFF)/$$level.v; \
+	  cp build/$$level/final.spef $(HANDOFF)/$$level.spef; \
+	  cp build/$$level/views/$$level.lef $(HANDOFF)/$$level.lef; \
+	  for corner in $(CORNERS); do cp build/$$level/views/$${level}_$$corner.lib $(HANDOFF)/; done; \
+	  for mode in func shift; do cp constraints/$${level}_$$mode.sdc $(HANDOFF)/; done; \
+	done
+	@echo "flow: hand-off views in $(HANDOFF)"
+
+# Layout pictures of both levels for the run records
+flow-pictures: $(QUADRANT)/final.gds $(TOP)/final.gds
+	for level in mossbank_quadrant mossbank; do \
+	  $(KLAYOUT) -zz -r flow/lib/picture.py -rd gds=build/$$level/final.gds -rd png=runs/$$level.png -rd width=800; \
+	done
 
 # ============================================================================
 # Outline

@@ -7,13 +7,18 @@ Mossbank-CCU Run Table
 ======================
 
 Each run that decided something is listed below with the stage it reached and
-its figures, newest last. Slack is at SS in mode func. A dash means that the
-stage did not produce the figure. Each run has a record of its own in this
-folder.
+its figures, newest last. Slack is at SS in mode func, hold is the worst of SS
+and FF, overflow is the global router's total, and area is the standard cell
+area without taps and fill. A dash means that the stage did not produce the
+figure. Each run has a record of its own in this folder.
 
 ====  ==========================  ==========  =========  =========  ========  =========  =========  ==========
 Run   Level and purpose           Stage       WNS (ps)   TNS (ps)   Hold      Overflow   DRC        Area (um2)
 ====  ==========================  ==========  =========  =========  ========  =========  =========  ==========
 R01   both, sizing at 4 branches  synthesis   -          -          -         -          -          see record
 R02   both, sizing at 2 branches  synthesis   -          -          -         -          -          see record
+R03   quadrant, placement         placement   +7.7       0          -         56         -          2,987
+R03   top, placement              placement   +144.7     0          -         -          -          2,753
+R04   quadrant, clock tree        clock tree  +38.6      0          +10.7     -          -          3,695
+R05   quadrant, route and GDS     GDS         -251.2     -10,896    +8.7 SS   220        94         3,693
 ====  ==========================  ==========  =========  =========  ========  =========  =========  ==========

@@ -1,12 +1,13 @@
 # ============================================================================
-# abstract.tcl  Block views for the top, one corner a session
+# abstract.tcl  Routed block views, one corner a session
 # ============================================================================
 
 source flow/lib/common.tcl
 
 set corner $::env(FLOW_CORNER)
-file mkdir $output/abstract
-read_db $output/place.odb
+set views $output/views
+file mkdir $views
+read_db $output/final.odb
 
 # The timing model writes every bus bit as a pin of its own, with escaped
 # brackets, so that the top's netlist, which connects whole buses, would not
@@ -105,22 +106,40 @@ proc unescape_buses {path} {
     close $channel
 }
 
+# The block routes no signal on its supply pin layer, where it holds only
+# its straps, which are the supply pins. The whole-block obstruction on that
+# layer is taken out, so that the parent routes between the straps.
+proc open_pin_layer {path layer} {
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    set pattern "\n    LAYER $layer ;\n     RECT \[^\n\]*;"
+    if {![regsub $pattern $text "" text]} {
+        error "abstract: no obstruction on $layer in $path"
+    }
+    set channel [open $path w]
+    puts -nonewline $channel $text
+    close $channel
+}
+
 if {$corner eq "LEF"} {
-    write_abstract_lef -bloat_occupied_layers $output/abstract/$block(name).lef
-    unescape_buses $output/abstract/$block(name).lef
-    puts "flow: wrote $output/abstract/$block(name).lef"
+    write_abstract_lef -bloat_occupied_layers $views/$block(name).lef
+    unescape_buses $views/$block(name).lef
+    open_pin_layer $views/$block(name).lef $block(pin_layer)
+    puts "flow: wrote $views/$block(name).lef"
     exit
 }
 
 # The views leave out the driving cell, which the model would add to every
-# arc.
+# arc, and take the clock arrivals of the built tree.
 set ::abstract_view 1
+set ::clock_tree_built 1
 read_timing_views $corner
 read_constraints func
-set_wire_estimates
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $output/final.spef
 
 write_timing_model -library_name $block(name)_$corner -cell_name $block(name) \
-    $output/abstract/$block(name)_$corner.lib
-group_buses $output/abstract/$block(name)_$corner.lib
-puts "flow: wrote $output/abstract/$block(name)_$corner.lib"
+    $views/$block(name)_$corner.lib
+group_buses $views/$block(name)_$corner.lib
+puts "flow: wrote $views/$block(name)_$corner.lib"

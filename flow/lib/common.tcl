@@ -52,15 +52,15 @@ proc read_timing_views {corners} {
     }
 }
 
-# A hardened block's abstract, from its own build folder
+# A hardened block's views, written from its routed database
 proc hard_block_view {name kind} {
     if {$kind eq "lef"} {
-        set path build/$name/abstract/$name.lef
+        set path build/$name/views/$name.lef
     } else {
-        set path build/$name/abstract/${name}_$kind.lib
+        set path build/$name/views/${name}_$kind.lib
     }
     if {![file exists $path]} {
-        error "flow: $path is missing; build the abstract of $name first"
+        error "flow: $path is missing; build the views of $name first"
     }
     return $path
 }
@@ -148,9 +148,14 @@ proc hold_macro_clocks {master} {
     return $held
 }
 
-# After the tree, each held pin joins the leaf net of the nearest of its flops,
-# so it hangs on the register tree of the same clock and the same gate.
-proc return_macro_clocks {held} {
+# After the tree, each held pin gets a buffer of its own, driven from the
+# net that feeds the leaf buffer of the nearest of its flops, or from
+# further up by levels, so it hangs on the register tree of the same clock
+# and the same gate without slowing that leaf. Hung higher, the SRAM sees
+# the clock ahead of the flops that write it, which pays for its 50 ps of
+# input hold time without hold buffers in the pair channels.
+proc return_macro_clocks {held {levels 0}} {
+    set chip_block [ord::get_db_block]
     foreach entry $held {
         lassign $entry pin flops
         set box [$pin getBBox]
@@ -164,8 +169,106 @@ proc return_macro_clocks {held} {
                 set best [[$flop findITerm CLK] getNet]
             }
         }
-        $pin connect $best
+        set leaf [net_driver_instance $best]
+        if {$leaf eq "" || ![regexp {^BUF} [[$leaf getMaster] getName]]} {
+            $pin connect $best
+            continue
+        }
+        for {set level 0} {$level < $levels} {incr level} {
+            set upper [net_driver_instance [[$leaf findITerm A] getNet]]
+            if {$upper eq "" || ![regexp {^BUF} [[$upper getMaster] getName]]} break
+            set leaf $upper
+        }
+        set name [$pin getInst]
+        set buffer [odb::dbInst_create $chip_block [$leaf getMaster] "clkbuf_macro_[[$pin getInst] getId]"]
+        set net [odb::dbNet_create $chip_block "clknet_macro_[[$pin getInst] getId]"]
+        $net setSigType CLOCK
+        $buffer setLocation [$box xMin] [$box yMin]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+        [$buffer findITerm Y] connect $net
+        $pin connect $net
     }
+}
+
+proc net_driver_instance {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+# The tree builder balances the clock gates' input pins against the
+# registers, not the registers behind them, so each gated branch arrives
+# early by about the depth of its own subtree. Delay buffers are put ahead
+# of each gate, one a pass, until the mean arrival of its registers is
+# within half a buffer of the mean of the registers that no gate drives.
+proc balance_gated_branches {buffer step {passes 10}} {
+    global setup
+    set dbu [[ord::get_db_block] getDefUnits]
+    set gates {}
+    foreach instance [[ord::get_db_block] getInsts] {
+        if {[string match ICG* [[$instance getMaster] getName]]} { lappend gates $instance }
+    }
+    set inserted 0
+    for {set pass 0} {$pass < $passes} {incr pass} {
+        estimate_parasitics -placement
+        set arrival [dict create]
+        dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+            dict set arrival [get_full_name $pin] [dict get $corners $setup(slow)]
+        }
+        set gated [dict create]
+        foreach gate $gates {
+            set times {}
+            foreach name [gate_registers $gate] {
+                if {[dict exists $arrival $name]} { lappend times [dict get $arrival $name] }
+                dict set gated $name 1
+            }
+            set mean($gate) [expr {[llength $times] ? [tcl::mathop::+ {*}$times] / [llength $times] : ""}]
+        }
+        set free {}
+        dict for {name time} $arrival {
+            if {![dict exists $gated $name]} { lappend free $time }
+        }
+        set target [expr {[tcl::mathop::+ {*}$free] / [llength $free]}]
+        set moved 0
+        foreach gate $gates {
+            if {$mean($gate) eq ""} continue
+            set gap [expr {($target - $mean($gate)) * 1e12}]
+            if {$gap < $step / 2.0} continue
+            set name clock_balance_$inserted
+            set box [$gate getBBox]
+            insert_buffer -buffer_cell $buffer -load_pins [get_pins [$gate getName]/CLK] \
+                -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+                -buffer_name $name -net_name ${name}_net
+            incr inserted
+            incr moved
+        }
+        if {!$moved} break
+    }
+    puts "clock: $inserted delay buffers ahead of [llength $gates] clock gates"
+    return $inserted
+}
+
+# Register clock pins in the fanout of one clock gate, through buffers
+proc gate_registers {gate} {
+    set found {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set instance [$iterm getInst]
+            set master [[$instance getMaster] getName]
+            if {[regexp {^(BUF|INV)} $master]} {
+                lappend nets [[$instance findITerm Y] getNet]
+            } else {
+                lappend found [string map {\\ {}} [$instance getName]]/[[$iterm getMTerm] getName]
+            }
+        }
+    }
+    return $found
 }
 
 # ============================================================================
@@ -264,4 +367,66 @@ proc report_timing_stage {stage} {
     report_wns >> $file
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
     puts "flow: timing in $file"
+}
+
+proc hold_figures {} {
+    return [list hold_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] \
+        hold_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]]
+}
+
+# Insertion delay and skew of clk at every corner, over the register and
+# SRAM clock pins, each pin at the middle of its early and late arrival
+proc clock_figures {} {
+    set figures {}
+    set latencies [::clock_arrival::latencies]
+    if {![dict exists $latencies clk]} { return {} }
+    set times {}
+    dict for {pin corners} [dict get $latencies clk] {
+        dict for {corner time} $corners { dict lappend times $corner $time }
+    }
+    dict for {corner values} $times {
+        set low  [sta::time_sta_ui [tcl::mathfunc::min {*}$values]]
+        set high [sta::time_sta_ui [tcl::mathfunc::max {*}$values]]
+        set mean [sta::time_sta_ui [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+        lappend figures clock_latency_ps_$corner [format %.1f $high]
+        lappend figures clock_mean_ps_$corner [format %.1f $mean]
+        lappend figures clock_skew_ps_$corner [format %.1f [expr {$high - $low}]]
+    }
+    return $figures
+}
+
+proc report_clock_tree_stage {stage} {
+    global output
+    set file $output/reports/${stage}_clock.txt
+    report_clock_skew > $file
+    report_clock_skew -hold >> $file
+    report_clock_latency >> $file
+    puts "flow: clock tree in $file"
+}
+
+# ============================================================================
+# Routing figures
+# ============================================================================
+
+# Total overflow of the last global route, summed over the report's tiles
+proc route_overflow {{report ""}} {
+    global output
+    if {$report eq ""} { set report $output/reports/congestion.rpt }
+    if {![file exists $report]} { return 0 }
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    set total 0
+    foreach {match value} [regexp -all -inline {overflow:(\d+)} $text] {
+        incr total $value
+    }
+    return $total
+}
+
+proc route_drc_count {report} {
+    if {![file exists $report]} { error "flow: $report is missing" }
+    set channel [open $report]
+    set count [regexp -all {violation type:} [read $channel]]
+    close $channel
+    return $count
 }

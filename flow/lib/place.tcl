@@ -31,7 +31,11 @@ set global_figures [timing_figures $setup(slow)]
 # Electrical repair and legalization
 # ============================================================================
 
+# scan_en is held by case analysis, which repair skips, so the hold is
+# lifted while the net gets its buffer tree.
+unset_case_analysis [get_ports $block(scan_enable)]
 repair_design
+set_case_analysis 0 [get_ports $block(scan_enable)]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

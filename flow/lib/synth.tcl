@@ -72,14 +72,15 @@ dfflibmap -liberty $slow_lib {*}$dont_use
 opt -purge
 setundef -zero
 
-# Flops of the synchronizer wrappers stay off the scan chains. They are found
-# by their source file, since flattening gives them the names of the nets
-# they drive.
+# The first stage of every synchronizer and both stages of the reset
+# synchronizers stay off the scan chains. They are found by their source
+# file, since flattening gives a second stage the name of the net it drives.
 set unscanned [open $output/unscanned_flops.txt w]
-foreach module $block(unscanned_modules) {
+foreach {module pattern} $block(unscanned_flops) {
     foreach path [split [string trim [tee -q -s result.string select -list t:DFF* "a:src=*/$module.sv:*" %i]] "\n"] {
-        if {$path eq ""} continue
-        puts $unscanned [string trimleft [string range $path [expr {[string first / $path] + 1}] end] "\\"]
+        set name [string trimleft [string range $path [expr {[string first / $path] + 1}] end] "\\"]
+        if {$name eq "" || ![string match $pattern $name]} continue
+        puts $unscanned $name
     }
 }
 close $unscanned

@@ -20,10 +20,12 @@ set block(black_boxes)        {mossbank_quadrant}
 # ============================================================================
 
 set block(scan_enable)        scan_en
-set block(unscanned_modules)  {mossbank_synchronizer mossbank_reset_synchronizer}
-# Until the chains are stitched the quadrant's scan pins connect to nothing
-# inside it, so the paths through them have no check.
-set block(unchecked_endpoints) {scan_out* u_quadrant*/scan_in*}
+# Flops kept off the chains, by source module and name: the first stage of
+# each synchronizer, and both stages of the reset synchronizers, whose flops
+# have an asynchronous clear and no scan twin
+set block(unscanned_flops)    {mossbank_synchronizer *first_stage* mossbank_reset_synchronizer *}
+# The quadrant's views carry its stitched chains, so no endpoint waits.
+set block(unchecked_endpoints) {}
 
 # ============================================================================
 # Floorplan
@@ -63,3 +65,9 @@ set block(signal_layers)      M2-M7
 set block(clock_layers)       M5-M7
 set block(clock_rc_layer)     M7
 set block(place_density)      0.60
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+set block(route_adjustments)  {M2-M7 0.15}

@@ -20,8 +20,10 @@ set block(black_boxes)        {}
 # ============================================================================
 
 set block(scan_enable)        scan_en
-# Both stages of every synchronizer stay off the chains.
-set block(unscanned_modules)  {mossbank_synchronizer mossbank_reset_synchronizer}
+# Flops kept off the chains, by source module and name: the first stage of
+# each synchronizer, and both stages of the reset synchronizers, whose flops
+# have an asynchronous clear and no scan twin
+set block(unscanned_flops)    {mossbank_synchronizer *first_stage* mossbank_reset_synchronizer *}
 set block(unchecked_endpoints) {}
 
 # ============================================================================
@@ -62,3 +64,12 @@ set block(signal_layers)      M2-M5
 set block(clock_layers)       M4-M5
 set block(clock_rc_layer)     M5
 set block(place_density)      0.62
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# Global route keeps 15% of every layer free for the detailed router. The
+# platform's 25% left the clock tree's database crowded at the pair
+# channels, where global routing did not converge.
+set block(route_adjustments)  {M2-M5 0.15}

@@ -1,0 +1,66 @@
+# ============================================================================
+# cts.tcl  Clock tree, timing repair and legalization
+# ============================================================================
+
+source flow/lib/common.tcl
+
+read_db $output/scan.odb
+read_timing_views [list $setup(slow) $setup(fast)]
+read_constraints func
+set_wire_estimates
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+set_dont_use [concat $setup(dont_use) [list $setup(slvt_pattern)]]
+source flow/$block(name)/clock.tcl
+estimate_parasitics -placement
+report_clock_tree_stage cts_tree
+
+# ============================================================================
+# Constraints after the tree
+# ============================================================================
+
+# The port budgets count from the mean arrival at the registers, which only
+# exists once the tree does, so the constraints are read a second time.
+set ::clock_tree_built 1
+read_constraints func
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+write_db $output/cts_tree.odb
+
+# ============================================================================
+# Timing repair
+# ============================================================================
+
+# SLVT is allowed from here on, and the share is checked at the end.
+set_dont_use $setup(dont_use)
+repair_design
+repair_timing -setup -setup_margin $setup(margin,clock) -repair_tns 100
+
+unset_dont_use $setup(hold_cells)
+repair_timing -hold -hold_margin $setup(margin,hold) -allow_setup_violations -max_buffer_percent 40
+set_dont_use $setup(hold_cells)
+
+# Repair puts the buffers of a long net on the straight line between its
+# ends, which at the top crosses the quadrant row, so the legalizer searches
+# wider than its default.
+detailed_placement -max_displacement {200 100}
+check_placement -verbose
+estimate_parasitics -placement
+
+# ============================================================================
+# Checks and reports
+# ============================================================================
+
+check_constraints
+report_clock_tree_stage cts
+report_timing_stage cts
+set figures [instance_figures]
+lappend figures {*}[timing_figures $setup(slow)]
+lappend figures {*}[hold_figures]
+lappend figures {*}[clock_figures]
+lappend figures slvt_share_pct [slvt_share]
+record_figures cts $figures
+save_stage cts

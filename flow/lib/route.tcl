@@ -1,0 +1,83 @@
+# ============================================================================
+# route.tcl  Global route, repair, antenna check, detailed route
+# ============================================================================
+
+source flow/lib/common.tcl
+
+read_db $output/cts.odb
+read_timing_views [list $setup(slow) $setup(fast)]
+set ::clock_tree_built 1
+read_constraints func
+set_propagated_clock [all_clocks]
+set_wire_estimates
+
+# ============================================================================
+# Global route
+# ============================================================================
+
+foreach {layers adjustment} $block(route_adjustments) {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
+global_route -congestion_iterations 50 -allow_congestion \
+    -congestion_report_file $output/reports/congestion.rpt
+set global_overflow [route_overflow]
+estimate_parasitics -global_routing
+report_timing_stage global_route
+set global_figures [concat [timing_figures $setup(slow)] [hold_figures]]
+
+# ============================================================================
+# Repair on global routes
+# ============================================================================
+
+# Repair with incremental global routing ran over 12 minutes on the quadrant
+# without an end, so it runs only where a level sets route_repair. The
+# setup misses are otherwise left to the ECO round on the routed database.
+if {[info exists block(route_repair)] && $block(route_repair)} {
+    global_route -start_incremental
+    set_dont_use $setup(dont_use)
+    repair_design
+    repair_timing -setup -setup_margin $setup(margin,route) -repair_tns 100
+    unset_dont_use $setup(hold_cells)
+    repair_timing -hold -hold_margin $setup(margin,hold) -allow_setup_violations -max_buffer_percent 40
+    set_dont_use $setup(hold_cells)
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental -congestion_report_file $output/reports/congestion_repaired.rpt
+    set overflow [route_overflow $output/reports/congestion_repaired.rpt]
+    estimate_parasitics -global_routing
+} else {
+    set overflow $global_overflow
+}
+save_stage global_route
+
+# ============================================================================
+# Antennas
+# ============================================================================
+
+# The kit's technology LEF has no antenna rules, so the check can only
+# confirm that nothing is flagged, and no diode is inserted.
+set antenna_violations [check_antennas]
+
+# ============================================================================
+# Detailed route
+# ============================================================================
+
+# Past its 20th pass the router took a minute a pass over some 16 stubborn
+# markers, so it stops there and the rest are left to the ECO round.
+detailed_route -output_drc $output/reports/route_drc.rpt -droute_end_iter 20 -verbose 1
+set drc_count [route_drc_count $output/reports/route_drc.rpt]
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+estimate_parasitics -global_routing
+report_timing_stage route
+set figures [instance_figures]
+lappend figures {*}[timing_figures $setup(slow)] {*}[hold_figures]
+lappend figures route_overflow $overflow antenna_violations $antenna_violations route_drc $drc_count
+lappend figures slvt_share_pct [slvt_share]
+lappend figures global_route_overflow $global_overflow
+foreach {name value} $global_figures { lappend figures global_route_$name $value }
+record_figures route $figures
+save_stage route
