@@ -23,7 +23,7 @@ bench:
 
 mutants:
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/$$level.mutants; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/$$level.mutants; \
 	done
 
 signoff-lock:
@@ -36,7 +36,7 @@ early: quadrant-scan top-synth
 	signoff run signoff/mossbank.toml -j $(SIGNOFF_JOBS) --early build/mossbank/synth.v \
 	  --out build/signoff/mossbank.early
 
-# Continuous integration: lock, design, bench and mutants at both levels,
+# Continuous integration: lock, design, bench, coverage and mutants at both levels,
 # the quadrant through global placement, early checks and the floorplan check
 ci: signoff-lock mutants quadrant-scan early
 	$(MAKE) check-floorplan LEVEL=mossbank_quadrant CHECK_ODB=build/mossbank_quadrant/scan.odb
