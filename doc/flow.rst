@@ -77,6 +77,7 @@ Target                  Result
 ``top-final``           quadrant's views
 ``views``               ``build/views/``: GDS, LEF, Liberty, netlist, SPEF and
                         SDC of both levels
+``flow-pictures``       ``runs/<level>.png``, a layout picture of each GDS
 ``flow-outline``        both outlines from the two syntheses (section 5.1)
 ``flow-checks``         the fault inputs of section 13, each of which must
                         fail
@@ -114,7 +115,8 @@ hold cells                 HB1xp67 to HB4xp67 and BUFx2, freed from don't-use
 tie cells                  TIELOx1, TIEHIx1
 clock cells                BUFx4, x8, x12, x16f, x24 and INVx2, x4, x8, x13,
                            all LVT; root BUFx24
-``layer_rc.tcl``, ``.txt`` per-layer R and C, table in section 2.2
+``layer_rc.tcl``,          per-layer R and C, table in section 2.2
+``layer_rc.txt``
 margins                    setup margins by stage, section 2.3
 =========================  ===================================================
 
@@ -540,12 +542,15 @@ layer setting, so this follows from the clock layer range alone.
 
 Global routing leaves 15% of every layer's tracks free for the detailed
 router and writes its congestion report. The platform's 25% did not converge
-on the quadrant's pair channels once the hold buffers were in. Timing is
-then repaired on the global routes (setup with the route margin, hold with
-20 ps), the cells are legalized and the changed nets routed again. The kit's
-technology LEF has no antenna rules, so the antenna check has nothing to
-find and no diode is inserted. Detailed routing follows with the flow's
-thread count, and its remaining violations are written to
+on the quadrant's pair channels once the hold buffers were in. Timing repair
+on the global routes, with incremental rerouting, runs only where a level
+sets ``route_repair``, because on the quadrant it ran over 12 minutes
+without an end. The setup misses of the routed database are left to the ECO
+round (``flow/<level>/eco.tcl``), which reads sign-off's extracted
+parasitics. The kit's technology LEF has no antenna rules, so the antenna
+check has nothing to find and no diode is inserted. Detailed routing stops
+after 20 passes, because past that it spent a minute a pass on a few
+stubborn markers, and its remaining markers are written to
 ``reports/route_drc.rpt``.
 
 12. Final database, GDS and views
@@ -590,7 +595,7 @@ illegal macro            outside the core                     ``macro_outside_co
                          off its grid                         ``macro_off_grid.tcl``
                          overlapping                          ``macro_overlap.tcl``
                          wrong orientation                    ``macro_rotated.tcl``
-unconnected supply       a macro that the grid does not reach ``supply_unconnected.tcl``
+unconnected supply       a macro off the grid                 ``supply_unconnected.tcl``
 =======================  ===================================  ===========================
 
 OpenSTA's ``check_setup`` does not count an output port that has no delay, so

@@ -82,3 +82,25 @@ empty (the kit has no GDS for them). The layout picture is
 ``mossbank_quadrant.png`` in this folder.
 The kit's technology LEF has no antenna rules, and the antenna check found
 nothing (``ANT-0002 Found 0 net violations``).
+
+A whole sign-off run (``signoff run signoff/mossbank_quadrant.toml -j 6``,
+7 minutes) gave SIGNOFF FAIL. Clocks, crossings, equivalence, the bench,
+coverage and mutants passed. The failing items are listed below, each with
+its row in ``signoff/pending``.
+
+====================  ==========================================================
+Check                 Result
+====================  ==========================================================
+gatesim, power, ir    cannot run: the netlists have a scalar port per bus bit,
+                      because synthesis splits the ports
+routing               102 M4 shorts and 2 V4 cut spacing markers on two nets
+                      across banks 1 and 2, 9 ``Rect_Only`` markers on the
+                      double-width clock root and pin nets
+drc                   2 ``M4.W.3`` markers on the double-width clock root net
+lvs                   1 short, VDD to VSS through the two nets above
+slack                 setup -251 ps at SS (635 endpoints), hold -21.7 ps at FF
+                      (9 endpoints)
+electrical            114 pins over the slew limit and 8 over the capacitance
+                      limit at SS
+record                no row in ``runs/signoff.csv`` yet
+====================  ==========================================================

@@ -21,11 +21,46 @@ are given below, each with the run that gave it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-__TARGETS__
+| Core clock 1.0 GHz at SS, 5% OCV, setup | WNS >= 0 | quadrant routed: -251 ps (635 endpoints); placed: quadrant +7.7 ps, top +144.7 ps | R05, R03 |
+| Hold at SS and FF | WNS >= 0 | quadrant routed: -21.7 ps at FF (9 endpoints) | R05 |
+| Swap latency | at most 6 cycles | 5 cycles at all 8 branches | bench, workload run |
+| Staging time times branches | at most 16 | 8 cycles x 2 branches = 16 | bench, workload run |
+| Size | about 101,000 instances | 82,646 cells at 2 branches (124,181 at 4) | R01, R02 |
+| Outline | 3:1 at 53% start | top core 475.632 x 157.680 um, 53.3% | R02 |
+| Channels between quadrants | at most 12 um | 3.024 um | R03 |
+| Clock insertion, both levels | at most 600 ps | quadrant alone 325 ps at SS; flat figure not measured | R05 |
+| Clock skew, both levels | at most 100 ps (45 in a quadrant) | quadrant alone 67 ps; flat figure not measured | R05 |
+| Routing layers | quadrant M1-M5, top M1-M7 | held by the flow and the floorplan check | CI |
+| Static IR drop | 1.5% a level | not measured (power run blocked, see pending) | - |
+| Layer RC against extraction | within 5% | not measured | - |
+| Stage margins | within 10 ps of sign-off | not measured | - |
+| Mutants | 26 of 30, 14 of 20 control | top 27 of 30, 20 of 20; quadrant 28 of 30, 18 of 20 | CI |
+| Coverage | 90% lines and branches | quadrant 99.1% lines, 98.8% branches; top passes | CI |
 
 ## Status
 
-__STATUS__
+The RTL of both levels is complete at full size, with `ROW_BRANCHES` = 2
+chosen at the first synthesis. Both benches pass every run, and the top-level
+bench gives the locked swap and staging figures. Both levels are placed on
+their designed floorplans with positive placed slack at SS. The quadrant has
+a clock tree, a detailed route and a GDS, and one whole sign-off run of it
+gives SIGNOFF FAIL, with every failing item listed in `signoff/pending`. The
+top's clock trunk and route are in progress.
+
+Open items, each with its figure in `signoff/pending` or the run records:
+
+- quadrant setup at SS (-251 ps, SRAM write-data paths behind the clock
+  tree), hold at FF (-21.7 ps), slew and capacitance after routing, and
+  routing shorts over banks 1 and 2 that one ECO round must clear;
+- gate-level simulation, power and IR drop, blocked because synthesis splits
+  bus ports into bit ports;
+- the top's whole sign-off run, flat timing across both levels, the flat
+  insertion and skew script, and the layer RC and stage margin correlation;
+- RTL freeze is not declared yet.
+
+Own checks that stand beside the sign-off command: the floorplan and scan
+target check, the scan shift through all ten chains at both levels (pass),
+and the four-state reset simulation (pass).
 
 ## Building and checking
 
