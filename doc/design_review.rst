@@ -248,10 +248,9 @@ below. Those marked open are not yet settled by a run.
      - medium
      - The plan puts the top's clock trunk on M7, which is a vertical layer in
        ASAP7, while the trunk runs east to west along the spine.
-     - Open. The first version of the top's tree routes on M5 to M7 and
-       estimates its wires on M7. The layer of the east-west run is to be
-       checked, and moved to M6 if needed, in the first top clock tree run.
-     - top clock tree run
+     - The trunk's east-west run is on M6, the horizontal layer between the
+       quadrants' M5 straps, and its taps drop on M5 and M7.
+     - top clock tree and route runs (R06, R07)
    * - DR-23
      - medium
      - A stage of a busy slot is sampled at edge n and issued 20 cycles

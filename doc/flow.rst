@@ -490,7 +490,10 @@ until the mean arrival of its registers lies within 10 ps of the mean of the
 ungated registers. The pin net and the root buffer's net get a rule of
 double width and spacing. Lower nets keep the default rule, because global
 routing gives up a rule net by net on a crowded layer and runs its whole
-congestion loop again each time.
+congestion loop again each time. Note that on this kit the double width
+draws M4 and M5 shapes that the router's ``Rect Only`` rule and the deck's
+``M4.W.3`` refuse, at both levels, so the rule still has to be narrowed to
+double spacing alone.
 
 The constraints are then read again with ``::clock_tree_built`` set, since
 the port budgets count from the mean arrival at the registers. Setup is

@@ -700,12 +700,15 @@ built quadrant trees before the top's own tap is fixed. The top's registers
 hang on a delayed tap matched to the routed quadrant's latency, taken from
 views written from an SDC without ``set_driving_cell``. SRAM clock pins hang on
 the register tree, not on a macro tree of their own. The first version of the
-top's tree is built by the clock tree tool with balanced levels, and the
-matched taps are still to be made.
+top's trunk is placed by script along the spine and runs east to west on
+M6, the horizontal layer between the quadrants' M5 straps, with four taps of
+equal delay (263.5 to 263.7 ps in the first routed run) at the quadrant clock
+pins and a delayed tap for the top's own registers.
 
 Clock gates are few, one for each register group, at one level directly above
 their leaves, and each gated net gets a subtree balanced against the ungated
-ones. Clock nets use M4 and M5 in the quadrant and M5 to M7 at the top. The
+ones. Clock nets use M4 and M5 in the quadrant and M5 to M7 at the top,
+with the trunk's east-west run on M6, because M7 is vertical in the kit. The
 clock cells are LVT buffers and inverters only. The ring clock enters at the
 west and is not balanced against the core clock.
 

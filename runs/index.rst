@@ -21,4 +21,6 @@ R03   quadrant, placement         placement   +7.7       0          -         56
 R03   top, placement              placement   +144.7     0          -         -          -          2,753
 R04   quadrant, clock tree        clock tree  +38.6      0          +10.7     -          -          3,695
 R05   quadrant, route and GDS     GDS         -251.2     -10,896    +8.7 SS   220        94         3,693
+R06   top, trunk and own tap      clock tree  -          -          -         -          -          3,504
+R07   top, route and GDS          GDS         -122.2     -628       +11.7 SS  0          51         3,504
 ====  ==========================  ==========  =========  =========  ========  =========  =========  ==========

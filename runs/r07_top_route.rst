@@ -29,3 +29,34 @@ minute, at four threads. The markers fell as below.
 .. code-block:: text
 
    7975  1033  774  136  102  90  65  64  64  64  49  45  45  42  42
+
+The router ended its 20 passes at 51 markers (48 ``Rect Only`` and 3 metal
+spacing, all on the double-width trunk and tap nets) after 74 minutes. The
+final figures at SS, with the OpenRCX extraction, are given below.
+
+==============================  ================
+Figure                          Final
+==============================  ================
+cell area                       3,504 um2
+utilization (quadrants in)      85.1%
+WNS, TNS at SS                  -122.2 ps, -628 ps
+hold at SS                      +11.7 ps
+trunk taps                      263.5 to 263.7 ps
+own delay buffers               7
+own registers, mean at SS       615.1 ps
+spread, own registers           127.1 ps
+detailed route markers          51
+==============================  ================
+
+The whole sign-off run (``signoff run signoff/mossbank.toml -j 8``) showed a
+fault of the clock script: the trunk's tap cells and their nets had the same
+names (``clock_tap_0`` to ``3``), so Yosys refused the final netlist and
+equivalence, structure, crossings, gate simulation, power and drop could
+not run, and the tap nets got no parasitics. The script now names the nets
+``clock_tap_net_N``. The top has not been built again with it. The
+``[[timing.offset]]`` entry for the quadrant clock pins matched no register,
+so the clock check did not run either. Setup misses by 118.7 ps on AXI4
+inputs and hold by 34.3 ps at FF on ``axi_rdata``, both into the reader's
+beat registers, and no repair has run on the routed parasitics. Every miss
+stands in ``signoff/pending``. The layout picture is ``mossbank.png`` in
+this folder.

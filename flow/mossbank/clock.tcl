@@ -112,7 +112,9 @@ foreach {half first second} {west 0 1 east 2 3} {
     foreach index [list $first $second] {
         set tap [new_clock_buffer clock_tap_$index $tap_buffer $pin_x($index) $spine_y]
         [$tap findITerm A] connect $half_net
-        set tap_net [new_clock_net clock_tap_$index]
+        # Net and cell names must differ, or a Verilog reader of the netlist
+        # refuses the cell.
+        set tap_net [new_clock_net clock_tap_net_$index]
         [$tap findITerm Y] connect $tap_net
         [lindex $quadrants $index 2] connect $tap_net
     }

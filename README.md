@@ -21,15 +21,15 @@ are given below, each with the run that gave it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock 1.0 GHz at SS, 5% OCV, setup | WNS >= 0 | quadrant routed: -251 ps (635 endpoints); placed: quadrant +7.7 ps, top +144.7 ps | R05, R03 |
-| Hold at SS and FF | WNS >= 0 | quadrant routed: -21.7 ps at FF (9 endpoints) | R05 |
+| Core clock 1.0 GHz at SS, 5% OCV, setup | WNS >= 0 | routed: quadrant -251 ps (635 endpoints), top -118.7 ps (42 endpoints, AXI inputs); placed: quadrant +7.7 ps, top +144.7 ps | R05, R07, R03 |
+| Hold at SS and FF | WNS >= 0 | routed: quadrant -21.7 ps at FF (9 endpoints), top -34.3 ps at FF (18 endpoints) | R05, R07 |
 | Swap latency | at most 6 cycles | 5 cycles at all 8 branches | bench, workload run |
 | Staging time times branches | at most 16 | 8 cycles x 2 branches = 16 | bench, workload run |
 | Size | about 101,000 instances | 82,646 cells at 2 branches (124,181 at 4) | R01, R02 |
 | Outline | 3:1 at 53% start | top core 475.632 x 157.680 um, 53.3% | R02 |
 | Channels between quadrants | at most 12 um | 3.024 um | R03 |
-| Clock insertion, both levels | at most 600 ps | quadrant alone 325 ps at SS; flat figure not measured | R05 |
-| Clock skew, both levels | at most 100 ps (45 in a quadrant) | quadrant alone 67 ps; flat figure not measured | R05 |
+| Clock insertion, both levels | at most 600 ps | quadrant alone 325 ps mean at SS, trunk taps 263.5 to 263.7 ps; flat figure not measured | R05, R06 |
+| Clock skew, both levels | at most 100 ps (45 in a quadrant) | quadrant registers 66.6 ps, top's own registers 127 ps; flat figure not measured | R05, R07 |
 | Routing layers | quadrant M1-M5, top M1-M7 | held by the flow and the floorplan check | CI |
 | Static IR drop | 1.5% a level | not measured (power run blocked, see pending) | - |
 | Layer RC against extraction | within 5% | not measured | - |
@@ -42,20 +42,25 @@ are given below, each with the run that gave it.
 The RTL of both levels is complete at full size, with `ROW_BRANCHES` = 2
 chosen at the first synthesis. Both benches pass every run, and the top-level
 bench gives the locked swap and staging figures. Both levels are placed on
-their designed floorplans with positive placed slack at SS. The quadrant has
-a clock tree, a detailed route and a GDS, and one whole sign-off run of it
-gives SIGNOFF FAIL, with every failing item listed in `signoff/pending`. The
-top's clock trunk and route are in progress.
+their designed floorplans with positive placed slack at SS. Both levels have
+a clock tree, a detailed route and a GDS. One whole sign-off run of the
+quadrant gives SIGNOFF FAIL, and the top's first whole run was stopped in its
+DRC check; every failing item stands in `signoff/pending` with its figure.
+The top was placed and routed on the quadrant's clock tree views and timed on
+its routed views (R07).
 
 Open items, each with its figure in `signoff/pending` or the run records:
 
-- quadrant setup at SS (-251 ps, SRAM write-data paths behind the clock
-  tree), hold at FF (-21.7 ps), slew and capacitance after routing, and
-  routing shorts over banks 1 and 2 that one ECO round must clear;
+- setup at SS (quadrant -251 ps into the SRAM write data, top -118.7 ps on
+  AXI inputs) and hold at FF, with no timing repair after routing and no ECO
+  round yet;
+- routing shorts over the quadrant's banks 1 and 2 and Rect_Only markers from
+  the double-width clock rule at both levels;
 - gate-level simulation, power and IR drop, blocked because synthesis splits
-  bus ports into bit ports;
-- the top's whole sign-off run, flat timing across both levels, the flat
-  insertion and skew script, and the layer RC and stage margin correlation;
+  bus ports into bit ports, and at the top by a name clash of the trunk's tap
+  cells and nets (the rename is in the flow but not yet rebuilt);
+- the top's DRC verdict, flat timing across both levels, the flat insertion
+  and skew script, and the layer RC and stage margin correlation;
 - RTL freeze is not declared yet.
 
 Own checks that stand beside the sign-off command: the floorplan and scan
