@@ -7,13 +7,16 @@ SHELL        := /bin/bash
 LEVELS       := mossbank_quadrant mossbank
 SIGNOFF_JOBS ?= 12
 
-.PHONY: all ci bench mutants early signoff-lock
+.PHONY: all ci bench mutants early signoff-lock signoff signoff-scripts checks-faults
 
 all: ci
 
 -include flow/flow.mk
 -include model/model.mk
 -include scripts/checks.mk
+-include scripts/flat.mk
+-include scripts/targets.mk
+-include scripts/margins.mk
 
 # Function checks at both levels
 bench:
@@ -40,3 +43,45 @@ early: quadrant-scan top-synth
 # the quadrant through global placement, early checks and the floorplan check
 ci: signoff-lock mutants quadrant-scan early
 	$(MAKE) check-floorplan LEVEL=mossbank_quadrant CHECK_ODB=build/mossbank_quadrant/scan.odb
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# Both levels are rebuilt to GDS with their repair rounds, the command is
+# run whole on each, the quadrant first, and then the project's own scripts.
+# Every step runs, and the target fails at the end unless both levels give
+# SIGNOFF PASS and every script passes.
+SIGNOFF_LOG := build/signoff_summary.txt
+
+signoff:
+	@mkdir -p build
+	@rm -f $(SIGNOFF_LOG)
+	$(MAKE) views flow-pictures
+	@for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff_$$level.log || true; \
+	  echo "$$level: $$(tail -1 build/signoff_$$level.log)" >> $(SIGNOFF_LOG); \
+	done
+	@$(MAKE) -k signoff-scripts || echo "own scripts: FAIL" >> $(SIGNOFF_LOG)
+	@cat $(SIGNOFF_LOG)
+	@! grep -v "SIGNOFF PASS" $(SIGNOFF_LOG) | grep -q .
+
+# The project's own scripts on the final databases, each a target of its
+# own so that make -k runs them all
+OWN_SCRIPTS := scan-shift-final-mossbank_quadrant scan-shift-final-mossbank \
+               four-state-rtl four-state-synth flat-timing targets layer-rc stage-margins
+
+.PHONY: $(OWN_SCRIPTS)
+
+signoff-scripts: $(OWN_SCRIPTS)
+	@echo "own scripts: PASS" >> $(SIGNOFF_LOG)
+
+scan-shift-final-mossbank_quadrant scan-shift-final-mossbank:
+	SCAN_STAGE=final CHECK_THREADS=$(CHECK_THREADS) scripts/scan_shift.sh $(@:scan-shift-final-%=%)
+
+four-state-rtl four-state-synth:
+	$(MAKE) four-state FOUR_STATE_SOURCE=$(@:four-state-%=%)
+
+# Each own check on its bad inputs
+checks-faults: check-floorplan-faults scan-shift-faults four-state-faults flat-timing-faults \
+               targets-faults stage-margins-faults

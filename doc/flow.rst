@@ -70,6 +70,7 @@ Target                  Result
 ``quadrant-scan``       ``scan.odb``, the chains stitched
 ``quadrant-cts``        ``cts.odb``, clock tree and repair
 ``quadrant-route``      ``route.odb``, routed
+``quadrant-eco``        ``eco.odb``, the repair round of section 11.1
 ``quadrant-final``      ``final.odb`` and ``final.gds``, with ``final.def``,
                         ``final.v`` and ``final.spef``
 ``quadrant-views``      ``views/``: LEF, Liberty at SS, TT and FF
@@ -462,8 +463,17 @@ between ``ring_clk`` and ``clk``, both ways     two-flop synchronizers and data 
 ==============
 
 After placement, ``flow/lib/scan_chains.tcl`` stitches the scan flops of each
-clock domain into one chain, in serpentine order over bands of eight rows,
-and writes ``scan.odb`` and ``reports/scan_chains.txt``. The quadrant has
+clock domain into one chain and writes ``scan.odb`` and
+``reports/scan_chains.txt``. The flops are taken in columns (6.48 um wide in
+the quadrant, 10.8 um at the top), south to north and back in turn, and the
+columns run towards the chain's ``scan_out`` pin, so that the last flop
+stands near it. A first order by rows sent the quadrant's chain from one
+pair channel to the other in every row of the bank band. M2 and M4 are
+blocked over the SRAMs, so each of those links had to go round the banks,
+and three of them were left across the banks with 220 of overflow and 102
+M4 shorts (R05). In columns the chain crosses the bank band only on the
+vertical layers, and global routing of the quadrant ends without overflow
+(R08). The quadrant has
 chain 0 on ``clk`` and chain 1 on ``ring_clk``. The top stitches its own
 chains 8 (``clk``) and 9 (``ring_clk``), and chains 0 to 7 pass through the
 quadrants, chain 2q and 2q + 1 through quadrant q. A chain that holds an odd
@@ -488,17 +498,17 @@ registers behind them, so each gated branch arrives early by the depth of its
 own subtree. After the tree, BUFx4 delay buffers are put ahead of each gate
 until the mean arrival of its registers lies within 10 ps of the mean of the
 ungated registers. The pin net and the root buffer's net get a rule of
-double width and spacing. Lower nets keep the default rule, because global
-routing gives up a rule net by net on a crowded layer and runs its whole
-congestion loop again each time. Note that on this kit the double width
-draws M4 and M5 shapes that the router's ``Rect Only`` rule and the deck's
-``M4.W.3`` refuse, at both levels, so the rule still has to be narrowed to
-double spacing alone.
+double spacing. Lower nets keep the default rule, because global routing
+gives up a rule net by net on a crowded layer and runs its whole congestion
+loop again each time. Double width as well drew M4 and M5 shapes that the
+router's ``Rect Only`` rule and the deck's ``M4.W.3`` refuse (R05, R07).
 
 The constraints are then read again with ``::clock_tree_built`` set, since
 the port budgets count from the mean arrival at the registers. Setup is
 repaired at SS with the clock tree margin, hold at SS and FF with a 20 ps
-margin and the hold cells freed, and the cells are legalized.
+margin and the hold cells freed, and the cells are legalized. Hold repair
+may not take setup slack below zero. Allowed to, it put hold buffers into
+the top's record decoder paths, which then missed setup by 159 ps.
 
 10.2 Top
 --------
@@ -534,8 +544,8 @@ passed as one string. The own tap is matched in a second session
 ``cts.odb``. The builder clusters its upper buffers at the own root, in the
 crowded corner under the AXI4 pins, and repair puts the buffers of long nets
 on the straight line between their ends, across the quadrant row. The
-clock tree stage therefore legalizes with a search of 200 by 100. The trunk and tap nets get the rule of
-double width and spacing. The top's clock nets route on M5 to M7. M7 runs
+clock tree stage therefore legalizes with a search of 200 by 100. The trunk
+and tap nets get the rule of double spacing. The top's clock nets route on M5 to M7. M7 runs
 vertically on this kit, so the trunk's horizontal run along the spine lies
 on M6, the one horizontal layer in that range. The router has no per-net
 layer setting, so this follows from the clock layer range alone.
@@ -544,22 +554,36 @@ layer setting, so this follows from the clock layer range alone.
 ===========
 
 Global routing leaves 15% of every layer's tracks free for the detailed
-router and writes its congestion report. The platform's 25% did not converge
+router and writes its congestion report where it overflows. The platform's 25% did not converge
 on the quadrant's pair channels once the hold buffers were in. Timing repair
 on the global routes, with incremental rerouting, runs only where a level
 sets ``route_repair``, because on the quadrant it ran over 12 minutes
-without an end. The setup misses of the routed database are left to the ECO
-round (``flow/<level>/eco.tcl``), which reads sign-off's extracted
-parasitics. The kit's technology LEF has no antenna rules, so the antenna
+without an end. The misses of the routed database are left to the repair
+round of section 11.1. The kit's technology LEF has no antenna rules, so the antenna
 check has nothing to find and no diode is inserted. Detailed routing stops
 after 20 passes, because past that it spent a minute a pass on a few
 stubborn markers, and its remaining markers are written to
 ``reports/route_drc.rpt``.
 
+11.1 Repair round
+-----------------
+
+``flow/lib/eco.tcl`` repairs the routed database in one scripted round and
+writes ``eco.odb``. It extracts the routed nets with OpenRCX, times both
+corners on that SPEF (the kit has one rule set), and sources the level's
+``flow/<level>/eco.tcl``, which repairs slew and capacitance, setup with the
+route margin, and hold with the hold cells freed. Nets that the repairs
+change are estimated from placement, because without an estimate the
+resizer falls back to wire load models. The new and resized cells are
+legalized, every net whose pins or cells changed loses its detailed wires,
+and global and detailed routing run again incrementally. If the detailed
+router stops on a pin without an access point (DRT-1231), every signal wire
+is routed again on the kept guides.
+
 12. Final database, GDS and views
 =================================
 
-``final.tcl`` fills every row with the kit's filler and decap cells, writes
+``final.tcl`` reads ``eco.odb``, fills every row with the kit's filler and decap cells, writes
 ``final.odb``, ``final.def`` and the netlist ``final.v`` (taps and fill left
 out), and then extracts parasitics with OpenRCX and the platform's rules into
 ``final.spef``. The database and the DEF are written first, because

@@ -26,8 +26,8 @@ TOP_SOURCES      ?= $(call design_files,designs/mossbank.json)
 FLOW_LIBRARY := flow/lib/common.tcl flow/lib/checks.tcl
 
 .PHONY: setup quadrant-synth quadrant-floorplan quadrant-place \
-        quadrant-scan quadrant-cts quadrant-route quadrant-final quadrant-views \
-        top-synth top-floorplan top-place top-scan top-cts top-route top-final \
+        quadrant-scan quadrant-cts quadrant-route quadrant-eco quadrant-final quadrant-views \
+        top-synth top-floorplan top-place top-scan top-cts top-route top-eco top-final \
         views flow-pictures flow-outline flow-checks flow-force
 
 # ============================================================================
@@ -76,6 +76,7 @@ quadrant-place:     $(QUADRANT)/place.odb
 quadrant-scan:      $(QUADRANT)/scan.odb
 quadrant-cts:       $(QUADRANT)/cts.odb
 quadrant-route:     $(QUADRANT)/route.odb
+quadrant-eco:       $(QUADRANT)/eco.odb
 quadrant-final:     $(QUADRANT)/final.odb $(QUADRANT)/final.gds
 quadrant-views:     $(QUADRANT_VIEWS)
 
@@ -113,6 +114,7 @@ top-place:     $(TOP)/place.odb
 top-scan:      $(TOP)/scan.odb
 top-cts:       $(TOP)/cts.odb
 top-route:     $(TOP)/route.odb
+top-eco:       $(TOP)/eco.odb
 top-final:     $(TOP)/final.odb $(TOP)/final.gds
 
 
@@ -146,8 +148,8 @@ $(TOP)/place.odb: $(TOP)/place.stamp $(TOP)/floorplan.odb
 
 # These stages are the same at both levels: build/LEVEL/STAGE.odb from the
 # stage before, the level's own settings in flow/LEVEL/.
-.PRECIOUS: build/%/scan.odb build/%/cts.odb build/%/route.odb build/%/final.odb build/%/final.gds \
-           build/%/cts.stamp build/%/route.stamp build/%/final.stamp build/%/views.stamp
+.PRECIOUS: build/%/scan.odb build/%/cts.odb build/%/route.odb build/%/eco.odb build/%/final.odb build/%/final.gds \
+           build/%/cts.stamp build/%/route.stamp build/%/eco.stamp build/%/final.stamp build/%/views.stamp
 
 # Chains are stitched by location on the placed database. The top lists the
 # quadrant's chains in its own report, so it waits for the quadrant's.
@@ -179,11 +181,20 @@ build/%/route.odb: build/%/route.stamp build/%/cts.odb
 	$(call run_logged,build/$*,route,env $(flow_environment) FLOW_BLOCK=$* FLOW_OUTPUT=build/$* \
 	  $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/lib/route.tcl)
 
-build/%/final.stamp: $(FLOW_LIBRARY) flow/lib/final.tcl flow/lib/stream.py flow/%/setup.tcl flow/%/eco.tcl flow-force
+# One repair round on the extracted parasitics of the routed database, and
+# the changed nets routed again
+build/%/eco.stamp: $(FLOW_LIBRARY) flow/lib/eco.tcl flow/%/setup.tcl flow/%/eco.tcl constraints/%_func.sdc flow-force
+	$(content_stamp)
+
+build/%/eco.odb: build/%/eco.stamp build/%/route.odb
+	$(call run_logged,build/$*,eco,env $(flow_environment) FLOW_BLOCK=$* FLOW_OUTPUT=build/$* \
+	  $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/lib/eco.tcl)
+
+build/%/final.stamp: $(FLOW_LIBRARY) flow/lib/final.tcl flow/lib/stream.py flow/%/setup.tcl flow-force
 	$(content_stamp)
 
 # Fill, the final database, its DEF, netlist and extracted SPEF
-build/%/final.odb: build/%/final.stamp build/%/route.odb
+build/%/final.odb: build/%/final.stamp build/%/eco.odb
 	$(call run_logged,build/$*,final,env $(flow_environment) FLOW_BLOCK=$* FLOW_OUTPUT=build/$* \
 	  $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/lib/final.tcl)
 

@@ -42,15 +42,13 @@ case $source_kind in
     ;;
   synth)
     # Both netlists as synthesized, with cell models written from the kit's
-    # Liberty, and their bus ports gathered again.
+    # Liberty
     cells=$checks/asap7_cells.v
     scripts/cell_models.sh "$cells" || fail "no cell models"
     sources=$cells
     for level in mossbank_quadrant mossbank; do
       [ -f "build/$level/synth.v" ] || fail "no build/$level/synth.v"
-      tclsh scripts/bus_ports.tcl "build/$level/synth.v" "$work/$level.v" > "$work/bus_ports_$level.log" 2>&1 \
-        || fail "build/$level/synth.v did not convert, see $work/bus_ports_$level.log"
-      sources="$sources $work/$level.v"
+      sources="$sources build/$level/synth.v"
     done
     ;;
   *)

@@ -10,7 +10,7 @@ level=$1
 case_name=${2:-}
 threads=${CHECK_THREADS:-4}
 checks=build/checks
-work=$checks/scan/$level${case_name:+_$case_name}
+work=$checks/scan/$level${SCAN_STAGE:+_$SCAN_STAGE}${case_name:+_$case_name}
 start=$(date +%s)
 mkdir -p "$work"
 
@@ -26,8 +26,20 @@ scripts/cell_models.sh "$cells" || fail "no cell models"
 # Netlists
 # ============================================================================
 
+# The databases are the stitched copies of the placed ones, or with
+# SCAN_STAGE=final the flow's routed and repaired databases.
+stage=${SCAN_STAGE:-copy}
+case $stage in
+  copy)  quadrant_odb=$checks/mossbank_quadrant/scan.odb
+         top_odb=$checks/mossbank/scan.odb
+         reports=$checks ;;
+  final) quadrant_odb=build/mossbank_quadrant/final.odb
+         top_odb=build/mossbank/final.odb
+         reports=build ;;
+  *)     fail "unknown SCAN_STAGE $stage" ;;
+esac
+
 # A case edits a copy of the stitched quadrant before its netlist is written.
-quadrant_odb=$checks/mossbank_quadrant/scan.odb
 [ -f "$quadrant_odb" ] || fail "no $quadrant_odb"
 if [ -n "$case_name" ]; then
   CASE_INPUT=$quadrant_odb CASE_OUTPUT=$work/case.odb openroad -no_init -exit \
@@ -40,11 +52,11 @@ netlist() {
     openroad -no_init -exit scripts/scan_shift.tcl > "$work/netlist_$1.log" 2>&1 \
     || fail "no netlist of $1, see $work/netlist_$1.log"
 }
-netlist mossbank_quadrant "$quadrant_odb" $checks/mossbank_quadrant/reports/scan_chains.txt
+netlist mossbank_quadrant "$quadrant_odb" $reports/mossbank_quadrant/reports/scan_chains.txt
 sources="$work/mossbank_quadrant.v tb/scan/fakeram_256x128.v"
 if [ "$level" = mossbank ]; then
-  [ -f $checks/mossbank/scan.odb ] || fail "no $checks/mossbank/scan.odb"
-  netlist mossbank $checks/mossbank/scan.odb $checks/mossbank/reports/scan_chains.txt
+  [ -f "$top_odb" ] || fail "no $top_odb"
+  netlist mossbank "$top_odb" $reports/mossbank/reports/scan_chains.txt
   sources="$sources $work/mossbank.v tb/scan/fakeram7_256x256.v"
 fi
 cp "$work/chains_$level.svh" "$work/chains.svh"

@@ -4,10 +4,14 @@
 
 read_db $::env(SCAN_ODB)
 set netlist $::env(SCAN_NETLIST)
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_SL} $netlist.flat
-
-exec tclsh scripts/bus_ports.tcl $netlist.flat $netlist
-file delete $netlist.flat
+# Taps, fill and decaps have no logic.
+set physical {}
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} { lappend physical [$master getName] }
+    }
+}
+write_verilog -remove_cells $physical $netlist
 
 # ============================================================================
 # Chain list

@@ -97,7 +97,7 @@ output_ns = [0.0, 4.0]
 # that much ahead of the top's own port registers. The project's flat timing
 # script holds the port registers of both levels to the window.
 [[timing.offset]]
-name   = ["u_quadrant0/clk", "u_quadrant1/clk", "u_quadrant2/clk", "u_quadrant3/clk"]
+name   = ["u_quadrant0", "u_quadrant1", "u_quadrant2", "u_quadrant3"]
 reason = "a quadrant clock pin is timed one quadrant clock tree ahead of the registers it stands for, as the specification's clock structure section derives"
 
 # ============================================================================

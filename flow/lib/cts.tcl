@@ -39,8 +39,10 @@ set_dont_use $setup(dont_use)
 repair_design
 repair_timing -setup -setup_margin $setup(margin,clock) -repair_tns 100
 
+# Hold buffers may not cost setup slack. Allowed to, they went into setup
+# paths of the top's record decoder (-159 ps after the tree).
 unset_dont_use $setup(hold_cells)
-repair_timing -hold -hold_margin $setup(margin,hold) -allow_setup_violations -max_buffer_percent 40
+repair_timing -hold -hold_margin $setup(margin,hold) -max_buffer_percent 40
 set_dont_use $setup(hold_cells)
 
 # Repair puts the buffers of a long net on the straight line between its

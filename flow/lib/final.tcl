@@ -4,7 +4,7 @@
 
 source flow/lib/common.tcl
 
-read_db $output/route.odb
+read_db $output/eco.odb
 
 # ============================================================================
 # Fill

@@ -18,6 +18,8 @@ set_wire_estimates
 foreach {layers adjustment} $block(route_adjustments) {
     set_global_routing_layer_adjustment $layers $adjustment
 }
+# The router writes its congestion report only where it overflows.
+file delete -force $output/reports/congestion.rpt $output/reports/congestion_repaired.rpt
 global_route -congestion_iterations 50 -allow_congestion \
     -congestion_report_file $output/reports/congestion.rpt
 set global_overflow [route_overflow]

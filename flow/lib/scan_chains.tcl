@@ -68,31 +68,55 @@ if {$::env(FLOW_BLOCK) eq "mossbank"} {
     set chains {0 clk 1 ring_clk}
 }
 
-# Serpentine order: bands of eight rows from south to north, west to east in
-# even bands and back in odd ones
-set band [expr {round(2.16 * $dbu)}]
-proc serpentine_order {flops band} {
+# Column order: columns of block(scan_column) from one side to the other,
+# south to north and back in turn. Row order sent a chain east and west
+# across the bank band in every row, on layers that the SRAMs block, so the
+# links had to detour round the banks and crowded the channel mouths. The
+# columns run towards scan_out, and the last one ends at its edge.
+proc column_order {flops column end_x end_y} {
+    set core [[ord::get_db_block] getCoreArea]
+    set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
+    set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+    set eastward [expr {$end_x >= $middle_x}]
     set placed {}
+    set columns [dict create]
     foreach instance $flops {
         lassign [$instance getLocation] x y
-        set index [expr {$y / $band}]
-        set key [expr {$index % 2 ? -$x : $x}]
-        lappend placed [list $index $key $instance]
+        set index [expr {($x - [$core xMin]) / $column}]
+        if {!$eastward} { set index [expr {-$index}] }
+        dict set columns $index 1
+        lappend placed [list $index $y $instance]
     }
-    set placed [lsort -integer -index 1 $placed]
-    set placed [lsort -integer -index 0 $placed]
-    return [lmap entry $placed {lindex $entry 2}]
+    set indices [lsort -integer [dict keys $columns]]
+    set last_north [expr {$end_y >= $middle_y}]
+    set rank 0
+    foreach index $indices {
+        set from_end [expr {[llength $indices] - 1 - $rank}]
+        set northward($index) [expr {($from_end % 2 == 0) == $last_north}]
+        incr rank
+    }
+    set keyed {}
+    foreach entry $placed {
+        lassign $entry index y instance
+        lappend keyed [list $index [expr {$northward($index) ? $y : -$y}] $instance]
+    }
+    set keyed [lsort -integer -index 1 $keyed]
+    set keyed [lsort -integer -index 0 $keyed]
+    return [lmap entry $keyed {lindex $entry 2}]
 }
 
 # ============================================================================
 # Stitching
 # ============================================================================
 
-# The database keeps bus bits with escaped brackets.
+# A bus bit is found by its plain name, or escaped where the netlist
+# wrote it as a port of its own.
 proc find_port {name} {
-    set bterm [[ord::get_db_block] findBTerm [string map {[ \\[ ] \\]} $name]]
-    if {$bterm eq "NULL" || $bterm eq ""} { error "scan: no port $name" }
-    return $bterm
+    foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
+        set bterm [[ord::get_db_block] findBTerm $candidate]
+        if {$bterm ne "NULL" && $bterm ne ""} { return $bterm }
+    }
+    error "scan: no port $name"
 }
 
 proc port_net {name} {
@@ -111,7 +135,9 @@ if {$tie_net ne "NULL" && $tie_net ne ""} { $tie_net setDoNotTouch 0 }
 
 set report_lines {}
 foreach {chain clock} $chains {
-    set flops [serpentine_order [dict get $members $clock] $band]
+    set out_box [[find_port "scan_out\[$chain\]"] getBBox]
+    set flops [column_order [dict get $members $clock] [expr {round($block(scan_column) * $dbu)}] \
+        [expr {([$out_box xMin] + [$out_box xMax]) / 2}] [expr {([$out_box yMin] + [$out_box yMax]) / 2}]]
     if {![llength $flops]} { error "scan: no scan flop on $clock" }
 
     # A port buffer on scan_in, if the flow put one there, keeps its place

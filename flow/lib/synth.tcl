@@ -96,7 +96,6 @@ puts $constraints "set_load $block(output_load)"
 close $constraints
 
 abc -D $target -liberty $slow_lib {*}$dont_use -constr $output/abc.constr
-splitnets -ports
 opt_clean -purge
 
 hilomap -singleton -hicell {*}$setup(tie_high) -locell {*}$setup(tie_low)

@@ -157,8 +157,9 @@ detailed_placement -max_displacement {200 100}
 # Gated branches
 balance_gated_branches BUFx4_ASAP7_75t_L 20
 
-# Trunk nets get double width and spacing.
-create_ndr -name clock_trunk -spacing {*2} -width {*2}
+# Trunk nets get double spacing. Double width as well gave wires that the
+# M4 and M5 width rules refuse (Rect_Only, M4.W.3).
+create_ndr -name clock_trunk -spacing {*2}
 foreach net [$chip_block getNets] {
     if {[regexp {^clock_(trunk|tap)_} [$net getName]]} {
         assign_ndr -ndr clock_trunk -net [$net getName]

@@ -1,21 +1,15 @@
 # ============================================================================
-# eco.tcl  Top hold and setup repair round on a routed database
+# eco.tcl  Top-level repairs on extracted parasitics
 # ============================================================================
 
-# One round: parasitics from sign-off, repairs, legalization and incremental
-# routing of the nets that changed.
-foreach corner $setup(corners) {
-    read_spef -corner $corner build/signoff/mossbank/parasitics/$corner.spef
-}
-remove_fillers
-global_route -start_incremental
+# Slew and capacitance first, then setup, then hold. SLVT is allowed here,
+# and the share is checked at the end of the stage.
+set_dont_use $setup(dont_use)
+repair_design
+repair_timing -setup -setup_margin $setup(margin,route) -repair_tns 100
 
-set_dont_use [concat $setup(dont_use) [list $setup(slvt_pattern)]]
+# Hold repair may not take setup below zero, since each buffer lands in a
+# routed channel.
 unset_dont_use $setup(hold_cells)
-repair_timing -hold -hold_margin $setup(margin,hold)
-repair_timing -setup -setup_margin $setup(margin,route)
-
-detailed_placement
-global_route -end_incremental
-detailed_route
-global_connect
+repair_timing -hold -hold_margin $setup(margin,hold) -max_buffer_percent 20
+set_dont_use $setup(hold_cells)

@@ -26,6 +26,8 @@ set block(scan_enable)        scan_en
 set block(unscanned_flops)    {mossbank_synchronizer *first_stage* mossbank_reset_synchronizer *}
 # The quadrant's views carry its stitched chains, so no endpoint waits.
 set block(unchecked_endpoints) {}
+# Chains run in columns of this width along the spine and the east slice
+set block(scan_column)        10.8
 
 # ============================================================================
 # Floorplan

@@ -35,9 +35,11 @@ balance_gated_branches BUFx4_ASAP7_75t_L 20
 # ============================================================================
 
 # The pin net and the root buffer's net run from the south edge into the
-# quadrant, so they get double width and spacing. Lower nets keep the default
-# rule, since global routing gives up a rule net by net on a crowded layer.
-create_ndr -name clock_trunk -spacing {*2} -width {*2}
+# quadrant, so they get double spacing. Double width as well gave wires that
+# the M4 and M5 width rules refuse (Rect_Only, M4.W.3). Lower nets keep the
+# default rule, since global routing gives up a rule net by net on a crowded
+# layer.
+create_ndr -name clock_trunk -spacing {*2}
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     if {[$net getName] eq "clk" || [regexp {^clknet_0_clk$} [$net getName]]} {

@@ -25,6 +25,8 @@ set block(scan_enable)        scan_en
 # have an asynchronous clear and no scan twin
 set block(unscanned_flops)    {mossbank_synchronizer *first_stage* mossbank_reset_synchronizer *}
 set block(unchecked_endpoints) {}
+# Chains run in columns of this width, two to each pair channel
+set block(scan_column)        6.48
 
 # ============================================================================
 # Floorplan

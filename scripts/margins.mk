@@ -1,0 +1,140 @@
+# ============================================================================
+# margins.mk  Stage margin correlation at both levels
+# ============================================================================
+
+MARGINS_MAKEFILE := $(lastword $(MAKEFILE_LIST))
+MARGINS          := build/margins
+MARGINS_ROOT     ?= build
+MARGINS_SETUP    ?= $(MARGINS_ROOT)/setup/setup.tcl
+MARGINS_LEVELS   := mossbank_quadrant mossbank
+MARGINS_STAGES   ?= synth place cts global_route route
+MARGINS_JOBS     ?= 4
+MARGINS_THREADS  ?= 4
+OPENROAD         ?= openroad
+
+.PHONY: stage-margins stage-margins-faults margins-level margins-force
+
+# ============================================================================
+# Set-up
+# ============================================================================
+
+# The setup names its Liberty and layer RC files by absolute path in the
+# folder where it was generated. The copy read here points them at the
+# folder of the setup given, so that a snapshot is timed with its own files.
+$(MARGINS)/setup.tcl: margins-force
+	@mkdir -p $(MARGINS)
+	@test -f $(MARGINS_SETUP) || { echo "MARGIN-CHECK missing_input: $(MARGINS_SETUP) is missing"; exit 1; }
+	@generated=$$(sed -n 's#^set setup(layer_rc) *\(/.*\)/layer_rc\.tcl *$$#\1#p' $(MARGINS_SETUP)); \
+	here=$$(cd $(dir $(MARGINS_SETUP)) && pwd -P); \
+	test -n "$$generated" || { echo "MARGIN-CHECK unparsed_line: $(MARGINS_SETUP) names no layer_rc.tcl"; exit 1; }; \
+	sed "s#$$generated/#$$here/#g" $(MARGINS_SETUP) > $@
+
+# ============================================================================
+# Stage sessions
+# ============================================================================
+
+# One session times one stage of one level: build/margins/LEVEL/STAGE.txt.
+# The reports are remade on every call, because they read databases that
+# this file does not build.
+margin_session = env FLOW_SETUP=$(MARGINS)/setup.tcl FLOW_BLOCK=$(1) FLOW_OUTPUT=$(MARGINS)/$(1) \
+    FLOW_THREADS=$(MARGINS_THREADS) MARGINS_STAGE=$(2) MARGINS_INPUT=$(MARGINS_ROOT)/$(1) \
+    MARGINS_VIEWS=$(MARGINS_ROOT) MARGINS_SPEF=$(MARGINS_ROOT)/signoff/$(1)/parasitics/SS.spef \
+    $(OPENROAD) -no_init -threads $(MARGINS_THREADS) -exit scripts/stage_margins.tcl
+
+$(MARGINS)/%.txt: $(MARGINS)/setup.tcl margins-force
+	@mkdir -p $(@D)/logs
+	@echo "stage-margins: $(*F) of $(*D), log in $(@D)/logs/$(*F).log"
+	@start=$$(date +%s); \
+	if ! $(call margin_session,$(*D),$(*F)) > $(@D)/logs/$(*F).log 2>&1; then \
+	  grep "MARGIN-CHECK" $(@D)/logs/$(*F).log || tail -20 $(@D)/logs/$(*F).log; \
+	  echo "stage-margins: $(*F) of $(*D) failed"; exit 1; \
+	fi; \
+	echo "stage-margins: $(*F) of $(*D) took $$(( $$(date +%s) - start )) s"
+
+# Every stage times the endpoints that the extracted report lists.
+ifdef MARGINS_LEVEL
+margins-level: $(MARGINS_STAGES:%=$(MARGINS)/$(MARGINS_LEVEL)/%.txt)
+$(MARGINS_STAGES:%=$(MARGINS)/$(MARGINS_LEVEL)/%.txt): $(MARGINS)/$(MARGINS_LEVEL)/final.txt
+endif
+
+# The quadrant first, each level's stages in parallel after its extracted
+# report. A level that fails is still compared, so every miss is listed.
+stage-margins: $(MARGINS)/setup.tcl
+	@status=0; \
+	for level in $(MARGINS_LEVELS); do \
+	  start=$$(date +%s); \
+	  $(MAKE) -f $(MARGINS_MAKEFILE) --no-print-directory -k -j $(MARGINS_JOBS) margins-level MARGINS_LEVEL=$$level || status=1; \
+	  tclsh scripts/stage_margins.tcl $(MARGINS)/$$level $(MARGINS_STAGES) || status=1; \
+	  echo "stage-margins: $$level took $$(( $$(date +%s) - start )) s"; \
+	done; \
+	exit $$status
+
+margins-force:
+
+# ============================================================================
+# Failure demonstrations
+# ============================================================================
+
+# A made-up extracted report of 200 endpoints and stage reports that sit
+# exactly on it with a 50 ps margin, except one endpoint at the 10 ps limit
+# and one 40 ps pessimistic. The clean case must pass, every other case
+# must fail with the message named beside it.
+MARGINS_FAULTS       := $(MARGINS)/faults
+MARGINS_FAULT_STAGES := place cts global_route route
+MARGINS_FAULT_CASES  := \
+    clean:none \
+    optimistic:optimistic \
+    missing_endpoint:missing_endpoint \
+    unconstrained:unconstrained_endpoint \
+    unlisted_endpoint:endpoint_count \
+    short_reference:endpoint_count \
+    garbled_line:unparsed_line \
+    missing_report:missing_input \
+    missing_database:missing_input
+
+stage-margins-faults:
+	@rm -rf $(MARGINS_FAULTS)
+	@mkdir -p $(MARGINS_FAULTS)/base
+	@{ printf 'level mossbank_quadrant\nstage final\ncorner SS\nmode func\nmargin_ps 0\nendpoints 200\n'; \
+	  for index in $$(seq 0 199); do echo "endpoint fault_word[$$index]_reg/D -$$(( 200 - index )).5"; done; \
+	} > $(MARGINS_FAULTS)/base/final.txt
+	@for stage in $(MARGINS_FAULT_STAGES); do \
+	  awk -v stage=$$stage '$$1 == "stage" { $$2 = stage } $$1 == "margin_ps" { $$2 = 50 } \
+	    $$1 == "endpoint" { count++; $$3 = sprintf("%.1f", $$3 + 50 + (count == 1 ? 10 : count == 2 ? -40 : 0)) } \
+	    { print }' $(MARGINS_FAULTS)/base/final.txt > $(MARGINS_FAULTS)/base/$$stage.txt; \
+	done
+	@rewrite() { awk "$$2" $$folder/$$1.txt > $$folder/$$1.new && mv $$folder/$$1.new $$folder/$$1.txt; }; \
+	for entry in $(MARGINS_FAULT_CASES); do \
+	  name=$${entry%%:*}; message=$${entry#*:}; folder=$(MARGINS_FAULTS)/$$name; log=$$folder/run.log; \
+	  cp -r $(MARGINS_FAULTS)/base $$folder; \
+	  case $$name in \
+	    optimistic)        rewrite place '$$1 == "endpoint" && ++count == 37 { $$3 = sprintf("%.1f", $$3 + 10.1) } { print }' ;; \
+	    missing_endpoint)  rewrite cts '$$1 == "endpoint" && ++count == 5 { print "missing", $$2; next } { print }' ;; \
+	    unconstrained)     rewrite route '$$1 == "endpoint" && ++count == 9 { print "unconstrained", $$2; next } { print }' ;; \
+	    unlisted_endpoint) rewrite global_route '$$1 == "endpoint" && ++count == 100 { next } $$1 == "endpoints" { $$2 = 199 } { print }' ;; \
+	    short_reference)   rewrite final '$$1 == "endpoint" && ++count > 150 { next } $$1 == "endpoints" { $$2 = 150 } { print }' ;; \
+	    garbled_line)      echo "endpoint fault_word[7]_reg/D slack" >> $$folder/place.txt ;; \
+	    missing_report)    rm $$folder/cts.txt ;; \
+	  esac; \
+	  if [ $$name = missing_database ]; then \
+	    command="env FLOW_BLOCK=mossbank_quadrant FLOW_OUTPUT=$$folder MARGINS_STAGE=place MARGINS_INPUT=$$folder/none \
+	      $(OPENROAD) -no_init -threads 1 -exit scripts/stage_margins.tcl"; \
+	  else \
+	    command="tclsh scripts/stage_margins.tcl $$folder $(MARGINS_FAULT_STAGES)"; \
+	  fi; \
+	  if $$command > $$log 2>&1; then passed=1; else passed=0; fi; \
+	  if [ $$message = none ]; then \
+	    if [ $$passed = 1 ] && ! grep -q MARGIN-CHECK $$log; then \
+	      echo "stage-margins-faults: $$name passes as it must"; \
+	    else \
+	      echo "stage-margins-faults: $$name failed, but it must pass, see $$log"; \
+	    fi; \
+	  elif [ $$passed = 1 ]; then \
+	    echo "stage-margins-faults: $$name passed, but it must fail"; \
+	  elif ! grep -q "MARGIN-CHECK $$message" $$log; then \
+	    echo "stage-margins-faults: $$name failed without '$$message', see $$log"; \
+	  else \
+	    echo "stage-margins-faults: $$name fails as it must: $$(grep -m1 "MARGIN-CHECK $$message" $$log)"; \
+	  fi; \
+	done | tee $(MARGINS_FAULTS)/faults.log
+	@! grep -q "must fail\|must pass,\|failed without" $(MARGINS_FAULTS)/faults.log

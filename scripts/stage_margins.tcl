@@ -1,0 +1,461 @@
+# ============================================================================
+# stage_margins.tcl  Stage timing with margin against extracted timing
+# ============================================================================
+
+# Under openroad the script times one stage database of one level. Under
+# tclsh, as "tclsh scripts/stage_margins.tcl FOLDER STAGE...", it compares
+# the stage reports in FOLDER with the extracted one.
+
+set endpoint_count 200
+set tolerance_ps   10.0
+
+set margin_names {
+    synth        synthesis
+    place        placement
+    cts          clock
+    global_route route
+    route        route
+    final        {}
+}
+
+set faults 0
+
+proc margin_fault {kind message} {
+    puts "MARGIN-CHECK $kind: $message"
+    incr ::faults
+}
+
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+# ============================================================================
+# Stage reports
+# ============================================================================
+
+# A report as a dict: its header fields, and under "lines" one entry
+# {kind name slack} for each endpoint in the order written. Nothing else
+# may stand in the file.
+proc read_report {path} {
+    if {![file exists $path]} {
+        margin_fault missing_input "$path is missing"
+        return {}
+    }
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+
+    set report [dict create lines {} path $path]
+    set number 0
+    set failed 0
+    foreach line [split $text "\n"] {
+        incr number
+        if {[regexp {^\s*(#.*)?$} $line]} continue
+        if {[regexp {^endpoint\s+(\S+)\s+(-?\d+(?:\.\d+)?)\s*$} $line -> name slack]} {
+            dict lappend report lines [list endpoint $name $slack]
+        } elseif {[regexp {^(missing|unconstrained)\s+(\S+)\s*$} $line -> kind name]} {
+            dict lappend report lines [list $kind $name {}]
+        } elseif {[regexp {^(margin_ps|endpoints)\s+(\d+(?:\.\d+)?)\s*$} $line -> key value]} {
+            dict set report $key $value
+        } elseif {[regexp {^(level|stage|database|parasitics|clocks|corner|mode|annotation|elapsed_s)\s+(.+?)\s*$} $line -> key value]} {
+            dict set report $key $value
+        } else {
+            margin_fault unparsed_line "$path line $number: $line"
+            set failed 1
+        }
+    }
+
+    foreach key {level stage corner mode margin_ps endpoints} {
+        if {![dict exists $report $key]} {
+            margin_fault unparsed_line "$path has no $key line"
+            set failed 1
+        }
+    }
+    if {$failed} { return {} }
+    if {[llength [dict get $report lines]] != [dict get $report endpoints]} {
+        margin_fault endpoint_count "$path declares [dict get $report endpoints] endpoints and lists [llength [dict get $report lines]]"
+        return {}
+    }
+    return $report
+}
+
+proc median {values} {
+    set sorted [lsort -real $values]
+    set count [llength $sorted]
+    set middle [expr {$count / 2}]
+    if {$count % 2} { return [lindex $sorted $middle] }
+    return [expr {([lindex $sorted [expr {$middle - 1}]] + [lindex $sorted $middle]) / 2.0}]
+}
+
+proc signed {value} {
+    return [format %+.1f $value]
+}
+
+# ============================================================================
+# Comparison
+# ============================================================================
+
+# The difference at an endpoint is the stage slack less the stage margin,
+# less the extracted slack, rounded to 0.1 ps. A positive difference is
+# optimistic.
+proc compare_stages {folder stages} {
+    global endpoint_count tolerance_ps
+
+    set reference [read_report $folder/final.txt]
+    if {![dict size $reference]} { return }
+    if {[dict get $reference stage] ne "final"} {
+        margin_fault unparsed_line "$folder/final.txt is of stage [dict get $reference stage]"
+        return
+    }
+    set names {}
+    set extracted [dict create]
+    foreach entry [dict get $reference lines] {
+        lassign $entry kind name slack
+        if {$kind ne "endpoint"} {
+            margin_fault endpoint_count "$folder/final.txt has $name $kind"
+            return
+        }
+        lappend names $name
+        dict set extracted $name $slack
+    }
+    if {[llength $names] != $endpoint_count || [dict size $extracted] != $endpoint_count} {
+        margin_fault endpoint_count "$folder/final.txt lists [dict size $extracted] distinct endpoints, $endpoint_count are needed"
+        return
+    }
+    set level [dict get $reference level]
+
+    set rows {}
+    set table [dict create]
+    foreach stage $stages {
+        set report [read_report $folder/$stage.txt]
+        if {![dict size $report]} {
+            lappend rows [format "%-13s %9s %6s %8s %8s %9s %8s %10s  %s" $stage - - - - - - - FAIL]
+            continue
+        }
+        if {[dict get $report stage] ne $stage} {
+            margin_fault unparsed_line "$folder/$stage.txt is of stage [dict get $report stage]"
+            lappend rows [format "%-13s %9s %6s %8s %8s %9s %8s %10s  %s" $stage - - - - - - - FAIL]
+            continue
+        }
+        set margin [dict get $report margin_ps]
+
+        set found [dict create]
+        set missing {}
+        set unconstrained {}
+        set unknown {}
+        foreach entry [dict get $report lines] {
+            lassign $entry kind name slack
+            if {![dict exists $extracted $name] || [dict exists $found $name]} {
+                lappend unknown $name
+                continue
+            }
+            dict set found $name [list $kind $slack]
+            if {$kind eq "missing"} { lappend missing $name }
+            if {$kind eq "unconstrained"} { lappend unconstrained $name }
+        }
+        set absent {}
+        foreach name $names {
+            if {![dict exists $found $name]} { lappend absent $name }
+        }
+
+        set differences {}
+        set outside 0
+        set worst ""
+        set worst_name ""
+        foreach name $names {
+            if {![dict exists $found $name]} continue
+            lassign [dict get $found $name] kind slack
+            if {$kind ne "endpoint"} continue
+            set difference [expr {round(($slack - $margin - [dict get $extracted $name]) * 10) / 10.0}]
+            lappend differences $difference
+            dict set table $name $stage $difference
+            if {$difference > $tolerance_ps} { incr outside }
+            if {$worst eq "" || $difference > $worst} {
+                set worst $difference
+                set worst_name $name
+            }
+        }
+
+        set pass [expr {!$outside && ![llength $missing] && ![llength $unconstrained] \
+            && ![llength $absent] && ![llength $unknown] && [llength $differences]}]
+        if {$outside} {
+            margin_fault optimistic "$level $stage: $outside of $endpoint_count endpoints are more than $tolerance_ps ps optimistic, the worst by [signed $worst] ps at $worst_name"
+        }
+        if {[llength $missing]} {
+            margin_fault missing_endpoint "$level $stage: endpoints not in the stage database: [llength $missing], first [lindex $missing 0]"
+        }
+        if {[llength $unconstrained]} {
+            margin_fault unconstrained_endpoint "$level $stage: endpoints without a setup path: [llength $unconstrained], first [lindex $unconstrained 0]"
+        }
+        if {[llength $absent] || [llength $unknown]} {
+            margin_fault endpoint_count "$level $stage: extracted endpoints not listed: [llength $absent], names unexpected or repeated: [llength $unknown]"
+        }
+
+        set timed [llength $differences]
+        if {$timed} {
+            set mean [expr {[tcl::mathop::+ {*}$differences] / double($timed)}]
+            lappend rows [format "%-13s %9s %6d %8d %8d %9s %8s %10s  %s" $stage [format %g $margin] $timed \
+                [expr {[llength $missing] + [llength $unconstrained] + [llength $absent]}] $outside \
+                [signed $worst] [signed $mean] [signed [median $differences]] [expr {$pass ? "PASS" : "FAIL"}]]
+        } else {
+            lappend rows [format "%-13s %9s %6d %8s %8s %9s %8s %10s  %s" $stage [format %g $margin] 0 $endpoint_count - - - - FAIL]
+        }
+    }
+
+    # Summary and endpoint table
+    set lines {}
+    lappend lines "$level, $endpoint_count worst setup endpoints at [dict get $reference corner] in mode [dict get $reference mode], tolerance $tolerance_ps ps"
+    lappend lines "difference = stage slack - margin - extracted slack, positive is optimistic"
+    if {[dict exists $reference annotation] && ![string match "0 unannotated, 0 *" [dict get $reference annotation]]} {
+        lappend lines "extracted parasitics: [dict get $reference annotation]"
+    }
+    lappend lines [format "%-13s %9s %6s %8s %8s %9s %8s %10s  %s" stage margin_ps timed untimed outside worst_ps mean_ps median_ps verdict]
+    lappend lines {*}$rows
+    set channel [open $folder/summary.txt w]
+    foreach line $lines {
+        puts "stage-margins: $line"
+        puts $channel $line
+    }
+    close $channel
+
+    set channel [open $folder/endpoints.txt w]
+    puts $channel [format "%-64s %10s %s" endpoint extracted [join [lmap stage $stages { format %14s $stage }] ""]]
+    foreach name $names {
+        set columns {}
+        foreach stage $stages {
+            set value -
+            if {[dict exists $table $name $stage]} { set value [signed [dict get $table $name $stage]] }
+            lappend columns [format %14s $value]
+        }
+        puts $channel [format "%-64s %10.1f %s" $name [dict get $extracted $name] [join $columns ""]]
+    }
+    close $channel
+}
+
+if {[info commands ::ord::get_db] eq ""} {
+    if {[llength $argv] < 2} {
+        puts stderr "usage: tclsh scripts/stage_margins.tcl FOLDER STAGE..."
+        exit 2
+    }
+    compare_stages [lindex $argv 0] [lrange $argv 1 end]
+    exit [expr {$faults ? 1 : 0}]
+}
+
+# ============================================================================
+# Stage session
+# ============================================================================
+
+set stage [setting MARGINS_STAGE ""]
+if {![dict exists $margin_names $stage]} {
+    margin_fault unknown_stage "MARGINS_STAGE is '$stage', not one of [dict keys $margin_names]"
+    exit 1
+}
+set input [setting MARGINS_INPUT build/[setting FLOW_BLOCK ""]]
+set views [setting MARGINS_VIEWS build]
+set report [setting FLOW_OUTPUT .]/$stage.txt
+file delete -force $report
+
+set database [expr {$stage eq "synth" ? "$input/synth.v" : "$input/$stage.odb"}]
+if {![file exists $database]} {
+    margin_fault missing_input "$database is missing"
+    exit 1
+}
+
+source flow/lib/common.tcl
+
+# Hardened blocks are read from the views beside the databases, so that a
+# snapshot of both levels is timed with its own quadrant.
+proc hard_block_view {name kind} {
+    set folder $::views/$name/views
+    set path [expr {$kind eq "lef" ? "$folder/$name.lef" : "$folder/${name}_$kind.lib"}]
+    if {![file exists $path]} {
+        margin_fault missing_input "$path is missing"
+        exit 1
+    }
+    return $path
+}
+
+if {$stage eq "final"} {
+    set spef [setting MARGINS_SPEF ""]
+    if {$spef eq "" || ![file exists $spef]} {
+        margin_fault missing_input "extracted parasitics '$spef' are missing"
+        exit 1
+    }
+    set margin 0
+} else {
+    set reference [read_report $output/final.txt]
+    if {![dict size $reference]} { exit 1 }
+    set names [lmap entry [dict get $reference lines] { lindex $entry 1 }]
+    set margin $setup(margin,[dict get $margin_names $stage])
+}
+
+# ============================================================================
+# Stage timing
+# ============================================================================
+
+# Each stage reads and estimates as its own script does, in the same order,
+# because the SDC places the port budgets on the register nearest the mean
+# clock arrival as timed at the moment it is read.
+switch $stage {
+    synth {
+        read_physical_views
+        read_timing_views $setup(slow)
+        read_verilog $database
+        link_design $block(name)
+        read_constraints func
+        set parasitics "none"
+        set clocks ideal
+    }
+    place {
+        read_db $database
+        read_timing_views $setup(slow)
+        read_constraints func
+        set_wire_estimates
+        estimate_parasitics -placement
+        set parasitics "placement estimates"
+        set clocks ideal
+    }
+    cts {
+        read_db $database
+        read_timing_views [list $setup(slow) $setup(fast)]
+        read_constraints func
+        set_wire_estimates
+        estimate_parasitics -placement
+        set ::clock_tree_built 1
+        read_constraints func
+        set_propagated_clock [all_clocks]
+        estimate_parasitics -placement
+        set parasitics "placement estimates"
+        set clocks propagated
+    }
+    global_route -
+    route {
+        # The global routes are the guides stored in the database, because
+        # this session does not route.
+        read_db $database
+        read_timing_views [list $setup(slow) $setup(fast)]
+        set ::clock_tree_built 1
+        read_constraints func
+        set_propagated_clock [all_clocks]
+        set_wire_estimates
+        estimate_parasitics -global_routing
+        set parasitics "global route estimates"
+        set clocks propagated
+    }
+    final {
+        read_db $database
+        read_timing_views $setup(slow)
+        set ::clock_tree_built 1
+        read_constraints func
+        set_propagated_clock [all_clocks]
+        read_spef $spef
+        set parasitics "extracted, $spef"
+        set clocks propagated
+    }
+}
+
+if {abs([sta::unit_scale time] - 1e-12) > 1e-18} {
+    margin_fault time_unit "the session's time unit is [sta::unit_scale time] s, not 1 ps"
+    exit 1
+}
+
+# A driver without parasitics stops the extracted session. Partly annotated
+# drivers are named in the report, because the extraction leaves the clock
+# pins of the top's quadrants without a node.
+set annotation "none"
+if {$stage ne "synth"} {
+    set text [capture_output { report_parasitic_annotation -report_unannotated }]
+    if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated] \
+            || ![regexp {Found (\d+) partially unannotated drivers\.?(.*)$} $text -> partial listing]} {
+        margin_fault unparsed_line "report_parasitic_annotation: $text"
+        exit 1
+    }
+    set annotation "$unannotated unannotated, $partial partially annotated drivers"
+    if {$stage eq "final"} {
+        if {$unannotated} {
+            margin_fault unannotated_nets "$spef leaves $annotation"
+            exit 1
+        }
+        set drivers [regexp -all -inline -line {^ \S+} $listing]
+        if {[llength $drivers]} {
+            append annotation " ([join [lmap driver $drivers { string trim $driver }] {, }])"
+        }
+    }
+}
+
+# ============================================================================
+# Endpoint slacks
+# ============================================================================
+
+# A path group reports each endpoint once, but one endpoint can end paths
+# of several groups, so the worst slack of each name is kept.
+set slacks [dict create]
+set order {}
+if {$stage eq "final"} {
+    set ends [find_timing_paths -path_delay max -corner $setup(slow) -sort_by_slack \
+        -group_path_count $endpoint_count -endpoint_path_count 1]
+    foreach end $ends {
+        set name [get_full_name [get_property $end endpoint]]
+        if {[dict exists $slacks $name]} continue
+        dict set slacks $name [get_property $end slack]
+        lappend order $name
+        if {[llength $order] == $endpoint_count} break
+    }
+    if {[llength $order] < $endpoint_count} {
+        margin_fault endpoint_count "$database has [llength $order] constrained setup endpoints, $endpoint_count are needed"
+        exit 1
+    }
+} else {
+    set pins {}
+    foreach name $names {
+        set pin [sta::find_pin $name]
+        if {$pin ne "NULL"} { lappend pins $pin }
+    }
+    set ends {}
+    if {[llength $pins]} {
+        set ends [find_timing_paths -to $pins -path_delay max -corner $setup(slow) \
+            -group_path_count [llength $pins] -endpoint_path_count 1]
+    }
+    foreach end $ends {
+        set name [get_full_name [get_property $end endpoint]]
+        set slack [get_property $end slack]
+        if {![dict exists $slacks $name] || $slack < [dict get $slacks $name]} {
+            dict set slacks $name $slack
+        }
+    }
+    set order $names
+}
+
+# ============================================================================
+# Report
+# ============================================================================
+
+set channel [open $report.new w]
+puts $channel [format "%-12s %s" level $block(name)]
+puts $channel [format "%-12s %s" stage $stage]
+puts $channel [format "%-12s %s" database $database]
+puts $channel [format "%-12s %s" parasitics $parasitics]
+puts $channel [format "%-12s %s" annotation $annotation]
+puts $channel [format "%-12s %s" clocks $clocks]
+puts $channel [format "%-12s %s" corner $setup(slow)]
+puts $channel [format "%-12s %s" mode func]
+puts $channel [format "%-12s %s" margin_ps $margin]
+puts $channel [format "%-12s %s" endpoints [llength $order]]
+set timed 0
+foreach name $order {
+    if {[dict exists $slacks $name]} {
+        puts $channel [format "endpoint     %-64s %10.1f" $name [dict get $slacks $name]]
+        incr timed
+    } elseif {[sta::find_pin $name] eq "NULL"} {
+        puts $channel "missing      $name"
+    } else {
+        puts $channel "unconstrained $name"
+    }
+}
+puts $channel [format "%-12s %s" elapsed_s [expr {[clock seconds] - $flow_start}]]
+close $channel
+file rename -force $report.new $report
+puts "stage-margins: $block(name) $stage, $timed of [llength $order] endpoints timed, report in $report"
