@@ -35,6 +35,7 @@ File                                   Contents
 ``flow/lib/scan_chains.tcl``           chains stitched by location
 ``flow/lib/cts.tcl``                   clock tree, repair, legalization
 ``flow/lib/route.tcl``                 global route, repair, detailed route
+``flow/lib/eco.tcl``                   repair round on the routed database
 ``flow/lib/final.tcl``                 fill, final database, netlist, SPEF
 ``flow/lib/stream.py``                 GDS from the DEF and the kit's layouts
 ``flow/lib/abstract.tcl``              LEF and Liberty views of a routed level
@@ -48,7 +49,7 @@ File                                   Contents
 ``flow/<level>/floorplan.tcl``         macros, pins and keep-outs
 ``flow/<level>/power.tcl``             power grid
 ``flow/<level>/clock.tcl``             clock tree of the level
-``flow/<level>/eco.tcl``               repair round on a routed database
+``flow/<level>/eco.tcl``               the level's repairs in that round
 ``constraints/<level>_<mode>.sdc``     constraints, modes ``func`` and ``shift``
 ``tests/cases/*``                      fault inputs of the flow's checks
 =====================================  =========================================
@@ -575,10 +576,13 @@ corners on that SPEF (the kit has one rule set), and sources the level's
 route margin, and hold with the hold cells freed. Nets that the repairs
 change are estimated from placement, because without an estimate the
 resizer falls back to wire load models. The new and resized cells are
-legalized, every net whose pins or cells changed loses its detailed wires,
-and global and detailed routing run again incrementally. If the detailed
-router stops on a pin without an access point (DRT-1231), every signal wire
-is routed again on the kept guides.
+legalized, and global routing is redone for the nets whose pins or cells
+changed. The detailed router does not keep the wires of unchanged nets:
+given the routed database with only the changed nets cleared, it routed every
+net again over the old wires and ended its first pass with 815,950 markers.
+Every signal wire is therefore cleared, and the detailed route starts afresh
+on the kept guides, which costs a whole detailed route (about 17 minutes in
+the quadrant).
 
 12. Final database, GDS and views
 =================================
@@ -633,3 +637,114 @@ registers untimed in ``shift``. Until the scan chains are stitched, the top
 lists the quadrants' scan inputs and its own scan outputs as waiting, and the
 check fails once a listed pattern has no unconstrained endpoint left.
 
+
+14. Target scripts
+==================
+
+The targets that the sign-off command does not measure are held by the
+project's own scripts, which ``make signoff`` runs after the command on the
+final databases. Each prints a PASS or FAIL line for every item and exits
+non-zero on any FAIL or on anything that it cannot measure. Their bad inputs
+run with ``make checks-faults``, and every one must fail.
+
+14.1 Layout targets
+-------------------
+
+``scripts/targets.tcl`` reads the final database of a level (``make
+targets``) and judges the items in the table below. Taps, fill and decaps
+are left out of every count and area.
+
+=================  ==============================================  ==============
+Item               Measured on                                     Limit
+=================  ==============================================  ==============
+SLVT share         standard cells of the level                     at most 25%
+core aspect        top core                                        3:1 within 1%
+channels 0 to 3    gap east of each quadrant, the last to an SRAM  at most 12 um
+=================  ==============================================  ==============
+
+The 1% on the aspect allows for the 2.16 um row step. The starting
+utilization is judged on the synthesized cells by the floorplan check of
+section 13 (53.3%). The placed utilization of both levels, the final
+utilization and the die outline are printed without a limit.
+
+14.2 Layer RC
+-------------
+
+``scripts/layer_rc.tcl`` (``make layer-rc``) runs the flow's
+``set_wire_estimates`` and holds the values that it sets against the
+extracted SPEF of the final database. The routed length of every net is
+decoded per layer from the database. A net of at least 10 um with 90% of its
+length on one layer counts for that layer, every signal net of that length
+counts for the signal value, and every clock net for the clock value. The
+estimate is the length times the value in use. The extraction is the total
+capacitance of the net in the SPEF and its resistor sum less its vias at the
+cut resistance of the database. An item passes when the median ratio of both
+R and C is within 5% of one over at least 20 nets.
+
+The SPEF holds no pin capacitance, and the estimate has none. Coupling
+capacitance is counted in full, and router patches and via capacitance
+appear in the extraction only. OpenRCX takes the cut resistance from the
+set-up through the database, so via resistance cannot be correlated.
+Removing it overstates the wire ratio by about 1%. Layers outside the level's
+signal routing range are listed as skipped, which leaves M1, M8 and M9
+unchecked at both levels.
+
+14.3 Stage margins
+------------------
+
+``scripts/stage_margins.tcl`` (``make stage-margins``) times the extracted
+final database of a level at SS in mode ``func`` and keeps its 200 endpoints
+of worst setup slack. Each stage database is then timed at these endpoints
+as its own flow script times it, and the stage slack less the stage margin
+is compared with the extracted slack. A stage passes when no endpoint is
+more than 10 ps optimistic and every endpoint is found and constrained in
+the stage database. The stages are timed as listed below.
+
+============  ====================  ===========================  ======  ===========
+Stage         Database              Parasitics                   Clocks  Margin (ps)
+============  ====================  ===========================  ======  ===========
+synthesis     ``synth.v``           none                         ideal   150
+placement     ``place.odb``         placement estimate           ideal   60
+clock tree    ``cts.odb``           placement estimate           tree    30
+global route  ``global_route.odb``  global route estimate        tree    10
+route         ``route.odb``         global route, stored guides  tree    10
+============  ====================  ===========================  ======  ===========
+
+The synthesis and placement stages are timed before the clock tree, so they
+cannot see its insertion delay or the early SRAM clock, and large
+differences are expected there. They are judged all the same. The synthesis
+margin is applied in the flow through ABC's delay target, and OpenSTA on the
+unplaced netlist only stands in for that model. The comparison leaves out
+hold, the TT and FF corners, the shift mode, the endpoints outside the 200
+and the repair round. Both levels take about 2 minutes.
+
+14.4 Flat timing
+----------------
+
+``scripts/flat_timing.tcl`` times the top with its quadrants linked in, one
+OpenSTA session of 4 threads for each corner and mode, from both routed
+netlists, the sign-off SPEF of each level and the top SDC of the mode.
+``scripts/flat_inputs.py`` first restores the bus ports of the quadrant
+netlist, renames the nets ``clock_tap_0`` to ``clock_tap_3`` apart from the tap
+cells of the same name, and joins the two pieces of each boundary net into
+one SPEF, because a quadrant SPEF read with ``-path`` leaves its side of these
+nets unannotated. Clock gate test pins are left free, since OpenSTA passes no
+rising edge through a gate held open. The figures of ``clk`` are listed below.
+
+=======================  =========  =========================================
+Figure                   Limit      Pins, each midway between early and late
+=======================  =========  =========================================
+insertion delay, skew    600, 100   every register and SRAM clock pin
+skew between trunk taps  10         first cells behind each quadrant clock pin
+skew of a quadrant, top  45         the sinks of that level
+port window, top         50 (func)  port registers, from the mean of all sinks
+port window, quadrant    50 (func)  registers on paths across its boundary,
+                                    from the mean of the quadrant
+=======================  =========  =========================================
+
+The window is 5% of the period or 30 ps, whichever is larger. Setup and hold
+slack must not be negative at any corner. A missing input, a warning while reading, an
+unannotated driver or an unclocked register fails the session.
+``make flat-timing`` writes ``build/flat/summary.txt``. A session takes about
+1.5 minutes and 2.5 GB. ``make flat-timing-faults`` requires four bad inputs
+to fail on their own items.

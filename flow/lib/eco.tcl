@@ -15,13 +15,18 @@ set_wire_estimates
 # Extracted parasitics
 # ============================================================================
 
-# The kit has one extraction rule set, so both corners take the same SPEF.
-# Nets that the repairs change are estimated from placement, since without
-# an estimate the resizer falls back to wire load models (EST-0027).
+# The kit has one extraction rule set, so both corners read the same SPEF.
+# The placement estimate comes first, so that the resizer estimates the nets
+# that it changes, and the SPEF then annotates every net. Without an
+# estimate the resizer falls back to wire load models (EST-0027), and with
+# the SPEF given to estimate_parasitics it timed placement estimates only.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $setup(rcx_rules)
 write_spef $output/route.spef
-estimate_parasitics -placement -spef_file $output/route.spef
+estimate_parasitics -placement
+foreach corner [list $setup(slow) $setup(fast)] {
+    read_spef -corner $corner $output/route.spef
+}
 report_timing_stage eco_before
 set before_figures [concat [timing_figures $setup(slow)] [hold_figures]]
 
@@ -57,11 +62,9 @@ detailed_placement -max_displacement {200 100}
 check_placement -verbose
 
 # ============================================================================
-# Wires of changed nets
+# Changed cells and nets
 # ============================================================================
 
-# A net keeps its detailed wires only if its pins and their cells are as
-# they were; every other net is routed again.
 set changed_cells [dict create]
 foreach instance [$chip_block getInsts] {
     set name [$instance getName]
@@ -70,7 +73,7 @@ foreach instance [$chip_block getInsts] {
         dict set changed_cells $name 1
     }
 }
-set rerouted 0
+set changed_nets 0
 foreach net [$chip_block getNets] {
     if {[$net isSpecial]} continue
     set changed [expr {![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [net_pins $net]}]
@@ -82,35 +85,33 @@ foreach net [$chip_block getNets] {
             }
         }
     }
-    if {$changed && [$net getWire] ne "NULL" && [$net getWire] ne ""} {
-        odb::dbWire_destroy [$net getWire]
-        incr rerouted
-    }
+    incr changed_nets $changed
 }
-puts "eco: [dict size $changed_cells] cells new, moved or resized, $rerouted nets to route again"
+puts "eco: [dict size $changed_cells] cells new, moved or resized, $changed_nets nets changed"
 
 # ============================================================================
-# Incremental route
+# Route
 # ============================================================================
 
+# Global routing is redone for the changed nets only. The congestion loop is
+# bounded, because on a database that already overflowed it ran for over 15
+# minutes without an end.
 file delete -force $output/reports/congestion_eco.rpt
-# The congestion loop is bounded, because on a database that already
-# overflowed it ran for over 15 minutes without an end.
 global_route -end_incremental -allow_congestion -congestion_iterations 20 \
     -congestion_report_file $output/reports/congestion_eco.rpt
 set overflow [route_overflow $output/reports/congestion_eco.rpt]
 
-# A pin that the router finds no access point for (DRT-1231) can stop the
-# incremental route on a net that was not touched. The whole signal route
-# is then redone on the kept guides.
-if {[catch {detailed_route -output_drc $output/reports/eco_drc.rpt -droute_end_iter 20 -verbose 1} message]} {
-    puts "eco: detailed route stopped ($message), every signal wire is routed again"
-    foreach net [$chip_block getNets] {
-        if {[$net isSpecial]} continue
-        if {[$net getWire] ne "NULL" && [$net getWire] ne ""} { odb::dbWire_destroy [$net getWire] }
-    }
-    detailed_route -output_drc $output/reports/eco_drc.rpt -droute_end_iter 20 -verbose 1
+# The detailed router does not keep the wires of unchanged nets: given the
+# routed database with only the changed nets cleared, it routed every net
+# again over the old wires and ended its first pass with 815,950 markers.
+# Every signal wire is therefore cleared, and the router starts afresh on the
+# kept guides.
+foreach net [$chip_block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL" && $wire ne ""} { odb::dbWire_destroy $wire }
 }
+detailed_route -output_drc $output/reports/eco_drc.rpt -droute_end_iter 20 -verbose 1
 set drc_count [route_drc_count $output/reports/eco_drc.rpt]
 
 # ============================================================================
@@ -122,7 +123,7 @@ report_timing_stage eco
 set figures [instance_figures]
 foreach {name value} $before_figures { lappend figures extracted_before_$name $value }
 lappend figures {*}[timing_figures $setup(slow)] {*}[hold_figures]
-lappend figures eco_cells [dict size $changed_cells] eco_rerouted_nets $rerouted
+lappend figures eco_cells [dict size $changed_cells] eco_changed_nets $changed_nets
 lappend figures route_overflow $overflow route_drc $drc_count slvt_share_pct [slvt_share]
 record_figures eco $figures
 save_stage eco
