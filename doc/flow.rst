@@ -576,13 +576,14 @@ corners on that SPEF (the kit has one rule set), and sources the level's
 route margin, and hold with the hold cells freed. Nets that the repairs
 change are estimated from placement, because without an estimate the
 resizer falls back to wire load models. The new and resized cells are
-legalized, and global routing is redone for the nets whose pins or cells
-changed. The detailed router does not keep the wires of unchanged nets:
-given the routed database with only the changed nets cleared, it routed every
-net again over the old wires and ended its first pass with 815,950 markers.
-Every signal wire is therefore cleared, and the detailed route starts afresh
-on the kept guides, which costs a whole detailed route (about 17 minutes in
-the quadrant).
+legalized, and the whole design is then routed again, global and detailed.
+The detailed router does not keep the wires of unchanged nets: given the
+routed database with only the changed nets cleared, it routed every net
+again over the old wires and ended its first pass with 815,950 markers.
+Incremental global routing during the repairs stopped the top at GRT-0703
+(no segment at a pin position). A round therefore costs a whole route
+(about 35 minutes in the quadrant), and the fresh route can lose part of
+what the repairs gained (R08).
 
 12. Final database, GDS and views
 =================================

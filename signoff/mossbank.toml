@@ -93,9 +93,11 @@ output_ns = [0.0, 4.0]
 # ============================================================================
 
 # Each quadrant clock pin stands for the quadrant's registers one quadrant
-# tree (about 285 ps) later, so the top's port register window sees the pin
-# that much ahead of the top's own port registers. The project's flat timing
-# script holds the port registers of both levels to the window.
+# tree later (344 ps at SS in run R08), so the top's port register window
+# sees the pin that much ahead of the top's own port registers. The offset
+# names the quadrant instances, as sign-off matches a hardened block by its
+# instance. The project's flat timing script holds the port registers of
+# both levels to the window.
 [[timing.offset]]
 name   = ["u_quadrant0", "u_quadrant1", "u_quadrant2", "u_quadrant3"]
 reason = "a quadrant clock pin is timed one quadrant clock tree ahead of the registers it stands for, as the specification's clock structure section derives"

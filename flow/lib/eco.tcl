@@ -56,7 +56,6 @@ foreach net [$chip_block getNets] {
 # Repairs
 # ============================================================================
 
-global_route -start_incremental
 source flow/$block(name)/eco.tcl
 detailed_placement -max_displacement {200 100}
 check_placement -verbose
@@ -93,24 +92,23 @@ puts "eco: [dict size $changed_cells] cells new, moved or resized, $changed_nets
 # Route
 # ============================================================================
 
-# Global routing is redone for the changed nets only. The congestion loop is
-# bounded, because on a database that already overflowed it ran for over 15
-# minutes without an end.
-file delete -force $output/reports/congestion_eco.rpt
-global_route -end_incremental -allow_congestion -congestion_iterations 20 \
-    -congestion_report_file $output/reports/congestion_eco.rpt
-set overflow [route_overflow $output/reports/congestion_eco.rpt]
-
-# The detailed router does not keep the wires of unchanged nets: given the
-# routed database with only the changed nets cleared, it routed every net
-# again over the old wires and ended its first pass with 815,950 markers.
-# Every signal wire is therefore cleared, and the router starts afresh on the
-# kept guides.
+# The whole design is routed again. The detailed router does not keep the
+# wires of unchanged nets: given the routed database with only the changed
+# nets cleared, it routed every net again over the old wires and ended its
+# first pass with 815,950 markers. Incremental global routing during the
+# repairs stopped the top at GRT-0703 (no segment at a pin position).
 foreach net [$chip_block getNets] {
     if {[$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire ne "NULL" && $wire ne ""} { odb::dbWire_destroy $wire }
 }
+foreach {layers adjustment} $block(route_adjustments) {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
+file delete -force $output/reports/congestion_eco.rpt
+global_route -congestion_iterations 50 -allow_congestion \
+    -congestion_report_file $output/reports/congestion_eco.rpt
+set overflow [route_overflow $output/reports/congestion_eco.rpt]
 detailed_route -output_drc $output/reports/eco_drc.rpt -droute_end_iter 20 -verbose 1
 set drc_count [route_drc_count $output/reports/eco_drc.rpt]
 

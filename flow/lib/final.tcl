@@ -10,7 +10,10 @@ read_db $output/eco.odb
 # Fill
 # ============================================================================
 
-filler_placement $setup(filler_cells)
+# SLVT cells, which the repairs may use, sit in rows that only SLVT fill can
+# close (DPL-0050), so each filler goes in with its SLVT twin.
+set fillers [concat $setup(filler_cells) [lmap cell $setup(filler_cells) {string map {_ASAP7_75t_L _ASAP7_75t_SL} $cell}]]
+filler_placement $fillers
 global_connect
 check_placement -verbose
 
@@ -22,7 +25,7 @@ check_placement -verbose
 # router's patches.
 write_db $output/final.odb
 write_def $output/final.def
-write_verilog -remove_cells [concat [list $setup(tap_cell)] $setup(filler_cells)] $output/final.v
+write_verilog -remove_cells [concat [list $setup(tap_cell)] $fillers] $output/final.v
 puts "flow: wrote $output/final.odb, final.def and final.v"
 
 # ============================================================================
