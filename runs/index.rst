@@ -23,4 +23,7 @@ R04   quadrant, clock tree        clock tree  +38.6      0          +10.7     - 
 R05   quadrant, route and GDS     GDS         -251.2     -10,896    +8.7 SS   220        94         3,693
 R06   top, trunk and own tap      clock tree  -          -          -         -          -          3,504
 R07   top, route and GDS          GDS         -122.2     -628       +11.7 SS  0          51         3,504
+R08   quadrant, column chains     GDS         -47.3      -2,531     +15.3 FF  0          13         3,800
+R09   quadrant, whole new route   GDS         -91.1      -1,219     +6.1 FF   117        26         3,800
+R10   top, on routed quadrant     GDS         -47.7      -2,301     -14.6 FF  0          0          3,782
 ====  ==========================  ==========  =========  =========  ========  =========  =========  ==========

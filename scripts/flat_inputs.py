@@ -38,12 +38,14 @@ def module_text(text, name, path):
     return match
 
 
-# The block's routed netlist lists each bus bit as an escaped port of its
-# own, while the top connects whole buses, so the block's ports are made
-# buses again.
+# Where the block's routed netlist lists each bus bit as an escaped port of
+# its own, while the top connects whole buses, the block's ports are made
+# buses again. A netlist that already has bus ports is left as it is.
 def block_buses(text, path):
     match = module_text(text, BLOCK, path)
     ports = [port.strip() for port in match.group(1).split(",")]
+    if not any(re.fullmatch(r"\\(\w+)\[(\d+)\]", port) for port in ports):
+        return text, 0
     body = match.group(2)
     buses = {}
     order = []

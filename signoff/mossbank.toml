@@ -137,6 +137,11 @@ reason = "the configuration word is held stable while its request toggle crosses
 
 [[allow]]
 what   = "constant_output"
+names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]"]
+reason = "every burst starts on a 32-byte beat, so the five low address bits are tied low, as the interface specification's AXI4 port table states"
+
+[[allow]]
+what   = "constant_output"
 names  = ["axi_arid", "axi_arsize", "axi_arburst"]
 reason = "the reader issues one ID, 32-byte beats and INCR bursts only, so these AXI4 outputs are tied as the interface specification states"
 

@@ -17,55 +17,63 @@ and four copies of the hardened partition `mossbank_quadrant`, each with four
 ![Placed and routed quadrant](runs/mossbank_quadrant.png)
 
 The block is **not signed off**. The targets and the figures measured so far
-are given below, each with the run that gave it.
+are given below, each with the run that gave it (records in `runs/`). The
+sign-off command gives SIGNOFF OPEN for the quadrant, every miss being
+listed in `signoff/pending`, and its whole run of the top is recorded in
+R10.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock 1.0 GHz at SS, 5% OCV, setup | WNS >= 0 | routed: quadrant -251 ps (635 endpoints), top -118.7 ps (42 endpoints, AXI inputs); placed: quadrant +7.7 ps, top +144.7 ps | R05, R07, R03 |
-| Hold at SS and FF | WNS >= 0 | routed: quadrant -21.7 ps at FF (9 endpoints), top -34.3 ps at FF (18 endpoints) | R05, R07 |
+| Core clock 1.0 GHz at SS, 5% OCV, setup | WNS >= 0 | quadrant -91.1 ps (80 endpoints); top -30.4 ps on AXI4 inputs and -62.1 ps on tile outputs; flat across both levels -192.1 ps (370 endpoints) | R09, R10 |
+| Hold at SS and FF | WNS >= 0 | quadrant +6.1 ps at FF; top -14.6 ps at FF (18 endpoints); flat -95.9 ps at FF (285 endpoints) | R09, R10 |
 | Swap latency | at most 6 cycles | 5 cycles at all 8 branches | bench, workload run |
 | Staging time times branches | at most 16 | 8 cycles x 2 branches = 16 | bench, workload run |
-| Size | about 101,000 instances | 82,646 cells at 2 branches (124,181 at 4) | R01, R02 |
-| Outline | 3:1 at 53% start | top core 475.632 x 157.680 um, 53.3% | R02 |
-| Channels between quadrants | at most 12 um | 3.024 um | R03 |
-| Clock insertion, both levels | at most 600 ps | quadrant alone 325 ps mean at SS, trunk taps 263.5 to 263.7 ps; flat figure not measured | R05, R06 |
-| Clock skew, both levels | at most 100 ps (45 in a quadrant) | quadrant registers 66.6 ps, top's own registers 127 ps; flat figure not measured | R05, R07 |
+| Size | about 101,000 instances | 82,723 cells synthesized (4 x 16,603 + 16,311), 120,714 after layout without taps and fill | R10 |
+| Outline | 3:1 at 53% start | top core 475.632 x 157.680 um (3.016), 53.3% synthesized, 57.2% placed | R02, R10 |
+| Channels between quadrants | at most 12 um | 3.024 um, 6.048 um to the image SRAM | R10 |
+| Clock insertion, both levels | at most 600 ps | 759.7 ps at SS, 620.9 at TT, 541.9 at FF (flat) | R10 |
+| Clock skew, both levels | at most 100 ps (10 taps, 45 quadrant, 45 top) | 278.8 ps at SS; taps 3.4 ps, each quadrant 129.4 ps, top 129.8 ps (flat) | R10 |
 | Routing layers | quadrant M1-M5, top M1-M7 | held by the flow and the floorplan check | CI |
-| Static IR drop | 1.5% a level | not measured (power run blocked, see pending) | - |
-| Layer RC against extraction | within 5% | not measured | - |
-| Stage margins | within 10 ps of sign-off | not measured | - |
-| Mutants | 26 of 30, 14 of 20 control | top 27 of 30, 20 of 20; quadrant 28 of 30, 18 of 20 | CI |
-| Coverage | 90% lines and branches | quadrant 99.1% lines, 98.8% branches; top passes | CI |
+| Static IR drop | 1.5% a level | quadrant 0.61%; top VSS 8.40%, VDD 1.75% | R09, R10 |
+| SLVT share | at most 25% | quadrant 0.32%, top 0.03% | R09, R10 |
+| Layer RC against extraction | within 5% | M5 within 2.2% at both levels; R of M2 to M4 51%, 17% and 12% high; see pending | R09, R10 |
+| Stage margins | within 10 ps of sign-off or pessimistic | every stage misses at both levels (quadrant clock tree +229 ps, route +204 ps) | R09, R10 |
+| Mutants | 26 of 30, 14 of 20 control | quadrant 28 of 30, 18 of 20; top 27 of 30, 20 of 20 | R09, CI |
+| Coverage | 90% lines and branches | quadrant 99.1% lines, 98.8% branches; top passes | R09, CI |
 
 ## Status
 
 The RTL of both levels is complete at full size, with `ROW_BRANCHES` = 2
-chosen at the first synthesis. Both benches pass every run, and the top-level
-bench gives the locked swap and staging figures. Both levels are placed on
-their designed floorplans with positive placed slack at SS. Both levels have
-a clock tree, a detailed route and a GDS. One whole sign-off run of the
-quadrant gives SIGNOFF FAIL, and the top's first whole run was stopped in its
-DRC check; every failing item stands in `signoff/pending` with its figure.
-The top was placed and routed on the quadrant's clock tree views and timed on
-its routed views (R07).
+chosen at the first synthesis. **RTL freeze** is declared at commit
+`d30ce46` (the last change to `rtl/`). Later RTL changes need a reason from a
+report, a review or a failing test.
 
-Open items, each with its figure in `signoff/pending` or the run records:
+Both levels are built by make from synthesis to GDS, with scan chains
+stitched by location, clock trees, detailed routing, one repair round on the
+extracted routed database, fill and hand-off views. The quadrant's whole
+sign-off run passes bench, coverage, mutants, gate-level simulation,
+equivalence, crossings, power, IR drop and DRC, and its misses are setup at
+SS, port skew, slew, and a clock net routed across two banks by the repair
+round (R09). The top is built on the routed quadrant's views (R10).
 
-- setup at SS (quadrant -251 ps into the SRAM write data, top -118.7 ps on
-  AXI inputs) and hold at FF, with no timing repair after routing and no ECO
-  round yet;
-- routing shorts over the quadrant's banks 1 and 2 and Rect_Only markers from
-  the double-width clock rule at both levels;
-- gate-level simulation, power and IR drop, blocked because synthesis splits
-  bus ports into bit ports, and at the top by a name clash of the trunk's tap
-  cells and nets (the rename is in the flow but not yet rebuilt);
-- the top's DRC verdict, flat timing across both levels, the flat insertion
-  and skew script, and the layer RC and stage margin correlation;
-- RTL freeze is not declared yet.
+The project's own scripts pass where listed: the scan shift through all ten
+chains on the final databases of both levels, the four-state reset
+simulation on the RTL and on both synthesized netlists, and the floorplan,
+scan and layout target checks. The flat timing, layer RC and stage margin
+scripts fail, and their figures stand in `signoff/pending` under their own
+keys. `make signoff` has not yet run from a clean checkout in one piece: the
+runs R08 to R10 were made with the same make targets, stage by stage.
 
-Own checks that stand beside the sign-off command: the floorplan and scan
-target check, the scan shift through all ten chains at both levels (pass),
-and the four-state reset simulation (pass).
+The main open work, each item with its figure in `signoff/pending`:
+
+- a repair round that keeps the wires of unchanged nets, because routing the
+  whole design again loses part of what the repairs gain (R08, R09);
+- the top's own tap, matched on placement estimates, arrives 70 ps after the
+  quadrants' registers once routed, and the insertion delay is 759.7 ps;
+- hold buffers in the quadrant's channels and a replicated bank `read_valid`
+  register for the quadrant's setup paths;
+- a strap over the top's north port strip for the VSS drop;
+- layer RC values and stage margins fitted to the extractions of R09 and R10.
 
 ## Building and checking
 
@@ -77,23 +85,29 @@ Verilator 5, Icarus Verilog, KLayout and, for `make model` only, Debian's
 The test command is `make ci`, which `.ci/run` calls. It runs, from an empty
 build folder:
 
-- `signoff lock` and, at both levels, `signoff run --only lock,design,bench,mutants`;
+- `signoff lock` and, at both levels, `signoff run --only lock,design,bench,coverage,mutants`;
 - the quadrant's flow through synthesis, floorplan, global placement and
   scan stitching, which stops on an unconstrained endpoint, a constraint that
   matches nothing, an illegal macro or an unconnected supply;
 - `signoff run --early` on the placed quadrant and the synthesized top;
 - the floorplan and scan target check on the placed quadrant.
 
-Other targets are listed below.
+`make signoff` rebuilds both levels from the checkout to GDS, repair rounds
+included, runs `signoff run` whole on the quadrant and then on the top, and
+then the project's own scripts on the final databases. It takes about three
+hours on 8 threads and fails unless both levels give SIGNOFF PASS and every
+own script passes. Other targets are listed below.
 
 | Target | Purpose |
 |---|---|
 | `make model` | the two Murphi protocol models (outside CI) |
-| `make quadrant-final`, `make top-final` | each level to its routed database and GDS |
+| `make quadrant-final`, `make top-final` | each level to its routed, repaired database and GDS |
 | `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
-| `make scan-shift LEVEL=...` | shift through every scan chain of a level |
+| `make scan-shift LEVEL=...` | shift through every scan chain of a level (`SCAN_STAGE=final` on the final databases) |
 | `make four-state` | Icarus run from X: no control output unknown after reset |
-| `make flow-checks`, `make check-floorplan-faults`, `make scan-shift-faults`, `make four-state-faults` | each own check fails on its bad input |
+| `make flat-timing` | both levels timed flat at every corner and mode, with insertion delay, skew and port windows |
+| `make targets`, `make layer-rc`, `make stage-margins` | SLVT share, outline and channels; layer RC and stage margins against extraction |
+| `make checks-faults`, `make flow-checks` | each own check fails on its bad inputs |
 
 ## Repository
 
@@ -104,7 +118,7 @@ Other targets are listed below.
 | `model/` | Murphi models of the credit link and the expander pipeline |
 | `constraints/` | SDC for each level and mode |
 | `flow/` | Tcl flow library and per-block set-up, floorplan, power, clock and ECO files |
-| `scripts/` | own checks: floorplan and scan targets, scan shift, four-state |
+| `scripts/` | own checks: floorplan and scan targets, scan shift, four-state, flat timing, layout targets, layer RC, stage margins |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, protocol models, flow, design review |
 | `runs/` | run table, run records and layout pictures |
