@@ -542,7 +542,9 @@ it never buffers the trunk again. The builder splits the names that it is
 given at spaces and looks them up with the database's escapes, so they are
 passed as one string. The own tap is matched in a second session
 (``flow/mossbank/clock_tap.tcl``) on the repaired tree, which then writes
-``cts.odb``. The builder clusters its upper buffers at the own root, in the
+``cts.odb``. The match is made on placement estimates, and once routed the
+top's registers arrived 70 ps after the quadrants' registers (R10), so the
+tap still has to be matched again on the routed clock nets. The builder clusters its upper buffers at the own root, in the
 crowded corner under the AXI4 pins, and repair puts the buffers of long nets
 on the straight line between their ends, across the quadrant row. The
 clock tree stage therefore legalizes with a search of 200 by 100. The trunk

@@ -50,10 +50,33 @@ own registers' spread (ps)      -           -           -           129.8
 SLVT share                      0%          0%          0%          0.03%
 ==============================  ==========  ==========  ==========  ==========
 
-The whole sign-off run of the top and the project's flat timing on both
-levels are summarized in the README's targets table, and every miss stands
-in ``signoff/pending``. The main ones, each with its cause as far as it is
-known:
+The first whole sign-off run of the top (``signoff run signoff/mossbank.toml
+-j 8``, 16 minutes, DRC on 164 of the die's 816 windows) gave SIGNOFF FAIL,
+because the pending list still held the rows of R07. Bench, coverage,
+mutants (27 of 30), gate-level simulation, equivalence, crossings, routing
+(no marker), LVS, parasitics, power (185.9 mW on the workload) and the goals
+passed. The failing items are listed below.
+
+====================  ==========================================================
+Check                 Result
+====================  ==========================================================
+slack                 setup -30.4 ps (AXI4 inputs), output setup -62.1 ps (tile
+                      outputs), hold -14.6 ps at FF (AXI4 inputs)
+electrical            57 pins over the capacitance limit, 193 over the slew
+                      limit at SS
+clocks                port skew 61.1 ps at SS (at most 50), clock pin slew
+                      158.5 ps at TT on 22 ``ring_clk`` pins (at most 60)
+ir                    VSS 8.40%, VDD 1.75% (at most 1.5%)
+drc                   2 ``M4.S.1`` and 2 ``M4.AUX.3`` markers near (150, 63)
+structure             the five low ``axi_araddr`` bits are constant; listed
+                      since under ``[[allow]]`` with a reason, and a run of
+                      ``--only structure`` then passed
+levels, record        the quadrant is OPEN, no row in ``runs/signoff.csv``
+====================  ==========================================================
+
+Every miss now stands in ``signoff/pending``, and the project's flat timing
+of both levels is summarized in the README's targets table. The main ones,
+each with its cause as far as it is known:
 
 - The top's own registers arrive at 698 ps mean, 70 ps after the quadrants'
   registers (291 ps tap plus 335 ps), because the own tap was matched on
