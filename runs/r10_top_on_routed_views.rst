@@ -74,7 +74,34 @@ structure             the five low ``axi_araddr`` bits are constant; listed
 levels, record        the quadrant is OPEN, no row in ``runs/signoff.csv``
 ====================  ==========================================================
 
-Every miss now stands in ``signoff/pending``, and the project's flat timing
+The flat timing of both levels (``make flat-timing``, six sessions of about
+80 s, on both final netlists and the sign-off SPEFs) gave the figures below,
+from ``build/flat/summary.txt``:
+
+.. code-block:: text
+
+   SS  func   FAIL  setup slack (ps)                   -192.1       >= 0
+   SS  func   FAIL  hold slack (ps)                    -55.3        >= 0
+   SS  func   FAIL  insertion delay (ps)               759.7        <= 600
+   SS  func   FAIL  skew, both levels (ps)             278.8        <= 100
+   SS  func   PASS  skew, trunk taps (ps)              3.4          <= 10
+   SS  func   FAIL  skew, u_quadrant0 (ps)             129.4        <= 45
+   SS  func   FAIL  skew, top (ps)                     129.8        <= 45
+   SS  func   FAIL  port window, top (ps)              176.6        within 50, 315 of 1319 outside
+   TT  func   FAIL  hold slack (ps)                    -78.1        >= 0
+   TT  func   FAIL  insertion delay (ps)               620.9        <= 600
+   FF  func   FAIL  hold slack (ps)                    -95.9        >= 0
+   FF  func   PASS  insertion delay (ps)               541.9        <= 600
+
+The quadrant's skew of 129.4 ps counts its SRAM clock pins, which hang two
+tree levels above their flops by design. Without them its registers spread
+by 81.0 ps, still over the 45 ps share, so the early SRAM clock has to go
+as well.
+
+With the pending list renewed, a second whole run (14 minutes, the same
+DRC windows) gave SIGNOFF OPEN: 23 checks passed, structure among them, and
+ir, drc, slack, clocks, electrical, levels and record are open on listed
+rows. Every miss stands in ``signoff/pending``, and the project's flat timing
 of both levels is summarized in the README's targets table. The main ones,
 each with its cause as far as it is known:
 

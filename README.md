@@ -18,9 +18,8 @@ and four copies of the hardened partition `mossbank_quadrant`, each with four
 
 The block is **not signed off**. The targets and the figures measured so far
 are given below, each with the run that gave it (records in `runs/`). The
-sign-off command gives SIGNOFF OPEN for the quadrant, every miss being
-listed in `signoff/pending`, and its whole run of the top is recorded in
-R10.
+sign-off command gives SIGNOFF OPEN at both levels: every check that fails
+is listed in `signoff/pending` with its figure (R09, R10).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -54,7 +53,11 @@ extracted routed database, fill and hand-off views. The quadrant's whole
 sign-off run passes bench, coverage, mutants, gate-level simulation,
 equivalence, crossings, power, IR drop and DRC, and its misses are setup at
 SS, port skew, slew, and a clock net routed across two banks by the repair
-round (R09). The top is built on the routed quadrant's views (R10).
+round (R09). The top is built on the routed quadrant's views, and its whole
+run passes 23 checks, routing, LVS, gate-level simulation and power among
+them. Its misses are setup and hold on the AXI4 inputs, tile output setup,
+port skew, ring clock slew, IR drop in the north port strip and four M4
+DRC markers (R10).
 
 The project's own scripts pass where listed: the scan shift through all ten
 chains on the final databases of both levels, the four-state reset
@@ -72,6 +75,9 @@ The main open work, each item with its figure in `signoff/pending`:
   quadrants' registers once routed, and the insertion delay is 759.7 ps;
 - hold buffers in the quadrant's channels and a replicated bank `read_valid`
   register for the quadrant's setup paths;
+- the SRAM clock pins, hung two tree levels above their flops, which puts the
+  quadrant's spread at 129.4 ps against its 45 ps share (81.0 ps without
+  them);
 - a strap over the top's north port strip for the VSS drop;
 - layer RC values and stage margins fitted to the extractions of R09 and R10.
 
