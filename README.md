@@ -65,7 +65,9 @@ simulation on the RTL and on both synthesized netlists, and the floorplan,
 scan and layout target checks. The flat timing, layer RC and stage margin
 scripts fail, and their figures stand in `signoff/pending` under their own
 keys. `make signoff` has not yet run from a clean checkout in one piece: the
-runs R08 to R10 were made with the same make targets, stage by stage.
+runs R08 to R10 were made with the same make targets, stage by stage, and
+its script part (`make -k signoff-scripts`) ran on the final databases of
+R09 and R10 with the results above.
 
 The main open work, each item with its figure in `signoff/pending`:
 
