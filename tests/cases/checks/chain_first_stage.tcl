@@ -25,7 +25,7 @@ odb::dbInst_destroy $stage
 $replacement rename $name
 
 # It is put at the end of the core chain, ahead of the scan_out buffer.
-set out_net [[$chip_block findBTerm {scan_out\[0\]}] getNet]
+set out_net [[$chip_block findBTerm {scan_out[0]}] getNet]
 foreach iterm [$out_net getITerms] {
     if {[$iterm isOutputSignal]} { set buffer_input [[$iterm getInst] findITerm A] }
 }

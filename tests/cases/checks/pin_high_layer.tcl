@@ -4,7 +4,7 @@
 
 read_db $::env(CASE_INPUT)
 set chip_block [ord::get_db_block]
-set bterm [$chip_block findBTerm {tile_write\[0\]}]
+set bterm [$chip_block findBTerm {tile_write[0]}]
 set bpin [lindex [$bterm getBPins] 0]
 set box [lindex [$bpin getBoxes] 0]
 set bounds [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]

@@ -4,7 +4,7 @@
 
 read_db $::env(CASE_INPUT)
 set chip_block [ord::get_db_block]
-set bterm [$chip_block findBTerm {scan_out\[0\]}]
+set bterm [$chip_block findBTerm {scan_out[0]}]
 set bpin [lindex [$bterm getBPins] 0]
 set box [lindex [$bpin getBoxes] 0]
 set layer [[[ord::get_db] getTech] findLayer M4]
