@@ -148,13 +148,16 @@ $(TOP)/place.odb: $(TOP)/place.stamp $(TOP)/floorplan.odb
 
 # These stages are the same at both levels: build/LEVEL/STAGE.odb from the
 # stage before, the level's own settings in flow/LEVEL/.
-.PRECIOUS: build/%/scan.odb build/%/cts.odb build/%/route.odb build/%/eco.odb build/%/final.odb build/%/final.gds \
+.PRECIOUS: build/%/scan.odb build/%/scan.stamp build/%/cts.odb build/%/route.odb build/%/eco.odb build/%/final.odb build/%/final.gds \
            build/%/cts.stamp build/%/route.stamp build/%/eco.stamp build/%/final.stamp build/%/views.stamp
 
 # Chains are stitched by location on the placed database. The top lists the
 # quadrant's chains in its own report, so it waits for the quadrant's.
 $(TOP)/scan.odb: $(QUADRANT)/scan.odb
-build/%/scan.odb: build/%/place.odb flow/lib/scan_chains.tcl
+build/%/scan.stamp: flow/lib/scan_chains.tcl flow-force
+	$(content_stamp)
+
+build/%/scan.odb: build/%/scan.stamp build/%/place.odb
 	$(call run_logged,build/$*,scan,env $(flow_environment) FLOW_BLOCK=$* FLOW_OUTPUT=build/$* \
 	  FLOW_SCAN_INPUT=build/$*/place.odb FLOW_SCAN_OUTPUT=build/$*/scan.odb \
 	  $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/lib/scan_chains.tcl)
@@ -168,7 +171,9 @@ build/%/cts.odb: build/%/cts.stamp build/%/scan.odb
 
 # The top's own tap is matched to the quadrants in a second session, on the
 # tree after its repair and legalization.
-$(TOP)/cts.odb: $(TOP)/cts.stamp $(TOP)/scan.odb flow/mossbank/clock_tap.tcl $(QUADRANT)/final.odb
+$(TOP)/cts.stamp: flow/mossbank/clock_tap.tcl
+
+$(TOP)/cts.odb: $(TOP)/cts.stamp $(TOP)/scan.odb $(QUADRANT)/final.odb
 	$(call run_logged,$(TOP),cts,env $(flow_environment) FLOW_BLOCK=mossbank FLOW_OUTPUT=$(TOP) \
 	  $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/lib/cts.tcl)
 	$(call run_logged,$(TOP),clock_tap,env $(flow_environment) FLOW_BLOCK=mossbank FLOW_OUTPUT=$(TOP) \
