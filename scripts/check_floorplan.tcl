@@ -85,6 +85,16 @@ proc source_of {net} {
     return [list open {} $inversions]
 }
 
+# Offset in x of a port from the hardened block pin that drives it, or
+# empty where no such pin drives it
+proc driver_offset {bterm} {
+    lassign [source_of [$bterm getNet]] kind object
+    if {$kind ne "pin" || ![[[$object getInst] getMaster] isBlock]} { return "" }
+    lassign [port_centre $bterm] x
+    set box [$object getBBox]
+    return [expr {$x - ([$box xMin] + [$box xMax]) / 2.0}]
+}
+
 # Anything that cannot be read fails the check.
 if {[catch {
 
@@ -97,6 +107,32 @@ set odb   $::env(CHECK_ODB)
 if {![file exists $odb]} { error "no database $odb" }
 read_db $odb
 source flow/$level/setup.tcl
+
+# Layer limits from the level's locked limits
+set limits_file signoff/$level.limits.toml
+if {![file exists $limits_file]} { error "no limits file $limits_file" }
+set channel [open $limits_file]
+set table ""
+set routing [dict create]
+foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\s*\[+([^]]+)\]+\s*$} $line -> table]} continue
+    if {$table eq "routing" && [regexp {^\s*(\w+)\s*=\s*"([^"]*)"} $line -> key value]} {
+        dict set routing $key $value
+    }
+}
+close $channel
+if {![dict exists $routing top_layer]} { error "$limits_file sets no routing top_layer" }
+
+# Clocks and their ports from the mission-mode constraints
+set clocks {}
+set channel [open $block(sdc,func)]
+foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\s*create_clock\s.*-name\s+(\S+).*get_ports\s+([^]\s]+)\]} $line -> name port]} {
+        lappend clocks $name $port
+    }
+}
+close $channel
+if {![llength $clocks]} { error "$block(sdc,func) creates no clock" }
 
 set chip_block [ord::get_db_block]
 set dbu  [$chip_block getDefUnits]
@@ -127,6 +163,16 @@ foreach instance $cells {
     if {![$instance isPlaced]} { incr unplaced }
 }
 if {$unplaced} { error "$unplaced standard cells are not placed" }
+
+# Hardened copies in index order
+set indexed {}
+foreach instance $hard_blocks {
+    if {![regexp {(\d+)$} [plain [$instance getName]] -> index]} {
+        error "[plain [$instance getName]] has no index"
+    }
+    lappend indexed [list $index $instance]
+}
+set hard_blocks [lmap entry [lsort -integer -index 0 $indexed] {lindex $entry 1}]
 
 puts "check_floorplan: $level from $odb"
 
@@ -204,13 +250,15 @@ report [verdict [expr {$halo > 0 && ![llength $intruders]}]] "halos" \
     "[um $halo] um around [llength $srams] SRAMs, [llength $intruders] cells inside[expr {[llength $intruders] ? ", first [lindex $intruders 0]" : ""}]"
 
 # Channel mouths: each end of a channel that opens onto rows needs a
-# blockage across it. The channels are the gaps between facing SRAM pairs and,
-# at the top, the gap east of each quadrant, whose mouth faces the spine.
+# blockage across it. In the quadrant the channels are the gaps between
+# facing SRAM pairs. At the top they are the gaps east of the quadrants,
+# whose mouths face the spine. The image buffers there face each other
+# across the record decoder, which is a placement region and no channel.
 set sorted {}
 foreach sram $srams { lappend sorted [list [[$sram getBBox] xMin] $sram] }
 set sorted [lsort -integer -index 0 $sorted]
 set channels {}
-for {set index 0} {$index + 1 < [llength $sorted]} {incr index 2} {
+for {set index 0} {$index + 1 < [llength $sorted] && ![llength $hard_blocks]} {incr index 2} {
     set west [[lindex $sorted $index 1] getBBox]
     set east [[lindex $sorted [expr {$index + 1}] 1] getBBox]
     set y1 [expr {max([$west yMin], [$east yMin])}]
@@ -248,6 +296,55 @@ report [verdict [expr {$mouths > 0 && ![llength $open_mouths]}]] "channel mouths
     "[expr {$mouths - [llength $open_mouths]}] of $mouths mouths blocked[expr {[llength $open_mouths] ? ", open: [join $open_mouths {; }]" : ""}]"
 
 # ============================================================================
+# Quadrant row and channels
+# ============================================================================
+
+# The copies stand in one row right under the strip of port buffers at the
+# north core edge, in index order from west to east.
+if {[llength $hard_blocks]} {
+    set row {}
+    foreach instance $hard_blocks { lappend row [list [[$instance getBBox] xMin] $instance] }
+    set row [lmap entry [lsort -integer -index 0 $row] {lindex $entry 1}]
+    set faults {}
+    set bottom [[[lindex $row 0] getBBox] yMin]
+    set highest 0
+    foreach instance $row {
+        set box [$instance getBBox]
+        if {[$box yMin] != $bottom} { lappend faults "[plain [$instance getName]] at y [um [$box yMin]]" }
+        set highest [expr {max($highest, [$box yMax])}]
+    }
+    if {$row ne $hard_blocks} {
+        lappend faults "west to east [join [lmap instance $row {plain [$instance getName]}] {, }]"
+    }
+    set strip [expr {[$core yMax] - $highest}]
+    if {$strip != round($block(port_strip) * $dbu)} { lappend faults "not right under the strip" }
+    report [verdict [expr {![llength $faults]}]] "quadrant row" \
+        "[llength $row] copies at y [um $bottom], [um $strip] um under the core edge, strip $block(port_strip) um[expr {[llength $faults] ? ", [join $faults {, }]" : ""}]"
+
+    # Each channel, from a copy to the next one or to the first SRAM east
+    # of the row that shares its rows, is at most the specification's 12 um.
+    set last [[lindex $row end] getBBox]
+    set east ""
+    foreach sram $srams {
+        set box [$sram getBBox]
+        if {[$box xMin] < [$last xMin] || [$box yMax] <= [$last yMin] || [$box yMin] >= [$last yMax]} continue
+        if {$east eq "" || [$box xMin] < [[$east getBBox] xMin]} { set east $sram }
+    }
+    if {$east ne ""} { lappend row $east }
+    for {set index 0} {$index < [llength $hard_blocks]} {incr index} {
+        set west [lindex $row $index]
+        set neighbour [lindex $row [expr {$index + 1}]]
+        if {$neighbour eq ""} {
+            report FAIL "channel $index" "no SRAM east of [plain [$west getName]] shares its rows"
+            continue
+        }
+        set width [expr {[[$neighbour getBBox] xMin] - [[$west getBBox] xMax]}]
+        report [verdict [expr {$width > 0 && $width <= round(12.0 * $dbu)}]] "channel $index" \
+            "[um $width] um, [plain [$west getName]] to [plain [$neighbour getName]], specification at most 12 um[expr {$width <= 0 ? ", overlapping" : ""}]"
+    }
+}
+
+# ============================================================================
 # Pin sides
 # ============================================================================
 
@@ -264,7 +361,7 @@ if {$level eq "mossbank_quadrant"} {
     }
 } else {
     set rules {
-        {tile_*}                                  north  {}
+        {tile_*}                                  north  above_driver
         {axi_* switch_*}                          south  east_part
         {ring_in_* ring_out_* ring_clk ring_rst_n} west  {}
         {scan_*}                                  west   {}
@@ -288,15 +385,28 @@ foreach {patterns edges place} $rules {
         set edge [port_edge $bterm]
         lassign [port_centre $bterm] x y
         set ok [expr {$edge in $edges}]
+        set detail ""
         switch -- $place {
             centre    { set ok [expr {$ok && abs($x - ([$die xMin] + $die_width / 2.0)) <= 0.05 * $die_width}] }
             east_part { set ok [expr {$ok && $x >= [$die xMin] + 2.0 * $die_width / 3.0}] }
             southeast { set ok [expr {$ok && ([$die xMax] - $x) + ($y - [$die yMin]) <= 10.0 * $dbu}] }
+            above_driver {
+                # Right above its quadrant pin: within one track of the pin's layer
+                set offset [driver_offset $bterm]
+                set pitch [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getPitch]
+                if {$offset eq ""} {
+                    set ok 0
+                    set detail ", driven by no quadrant pin"
+                } elseif {abs($offset) > $pitch} {
+                    set ok 0
+                    set detail ", [um $offset] um off its quadrant pin"
+                }
+            }
         }
-        if {!$ok} { lappend misplaced "$name on $edge at ([um $x] [um $y])" }
+        if {!$ok} { lappend misplaced "$name on $edge at ([um $x] [um $y])$detail" }
     }
     set where [join $edges " or "]
-    if {$place ne ""} { append where ", [string map {_ { }} $place]" }
+    if {$place ne ""} { append where ", [string map {_ { }} [string map {above_driver {above its quadrant pin}} $place]]" }
     report [verdict [expr {$count && ![llength $misplaced]}]] "pins [lindex $patterns 0]" \
         "$count ports, $where[expr {[llength $misplaced] ? ", wrong: [lindex $misplaced 0][expr {[llength $misplaced] > 1 ? " and [expr {[llength $misplaced] - 1}] more" : ""}]" : ""}]"
 }
@@ -329,7 +439,7 @@ foreach instance [concat $srams $hard_blocks] {
         set allowed {R0}
         set side "-"
     } else {
-        set allowed {R0 MY}
+        set allowed $block(macro_orientations)
         set side [pin_side $instance]
         set want [dict get $expected_side $instance]
         if {$side ne $want} { lappend faults "pins face $side, floorplan $want" }
@@ -353,9 +463,9 @@ foreach instance [concat $srams $hard_blocks] {
 # Clock domains: each clock port traced through buffers, inverters and clock
 # gates to the flop clock pins
 set domain [dict create]
-foreach clock {clk ring_clk} {
-    set bterm [$chip_block findBTerm $clock]
-    if {$bterm eq "NULL" || $bterm eq ""} { error "no port $clock" }
+foreach {clock port} $clocks {
+    set bterm [$chip_block findBTerm $port]
+    if {$bterm eq "NULL" || $bterm eq ""} { error "no port $port" }
     set nets [list [$bterm getNet]]
     set seen [dict create]
     while {[llength $nets]} {
@@ -405,14 +515,27 @@ foreach instance $cells {
 report [verdict [expr {$flops && ![llength $unscanned]}]] "scan flops" \
     "$flops flops, [dict size $scan_flops] on SDFH, [dict size $first_stages] first stages and $reset_flops reset synchronizer flops exempt, [llength $unscanned] others unscanned[expr {[llength $unscanned] ? ": [join [lrange $unscanned 0 3] {, }][expr {[llength $unscanned] > 4 ? " ..." : ""}]" : ""}]"
 
-# Chains traced back from each scan output to a scan input
-if {$level eq "mossbank_quadrant"} {
-    set chain_plan {0 clk 1 ring_clk}
-} else {
-    set chain_plan {0 quadrant 1 quadrant 2 quadrant 3 quadrant 4 quadrant 5 quadrant 6 quadrant 7 quadrant 8 clk 9 ring_clk}
+# Chains are numbered through each hardened copy's scan ports in turn, and
+# then come the level's own, one for each clock in the order in which the
+# constraints create the clocks.
+set chain_plan {}
+foreach instance $hard_blocks {
+    set ports {}
+    foreach mterm [[$instance getMaster] getMTerms] {
+        if {[regexp {^scan_out\[(\d+)\]$} [plain [$mterm getName]] -> port]} { lappend ports $port }
+    }
+    foreach port [lsort -integer $ports] {
+        lappend chain_plan [list [llength $chain_plan] hard $instance $port]
+    }
 }
+foreach {clock port} $clocks {
+    lappend chain_plan [list [llength $chain_plan] $clock {} {}]
+}
+
+# Chains traced back from each scan output to a scan input
 set chained [dict create]
-foreach {chain clock} $chain_plan {
+foreach entry $chain_plan {
+    lassign $entry chain clock copy port
     set bterm [$chip_block findBTerm "scan_out\\\[$chain\\\]"]
     if {$bterm eq "NULL" || $bterm eq ""} { set bterm [$chip_block findBTerm "scan_out\[$chain\]"] }
     if {$bterm eq "NULL" || $bterm eq ""} {
@@ -428,10 +551,8 @@ foreach {chain clock} $chain_plan {
         set instance [$object getInst]
         set name [$instance getName]
         set master [[$instance getMaster] getName]
-        if {$clock eq "quadrant"} {
-            set quadrant [expr {$chain / 2}]
-            set port [expr {$chain % 2}]
-            if {[plain $name] ne "u_quadrant$quadrant" || [plain [[$object getMTerm] getName]] ne "scan_out\[$port\]"} {
+        if {$clock eq "hard"} {
+            if {$instance ne $copy || [plain [[$object getMTerm] getName]] ne "scan_out\[$port\]"} {
                 lappend faults "driven by [plain $name]/[plain [[$object getMTerm] getName]]"
                 break
             }
@@ -474,7 +595,7 @@ foreach {chain clock} $chain_plan {
     } elseif {$kind eq "pin" && ![llength $faults]} {
         lappend faults "not stitched"
     }
-    if {$clock ne "quadrant" && [llength $members]} {
+    if {$clock ne "hard" && [llength $members]} {
         if {[dict size $domains] != 1 || ![dict exists $domains $clock]} {
             lappend faults "domains [join [lmap {d n} $domains {list $d $n}] {, }], expected $clock"
         }
@@ -484,8 +605,8 @@ foreach {chain clock} $chain_plan {
     }
     set length [llength $members]
     set ends [expr {$length ? ", last [plain [[lindex $members 0] getName]], first [plain [[lindex $members end] getName]]" : ""}]
-    if {$clock eq "quadrant"} {
-        set figure "through u_quadrant[expr {$chain / 2}] scan port [expr {$chain % 2}]"
+    if {$clock eq "hard"} {
+        set figure "through [plain [$copy getName]] scan port $port"
     } else {
         set figure "$clock, $length flops, [expr {$inversions % 2 ? "inverting" : "not inverting"}]$ends"
     }
@@ -496,15 +617,19 @@ set left_out 0
 foreach name [dict keys $scan_flops] {
     if {![dict exists $chained $name]} { incr left_out }
 }
-report [verdict [expr {!$left_out}]] "chain coverage" \
-    "[dict size $chained] of [dict size $scan_flops] scan flops on a chain, $left_out left out"
+set outputs 0
+foreach bterm [$chip_block getBTerms] {
+    if {[string match {scan_out*} [plain [$bterm getName]]]} { incr outputs }
+}
+report [verdict [expr {!$left_out && $outputs == [llength $chain_plan]}]] "chain coverage" \
+    "[dict size $chained] of [dict size $scan_flops] scan flops on a chain, $left_out left out, $outputs scan outputs for [llength $chain_plan] chains"
 
 # ============================================================================
 # Routing layers
 # ============================================================================
 
 set tech [[ord::get_db] getTech]
-set limit [expr {$level eq "mossbank_quadrant" ? "M5" : "M7"}]
+set limit [dict get $routing top_layer]
 set limit_level [[$tech findLayer $limit] getRoutingLevel]
 set signal_top [lindex [split $block(signal_layers) -] end]
 set clock_top [lindex [split $block(clock_layers) -] end]
@@ -558,6 +683,49 @@ foreach net [$chip_block getNets] {
 }
 report [verdict [expr {!$high_shapes}]] "signal shapes" \
     "$high_shapes pre-routed signal shapes above $limit[expr {$high_shapes ? ", first $first_high" : ""}]"
+
+# Every layer above the signal limit up to the supply limit carries straps
+# of each supply net, nothing runs above that, and the supply pins are on
+# the top one, the level's pin layer.
+set supply_top [expr {[dict exists $routing top_supply_layer] ? [dict get $routing top_supply_layer] : $block(pin_layer)}]
+set supply_level [[$tech findLayer $supply_top] getRoutingLevel]
+set carried [dict create]
+set supplies {}
+set faults {}
+foreach net [$chip_block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    set name [plain [$net getName]]
+    lappend supplies $name
+    foreach swire [$net getSWires] {
+        foreach shape [$swire getWires] {
+            if {[$shape isVia]} continue
+            set layer [$shape getTechLayer]
+            dict set carried [$layer getName] $name 1
+            if {[$layer getRoutingLevel] > $supply_level} { lappend faults "$name on [$layer getName]" }
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[[$box getTechLayer] getName] ne $supply_top} {
+                    lappend faults "pin $name on [[$box getTechLayer] getName]"
+                }
+            }
+        }
+    }
+}
+if {![llength $supplies]} { error "no supply net in $odb" }
+set grid_layers {}
+for {set index [expr {$limit_level + 1}]} {$index <= $supply_level} {incr index} {
+    set layer [[$tech findRoutingLayer $index] getName]
+    lappend grid_layers $layer
+    foreach name $supplies {
+        if {![dict exists $carried $layer $name]} { lappend faults "no $name on $layer" }
+    }
+}
+if {$block(pin_layer) ne $supply_top} { lappend faults "pin layer setting $block(pin_layer)" }
+report [verdict [expr {[llength $grid_layers] && ![llength [lsort -unique $faults]]}]] "supply layers" \
+    "[join $grid_layers {, }] carry [join $supplies { and }], supply pins on $supply_top, limit $supply_top[expr {[llength $faults] ? ", [join [lrange [lsort -unique $faults] 0 3] {, }]" : ""}]"
 
 } message]} {
     report FAIL "read" $message

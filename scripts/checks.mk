@@ -24,8 +24,8 @@ check-floorplan:
 	@env $(call check_environment,$(LEVEL),$(CHECK_ODB)) openroad -no_init -exit scripts/check_floorplan.tcl \
 	  2>&1 | grep -v '^OpenROAD\|^Features\|^This program\|^Components' | tee $(CHECKS)/check_floorplan_$(LEVEL).log
 
-# Each case edits the stitched quadrant and must turn its item from PASS in
-# the untouched database to FAIL.
+# Each case edits a stitched copy of its level and must turn its item from
+# PASS in the untouched database to FAIL.
 FLOORPLAN_CASES := \
     pin_wrong_edge:'pins scan_\*' \
     macro_facing:'macro g_bank\[0\]' \
@@ -41,23 +41,45 @@ FLOORPLAN_CASES := \
     chain_mixed_clock:'chain 0' \
     chain_first_stage:'chain 0'
 
+FLOORPLAN_TOP_CASES := \
+    top_start_utilization:'start utilization' \
+    top_cell_in_halo:halos \
+    top_mouth_open:'channel mouths' \
+    top_quadrant_row:'quadrant row' \
+    top_quadrant_channel:'channel 2' \
+    top_tile_pin_south:'pins tile_\*' \
+    top_tile_pin_shifted:'pins tile_\*' \
+    top_axi_pin_west:'pins axi_\*' \
+    top_ring_pin_east:'pins ring_in_\*' \
+    top_scan_pin_south:'pins scan_\*' \
+    top_clock_pin_moved:'pins clk' \
+    top_pin_unruled:'pins without a rule' \
+    top_buffer_facing:'macro u_image_buffer.u_sram_0' \
+    top_quadrant_rotated:'macro u_quadrant1' \
+    top_chain_cut:'chain 4' \
+    top_routing_layer:'routing layer setting' \
+    top_pin_high_layer:'pin layers' \
+    top_wire_high_layer:'signal shapes' \
+    top_supply_layer:'supply layers'
+
 FAULTS := $(CHECKS)/faults
 
-check-floorplan-faults:
-	$(call stitch_copy,mossbank_quadrant)
+# $(call floorplan_faults,LEVEL,CASES): each case's verdict, appended to the log
+define floorplan_faults
+	$(call stitch_copy,$(1))
 	@mkdir -p $(FAULTS)
-	@env $(call check_environment,mossbank_quadrant,$(CHECKS)/mossbank_quadrant/scan.odb) openroad -no_init -exit scripts/check_floorplan.tcl \
-	  > $(FAULTS)/baseline.log 2>&1 || true
-	@for entry in $(FLOORPLAN_CASES); do \
+	@env $(call check_environment,$(1),$(CHECKS)/$(1)/scan.odb) openroad -no_init -exit scripts/check_floorplan.tcl \
+	  > $(FAULTS)/baseline_$(1).log 2>&1 || true
+	@for entry in $(2); do \
 	  name=$${entry%%:*}; item=$${entry#*:}; \
-	  if ! CASE_INPUT=$(CHECKS)/mossbank_quadrant/scan.odb CASE_OUTPUT=$(FAULTS)/$$name.odb openroad -no_init -exit tests/cases/checks/$$name.tcl \
+	  if ! CASE_INPUT=$(CHECKS)/$(1)/scan.odb CASE_OUTPUT=$(FAULTS)/$$name.odb openroad -no_init -exit tests/cases/checks/$$name.tcl \
 	       > $(FAULTS)/$$name.edit.log 2>&1 || [ ! -f $(FAULTS)/$$name.odb ]; then \
 	    echo "check-floorplan-faults: $$name: the edit did not run, see $(FAULTS)/$$name.edit.log"; continue; \
 	  fi; \
 	  status=0; \
-	  env $(call check_environment,mossbank_quadrant,$(FAULTS)/$$name.odb) openroad -no_init -exit \
+	  env $(call check_environment,$(1),$(FAULTS)/$$name.odb) openroad -no_init -exit \
 	    scripts/check_floorplan.tcl > $(FAULTS)/$$name.log 2>&1 || status=$$?; \
-	  before=$$(grep -E "^(PASS|FAIL)  $$item" $(FAULTS)/baseline.log | head -1 || true); \
+	  before=$$(grep -E "^(PASS|FAIL)  $$item" $(FAULTS)/baseline_$(1).log | head -1 || true); \
 	  after=$$(grep -E "^FAIL  $$item" $(FAULTS)/$$name.log | head -1 || true); \
 	  if [ $$status -eq 0 ] || [ -z "$$after" ] || [ "$$before" = "$$after" ]; then \
 	    echo "check-floorplan-faults: $$name was not caught"; \
@@ -65,7 +87,14 @@ check-floorplan-faults:
 	    echo "check-floorplan-faults: $$name caught: $$after"; \
 	  fi; \
 	  rm -f $(FAULTS)/$$name.odb; \
-	done | tee $(CHECKS)/check_floorplan_faults.log
+	done | tee -a $(CHECKS)/check_floorplan_faults.log
+endef
+
+check-floorplan-faults:
+	@mkdir -p $(CHECKS)
+	@rm -f $(CHECKS)/check_floorplan_faults.log
+	$(call floorplan_faults,mossbank_quadrant,$(FLOORPLAN_CASES))
+	$(call floorplan_faults,mossbank,$(FLOORPLAN_TOP_CASES))
 	@! grep -q "not caught\|did not run" $(CHECKS)/check_floorplan_faults.log
 
 # ============================================================================
