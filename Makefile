@@ -40,9 +40,11 @@ early: quadrant-scan top-synth
 	  --out build/signoff/mossbank.early
 
 # Continuous integration: lock, design, bench, coverage and mutants at both levels,
-# the quadrant through global placement, early checks and the floorplan check
-ci: signoff-lock mutants quadrant-scan early
+# the quadrant through global placement, the top placed on the placed
+# quadrant's views, early checks and the floorplan check of both levels
+ci: signoff-lock mutants quadrant-scan early ci-top-place
 	$(MAKE) check-floorplan LEVEL=mossbank_quadrant CHECK_ODB=build/mossbank_quadrant/scan.odb
+	$(MAKE) check-floorplan LEVEL=mossbank CHECK_ODB=$(CI_TOP)/scan.odb
 
 # ============================================================================
 # Sign-off

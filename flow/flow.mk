@@ -252,6 +252,57 @@ flow-pictures: $(QUADRANT)/final.gds $(TOP)/final.gds
 	done
 
 # ============================================================================
+# Top placement in CI
+# ============================================================================
+
+# CI places the top on views of the placed quadrant, so that the top's
+# floorplan check runs without the quadrant's route. The quadrant's pins and
+# outline are fixed at its floorplan, so the top's floorplan is the one that
+# the routed views give, while its placement and timing are estimates. The
+# build has a folder of its own, with the quadrant's views beside the top.
+CI_BUILD    := build/ci
+CI_QUADRANT := $(CI_BUILD)/mossbank_quadrant
+CI_TOP      := $(CI_BUILD)/mossbank
+
+.PHONY: ci-top-place
+
+ci-top-place: $(CI_TOP)/scan.odb
+
+$(CI_QUADRANT)/scan.odb: $(QUADRANT)/scan.odb
+	@mkdir -p $(CI_QUADRANT)/reports
+	cp $(QUADRANT)/scan.odb $@
+	cp $(QUADRANT)/reports/scan_chains.txt $(CI_QUADRANT)/reports/
+
+$(CI_QUADRANT)/views/mossbank_quadrant.lef: $(QUADRANT)/views.stamp $(CI_QUADRANT)/scan.odb
+	$(call run_logged,$(CI_QUADRANT),views_lef,env $(flow_environment) FLOW_BLOCK=mossbank_quadrant \
+	  FLOW_OUTPUT=$(CI_QUADRANT) FLOW_CORNER=LEF FLOW_VIEW_STAGE=scan \
+	  $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/lib/abstract.tcl)
+
+# The top's floorplan and placement read the slow corner only.
+$(CI_QUADRANT)/views/mossbank_quadrant_SS.lib: $(QUADRANT)/views.stamp $(CI_QUADRANT)/scan.odb
+	$(call run_logged,$(CI_QUADRANT),views_SS,env $(flow_environment) FLOW_BLOCK=mossbank_quadrant \
+	  FLOW_OUTPUT=$(CI_QUADRANT) FLOW_CORNER=SS FLOW_VIEW_STAGE=scan \
+	  $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/lib/abstract.tcl)
+
+$(CI_TOP)/synth.v: $(TOP)/synth.v
+	@mkdir -p $(CI_TOP)
+	cp $(TOP)/synth.v $(TOP)/unscanned_flops.txt $(CI_TOP)/
+
+$(CI_TOP)/floorplan.odb: $(TOP)/floorplan.stamp $(CI_TOP)/synth.v \
+    $(CI_QUADRANT)/views/mossbank_quadrant.lef $(CI_QUADRANT)/views/mossbank_quadrant_SS.lib
+	$(call run_logged,$(CI_TOP),floorplan,env $(flow_environment) FLOW_BLOCK=mossbank \
+	  FLOW_OUTPUT=$(CI_TOP) $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/lib/floorplan.tcl)
+
+$(CI_TOP)/place.odb: $(TOP)/place.stamp $(CI_TOP)/floorplan.odb
+	$(call run_logged,$(CI_TOP),place,env $(flow_environment) FLOW_BLOCK=mossbank \
+	  FLOW_OUTPUT=$(CI_TOP) $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/lib/place.tcl)
+
+$(CI_TOP)/scan.odb: $(CI_TOP)/place.odb $(CI_QUADRANT)/scan.odb flow/lib/scan_chains.tcl
+	$(call run_logged,$(CI_TOP),scan,env $(flow_environment) FLOW_BLOCK=mossbank FLOW_OUTPUT=$(CI_TOP) \
+	  FLOW_SCAN_INPUT=$(CI_TOP)/place.odb FLOW_SCAN_OUTPUT=$@ \
+	  $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/lib/scan_chains.tcl)
+
+# ============================================================================
 # Outline
 # ============================================================================
 

@@ -1,13 +1,21 @@
 # ============================================================================
-# abstract.tcl  Routed block views, one corner a session
+# abstract.tcl  Block views, one corner a session
 # ============================================================================
 
 source flow/lib/common.tcl
 
+# FLOW_VIEW_STAGE=scan writes the views of the placed database, whose pins
+# and outline are those of the final one. They have ideal clocks and
+# placement estimates, so they serve a parent's floorplan and placement in
+# CI and give no timing figure.
 set corner $::env(FLOW_CORNER)
+set stage final
+if {[info exists ::env(FLOW_VIEW_STAGE)] && $::env(FLOW_VIEW_STAGE) ne ""} {
+    set stage $::env(FLOW_VIEW_STAGE)
+}
 set views $output/views
 file mkdir $views
-read_db $output/final.odb
+read_db $output/$stage.odb
 
 # The timing model writes every bus bit as a pin of its own, with escaped
 # brackets, so that the top's netlist, which connects whole buses, would not
@@ -133,11 +141,17 @@ if {$corner eq "LEF"} {
 # The views leave out the driving cell, which the model would add to every
 # arc, and take the clock arrivals of the built tree.
 set ::abstract_view 1
-set ::clock_tree_built 1
 read_timing_views $corner
-read_constraints func
-set_propagated_clock [all_clocks]
-read_spef $output/final.spef
+if {$stage eq "final"} {
+    set ::clock_tree_built 1
+    read_constraints func
+    set_propagated_clock [all_clocks]
+    read_spef $output/final.spef
+} else {
+    read_constraints func
+    set_wire_estimates
+    estimate_parasitics -placement
+}
 
 write_timing_model -library_name $block(name)_$corner -cell_name $block(name) \
     $views/$block(name)_$corner.lib

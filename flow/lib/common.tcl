@@ -52,12 +52,15 @@ proc read_timing_views {corners} {
     }
 }
 
-# A hardened block's views, written from its routed database
+# A hardened block's views, in its folder beside the level's own. In the
+# flow they are written from its routed database, and in CI from its placed
+# one.
 proc hard_block_view {name kind} {
+    set folder [file dirname $::output]/$name/views
     if {$kind eq "lef"} {
-        set path build/$name/views/$name.lef
+        set path $folder/$name.lef
     } else {
-        set path build/$name/views/${name}_$kind.lib
+        set path $folder/${name}_$kind.lib
     }
     if {![file exists $path]} {
         error "flow: $path is missing; build the views of $name first"
