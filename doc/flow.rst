@@ -81,8 +81,10 @@ Target                  Result
                         SDC of both levels
 ``flow-pictures``       ``runs/<level>.png``, a layout picture of each GDS
 ``flow-outline``        both outlines from the two syntheses (section 5.1)
-``flow-checks``         the fault inputs of section 13, each of which must
+``flow-checks``         the fault inputs of section 13.1, each of which must
                         fail
+``ci-top-place``        ``build/ci/mossbank/scan.odb``, the top placed on views
+                        of the placed quadrant for CI (section 13.2)
 ======================  ====================================================
 
 Every tool runs with ``FLOW_THREADS`` threads (8 by default). A stage reruns
@@ -609,10 +611,15 @@ into every arc. The Liberty writer gives every bus bit a pin of its own with
 escaped brackets, and the LEF writer escapes them too, so the flow gathers
 the bits into bus groups and takes the escapes out. The top is floorplanned,
 placed and timed on the quadrant's views. ``make views`` copies the GDS, LEF,
-Liberty, netlist, SPEF and SDC of both levels to ``build/views``.
+Liberty, netlist, SPEF and SDC of both levels to ``build/views``. For CI, the
+quadrant's LEF and SS Liberty are also written from its placed database
+(section 13.2).
 
 13. Checks
 ==========
+
+13.1 Flow checks
+----------------
 
 The flow stops on each fault listed below, and prints it on a line that starts
 with ``FLOW-CHECK``. ``make flow-checks`` applies each fault input of
@@ -639,6 +646,98 @@ ICG passes no edge in OpenSTA while SE is held at 1, which leaves the gated
 registers untimed in ``shift``. Until the scan chains are stitched, the top
 lists the quadrants' scan inputs and its own scan outputs as waiting, and the
 check fails once a listed pattern has no unconstrained endpoint left.
+
+13.2 Floorplan and scan targets
+-------------------------------
+
+``scripts/check_floorplan.tcl`` holds a placed database with stitched chains
+to the floorplan and scan targets of its level (``make check-floorplan
+LEVEL=<level> CHECK_ODB=<database>``). The halo, target density, macro grid
+and orientations, channel and strip widths and supply pin layer are read from
+``flow/<level>/setup.tcl``, the clocks from the level's ``func`` constraints,
+and the signal and supply layer limits from the level's locked limits. The
+check prints PASS or FAIL for each item and exits non-zero on any FAIL or on
+anything that it cannot read. The items are listed below.
+
+=====================  =====  ====================================================
+Item                   Level  Holds
+=====================  =====  ====================================================
+cell density           both   standard cells over the core that macros, halos and
+                              taps leave free, at most the placement density
+start utilization      top    synthesized cells of both levels and the 18 SRAMs
+                              over the top core, 53% within 1
+halos                  both   no standard cell within an SRAM halo
+channel mouths         both   a blockage across every channel end that opens onto
+                              rows
+quadrant row           top    the four copies at one height, in index order from
+                              west to east, right under the port strip
+channel 0 to 3         top    the gap east of each quadrant, to the next one or to
+                              the first SRAM, above 0 and at most 12
+pins, by group         both   the edges and places of sections 5.2 and 5.3
+pins without a rule    both   no port outside the groups
+macro, each            both   inside the core and on its grid, an SRAM R0 or MY
+                              with its pins toward its channel, a quadrant R0
+scan flops             both   every flop a scan flop, except synchronizer first
+                              stages and reset synchronizers
+chain, each            both   the path from ``scan_out`` back to its ``scan_in``
+chain coverage         both   every scan flop on a chain, a chain for each scan
+                              output
+routing layer setting  both   signal layers up to the limit, clock layers and the
+                              database's maximum layer within it
+pin layers             both   no signal pin above the limit
+signal shapes          both   no signal wire above the limit
+supply layers          both   both supply nets on every layer above the limit up
+                              to the supply limit, supply pins on that layer
+=====================  =====  ====================================================
+
+The limits are M5 for signals and M6 for supplies in the quadrant, whose
+locked limits name no supply layer, so its pin layer stands for it, and M7
+and M9 at the top. At the top, every tile port must lie within one M5 track
+of the quadrant pin that drives it through its port buffer. The AXI4 and
+switch command ports must lie on the south edge in its east third, the ring,
+its clock and reset and the scan ports on the west edge, and ``clk`` and
+``rst_n`` within 10 of the southeast corner. The channels at the top are the
+gaps east of the quadrants, whose mouths face the spine. The image buffers
+face each other across the record decoder, which is placed between them, so
+that gap is not held as a channel.
+
+Chains are numbered through the scan ports of each quadrant in turn, so
+that chain 2q + p runs through port p of quadrant q, and then one chain of
+the level's own flops for each clock, in the order in which the constraints
+create the clocks. A chain through a quadrant must leave its
+``scan_out[p]`` and reach the top's ``scan_in`` from its ``scan_in[p]``
+through buffers only. A chain of the level's own flops must hold flops of
+its clock only and no synchronizer first stage.
+
+CI runs the check on the placed quadrant and on the top. For CI the top is
+placed on views of the placed quadrant (``make ci-top-place``, in
+``build/ci``). Its LEF and SS Liberty are written from the quadrant's
+``scan.odb`` with ideal clocks and placement parasitics. The quadrant's pins,
+outline and routing obstructions are fixed at its floorplan, and this LEF
+differs from the routed one only by the SLVT implant layers, so the top's
+floorplan is the same as on the routed views. Its placement and timing are
+estimates, and no figure is taken from them.
+
+The top's part of CI is timed below, at 2 threads on the netlists of R10.
+Placement takes about as long at 8 threads (125 s in R10). The whole of
+``make ci`` took 17.3 minutes at 2 threads and 2 sign-off jobs with the
+quadrant's stages already built, within the 20 minute aim, and most of it is
+the mutant runs.
+
+==============================  ========
+Step                            Time (s)
+==============================  ========
+quadrant LEF and SS Liberty     8
+top floorplan                   7
+top placement                   120
+chains and floorplan check      3
+total                           138
+==============================  ========
+
+``make check-floorplan-faults`` stitches a copy of each placed level,
+applies each fault input of ``tests/cases/checks`` to it, and requires the
+item named in ``scripts/checks.mk`` to turn from PASS to FAIL. There are 13
+inputs for the quadrant and 19 for the top.
 
 
 14. Target scripts
@@ -667,7 +766,7 @@ channels 0 to 3    gap east of each quadrant, the last to an SRAM  at most 12 um
 
 The 1% on the aspect allows for the 2.16 um row step. The starting
 utilization is judged on the synthesized cells by the floorplan check of
-section 13 (53.3%). The placed utilization of both levels, the final
+section 13.2 (53.3%). The placed utilization of both levels, the final
 utilization and the die outline are printed without a limit.
 
 14.2 Layer RC
