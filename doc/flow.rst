@@ -38,7 +38,8 @@ File                                   Contents
 ``flow/lib/eco.tcl``                   repair round on the routed database
 ``flow/lib/final.tcl``                 fill, final database, netlist, SPEF
 ``flow/lib/stream.py``                 GDS from the DEF and the kit's layouts
-``flow/lib/abstract.tcl``              LEF and Liberty views of a routed level
+``flow/lib/abstract.tcl``              LEF and Liberty views of a routed or
+                                       placed level
 ``flow/lib/picture.py``                layout picture of a GDS
 ``flow/lib/outline.tcl``               outline of both levels from synthesis
 ``flow/lib/common.tcl``                views, constraints, estimates, clock
@@ -721,8 +722,9 @@ estimates, and no figure is taken from them.
 The top's part of CI is timed below, at 2 threads on the netlists of R10.
 Placement takes about as long at 8 threads (125 s in R10). The whole of
 ``make ci`` took 17.3 minutes at 2 threads and 2 sign-off jobs with the
-quadrant's stages already built, within the 20 minute aim, and most of it is
-the mutant runs.
+quadrant's stages already built, and most of it is the mutant runs. From an
+empty build folder the flow up to the top's placement took 4.4 minutes at 2
+threads, so a whole run stays within the 20 minute aim.
 
 ==============================  ========
 Step                            Time (s)
