@@ -724,7 +724,9 @@ Placement takes about as long at 8 threads (125 s in R10). The whole of
 ``make ci`` took 17.3 minutes at 2 threads and 2 sign-off jobs with the
 quadrant's stages already built, and most of it is the mutant runs. From an
 empty build folder the flow up to the top's placement took 4.4 minutes at 2
-threads, so a whole run stays within the 20 minute aim.
+threads, of which 2.1 were the quadrant's set-up, syntheses and placement,
+so a whole run takes about 19.4 minutes at 2 threads, within the 20 minute
+aim, and less at the default 8 threads and 12 jobs.
 
 ==============================  ========
 Step                            Time (s)
