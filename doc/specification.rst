@@ -765,7 +765,10 @@ The expected critical paths and their pipelining are listed below.
        (0.240 ns clock to output with the derate), a select of the branch's
        two banks by their read valid, then correct and merge, encode and
        write in stages of their own, with the bypass source chosen a cycle
-       ahead
+       ahead. The upper bank of each branch has four copies of its read
+       valid register, each selecting one 32-bit quarter of the codeword,
+       while the register itself drives the tile select and the stage and
+       error strobes.
    * - record alignment
      - length carried in the header and added to each byte position ahead
        of the loop, so the offset recurrence is a 64-way select of 6-bit
