@@ -17,6 +17,7 @@ all: ci
 -include scripts/flat.mk
 -include scripts/targets.mk
 -include scripts/margins.mk
+-include scripts/fit.mk
 
 # Function checks at both levels
 bench:

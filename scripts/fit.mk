@@ -1,0 +1,35 @@
+# ============================================================================
+# fit.mk  Layer RC fitted to extraction
+# ============================================================================
+
+OPENROAD     ?= openroad
+FIT_DIR      := build/fit
+FIT_LEVELS   := mossbank_quadrant mossbank
+FIT_THREADS  ?= 4
+
+# The same inputs as make layer-rc
+FIT_BUILD    ?= build
+FIT_SETUP    ?= $(FIT_BUILD)/setup/setup.tcl
+FIT_FINAL    ?= $(FIT_BUILD)/%/final.odb
+FIT_SPEF     ?= $(FIT_BUILD)/%/final.spef
+
+.PHONY: fit-layer-rc
+
+# ============================================================================
+# Layer RC
+# ============================================================================
+
+# One session a level writes its nets as the judge selects them, and the
+# fit then takes all levels together, since they share one set-up.
+fit-layer-rc:
+	@mkdir -p $(FIT_DIR)
+	@for level in $(FIT_LEVELS); do \
+	  database='$(FIT_FINAL)'; database=$${database//%/$$level}; \
+	  spef='$(FIT_SPEF)'; spef=$${spef//%/$$level}; \
+	  log=$(FIT_DIR)/nets_$$level.log; \
+	  env RC_LEVEL=$$level RC_ODB=$$database RC_SPEF=$$spef RC_SETUP=$(FIT_SETUP) RC_REPORT=$(FIT_DIR)/nets_$$level.txt \
+	    $(OPENROAD) -no_init -threads $(FIT_THREADS) -exit scripts/fit_layer_rc.tcl > $$log 2>&1 \
+	    || { grep "fit_layer_rc" $$log || tail -20 $$log; exit 1; }; \
+	  grep "^fit_layer_rc" $$log; \
+	done
+	tclsh scripts/fit_layer_rc.tcl $(FIT_DIR) $(FIT_LEVELS:%=$(FIT_DIR)/nets_%.txt)
