@@ -214,15 +214,15 @@ foreach path [lrange $argv 1 end] {
     for {set index $low} {$index <= $high} {incr index} { lappend judged($level) M$index }
 }
 
-# One set-up serves every level, so the values in use must agree, except
-# the clock's, which the flow sets from each level's clock layer.
-proc without_clock {values} {
-    dict for {quantity items} $values { dict set values $quantity [dict remove $items clock] }
+# One set-up serves every level, so the layer values in use must agree.
+# The signal and clock values can be the level's own.
+proc layers_only {values} {
+    dict for {quantity items} $values { dict set values $quantity [dict remove $items signal clock] }
     return $values
 }
 set first [lindex $levels 0]
 foreach level $levels {
-    if {[without_clock $in_use($level)] ne [without_clock $in_use($first)]} {
+    if {[layers_only $in_use($level)] ne [layers_only $in_use($first)]} {
         puts "fit_layer_rc: FAIL the net files were written with different set-ups"
         exit 1
     }
@@ -298,6 +298,24 @@ foreach kind {signal clock} {
             lappend group $level $nets
         }
         set shared($kind,$quantity) [solve $group $quantity $kind]
+    }
+}
+
+# A signal or clock value is shared when it puts every level within half
+# the tolerance, and each level takes its own otherwise.
+foreach kind {signal clock} {
+    foreach quantity {r c} {
+        set own($kind,$quantity) 0
+        foreach level $levels {
+            set nets $members($level,$kind,$kind)
+            if {![llength $nets]} continue
+            set ratio [median_ratio $level $nets $quantity $kind $shared($kind,$quantity)]
+            if {abs($ratio - 1.0) > $tolerance / 2} { set own($kind,$quantity) 1 }
+        }
+        foreach level $levels {
+            if {![info exists alone($level,$kind,$quantity)]} continue
+            set chosen($level,$kind,$quantity) [expr {$own($kind,$quantity) ? $alone($level,$kind,$quantity) : $shared($kind,$quantity)}]
+        }
         dict set values $quantity $kind $shared($kind,$quantity)
     }
 }
@@ -389,8 +407,11 @@ foreach item [concat $fitted_layers signal clock] {
     set row [format "%-7s" $item]
     foreach quantity {r c} {
         set form [dict get $digits $quantity]
-        set used [expr {$item eq "clock" ? "-" : [format $form [dict get $in_use($first) $quantity $item]]}]
-        append row [format " %8s $form" $used [dict get $values $quantity $item]]
+        set fit -
+        if {$item ni {signal clock} || !$own($item,$quantity)} { set fit [format $form [dict get $values $quantity $item]] }
+        set used [lsort -unique [lmap level $levels { format %.6g [dict get $in_use($level) $quantity $item] }]]
+        if {[llength $used] == 1} { set used [format $form $used] } else { set used - }
+        append row [format " %8s %8s" $used $fit]
     }
     foreach level $levels {
         set kind [expr {$item eq "clock" ? "clock" : "signal"}]
@@ -399,8 +420,13 @@ foreach item [concat $fitted_layers signal clock] {
             append row [format "  %-24s" -]
             continue
         }
-        set r_ratio [median_ratio $level $nets r $item [dict get $values r $item]]
-        set c_ratio [median_ratio $level $nets c $item [dict get $values c $item]]
+        if {$item in {signal clock}} {
+            set r_ratio [median_ratio $level $nets r $item $chosen($level,$item,r)]
+            set c_ratio [median_ratio $level $nets c $item $chosen($level,$item,c)]
+        } else {
+            set r_ratio [median_ratio $level $nets r $item [dict get $values r $item]]
+            set c_ratio [median_ratio $level $nets c $item [dict get $values c $item]]
+        }
         set verdict [expr {abs($r_ratio - 1) <= $tolerance && abs($c_ratio - 1) <= $tolerance ? "" : " out"}]
         if {[llength $nets] < $minimum_nets} { set verdict " few" }
         append row [format "  %-24s" [format "%.3f, %.3f%s" $r_ratio $c_ratio $verdict]]
@@ -408,13 +434,15 @@ foreach item [concat $fitted_layers signal clock] {
     append text "$row\n"
 }
 append text "\n"
+append text "Signal and clock values of each level. R and C are each shared where one value\n"
+append text "puts every level within half the tolerance, and the level's own otherwise.\n\n"
+append text [format "%-20s %-8s %8s %8s %8s %8s\n" level item R_own C_own R_set_up C_set_up]
 foreach kind {signal clock} {
-    append text [format "%-22s" "$kind, each level"]
     foreach level $levels {
         if {![info exists alone($level,$kind,r)]} continue
-        append text [format "  %s R %.2f C %.4f" $level $alone($level,$kind,r) $alone($level,$kind,c)]
+        append text [format "%-20s %-8s %8.2f %8.4f %8.2f %8.4f\n" $level $kind $alone($level,$kind,r) $alone($level,$kind,c) \
+            $chosen($level,$kind,r) $chosen($level,$kind,c)]
     }
-    append text "\n"
 }
 
 file mkdir $folder

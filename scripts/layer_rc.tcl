@@ -133,7 +133,7 @@ foreach layer $routing_layers {
     append text [format "%-8s %14.4f %14.5f\n" $layer $layer_r($layer) $layer_c($layer)]
 }
 append text [format "%-8s %14.4f %14.5f\n" signal $signal_r $signal_c]
-append text [format "%-8s %14.4f %14.5f  (set_wire_rc -clock -layer %s)\n" clock $clock_r $clock_c $block(clock_rc_layer)]
+append text [format "%-8s %14.4f %14.5f\n" clock $clock_r $clock_c]
 foreach cut [lsort [array names cut_resistance]] {
     if {$cut_resistance($cut) > 0} { append text [format "%-8s %14.4f %14s  (ohm per cut)\n" $cut $cut_resistance($cut) -] }
 }

@@ -279,11 +279,12 @@ proc set_wire_estimates {} {
     global setup block
     source $setup(layer_rc)
     set_routing_layers -signal $block(signal_layers) -clock $block(clock_layers)
-    lassign $setup(signal_rc) resistance capacitance
+    set range $block(signal_layers)
+    set signal [expr {[info exists setup(signal_rc,$range)] ? $setup(signal_rc,$range) : $setup(signal_rc)}]
+    lassign $signal resistance capacitance
     set_wire_rc -signal -resistance $resistance -capacitance $capacitance
-    # Clock wires are estimated on the level's clock layer (about 19 ohm/um
-    # on M5), because the platform's clock average is 51 ohm/um.
-    set_wire_rc -clock -layer $block(clock_rc_layer)
+    lassign $setup(clock_rc) resistance capacitance
+    set_wire_rc -clock -resistance $resistance -capacitance $capacitance
 }
 
 # ============================================================================

@@ -2,9 +2,6 @@
 # clock.tcl  Top clock trunk, quadrant taps and own tree
 # ============================================================================
 
-set_routing_layers -clock $block(clock_layers)
-set_wire_rc -clock -layer $block(clock_rc_layer)
-
 set chip_block [ord::get_db_block]
 set dbu [$chip_block getDefUnits]
 set clock_net [[$chip_block findBTerm clk] getNet]

@@ -65,7 +65,6 @@ set block(pin_layer)          M9
 
 set block(signal_layers)      M2-M7
 set block(clock_layers)       M5-M7
-set block(clock_rc_layer)     M7
 set block(place_density)      0.60
 
 # ============================================================================

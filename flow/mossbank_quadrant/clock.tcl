@@ -2,9 +2,6 @@
 # clock.tcl  Quadrant clock tree from the south-centre clock pin
 # ============================================================================
 
-set_routing_layers -clock $block(clock_layers)
-set_wire_rc -clock -layer $block(clock_rc_layer)
-
 # ============================================================================
 # Tree
 # ============================================================================

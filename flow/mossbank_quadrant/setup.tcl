@@ -64,7 +64,6 @@ set block(pin_layer)          M6
 
 set block(signal_layers)      M2-M5
 set block(clock_layers)       M4-M5
-set block(clock_rc_layer)     M5
 set block(place_density)      0.62
 
 # ============================================================================
