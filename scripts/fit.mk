@@ -1,5 +1,5 @@
 # ============================================================================
-# fit.mk  Layer RC fitted to extraction
+# fit.mk  Layer RC and stage margins fitted to extraction
 # ============================================================================
 
 OPENROAD     ?= openroad
@@ -7,13 +7,14 @@ FIT_DIR      := build/fit
 FIT_LEVELS   := mossbank_quadrant mossbank
 FIT_THREADS  ?= 4
 
-# The same inputs as make layer-rc
+# The same inputs as make layer-rc and make stage-margins
 FIT_BUILD    ?= build
 FIT_SETUP    ?= $(FIT_BUILD)/setup/setup.tcl
 FIT_FINAL    ?= $(FIT_BUILD)/%/final.odb
 FIT_SPEF     ?= $(FIT_BUILD)/%/final.spef
+FIT_MARGINS  ?= build/margins
 
-.PHONY: fit-layer-rc
+.PHONY: fit-layer-rc fit-margins
 
 # ============================================================================
 # Layer RC
@@ -33,3 +34,22 @@ fit-layer-rc:
 	  grep "^fit_layer_rc" $$log; \
 	done
 	tclsh scripts/fit_layer_rc.tcl $(FIT_DIR) $(FIT_LEVELS:%=$(FIT_DIR)/nets_%.txt)
+
+# ============================================================================
+# Stage margins
+# ============================================================================
+
+# The stage reports of make stage-margins, with the worst extracted path of
+# each endpoint checked for cells that the stage database does not hold.
+fit-margins:
+	@mkdir -p $(FIT_DIR)
+	@for level in $(FIT_LEVELS); do \
+	  log=$(FIT_DIR)/paths_$$level.log; \
+	  env FLOW_SETUP=$(FIT_MARGINS)/setup.tcl FLOW_BLOCK=$$level FLOW_OUTPUT=$(FIT_MARGINS)/$$level \
+	    MARGINS_INPUT=$(FIT_BUILD)/$$level MARGINS_VIEWS=$(FIT_BUILD) \
+	    MARGINS_SPEF=$(FIT_BUILD)/signoff/$$level/parasitics/SS.spef MARGINS_PATHS=$(FIT_DIR)/paths_$$level.txt \
+	    $(OPENROAD) -no_init -threads $(FIT_THREADS) -exit scripts/fit_margins.tcl > $$log 2>&1 \
+	    || { grep "fit_margins" $$log || tail -20 $$log; exit 1; }; \
+	  grep "^fit_margins" $$log; \
+	done
+	tclsh scripts/fit_margins.tcl $(FIT_DIR) $(foreach level,$(FIT_LEVELS),$(FIT_MARGINS)/$(level) $(FIT_DIR)/paths_$(level).txt)

@@ -43,6 +43,21 @@ if {[info commands ::ord::get_db] ne ""} {
             puts $channel [list net $name $wire_type($name) $layer $wire_total($name) \
                 $wire_resistance($name) $spef_capacitance($name) $wire_length($name)]
         }
+
+        # Routed length of every signal net by its number of sinks, short
+        # nets included, for the wire load model of synthesis
+        foreach name $routed_nets {
+            if {$wire_type($name) ne "SIGNAL"} continue
+            set sinks 0
+            set net $wire_net($name)
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} { incr sinks }
+            }
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getIoType] eq "OUTPUT"} { incr sinks }
+            }
+            if {$sinks} { puts $channel [list fanout $sinks $wire_total($name)] }
+        }
         close $channel
         file rename -force $::env(RC_REPORT).new $::env(RC_REPORT)
         puts "fit_layer_rc: $level, [llength $signal_nets] signal and [llength $clock_nets] clock nets in $::env(RC_REPORT)"
@@ -194,6 +209,9 @@ foreach path [lrange $argv 1 end] {
             }
             net {
                 dict set net($level) [lindex $line 1] [lrange $line 2 end]
+            }
+            fanout {
+                lappend fanout($level) [lrange $line 1 2]
             }
             default {
                 puts "fit_layer_rc: FAIL $path line $lines is not understood: $line"
@@ -443,6 +461,52 @@ foreach kind {signal clock} {
         append text [format "%-20s %-8s %8.2f %8.4f %8.2f %8.4f\n" $level $kind $alone($level,$kind,r) $alone($level,$kind,c) \
             $chosen($level,$kind,r) $chosen($level,$kind,c)]
     }
+}
+
+# ============================================================================
+# Wire load model
+# ============================================================================
+
+# Mean routed length by number of sinks up to 20, held from falling as the
+# count rises, and a least-squares slope above 20, as a wire load model for
+# the synthesized netlist of each level
+append text "\n$rule\nRouted length by fanout, for the wire load model of synthesis\n$rule\n\n"
+foreach level $levels {
+    if {![info exists fanout($level)]} continue
+    set floor 0.0
+    set lengths {}
+    for {set sinks 1} {$sinks <= 20} {incr sinks} {
+        set sum 0.0
+        set count 0
+        foreach entry $fanout($level) {
+            lassign $entry net_sinks length
+            if {$net_sinks == $sinks} {
+                set sum [expr {$sum + $length}]
+                incr count
+            }
+        }
+        if {$count} { set floor [expr {max($floor, $sum / $count)}] }
+        lappend lengths $sinks [format %.1f $floor] $count
+    }
+    set count 0
+    set sum_x 0.0
+    set sum_y 0.0
+    set sum_xx 0.0
+    set sum_xy 0.0
+    foreach entry $fanout($level) {
+        lassign $entry sinks length
+        if {$sinks <= 20} continue
+        incr count
+        set sum_x [expr {$sum_x + $sinks}]
+        set sum_y [expr {$sum_y + $length}]
+        set sum_xx [expr {$sum_xx + $sinks * $sinks}]
+        set sum_xy [expr {$sum_xy + $sinks * $length}]
+    }
+    set slope [expr {$count > 1 ? ($count * $sum_xy - $sum_x * $sum_y) / ($count * $sum_xx - $sum_x * $sum_x) : 0.0}]
+    append text "$level ([llength $fanout($level)] routed signal nets, $count with more than 20 sinks, slope [format %.2f $slope] um a sink)\n"
+    append text [format "%-8s %s\n" sinks [join [lmap {sinks length count} $lengths { format %6d $sinks }] ""]]
+    append text [format "%-8s %s\n" um [join [lmap {sinks length count} $lengths { format %6.1f $length }] ""]]
+    append text [format "%-8s %s\n\n" nets [join [lmap {sinks length count} $lengths { format %6d $count }] ""]]
 }
 
 file mkdir $folder

@@ -148,6 +148,7 @@ foreach net [$chip_block getNets] {
     set wire_length($name) $lengths
     set wire_total($name) [expr {$total / double($dbu)}]
     set wire_type($name) $type
+    set wire_net($name) $net
     set via_sum($name) $via_resistance
     lappend routed_nets $name
 }

@@ -301,12 +301,17 @@ if {$stage eq "final"} {
 # clock arrival as timed at the moment it is read.
 switch $stage {
     synth {
+        # The synthesized netlist has no placement, so its nets take the
+        # set-up's wire load model of the level's signal layer range.
         read_physical_views
         read_timing_views $setup(slow)
+        read_liberty $setup(wire_load)
         read_verilog $database
         link_design $block(name)
         read_constraints func
-        set parasitics "none"
+        set_wire_load_mode top
+        set_wire_load_model -name $block(signal_layers) -library $setup(wire_load_library)
+        set parasitics "wire load model $block(signal_layers)"
         set clocks ideal
     }
     place {
