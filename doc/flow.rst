@@ -119,6 +119,7 @@ clock cells                BUFx4, x8, x12, x16f, x24 and INVx2, x4, x8, x13,
                            all LVT; root BUFx24
 ``layer_rc.tcl``,          per-layer R and C, table in section 2.2
 ``layer_rc.txt``
+``wire_load.lib``          wire load model of each signal layer range
 margins                    setup margins by stage, section 2.3
 =========================  ===================================================
 
@@ -140,49 +141,62 @@ out. Every stage from placement on measures it, and the flow stops above 25%.
 2.2 Layer RC
 ------------
 
-The table is generated from the platform's ``setRC.tcl``, whose values come
-from a correlation on other designs. They are first values, to be replaced
-by this block's own correlation with OpenRCX extraction.
+The per-layer values start from the platform's ``setRC.tcl``. Where the
+platform's value was more than 2.5% from OpenRCX extraction of the block's
+routed nets, it is replaced by a value fitted to that extraction
+(``make fit-layer-rc``). The method, the nets left out and the comparison of
+every layer are given in the Mossbank-CCU Correlation Record, section 1. The
+values are listed below.
 
 =======  ==================  ====================  ===================
 Layer    R (kohm/um)         C (fF/um)             Source
 =======  ==================  ====================  ===================
 M1       7.04e-2             1e-10                 platform
-M2       4.62e-2             0.185                 platform
-M3       3.63e-2             0.154                 platform
-M4       2.03e-2             0.189                 platform
-M5       1.93e-2             0.172                 platform
-M6       1.19e-2             0.176                 platform
-M7       1.25e-2             0.147                 platform
+M2       2.99e-2             0.174                 fitted R and C
+M3       3.16e-2             0.173                 fitted R and C
+M4       1.82e-2             0.187                 fitted R and C
+M5       1.93e-2             0.169                 platform R, fitted C
+M6       1.19e-2             0.203                 platform R, fitted C
+M7       1.25e-2             0.121                 platform R, fitted C
 M8       8.4e-3              0.147 (as M7)         extraction rules
 M9       8.9e-3              0.147 (as M7)         extraction rules
 =======  ==================  ====================  ===================
 
 The platform sets M1 capacitance to a token positive value because its fit
 gave a negative one. M8 and M9 carry only the top's mesh, and the platform
-gives them no resistance, which stops the grid analysis. Signal wires are
-estimated with the platform's average (3.23e-2 kohm/um, 0.173 fF/um). Clock
-wires are estimated on the level's clock layer (M5 in the quadrant, M7 at the
-top), because the platform's clock average (51 ohm/um) is more than twice
-the resistance of M5.
+gives them no resistance, which stops the grid analysis. Placement
+estimates use one signal value and one clock value for every net. The
+signal value is fitted for each signal layer range, 2.83e-2 kohm/um for
+M2-M5 and 2.31e-2 for M2-M7, both at 0.188 fF/um, and a range without a
+fitted value takes the platform's average (3.23e-2, 0.173). Clock wires take
+3.05e-2 kohm/um and 0.174 fF/um at both levels, the median clock net being a
+leaf net with its pin access on M2 and M3.
+
+The set-up also holds a wire load model for each signal layer range (mean
+routed length by number of sinks), with which the synthesized netlist is
+timed.
 
 2.3 Stage margins
 -----------------
 
 Each stage closes setup against the period less the uncertainty and its
-margin. The margins below are first values. They are to be set by the
-correlation of each stage's timing with extracted sign-off on the 200 worst
-endpoints.
+margin. The margins are fitted to the extracted setup slack of the 200 worst
+endpoints of each level (``make fit-margins``), as derived in the
+Mossbank-CCU Correlation Record, section 2.
 
 ============  ==========  ================================================
 Stage         Margin      Use
 ============  ==========  ================================================
 synthesis     150         ABC delay target 1000 - 30 - 150 = 820 ps
-placement     60          reported against the placed WNS
-clock tree    30          repair after the tree
-route         10          repair after global route and in ECOs
+placement     245         reported against the placed WNS
+clock tree    130         repair after the tree
+route         95          repair after global route and in ECOs
 hold          20          hold repair at FF and SS
 ============  ==========  ================================================
+
+The synthesis margin is not fitted. The fit asks for 420 ps because of a
+dozen paths that no estimate before placement sees, and that would set the
+ABC target to 550 ps for every path. The hold margin is not correlated.
 
 3. Synthesis
 ============
@@ -488,7 +502,7 @@ number of flops comes out inverted, because SDFH has only a QN output.
 
 The quadrant's tree is built from its clock pin at the centre of the south
 edge with the LVT buffers of the set-up's clock-cell list, on M4 and M5, and
-estimated on M5. The SRAM clock pins are taken off the net before the tree
+estimated with the set-up's clock value. The SRAM clock pins are taken off the net before the tree
 is built, so that no separate macro tree runs ahead of the registers.
 Afterwards each gets a buffer of its own on the register tree of its
 nearest flop, driven from two levels above that flop's leaf. The SRAM then
@@ -706,18 +720,19 @@ the stage database. The stages are timed as listed below.
 ============  ====================  ===========================  ======  ===========
 Stage         Database              Parasitics                   Clocks  Margin (ps)
 ============  ====================  ===========================  ======  ===========
-synthesis     ``synth.v``           none                         ideal   150
-placement     ``place.odb``         placement estimate           ideal   60
-clock tree    ``cts.odb``           placement estimate           tree    30
-global route  ``global_route.odb``  global route estimate        tree    10
-route         ``route.odb``         global route, stored guides  tree    10
+synthesis     ``synth.v``           wire load model              ideal   150
+placement     ``place.odb``         placement estimate           ideal   245
+clock tree    ``cts.odb``           placement estimate           tree    130
+global route  ``global_route.odb``  global route estimate        tree    95
+route         ``route.odb``         global route, stored guides  tree    95
 ============  ====================  ===========================  ======  ===========
 
 The synthesis and placement stages are timed before the clock tree, so they
 cannot see its insertion delay or the early SRAM clock, and large
 differences are expected there. They are judged all the same. The synthesis
 margin is applied in the flow through ABC's delay target, and OpenSTA on the
-unplaced netlist only stands in for that model. The comparison leaves out
+unplaced netlist, with the set-up's wire load model of the level's signal
+layer range, only stands in for that model. The comparison leaves out
 hold, the TT and FF corners, the shift mode, the endpoints outside the 200
 and the repair round. Both levels take about 2 minutes.
 

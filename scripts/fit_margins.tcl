@@ -113,6 +113,15 @@ dict for {name slack} $extracted {
 # netlist of synthesis by its instance lines.
 set channel [open $paths.new w]
 puts $channel [list level $block(name)]
+
+# Paths through an SRAM rest on its typical-only timing view.
+dict for {name cells} $path_cells {
+    set through 0
+    dict for {instance master} $cells {
+        if {$master in $block(macro_masters)} { set through 1 }
+    }
+    puts $channel [list sram $name $through]
+}
 foreach stage $::stages {
     set present [dict create]
     if {$stage eq "synth"} {
@@ -181,6 +190,7 @@ if {[catch {
         while {[gets $channel line] >= 0} {
             switch -- [lindex $line 0] {
                 level { set level [lindex $line 1] }
+                sram { set sram($level,[lindex $line 1]) [lindex $line 2] }
                 added {
                     lassign [lrange $line 1 end] name stage added
                     set holds {}
@@ -218,8 +228,10 @@ append text "difference = stage slack - extracted slack (ps), on the $endpoint_c
 append text "each level. A margin keeps every endpoint counted within $tolerance_ps ps of extraction:\n"
 append text "margin = max(difference) - $tolerance_ps, rounded up to 5 ps. 'all' counts every endpoint,\n"
 append text "'kept' leaves out those whose extracted path holds a hold buffer that the stage lacks.\n\n"
-append text [format "%-13s %-18s %5s %5s %8s %8s %8s %8s %9s %9s %9s\n" \
-    stage level count held median q90 q95 max margin_all margin_kept in_use]
+append text "'sram' counts the endpoints whose extracted path passes an SRAM, whose timing view is\n"
+append text "typical only, so their figures are estimates.\n\n"
+append text [format "%-13s %-18s %5s %5s %5s %8s %8s %8s %8s %8s %9s %9s %9s\n" \
+    stage level count sram held median q90 q95 max max_kept margin_all margin_kept in_use]
 
 foreach stage $stages {
     set all {}
@@ -228,9 +240,11 @@ foreach stage $stages {
         set values {}
         set values_kept {}
         set held_count 0
+        set sram_count 0
         foreach member [expr {$level eq "both" ? $levels : [list $level]}] {
             dict for {name slack} $reference($member) {
                 set value $difference($member,$stage,$name)
+                if {$sram($member,$name)} { incr sram_count }
                 lappend values $value
                 if {[llength $held($member,$stage,$name)]} {
                     incr held_count
@@ -245,9 +259,10 @@ foreach stage $stages {
             set fitted($stage) $margin_kept
             set fitted_all($stage) $margin_all
         }
-        append text [format "%-13s %-18s %5d %5d %8.1f %8.1f %8.1f %8.1f %9s %9s %9s\n" $stage $level \
-            [llength $values] $held_count [quantile $values 0.5] [quantile $values 0.9] [quantile $values 0.95] \
-            [quantile $values 1.0] $margin_all $margin_kept $margin_in_use($stage)]
+        set max_kept [expr {[llength $values_kept] ? [format %.1f [quantile $values_kept 1.0]] : "-"}]
+        append text [format "%-13s %-18s %5d %5d %5d %8.1f %8.1f %8.1f %8.1f %8s %9s %9s %9s\n" $stage $level \
+            [llength $values] $sram_count $held_count [quantile $values 0.5] [quantile $values 0.9] [quantile $values 0.95] \
+            [quantile $values 1.0] $max_kept $margin_all $margin_kept $margin_in_use($stage)]
     }
 }
 

@@ -1,0 +1,361 @@
+.. ============================================================================
+.. correlation.rst  Layer RC and stage margins against extraction
+.. ============================================================================
+
+=================================
+Mossbank-CCU Correlation Record
+=================================
+
+The flow estimates wire parasitics from the set-up's per-layer R and C until
+the design is routed, and each stage closes setup against the period less the
+uncertainty and its own margin. Both are held to OpenRCX extraction and to
+extracted sign-off timing. The specification's limits are given below.
+
+==================  ====================================================  =========
+Item                Held against                                          Limit
+==================  ====================================================  =========
+layer R and C       OpenRCX extraction of the block's routed nets         5%
+stage margin        extracted setup slack, 200 worst endpoints a level    10 ps
+                                                                          optimistic
+==================  ====================================================  =========
+
+Every figure in this record is from the quadrant of run R09 and the top of
+run R10, extracted at the final stage. Those databases were built with the
+platform's layer values and the earlier margins, before the fit, and were
+timed again here with the fitted set-up. The figures of the closing run will
+replace them. All resistance is in ohm/um, capacitance in fF/um and time in
+ps.
+
+1. Layer RC
+===========
+
+1.1 Measurement
+---------------
+
+``scripts/layer_rc.tcl`` (``make layer-rc``) and ``scripts/fit_layer_rc.tcl``
+(``make fit-layer-rc``) read the nets through one shared file,
+``scripts/rc_nets.tcl``, so the fit and the judgement use the same nets and
+the same ratios. The routed length of every signal and clock net is decoded
+per layer from the final database. The extracted R of a net is its resistor
+sum in the SPEF less its vias at the cut resistance that extraction used,
+and its C is the SPEF's total, coupling counted in full. A net counts for a
+layer when 90% of its length lies on that layer, every signal net counts for
+the signal value, and every clock net for the clock value. The estimate of a
+net is its length on each layer times that layer's value, or its whole length
+times the signal or clock value, and an item passes when the median ratio of
+estimate to extraction is within 5% of one over at least 20 nets.
+
+1.2 Fit
+-------
+
+The fitted value of an item is the one at which the median ratio is exactly
+one, found by bisection. The net's short stretches on other layers are taken
+at their own values, so the layers are fitted in turn until no value moves by
+more than 0.01%. One set-up serves both levels, so a layer that both levels
+judge takes the value at which their two median ratios lie evenly about one.
+The spread is given by the quartiles of the value that each net alone asks
+for.
+
+A fitted value replaces the platform's only where the platform's median ratio
+was more than 2.5% (half the limit) from one at a level that judges the
+layer. The signal value depends on the layers that a level routes on, so it
+is fitted for each signal layer range (M2-M5 and M2-M7), since one value
+would leave the two levels 10% apart. One clock value serves both levels.
+Before the fit, clocks were estimated with the clock layer's values (M5 in
+the quadrant, M7 at the top).
+
+1.3 Nets left out
+-----------------
+
+The nets counted at each level are given below. Power and ground nets are not
+read. Nets under 10 um are left out because their extracted R and C are
+dominated by vias and pin shapes, which the estimate does not model.
+
+======================================  ==============  ==============
+Nets                                    Quadrant, R09   Top, R10
+======================================  ==============  ==============
+routed signal and clock nets            24,221          28,524
+shorter than 10 um, left out            21,230          21,705
+not in the SPEF                         0               0
+without positive wire R or C            0               0
+signal nets counted                     2,738           6,545
+of which on no one layer (signal only)  2,206           5,489
+clock nets counted                      253             274
+======================================  ==============  ==============
+
+Two layers fall short of the judge's 20 nets: M2 in the quadrant (14 nets)
+and M7 at the top (13 nets), because few nets run 90% on them. With a share
+of 80% they would have 38 and 129 nets. Clock nets seldom run on one layer,
+and their per-layer rows in section 1.5 are not judged.
+
+1.4 Set-up values
+-----------------
+
+The set-up's values are listed below beside the platform's. The set-up file
+holds R in kohm/um.
+
+=======  ============  ============  ============  ============  =====================
+Item     Platform R    Platform C    Set-up R      Set-up C      Source
+=======  ============  ============  ============  ============  =====================
+M1       70.42         1e-10         70.42         1e-10         platform, not judged
+M2       46.23         0.1845        29.92         0.1743        fitted R and C
+M3       36.33         0.1540        31.57         0.1728        fitted R and C
+M4       20.31         0.1894        18.18         0.1873        fitted R and C
+M5       19.30         0.1716        19.30         0.1689        fitted C
+M6       11.86         0.1761        11.86         0.2029        fitted C
+M7       12.53         0.1470        12.53         0.1208        fitted C, 13 nets
+M8, M9   8.4, 8.9      0.1470        8.4, 8.9      0.1470        extraction rules
+signal   32.32         0.1733        28.33         0.1883        fitted, M2-M5
+signal   32.32         0.1733        23.06         0.1883        fitted, M2-M7
+clock    19.30, 12.53  0.1716,       30.50         0.1743        fitted, both levels
+                       0.1470
+=======  ============  ============  ============  ============  =====================
+
+The platform's clock entries are those of M5 (quadrant) and M7 (top). M5 R,
+M6 R and M7 R were within 2.5% of extraction and stay at the platform's
+values.
+
+1.5 Comparison
+--------------
+
+The quadrant's items are compared below. Extracted is the value at which the
+median ratio is one, and Q1 to Q3 its quartiles over the nets. The ratio is
+the set-up's estimate over extraction, for the platform's values (before)
+and for the fitted set-up (now).
+
+=======  ====  =========  =============  ======  ======  ======  ==========  ===============  ======  ======  ======
+Item     Nets  R extr.    R Q1 to Q3     R set   before  now     C extr.     C Q1 to Q3       C set   before  now
+=======  ====  =========  =============  ======  ======  ======  ==========  ===============  ======  ======  ======
+M2       14    30.05      29.92, 30.21   29.92   1.514   0.996   0.1723      0.1576, 0.1950   0.1743  1.062   1.011
+M3       303   31.61      31.51, 31.70   31.57   1.165   0.999   0.1805      0.1702, 0.1914   0.1728  0.866   0.959
+M4       148   18.18      18.15, 18.26   18.18   1.122   1.000   0.1932      0.1727, 0.2125   0.1873  0.977   0.971
+M5       67    19.07      19.05, 19.12   19.30   1.019   1.011   0.1742      0.1494, 0.1946   0.1689  0.984   0.970
+signal   2738  28.33      23.98, 30.51   28.33   1.141   1.000   0.1875      0.1733, 0.1991   0.1883  0.925   1.005
+clock    253   30.17      26.33, 31.64   30.50   0.640   1.011   0.1717      0.1583, 0.1883   0.1743  0.999   1.015
+=======  ====  =========  =============  ======  ======  ======  ==========  ===============  ======  ======  ======
+
+The top's items are compared below in the same way.
+
+=======  ====  =========  =============  ======  ======  ======  ==========  ===============  ======  ======  ======
+Item     Nets  R extr.    R Q1 to Q3     R set   before  now     C extr.     C Q1 to Q3       C set   before  now
+=======  ====  =========  =============  ======  ======  ======  ==========  ===============  ======  ======  ======
+M2       116   29.79      29.75, 29.90   29.92   1.523   1.004   0.1763      0.1503, 0.2014   0.1743  1.039   0.989
+M3       274   31.53      31.42, 31.64   31.57   1.165   1.001   0.1657      0.1491, 0.1812   0.1728  0.935   1.041
+M4       490   18.17      18.11, 18.24   18.18   1.124   1.001   0.1816      0.1437, 0.2121   0.1873  1.038   1.030
+M5       85    19.03      19.02, 19.11   19.30   1.022   1.013   0.1637      0.1401, 0.1873   0.1689  1.045   1.030
+M6       78    11.93      11.91, 11.97   11.86   0.999   0.995   0.2029      0.1856, 0.2380   0.2029  0.876   1.000
+M7       13    12.55      12.54, 12.55   12.53   1.000   0.999   0.1208      0.1069, 0.1391   0.1208  1.164   1.000
+signal   6545  23.06      18.98, 29.52   23.06   1.401   1.000   0.1892      0.1659, 0.2097   0.1883  0.916   0.995
+clock    274   30.84      28.12, 31.42   30.50   0.406   0.989   0.1770      0.1649, 0.1860   0.1743  0.831   0.985
+=======  ====  =========  =============  ======  ======  ======  ==========  ===============  ======  ======  ======
+
+R follows the drawn width and varies by under 1% from net to net. C varies
+by 10 to 20% either side of the median, since it depends on the neighbours,
+so a single net can be well off while the layer's median is met.
+
+The clock nets that run 90% on one layer are listed below against the
+set-up's layer values. They are too few to judge.
+
+==========  =====  ====  ======  ======  ========
+Level       Layer  Nets  R extr  C extr  Ratio R, C
+==========  =====  ====  ======  ======  ========
+quadrant    M3     2     32.11   0.1874  0.984, 0.928
+quadrant    M4     2     18.20   0.1733  0.999, 1.075
+quadrant    M5     1     19.08   0.1126  1.011, 1.464
+top         M2     1     29.94   0.1772  0.999, 0.984
+top         M4     1     18.40   0.2098  0.990, 0.901
+top         M6     10    11.97   0.1791  0.992, 1.131
+==========  =====  ====  ======  ======  ========
+
+1.6 Clock nets by length
+------------------------
+
+The median clock net is a leaf net of 10 to 30 um, whose pin access on M2 and
+M3 sets its resistance. The longer nets run on the upper layers, as the
+medians by length below show.
+
+==========  ==========  ====  ======  ======
+Level       Length      Nets  R       C
+==========  ==========  ====  ======  ======
+quadrant    10 to 30    201   31.05   0.1731
+quadrant    30 to 100   50    19.38   0.1710
+quadrant    over 100    2     18.85   0.1374
+top         10 to 30    158   31.30   0.1770
+top         30 to 100   89    29.50   0.1785
+top         over 100    27    13.92   0.1619
+==========  ==========  ====  ======  ======
+
+The clock value therefore overstates the R of the top's trunk, which runs on
+M6 and M7, about twice. The clock tree stage estimates with this value, and
+the global route stage with the layer values, which follow each net.
+
+1.7 Result
+----------
+
+``make layer-rc`` on the R09 and R10 extraction with the fitted set-up passes
+every item that has 20 nets. Every judged median ratio lies within 1.5% of
+one in R and within 4.1% in C. It fails on two items, only for their number
+of nets:
+
+.. code-block:: text
+
+   FAIL  M2                  14 nets, R 0.996 median 0.995 mean, C 1.011 median 1.021 mean, too few nets, at least 20 needed
+   FAIL  M7                  13 nets, R 0.999 median 0.999 mean, C 1.000 median 0.985 mean, too few nets, at least 20 needed
+
+2. Stage margins
+================
+
+2.1 Measurement
+---------------
+
+``scripts/stage_margins.tcl`` (``make stage-margins``) times each stage
+database as the flow does, at SS in mode ``func``, at the 200 endpoints of
+worst extracted setup slack of each level. Its stages are described in the
+Mossbank-CCU Implementation Flow, section 14.3. A stage passes when no
+endpoint's slack less the margin lies more than 10 ps above its extracted
+slack.
+
+2.2 Fit
+-------
+
+For each endpoint the difference is its stage slack less its extracted
+slack. The margin that keeps every endpoint within the limit is the largest
+difference less 10 ps, rounded up to 5 ps. One set-up serves both levels, so
+the larger of the two levels' values is taken, and the global route and
+route stages share the route margin. ``scripts/fit_margins.tcl`` (``make
+fit-margins``) computes it from the stage reports of ``make stage-margins``.
+The maximum is used, not a quantile, because the limit holds at every
+endpoint.
+
+An endpoint is left out of a stage's fit when its extracted worst path holds
+a hold buffer that the stage database does not. Such a buffer is inserted
+later, by the clock tree stage's hold repair or by the repair round, and the
+setup slack that it takes is no error of the stage's estimate. The script
+finds these by the instance names on each extracted path. None of the 400
+worst paths passes an SRAM, so no margin figure rests on the SRAMs'
+typical-only timing views.
+
+2.3 Synthesis estimate
+----------------------
+
+The synthesis margin enters the flow only as ABC's delay target (period less
+uncertainty less margin, 820 ps). The judge stood in for that model by
+timing the synthesized netlist in OpenSTA with no wires and ideal clocks, and
+the quadrant's endpoints then came out 163 ps optimistic at the median. The
+synthesized netlist is now timed with a wire load model fitted on the routed
+nets: the mean routed length of a net by its number of sinks, at the fitted
+signal R and C of the level's layer range, generated into the set-up. The
+lengths are given below (um). Beyond 20 sinks they rise by 1.24 um a sink in
+M2-M5 and by 0.65 um in M2-M7.
+
+=======  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+Range    1     2     3     4     7     8     9     10    11    13    19    20
+=======  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+M2-M5    2.9   15.0  15.0  15.0  15.0  17.0  26.4  26.4  26.4  26.4  26.4  50.7
+M2-M7    9.5   15.2  18.3  18.3  22.3  22.3  29.2  31.3  39.0  41.1  41.1  43.2
+=======  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+
+The mean length is held from falling as the sinks rise. The quadrant's
+differences at synthesis are compared below.
+
+=====================  ========  =======  =======  =======  ===========
+Synthesis timing       Median    90%      95%      Max      Outside at
+                                                            margin 150
+=====================  ========  =======  =======  =======  ===========
+no wires (before)      +163.2    +242.7   +515.2   +615.4   114
+wire load model (now)  -71.1     +29.7    +355.5   +477.3   11
+=====================  ========  =======  =======  =======  ===========
+
+The wire load model brings the bulk of the endpoints to the pessimistic side.
+The 11 endpoints still outside are the ``input_record`` bits of both delta
+expanders. Their paths start at the link receiver's ``read_pointer``
+registers, whose fanout placement splits into a buffer tree four levels deep
+(fanouts 36, 108, 48 and 72 in R09), and on the worst of them the launching
+register's clock arrives 94 ps after the capturing one's. No fanout-based
+estimate sees either. A margin that covered them would be 420
+ps, which would set ABC's target to 550 ps for the whole netlist, so the
+synthesis margin stays at 150, and these paths need their cure in the RTL or
+the placement (a replicated ``read_pointer``). At the top, every one of the
+200 endpoints has its extracted path through hold buffers inserted after
+synthesis, so the top's synthesis figures judge the hold repair rather than
+the estimate.
+
+2.4 Margins
+-----------
+
+The differences with the fitted set-up (layer values, wire load model) are
+summarized below, both levels together. Held counts the endpoints left out
+by section 2.2.
+
+============  =====  ====  ========  =======  =======  ===========
+Stage         Count  Held  Median    90%      Max      Max of kept
+============  =====  ====  ========  =======  =======  ===========
+synthesis     400    203   +276.0    +422.2   +586.2   +428.5
+placement     400    203   +243.9    +385.7   +563.6   +253.2
+clock tree    400    116   +42.3     +211.9   +766.0   +136.1
+global route  400    116   +14.7     +192.8   +656.8   +104.4
+route         400    116   +14.4     +193.0   +656.5   +104.5
+============  =====  ====  ========  =======  =======  ===========
+
+The margins that follow are listed below. The placement margin is only
+reported against the placed WNS. The clock tree margin is the setup margin
+of the repair after the tree, and the route margin that of the repair on
+global routes and in the repair round.
+
+============  ========  ================  ==============  ========
+Margin        Earlier   Fitted, kept      Every endpoint  Set-up
+============  ========  ================  ==============  ========
+synthesis     150       420               580             150
+placement     60        245               555             245
+clock tree    30        130               760             130
+route         10        95                650             95
+============  ========  ================  ==============  ========
+
+The larger margins make the clock tree and repair round stages repair about
+100 ps further than before, which will cost area and SLVT cells, and the
+closing run has to show that the SLVT share stays within its limit.
+
+2.5 Comparison
+--------------
+
+``make stage-margins`` on R09 and R10 gives the results below, before the fit
+(platform layer values, earlier margins, synthesis without wires) and with
+the fitted set-up. Worst is the largest stage slack less margin less
+extracted slack.
+
+============  ========  ==================  ==================  ==================  ==================
+Stage         Margin    Quadrant before     Quadrant now        Top before          Top now
+                        (outside, worst)    (outside, worst)    (outside, worst)    (outside, worst)
+============  ========  ==================  ==================  ==================  ==================
+synthesis     150       114, +465.4         11, +327.3          200, +436.2         198, +436.2
+placement     245       36, +253.3          2, +57.1            200, +503.8         193, +318.6
+clock tree    130       196, +229.2         3, +95.3            79, +579.2          46, +636.0
+global route  95        29, +203.5          3, +120.7           119, +632.1         53, +561.8
+route         95        30, +203.5          3, +120.6           111, +631.7         52, +561.5
+============  ========  ==================  ==================  ==================  ==================
+
+Every stage still fails the limit. Apart from the 11 synthesis endpoints of
+section 2.3, every endpoint outside has hold buffers on its extracted path
+that the stage database lacks. They are grouped below for the route stage.
+The clock tree and global route stages list the same groups, with 0 and 6
+``beat_data`` bits.
+
+=========  ==========================================  =========  ===================
+Level      Endpoints                                   Count      Hold buffers a path
+=========  ==========================================  =========  ===================
+quadrant   ``input_record`` bits of both expanders     3          2
+top        ``tile_data`` outputs                       13         2 (HB4xp67)
+top        ``u_record_decoder.s2_byte`` bits           29         3 to 5
+top        ``u_record_decoder.prefix_level`` bits      3          3 to 5
+top        ``u_command_unit.switch_sampled_op``        2          2
+top        ``u_axi_reader.beat_data`` bits             5          1
+=========  ==========================================  =========  ===================
+
+All of these buffers were inserted by the repair round. Its hold repair may
+not take setup below zero as the round estimates it, yet after the round's
+new route these paths miss setup. The two on the ``tile_data[793]`` path
+cost about 640 ps, one of them driving 31.7 fF with a 610 ps slew. At placement, 143 more
+endpoints at the top are the AXI4 read data inputs, which get their hold
+buffers in the clock tree stage. No margin can cover these paths, so the
+stage margin limit will be met only once hold repair leaves setup paths
+alone, or the repair round checks setup again after its new route.

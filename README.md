@@ -35,8 +35,8 @@ is listed in `signoff/pending` with its figure (R09, R10).
 | Routing layers | quadrant M1-M5, top M1-M7 | held by the flow and the floorplan check | CI |
 | Static IR drop | 1.5% a level | quadrant 0.61%; top VSS 8.40%, VDD 1.75% | R09, R10 |
 | SLVT share | at most 25% | quadrant 0.32%, top 0.03% | R09, R10 |
-| Layer RC against extraction | within 5% | M5 within 2.2% at both levels; R of M2 to M4 51%, 17% and 12% high; see pending | R09, R10 |
-| Stage margins | within 10 ps of sign-off or pessimistic | every stage misses at both levels (quadrant clock tree +229 ps, route +204 ps) | R09, R10 |
+| Layer RC against extraction | within 5% | set-up fitted to R09/R10: every item within 1.5% (R) and 4.1% (C); quadrant M2 and top M7 have too few nets to judge | R09, R10 |
+| Stage margins | within 10 ps of sign-off or pessimistic | fitted margins 245, 130 and 95 ps; every stage misses on endpoints given hold buffers after it (top route +561.5 ps), quadrant synthesis on 11 endpoints | R09, R10 |
 | Mutants | 26 of 30, 14 of 20 control | quadrant 28 of 30, 18 of 20; top 27 of 30, 20 of 20 | R09, CI |
 | Coverage | 90% lines and branches | quadrant 99.1% lines, 98.8% branches; top passes | R09, CI |
 
@@ -81,7 +81,12 @@ The main open work, each item with its figure in `signoff/pending`:
   quadrant's spread at 129.4 ps against its 45 ps share (81.0 ps without
   them);
 - a strap over the top's north port strip for the VSS drop;
-- layer RC values and stage margins fitted to the extractions of R09 and R10.
+- hold repair in the repair round and the top's clock tree stage that leaves
+  setup paths alone, since its buffers put every stage outside its margin
+  (R09, R10), and a replicated link receiver read pointer for the synthesis
+  estimate;
+- a run with the fitted layer RC and margins, whose extraction is to confirm
+  both correlation targets.
 
 ## Building and checking
 
@@ -115,6 +120,7 @@ own script passes. Other targets are listed below.
 | `make four-state` | Icarus run from X: no control output unknown after reset |
 | `make flat-timing` | both levels timed flat at every corner and mode, with insertion delay, skew and port windows |
 | `make targets`, `make layer-rc`, `make stage-margins` | SLVT share, outline and channels; layer RC and stage margins against extraction |
+| `make fit-layer-rc`, `make fit-margins` | layer RC and stage margins fitted to the extraction of the final databases |
 | `make checks-faults`, `make flow-checks` | each own check fails on its bad inputs |
 
 ## Repository
@@ -126,8 +132,8 @@ own script passes. Other targets are listed below.
 | `model/` | Murphi models of the credit link and the expander pipeline |
 | `constraints/` | SDC for each level and mode |
 | `flow/` | Tcl flow library and per-block set-up, floorplan, power, clock and ECO files |
-| `scripts/` | own checks: floorplan and scan targets, scan shift, four-state, flat timing, layout targets, layer RC, stage margins |
+| `scripts/` | own checks: floorplan and scan targets, scan shift, four-state, flat timing, layout targets, layer RC, stage margins; the layer RC and margin fits |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
-| `doc/` | specification, interface, integration notes, protocol models, flow, design review |
+| `doc/` | specification, interface, integration notes, protocol models, flow, correlation record, design review |
 | `runs/` | run table, run records and layout pictures |
 | `tests/cases/` | bad inputs that the own checks are seen to fail on |
