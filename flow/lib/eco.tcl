@@ -52,12 +52,33 @@ foreach net [$chip_block getNets] {
     dict set pins_before [$net getName] [net_pins $net]
 }
 
+# Placed cells are locked, so that legalization moves only the cells that
+# the repairs add or resize. Moved neighbours would leave their routed wires
+# open, and the detailed router then routes every such net again.
+set locked {}
+foreach instance [$chip_block getInsts] {
+    if {[$instance getPlacementStatus] eq "PLACED"} {
+        $instance setPlacementStatus LOCKED
+        lappend locked $instance
+    }
+}
+
 # ============================================================================
 # Repairs
 # ============================================================================
 
 source flow/$block(name)/eco.tcl
-detailed_placement -max_displacement {200 100}
+
+foreach instance [$chip_block getInsts] {
+    set name [$instance getName]
+    if {[dict exists $placed_before $name] && [lindex [dict get $placed_before $name] 0] ne [[$instance getMaster] getName]} {
+        $instance setPlacementStatus PLACED
+    }
+}
+detailed_placement -max_displacement {60 20}
+foreach instance $locked {
+    if {[$instance getPlacementStatus] eq "LOCKED"} { $instance setPlacementStatus PLACED }
+}
 check_placement -verbose
 
 # ============================================================================
@@ -72,7 +93,7 @@ foreach instance [$chip_block getInsts] {
         dict set changed_cells $name 1
     }
 }
-set changed_nets 0
+set changed_net_names [dict create]
 foreach net [$chip_block getNets] {
     if {[$net isSpecial]} continue
     set changed [expr {![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [net_pins $net]}]
@@ -84,23 +105,42 @@ foreach net [$chip_block getNets] {
             }
         }
     }
-    incr changed_nets $changed
+    if {$changed} {
+        dict set changed_net_names [$net getName] 1
+        set wire [$net getWire]
+        if {$wire ne "NULL" && $wire ne ""} { odb::dbWire_destroy $wire }
+    }
 }
-puts "eco: [dict size $changed_cells] cells new, moved or resized, $changed_nets nets changed"
+set changed_nets [dict size $changed_net_names]
+puts "eco: [dict size $changed_cells] cells new, moved or resized, $changed_nets nets to route again"
 
 # ============================================================================
-# Route
+# Route of the changed nets
 # ============================================================================
 
-# The whole design is routed again. The detailed router does not keep the
-# wires of unchanged nets: given the routed database with only the changed
-# nets cleared, it routed every net again over the old wires and ended its
-# first pass with 815,950 markers. Incremental global routing during the
-# repairs stopped the top at GRT-0703 (no segment at a pin position).
+# Every signal net loses its wires, and every net but the changed ones keeps
+# its guides, so that the detailed router follows the old routes and only
+# the changed nets take new ones. The router keeps old wires only on a
+# database where every net is routed: unchanged, its first pass on the
+# routed quadrant ended with 10 markers, but with the changed nets cleared it
+# ended with over 500,000, in R08 and again with every other cell locked and
+# every other net's guides kept. A whole new global route, as in R09, moved
+# nets that the repairs had not touched.
 foreach net [$chip_block getNets] {
     if {[$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire ne "NULL" && $wire ne ""} { odb::dbWire_destroy $wire }
+}
+set kept_guides [dict create]
+foreach net [$chip_block getNets] {
+    if {[$net isSpecial] || [dict exists $changed_net_names [$net getName]]} continue
+    set guides {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+    }
+    dict set kept_guides [$net getName] $guides
 }
 foreach {layers adjustment} $block(route_adjustments) {
     set_global_routing_layer_adjustment $layers $adjustment
@@ -109,6 +149,14 @@ file delete -force $output/reports/congestion_eco.rpt
 global_route -congestion_iterations 50 -allow_congestion \
     -congestion_report_file $output/reports/congestion_eco.rpt
 set overflow [route_overflow $output/reports/congestion_eco.rpt]
+dict for {name guides} $kept_guides {
+    set net [$chip_block findNet $name]
+    $net clearGuides
+    foreach guide $guides {
+        lassign $guide layer via_layer x1 y1 x2 y2 congested
+        odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested
+    }
+}
 detailed_route -output_drc $output/reports/eco_drc.rpt -droute_end_iter 20 -verbose 1
 set drc_count [route_drc_count $output/reports/eco_drc.rpt]
 

@@ -19,7 +19,8 @@ foreach {layers adjustment} $block(route_adjustments) {
     set_global_routing_layer_adjustment $layers $adjustment
 }
 # The router writes its congestion report only where it overflows.
-file delete -force $output/reports/congestion.rpt $output/reports/congestion_repaired.rpt
+file delete -force $output/reports/congestion.rpt $output/reports/congestion_design.rpt \
+    $output/reports/congestion_hold.rpt $output/reports/congestion_repaired.rpt
 global_route -congestion_iterations 50 -allow_congestion \
     -congestion_report_file $output/reports/congestion.rpt
 set global_overflow [route_overflow]
@@ -31,25 +32,40 @@ set global_figures [concat [timing_figures $setup(slow)] [hold_figures]]
 # Repair on global routes
 # ============================================================================
 
-# Repair with incremental global routing ran over 12 minutes on the quadrant
-# without an end, so it runs only where a level sets route_repair. The
-# setup misses are otherwise left to the ECO round on the routed database.
-if {[info exists block(route_repair)] && $block(route_repair)} {
-    global_route -start_incremental
-    set_dont_use $setup(dont_use)
-    repair_design
-    repair_timing -setup -setup_margin $setup(margin,route) -repair_tns 100
-    unset_dont_use $setup(hold_cells)
-    repair_timing -hold -hold_margin $setup(margin,hold) -allow_setup_violations -max_buffer_percent 40
-    set_dont_use $setup(hold_cells)
-    detailed_placement
-    check_placement -verbose
-    global_route -end_incremental -congestion_report_file $output/reports/congestion_repaired.rpt
-    set overflow [route_overflow $output/reports/congestion_repaired.rpt]
-    estimate_parasitics -global_routing
-} else {
-    set overflow $global_overflow
-}
+# The bulk of the repairs is done here, on global-route parasitics, so that
+# detailed routing runs once on a database that nearly meets timing and the
+# repair round on the routed database changes few nets. Each repair runs on
+# the routes of the last global route, and the router then routes again only
+# the nets that the repair and the legalization changed.
+set_dont_use $setup(dont_use)
+repair_design
+global_route -start_incremental
+detailed_placement -max_displacement {200 100}
+global_route -end_incremental -congestion_report_file $output/reports/congestion_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup(margin,route) -repair_tns 100
+
+# Hold buffers may not cost setup slack, as after the clock tree.
+unset_dont_use $setup(hold_cells)
+repair_timing -hold -hold_margin $setup(margin,hold) -max_buffer_percent 20
+set_dont_use $setup(hold_cells)
+global_route -start_incremental
+detailed_placement -max_displacement {200 100}
+global_route -end_incremental -congestion_report_file $output/reports/congestion_hold.rpt
+estimate_parasitics -global_routing
+
+# The router takes some changed nets around the crowded channels between the
+# banks (one 724 ps slew in R16), so slew and setup are repaired once more.
+repair_design
+repair_timing -setup -setup_margin $setup(margin,route) -repair_tns 100
+global_route -start_incremental
+detailed_placement -max_displacement {200 100}
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $output/reports/congestion_repaired.rpt
+set overflow [route_overflow $output/reports/congestion_repaired.rpt]
+estimate_parasitics -global_routing
+report_timing_stage global_route_repaired
+set repaired_figures [concat [timing_figures $setup(slow)] [hold_figures]]
 save_stage global_route
 
 # ============================================================================
@@ -81,5 +97,6 @@ lappend figures route_overflow $overflow antenna_violations $antenna_violations 
 lappend figures slvt_share_pct [slvt_share]
 lappend figures global_route_overflow $global_overflow
 foreach {name value} $global_figures { lappend figures global_route_$name $value }
+foreach {name value} $repaired_figures { lappend figures global_repaired_$name $value }
 record_figures route $figures
 save_stage route

@@ -72,3 +72,11 @@ set block(place_density)      0.60
 # ============================================================================
 
 set block(route_adjustments)  {M2-M7 0.15}
+
+# ============================================================================
+# Repair round
+# ============================================================================
+
+# The round times the extracted routed database, as sign-off does, so its
+# setup margin covers only the new wires of the nets that it changes.
+set block(eco_setup_margin)   10

@@ -6,7 +6,7 @@
 # and the share is checked at the end of the stage.
 set_dont_use $setup(dont_use)
 repair_design
-repair_timing -setup -setup_margin $setup(margin,route) -repair_tns 100
+repair_timing -setup -setup_margin $block(eco_setup_margin) -repair_tns 100
 
 # Hold repair may not take setup below zero, since each buffer lands in a
 # routed channel.

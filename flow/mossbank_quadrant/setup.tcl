@@ -74,3 +74,11 @@ set block(place_density)      0.62
 # platform's 25% left the clock tree's database crowded at the pair
 # channels, where global routing did not converge.
 set block(route_adjustments)  {M2-M5 0.15}
+
+# ============================================================================
+# Repair round
+# ============================================================================
+
+# The round times the extracted routed database, as sign-off does, so its
+# setup margin covers only the new wires of the nets that it changes.
+set block(eco_setup_margin)   10
