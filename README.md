@@ -44,8 +44,12 @@ is listed in `signoff/pending` with its figure (R09, R10).
 
 The RTL of both levels is complete at full size, with `ROW_BRANCHES` = 2
 chosen at the first synthesis. **RTL freeze** is declared at commit
-`d30ce46` (the last change to `rtl/`). Later RTL changes need a reason from a
-report, a review or a failing test.
+`d30ce46`. Later RTL changes need a reason from a report, a review or a
+failing test. One such change followed: commit `da5cd4a` gives the upper
+bank of each branch four copies of its `read_valid` register, because that
+register started the quadrant's worst setup paths in R09 (264 gate pins on
+one flop); bench, coverage, mutants, equivalence and the four-state check
+were run again on it (R11).
 
 Both levels are built by make from synthesis to GDS, with scan chains
 stitched by location, clock trees, detailed routing, one repair round on the
