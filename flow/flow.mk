@@ -159,7 +159,8 @@ build/%/scan.odb: build/%/place.odb flow/lib/scan_chains.tcl
 	  FLOW_SCAN_INPUT=build/$*/place.odb FLOW_SCAN_OUTPUT=build/$*/scan.odb \
 	  $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/lib/scan_chains.tcl)
 
-build/%/cts.stamp: $(FLOW_LIBRARY) flow/lib/cts.tcl flow/%/setup.tcl flow/%/clock.tcl constraints/%_func.sdc flow-force
+build/%/cts.stamp: $(FLOW_LIBRARY) flow/lib/cts.tcl flow/lib/clock_tree.tcl flow/%/setup.tcl flow/%/clock.tcl \
+    constraints/%_func.sdc flow-force
 	$(content_stamp)
 
 build/%/cts.odb: build/%/cts.stamp build/%/scan.odb

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/lib/common.tcl
+source flow/lib/clock_tree.tcl
 
 read_db $output/scan.odb
 read_timing_views [list $setup(slow) $setup(fast)]
@@ -63,6 +64,7 @@ set figures [instance_figures]
 lappend figures {*}[timing_figures $setup(slow)]
 lappend figures {*}[hold_figures]
 lappend figures {*}[clock_figures]
+lappend figures {*}[clock_tree_figures clk]
 lappend figures slvt_share_pct [slvt_share]
 record_figures cts $figures
 save_stage cts
