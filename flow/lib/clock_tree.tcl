@@ -173,22 +173,23 @@ proc clock_subtree_arrivals {instances arrivals} {
 # ============================================================================
 
 # Siblings are trimmed to the one that is latest at the start, level by
-# level, each timed by the latest cluster below it. That one is
-# never changed, and the others follow it when a change of their parent's
-# load moves them all. A driver that would have to turn back is left as it
-# is, so that no pair of cells is tried in turn. An early driver
-# takes the next slower cell of its ladder, or a delay buffer ahead of it
-# when it is early by more than a delay buffer, or by more than 60% of one
-# at the end of its ladder. A driver that overshoots takes the next faster
-# cell. A clock gate is trimmed through the buffer behind it. Each level is
-# given by its instances, the ladder of cells, fast to slow, that they may
-# take, and a dict of the parent of each, whose children are siblings.
+# level, each timed by the latest cluster below it. That one is never
+# changed, and the others follow it when a change of their parent's load
+# moves them all. An early driver takes the next slower cell of its
+# ladder, and at the end of it a delay buffer ahead of it when it is early
+# by more than half of one. A driver that overshoots takes the next faster
+# cell. A driver turns back once at most, so that no pair of cells is
+# tried in turn for ever. A clock gate is trimmed through the buffer behind
+# it. Each level is given by its instances, the ladder of cells, fast to
+# slow, that they may take, and a dict of the parent of each, whose
+# children are siblings.
 proc clock_trim {clock corner levels delay_cell delay_step tolerance {passes 8}} {
     set resized 0
     set inserted 0
     foreach {level ladder parents} $levels {
         set reference [dict create]
         set direction [dict create]
+        set turned [dict create]
         for {set pass 0} {$pass < $passes} {incr pass} {
             estimate_parasitics -placement
             set timing [clock_subtree_arrivals $level [clock_sink_arrivals $clock $corner]]
@@ -213,12 +214,15 @@ proc clock_trim {clock corner levels delay_cell delay_step tolerance {passes 8}}
                 set driver [clock_trim_driver $instance]
                 set rung [lsearch -exact $ladder [[$driver getMaster] getName]]
                 set way [expr {$gap > 0 ? "slower" : "faster"}]
-                if {[dict exists $direction $instance] && [dict get $direction $instance] ne $way} continue
+                if {[dict exists $direction $instance] && [dict get $direction $instance] ne $way} {
+                    if {[dict exists $turned $instance]} continue
+                    dict set turned $instance 1
+                }
                 dict set direction $instance $way
-                if {$gap > $delay_step || ($gap > 0.6 * $delay_step && $rung + 1 >= [llength $ladder])} {
-                    lappend delays $instance
-                } elseif {$gap > 0 && $rung + 1 < [llength $ladder]} {
+                if {$gap > 0 && $rung + 1 < [llength $ladder]} {
                     lappend changes [list $driver [lindex $ladder [expr {$rung + 1}]]]
+                } elseif {$gap > $delay_step / 2.0 && $rung + 1 >= [llength $ladder]} {
+                    lappend delays $instance
                 } elseif {$gap < 0 && $rung > 0} {
                     lappend changes [list $driver [lindex $ladder [expr {$rung - 1}]]]
                 }

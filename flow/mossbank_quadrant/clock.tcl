@@ -119,7 +119,7 @@ foreach region $regions {
 }
 
 # Hubs at the middle of their loads. The north hub stands right above the
-# clock pin at the edge of the bank band, so that the root's net runs
+# clock pin at the edge of the bank band, so that its net from the root runs
 # straight north on M5 over the seam between banks 1 and 2 and no longer
 # than it must, since its delay grows with the square of its length.
 foreach region $regions {
@@ -130,12 +130,19 @@ foreach region $regions {
         set x $pin_x
         set y [expr {$band_high + 2.0}]
     }
-    set hub [clock_buffer clock_hub_$region $hub_cell $x $y $inputs]
-    adopt $hub $hub_loads($region)
-    lappend hubs $hub
+    set hub($region) [clock_buffer clock_hub_$region $hub_cell $x $y $inputs]
+    adopt $hub($region) $hub_loads($region)
+    lappend hubs $hub($region)
 }
 
-set root [clock_buffer clock_root $setup(clock_root) $pin_x [expr {$core_low + 0.8}] [clock_inputs $hubs]]
+# The root drives the spine to the north hub and a second buffer beside it,
+# which drives the other hubs. On one net, the spine and the runs to the
+# pair channels came out of the router in another shape than the estimate
+# had, and the west channel arrived 20 ps early.
+set root_y [expr {$core_low + 0.8}]
+set south_root [clock_buffer clock_root_south $hub_cell [expr {$pin_x - 2.0}] $root_y \
+    [clock_inputs [list $hub(west) $hub(east) $hub(south)]]]
+set root [clock_buffer clock_root $setup(clock_root) $pin_x $root_y [clock_inputs [list $hub(north) $south_root]]]
 [$root findITerm A] connect $clock_net
 adopt $root $hubs
 
@@ -143,14 +150,17 @@ adopt $root $hubs
 # Ring clock
 # ============================================================================
 
-# The ring registers sit in the link band, a root at the west pin and one
-# level of leaves below it.
+# The ring registers sit in the link band, most of them far from the west
+# pin, so a root at the pin drives a hub at the middle of the leaves. Driven
+# from the pin, the farthest leaf saw 98 ps of slew at TT.
 set ring_net [[$chip_block findBTerm ring_clk] getNet]
 lassign [clock_point [$chip_block findBTerm ring_clk]] ring_x ring_y
 set ring_leaves [clock_clusters clock_ring_leaf $leaf_cell [clock_loads $ring_net] $leaf_size]
-set ring_root [clock_buffer clock_ring_root $setup(clock_root) [expr {$ring_x + 1.5}] $ring_y [clock_inputs $ring_leaves]]
+lassign [clock_centre [lmap leaf $ring_leaves { clock_point [$leaf findITerm A] }]] x y
+set ring_hub [clock_buffer clock_ring_hub $hub_cell $x $y [clock_inputs $ring_leaves]]
+set ring_root [clock_buffer clock_ring_root $setup(clock_root) [expr {$ring_x + 1.5}] $ring_y [clock_inputs [list $ring_hub]]]
 [$ring_root findITerm A] connect $ring_net
-adopt $ring_root $ring_leaves
+adopt $ring_hub $ring_leaves
 
 # ============================================================================
 # Legalization and trim
@@ -162,21 +172,24 @@ estimate_parasitics -placement
 
 # The leaves are trimmed to the latest of their siblings at the slow corner,
 # then the branches and gates below each hub, then the hubs to the latest
-# region. A hub's new cell changes the slew that its branches and gates
-# see, and they answer it differently, so they are trimmed once more. The
-# ladders run from the cell that a level is built with to slower ones, and
-# a BUFx4 ahead of a driver adds about 20 ps. Leaves are not trimmed across
+# region by delay buffers alone, so that the slew into the branches stays
+# as it was. The branches and gates of all regions are last trimmed as one
+# group, which takes up what a hub's delay buffer left over. The ladders run
+# from the cell that a level is built with to slower ones, and a BUFx4
+# ahead of a driver adds 25 to 30 ps. Leaves are not trimmed across
 # branches: a cell change moves the load of their parent, and with it every
 # sibling, which a common target cannot follow.
 set leaf_ladder  [list $leaf_cell BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L]
 set upper_ladder [list $branch_cell BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L]
+set across [dict create]
+foreach branch $branches { dict set across $branch $root }
 clock_trim clk $setup(slow) [list \
-    $leaves   $leaf_ladder  $parents \
-    $branches $upper_ladder $parents \
-    $hubs     $upper_ladder $parents \
-    $branches $upper_ladder $parents] \
-    BUFx4_ASAP7_75t_L 20 3
-clock_trim ring_clk $setup(slow) [list $ring_leaves $leaf_ladder $parents] BUFx4_ASAP7_75t_L 20 3
+    $leaves   $leaf_ladder     $parents \
+    $branches $upper_ladder    $parents \
+    $hubs     [list $hub_cell] $parents \
+    $branches $upper_ladder    $across] \
+    BUFx4_ASAP7_75t_L 28 3
+clock_trim ring_clk $setup(slow) [list $ring_leaves $leaf_ladder $parents] BUFx4_ASAP7_75t_L 28 3
 detailed_placement
 clock_mark_nets $clock_net
 clock_mark_nets $ring_net
