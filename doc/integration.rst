@@ -97,7 +97,8 @@ asynchronous. Every register resets synchronously, so both clocks must run
 while a reset is asserted. The memory system's side of the AXI port must be
 reset by the same ``rst_n``, because the block holds no burst across a core
 reset. The core clock's insertion delay inside the block is at most 600 ps
-(575 ps estimated), which the chip's clock tree must allow for.
+(563 ps by the budget in the Mossbank-CCU Specification, section 7.1), which
+the chip's clock tree must allow for.
 
 4. Reset sequence
 =================

@@ -41,7 +41,7 @@ row branches per quadrant        2 to 4                      2 (planned 4)
 swap latency                     at most 6 cycles            5 cycles
 staging time                     16 / ``ROW_BRANCHES``       8 cycles
                                  cycles
-core clock insertion delay       at most 600 ps              575 ps (estimate)
+core clock insertion delay       at most 600 ps              230 + 300 ps budget
 core clock skew, both levels     at most 100 ps              10 + 45 + 45 ps
 starting utilization             53%, 3:1 outline            475.632 x 157.680
                                                              um core, 53.3%
@@ -682,26 +682,95 @@ quadrant). The core clock is held to 600 ps of insertion delay and 100 ps of
 skew across both levels, from the ``clk`` pin to every register and SRAM clock
 pin.
 
-The insertion delay and skew budgets are split as below.
+7.1 Latency and skew budget
+---------------------------
 
-================================  ================  ===========
-Part                              Insertion (ps)    Skew (ps)
-================================  ================  ===========
-top tree to quadrant clock pins   290               10
-quadrant tree                     285               45
-top's own tree                    matched tap       45
-total                             575 (estimate)    100
-================================  ================  ===========
+The tree has three parts, and each level builds its own to the budget below.
+Every figure is taken at SS on extracted parasitics, with each clock pin
+midway between its early and late arrival, as the sign-off measures it, and
+every spread counts the SRAM clock pins. The spreads hold at TT and FF too.
 
-Each quadrant builds its own tree from its clock pin at the centre of its
-south edge. The top's tree runs from the southeast corner along the spine,
-with the four quadrant clock pins as sinks whose taps are to be matched to the
-built quadrant trees before the top's own tap is fixed. The top's registers
-hang on a delayed tap matched to the routed quadrant's latency, taken from
-views written from an SDC without ``set_driving_cell``. SRAM clock pins hang on
-the register tree, not on a macro tree of their own. The first version of the
-top's trunk is placed by script along the spine and runs east to west on
-M6, the horizontal layer between the quadrants' M5 straps, with four taps of
+==============  ===============================  ===================  =============  ========
+Part            From, to                         Insertion (ps)       Spread (ps)    Level
+==============  ===============================  ===================  =============  ========
+trunk           top ``clk`` pin to each          at most 230          10 between     top
+                quadrant ``clk`` pin                                  the four taps
+quadrant tree   quadrant ``clk`` pin to its      at most 300          45             quadrant
+                registers and SRAMs
+top own tree    top ``clk`` pin to its           mean within 10 of    45             top
+                registers and SRAMs              the quadrants' mean
+==============  ===============================  ===================  =============  ========
+
+The quadrant's figures are measured on the quadrant alone, from its clock pin
+driven by the BUFx2 of its constraints. At the top the trunk's tap drives
+that pin, and its delay to the pin is part of the trunk's 230 ps. The
+quadrants' mean is the trunk's mean tap arrival plus the quadrant's mean
+register arrival, which the top takes from the routed quadrant's views.
+
+The budget adds up as below.
+
+=============================  ===================================  =========
+Figure                         Sum                                  ps
+=============================  ===================================  =========
+latest quadrant register       trunk 230 + quadrant 300             530
+latest top register            530 + 10 + 45 / 2                    563
+insertion delay                the larger of the two                563
+spread of quadrant registers   taps 10 + quadrant 45                55
+skew, both levels              55 + 10 + 45 / 2                     88
+reserve on insertion delay     600 - 563                            37
+reserve on skew                100 - 88                             12
+=============================  ===================================  =========
+
+The skew shares 10, 45 and 45 ps add up to 100 ps only if the top's
+registers lay wholly beside the quadrants'. Centred on the quadrants' mean,
+they overlap them, which leaves 12 ps. The reserve on insertion delay is
+there for the drift between the estimates of the clock tree stage and
+extraction, which each level closes on its own routed database. With every
+quadrant register within 45 ps of the others, the port registers also stay
+within the sign-off window of 50 ps around the quadrant's mean arrival at
+every corner.
+
+7.2 Quadrant tree
+-----------------
+
+The quadrant's tree is built by script from its clock pin at the centre of
+its south edge, in four levels of LVT buffers on M4 and M5. The levels are
+listed below.
+
+==========  ===================================================  ============
+Level       Cells and place                                      Drives
+==========  ===================================================  ============
+root        BUFx24 at the clock pin, and a second one beside it  hubs
+hub         BUFx24, one for each region: north band, west and    branches and
+            east pair channel, link band; the north hub stands   clock gates
+            at the bank band's north edge above the clock pin
+branch      BUFx24 over at most 8 leaves, or a clock gate with   leaves
+            a buffer beside it
+leaf        BUFx16f over at most 24 register clock pins, or one  registers,
+            SRAM clock pin                                       SRAMs
+==========  ===================================================  ============
+
+The first root drives the north hub over a spine that runs 100 um straight
+north on M5 over the seam between banks 1 and 2, where no cell can stand,
+and the second root drives the hubs of the pair channels and the link band.
+The SRAM clock pins sit at the level of the registers, and each clock gate
+stands in its group, one level above its leaves, so that a gated branch and
+an ungated one differ only by the gate. After the tree is built, each level
+is trimmed to its latest sibling by slower cells and delay buffers, so the
+levels come out equal. The ring clock has a root at its west pin, a hub and one level of
+leaves.
+
+7.3 Top tree
+------------
+
+The top's tree runs from the southeast corner along the spine, with the four
+quadrant clock pins as sinks whose taps are matched to the built quadrant
+trees before the top's own tap is fixed. The top's registers hang on a
+delayed tap matched to the routed quadrant's latency, taken from views
+written from an SDC without ``set_driving_cell``. SRAM clock pins hang on the
+register tree, not on a macro tree of their own. The first version of the
+top's trunk is placed by script along the spine and runs east to west on M6,
+the horizontal layer between the quadrants' M5 straps, with four taps of
 equal delay (263.5 to 263.7 ps in the first routed run) at the quadrant clock
 pins and a delayed tap for the top's own registers.
 
@@ -713,10 +782,11 @@ clock cells are LVT buffers and inverters only. The ring clock enters at the
 west and is not balanced against the core clock.
 
 At the top, each quadrant clock pin stands for its registers one quadrant tree
-earlier, so the top's port register check sees it about 285 ps before the
-top's own port registers. The top's configuration lists these pins under
-``[[timing.offset]]`` with that reason, and a flat timing script holds the port
-registers of both levels to the sign-off window around their mean arrival.
+earlier, so the top's port register check sees it about the quadrant's mean
+insertion delay before the top's own port registers. The top's configuration
+lists these pins under ``[[timing.offset]]`` with that reason, and a flat
+timing script holds the port registers of both levels to the sign-off window
+around their mean arrival.
 
 8. Timing plan
 ==============
