@@ -34,6 +34,7 @@ File                                   Contents
 ``flow/lib/place.tcl``                 global placement, repair, legalization
 ``flow/lib/scan_chains.tcl``           chains stitched by location
 ``flow/lib/cts.tcl``                   clock tree, repair, legalization
+``flow/lib/clock_tree.tcl``            clusters, clock drivers, trim, figures
 ``flow/lib/route.tcl``                 global route, repair, detailed route
 ``flow/lib/eco.tcl``                   repair round on the routed database
 ``flow/lib/final.tcl``                 fill, final database, netlist, SPEF
@@ -486,23 +487,69 @@ number of flops comes out inverted, because SDFH has only a QN output.
 10.1 Quadrant
 -------------
 
-The quadrant's tree is built from its clock pin at the centre of the south
-edge with the LVT buffers of the set-up's clock-cell list, on M4 and M5, and
-estimated on M5. The SRAM clock pins are taken off the net before the tree
-is built, so that no separate macro tree runs ahead of the registers.
-Afterwards each gets a buffer of its own on the register tree of its
-nearest flop, driven from two levels above that flop's leaf. The SRAM then
-sees the clock ahead of the flops that write it, which covers its 50 ps
-input hold time without hold buffers in the crowded pair channels, and the
-read paths gain the same amount. The tree builder balances the clock gates' input pins, not the
-registers behind them, so each gated branch arrives early by the depth of its
-own subtree. After the tree, BUFx4 delay buffers are put ahead of each gate
-until the mean arrival of its registers lies within 10 ps of the mean of the
-ungated registers. The pin net and the root buffer's net get a rule of
-double spacing. Lower nets keep the default rule, because global routing
-gives up a rule net by net on a crowded layer and runs its whole congestion
-loop again each time. Double width as well drew M4 and M5 shapes that the
-router's ``Rect Only`` rule and the deck's ``M4.W.3`` refuse (R05, R07).
+The quadrant's tree is built by ``flow/mossbank_quadrant/clock.tcl`` with the
+procedures of ``flow/lib/clock_tree.tcl``, without the tree builder. The sinks
+of ``clk`` are found on the pin net and sorted into four regions by the span
+of the SRAMs: the north band above the bank band, the link band below it,
+and the west and east pair channels inside it. The tree is built from the
+leaves up, with the cells and places listed below. A group is split by
+halving it across its longer side until it holds no more than its limit, so
+that every group stays compact.
+
+==========  ==============================================================
+Level       Cells and place
+==========  ==============================================================
+leaf        BUFx16f at the centre of at most 24 register clock pins of one
+            region or one clock gate; a BUFx16f of its own beside each
+            SRAM clock pin
+branch      BUFx24 at the centre of at most 8 leaves of one region; each
+            clock gate is moved to the centre of its leaves, with a BUFx24
+            beside it that drives them, since the ICGx1 output can drive
+            only a short net
+hub         BUFx24 at the centre of a region's branches and gates; the north
+            hub stands 2 above the bank band, right above the clock pin
+root        BUFx24 in the first row above the clock pin, driving the north
+            hub and a second root beside it, which drives the other hubs
+==========  ==============================================================
+
+The first root's net is the spine: it runs north on M5 over the seam
+between banks 1 and 2, where no cell can stand, and the north hub sits at
+the end of it rather than in the middle of its band, because the wire's
+delay grows with the square of its length. With the spine and the runs to
+the pair channels on one net, the router gave that net another shape than
+the placement estimate had, and the west channel arrived 20 ps early once
+extracted (R13), so those runs have a root of their own. The ring clock
+gets a BUFx24 root at its west pin, a hub at the middle of its leaves and
+one level of leaves.
+
+The cells are then legalized and the tree is trimmed at SS on placement
+estimates, with the clock wires estimated on M5. Each driver is timed by the
+latest cluster below it (the highest mean arrival of the pins of one leaf),
+and siblings are trimmed to the one that is latest at the start. An early
+driver takes the next slower cell of its ladder (BUFx16f, BUFx12, BUFx8 for
+leaves, BUFx24, BUFx12, BUFx8 above them), and at the end of it a BUFx4
+ahead of it, which adds 25 to 30 ps, when it is early by more than 14 ps. A
+driver that overshoots takes the next faster cell, and none turns back
+twice. A clock gate is trimmed through its buffer. The levels are trimmed
+in the order leaves within each branch, branches and gates within each hub,
+hubs by delay buffers alone, so that the slew into the branches stays as it
+was, and last the branches and gates of all regions as one group. Leaves
+are not trimmed across branches: a cell change moves its parent's load, and
+with it every sibling, which a common target cannot follow. Tried, that
+raised the spread from 18 to 24 ps. The gated branches are balanced by the
+same trim, so ``balance_gated_branches`` is not used. The pin net and the
+spine get a rule of double spacing. Double width as well drew M4 and M5
+shapes that the router's ``Rect Only`` rule and the deck's ``M4.W.3``
+refuse (R05, R07).
+
+The clock estimate's resistance is about 0.4 to 0.6 of extraction (section
+14.2), so the tree is judged on the routed database as well.
+``scripts/clock_report.tcl`` extracts it with OpenRCX and writes, for the
+corner named in ``CLOCK_CORNER`` (one a session), the mean and latest
+arrival at the registers and the SRAM clock pins, the spread of the
+registers with and without the SRAMs, the offsets of the 878 port registers
+from the registers' mean, and the largest slew at a pin of each clock's
+network, beside the database (``route_clock_SS.txt``). It checks nothing.
 
 The constraints are then read again with ``::clock_tree_built`` set, since
 the port budgets count from the mean arrival at the registers. Setup is
