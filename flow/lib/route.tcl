@@ -36,12 +36,15 @@ set global_figures [concat [timing_figures $setup(slow)] [hold_figures]]
 # detailed routing runs once on a database that nearly meets timing and the
 # repair round on the routed database changes few nets. Each repair runs on
 # the routes of the last global route, and the router then routes again only
-# the nets that the repair and the legalization changed.
+# the nets that the repair and the legalization changed. The router may
+# overflow while it does so, as the first global route may, and the
+# largest overflow of the three is reported: without -allow_congestion the
+# third stopped the quadrant with GRT-0232 once 325 hold buffers were in.
 set_dont_use $setup(dont_use)
 repair_design
 global_route -start_incremental
 detailed_placement -max_displacement {200 100}
-global_route -end_incremental -congestion_report_file $output/reports/congestion_design.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $output/reports/congestion_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup(margin,route) -repair_tns 100
 
@@ -51,7 +54,7 @@ repair_timing -hold -hold_margin $setup(margin,hold) -max_buffer_percent 20
 set_dont_use $setup(hold_cells)
 global_route -start_incremental
 detailed_placement -max_displacement {200 100}
-global_route -end_incremental -congestion_report_file $output/reports/congestion_hold.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $output/reports/congestion_hold.rpt
 estimate_parasitics -global_routing
 
 # The router takes some changed nets around the crowded channels between the
@@ -61,8 +64,11 @@ repair_timing -setup -setup_margin $setup(margin,route) -repair_tns 100
 global_route -start_incremental
 detailed_placement -max_displacement {200 100}
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $output/reports/congestion_repaired.rpt
-set overflow [route_overflow $output/reports/congestion_repaired.rpt]
+global_route -end_incremental -allow_congestion -congestion_report_file $output/reports/congestion_repaired.rpt
+set overflow 0
+foreach report {congestion_design congestion_hold congestion_repaired} {
+    set overflow [expr {max($overflow, [route_overflow $output/reports/$report.rpt])}]
+}
 estimate_parasitics -global_routing
 report_timing_stage global_route_repaired
 set repaired_figures [concat [timing_figures $setup(slow)] [hold_figures]]
