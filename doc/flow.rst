@@ -624,16 +624,20 @@ layer setting, so this follows from the clock layer range alone.
 ===========
 
 Global routing leaves 15% of every layer's tracks free for the detailed
-router and writes its congestion report where it overflows. The platform's 25% did not converge
-on the quadrant's pair channels once the hold buffers were in. Timing repair
-on the global routes, with incremental rerouting, runs only where a level
-sets ``route_repair``, because on the quadrant it ran over 12 minutes
-without an end. The misses of the routed database are left to the repair
-round of section 11.1. The kit's technology LEF has no antenna rules, so the antenna
-check has nothing to find and no diode is inserted. Detailed routing stops
-after 20 passes, because past that it spent a minute a pass on a few
-stubborn markers, and its remaining markers are written to
-``reports/route_drc.rpt``.
+router and writes its congestion report where it overflows. The platform's
+25% did not converge on the quadrant's pair channels once the hold buffers
+were in. The bulk of the timing repair is then done on the global routes,
+in three passes: slew and capacitance, setup with the route margin and hold
+with a 20 ps margin, and slew and setup once more, because the router takes
+some changed nets around the crowded channels between the banks (R16). After
+each pass the new and resized cells are legalized between
+``global_route -start_incremental`` and ``-end_incremental``, so that only
+the changed nets are routed again. The incremental routes may overflow, and
+the stage reports the largest overflow of the three. The kit's technology
+LEF has no antenna rules, so the antenna check has nothing to find and no
+diode is inserted. Detailed routing stops after 20 passes, because past that
+it spent a minute a pass on a few stubborn markers, and its remaining
+markers are written to ``reports/route_drc.rpt``.
 
 11.1 Repair round
 -----------------
@@ -641,18 +645,21 @@ stubborn markers, and its remaining markers are written to
 ``flow/lib/eco.tcl`` repairs the routed database in one scripted round and
 writes ``eco.odb``. It extracts the routed nets with OpenRCX, times both
 corners on that SPEF (the kit has one rule set), and sources the level's
-``flow/<level>/eco.tcl``, which repairs slew and capacitance, setup with the
-route margin, and hold with the hold cells freed. Nets that the repairs
+``flow/<level>/eco.tcl``, which repairs slew and capacitance, setup with a
+10 ps margin and hold with the hold cells freed. Nets that the repairs
 change are estimated from placement, because without an estimate the
-resizer falls back to wire load models. The new and resized cells are
-legalized, and the whole design is then routed again, global and detailed.
-The detailed router does not keep the wires of unchanged nets: given the
-routed database with only the changed nets cleared, it routed every net
-again over the old wires and ended its first pass with 815,950 markers.
-Incremental global routing during the repairs stopped the top at GRT-0703
-(no segment at a pin position). A round therefore costs a whole route
-(about 35 minutes in the quadrant), and the fresh route can lose part of
-what the repairs gained (R08).
+resizer falls back to wire load models. Every placed cell is locked while
+the new and resized cells are legalized, so that no neighbour moves.
+
+The detailed router keeps old wires only on a database where every net is
+routed: unchanged, R09's routed quadrant ended its first pass with 10
+markers, but with only the changed nets cleared it routed the whole design
+again over the old wires and ended its first pass with over 500,000 markers
+(R08, R16). The round therefore clears every signal wire, routes the design
+globally once for the changed nets' guides, and puts back the old guides of
+every other net, so that the detailed router takes those nets along their
+old routes. On R09's routed database this ended at -24.9 ps at SS, where
+R09's whole new route had ended at -91.1 ps (R16).
 
 12. Final database, GDS and views
 =================================
