@@ -299,11 +299,12 @@ scan                                  south     74% to 86%
 -------
 
 The four quadrants are placed R0 in a row at x = 2.16 + 97.632 q and
-y = 12.96, with channels of 3.024 that carry the ring hop and the grid. Above
-them a strip of 2.16 (eight rows) along the north core edge holds the buffers
-of the tile ports, which would otherwise find no row near their pins. The
-spine below them is 10.80 high, and the channels' mouths toward it get soft
-blockages. The two image buffers stand in the east slice, flush with the
+y = 10.80, with channels of 3.024 that carry the ring hop and the grid. Above
+them a strip of 4.32 along the north core edge holds the buffers of the tile
+ports, which would otherwise find no row near their pins. The quadrant halo
+takes the lowest 1.08 of the strip, so twelve rows are left for the port
+buffers and their hold cells (R15). The spine below the quadrants is 8.64
+high, and the channels' mouths toward it get soft blockages. The two image buffers stand in the east slice, flush with the
 north core edge, facing each other across 15.57 for the record decoder:
 buffer 0 MY with its pins east, buffer 1 R0 with its pins west, flush with
 the east core edge.

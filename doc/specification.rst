@@ -576,11 +576,14 @@ The height is divided as below.
 =============================  ===========
 Item                           Height (um)
 =============================  ===========
-north strip, port buffers      2.16
+north strip, port buffers      4.32
 quadrants                      144.72
-spine                          10.80
+spine                          8.64
 total                          157.68
 =============================  ===========
+
+The quadrant halo takes the lowest 1.08 of the north strip, which keeps
+twelve rows for the tile port buffers and their hold cells.
 
 The spine carries 4 x 164 link and command wires past the east end of quadrant
 3, on the top's horizontal layers. Its height is a first value, and the first

@@ -36,7 +36,12 @@ set quadrant_height [expr {[$master getHeight] / double($dbu)}]
 # The quadrant outline is a whole number of 0.432 um steps wide and of 2.16 um
 # steps high, so every copy keeps its rows and tracks on the top's grids.
 set quadrant_pitch [expr {$quadrant_width + $block(quadrant_channel)}]
-set quadrant_y     [expr {$top - $block(port_strip) - $quadrant_height}]
+# The rows in the quadrant halo are cut, which left the strip four rows, too
+# few for a port buffer and two hold cells under every tile pin. The
+# quadrants stand lower by the halo, rounded down to their grid, so that
+# port_strip of rows stays clear of it (twelve rows in all).
+lassign [dict get $block(macro_grid) mossbank_quadrant] grid_x grid_y
+set quadrant_y [snap [expr {$top - $block(port_strip) - $block(macro_halo) - $quadrant_height}] $grid_y]
 foreach entry $quadrants {
     lassign $entry index instance
     set x($index) [expr {$left + $index * $quadrant_pitch}]
