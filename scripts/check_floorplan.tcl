@@ -316,8 +316,13 @@ if {[llength $hard_blocks]} {
     if {$row ne $hard_blocks} {
         lappend faults "west to east [join [lmap instance $row {plain [$instance getName]}] {, }]"
     }
+    # The strip of rows stays clear of the copies' halo, so the row stands
+    # lower by the halo, rounded down to the copies' grid.
     set strip [expr {[$core yMax] - $highest}]
-    if {$strip != round($block(port_strip) * $dbu)} { lappend faults "not right under the strip" }
+    set grid_y [lindex [dict get $block(macro_grid) [[[lindex $row 0] getMaster] getName]] 1]
+    set gap [expr {$block(port_strip) + $block(macro_halo)}]
+    set expected [expr {round(ceil($gap / $grid_y - 1e-9) * $grid_y * $dbu)}]
+    if {$strip != $expected} { lappend faults "not right under the strip and its halo ([um $expected] um)" }
     report [verdict [expr {![llength $faults]}]] "quadrant row" \
         "[llength $row] copies at y [um $bottom], [um $strip] um under the core edge, strip $block(port_strip) um[expr {[llength $faults] ? ", [join $faults {, }]" : ""}]"
 
