@@ -168,7 +168,8 @@ build/%/cts.odb: build/%/cts.stamp build/%/scan.odb
 
 # The top's own tap is matched to the quadrants in a second session, on the
 # tree after its repair and legalization.
-$(TOP)/cts.odb: $(TOP)/cts.stamp $(TOP)/scan.odb flow/mossbank/clock_tap.tcl $(QUADRANT)/final.odb
+$(TOP)/cts.odb: $(TOP)/cts.stamp $(TOP)/scan.odb flow/mossbank/clock_tap.tcl flow/mossbank/clock_groups.tcl \
+    $(QUADRANT)/final.odb
 	$(call run_logged,$(TOP),cts,env $(flow_environment) FLOW_BLOCK=mossbank FLOW_OUTPUT=$(TOP) \
 	  $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/lib/cts.tcl)
 	$(call run_logged,$(TOP),clock_tap,env $(flow_environment) FLOW_BLOCK=mossbank FLOW_OUTPUT=$(TOP) \
