@@ -166,10 +166,16 @@ build/%/cts.odb: build/%/cts.stamp build/%/scan.odb
 	$(call run_logged,build/$*,cts,env $(flow_environment) FLOW_BLOCK=$* FLOW_OUTPUT=build/$* \
 	  $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/lib/cts.tcl)
 
-# The top's own tap is matched to the quadrants in a second session, on the
-# tree after its repair and legalization.
+# The top's own clock groups are matched to the quadrants' registers,
+# whose latency behind their pins is taken first from the routed quadrant,
+# and matched again in a second session on the tree after its repair and
+# legalization.
 $(TOP)/cts.odb: $(TOP)/cts.stamp $(TOP)/scan.odb flow/mossbank/clock_tap.tcl flow/mossbank/clock_groups.tcl \
-    $(QUADRANT)/final.odb
+    flow/mossbank/quadrant_latency.tcl $(QUADRANT)/final.odb
+	@mkdir -p $(TOP)/reports
+	$(call run_logged,$(TOP),quadrant_latency,env $(flow_environment) FLOW_BLOCK=mossbank_quadrant FLOW_OUTPUT=$(QUADRANT) \
+	  QUADRANT_LATENCY_OUTPUT=$(TOP)/reports/quadrant_clock.txt \
+	  $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/mossbank/quadrant_latency.tcl)
 	$(call run_logged,$(TOP),cts,env $(flow_environment) FLOW_BLOCK=mossbank FLOW_OUTPUT=$(TOP) \
 	  $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/lib/cts.tcl)
 	$(call run_logged,$(TOP),clock_tap,env $(flow_environment) FLOW_BLOCK=mossbank FLOW_OUTPUT=$(TOP) \
