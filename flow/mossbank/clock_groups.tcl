@@ -83,6 +83,28 @@ proc legalize_clock_cells {} {
     foreach instance [scripted_clock_cells] { $instance setPlacementStatus FIRM }
 }
 
+# On a routed database only the named cells may move: every other cell is
+# fixed while the legalizer runs, so that no routed net loses its pins.
+proc legalize_only {names} {
+    set chip_block [ord::get_db_block]
+    set held {}
+    foreach instance [$chip_block getInsts] {
+        if {[$instance getName] in $names || [$instance getPlacementStatus] ne "PLACED"} continue
+        $instance setPlacementStatus FIRM
+        lappend held $instance
+    }
+    foreach name $names {
+        set instance [$chip_block findInst $name]
+        if {$instance ne "NULL"} { $instance setPlacementStatus PLACED }
+    }
+    detailed_placement -max_displacement {40 20}
+    foreach instance $held { $instance setPlacementStatus PLACED }
+    foreach name $names {
+        set instance [$chip_block findInst $name]
+        if {$instance ne "NULL"} { $instance setPlacementStatus FIRM }
+    }
+}
+
 # ============================================================================
 # Sinks of a group
 # ============================================================================
@@ -164,39 +186,20 @@ proc quadrant_instances {} {
     return [lsort [lmap instance [instances_of mossbank_quadrant] { timer_name [$instance getName] }]]
 }
 
-# The routed quadrant's mean insertion delay at the slow corner, from its
-# final report
-proc quadrant_clock_latency {} {
-    set path build/mossbank_quadrant/reports/final_figures.txt
+# The routed quadrant's mean register latency behind its clock pins at a
+# corner, timed as its views are written (flow/mossbank/quadrant_latency.tcl)
+proc quadrant_latency {clock {corner ""}} {
+    global setup
+    if {$corner eq ""} { set corner $setup(slow) }
+    set path build/mossbank/reports/quadrant_clock.txt
     if {![file exists $path]} { error "clock: $path is missing" }
     set channel [open $path]
     set text [read $channel]
     close $channel
-    if {![regexp -line {^clock_mean_ps_SS\s+(\S+)} $text -> latency]} {
-        error "clock: the quadrant's final report gives no mean insertion delay"
+    if {![regexp -line "^${clock}_mean_ps_$corner\\s+(\\S+)" $text -> latency]} {
+        error "clock: $path gives no mean latency of $clock at $corner"
     }
     return [expr {$latency * 1e-12}]
-}
-
-# The quadrant's ring clock latency at the slow corner, midway between the
-# minimum and maximum clock tree paths of its timing view
-proc quadrant_ring_latency {} {
-    global setup
-    set path [hard_block_view mossbank_quadrant $setup(slow)]
-    set channel [open $path]
-    set text [read $channel]
-    close $channel
-    if {![regexp {pin\("ring_clk"\)(.*?)\n    pin\(} $text -> body]} {
-        error "clock: $path has no ring_clk pin"
-    }
-    set values {}
-    foreach kind {min_clock_tree_path max_clock_tree_path} {
-        if {![regexp "timing_type : $kind;\\s*cell_rise\\(scalar\\) \{\\s*values\\(\"(\[0-9.\]+)\"\\)" $body -> value]} {
-            error "clock: $path gives no $kind for ring_clk"
-        }
-        lappend values $value
-    }
-    return [expr {[mean_of $values] * 1e-12}]
 }
 
 # Tap arrivals at the quadrant pins of a clock and the arrival that the
@@ -211,8 +214,7 @@ proc clock_taps {clock} {
 }
 
 proc clock_target {clock} {
-    set latency [expr {$clock eq "clk" ? [quadrant_clock_latency] : [quadrant_ring_latency]}]
-    return [expr {[mean_of [clock_taps $clock]] + $latency}]
+    return [expr {[mean_of [clock_taps $clock]] + [quadrant_latency $clock]}]
 }
 
 # ============================================================================
@@ -303,7 +305,7 @@ proc group_clock {group} {
 # Brings each group's mean arrival to the target with whole delay buffers,
 # then picks the root's size that leaves the smallest gap. Returns the
 # instances and nets that changed, for routing again.
-proc match_clock_groups {clock target {estimate {}}} {
+proc match_clock_groups {clock target {estimate {}} {keep 0}} {
     global clock_groups clock_delay_limit clock_trim_masters
     set changed {}
     foreach group $clock_groups($clock) {
@@ -325,12 +327,15 @@ proc match_clock_groups {clock target {estimate {}}} {
             }
         }
         # The root and the buffer ahead of it are sized for the smallest gap.
+        # With keep, a size stays unless another gains more than that.
         set root [clock_instance clock_${group}_root]
         set trimmed [list $root]
         if {[chain_driver $group] ne ""} { lappend trimmed [chain_driver $group] }
         foreach instance $trimmed {
-            set best ""
+            set current [[$instance getMaster] getName]
+            set best [list $current [expr {abs($target - [group_mean $group [clock_arrivals $clock]]) - $keep}]]
             foreach master $clock_trim_masters {
+                if {$master eq $current} continue
                 replace_cell [timer_name [$instance getName]] $master
                 if {[llength $estimate]} { {*}$estimate }
                 set gap [expr {abs($target - [group_mean $group [clock_arrivals $clock]])}]
