@@ -170,11 +170,17 @@ build/%/cts.odb: build/%/cts.stamp build/%/scan.odb
 	$(call run_logged,build/$*,cts,env $(flow_environment) FLOW_BLOCK=$* FLOW_OUTPUT=build/$* \
 	  $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/lib/cts.tcl)
 
-# The top's own tap is matched to the quadrants in a second session, on the
-# tree after its repair and legalization.
-$(TOP)/cts.stamp: flow/mossbank/clock_tap.tcl
+# The top's own clock groups are matched to the quadrants' registers,
+# whose latency behind their pins is taken first from the routed quadrant,
+# and matched again in a second session on the tree after its repair and
+# legalization.
+$(TOP)/cts.stamp: flow/mossbank/clock_tap.tcl flow/mossbank/clock_groups.tcl flow/mossbank/quadrant_latency.tcl
 
 $(TOP)/cts.odb: $(TOP)/cts.stamp $(TOP)/scan.odb $(QUADRANT)/final.odb
+	@mkdir -p $(TOP)/reports
+	$(call run_logged,$(TOP),quadrant_latency,env $(flow_environment) FLOW_BLOCK=mossbank_quadrant FLOW_OUTPUT=$(QUADRANT) \
+	  QUADRANT_LATENCY_OUTPUT=$(TOP)/reports/quadrant_clock.txt \
+	  $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/mossbank/quadrant_latency.tcl)
 	$(call run_logged,$(TOP),cts,env $(flow_environment) FLOW_BLOCK=mossbank FLOW_OUTPUT=$(TOP) \
 	  $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/lib/cts.tcl)
 	$(call run_logged,$(TOP),clock_tap,env $(flow_environment) FLOW_BLOCK=mossbank FLOW_OUTPUT=$(TOP) \
@@ -189,6 +195,9 @@ build/%/route.odb: build/%/route.stamp build/%/cts.odb
 
 # One repair round on the extracted parasitics of the routed database, and
 # the changed nets routed again
+# The top's round matches its own clock groups first.
+$(TOP)/eco.stamp: flow/mossbank/clock_match.tcl flow/mossbank/clock_groups.tcl
+
 build/%/eco.stamp: $(FLOW_LIBRARY) flow/lib/eco.tcl flow/%/setup.tcl flow/%/eco.tcl constraints/%_func.sdc flow-force
 	$(content_stamp)
 

@@ -2,6 +2,17 @@
 # eco.tcl  Top-level repairs on extracted parasitics
 # ============================================================================
 
+# Own clock groups first, matched to the quadrants on the extracted routed
+# clock nets, since the match moves the setup and hold of every own
+# register. The changed nets are then estimated from placement and the
+# others read again from the extraction.
+source flow/mossbank/clock_match.tcl
+match_clock_on_extraction
+estimate_parasitics -placement
+foreach corner [list $setup(slow) $setup(fast)] {
+    read_spef -corner $corner $output/route.spef
+}
+
 # Slew and capacitance first, then setup, then hold. SLVT is allowed here,
 # and the share is checked at the end of the stage.
 set_dont_use $setup(dont_use)
