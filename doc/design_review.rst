@@ -384,3 +384,84 @@ findings of the review of that change are listed below.
        the close.
      - ``length_errors`` (repeated length errors at every quadrant, then
        loads and stages of their slots)
+
+1.6 Clock latency budget
+------------------------
+
+The specification's clocking section now gives each part of the clock a
+share of the 600 ps insertion delay and the 100 ps skew, and both levels'
+trees are built to it by script (R13, and the top's tree of section 10.2 of
+the Mossbank-CCU Implementation Flow). That change was read again in the
+same way, and its findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 33 32 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-32
+     - high
+     - The top's own tap was matched at SS only, on placement estimates. Its
+       BUFx4 delay chain scales with the corner like the quadrant's tree,
+       but the trunk's 84 to 108 ps of wire delay does not, so at FF the
+       quadrants' registers arrive 22 to 30 ps after the top's east
+       registers, and the skew reaches 110 to 118 ps. R10's match missed by
+       70 ps once routed.
+     - The top's registers are split into groups fed from the trunk's
+       repeater and halves, so each shares trunk wire with the quadrants
+       beside it, and the repair round matches every group on the
+       extracted routed clock nets (``clock_match.tcl``). The drift between
+       corners is not matched, and is judged by the flat script.
+     - ``make flat-timing`` at SS, TT and FF (R18)
+   * - DR-33
+     - high
+     - One own tree spanned the spine, so a spine register and its
+       quadrant's registers shared only the input buffer, with about 498 ps
+       of unshared path on each side and 50 ps of OCV at SS, and the spread
+       of a tree balanced at SS grew to 67 to 75 ps at FF.
+     - Seven regional own groups, the spine groups fed at the trunk halves
+       next to their quadrants.
+     - ``make flat-timing``, sign-off port skew (R18)
+   * - DR-34
+     - medium
+     - The trunk's share is 230 ps, and the first routed trunk took 263.6
+       ps, which left 3.8 ps of the 600 ps once the quadrant used its 300
+       ps.
+     - A trunk of one repeater, a split, two halves and a tap buffer below
+       each quadrant pin.
+     - trunk tap arrivals in the top's clock report (R18)
+   * - DR-35
+     - low
+     - The skew sum of 88 ps holds only when the top's registers lie evenly
+       about their mean. Shares of a 10 ps mean window and a 45 ps spread
+       allow 110 ps.
+     - None to the shares. The flat script judges the whole spread across
+       both levels against the specification's 100 ps, which is the
+       target.
+     - ``make flat-timing`` (R18)
+   * - DR-36
+     - low
+     - The quadrant's port budgets leave out the other level's OCV: a tile
+       register's late arrival carries 24.9 ps of derate at the top and
+       11.7 ps in the quadrant alone.
+     - None. Those paths have over 200 ps of slack at sign-off, and the
+       flat script times them across both levels with 5% OCV.
+     - sign-off output setup (R15), ``make flat-timing`` (R18)
+   * - DR-37
+     - low
+     - ``clock_hub_east/A`` sees 83.0 ps of slew at SS and 78.9 ps at TT,
+       against the 60 ps that sign-off allows at a clock pin.
+     - None. The constraints set no slew limit on clock paths, and the
+       sign-off limit applies at register and macro clock pins, where the
+       quadrant's worst is 32.3 ps.
+     - sign-off clocks check (R17, pass)
+   * - DR-38
+     - low
+     - The flow document cited the quadrant tree's run record, which was
+       not yet in the repository.
+     - The record is added.
+     - ``runs/r13_quadrant_clock_tree.rst``
