@@ -334,8 +334,9 @@ Layer                  Quadrant                      Top
 M1, M2                 rails, width 0.018            rails, width 0.018
 M5                     0.12 at 5.4                   0.12 at 5.4
 M6                     0.288 at 5.4, block pins      0.288 at 5.4
-M7                                                   0.544 at 10.8
-M8, M9                                               1.6 at 21.6, block pins on M9
+M7                                                   0.544 at 5.4
+M8                                                   1.6 at 10.8
+M9                                                   1.6 at 21.6, block pins
 SRAMs                  M4 pins to the M5 straps      M4 pins to the M5 straps
 quadrants                                            M6 pins to the M7 straps
 =====================  ============================  ============================
@@ -344,6 +345,24 @@ The vias from M6 to M7 use a cut pitch of 0.078 and those from M8 to M9 a
 cut pitch of 0.114, because pdngen's default arrays there break the kit's
 via spacing rules. After the grid, every supply pin must be on VDD or VSS
 and each net must pass ``check_power_grid``.
+
+At the top, the rows of the port strip and of the spine are found beside
+each quadrant in the database, and the straps are set from them. The M6
+offset centres one pair on the strip's rows, and the M8 offset puts the last
+pair flush with the north core edge over them, so that each row of the strip
+reaches M9 through M5, M6, M7 and M8 within a few um. Above and below each
+quadrant the core grid stops half a row short of the placement halo. Cut at
+the halo itself, the M5 straps have no room for their vias onto the rail on
+the halo's edge. In R10 that rail was fed only in the channels between the
+quadrants, 97.6 apart, and dropped 8.4% of VSS. After pdngen, a rail check
+stops the floorplan when any point of a rail lies more than one M5 pitch
+(5.4) from a via to the straps.
+
+Each quadrant draws all of its power through its M6 pins from the M7
+straps above it. The M7 straps are therefore at 5.4 and the M8 straps at
+10.8, twice as dense as in R10. The drop at the quadrant pins fell from
+1.75% of VDD in R10 to 0.99% in R12. M8 and M9 carry no signals at the top,
+and the M7 straps take about a fifth of the M7 tracks.
 
 7. Placement
 ============
