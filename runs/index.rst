@@ -27,6 +27,7 @@ R08   quadrant, column chains     GDS         -47.3      -2,531     +15.3 FF  0 
 R09   quadrant, whole new route   GDS         -91.1      -1,219     +6.1 FF   117        26         3,800
 R10   top, on routed quadrant     GDS         -47.7      -2,301     -14.6 FF  0          0          3,782
 R11   quadrant, read valid copy   placement   +40.7      0          -         -          -          see record
+R12   top, straps on R09          GDS         -169.8     -          -         -          4          see record
 R13   quadrant, scripted tree     route       -29.7 GR   -145 GR    +16.1 FF  0          0          see record
 R15   top, port strip on R09      GDS         +14.0      -          -60.4 FF  -          -          see record
 R16   quadrant, repair trials     repair      -24.9      -1,194     +14.3     56         0          3,800

@@ -14,31 +14,35 @@ at the SS corner as a top level, `mossbank`, holding two 256x256 image SRAMs
 and four copies of the hardened partition `mossbank_quadrant`, each with four
 256x128 context SRAMs.
 
-![Placed and routed quadrant](runs/mossbank_quadrant.png)
+![Routed top level](runs/mossbank.png)
 
-The block is **not signed off**. The targets and the figures measured so far
-are given below, each with the run that gave it (records in `runs/`). The
-sign-off command gives SIGNOFF OPEN at both levels: every check that fails
-is listed in `signoff/pending` with its figure (R09, R10).
+The block is **not signed off**. The last build of both levels (runs R17
+and R18, built from the flow of commit `d24489a`) passes every sign-off check at the
+quadrant but slew, and every check at the top but slew, ring clock pin slew
+and DRC; each miss stands in `signoff/pending` with its figure. The targets
+and the figures of that build are given below, with the run that gave each.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock 1.0 GHz at SS, 5% OCV, setup | WNS >= 0 | quadrant -91.1 ps (80 endpoints); top -30.4 ps on AXI4 inputs and -62.1 ps on tile outputs; flat across both levels -192.1 ps (370 endpoints) | R09, R10 |
-| Hold at SS and FF | WNS >= 0 | quadrant +6.1 ps at FF; top -14.6 ps at FF (18 endpoints); flat -95.9 ps at FF (285 endpoints) | R09, R10 |
+| Core clock 1.0 GHz at SS, 5% OCV, setup | WNS >= 0 | quadrant +49.9 ps; top passes, tile outputs and AXI4 inputs included; flat across both levels +49.9 ps | R17, R18 |
+| Hold at SS, TT and FF | WNS >= 0 | quadrant +17.0 ps at FF; top passes; flat +17.0 ps at FF | R17, R18 |
 | Swap latency | at most 6 cycles | 5 cycles at all 8 branches | bench, workload run |
 | Staging time times branches | at most 16 | 8 cycles x 2 branches = 16 | bench, workload run |
-| Size | about 101,000 instances | 82,723 cells synthesized (4 x 16,603 + 16,311), 120,714 after layout without taps and fill | R10 |
-| Outline | 3:1 at 53% start | top core 475.632 x 157.680 um (3.016), 53.3% synthesized, 57.2% placed | R02, R10 |
-| Channels between quadrants | at most 12 um | 3.024 um, 6.048 um to the image SRAM | R10 |
-| Clock insertion, both levels | at most 600 ps | 759.7 ps at SS, 620.9 at TT, 541.9 at FF (flat) | R10 |
-| Clock skew, both levels | at most 100 ps (10 taps, 45 quadrant, 45 top) | 278.8 ps at SS; taps 3.4 ps, each quadrant 129.4 ps, top 129.8 ps (flat) | R10 |
-| Routing layers | quadrant M1-M5, top M1-M7 | held by the flow and the floorplan check | CI |
-| Static IR drop | 1.5% a level | quadrant 0.61%; top VSS 8.40%, VDD 1.75% | R09, R10 |
-| SLVT share | at most 25% | quadrant 0.32%, top 0.03% | R09, R10 |
-| Layer RC against extraction | within 5% | set-up fitted to R09/R10: every item within 1.5% (R) and 4.1% (C); quadrant M2 and top M7 have too few nets to judge | R09, R10 |
-| Stage margins | within 10 ps of sign-off or pessimistic | fitted margins 245, 130 and 95 ps; every stage misses on endpoints given hold buffers after it (top route +561.5 ps), quadrant synthesis on 11 endpoints | R09, R10 |
-| Mutants | 26 of 30, 14 of 20 control | quadrant 28 of 30, 18 of 20; top 27 of 30, 20 of 20 | R09, CI |
-| Coverage | 90% lines and branches | quadrant 99.1% lines, 98.8% branches; top passes | R09, CI |
+| Size | about 101,000 instances | 4 x 22,784 + 23,141 = 114,277 standard cells after layout, without taps and fill | R17, R18 |
+| Outline | 3:1 at 53% start | top core 475.632 x 157.680 um (3.016) | R18 |
+| Channels between quadrants | at most 12 um | 3.024 um, 6.048 um to the image SRAM | R18 |
+| Clock insertion, both levels | at most 600 ps | 486.0 ps at SS, 382.9 at TT, 325.9 at FF (flat) | R18 |
+| Clock skew, both levels | at most 100 ps (10 taps, 45 quadrant, 45 top) | 42.6 ps at SS, 48.1 at FF; taps 3.3 ps, each quadrant 32.2 ps, top 42.6 ps (flat) | R18 |
+| Port skew at port registers | within 50 ps | quadrant 18.8 ps; top passes; flat windows 18.0 ps top, 16.6 ps quadrant | R17, R18 |
+| Slew | at most 320 ps | quadrant 16 pins over at SS (worst 360.7 ps), top 4 (worst 345.7 ps) | R17, R18 |
+| Clock pin slew | at most 60 ps at TT | quadrant passes; top 80.0 ps on 2 of 4,204 pins | R17, R18 |
+| Routing layers | quadrant M1-M5, top M1-M7 | held by the flow and the floorplan check of both levels | CI |
+| Static IR drop | 1.5% a level | quadrant 0.50%, top passes | R17, R18 |
+| SLVT share | at most 25% | quadrant 1.25%, top 0.16% | R17, R18 |
+| Layer RC against extraction | within 5% | every judged item but C on M2 and M6 and the signal R at the top, and two layers with too few nets | R17, R18 |
+| Stage margins | within 10 ps of sign-off or pessimistic | placement to route pass in the quadrant, clock tree to route at the top; synthesis misses at both levels, placement at the top | R17, R18 |
+| Mutants | 26 of 30, 14 of 20 control | quadrant 29 of 30, 20 of 20; top 27 of 30, 20 of 20 | R11, R17, R18 |
+| Coverage | 90% lines and branches | quadrant 99.1% lines, 98.9% branches; top 99.6%, 99.5% | R11 |
 
 ## Status
 
@@ -51,46 +55,35 @@ register started the quadrant's worst setup paths in R09 (264 gate pins on
 one flop); bench, coverage, mutants, equivalence and the four-state check
 were run again on it (R11).
 
-Both levels are built by make from synthesis to GDS, with scan chains
-stitched by location, clock trees, detailed routing, one repair round on the
-extracted routed database, fill and hand-off views. The quadrant's whole
-sign-off run passes bench, coverage, mutants, gate-level simulation,
-equivalence, crossings, power, IR drop and DRC, and its misses are setup at
-SS, port skew, slew, and a clock net routed across two banks by the repair
-round (R09). The top is built on the routed quadrant's views, and its whole
-run passes 23 checks, routing, LVS, gate-level simulation and power among
-them. Its misses are setup and hold on the AXI4 inputs, tile output setup,
-port skew, ring clock slew, IR drop in the north port strip and four M4
-DRC markers (R10).
+Both levels are built by make from synthesis to GDS: scan chains stitched
+by location, clock trees built by script to the latency and skew budget of
+the specification's clocking section, timing repair on the global routes,
+detailed routing, a repair round on the extracted routed database that
+keeps the old routes of unchanged nets, fill and hand-off views. The set-up
+carries layer RC and stage margins fitted to this block's extraction (see
+the correlation record).
 
-The project's own scripts pass where listed: the scan shift through all ten
-chains on the final databases of both levels, the four-state reset
-simulation on the RTL and on both synthesized netlists, and the floorplan,
-scan and layout target checks. The flat timing, layer RC and stage margin
-scripts fail, and their figures stand in `signoff/pending` under their own
-keys. `make signoff` has not yet run from a clean checkout in one piece: the
-runs R08 to R10 were made with the same make targets, stage by stage, and
-its script part (`make -k signoff-scripts`) ran on the final databases of
-R09 and R10 with the results above.
+Closed in R17 and R18: setup and hold at every corner and mode at both
+levels and flat, tile output and AXI4 input timing, port skew, clock
+insertion delay and skew across both levels, capacitance, IR drop at both
+levels, routing and LVS at both levels. The own scripts pass: flat timing
+(150 items), scan shift through all ten chains on both final databases, the
+four-state reset check on the RTL and both netlists, the floorplan, scan
+and layout target checks of both levels.
 
-The main open work, each item with its figure in `signoff/pending`:
+Open, each with its figure in `signoff/pending`:
 
-- a repair round that keeps the wires of unchanged nets, because routing the
-  whole design again loses part of what the repairs gain (R08, R09);
-- the top's own tap, matched on placement estimates, arrives 70 ps after the
-  quadrants' registers once routed, and the insertion delay is 759.7 ps;
-- hold buffers in the quadrant's channels and a replicated bank `read_valid`
-  register for the quadrant's setup paths;
-- the SRAM clock pins, hung two tree levels above their flops, which puts the
-  quadrant's spread at 129.4 ps against its 45 ps share (81.0 ps without
-  them);
-- a strap over the top's north port strip for the VSS drop;
-- hold repair in the repair round and the top's clock tree stage that leaves
-  setup paths alone, since its buffers put every stage outside its margin
-  (R09, R10), and a replicated link receiver read pointer for the synthesis
-  estimate;
-- a run with the fitted layer RC and margins, whose extraction is to confirm
-  both correlation targets.
+- slew on 16 pins in the quadrant and 4 at the top at SS, on nets that the
+  repair round's new route made longer after its slew repair;
+- ring clock pin slew at the top, 80.0 ps on 2 pins at TT;
+- the top's DRC markers;
+- layer RC (C on M2 and M6, the top's signal value in R, two layers with
+  too few nets to judge) and stage margins (synthesis at both levels,
+  placement at the top);
+- `make signoff` in one piece from a clean checkout: R17 and R18 were built
+  with the same make targets stage by stage, and the command and the
+  scripts were run on their results; no row is recorded in
+  `runs/signoff.csv` until both levels pass.
 
 ## Building and checking
 
@@ -107,7 +100,12 @@ build folder:
   scan stitching, which stops on an unconstrained endpoint, a constraint that
   matches nothing, an illegal macro or an unconnected supply;
 - `signoff run --early` on the placed quadrant and the synthesized top;
-- the floorplan and scan target check on the placed quadrant.
+- the top placed on views written from the placed quadrant;
+- the floorplan and scan target check on the placed quadrant and the placed
+  top.
+
+A clean clone of commit `efcc3e2` passed `make ci` with an empty HOME in
+about 21 minutes at 4 threads while other runs shared the machine.
 
 `make signoff` rebuilds both levels from the checkout to GDS, repair rounds
 included, runs `signoff run` whole on the quadrant and then on the top, and
