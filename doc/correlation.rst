@@ -359,3 +359,63 @@ endpoints at the top are the AXI4 read data inputs, which get their hold
 buffers in the clock tree stage. No margin can cover these paths, so the
 stage margin limit will be met only once hold repair leaves setup paths
 alone, or the repair round checks setup again after its new route.
+
+3. Rebuild on the fitted set-up
+===============================
+
+Both levels were rebuilt on the fitted set-up in R17 and R18, with the
+scripted clock trees and the repairs at global route. ``make layer-rc`` and
+``make stage-margins`` were run on their final databases and sign-off
+parasitics, and their figures are given below. These replace the figures
+of sections 1.5 and 2.5 as the current state. The correlation targets are
+not yet met on every item, and the values were not fitted again on these
+databases.
+
+3.1 Layer RC
+------------
+
+The medians of estimate over extraction are given below for each judged
+item.
+
+========  ================================  ================================
+Item      Quadrant (R17)                    Top (R18)
+========  ================================  ================================
+M2        R 0.999, C 1.384, 4 nets (fail)   R 1.004, C 1.069, 71 nets (fail)
+M3        R 0.999, C 0.956, 274 nets        R 1.001, C 1.038, 238 nets
+M4        R 0.999, C 1.022, 125 nets        R 1.000, C 1.036, 446 nets
+M5        R 1.012, C 0.980, 42 nets         R 1.014, C 0.968, 59 nets
+M6        \-                                R 0.995, C 1.053, 61 nets (fail)
+M7        \-                                R 0.999, C 0.768, 4 nets (fail)
+signal    R 0.992, C 1.008, 2,776 nets      R 0.922, C 1.043, 4,034 nets
+                                            (fail)
+clock     R 0.982, C 1.026, 236 nets        R 1.001, C 1.005, 327 nets
+========  ================================  ================================
+
+Every layer's R holds within 1.4%. C on M2 and M6 at the top is 6.9% and
+5.3% high, M2 in the quadrant and M7 at the top have too few nets of 90%
+on one layer to be judged, and the top's signal value, one R for M2 to M7,
+is 7.8% low because the top's nets now run more on M6 and M7 than in R10.
+
+3.2 Stage margins
+-----------------
+
+The comparison on the 200 worst endpoints of each level is given below, as
+endpoints outside the 10 ps limit and the worst difference (stage slack
+less margin less extracted slack, positive is optimistic).
+
+============  ========  ==================  ==================
+Stage         Margin    Quadrant (R17)      Top (R18)
+============  ========  ==================  ==================
+synthesis     150       5, +113.6           193, +420.0
+placement     245       0, -136.7           50, +27.8
+clock tree    130       0, -46.1            0, +4.2
+global route  95        0, -49.9            0, -26.6
+route         95        0, -49.7            0, -26.5
+============  ========  ==================  ==================
+
+With the hold repair moved to global route and the smaller repair round,
+the clock tree, global route and route stages now hold the limit at both
+levels, and placement holds it in the quadrant. The margins of those
+stages are pessimistic by 27 to 137 ps at the worst endpoint, so they can
+be fitted again on these databases. Synthesis misses at both levels, and
+placement at the top by 27.8 ps on 50 endpoints.
