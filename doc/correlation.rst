@@ -394,7 +394,7 @@ clock     R 0.982, C 1.026, 236 nets        R 1.001, C 1.005, 327 nets
 Every layer's R holds within 1.4%. C on M2 and M6 at the top is 6.9% and
 5.3% high, M2 in the quadrant and M7 at the top have too few nets of 90%
 on one layer to be judged, and the top's signal value, one R for M2 to M7,
-is 7.8% low because the top's nets now run more on M6 and M7 than in R10.
+is 7.8% low. Its cause was not read.
 
 3.2 Stage margins
 -----------------
