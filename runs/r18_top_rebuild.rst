@@ -44,8 +44,9 @@ Sign-off
 ========
 
 The sign-off command passes setup, output setup and hold at every corner
-and mode, port skew, capacitance, IR drop, routing, LVS, gate-level
-simulation and power. Six rows of ``signoff/pending`` no longer had a miss
+and mode, port skew, capacitance, IR drop, routing, LVS, DRC (164 of the
+die's 816 windows, no judged marker, where R10 had four on M4), gate-level
+simulation, power and the outline goals. Seven rows of ``signoff/pending`` no longer had a miss
 under them, which fails their checks until they go, and those rows are
 removed. The misses that remain are given below.
 
@@ -62,14 +63,14 @@ flat-timing`` on the sign-off parasitics of both levels.
 ==============================  ========================  ========================
 Figure                          R10 on R09                R18 on R17
 ==============================  ========================  ========================
-setup WNS, top, SS func         -30.4 ps                  pass
+setup WNS, top, SS func         -30.4 ps                  +72.9 ps
 tile output setup               -62.1 ps                  pass
-hold, top, FF                   -14.6 ps                  pass
-port skew, top                  61.1 ps                   pass
+hold, top, FF                   -14.6 ps                  +18.0 ps
+port skew, top                  61.1 ps                   16.5 ps
 slew pins over, SS              193                       4
 capacitance pins over           57                        0
 clock pin slew, TT              158.5 ps (22 pins)        80.0 ps (2 pins)
-static IR drop                  VSS 8.40%, VDD 1.75%      pass
+static IR drop                  VSS 8.40%, VDD 1.75%      1.00%
 flat setup, SS func             -192.1 ps                 +49.9 ps
 flat hold, FF                   -95.9 ps                  +17.0 ps
 insertion delay, SS             759.7 ps                  486.0 ps
