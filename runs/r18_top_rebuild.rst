@@ -101,4 +101,7 @@ Not checked
 No row was recorded in ``runs/signoff.csv``, because neither level passed.
 ``make signoff`` was not run in one piece from a clean checkout: both levels
 were built with the same make targets stage by stage, and the command and
-the scripts were run on their results.
+the scripts were run on their results. A clean run of commit ``5abe5df``,
+started as the baseline of this work at a lower priority than the other
+runs, reached the quadrant's repair round after 79 minutes of routing and
+was then stopped by the kernel when the machine ran out of memory.
