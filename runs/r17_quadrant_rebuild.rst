@@ -81,6 +81,11 @@ SLVT share                  0.3%                1.2%
 Not checked
 ===========
 
+The incremental global routes of the repair passes wrote no congestion
+report, so the stage's ``route_overflow`` of 0 is not a measurement of
+them. Only the first global route's overflow (53) was read, and the
+detailed route ended with no marker.
+
 The flat timing across both levels, the layer RC and stage margin targets,
 and the scan shift on this database are given with the top of R18. No row
 was recorded in ``runs/signoff.csv``, because the run did not pass.
