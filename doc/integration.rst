@@ -98,7 +98,17 @@ while a reset is asserted. The memory system's side of the AXI port must be
 reset by the same ``rst_n``, because the block holds no burst across a core
 reset. The core clock's insertion delay inside the block is at most 600 ps
 (563 ps by the budget in the Mossbank-CCU Specification, section 7.1), which
-the chip's clock tree must allow for.
+the chip's clock tree must allow for. The routed block of run R18 gives the
+figures below, from the clock pin to the latest register or SRAM clock pin
+of both levels, with the skew across both levels.
+
+======  ===================  ==========
+Corner  Insertion delay      Skew
+======  ===================  ==========
+SS      486.0 ps             42.6 ps
+TT      382.9 ps             42.7 ps
+FF      325.9 ps             48.1 ps
+======  ===================  ==========
 
 4. Reset sequence
 =================
