@@ -601,44 +601,43 @@ the top's record decoder paths, which then missed setup by 159 ps.
 10.2 Top
 --------
 
-The top's tree has three parts, listed below.
+The top's clock is built by script in ``flow/mossbank/clock.tcl``, with the
+procedures of ``flow/mossbank/clock_groups.tcl``, and the tree builder
+buffers only inside each group. It has the parts listed below.
 
 =======================  ==================================================
 Part                     Structure
 =======================  ==================================================
-input buffer             one BUFx12 in the core beside the clock pin, which
-                         feeds the trunk and the own root, so that the port's
-                         driver sees one light load
-trunk                    a BUFx24 at the clock pin, BUFx16f repeaters at most
-                         95 apart along the spine to the point midway between
-                         the clock pins of quadrants 1 and 2, then two halves
-                         and one BUFx12 tap 4.32 below each quadrant clock pin
-own tree                 a BUFx24 own root at the clock pin, below which the
-                         tree builder buffers the top's registers, its clock
-                         gates and image buffer SRAMs, gated branches balanced
-                         as in the quadrant
-delayed own tap          BUFx4 delay buffers ahead of the own root, until the
-                         top's registers arrive with the quadrants' registers
-                         (tap arrival plus the routed quadrant's mean
-                         insertion delay at SS)
+trunk                    a BUFx16f root at the clock pin, one BUFx16f
+                         repeater, a split midway between the clock pins of
+                         quadrants 1 and 2, two halves, and one BUFx12 tap
+                         below each quadrant clock pin
+own clock groups         seven regional groups of the top's registers (east
+                         slice, channel between the image SRAMs, AXI4 ports,
+                         AXI4 ports beside the SRAMs' write pins, switch
+                         command ports, spine west and spine middle), each
+                         with a feed, a BUFx4 delay chain, a root and its own
+                         tree from the builder
+ring clock               the same shape from the ``ring_clk`` pin on the west
+                         edge, with three regional groups of ring registers
 =======================  ==================================================
 
-The trunk is put in by script before the tree builder runs, and the builder
-is given only the own root's net, the gated clocks and ``ring_clk``, so that
-it never buffers the trunk again. The builder splits the names that it is
-given at spaces and looks them up with the database's escapes, so they are
-passed as one string. The own tap is matched in a second session
-(``flow/mossbank/clock_tap.tcl``) on the repaired tree, which then writes
-``cts.odb``. The match is made on placement estimates, and once routed the
-top's registers arrived 70 ps after the quadrants' registers (R10), so the
-tap still has to be matched again on the routed clock nets. The builder clusters its upper buffers at the own root, in the
-crowded corner under the AXI4 pins, and repair puts the buffers of long nets
-on the straight line between their ends, across the quadrant row. The
-clock tree stage therefore legalizes with a search of 200 by 100. The trunk
-and tap nets get the rule of double spacing. The top's clock nets route on M5 to M7. M7 runs
-vertically on this kit, so the trunk's horizontal run along the spine lies
-on M6, the one horizontal layer in that range. The router has no per-net
-layer setting, so this follows from the clock layer range alone.
+The wires from the split to every tap are equal, so the taps match without
+tuning. One repeater serves the run to the split, because OpenRCX takes no
+benefit from wider wires and a second stage adds more than it saves. The
+east slice and port groups are fed beside the trunk's repeater, and the
+spine groups at the trunk's halves, so every group shares part of the trunk
+with the quadrants beside it. The port registers of each interface have a
+group of their own near their pins. Each group's delay chain is matched to
+the taps' arrival plus the routed quadrant's mean insertion delay, which
+``flow/mossbank/quadrant_latency.tcl`` reads from the quadrant timed as its
+views. The match is made on placement estimates in the clock tree stage
+(``clock_tap.tcl``) and again in the repair round on the extracted routed
+clock nets (``clock_match.tcl``), at SS. The trunk, tap and feed nets get
+the rule of double spacing. The top's clock nets route on M5 to M7, and the
+trunk's run along the spine lies on M6, the one horizontal layer in that
+range. In R18 the taps arrived at 233.7 to 235.9 ps on the extraction, and
+the flat skew across both levels was 42.6 ps at SS and 48.1 ps at FF.
 
 11. Routing
 ===========
