@@ -433,7 +433,9 @@ same way, and its findings are listed below.
        ps.
      - A trunk of one repeater, a split, two halves and a tap buffer below
        each quadrant pin.
-     - trunk tap arrivals in the top's clock report (R18)
+     - R18: the taps arrive at 233.7 to 235.9 ps on the extraction, still
+       5.9 ps over the trunk's share, while the insertion delay across both
+       levels is 486.0 ps against 600
    * - DR-35
      - low
      - The skew sum of 88 ps holds only when the top's registers lie evenly
