@@ -103,8 +103,8 @@ build folder:
 - the floorplan and scan target check on the placed quadrant and the placed
   top.
 
-A clean clone of commit `efcc3e2` passed `make ci` with an empty HOME in
-about 21 minutes at 4 threads while other runs shared the machine.
+A clean clone of commit `045dc38` passed `make ci` with an empty HOME in 673
+seconds at the default thread counts.
 
 `make signoff` rebuilds both levels from the checkout to GDS, repair rounds
 included, runs `signoff run` whole on the quadrant and then on the top, and
