@@ -16,11 +16,13 @@ and four copies of the hardened partition `mossbank_quadrant`, each with four
 
 ![Routed top level](runs/mossbank.png)
 
-The block is **not signed off**. The last build of both levels (runs R17
-and R18, built from the flow of commit `d24489a`) passes every sign-off check at the
-quadrant but slew, and every check at the top but slew and ring clock pin
-slew; each miss stands in `signoff/pending` with its figure. The targets
-and the figures of that build are given below, with the run that gave each.
+The block is **not signed off**. In the last build of both levels (runs
+R17 and R18, from the flow of commit `d24489a`) the sign-off command misses
+slew in the quadrant, and slew and ring clock pin slew at the top. The top's
+level check and the run record of both levels wait on those, and every
+other check passes. Each miss stands in `signoff/pending` with its figure.
+The targets and the figures of that build are given below, with the run
+that gave each.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
