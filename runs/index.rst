@@ -29,6 +29,7 @@ R10   top, on routed quadrant     GDS         -47.7      -2,301     -14.6 FF  0 
 R11   quadrant, read valid copy   placement   +40.7      0          -         -          -          see record
 R12   top, straps on R09          GDS         -169.8     -          -         -          4          see record
 R13   quadrant, scripted tree     route       -29.7 GR   -145 GR    +16.1 FF  0          0          see record
+R14   top, clock on R09           route       -18.8      -          +6.1 FF   0          0          see record
 R15   top, port strip on R09      GDS         +14.0      -          -60.4 FF  -          -          see record
 R16   quadrant, repair trials     repair      -24.9      -1,194     +14.3     56         0          3,800
 R17   quadrant, rebuild           GDS         +49.9      0          +17.0 FF  53         0          3,605
