@@ -67,6 +67,85 @@ foreach instance [$chip_block getInsts] {
 # Repairs
 # ============================================================================
 
+# The repairs aim below the cells' slew limit by block(eco_slew_margin)
+# percent, because the changed nets are routed again after them and can
+# come out longer.
+set slew_limit [expr {[sta::max_slew_check_limit] * (1.0 - $block(eco_slew_margin) / 100.0)}]
+set_max_transition $slew_limit [current_design]
+
+# Nets whose extracted slew is over the limit. repair_design left such nets
+# unrepaired on the extraction of R17 (350 ps against 320 at a register
+# input), so they are listed from the timing report and counted against
+# the tool's own violation count.
+proc extracted_slew_nets {} {
+    set nets [dict create]
+    set found 0
+    foreach line [split [capture_output {report_check_types -max_slew -violators}] "\n"] {
+        if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+        incr found
+        set pin [sta::find_pin $name]
+        if {$pin ne "NULL" && $pin ne ""} {
+            set net [$pin net]
+            if {$net eq "NULL" || $net eq ""} { error "eco: $name has no net" }
+            set net_name [get_full_name $net]
+        } else {
+            set port [sta::find_port [sta::top_instance] $name]
+            if {$port eq "NULL" || $port eq ""} { error "eco: $name is neither a pin nor a port" }
+            set net_name $name
+        }
+        dict set nets $net_name 1
+    }
+    set expected [sta::max_slew_violation_count]
+    if {$found != $expected} {
+        error "eco: read $found slew violations from the report, the timer counts $expected"
+    }
+    return [dict keys $nets]
+}
+
+# A net over the limit gets a repeater halfway between its driver and the
+# centroid of its loads, which halves the wire that each stage drives.
+# Clock nets are left to the clock scripts.
+proc repeat_long_nets {net_names} {
+    global block
+    set chip_block [ord::get_db_block]
+    set dbu [$chip_block getDbUnitsPerMicron]
+    set inserted 0
+    foreach name $net_names {
+        set net [$chip_block findNet $name]
+        if {$net eq "NULL"} { error "eco: net $name is not in the database" }
+        if {[$net getSigType] eq "CLOCK"} {
+            puts "eco: clock net $name is over the slew limit and left to the clock scripts"
+            continue
+        }
+        set driver {}
+        set loads {}
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            set point [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+            if {[$iterm isOutputSignal]} { set driver $point } else { lappend loads $point }
+        }
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            set point [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+            if {[$bterm getIoType] eq "INPUT"} { set driver $point } else { lappend loads $point }
+        }
+        if {$driver eq {} || $loads eq {}} { error "eco: net $name has no driver or no load" }
+        set x 0.0
+        set y 0.0
+        foreach point $loads {
+            set x [expr {$x + [lindex $point 0]}]
+            set y [expr {$y + [lindex $point 1]}]
+        }
+        set x [expr {([lindex $driver 0] + $x / [llength $loads]) / 2.0 / $dbu}]
+        set y [expr {([lindex $driver 1] + $y / [llength $loads]) / 2.0 / $dbu}]
+        incr inserted
+        insert_buffer -buffer_cell $block(slew_repeater) -net [get_nets [string map {[ \\[ ] \\]} $name]] \
+            -location [list $x $y] -buffer_name slew_repeater_$inserted -net_name slew_repeater_net_$inserted
+    }
+    puts "eco: $inserted slew repeaters"
+    return $inserted
+}
+
 source flow/$block(name)/eco.tcl
 
 foreach instance [$chip_block getInsts] {
@@ -122,8 +201,8 @@ puts "eco: [dict size $changed_cells] cells new, moved or resized, $changed_nets
 # its guides, so that the detailed router follows the old routes and only
 # the changed nets take new ones. The router keeps old wires only on a
 # database where every net is routed: unchanged, its first pass on the
-# routed quadrant ended with 10 markers, but with the changed nets cleared it
-# ended with over 500,000, in R08 and again with every other cell locked and
+# routed partition of R08 ended with 10 markers, but with the changed nets cleared it
+# ended with over 500,000, and again with every other cell locked and
 # every other net's guides kept. A whole new global route, as in R09, moved
 # nets that the repairs had not touched.
 foreach net [$chip_block getNets] {

@@ -19,8 +19,7 @@ foreach {layers adjustment} $block(route_adjustments) {
     set_global_routing_layer_adjustment $layers $adjustment
 }
 # The router writes its congestion report only where it overflows.
-file delete -force $output/reports/congestion.rpt $output/reports/congestion_design.rpt \
-    $output/reports/congestion_hold.rpt $output/reports/congestion_repaired.rpt
+file delete -force $output/reports/congestion.rpt $output/reports/congestion_repaired.rpt
 global_route -congestion_iterations 50 -allow_congestion \
     -congestion_report_file $output/reports/congestion.rpt
 set global_overflow [route_overflow]
@@ -37,14 +36,13 @@ set global_figures [concat [timing_figures $setup(slow)] [hold_figures]]
 # repair round on the routed database changes few nets. Each repair runs on
 # the routes of the last global route, and the router then routes again only
 # the nets that the repair and the legalization changed. The router may
-# overflow while it does so, as the first global route may, and the
-# largest overflow of the three is reported: without -allow_congestion the
-# third stopped the quadrant with GRT-0232 once 325 hold buffers were in.
+# overflow while it does so: without -allow_congestion the third pass stopped
+# a partition with GRT-0232 once 325 hold buffers were in.
 set_dont_use $setup(dont_use)
 repair_design
 global_route -start_incremental
 detailed_placement -max_displacement {200 100}
-global_route -end_incremental -allow_congestion -congestion_report_file $output/reports/congestion_design.rpt
+global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup(margin,route) -repair_tns 100
 
@@ -54,21 +52,21 @@ repair_timing -hold -hold_margin $setup(margin,hold) -max_buffer_percent 20
 set_dont_use $setup(hold_cells)
 global_route -start_incremental
 detailed_placement -max_displacement {200 100}
-global_route -end_incremental -allow_congestion -congestion_report_file $output/reports/congestion_hold.rpt
+global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 
-# The router takes some changed nets around the crowded channels between the
-# banks (one 724 ps slew in R16), so slew and setup are repaired once more.
+# The router takes some changed nets around crowded channels between
+# macros (one 724 ps slew in R16), so slew and setup are repaired once more.
+# The incremental routes write no congestion report, so the repaired
+# database is routed once more in full, and that report gives the overflow
+# that detailed routing starts from.
 repair_design
 repair_timing -setup -setup_margin $setup(margin,route) -repair_tns 100
-global_route -start_incremental
 detailed_placement -max_displacement {200 100}
 check_placement -verbose
-global_route -end_incremental -allow_congestion -congestion_report_file $output/reports/congestion_repaired.rpt
-set overflow 0
-foreach report {congestion_design congestion_hold congestion_repaired} {
-    set overflow [expr {max($overflow, [route_overflow $output/reports/$report.rpt])}]
-}
+global_route -congestion_iterations 50 -allow_congestion \
+    -congestion_report_file $output/reports/congestion_repaired.rpt
+set overflow [route_overflow $output/reports/congestion_repaired.rpt]
 estimate_parasitics -global_routing
 report_timing_stage global_route_repaired
 set repaired_figures [concat [timing_figures $setup(slow)] [hold_figures]]

@@ -405,13 +405,22 @@ proc split_long_leaves {span} {
     set chip_block [ord::get_db_block]
     set added 0
     foreach instance [$chip_block getInsts] {
-        if {![string match clkbuf_leaf_* [$instance getName]]} continue
+        if {![string match clkbuf_* [$instance getName]]} continue
         set net [[$instance findITerm Y] getNet]
         set sinks {}
         foreach iterm [$net getITerms] {
             if {[$iterm isInputSignal]} { lappend sinks $iterm }
         }
         if {[llength $sinks] < 2} continue
+
+        # A small group's tree has no leaf level of its own, so the lowest
+        # buffers are found by their loads. In R18 one such buffer of the
+        # ring tree drove registers 146 um apart (80 ps at TT).
+        set drives_buffers 0
+        foreach iterm $sinks {
+            if {[string match clkbuf_* [[$iterm getInst] getName]]} { set drives_buffers 1 }
+        }
+        if {$drives_buffers} continue
         set parts [split_sinks $sinks $span]
         if {[llength $parts] < 2} continue
         set feed [[$instance findITerm A] getNet]

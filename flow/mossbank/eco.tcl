@@ -17,6 +17,7 @@ foreach corner [list $setup(slow) $setup(fast)] {
 # and the share is checked at the end of the stage.
 set_dont_use $setup(dont_use)
 repair_design
+repeat_long_nets [extracted_slew_nets]
 repair_timing -setup -setup_margin $block(eco_setup_margin) -repair_tns 100
 
 # Hold repair may not take setup below zero, since each buffer lands in a

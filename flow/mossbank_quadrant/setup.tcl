@@ -84,3 +84,5 @@ set block(route_adjustments)  {M2-M5 0.15}
 # The round times the extracted routed database, as sign-off does, so its
 # setup margin covers only the new wires of the nets that it changes.
 set block(eco_setup_margin)   10
+set block(eco_slew_margin)    10
+set block(slew_repeater)      BUFx4_ASAP7_75t_L
