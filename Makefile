@@ -52,7 +52,8 @@ ci: signoff-lock mutants quadrant-scan early ci-top-place
 # ============================================================================
 
 # Both levels are rebuilt to GDS with their repair rounds, the command is
-# run whole on each, the quadrant first, and then the project's own scripts.
+# run whole on each, the quadrant first, with its figures written to
+# runs/signoff.csv, and then the project's own scripts.
 # Every step runs, and the target fails at the end unless both levels give
 # SIGNOFF PASS and every script passes.
 SIGNOFF_LOG := build/signoff_summary.txt
@@ -62,7 +63,7 @@ signoff:
 	@rm -f $(SIGNOFF_LOG)
 	$(MAKE) views flow-pictures
 	@for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff_$$level.log || true; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record 2>&1 | tee build/signoff_$$level.log || true; \
 	  echo "$$level: $$(tail -1 build/signoff_$$level.log)" >> $(SIGNOFF_LOG); \
 	done
 	@$(MAKE) -k signoff-scripts || echo "own scripts: FAIL" >> $(SIGNOFF_LOG)
