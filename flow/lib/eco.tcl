@@ -86,33 +86,31 @@ proc extracted_slew_nets {} {
         set pin [sta::find_pin $name]
         if {$pin ne "NULL" && $pin ne ""} {
             set net [$pin net]
-            if {$net eq "NULL" || $net eq ""} { error "eco: $name has no net" }
-            set net_name [get_full_name $net]
         } else {
-            set port [sta::find_port [sta::top_instance] $name]
-            if {$port eq "NULL" || $port eq ""} { error "eco: $name is neither a pin nor a port" }
-            set net_name $name
+            set net [sta::find_net $name]
         }
-        dict set nets $net_name 1
+        if {$net eq "NULL" || $net eq ""} { error "eco: no net found for $name" }
+        dict set nets [get_full_name $net] $net
     }
     set expected [sta::max_slew_violation_count]
     if {$found != $expected} {
         error "eco: read $found slew violations from the report, the timer counts $expected"
     }
-    return [dict keys $nets]
+    return [dict values $nets]
 }
 
 # A net over the limit gets a repeater halfway between its driver and the
 # centroid of its loads, which halves the wire that each stage drives.
 # Clock nets are left to the clock scripts.
-proc repeat_long_nets {net_names} {
+proc repeat_long_nets {nets} {
     global block
     set chip_block [ord::get_db_block]
     set dbu [$chip_block getDbUnitsPerMicron]
     set inserted 0
-    foreach name $net_names {
-        set net [$chip_block findNet $name]
-        if {$net eq "NULL"} { error "eco: net $name is not in the database" }
+    foreach timing_net $nets {
+        set name [get_full_name $timing_net]
+        set net [sta::sta_to_db_net $timing_net]
+        if {$net eq "NULL" || $net eq ""} { error "eco: net $name is not in the database" }
         if {[$net getSigType] eq "CLOCK"} {
             puts "eco: clock net $name is over the slew limit and left to the clock scripts"
             continue
@@ -139,7 +137,7 @@ proc repeat_long_nets {net_names} {
         set x [expr {([lindex $driver 0] + $x / [llength $loads]) / 2.0 / $dbu}]
         set y [expr {([lindex $driver 1] + $y / [llength $loads]) / 2.0 / $dbu}]
         incr inserted
-        insert_buffer -buffer_cell $block(slew_repeater) -net [get_nets [string map {[ \\[ ] \\]} $name]] \
+        insert_buffer -buffer_cell $block(slew_repeater) -net $timing_net \
             -location [list $x $y] -buffer_name slew_repeater_$inserted -net_name slew_repeater_net_$inserted
     }
     puts "eco: $inserted slew repeaters"
