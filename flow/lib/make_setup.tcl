@@ -490,18 +490,20 @@ append text "set setup(slvt_pattern) *_ASAP7_75t_SL\n"
 append text "set setup(slvt_limit)   0.25\n\n"
 
 # Each margin is the largest amount by which the stage's setup slack
-# exceeded extracted slack, less 10 ps, over the 200 worst extracted
-# endpoints of the quadrant (run R09) and the top (run R10), rounded up to
-# 5 ps (make fit-margins). Endpoints whose extracted path holds a hold
-# buffer that the stage database lacks are left out, since no estimate of
-# the stage can see that buffer. The synthesis margin stays at 150, because
-# the fit asks for 420, which would set ABC's delay target to 550 ps for
-# about a dozen paths that a wire load model cannot see.
+# exceeded extracted slack over the 200 worst extracted endpoints of the
+# quadrant (run R17) and the top (run R18), rounded up to 5 ps (make
+# fit-margins). The 10 ps that the judge allows is not taken off, because
+# the clock tree and route margins are repair targets, and a margin 10 ps
+# short would let sign-off slack land 10 ps below zero. These values hold
+# at both levels. Each level's own fit is set in its setup.tcl. The
+# synthesis margin stays at 150, because the fit asks for 265 in the
+# quadrant and 570 at the top, which would set ABC's delay target for every
+# path by a few paths that no estimate before placement sees.
 append text "# Setup margins by stage, ps\n"
 append text "set setup(margin,synthesis)  150\n"
-append text "set setup(margin,placement)  245\n"
-append text "set setup(margin,clock)      130\n"
-append text "set setup(margin,route)      95\n"
+append text "set setup(margin,placement)  275\n"
+append text "set setup(margin,clock)      135\n"
+append text "set setup(margin,route)      70\n"
 append text "set setup(margin,hold)       20\n\n"
 
 append text "# Wire estimates\n"
