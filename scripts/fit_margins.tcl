@@ -209,7 +209,7 @@ if {[catch {
         lappend levels $level
         set reference($level) $extracted
         foreach stage $::stages {
-            lassign [read_slacks $level_folder/$stage.txt] slacks margin_in_use($stage)
+            lassign [read_slacks $level_folder/$stage.txt] slacks margin_in_use($level,$stage)
             dict for {name slack} $extracted {
                 if {![dict exists $slacks $name]} { error "$level_folder/$stage.txt has no $name" }
                 if {![info exists held($level,$stage,$name)]} { error "$paths has no path of $name for $stage" }
@@ -222,12 +222,20 @@ if {[catch {
     exit 1
 }
 
+# The margin that a level's stage report was timed with, or the two
+# levels' margins for both
+proc in_use {level stage} {
+    set members [expr {$level eq "both" ? $::levels : [list $level]}]
+    join [lmap member $members { set ::margin_in_use($member,$stage) }] /
+}
+
 set rule [string repeat = 100]
 set text "$rule\nStage margins fitted to extracted setup slack\n$rule\n\n"
 append text "difference = stage slack - extracted slack (ps), on the $endpoint_count worst extracted endpoints of\n"
-append text "each level. A margin keeps every endpoint counted within $tolerance_ps ps of extraction:\n"
-append text "margin = max(difference) - $tolerance_ps, rounded up to 5 ps. 'all' counts every endpoint,\n"
-append text "'kept' leaves out those whose extracted path holds a hold buffer that the stage lacks.\n\n"
+append text "each level. A margin keeps every endpoint counted at or below extraction, and the\n"
+append text "$tolerance_ps ps that the judge allows is left for the next build: margin = max(difference),\n"
+append text "rounded up to 5 ps. 'all' counts every endpoint, 'kept' leaves out those whose extracted\n"
+append text "path holds a hold buffer that the stage lacks.\n\n"
 append text "'sram' counts the endpoints whose extracted path passes an SRAM, whose timing view is\n"
 append text "typical only, so their figures are estimates.\n\n"
 append text [format "%-13s %-18s %5s %5s %5s %8s %8s %8s %8s %8s %9s %9s %9s\n" \
@@ -253,39 +261,40 @@ foreach stage $stages {
                 }
             }
         }
-        set margin_all [expr {int(ceil(([quantile $values 1.0] - $tolerance_ps) / 5.0)) * 5}]
-        set margin_kept [expr {[llength $values_kept] ? int(ceil(([quantile $values_kept 1.0] - $tolerance_ps) / 5.0)) * 5 : "-"}]
-        if {$level eq "both"} {
-            set fitted($stage) $margin_kept
-            set fitted_all($stage) $margin_all
-        }
+        set margin_all [expr {int(ceil([quantile $values 1.0] / 5.0)) * 5}]
+        set margin_kept [expr {[llength $values_kept] ? int(ceil([quantile $values_kept 1.0] / 5.0)) * 5 : "-"}]
+        set fitted($level,$stage) $margin_kept
+        set fitted_all($level,$stage) $margin_all
         set max_kept [expr {[llength $values_kept] ? [format %.1f [quantile $values_kept 1.0]] : "-"}]
         append text [format "%-13s %-18s %5d %5d %5d %8.1f %8.1f %8.1f %8.1f %8s %9s %9s %9s\n" $stage $level \
             [llength $values] $sram_count $held_count [quantile $values 0.5] [quantile $values 0.9] [quantile $values 0.95] \
-            [quantile $values 1.0] $max_kept $margin_all $margin_kept $margin_in_use($stage)]
+            [quantile $values 1.0] $max_kept $margin_all $margin_kept [in_use $level $stage]]
     }
 }
 
-# Margins of the set-up: a stage margin that two judged stages share takes
-# the larger.
+# Margins of the set-up, for each level and for both: a stage margin that
+# two judged stages share takes the larger. The flow sets each level's
+# own, so the endpoints outside are those of the level's margin.
 append text "\n$rule\nSet-up margins\n$rule\n\n"
-append text [format "%-12s %-26s %9s %9s %9s\n" margin stages in_use kept all]
+append text [format "%-12s %-26s %-18s %9s %9s %9s\n" margin stages level in_use kept all]
 foreach setup_name {synthesis placement clock route} {
     set members {}
     dict for {stage name} $margin_names { if {$name eq $setup_name} { lappend members $stage } }
-    set kept_value [tcl::mathfunc::max {*}[lmap stage $members { set fitted($stage) }]]
-    set all_value [tcl::mathfunc::max {*}[lmap stage $members { set fitted_all($stage) }]]
-    set setup_margin($setup_name) $kept_value
-    append text [format "%-12s %-26s %9s %9s %9s\n" $setup_name [join $members ", "] \
-        $margin_in_use([lindex $members 0]) $kept_value $all_value]
+    foreach level [concat $levels both] {
+        set kept_values [lmap stage $members { set fitted($level,$stage) }]
+        set kept_value [expr {"-" in $kept_values ? "-" : [tcl::mathfunc::max {*}$kept_values]}]
+        set all_value [tcl::mathfunc::max {*}[lmap stage $members { set fitted_all($level,$stage) }]]
+        append text [format "%-12s %-26s %-18s %9s %9s %9s\n" $setup_name [join $members ", "] $level \
+            [in_use $level [lindex $members 0]] $kept_value $all_value]
+    }
 }
 
-# Endpoints that the kept margins leave more than the tolerance optimistic
-append text "\n$rule\nEndpoints outside with the kept margins\n$rule\n\n"
+# Endpoints that the margins in use leave more than the tolerance optimistic
+append text "\n$rule\nEndpoints outside with the margins in use\n$rule\n\n"
 append text [format "%-13s %-18s %-58s %9s %9s  %s\n" stage level endpoint diff_ps over_ps "hold buffers added after the stage"]
 foreach stage $stages {
-    set margin $setup_margin([dict get $margin_names $stage])
     foreach level $levels {
+        set margin $margin_in_use($level,$stage)
         set rows {}
         dict for {name slack} $reference($level) {
             set over [expr {$difference($level,$stage,$name) - $margin - $tolerance_ps}]

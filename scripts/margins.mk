@@ -90,7 +90,8 @@ MARGINS_FAULT_CASES  := \
     short_reference:endpoint_count \
     garbled_line:unparsed_line \
     missing_report:missing_input \
-    missing_database:missing_input
+    missing_database:missing_input \
+    missing_floorplan:missing_input
 
 stage-margins-faults:
 	@rm -rf $(MARGINS_FAULTS)
@@ -118,6 +119,10 @@ stage-margins-faults:
 	  esac; \
 	  if [ $$name = missing_database ]; then \
 	    command="env FLOW_BLOCK=mossbank_quadrant FLOW_OUTPUT=$$folder MARGINS_STAGE=place MARGINS_INPUT=$$folder/none \
+	      $(OPENROAD) -no_init -threads 1 -exit scripts/stage_margins.tcl"; \
+	  elif [ $$name = missing_floorplan ]; then \
+	    touch $$folder/synth.v; \
+	    command="env FLOW_BLOCK=mossbank_quadrant FLOW_OUTPUT=$$folder MARGINS_STAGE=synth MARGINS_INPUT=$$folder \
 	      $(OPENROAD) -no_init -threads 1 -exit scripts/stage_margins.tcl"; \
 	  else \
 	    command="tclsh scripts/stage_margins.tcl $$folder $(MARGINS_FAULT_STAGES)"; \

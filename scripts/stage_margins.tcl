@@ -259,9 +259,12 @@ set report [setting FLOW_OUTPUT .]/$stage.txt
 file delete -force $report
 
 set database [expr {$stage eq "synth" ? "$input/synth.v" : "$input/$stage.odb"}]
-if {![file exists $database]} {
-    margin_fault missing_input "$database is missing"
-    exit 1
+set floorplan $input/floorplan.odb
+foreach path [expr {$stage eq "synth" ? [list $database $floorplan] : [list $database]}] {
+    if {![file exists $path]} {
+        margin_fault missing_input "$path is missing"
+        exit 1
+    }
 }
 
 source flow/lib/common.tcl
@@ -302,7 +305,8 @@ if {$stage eq "final"} {
 switch $stage {
     synth {
         # The synthesized netlist has no placement, so its nets take the
-        # set-up's wire load model of the level's signal layer range.
+        # set-up's wire load model of the level's signal layer range, and
+        # the nets that the floorplan stretches are given their span below.
         read_physical_views
         read_timing_views $setup(slow)
         read_liberty $setup(wire_load)
@@ -360,6 +364,210 @@ switch $stage {
         set parasitics "extracted, $spef"
         set clocks propagated
     }
+}
+
+# ============================================================================
+# Floorplan spans
+# ============================================================================
+
+# A net between a port, an SRAM or a hardened block and logic near another
+# one crosses the die whatever its fanout. The floorplan fixes those pins
+# before placement, so each standard cell is put at the mean of its
+# neighbours on nets of up to 50 pins with the fixed pins held (a quadratic
+# placement without spreading), and a net whose spanning tree over these
+# positions is longer than its wire load length is given that length.
+if {$stage eq "synth"} {
+    proc box_centre {box unit} {
+        list [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $unit}]
+    }
+
+    # Fixed pins
+    set plan [odb::dbDatabase_create]
+    odb::read_db $plan $floorplan
+    set plan_block [[$plan getChip] getBlock]
+    set plan_unit [expr {double([$plan_block getDbUnitsPerMicron])}]
+    set fixed [dict create]
+    foreach bterm [$plan_block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND} || ![llength [$bterm getBPins]]} continue
+        dict set fixed [$bterm getName] [box_centre [$bterm getBBox] $plan_unit]
+    }
+    foreach instance [$plan_block getInsts] {
+        if {![[$instance getMaster] isBlock]} continue
+        foreach iterm [$instance getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} continue
+            dict set fixed [$instance getName]/[[$iterm getMTerm] getName] [box_centre [$iterm getBBox] $plan_unit]
+        }
+    }
+    lassign [box_centre [$plan_block getDieArea] $plan_unit] centre_x centre_y
+    odb::dbDatabase_destroy $plan
+    if {[dict size $fixed] < 2} {
+        margin_fault missing_input "$floorplan holds [dict size $fixed] placed pins"
+        exit 1
+    }
+
+    # Nets as driver, loads and the cells that they join
+    set span_pins   50
+    set cell_count  0
+    set net_count   0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set driver ""
+        set loads {}
+        set movable {}
+        set fixed_x 0.0
+        set fixed_y 0.0
+        foreach bterm [$net getBTerms] {
+            set name [$bterm getName]
+            if {![dict exists $fixed $name]} continue
+            lassign [dict get $fixed $name] x y
+            set fixed_x [expr {$fixed_x + $x}]
+            set fixed_y [expr {$fixed_y + $y}]
+            set item [list $name fixed $x $y]
+            if {[$bterm getIoType] eq "INPUT"} { set driver $item } else { lappend loads $item }
+        }
+        foreach iterm [$net getITerms] {
+            set instance [$iterm getInst]
+            set name [$instance getName]/[[$iterm getMTerm] getName]
+            if {[[$instance getMaster] isBlock]} {
+                if {![dict exists $fixed $name]} continue
+                lassign [dict get $fixed $name] x y
+                set fixed_x [expr {$fixed_x + $x}]
+                set fixed_y [expr {$fixed_y + $y}]
+                set item [list $name fixed $x $y]
+            } else {
+                if {![info exists cell_index($instance)]} {
+                    set cell_index($instance) $cell_count
+                    set cell_nets($cell_count) {}
+                    incr cell_count
+                }
+                lappend movable $cell_index($instance)
+                set item [list $name cell $cell_index($instance)]
+            }
+            if {[$iterm isOutputSignal]} { set driver $item } else { lappend loads $item }
+        }
+        set size [expr {[llength $loads] + ($driver ne "")}]
+        if {$driver eq "" || ![llength $loads]} continue
+        set net_pins($net_count) [list [$net getName] $driver $loads]
+        if {$size <= $span_pins && [llength $movable]} {
+            set net_fixed($net_count) [list $fixed_x $fixed_y]
+            set net_movable($net_count) $movable
+            set net_size($net_count) $size
+            foreach index $movable { lappend cell_nets($index) $net_count }
+        }
+        incr net_count
+    }
+
+    # Cell positions, damped so that the passes do not oscillate
+    for {set index 0} {$index < $cell_count} {incr index} {
+        set cell_x($index) $centre_x
+        set cell_y($index) $centre_y
+    }
+    set span_passes 100
+    for {set pass 0} {$pass < $span_passes} {incr pass} {
+        foreach net [array names net_movable] {
+            lassign $net_fixed($net) sum_x sum_y
+            foreach index $net_movable($net) {
+                set sum_x [expr {$sum_x + $cell_x($index)}]
+                set sum_y [expr {$sum_y + $cell_y($index)}]
+            }
+            set net_x($net) $sum_x
+            set net_y($net) $sum_y
+        }
+        set moved 0.0
+        for {set index 0} {$index < $cell_count} {incr index} {
+            set nets $cell_nets($index)
+            if {![llength $nets]} continue
+            set mean_x 0.0
+            set mean_y 0.0
+            foreach net $nets {
+                set others [expr {$net_size($net) - 1.0}]
+                set mean_x [expr {$mean_x + ($net_x($net) - $cell_x($index)) / $others}]
+                set mean_y [expr {$mean_y + ($net_y($net) - $cell_y($index)) / $others}]
+            }
+            set x [expr {($cell_x($index) + $mean_x / [llength $nets]) / 2.0}]
+            set y [expr {($cell_y($index) + $mean_y / [llength $nets]) / 2.0}]
+            set moved [expr {max($moved, abs($x - $cell_x($index)) + abs($y - $cell_y($index)))}]
+            set next_x($index) $x
+            set next_y($index) $y
+        }
+        array set cell_x [array get next_x]
+        array set cell_y [array get next_y]
+    }
+
+    # Wire load lengths of the level's signal layer range
+    set channel [open $setup(wire_load)]
+    set text [read $channel]
+    close $channel
+    if {![regexp "wire_load \\(\"$block(signal_layers)\"\\) \\{(\[^\}\]*)\\}" $text -> model]
+            || ![regexp {slope : ([0-9.]+)} $model -> slope]} {
+        margin_fault unparsed_line "$setup(wire_load) has no wire load $block(signal_layers)"
+        exit 1
+    }
+    set lengths {}
+    foreach {match fanout length} [regexp -all -inline {fanout_length \((\d+), ([0-9.]+)\)} $model] {
+        lappend lengths $fanout $length
+    }
+    lassign [lrange $lengths end-1 end] last_fanout last_length
+    lassign $setup(signal_rc,$block(signal_layers)) resistance capacitance
+
+    # Spanning tree of every net that its fanout does not describe
+    set spanned 0
+    set longest 0.0
+    for {set net 0} {$net < $net_count} {incr net} {
+        lassign $net_pins($net) name driver loads
+        set fanout [llength $loads]
+        if {$fanout + 1 > 4 * $span_pins} continue
+        set wire_load [expr {[dict exists $lengths $fanout] ? [dict get $lengths $fanout] \
+            : $last_length + $slope * ($fanout - $last_fanout)}]
+        set points {}
+        foreach item [concat [list $driver] $loads] {
+            if {[lindex $item 1] eq "fixed"} {
+                lappend points [lrange $item 2 3]
+            } else {
+                set index [lindex $item 2]
+                lappend points [list $cell_x($index) $cell_y($index)]
+            }
+        }
+        set distance {}
+        foreach point $points { lappend distance Inf }
+        set distance [lreplace $distance 0 0 0.0]
+        set reached [lrepeat [llength $points] 0]
+        set span 0.0
+        for {set step 0} {$step < [llength $points]} {incr step} {
+            set best -1
+            for {set other 0} {$other < [llength $points]} {incr other} {
+                if {[lindex $reached $other]} continue
+                if {$best < 0 || [lindex $distance $other] < [lindex $distance $best]} { set best $other }
+            }
+            lset reached $best 1
+            set span [expr {$span + [lindex $distance $best]}]
+            lassign [lindex $points $best] bx by
+            for {set other 0} {$other < [llength $points]} {incr other} {
+                if {[lindex $reached $other]} continue
+                lassign [lindex $points $other] ox oy
+                set length [expr {abs($ox - $bx) + abs($oy - $by)}]
+                if {$length < [lindex $distance $other]} { lset distance $other $length }
+            }
+        }
+        if {$span <= $wire_load} continue
+
+        # Lumped wire and pin capacitance at the driver, as the wire load
+        # model's balanced tree has it, and an Elmore delay to each load
+        set pin_load [expr {[sta::Net_pin_capacitance [sta::find_net $name] $setup(slow) max] / [sta::unit_scale capacitance]}]
+        set driver_name [lindex $driver 0]
+        sta::set_pi_model $driver_name [expr {$capacitance * $span + $pin_load}] 0 0
+        lassign [lindex $points 0] dx dy
+        foreach item $loads point [lrange $points 1 end] {
+            lassign $point lx ly
+            set length [expr {abs($lx - $dx) + abs($ly - $dy)}]
+            sta::set_elmore $driver_name [lindex $item 0] \
+                [expr {$resistance * $length * ($capacitance * $length / 2.0 + $pin_load / $fanout)}]
+        }
+        incr spanned
+        set longest [expr {max($longest, $span)}]
+    }
+    set parasitics "wire load model $block(signal_layers), $spanned nets of floorplan span up to [format %.0f $longest] um"
+    puts "stage-margins: $spanned of $net_count nets given their floorplan span, the longest [format %.0f $longest] um, cells moved at most [format %.2f $moved] um in the last pass"
 }
 
 if {abs([sta::unit_scale time] - 1e-12) > 1e-18} {
