@@ -19,12 +19,13 @@ stage margin        extracted setup slack, 200 worst endpoints a level    10 ps
                                                                           optimistic
 ==================  ====================================================  =========
 
-Every figure in this record is from the quadrant of run R09 and the top of
-run R10, extracted at the final stage. Those databases were built with the
-platform's layer values and the earlier margins, before the fit, and were
-timed again here with the fitted set-up. The figures of the closing run will
-replace them. All resistance is in ohm/um, capacitance in fF/um and time in
-ps.
+The figures of sections 1 and 2 are from the quadrant of run R09 and the
+top of run R10, extracted at the final stage. Those databases were built
+with the platform's layer values and the earlier margins, before the fit,
+and were timed again with the fitted set-up. Section 3 gives the figures of
+the rebuild in R17 (quadrant) and R18 (top), on which the stage margins in
+use were fitted. The figures of the closing run will replace them. All
+resistance is in ohm/um, capacitance in fF/um and time in ps.
 
 1. Layer RC
 ===========
@@ -219,21 +220,34 @@ slack.
 -------
 
 For each endpoint the difference is its stage slack less its extracted
-slack. The margin that keeps every endpoint within the limit is the largest
-difference less 10 ps, rounded up to 5 ps. One set-up serves both levels, so
-the larger of the two levels' values is taken, and the global route and
-route stages share the route margin. ``scripts/fit_margins.tcl`` (``make
-fit-margins``) computes it from the stage reports of ``make stage-margins``.
-The maximum is used, not a quantile, because the limit holds at every
-endpoint.
+slack. A stage's margin is the largest difference over the level's 200
+endpoints, rounded up to 5 ps, and the global route and route stages share
+the route margin. ``scripts/fit_margins.tcl`` (``make fit-margins``)
+computes it from the stage reports of ``make stage-margins``, for each
+level and for both together. The maximum is used, not a quantile, because
+the limit holds at every endpoint. The 10 ps that the limit allows is not
+taken off, because the clock tree and route margins are the targets of the
+setup repairs, and a margin 10 ps short of the largest difference would let
+extracted slack land up to 10 ps below zero. It is left as room for the
+spread from one build to the next.
 
-An endpoint is left out of a stage's fit when its extracted worst path holds
-a hold buffer that the stage database does not. Such a buffer is inserted
+Each level sets its own margins in its settings file, since the levels
+differ by up to 165 ps (section 3.2), and one margin for both would be
+needlessly pessimistic at one of them. The generated set-up holds the
+larger of the two levels' values, which a new block takes until it is
+fitted. The R09 and R10 margins of section 2.4 were fitted by the earlier
+rule: one value for both levels, the largest difference less 10 ps, over
+the endpoints kept.
+
+In the R09 and R10 fit, an endpoint was left out of a stage's fit when its
+extracted worst path held a hold buffer that the stage database did not. Such a buffer is inserted
 later, by the clock tree stage's hold repair or by the repair round, and the
 setup slack that it takes is no error of the stage's estimate. The script
-finds these by the instance names on each extracted path. None of the 400
-worst paths passes an SRAM, so no margin figure rests on the SRAMs'
-typical-only timing views.
+finds these by the instance names on each extracted path, and still counts
+them (``held``), but the margins in use are fitted on every endpoint,
+because the judge counts every endpoint. None of the 400 worst paths of
+R09 and R10, nor of R17 and R18, passes an SRAM, so no margin figure rests
+on the SRAMs' typical-only timing views.
 
 2.3 Synthesis estimate
 ----------------------
@@ -278,7 +292,8 @@ synthesis margin stays at 150, and these paths need their cure in the RTL or
 the placement (a replicated ``read_pointer``). At the top, every one of the
 200 endpoints has its extracted path through hold buffers inserted after
 synthesis, so the top's synthesis figures judge the hold repair rather than
-the estimate.
+the estimate. Since R17 and R18, the nets that the floorplan stretches are
+given their span as well (section 3.3).
 
 2.4 Margins
 -----------
@@ -367,9 +382,10 @@ Both levels were rebuilt on the fitted set-up in R17 and R18, with the
 scripted clock trees and the repairs at global route. ``make layer-rc`` and
 ``make stage-margins`` were run on their final databases and sign-off
 parasitics, and their figures are given below. These replace the figures
-of sections 1.5 and 2.5 as the current state. The correlation targets are
-not yet met on every item, and the values were not fitted again on these
-databases.
+of sections 1.5 and 2.5 as the current state. The layer values were not
+fitted again on these databases. The stage margins were (section 3.2), and
+the synthesis stage's estimate was changed (section 3.3). The correlation
+targets are not yet met on every item.
 
 3.1 Layer RC
 ------------
@@ -399,23 +415,106 @@ is 7.8% low. Its cause was not read.
 3.2 Stage margins
 -----------------
 
-The comparison on the 200 worst endpoints of each level is given below, as
-endpoints outside the 10 ps limit and the worst difference (stage slack
-less margin less extracted slack, positive is optimistic).
+The largest differences (stage slack less extracted slack) on the 200
+worst endpoints of each level are given below, with the margin that the
+rule of section 2.2 takes from them and the set-up's value, which is the
+larger of the two levels.
 
-============  ========  ==================  ==================
-Stage         Margin    Quadrant (R17)      Top (R18)
-============  ========  ==================  ==================
-synthesis     150       5, +113.6           193, +420.0
-placement     245       0, -136.7           50, +27.8
-clock tree    130       0, -46.1            0, +4.2
-global route  95        0, -49.9            0, -26.6
-route         95        0, -49.7            0, -26.5
-============  ========  ==================  ==================
+============  ==================  ==================  ========
+Stage         Quadrant (R17)      Top (R18)           Set-up
+              (largest, margin)   (largest, margin)
+============  ==================  ==================  ========
+synthesis     +242.1, 245         +459.8, 460         150
+placement     +108.3, 110         +272.8, 275         275
+clock tree    +83.9, 85           +134.2, 135         135
+global route  +45.1, 50           +68.4, 70           70
+route         +45.3, 50           +68.5, 70           70
+============  ==================  ==================  ========
 
-With the hold repair moved to global route and the smaller repair round,
-the clock tree, global route and route stages now hold the limit at both
-levels, and placement holds it in the quadrant. The margins of those
-stages are pessimistic by 27 to 137 ps at the worst endpoint, so they can
-be fitted again on these databases. Synthesis misses at both levels, and
-placement at the top by 27.8 ps on 50 endpoints.
+The synthesis figures are those of the estimate of section 3.3. Every
+margin but synthesis is taken into the levels' settings. Before the refit,
+both levels used the R09 and R10 margins (placement 245, clock tree 130,
+route 95). The judge's results on R17 and R18 with the earlier margins
+(before) and with the refitted ones and the synthesis estimate of section
+3.3 (now) are given below, as endpoints outside the 10 ps limit and the
+worst difference less margin, positive being optimistic.
+
+============  ================  ================  ================  ================
+Stage         Quadrant before   Quadrant now      Top before        Top now
+============  ================  ================  ================  ================
+synthesis     5, +113.6         5, +92.1          193, +420.0       193, +309.8
+placement     0, -136.7         0, -1.7           50, +27.8         0, -2.2
+clock tree    0, -46.1          0, -1.1           0, +4.2           0, -0.8
+global route  0, -49.9          0, -4.9           0, -26.6          0, -1.6
+route         0, -49.7          0, -4.7           0, -26.5          0, -1.5
+============  ================  ================  ================  ================
+
+Placement, clock tree, global route and route now pass at both levels, on
+the databases that the margins were fitted on. The top's placement misses
+of R18 were the AXI4 read data inputs, whose hold buffers come in after
+placement (section 2.5), and its margin now covers them. The quadrant's
+clock tree and route margins fall by 45 ps, so the closing run will repair
+less and its extracted WNS is expected near +5 ps instead of the +49.9 ps
+of R17, with the repair round's own 10 ps margin on the extracted database
+behind it. The closing run will show whether the margins hold on a
+database they were not fitted on.
+
+3.3 Synthesis estimate
+----------------------
+
+The synthesis stage misses at both levels with every estimate tried. The
+three estimates timed on R17 and R18 at the margin of 150 ps are compared
+below, as endpoints outside the limit, the worst difference less margin,
+and the margin that would pass (largest difference rounded up to 5 ps).
+
+=========================  ============================  ============================
+Synthesis estimate         Quadrant (R17)                Top (R18)
+=========================  ============================  ============================
+no wires                   10, +268.0, margin 420        195, +511.6, margin 665
+fanout wire load model     5, +113.6, margin 265         193, +420.0, margin 570
+wire load and floorplan    5, +92.1, margin 245          193, +309.8, margin 460
+spans (now)
+=========================  ============================  ============================
+
+The third estimate reads the level's floorplan database beside the
+synthesized netlist. Ports, SRAM pins and the quadrants' pins are held at
+their floorplan positions, and each standard cell is put at the mean of its
+neighbours on nets of up to 50 pins, in 100 damped passes. A net whose
+rectilinear spanning tree over these positions is longer than its wire
+load length is given that length at the set-up's signal R and C (7,533 of
+17,614 nets in the quadrant, up to 108 um, and 7,551 of 18,205 at the top,
+up to 467 um). The other nets keep the wire load model.
+
+The quadrant's 5 endpoints are ``read_pointer[0:1]`` and ``count[0:2]`` of
+the link receiver. Their extracted paths start at the delta expanders'
+entry state and end at the link receiver, and the placed cone crosses the
+bank band three times (about 100 um each way, 46, 93 and 107 ps of wire at
+slews up to 320 ps). The capture clock also arrives 58 ps before the launch
+clock. The estimate keeps the whole cone together near the middle of the
+quadrant, since a cell's mean position cannot tell on which side of the
+bank band the placer will put it. A coarse wirelength-driven global
+placement of the synthesized netlist on the floorplan was also tried on
+the quadrant and not kept, because it puts the cone together too, and
+``read_pointer[0]`` came out 32 ps more optimistic than with the wire load
+model and 54 ps more than with the spans.
+
+At the top, 185 of the 200 endpoints are the AXI4 read data registers
+(``u_axi_reader.beat_data``), which take their input straight from the
+port. Their extracted paths each hold one or two hold buffers (HB4xp67,
+about 95 ps each at SS), inserted by the hold repair at global route once
+the tree has set the registers' clock arrival, and their clock arrives
+about 60 ps before the port budget's reference. Neither is visible to a
+timing with ideal clocks and no hold repair. The worst endpoints are
+``held_record`` bits of the link transmitters. On the worst of them the
+extracted path holds two hold buffers, its capture clock arrives 85 ps
+before the launch clock, and one net runs 270 um west across the die
+(x = 391 to 116 um) through three placement buffers. The spans find part
+of that net (+420.0 to +309.8).
+
+The margin that would pass, 245 ps in the quadrant and 460 ps at the top,
+would set ABC's delay target to 725 and 510 ps for every path, to cover 5
+and about 190 endpoints, whose cure lies in the stages after synthesis. The
+synthesis margin stays at 150 ps, and the synthesis stage remains a listed
+miss after three attempts (no wires with a flat margin, the fitted fanout
+wire load model, and the floorplan spans).
+

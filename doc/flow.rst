@@ -184,23 +184,38 @@ timed.
 -----------------
 
 Each stage closes setup against the period less the uncertainty and its
-margin. The margins are fitted to the extracted setup slack of the 200 worst
-endpoints of each level (``make fit-margins``), as derived in the
-Mossbank-CCU Correlation Record, section 2.
+margin. A margin is the largest amount by which the stage's setup slack
+exceeded the extracted slack over the 200 worst endpoints of the level,
+rounded up to 5 ps (``make fit-margins``), as derived in the Mossbank-CCU
+Correlation Record, sections 2.2 and 3.2. The 10 ps that the
+specification allows is not taken off, because the clock tree and route
+margins are repair targets, and sign-off slack would otherwise land up to
+10 ps below zero. The levels differ by up to 165 ps, so each level sets its
+own margins in its settings file. The generated set-up holds the larger of
+the two, which a new block takes until it is fitted. The margins of R17
+(quadrant) and R18 (top) are listed below.
 
-============  ==========  ================================================
-Stage         Margin      Use
-============  ==========  ================================================
-synthesis     150         ABC delay target 1000 - 30 - 150 = 820 ps
-placement     245         reported against the placed WNS
-clock tree    130         repair after the tree
-route         95          repair after global route and in ECOs
-hold          20          hold repair at FF and SS
-============  ==========  ================================================
+============  ========  ========  ========  ================================================
+Stage         Quadrant  Top       Set-up    Use
+============  ========  ========  ========  ================================================
+synthesis     150       150       150       ABC delay target 1000 - 30 - 150 = 820 ps
+placement     110       275       275       reported against the placed WNS
+clock tree    85        135       135       setup repair after the tree
+route         50        70        70        setup repair on global routes (twice)
+hold          20        20        20        hold repair at FF and SS
+============  ========  ========  ========  ================================================
 
-The synthesis margin is not fitted. The fit asks for 420 ps because of a
-dozen paths that no estimate before placement sees, and that would set the
-ABC target to 550 ps for every path. The hold margin is not correlated.
+The placement margin only labels the placed timing report, so its value
+changes no cell. The clock tree and route margins set how far the repairs
+go. Against R17 and R18 they repair 45 ps less in the quadrant, and at the
+top 5 ps more after the tree and 25 ps less on the global routes. The
+repair round keeps its own 10 ps margin on the extracted database.
+
+The synthesis margin is not fitted. The fit asks for 245 ps in the
+quadrant and 460 ps at the top because of a few paths that no estimate
+before placement sees (the correlation record, section 3.3), and a margin
+that large would set ABC's target for every path. The hold margin is not
+correlated.
 
 3. Synthesis
 ============
@@ -894,26 +909,37 @@ of worst setup slack. Each stage database is then timed at these endpoints
 as its own flow script times it, and the stage slack less the stage margin
 is compared with the extracted slack. A stage passes when no endpoint is
 more than 10 ps optimistic and every endpoint is found and constrained in
-the stage database. The stages are timed as listed below.
+the stage database. The stages are timed as listed below, with the margins
+of the quadrant and the top.
 
-============  ====================  ===========================  ======  ===========
-Stage         Database              Parasitics                   Clocks  Margin (ps)
-============  ====================  ===========================  ======  ===========
-synthesis     ``synth.v``           wire load model              ideal   150
-placement     ``place.odb``         placement estimate           ideal   245
-clock tree    ``cts.odb``           placement estimate           tree    130
-global route  ``global_route.odb``  global route estimate        tree    95
-route         ``route.odb``         global route, stored guides  tree    95
-============  ====================  ===========================  ======  ===========
+============  =====================================  ===========================  ======  =================
+Stage         Database                               Parasitics                   Clocks  Margin (ps)
+============  =====================================  ===========================  ======  =================
+synthesis     ``synth.v``, ``floorplan.odb``         wire load model and spans    ideal   150, 150
+placement     ``place.odb``                          placement estimate           ideal   110, 275
+clock tree    ``cts.odb``                            placement estimate           tree    85, 135
+global route  ``global_route.odb``                   global route estimate        tree    50, 70
+route         ``route.odb``                          global route, stored guides  tree    50, 70
+============  =====================================  ===========================  ======  =================
+
+At synthesis, each standard cell of the synthesized netlist is put at the
+mean of its neighbours on nets of up to 50 pins, with the ports, SRAM pins
+and hardened-block pins held where the floorplan database places them (a
+quadratic placement without spreading, 100 damped passes). A net
+whose rectilinear spanning tree over these positions is longer than its
+wire load length gets that length, as lumped wire and pin capacitance at
+the driver with an Elmore delay to each load, at the set-up's signal R and
+C. The other nets keep the wire load model.
 
 The synthesis and placement stages are timed before the clock tree, so they
 cannot see its insertion delay or the early SRAM clock, and large
 differences are expected there. They are judged all the same. The synthesis
 margin is applied in the flow through ABC's delay target, and OpenSTA on the
 unplaced netlist, with the set-up's wire load model of the level's signal
-layer range, only stands in for that model. The comparison leaves out
+layer range and the floorplan spans, only stands in for that model. The comparison leaves out
 hold, the TT and FF corners, the shift mode, the endpoints outside the 200
-and the repair round. Both levels take about 2 minutes.
+and the repair round. Both levels take about 2 minutes at four sessions of
+one thread.
 
 14.4 Flat timing
 ----------------
