@@ -496,8 +496,8 @@ append text "set setup(slvt_limit)   0.25\n\n"
 # the clock tree and route margins are repair targets, and a margin 10 ps
 # short would let sign-off slack land 10 ps below zero. These values hold
 # at both levels. Each level's own fit is set in its setup.tcl. The
-# synthesis margin stays at 150, because the fit asks for 265 in the
-# quadrant and 570 at the top, which would set ABC's delay target for every
+# synthesis margin stays at 150, because the fit asks for 245 in the
+# quadrant and 460 at the top, which would set ABC's delay target for every
 # path by a few paths that no estimate before placement sees.
 append text "# Setup margins by stage, ps\n"
 append text "set setup(margin,synthesis)  150\n"
