@@ -405,10 +405,13 @@ if {$stage eq "synth"} {
         exit 1
     }
 
-    # Nets as driver, loads and the cells that they join
+    # Nets as driver, loads and the cells that they join. A port or a
+    # macro pin without a place in the floorplan means that the two
+    # databases do not belong together.
     set span_pins   50
     set cell_count  0
     set net_count   0
+    set unplaced    {}
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] in {POWER GROUND}} continue
         set driver ""
@@ -418,7 +421,10 @@ if {$stage eq "synth"} {
         set fixed_y 0.0
         foreach bterm [$net getBTerms] {
             set name [$bterm getName]
-            if {![dict exists $fixed $name]} continue
+            if {![dict exists $fixed $name]} {
+                lappend unplaced $name
+                continue
+            }
             lassign [dict get $fixed $name] x y
             set fixed_x [expr {$fixed_x + $x}]
             set fixed_y [expr {$fixed_y + $y}]
@@ -429,7 +435,10 @@ if {$stage eq "synth"} {
             set instance [$iterm getInst]
             set name [$instance getName]/[[$iterm getMTerm] getName]
             if {[[$instance getMaster] isBlock]} {
-                if {![dict exists $fixed $name]} continue
+                if {![dict exists $fixed $name]} {
+                    lappend unplaced $name
+                    continue
+                }
                 lassign [dict get $fixed $name] x y
                 set fixed_x [expr {$fixed_x + $x}]
                 set fixed_y [expr {$fixed_y + $y}]
@@ -455,6 +464,11 @@ if {$stage eq "synth"} {
             foreach index $movable { lappend cell_nets($index) $net_count }
         }
         incr net_count
+    }
+
+    if {[llength $unplaced]} {
+        margin_fault missing_input "$floorplan places no pin for [llength $unplaced] pins of $database, first [lindex $unplaced 0]"
+        exit 1
     }
 
     # Cell positions, damped so that the passes do not oscillate
