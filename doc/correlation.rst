@@ -240,9 +240,9 @@ rule: one value for both levels, the largest difference less 10 ps, over
 the endpoints kept.
 
 In the R09 and R10 fit, an endpoint was left out of a stage's fit when its
-extracted worst path held a hold buffer that the stage database did not. Such a buffer is inserted
-later, by the clock tree stage's hold repair or by the repair round, and the
-setup slack that it takes is no error of the stage's estimate. The script
+extracted worst path held a hold buffer that the stage database did not.
+Such a buffer is inserted later, by a hold repair or by the repair round,
+and the setup slack that it takes is no error of the stage's estimate. The script
 finds these by the instance names on each extracted path, and still counts
 them (``held``), but the margins in use are fitted on every endpoint,
 because the judge counts every endpoint. None of the 400 worst paths of
