@@ -492,10 +492,12 @@ append text "set setup(slvt_limit)   0.25\n\n"
 # Each margin is the largest amount by which the stage's setup slack
 # exceeded extracted slack over the 200 worst extracted endpoints of the
 # quadrant (run R17) and the top (run R18), rounded up to 5 ps (make
-# fit-margins). The 10 ps that the judge allows is not taken off, because
-# the clock tree and route margins are repair targets, and a margin 10 ps
-# short would let sign-off slack land 10 ps below zero. These values hold
-# at both levels. Each level's own fit is set in its setup.tcl. The
+# fit-margins), or the earlier value fitted on R09 and R10 where that is
+# larger. The R17 and R18 fit asks for 110 and 275 ps at placement, 85 and
+# 135 after the clock tree and 50 and 70 at route. A margin is not eased
+# while the block closes, so route keeps 95, which the judge accepts as
+# pessimistic at both levels. The 10 ps that the judge allows is not taken
+# off, because the clock tree and route margins are repair targets. The
 # synthesis margin stays at 150, because the fit asks for 245 in the
 # quadrant and 460 at the top, which would set ABC's delay target for every
 # path by a few paths that no estimate before placement sees.
@@ -503,7 +505,7 @@ append text "# Setup margins by stage, ps\n"
 append text "set setup(margin,synthesis)  150\n"
 append text "set setup(margin,placement)  275\n"
 append text "set setup(margin,clock)      135\n"
-append text "set setup(margin,route)      70\n"
+append text "set setup(margin,route)      95\n"
 append text "set setup(margin,hold)       20\n\n"
 
 append text "# Wire estimates\n"

@@ -9,11 +9,6 @@ set block(period)             1000
 set block(setup_uncertainty)  30
 set block(output_load)        4
 
-# Setup margins of this level, fitted on R18 (make fit-margins)
-set setup(margin,placement)   275
-set setup(margin,clock)       135
-set setup(margin,route)       70
-
 # ============================================================================
 # Synthesis
 # ============================================================================
