@@ -154,7 +154,7 @@ $(TOP)/place.odb: $(TOP)/place.stamp $(TOP)/floorplan.odb
 # Chains are stitched by location on the placed database. The top lists the
 # quadrant's chains in its own report, so it waits for the quadrant's.
 $(TOP)/scan.odb: $(QUADRANT)/scan.odb
-build/%/scan.stamp: flow/lib/scan_chains.tcl flow-force
+build/%/scan.stamp: flow/lib/scan_chains.tcl flow/%/setup.tcl flow-force
 	$(content_stamp)
 
 build/%/scan.odb: build/%/scan.stamp build/%/place.odb
@@ -312,7 +312,7 @@ $(CI_TOP)/place.odb: $(TOP)/place.stamp $(CI_TOP)/floorplan.odb
 	$(call run_logged,$(CI_TOP),place,env $(flow_environment) FLOW_BLOCK=mossbank \
 	  FLOW_OUTPUT=$(CI_TOP) $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/lib/place.tcl)
 
-$(CI_TOP)/scan.odb: $(CI_TOP)/place.odb $(CI_QUADRANT)/scan.odb flow/lib/scan_chains.tcl
+$(CI_TOP)/scan.odb: $(CI_TOP)/place.odb $(CI_QUADRANT)/scan.odb flow/lib/scan_chains.tcl flow/mossbank/setup.tcl
 	$(call run_logged,$(CI_TOP),scan,env $(flow_environment) FLOW_BLOCK=mossbank FLOW_OUTPUT=$(CI_TOP) \
 	  FLOW_SCAN_INPUT=$(CI_TOP)/place.odb FLOW_SCAN_OUTPUT=$@ \
 	  $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/lib/scan_chains.tcl)

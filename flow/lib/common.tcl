@@ -156,7 +156,7 @@ proc hold_macro_clocks {master} {
 # further up by levels, so it hangs on the register tree of the same clock
 # and the same gate without slowing that leaf. Hung higher, the SRAM sees
 # the clock ahead of the flops that write it, which pays for its 50 ps of
-# input hold time without hold buffers in the pair channels.
+# input hold time without hold buffers in the channels beside it.
 proc return_macro_clocks {held {levels 0}} {
     set chip_block [ord::get_db_block]
     foreach entry $held {
@@ -207,7 +207,7 @@ proc net_driver_instance {net} {
 # of each gate, one a pass, until the mean arrival of its registers is
 # within half a buffer of the mean of the registers that no gate drives.
 proc balance_gated_branches {buffer step {passes 10}} {
-    global setup
+    global setup block
     set dbu [[ord::get_db_block] getDefUnits]
     set gates {}
     foreach instance [[ord::get_db_block] getInsts] {
@@ -217,7 +217,7 @@ proc balance_gated_branches {buffer step {passes 10}} {
     for {set pass 0} {$pass < $passes} {incr pass} {
         estimate_parasitics -placement
         set arrival [dict create]
-        dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+        dict for {pin corners} [dict get [::clock_arrival::latencies] $block(clock)] {
             dict set arrival [get_full_name $pin] [dict get $corners $setup(slow)]
         }
         set gated [dict create]
@@ -378,14 +378,16 @@ proc hold_figures {} {
         hold_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]]
 }
 
-# Insertion delay and skew of clk at every corner, over the register and
-# SRAM clock pins, each pin at the middle of its early and late arrival
+# Insertion delay and skew of block(clock) at every corner, over the
+# register and SRAM clock pins, each pin at the middle of its early and late
+# arrival
 proc clock_figures {} {
+    global block
     set figures {}
     set latencies [::clock_arrival::latencies]
-    if {![dict exists $latencies clk]} { return {} }
+    if {![dict exists $latencies $block(clock)]} { return {} }
     set times {}
-    dict for {pin corners} [dict get $latencies clk] {
+    dict for {pin corners} [dict get $latencies $block(clock)] {
         dict for {corner time} $corners { dict lappend times $corner $time }
     }
     dict for {corner values} $times {

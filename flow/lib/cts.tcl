@@ -41,14 +41,14 @@ repair_design
 repair_timing -setup -setup_margin $setup(margin,clock) -repair_tns 100
 
 # Hold buffers may not cost setup slack. Allowed to, they went into setup
-# paths of the top's record decoder (-159 ps after the tree).
+# paths of the upper level (-159 ps after the tree).
 unset_dont_use $setup(hold_cells)
 repair_timing -hold -hold_margin $setup(margin,hold) -max_buffer_percent 40
 set_dont_use $setup(hold_cells)
 
 # Repair puts the buffers of a long net on the straight line between its
-# ends, which at the top crosses the quadrant row, so the legalizer searches
-# wider than its default.
+# ends, which at an upper level may cross a row of hardened blocks, so the
+# legalizer searches wider than its default.
 detailed_placement -max_displacement {200 100}
 check_placement -verbose
 estimate_parasitics -placement
@@ -64,7 +64,7 @@ set figures [instance_figures]
 lappend figures {*}[timing_figures $setup(slow)]
 lappend figures {*}[hold_figures]
 lappend figures {*}[clock_figures]
-lappend figures {*}[clock_tree_figures clk]
+lappend figures {*}[clock_tree_figures $block(clock)]
 lappend figures slvt_share_pct [slvt_share]
 record_figures cts $figures
 save_stage cts

@@ -47,7 +47,7 @@ lappend figures {*}[timing_figures $setup(slow)] {*}[hold_figures] {*}[clock_fig
 
 # Spread over the registers alone, the SRAMs and hardened blocks left out
 set times {}
-dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $block(clock)] {
     lappend times [dict get $corners $setup(slow)]
 }
 lappend figures register_skew_ps_$setup(slow) \

@@ -48,8 +48,8 @@ check_macros
 # Taps and power grid
 # ============================================================================
 
-# Rows narrower than the default minimum would get no taps, and the pair
-# channels beside the SRAMs are such rows, so the minimum is one tap wide.
+# Rows narrower than the default minimum would get no taps, and narrow
+# channels beside the macros are such rows, so the minimum is one tap wide.
 tapcell -distance 25 -tapcell_master $setup(tap_cell) -endcap_master $setup(tap_cell) \
     -halo_width_x $block(macro_halo) -halo_width_y $block(macro_halo) \
     -row_min_width 0.2

@@ -18,10 +18,10 @@ set dbu [$chip_block getDefUnits]
 # Clock domains
 # ============================================================================
 
-# Each clock port is followed through buffers, inverters and clock gates to
-# the flop clock pins.
+# Each clock port of block(scan_clocks) is followed through buffers,
+# inverters and clock gates to the flop clock pins.
 set scan_domain [dict create]
-foreach clock {clk ring_clk} {
+foreach clock $block(scan_clocks) {
     set nets [list [[$chip_block findBTerm $clock] getNet]]
     set seen [dict create]
     while {[llength $nets]} {
@@ -51,28 +51,26 @@ foreach clock {clk ring_clk} {
 
 # A synchronizer's first stage may go metastable, so it stays off the
 # chains even if it is a scan flop, and keeps its SI tied low.
-set members [dict create clk {} ring_clk {}]
+set members [dict create]
+foreach clock $block(scan_clocks) { dict set members $clock {} }
 foreach instance [$chip_block getInsts] {
     if {![string match SDFH* [[$instance getMaster] getName]]} continue
     if {[string match *first_stage* [$instance getName]]} continue
     if {![dict exists $scan_domain $instance]} {
-        error "scan: [$instance getName] is on neither clk nor ring_clk"
+        error "scan: [$instance getName] is on none of the scan clocks ($block(scan_clocks))"
     }
     dict lappend members [dict get $scan_domain $instance] $instance
 }
 
-# The top's chains 0 to 7 pass through the quadrants in the netlist.
-if {$::env(FLOW_BLOCK) eq "mossbank"} {
-    set chains {8 clk 9 ring_clk}
-} else {
-    set chains {0 clk 1 ring_clk}
-}
+# Chains stitched here, as pairs of port index and clock. Lower indices
+# may pass through hardened blocks in the netlist.
+set chains $block(scan_chains)
 
 # Column order: columns of block(scan_column) from one side to the other,
 # south to north and back in turn. Row order sent a chain east and west
-# across the bank band in every row, on layers that the SRAMs block, so the
-# links had to detour round the banks and crowded the channel mouths. The
-# columns run towards scan_out, and the last one ends at its edge.
+# across a macro band in every row, on layers that the macros block, so the
+# chain wires had to detour round the macros and crowded the channel mouths.
+# The columns run towards scan_out, and the last one ends at its edge.
 proc column_order {flops column end_x end_y} {
     set core [[ord::get_db_block] getCoreArea]
     set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
@@ -238,28 +236,33 @@ if {$tie_net ne "NULL" && $tie_net ne ""} {
 # Chain report
 # ============================================================================
 
-# The top's quadrant chains are listed from the quadrant's own report.
-set quadrant_lengths [dict create]
-if {$::env(FLOW_BLOCK) eq "mossbank"} {
-    set quadrant_report [file dirname $output]/mossbank_quadrant/reports/scan_chains.txt
-    if {![file exists $quadrant_report]} { error "scan: $quadrant_report is missing" }
-    set channel [open $quadrant_report]
+# Chains through the hardened instances of block(scan_through) are listed
+# from each block's own report, numbered from 0 in instance order.
+set through {}
+set chain 0
+foreach name $block(scan_through) {
+    set instance [$chip_block findInst $name]
+    if {$instance eq "NULL" || $instance eq ""} { error "scan: no instance $name" }
+    set master [[$instance getMaster] getName]
+    set hard_report [file dirname $output]/$master/reports/scan_chains.txt
+    if {![file exists $hard_report]} { error "scan: $hard_report is missing" }
+    set channel [open $hard_report]
+    set hard_chains {}
     foreach line [split [read $channel] "\n"] {
-        if {[regexp {^([01])\s+(\S+)\s+(\d+)\s+(\S+)} $line -> port clock length polarity]} {
-            dict set quadrant_lengths $port [list $clock $length $polarity]
+        if {[regexp {^(\d+)\s+(\S+)\s+(\d+)\s+(\S+)} $line -> port clock length polarity]} {
+            lappend hard_chains [list $port $clock $length $polarity]
         }
     }
     close $channel
-    set through {}
-    for {set chain 0} {$chain < 8} {incr chain} {
-        set port [expr {$chain % 2}]
-        if {![dict exists $quadrant_lengths $port]} { error "scan: $quadrant_report lists no chain $port" }
-        lassign [dict get $quadrant_lengths $port] clock length polarity
+    if {![llength $hard_chains]} { error "scan: $hard_report lists no chain" }
+    foreach entry $hard_chains {
+        lassign $entry port clock length polarity
         lappend through [format "%-6s %-9s %7d  %-9s %s  %s" $chain $clock $length $polarity \
-            "u_quadrant[expr {$chain / 2}]/scan_in\[$port\]" "u_quadrant[expr {$chain / 2}]/scan_out\[$port\]"]
+            "$name/scan_in\[$port\]" "$name/scan_out\[$port\]"]
+        incr chain
     }
-    set report_lines [concat $through $report_lines]
 }
+set report_lines [concat $through $report_lines]
 
 file mkdir $output/reports
 set channel [open $output/reports/scan_chains.txt w]

@@ -6,6 +6,7 @@ set block(name)               mossbank
 set block(sdc,func)           constraints/mossbank_func.sdc
 set block(sdc,shift)          constraints/mossbank_shift.sdc
 set block(period)             1000
+set block(clock)              clk
 set block(setup_uncertainty)  30
 set block(output_load)        4
 
@@ -20,6 +21,12 @@ set block(black_boxes)        {mossbank_quadrant}
 # ============================================================================
 
 set block(scan_enable)        scan_en
+set block(scan_clocks)        {clk ring_clk}
+# Stitched chains, as pairs of scan port index and clock
+set block(scan_chains)        {8 clk 9 ring_clk}
+# Chains 0 to 7 pass through the quadrants in the netlist, two in each and
+# numbered in this order.
+set block(scan_through)       {u_quadrant0 u_quadrant1 u_quadrant2 u_quadrant3}
 # Flops kept off the chains, by source module and name: the first stage of
 # each synchronizer, and both stages of the reset synchronizers, whose flops
 # have an asynchronous clear and no scan twin

@@ -6,6 +6,7 @@ set block(name)               mossbank_quadrant
 set block(sdc,func)           constraints/mossbank_quadrant_func.sdc
 set block(sdc,shift)          constraints/mossbank_quadrant_shift.sdc
 set block(period)             1000
+set block(clock)              clk
 set block(setup_uncertainty)  30
 set block(output_load)        4
 
@@ -20,6 +21,10 @@ set block(black_boxes)        {}
 # ============================================================================
 
 set block(scan_enable)        scan_en
+set block(scan_clocks)        {clk ring_clk}
+# Stitched chains, as pairs of scan port index and clock
+set block(scan_chains)        {0 clk 1 ring_clk}
+set block(scan_through)       {}
 # Flops kept off the chains, by source module and name: the first stage of
 # each synchronizer, and both stages of the reset synchronizers, whose flops
 # have an asynchronous clear and no scan twin
