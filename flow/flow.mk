@@ -60,11 +60,19 @@ flow_environment = FLOW_SETUP=$(SETUP) FLOW_THREADS=$(FLOW_THREADS)
 
 setup: $(SETUP)
 
+# Kit macros of both levels, as their settings list them, quadrant first
+SETUP_MACROS := $(shell sed -n 's/^set block(macro_masters) *{\(.*\)}.*/\1/p' \
+                  flow/mossbank_quadrant/setup.tcl flow/mossbank/setup.tcl)
+
+# The macro list is hashed with the script, so that other settings of the
+# levels leave the set-up alone.
 $(SETUP_DIR)/inputs.stamp: flow/lib/make_setup.tcl flow-force
-	$(content_stamp)
+	@mkdir -p $(dir $@)
+	@{ sha256sum flow/lib/make_setup.tcl; echo "$(SETUP_MACROS)"; } | sha256sum | cut -d' ' -f1 > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
 $(SETUP): $(SETUP_DIR)/inputs.stamp
-	$(call run_logged,$(SETUP_DIR),setup,tclsh flow/lib/make_setup.tcl $(SETUP_DIR))
+	$(call run_logged,$(SETUP_DIR),setup,tclsh flow/lib/make_setup.tcl $(SETUP_DIR) $(SETUP_MACROS))
 
 # ============================================================================
 # Quadrant

@@ -21,13 +21,17 @@ setup_text = open(setup).read()
 platform = setup_value(setup_text, "platform")[0]
 lefs = setup_value(setup_text, "tech_lef") + setup_value(setup_text, "cell_lefs")
 cell_gds = setup_value(setup_text, "gds")
-for macro in setup_value(setup_text, "macros"):
+macros = setup_value(setup_text, "macros")
+for macro in macros:
     lefs += setup_value(setup_text, "lef," + macro)
 
-# A hardened block brings its own LEF and GDS.
-blocks = []
-if level == "mossbank":
-    blocks = ["mossbank_quadrant"]
+# A hardened block, as the level's settings list it, brings its own LEF and
+# GDS.
+block_text = open("flow/%s/setup.tcl" % level).read()
+match = re.search(r"set block\(hard_blocks\)\s+(\{[^}]*\}|\S+)", block_text)
+if not match:
+    sys.exit("stream: flow/%s/setup.tcl has no hard_blocks" % level)
+blocks = match.group(1).strip("{}").split()
 for block in blocks:
     lefs.append("build/%s/views/%s.lef" % (block, block))
     cell_gds.append("build/%s/final.gds" % block)
@@ -63,7 +67,7 @@ result.dbu = layout.dbu
 result.create_cell(level).copy_tree(top)
 # The kit's SRAM macros come as LEF only and stay empty.
 empty = [cell.name for cell in result.each_cell()
-         if cell.is_empty() and not cell.name.startswith("fakeram")]
+         if cell.is_empty() and cell.name not in macros]
 if empty:
     sys.exit("stream: no layout for %s" % ", ".join(sorted(empty)))
 for cell in result.each_cell():
