@@ -1,16 +1,17 @@
 # ============================================================================
-# case.tcl  One fault input applied to the quadrant floorplan
+# case.tcl  One fault input applied to a level's floorplan
 # ============================================================================
 
 source flow/lib/common.tcl
 
-# The index-th context bank counted from the west
-proc bank_from_west {index} {
-    set banks {}
-    foreach instance [instances_of fakeram_256x128] {
-        lappend banks [list [[$instance getBBox] xMin] $instance]
+# The index-th macro of the level's first macro master, counted from the west
+proc macro_from_west {index} {
+    global block
+    set macros {}
+    foreach instance [instances_of [lindex $block(macro_masters) 0]] {
+        lappend macros [list [[$instance getBBox] xMin] $instance]
     }
-    return [lindex [lsort -integer -index 0 $banks] $index 1]
+    return [lindex [lsort -integer -index 0 $macros] $index 1]
 }
 
 set case $::env(FLOW_CASE)

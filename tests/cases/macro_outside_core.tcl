@@ -3,7 +3,7 @@
 # ============================================================================
 
 set check macros
-set bank [bank_from_west 3]
+set bank [macro_from_west 3]
 set box [$bank getBBox]
 $bank setPlacementStatus PLACED
 $bank setLocation [expr {[$box xMin] + 5400}] [$box yMin]

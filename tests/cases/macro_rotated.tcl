@@ -3,7 +3,7 @@
 # ============================================================================
 
 set check macros
-set bank [bank_from_west 1]
+set bank [macro_from_west 1]
 set box [$bank getBBox]
 $bank setPlacementStatus PLACED
 $bank setOrient R180

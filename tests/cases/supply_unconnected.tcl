@@ -3,7 +3,7 @@
 # ============================================================================
 
 set check supplies
-set bank [bank_from_west 0]
+set bank [macro_from_west 0]
 set box [$bank getBBox]
 set removed 0
 foreach net {VDD VSS} {
