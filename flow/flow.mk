@@ -331,7 +331,7 @@ $(CI_TOP)/scan.odb: $(CI_TOP)/place.odb $(CI_QUADRANT)/scan.odb flow/lib/scan_ch
 
 # Sizes of both levels from the two syntheses, for the setup files
 flow-outline: $(QUADRANT)/synth.v $(TOP)/synth.v
-	tclsh flow/lib/outline.tcl $(QUADRANT)/reports/synth_stat.txt $(TOP)/reports/synth_stat.txt
+	tclsh flow/mossbank/outline.tcl $(QUADRANT)/reports/synth_stat.txt $(TOP)/reports/synth_stat.txt
 
 # ============================================================================
 # Failure demonstrations

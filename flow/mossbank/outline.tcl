@@ -2,7 +2,7 @@
 # outline.tcl  Outline of both levels from the synthesized areas
 # ============================================================================
 #
-# Usage: tclsh flow/lib/outline.tcl QUADRANT_STAT TOP_STAT
+# Usage: tclsh flow/mossbank/outline.tcl QUADRANT_STAT TOP_STAT
 # Prints the sizes that flow/mossbank_quadrant/setup.tcl and
 # flow/mossbank/setup.tcl hold.
 
