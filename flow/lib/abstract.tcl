@@ -18,8 +18,9 @@ file mkdir $views
 read_db $output/$stage.odb
 
 # The timing model writes every bus bit as a pin of its own, with escaped
-# brackets, so that the top's netlist, which connects whole buses, would not
-# link. The bits are gathered into bus groups with a type for each width.
+# brackets, so that the parent level's netlist, which connects whole buses,
+# would not link. The bits are gathered into bus groups with a type for each
+# width.
 proc group_buses {path} {
     set channel [open $path]
     set lines [split [read $channel] "\n"]
@@ -103,8 +104,8 @@ proc group_buses {path} {
     close $channel
 }
 
-# The LEF writer escapes the brackets of bus bits too, which the top then
-# matches to no Liberty bus bit, so the escapes are taken out.
+# The LEF writer escapes the brackets of bus bits too, which the parent
+# level then matches to no Liberty bus bit, so the escapes are taken out.
 proc unescape_buses {path} {
     set channel [open $path]
     set text [read $channel]

@@ -304,7 +304,7 @@ if {[llength $layer_rows] != 7 || [llength $via_rows] != 8 || ![info exists sign
     fail "$rc_source did not give M1 to M7, V1 to V8 and the signal wire"
 }
 
-# M8 and M9 carry only the top's power mesh. The platform gives them no
+# M8 and M9 carry only the power mesh. The platform gives them no
 # resistance, which stops the grid analysis, so the extraction rules' sheet
 # values are used and the capacitance of M7 is repeated.
 set m7_capacitance [lindex [lindex $layer_rows 6] 2]
