@@ -42,7 +42,6 @@ File                                   Contents
 ``flow/lib/abstract.tcl``              LEF and Liberty views of a routed or
                                        placed level
 ``flow/lib/picture.py``                layout picture of a GDS
-``flow/lib/outline.tcl``               outline of both levels from synthesis
 ``flow/lib/common.tcl``                views, constraints, estimates, clock
                                        helpers, records
 ``flow/lib/checks.tcl``                checks that stop a stage
@@ -52,6 +51,7 @@ File                                   Contents
 ``flow/<level>/power.tcl``             power grid
 ``flow/<level>/clock.tcl``             clock tree of the level
 ``flow/<level>/eco.tcl``               the level's repairs in that round
+``flow/mossbank/outline.tcl``          outline of both levels from synthesis
 ``constraints/<level>_<mode>.sdc``     constraints, modes ``func`` and ``shift``
 ``tests/cases/*``                      fault inputs of the flow's checks
 =====================================  =========================================
@@ -512,7 +512,8 @@ blocked over the SRAMs, so each of those links had to go round the banks,
 and three of them were left across the banks with 220 of overflow and 102
 M4 shorts (R05). In columns the chain crosses the bank band only on the
 vertical layers, and global routing of the quadrant ends without overflow
-(R08). The quadrant has
+(R08). The chains of a level and their clocks are its settings of
+section 15.1. The quadrant has
 chain 0 on ``clk`` and chain 1 on ``ring_clk``. The top stitches its own
 chains 8 (``clk``) and 9 (``ring_clk``), and chains 0 to 7 pass through the
 quadrants, chain 2q and 2q + 1 through quadrant q. A chain that holds an odd
@@ -715,7 +716,8 @@ quadrant's LEF and SS Liberty are also written from its placed database
 The flow stops on each fault listed below, and prints it on a line that starts
 with ``FLOW-CHECK``. ``make flow-checks`` applies each fault input of
 ``tests/cases`` to the quadrant's floorplan and requires its check to fail
-with the message named.
+with the message named. The macro cases move instances of the level's first
+macro master, counted from the west.
 
 =======================  ===================================  ===========================
 Check                    Fault                                Fault input
@@ -945,3 +947,104 @@ unannotated driver or an unclocked register fails the session.
 ``make flat-timing`` writes ``build/flat/summary.txt``. A session takes about
 1.5 minutes and 2.5 GB. ``make flat-timing-faults`` requires four bad inputs
 to fail on their own items.
+
+15. Block interface
+===================
+
+The library in ``flow/lib`` names no unit, net, instance, clock, macro or
+size of a block. Every value of a level is held in its own folder
+``flow/<level>/``, in its constraints and in the make targets that name it.
+A new block supplies the files listed below for each of its levels.
+
+======================================  ==========================================
+File                                    Content
+======================================  ==========================================
+``flow/<level>/setup.tcl``              the ``block()`` settings of section 15.1
+``flow/<level>/floorplan.tcl``          macro placement, pins and keep-outs,
+                                        sourced after the scan swap
+``flow/<level>/power.tcl``              power grid, sourced after the taps
+``flow/<level>/clock.tcl``              clock tree, sourced by the clock tree
+                                        stage before its repair
+``flow/<level>/eco.tcl``                the level's repairs in the repair round
+``constraints/<level>_func.sdc``,       constraints of each mode, named by
+``constraints/<level>_shift.sdc``       ``block(sdc,func)`` and
+                                        ``block(sdc,shift)``
+``designs/<level>.json``                RTL sources of the level
+``signoff/<level>.toml``                sign-off configuration, with its locked
+                                        limits beside it
+``flow/flow.mk``                        the level's stage targets and the macro
+                                        list given to the set-up
+``tests/cases/*``                       fault inputs of section 13.1
+======================================  ==========================================
+
+The set-up is generated once for all levels. ``flow/flow.mk`` gathers the
+``block(macro_masters)`` of every level and hands them to
+``flow/lib/make_setup.tcl``, which adds their kit views. A level that holds
+a hardened block finds that block's views and scan report in the block's
+own build folder beside it.
+
+15.1 Settings
+-------------
+
+The keys of ``block()`` that the library reads are listed below. A level's
+own scripts may read further keys of their own (the quadrant's
+``block(clock_rc_layer)``, for example).
+
+===========================  ======================================================
+Key                          Use
+===========================  ======================================================
+``name``                     top module, folder of the level's scripts
+``sdc,func``, ``sdc,shift``  constraint files of the two modes
+``period``                   clock period (ps), for the synthesis delay target
+``clock``                    clock of the tree and clock figures
+``setup_uncertainty``        setup uncertainty (ps), for the synthesis target
+``output_load``              output load (fF) in synthesis
+``black_boxes``              modules kept as black boxes in synthesis
+``unscanned_flops``          flops kept off the chains, by module and name
+``scan_enable``              scan enable port, held at 0 in ``func``
+``scan_clocks``              clock ports whose scan flops are stitched
+``scan_chains``              stitched chains, as scan port index and clock
+``scan_through``             hardened instances whose chains pass through, in
+                             chain order from 0
+``scan_column``              column width (um) of the chain order
+``unchecked_endpoints``      endpoints allowed to stay unconstrained
+``core_width``,              core size (um)
+``core_height``
+``core_margin``              margin (um) between core and die
+``macro_masters``            kit macros of the level
+``macro_count``              macros and hardened blocks expected
+``macro_orientations``       orientations allowed for them
+``macro_grid``               placement grid (um) of each master
+``macro_halo``               tap and placement halo (um) round macros
+``hard_blocks``              hardened blocks, read from their views
+``pin_layer``                layer of the level's pins in its LEF view
+``signal_layers``,           routing layer ranges of signals and clocks
+``clock_layers``
+``place_density``            global placement density
+``route_adjustments``        global route capacity reduction by layer range
+===========================  ======================================================
+
+15.2 Values fitted on this block
+--------------------------------
+
+The set-up holds values that were fitted on the routed nets and extracted
+timing of both Mossbank-CCU levels, runs R09 (quadrant) and R10 (top), and
+measured again on the rebuild of runs R17 and R18. A new block keeps them
+until its own routed databases are fitted (``make fit-layer-rc``,
+``make fit-margins``). They are listed below, with the figures in sections
+2.2 and 2.3.
+
+=========================  ==============================================  ==========
+Value                      Fitted items                                    Runs
+=========================  ==============================================  ==========
+per-layer R and C          R and C of M2 to M4, C of M5 to M7              R09, R10
+signal wire                R and C of ranges M2-M5 and M2-M7               R09, R10
+clock wire                 one R and C for every level                     R09, R10
+wire load model            mean routed length by sinks, M2-M5 and M2-M7    R09, R10
+stage margins              placement, clock tree and route                 R09, R10
+=========================  ==============================================  ==========
+
+The synthesis margin of 150 ps was not taken from the fit, which asked for
+420 ps, and the hold margin of 20 ps is not fitted. The method and the
+comparison of every item are given in the Mossbank-CCU Correlation Record,
+sections 1 and 2, and the figures of R17 and R18 in its section 3.
