@@ -60,11 +60,19 @@ flow_environment = FLOW_SETUP=$(SETUP) FLOW_THREADS=$(FLOW_THREADS)
 
 setup: $(SETUP)
 
+# Kit macros of both levels, as their settings list them, quadrant first
+SETUP_MACROS := $(shell sed -n 's/^set block(macro_masters) *{\(.*\)}.*/\1/p' \
+                  flow/mossbank_quadrant/setup.tcl flow/mossbank/setup.tcl)
+
+# The macro list is hashed with the script, so that other settings of the
+# levels leave the set-up alone.
 $(SETUP_DIR)/inputs.stamp: flow/lib/make_setup.tcl flow-force
-	$(content_stamp)
+	@mkdir -p $(dir $@)
+	@{ sha256sum flow/lib/make_setup.tcl; echo "$(SETUP_MACROS)"; } | sha256sum | cut -d' ' -f1 > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
 $(SETUP): $(SETUP_DIR)/inputs.stamp
-	$(call run_logged,$(SETUP_DIR),setup,tclsh flow/lib/make_setup.tcl $(SETUP_DIR))
+	$(call run_logged,$(SETUP_DIR),setup,tclsh flow/lib/make_setup.tcl $(SETUP_DIR) $(SETUP_MACROS))
 
 # ============================================================================
 # Quadrant
@@ -154,7 +162,7 @@ $(TOP)/place.odb: $(TOP)/place.stamp $(TOP)/floorplan.odb
 # Chains are stitched by location on the placed database. The top lists the
 # quadrant's chains in its own report, so it waits for the quadrant's.
 $(TOP)/scan.odb: $(QUADRANT)/scan.odb
-build/%/scan.stamp: flow/lib/scan_chains.tcl flow-force
+build/%/scan.stamp: flow/lib/scan_chains.tcl flow/%/setup.tcl flow-force
 	$(content_stamp)
 
 build/%/scan.odb: build/%/scan.stamp build/%/place.odb
@@ -312,7 +320,7 @@ $(CI_TOP)/place.odb: $(TOP)/place.stamp $(CI_TOP)/floorplan.odb
 	$(call run_logged,$(CI_TOP),place,env $(flow_environment) FLOW_BLOCK=mossbank \
 	  FLOW_OUTPUT=$(CI_TOP) $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/lib/place.tcl)
 
-$(CI_TOP)/scan.odb: $(CI_TOP)/place.odb $(CI_QUADRANT)/scan.odb flow/lib/scan_chains.tcl
+$(CI_TOP)/scan.odb: $(CI_TOP)/place.odb $(CI_QUADRANT)/scan.odb flow/lib/scan_chains.tcl flow/mossbank/setup.tcl
 	$(call run_logged,$(CI_TOP),scan,env $(flow_environment) FLOW_BLOCK=mossbank FLOW_OUTPUT=$(CI_TOP) \
 	  FLOW_SCAN_INPUT=$(CI_TOP)/place.odb FLOW_SCAN_OUTPUT=$@ \
 	  $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/lib/scan_chains.tcl)
@@ -323,7 +331,7 @@ $(CI_TOP)/scan.odb: $(CI_TOP)/place.odb $(CI_QUADRANT)/scan.odb flow/lib/scan_ch
 
 # Sizes of both levels from the two syntheses, for the setup files
 flow-outline: $(QUADRANT)/synth.v $(TOP)/synth.v
-	tclsh flow/lib/outline.tcl $(QUADRANT)/reports/synth_stat.txt $(TOP)/reports/synth_stat.txt
+	tclsh flow/mossbank/outline.tcl $(QUADRANT)/reports/synth_stat.txt $(TOP)/reports/synth_stat.txt
 
 # ============================================================================
 # Failure demonstrations
