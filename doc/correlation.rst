@@ -231,13 +231,14 @@ setup repairs, and a margin 10 ps short of the largest difference would let
 extracted slack land up to 10 ps below zero. It is left as room for the
 spread from one build to the next.
 
-Each level sets its own margins in its settings file, since the levels
-differ by up to 165 ps (section 3.2), and one margin for both would be
-needlessly pessimistic at one of them. The generated set-up holds the
-larger of the two levels' values, which a new block takes until it is
-fitted. The R09 and R10 margins of section 2.4 were fitted by the earlier
-rule: one value for both levels, the largest difference less 10 ps, over
-the endpoints kept.
+Both levels use one set of margins. For each stage it is the larger of
+the two levels' fits, or the earlier R09 and R10 value where that is
+larger, because a margin is not eased while the block closes. Where a
+level's own fit is lower, its stage is pessimistic to sign-off, which the
+limit allows. A new block takes these values until it is fitted. The R09
+and R10 margins of section 2.4 were fitted by the earlier rule: one value
+for both levels, the largest difference less 10 ps, over the endpoints
+kept.
 
 In the R09 and R10 fit, an endpoint was left out of a stage's fit when its
 extracted worst path held a hold buffer that the stage database did not.
@@ -417,8 +418,7 @@ is 7.8% low. Its cause was not read.
 
 The largest differences (stage slack less extracted slack) on the 200
 worst endpoints of each level are given below, with the margin that the
-rule of section 2.2 takes from them and the set-up's value, which is the
-larger of the two levels.
+rule of section 2.2 takes from them and the set-up's value.
 
 ============  ==================  ==================  ========
 Stage         Quadrant (R17)      Top (R18)           Set-up
@@ -427,37 +427,37 @@ Stage         Quadrant (R17)      Top (R18)           Set-up
 synthesis     +242.1, 245         +459.8, 460         150
 placement     +108.3, 110         +272.8, 275         275
 clock tree    +83.9, 85           +134.2, 135         135
-global route  +45.1, 50           +68.4, 70           70
-route         +45.3, 50           +68.5, 70           70
+global route  +45.1, 50           +68.4, 70           95
+route         +45.3, 50           +68.5, 70           95
 ============  ==================  ==================  ========
 
-The synthesis figures are those of the estimate of section 3.3. Every
-margin but synthesis is taken into the levels' settings. Before the refit,
-both levels used the R09 and R10 margins (placement 245, clock tree 130,
-route 95). The judge's results on R17 and R18 with the earlier margins
-(before) and with the refitted ones and the synthesis estimate of section
-3.3 (now) are given below, as endpoints outside the 10 ps limit and the
-worst difference less margin, positive being optimistic.
+The synthesis figures are those of the estimate of section 3.3. The
+set-up takes the larger fit of the two levels at placement and after the
+clock tree. At global route and route it keeps the 95 ps of the R09 and
+R10 fit, which is above both levels' new fits, because a margin is not
+eased while the block closes. Before the refit, both levels used placement
+245, clock tree 130 and route 95. The judge's results on R17 and R18 with
+those margins (before) and with the set-up's margins and the synthesis
+estimate of section 3.3 (now, ``make stage-margins`` on the R17 and R18
+databases with the set-up's margins) are given below, as
+endpoints outside the 10 ps limit and the worst difference less margin,
+positive being optimistic.
 
 ============  ================  ================  ================  ================
 Stage         Quadrant before   Quadrant now      Top before        Top now
 ============  ================  ================  ================  ================
 synthesis     5, +113.6         5, +92.1          193, +420.0       193, +309.8
-placement     0, -136.7         0, -1.7           50, +27.8         0, -2.2
-clock tree    0, -46.1          0, -1.1           0, +4.2           0, -0.8
-global route  0, -49.9          0, -4.9           0, -26.6          0, -1.6
-route         0, -49.7          0, -4.7           0, -26.5          0, -1.5
+placement     0, -136.7         0, -166.7         50, +27.8         0, -2.2
+clock tree    0, -46.1          0, -51.1          0, +4.2           0, -0.8
+global route  0, -49.9          0, -49.9          0, -26.6          0, -26.6
+route         0, -49.7          0, -49.7          0, -26.5          0, -26.5
 ============  ================  ================  ================  ================
 
-Placement, clock tree, global route and route now pass at both levels, on
-the databases that the margins were fitted on. The top's placement misses
-of R18 were the AXI4 read data inputs, whose hold buffers come in after
-placement (section 2.5), and its margin now covers them. The quadrant's
-clock tree and route margins fall by 45 ps, so the closing run will repair
-less and its extracted WNS is expected near +5 ps instead of the +49.9 ps
-of R17, with the repair round's own 10 ps margin on the extracted database
-behind it. The closing run will show whether the margins hold on a
-database they were not fitted on.
+Every stage but synthesis passes at both levels on R17 and R18. The top's
+placement misses of R18 were the AXI4 read data inputs, whose hold buffers
+come in after placement (section 2.5), and its margin now covers them. The
+closing run shows whether the margins hold on a database that they were
+not fitted on.
 
 3.3 Synthesis estimate
 ----------------------

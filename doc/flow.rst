@@ -190,26 +190,27 @@ rounded up to 5 ps (``make fit-margins``), as derived in the Mossbank-CCU
 Correlation Record, sections 2.2 and 3.2. The 10 ps that the
 specification allows is not taken off, because the clock tree and route
 margins are repair targets, and sign-off slack would otherwise land up to
-10 ps below zero. The levels differ by up to 165 ps, so each level sets its
-own margins in its settings file. The generated set-up holds the larger of
-the two, which a new block takes until it is fitted. The margins of R17
-(quadrant) and R18 (top) are listed below.
+10 ps below zero. One set serves both levels: for each stage the larger of
+the two levels' fits, or the earlier value where that is larger, because a
+margin is not eased while the block closes. The margins are listed below
+with the fits of R17 (quadrant) and R18 (top).
 
 ============  ========  ========  ========  ================================================
 Stage         Quadrant  Top       Set-up    Use
+              fit       fit
 ============  ========  ========  ========  ================================================
-synthesis     150       150       150       ABC delay target 1000 - 30 - 150 = 820 ps
+synthesis     245       460       150       ABC delay target 1000 - 30 - 150 = 820 ps
 placement     110       275       275       reported against the placed WNS
 clock tree    85        135       135       setup repair after the tree
-route         50        70        70        setup repair on global routes (twice)
-hold          20        20        20        hold repair at FF and SS
+route         50        70        95        setup repair on global routes (twice)
+hold          -         -         20        hold repair at FF and SS
 ============  ========  ========  ========  ================================================
 
 The placement margin only labels the placed timing report, so its value
 changes no cell. The clock tree and route margins set how far the repairs
-go. Against R17 and R18 they repair 45 ps less in the quadrant, and at the
-top 5 ps more after the tree and 25 ps less on the global routes. The
-repair round keeps its own 10 ps margin on the extracted database.
+go. Against R17 and R18 the clock tree margin is 5 ps larger and the route
+margin unchanged. The repair round keeps its own 10 ps margin on the
+extracted database.
 
 The synthesis margin is not fitted. The fit asks for 245 ps in the
 quadrant and 460 ps at the top because of a few paths that no estimate
@@ -911,17 +912,17 @@ of worst setup slack. Each stage database is then timed at these endpoints
 as its own flow script times it, and the stage slack less the stage margin
 is compared with the extracted slack. A stage passes when no endpoint is
 more than 10 ps optimistic and every endpoint is found and constrained in
-the stage database. The stages are timed as listed below, with the margins
-of the quadrant and the top.
+the stage database. The stages are timed as listed below, with their
+margins.
 
 ============  =====================================  ===========================  ======  =================
 Stage         Database                               Parasitics                   Clocks  Margin (ps)
 ============  =====================================  ===========================  ======  =================
-synthesis     ``synth.v``, ``floorplan.odb``         wire load model and spans    ideal   150, 150
-placement     ``place.odb``                          placement estimate           ideal   110, 275
-clock tree    ``cts.odb``                            placement estimate           tree    85, 135
-global route  ``global_route.odb``                   global route estimate        tree    50, 70
-route         ``route.odb``                          global route, stored guides  tree    50, 70
+synthesis     ``synth.v``, ``floorplan.odb``         wire load model and spans    ideal   150
+placement     ``place.odb``                          placement estimate           ideal   275
+clock tree    ``cts.odb``                            placement estimate           tree    135
+global route  ``global_route.odb``                   global route estimate        tree    95
+route         ``route.odb``                          global route, stored guides  tree    95
 ============  =====================================  ===========================  ======  =================
 
 At synthesis, each standard cell of the synthesized netlist is put at the
@@ -1048,6 +1049,10 @@ Key                          Use
 ``clock_layers``
 ``place_density``            global placement density
 ``route_adjustments``        global route capacity reduction by layer range
+``eco_slew_margin``          share (%) below the slew limit that the repair
+                             round aims for
+``slew_repeater``            buffer that the repair round puts halfway along
+                             a net over the slew limit
 ===========================  ======================================================
 
 15.2 Values fitted on this block
@@ -1067,10 +1072,11 @@ per-layer R and C          R and C of M2 to M4, C of M5 to M7              R09, 
 signal wire                R and C of ranges M2-M5 and M2-M7               R09, R10
 clock wire                 one R and C for every level                     R09, R10
 wire load model            mean routed length by sinks, M2-M5 and M2-M7    R09, R10
-stage margins              placement, clock tree and route                 R09, R10
+stage margins              placement, clock tree and route                 R09, R10,
+                                                                           R17, R18
 =========================  ==============================================  ==========
 
 The synthesis margin of 150 ps was not taken from the fit, which asked for
-420 ps, and the hold margin of 20 ps is not fitted. The method and the
+460 ps on R18, and the hold margin of 20 ps is not fitted. The method and the
 comparison of every item are given in the Mossbank-CCU Correlation Record,
 sections 1 and 2, and the figures of R17 and R18 in its section 3.
