@@ -232,21 +232,9 @@ foreach path [lrange $argv 1 end] {
     for {set index $low} {$index <= $high} {incr index} { lappend judged($level) M$index }
 }
 
-# One set-up serves every level, so the layer values in use must agree.
-# The signal and clock values can be the level's own.
-proc layers_only {values} {
-    dict for {quantity items} $values { dict set values $quantity [dict remove $items signal clock] }
-    return $values
-}
-set first [lindex $levels 0]
-foreach level $levels {
-    if {[layers_only $in_use($level)] ne [layers_only $in_use($first)]} {
-        puts "fit_layer_rc: FAIL the net files were written with different set-ups"
-        exit 1
-    }
-}
-set values $in_use($first)
-set routing_layers $layers($first)
+# Each level takes its own layer values, since a layer's capacitance
+# depends on how densely its neighbours are routed at that level.
+set routing_layers $layers([lindex $levels 0])
 
 # Nets by item and level, as the judge counts them
 foreach level $levels {
@@ -273,37 +261,54 @@ foreach level $levels {
 # Fit
 # ============================================================================
 
-# Each signal layer is fitted on the levels that judge it, the others held
-# at their current values, and the round repeats until no value moves by
-# more than 0.01%, since a net's short stretches on other layers count too.
-set fitted_layers {}
-foreach layer $routing_layers {
-    foreach level $levels {
-        if {$layer in $judged($level) && [llength $members($level,signal,$layer)]} {
-            lappend fitted_layers $layer
-            break
-        }
-    }
-}
-for {set round 0} {$round < 50} {incr round} {
-    set moved 0.0
-    foreach quantity {r c} {
-        foreach layer $fitted_layers {
-            set group {}
-            foreach level $levels {
-                if {$layer in $judged($level) && [llength $members($level,signal,$layer)]} {
-                    lappend group $level $members($level,signal,$layer)
-                }
+source [file join [file dirname [info script]] layer_rc_solve.tcl]
+
+# A layer's value is decomposed from all signal nets of the level. Where
+# at least minimum_nets nets lie on the layer alone, the value is the
+# geometric mean of the decomposed value and the value at which those
+# nets' median ratio is one, so that both statistics of the judge are
+# met. The round repeats until no value moves by more than 0.01%, since a
+# net's stretches on other layers count too.
+foreach level $levels {
+    set values $in_use($level)
+    set present {}
+    foreach layer $routing_layers {
+        foreach name $members($level,signal,signal) {
+            if {[dict exists [lindex [dict get $net($level) $name] 5] $layer]} {
+                lappend present $layer
+                break
             }
-            set old [dict get $values $quantity $layer]
-            set new [solve $group $quantity $layer]
-            dict set values $quantity $layer $new
-            set moved [expr {max($moved, abs($new / $old - 1.0))}]
         }
     }
-    if {$moved < 1e-4} break
+    foreach quantity {r c} {
+        set rows {}
+        foreach name $members($level,signal,signal) {
+            lassign [dict get $net($level) $name] type layer total resistance capacitance lengths
+            lappend rows [list [expr {$quantity eq "r" ? $resistance : $capacitance}] $lengths]
+        }
+        set decomposed($level,$quantity) [decompose_spread $present $rows]
+    }
+    set fitted_layers($level) [lmap layer $judged($level) { expr {$layer in $present ? $layer : [continue]} }]
+    for {set round 0} {$round < 50} {incr round} {
+        set moved 0.0
+        foreach quantity {r c} {
+            foreach layer $fitted_layers($level) {
+                set nets $members($level,signal,$layer)
+                set new [lindex [dict get $decomposed($level,$quantity) $layer] 0]
+                if {[llength $nets] >= $minimum_nets} {
+                    set own_value [solve [list $level $nets] $quantity $layer]
+                    set new [expr {sqrt($new * $own_value)}]
+                }
+                set old [dict get $values $quantity $layer]
+                dict set values $quantity $layer $new
+                set moved [expr {max($moved, abs($new / $old - 1.0))}]
+            }
+        }
+        if {$moved < 1e-4} break
+    }
+    set rounds($level) [expr {$round + 1}]
+    set fitted($level) $values
 }
-set rounds [expr {$round + 1}]
 
 # Signal and clock values, for each level alone and for all together
 foreach kind {signal clock} {
@@ -312,6 +317,7 @@ foreach kind {signal clock} {
         foreach level $levels {
             set nets $members($level,$kind,$kind)
             if {![llength $nets]} continue
+            set values $in_use($level)
             set alone($level,$kind,$quantity) [solve [list $level $nets] $quantity $kind]
             lappend group $level $nets
         }
@@ -319,11 +325,12 @@ foreach kind {signal clock} {
     }
 }
 
-# A signal or clock value is shared when it puts every level within half
-# the tolerance, and each level takes its own otherwise.
+# The set-up holds a signal value for each signal layer range, so each
+# level takes its own. One clock value serves every level and is shared
+# when it puts every level within half the tolerance.
 foreach kind {signal clock} {
     foreach quantity {r c} {
-        set own($kind,$quantity) 0
+        set own($kind,$quantity) [expr {$kind eq "signal"}]
         foreach level $levels {
             set nets $members($level,$kind,$kind)
             if {![llength $nets]} continue
@@ -334,7 +341,6 @@ foreach kind {signal clock} {
             if {![info exists alone($level,$kind,$quantity)]} continue
             set chosen($level,$kind,$quantity) [expr {$own($kind,$quantity) ? $alone($level,$kind,$quantity) : $shared($kind,$quantity)}]
         }
-        dict set values $quantity $kind $shared($kind,$quantity)
     }
 }
 
@@ -346,14 +352,12 @@ set rule [string repeat = 96]
 set digits {r %8.2f c %8.4f}
 set text "$rule\nLayer RC fitted to OpenRCX extraction\n$rule\n\n"
 append text "R in ohm/um of wire less vias, C in fF/um of total net capacitance. A net\n"
-append text [format "counts when it is routed, at least %.0f um long and found in the SPEF, and for a\n" $minimum_length]
-append text [format "layer when %.0f%% of its length lies on that layer. fit is the value at which the\n" [expr {100 * $minimum_share}]]
-append text "median of estimate over extraction is one (the judge's statistic), Q1 to Q3 the\n"
-append text "quartiles of the value that each net alone asks for, ratio the median ratio of\n"
-append text "the value in use. Layers are fitted on signal nets, which the judge counts.\n\n"
+append text [format "counts when it is routed, at least %.0f um long and found in the SPEF, and lies\n" $minimum_length]
+append text [format "on a layer alone when %.0f%% of its length is on that layer. fit is the value at\n" [expr {100 * $minimum_share}]]
+append text "which the median of estimate over extraction of those nets is one, Q1 to Q3 the\n"
+append text "quartiles of the value that each net alone asks for, ratio the median ratio at\n"
+append text "the value in use, all with the other layers at the values in use.\n\n"
 
-# Each level's own figures take the other layers at the values in use.
-set fitted $values
 foreach level $levels {
     set values $in_use($level)
     dict with counts($level) {}
@@ -364,7 +368,7 @@ foreach level $levels {
     append text [format "%-22s %d\n" "routed nets" $routed]
     append text [format "%-22s %d shorter than %.0f um, %d not in the SPEF, %d without positive R or C\n" \
         "left out" $short $minimum_length $missing $unusable]
-    append text [format "%-22s %d signal nets on no one layer (signal value only)\n" "" $mixed($level)]
+    append text [format "%-22s %d signal nets on no one layer\n" "" $mixed($level)]
     append text "\n"
     append text [format "%-7s %-6s %5s  %8s %8s %8s %8s %7s  %8s %8s %8s %8s %7s\n" \
         item nets count R_in_use R_fit R_Q1 R_Q3 R_ratio C_in_use C_fit C_Q1 C_Q3 C_ratio]
@@ -384,7 +388,7 @@ foreach level $levels {
             if {$item ni {signal clock} && ($kind eq "clock" || $item ni $judged($level))} {
                 append row " not judged"
             } elseif {[llength $nets] < $minimum_nets} {
-                append row " too few nets for the judge"
+                append row " too few nets alone"
             }
             append text "[string trimright $row]\n"
         }
@@ -412,54 +416,56 @@ foreach level $levels {
         }
     }
     append text "\n"
+
+    # Fitted values and the figures that the judge will find with them
+    set values $fitted($level)
+    append text "Set-up values fitted on $level ($rounds($level) rounds). decomposed is the value\n"
+    append text "from all signal nets, with its bootstrap spread and the number of nets with at\n"
+    append text "least half their length on the layer. alone is the median ratio of the nets\n"
+    append text "on the layer alone at the fitted value, and in_use/dec the ratio that the\n"
+    append text "judge takes for the decomposition.\n\n"
+    append text [format "%-7s %-2s %9s %9s %7s %6s %9s %8s %5s %8s\n" \
+        item "" in_use fitted in/dec spread major decomp alone ratio]
+    foreach layer $fitted_layers($level) {
+        foreach quantity {r c} {
+            set form [dict get $digits $quantity]
+            lassign [dict get $decomposed($level,$quantity) $layer] decomposed_value spread major
+            set value [dict get $values $quantity $layer]
+            set nets $members($level,signal,$layer)
+            set alone_ratio -
+            if {[llength $nets]} { set alone_ratio [format %.3f [median_ratio $level $nets $quantity $layer $value]] }
+            set remark ""
+            if {$major < $minimum_nets || $spread > $tolerance} { set remark "  undecided" }
+            append text [format "%-7s %-2s $form $form %7.3f %5.1f%% %6d $form %5d %8s%s\n" \
+                $layer [string toupper $quantity] [dict get $in_use($level) $quantity $layer] $value \
+                [expr {$value / $decomposed_value}] [expr {100 * $spread}] $major $decomposed_value \
+                [llength $nets] $alone_ratio $remark]
+        }
+    }
+    append text "\n"
 }
 
-set values $fitted
-append text "$rule\nSet-up values fitted on all levels together ($rounds rounds)\n$rule\n\n"
-append text "Each value makes the median ratios of the levels that judge it lie evenly about\n"
-append text "one. The ratios are those that the judge will find with the fitted values.\n\n"
-set heading [format "%-7s %8s %8s %8s %8s" item R_in_use R_fitted C_in_use C_fitted]
-foreach level $levels { append heading [format "  %-24s" "$level R, C"] }
-append text "$heading\n"
-foreach item [concat $fitted_layers signal clock] {
-    set row [format "%-7s" $item]
-    foreach quantity {r c} {
-        set form [dict get $digits $quantity]
-        set fit -
-        if {$item ni {signal clock} || !$own($item,$quantity)} { set fit [format $form [dict get $values $quantity $item]] }
-        set used [lsort -unique [lmap level $levels { format %.6g [dict get $in_use($level) $quantity $item] }]]
-        if {[llength $used] == 1} { set used [format $form $used] } else { set used - }
-        append row [format " %8s %8s" $used $fit]
+# Values as the set-up types them: R in kohm/um, C in fF/um
+append text "$rule\nSet-up values, as typed in the set-up\n$rule\n\n"
+foreach level $levels {
+    append text "$header($level,signal_layers) \{\n"
+    foreach layer $fitted_layers($level) {
+        append text [format "    %-3s \{%.3E  %.3E\}\n" $layer \
+            [expr {[dict get $fitted($level) r $layer] / 1000.0}] [dict get $fitted($level) c $layer]]
     }
-    foreach level $levels {
-        set kind [expr {$item eq "clock" ? "clock" : "signal"}]
-        set nets $members($level,$kind,$item)
-        if {![llength $nets] || ($item ni {signal clock} && $item ni $judged($level))} {
-            append row [format "  %-24s" -]
-            continue
-        }
-        if {$item in {signal clock}} {
-            set r_ratio [median_ratio $level $nets r $item $chosen($level,$item,r)]
-            set c_ratio [median_ratio $level $nets c $item $chosen($level,$item,c)]
-        } else {
-            set r_ratio [median_ratio $level $nets r $item [dict get $values r $item]]
-            set c_ratio [median_ratio $level $nets c $item [dict get $values c $item]]
-        }
-        set verdict [expr {abs($r_ratio - 1) <= $tolerance && abs($c_ratio - 1) <= $tolerance ? "" : " out"}]
-        if {[llength $nets] < $minimum_nets} { set verdict " few" }
-        append row [format "  %-24s" [format "%.3f, %.3f%s" $r_ratio $c_ratio $verdict]]
-    }
-    append text "$row\n"
+    append text "\}\n"
 }
-append text "\n"
-append text "Signal and clock values of each level. R and C are each shared where one value\n"
-append text "puts every level within half the tolerance, and the level's own otherwise.\n\n"
-append text [format "%-20s %-8s %8s %8s %8s %8s\n" level item R_own C_own R_set_up C_set_up]
+append text "\nSignal values of each level, and the clock value, shared where one value puts\n"
+append text "every level within half the tolerance. The ratios are at the set-up values.\n\n"
+append text [format "%-20s %-8s %8s %8s %8s %8s %8s %8s\n" level item R_own C_own R_set_up C_set_up R_ratio C_ratio]
 foreach kind {signal clock} {
     foreach level $levels {
         if {![info exists alone($level,$kind,r)]} continue
-        append text [format "%-20s %-8s %8.2f %8.4f %8.2f %8.4f\n" $level $kind $alone($level,$kind,r) $alone($level,$kind,c) \
-            $chosen($level,$kind,r) $chosen($level,$kind,c)]
+        set nets $members($level,$kind,$kind)
+        set values $in_use($level)
+        append text [format "%-20s %-8s %8.2f %8.4f %8.2f %8.4f %8.3f %8.3f\n" $level $kind $alone($level,$kind,r) $alone($level,$kind,c) \
+            $chosen($level,$kind,r) $chosen($level,$kind,c) \
+            [median_ratio $level $nets r $kind $chosen($level,$kind,r)] [median_ratio $level $nets c $kind $chosen($level,$kind,c)]]
     }
 }
 

@@ -33,7 +33,9 @@ set ::env(FLOW_SETUP)  $::env(RC_SETUP)
 set ::env(FLOW_OUTPUT) [file dirname $::env(RC_REPORT)]
 source flow/lib/common.tcl
 set setup_dir [file dirname $::env(RC_SETUP)]
-foreach key [list layer_rc lib,$setup(slow)] {
+set keys [list layer_rc lib,$setup(slow)]
+if {[info exists setup(layer_rc,$block(signal_layers))]} { lappend keys layer_rc,$block(signal_layers) }
+foreach key $keys {
     set setup($key) [file join $setup_dir [file tail $setup($key)]]
     if {![file exists $setup($key)]} { error "no file $setup($key)" }
 }

@@ -280,9 +280,9 @@ proc gate_registers {gate} {
 
 proc set_wire_estimates {} {
     global setup block
-    source $setup(layer_rc)
-    set_routing_layers -signal $block(signal_layers) -clock $block(clock_layers)
     set range $block(signal_layers)
+    source [expr {[info exists setup(layer_rc,$range)] ? $setup(layer_rc,$range) : $setup(layer_rc)}]
+    set_routing_layers -signal $block(signal_layers) -clock $block(clock_layers)
     set signal [expr {[info exists setup(signal_rc,$range)] ? $setup(signal_rc,$range) : $setup(signal_rc)}]
     lassign $signal resistance capacitance
     set_wire_rc -signal -resistance $resistance -capacitance $capacitance
