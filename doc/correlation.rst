@@ -38,31 +38,76 @@ ps.
 the same ratios. The routed length of every signal and clock net is decoded
 per layer from the final database. The extracted R of a net is its resistor
 sum in the SPEF less its vias at the cut resistance that extraction used,
-and its C is the SPEF's total, coupling counted in full. A net counts for a
-layer when 90% of its length lies on that layer, every signal net counts for
-the signal value, and every clock net for the clock value. The estimate of a
+and its C is the SPEF's total, coupling counted in full. The estimate of a
 net is its length on each layer times that layer's value, or its whole length
-times the signal or clock value, and an item passes when the median ratio of
-estimate to extraction is within 5% of one over at least 20 nets.
+times the signal or clock value. The signal and clock values pass when the
+median ratio of estimate to extraction over the level's signal or clock nets
+lies within 5% of one, over at least 20 nets.
+
+A routing layer is judged on two figures, and both must hold.
+
+* Decomposition. The level's signal nets are taken together, and the values
+  of every layer that carries their wire are solved at once so that the sum
+  over the nets of the absolute value of estimate over extraction less one is
+  least. This is the median's own criterion, extended to nets that change
+  layers, and it is solved by iteratively reweighted least squares. The
+  value in use over the decomposed value must lie within 5% of one. The
+  count of a layer is the number of nets with at least half their length on
+  it, and at least 20 are needed. The spread is the standard deviation of the
+  decomposed value over 30 bootstrap resamples of the nets, relative to the
+  value, with a fixed seed so that a run repeats. A spread over 5% fails,
+  because a value known less well than the limit cannot be judged.
+* Nets alone. The nets with 90% of their length on the layer must have a
+  median ratio within 5% of one wherever there are 20 of them or more. With
+  fewer, their median is reported and the decomposition alone decides.
+
+Clock nets seldom run on one layer and are judged only by the clock value.
+The judge's settings are listed below.
+
+=====================================  =========
+Setting                                Value
+=====================================  =========
+net length, least                      10 um
+share of a net on one layer alone      90%
+share counted for the decomposition    50%
+nets per item, least                   20
+bootstrap resamples                    30
+spread, most                           5%
+limit                                  5%
+=====================================  =========
+
+The decomposition judges M2 in the quadrant and M7 at the top, which carry
+too few nets alone (section 1.3). A wrong value on one layer moves only that
+layer's decomposed ratio. ``make targets-faults`` raises M2 capacitance in
+the quadrant's set-up by 10%, which the nets alone cannot see, and the judge
+must fail it.
 
 1.2 Fit
 -------
 
-The fitted value of an item is the one at which the median ratio is exactly
-one, found by bisection. The net's short stretches on other layers are taken
-at their own values, so the layers are fitted in turn until no value moves by
-more than 0.01%. One set-up serves both levels, so a layer that both levels
-judge takes the value at which their two median ratios lie evenly about one.
-The spread is given by the quartiles of the value that each net alone asks
-for.
+``make fit-layer-rc`` fits each level on its own nets, since the capacitance
+of a layer depends on how densely the level routes its neighbours, and the
+set-up holds one file of layer values for each signal layer range. A layer's
+value is the geometric mean of its decomposed value and the value at which
+the median ratio of its nets alone is exactly one (found by bisection), where
+20 or more nets lie on it alone, and the decomposed value otherwise. The two
+differ by up to 8% in C (M5 in the quadrant), and the geometric mean puts
+both figures of the judge within half that difference. The nets alone have
+short stretches on other layers, taken at those layers' values, so the
+layers are fitted in turn until no value moves by more than 0.01%.
 
-A fitted value replaces the platform's only where the platform's median ratio
-was more than 2.5% (half the limit) from one at a level that judges the
-layer. The signal value depends on the layers that a level routes on, so it
-is fitted for each signal layer range (M2-M5 and M2-M7), since one value
-would leave the two levels 10% apart. One clock value serves both levels.
-Before the fit, clocks were estimated with the clock layer's values (M5 in
-the quadrant, M7 at the top).
+The signal value depends on the layers that a level routes on, so it is
+fitted for each signal layer range (M2-M5 and M2-M7) as the value at which
+the median ratio is one. One clock value serves both levels and is moved
+only when it leaves a level more than 2.5% from one. Before the first fit,
+clocks were estimated with the clock layer's values (M5 in the quadrant, M7
+at the top).
+
+The first fit, on R09 and R10, used the nets alone only and one value a
+layer for both levels, each set so that the two levels' median ratios lay
+evenly about one, and it replaced the platform's value only where that was
+more than 2.5% from one. Sections 1.3 to 1.7 give that fit and its figures.
+Section 3.1 gives the refit on R17 and R18 with the method above.
 
 1.3 Nets left out
 -----------------
@@ -83,15 +128,18 @@ of which on no one layer (signal only)  2,206           5,489
 clock nets counted                      253             274
 ======================================  ==============  ==============
 
-Two layers fall short of the judge's 20 nets: M2 in the quadrant (14 nets)
-and M7 at the top (13 nets), because few nets run 90% on them. With a share
-of 80% they would have 38 and 129 nets. Clock nets seldom run on one layer,
-and their per-layer rows in section 1.5 are not judged.
+Two layers fall short of the judge's 20 nets alone: M2 in the quadrant (14
+nets) and M7 at the top (13 nets), because few nets run 90% on them. With a
+share of 80% they would have 38 and 129 nets. The decomposition of section
+1.1 judges them. Clock nets seldom run on one layer, and their per-layer
+rows in section 1.5 are not judged.
 
 1.4 Set-up values
 -----------------
 
-The set-up's values are listed below beside the platform's. The set-up file
+The values of the first fit (R09, R10) are listed below beside the
+platform's. They remain in the shared file for ranges without their own
+values, and section 3.1 gives the values now in use. The set-up file
 holds R in kohm/um.
 
 =======  ============  ============  ============  ============  =====================
@@ -192,8 +240,8 @@ the global route stage with the layer values, which follow each net.
 1.7 Result
 ----------
 
-``make layer-rc`` on the R09 and R10 extraction with the fitted set-up passes
-every item that has 20 nets. Every judged median ratio lies within 1.5% of
+``make layer-rc``, as it then judged (nets alone only), on the R09 and R10
+extraction with the fitted set-up passes every item that has 20 nets. Every judged median ratio lies within 1.5% of
 one in R and within 4.1% in C. It fails on two items, only for their number
 of nets:
 
@@ -367,34 +415,78 @@ Both levels were rebuilt on the fitted set-up in R17 and R18, with the
 scripted clock trees and the repairs at global route. ``make layer-rc`` and
 ``make stage-margins`` were run on their final databases and sign-off
 parasitics, and their figures are given below. These replace the figures
-of sections 1.5 and 2.5 as the current state. The correlation targets are
-not yet met on every item, and the values were not fitted again on these
-databases.
+of sections 1.5 and 2.5 as the current state. The layer values were fitted
+again on these databases, and the stage margins were not.
 
 3.1 Layer RC
 ------------
 
-The medians of estimate over extraction are given below for each judged
-item.
+The values were fitted again on R17 and R18 by the method of section 1.2,
+each level on its own nets. The values now in use are listed below (R in
+ohm/um, C in fF/um). The set-up holds R in kohm/um.
 
-========  ================================  ================================
-Item      Quadrant (R17)                    Top (R18)
-========  ================================  ================================
-M2        R 0.999, C 1.384, 4 nets (fail)   R 1.004, C 1.069, 71 nets (fail)
-M3        R 0.999, C 0.956, 274 nets        R 1.001, C 1.038, 238 nets
-M4        R 0.999, C 1.022, 125 nets        R 1.000, C 1.036, 446 nets
-M5        R 1.012, C 0.980, 42 nets         R 1.014, C 0.968, 59 nets
-M6        \-                                R 0.995, C 1.053, 61 nets (fail)
-M7        \-                                R 0.999, C 0.768, 4 nets (fail)
-signal    R 0.992, C 1.008, 2,776 nets      R 0.922, C 1.043, 4,034 nets
-                                            (fail)
-clock     R 0.982, C 1.026, 236 nets        R 1.001, C 1.005, 327 nets
-========  ================================  ================================
+========  ==========  ==========  ==========  ==========  ==========  ==========
+Item      M2-M5 R     M2-M5 C     M2-M7 R     M2-M7 C     Earlier R   Earlier C
+========  ==========  ==========  ==========  ==========  ==========  ==========
+M2        30.86       0.1756      29.99       0.1657      29.92       0.1743
+M3        31.62       0.1835      31.68       0.1679      31.57       0.1728
+M4        18.21       0.1840      18.19       0.1844      18.18       0.1873
+M5        19.05       0.1794      19.02       0.1741      19.30       0.1689
+M6        \-          \-          11.93       0.1876      11.86       0.2029
+M7        \-          \-          12.54       0.1471      12.53       0.1208
+signal    28.56       0.1869      25.01       0.1805      28.33,      0.1883
+                                                          23.06
+clock     30.50       0.1743      30.50       0.1743      30.50       0.1743
+========  ==========  ==========  ==========  ==========  ==========  ==========
 
-Every layer's R holds within 1.4%. C on M2 and M6 at the top is 6.9% and
-5.3% high, M2 in the quadrant and M7 at the top have too few nets of 90%
-on one layer to be judged, and the top's signal value, one R for M2 to M7,
-is 7.8% low. Its cause was not read.
+The judge's figures before the refit (earlier values, nets alone only) and
+after it (values above, both figures of section 1.1) are compared below for
+the quadrant of R17. Before is the median ratio of the nets alone. After
+gives the value in use over the decomposed value, with its spread and the
+nets with half their length on the layer, and the median ratio of the nets
+alone where it is judged.
+
+=======  ========================  ====================================  ===================
+Item     Before, R and C (nets)    After, decomposition R, C (nets)      After, alone R, C
+=======  ========================  ====================================  ===================
+M2       0.999, 1.384 (4), fail    1.000, 1.000 (141), spread 0.2, 1.4%  4 nets, not judged
+M3       0.999, 0.956 (274)        0.998, 0.986 (1,450), 0.0, 0.6%       1.002, 1.013 (274)
+M4       0.999, 1.022 (125)        0.999, 0.991 (378), 0.1, 1.9%         1.001, 1.008 (125)
+M5       1.012, 0.980 (42)         1.000, 0.960 (265), 0.0, 1.5%         1.000, 1.039 (42)
+signal   0.992, 1.008 (2,776)      \-                                    1.000, 1.000 (2,776)
+clock    0.982, 1.026 (236)        \-                                    0.982, 1.026 (236)
+=======  ========================  ====================================  ===================
+
+The top of R18 is compared below in the same way.
+
+=======  ========================  ====================================  ===================
+Item     Before, R and C (nets)    After, decomposition R, C (nets)      After, alone R, C
+=======  ========================  ====================================  ===================
+M2       1.004, 1.069 (71), fail   0.994, 0.981 (535), spread 0.3, 1.0%  1.006, 1.018 (71)
+M3       1.001, 1.038 (238)        0.996, 0.991 (1,051), 0.1, 0.9%       1.004, 1.008 (238)
+M4       1.000, 1.036 (446)        1.000, 0.980 (1,327), 0.0, 0.8%       1.000, 1.020 (446)
+M5       1.014, 0.968 (59)         1.000, 1.004 (232), 0.0, 2.8%         1.000, 0.997 (59)
+M6       0.995, 1.053 (61), fail   1.000, 1.020 (284), 0.0, 2.1%         1.000, 0.982 (61)
+M7       0.999, 0.768 (4), fail    1.000, 1.000 (18), 0.0, 10.9%, fail   4 nets, not judged
+signal   0.922, 1.043 (4,034),     \-                                    1.000, 1.000 (4,034)
+         fail
+clock    1.001, 1.005 (327)        \-                                    1.001, 1.005 (327)
+=======  ========================  ====================================  ===================
+
+Every item of the quadrant now passes, M2 on its decomposition. At the top
+every item passes but M7. Only 67 of the counted signal nets touch M7 (2,227 um
+of wire), 18 of them with half their length on it, so its C is known only
+to 10.9% and the judge fails it for both its count and its spread. Its value
+is the decomposed one and is not verified. R holds within 0.6% on every
+layer, since it follows the drawn width. The two figures of a layer differ
+most in C on M5 of the quadrant, where the decomposition asks for 0.1869 and
+the nets alone for 0.1729, so both of its ratios lie near 4% from one.
+
+The top's signal R is set by the median net, and the top's nets split
+between M2 and M3 at about 30 ohm/um and M4 to M7 at 12 to 19 (quartiles
+19.3 and 29.9 in R18), so the median can move by several percent between
+runs. The closing run must show that these values hold on its own
+databases.
 
 3.2 Stage margins
 -----------------

@@ -145,33 +145,39 @@ out. Every stage from placement on measures it, and the flow stops above 25%.
 2.2 Layer RC
 ------------
 
-The per-layer values start from the platform's ``setRC.tcl``. Where the
-platform's value was more than 2.5% from OpenRCX extraction of the block's
-routed nets, it is replaced by a value fitted to that extraction
-(``make fit-layer-rc``). The method, the nets left out and the comparison of
-every layer are given in the Mossbank-CCU Correlation Record, section 1. The
-values are listed below.
+The per-layer values start from the platform's ``setRC.tcl``. A layer's
+capacitance depends on how densely its neighbours are routed, which differs
+between the levels, so each signal layer range has its own file
+(``layer_rc_M2-M5.tcl``, ``layer_rc_M2-M7.tcl``) whose values on the layers
+that it routes are fitted to OpenRCX extraction of the block's routed nets
+(``make fit-layer-rc``, runs R17 and R18). ``set_wire_estimates`` sources the
+file of the level's range, and the shared ``layer_rc.tcl``, whose M2 to M7
+values were fitted earlier on R09 and R10, serves any other range. The method,
+the nets left out and the comparison of every layer are given in the
+Mossbank-CCU Correlation Record, sections 1 and 3. The values in use are
+listed below.
 
-=======  ==================  ====================  ===================
-Layer    R (kohm/um)         C (fF/um)             Source
-=======  ==================  ====================  ===================
-M1       7.04e-2             1e-10                 platform
-M2       2.99e-2             0.174                 fitted R and C
-M3       3.16e-2             0.173                 fitted R and C
-M4       1.82e-2             0.187                 fitted R and C
-M5       1.93e-2             0.169                 platform R, fitted C
-M6       1.19e-2             0.203                 platform R, fitted C
-M7       1.25e-2             0.121                 platform R, fitted C
-M8       8.4e-3              0.147 (as M7)         extraction rules
-M9       8.9e-3              0.147 (as M7)         extraction rules
-=======  ==================  ====================  ===================
+=======  ==================  ====================  ==================  ====================
+Layer    M2-M5 R (kohm/um)   M2-M5 C (fF/um)       M2-M7 R (kohm/um)   M2-M7 C (fF/um)
+=======  ==================  ====================  ==================  ====================
+M1       7.04e-2             1e-10                 7.04e-2             1e-10
+M2       3.09e-2             0.176                 3.00e-2             0.166
+M3       3.16e-2             0.184                 3.17e-2             0.168
+M4       1.82e-2             0.184                 1.82e-2             0.184
+M5       1.91e-2             0.179                 1.90e-2             0.174
+M6       1.19e-2             0.203 (shared)        1.19e-2             0.188
+M7       1.25e-2             0.121 (shared)        1.25e-2             0.147
+M8       8.4e-3              0.147                 8.4e-3              0.147
+M9       8.9e-3              0.147                 8.9e-3              0.147
+=======  ==================  ====================  ==================  ====================
 
 The platform sets M1 capacitance to a token positive value because its fit
 gave a negative one. M8 and M9 carry only the top's mesh, and the platform
-gives them no resistance, which stops the grid analysis. Placement
-estimates use one signal value and one clock value for every net. The
-signal value is fitted for each signal layer range, 2.83e-2 kohm/um for
-M2-M5 and 2.31e-2 for M2-M7, both at 0.188 fF/um, and a range without a
+gives them no resistance, which stops the grid analysis, so the extraction
+rules' sheet values are used, with the capacitance of the platform's M7.
+Placement estimates use one signal value and one clock value for every net.
+The signal value is fitted for each signal layer range, 2.86e-2 kohm/um and
+0.187 fF/um for M2-M5 and 2.50e-2 and 0.181 for M2-M7, and a range without a
 fitted value takes the platform's average (3.23e-2, 0.173). Clock wires take
 3.05e-2 kohm/um and 0.174 fF/um at both levels, the median clock net being a
 leaf net with its pin access on M2 and M3.
@@ -869,13 +875,22 @@ utilization and the die outline are printed without a limit.
 ``scripts/layer_rc.tcl`` (``make layer-rc``) runs the flow's
 ``set_wire_estimates`` and holds the values that it sets against the
 extracted SPEF of the final database. The routed length of every net is
-decoded per layer from the database. A net of at least 10 um with 90% of its
-length on one layer counts for that layer, every signal net of that length
-counts for the signal value, and every clock net for the clock value. The
-estimate is the length times the value in use. The extraction is the total
-capacitance of the net in the SPEF and its resistor sum less its vias at the
-cut resistance of the database. An item passes when the median ratio of both
-R and C is within 5% of one over at least 20 nets.
+decoded per layer from the database, and nets under 10 um are left out. The
+extraction is the total capacitance of the net in the SPEF and its resistor
+sum less its vias at the cut resistance of the database, and the estimate is
+the length times the value in use. The signal and clock values pass when
+the median ratio of estimate to extraction over the level's signal or clock
+nets is within 5% of one, over at least 20 nets.
+
+Each routing layer of the level's signal range is judged on two figures,
+both of which must hold. The per-layer values are decomposed from all the
+level's signal nets at once, by the fit that minimizes the sum of the
+absolute relative errors, and the value in use must be within 5% of the
+decomposed value. At least 20 nets must have half their length on the layer,
+and the decomposed value's bootstrap spread must not exceed 5%. Where 20 or
+more nets have 90% of their length on the layer alone, their median ratio
+must also be within 5% of one. The method is given in the Mossbank-CCU
+Correlation Record, section 1.1.
 
 The SPEF holds no pin capacitance, and the estimate has none. Coupling
 capacitance is counted in full, and router patches and via capacitance

@@ -21,7 +21,7 @@ FIT_MARGINS  ?= build/margins
 # ============================================================================
 
 # One session a level writes its nets as the judge selects them, and the
-# fit then takes all levels together, since they share one set-up.
+# fit then reads every level's file and fits each level on its own nets.
 fit-layer-rc:
 	@mkdir -p $(FIT_DIR)
 	@for level in $(FIT_LEVELS); do \

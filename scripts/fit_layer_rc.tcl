@@ -4,8 +4,8 @@
 
 # Under openroad, with the variables of layer_rc.tcl set, the script writes
 # the nets of one level as the judge selects them to RC_REPORT. Under
-# tclsh, as "tclsh scripts/fit_layer_rc.tcl FOLDER NETS...", it fits the
-# values of every level's net file together and writes FOLDER/fit.txt.
+# tclsh, as "tclsh scripts/fit_layer_rc.tcl FOLDER NETS...", it fits each
+# level's values on its own net file and writes FOLDER/fit.txt.
 
 set tolerance 0.05
 set minimum_nets 20

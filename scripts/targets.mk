@@ -28,8 +28,8 @@ targets_run = env TARGETS_LEVEL=$(1) TARGETS_ODB=$(2) \
     TARGETS_QUADRANT_START_ODB=$(subst %,mossbank_quadrant,$(TARGETS_PLACED)) \
     $(OPENROAD) -no_init -threads $(TARGETS_THREADS) -exit scripts/targets.tcl > $(3) 2>&1
 
-# $(call layer_rc_run,LEVEL,DATABASE,SPEF,REPORT,LOG)
-layer_rc_run = env RC_LEVEL=$(1) RC_ODB=$(2) RC_SPEF=$(3) RC_SETUP=$(TARGETS_SETUP) RC_REPORT=$(4) \
+# $(call layer_rc_run,LEVEL,DATABASE,SPEF,REPORT,LOG[,SETUP])
+layer_rc_run = env RC_LEVEL=$(1) RC_ODB=$(2) RC_SPEF=$(3) RC_SETUP=$(if $(6),$(6),$(TARGETS_SETUP)) RC_REPORT=$(4) \
     $(OPENROAD) -no_init -threads $(TARGETS_THREADS) -exit scripts/layer_rc.tcl > $(5) 2>&1
 
 # A run passes only with a zero exit and at least one verdict in its log.
@@ -125,6 +125,15 @@ $(TARGETS_FAULTS)/resistance.spef: $(QUADRANT_SPEF) | $(TARGETS_FAULTS)
 $(TARGETS_FAULTS)/truncated.spef: $(QUADRANT_SPEF) | $(TARGETS_FAULTS)
 	head -n $$(( $$(wc -l < $<) / 2 )) $< > $@
 
+# A copy of the set-up with the quadrant's M2 capacitance up by 10%. The
+# quadrant has too few nets on M2 alone, so only the decomposition sees it.
+$(TARGETS_FAULTS)/setup/setup.tcl: $(TARGETS_SETUP) | $(TARGETS_FAULTS)
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp $(dir $(TARGETS_SETUP))*.tcl $(@D)/
+	ln -s $(abspath $(dir $(TARGETS_SETUP)))/asap7_SS.lib $(@D)/asap7_SS.lib
+	awk '$$1 == "set_layer_rc" && $$3 == "M2" { $$7 = $$7 * 1.10 } { print }' \
+	  $(dir $(TARGETS_SETUP))layer_rc_M2-M5.tcl > $(@D)/layer_rc_M2-M5.tcl
+
 # $(call recorded,COMMAND,LOG): a run whose exit status is kept in its log
 recorded = status=0; $(1) || status=$$?; echo "exit $$status" >> $(2)
 
@@ -142,7 +151,7 @@ endef
 
 FAULT_SPEFS := capacitance resistance truncated
 
-targets-faults: $(TARGETS_FAULTS)/slvt.odb $(TARGETS_FAULTS)/channel.odb \
+targets-faults: $(TARGETS_FAULTS)/slvt.odb $(TARGETS_FAULTS)/channel.odb $(TARGETS_FAULTS)/setup/setup.tcl \
                 $(foreach name,$(FAULT_SPEFS),$(TARGETS_FAULTS)/$(name).spef)
 	@rm -f $(TARGETS_FAULTS)/summary.log $(TARGETS_FAULTS)/missing.odb
 	@$(call recorded,$(call targets_run,mossbank_quadrant,$(QUADRANT_FINAL),$(TARGETS_FAULTS)/baseline_quadrant.log),$(TARGETS_FAULTS)/baseline_quadrant.log)
@@ -160,4 +169,6 @@ targets-faults: $(TARGETS_FAULTS)/slvt.odb $(TARGETS_FAULTS)/channel.odb \
 	$(call targets_expect,capacitance,$(TARGETS_FAULTS)/capacitance.log,$(TARGETS_FAULTS)/baseline_rc.log,M5 .*C outside)
 	$(call targets_expect,resistance,$(TARGETS_FAULTS)/resistance.log,$(TARGETS_FAULTS)/baseline_rc.log,M5 .*R outside)
 	$(call targets_expect,truncated,$(TARGETS_FAULTS)/truncated.log,$(TARGETS_FAULTS)/baseline_rc.log,spef match)
+	@$(call recorded,$(call layer_rc_run,mossbank_quadrant,$(QUADRANT_FINAL),$(QUADRANT_SPEF),$(TARGETS_FAULTS)/setup.txt,$(TARGETS_FAULTS)/setup.log,$(TARGETS_FAULTS)/setup/setup.tcl),$(TARGETS_FAULTS)/setup.log)
+	$(call targets_expect,setup,$(TARGETS_FAULTS)/setup.log,$(TARGETS_FAULTS)/baseline_rc.log,M2 .*C outside 5%)
 	@! grep -q "not caught\|untouched" $(TARGETS_FAULTS)/summary.log
