@@ -488,6 +488,35 @@ between M2 and M3 at about 30 ohm/um and M4 to M7 at 12 to 19 (quartiles
 runs. The closing run must show that these values hold on its own
 databases.
 
+The effect of the refit on the flow's estimates was measured on the R17 and
+R18 inputs, each stage run once with the earlier values and once with the
+refitted ones, as listed below. Placement was run from synthesis, and the
+synthesized netlists were identical at both levels. The global route rows
+take the clock tree database of R17 and R18, route it once and time the same
+routes with both sets of values, before any repair, over the 200 worst
+endpoints. Worst is the worst slack without the stage margin at global route
+and with it at placement.
+
+=======================  ==================  ==================  ===========================
+Stage, level             Earlier values      Refitted values     Change at the 200 worst
+                         (worst, total)      (worst, total)      endpoints (least, median,
+                                                                 most)
+=======================  ==================  ==================  ===========================
+placement, quadrant      +21.9, 0.0          +43.2, 0.0          \-
+placement, top           +141.3, 0.0         +117.6, 0.0         \-
+global route, quadrant   -17.7, -37.8        -30.1, -74.3        -14.7, -6.5, -4.1
+global route, top        -17.0, -17.0        -16.4, -16.4        -4.2, +0.1, +7.2
+=======================  ==================  ==================  ===========================
+
+At placement only the signal value acts. The top's 8% higher R takes 24 ps
+from its worst path, which moves the top's placement estimate toward the
+pessimistic side where section 3.2 finds it 27.8 ps optimistic. The
+quadrant's change lies within the variation of a new placement. At global
+route the quadrant's higher C on M3 and M5 takes 4 to 15 ps from its worst
+endpoints, on a stage that section 3.2 finds about 50 ps pessimistic, and
+the top moves by a few ps either way. The stage margins were not fitted
+again, and the closing run will give the figures on its own databases.
+
 3.2 Stage margins
 -----------------
 
