@@ -99,6 +99,40 @@ proc extracted_slew_nets {} {
     return [dict values $nets]
 }
 
+# Drive strength from a kit cell name (x1p5 is 1.5, xp33 is 0.33)
+proc cell_drive {name} {
+    if {![regexp {x(\d*)(?:p(\d+))?f?_} $name -> whole fraction]} { return 0 }
+    if {$whole eq ""} { set whole 0 }
+    if {$fraction eq ""} { set fraction 0 }
+    return [expr {double("$whole.$fraction")}]
+}
+
+# A driver weaker than the repeater is replaced by the weakest cell of the
+# same function and flavour, by name and pins, that is at least as strong. In a repair round on
+# R17 a repeater halfway along the net of an INVx1 still saw 318 ps at its
+# input.
+proc strengthen_driver {instance} {
+    global setup block
+    set master [[$instance getMaster] getName]
+    set target [cell_drive $block(slew_repeater)]
+    if {[cell_drive $master] >= $target} return
+    if {![regexp {^(.*?)x[0-9p]+f?_(.*)$} $master -> base suffix]} return
+    set pins [lsort [lmap mterm [[$instance getMaster] getMTerms] { $mterm getName }]]
+    set database [ord::get_db]
+    set best {}
+    foreach cell [get_lib_cells */${base}x*_$suffix] {
+        set name [get_name $cell]
+        if {[lsearch -exact $setup(dont_use) $name] >= 0} continue
+        set other [$database findMaster $name]
+        if {$other eq "NULL" || [lsort [lmap mterm [$other getMTerms] { $mterm getName }]] ne $pins} continue
+        set drive [cell_drive $name]
+        if {$drive >= $target && ($best eq {} || $drive < [cell_drive $best])} { set best $name }
+    }
+    if {$best eq {}} return
+    replace_cell [$instance getName] $best
+    puts "eco: [$instance getName] $master replaced by $best"
+}
+
 # A net over the limit gets a repeater halfway between its driver and the
 # centroid of its loads, which halves the wire that each stage drives.
 # Clock nets are left to the clock scripts.
@@ -120,7 +154,12 @@ proc repeat_long_nets {nets} {
         foreach iterm [$net getITerms] {
             set box [$iterm getBBox]
             set point [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
-            if {[$iterm isOutputSignal]} { set driver $point } else { lappend loads $point }
+            if {[$iterm isOutputSignal]} {
+                set driver $point
+                strengthen_driver [$iterm getInst]
+            } else {
+                lappend loads $point
+            }
         }
         foreach bterm [$net getBTerms] {
             set box [$bterm getBBox]
