@@ -73,7 +73,7 @@ signoff:
 # The project's own scripts on the final databases, each a target of its
 # own so that make -k runs them all
 OWN_SCRIPTS := scan-shift-final-mossbank_quadrant scan-shift-final-mossbank \
-               four-state-rtl four-state-synth flat-timing targets layer-rc stage-margins
+               four-state-rtl four-state-synth flat-timing view-timing targets layer-rc stage-margins
 
 .PHONY: $(OWN_SCRIPTS)
 
@@ -88,4 +88,4 @@ four-state-rtl four-state-synth:
 
 # Each own check on its bad inputs
 checks-faults: check-floorplan-faults scan-shift-faults four-state-faults flat-timing-faults \
-               targets-faults stage-margins-faults
+               view-timing-faults targets-faults stage-margins-faults

@@ -142,3 +142,111 @@ flat-timing-faults: $(FLAT)/setup.tcl
 	done | tee $(FLAT_FAULTS)/faults.log
 	@grep -q "RESULT " $(FLAT_FAULTS)/clean/figures.txt || { echo "flat-timing-faults: the untouched session did not finish"; exit 1; }
 	@! grep -q "must fail\|failed without\|fails too" $(FLAT_FAULTS)/faults.log
+
+# ============================================================================
+# Liberty view against flat
+# ============================================================================
+
+# The top's interfaces are timed on its Liberty view in a one-instance
+# wrapper and on the flat netlists of both levels, with the same func SDC,
+# and the worst slacks of each interface must agree within the tolerance.
+VIEW               := build/view
+VIEW_CORNERS       ?= SS FF
+VIEW_TOLERANCE     ?= 10
+VIEW_JOBS          ?= 2
+VIEW_THREADS       ?= 2
+VIEW_LIBRARY       ?= build/mossbank/views
+
+view_session = env VIEW_SIDE=$(1) VIEW_CORNER=$(2) VIEW_OUTPUT=$(3) VIEW_SETUP=$(FLAT)/setup.tcl \
+    VIEW_TOP_NETLIST=$(FLAT_TOP_NETLIST) VIEW_BLOCK_NETLIST=$(FLAT_BLOCK_NETLIST) \
+    VIEW_LIBERTY=$(VIEW_LIBRARY)/mossbank_$(2).lib \
+    VIEW_TOP_SPEF=$(FLAT_PARASITICS)/mossbank/parasitics/$(2).spef \
+    VIEW_BLOCK_SPEF=$(FLAT_PARASITICS)/mossbank_quadrant/parasitics/$(2).spef \
+    VIEW_THREADS=$(VIEW_THREADS) VIEW_PYTHON=$(FLAT_PYTHON) $(4) \
+    $(STA) -no_init -no_splash -threads $(VIEW_THREADS) -exit scripts/view_timing.tcl
+
+.PHONY: view-timing view-timing-faults
+
+$(VIEW)/%/figures.txt: $(FLAT)/setup.tcl flat-force
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	@status=0; \
+	$(call view_session,$(word 2,$(subst _, ,$(notdir $*))),$(word 1,$(subst _, ,$(notdir $*))),$(@D),$(VIEW_CASE_INPUTS)) \
+	  > $(@D)/view.log 2>&1 || status=$$?; \
+	echo $$status > $(@D)/exit_status; \
+	echo "view-timing: $* exit status $$status, log in $(@D)/view.log"
+
+view-timing: $(FLAT)/setup.tcl
+	@$(MAKE) -f $(FLAT_MAKEFILE) --no-print-directory -j $(VIEW_JOBS) \
+	  $(foreach corner,$(VIEW_CORNERS),$(VIEW)/$(corner)_view/figures.txt $(VIEW)/$(corner)_flat/figures.txt)
+	@status=0; \
+	for run in $(foreach corner,$(VIEW_CORNERS),$(corner)_view $(corner)_flat); do \
+	  grep -q "^RESULT PASS" $(VIEW)/$$run/figures.txt 2>/dev/null || { \
+	    echo "view-timing: FAIL $$run, see $(VIEW)/$$run/view.log"; \
+	    grep "^FAIL" $(VIEW)/$$run/figures.txt 2>/dev/null || true; status=1; }; \
+	done; \
+	tclsh scripts/view_compare.tcl $(VIEW_TOLERANCE) \
+	  $(foreach corner,$(VIEW_CORNERS),$(corner) $(VIEW)/$(corner)_view $(VIEW)/$(corner)_flat) \
+	  | tee $(VIEW)/summary.txt || status=1; \
+	test $$status -eq 0
+
+# Each case must fail on the item named beside it (a dot stands for a
+# space), which the untouched sessions pass.
+VIEW_FAULTS      := $(VIEW)/faults
+VIEW_FAULT_CASES := \
+    wrong_corner:FF_view:view.corner \
+    slow_clock_to_output:FF_view:compare \
+    untimed_ring_outputs:SS_view:ring.outputs.timed
+
+$(VIEW_FAULTS)/wrong_corner/FF_view/figures.txt:         VIEW_CASE_INPUTS := VIEW_LIBERTY=$(VIEW_LIBRARY)/mossbank_SS.lib
+$(VIEW_FAULTS)/slow_clock_to_output/FF_view/figures.txt: VIEW_CASE_INPUTS := VIEW_LIBERTY=$(VIEW_FAULTS)/slow_FF.lib
+$(VIEW_FAULTS)/untimed_ring_outputs/SS_view/figures.txt: VIEW_CASE_INPUTS := VIEW_SDC=$(VIEW_FAULTS)/untimed_ring.sdc
+
+$(VIEW_FAULTS)/slow_clock_to_output/FF_view/figures.txt: $(VIEW_FAULTS)/slow_FF.lib
+$(VIEW_FAULTS)/untimed_ring_outputs/SS_view/figures.txt: $(VIEW_FAULTS)/untimed_ring.sdc
+
+# The SS view under the FF name and operating point, as a session with
+# both corners loaded would write the FF view.
+$(VIEW_FAULTS)/slow_FF.lib: flat-force
+	@mkdir -p $(@D)
+	@sed -e 's/^library (mossbank_SS)/library (mossbank_FF)/' \
+	  -e 's/^\( *nom_temperature *: *\)100.0;/\10.0;/' \
+	  -e 's/^\( *nom_voltage *: *\)0.63;/\10.77;/' $(VIEW_LIBRARY)/mossbank_SS.lib > $@
+	@test $$(grep -c "mossbank_FF\|: 0.0;\|: 0.77;" $@) -ge 3 || { echo "view-timing-faults: slow_FF.lib: the edit did not apply"; exit 1; }
+
+# The ring outputs lose their output delays.
+$(VIEW_FAULTS)/untimed_ring.sdc: flat-force
+	@mkdir -p $(@D)
+	@grep -v 'set_output_delay.*\$$ring_outputs' constraints/mossbank_func.sdc > $@
+	@! cmp -s $@ constraints/mossbank_func.sdc || { echo "view-timing-faults: untimed_ring.sdc: the edit did not apply"; exit 1; }
+
+view-timing-faults: $(FLAT)/setup.tcl
+	@$(MAKE) -f $(FLAT_MAKEFILE) --no-print-directory -j $(VIEW_JOBS) \
+	  $(VIEW)/FF_view/figures.txt $(VIEW)/FF_flat/figures.txt $(VIEW)/SS_view/figures.txt \
+	  $(foreach entry,$(VIEW_FAULT_CASES),$(VIEW_FAULTS)/$(word 1,$(subst :, ,$(entry)))/$(word 2,$(subst :, ,$(entry)))/figures.txt)
+	@tclsh scripts/view_compare.tcl $(VIEW_TOLERANCE) FF $(VIEW)/FF_view $(VIEW)/FF_flat > $(VIEW_FAULTS)/clean_FF.txt || true
+	@for entry in $(VIEW_FAULT_CASES); do \
+	  name=$${entry%%:*}; rest=$${entry#*:}; run=$${rest%%:*}; item=$$(echo $${rest#*:} | tr . ' '); \
+	  folder=$(VIEW_FAULTS)/$$name/$$run; \
+	  if [ "$$item" = compare ]; then \
+	    tclsh scripts/view_compare.tcl $(VIEW_TOLERANCE) FF $$folder $(VIEW)/FF_flat > $$folder/compare.txt || true; \
+	    over=$$(grep "FAIL over" $$folder/compare.txt | cut -c1-30 | while read -r key; do \
+	      grep -q "^$$key.*PASS$$" $(VIEW_FAULTS)/clean_FF.txt && echo "$$key"; done | wc -l); \
+	    if grep -q "PASS, tolerance" $$folder/compare.txt; then \
+	      echo "view-timing-faults: $$name passed the comparison, but it must fail"; \
+	    elif [ $$over -eq 0 ]; then \
+	      echo "view-timing-faults: $$name failed without a figure over $(VIEW_TOLERANCE) ps that the untouched view passes, see $$folder/compare.txt"; \
+	    else \
+	      echo "view-timing-faults: $$name fails as it must: $$over figures over $(VIEW_TOLERANCE) ps that the untouched view keeps within it"; \
+	    fi; \
+	  elif [ "$$(cat $$folder/exit_status 2>/dev/null)" = 0 ]; then \
+	    echo "view-timing-faults: $$name passed, but it must fail"; \
+	  elif ! grep -q "^FAIL  $$item" $$folder/figures.txt; then \
+	    echo "view-timing-faults: $$name failed without '$$item', see $$folder/view.log"; \
+	  elif grep -q "^FAIL  $$item" $(VIEW)/$$run/figures.txt; then \
+	    echo "view-timing-faults: $$name failed on '$$item', which the untouched session fails too"; \
+	  else \
+	    echo "view-timing-faults: $$name fails as it must: $$(grep -m1 "^FAIL  $$item" $$folder/figures.txt | tr -s ' ')"; \
+	  fi; \
+	done | tee $(VIEW_FAULTS)/faults.log
+	@! grep -q "must fail\|failed without\|fails too" $(VIEW_FAULTS)/faults.log
