@@ -11,73 +11,138 @@ Mossbank-CCU Integration Notes
 
 Mossbank-CCU (``mossbank``) feeds one 8x8 tile array with configuration
 contexts. It is delivered as a hard block on ASAP7 for a 1.0 GHz core clock,
-with four copies of the hardened partition ``mossbank_quadrant`` inside. The
-chip instantiates one block for each array. The port, format and register
-contract is the Mossbank-CCU Interface Specification, and the design is
-described in the Mossbank-CCU Specification.
+with four copies of the hardened partition ``mossbank_quadrant`` and two
+256x256 image SRAMs inside. The chip instantiates one block for each array.
+The port, format and register contract is the Mossbank-CCU Interface
+Specification, and the design is described in the Mossbank-CCU
+Specification.
 
-The hand-off views are the GDS, the LEF, Liberty for the SS, TT and FF corners,
-the netlist, SPEF and the SDC of each mode.
+The block is not signed off. The open items are listed in the pending list
+of the sign-off configuration, and the one that concerns the views is given
+in section 10. Every figure in these notes names the run that made it: R17
+is the build of the quadrant and R18 the build of the top on it.
 
-2. Ports by edge
-================
+The hand-off views are listed below. ``make views`` writes them for both
+levels.
 
-The ports are listed below by edge. The block has two row branches in each
-quadrant, 8 in all.
-Each budget is an external delay counted from the mean clock arrival at the
-block's port registers: an input budget is the time that the chip uses before
-the pin, and an output budget the time that the chip may use after the pin
-until the next clock edge.
+==============  ============================================================
+View            Contents
+==============  ============================================================
+GDS             routed layout of the level, fill included
+LEF             outline, pins, supply pins and obstructions
+Liberty         port timing at SS, TT and FF, one corner a session
+netlist         routed Verilog netlist of the level
+SPEF            extraction of the level's own routing
+SDC             constraints of mode func and mode shift
+==============  ============================================================
 
-.. list-table::
-   :header-rows: 1
-   :widths: 18 50 10 22
+2. Pins and port budgets
+========================
 
-   * - Edge
-     - Ports
-     - Mode
-     - Budget
-   * - north
-     - ``tile_data[959:0]``, ``tile_select[23:0]``, ``tile_write[7:0]``,
-       ``tile_swap[7:0]``
-     - func
-     - 350 ps out
-   * - south, east part
-     - ``axi_ar*`` and ``axi_r*`` (324 signals)
-     - func
-     - 550 ps each way
-   * - south, east part
-     - ``switch_valid``, ``switch_op[1:0]``, ``switch_context[5:0]``
-     - func
-     - 450 ps in
-   * - southeast corner
-     - ``clk``, ``rst_n``
-     -
-     -
-   * - west
-     - ``ring_in_valid``, ``ring_in_data[15:0]``, ``ring_out_valid``,
-       ``ring_out_data[15:0]``
-     - func
-     - 4 ns each way
-   * - west
-     - ``ring_clk``, ``ring_rst_n``
-     -
-     -
-   * - west
-     - ``scan_en``, ``scan_in[9:0]``, ``scan_out[9:0]``
-     - shift
-     - 4 ns each way
+2.1 Outline and pins
+--------------------
 
-The tile pins of branch g (g = 2q + branch) stand above quadrant q, so the
-tiles of each quadrant's 4 x 4 corner of the array are fed from the part of
-the north edge above that quadrant. Branch 0 of a quadrant serves its tile
-rows 0 and 1, and branch 1 its rows 2 and 3. Each branch drives 8 tiles, which
-``tile_select`` (3 bits) names as {row bit 0, tile in row}. The die is about
-480 x 162 um, from the sizing run, and the pin positions will be confirmed by
-placement.
+The top's outline is 479.952 x 162.000 um, with a core of 475.632 x
+157.680 um placed 2.160 um in from each edge (R18). The pins are listed
+below by edge and port group. Positions are pin centres, measured from the
+lower left corner of the outline, along x on the north and south edges and
+along y on the west and east edges, as read from the top's LEF of R18.
+
+=====  ===================================================  =====  =====  ====================
+Edge   Ports                                                Pins   Layer  Span (um)
+=====  ===================================================  =====  =====  ====================
+north  ``tile_data``, ``tile_select``, ``tile_write``,      1,000  M5     36.492 to 355.308,
+       ``tile_swap``                                                      in 8 groups
+south  ``switch_valid``, ``switch_op``, ``switch_context``  9      M5     352.764 to 353.532
+south  ``axi_araddr``, ``axi_arlen``, ``axi_arsize``,       59     M5     387.708 to 393.276
+       ``axi_arburst``, ``axi_arid``, ``axi_arvalid``,
+       ``axi_arready``
+south  ``axi_rdata``, ``axi_rid``, ``axi_rresp``,           265    M5     393.372 to 418.716
+       ``axi_rlast``, ``axi_rvalid``, ``axi_rready``
+east   ``clk``                                              1      M4     5.052
+east   ``rst_n``                                            1      M4     5.148
+west   ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``,     36     M4     12.732 to 16.092
+       ``ring_in_data``, ``ring_out_valid``,
+       ``ring_out_data``
+west   ``scan_en``, ``scan_in``, ``scan_out``               21     M4     17.244 to 28.092
+=====  ===================================================  =====  =====  ====================
+
+The M5 pins are 0.024 um wide and reach 0.192 um into the block on the north
+edge and 0.084 um on the south edge. The M4 pins are 0.024 um high and reach
+0.084 um in. The clock pin ``clk`` sits on the east edge, 5.052 um above the
+southeast corner and beside ``rst_n``, where the chip's clock tree must
+reach it.
+
+2.2 Tile pins by branch
+-----------------------
+
+The block has two row branches in each quadrant, 8 in all. The tile pins of
+branch g (g = 2q + branch) stand above quadrant q, so the tiles of each
+quadrant's 4 x 4 corner of the array are fed from the part of the north edge
+above that quadrant. Branch 0 of a quadrant serves its tile rows 0 and 1,
+and branch 1 its rows 2 and 3. Each branch drives 8 tiles, which
+``tile_select`` (3 bits) names as {row bit 0, tile in row}. Each branch's
+group holds ``tile_data[120g+119:120g]``, ``tile_select[3g+2:3g]``,
+``tile_write[g]`` and ``tile_swap[g]``, placed as below (R18).
+
+======  ========  ==================  ==================
+Branch  Quadrant  Quadrant x (um)     Pin span x (um)
+======  ========  ==================  ==================
+0       0         2.160 to 96.768     36.492 to 48.396
+1       0                             50.508 to 62.412
+2       1         99.792 to 194.400   134.124 to 146.028
+3       1                             148.140 to 160.044
+4       2         197.424 to 292.032  231.756 to 243.660
+5       2                             245.772 to 257.676
+6       3         295.056 to 389.664  329.388 to 341.292
+7       3                             343.404 to 355.308
+======  ========  ==================  ==================
+
+2.3 Port budgets
+----------------
+
+The budgets of the ports are given below by interface, and they are the
+same in both modes except where the table says otherwise. Each budget is an
+external delay counted from the mean arrival of its clock at the block's
+registers. An input budget is the time that the chip uses before the pin,
+and an output budget the time that the chip may use after the pin until the
+next clock edge. The block was signed off with a BUFx2 driving every input
+and 4 fF on every output.
+
+===================================  ====================  ======================
+Ports                                Clock                 Budget
+===================================  ====================  ======================
+``tile_*``                           ``clk``               350 ps out
+``axi_ar*``, ``axi_r*``              ``clk``               550 ps each way
+``switch_*``                         ``clk``               450 ps in
+``ring_in_*``, ``ring_out_*``        ``ring_clk``          4 ns each way
+``scan_in``, ``scan_out`` 0, 2, 4,   ``clk``               150 ps each way in
+6, 8                                                       func, 4 ns in shift
+``scan_in``, ``scan_out`` 1, 3, 5,   ``ring_clk``          4 ns each way
+7, 9
+===================================  ====================  ======================
+
+The mean arrivals from which the budgets count are given below, from the
+clock pin of the top to the registers, as the sign-off of R18 measured
+them.
+
+======  ==============  ===============
+Corner  ``clk`` (ps)    ``ring_clk`` (ps)
+======  ==============  ===============
+SS      463.9           347.9
+TT      357.1           272.9
+FF      295.5           229.7
+======  ==============  ===============
+
+Note that 14 of the 59 AXI4 read address outputs are constant and have no
+timing arc: ``axi_arid`` (0), ``axi_arsize`` (5), ``axi_arburst`` (1) and
+``axi_araddr[4:0]`` (0).
 
 3. Clocks and resets
 ====================
+
+3.1 Clock and reset inputs
+--------------------------
 
 The clock and reset inputs are given below.
 
@@ -96,19 +161,48 @@ Both resets are synchronized inside the block, so their release may be
 asynchronous. Every register resets synchronously, so both clocks must run
 while a reset is asserted. The memory system's side of the AXI port must be
 reset by the same ``rst_n``, because the block holds no burst across a core
-reset. The core clock's insertion delay inside the block is at most 600 ps
-(563 ps by the budget in the Mossbank-CCU Specification, section 7.1), which
-the chip's clock tree must allow for. The routed block of run R18 gives the
-figures below, from the clock pin to the latest register or SRAM clock pin
-of both levels, with the skew across both levels.
+reset.
 
-======  ===================  ==========
-Corner  Insertion delay      Skew
-======  ===================  ==========
-SS      486.0 ps             42.6 ps
-TT      382.9 ps             42.7 ps
-FF      325.9 ps             48.1 ps
-======  ===================  ==========
+3.2 Clock latency
+-----------------
+
+The core clock's insertion delay inside the block is limited to 600 ps and
+its skew across both levels to 100 ps (Mossbank-CCU Specification, section
+7.1, with a budget of 563 ps). The routed block gives the figures below,
+from the clock pin to every register and SRAM clock pin of both levels, each
+pin midway between its early and late arrival. They are from ``make
+flat-timing`` on the sign-off parasitics of R17 and R18.
+
+======  ================  ================  ==========  ================
+Corner  Earliest (ps)     Insertion (ps)    Skew (ps)   Mean, top (ps)
+======  ================  ================  ==========  ================
+SS      443.4             486.0             42.6        463.9
+TT      340.2             382.9             42.7        357.1
+FF      277.9             325.9             48.1        295.5
+======  ================  ================  ==========  ================
+
+The four quadrant trunk taps lie within 3.3 ps of each other at SS (R18).
+The chip's tree should treat ``clk`` as a sink with the mean arrival above
+as its insertion delay, so that the chip's own registers at the block's
+ports are clocked with the block's registers.
+
+3.3 Ports during reset
+----------------------
+
+No port accepts a transfer while the logic behind it is in reset
+(Mossbank-CCU Specification, section 3.2). The ports behave as below during
+each reset alone.
+
+===========  ==========================================  ===========================
+Ports        Core reset                                  Ring reset
+===========  ==========================================  ===========================
+AXI4         ``axi_arvalid`` and ``axi_rready`` low      run on
+switch       commands ignored                            run on
+ring         frames pass, event writes refused           ``ring_out_valid`` low,
+                                                         ``ring_in`` ignored
+tile         ``tile_select``, ``tile_write`` and         run on
+             ``tile_swap`` 0
+===========  ==========================================  ===========================
 
 4. Reset sequence
 =================
@@ -124,10 +218,13 @@ The resets are applied as follows.
    sampled high, and ring frame words from the sixth ``ring_clk`` edge at
    which ``ring_rst_n`` is sampled high.
 
-Until both ends of a ring node are clear, its event writes are refused with
-the refused bit set. A configuration write is always taken. Either reset can
-also be applied alone with the same minimum length. A core reset keeps the
-ring registers, and a ring reset keeps the core state and the loaded contexts.
+The minimum length covers the two synchronizer stages and a late first
+sample of the other domain, with one ring cycle of margin (Mossbank-CCU
+Specification, section 3.3). Until both ends of a ring node are clear, its
+event writes are refused with the refused bit set. A configuration write is
+taken whenever the ring is out of reset. Either reset can also be applied
+alone with the same minimum length. A core reset keeps the ring registers,
+and a ring reset keeps the core state and the loaded contexts.
 
 5. Programming
 ==============
@@ -193,9 +290,10 @@ fixed latency, stage a slot only after its load is complete.
 
 A swap is one cycle of ``switch_valid`` high with ``switch_op`` = 2. Every
 ``tile_swap`` is high for one cycle, 5 cycles after the command. After a stage
-of an idle slot, send the swap at least 12 cycles after the stage. After a stage of a busy slot, send it only once a
-read of ``COMPLETED_COUNT`` has shown the load complete. ``FLAGS[0]`` (0x16)
-is set by a swap that came before the end of staging.
+of an idle slot, send the swap at least 12 cycles after the stage. After a
+stage of a busy slot, send it only once a read of ``COMPLETED_COUNT`` has
+shown the load complete. ``FLAGS[0]`` (0x16) is set by a swap that came
+before the end of staging.
 
 5.5 Error injection
 -------------------
@@ -209,22 +307,230 @@ error. ``INJECT_STATUS`` (0x12) shows the injection armed, and
 that find it. Arming again before the injection has happened changes its
 settings but still gives one injection.
 
-6. Figures to be measured
-=========================
+6. Power
+========
 
-The figures below are not yet measured. They will be entered here from the
-runs named. ``ROW_BRANCHES`` is 2, chosen at the first synthesis of both
-levels, which gave 82,646 cells in all before scan.
+6.1 Supply pins and grid
+------------------------
 
-==========================================  ==================================
-Figure                                      Source
-==========================================  ==================================
-outline and pin positions                   first placement of both levels
-instances of each level after scan          placement
-insertion delay and skew of ``clk``         clock tree runs, flat script
-stage and swap latency                      testbench, ``workload`` run
-power at TT                                 ``workload`` activity
-static IR drop at each level                sign-off runs
-scan chain lengths                          scan stitching
-setup and hold slack in each mode           sign-off runs
-==========================================  ==================================
+The block's supply pins are vertical M9 straps, 22 for ``VDD`` and 22 for
+``VSS``, each 1.6 um wide and running from y = 2.151 to 159.849 um (R18
+LEF). Each ``VSS`` strap lies 0.8 um to the left of its ``VDD`` strap, the
+pairs repeat every 21.6 um, and the first ``VSS`` and ``VDD`` straps start at
+x = 3.360 and 5.760 um. The chip's grid must reach every strap of both nets.
+The layers of the top's grid are given below. Each quadrant brings its own
+grid up to pins on M6, which the top's M7 straps cross.
+
+=====  ===============  ==========  ============  ==========
+Layer  Use              Width (um)  Spacing (um)  Pitch (um)
+=====  ===============  ==========  ============  ==========
+M1     rails            0.018                     row
+M2     rails            0.018                     row
+M5     straps           0.120       0.072         5.4
+M6     straps           0.288       0.096         5.4
+M7     straps           0.544       0.192         5.4
+M8     straps           1.600       0.800         10.8
+M9     straps, pins     1.600       0.800         21.6
+=====  ===============  ==========  ============  ==========
+
+6.2 Power and IR drop
+---------------------
+
+The static IR-drop limit is 3% per rail, shared between the levels because
+their drops add: 1.5% for the quadrant from its pins to its cells, and 1.5%
+for the top from its M9 pins to its cells and to the quadrant pins
+(Mossbank-CCU Specification, section 9). The sign-off measured the drops
+below, statically, with an ideal supply at the M9 pins, at 0.70 V and with
+the power of the testbench's workload run at TT.
+
+==========================  ===========  ===========  =======  ======
+Level                       ``VDD``      ``VSS``      Share    Run
+==========================  ===========  ===========  =======  ======
+quadrant                    0.50%        0.48%        1.5%     R17
+top, to the quadrant pins   1.00%        0.96%        1.5%     R18
+block, both levels          1.50%        1.44%        3%
+==========================  ===========  ===========  =======  ======
+
+The top's worst drop lies over ``u_quadrant1``. The block uses 1.50% of the
+3% on ``VDD`` and 1.44% on ``VSS``, so 1.50% and 1.56% remain. The drop in
+the chip's grid up to the M9 pins is not in these figures and is left to the
+chip. The power of the workload run at TT was 180.3 mW for the whole block
+(R18), of which 37.2 mW for each quadrant (R17). Both figures and the drops
+rest on the kit's SRAM models and are estimates (section 9).
+
+7. Scan
+=======
+
+The block has full scan with ten chains, which all shift in mode shift with
+``scan_en`` at 1 and both clocks at 10 ns (100 MHz). In mode func
+``scan_en`` must be 0. There is no other test mode pin, and ``scan_en``
+also drives the test enable of every clock gate. Every flop is on a chain
+except the first stage of each synchronizer and the flops of the reset
+synchronizers. The chains are listed below, with their lengths from the
+scan reports of R17 and R18.
+
+=====  ==============  ==============  ======  ========
+Chain  Level           Clock           Flops   Output
+=====  ==============  ==============  ======  ========
+2q     quadrant q      ``clk``         4,385   inverted
+2q+1   quadrant q      ``ring_clk``    116     true
+8      top             ``clk``         3,841   inverted
+9      top             ``ring_clk``    352     true
+=====  ==============  ==============  ======  ========
+
+A load of all chains takes 4,385 shift cycles (43.85 us at 100 MHz). The
+core chains invert because ASAP7's scan flops have only an inverted output.
+The shift through all ten chains was simulated on the final databases of
+both levels (R17, R18).
+
+8. Register ring
+================
+
+The ring is the block's configuration port. Its pins are on the west edge
+(section 2.1), on ``ring_clk`` at 100 MHz, with budgets of 4 ns each way
+(section 2.3). A frame enters at ``ring_in``, passes quadrant nodes 0 to 3
+and the top node, one ring cycle a node, and leaves at ``ring_out`` 7 ring
+cycles after it entered, because the top registers both of its ring ports.
+A frame that no node takes leaves the ring unanswered. The only crossings
+between ``ring_clk`` and ``clk`` are inside the ring nodes. Frames and
+registers are given in section 5 and in the Mossbank-CCU Interface
+Specification, section 7.
+
+9. What the views leave out
+===========================
+
+The limits of the hand-off views are given below. Each must be covered by
+the chip from the figures of these notes or by timing the netlists.
+
+==========  ================================================================
+View        Leaves out
+==========  ================================================================
+Liberty     paths inside the block, because only the ports' setup, hold and
+            clock-to-output arcs are modelled
+Liberty     mode shift, because the views are written from the constraints
+            of mode func
+Liberty     the 5% OCV derate of the block's clock and data paths, so the
+            chip's derate reaches only the clock-to-output arcs (section 10)
+Liberty     a separate early clock-to-output arc, so the late one serves
+            hold too and output hold is optimistic (section 10)
+Liberty     a driving cell on the inputs, ``clk`` included
+Liberty     a usable clock tree latency. ``clk`` carries min and max clock
+            tree path figures, but the TT and FF views give the min above
+            the max, so the figures of section 3.2 must be used instead.
+Liberty     power, and there is no power or IR view (section 6.2 gives the
+            figures)
+SRAM        corners, because the kit's SRAM models are typical only. Every
+models      figure that rests on an SRAM (its paths, power and IR drop) is
+            an estimate, and the image SRAM's paths carry a derate of 10%
+            instead of 5% for this reason.
+LEF         routing over the block on M1 to M8 and on the threshold-voltage
+            layers, which are obstructed over the whole outline. M9 is open
+            between the supply straps.
+LEF         antenna figures of the pins
+SPEF        the quadrants. The top's SPEF holds the top's own routing and
+            the quadrant's SPEF one quadrant, and one extraction serves
+            every corner.
+SDC         a fixed reference for the budgets. The SDC takes the register
+            nearest the mean clock arrival from the built tree through the
+            sign-off command's clock-arrival procedures, and on a design
+            without the block's registers the budgets count from the clock
+            at the pin.
+==========  ================================================================
+
+10. Liberty view against flat
+=============================
+
+The top's interfaces were timed two ways by ``make view-timing`` on R18, at
+SS and at FF. The first way times the top's Liberty view of the corner as
+one cell in a wrapper with the top's ports, and the second times the flat
+routed netlists of both levels with the sign-off SPEF of each. Both read the
+top's SDC of mode func with its budgets counted from the clock edge at the
+pin, as the chip applies them to the view, with propagated clocks and the
+SDC's 5% derate. The slacks therefore differ from those of the block's
+sign-off by about one mean arrival (section 2.3), upwards for input setup
+and output hold and downwards for output setup and input hold. Only the
+difference between the two ways is judged. It must stay within 10 ps either
+way, and every interface must have timed ports on both sides.
+
+The worst slack of each interface is given below in ps, with the view less
+flat. A positive difference means that the view is optimistic.
+
+================  =====  ========  ========  ======  ========  ========  ======
+Interface         Check  SS view   SS flat   Diff    FF view   FF flat   Diff
+================  =====  ========  ========  ======  ========  ========  ======
+tile outputs      setup  -51.0     -61.7     +10.7   192.8     187.9     +4.9
+tile outputs      hold   550.8     533.3     +17.5   349.0     338.0     +11.0
+AXI4 inputs       setup  614.2     578.7     +35.5   558.9     538.3     +20.6
+AXI4 inputs       hold   -350.1    -378.9    +28.8   -234.0    -252.9    +18.9
+AXI4 outputs      setup  -231.4    -238.1    +6.7    34.2      31.3      +2.9
+AXI4 outputs      hold   525.5     508.9     +16.6   313.2     304.4     +8.8
+switch command    setup  756.0     725.7     +30.3   688.7     670.7     +18.0
+switch command    hold   -361.6    -392.6    +31.0   -236.0    -254.6    +18.6
+ring inputs       setup  6096.5    6079.6    +16.9   6078.0    6066.6    +11.4
+ring inputs       hold   -206.7    -229.0    +22.3   -159.5    -173.6    +14.1
+ring outputs      setup  5093.1    5083.6    +9.5    5404.7    5400.4    +4.3
+ring outputs      hold   500.6     497.0     +3.6    297.6     295.1     +2.5
+================  =====  ========  ========  ======  ========  ========  ======
+
+The comparison fails. Nine of the 12 figures at SS and 7 of the 12 at FF are
+over the tolerance, and every difference is optimistic. The same comparison
+with the derates taken off both sides (``VIEW_DERATE=none``, R18) brings
+every input figure within 4.5 ps, which shows that the view was written
+without the OCV of the block's clock tree. The figures that stay over are
+given below in ps.
+
+==================  =====  ==========  ==========
+Interface           Check  SS, diff    FF, diff
+==================  =====  ==========  ==========
+tile outputs        setup  +10.2       +4.7
+tile outputs        hold   +18.4       +11.6
+AXI4 outputs        hold   +17.4       +9.2
+==================  =====  ==========  ==========
+
+The output hold differences come from the view's single clock-to-output
+arc, the late one, which the chip times hold with. Until the views carry
+the derate and an early arc, the chip must add the differences of the first
+table to its margins on the view (at SS, 35.5 ps of setup and 31.0 ps of
+hold at the inputs, 10.7 ps of setup and 17.5 ps of hold at the outputs), or
+time the interfaces on the netlists and SPEF of both levels. The ports timed on each side agree (1,000 tile outputs, 265 AXI4
+inputs, 45 AXI4 outputs, 9 switch command inputs and 17 ring ports each
+way). The check was seen to fail on an FF view written at the wrong corner,
+on an SS view relabelled as FF, and on constraints without the ring output
+delays.
+
+11. Measured figures
+====================
+
+The figures of the block are given below with the run that gave each.
+Figures given in earlier sections are not repeated. ``ROW_BRANCHES`` is 2,
+chosen at the first synthesis of both levels.
+
+=========================================  ====================================  ===================
+Figure                                     Value                                 Run
+=========================================  ====================================  ===================
+outline and pin positions                  section 2.1                           R18
+standard cells after layout, no taps or    22,784 for each quadrant              R17
+fill
+standard cells after layout, no taps or    23,141 for the top, 114,277 in all    R18
+fill
+registers                                  4,508 for each quadrant, 4,204 for    R17, R18
+                                           the top
+insertion delay and skew of ``clk``        section 3.2                           R17, R18
+swap latency                               5 cycles at all 8 branches            workload run, R18
+staging time                               8 cycles with 2 branches              workload run, R18
+power at TT                                180.3 mW for the block, estimate      R18
+static IR drop                             section 6.2                           R17, R18
+scan chain lengths                         section 7                             R17, R18
+setup slack at SS, func                    quadrant +49.9 ps, top +72.9 ps,      R17, R18
+                                           flat +49.9 ps
+setup slack at SS, shift                   quadrant +787.6 ps, top +848.1 ps,    R17, R18
+                                           flat +787.6 ps
+hold slack at FF, both modes               quadrant +17.0 ps, top +18.0 ps,      R17, R18
+                                           flat +17.0 ps
+view against flat                          section 10, fails                     R18
+=========================================  ====================================  ===================
+
+Setup and hold pass at SS, TT and FF in both modes at each level and flat.
+The block is not signed off because slew misses at both levels and clock
+pin slew at the top (R17, R18). These misses are inside the block and
+change none of the figures above.
