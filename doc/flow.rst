@@ -945,3 +945,27 @@ unannotated driver or an unclocked register fails the session.
 ``make flat-timing`` writes ``build/flat/summary.txt``. A session takes about
 1.5 minutes and 2.5 GB. ``make flat-timing-faults`` requires four bad inputs
 to fail on their own items.
+
+14.5 Liberty view against flat
+------------------------------
+
+``scripts/view_timing.tcl`` times the top's interface ports in one OpenSTA
+session for each corner and side. On the view side, the top's Liberty view
+of the corner is linked as the only cell of a wrapper with the top's ports,
+and its operating point must match the corner's cells. On the flat side, the
+netlists and SPEF of both levels are joined as in flat timing. Both read the
+top's SDC of mode func before any clock is propagated, so that every budget
+counts from the clock edge at the pin. ``scripts/view_compare.tcl`` then
+compares the worst setup and hold slack of each interface, view less flat,
+and the counts of timed ports. The interfaces are the tile outputs, the
+AXI4 inputs and outputs, the switch command and the ring inputs and
+outputs.
+
+``make view-timing`` runs SS and FF and writes ``build/view/summary.txt``.
+It fails on a difference over 10 ps either way, on an interface with no
+timed port, on a warning while reading or on a session that stopped. A flat
+session takes about 1.5 minutes and 1.6 GB. ``VIEW_DERATE=none`` in
+``VIEW_CASE_INPUTS`` takes the SDC's derates off both sides.
+``make view-timing-faults`` requires three bad inputs to fail on their own
+items: the SS view given as the FF view, the SS view relabelled with the
+FF operating point, and an SDC without the ring output delays.

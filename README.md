@@ -81,6 +81,9 @@ Open, each with its figure in `signoff/pending`:
 - layer RC (C on M2 and M6, the top's signal value in R, two layers with
   too few nets to judge) and stage margins (synthesis at both levels,
   placement at the top);
+- the top's Liberty view against flat timing of its interfaces, up to
+  35.5 ps optimistic at SS (R18), because the view leaves out the OCV of the
+  block's clock paths and carries only the late clock-to-output arc;
 - `make signoff` in one piece from a clean checkout: R17 and R18 were built
   with the same make targets stage by stage, and the command and the
   scripts were run on their results; no row is recorded in
@@ -122,6 +125,7 @@ own script passes. Other targets are listed below.
 | `make scan-shift LEVEL=...` | shift through every scan chain of a level (`SCAN_STAGE=final` on the final databases) |
 | `make four-state` | Icarus run from X: no control output unknown after reset |
 | `make flat-timing` | both levels timed flat at every corner and mode, with insertion delay, skew and port windows |
+| `make view-timing` | the top's interfaces on its Liberty view against flat, at SS and FF |
 | `make targets`, `make layer-rc`, `make stage-margins` | SLVT share, outline and channels; layer RC and stage margins against extraction |
 | `make fit-layer-rc`, `make fit-margins` | layer RC and stage margins fitted to the extraction of the final databases |
 | `make checks-faults`, `make flow-checks` | each own check fails on its bad inputs |
