@@ -59,17 +59,11 @@ proc read_text {path} {
 # ============================================================================
 
 if {$side ni {view flat}} { stop inputs "VIEW_SIDE is $side, not view or flat" }
+set side_inputs [dict create view {VIEW_LIBERTY} flat {VIEW_BLOCK_NETLIST VIEW_TOP_SPEF VIEW_BLOCK_SPEF}]
 set inputs [list $::env(VIEW_SETUP) $::env(VIEW_TOP_NETLIST) $sdc]
-if {$side eq "view"} {
-    foreach name {VIEW_LIBERTY} {
-        if {![info exists ::env($name)]} { stop inputs "$name is not set" }
-    }
-    lappend inputs $::env(VIEW_LIBERTY)
-} else {
-    foreach name {VIEW_BLOCK_NETLIST VIEW_TOP_SPEF VIEW_BLOCK_SPEF} {
-        if {![info exists ::env($name)]} { stop inputs "$name is not set" }
-    }
-    lappend inputs $::env(VIEW_BLOCK_NETLIST) $::env(VIEW_TOP_SPEF) $::env(VIEW_BLOCK_SPEF)
+foreach name [dict get $side_inputs $side] {
+    if {![info exists ::env($name)]} { stop inputs "$name is not set" }
+    lappend inputs $::env($name)
 }
 foreach path $inputs {
     if {![file isfile $path] || [file size $path] == 0} { stop inputs "missing or empty $path" }
