@@ -416,7 +416,9 @@ Liberty     a separate early clock-to-output arc, so the late one serves
 Liberty     a driving cell on the inputs, ``clk`` included
 Liberty     a usable clock tree latency. ``clk`` carries min and max clock
             tree path figures, but the TT and FF views give the min above
-            the max, so the figures of section 3.2 must be used instead.
+            the max, and the SS view's min (215.2 ps) lies far below the
+            earliest register (443.4 ps), so the figures of section 3.2 must
+            be used instead (R18).
 Liberty     power, and there is no power or IR view (section 6.2 gives the
             figures)
 SRAM        corners, because the kit's SRAM models are typical only. Every
