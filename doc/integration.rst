@@ -103,7 +103,7 @@ Branch  Quadrant  Quadrant x (um)     Pin span x (um)
 
 The budgets of the ports are given below by interface, and they are the
 same in both modes except where the table says otherwise. Each budget is an
-external delay counted from the mean arrival of its clock at the block's
+external delay counted from the mean arrival of its clock at the top's own
 registers. An input budget is the time that the chip uses before the pin,
 and an output budget the time that the chip may use after the pin until the
 next clock edge. The block was signed off with a BUFx2 driving every input
@@ -123,7 +123,7 @@ Ports                                Clock                 Budget
 ===================================  ====================  ======================
 
 The mean arrivals from which the budgets count are given below, from the
-clock pin of the top to the registers, as the sign-off of R18 measured
+clock pin to the top's own registers, as the sign-off of R18 measured
 them.
 
 ======  ==============  ===============
@@ -134,7 +134,7 @@ TT      357.1           272.9
 FF      295.5           229.7
 ======  ==============  ===============
 
-Note that 14 of the 59 AXI4 read address outputs are constant and have no
+Note that 14 of the 59 AXI4 outputs are constant and have no
 timing arc: ``axi_arid`` (0), ``axi_arsize`` (5), ``axi_arburst`` (1) and
 ``axi_araddr[4:0]`` (0).
 
@@ -181,7 +181,9 @@ TT      340.2             382.9             42.7        357.1
 FF      277.9             325.9             48.1        295.5
 ======  ================  ================  ==========  ================
 
-The four quadrant trunk taps lie within 3.3 ps of each other at SS (R18).
+The last column is the mean over the top's own registers, from which the
+port budgets count. The four quadrant trunk taps lie within 3.3 ps of each
+other at SS (R18).
 The chip's tree should treat ``clk`` as a sink with the mean arrival above
 as its insertion delay, so that the chip's own registers at the block's
 ports are clocked with the block's registers.
@@ -317,7 +319,8 @@ The block's supply pins are vertical M9 straps, 22 for ``VDD`` and 22 for
 ``VSS``, each 1.6 um wide and running from y = 2.151 to 159.849 um (R18
 LEF). Each ``VSS`` strap lies 0.8 um to the left of its ``VDD`` strap, the
 pairs repeat every 21.6 um, and the first ``VSS`` and ``VDD`` straps start at
-x = 3.360 and 5.760 um. The chip's grid must reach every strap of both nets.
+x = 3.360 and 5.760 um. The chip's grid must reach every strap of both nets,
+because the drops of section 6.2 assume a supply at each of them.
 The layers of the top's grid are given below. Each quadrant brings its own
 grid up to pins on M6, which the top's M7 straps cross.
 
@@ -355,7 +358,7 @@ The top's worst drop lies over ``u_quadrant1``. The block uses 1.50% of the
 3% on ``VDD`` and 1.44% on ``VSS``, so 1.50% and 1.56% remain. The drop in
 the chip's grid up to the M9 pins is not in these figures and is left to the
 chip. The power of the workload run at TT was 180.3 mW for the whole block
-(R18), of which 37.2 mW for each quadrant (R17). Both figures and the drops
+(R18), of which each quadrant takes 37.2 mW (R17). Both figures and the drops
 rest on the kit's SRAM models and are estimates (section 9).
 
 7. Scan
