@@ -466,4 +466,141 @@ same way, and its findings are listed below.
      - The flow document cited the quadrant tree's run record, which was
        not yet in the repository.
      - The record is added.
-     - ``runs/r13_quadrant_clock_tree.rst``
+     - run record R13
+
+1.7 Findings of the closure
+---------------------------
+
+The findings made while both levels were routed and closed, from R08 to the
+rebuild of R17 (quadrant) and R18 (top), are listed below. The closing run
+is the next build of both levels from synthesis, and it has not yet been
+made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 33 32 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-39
+     - medium
+     - The set-up took the platform's layer values, whose R was 51%, 17% and
+       12% above OpenRCX extraction on M2, M3 and M4 of the quadrant of R09,
+       and about as much at the top of R10. With the earlier margins, every
+       stage of both levels was more than 10 ps optimistic on some of its 200
+       worst endpoints (196 of them at the quadrant's clock tree stage).
+     - Layer R and C, the signal and clock values and the stage margins are
+       fitted to extraction by script (``make fit-layer-rc``, ``make
+       fit-margins``), first on R09 and R10 and again on R17 and R18, with
+       values for each signal layer range (Mossbank-CCU Correlation Record,
+       sections 1 to 3).
+     - ``make layer-rc`` and ``make stage-margins`` on R17 and R18, where M7
+       at the top and the synthesis stage of both levels are still listed
+       misses, and the closing run, on which the values were not fitted
+   * - DR-40
+     - high
+     - The clock had no latency budget. Flat timing of the top of R10 on the
+       quadrant of R09 gave 759.7 ps of insertion delay at SS against 600 and
+       278.8 ps of skew against 100.
+     - A budget in the specification's clocking section, the quadrant tree
+       built to it by script (R13), and the top's trunk and own clock groups
+       (R14). The findings on that change are DR-32 to DR-38 (section 1.6).
+     - ``make flat-timing`` on R18 (486.0 ps of insertion delay and 42.6 ps
+       of skew at SS)
+   * - DR-41
+     - high
+     - The repair round routed the whole design again, because the detailed
+       router keeps no old wire once any net is to be routed, and it lost
+       what its repairs had gained. R08 had +10.3 ps on its first extraction
+       and ended at -47.3 ps. R09 ended at -91.1 ps, with 53 pins over the
+       slew limit, 117 of global route overflow and M4 shorts.
+     - Slew, setup and hold are repaired at global route with incremental
+       rerouting. The repair round locks every placed cell, routes the
+       changed nets on a new global route and keeps the old guides of every
+       other net (R16: -24.9 ps on R09's routed database).
+     - R17 (+49.9 ps at SS, no router marker, LVS pass) and R18 (+72.9 ps,
+       no marker and no overflow)
+   * - DR-42
+     - high
+     - The quadrant of R09 missed setup at SS by 91.1 ps on 80 endpoints.
+       The worst paths started at the ``read_valid`` register of each
+       branch's upper bank, whose codeword select reached 264 gate pins and
+       took 205 ps from the register to the first select gate.
+     - Each upper bank has four copies of ``read_valid``, and each selects
+       one quarter of the codeword (commit ``da5cd4a``, after the RTL
+       freeze). Bench, coverage, mutants and equivalence were run again on
+       the change (R11).
+     - R11 (placed +40.7 ps with ideal clocks), sign-off setup of R17 (+49.9
+       ps)
+   * - DR-43
+     - high
+     - The top of R10 dropped 8.40% of VSS in the north port strip and 1.75%
+       of VDD, against 1.5% a level. The strip's and the spine's edge rails
+       had no strap of their own and were fed only in the channels between
+       the quadrants, 97.6 um apart.
+     - The grid script finds the strip's and the spine's rows by query and
+       sets the straps from them, the core grid stops half a row short of
+       the quadrant halo, and a rail check stops the floorplan when a rail
+       lies more than one M5 pitch from a via to the straps (R12: 0.99%
+       VDD, 0.92% VSS).
+     - sign-off IR drop check on R18 (1.00%), the rail check failing on the
+       grid of R10's floorplan
+   * - DR-44
+     - high
+     - The tile outputs of R10 missed their 350 ps budget by 62.1 ps through
+       the quadrant's Liberty view and by 192.1 ps in flat timing. The port
+       strip kept four rows beside the quadrant halo, so the repair round's
+       hold cells were moved up to 26 um along it and routed over the
+       quadrants (716 ps from the quadrant pin to the port, 610 ps of
+       slew).
+     - The quadrants stand one grid step (2.16 um) lower, which leaves
+       twelve rows of the strip for the port buffers and their hold cells
+       (R15: +258.9 ps at sign-off, +167.3 ps flat).
+     - R15 (abstract and flat timing within 6.5 ps on every tile output at
+       the same reference), sign-off output setup and ``make flat-timing``
+       on R18
+   * - DR-45
+     - medium
+     - The top's port registers of R10 spread by 61.1 ps at SS against the
+       50 ps window, since one clock net of the builder fed the own
+       registers of the whole die.
+     - The port registers of each interface have their own balanced clock
+       group near their pins.
+     - sign-off port skew on R18 (16.5 ps), flat port window of R18 (18.0
+       ps)
+   * - DR-46
+     - medium
+     - In R10, 22 ``ring_clk`` register pins saw up to 158.5 ps of slew at TT
+       against 60 ps. The builder put ring registers up to 190 um apart on
+       one leaf, and the ``ring_clk`` port drove two roots 150 and 226 um
+       away.
+     - The ring clock has a trunk and three regional groups (R14). R18
+       still gave 80.0 ps on 2 pins, from a low buffer of a small ring group
+       that drove registers 146 um apart, so the lowest buffers of the
+       groups are now split by span as well.
+     - sign-off clock pin slew on R18 (80.0 ps, open), the closing run
+   * - DR-47
+     - medium
+     - The top of R10 had 57 pins over the capacitance limit and 193 over
+       the slew limit at SS, and four M4 markers. The quadrant of R09 had 53
+       pins over the slew limit. The repair round repaired slew before its
+       new route only, so a net that the route made longer kept its slew.
+     - Repairs at global route (DR-41), and a repair round that repairs
+       slew 10% below the limit on the extraction and puts a repeater
+       halfway along each net that ``repair_design`` leaves over it.
+     - R17 (16 pins over in the quadrant), a repair round with the new step
+       on R17's routed database that left none (R19), R18 (4 slew pins
+       over, no capacitance pin or DRC marker), the closing run
+   * - DR-48
+     - low
+     - The floorplan and scan target check ran on the quadrant only, so no
+       check held the top's quadrant row, channels, pin sides, tile pins
+       above their drivers or supply layers.
+     - The check holds the top as well, with its limits taken from the
+       locked limits and its clocks from the constraints, and CI runs it on
+       a top placed on views of the placed quadrant.
+     - ``make check-floorplan-faults`` (19 fault inputs of the top, each
+       failing its item), ``make ci``
