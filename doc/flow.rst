@@ -90,7 +90,7 @@ Target                  Result
 ======================  ====================================================
 
 Every tool runs with ``FLOW_THREADS`` threads (8 by default). A stage reruns
-when the content of its inputs changes: each has a stamp that holds the hash
+when the content of its inputs changes. Each has a stamp that holds the hash
 of its committed inputs (RTL as listed in ``designs/<level>.json``, scripts
 and constraints), and the stamp is rewritten only when the hash changes, so
 file dates alone never decide. Generated inputs (the set-up, the netlist, the
@@ -107,12 +107,13 @@ repository. Its contents are listed below.
 =========================  ===================================================
 Item                       Content
 =========================  ===================================================
-``asap7_SS.lib``,          one merged Liberty file per corner with the AO,
-``asap7_TT.lib``,          INVBUF, OA, SEQ and SIMPLE families in LVT and SLVT
-``asap7_FF.lib``           (404 cells); the SRAM views stay the kit's, beside
-don't-use                  the platform's ``*x1p*`` and ``*xp*`` cells; flops
-                           without a scan twin (DFFHQx4, DFFLQx4, DFFLQN*),
-                           SDFL*, latches, ICG*
+Liberty, SS, TT and FF     one merged file per corner (``asap7_SS.lib``,
+                           ``asap7_TT.lib``, ``asap7_FF.lib``) with the AO,
+                           INVBUF, OA, SEQ and SIMPLE families in LVT and SLVT
+                           (404 cells), the SRAM views staying the kit's
+don't-use                  the platform's ``*x1p*`` and ``*xp*`` cells, and
+                           beside them flops without a scan twin (DFFHQx4,
+                           DFFLQx4, DFFLQN*), SDFL*, latches, ICG*
 synthesis don't-use        the above, with SDFH* (the scan swap places them)
                            and every SLVT cell
 scan map                   DFFHQNx1, x2, x3 to SDFHx1, x2, x3
@@ -120,9 +121,9 @@ hold cells                 HB1xp67 to HB4xp67 and BUFx2, freed from don't-use
                            only for hold repair
 tie cells                  TIELOx1, TIEHIx1
 clock cells                BUFx4, x8, x12, x16f, x24 and INVx2, x4, x8, x13,
-                           all LVT; root BUFx24
-``layer_rc.tcl``,          per-layer R and C, table in section 2.2
-``layer_rc.txt``
+                           all LVT, with a BUFx24 root
+layer RC                   per-layer R and C (``layer_rc.tcl``,
+                           ``layer_rc.txt``), table in section 2.2
 ``wire_load.lib``          wire load model of each signal layer range
 margins                    setup margins by stage, section 2.3
 =========================  ===================================================
@@ -196,8 +197,8 @@ rounded up to 5 ps (``make fit-margins``), as derived in the Mossbank-CCU
 Correlation Record, sections 2.2 and 3.2. The 10 ps that the
 specification allows is not taken off, because the clock tree and route
 margins are repair targets, and sign-off slack would otherwise land up to
-10 ps below zero. One set serves both levels: for each stage the larger of
-the two levels' fits, or the earlier value where that is larger, because a
+10 ps below zero. One set serves both levels. For each stage it is the larger
+of the two levels' fits, or the earlier value where that is larger, because a
 margin is not eased while the block closes. The margins are listed below
 with the fits of R17 (quadrant) and R18 (top).
 
@@ -220,8 +221,8 @@ extracted database.
 
 The synthesis margin is not fitted. The fit asks for 245 ps in the
 quadrant and 460 ps at the top because of a few paths that no estimate
-before placement sees (the correlation record, section 3.3), and a margin
-that large would set ABC's target for every path. The hold margin is not
+before placement sees (Mossbank-CCU Correlation Record, section 3.3), and a
+margin that large would set ABC's target for every path. The hold margin is not
 correlated.
 
 3. Synthesis
@@ -560,19 +561,19 @@ that every group stays compact.
 Level       Cells and place
 ==========  ==============================================================
 leaf        BUFx16f at the centre of at most 24 register clock pins of one
-            region or one clock gate; a BUFx16f of its own beside each
+            region or one clock gate, and a BUFx16f of its own beside each
             SRAM clock pin
-branch      BUFx24 at the centre of at most 8 leaves of one region; each
+branch      BUFx24 at the centre of at most 8 leaves of one region. Each
             clock gate is moved to the centre of its leaves, with a BUFx24
             beside it that drives them, since the ICGx1 output can drive
             only a short net
-hub         BUFx24 at the centre of a region's branches and gates; the north
+hub         BUFx24 at the centre of a region's branches and gates. The north
             hub stands 2 above the bank band, right above the clock pin
 root        BUFx24 in the first row above the clock pin, driving the north
             hub and a second root beside it, which drives the other hubs
 ==========  ==============================================================
 
-The first root's net is the spine: it runs north on M5 over the seam
+The first root's net is the spine. It runs north on M5 over the seam
 between banks 1 and 2, where no cell can stand, and the north hub sits at
 the end of it rather than in the middle of its band, because the wire's
 delay grows with the square of its length. With the spine and the runs to
@@ -594,16 +595,16 @@ twice. A clock gate is trimmed through its buffer. The levels are trimmed
 in the order leaves within each branch, branches and gates within each hub,
 hubs by delay buffers alone, so that the slew into the branches stays as it
 was, and last the branches and gates of all regions as one group. Leaves
-are not trimmed across branches: a cell change moves its parent's load, and
-with it every sibling, which a common target cannot follow. Tried, that
-raised the spread from 18 to 24 ps. The gated branches are balanced by the
+are not trimmed across branches, because a cell change moves its parent's
+load, and with it every sibling, which a common target cannot follow. A trim
+across branches raised the spread from 18 to 24 ps. The gated branches are balanced by the
 same trim, so ``balance_gated_branches`` is not used. The pin net and the
 spine get a rule of double spacing. Double width as well drew M4 and M5
 shapes that the router's ``Rect Only`` rule and the deck's ``M4.W.3``
 refuse (R05, R07).
 
 The trim estimates the clock wires on M5, not with the set-up's fitted clock
-value, which is about 1.6 times M5's resistance: with that value the hub trim
+value, which is about 1.6 times M5's resistance. With that value the hub trim
 took the north hub down to a BUFx8, which slowed the north band and cost
 setup at global route (R13, version C). The tree is therefore judged on the
 routed database as well.
@@ -694,7 +695,7 @@ resizer falls back to wire load models. Every placed cell is locked while
 the new and resized cells are legalized, so that no neighbour moves.
 
 The detailed router keeps old wires only on a database where every net is
-routed: unchanged, R09's routed quadrant ended its first pass with 10
+routed. Unchanged, R09's routed quadrant ended its first pass with 10
 markers, but with only the changed nets cleared it routed the whole design
 again over the old wires and ended its first pass with over 500,000 markers
 (R08, R16). The round therefore clears every signal wire, routes the design

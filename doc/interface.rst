@@ -21,17 +21,15 @@ serving two banks (8 tiles).
 Every core-side port is sampled and driven on the rising edge of ``clk``, and
 every ring port on the rising edge of ``ring_clk``. A latency of N cycles means
 that an input sampled at edge k causes an output register to change at edge
-k + N - 1, so that a receiver sampling at edge k + N sees the new value. The
-swap latency of 5 cycles is counted this way: five registers lie between the
-switch port and ``tile_swap``.
+k + N - 1, so that a receiver sampling at edge k + N sees the new value.
+Five registers lie between the switch port and ``tile_swap``, which gives the
+swap latency of 5 cycles.
 
 1.2 Tiles, quadrants, banks and branches
 ----------------------------------------
 
 The array tile t (0 to 63) lies in array row r = t[5:3] and column c = t[2:0].
-The tile is served by the quadrant, bank and branch below.
-
-The mapping of a tile to the hardware that serves it is given in the table.
+The quadrant, bank and branch that serve it are given below.
 
 ==================  ===========================  ============================
 Item                Value                        Note
@@ -62,7 +60,7 @@ Port                      Dir    Width   Function
 ========================  =====  ======  ===================================
 clk                       in     1       core clock, 1.0 GHz
 rst_n                     in     1       core reset, active low, asynchronous
-                                         assertion; also ARESETn of the AXI port
+                                         assertion, also ARESETn of the AXI port
 ring_clk                  in     1       ring clock, 100 MHz, asynchronous
 ring_rst_n                in     1       ring reset, active low, asynchronous
                                          assertion
@@ -99,9 +97,8 @@ tile_write                out    8       shadow write strobe, one per branch
 tile_swap                 out    8       swap strobe, one per branch
 ========================  =====  ======  ===================================
 
-Scan chain k of the top is assigned as follows: chains 2q and 2q + 1 are the
-core and ring chains of quadrant q, chain 8 is the top's core chain and chain 9
-the top's ring chain. In the RTL the scan outputs are driven low, and the chains
+Chains 2q and 2q + 1 of the top are the core and ring chains of quadrant q,
+chain 8 is the top's core chain and chain 9 the top's ring chain. In the RTL the scan outputs are driven low, and the chains
 are stitched after placement.
 
 3. Quadrant ports
@@ -169,10 +166,9 @@ delta       2     mask[7:0], mask[14:8],    3 + ones(mask)   the base word with
                   first
 ==========  ====  ========================  ===============  ===================
 
-A record is malformed, and the image has a length error, when any of these
-holds: the type is 3; the length differs from the table; bit 7 of the second
-mask byte is set; or the record's last byte lies beyond the descriptor's last
-beat.
+A record is malformed, and the image has a length error, when the type is 3,
+the length differs from the table, bit 7 of the second mask byte is set, or
+the record's last byte lies beyond the descriptor's last beat.
 
 5. Link record
 ==============
@@ -183,7 +179,7 @@ The top sends each record to its quadrant as one 153-bit link record.
 Field          Bits       Meaning
 =============  =========  =============================================
 last           152        the quadrant's last record of this image
-close          151        closing record: writes nothing
+close          151        closing record, which writes nothing
 tile           150:147    quadrant tile {bank, tile in row}
 target         146:141    target slot
 base           140:135    base slot
@@ -208,7 +204,7 @@ when it enters the input register of its branch's expander, or a closing
 record when it is consumed.
 
 A record with ``last`` set waits at the head of the FIFO until every branch of
-the quadrant has written all records before it. ``link_done`` then pulses once:
+the quadrant has written all records before it. ``link_done`` then pulses once,
 after the edge at which the SRAM samples the write of that record, or, for a
 closing record, after the edge at which it leaves the FIFO.
 
@@ -229,8 +225,8 @@ From its acceptance until all four quadrants have returned its done token, the
 load is in flight and its target slot is busy. A load accepted while a stage
 of its target slot is already issued does not change what that stage
 delivers, because the load's first bank write comes more than
-4 + ``BRANCH_TILES`` cycles after its acceptance: its image must first be
-fetched and decoded.
+4 + ``BRANCH_TILES`` cycles after its acceptance, since its image must first
+be fetched and decoded.
 
 The AXI reader splits an image into INCR bursts of at most 128 beats that never
 cross a 4 KB boundary, and issues them in address order. ``axi_arvalid`` is low
@@ -240,14 +236,14 @@ for at least one cycle after each AR handshake. A burst ends at the beat with
 image is retired after the rlast of every burst issued for it. It is in error
 if any of its beats was an error beat.
 
-An image in error is dropped: the decoder sends one closing record (``last``
+An image in error is dropped. The decoder sends one closing record (``last``
 and ``close`` set) to each of the four quadrants, so that each returns one done
 token. It is counted in ``DROPPED_COUNT`` and in ``AXI_ERROR_COUNT``.
 
 A good image is decoded one record a cycle in tile order. The record of each
 quadrant's last tile (27, 31, 59 and 63 for quadrants 0 to 3) carries ``last``.
 A record is sent only after its checks pass. On a length error the image is
-dropped at that record: nothing from it is sent, a closing record goes to each
+dropped at that record. Nothing from it is sent, a closing record goes to each
 quadrant that has not yet been sent its record with ``last``, the target slot's
 bit in ``PARTIAL_SLOTS`` is set, and the image is counted in ``DROPPED_COUNT``.
 ``PARTIAL_SLOTS`` and both drop counters change when the image buffer is
@@ -267,7 +263,7 @@ after it is sampled. A stage command for a busy slot waits until no load in
 flight targets the slot, and is then issued. Once issued, every branch writes its
 tiles in tile_select order, one a cycle, all branches in the same cycles.
 
-The fixed stage latency is 9 cycles: for a stage sampled at edge n on an idle
+The fixed stage latency is 9 cycles. For a stage sampled at edge n on an idle
 slot, the first ``tile_write`` is high after edge n + 8 and the last after edge
 n + 7 + ``BRANCH_TILES`` (n + 15 for 2 branches). The words are read from the
 slot, corrected and delivered.
@@ -291,8 +287,8 @@ cycle, after edge n + 4 for a command sampled at edge n (latency 5). It is never
 delayed or dropped. When the swap is sampled fewer than 4 + ``BRANCH_TILES``
 cycles after the last issued stage was sampled (12 cycles for 2 branches), or
 while a stage waits, ``tile_swap`` does not follow the last ``tile_write``, and
-bit 0 of ``FLAGS`` is set. The rule is applied at the command unit: the flag
-is set when the swap reaches it fewer than 4 + ``BRANCH_TILES`` cycles after the
+bit 0 of ``FLAGS`` is set. The rule is applied at the command unit, where the
+flag is set when the swap reaches it fewer than 4 + ``BRANCH_TILES`` cycles after the
 last stage was issued, or while a stage waits. For a stage of an idle slot,
 which is issued in the cycle after it is sampled, this is the same as counting
 from the samples at the port. A swap sampled 4 + ``BRANCH_TILES`` or more cycles
@@ -316,10 +312,10 @@ quadrant from registers and pass one spine register at the top.
 6.5 Errors
 ----------
 
-Words are stored as Hsiao (128,120) codewords {check[7:0], data[119:0]}. Data
-bit i has an odd-weight column: the i-th 3-of-8 pattern in increasing order for
-i from 0 to 55, the (i-56)-th 5-of-8 pattern for i from 56 to 111, and the
-(i-112)-th 7-of-8 pattern for i from 112 to 119. Check bit j is the XOR of the
+Words are stored as Hsiao (128,120) codewords {check[7:0], data[119:0]}. The
+column of data bit i has odd weight. It is the i-th 3-of-8 pattern in
+increasing order for i from 0 to 55, the (i-56)-th 5-of-8 pattern for i from
+56 to 111, and the (i-112)-th 7-of-8 pattern for i from 112 to 119. Check bit j is the XOR of the
 data bits whose column has bit j set.
 
 A read with a syndrome of odd weight is corrected and counted in
@@ -328,7 +324,7 @@ error and is counted in ``UNCORRECTABLE_COUNT``. A stage delivers the data bits
 of such a word as read. A record whose base word has a double error writes its
 merged word with check bits 0 and 1 inverted, so that it still reads as a double
 error. Every base read and every stage read is checked, except a base read
-whose word the bypass replaces: the SRAM word there may never have been
+whose word the bypass replaces. The SRAM word there may never have been
 written, so it is neither used nor counted. A count reaches the counter two
 cycles after the read, because the sum of all branches is registered first.
 
@@ -345,8 +341,8 @@ place still gives one injection, with the settings of the second arm.
 7.1 Frames
 ----------
 
-A frame is two words on consecutive ring cycles with ``ring_in_valid`` high:
-a command word and a data word. The ring runs from ``ring_in`` through quadrant
+A frame is a command word and a data word on consecutive ring cycles with
+``ring_in_valid`` high. The ring runs from ``ring_in`` through quadrant
 nodes 0 to 3 and the top node to ``ring_out``, one ring cycle a node. The top
 registers both of its ring ports, so a frame leaves at ``ring_out`` 7 ring
 cycles after it entered.
@@ -374,7 +370,7 @@ or refused as usual.
 
 Every node subtracts one from the hop field as the frame passes. A node takes a
 frame that reaches it with a hop of 0 and answered clear. On a read it replaces
-the data word with the register's value; a read of an unused address returns 0.
+the data word with the register's value. A read of an unused address returns 0.
 A write to a status register, to ``RING_REFUSED_COUNT`` or to an unused address
 is answered and has no effect.
 A frame that no node takes leaves the ring unanswered.
@@ -421,7 +417,7 @@ Address  Name                  Kind     Contents
 0x02     DESCRIPTOR_ADDRESS_2  config   [2:0] image address bits [39:37]
 0x03     DESCRIPTOR_LENGTH     config   [8:0] length in beats
 0x04     DESCRIPTOR_SLOTS      config   [5:0] target slot, [13:8] base slot
-0x08     DESCRIPTOR_PUSH       event    push the descriptor; reads 0
+0x08     DESCRIPTOR_PUSH       event    push the descriptor, reads 0
 0x10     LOAD_STATUS           status   [1:0] queue occupancy, [7:4] loads
                                         in flight
 0x11     REFUSED_COUNT         status   descriptors refused
@@ -452,7 +448,7 @@ Address  Name                  Kind     Contents
 0x00     INJECT_CONTROL        config   [1:0] bank, [8] invert a second bit
 0x01     INJECT_BIT_0          config   [6:0] codeword bit to invert
 0x02     INJECT_BIT_1          config   [6:0] second codeword bit
-0x08     INJECT_ARM            event    arm the injection; reads 0
+0x08     INJECT_ARM            event    arm the injection, reads 0
 0x10     CORRECTED_COUNT       status   single errors corrected
 0x11     UNCORRECTABLE_COUNT   status   double errors detected
 0x12     INJECT_STATUS         status   [0] injection armed
@@ -503,8 +499,8 @@ The outcomes for switch commands are given below.
    * - stage, load of its slot
      - The stage waits while any load in flight targets its slot, and is then
        issued (section 6.2). For a load accepted in the cycle in which the
-       stage reaches the command unit, the order is free: the stage either
-       waits for the load or is issued at once. A stage issued at once
+       stage reaches the command unit, the order is free, and the stage
+       either waits for the load or is issued at once. A stage issued at once
        delivers only words from before the load.
    * - swap, unfinished stage
      - The swap fires at its fixed latency and ``FLAGS[0]`` is set
@@ -524,7 +520,7 @@ The outcomes for switch commands are given below.
    * - command, core reset
      - A command sampled before the sixth edge after the release of
        ``rst_n`` is ignored (section 8). For a command sampled before the
-       reset was asserted and still in the pipeline, the order is free: it
+       reset was asserted and still in the pipeline, the order is free. It
        completes or is lost, and a stage cut short may leave only some
        shadows written.
 
@@ -545,7 +541,7 @@ The outcomes for descriptors, images and bank accesses are given below.
        and the frame is answered without the refused bit. ``LOAD_STATUS``
        shows the occupancy.
    * - push, core reset
-     - The push is refused in the ring domain: the frame is answered with
+     - The push is refused in the ring domain. The frame is answered with
        the refused bit and ``RING_REFUSED_COUNT`` is incremented. The core
        sees nothing.
    * - push, previous event still crossing
@@ -569,7 +565,7 @@ The outcomes for descriptors, images and bank accesses are given below.
        table entries leave in acceptance order, and the next good load is
        matched to its own done tokens.
    * - error beat and length error in one image
-     - The error beat decides: no record of the image is sent, each quadrant
+     - The error beat decides. No record of the image is sent, each quadrant
        gets one closing record, ``PARTIAL_SLOTS`` is unchanged, and the image
        is counted in ``DROPPED_COUNT`` and ``AXI_ERROR_COUNT``.
    * - arm, write in the expander pipeline
@@ -610,8 +606,8 @@ The outcomes for ring frames are given below.
      - The read may show the value from before the event until the copy is
        next refreshed (section 7.2).
    * - status read, core reset
-     - The order is free: the read returns the last value copied before the
-       reset or the value after reset.
+     - The order is free, and the read returns the last value copied before
+       the reset or the value after reset.
    * - frame, ring reset
      - A frame word sampled before the sixth ``ring_clk`` edge after the
        release of ``ring_rst_n`` is ignored, and a frame in the ring when the

@@ -66,9 +66,9 @@ are rules of the specification, and the RTL must follow them.
 5. A done token that finds no load waiting for it, or a record that arrives
    with the FIFO full, cannot occur under these rules. The model treats both
    as errors, and the RTL may assert them.
-6. A stage that waited counts, for the swap flag of section 6.3 of the
-   interface specification, as sampled one cycle before the command unit
-   issues it. Timing it from its own sampling cycle lets a swap overtake the
+6. A stage that waited counts, for the swap flag of the Mossbank-CCU
+   Interface Specification, section 6.3, as sampled one cycle before the
+   command unit issues it. Timing it from its own sampling cycle lets a swap overtake the
    stage's tile writes without setting bit 0 of ``FLAGS``.
 7. A stage issued by the command unit and a swap arriving at it in the same
    cycle are both passed on, on their own quadrant ports.
@@ -158,8 +158,8 @@ progress                        with no new input and every expander writing,
 
 Every branch has one expander, one SEC-DED decoder and one encoder. With
 ``ROW_BRANCHES`` = 4 a branch owns one bank. With ``ROW_BRANCHES`` = 2 it owns
-two banks, which it treats as a single port: one access a cycle for the branch,
-with the bank bit as the top address bit. The pipeline below is the same in
+two banks, which it treats as a single port with one access a cycle for the
+branch and the bank bit as the top address bit. The pipeline below is the same in
 both cases.
 
 The registers of one expander are given below. All control fields are reset.
@@ -170,7 +170,7 @@ Register            Stage      Contents
 expander input      input      one record from the link receiver: tile, target
                                and base slots, mask, data, ``last``
 bank input          issue,     access kind (stage read, base read, write),
-                    encode     word address, codeword; these are the bank
+                    encode     word address and codeword, held in the bank
                                address, write enable and write data registers
 issue record        issue      the record whose base read is in the bank input
 access record       access     the record while the SRAM reads
@@ -259,12 +259,12 @@ quadrant's done token, which follows the write of its last record.
 --------------------------
 
 The decoder checks and counts the word in read capture for every base read and
-every stage read, except a base read whose word the bypass replaces: the SRAM
+every stage read, except a base read whose word the bypass replaces. The SRAM
 still holds an older word at that address, which may never have been written,
 so its errors are neither used nor counted.
-The double-error mark of the merged word comes from the word actually used: the
-decoder's result for a word from the SRAM, or the source entry's mark for a
-bypassed word. The encoder works on the oldest waiting entry, inverts check
+The double-error mark of the merged word comes from the word actually used,
+which is the decoder's result for a word from the SRAM or the source entry's
+mark for a bypassed word. The encoder works on the oldest waiting entry, inverts check
 bits 0 and 1 of a marked entry, and applies an armed injection to the codeword
 on its way into the bank input. A bypassed word is therefore the word before
 injection, and only a later read from the SRAM sees the injected bits.

@@ -444,7 +444,7 @@ that holds a credit first, and frees the image buffer. The drop counters and
 
 Each branch has one expander, with one SEC-DED decoder and one encoder, and
 serves the two banks of its branch. The two banks act as one port toward the
-expander: a stage read due in either bank stalls the branch, and a word read
+expander. A stage read due in either bank stalls the branch, and a word read
 from either bank returns through the branch's one decoder.
 
 A record is issued with its base read, passes the SRAM read and the read
@@ -745,7 +745,7 @@ Level       Cells and place                                      Drives
 ==========  ===================================================  ============
 root        BUFx24 at the clock pin, and a second one beside it  hubs
 hub         BUFx24, one for each region: north band, west and    branches and
-            east pair channel, link band; the north hub stands   clock gates
+            east pair channel, link band. The north hub stands   clock gates
             at the bank band's north edge above the clock pin
 branch      BUFx24 over at most 8 leaves, or a clock gate with   leaves
             a buffer beside it
@@ -863,7 +863,8 @@ margin. The margins are set by correlation with extracted sign-off timing on
 the 200 worst endpoints, so that each stage's timing with its margin lies
 within 10 ps of sign-off or is pessimistic to it. Their values, and the
 per-layer R and C checked to within 5% of OpenRCX extraction on the block's
-routed nets, are to be measured and are kept in the correlation record.
+routed nets, are to be measured and are kept in the Mossbank-CCU
+Correlation Record.
 
 9. Power
 ========
