@@ -663,6 +663,17 @@ trunk's run along the spine lies on M6, the one horizontal layer in that
 range. In R18 the taps arrived at 233.7 to 235.9 ps on the extraction, and
 the flat skew across both levels was 42.6 ps at SS and 48.1 ps at FF.
 
+A small group's tree from the builder has no leaf level of its own, so the
+lowest clock buffers of every group are found by their loads, as the
+buffers that drive no other clock buffer, and not only among the builder's
+leaf buffers. Where the sinks of such a buffer span more than 40 um in width
+and height together, they are halved along the longer side until no part
+spans more, and each part but the first gets a copy of the buffer at its
+centre, fed from the buffer's own input net (``split_long_leaves`` in
+``clock_groups.tcl``). In R18, where only the leaf buffers were split, one
+buffer of the ring tree drove registers 146 um apart, and their clock pins
+saw 80 ps of slew at TT.
+
 11. Routing
 ===========
 
@@ -673,14 +684,20 @@ were in. The bulk of the timing repair is then done on the global routes,
 in three passes: slew and capacitance, setup with the route margin and hold
 with a 20 ps margin, and slew and setup once more, because the router takes
 some changed nets around the crowded channels between the banks (R16). After
-each pass the new and resized cells are legalized between
+each of the first two passes the new and resized cells are legalized between
 ``global_route -start_incremental`` and ``-end_incremental``, so that only
-the changed nets are routed again. The incremental routes may overflow, and
-the stage reports the largest overflow of the three. The kit's technology
-LEF has no antenna rules, so the antenna check has nothing to find and no
-diode is inserted. Detailed routing stops after 20 passes, because past that
-it spent a minute a pass on a few stubborn markers, and its remaining
-markers are written to ``reports/route_drc.rpt``.
+the changed nets are routed again. These incremental routes may overflow and
+write no congestion report. After the third pass the cells are legalized,
+``check_placement`` must find the placement legal, and the repaired design
+is routed again in full with its own congestion report
+(``reports/congestion_repaired.rpt``). The overflow of that route is the
+stage's ``route_overflow``, the one that detailed routing starts from, and
+the overflow of the first global route is recorded beside it as
+``global_route_overflow``. The kit's technology LEF has no antenna rules, so
+the antenna check has nothing to find and no diode is inserted. Detailed
+routing stops after 20 passes, because past that it spent a minute a pass
+on a few stubborn markers, and its remaining markers are written to
+``reports/route_drc.rpt``.
 
 11.1 Repair round
 -----------------
@@ -693,6 +710,24 @@ corners on that SPEF (the kit has one rule set), and sources the level's
 change are estimated from placement, because without an estimate the
 resizer falls back to wire load models. Every placed cell is locked while
 the new and resized cells are legalized, so that no neighbour moves.
+
+The round repairs slew below the cells' limit by ``block(eco_slew_margin)``,
+10%, which ``set_max_transition`` brings from 320 ps to 288 ps, because the
+changed nets are routed again after the repairs and can come out longer. In
+R17 ``repair_design`` left nets over the limit on the extraction (a register
+input at 350.3 ps), so the round checks its result on the extraction. After
+``repair_design`` the pins still over the lowered limit are read from
+``report_check_types``, and their count must equal the timer's own count
+of slew violations, or the stage stops. Each net that holds such a pin gets a
+``block(slew_repeater)``, a BUFx4, halfway between its driver and the
+centroid of its loads. Clock nets are left out and reported, since they
+belong to the clock scripts. A driver weaker than the repeater is first
+replaced by the weakest cell of the same function and flavour that is at
+least as strong. On R17's routed database, before that last step was added,
+the round found 29 nets over 288 ps, ``repair_design`` buffered them, and 11
+were still over on the extraction and got a repeater. The quadrant's slew
+misses at SS went from 16 pins to none, but the repeater halfway along the
+net of an INVx1 still saw 318.5 ps at its input (R19).
 
 The detailed router keeps old wires only on a database where every net is
 routed. Unchanged, R09's routed quadrant ended its first pass with 10
@@ -991,6 +1026,32 @@ unannotated driver or an unclocked register fails the session.
 1.5 minutes and 2.5 GB. ``make flat-timing-faults`` requires four bad inputs
 to fail on their own items.
 
+14.5 Liberty view against flat
+------------------------------
+
+``scripts/view_timing.tcl`` times the top's interface ports in one OpenSTA
+session for each corner and side. On the view side, the top's Liberty view
+of the corner is linked as the only cell of a wrapper with the top's ports,
+and its operating point must match the corner's cells. On the flat side, the
+netlists and SPEF of both levels are joined as in flat timing. Both read the
+top's SDC of mode func before any clock is propagated, so that every budget
+counts from the clock edge at the pin. ``scripts/view_compare.tcl`` then
+compares the worst setup and hold slack of each interface, view less flat,
+and the counts of timed ports. The interfaces are the tile outputs, the
+AXI4 inputs and outputs, the switch command and the ring inputs and
+outputs.
+
+``make view-timing`` runs SS and FF and writes ``build/view/summary.txt``.
+It fails on a difference over 10 ps either way, on an interface with no
+timed port, on a warning while reading or on a session that stopped. A flat
+session takes about 1.5 minutes and 1.6 GB. ``VIEW_DERATE=none`` in
+``VIEW_CASE_INPUTS`` takes the SDC's derates off both sides.
+``make view-timing-faults`` requires three bad inputs to fail on their own
+items: the SS view given as the FF view, the SS view relabelled with the
+FF operating point, and an SDC without the ring output delays.
+
+15. Block interface
+===================
 
 The library in ``flow/lib`` names no unit, net, instance, clock, macro or
 size of a block. Every value of a level is held in its own folder
@@ -1073,8 +1134,11 @@ Key                          Use
 --------------------------------
 
 The set-up holds values that were fitted on the routed nets and extracted
-timing of both Mossbank-CCU levels, runs R09 (quadrant) and R10 (top), and
-measured again on the rebuild of runs R17 and R18. A new block keeps them
+timing of both Mossbank-CCU levels. The first fit was made on runs R09
+(quadrant) and R10 (top). The per-layer R and C of each signal layer range,
+the signal wire values and the stage margins were fitted again on the
+rebuild of runs R17 and R18, each level on its own nets, and the values of
+R09 and R10 remain where no new fit replaced them. A new block keeps them
 until its own routed databases are fitted (``make fit-layer-rc``,
 ``make fit-margins``). They are listed below, with the figures in sections
 2.2 and 2.3.
@@ -1082,10 +1146,15 @@ until its own routed databases are fitted (``make fit-layer-rc``,
 =========================  ==============================================  ==========
 Value                      Fitted items                                    Runs
 =========================  ==============================================  ==========
-per-layer R and C          R and C of M2 to M4, C of M5 to M7              R09, R10
-signal wire                R and C of ranges M2-M5 and M2-M7               R09, R10
-clock wire                 one R and C for every level                     R09, R10
-wire load model            mean routed length by sinks, M2-M5 and M2-M7    R09, R10
+per-layer R and C          R and C of M2 to M5 for range M2-M5, and of M2  R17, R18
+                           to M7 for range M2-M7
+shared layer R and C       R and C of M2 to M4, C of M5 to M7, for any     R09, R10
+                           other range
+signal wire                R and C of ranges M2-M5 and M2-M7               R17, R18
+clock wire                 one R and C for every level, still within 2.6%  R09, R10
+                           on R17 and R18
+wire load model            mean routed length by sinks, M2-M5 and M2-M7,   R09, R10
+                           at the signal wire values
 stage margins              placement, clock tree and route                 R09, R10,
                                                                            R17, R18
 =========================  ==============================================  ==========
@@ -1093,31 +1162,5 @@ stage margins              placement, clock tree and route                 R09, 
 The synthesis margin of 150 ps was not taken from the fit, which asked for
 460 ps on R18, and the hold margin of 20 ps is not fitted. The method and the
 comparison of every item are given in the Mossbank-CCU Correlation Record,
-sections 1 and 2, and the figures of R17 and R18 in its section 3.
-=======
-14.5 Liberty view against flat
-------------------------------
-
-``scripts/view_timing.tcl`` times the top's interface ports in one OpenSTA
-session for each corner and side. On the view side, the top's Liberty view
-of the corner is linked as the only cell of a wrapper with the top's ports,
-and its operating point must match the corner's cells. On the flat side, the
-netlists and SPEF of both levels are joined as in flat timing. Both read the
-top's SDC of mode func before any clock is propagated, so that every budget
-counts from the clock edge at the pin. ``scripts/view_compare.tcl`` then
-compares the worst setup and hold slack of each interface, view less flat,
-and the counts of timed ports. The interfaces are the tile outputs, the
-AXI4 inputs and outputs, the switch command and the ring inputs and
-outputs.
-
-``make view-timing`` runs SS and FF and writes ``build/view/summary.txt``.
-It fails on a difference over 10 ps either way, on an interface with no
-timed port, on a warning while reading or on a session that stopped. A flat
-session takes about 1.5 minutes and 1.6 GB. ``VIEW_DERATE=none`` in
-``VIEW_CASE_INPUTS`` takes the SDC's derates off both sides.
-``make view-timing-faults`` requires three bad inputs to fail on their own
-items: the SS view given as the FF view, the SS view relabelled with the
-FF operating point, and an SDC without the ring output delays.
-
-15. Block interface
-============
+sections 1 and 2, and the refit on R17 and R18, with its effect on the
+estimates, in sections 3.1 and 3.2.
