@@ -25,33 +25,35 @@ given in the Mossbank-CCU Interface Specification and are not repeated here.
 The integration view is in the Mossbank-CCU Integration Notes.
 
 The targets of the block are listed below. Figures marked as estimates rest on
-the plan or on typical-only SRAM views, and are replaced by measured figures as
-the runs give them.
+the plan or on typical-only SRAM views. A measured figure names the run that
+gave it.
 
-===============================  ==========================  ===================
+===============================  ==========================  ====================================
 Item                             Specification               Design
-===============================  ==========================  ===================
+===============================  ==========================  ====================================
 core clock ``clk``               1.0 GHz at SS, 5% OCV       LVT cells
-SLVT share                       at most 25% of instances    to be measured
+SLVT share                       at most 25% of instances    1.25% in the quadrant (R17), 0.16%
+                                                             at the top (R18)
 ring clock ``ring_clk``          100 MHz, asynchronous
-instances                        about 101,000, 18 SRAMs     82,646 cells at
-                                                             synthesis, 32,876
+instances                        about 101,000, 18 SRAMs     82,646 cells at synthesis, 32,876
                                                              unique
-row branches per quadrant        2 to 4                      2 (planned 4)
+row branches per quadrant        2 to 4                      2, chosen at the first synthesis
+                                                             (R01, R02)
 swap latency                     at most 6 cycles            5 cycles
 staging time                     16 / ``ROW_BRANCHES``       8 cycles
                                  cycles
 core clock insertion delay       at most 600 ps              230 + 300 ps budget
 core clock skew, both levels     at most 100 ps              10 + 45 + 45 ps
-starting utilization             53%, 3:1 outline            475.632 x 157.680
-                                                             um core, 53.3%
+starting utilization             53%, 3:1 outline            475.632 x 157.680 um core, 53.3%
 channels between quadrants       at most 12 um               3.024 um
 static IR drop                   3% per rail                 1.5% + 1.5%
-layer RC against extraction      within 5%                   to be measured
-stage margins                    within 10 ps of sign-off    to be measured
-                                 or pessimistic, 200 worst
-                                 endpoints
-===============================  ==========================  ===================
+layer RC against extraction      within 5%                   every item but M7 at the top, on
+                                                             values refitted on the same runs
+                                                             (R17, R18), section 8.3
+stage margins                    within 10 ps of sign-off    placement to route pass, synthesis
+                                 or pessimistic, 200 worst   misses at both levels (R17, R18),
+                                 endpoints                   section 8.3
+===============================  ==========================  ====================================
 
 2. Operation
 ============
@@ -539,7 +541,11 @@ top die                                479.952 x 162.000 um (2.16 um margin)
 
 The plan's outline at four branches was about 480 x 160 um, and the first
 synthesis at four branches gave 514.512 x 170.640 um. The figures above are
-from the sizing run and will be confirmed by placement.
+from the sizing run, and every build since has kept this outline. In R18 the
+layout targets measured the top core at 3.016:1, with channels of 3.024 um
+between the quadrants and 6.048 um from quadrant 3 to the first image SRAM.
+The quadrant's cells and SRAMs filled 65.2% of its core after placement and
+70.0% in the final database (R17), against 61.0% from the sizing run.
 
 6.2 Placement of the levels
 ---------------------------
@@ -586,8 +592,11 @@ The quadrant halo takes the lowest 1.08 of the north strip, which keeps
 twelve rows for the tile port buffers and their hold cells.
 
 The spine carries 4 x 164 link and command wires past the east end of quadrant
-3, on the top's horizontal layers. Its height is a first value, and the first
-top placement will show whether the wires fit.
+3, on the top's horizontal layers. It was first 10.80 um high, and the top's
+global routes ended without overflow on it (R07, R10). R15 then gave 2.16 um
+of it to the port strip. At 8.64 um its cells fill 27% of its rows in the
+final database of R15 (23% at 10.80 um in R10), and the top of R18 routed
+without overflow and without a router marker.
 
 6.3 Quadrant
 ------------
@@ -766,16 +775,42 @@ leaves.
 7.3 Top tree
 ------------
 
-The top's tree runs from the southeast corner along the spine, with the four
-quadrant clock pins as sinks whose taps are matched to the built quadrant
-trees before the top's own tap is fixed. The top's registers hang on a
-delayed tap matched to the routed quadrant's latency, taken from views
-written from an SDC without ``set_driving_cell``. SRAM clock pins hang on the
-register tree, not on a macro tree of their own. The first version of the
-top's trunk is placed by script along the spine and runs east to west on M6,
-the horizontal layer between the quadrants' M5 straps, with four taps of
-equal delay (263.5 to 263.7 ps in the first routed run) at the quadrant clock
-pins and a delayed tap for the top's own registers.
+The top's tree is built by script from the clock pin at the southeast corner
+along the spine. Its parts are listed below.
+
+===========  ===============================================================
+Part         Structure
+===========  ===============================================================
+trunk        a BUFx16f root at the clock pin, one BUFx16f repeater, a split
+             midway between the clock pins of quadrants 1 and 2, two halves,
+             and a BUFx12 tap right below each quadrant clock pin
+own groups   seven regional groups of the top's registers (east slice,
+             channel between the image SRAMs, AXI4 ports, AXI4 ports beside
+             the SRAMs' write pins, switch command ports, spine west and
+             spine middle), each with a feed, a BUFx4 delay chain, a root and
+             its own tree
+ring clock   a trunk of the same shape from the ``ring_clk`` pin on the west
+             edge, and three regional groups of ring registers
+===========  ===============================================================
+
+The wires from the split to every tap are equal, so the four taps match
+without tuning. The east slice and port groups are fed beside the trunk's
+repeater, and the spine groups at the trunk's halves, so every group shares
+part of the trunk with the quadrants beside it. One own tree across the
+spine shared only its input buffer with the quadrants, and balanced at SS
+it spread to 67 to 75 ps at FF (Mossbank-CCU Design Review, section 1.6,
+DR-33). Each group's delay chain is matched to the mean tap
+arrival plus the routed quadrant's mean register latency, which is taken
+from views written from an SDC without ``set_driving_cell``. The match is
+made on placement estimates in the clock tree stage and again on the
+extracted routed clock nets in the repair round. The image SRAMs' clock pins
+hang on their group's tree at the level of its registers, not on a macro
+tree of their own.
+
+In R18 the four taps arrived at 233.7 to 235.9 ps on the extraction, 5.9 ps
+over the trunk's 230 ps share (Mossbank-CCU Design Review, section 1.6,
+DR-34). Timed flat across both levels at SS, the insertion delay was
+486.0 ps and the skew 42.6 ps, against limits of 600 ps and 100 ps.
 
 Clock gates are few, one for each register group, at one level directly above
 their leaves, and each gated net gets a subtree balanced against the ungated
@@ -861,10 +896,39 @@ main threshold, and SLVT is held to 25% of instances.
 Each flow stage (synthesis, placement, clock tree and routing) carries a setup
 margin. The margins are set by correlation with extracted sign-off timing on
 the 200 worst endpoints, so that each stage's timing with its margin lies
-within 10 ps of sign-off or is pessimistic to it. Their values, and the
-per-layer R and C checked to within 5% of OpenRCX extraction on the block's
-routed nets, are to be measured and are kept in the Mossbank-CCU
-Correlation Record.
+within 10 ps of sign-off or is pessimistic to it. The margins in use were
+fitted on R17 and R18, or kept from the earlier fit on R09 and R10 where that
+is larger. They are listed below with the result on the final databases of
+R17 and R18, given as the endpoints outside the 10 ps limit and the worst
+difference less the margin, positive being optimistic.
+
+============  ===========  ====================  ====================
+Stage         Margin (ps)  Quadrant (R17)        Top (R18)
+============  ===========  ====================  ====================
+synthesis     150          5, +92.1 ps, fails    193, +309.8 ps, fails
+placement     275          0, -166.7 ps          0, -2.2 ps
+clock tree    135          0, -51.1 ps           0, -0.8 ps
+global route  95           0, -49.9 ps           0, -26.6 ps
+route         95           0, -49.7 ps           0, -26.5 ps
+hold          20           not correlated        not correlated
+============  ===========  ====================  ====================
+
+The synthesis margin stays at 150 ps. The fit asks for 245 ps in the
+quadrant and 460 ps at the top, for a few paths that take their form only
+after placement, through hold buffers put in at global route and nets that
+cross the bank band or the die. A margin that large would set the synthesis
+delay target of every path. The
+synthesis stage therefore remains a listed miss after three estimates.
+
+The per-layer R and C of the set-up are held to within 5% of OpenRCX
+extraction on the block's routed nets. The values of each signal layer range
+were fitted again on R17 and R18, each level on its own nets. On those runs
+every item of the quadrant passes, and every item of the top but M7, which
+has too few nets to judge its capacitance (18 nets with half their length on
+it, a spread of 10.9%). Both the margins and the layer values are judged
+here on the runs that they were fitted on, so a new build must show that
+they hold. The method and the figures of every item are kept in the
+Mossbank-CCU Correlation Record, sections 1 to 3.
 
 9. Power
 ========
@@ -873,8 +937,12 @@ The static IR-drop limit of 3% per rail is divided between the levels, because
 their drops add. The quadrant has 1.5% from its supply pins to its cells, and
 the top 1.5% from its pins to its cells and to the quadrant pins.
 
-The SRAM power estimates used for the grid are given below. The logic power is
-taken from the workload run at TT and is to be measured.
+The SRAM power estimates used for the grid are given below. The power of the
+block is taken from the workload run at TT, with every SRAM at its estimate.
+It was 37.2 mW for each quadrant (R17) and 180.3 mW for the whole block
+(R18). Both figures are estimates, because the SRAMs' part rests on the
+figures below and the activity comes from a run without cell delays, which
+leaves out glitch power.
 
 ==========================  =====  ===========  ==========
 Memory                      Count  Each (mW)    Total (mW)
@@ -899,24 +967,26 @@ shift    1            scan shift, both clocks at 10 ns
 
 Every flop is on a scan chain except the first stage of each synchronizer and
 the flops of the reset synchronizers. The second stage of a synchronizer is a
-scan flop, so a chain may pass through it but never ends on a first stage. No chain mixes the two clock domains. The ten top-level
-chains are assigned as below.
+scan flop, so a chain may pass through it but never ends on a first stage.
+No chain mixes the two clock domains. The ten top-level chains are assigned
+as below, with their lengths from the stitched databases of R17 and R18.
 
-==========  ==============  ===========
-Chain       Level           Domain
-==========  ==============  ===========
-2q          quadrant q      ``clk``
-2q + 1      quadrant q      ``ring_clk``
-8           top             ``clk``
-9           top             ``ring_clk``
-==========  ==============  ===========
+==========  ==============  ============  ======  ========
+Chain       Level           Domain        Flops   Output
+==========  ==============  ============  ======  ========
+2q          quadrant q      ``clk``       4,385   inverted
+2q + 1      quadrant q      ``ring_clk``  116     true
+8           top             ``clk``       3,841   inverted
+9           top             ``ring_clk``  352     true
+==========  ==============  ============  ======  ========
 
 ASAP7's scan flops have no asynchronous reset, so all state uses synchronous
-reset. They have only an inverted output, so the chains invert. Clock gates are
-ICGx1 cells behind ``mossbank_clock_gate``, with the test enable on
-``scan_en``. The scan outputs are driven low in the RTL, and the chains are
-stitched after placement. The chain lengths are to be measured after
-stitching.
+reset. They have only an inverted output, so a chain with an odd number of
+flops comes out inverted. Clock gates are ICGx1 cells behind
+``mossbank_clock_gate``, with the test enable on ``scan_en``. The scan
+outputs are driven low in the RTL, and the chains are stitched after
+placement by location. The longest chain sets the load of all chains at
+4,385 shift cycles.
 
 11. Verification
 ================

@@ -187,3 +187,9 @@ The ``ring_clk`` tree is rebuilt alike on equal placement, and in both
 builds it has one net that runs the length of the die (440 um). In R10 that
 net drives four buffers. On the new placement it is a leaf with 20 flops
 of the ring node, whose clock pins see 627 ps of slew at SS.
+
+The floorplan check was later changed so that the gap between the image
+buffers, which holds the record decoder, is no longer taken for a channel
+(commit ``54b57cd``). With that change the placed top of R10 passes all 37
+items of the check. No result of the changed check is recorded for the
+database of R15.
