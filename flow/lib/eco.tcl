@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl  Repair round on the routed database
+# eco.tcl  Repair rounds on the routed database
 # ============================================================================
 
 source flow/lib/common.tcl
@@ -10,36 +10,12 @@ set ::clock_tree_built 1
 read_constraints func
 set_propagated_clock [all_clocks]
 set_wire_estimates
-
-# ============================================================================
-# Extracted parasitics
-# ============================================================================
-
-# The kit has one extraction rule set, so both corners read the same SPEF.
-# The placement estimate comes first, so that the resizer estimates the nets
-# that it changes, and the SPEF then annotates every net. Without an
-# estimate the resizer falls back to wire load models (EST-0027), and with
-# the SPEF given to estimate_parasitics it timed placement estimates only.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $setup(rcx_rules)
-write_spef $output/route.spef
-estimate_parasitics -placement
-foreach corner [list $setup(slow) $setup(fast)] {
-    read_spef -corner $corner $output/route.spef
-}
-report_timing_stage eco_before
-set before_figures [concat [timing_figures $setup(slow)] [hold_figures]]
-
-# ============================================================================
-# Database before the repairs
-# ============================================================================
-
 set chip_block [ord::get_db_block]
-set placed_before [dict create]
-foreach instance [$chip_block getInsts] {
-    dict set placed_before [$instance getName] \
-        [list [[$instance getMaster] getName] [$instance getLocation] [$instance getOrient]]
-}
+
+# ============================================================================
+# Procedures
+# ============================================================================
+
 proc net_pins {net} {
     set pins {}
     foreach iterm [$net getITerms] {
@@ -47,31 +23,6 @@ proc net_pins {net} {
     }
     return [lsort $pins]
 }
-set pins_before [dict create]
-foreach net [$chip_block getNets] {
-    dict set pins_before [$net getName] [net_pins $net]
-}
-
-# Placed cells are locked, so that legalization moves only the cells that
-# the repairs add or resize. Moved neighbours would leave their routed wires
-# open, and the detailed router then routes every such net again.
-set locked {}
-foreach instance [$chip_block getInsts] {
-    if {[$instance getPlacementStatus] eq "PLACED"} {
-        $instance setPlacementStatus LOCKED
-        lappend locked $instance
-    }
-}
-
-# ============================================================================
-# Repairs
-# ============================================================================
-
-# The repairs aim below the cells' slew limit by block(eco_slew_margin)
-# percent, because the changed nets are routed again after them and can
-# come out longer.
-set slew_limit [expr {[sta::max_slew_check_limit] * (1.0 - $block(eco_slew_margin) / 100.0)}]
-set_max_transition $slew_limit [current_design]
 
 # Nets whose extracted slew is over the limit. repair_design left such nets
 # unrepaired on the extraction of R17 (350 ps against 320 at a register
@@ -183,98 +134,178 @@ proc repeat_long_nets {nets} {
     return $inserted
 }
 
-source flow/$block(name)/eco.tcl
-
-foreach instance [$chip_block getInsts] {
-    set name [$instance getName]
-    if {[dict exists $placed_before $name] && [lindex [dict get $placed_before $name] 0] ne [[$instance getMaster] getName]} {
-        $instance setPlacementStatus PLACED
-    }
+# Pins over the limit as it stands, counted by the timer
+proc slew_violations {limit} {
+    set_max_transition $limit [current_design]
+    return [sta::max_slew_violation_count]
 }
-detailed_placement -max_displacement {60 20}
-foreach instance $locked {
-    if {[$instance getPlacementStatus] eq "LOCKED"} { $instance setPlacementStatus PLACED }
-}
-check_placement -verbose
 
 # ============================================================================
-# Changed cells and nets
+# Rounds
 # ============================================================================
 
-set changed_cells [dict create]
-foreach instance [$chip_block getInsts] {
-    set name [$instance getName]
-    set now [list [[$instance getMaster] getName] [$instance getLocation] [$instance getOrient]]
-    if {![dict exists $placed_before $name] || [dict get $placed_before $name] ne $now} {
-        dict set changed_cells $name 1
+# The repairs aim below the cells' slew limit by block(eco_slew_margin)
+# percent, because the changed nets are routed again after them and can
+# come out longer. A second round follows only where the first one's route
+# left a slew or hold miss, or setup inside the round's margin, on the
+# extraction: in a trial on the top of R18, nets that the first round routed
+# again came out at up to 332 ps, and an AXI4 input at -7.0 ps.
+set cell_slew_limit [sta::max_slew_check_limit]
+set slew_limit [expr {$cell_slew_limit * (1.0 - $block(eco_slew_margin) / 100.0)}]
+set total_changed_cells 0
+set total_changed_nets 0
+set rounds_run 0
+for {set eco_round 1} {$eco_round <= $block(eco_rounds)} {incr eco_round} {
+    set suffix [expr {$eco_round == 1 ? "" : "_$eco_round"}]
+
+    # Extracted parasitics
+    # The kit has one extraction rule set, so both corners read the same
+    # SPEF. The placement estimate comes first, so that the resizer
+    # estimates the nets that it changes, and the SPEF then annotates every
+    # net. Without an estimate the resizer falls back to wire load models
+    # (EST-0027), and with the SPEF given to estimate_parasitics it timed
+    # placement estimates only.
+    if {$eco_round == 1} { define_process_corner -ext_model_index 0 X }
+    extract_parasitics -ext_model_file $setup(rcx_rules)
+    set eco_spef $output/route$suffix.spef
+    write_spef $eco_spef
+    estimate_parasitics -placement
+    foreach corner [list $setup(slow) $setup(fast)] {
+        read_spef -corner $corner $eco_spef
     }
-}
-set changed_net_names [dict create]
-foreach net [$chip_block getNets] {
-    if {[$net isSpecial]} continue
-    set changed [expr {![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [net_pins $net]}]
-    if {!$changed} {
-        foreach iterm [$net getITerms] {
-            if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
-                set changed 1
-                break
-            }
+
+    # The port budgets count from a reference register that the constraints
+    # choose on the parasitics loaded when they are read, so they are read
+    # again on the extraction, and the extraction after them. On the top of
+    # a trial on R18 the budgets read before the extraction put an AXI4
+    # input 12.6 ps better than sign-off.
+    read_constraints func
+    set_propagated_clock [all_clocks]
+    foreach corner [list $setup(slow) $setup(fast)] {
+        read_spef -corner $corner $eco_spef
+    }
+    set misses [slew_violations $cell_slew_limit]
+    set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    puts "eco: round $eco_round starts with $misses slew pins over the limit, setup [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps"
+    if {$eco_round > 1 && $misses == 0 && $setup_slack >= $block(eco_setup_margin) && $hold_slack >= 0} break
+    report_timing_stage eco_before$suffix
+    if {$eco_round == 1} {
+        set before_figures [concat [timing_figures $setup(slow)] [hold_figures]]
+    }
+    set_max_transition $slew_limit [current_design]
+    incr rounds_run
+
+    # Database before the repairs
+    set placed_before [dict create]
+    foreach instance [$chip_block getInsts] {
+        dict set placed_before [$instance getName] \
+            [list [[$instance getMaster] getName] [$instance getLocation] [$instance getOrient]]
+    }
+    set pins_before [dict create]
+    foreach net [$chip_block getNets] {
+        dict set pins_before [$net getName] [net_pins $net]
+    }
+
+    # Placed cells are locked, so that legalization moves only the cells that
+    # the repairs add or resize. Moved neighbours would leave their routed wires
+    # open, and the detailed router then routes every such net again.
+    set locked {}
+    foreach instance [$chip_block getInsts] {
+        if {[$instance getPlacementStatus] eq "PLACED"} {
+            $instance setPlacementStatus LOCKED
+            lappend locked $instance
         }
     }
-    if {$changed} {
-        dict set changed_net_names [$net getName] 1
+
+    # Repairs
+    source flow/$block(name)/eco.tcl
+
+    foreach instance [$chip_block getInsts] {
+        set name [$instance getName]
+        if {[dict exists $placed_before $name] && [lindex [dict get $placed_before $name] 0] ne [[$instance getMaster] getName]} {
+            $instance setPlacementStatus PLACED
+        }
+    }
+    detailed_placement -max_displacement {60 20}
+    foreach instance $locked {
+        if {[$instance getPlacementStatus] eq "LOCKED"} { $instance setPlacementStatus PLACED }
+    }
+    check_placement -verbose
+
+    # Changed cells and nets
+    set changed_cells [dict create]
+    foreach instance [$chip_block getInsts] {
+        set name [$instance getName]
+        set now [list [[$instance getMaster] getName] [$instance getLocation] [$instance getOrient]]
+        if {![dict exists $placed_before $name] || [dict get $placed_before $name] ne $now} {
+            dict set changed_cells $name 1
+        }
+    }
+    set changed_net_names [dict create]
+    foreach net [$chip_block getNets] {
+        if {[$net isSpecial]} continue
+        set changed [expr {![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [net_pins $net]}]
+        if {!$changed} {
+            foreach iterm [$net getITerms] {
+                if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
+                    set changed 1
+                    break
+                }
+            }
+        }
+        if {$changed} {
+            dict set changed_net_names [$net getName] 1
+        }
+    }
+    set changed_nets [dict size $changed_net_names]
+    incr total_changed_cells [dict size $changed_cells]
+    incr total_changed_nets $changed_nets
+    puts "eco: round $eco_round, [dict size $changed_cells] cells new, moved or resized, $changed_nets nets to route again"
+
+    # Route of the changed nets
+    # Every signal net loses its wires, and every net but the changed ones keeps
+    # its guides, so that the detailed router follows the old routes and only
+    # the changed nets take new ones. The router keeps old wires only on a
+    # database where every net is routed: unchanged, its first pass on the
+    # routed partition of R08 ended with 10 markers, but with the changed nets cleared it
+    # ended with over 500,000, and again with every other cell locked and
+    # every other net's guides kept. A whole new global route, as in R09, moved
+    # nets that the repairs had not touched.
+    foreach net [$chip_block getNets] {
+        if {[$net isSpecial]} continue
         set wire [$net getWire]
         if {$wire ne "NULL" && $wire ne ""} { odb::dbWire_destroy $wire }
     }
-}
-set changed_nets [dict size $changed_net_names]
-puts "eco: [dict size $changed_cells] cells new, moved or resized, $changed_nets nets to route again"
-
-# ============================================================================
-# Route of the changed nets
-# ============================================================================
-
-# Every signal net loses its wires, and every net but the changed ones keeps
-# its guides, so that the detailed router follows the old routes and only
-# the changed nets take new ones. The router keeps old wires only on a
-# database where every net is routed: unchanged, its first pass on the
-# routed partition of R08 ended with 10 markers, but with the changed nets cleared it
-# ended with over 500,000, and again with every other cell locked and
-# every other net's guides kept. A whole new global route, as in R09, moved
-# nets that the repairs had not touched.
-foreach net [$chip_block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL" && $wire ne ""} { odb::dbWire_destroy $wire }
-}
-set kept_guides [dict create]
-foreach net [$chip_block getNets] {
-    if {[$net isSpecial] || [dict exists $changed_net_names [$net getName]]} continue
-    set guides {}
-    foreach guide [$net getGuides] {
-        set box [$guide getBox]
-        lappend guides [list [$guide getLayer] [$guide getViaLayer] \
-            [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+    set kept_guides [dict create]
+    foreach net [$chip_block getNets] {
+        if {[$net isSpecial] || [dict exists $changed_net_names [$net getName]]} continue
+        set guides {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+                [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+        }
+        dict set kept_guides [$net getName] $guides
     }
-    dict set kept_guides [$net getName] $guides
-}
-foreach {layers adjustment} $block(route_adjustments) {
-    set_global_routing_layer_adjustment $layers $adjustment
-}
-file delete -force $output/reports/congestion_eco.rpt
-global_route -congestion_iterations 50 -allow_congestion \
-    -congestion_report_file $output/reports/congestion_eco.rpt
-set overflow [route_overflow $output/reports/congestion_eco.rpt]
-dict for {name guides} $kept_guides {
-    set net [$chip_block findNet $name]
-    $net clearGuides
-    foreach guide $guides {
-        lassign $guide layer via_layer x1 y1 x2 y2 congested
-        odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested
+    foreach {layers adjustment} $block(route_adjustments) {
+        set_global_routing_layer_adjustment $layers $adjustment
     }
+    file delete -force $output/reports/congestion_eco$suffix.rpt
+    global_route -congestion_iterations 50 -allow_congestion \
+        -congestion_report_file $output/reports/congestion_eco$suffix.rpt
+    set overflow [route_overflow $output/reports/congestion_eco$suffix.rpt]
+    dict for {name guides} $kept_guides {
+        set net [$chip_block findNet $name]
+        $net clearGuides
+        foreach guide $guides {
+            lassign $guide layer via_layer x1 y1 x2 y2 congested
+            odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested
+        }
+    }
+    detailed_route -output_drc $output/reports/eco_drc$suffix.rpt -droute_end_iter 20 -verbose 1
+    set drc_count [route_drc_count $output/reports/eco_drc$suffix.rpt]
 }
-detailed_route -output_drc $output/reports/eco_drc.rpt -droute_end_iter 20 -verbose 1
-set drc_count [route_drc_count $output/reports/eco_drc.rpt]
 
 # ============================================================================
 # Reports
@@ -285,7 +316,7 @@ report_timing_stage eco
 set figures [instance_figures]
 foreach {name value} $before_figures { lappend figures extracted_before_$name $value }
 lappend figures {*}[timing_figures $setup(slow)] {*}[hold_figures]
-lappend figures eco_cells [dict size $changed_cells] eco_changed_nets $changed_nets
+lappend figures eco_rounds $rounds_run eco_cells $total_changed_cells eco_changed_nets $total_changed_nets
 lappend figures route_overflow $overflow route_drc $drc_count slvt_share_pct [slvt_share]
 record_figures eco $figures
 save_stage eco

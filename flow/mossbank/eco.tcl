@@ -2,15 +2,17 @@
 # eco.tcl  Top-level repairs on extracted parasitics
 # ============================================================================
 
-# Own clock groups first, matched to the quadrants on the extracted routed
-# clock nets, since the match moves the setup and hold of every own
-# register. The changed nets are then estimated from placement and the
-# others read again from the extraction.
-source flow/mossbank/clock_match.tcl
-match_clock_on_extraction
-estimate_parasitics -placement
-foreach corner [list $setup(slow) $setup(fast)] {
-    read_spef -corner $corner $output/route.spef
+# Own clock groups first, in the first round only, matched to the quadrants
+# on the extracted routed clock nets, since the match moves the setup and
+# hold of every own register. The changed nets are then estimated from
+# placement and the others read again from the extraction.
+if {$eco_round == 1} {
+    source flow/mossbank/clock_match.tcl
+    match_clock_on_extraction
+    estimate_parasitics -placement
+    foreach corner [list $setup(slow) $setup(fast)] {
+        read_spef -corner $corner $eco_spef
+    }
 }
 
 # Slew and capacitance first, then setup, then hold. SLVT is allowed here,
@@ -20,8 +22,11 @@ repair_design
 repeat_long_nets [extracted_slew_nets]
 repair_timing -setup -setup_margin $block(eco_setup_margin) -repair_tns 100
 
-# Hold repair may not take setup below zero, since each buffer lands in a
-# routed channel.
+# Hold repair may not take setup below the round's setup margin, since each
+# buffer lands in a routed channel and its nets are routed again. Without
+# the margin, two hold buffers that the round put on an AXI4 input of the
+# top took it to -7.0 ps once routed.
 unset_dont_use $setup(hold_cells)
-repair_timing -hold -hold_margin $setup(margin,hold) -max_buffer_percent 20
+repair_timing -hold -hold_margin $setup(margin,hold) -setup_margin $block(eco_setup_margin) \
+    -max_buffer_percent 20
 set_dont_use $setup(hold_cells)

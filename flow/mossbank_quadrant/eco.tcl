@@ -9,8 +9,9 @@ repair_design
 repeat_long_nets [extracted_slew_nets]
 repair_timing -setup -setup_margin $block(eco_setup_margin) -repair_tns 100
 
-# Hold repair may not take setup below zero, since each buffer lands in a
-# routed channel.
+# Hold repair may not take setup below the round's setup margin, since each
+# buffer lands in a routed channel and its nets are routed again.
 unset_dont_use $setup(hold_cells)
-repair_timing -hold -hold_margin $setup(margin,hold) -max_buffer_percent 20
+repair_timing -hold -hold_margin $setup(margin,hold) -setup_margin $block(eco_setup_margin) \
+    -max_buffer_percent 20
 set_dont_use $setup(hold_cells)

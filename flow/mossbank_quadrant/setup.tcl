@@ -90,4 +90,5 @@ set block(route_adjustments)  {M2-M5 0.15}
 # setup margin covers only the new wires of the nets that it changes.
 set block(eco_setup_margin)   10
 set block(eco_slew_margin)    10
+set block(eco_rounds)         2
 set block(slew_repeater)      BUFx4_ASAP7_75t_L
