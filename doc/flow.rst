@@ -702,11 +702,21 @@ on a few stubborn markers, and its remaining markers are written to
 11.1 Repair round
 -----------------
 
-``flow/lib/eco.tcl`` repairs the routed database in one scripted round and
-writes ``eco.odb``. It extracts the routed nets with OpenRCX, times both
-corners on that SPEF (the kit has one rule set), and sources the level's
-``flow/<level>/eco.tcl``, which repairs slew and capacitance, setup with a
-10 ps margin and hold with the hold cells freed. Nets that the repairs
+``flow/lib/eco.tcl`` repairs the routed database in up to
+``block(eco_rounds)`` scripted rounds, two at both levels, and writes
+``eco.odb``. Each round extracts the routed nets with OpenRCX, times both
+corners on that SPEF (the kit has one rule set), reads the constraints again
+and then the SPEF once more, and sources the level's ``flow/<level>/eco.tcl``,
+which repairs slew and capacitance, setup with a 10 ps margin and hold with
+the hold cells freed. The hold repair keeps the same 10 ps of setup slack.
+The second round runs only where the first one's route leaves a slew or hold
+miss, or setup under the 10 ps margin, on its extraction. The constraints are
+read again because the port budgets count from a reference register that
+they choose on the parasitics loaded when they are read. Read before the
+extraction, they put an AXI4 input of the top 12.6 ps better than sign-off
+did. In the same trial the first round's hold repair took that input to
+-7.0 ps with two hold buffers, and two nets that the round routed again came
+out at 332 ps (R20). Nets that the repairs
 change are estimated from placement, because without an estimate the
 resizer falls back to wire load models. Every placed cell is locked while
 the new and resized cells are legalized, so that no neighbour moves.
@@ -1124,6 +1134,7 @@ Key                          Use
 ``clock_layers``
 ``place_density``            global placement density
 ``route_adjustments``        global route capacity reduction by layer range
+``eco_rounds``               largest number of repair rounds
 ``eco_slew_margin``          share (%) below the slew limit that the repair
                              round aims for
 ``slew_repeater``            buffer that the repair round puts halfway along

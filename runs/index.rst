@@ -35,4 +35,5 @@ R16   quadrant, repair trials     repair      -24.9      -1,194     +14.3     56
 R17   quadrant, rebuild           GDS         +49.9      0          +17.0 FF  53         0          3,605
 R18   top, rebuild on R17         GDS         +72.9      0          +18.0 FF  0          0          3,462
 R19   quadrant, slew on R17       GDS         +64.0      0          +17.0 FF  96         0          see record
+R20   top, trial on R17 views     GDS         -7.0       -7.0       +12.3 FF  0          0          see record
 ====  ==========================  ==========  =========  =========  ========  =========  =========  ==========
