@@ -36,4 +36,5 @@ R17   quadrant, rebuild           GDS         +49.9      0          +17.0 FF  53
 R18   top, rebuild on R17         GDS         +72.9      0          +18.0 FF  0          0          3,462
 R19   quadrant, slew on R17       GDS         +64.0      0          +17.0 FF  96         0          see record
 R20   top, trial on R17 views     GDS         -7.0       -7.0       +12.3 FF  0          0          see record
+R20b  top, second repair round    GDS         +64.7      0          +18.9 FF  0          0          see record
 ====  ==========================  ==========  =========  =========  ========  =========  =========  ==========

@@ -71,5 +71,38 @@ Commit ``c77b60c`` changes the repair round in three ways:
 3. a second round follows where the first one's route leaves a slew or hold
    miss, or setup inside the 10 ps margin, on a new extraction.
 
-The databases of this trial are not kept. The closing run builds both levels
-with the new round.
+Second trial
+============
+
+The repair round of commit ``c77b60c`` was run again, at 4 threads, on the
+same routed database, followed by the final stage and the same checks. The
+first round changed the same 224 cells as before, since the hold repair's
+setup margin found nothing to protect on the estimates. The second round
+started from the first one's extraction and repaired what its route had left.
+
+.. code-block:: text
+
+   eco: round 1 starts with 14 slew pins over the limit, setup 80.0 ps, hold 10.9 ps
+   eco: round 2 starts with 3 slew pins over the limit, setup -5.9 ps, hold 2.9 ps
+   eco: round 2, 38 cells new, moved or resized, 75 nets to route again
+
+The second round read the AXI4 input at -5.9 ps, close to sign-off's
+-7.0 ps, now that the constraints are read on the extraction. It resized
+one cell for setup and added one hold buffer, and its route ended with no
+marker. The figures of the three builds are given below.
+
+===========================  ===============  ===============  ===============
+Figure                       R18              first trial      second trial
+===========================  ===============  ===============  ===============
+setup WNS, SS func           +72.9 ps         -7.0 ps          +64.7 ps
+hold WNS, FF                 +18.0 ps         +12.3 ps         +18.9 ps
+slew pins over, SS           4                2                0
+worst slew, SS               345.7 ps         332.0 ps         288.5 ps
+clock pin slew, TT           80.0 ps          39.9 ps          40.2 ps
+port skew, SS                16.5 ps          11.1 ps          10.7 ps
+cells changed by the round   \-               224              262
+===========================  ===============  ===============  ===============
+
+Routing, DRC, LVS, IR drop and power were not run on the trials, and their
+databases are not kept. The closing run builds both levels with the new
+round.
