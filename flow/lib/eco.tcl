@@ -4,7 +4,15 @@
 
 source flow/lib/common.tcl
 
-read_db $output/route.odb
+# A repair pass on a repaired database starts from eco.odb, with its rounds
+# numbered on from the earlier ones.
+set eco_input route
+set first_round 1
+if {[info exists ::env(FLOW_ECO_INPUT)] && $::env(FLOW_ECO_INPUT) ne ""} {
+    set eco_input $::env(FLOW_ECO_INPUT)
+    set first_round $::env(FLOW_ECO_FIRST_ROUND)
+}
+read_db $output/$eco_input.odb
 read_timing_views [list $setup(slow) $setup(fast)]
 set ::clock_tree_built 1
 read_constraints func
@@ -134,6 +142,81 @@ proc repeat_long_nets {nets} {
     return $inserted
 }
 
+# Registers with a path from an input port or a hardened block's output, or
+# to an output port or a hardened block's input, clocked by block(clock).
+# Clock ports are left out, since every register is in their fan-out.
+proc port_registers {} {
+    global block
+    set sources {}
+    foreach port [all_inputs -no_clocks] { lappend sources [sta::find_pin [get_full_name $port]] }
+    set sinks {}
+    foreach port [all_outputs] { lappend sinks [sta::find_pin [get_full_name $port]] }
+    foreach hard $block(hard_blocks) {
+        foreach cell [get_cells -quiet -filter "ref_name == $hard" *] {
+            foreach pin [get_pins -of_objects $cell -filter "direction == output"] { lappend sources $pin }
+            foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+                if {![get_property $pin is_clock]} { lappend sinks $pin }
+            }
+        }
+    }
+    set flops [dict create]
+    foreach cell [all_registers -cells -edge_triggered] { dict set flops [get_full_name $cell] 1 }
+    set registers [dict create]
+    set reached [concat [sta::find_fanout_pins $sources 1 1 0 0 0 0] [sta::find_fanin_pins $sinks 1 1 0 0 0 0]]
+    foreach pin $reached {
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell eq "" || ![dict exists $flops [get_full_name $cell]]} continue
+        set clock_pin [lindex [get_pins -quiet -of_objects $cell -filter "is_clock"] 0]
+        if {$clock_pin eq ""} continue
+        set clocks [get_property $clock_pin clocks]
+        if {[lsearch -exact [lmap clock $clocks { get_name $clock }] $block(clock)] < 0} continue
+        dict set registers [get_full_name $cell] $clock_pin
+    }
+    return $registers
+}
+
+# Port registers whose clock arrives more than block(port_clock_window) after
+# the mean of all port registers. Each one's clock pin is moved one level up
+# the tree, onto the input net of its leaf buffer, when the move is asked.
+proc late_port_registers {{move 0}} {
+    global block
+    set registers [port_registers]
+    set arrivals [dict create]
+    set total 0.0
+    dict for {name clock_pin} $registers {
+        set arrival [get_property $clock_pin arrival_max_rise]
+        dict set arrivals $name $arrival
+        set total [expr {$total + $arrival}]
+    }
+    if {[dict size $arrivals] == 0} { error "eco: no port register found" }
+    set mean [expr {$total / [dict size $arrivals]}]
+    set late 0
+    dict for {name arrival} $arrivals {
+        if {$arrival <= $mean + $block(port_clock_window)} continue
+        incr late
+        puts [format "eco: port register %s clock at %.1f ps, mean %.1f ps" $name $arrival $mean]
+        if {!$move} continue
+        set iterm [sta::sta_to_db_pin [dict get $registers $name]]
+        set leaf [$iterm getNet]
+        set driver {}
+        foreach other [$leaf getITerms] {
+            if {[$other isOutputSignal]} { set driver [$other getInst] }
+        }
+        if {$driver eq {} || ![string match clkbuf_* [$driver getName]]} {
+            puts "eco: $name is not on a clock buffer's net and stays"
+            continue
+        }
+        set feed {}
+        foreach input [$driver getITerms] {
+            if {[$input isInputSignal]} { set feed [$input getNet] }
+        }
+        $iterm disconnect
+        $iterm connect $feed
+        puts "eco: $name moved from [$leaf getName] to [$feed getName]"
+    }
+    return $late
+}
+
 # Pins over the limit as it stands, counted by the timer
 proc slew_violations {limit} {
     set_max_transition $limit [current_design]
@@ -155,8 +238,9 @@ set slew_limit [expr {$cell_slew_limit * (1.0 - $block(eco_slew_margin) / 100.0)
 set total_changed_cells 0
 set total_changed_nets 0
 set rounds_run 0
-for {set eco_round 1} {$eco_round <= $block(eco_rounds)} {incr eco_round} {
+for {set eco_round $first_round} {$eco_round < $first_round + $block(eco_rounds)} {incr eco_round} {
     set suffix [expr {$eco_round == 1 ? "" : "_$eco_round"}]
+    set late_ports 0
 
     # Extracted parasitics
     # The kit has one extraction rule set, so both corners read the same
@@ -165,7 +249,7 @@ for {set eco_round 1} {$eco_round <= $block(eco_rounds)} {incr eco_round} {
     # net. Without an estimate the resizer falls back to wire load models
     # (EST-0027), and with the SPEF given to estimate_parasitics it timed
     # placement estimates only.
-    if {$eco_round == 1} { define_process_corner -ext_model_index 0 X }
+    if {$eco_round == $first_round} { define_process_corner -ext_model_index 0 X }
     extract_parasitics -ext_model_file $setup(rcx_rules)
     set eco_spef $output/route$suffix.spef
     write_spef $eco_spef
@@ -188,7 +272,8 @@ for {set eco_round 1} {$eco_round <= $block(eco_rounds)} {incr eco_round} {
     set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
     set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
     puts "eco: round $eco_round starts with $misses slew pins over the limit, setup [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps"
-    if {$eco_round > 1 && $misses == 0 && $setup_slack >= $block(eco_setup_margin) && $hold_slack >= 0} break
+    set late_ports [expr {$block(port_clock_window) > 0 ? [late_port_registers] : 0}]
+    if {$eco_round > 1 && $misses == 0 && $setup_slack >= $block(eco_setup_margin) && $hold_slack >= 0 && $late_ports == 0} break
     report_timing_stage eco_before$suffix
     if {$eco_round == 1} {
         set before_figures [concat [timing_figures $setup(slow)] [hold_figures]]

@@ -30,3 +30,11 @@ unset_dont_use $setup(hold_cells)
 repair_timing -hold -hold_margin $setup(margin,hold) -setup_margin $block(eco_setup_margin) \
     -max_buffer_percent 20
 set_dont_use $setup(hold_cells)
+
+# A port register whose clock arrives late is moved one level up its tree.
+# In the closing run the gated branch of the first link transmitter arrived
+# about 100 ps after the own registers, and one of its registers is a port
+# register, 66 ps after their mean (R21).
+if {$late_ports > 0} {
+    late_port_registers 1
+}

@@ -91,4 +91,5 @@ set block(route_adjustments)  {M2-M5 0.15}
 set block(eco_setup_margin)   10
 set block(eco_slew_margin)    10
 set block(eco_rounds)         2
+set block(port_clock_window)  0
 set block(slew_repeater)      BUFx4_ASAP7_75t_L
