@@ -472,9 +472,9 @@ same way, and its findings are listed below.
 ---------------------------
 
 The findings made while both levels were routed and closed, from R08 to the
-rebuild of R17 (quadrant) and R18 (top), are listed below. The closing run
-is the next build of both levels from synthesis, and it has not yet been
-made.
+rebuild of R17 (quadrant) and R18 (top), are listed below, with the
+closing run R21, a ``make signoff`` from a clean checkout, where it covers
+them. The last row is a finding of R21 itself.
 
 .. list-table::
    :header-rows: 1
@@ -581,7 +581,8 @@ made.
        still gave 80.0 ps on 2 pins, from a low buffer of a small ring group
        that drove registers 146 um apart, so the lowest buffers of the
        groups are now split by span as well.
-     - sign-off clock pin slew on R18 (80.0 ps, open), the closing run
+     - sign-off clock pin slew on R18 (80.0 ps), R20 (39.9 ps) and R21
+       (24.7 ps at the top, 28.7 ps in the quadrant)
    * - DR-47
      - medium
      - The top of R10 had 57 pins over the capacitance limit and 193 over
@@ -590,10 +591,13 @@ made.
        new route only, so a net that the route made longer kept its slew.
      - Repairs at global route (DR-41), and a repair round that repairs
        slew 10% below the limit on the extraction and puts a repeater
-       halfway along each net that ``repair_design`` leaves over it.
+       halfway along each net that ``repair_design`` leaves over it. A
+       second round follows where the first one's route leaves a miss.
      - R17 (16 pins over in the quadrant), a repair round with the new step
        on R17's routed database that left none (R19), R18 (4 slew pins
-       over, no capacitance pin or DRC marker), the closing run
+       over, no capacitance pin or DRC marker), the top trials of R20, and
+       R21 (no slew or capacitance pin over at either level, worst slew
+       303.3 ps)
    * - DR-48
      - low
      - The floorplan and scan target check ran on the quadrant only, so no
@@ -604,3 +608,17 @@ made.
        a top placed on views of the placed quadrant.
      - ``make check-floorplan-faults`` (19 fault inputs of the top, each
        failing its item), ``make ci``
+   * - DR-49
+     - high
+     - In R21 the registers behind the first link transmitter's record
+       clock gate arrived about 100 ps after the rest of the top's own
+       registers. The gate hangs on the group ``own_middle`` through a
+       buffer at the end of a long wire, three buffer levels follow it, and
+       the balance step can only delay early branches. One of them is a
+       port register, 66.4 ps after the mean (limit 50), and the top's own
+       registers spread 98.0 ps in flat timing against their 45 ps share.
+     - Open. A repair pass that moves a late port register's clock pin one
+       level up its tree (commit ``4ae6fcb``) covers the port register
+       only. The branch itself needs its gate placed and fed so that it
+       arrives with its group.
+     - sign-off port skew and flat timing of R21 (failing), R22

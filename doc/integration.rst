@@ -19,8 +19,9 @@ Specification.
 
 The block is not signed off. The open items are listed in the pending list
 of the sign-off configuration, and the one that concerns the views is given
-in section 10. Every figure in these notes names the run that made it: R17
-is the build of the quadrant and R18 the build of the top on it.
+in section 10. Every figure in these notes names the run that made it. R21
+is the closing build of both levels by ``make signoff``, R17 and R18 the
+builds of the quadrant and the top before it.
 
 The hand-off views are listed below. ``make views`` writes them for both
 levels.
@@ -123,15 +124,15 @@ Ports                                Clock                 Budget
 ===================================  ====================  ======================
 
 The mean arrivals from which the budgets count are given below, from the
-clock pin to the top's own registers, as the sign-off of R18 measured
+clock pin to the top's own registers, as the sign-off of R21 measured
 them.
 
 ======  ==============  ===============
 Corner  ``clk`` (ps)    ``ring_clk`` (ps)
 ======  ==============  ===============
-SS      463.9           347.9
-TT      357.1           272.9
-FF      295.5           229.7
+SS      457.2           350.9
+TT      352.5           276.1
+FF      292.1           232.8
 ======  ==============  ===============
 
 Note that 14 of the 59 AXI4 outputs are constant and have no
@@ -171,19 +172,22 @@ its skew across both levels to 100 ps (Mossbank-CCU Specification, section
 7.1, with a budget of 563 ps). The routed block gives the figures below,
 from the clock pin to every register and SRAM clock pin of both levels, each
 pin midway between its early and late arrival. They are from ``make
-flat-timing`` on the sign-off parasitics of R17 and R18.
+flat-timing`` on the sign-off parasitics of R21.
 
 ======  ================  ================  ==========  ================
 Corner  Earliest (ps)     Insertion (ps)    Skew (ps)   Mean, top (ps)
 ======  ================  ================  ==========  ================
-SS      443.4             486.0             42.6        463.9
-TT      340.2             382.9             42.7        357.1
-FF      277.9             325.9             48.1        295.5
+SS      428.3             526.3             98.0        457.2
+TT      329.6             419.8             90.2        352.5
+FF      271.4             357.3             86.0        292.1
 ======  ================  ================  ==========  ================
 
 The last column is the mean over the top's own registers, from which the
-port budgets count. The four quadrant trunk taps lie within 3.3 ps of each
-other at SS (R18).
+port budgets count. The four quadrant trunk taps lie within 1.2 ps of each
+other at SS, at 229.8 to 231.0 ps (R21). The latest registers are those
+behind the first link transmitter's record clock gate, about 100 ps after
+the rest of the top's own registers, which puts the top's own spread over
+its 45 ps share. This is an open miss of the block (section 11).
 The chip's tree should treat ``clk`` as a sink with the mean arrival above
 as its insertion delay, so that the chip's own registers at the block's
 ports are clocked with the block's registers.
@@ -349,16 +353,16 @@ the power of the testbench's workload run at TT.
 ==========================  ===========  ===========  =======  ======
 Level                       ``VDD``      ``VSS``      Share    Run
 ==========================  ===========  ===========  =======  ======
-quadrant                    0.50%        0.48%        1.5%     R17
-top, to the quadrant pins   1.00%        0.96%        1.5%     R18
-block, both levels          1.50%        1.44%        3%
+quadrant                    0.41%        0.48%        1.5%     R21
+top, to the quadrant pins   1.00%        0.96%        1.5%     R21
+block, both levels          1.41%        1.44%        3%
 ==========================  ===========  ===========  =======  ======
 
-The top's worst drop lies over ``u_quadrant1``. The block uses 1.50% of the
-3% on ``VDD`` and 1.44% on ``VSS``, so 1.50% and 1.56% remain. The drop in
+The top's worst drop lies over ``u_quadrant1``. The block uses 1.41% of the
+3% on ``VDD`` and 1.44% on ``VSS``, so 1.59% and 1.56% remain. The drop in
 the chip's grid up to the M9 pins is not in these figures and is left to the
-chip. The power of the workload run at TT was 180.3 mW for the whole block
-(R18), of which each quadrant takes 37.2 mW (R17). Both figures and the drops
+chip. The power of the workload run at TT was 180.3 mW for the whole block,
+of which each quadrant takes 37.2 mW (R21). Both figures and the drops
 rest on the kit's SRAM models and are estimates (section 9).
 
 7. Scan
@@ -514,28 +518,30 @@ chosen at the first synthesis of both levels.
 Figure                                     Value                                 Run
 =========================================  ====================================  ===================
 outline and pin positions                  section 2.1                           R18
-standard cells after layout, no taps or    22,784 for each quadrant              R17
+standard cells after layout, no taps or    22,972 for each quadrant              R21
 fill
-standard cells after layout, no taps or    23,141 for the top, 114,277 in all    R18
+standard cells after layout, no taps or    23,342 for the top, 115,230 in all    R21
 fill
-registers                                  4,508 for each quadrant, 4,204 for    R17, R18
+registers                                  4,508 for each quadrant, 4,204 for    R21
                                            the top
-insertion delay and skew of ``clk``        section 3.2                           R17, R18
-swap latency                               5 cycles at all 8 branches            workload run, R18
-staging time                               8 cycles with 2 branches              workload run, R18
-power at TT                                180.3 mW for the block, estimate      R18
-static IR drop                             section 6.2                           R17, R18
+insertion delay and skew of ``clk``        section 3.2                           R21
+swap latency                               5 cycles at all 8 branches            workload run, R21
+staging time                               8 cycles with 2 branches              workload run, R21
+power at TT                                180.3 mW for the block, estimate      R21
+static IR drop                             section 6.2                           R21
 scan chain lengths                         section 7                             R17, R18
-setup slack at SS, func                    quadrant +49.9 ps, top +72.9 ps,      R17, R18
-                                           flat +49.9 ps
-setup slack at SS, shift                   quadrant +787.6 ps, top +848.1 ps,    R17, R18
-                                           flat +787.6 ps
-hold slack at FF, both modes               quadrant +17.0 ps, top +18.0 ps,      R17, R18
-                                           flat +17.0 ps
+setup slack at SS, func                    quadrant +69.5 ps, top +65.7 ps,      R21
+                                           flat +69.5 ps
+setup slack at SS, shift                   quadrant +777.8 ps, top +849.7 ps,    R21
+                                           flat +777.8 ps
+hold slack at FF, both modes               quadrant +16.9 ps, top +16.6 ps,      R21
+                                           flat -4.8 ps
 view against flat                          section 10, fails                     R18
 =========================================  ====================================  ===================
 
-Setup and hold pass at SS, TT and FF in both modes at each level and flat.
-The block is not signed off because slew misses at both levels and clock
-pin slew at the top (R17, R18). These misses are inside the block and
-change none of the figures above.
+The quadrant is signed off (R21). The top is not: one of its port registers
+arrives 66.4 ps after their mean, where 50 ps is allowed, and in flat
+timing the top's own registers spread 98.0 ps against their 45 ps share and
+one ring input misses hold at FF by 4.8 ps (``ring_in_valid`` to
+``ring_entry_valid_reg``). The chip must treat these figures as open until
+the block is signed off.

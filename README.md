@@ -16,35 +16,40 @@ and four copies of the hardened partition `mossbank_quadrant`, each with four
 
 ![Routed top level](runs/mossbank.png)
 
-The block is **not signed off**. In the last build of both levels (runs
-R17 and R18, from the flow of commit `d24489a`) the sign-off command misses
-slew in the quadrant, and slew and ring clock pin slew at the top. The top's
-level check and the run record of both levels wait on those, and every
-other check passes. Each miss stands in `signoff/pending` with its figure.
-The targets and the figures of that build are given below, with the run
-that gave each.
+The block is **not signed off**. In the closing run R21, `make signoff`
+from a clean checkout of commit `c77b60c`, the sign-off command gave
+**SIGNOFF PASS for `mossbank_quadrant`** and failed the top, `mossbank`, on
+one check: one of its 315 port registers arrives 66.4 ps after their mean
+clock arrival, where 50 ps is allowed. Every other check of the top passed,
+the level check on the quadrant included. Flat timing across both levels
+misses on the same cause and on one ring input's hold at FF. Each miss
+stands in `signoff/pending` with its figure. The targets and the figures of
+R21 are given below.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock 1.0 GHz at SS, 5% OCV, setup | WNS >= 0 | quadrant +49.9 ps; top +72.9 ps, tile outputs and AXI4 inputs included; flat across both levels +49.9 ps | R17, R18 |
-| Hold at SS, TT and FF | WNS >= 0 | quadrant +17.0 ps at FF; top +18.0 ps at FF; flat +17.0 ps at FF | R17, R18 |
-| Swap latency | at most 6 cycles | 5 cycles at all 8 branches | bench, workload run |
-| Staging time times branches | at most 16 | 8 cycles x 2 branches = 16 | bench, workload run |
-| Size | about 101,000 instances | 4 x 22,784 + 23,141 = 114,277 standard cells after layout, without taps and fill | R17, R18 |
-| Outline | 3:1 at 53% start | top core 475.632 x 157.680 um (3.016) | R18 |
-| Channels between quadrants | at most 12 um | 3.024 um, 6.048 um to the image SRAM | R18 |
-| Clock insertion, both levels | at most 600 ps | 486.0 ps at SS, 382.9 at TT, 325.9 at FF (flat) | R18 |
-| Clock skew, both levels | at most 100 ps (10 taps, 45 quadrant, 45 top) | 42.6 ps at SS, 48.1 at FF; taps 3.3 ps, each quadrant 32.2 ps, top 42.6 ps (flat) | R18 |
-| Port skew at port registers | within 50 ps | quadrant 18.8 ps; top 16.5 ps; flat windows 18.0 ps top, 16.6 ps quadrant | R17, R18 |
-| Slew | at most 320 ps | quadrant 16 pins over at SS (worst 360.7 ps), top 4 (worst 345.7 ps) | R17, R18 |
-| Clock pin slew | at most 60 ps at TT | quadrant passes; top 80.0 ps on 2 of 4,204 pins | R17, R18 |
-| Routing layers | quadrant M1-M5, top M1-M7 | held by the flow and the floorplan check of both levels | CI |
-| Static IR drop | 1.5% a level | quadrant 0.50%, top 1.00% | R17, R18 |
-| SLVT share | at most 25% | quadrant 1.25%, top 0.16% | R17, R18 |
-| Layer RC against extraction | within 5% | every item but M7 at the top (too few nets, C spread 10.9%), on values refitted on these runs | R17, R18 |
-| Stage margins | within 10 ps of sign-off or pessimistic | placement to route pass at both levels with the margins refitted on these runs; synthesis misses at both levels (quadrant +92.1 ps, top +309.8 ps) | R17, R18 |
-| Mutants | 26 of 30, 14 of 20 control | quadrant 29 of 30, 20 of 20; top 27 of 30, 20 of 20 | R11, R17, R18 |
-| Coverage | 90% lines and branches | quadrant 99.1% lines, 98.9% branches; top 99.6%, 99.5% | R11 |
+| Target | Specification | Measured (R21, commit `c77b60c`) |
+|---|---|---|
+| Core clock 1.0 GHz at SS, 5% OCV, setup | WNS >= 0 | quadrant +69.5 ps; top +65.7 ps; flat across both levels +69.5 ps |
+| Hold at SS, TT and FF | WNS >= 0 | quadrant +16.9 ps at FF; top +16.6 ps at FF; flat **-4.8 ps** at FF (one ring input) |
+| Swap latency | at most 6 cycles | 5 cycles at all 8 branches (bench, workload run) |
+| Staging time times branches | at most 16 | 8 cycles x 2 branches = 16 (bench, workload run) |
+| Size | about 101,000 instances | 4 x 22,972 + 23,342 = 115,230 standard cells after layout, without taps and fill |
+| Outline | 3:1 at 53% start | top die 479.952 x 162.000 um, core aspect 3.016 |
+| Channels between quadrants | at most 12 um | 3.024 um, 6.048 um to the image SRAM (floorplan check) |
+| Clock insertion, both levels | at most 600 ps | 526.3 ps at SS, 419.8 at TT, 357.3 at FF (flat) |
+| Clock skew, both levels | at most 100 ps (10 taps, 45 quadrant, 45 top) | 98.0 ps at SS, 90.2 at TT, 86.0 at FF; taps 1.2 ps, each quadrant 38.4 ps, top **98.0 ps** (flat) |
+| Port skew at port registers | within 50 ps | quadrant 13.2 ps; top **66.4 ps** on 1 of 315 registers |
+| Slew and capacitance | at most 320 ps | no pin over at either level; worst 303.3 ps |
+| Clock pin slew | at most 60 ps at TT | quadrant 28.7 ps, top 24.7 ps |
+| Routing layers | quadrant M1-M5, top M1-M7 | held by the flow and the floorplan check of both levels (CI) |
+| Routing, DRC, LVS | clean | 0 router markers, DRC and LVS pass at both levels |
+| Static IR drop | 3% a rail, shared by the levels | quadrant 0.48%, top 1.00% |
+| Power on the workload at TT | (estimate) | quadrant 37.2 mW, whole block 180.3 mW |
+| SLVT share | at most 25% | quadrant 0.5%, top 0.0% |
+| Layer RC against extraction | within 5% | LAYER_RC_ROW |
+| Stage margins | within 10 ps of sign-off or pessimistic | STAGE_MARGIN_ROW |
+| Top Liberty view against flat | within 10 ps (own target) | VIEW_ROW |
+| Mutants | 26 of 30, 14 of 20 control | quadrant 29 of 30, 20 of 20; top 27 of 30, 20 of 20 |
+| Coverage | 90% lines and branches | quadrant 99.1% lines, 98.9% branches; top 99.6%, 99.5% |
 
 ## Status
 
@@ -60,34 +65,35 @@ were run again on it (R11).
 Both levels are built by make from synthesis to GDS: scan chains stitched
 by location, clock trees built by script to the latency and skew budget of
 the specification's clocking section, timing repair on the global routes,
-detailed routing, a repair round on the extracted routed database that
-keeps the old routes of unchanged nets, fill and hand-off views. The set-up
-carries layer RC and stage margins fitted to this block's extraction (see
-the correlation record).
+detailed routing, up to two repair rounds on the extracted routed database
+that keep the old routes of unchanged nets, fill and hand-off views. The
+set-up carries layer RC and stage margins fitted to this block's extraction
+(see the correlation record). `flow/lib` names nothing of this block, and
+the flow document says what a new block supplies.
 
-Closed in R17 and R18: setup and hold at every corner and mode at both
-levels and flat, tile output and AXI4 input timing, port skew, clock
-insertion delay and skew across both levels, capacitance, IR drop at both
-levels, routing, LVS and DRC at both levels. The own scripts pass: flat timing
-(150 items), scan shift through all ten chains on both final databases, the
-four-state reset check on the RTL and both netlists, the floorplan, scan
-and layout target checks of both levels.
+Closed in R21: the quadrant is signed off, and its figures stand in
+`runs/signoff.csv`. At the top, setup and hold at every corner and mode,
+slew, capacitance, clock pin slew, routing, DRC, LVS, IR drop, power and
+the outline goals pass. Scan shift passes through all ten chains on both
+final databases, and the four-state reset check on the RTL and both
+netlists.
 
 Open, each with its figure in `signoff/pending`:
 
-- slew on 16 pins in the quadrant and 4 at the top at SS, on nets that the
-  repair round's new route made longer after its slew repair;
-- ring clock pin slew at the top, 80.0 ps on 2 pins at TT;
-- layer RC (M7 at the top, with too few nets to judge its C, and the
-  refitted values still to be shown on a new build) and the synthesis
-  stage margin at both levels, after three estimates;
-- the top's Liberty view against flat timing of its interfaces, up to
-  35.5 ps optimistic at SS (R18), because the view leaves out the OCV of the
-  block's clock paths and carries only the late clock-to-output arc;
-- `make signoff` in one piece from a clean checkout: R17 and R18 were built
-  with the same make targets stage by stage, and the command and the
-  scripts were run on their results; no row is recorded in
-  `runs/signoff.csv` until both levels pass.
+- the top's own clock tree: the registers behind the first link
+  transmitter's record clock gate arrive about 100 ps after the rest of the
+  group, which breaks the top's port skew (66.4 ps, limit 50), its 45 ps
+  share of the skew in flat timing (98.0 ps) and its port window there;
+- flat hold at FF on `ring_in_valid`, -4.8 ps, from a ring leaf that the
+  split by span made late against the register that the ring budget counts
+  from;
+OWN_OPEN- the release: `signoff run --release` was not run, since the top did not
+  pass.
+
+A repair pass that moves a late port register's clock pin one level up its
+tree was added to the repair round after R21 (commit `4ae6fcb`), and was
+tried on R21's top as run R22. It does not touch the late branch itself,
+so the flat skew of the top stays open.
 
 ## Building and checking
 
@@ -108,14 +114,15 @@ build folder:
 - the floorplan and scan target check on the placed quadrant and the placed
   top.
 
-A clean clone of commit `045dc38` passed `make ci` with an empty HOME in 673
+A clean clone of commit `c77b60c` passed `make ci` with an empty HOME in 621
 seconds at the default thread counts.
 
 `make signoff` rebuilds both levels from the checkout to GDS, repair rounds
 included, runs `signoff run` whole on the quadrant and then on the top, and
-then the project's own scripts on the final databases. It takes about three
-hours on 8 threads and fails unless both levels give SIGNOFF PASS and every
-own script passes. Other targets are listed below.
+then the project's own scripts on the final databases, writing each level's
+figures to `runs/signoff.csv`. It took about three hours with
+`FLOW_THREADS=12 SIGNOFF_JOBS=12` (R21), and it fails unless both levels
+give SIGNOFF PASS and every own script passes. Other targets are listed below.
 
 | Target | Purpose |
 |---|---|
