@@ -37,4 +37,6 @@ R18   top, rebuild on R17         GDS         +72.9      0          +18.0 FF  0 
 R19   quadrant, slew on R17       GDS         +64.0      0          +17.0 FF  96         0          see record
 R20   top, trial on R17 views     GDS         -7.0       -7.0       +12.3 FF  0          0          see record
 R20b  top, second repair round    GDS         +64.7      0          +18.9 FF  0          0          see record
+R21   quadrant, make signoff      GDS         +69.5      0          +16.9 FF  66         0          3,623
+R21   top, make signoff           GDS         +65.7      0          +16.6 FF  0          0          3,482
 ====  ==========================  ==========  =========  =========  ========  =========  =========  ==========

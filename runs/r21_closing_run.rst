@@ -95,7 +95,27 @@ both netlists. Flat timing passed 137 of its 150 items and failed 13.
    SS  func   FAIL  port window, top (ps)              71.3         within 50, 1 of 1319 outside
    FF  func   FAIL  hold slack (ps)                    -4.8         >= 0
 
-LAYER_RC_AND_MARGINS
+Layer RC passed every layer's R, the signal and clock values of both
+levels, and C on every layer but three.
+
+.. code-block:: text
+
+   FAIL  M5  (quadrant) 2815 nets, 288 with half their length on it: R 1.000, C 0.938; 59 alone: C 1.012
+   FAIL  M6  (top)      4025 nets, 311 with half their length on it: R 1.000, C 1.002; 62 alone: C 0.921
+   FAIL  M7  (top)      4025 nets, 23 with half their length on it: C 0.845 (spread 8.7%); 3 alone
+
+Stage margins passed placement at both levels and global route and route at
+the top. Synthesis missed at both levels (8 endpoints and +252.4 ps in the
+quadrant, 193 and +165.1 ps at the top), the top's clock tree on one
+endpoint (+12.6 ps), and the quadrant's clock tree, global route and route
+on the same 3 endpoints, ``input_record`` registers of branch 1, by up to
++60.4 ps. Those registers' nets are among those that the repair round
+buffered or gave a stronger driver, which no earlier stage can see, as with
+the hold buffers that the judge already leaves out. That cause has not been
+checked path by path.
+
+The top's Liberty view was optimistic against flat timing in 15 of 24
+figures, by up to 35.1 ps (AXI4 inputs, setup at SS), as in R18.
 
 Cause of the top's misses
 =========================

@@ -45,9 +45,9 @@ R21 are given below.
 | Static IR drop | 3% a rail, shared by the levels | quadrant 0.48%, top 1.00% |
 | Power on the workload at TT | (estimate) | quadrant 37.2 mW, whole block 180.3 mW |
 | SLVT share | at most 25% | quadrant 0.5%, top 0.0% |
-| Layer RC against extraction | within 5% | LAYER_RC_ROW |
-| Stage margins | within 10 ps of sign-off or pessimistic | STAGE_MARGIN_ROW |
-| Top Liberty view against flat | within 10 ps (own target) | VIEW_ROW |
+| Layer RC against extraction | within 5% | every R within 3%; C on M5 in the quadrant (0.938), on M6 at the top by its own nets (0.921) and on M7 at the top (0.845, 23 nets, spread 8.7%) miss |
+| Stage margins | within 10 ps of sign-off or pessimistic | placement passes at both levels, global route and route at the top; synthesis misses at both (+252.4 and +165.1 ps), and clock tree, global route and route in the quadrant on 3 endpoints (+60.4 ps) |
+| Top Liberty view against flat | within 10 ps (own target) | **missed**: the view is optimistic by up to 35.1 ps at SS (AXI4 inputs), 15 of 24 figures over |
 | Mutants | 26 of 30, 14 of 20 control | quadrant 29 of 30, 20 of 20; top 27 of 30, 20 of 20 |
 | Coverage | 90% lines and branches | quadrant 99.1% lines, 98.9% branches; top 99.6%, 99.5% |
 
@@ -87,7 +87,15 @@ Open, each with its figure in `signoff/pending`:
 - flat hold at FF on `ring_in_valid`, -4.8 ps, from a ring leaf that the
   split by span made late against the register that the ring budget counts
   from;
-OWN_OPEN- the release: `signoff run --release` was not run, since the top did not
+- layer RC: C on M5 in the quadrant, on M6 and M7 at the top (see the
+  table), on values fitted on R17 and R18;
+- stage margins: synthesis at both levels after three estimates, and the
+  quadrant's clock tree, global route and route on 3 endpoints of branch
+  1's input record, whose nets the repair round changed;
+- the top's Liberty view against flat timing of its interfaces, up to
+  35.1 ps optimistic at SS (R21), because the view leaves out the OCV of the
+  block's clock paths and carries only the late clock-to-output arc;
+- the release: `signoff run --release` was not run, since the top did not
   pass.
 
 A repair pass that moves a late port register's clock pin one level up its
