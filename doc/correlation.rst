@@ -24,8 +24,10 @@ top of run R10, extracted at the final stage. Those databases were built
 with the platform's layer values and the earlier margins, before the fit,
 and were timed again with the fitted set-up. Section 3 gives the figures of
 the rebuild in R17 (quadrant) and R18 (top), on which the stage margins in
-use were fitted. The figures of the closing run will replace them. All
-resistance is in ohm/um, capacitance in fF/um and time in ps.
+use were fitted. Section 4 gives the judgement of the set-up on the
+databases of the closing run R21, a ``make signoff`` from a clean checkout
+of commit ``c77b60c``, which the values were not fitted on. All resistance
+is in ohm/um, capacitance in fF/um and time in ps.
 
 1. Layer RC
 ===========
@@ -639,4 +641,60 @@ and about 190 endpoints, whose cure lies in the stages after synthesis. The
 synthesis margin stays at 150 ps, and the synthesis stage remains a listed
 miss after three attempts (no wires with a flat margin, the fitted fanout
 wire load model, and the floorplan spans).
+
+4. Closing run
+==============
+
+``make layer-rc`` and ``make stage-margins`` ran inside ``make signoff`` on
+the final databases and sign-off parasitics of R21, with the set-up of
+sections 3.1 and 3.2. Neither target holds on every item.
+
+4.1 Layer RC
+------------
+
+Every layer's R passes at both levels, within 1%, and so do the signal and
+clock values. C misses on three layers, listed below with the decomposed
+value over the nets with half their length on the layer and the median of
+the nets wholly on it.
+
+==========  ========  ===================  ==================  ==================
+Level       Layer     Nets (half, alone)   C, decomposed       C, alone
+==========  ========  ===================  ==================  ==================
+quadrant    M5        288, 59              0.938 (fails)       1.012
+top         M6        311, 62              1.002               0.921 (fails)
+top         M7        23, 3                0.845 (fails)       too few nets
+==========  ========  ===================  ==================  ==================
+
+On M5 in the quadrant and on M6 at the top, the two measures of section
+1.1 differ by 7 to 8% on the same layer, so a value that sits between them
+fails one of them. This is the spread that section 3.1 named for the
+quadrant's M5. On M7 at the top the layer carries too few nets for a
+stable value (spread 8.7%, against the 5% allowed). The set-up's C values
+were fitted on R17 and R18 and have not been refitted on R21.
+
+4.2 Stage margins
+-----------------
+
+The judge's results on R21 are given below, as endpoints outside the
+10 ps limit and the worst difference less margin, positive being
+optimistic.
+
+============  ================  ================
+Stage         Quadrant          Top
+============  ================  ================
+synthesis     8, +252.4         193, +165.1
+placement     0, -28.7          0, -14.4
+clock tree    3, +60.4          1, +12.6
+global route  3, +49.0          0, -19.2
+route         3, +48.9          0, -18.9
+============  ================  ================
+
+The quadrant's three endpoints after placement are ``input_record``
+registers of branch 1, whose nets the repair round buffered or gave a
+stronger driver in R21. No stage before the repair round can see those
+cells, in the same way as the hold buffers that section 2.2 leaves out, but
+they have not been checked path by path and are counted here. The top's
+clock tree misses by 2.6 ps beyond the limit on one ``held_record``
+register. Synthesis remains a listed miss after the three attempts of
+section 3.3.
 
