@@ -716,7 +716,14 @@ they choose on the parasitics loaded when they are read. Read before the
 extraction, they put an AXI4 input of the top 12.6 ps better than sign-off
 did. In the same trial the first round's hold repair took that input to
 -7.0 ps with two hold buffers, and two nets that the round routed again came
-out at 332 ps (R20). Nets that the repairs
+out at 332 ps (R20). At the top, a port register whose clock arrives more
+than ``block(port_clock_window)`` (40 ps) after the mean of the port
+registers also starts a round, and the round moves that register's clock
+pin onto the input net of its leaf buffer. The port registers are the flops
+that the input ports and the hardened blocks' outputs reach, or that reach
+the output ports and the hardened blocks' inputs. This step was added after
+R21, where one port register arrived 66.4 ps after the mean, and was tried
+on R21's top only (R22). Nets that the repairs
 change are estimated from placement, because without an estimate the
 resizer falls back to wire load models. Every placed cell is locked while
 the new and resized cells are legalized, so that no neighbour moves.
@@ -1135,6 +1142,9 @@ Key                          Use
 ``place_density``            global placement density
 ``route_adjustments``        global route capacity reduction by layer range
 ``eco_rounds``               largest number of repair rounds
+``port_clock_window``        lateness (ps) after the port registers' mean clock
+                             at which the repair round moves a register's
+                             clock pin up its tree, 0 to leave them
 ``eco_slew_margin``          share (%) below the slew limit that the repair
                              round aims for
 ``slew_repeater``            buffer that the repair round puts halfway along
