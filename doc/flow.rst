@@ -722,8 +722,9 @@ registers also starts a round, and the round moves that register's clock
 pin onto the input net of its leaf buffer. The port registers are the flops
 that the input ports and the hardened blocks' outputs reach, or that reach
 the output ports and the hardened blocks' inputs. This step was added after
-R21, where one port register arrived 66.4 ps after the mean, and was tried
-on R21's top only (R22). Nets that the repairs
+R21, where one port register arrived 66.4 ps after the mean. Tried on R21's
+top (R22), it moved the register twice and stopped before writing its
+database, so it has not yet been judged by sign-off. Nets that the repairs
 change are estimated from placement, because without an estimate the
 resizer falls back to wire load models. Every placed cell is locked while
 the new and resized cells are legalized, so that no neighbour moves.

@@ -275,7 +275,7 @@ for {set eco_round $first_round} {$eco_round < $first_round + $block(eco_rounds)
     set late_ports [expr {$block(port_clock_window) > 0 ? [late_port_registers] : 0}]
     if {$eco_round > 1 && $misses == 0 && $setup_slack >= $block(eco_setup_margin) && $hold_slack >= 0 && $late_ports == 0} break
     report_timing_stage eco_before$suffix
-    if {$eco_round == 1} {
+    if {$eco_round == $first_round} {
         set before_figures [concat [timing_figures $setup(slow)] [hold_figures]]
     }
     set_max_transition $slew_limit [current_design]

@@ -98,10 +98,12 @@ Open, each with its figure in `signoff/pending`:
 - the release: `signoff run --release` was not run, since the top did not
   pass.
 
-A repair pass that moves a late port register's clock pin one level up its
-tree was added to the repair round after R21 (commit `4ae6fcb`), and was
-tried on R21's top as run R22. It does not touch the late branch itself,
-so the flat skew of the top stays open.
+A step that moves a late port register's clock pin one level up its tree
+was added to the repair round after R21 (commit `4ae6fcb`). Tried on R21's
+top as run R22, it moved the register twice and then stopped before writing
+its database on a fault of the script, since fixed, so it has no sign-off
+figure. It does not touch the late branch itself, so the top's own skew in
+flat timing stays open.
 
 ## Building and checking
 
