@@ -38,7 +38,7 @@ output net.
 The stage then stopped after its last detailed route, before it wrote its
 database, because the figures of the round before the repairs were kept for
 round 1 only. The fix keeps them for the first round of the pass (commit
-after ``9f9f79b``). No database, sign-off or flat timing came from this
+``98d8aa0``). No database, sign-off or flat timing came from this
 run.
 
 Not checked
