@@ -71,7 +71,7 @@ router markers, DRC          0, 0                 0, 0
 static IR drop               0.48%                1.00%
 power on the workload, TT    37.2 mW              180.3 mW
 cells after layout           22,972               23,342
-SLVT share                   0.5%                 0.0%
+SLVT share                   0.46%                0.04%
 ===========================  ===================  ===================
 
 The quadrant's figures were written to ``runs/signoff.csv``. The top's run

@@ -44,7 +44,7 @@ R21 are given below.
 | Routing, DRC, LVS | clean | 0 router markers, DRC and LVS pass at both levels |
 | Static IR drop | 3% a rail, shared by the levels | quadrant 0.48%, top 1.00% |
 | Power on the workload at TT | (estimate) | quadrant 37.2 mW, whole block 180.3 mW |
-| SLVT share | at most 25% | quadrant 0.5%, top 0.0% |
+| SLVT share | at most 25% | quadrant 0.46%, top 0.04% |
 | Layer RC against extraction | within 5% | every R within 3%; C on M5 in the quadrant (0.938), on M6 at the top by its own nets (0.921) and on M7 at the top (0.845, 23 nets, spread 8.7%) miss |
 | Stage margins | within 10 ps of sign-off or pessimistic | placement passes at both levels, global route and route at the top; synthesis misses at both (+252.4 and +165.1 ps), and clock tree, global route and route in the quadrant on 3 endpoints (+60.4 ps) |
 | Top Liberty view against flat | within 10 ps (own target) | **missed**: the view is optimistic by up to 35.1 ps at SS (AXI4 inputs), 15 of 24 figures over |
