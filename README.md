@@ -124,7 +124,7 @@ build folder:
 - the floorplan and scan target check on the placed quadrant and the placed
   top.
 
-A clean clone of commit `c77b60c` passed `make ci` with an empty HOME in 621
+A clean clone of commit `6364d74` passed `make ci` with an empty HOME in 537
 seconds at the default thread counts.
 
 `make signoff` rebuilds both levels from the checkout to GDS, repair rounds
