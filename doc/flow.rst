@@ -642,8 +642,12 @@ own clock groups         seven regional groups of the top's registers (east
                          command ports, spine west and spine middle), each
                          with a feed, a BUFx4 delay chain, a root and its own
                          tree from the builder
+gate groups              one group for each clock gate (``own_gate_N``, in
+                         the order of the gates' names), the gate placed at
+                         the centre of its registers and its root beside it
 ring clock               the same shape from the ``ring_clk`` pin on the west
                          edge, with three regional groups of ring registers
+                         and BUFx4 delay buffers ahead of the ring split
 =======================  ==================================================
 
 The wires from the split to every tap are equal, so the taps match without
@@ -662,6 +666,29 @@ the rule of double spacing. The top's clock nets route on M5 to M7, and the
 trunk's run along the spine lies on M6, the one horizontal layer in that
 range. In R18 the taps arrived at 233.7 to 235.9 ps on the extraction, and
 the flat skew across both levels was 42.6 ps at SS and 48.1 ps at FF.
+
+A clock gate hung inside a regional group is one sink of that group's tree,
+which the builder balances at the gate's input, so the registers behind the
+gate arrive later by the gate's own tree. In R21 the builder had also moved
+the first link transmitter's record gate 99 um west to the centre of its
+registers, away from the ``own_middle`` buffer that fed it, and its 153
+registers arrived 35 ps after the group's mean on placement estimates and
+about 100 ps after it once routed. Each gate is therefore a group of its
+own, fed from the trunk part that serves the regional groups around its
+registers, and matched by its own delay chain. On the database of R21's
+placement this brought the spread of the top's own registers after the
+clock tree stage from 61.7 ps to 26.5 ps at SS (run R23).
+
+The ring node's group in the east slice is fed from the ring trunk's root
+and still arrives after the quadrants' ring registers (42 ps on estimates
+in R21), and a delay chain can only slow a group down. The top's ring
+budgets count from the register nearest the mean of the top's own ring
+registers, most of which are in that group, while flat timing counts from
+the quadrants' registers, so the late node hid an input hold miss from the
+top's repair (R21, flat, FF: -4.8 ps into ``ring_entry_valid_reg``). BUFx4
+delay buffers between the ring trunk's root and its split therefore bring
+the quadrants and the other ring groups later, and the ring groups are
+matched again. The 10 ns ring period leaves the added latency free.
 
 A small group's tree from the builder has no leaf level of its own, so the
 lowest clock buffers of every group are found by their loads, as the

@@ -121,7 +121,7 @@ foreach clock {clk ring_clk} {
     set own_mean($clock) $mean
     line "%-9s own registers %d, mean %s ps, %s to %s ps, spread %s ps, mean %s ps after the taps" \
         $clock $count [ps $mean] [ps $low] [ps $high] [ps [expr {$high - $low}]] [ps [expr {$mean - $tap_mean($clock)}]]
-    foreach group $clock_groups($clock) {
+    foreach group [clock_group_list $clock] {
         if {[[ord::get_db_block] findInst clock_${group}_root] eq "NULL"} continue
         set times {}
         foreach pin [group_sinks $group] {

@@ -134,11 +134,36 @@ set east_x   [expr {[[$quadrant(3) getBBox] xMax] / double($dbu)}]
 set middle_x [expr {([lindex $point(clk,1) 0] + [lindex $point(clk,2) 0]) / 2.0}]
 set sram_y   [tcl::mathfunc::min {*}[lmap instance [instances_of fakeram7_256x256] { lindex [instance_point $instance] 1 }]]
 foreach group $clock_groups(clk) { set sinks($group) {} }
+set gate_groups {}
+set gates {}
+foreach iterm [$clock_net getITerms] {
+    if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        lappend gates [[$iterm getInst] getName]
+    }
+}
+set gates [lsort $gates]
 foreach iterm [$clock_net getITerms] {
     if {![$iterm isInputSignal]} continue
     set instance [$iterm getInst]
     set name [timer_name [$instance getName]]
     lassign [instance_point $instance] x y
+    if {[string match ICG* [[$instance getMaster] getName]]} {
+        # A gate is a group of its own, put at the centre of its registers,
+        # where the tree builder would move it, and fed from the trunk part
+        # that the region groups there are fed from.
+        set group own_gate_[lsearch -exact $gates [$instance getName]]
+        set below {}
+        foreach load [[[$instance findITerm GCLK] getNet] getITerms] {
+            if {[$load isInputSignal]} { lappend below [$load getInst] }
+        }
+        if {![llength $below]} { error "clock: gate [$instance getName] drives no register" }
+        lassign [centre_of $below] x y
+        $instance setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        lappend gate_groups $group
+        set sinks($group) [list $iterm]
+        set gate_point($group) [list $x $y]
+        continue
+    }
     if {[dict exists $interface(own_axi) $name]} {
         set group [expr {$y >= $sram_y ? "own_axi_north" : "own_axi"}]
     } elseif {[dict exists $interface(own_switch) $name]} {
@@ -167,7 +192,7 @@ foreach iterm [$ring_net getITerms] {
     }
     lappend sinks($group) $iterm
 }
-foreach group [concat $clock_groups(clk) $clock_groups(ring_clk)] {
+foreach group [concat $clock_groups(clk) $gate_groups $clock_groups(ring_clk)] {
     if {![llength $sinks($group)]} { error "clock: group $group has no sinks" }
     puts "clock: group $group has [llength $sinks($group)] sinks"
 }
@@ -246,6 +271,22 @@ foreach {group feed_net feed_point} [list \
     own_middle $tap_net(east)    $half_point(east)] {
     set instances [lmap iterm $sinks($group) { $iterm getInst }]
     set group_net [new_clock_branch $group $feed_net $feed_point [centre_of $instances]]
+    move_sinks $sinks($group) $group_net
+}
+
+# Each gate group is fed where a region group at its registers' centre
+# would be: the east slice from the own feed, the spine from its half of
+# the trunk. Its root stands next to the gate.
+foreach group $gate_groups {
+    lassign $gate_point($group) x y
+    if {$x >= $east_x} {
+        set feed [list $own_feed_net $repeater_point]
+    } elseif {$x < $middle_x} {
+        set feed [list $tap_net(west) $half_point(west)]
+    } else {
+        set feed [list $tap_net(east) $half_point(east)]
+    }
+    set group_net [new_clock_branch $group {*}$feed [list [expr {$x - 1.0}] $y]]
     move_sinks $sinks($group) $group_net
 }
 
@@ -356,7 +397,7 @@ detailed_placement -max_displacement {200 100}
 for {set round 0} {$round < 2} {incr round} {
     estimate_parasitics -placement
     foreach clock {clk ring_clk} {
-        foreach group $clock_groups($clock) {
+        foreach group [clock_group_list $clock] {
             balance_group_branches $group
         }
     }
@@ -369,6 +410,56 @@ for {set round 0} {$round < 2} {incr round} {
     }
     legalize_clock_cells
 }
+
+# ============================================================================
+# Ring trunk delay
+# ============================================================================
+
+# The ring node's group in the east slice is fed from the ring trunk's root
+# and still arrives after the quadrants' ring registers (R21: 42 ps at SS
+# at this stage), and a delay chain can only slow a group down. The ring's
+# top-level budgets count from the register nearest the mean of the top's
+# own ring registers, most of which stand in that group, while the flat
+# netlist counts from the quadrants' registers, so a late node hid an input
+# hold miss from the top's repair (R21 flat, FF: -4.8 ps into
+# ring_entry_valid_reg). Delay buffers between the ring trunk's root and its
+# split bring the quadrants and the other ring groups later instead, and
+# the ring groups are matched again. The ring clock's period leaves the
+# added latency without cost.
+proc add_ring_trunk_delay {} {
+    global clock_delay_buffer
+    set chip_block [ord::get_db_block]
+    set split [clock_instance clock_ring_trunk_split]
+    set index 1
+    while {[$chip_block findInst clock_ring_trunk_delay_$index] ne "NULL"} { incr index }
+    lassign [instance_point $split] x y
+    set buffer [new_clock_buffer clock_ring_trunk_delay_$index $clock_delay_buffer [expr {$x - 0.5}] $y]
+    set net [new_clock_net clock_ring_trunk_delay_net_$index]
+    set input [$split findITerm A]
+    set feed [$input getNet]
+    $input disconnect
+    $input connect $net
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+}
+
+set ring_trunk_delays 0
+for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    set target [clock_target ring_clk]
+    set late [expr {[group_mean ring_east [clock_arrivals ring_clk]] - $target}]
+    set count [expr {int(round($late / 24e-12))}]
+    puts [format "clock: ring_east %+.1f ps from the ring target %.1f ps, %d trunk delay buffers put in" \
+        [expr {$late * 1e12}] [expr {$target * 1e12}] [expr {max($count, 0)}]]
+    if {$count <= 0} break
+    for {set index 0} {$index < $count} {incr index} { add_ring_trunk_delay }
+    incr ring_trunk_delays $count
+    legalize_clock_cells
+    estimate_parasitics -placement
+    match_clock_groups ring_clk [clock_target ring_clk]
+    legalize_clock_cells
+}
+puts "clock: $ring_trunk_delays delay buffers in the ring trunk"
 
 # ============================================================================
 # Trunk rule

@@ -9,6 +9,32 @@
 set clock_groups(clk)      {own_east own_channel own_axi own_axi_north own_switch own_west own_middle}
 set clock_groups(ring_clk) {ring_west ring_spine ring_east}
 
+# Each clock gate of the core clock is a group of its own, own_gate_N, fed
+# from the trunk like the region groups and matched by its own delay chain.
+# Hung inside a region group, the gate was one sink of that group's tree,
+# which the builder balanced at the gate's input, so the registers behind
+# it arrived later by the gate's own tree: in R21 the first link
+# transmitter's record gate, moved by the builder 99 um west to the centre
+# of its registers, hung on a buffer of the own_middle tree at its old
+# place, and its 153 registers arrived 35 ps after the group's mean at
+# placement and 100 ps after it once routed. The gate groups are found on
+# the database by their root names, so that later sessions see them.
+proc clock_group_list {clock} {
+    global clock_groups
+    set groups $clock_groups($clock)
+    if {$clock ne "clk" || [catch {ord::get_db_block} chip_block] || $chip_block eq "NULL"} {
+        return $groups
+    }
+    set gates {}
+    foreach instance [$chip_block getInsts] {
+        if {[regexp {^clock_(own_gate_(\d+))_root$} [$instance getName] -> group index]} {
+            lappend gates [list $index $group]
+        }
+    }
+    foreach entry [lsort -integer -index 0 $gates] { lappend groups [lindex $entry 1] }
+    return $groups
+}
+
 set clock_delay_buffer  BUFx4_ASAP7_75t_L
 set clock_delay_limit   40
 set clock_trim_masters  {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
@@ -297,7 +323,7 @@ proc chain_step {group} {
 proc group_clock {group} {
     global clock_groups
     foreach clock [array names clock_groups] {
-        if {$group in $clock_groups($clock)} { return $clock }
+        if {$group in [clock_group_list $clock]} { return $clock }
     }
     error "clock: unknown group $group"
 }
@@ -306,9 +332,9 @@ proc group_clock {group} {
 # then picks the root's size that leaves the smallest gap. Returns the
 # instances and nets that changed, for routing again.
 proc match_clock_groups {clock target {estimate {}} {keep 0}} {
-    global clock_groups clock_delay_limit clock_trim_masters
+    global clock_delay_limit clock_trim_masters
     set changed {}
-    foreach group $clock_groups($clock) {
+    foreach group [clock_group_list $clock] {
         for {set pass 0} {$pass < $clock_delay_limit} {incr pass} {
             if {[llength $estimate]} { {*}$estimate }
             set gap [expr {$target - [group_mean $group [clock_arrivals $clock]]}]

@@ -96,7 +96,7 @@ if {[info exists ::env(FLOW_CLOCK_MATCH)] && $::env(FLOW_CLOCK_MATCH)} {
         puts [format "clock match: %s, own mean %.1f ps (%+.1f from the quadrants' registers), spread %.1f ps" \
             $label [expr {[mean_of $times] * 1e12}] [expr {([mean_of $times] - $target) * 1e12}] \
             [expr {([tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]) * 1e12}]]
-        foreach group $clock_groups(clk) {
+        foreach group [clock_group_list clk] {
             puts [format "clock match: %s, %-14s %+6.1f ps, %2d delay buffers" $label $group \
                 [expr {([group_mean $group $arrival] - $target) * 1e12}] [chain_length $group]]
         }

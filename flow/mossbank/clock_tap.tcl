@@ -43,7 +43,7 @@ report_clock_tree_stage cts
 report_timing_stage cts
 lassign [clock_group_figures clk] own_mean own_spread
 set delay_buffers 0
-foreach group $clock_groups(clk) { incr delay_buffers [chain_length $group] }
+foreach group [clock_group_list clk] { incr delay_buffers [chain_length $group] }
 set figures [instance_figures]
 lappend figures {*}[timing_figures $setup(slow)] {*}[hold_figures] {*}[clock_figures]
 lappend figures clock_tap_min_ps [format %.1f [expr {[tcl::mathfunc::min {*}$taps] * 1e12}]]
