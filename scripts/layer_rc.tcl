@@ -25,24 +25,57 @@ proc mean {values} {
     expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
+# Standard deviation of the median over 30 bootstrap resamples, relative
+# to the median. Each call is seeded, so that a run repeats exactly.
+proc median_spread {values} {
+    set count [llength $values]
+    if {$count < 2} { return 0.0 }
+    set resamples 30
+    expr {srand(1)}
+    set medians {}
+    for {set resample 0} {$resample < $resamples} {incr resample} {
+        set drawn {}
+        for {set index 0} {$index < $count} {incr index} {
+            lappend drawn [lindex $values [expr {int(rand() * $count)}]]
+        }
+        lappend medians [median $drawn]
+    }
+    set average [mean $medians]
+    set squares 0.0
+    foreach value $medians { set squares [expr {$squares + ($value - $average) ** 2}] }
+    expr {sqrt($squares / ($resamples - 1)) / abs([median $values])}
+}
+
+# A median known less well than the tolerance cannot be judged
+proc spread_faults {where r_spread c_spread} {
+    global tolerance
+    set faults {}
+    foreach quantity {R C} spread [list $r_spread $c_spread] {
+        if {$spread > $tolerance} { lappend faults [format "%s spread%s %.1f%% wider than 5%%" $quantity $where [expr {100 * $spread}]] }
+    }
+    return $faults
+}
+
 # Estimate over extraction for a list of nets, judged on the median
 proc compare {item nets resistance_of capacitance_of} {
     global table minimum_nets tolerance
-    lassign [ratio_figures $nets $resistance_of $capacitance_of] count r_median r_mean c_median c_mean
+    lassign [ratio_figures $nets $resistance_of $capacitance_of] count r_median r_mean c_median c_mean r_spread c_spread
     if {!$count} {
         report FAIL $item "no net qualifies, at least $minimum_nets needed"
-        lappend table [format "%-8s %6d %9s %9s %9s %9s" $item 0 - - - -]
+        lappend table [format "%-8s %6d %9s %9s %9s %9s %9s %9s" $item 0 - - - - - -]
         return
     }
     set faults {}
     if {abs($r_median - 1.0) > $tolerance} { lappend faults "R outside 5%" }
     if {abs($c_median - 1.0) > $tolerance} { lappend faults "C outside 5%" }
     if {$count < $minimum_nets} { lappend faults "too few nets, at least $minimum_nets needed" }
-    set figure [format "%5d nets, R %.3f median %.3f mean, C %.3f median %.3f mean" \
-        $count $r_median $r_mean $c_median $c_mean]
+    lappend faults {*}[spread_faults "" $r_spread $c_spread]
+    set figure [format "%5d nets, R %.3f median %.3f mean (spread %.1f%%), C %.3f median %.3f mean (spread %.1f%%)" \
+        $count $r_median $r_mean [expr {100 * $r_spread}] $c_median $c_mean [expr {100 * $c_spread}]]
     if {[llength $faults]} { append figure ", [join $faults {, }]" }
     report [expr {[llength $faults] ? "FAIL" : "PASS"}] $item $figure
-    lappend table [format "%-8s %6d %9.3f %9.3f %9.3f %9.3f" $item $count $r_median $r_mean $c_median $c_mean]
+    lappend table [format "%-8s %6d %9.3f %9.3f %8.1f%% %9.3f %9.3f %8.1f%%" \
+        $item $count $r_median $r_mean [expr {100 * $r_spread}] $c_median $c_mean [expr {100 * $c_spread}]]
 }
 
 # Count and median and mean ratios of a list of nets
@@ -57,8 +90,9 @@ proc ratio_figures {nets resistance_of capacitance_of} {
         lappend c_ratios [expr {$c_estimate / $spef_capacitance($net)}]
     }
     set count [llength $nets]
-    if {!$count} { return {0 - - - -} }
-    list $count [median $r_ratios] [mean $r_ratios] [median $c_ratios] [mean $c_ratios]
+    if {!$count} { return {0 - - - - - -} }
+    list $count [median $r_ratios] [mean $r_ratios] [median $c_ratios] [mean $c_ratios] \
+        [median_spread $r_ratios] [median_spread $c_ratios]
 }
 
 # A routing layer is judged on two figures. The decomposition of all signal
@@ -66,10 +100,12 @@ proc ratio_figures {nets resistance_of capacitance_of} {
 # value, with at least minimum_nets nets having half their length on the
 # layer and a spread no wider than the tolerance, since a value known less
 # well than that cannot be judged. Where minimum_nets nets or more lie on
-# the layer alone, their median ratio must also lie within the tolerance.
+# the layer alone, their median ratio must also lie within the tolerance,
+# and so must its bootstrap spread.
 proc judge_layer {layer} {
     global by_layer decomposed layer_r layer_c minimum_nets tolerance table layer_table signal_nets
-    lassign [ratio_figures $by_layer($layer) layer_resistance layer_capacitance] count r_median r_mean c_median c_mean
+    lassign [ratio_figures $by_layer($layer) layer_resistance layer_capacitance] \
+        count r_median r_mean c_median c_mean r_alone_spread c_alone_spread
     set faults {}
     set figure [format "%5d nets" [llength $signal_nets]]
     if {![dict exists $decomposed(r) $layer]} {
@@ -92,18 +128,21 @@ proc judge_layer {layer} {
             $layer $major $r_ratio [expr {100 * $r_spread}] $c_ratio [expr {100 * $c_spread}]]
     }
     if {$count >= $minimum_nets} {
-        append figure [format "; %d alone: R %.3f, C %.3f" $count $r_median $c_median]
+        append figure [format "; %d alone: R %.3f (spread %.1f%%), C %.3f (spread %.1f%%)" \
+            $count $r_median [expr {100 * $r_alone_spread}] $c_median [expr {100 * $c_alone_spread}]]
         if {abs($r_median - 1.0) > $tolerance} { lappend faults "R outside 5% alone" }
         if {abs($c_median - 1.0) > $tolerance} { lappend faults "C outside 5% alone" }
+        lappend faults {*}[spread_faults " alone" $r_alone_spread $c_alone_spread]
     } elseif {$count} {
         append figure [format "; %d alone, too few to judge (R %.3f, C %.3f)" $count $r_median $c_median]
     } else {
         append figure "; none alone"
     }
     if {$count} {
-        lappend table [format "%-8s %6d %9.3f %9.3f %9.3f %9.3f" $layer $count $r_median $r_mean $c_median $c_mean]
+        lappend table [format "%-8s %6d %9.3f %9.3f %8.1f%% %9.3f %9.3f %8.1f%%" $layer $count \
+            $r_median $r_mean [expr {100 * $r_alone_spread}] $c_median $c_mean [expr {100 * $c_alone_spread}]]
     } else {
-        lappend table [format "%-8s %6d %9s %9s %9s %9s" $layer 0 - - - -]
+        lappend table [format "%-8s %6d %9s %9s %9s %9s %9s %9s" $layer 0 - - - - - -]
     }
     if {[llength $faults]} { append figure ", [join $faults {, }]" }
     report [expr {[llength $faults] ? "FAIL" : "PASS"}] $layer $figure
@@ -215,7 +254,9 @@ append text "standard deviation over 30 bootstrap resamples, relative to the val
 append text [format "%-8s %6s %9s %9s %9s %9s\n" layer nets R_ratio R_spread C_ratio C_spread]
 append text [join $layer_table "\n"]
 append text "\n\n$rule\nEstimate over extraction of nets on one layer alone and of all nets\n$rule\n\n"
-append text [format "%-8s %6s %9s %9s %9s %9s\n" item nets R_median R_mean C_median C_mean]
+append text "The spread is the standard deviation of the median over 30 bootstrap\n"
+append text "resamples, relative to the median.\n\n"
+append text [format "%-8s %6s %9s %9s %9s %9s %9s %9s\n" item nets R_median R_mean R_spread C_median C_mean C_spread]
 append text [join $table "\n"]
 append text "\n\n$rule\nVerdicts\n$rule\n\n"
 append text [join $lines "\n"]

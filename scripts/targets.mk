@@ -121,6 +121,11 @@ $(TARGETS_FAULTS)/resistance.spef: $(QUADRANT_SPEF) | $(TARGETS_FAULTS)
 	awk '/^\*RES/ { resistors = 1; print; next } /^\*/ { resistors = 0 } \
 	  resistors && NF == 4 { $$4 = $$4 * 1.10 } { print }' $< > $@
 
+# Alternate nets' total capacitance up by 30% and down by 23%, which
+# leaves the median of the nets alone in a gap between two groups
+$(TARGETS_FAULTS)/scatter.spef: $(QUADRANT_SPEF) | $(TARGETS_FAULTS)
+	awk '/^\*D_NET / { $$3 = $$3 * (++nets % 2 ? 1.30 : 0.77) } { print }' $< > $@
+
 # The first half of the file, so that later nets are missing
 $(TARGETS_FAULTS)/truncated.spef: $(QUADRANT_SPEF) | $(TARGETS_FAULTS)
 	head -n $$(( $$(wc -l < $<) / 2 )) $< > $@
@@ -149,7 +154,7 @@ define targets_expect
 	fi | tee -a $(TARGETS_FAULTS)/summary.log
 endef
 
-FAULT_SPEFS := capacitance resistance truncated
+FAULT_SPEFS := capacitance resistance truncated scatter
 
 targets-faults: $(TARGETS_FAULTS)/slvt.odb $(TARGETS_FAULTS)/channel.odb $(TARGETS_FAULTS)/setup/setup.tcl \
                 $(foreach name,$(FAULT_SPEFS),$(TARGETS_FAULTS)/$(name).spef)
@@ -169,6 +174,7 @@ targets-faults: $(TARGETS_FAULTS)/slvt.odb $(TARGETS_FAULTS)/channel.odb $(TARGE
 	$(call targets_expect,capacitance,$(TARGETS_FAULTS)/capacitance.log,$(TARGETS_FAULTS)/baseline_rc.log,M5 .*C outside)
 	$(call targets_expect,resistance,$(TARGETS_FAULTS)/resistance.log,$(TARGETS_FAULTS)/baseline_rc.log,M5 .*R outside)
 	$(call targets_expect,truncated,$(TARGETS_FAULTS)/truncated.log,$(TARGETS_FAULTS)/baseline_rc.log,spef match)
+	$(call targets_expect,scatter,$(TARGETS_FAULTS)/scatter.log,$(TARGETS_FAULTS)/baseline_rc.log,M3 .*C spread alone)
 	@$(call recorded,$(call layer_rc_run,mossbank_quadrant,$(QUADRANT_FINAL),$(QUADRANT_SPEF),$(TARGETS_FAULTS)/setup.txt,$(TARGETS_FAULTS)/setup.log,$(TARGETS_FAULTS)/setup/setup.tcl),$(TARGETS_FAULTS)/setup.log)
 	$(call targets_expect,setup,$(TARGETS_FAULTS)/setup.log,$(TARGETS_FAULTS)/baseline_rc.log,M2 .*C outside 5%)
 	@! grep -q "not caught\|untouched" $(TARGETS_FAULTS)/summary.log
