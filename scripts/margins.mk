@@ -51,10 +51,14 @@ $(MARGINS)/%.txt: $(MARGINS)/setup.tcl margins-force
 	fi; \
 	echo "stage-margins: $(*F) of $(*D) took $$(( $$(date +%s) - start )) s"
 
-# Every stage times the endpoints that the extracted report lists.
+# Every stage times the endpoints that the extracted report lists. The
+# route report is always made, because it tells which cells of the
+# extracted paths the repair round put in or resized.
+MARGINS_REPORTS = $(sort $(MARGINS_STAGES) route)
+
 ifdef MARGINS_LEVEL
-margins-level: $(MARGINS_STAGES:%=$(MARGINS)/$(MARGINS_LEVEL)/%.txt)
-$(MARGINS_STAGES:%=$(MARGINS)/$(MARGINS_LEVEL)/%.txt): $(MARGINS)/$(MARGINS_LEVEL)/final.txt
+margins-level: $(MARGINS_REPORTS:%=$(MARGINS)/$(MARGINS_LEVEL)/%.txt)
+$(MARGINS_REPORTS:%=$(MARGINS)/$(MARGINS_LEVEL)/%.txt): $(MARGINS)/$(MARGINS_LEVEL)/final.txt
 endif
 
 # The quadrant first, each level's stages in parallel after its extracted
@@ -75,12 +79,17 @@ margins-force:
 # Failure demonstrations
 # ============================================================================
 
-# A made-up extracted report of 200 endpoints and stage reports that sit
+# A made-up extracted report of 240 endpoints and stage reports that sit
 # exactly on it with a 50 ps margin, except one endpoint at the 10 ps limit
-# and one 40 ps pessimistic. The clean case must pass, every other case
-# must fail with the message named beside it.
+# and one 40 ps pessimistic. The fifth endpoint's path holds a repeater of
+# the repair round and is 60 ps optimistic at every stage, the tenth holds
+# a hold buffer that synthesis and placement lack and is 40 ps optimistic
+# there. Synthesis lacks every path's placement buffer and holds its
+# launch register before scan. The clean case must pass with those two
+# left out (seven times in all), every other case must fail with the
+# message named beside it.
 MARGINS_FAULTS       := $(MARGINS)/faults
-MARGINS_FAULT_STAGES := place cts global_route route
+MARGINS_FAULT_STAGES := synth place cts global_route route
 MARGINS_FAULT_CASES  := \
     clean:none \
     optimistic:optimistic \
@@ -91,17 +100,34 @@ MARGINS_FAULT_CASES  := \
     garbled_line:unparsed_line \
     missing_report:missing_input \
     missing_database:missing_input \
-    missing_floorplan:missing_input
+    missing_floorplan:missing_input \
+    refilled_optimistic:optimistic \
+    foreign_cell:path_cells \
+    synthesis_buffers:optimistic \
+    hold_held:optimistic \
+    missing_paths:path_cells \
+    missing_lacks:path_cells \
+    exhausted_pool:endpoint_count \
+    unsorted_reference:endpoint_order
 
 stage-margins-faults:
 	@rm -rf $(MARGINS_FAULTS)
 	@mkdir -p $(MARGINS_FAULTS)/base
-	@{ printf 'level mossbank_quadrant\nstage final\ncorner SS\nmode func\nmargin_ps 0\nendpoints 200\n'; \
-	  for index in $$(seq 0 199); do echo "endpoint fault_word[$$index]_reg/D -$$(( 200 - index )).5"; done; \
+	@{ printf 'level mossbank_quadrant\nstage final\ncorner SS\nmode func\nmargin_ps 0\nendpoints 240\n'; \
+	  for index in $$(seq 0 239); do echo "endpoint fault_word[$$index]_reg/D -$$(( 240 - index )).5"; done; \
+	  for index in $$(seq 0 239); do \
+	    case $$index in 4) extra=" slew_repeater_4 BUFx4_ASAP7_75t_L" ;; 9) extra=" hold_9 HB4xp67_ASAP7_75t_L" ;; *) extra="" ;; esac; \
+	    echo "path fault_word[$$index]_reg/D fault_source[$$index]_reg SDFHx1_ASAP7_75t_L fault_buffer_$$index BUFx4_ASAP7_75t_L$$extra fault_word[$$index]_reg SDFHx1_ASAP7_75t_L"; \
+	  done; \
 	} > $(MARGINS_FAULTS)/base/final.txt
 	@for stage in $(MARGINS_FAULT_STAGES); do \
-	  awk -v stage=$$stage '$$1 == "stage" { $$2 = stage } $$1 == "margin_ps" { $$2 = 50 } \
-	    $$1 == "endpoint" { count++; $$3 = sprintf("%.1f", $$3 + 50 + (count == 1 ? 10 : count == 2 ? -40 : 0)) } \
+	  awk -v stage=$$stage 'BEGIN { early = stage == "synth" || stage == "place" } \
+	    $$1 == "stage" { $$2 = stage } $$1 == "margin_ps" { $$2 = 50 } \
+	    $$1 == "endpoint" { count++; offset = count == 1 ? 10 : count == 2 ? -40 : count == 5 ? 60 : count == 10 && early ? 40 : 0; \
+	      $$3 = sprintf("%.1f", $$3 + 50 + offset) } \
+	    $$1 == "path" { line = "lacks " $$2; if (stage == "synth") line = line " " $$3 " DFFHQNx1_ASAP7_75t_L " $$5 " -"; \
+	      for (field = 3; field < NF; field += 2) if ($$field ~ /^slew_repeater/ || ($$field ~ /^hold/ && early)) line = line " " $$field " -"; \
+	      $$0 = line } \
 	    { print }' $(MARGINS_FAULTS)/base/final.txt > $(MARGINS_FAULTS)/base/$$stage.txt; \
 	done
 	@rewrite() { awk "$$2" $$folder/$$1.txt > $$folder/$$1.new && mv $$folder/$$1.new $$folder/$$1.txt; }; \
@@ -109,13 +135,24 @@ stage-margins-faults:
 	  name=$${entry%%:*}; message=$${entry#*:}; folder=$(MARGINS_FAULTS)/$$name; log=$$folder/run.log; \
 	  cp -r $(MARGINS_FAULTS)/base $$folder; \
 	  case $$name in \
-	    optimistic)        rewrite place '$$1 == "endpoint" && ++count == 37 { $$3 = sprintf("%.1f", $$3 + 10.1) } { print }' ;; \
-	    missing_endpoint)  rewrite cts '$$1 == "endpoint" && ++count == 5 { print "missing", $$2; next } { print }' ;; \
-	    unconstrained)     rewrite route '$$1 == "endpoint" && ++count == 9 { print "unconstrained", $$2; next } { print }' ;; \
-	    unlisted_endpoint) rewrite global_route '$$1 == "endpoint" && ++count == 100 { next } $$1 == "endpoints" { $$2 = 199 } { print }' ;; \
-	    short_reference)   rewrite final '$$1 == "endpoint" && ++count > 150 { next } $$1 == "endpoints" { $$2 = 150 } { print }' ;; \
-	    garbled_line)      echo "endpoint fault_word[7]_reg/D slack" >> $$folder/place.txt ;; \
-	    missing_report)    rm $$folder/cts.txt ;; \
+	    optimistic)          rewrite place '$$1 == "endpoint" && ++count == 37 { $$3 = sprintf("%.1f", $$3 + 10.1) } { print }' ;; \
+	    missing_endpoint)    rewrite cts '$$1 == "endpoint" && ++count == 6 { print "missing", $$2; next } { print }' ;; \
+	    unconstrained)       rewrite route '$$1 == "endpoint" && ++count == 9 { print "unconstrained", $$2; next } { print }' ;; \
+	    unlisted_endpoint)   rewrite global_route '$$2 == "fault_word[99]_reg/D" { next } $$1 == "endpoints" { $$2 = 239 } { print }' ;; \
+	    short_reference)     rewrite final '($$1 == "endpoint" || $$1 == "path") && ++count[$$1] > 150 { next } $$1 == "endpoints" { $$2 = 150 } { print }' ;; \
+	    garbled_line)        echo "endpoint fault_word[7]_reg/D slack" >> $$folder/place.txt ;; \
+	    missing_report)      rm $$folder/cts.txt ;; \
+	    refilled_optimistic) rewrite route '$$1 == "endpoint" && ++count == 201 { $$3 = sprintf("%.1f", $$3 + 10.1) } { print }' ;; \
+	    foreign_cell)        rewrite route '$$1 == "endpoint" && ++count == 37 { $$3 = sprintf("%.1f", $$3 + 10.1) } \
+	                           $$2 == "fault_word[36]_reg/D" && $$1 == "lacks" { $$0 = $$0 " fault_buffer_99 -" } { print }' ;; \
+	    synthesis_buffers)   rewrite synth '$$1 == "endpoint" && ++count == 37 { $$3 = sprintf("%.1f", $$3 + 10.1) } { print }' ;; \
+	    hold_held)           rewrite cts '$$1 == "endpoint" && ++count == 10 { $$3 = sprintf("%.1f", $$3 + 40) } { print }' ;; \
+	    missing_paths)       rewrite final '$$1 != "path" { print }' ;; \
+	    missing_lacks)       rewrite cts '$$1 != "lacks" { print }' ;; \
+	    exhausted_pool)      for report in final $(MARGINS_FAULT_STAGES); do \
+	                           rewrite $$report '$$2 ~ /^fault_word\[2[0-9][0-9]\]/ { next } $$1 == "endpoints" { $$2 = 200 } { print }'; \
+	                         done ;; \
+	    unsorted_reference)  rewrite final '$$1 == "endpoint" && ++count == 3 { $$3 = "-250.5" } { print }' ;; \
 	  esac; \
 	  if [ $$name = missing_database ]; then \
 	    command="env FLOW_BLOCK=mossbank_quadrant FLOW_OUTPUT=$$folder MARGINS_STAGE=place MARGINS_INPUT=$$folder/none \
@@ -129,10 +166,10 @@ stage-margins-faults:
 	  fi; \
 	  if $$command > $$log 2>&1; then passed=1; else passed=0; fi; \
 	  if [ $$message = none ]; then \
-	    if [ $$passed = 1 ] && ! grep -q MARGIN-CHECK $$log; then \
-	      echo "stage-margins-faults: $$name passes as it must"; \
+	    if [ $$passed = 1 ] && ! grep -q MARGIN-CHECK $$log && grep -q "^endpoints left out: 7$$" $$folder/summary.txt; then \
+	      echo "stage-margins-faults: $$name passes as it must, with 7 endpoints left out"; \
 	    else \
-	      echo "stage-margins-faults: $$name failed, but it must pass, see $$log"; \
+	      echo "stage-margins-faults: $$name failed, but it must pass with 7 endpoints left out, see $$log"; \
 	    fi; \
 	  elif [ $$passed = 1 ]; then \
 	    echo "stage-margins-faults: $$name passed, but it must fail"; \
@@ -142,4 +179,4 @@ stage-margins-faults:
 	    echo "stage-margins-faults: $$name fails as it must: $$(grep -m1 "MARGIN-CHECK $$message" $$log)"; \
 	  fi; \
 	done | tee $(MARGINS_FAULTS)/faults.log
-	@! grep -q "must fail\|must pass,\|failed without" $(MARGINS_FAULTS)/faults.log
+	@! grep -q "must fail\|must pass \|failed without" $(MARGINS_FAULTS)/faults.log

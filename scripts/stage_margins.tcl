@@ -7,6 +7,7 @@
 # the stage reports in FOLDER with the extracted one.
 
 set endpoint_count 200
+set pool_count     1000
 set tolerance_ps   10.0
 
 set margin_names {
@@ -36,9 +37,13 @@ proc setting {name default} {
 # Stage reports
 # ============================================================================
 
-# A report as a dict: its header fields, and under "lines" one entry
-# {kind name slack} for each endpoint in the order written. Nothing else
-# may stand in the file.
+# A report as a dict: its header fields, under "lines" one entry
+# {kind name slack} for each endpoint in the order written, and under
+# "cells" each endpoint's list of instances and masters. The extracted
+# report gives the cells of the worst path ("path"), a stage report those
+# of them that its database lacks or holds with another master ("lacks",
+# master "-" where the instance is absent). Nothing else may stand in the
+# file.
 proc read_report {path} {
     if {![file exists $path]} {
         margin_fault missing_input "$path is missing"
@@ -48,14 +53,22 @@ proc read_report {path} {
     set text [read $channel]
     close $channel
 
-    set report [dict create lines {} path $path]
+    set report [dict create lines {} path $path cells {}]
     set number 0
     set failed 0
+    set cell_kinds {}
     foreach line [split $text "\n"] {
         incr number
         if {[regexp {^\s*(#.*)?$} $line]} continue
         if {[regexp {^endpoint\s+(\S+)\s+(-?\d+(?:\.\d+)?)\s*$} $line -> name slack]} {
             dict lappend report lines [list endpoint $name $slack]
+        } elseif {[regexp {^(path|lacks)\s+(\S+)((?:\s+\S+\s+\S+)*)\s*$} $line -> kind name cells]} {
+            if {[dict exists $report cells $name]} {
+                margin_fault path_cells "$path line $number: a second $kind line for $name"
+                set failed 1
+            }
+            dict set report cells $name [regexp -all -inline {\S+} $cells]
+            lappend cell_kinds $kind
         } elseif {[regexp {^(missing|unconstrained)\s+(\S+)\s*$} $line -> kind name]} {
             dict lappend report lines [list $kind $name {}]
         } elseif {[regexp {^(margin_ps|endpoints)\s+(\d+(?:\.\d+)?)\s*$} $line -> key value]} {
@@ -79,6 +92,20 @@ proc read_report {path} {
         margin_fault endpoint_count "$path declares [dict get $report endpoints] endpoints and lists [llength [dict get $report lines]]"
         return {}
     }
+
+    # Path cells, one line for every endpoint listed
+    set kind [expr {[dict get $report stage] eq "final" ? "path" : "lacks"}]
+    if {[llength [lsearch -all -inline -not -exact $cell_kinds $kind]]} {
+        margin_fault path_cells "$path is of stage [dict get $report stage] and holds lines other than '$kind' lines of cells"
+        return {}
+    }
+    set listed [lmap entry [dict get $report lines] { lindex $entry 1 }]
+    set without [lmap name $listed { expr {[dict exists $report cells $name] ? [continue] : $name} }]
+    set unknown [lmap name [dict keys [dict get $report cells]] { expr {$name in $listed ? [continue] : $name} }]
+    if {[llength $without] || [llength $unknown]} {
+        margin_fault path_cells "$path: endpoints without a '$kind' line: [llength $without][expr {[llength $without] ? ", first [lindex $without 0]" : ""}], '$kind' lines of endpoints not listed: [llength $unknown]"
+        return {}
+    }
     return $report
 }
 
@@ -98,9 +125,39 @@ proc signed {value} {
 # Comparison
 # ============================================================================
 
+# The cells that a stage report says its database lacks, checked against
+# the extracted path of each endpoint. A cell that is not on that path, or
+# that the stage holds with the same master, is a fault of the report and
+# leaves nothing out.
+proc stage_lacks {report paths} {
+    set lacks [dict create]
+    dict for {name cells} [dict get $report cells] {
+        if {![dict exists $paths $name]} continue
+        set masters [dict create {*}[dict get $paths $name]]
+        set valid {}
+        foreach {instance master} $cells {
+            if {![dict exists $masters $instance] || [dict get $masters $instance] eq $master} {
+                margin_fault path_cells "[dict get $report path]: $name lacks $instance ($master), which is not a changed cell of its extracted path"
+                continue
+            }
+            lappend valid $instance $master
+        }
+        dict set lacks $name $valid
+    }
+    return $lacks
+}
+
 # The difference at an endpoint is the stage slack less the stage margin,
 # less the extracted slack, rounded to 0.1 ps. A positive difference is
 # optimistic.
+#
+# An endpoint is left out at a stage when its worst extracted path holds a
+# cell that the repair round put in or resized (one that the route
+# database lacks or holds with another master), or a hold buffer that the
+# stage database does not hold. Hold buffers are known by the resizer's
+# "hold" prefix, because the hold cell list also holds BUFx2, which
+# placement uses as well. Each stage is judged on the 200 worst extracted
+# endpoints that are not left out.
 proc compare_stages {folder stages} {
     global endpoint_count tolerance_ps
 
@@ -112,35 +169,53 @@ proc compare_stages {folder stages} {
     }
     set names {}
     set extracted [dict create]
+    set previous ""
     foreach entry [dict get $reference lines] {
         lassign $entry kind name slack
         if {$kind ne "endpoint"} {
             margin_fault endpoint_count "$folder/final.txt has $name $kind"
             return
         }
+        if {$previous ne "" && $slack < $previous} {
+            margin_fault endpoint_order "$folder/final.txt lists $name at $slack ps after an endpoint at $previous ps"
+            return
+        }
+        set previous $slack
         lappend names $name
         dict set extracted $name $slack
     }
-    if {[llength $names] != $endpoint_count || [dict size $extracted] != $endpoint_count} {
-        margin_fault endpoint_count "$folder/final.txt lists [dict size $extracted] distinct endpoints, $endpoint_count are needed"
+    if {[llength $names] < $endpoint_count || [dict size $extracted] != [llength $names]} {
+        margin_fault endpoint_count "$folder/final.txt lists [dict size $extracted] distinct endpoints, at least $endpoint_count are needed"
         return
     }
+    set paths [dict get $reference cells]
     set level [dict get $reference level]
+
+    # Cells of the repair round
+    set routed [read_report $folder/route.txt]
+    if {![dict size $routed]} {
+        margin_fault missing_input "$folder/route.txt is needed for the cells of the repair round"
+        return
+    }
+    set round [stage_lacks $routed $paths]
 
     set rows {}
     set table [dict create]
+    set left_rows {}
+    set deepest 0
     foreach stage $stages {
         set report [read_report $folder/$stage.txt]
         if {![dict size $report]} {
-            lappend rows [format "%-13s %9s %6s %8s %8s %9s %8s %10s  %s" $stage - - - - - - - FAIL]
+            lappend rows [format "%-13s %9s %6s %8s %8s %8s %8s %9s %8s %10s  %s" $stage - - - - - - - - - FAIL]
             continue
         }
         if {[dict get $report stage] ne $stage} {
             margin_fault unparsed_line "$folder/$stage.txt is of stage [dict get $report stage]"
-            lappend rows [format "%-13s %9s %6s %8s %8s %9s %8s %10s  %s" $stage - - - - - - - FAIL]
+            lappend rows [format "%-13s %9s %6s %8s %8s %8s %8s %9s %8s %10s  %s" $stage - - - - - - - - - FAIL]
             continue
         }
         set margin [dict get $report margin_ps]
+        set lacks [expr {$stage eq "route" ? $round : [stage_lacks $report $paths]}]
 
         set found [dict create]
         set missing {}
@@ -153,25 +228,63 @@ proc compare_stages {folder stages} {
                 continue
             }
             dict set found $name [list $kind $slack]
-            if {$kind eq "missing"} { lappend missing $name }
-            if {$kind eq "unconstrained"} { lappend unconstrained $name }
         }
         set absent {}
         foreach name $names {
             if {![dict exists $found $name]} { lappend absent $name }
         }
 
+        # Endpoints left out, and the 200 judged
+        set judged {}
+        set left_out 0
+        set rank 0
+        foreach name $names {
+            if {[llength $judged] == $endpoint_count} break
+            incr rank
+            set reasons {}
+            if {[dict exists $round $name]} {
+                foreach {instance master} [dict get $round $name] {
+                    lappend reasons "$instance [dict get [dict get $paths $name] $instance] (repair round)"
+                }
+            }
+            if {[dict exists $lacks $name]} {
+                foreach {instance master} [dict get $lacks $name] {
+                    if {[string match hold* $instance] && $master eq "-" \
+                            && !([dict exists $round $name] && [dict exists [dict get $round $name] $instance])} {
+                        lappend reasons "$instance [dict get [dict get $paths $name] $instance] (hold repair)"
+                    }
+                }
+            }
+            if {![llength $reasons]} {
+                lappend judged $name
+                continue
+            }
+            incr left_out
+            set difference -
+            if {[dict exists $found $name] && [lindex [dict get $found $name] 0] eq "endpoint"} {
+                set difference [signed [expr {round(([lindex [dict get $found $name] 1] - $margin - [dict get $extracted $name]) * 10) / 10.0}]]
+                dict set table $name $stage "($difference)"
+            }
+            lappend left_rows [format "%-13s %5d %-60s %9s  %s" $stage $rank $name $difference [join $reasons ", "]]
+        }
+        set deepest [expr {max($deepest, $rank)}]
+        if {[llength $judged] < $endpoint_count} {
+            margin_fault endpoint_count "$level $stage: [llength $judged] endpoints remain of the [llength $names] extracted after $left_out are left out, $endpoint_count are needed"
+        }
+
         set differences {}
         set outside 0
         set worst ""
         set worst_name ""
-        foreach name $names {
+        foreach name $judged {
             if {![dict exists $found $name]} continue
             lassign [dict get $found $name] kind slack
+            if {$kind eq "missing"} { lappend missing $name }
+            if {$kind eq "unconstrained"} { lappend unconstrained $name }
             if {$kind ne "endpoint"} continue
             set difference [expr {round(($slack - $margin - [dict get $extracted $name]) * 10) / 10.0}]
             lappend differences $difference
-            dict set table $name $stage $difference
+            dict set table $name $stage [signed $difference]
             if {$difference > $tolerance_ps} { incr outside }
             if {$worst eq "" || $difference > $worst} {
                 set worst $difference
@@ -179,10 +292,10 @@ proc compare_stages {folder stages} {
             }
         }
 
-        set pass [expr {!$outside && ![llength $missing] && ![llength $unconstrained] \
-            && ![llength $absent] && ![llength $unknown] && [llength $differences]}]
+        set pass [expr {!$outside && ![llength $missing] && ![llength $unconstrained] && ![llength $absent] \
+            && ![llength $unknown] && [llength $judged] == $endpoint_count && [llength $differences]}]
         if {$outside} {
-            margin_fault optimistic "$level $stage: $outside of $endpoint_count endpoints are more than $tolerance_ps ps optimistic, the worst by [signed $worst] ps at $worst_name"
+            margin_fault optimistic "$level $stage: $outside of [llength $judged] endpoints are more than $tolerance_ps ps optimistic, the worst by [signed $worst] ps at $worst_name"
         }
         if {[llength $missing]} {
             margin_fault missing_endpoint "$level $stage: endpoints not in the stage database: [llength $missing], first [lindex $missing 0]"
@@ -197,23 +310,29 @@ proc compare_stages {folder stages} {
         set timed [llength $differences]
         if {$timed} {
             set mean [expr {[tcl::mathop::+ {*}$differences] / double($timed)}]
-            lappend rows [format "%-13s %9s %6d %8d %8d %9s %8s %10s  %s" $stage [format %g $margin] $timed \
-                [expr {[llength $missing] + [llength $unconstrained] + [llength $absent]}] $outside \
+            lappend rows [format "%-13s %9s %6d %8d %8d %8d %8d %9s %8s %10s  %s" $stage [format %g $margin] $timed \
+                [expr {[llength $missing] + [llength $unconstrained] + [llength $absent]}] $left_out $rank $outside \
                 [signed $worst] [signed $mean] [signed [median $differences]] [expr {$pass ? "PASS" : "FAIL"}]]
         } else {
-            lappend rows [format "%-13s %9s %6d %8s %8s %9s %8s %10s  %s" $stage [format %g $margin] 0 $endpoint_count - - - - FAIL]
+            lappend rows [format "%-13s %9s %6d %8s %8d %8d %8s %9s %8s %10s  %s" $stage [format %g $margin] 0 $endpoint_count \
+                $left_out $rank - - - - FAIL]
         }
     }
 
-    # Summary and endpoint table
+    # Summary, endpoints left out and endpoint table
     set lines {}
-    lappend lines "$level, $endpoint_count worst setup endpoints at [dict get $reference corner] in mode [dict get $reference mode], tolerance $tolerance_ps ps"
+    lappend lines "$level, $endpoint_count worst setup endpoints at [dict get $reference corner] in mode [dict get $reference mode] of [llength $names] extracted, tolerance $tolerance_ps ps"
     lappend lines "difference = stage slack - margin - extracted slack, positive is optimistic"
+    lappend lines "left out: the worst extracted path holds a cell that the repair round put in or resized, or a hold buffer that the stage lacks"
     if {[dict exists $reference annotation] && ![string match "0 unannotated, 0 *" [dict get $reference annotation]]} {
         lappend lines "extracted parasitics: [dict get $reference annotation]"
     }
-    lappend lines [format "%-13s %9s %6s %8s %8s %9s %8s %10s  %s" stage margin_ps timed untimed outside worst_ps mean_ps median_ps verdict]
+    lappend lines [format "%-13s %9s %6s %8s %8s %8s %8s %9s %8s %10s  %s" stage margin_ps timed untimed left_out deepest outside worst_ps mean_ps median_ps verdict]
     lappend lines {*}$rows
+    lappend lines ""
+    lappend lines "endpoints left out: [llength $left_rows]"
+    lappend lines [format "%-13s %5s %-60s %9s  %s" stage rank endpoint diff_ps "cells, master in the extracted database"]
+    lappend lines {*}$left_rows
     set channel [open $folder/summary.txt w]
     foreach line $lines {
         puts "stage-margins: $line"
@@ -221,13 +340,14 @@ proc compare_stages {folder stages} {
     }
     close $channel
 
+    # Values in parentheses are those of endpoints left out.
     set channel [open $folder/endpoints.txt w]
     puts $channel [format "%-64s %10s %s" endpoint extracted [join [lmap stage $stages { format %14s $stage }] ""]]
-    foreach name $names {
+    foreach name [lrange $names 0 [expr {$deepest - 1}]] {
         set columns {}
         foreach stage $stages {
             set value -
-            if {[dict exists $table $name $stage]} { set value [signed [dict get $table $name $stage]] }
+            if {[dict exists $table $name $stage]} { set value [dict get $table $name $stage] }
             lappend columns [format %14s $value]
         }
         puts $channel [format "%-64s %10.1f %s" $name [dict get $extracted $name] [join $columns ""]]
@@ -292,6 +412,7 @@ if {$stage eq "final"} {
     set reference [read_report $output/final.txt]
     if {![dict size $reference]} { exit 1 }
     set names [lmap entry [dict get $reference lines] { lindex $entry 1 }]
+    set paths [dict get $reference cells]
     set margin $setup(margin,[dict get $margin_names $stage])
 }
 
@@ -618,18 +739,29 @@ if {$stage ne "synth"} {
 # ============================================================================
 
 # A path group reports each endpoint once, but one endpoint can end paths
-# of several groups, so the worst slack of each name is kept.
+# of several groups, so the worst slack of each name is kept. The extracted
+# session keeps the 1000 worst endpoints with the cells of each one's worst
+# path, launch register included, so that each stage can be judged on the
+# 200 worst that it can be compared on.
 set slacks [dict create]
 set order {}
 if {$stage eq "final"} {
     set ends [find_timing_paths -path_delay max -corner $setup(slow) -sort_by_slack \
-        -group_path_count $endpoint_count -endpoint_path_count 1]
+        -group_path_count $pool_count -endpoint_path_count 1]
+    set paths [dict create]
     foreach end $ends {
         set name [get_full_name [get_property $end endpoint]]
         if {[dict exists $slacks $name]} continue
         dict set slacks $name [get_property $end slack]
         lappend order $name
-        if {[llength $order] == $endpoint_count} break
+        set cells [dict create]
+        foreach point [get_property $end points] {
+            set instance [[get_property $point pin] instance]
+            if {$instance eq "NULL" || $instance eq [sta::top_instance]} continue
+            dict set cells [get_full_name $instance] [get_property $instance ref_name]
+        }
+        dict set paths $name $cells
+        if {[llength $order] == $pool_count} break
     }
     if {[llength $order] < $endpoint_count} {
         margin_fault endpoint_count "$database has [llength $order] constrained setup endpoints, $endpoint_count are needed"
@@ -654,6 +786,22 @@ if {$stage eq "final"} {
         }
     }
     set order $names
+
+    # Cells of each extracted path that this database lacks or holds with
+    # another master
+    set lacks [dict create]
+    dict for {name cells} $paths {
+        set changed {}
+        foreach {instance master} $cells {
+            set here [sta::find_instance $instance]
+            if {$here eq "NULL" || $here eq ""} {
+                lappend changed $instance -
+            } elseif {[get_property $here ref_name] ne $master} {
+                lappend changed $instance [get_property $here ref_name]
+            }
+        }
+        dict set lacks $name $changed
+    }
 }
 
 # ============================================================================
@@ -681,6 +829,11 @@ foreach name $order {
     } else {
         puts $channel "unconstrained $name"
     }
+}
+if {$stage eq "final"} {
+    foreach name $order { puts $channel [string trimright "path         $name [join [dict get $paths $name] { }]"] }
+} else {
+    foreach name $order { puts $channel [string trimright "lacks        $name [join [dict get $lacks $name] { }]"] }
 }
 puts $channel [format "%-12s %s" elapsed_s [expr {[clock seconds] - $flow_start}]]
 close $channel
