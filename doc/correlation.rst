@@ -261,10 +261,53 @@ of nets:
 
 ``scripts/stage_margins.tcl`` (``make stage-margins``) times each stage
 database as the flow does, at SS in mode ``func``, at the 200 endpoints of
-worst extracted setup slack of each level. Its stages are described in the
-Mossbank-CCU Implementation Flow, section 14.3. A stage passes when no
-endpoint's slack less the margin lies more than 10 ps above its extracted
-slack.
+worst extracted setup slack of each level that the stage can be compared
+on. Its stages are described in the Mossbank-CCU Implementation Flow,
+section 14.3. A stage passes when no endpoint's slack less the margin lies
+more than 10 ps above its extracted slack.
+
+A stage cannot be compared on an endpoint whose worst extracted path holds
+a cell of one of two kinds:
+
+* a cell that the repair round put in or resized, which is one that the
+  route database does not hold, or holds with another master;
+* a hold buffer that the stage database does not hold.
+
+The repair round works on the extraction, after the last stage that is
+judged. Its slew and capacitance repairs do not look at setup, and its hold
+repair may spend setup slack down to the round's 10 ps margin. The hold
+repairs of the clock tree and global route stages may spend it down to
+zero on their own estimate. The slack that these cells take is set by the
+step that put them in, not by the accuracy of a stage's estimate, and a
+stage margin cannot hold it. Such an endpoint is left out of that stage,
+named in the judge's report with its cells, and counted, and the stage is
+judged on the next endpoints of the extracted order until 200 are kept.
+A cell that the round's setup repair resized is left out in the same way,
+although it adds slack. No such cell lies on the 1,000 worst paths of R21.
+Every other change after a stage stays in the comparison. The setup
+repairs of the stages are made to add slack, so on the paths that they
+change they leave an earlier stage pessimistic. The buffers and sizes
+that placement and the later stages give a net are what the stage's
+estimate of that net stands for, so at synthesis, where nothing is placed,
+the placement buffers and the scan flops are compared like any other cell
+and the rule does not empty the stage. Hold buffers are known by the
+resizer's ``hold`` prefix, because the set-up's hold cell list also holds
+BUFx2, which placement uses as well.
+
+Only the data path is compared, from the launch register to the endpoint.
+At the top the repair round's clock match resizes the delay chain drivers
+of the own clock groups so that each group's mean arrival on the extraction
+meets its target (Mossbank-CCU Implementation Flow, section 10.2). That is
+a correction of the estimated clock, which the clock tree and route margins
+must hold, and in R21 it lies on the clock paths of 171 of the top's 200
+worst endpoints, so comparing clock paths would leave most of the top out.
+
+The extracted session lists the 1,000 worst endpoints with the cells of
+each one's worst path, and every stage session lists the cells of those
+paths that its database lacks or holds with another master. A stage fails
+when fewer than 200 endpoints remain, when a report lacks these lists, and
+when it lists a cell that is not on the endpoint's extracted path, which
+then leaves nothing out.
 
 2.2 Fit
 -------
@@ -295,8 +338,9 @@ extracted worst path held a hold buffer that the stage database did not.
 Such a buffer is inserted later, by a hold repair or by the repair round,
 and the setup slack that it takes is no error of the stage's estimate. The script
 finds these by the instance names on each extracted path, and still counts
-them (``held``), but the margins in use are fitted on every endpoint,
-because the judge counts every endpoint. None of the 400 worst paths of
+them (``held``), but the margins in use are fitted on all of the 200 worst
+endpoints, which gives margins at least as large as a fit on those that
+the judge keeps under section 2.1. None of the 400 worst paths of
 R09 and R10, nor of R17 and R18, passes an SRAM, so no margin figure rests
 on the SRAMs' typical-only timing views.
 
@@ -677,24 +721,63 @@ were fitted on R17 and R18 and have not been refitted on R21.
 
 The judge's results on R21 are given below, as endpoints outside the
 10 ps limit and the worst difference less margin, positive being
-optimistic.
+optimistic. Before is the judgement inside ``make signoff``, on the 200
+worst endpoints of each level. Now is ``make stage-margins`` at commit
+``0510fe2`` with the rule of section 2.1, run again on the R21 databases
+(``MARGINS_ROOT`` set to the closing run's build folder), with the number
+of endpoints left out in parentheses. The slacks of the 200 worst
+endpoints are the same in both runs.
 
-============  ================  ================
-Stage         Quadrant          Top
-============  ================  ================
-synthesis     8, +252.4         193, +165.1
-placement     0, -28.7          0, -14.4
-clock tree    3, +60.4          1, +12.6
-global route  3, +49.0          0, -19.2
-route         3, +48.9          0, -18.9
-============  ================  ================
+============  ================  ====================  ================  ====================
+Stage         Quadrant before   Quadrant now          Top before        Top now
+============  ================  ====================  ================  ====================
+synthesis     8, +252.4         3, +155.4 (5)         193, +165.1       138, +193.5 (293)
+placement     0, -28.7          0, -178.5 (5)         0, -14.4          0, -77.6 (293)
+clock tree    3, +60.4          0, -74.9 (5)          1, +12.6          1, +12.6 (9)
+global route  3, +49.0          0, -71.0 (5)          0, -19.2          0, -19.2 (0)
+route         3, +48.9          0, -70.9 (5)          0, -18.9          0, -18.9 (0)
+============  ================  ====================  ================  ====================
 
-The quadrant's three endpoints after placement are ``input_record``
-registers of branch 1, whose nets the repair round buffered or gave a
-stronger driver in R21. No stage before the repair round can see those
-cells, in the same way as the hold buffers that section 2.2 leaves out, but
-they have not been checked path by path and are counted here. The top's
-clock tree misses by 2.6 ps beyond the limit on one ``held_record``
-register. Synthesis remains a listed miss after the three attempts of
-section 3.3.
+The quadrant's three endpoints after placement are ``input_record`` bits
+19, 122 and 123 of branch 1. Their paths run from ``entry_oldest[2]_reg``
+through the OR3x1 ``_23503_`` and the placement buffers ``place1381`` and
+``place1379`` (BUFx5, 1 um apart), which the route database times as a net
+of 11 pins (94.7 um of half perimeter) and one of 22 pins (118.4 um). The
+repair round put a slew repeater (``slew_repeater_17319``, BUFx4) on the
+first net halfway between its driver and the centroid of its loads, 42 um
+south of both buffers, so that ``place1379`` is now driven from 52 um away.
+It also split the second net with ``load_slew7315`` (BUFx16f). From the
+input of ``place1381`` to the NOR2x1 two cells ahead of bit 19, the route
+database gives 224.2 ps and the extraction 377.0 ps. Every other cell of
+these paths is in the clock tree, global route and route databases with
+its signed-off master. The rule leaves these three out at every stage,
+together with the ``input_record[53]`` registers of both branches, whose
+paths hold another repeater of the round. The quadrant then passes at
+every stage after synthesis.
 
+The top's clock tree still misses by 2.6 ps beyond the limit, on
+``g_link[1].u_link_transmitter.held_record[96]_reg``, with 290.5 ps at the
+stage against 142.9 ps extracted. Every cell of its worst extracted data
+path is in the clock tree database with the same master, so the rule keeps
+it. On its capture clock path the repair round's clock match resized
+``clock_own_west_delay_1``, the delay chain driver of the spine west
+group, from BUFx4 to BUFx16f. Timed on the signed-off
+extraction with the BUFx4 put back, the endpoint has 150.5 ps of slack, so
+7.6 ps of the difference come from the match and 5.0 ps from the stage's
+estimate. On the signed-off path the placement estimate misses most on the
+nets of ``place4312`` and ``place4311`` (64 and 51 loads), whose route
+guides run 245 and 185 um against 21.5 and 22.4 um of half perimeter. Section 2.1
+gives the reason why the clock paths are not compared. The miss stays
+listed. The fit of section 2.2 (``scripts/fit_margins.tcl``) on R21 gives
+150 ps for the top's clock tree, the largest difference being 147.6 ps at
+this endpoint. The margin has not
+been changed, because it sets the setup target of the repair after the
+tree. The other cure is a match that keeps the setup slack of the paths
+into the groups that it moves.
+
+At synthesis and placement the rule leaves out 293 of the top's endpoints
+before 200 are kept, 275 of them for hold buffers alone, and the stages
+are judged down to the 493rd extracted endpoint (262.8 ps). Synthesis
+remains a listed miss after the three attempts of section 3.3, and it is
+judged on other endpoints than before, whose worst is
+``g_link[1].u_link_transmitter.held_record[67]_reg`` at +193.5 ps.

@@ -1003,13 +1003,23 @@ unchecked at both levels.
 ------------------
 
 ``scripts/stage_margins.tcl`` (``make stage-margins``) times the extracted
-final database of a level at SS in mode ``func`` and keeps its 200 endpoints
-of worst setup slack. Each stage database is then timed at these endpoints
-as its own flow script times it, and the stage slack less the stage margin
-is compared with the extracted slack. A stage passes when no endpoint is
-more than 10 ps optimistic and every endpoint is found and constrained in
-the stage database. The stages are timed as listed below, with their
-margins.
+final database of a level at SS in mode ``func`` and keeps its 1,000
+endpoints of worst setup slack, with the cells and masters of each one's
+worst data path. Each stage database is then timed at these endpoints as
+its own flow script times it, and lists the cells of those paths that it
+lacks or holds with another master. An endpoint whose path holds a cell
+that the route database lacks or holds with another master (put in or
+resized by the repair round), or a hold buffer that the stage database
+lacks, is left out of that stage, because the setup slack that such a cell
+takes is set by the repair that put it in and not by the stage's estimate
+(Mossbank-CCU Correlation Record, section 2.1). Every other later change
+stays in, so synthesis is compared through the placement buffers and scan
+flops that its estimate stands for. Only the cells of the data path are
+compared. The stage slack less the stage margin is compared with the
+extracted slack on the 200 worst endpoints that the stage keeps. A stage passes when no endpoint is more than 10 ps optimistic,
+every endpoint is found and constrained in the stage database, and 200
+remain. The endpoints left out are listed by name with their cells in the
+summary. The stages are timed as listed below, with their margins.
 
 ============  =====================================  ===========================  ======  =================
 Stage         Database                               Parasitics                   Clocks  Margin (ps)
@@ -1036,9 +1046,19 @@ differences are expected there. They are judged all the same. The synthesis
 margin is applied in the flow through ABC's delay target, and OpenSTA on the
 unplaced netlist, with the set-up's wire load model of the level's signal
 layer range and the floorplan spans, only stands in for that model. The comparison leaves out
-hold, the TT and FF corners, the shift mode, the endpoints outside the 200
-and the repair round. Both levels take about 2 minutes at four sessions of
-one thread.
+hold, the TT and FF corners, the shift mode, the endpoints outside the
+200 that each stage keeps, and the repair round as a stage of its own. On
+R21 both levels took 4 minutes 15 seconds at one session of three threads.
+
+``make stage-margins-faults`` compares made-up reports of 240 endpoints.
+The clean case must pass with one endpoint left out at every stage for a
+cell of the repair round and one at synthesis and placement for a hold
+buffer. The 17 bad inputs must each fail with their own message. Among
+them are an optimistic endpoint that comes in when another is left out, an
+optimistic endpoint at synthesis whose path lacks only a placement buffer
+and the scan flop, a hold buffer that the stage already holds, a cell
+listed as lacking that is not on the extracted path, reports without their
+cell lists, and more endpoints left out than the list can replace.
 
 14.4 Flat timing
 ----------------
