@@ -617,8 +617,9 @@ them. The last row is a finding of R21 itself.
        the balance step can only delay early branches. One of them is a
        port register, 66.4 ps after the mean (limit 50), and the top's own
        registers spread 98.0 ps in flat timing against their 45 ps share.
-     - Open. A repair pass that moves a late port register's clock pin one
-       level up its tree (commit ``4ae6fcb``) covers the port register
-       only. The branch itself needs its gate placed and fed so that it
-       arrives with its group.
-     - sign-off port skew and flat timing of R21 (failing), R22
+     - Each clock gate is a group of its own, placed at the centre of its
+       registers, fed from the trunk part of the regional groups there and
+       matched by its own delay chain (commit ``7dd4cd1``).
+     - R23 on R21's placement: own spread after the tree 26.5 ps (61.7),
+       sign-off port skew 11.2 ps, flat skew of the top 31.0 ps at SS;
+       closing run R24

@@ -40,4 +40,5 @@ R20b  top, second repair round    GDS         +64.7      0          +18.9 FF  0 
 R21   quadrant, make signoff      GDS         +69.5      0          +16.9 FF  66         0          3,623
 R21   top, make signoff           GDS         +65.7      0          +16.6 FF  0          0          3,482
 R22   top, port clock on R21      repair     +67.0      -          +16.5     -          -          stopped, see record
+R23   top, gate groups on R21     GDS         +41.4      0          +17.8 FF  0          0          3,508
 ====  ==========================  ==========  =========  =========  ========  =========  =========  ==========
