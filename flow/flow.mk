@@ -245,11 +245,25 @@ $(TOP)/views/mossbank.lef: $(TOP)/views.stamp $(TOP)/final.odb
 	$(call run_logged,$(TOP),views_lef,env $(flow_environment) FLOW_BLOCK=mossbank \
 	  FLOW_OUTPUT=$(TOP) FLOW_CORNER=LEF $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/lib/abstract.tcl)
 
-$(QUADRANT)/views/mossbank_quadrant_%.lib: $(QUADRANT)/views.stamp $(QUADRANT)/final.odb
+# The input slews of a corner's view are measured with the constraints'
+# driving cells in a session before the view's own.
+.PRECIOUS: %.slews
+
+$(QUADRANT)/views/mossbank_quadrant_%.slews: $(QUADRANT)/views.stamp $(QUADRANT)/final.odb
+	$(call run_logged,$(QUADRANT),views_$*_slews,env $(flow_environment) FLOW_BLOCK=mossbank_quadrant \
+	  FLOW_OUTPUT=$(QUADRANT) FLOW_CORNER=$* FLOW_VIEW_STEP=slews \
+	  $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/lib/abstract.tcl)
+
+$(QUADRANT)/views/mossbank_quadrant_%.lib: $(QUADRANT)/views/mossbank_quadrant_%.slews
 	$(call run_logged,$(QUADRANT),views_$*,env $(flow_environment) FLOW_BLOCK=mossbank_quadrant \
 	  FLOW_OUTPUT=$(QUADRANT) FLOW_CORNER=$* $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/lib/abstract.tcl)
 
-$(TOP)/views/mossbank_%.lib: $(TOP)/views.stamp $(TOP)/final.odb
+$(TOP)/views/mossbank_%.slews: $(TOP)/views.stamp $(TOP)/final.odb $(QUADRANT_VIEWS)
+	$(call run_logged,$(TOP),views_$*_slews,env $(flow_environment) FLOW_BLOCK=mossbank \
+	  FLOW_OUTPUT=$(TOP) FLOW_CORNER=$* FLOW_VIEW_STEP=slews \
+	  $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/lib/abstract.tcl)
+
+$(TOP)/views/mossbank_%.lib: $(TOP)/views/mossbank_%.slews
 	$(call run_logged,$(TOP),views_$*,env $(flow_environment) FLOW_BLOCK=mossbank \
 	  FLOW_OUTPUT=$(TOP) FLOW_CORNER=$* $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/lib/abstract.tcl)
 
@@ -302,7 +316,12 @@ $(CI_QUADRANT)/views/mossbank_quadrant.lef: $(QUADRANT)/views.stamp $(CI_QUADRAN
 	  $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/lib/abstract.tcl)
 
 # The top's floorplan and placement read the slow corner only.
-$(CI_QUADRANT)/views/mossbank_quadrant_SS.lib: $(QUADRANT)/views.stamp $(CI_QUADRANT)/scan.odb
+$(CI_QUADRANT)/views/mossbank_quadrant_SS.slews: $(QUADRANT)/views.stamp $(CI_QUADRANT)/scan.odb
+	$(call run_logged,$(CI_QUADRANT),views_SS_slews,env $(flow_environment) FLOW_BLOCK=mossbank_quadrant \
+	  FLOW_OUTPUT=$(CI_QUADRANT) FLOW_CORNER=SS FLOW_VIEW_STAGE=scan FLOW_VIEW_STEP=slews \
+	  $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/lib/abstract.tcl)
+
+$(CI_QUADRANT)/views/mossbank_quadrant_SS.lib: $(CI_QUADRANT)/views/mossbank_quadrant_SS.slews
 	$(call run_logged,$(CI_QUADRANT),views_SS,env $(flow_environment) FLOW_BLOCK=mossbank_quadrant \
 	  FLOW_OUTPUT=$(CI_QUADRANT) FLOW_CORNER=SS FLOW_VIEW_STAGE=scan \
 	  $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/lib/abstract.tcl)
