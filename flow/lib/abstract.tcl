@@ -17,95 +17,8 @@ set views $output/views
 file mkdir $views
 read_db $output/$stage.odb
 
-# The timing model writes every bus bit as a pin of its own, with escaped
-# brackets, so that the parent level's netlist, which connects whole buses,
-# would not link. The bits are gathered into bus groups with a type for each
-# width.
-proc group_buses {path} {
-    set channel [open $path]
-    set lines [split [read $channel] "\n"]
-    close $channel
-
-    set head {}
-    set cell_lines {}
-    set tail {}
-    set pins [dict create]
-    set order {}
-    set depth 0
-    set state head
-    foreach line $lines {
-        if {$state eq "head"} {
-            if {[regexp {^\s*cell\s*\(} $line]} {
-                set state cell
-                lappend cell_lines $line
-            } else {
-                lappend head $line
-            }
-            continue
-        }
-        if {$state eq "cell"} {
-            if {$depth == 0 && [regexp {^    pin\("([^"]+)"\) \{} $line -> name]} {
-                set name [string map {\\ {}} $name]
-                set group [list "    pin(\"$name\") \{"]
-                set depth 1
-                continue
-            }
-            if {$depth > 0} {
-                lappend group $line
-                incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
-                if {$depth == 0} {
-                    if {[regexp {^(\w+)\[(\d+)\]$} $name -> base bit]} {
-                        if {![dict exists $pins $base]} { lappend order [list bus $base] }
-                        dict lappend pins $base [list $bit $group]
-                    } else {
-                        lappend order [list pin $group]
-                    }
-                }
-                continue
-            }
-            if {[regexp {^  \}} $line]} {
-                set state tail
-                lappend tail $line
-                continue
-            }
-            lappend cell_lines $line
-            continue
-        }
-        lappend tail $line
-    }
-
-    set types {}
-    set body {}
-    foreach entry $order {
-        lassign $entry kind value
-        if {$kind eq "pin"} {
-            lappend body {*}$value
-            continue
-        }
-        set bits [lsort -integer -index 0 [dict get $pins $value]]
-        set width [llength $bits]
-        set high [lindex $bits end 0]
-        set low  [lindex $bits 0 0]
-        if {$high - $low + 1 != $width} { error "abstract: bus $value has gaps" }
-        set type bus_${value}
-        lappend types "  type ($type) \{" "    base_type : array;" "    data_type : bit;" \
-            "    bit_width : $width;" "    bit_from : $high;" "    bit_to : $low;" \
-            "    downto : true;" "  \}"
-        set direction [expr {[regexp {direction : output} [join [lindex $bits 0 1]]] ? "output" : "input"}]
-        lappend body "    bus(\"$value\") \{" "      bus_type : $type;" "      direction : $direction;"
-        foreach bit $bits {
-            foreach line [lindex $bit 1] { lappend body "  $line" }
-        }
-        lappend body "    \}"
-    }
-
-    set channel [open $path w]
-    puts $channel [join [concat $head $types $cell_lines $body $tail] "\n"]
-    close $channel
-}
-
-# The LEF writer escapes the brackets of bus bits too, which the parent
-# level then matches to no Liberty bus bit, so the escapes are taken out.
+# The LEF writer escapes the brackets of bus bits, which the parent level
+# then matches to no Liberty bus bit, so the escapes are taken out.
 proc unescape_buses {path} {
     set channel [open $path]
     set text [read $channel]
@@ -364,5 +277,4 @@ proc patch_arcs {path margins arrivals} {
 set margins [input_margins]
 unset_timing_derate
 patch_arcs $model $margins [output_arrivals]
-group_buses $model
 puts "flow: wrote $model"
