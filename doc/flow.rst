@@ -449,8 +449,9 @@ The locked limits set no driver or load. Every input, clocks included, is
 driven by a BUFx2_ASAP7_75t_L, the buffer that the flow puts at every port,
 with a drive of 2. Every output is loaded with 4 fF, about one ASAP7 gate
 input (0.6) and 20 of M4 or M5 (0.17 per um), which is the load that a
-quadrant pin sees at the top and a short route to a tile. The views of the
-quadrant are written without the driving cell.
+quadrant pin sees at the top and a short route to a tile. The views of both
+levels are written without the driving cell, with the slews that it gives
+as bare input transitions (section 12).
 
 8.3 Top budgets
 ---------------
@@ -802,13 +803,17 @@ quadrant's own ``final.gds`` is read the same way.
 A level's LEF and its Liberty at SS, TT and FF are written from the final
 database, each corner in its own session, with the extracted SPEF and with
 the SDC read without a driving cell, which the model would otherwise count
-into every arc. The Liberty writer gives every bus bit a pin of its own with
-escaped brackets, and the LEF writer escapes them too, so the flow gathers
-the bits into bus groups and takes the escapes out. The top is floorplanned,
-placed and timed on the quadrant's views. ``make views`` copies the GDS, LEF,
-Liberty, netlist, SPEF and SDC of both levels to ``build/views``. For CI, the
-quadrant's LEF and SS Liberty are also written from its placed database
-(section 13.2).
+into every arc. Each input gets instead the slew that the SDC's driving cell
+gives it, measured in a session before the view's own. The model's setup and
+hold arcs are then replaced by the block's margins timed with the SDC's
+derates, which the model writer leaves out, and each clock-to-output arc
+gets an early twin (Mossbank-CCU Integration Notes, section 10). The LEF
+writer escapes the brackets of bus bits, so the flow takes the escapes out.
+The Liberty writer groups the bus bits itself. The top is floorplanned,
+placed and timed on the quadrant's views. ``make views`` copies the GDS,
+LEF, Liberty, netlist, SPEF and SDC of both levels to ``build/views``. For
+CI, the quadrant's LEF and SS Liberty are also written from its placed
+database (section 13.2).
 
 13. Checks
 ==========

@@ -18,10 +18,10 @@ Specification, and the design is described in the Mossbank-CCU
 Specification.
 
 The block is not signed off. The open items are listed in the pending list
-of the sign-off configuration, and the one that concerns the views is given
-in section 10. Every figure in these notes names the run that made it. R21
-is the closing build of both levels by ``make signoff``, R17 and R18 the
-builds of the quadrant and the top before it.
+of the sign-off configuration. Every figure in these notes names the run
+that made it. R21 is the closing build of both levels by ``make signoff``,
+R17 and R18 the builds of the quadrant and the top before it, and R25 wrote
+the views of both levels again from R21's databases (section 10).
 
 The hand-off views are listed below. ``make views`` writes them for both
 levels.
@@ -416,11 +416,21 @@ Liberty     paths inside the block, because only the ports' setup, hold and
             clock-to-output arcs are modelled
 Liberty     mode shift, because the views are written from the constraints
             of mode func
-Liberty     the 5% OCV derate of the block's clock and data paths, so the
-            chip's derate reaches only the clock-to-output arcs (section 10)
-Liberty     a separate early clock-to-output arc, so the late one serves
-            hold too and output hold is optimistic (section 10)
-Liberty     a driving cell on the inputs, ``clk`` included
+Liberty     a derate on the clock-to-output arcs, which must come from the
+            chip's own 5% on cell delays, while the setup and hold arcs
+            already hold the block's derate, so the chip must set no check
+            derate (``-cell_check``) on the block (section 10)
+Liberty     the slew at the inputs, because check arcs are scalars and
+            clock-to-output arcs depend on the load alone. Each view is
+            written with the slews that a BUFx2 gives the inputs at its
+            corner, as in the SDC, and a slower driver makes the real arcs
+            longer (section 10).
+Liberty     a driving cell's delay at the inputs, ``clk`` included, which
+            the chip adds itself
+Liberty     the bound on ``rst_n`` and ``ring_rst_n``, which the SDC sets
+            with ``set_max_delay -ignore_clock_latency``. A check arc counts
+            the clock latency inside the block, so the chip must bound these
+            resets on the netlists.
 Liberty     a usable clock tree latency. ``clk`` carries min and max clock
             tree path figures, but the TT and FF views give the min above
             the max, and the SS view's min (215.2 ps) lies far below the
@@ -449,63 +459,141 @@ SDC         a fixed reference for the budgets. The SDC takes the register
 10. Liberty view against flat
 =============================
 
-The top's interfaces were timed two ways by ``make view-timing`` on R18, at
-SS and at FF. The first way times the top's Liberty view of the corner as
-one cell in a wrapper with the top's ports, and the second times the flat
-routed netlists of both levels with the sign-off SPEF of each. Both read the
-top's SDC of mode func with its budgets counted from the clock edge at the
-pin, as the chip applies them to the view, with propagated clocks and the
-SDC's 5% derate. The slacks therefore differ from those of the block's
-sign-off by about one mean arrival (section 2.3), upwards for input setup
-and output hold and downwards for output setup and input hold. Only the
-difference between the two ways is judged. It must stay within 10 ps either
-way, and every interface must have timed ports on both sides.
+The top's interfaces are timed two ways by ``make view-timing`` at SS and at
+FF. The first way times the top's Liberty view of the corner as one cell in
+a wrapper with the top's ports, and the second times the flat routed
+netlists of both levels with the sign-off SPEF of each. Both read the top's
+SDC of mode func with its budgets counted from the clock edge at the pin, as
+the chip applies them to the view, with propagated clocks, the SDC's driving
+cells and its 5% derate. The slacks therefore differ from those of the
+block's sign-off by about one mean arrival (section 2.3), upwards for input
+setup and output hold and downwards for output setup and input hold. Only
+the difference between the two ways is judged. It must stay within 10 ps
+either way, and every interface must have timed ports on both sides.
 
-The worst slack of each interface is given below in ps, with the view less
-flat. A positive difference means that the view is optimistic.
+10.1 View writing
+-----------------
 
-================  =====  ========  ========  ======  ========  ========  ======
-Interface         Check  SS view   SS flat   Diff    FF view   FF flat   Diff
-================  =====  ========  ========  ======  ========  ========  ======
-tile outputs      setup  -51.0     -61.7     +10.7   192.8     187.9     +4.9
-tile outputs      hold   550.8     533.3     +17.5   349.0     338.0     +11.0
-AXI4 inputs       setup  614.2     578.7     +35.5   558.9     538.3     +20.6
-AXI4 inputs       hold   -350.1    -378.9    +28.8   -234.0    -252.9    +18.9
-AXI4 outputs      setup  -231.4    -238.1    +6.7    34.2      31.3      +2.9
-AXI4 outputs      hold   525.5     508.9     +16.6   313.2     304.4     +8.8
-switch command    setup  756.0     725.7     +30.3   688.7     670.7     +18.0
-switch command    hold   -361.6    -392.6    +31.0   -236.0    -254.6    +18.6
-ring inputs       setup  6096.5    6079.6    +16.9   6078.0    6066.6    +11.4
-ring inputs       hold   -206.7    -229.0    +22.3   -159.5    -173.6    +14.1
-ring outputs      setup  5093.1    5083.6    +9.5    5404.7    5400.4    +4.3
-ring outputs      hold   500.6     497.0     +3.6    297.6     295.1     +2.5
-================  =====  ========  ========  ======  ========  ========  ======
+A view is written from the level's final database with its extracted SPEF,
+one corner a session, and holds the arcs listed below.
 
-The comparison fails. Nine of the 12 figures at SS and 7 of the 12 at FF are
-over the tolerance, and every difference is optimistic. The same comparison
-with the derates taken off both sides (``VIEW_DERATE=none``, R18) brings
-every input figure within 4.5 ps, which shows that the view was written
-without the OCV of the block's clock tree. The figures that stay over are
-given below in ps.
+==================  =========================================================
+Arc                 Value
+==================  =========================================================
+setup, hold         worst margin of the input for the clock edge, data less
+                    clock latency plus the register's setup time (clock
+                    latency less data plus hold time for hold), with the
+                    SDC's derates
+clock-to-output     late and early arrival at the output, without derate, as
+                    a table over the load
+clock tree path     earliest and latest register clock arrival, not usable
+                    (section 9)
+==================  =========================================================
 
-==================  =====  ==========  ==========
-Interface           Check  SS, diff    FF, diff
-==================  =====  ==========  ==========
-tile outputs        setup  +10.2       +4.7
-tile outputs        hold   +18.4       +11.6
-AXI4 outputs        hold   +17.4       +9.2
-==================  =====  ==========  ==========
+OpenSTA's ``write_timing_model`` takes the derates out of the session while
+it writes. A model of the top written with derates of 0.5 and 1.5 was the
+same to the byte as one written with none, so its own setup and hold arcs
+leave out the block's OCV. It also writes the late clock-to-output arc only.
+The flow therefore times every input again with the derates after the model
+is written, takes them off, reads the early and late arrival at every
+output, and rewrites the arcs. The margins so timed without derates match
+the tool's own to 0.001 ps on all 1,206 setup and hold arcs of the top at
+SS. OpenSTA keeps one arc of a type between two pins unless the arcs carry
+conditions, so the late and early clock-to-output arcs carry the conditions
+``1`` and ``!0``, which always hold, and the parent takes the larger arc when
+late and the smaller when early. The model writer groups the bus bits
+itself. The flow's own grouping, written for a writer that did not, left an
+empty second group beside each bus in the views of R21, on which Yosys's
+``read_liberty`` stopped, and it has been taken out.
 
-The output hold differences come from the view's single clock-to-output
-arc, the late one, which the chip times hold with. Until the views carry
-the derate and an early arc, the chip must add the differences of the first
-table to its margins on the view (at SS, 35.5 ps of setup and 31.0 ps of
-hold at the inputs, 10.7 ps of setup and 17.5 ps of hold at the outputs), or
-time the interfaces on the netlists and SPEF of both levels. The ports timed on each side agree (1,000 tile outputs, 265 AXI4
-inputs, 45 AXI4 outputs, 9 switch command inputs and 17 ring ports each
-way). The check was seen to fail on an FF view written at the wrong corner,
-on an SS view relabelled as FF, and on constraints without the ring output
-delays.
+The model has no axis for the input slew, and it counts a driving cell's
+delay into every arc, where the parent adds its own again (about 9 ps at
+the top's ``clk`` at SS). Each input is therefore given the slew that the
+SDC's BUFx2 gives it, measured in a session of its own and set as a bare
+input transition. Written with an ideal slew instead, as before, the top's
+clock-to-output arcs were 6.3 ps short at SS (22 ps of slew at ``clk``),
+and the quadrant's 3.8 ps short against the top's tap buffer (12.7 ps) and
+5.5 ps against a BUFx2 (20 ps).
+
+10.2 Result
+-----------
+
+In R21 the comparison failed on 15 of the 24 figures, all optimistic, up to
+35.1 ps on the AXI4 input setup at SS. The top timed alone with its own
+SPEF, as its view is written, gave the flat slack of ``axi_rdata[99]`` with
+the derates (555.3 ps) and nearly the view's without them (588.9 ps against
+590.4 ps), so the input differences were the missing derate. The tile output
+setup at SS (+10.8 ps) came from the clock slew, 6.7 ps in the top's view
+and 4.1 ps between the top timed alone on the quadrant's view and flat, of
+which the quadrant's own clock slew makes 3.8 ps. The output hold
+differences were mostly the missing early arc.
+
+The views of both levels were then written again from R21's final
+databases by the flow described above (R25), the quadrant's first, and the
+comparison was run on the new SS and FF views of the top against the flat
+timing of R21. The worst slack of each interface in R25 is given below in
+ps, with the view less flat, so that a positive difference means an
+optimistic view, and the difference of R21 beside it.
+
+================  =====  =======  ========  ========  ======  =======  ========  ========  ======
+Interface         Check  SS R21   SS view   SS flat   Diff    FF R21   FF view   FF flat   Diff
+================  =====  =======  ========  ========  ======  =======  ========  ========  ======
+tile outputs      setup  +10.8    -57.6     -55.6     -2.0    +4.8     190.5     191.3     -0.8
+tile outputs      hold   +18.3    533.9     530.5     +3.4    +11.4    340.0     338.6     +1.4
+AXI4 inputs       setup  +35.1    556.7     555.3     +1.4    +20.6    526.4     525.8     +0.6
+AXI4 inputs       hold   +33.3    -365.2    -365.6    +0.4    +19.8    -240.8    -240.9    +0.1
+AXI4 outputs      setup  +6.7     -224.7    -224.7    +0.0    +3.0     36.8      36.7      +0.1
+AXI4 outputs      hold   +16.5    518.9     517.2     +1.7    +9.3     310.5     309.8     +0.7
+switch command    setup  +30.4    708.3     706.4     +1.9    +18.3    660.3     659.4     +0.9
+switch command    hold   +33.3    -363.2    -363.7    +0.5    +19.3    -234.1    -234.2    +0.1
+ring inputs       setup  +15.6    6086.2    6084.6    +1.6    +10.4    6066.8    6066.0    +0.8
+ring inputs       hold   +19.2    -258.2    -258.3    +0.1    +11.0    -181.1    -181.1    +0.0
+ring outputs      setup  +9.0     4965.4    4964.9    +0.5    +4.2     5341.8    5341.3    +0.5
+ring outputs      hold   +3.6     474.3     474.6     -0.3    +2.1     279.5     281.0     -1.5
+================  =====  =======  ========  ========  ======  =======  ========  ========  ======
+
+The comparison passes. The largest difference is 3.4 ps, optimistic, on the
+tile output hold at SS. The ports timed on each side agree (1,000 tile
+outputs, 265 AXI4 inputs, 45 AXI4 outputs, 9 switch command inputs and 17
+ring ports each way). The check was seen to fail on the views of R21, on an
+FF view written at the wrong corner, on an SS view relabelled as FF, and on
+constraints without the ring output delays.
+
+10.3 Effect on the quadrant's views
+-----------------------------------
+
+The top is built and signed off on the quadrant's views, so the new arcs
+move the top's timing at the quadrant's pins. A few of them are given below
+in ps, rise then fall, the clock-to-output arcs at a load of 4 fF (R21
+against R25).
+
+==============================  =====  ================  ================
+Pin and arc                     Cor.   R21               R25
+==============================  =====  ================  ================
+``tile_data[121]``, late        SS     381.7 / 376.8     387.6 / 382.6
+``tile_data[121]``, early       SS     (late only)       367.0 / 361.9
+``link_credit``, late           SS     333.1 / 330.8     339.0 / 336.7
+``link_credit``, early          SS     (late only)       323.4 / 321.3
+``link_valid``, setup           SS     117.1 / 109.2     134.1 / 123.5
+``link_valid``, hold            SS     71.4 / 58.9       90.8 / 81.1
+``ring_in_valid``, setup        SS     561.5 / 457.9     596.3 / 486.8
+``tile_data[121]``, late        FF     232.5 / 233.1     235.0 / 235.7
+``tile_data[121]``, early       FF     (late only)       223.4 / 224.2
+``link_valid``, setup           FF     46.3 / 48.1       55.4 / 56.6
+``link_valid``, hold            FF     60.2 / 52.7       71.5 / 64.5
+``command_swap``, hold          FF     52.5 / 51.9       66.4 / 66.1
+==============================  =====  ================  ================
+
+The setup and hold margins of the quadrant's inputs grow by 9 to 35 ps, and
+its late clock-to-output arcs by 6 ps at SS and 3 ps at FF, while the new
+early arcs lie 20 ps (SS) and 12 ps (FF) below the late ones. Timed alone
+with R21's sign-off SPEF in OpenSTA, the top's worst path into a quadrant
+loses 15.2 ps of setup at SS (357.9 to 342.7 ps) and 13.6 ps of hold at FF
+(44.2 to 30.6 ps), and its worst path out of one 6.2 ps of setup at SS and
+2.5 ps of hold at FF (20.2 to 17.7 ps). The top's worst setup and hold
+paths do not touch the quadrant's pins, so its worst slacks do not move in
+that session (84.7 ps of setup at SS, 16.6 ps of hold at FF). The top's
+sign-off on the new views has not been run.
 
 11. Measured figures
 ====================
@@ -536,7 +624,7 @@ setup slack at SS, shift                   quadrant +777.8 ps, top +849.7 ps,   
                                            flat +777.8 ps
 hold slack at FF, both modes               quadrant +16.9 ps, top +16.6 ps,      R21
                                            flat -4.8 ps
-view against flat                          section 10, fails                     R18
+view against flat                          section 10.2, passes                  R25
 =========================================  ====================================  ===================
 
 The quadrant is signed off (R21). The top is not: one of its port registers

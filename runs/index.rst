@@ -39,6 +39,7 @@ R20   top, trial on R17 views     GDS         -7.0       -7.0       +12.3 FF  0 
 R20b  top, second repair round    GDS         +64.7      0          +18.9 FF  0          0          see record
 R21   quadrant, make signoff      GDS         +69.5      0          +16.9 FF  66         0          3,623
 R21   top, make signoff           GDS         +65.7      0          +16.6 FF  0          0          3,482
-R22   top, port clock on R21      repair     +67.0      -          +16.5     -          -          stopped, see record
+R22   top, port clock on R21      repair      +67.0      -          +16.5     -          -          stopped, see record
 R23   top, gate groups on R21     GDS         +41.4      0          +17.8 FF  0          0          3,508
+R25   both, views from R21        views       -          -          -         -          -          see record
 ====  ==========================  ==========  =========  =========  ========  =========  =========  ==========

@@ -47,7 +47,7 @@ R21 are given below.
 | SLVT share | at most 25% | quadrant 0.46%, top 0.04% |
 | Layer RC against extraction | within 5% | every R within 3%; C on M5 in the quadrant (0.938), on M6 at the top by its own nets (0.921) and on M7 at the top (0.845, 23 nets, spread 8.7%) miss |
 | Stage margins | within 10 ps of sign-off or pessimistic | placement, global route and route pass at both levels, and the clock tree in the quadrant; synthesis misses at both (+155.4 and +193.5 ps), and the top's clock tree on 1 endpoint (+12.6 ps) |
-| Top Liberty view against flat | within 10 ps (own target) | **missed**: the view is optimistic by up to 35.1 ps at SS (AXI4 inputs), 15 of 24 figures over |
+| Top Liberty view against flat | within 10 ps (own target) | **missed** in R21 by up to 35.1 ps at SS (AXI4 inputs), 15 of 24 figures over; views written again from R21's databases by the corrected writer pass, 3.4 ps at most (R25) |
 | Mutants | 26 of 30, 14 of 20 control | quadrant 29 of 30, 20 of 20; top 27 of 30, 20 of 20 |
 | Coverage | 90% lines and branches | quadrant 99.1% lines, 98.9% branches; top 99.6%, 99.5% |
 
@@ -93,8 +93,10 @@ Open, each with its figure in `signoff/pending`:
   top's clock tree on one link transmitter register, whose capture clock
   the repair round's clock match moved 7.6 ps earlier;
 - the top's Liberty view against flat timing of its interfaces, up to
-  35.1 ps optimistic at SS (R21), because the view leaves out the OCV of the
-  block's clock paths and carries only the late clock-to-output arc;
+  35.1 ps optimistic at SS (R21), because the model writer leaves out the
+  derates and the early clock-to-output arc and the views had ideal input
+  slews; the corrected writer passes on R21's databases (R25) and awaits a
+  whole run;
 - the release: `signoff run --release` was not run, since the top did not
   pass.
 
