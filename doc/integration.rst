@@ -498,7 +498,7 @@ The flow therefore times every input again with the derates after the model
 is written, takes them off, reads the early and late arrival at every
 output, and rewrites the arcs. The margins so timed without derates match
 the tool's own to 0.001 ps on all 1,206 setup and hold arcs of the top at
-SS. OpenSTA keeps one arc of a type between two pins unless the arcs carry
+SS and all 732 of the quadrant at FF. OpenSTA keeps one arc of a type between two pins unless the arcs carry
 conditions, so the late and early clock-to-output arcs carry the conditions
 ``1`` and ``!0``, which always hold, and the parent takes the larger arc when
 late and the smaller when early. The model writer groups the bus bits

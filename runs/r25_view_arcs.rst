@@ -8,11 +8,11 @@ R25: Liberty Views Written Again from R21
 
 In R21 the top's Liberty view was optimistic against flat timing of its
 interfaces in 15 of 24 figures, by up to 35.1 ps (AXI4 input setup at SS).
-R25 wrote the views of both levels again from R21's final databases and
-SPEF with the corrected writer of commit ``ad8b9ae`` and the change that
-followed it (section "Bus groups"), the quadrant's first and the top's on
-them, and ran ``make view-timing`` on the new SS and FF views of the top
-against the flat netlists and sign-off SPEF of R21, at 3 threads.
+R25 wrote the views of both levels again from R21's final databases and SPEF
+with the corrected writer of commits ``ad8b9ae`` and ``764ecd2`` (the second
+is given under "Bus groups"), the quadrant's first and the top's on them,
+and ran ``make view-timing`` on the new SS and FF views of the top against
+the flat netlists and sign-off SPEF of R21, at 3 threads.
 
 Cause
 =====
@@ -48,14 +48,15 @@ Fix
 The view session sets each input's slew to what the SDC's BUFx2 gives it,
 measured in a session of its own, since OpenSTA keeps a driving cell once
 set and the model would count its delay into every arc. After the model is
-written, every input is timed again with the derates, path by path, and
-its setup and hold arcs take the derated margins. Timed so without derates,
-the margins equal the model's own to 0.001 ps on all 1,206 arcs of the top.
-The derates are then taken off, and each clock-to-output arc gets an early
-twin moved by the early less the late arrival at the output. The two carry
-the conditions ``1`` and ``!0``, because OpenSTA keeps one arc of a type
-between two pins otherwise. Writing a corner's view took 40 to 60 s at 3
-threads, against about 15 s before.
+written, every input is timed again with the derates, path by path, and its
+setup and hold arcs take the derated margins. Timed so without derates, the
+margins equal the model's own to 0.001 ps on all 1,206 arcs of the top at SS
+and all 732 of the quadrant at FF. The derates are then taken off, and each
+clock-to-output arc gets an early twin moved by the early less the late
+arrival at the output. The two carry the conditions ``1`` and ``!0``,
+because OpenSTA keeps one arc of a type between two pins otherwise. Writing
+a corner's view took 40 to 70 s at 3 threads, both sessions counted, against
+14 s at 12 threads in R21.
 
 .. code-block:: text
 
