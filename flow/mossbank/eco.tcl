@@ -18,8 +18,14 @@ if {$eco_round == 1} {
 # Slew and capacitance first, then setup, then hold. SLVT is allowed here,
 # and the share is checked at the end of the stage.
 set_dont_use $setup(dont_use)
-repair_design
+
+# The nets over the slew limit are read from the extraction before
+# repair_design, which estimates every net it touches from placement again.
+# In R24 it had sized the driver of a 130 um record net of the top on that
+# estimate, so the net was left out of the repeaters, and once routed it
+# gave 328.8 ps at a register input (limit 320).
 repeat_long_nets [extracted_slew_nets]
+repair_design
 repair_timing -setup -setup_margin $block(eco_setup_margin) -repair_tns 100
 
 # Hold repair may not take setup below the round's setup margin, since each
