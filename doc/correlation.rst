@@ -25,8 +25,9 @@ with the platform's layer values and the earlier margins, before the fit,
 and were timed again with the fitted set-up. Section 3 gives the figures of
 the rebuild in R17 (quadrant) and R18 (top), on which the stage margins in
 use were fitted. Section 4 gives the judgement of the set-up on the
-databases of the closing run R21, a ``make signoff`` from a clean checkout
-of commit ``c77b60c``, which the values were not fitted on. All resistance
+databases of the closing run R24, a ``make signoff`` from a clean checkout
+of commit ``7dd4cd1``, which the values were not fitted on, and the causes
+seen on the earlier closing run R21. All resistance
 is in ohm/um, capacitance in fF/um and time in ps.
 
 1. Layer RC
@@ -690,53 +691,159 @@ wire load model, and the floorplan spans).
 ==============
 
 ``make layer-rc`` and ``make stage-margins`` ran inside ``make signoff`` on
-the final databases and sign-off parasitics of R21, with the set-up of
-sections 3.1 and 3.2. Neither target holds on every item.
+the final databases and sign-off parasitics of the closing run R24 (commit
+``7dd4cd1``), with the set-up of sections 3.1 and 3.2, and were run again
+on the same databases with the judges of commits ``79149b4`` (layer RC,
+bootstrap spread of every median) and ``5ee8966`` (stage margins, the rule
+of section 2.1). Neither target holds on every item. The quadrant of R24 is
+the quadrant of R21, built from the same inputs to the same figures.
 
 4.1 Layer RC
 ------------
 
 Every layer's R passes at both levels, within 1%, and so do the signal and
-clock values. C misses on three layers, listed below with the decomposed
+clock values. C misses on four layers, listed below with the decomposed
 value over the nets with half their length on the layer and the median of
-the nets wholly on it.
+the nets wholly on it, each with its bootstrap spread.
 
-==========  ========  ===================  ==================  ==================
-Level       Layer     Nets (half, alone)   C, decomposed       C, alone
-==========  ========  ===================  ==================  ==================
-quadrant    M5        288, 59              0.938 (fails)       1.012
-top         M6        311, 62              1.002               0.921 (fails)
-top         M7        23, 3                0.845 (fails)       too few nets
-==========  ========  ===================  ==================  ==================
+==========  ========  ===================  ====================  ====================
+Level       Layer     Nets (half, alone)   C, decomposed         C, alone
+==========  ========  ===================  ====================  ====================
+quadrant    M5        288, 59              0.938 (1.5%), fails   1.012 (2.2%)
+top         M4        1,330, 446           0.950 (0.6%), fails   0.989 (1.2%)
+top         M5        251, 50              1.021 (2.0%)          1.081 (4.8%), fails
+top         M7        22, 3                0.962 (11.3%), fails  too few nets
+==========  ========  ===================  ====================  ====================
 
-On M5 in the quadrant and on M6 at the top, the two measures of section
-1.1 differ by 7 to 8% on the same layer, so a value that sits between them
-fails one of them. This is the spread that section 3.1 named for the
-quadrant's M5. On M7 at the top the layer carries too few nets for a
-stable value (spread 8.7%, against the 5% allowed). The set-up's C values
-were fitted on R17 and R18 and have not been refitted on R21.
+The top's M6, which failed on R21 by its nets alone (0.921), passes on R24
+(1.009 and 0.977), and its M4 and M5, which passed on R21, fail. The C that
+a layer's nets ask for moves by more than the 5% limit between two routes
+of the same netlist, because it depends on each net's share of the layer
+and its neighbours (section 4.3). On M7 the top carries too few nets for a
+value to be known within 5%. The set-up's C values are those fitted on R17
+and R18. Three attempts are listed: single values fitted on R09 and R10,
+values per signal layer range fitted on R17 and R18, and a refit on R21
+(section 4.3), which failed the top's M6 and M7 on spread even on the nets
+that it was fitted on. The target stays a listed miss.
 
 4.2 Stage margins
 -----------------
 
-The judge's results on R21 are given below, as endpoints outside the
+The judge's results on R24 are given below, as endpoints outside the
 10 ps limit and the worst difference less margin, positive being
-optimistic. Before is the judgement inside ``make signoff``, on the 200
-worst endpoints of each level. Now is ``make stage-margins`` at commit
-``0510fe2`` with the rule of section 2.1, run again on the R21 databases
-(``MARGINS_ROOT`` set to the closing run's build folder), with the number
-of endpoints left out in parentheses. The slacks of the 200 worst
-endpoints are the same in both runs.
+optimistic. Before is the judgement inside ``make signoff``. Now is the
+judge of commit ``5ee8966``, with the number of endpoints left out in
+parentheses.
 
 ============  ================  ====================  ================  ====================
 Stage         Quadrant before   Quadrant now          Top before        Top now
 ============  ================  ====================  ================  ====================
-synthesis     8, +252.4         3, +155.4 (5)         193, +165.1       138, +193.5 (293)
-placement     0, -28.7          0, -178.5 (5)         0, -14.4          0, -77.6 (293)
-clock tree    3, +60.4          0, -74.9 (5)          1, +12.6          1, +12.6 (9)
-global route  3, +49.0          0, -71.0 (5)          0, -19.2          0, -19.2 (0)
-route         3, +48.9          0, -70.9 (5)          0, -18.9          0, -18.9 (0)
+synthesis     8, +252.4         3, +155.4 (5)         196, +238.2       150, +238.2 (319)
+placement     0, -28.7          0, -178.5 (5)         1, +17.5          0, -62.5 (319)
+clock tree    3, +60.4          0, -74.9 (5)          11, +48.2         7, +37.7 (17)
+global route  3, +49.0          0, -71.0 (5)          5, +31.3          4, +31.3 (15)
+route         3, +48.9          0, -70.9 (5)          5, +31.1          4, +31.1 (15)
 ============  ================  ====================  ================  ====================
+
+The quadrant passes every stage after synthesis. At the top the clock
+tree, global route and route miss on ``held_record`` registers of the link
+transmitters, whose record nets the repair round had buffered on other
+bits (``wire9569`` to ``wire9706``, left out where they lie on the path).
+The paths that remain were not traced cell by cell, so their cause is not
+known. Synthesis remains a listed miss after the three attempts of section
+3.3.
+
+4.3 Refit on R21
+----------------
+
+
+The per-net data of R21 were compared with those of R17 and R18. The three
+misses have different causes.
+
+* Quadrant M5. Both figures rose by about 2.5% together. The decomposed
+  value went from 0.1869 to 0.1913 (265 and 288 nets with half their length
+  on M5) and the value of the nets alone from 0.1728 to 0.1773 (42 and 59
+  nets). The value of R17 lay between the two, 4% from each, so the rise
+  took the decomposed ratio outside 5%. The two figures differ by 8% at both
+  runs because the value that a net asks for falls as its share on the
+  layer rises: 0.262 at a share of 10 to 30%, 0.217 at 30 to 50%, 0.197 at
+  50 to 90% and 0.177 alone (R21). One value per layer cannot follow this,
+  and the refit leaves both figures near 4% from one.
+* Top M6. The decomposed value moved by 1.8% and the value of the nets
+  alone by 6.7% (0.1917 to 0.2046). The 62 nets alone mix 35 buffered feeds
+  of about 113 um, 8 bits of ``link_record`` at 0.263 fF/um and the
+  ``read_data`` and ``beat_data`` nets near 0.11 to 0.14. Their C ranges from
+  0.10 to 0.27 fF/um, so their median is known only to 5.7% (bootstrap
+  spread) and the change between runs lies within that spread.
+* Top M7. Only 65 signal nets touch M7 (2,667 um), 23 of them with half
+  their length on it, all buffered feeds of about 130 um whose C ranges from
+  0.105 to 0.255 fF/um. The decomposed value is known to 8.7% (10.9% in
+  R18), which no value can pass.
+
+No signal net carries a non-default rule. The double-spaced
+``clock_trunk`` rule is held by clock nets only (37 at the top, 2 in the
+quadrant), which are judged by the clock value alone. The spread of the
+nets alone was not judged before, and a median of 60 nets can move by more
+than the limit between runs. The judge now gives every median its
+bootstrap spread and fails a spread over 5%, as it did for the
+decomposition (section 1.1). On R17 and R18 this fails M5 at both levels
+(5.6% and 6.7%).
+
+The layer values were fitted again on R21 by ``make fit-layer-rc``. R moved
+by under 0.2% on every layer. C is listed below in fF/um, with the value
+decomposed from all signal nets and the value at which the nets alone have a
+median ratio of one.
+
+==========  ========  =========  =========  ============  ==========
+Range       Layer     R17, R18   R21 fit    Decomposed    Nets alone
+==========  ========  =========  =========  ============  ==========
+M2-M5       M2        0.1756     0.1775     0.1775        \- (9)
+M2-M5       M3        0.1835     0.1838     0.1853        0.1824
+M2-M5       M4        0.1840     0.1831     0.1839        0.1822
+M2-M5       M5        0.1794     0.1841     0.1913        0.1773
+M2-M7       M2        0.1657     0.1738     0.1737        0.1740
+M2-M7       M3        0.1679     0.1698     0.1682        0.1717
+M2-M7       M4        0.1844     0.1863     0.1909        0.1820
+M2-M7       M5        0.1741     0.1701     0.1693        0.1711
+M2-M7       M6        0.1876     0.1957     0.1872        0.2046
+M2-M7       M7        0.1471     0.1741     0.1741        \- (3)
+==========  ========  =========  =========  ============  ==========
+
+The signal and clock values were not fitted again, because they pass on R21
+(section 4.1). ``make layer-rc`` on the final databases of R21, with the
+refitted set-up and the judge above, gives the C figures below: the value in
+use over the decomposed value and the median ratio of the nets alone, each
+with its spread.
+
+==========  ========  ======================  ======================  ========
+Level       Layer     Decomposed (spread)     Alone (spread)          Verdict
+==========  ========  ======================  ======================  ========
+quadrant    M2        1.000 (1.9%)            9 nets, not judged      PASS
+quadrant    M3        0.992 (0.5%)            1.008 (0.7%)            PASS
+quadrant    M4        0.995 (1.3%)            1.005 (1.8%)            PASS
+quadrant    M5        0.963 (1.5%)            1.038 (2.2%)            PASS
+top         M2        1.001 (1.2%)            0.999 (3.0%)            PASS
+top         M3        1.010 (0.9%)            0.991 (1.1%)            PASS
+top         M4        0.976 (0.8%)            1.023 (1.5%)            PASS
+top         M5        1.005 (1.9%)            0.996 (2.9%)            PASS
+top         M6        1.045 (2.3%)            0.959 (5.7%)            FAIL
+top         M7        1.000 (8.7%)            3 nets, not judged      FAIL
+==========  ========  ======================  ======================  ========
+
+Every R, signal and clock item passes at both levels. The values were fitted
+on the same nets that judge them, so these passes show only that one value
+can meet both figures on R21. A later run must confirm them. Top M6 fails
+on the spread of its nets alone and top M7 on the spread of its decomposed
+value. Neither can be met by a value, since each layer carries too few nets
+of one kind to know its C within 5%.
+
+The refitted values were not typed into the set-up. Two of the top's
+layers fail on spread with any value, the quadrant's pass rests on the nets
+that fitted it, and R24 then showed the top's M4 and M5 moving by 5 to 8%
+from R21 on a new route. The set-up keeps the values of R17 and R18.
+
+4.4 Stage margin endpoints of R21
+---------------------------------
 
 The quadrant's three endpoints after placement are ``input_record`` bits
 19, 122 and 123 of branch 1. Their paths run from ``entry_oldest[2]_reg``

@@ -623,3 +623,38 @@ them. The last row is a finding of R21 itself.
      - R23 on R21's placement: own spread after the tree 26.5 ps (61.7),
        sign-off port skew 11.2 ps, flat skew of the top 31.0 ps at SS;
        closing run R24
+   * - DR-50
+     - medium
+     - The ring node's group in the east slice arrived 42 ps after the
+       quadrants' ring registers, and delay chains can only slow a group.
+       The top's ring budgets counted from a register of that late group,
+       while flat timing counts from the quadrants' registers, so the top's
+       hold repair did not see an input hold miss that flat timing found
+       (R21, FF: -4.8 ps from ``ring_in_valid`` to ``ring_entry_valid_reg``).
+     - BUFx4 delay buffers between the ring trunk's root and its split bring
+       the quadrants and the other ring groups later, and the ring groups are
+       matched again (commit ``7dd4cd1``, three buffers in R24).
+     - ``make flat-timing`` on R24: hold at FF +16.9 ps, 150 of 150 items
+   * - DR-51
+     - medium
+     - The repair round read the nets over the slew limit from the
+       extraction only after ``repair_design``, which estimates every net it
+       touches from placement again. In R24 it sized the driver of a 130 um
+       record net of the top on that estimate, the net got no repeater, and
+       the register input behind it saw 328.8 ps once routed (limit 320).
+     - The nets over the limit are read from the extraction before
+       ``repair_design`` (commit ``86e205c``).
+     - R26, a third repair round on R24's top with the fixed order: no
+       slew pin over, but the continued layout failed the routing check;
+       open
+   * - DR-52
+     - medium
+     - The Liberty views were optimistic against flat timing by up to 35 ps,
+       because ``write_timing_model`` leaves out the derates, writes only
+       the late clock-to-output arc, and the views were written with ideal
+       input slews (R21, R24).
+     - Check arcs take the block's derated margins, each clock-to-output arc
+       gets an early twin, and inputs take the slews of the SDC's driving
+       cell (commits ``19e1def`` and ``da1f54d``).
+     - ``make view-timing`` on views written again from R21's databases
+       (R25, worst +3.4 ps); not yet inside a whole ``make signoff``

@@ -761,10 +761,12 @@ The round repairs slew below the cells' limit by ``block(eco_slew_margin)``,
 10%, which ``set_max_transition`` brings from 320 ps to 288 ps, because the
 changed nets are routed again after the repairs and can come out longer. In
 R17 ``repair_design`` left nets over the limit on the extraction (a register
-input at 350.3 ps), so the round checks its result on the extraction. After
-``repair_design`` the pins still over the lowered limit are read from
-``report_check_types``, and their count must equal the timer's own count
-of slew violations, or the stage stops. Each net that holds such a pin gets a
+input at 350.3 ps), so the round reads the pins over the lowered limit on
+the extraction from ``report_check_types``, before ``repair_design``
+(commit ``86e205c``), and their count must equal the timer's own count of
+slew violations, or the stage stops. Read after ``repair_design``, as up to
+R24, they missed a net whose driver it had sized on placement estimates,
+which then saw 328.8 ps once routed (R24). Each net that holds such a pin gets a
 ``block(slew_repeater)``, a BUFx4, halfway between its driver and the
 centroid of its loads. Clock nets are left out and reported, since they
 belong to the clock scripts. A driver weaker than the repeater is first

@@ -19,9 +19,9 @@ Specification.
 
 The block is not signed off. The open items are listed in the pending list
 of the sign-off configuration. Every figure in these notes names the run
-that made it. R21 is the closing build of both levels by ``make signoff``,
-R17 and R18 the builds of the quadrant and the top before it, and R25 wrote
-the views of both levels again from R21's databases (section 10).
+that made it. R24 is the closing build of both levels by ``make signoff``,
+R21 the closing build before it, and R25 wrote the views of both levels
+again from R21's databases with the corrected writer (section 10).
 
 The hand-off views are listed below. ``make views`` writes them for both
 levels.
@@ -124,15 +124,15 @@ Ports                                Clock                 Budget
 ===================================  ====================  ======================
 
 The mean arrivals from which the budgets count are given below, from the
-clock pin to the top's own registers, as the sign-off of R21 measured
+clock pin to the top's own registers, as the sign-off of R24 measured
 them.
 
 ======  ==============  ===============
 Corner  ``clk`` (ps)    ``ring_clk`` (ps)
 ======  ==============  ===============
-SS      457.2           350.9
-TT      352.5           276.1
-FF      292.1           232.8
+SS      467.9           355.9
+TT      361.3           278.7
+FF      299.6           234.2
 ======  ==============  ===============
 
 Note that 14 of the 59 AXI4 outputs are constant and have no
@@ -172,22 +172,20 @@ its skew across both levels to 100 ps (Mossbank-CCU Specification, section
 7.1, with a budget of 563 ps). The routed block gives the figures below,
 from the clock pin to every register and SRAM clock pin of both levels, each
 pin midway between its early and late arrival. They are from ``make
-flat-timing`` on the sign-off parasitics of R21.
+flat-timing`` on the sign-off parasitics of R24.
 
 ======  ================  ================  ==========  ================
 Corner  Earliest (ps)     Insertion (ps)    Skew (ps)   Mean, top (ps)
 ======  ================  ================  ==========  ================
-SS      428.3             526.3             98.0        457.2
-TT      329.6             419.8             90.2        352.5
-FF      271.4             357.3             86.0        292.1
+SS      445.1             487.7             42.6        467.9
+TT      348.9             389.4             40.5        361.3
+FF      286.4             332.3             45.9        299.6
 ======  ================  ================  ==========  ================
 
 The last column is the mean over the top's own registers, from which the
-port budgets count. The four quadrant trunk taps lie within 1.2 ps of each
-other at SS, at 229.8 to 231.0 ps (R21). The latest registers are those
-behind the first link transmitter's record clock gate, about 100 ps after
-the rest of the top's own registers, which puts the top's own spread over
-its 45 ps share. This is an open miss of the block (section 11).
+port budgets count. The four quadrant trunk taps lie within 4.2 ps of each
+other at SS, and the top's own registers spread 36.9 ps against their 45 ps
+share (R24).
 The chip's tree should treat ``clk`` as a sink with the mean arrival above
 as its insertion delay, so that the chip's own registers at the block's
 ports are clocked with the block's registers.
@@ -353,16 +351,16 @@ the power of the testbench's workload run at TT.
 ==========================  ===========  ===========  =======  ======
 Level                       ``VDD``      ``VSS``      Share    Run
 ==========================  ===========  ===========  =======  ======
-quadrant                    0.41%        0.48%        1.5%     R21
-top, to the quadrant pins   1.00%        0.96%        1.5%     R21
+quadrant                    0.41%        0.48%        1.5%     R24
+top, to the quadrant pins   1.00%        0.96%        1.5%     R24
 block, both levels          1.41%        1.44%        3%
 ==========================  ===========  ===========  =======  ======
 
 The top's worst drop lies over ``u_quadrant1``. The block uses 1.41% of the
 3% on ``VDD`` and 1.44% on ``VSS``, so 1.59% and 1.56% remain. The drop in
 the chip's grid up to the M9 pins is not in these figures and is left to the
-chip. The power of the workload run at TT was 180.3 mW for the whole block,
-of which each quadrant takes 37.2 mW (R21). Both figures and the drops
+chip. The power of the workload run at TT was 180.5 mW for the whole block,
+of which each quadrant takes 37.2 mW (R24). Both figures and the drops
 rest on the kit's SRAM models and are estimates (section 9).
 
 7. Scan
@@ -606,30 +604,30 @@ chosen at the first synthesis of both levels.
 Figure                                     Value                                 Run
 =========================================  ====================================  ===================
 outline and pin positions                  section 2.1                           R18
-standard cells after layout, no taps or    22,972 for each quadrant              R21
+standard cells after layout, no taps or    22,972 for each quadrant              R24
 fill
-standard cells after layout, no taps or    23,342 for the top, 115,230 in all    R21
+standard cells after layout, no taps or    23,526 for the top, 115,414 in all    R24
 fill
-registers                                  4,508 for each quadrant, 4,204 for    R21
+registers                                  4,508 for each quadrant, 4,204 for    R24
                                            the top
-insertion delay and skew of ``clk``        section 3.2                           R21
-swap latency                               5 cycles at all 8 branches            workload run, R21
-staging time                               8 cycles with 2 branches              workload run, R21
-power at TT                                180.3 mW for the block, estimate      R21
-static IR drop                             section 6.2                           R21
+insertion delay and skew of ``clk``        section 3.2                           R24
+swap latency                               5 cycles at all 8 branches            workload run, R24
+staging time                               8 cycles with 2 branches              workload run, R24
+power at TT                                180.5 mW for the block, estimate      R24
+static IR drop                             section 6.2                           R24
 scan chain lengths                         section 7                             R17, R18
-setup slack at SS, func                    quadrant +69.5 ps, top +65.7 ps,      R21
-                                           flat +69.5 ps
-setup slack at SS, shift                   quadrant +777.8 ps, top +849.7 ps,    R21
+setup slack at SS, func                    quadrant +69.5 ps, top +64.5 ps,      R24
+                                           flat +62.3 ps
+setup slack at SS, shift                   quadrant +777.8 ps, top +850.5 ps,    R24
                                            flat +777.8 ps
-hold slack at FF, both modes               quadrant +16.9 ps, top +16.6 ps,      R21
-                                           flat -4.8 ps
+hold slack at FF, both modes               quadrant +16.9 ps, top +18.0 ps,      R24
+                                           flat +16.9 ps
 view against flat                          section 10.2, passes                  R25
 =========================================  ====================================  ===================
 
-The quadrant is signed off (R21). The top is not: one of its port registers
-arrives 66.4 ps after their mean, where 50 ps is allowed, and in flat
-timing the top's own registers spread 98.0 ps against their 45 ps share and
-one ring input misses hold at FF by 4.8 ps (``ring_in_valid`` to
-``ring_entry_valid_reg``). The chip must treat these figures as open until
-the block is signed off.
+The quadrant is signed off (R24). The top is not: one register input of a
+link transmitter sees 328.8 ps of slew at SS, where 320 ps is allowed
+(R24). Flat timing passes every item. The Liberty views of R24 were written
+by the writer before section 10.1's corrections and are optimistic by up
+to 35.4 ps. The chip must treat these figures as open until the block is
+signed off.

@@ -41,5 +41,8 @@ R21   quadrant, make signoff      GDS         +69.5      0          +16.9 FF  66
 R21   top, make signoff           GDS         +65.7      0          +16.6 FF  0          0          3,482
 R22   top, port clock on R21      repair      +67.0      -          +16.5     -          -          stopped, see record
 R23   top, gate groups on R21     GDS         +41.4      0          +17.8 FF  0          0          3,508
+R24   quadrant, make signoff      GDS         +69.5      0          +16.9 FF  66         0          3,623
+R24   top, make signoff           GDS         +64.5      0          +18.0 FF  0          0          3,504
 R25   both, views from R21        views       -          -          -         -          -          see record
+R26   top, third round on R24     GDS         +63.1      -          +18.1     -          fails      see record
 ====  ==========================  ==========  =========  =========  ========  =========  =========  ==========

@@ -16,38 +16,39 @@ and four copies of the hardened partition `mossbank_quadrant`, each with four
 
 ![Routed top level](runs/mossbank.png)
 
-The block is **not signed off**. In the closing run R21, `make signoff`
-from a clean checkout of commit `c77b60c`, the sign-off command gave
+The block is **not signed off**. In the closing run R24, `make signoff`
+from a clean checkout of commit `7dd4cd1`, the sign-off command gave
 **SIGNOFF PASS for `mossbank_quadrant`** and failed the top, `mossbank`, on
-one check: one of its 315 port registers arrives 66.4 ps after their mean
-clock arrival, where 50 ps is allowed. Every other check of the top passed,
-the level check on the quadrant included. Flat timing across both levels
-misses on the same cause and on one ring input's hold at FF. Each miss
-stands in `signoff/pending` with its figure. The targets and the figures of
-R21 are given below.
+one item: the slew at one register input at SS is 328.8 ps, where 320 ps is
+allowed. Every other check of the top passed, clocks, timing and the level
+check on the quadrant included, and flat timing across both levels passed
+all 150 of its items. A third repair round on a copy of R24's top (R26)
+removed the slew miss but left a layout that fails the routing and LVS
+checks, so it gives no signed-off database. The targets and the figures of
+R24 are given below.
 
-| Target | Specification | Measured (R21, commit `c77b60c`) |
+| Target | Specification | Measured (R24, commit `7dd4cd1`) |
 |---|---|---|
-| Core clock 1.0 GHz at SS, 5% OCV, setup | WNS >= 0 | quadrant +69.5 ps; top +65.7 ps; flat across both levels +69.5 ps |
-| Hold at SS, TT and FF | WNS >= 0 | quadrant +16.9 ps at FF; top +16.6 ps at FF; flat **-4.8 ps** at FF (one ring input) |
+| Core clock 1.0 GHz at SS, 5% OCV, setup | WNS >= 0 | quadrant +69.5 ps; top +64.5 ps; flat across both levels +62.3 ps |
+| Hold at SS, TT and FF | WNS >= 0 | quadrant +16.9 ps at FF; top +18.0 ps at FF; flat +16.9 ps at FF |
 | Swap latency | at most 6 cycles | 5 cycles at all 8 branches (bench, workload run) |
 | Staging time times branches | at most 16 | 8 cycles x 2 branches = 16 (bench, workload run) |
-| Size | about 101,000 instances | 4 x 22,972 + 23,342 = 115,230 standard cells after layout, without taps and fill |
+| Size | about 101,000 instances | 4 x 22,972 + 23,526 = 115,414 standard cells after layout, without taps and fill |
 | Outline | 3:1 at 53% start | top die 479.952 x 162.000 um, core aspect 3.016 |
-| Channels between quadrants | at most 12 um | 3.024 um, 6.048 um to the image SRAM (floorplan check) |
-| Clock insertion, both levels | at most 600 ps | 526.3 ps at SS, 419.8 at TT, 357.3 at FF (flat) |
-| Clock skew, both levels | at most 100 ps (10 taps, 45 quadrant, 45 top) | 98.0 ps at SS, 90.2 at TT, 86.0 at FF; taps 1.2 ps, each quadrant 38.4 ps, top **98.0 ps** (flat) |
-| Port skew at port registers | within 50 ps | quadrant 13.2 ps; top **66.4 ps** on 1 of 315 registers |
-| Slew and capacitance | at most 320 ps | no pin over at either level; worst 303.3 ps |
-| Clock pin slew | at most 60 ps at TT | quadrant 28.7 ps, top 24.7 ps |
+| Channels between quadrants | at most 12 um | 3.024 um, 6.048 um to the image SRAM (target script) |
+| Clock insertion, both levels | at most 600 ps | 487.7 ps at SS, 389.4 at TT, 332.3 at FF (flat) |
+| Clock skew, both levels | at most 100 ps (10 taps, 45 quadrant, 45 top) | 42.6 ps at SS, 40.5 at TT, 45.9 at FF; each quadrant 38.4 ps, top 36.9 ps at SS (flat) |
+| Port skew at port registers | within 50 ps | quadrant 13.2 ps; top 8.7 ps |
+| Slew and capacitance | at most 320 ps | quadrant: no pin over, worst 303.3 ps; top: **1 pin at 328.8 ps** |
+| Clock pin slew | at most 60 ps at TT | quadrant 28.7 ps, top 26.1 ps |
 | Routing layers | quadrant M1-M5, top M1-M7 | held by the flow and the floorplan check of both levels (CI) |
 | Routing, DRC, LVS | clean | 0 router markers, DRC and LVS pass at both levels |
 | Static IR drop | 3% a rail, shared by the levels | quadrant 0.48%, top 1.00% |
-| Power on the workload at TT | (estimate) | quadrant 37.2 mW, whole block 180.3 mW |
-| SLVT share | at most 25% | quadrant 0.46%, top 0.04% |
-| Layer RC against extraction | within 5% | every R within 3%; C on M5 in the quadrant (0.938), on M6 at the top by its own nets (0.921) and on M7 at the top (0.845, 23 nets, spread 8.7%) miss |
-| Stage margins | within 10 ps of sign-off or pessimistic | placement, global route and route pass at both levels, and the clock tree in the quadrant; synthesis misses at both (+155.4 and +193.5 ps), and the top's clock tree on 1 endpoint (+12.6 ps) |
-| Top Liberty view against flat | within 10 ps (own target) | **missed** in R21 by up to 35.1 ps at SS (AXI4 inputs), 15 of 24 figures over; views written again from R21's databases by the corrected writer pass, 3.4 ps at most (R25) |
+| Power on the workload at TT | (estimate) | quadrant 37.2 mW, whole block 180.5 mW |
+| SLVT share | at most 25% | quadrant 0.46%, top 0.37% |
+| Layer RC against extraction | within 5% | every R within 3%, signal and clock values pass; C on M5 in the quadrant (0.938) and on M4 (0.950), M5 (1.081 alone) and M7 (spread 11.3%) at the top **miss** |
+| Stage margins | within 10 ps of sign-off or pessimistic | placement passes at both levels, clock tree and routes in the quadrant; synthesis **misses** at both (+155.4 and +238.2 ps), the top's clock tree (+37.7 ps) and routes (+31.3 ps) on a few link registers (judge of `5ee8966`) |
+| Top Liberty view against flat | within 10 ps (own target) | **missed** by up to 35.4 ps at SS (AXI4 inputs), 16 of 24 figures over, with the writer of `7dd4cd1`; the corrected writer passes on R21's databases, 3.4 ps at most (R25) |
 | Mutants | 26 of 30, 14 of 20 control | quadrant 29 of 30, 20 of 20; top 27 of 30, 20 of 20 |
 | Coverage | 90% lines and branches | quadrant 99.1% lines, 98.9% branches; top 99.6%, 99.5% |
 
@@ -71,41 +72,43 @@ set-up carries layer RC and stage margins fitted to this block's extraction
 (see the correlation record). `flow/lib` names nothing of this block, and
 the flow document says what a new block supplies.
 
-Closed in R21: the quadrant is signed off, and its figures stand in
+Closed in R24: the quadrant is signed off, and its figures stand in
 `runs/signoff.csv`. At the top, setup and hold at every corner and mode,
-slew, capacitance, clock pin slew, routing, DRC, LVS, IR drop, power and
-the outline goals pass. Scan shift passes through all ten chains on both
-final databases, and the four-state reset check on the RTL and both
-netlists.
+port skew, clock pin slew, capacitance, routing, DRC, LVS, IR drop, power
+and the outline goals pass. The top's clock gates now have groups of their
+own in its clock tree (R23), which took its port skew from 66.4 ps in R21 to
+8.7 ps and the skew of its own registers in flat timing from 98.0 ps to
+36.9 ps. A delay ahead of the ring trunk's split brings the ring node with
+the quadrants' ring registers, which closed flat hold at FF (-4.8 ps in R21,
++16.9 ps now). Flat timing passes at every corner and mode. Scan shift
+passes through all ten chains on both final databases, and the four-state
+reset check on the RTL and both netlists.
 
-Open, each with its figure in `signoff/pending`:
+Open, each with its figure in `signoff/pending` or below:
 
-- the top's own clock tree: the registers behind the first link
-  transmitter's record clock gate arrive about 100 ps after the rest of the
-  group, which breaks the top's port skew (66.4 ps, limit 50), its 45 ps
-  share of the skew in flat timing (98.0 ps) and its port window there;
-- flat hold at FF on `ring_in_valid`, -4.8 ps, from a ring leaf that the
-  split by span made late against the register that the ring budget counts
-  from;
-- layer RC: C on M5 in the quadrant, on M6 and M7 at the top (see the
-  table), on values fitted on R17 and R18;
+- the top's slew at `g_link[0].u_link_transmitter.held_record[142]_reg/D`,
+  328.8 ps at SS (limit 320) in R24. The repair round had read the nets
+  over the limit from the extraction only after `repair_design`, which had
+  sized the driver of this 130 um record net on placement estimates, so
+  the net got no repeater. Commit `86e205c` reads them first.
+  Run as a third round on a copy of R24's top (R26), it cleared the pin and
+  passed the electrical and timing checks, but the continued database failed
+  the routing check (minimum area and corner spacing on M2 to M6) and four
+  of its wires were missing from the GDS, for a cause not yet traced;
+- layer RC: C on M5 in the quadrant and on M4, M5 and M7 at the top, a
+  listed miss after three attempts (the correlation record, section 4.1);
 - stage margins: synthesis at both levels after three estimates, and the
-  top's clock tree on one link transmitter register, whose capture clock
-  the repair round's clock match moved 7.6 ps earlier;
+  top's clock tree and routes on a few link transmitter registers, whose
+  cause has not been traced;
 - the top's Liberty view against flat timing of its interfaces, up to
-  35.1 ps optimistic at SS (R21), because the model writer leaves out the
-  derates and the early clock-to-output arc and the views had ideal input
-  slews; the corrected writer passes on R21's databases (R25) and awaits a
-  whole run;
-- the release: `signoff run --release` was not run, since the top did not
-  pass.
-
-A step that moves a late port register's clock pin one level up its tree
-was added to the repair round after R21 (commit `4ae6fcb`). Tried on R21's
-top as run R22, it moved the register twice and then stopped before writing
-its database on a fault of the script, since fixed, so it has no sign-off
-figure. It does not touch the late branch itself, so the top's own skew in
-flat timing stays open.
+  35.4 ps optimistic at SS in R24. The corrected writer (commit `19e1def`)
+  takes the derates, early clock-to-output arcs and input slews into the
+  views and passes on R21's databases (R25), but has not run inside a whole
+  `make signoff`;
+- the release: `signoff run --release` was not run, since the top is not
+  signed off and its miss is neither a fault of the command nor a target
+  that three attempts have missed. Release 1.0 waits for a `make signoff`
+  that passes both levels.
 
 ## Building and checking
 
@@ -126,14 +129,14 @@ build folder:
 - the floorplan and scan target check on the placed quadrant and the placed
   top.
 
-A clean clone of commit `6364d74` passed `make ci` with an empty HOME in 537
-seconds at the default thread counts.
+A clean clone of commit `39a7ee5` passed `make ci` with an empty HOME in 677
+seconds at 6 threads.
 
 `make signoff` rebuilds both levels from the checkout to GDS, repair rounds
 included, runs `signoff run` whole on the quadrant and then on the top, and
 then the project's own scripts on the final databases, writing each level's
-figures to `runs/signoff.csv`. It took about three hours with
-`FLOW_THREADS=12 SIGNOFF_JOBS=12` (R21), and it fails unless both levels
+figures to `runs/signoff.csv`. It took 237 minutes with
+`FLOW_THREADS=8 SIGNOFF_JOBS=12` (R24), and it fails unless both levels
 give SIGNOFF PASS and every own script passes. Other targets are listed below.
 
 | Target | Purpose |
