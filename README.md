@@ -129,8 +129,8 @@ build folder:
 - the floorplan and scan target check on the placed quadrant and the placed
   top.
 
-A clean clone of commit `39a7ee5` passed `make ci` with an empty HOME in 677
-seconds at 6 threads.
+A clean clone of commit `ae0c0ba` passed `make ci` with an empty HOME in 653
+seconds at 8 threads.
 
 `make signoff` rebuilds both levels from the checkout to GDS, repair rounds
 included, runs `signoff run` whole on the quadrant and then on the top, and
