@@ -44,5 +44,5 @@ R23   top, gate groups on R21     GDS         +41.4      0          +17.8 FF  0 
 R24   quadrant, make signoff      GDS         +69.5      0          +16.9 FF  66         0          3,623
 R24   top, make signoff           GDS         +64.5      0          +18.0 FF  0          0          3,504
 R25   both, views from R21        views       -          -          -         -          -          see record
-R26   top, third round on R24     GDS         +63.1      -          +18.1     -          fails      see record
+R26   top, third round on R24     GDS         +61.7      0          +18.1 FF  -          fails      see record
 ====  ==========================  ==========  =========  =========  ========  =========  =========  ==========

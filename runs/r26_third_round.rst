@@ -29,7 +29,9 @@ found nothing left to repair and stopped.
    eco: round 4 starts with 0 slew pins over the limit, setup 63.1 ps, hold 18.1 ps
 
 The sign-off command then passed the electrical, timing and clock checks of
-the top, but failed its routing and LVS checks. The detailed route of
+the top (setup +61.7 ps at SS, hold +18.1 ps at FF), but failed its routing,
+DRC and LVS checks, and the record check, since the top has no row in
+``runs/signoff.csv``. The detailed route of
 round 3 had ended with no violation, while the command found minimum-area
 and corner-spacing violations on M2 to M6, most of them in the east slice
 (x from 400 to 445 um), and four database wires on M2 missing from the GDS.
@@ -43,6 +45,7 @@ and corner-spacing violations on M2 to M6, most of them in the east slice
          fail rules/Corner_Spacing/M3: 1810
    FAIL  lvs          6 of 7 items passed
          fail gds/wires: 4 wires, vias or pins of the database are missing from the GDS
+   SIGNOFF FAIL mossbank (not signed off): 26 passed; failed: routing, drc, lvs, record
 
 Not checked
 ===========
