@@ -35,7 +35,8 @@ proc net_pins {net} {
 # Nets whose extracted slew is over the limit. repair_design left such nets
 # unrepaired on the extraction of R17 (350 ps against 320 at a register
 # input), so they are listed from the timing report and counted against
-# the tool's own violation count.
+# the tool's own violation count. Each is kept under its database name, by
+# which repeat_long_nets finds it again after repair_design.
 proc extracted_slew_nets {} {
     set nets [dict create]
     set found 0
@@ -49,13 +50,13 @@ proc extracted_slew_nets {} {
             set net [sta::find_net $name]
         }
         if {$net eq "NULL" || $net eq ""} { error "eco: no net found for $name" }
-        dict set nets [get_full_name $net] $net
+        dict set nets [[sta::sta_to_db_net $net] getName] $net
     }
     set expected [sta::max_slew_violation_count]
     if {$found != $expected} {
         error "eco: read $found slew violations from the report, the timer counts $expected"
     }
-    return [dict values $nets]
+    return $nets
 }
 
 # Drive strength from a kit cell name (x1p5 is 1.5, xp33 is 0.33)
@@ -100,10 +101,12 @@ proc repeat_long_nets {nets} {
     set chip_block [ord::get_db_block]
     set dbu [$chip_block getDbUnitsPerMicron]
     set inserted 0
-    foreach timing_net $nets {
-        set name [get_full_name $timing_net]
-        set net [sta::sta_to_db_net $timing_net]
-        if {$net eq "NULL" || $net eq ""} { error "eco: net $name is not in the database" }
+    dict for {name timing_net} $nets {
+        set net [$chip_block findNet $name]
+        if {$net eq "NULL" || $net eq ""} {
+            puts "eco: net $name was taken out by repair_design"
+            continue
+        }
         if {[$net getSigType] eq "CLOCK"} {
             puts "eco: clock net $name is over the slew limit and left to the clock scripts"
             continue

@@ -10,9 +10,12 @@ set_dont_use $setup(dont_use)
 # repair_design, which estimates every net it touches from placement again.
 # In R24 it had sized the driver of a 130 um record net of the top on that
 # estimate, so the net was left out of the repeaters, and once routed it
-# gave 328.8 ps at a register input (limit 320).
-repeat_long_nets [extracted_slew_nets]
+# gave 328.8 ps at a register input (limit 320). Their repeaters follow
+# repair_design, because insert_buffer on the freshly extracted database
+# stops with EST-0104 until the resizer has run once.
+set slew_nets [extracted_slew_nets]
 repair_design
+repeat_long_nets $slew_nets
 repair_timing -setup -setup_margin $block(eco_setup_margin) -repair_tns 100
 
 # Hold repair may not take setup below the round's setup margin, since each
