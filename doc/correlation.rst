@@ -888,3 +888,55 @@ are judged down to the 493rd extracted endpoint (262.8 ps). Synthesis
 remains a listed miss after the three attempts of section 3.3, and it is
 judged on other endpoints than before, whose worst is
 ``g_link[1].u_link_transmitter.held_record[67]_reg`` at +193.5 ps.
+
+4.5 Stage margin endpoints of R24
+---------------------------------
+
+The top's misses after placement in R24 are all ``held_record`` registers
+of link transmitters 0 and 1. Each stage was timed again on the endpoint
+with the judge's own loading, and the route database was also timed on its
+own extraction (``route.spef``, written by the repair round before its
+repairs). The difference then splits into the stage's estimate against
+the routed database before the round, and the change of the routed path
+from that extraction to the signed-off one. The table lists the endpoints
+outside the limit at route, in ps.
+
+=========================  =====  ============  ============  ============
+Endpoint (link)            Judge  Estimate      Route before  Signed off
+                                  error         round         slack
+=========================  =====  ============  ============  ============
+``held_record[98]`` (0)    +31.1  -4.0          135.7         100.6
+``held_record[93]`` (0)    +18.3  +21.9         102.7         106.3
+``held_record[98]`` (1)    +17.1  -12.6         158.1         128.4
+``held_record[103]`` (0)   +17.0  -13.4         162.5         132.1
+=========================  =====  ============  ============  ============
+
+Three of the four, and five of the seven at the clock tree, lost 30 to
+57 ps between the route and the signed-off database while no cell, pin or
+position of their paths changed. The repair round clears the wires of
+every signal net and routes all of them again inside their kept guides, so
+an unchanged net comes back on other tracks beside other neighbours. On
+``held_record[98]`` of link 0 the net ``net4311`` (64 loads) reached the
+input of ``place4311`` through 1623 ohm instead of 1339, and ``net3512``
+gained 5 fF of coupling. Reading the signed-off parasitics of these two nets
+alone into the route database takes 19.6 and 16.2 ps off its slack, and of
+all seven path nets gives 100.8 ps against 100.6 signed off. The clock
+match of the round moves launch and capture together (0.1 ps). Of the 912
+extracted endpoints of R24 whose paths the round did not touch, 200 lost
+more than 10 ps in this way and 112 more than 20 ps, the worst 57.2 ps,
+while the median moved by 0.2 ps.
+
+The fourth, ``held_record[93]`` of link 0, is an estimate error. Its record
+nets are parallel bits of one bus, mostly on M4, and extract at up to
+0.237 fF/um against the set-up's 0.187, 82% of it coupling, which one value
+per layer cannot follow.
+
+The rule of section 2.1 was not widened to these endpoints, because a
+route inside the same guides is what the global route estimate stands for.
+A repair round that kept the detailed wires of the nets that it leaves
+alone would cure it, but the detailed router then routed the whole design
+again and ended its first pass with over 500,000 markers, with the other
+cells locked as well (R08, R16, flow document section 11.1). Margins refitted
+on R24 (130 ps for the routes, 175 ps for the clock tree) would hold the
+change, but they raise the setup target of every repair by 35 to 40 ps and
+were not adopted. These misses stay listed with their cause.

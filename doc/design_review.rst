@@ -643,10 +643,11 @@ them. The last row is a finding of R21 itself.
        record net of the top on that estimate, the net got no repeater, and
        the register input behind it saw 328.8 ps once routed (limit 320).
      - The nets over the limit are read from the extraction before
-       ``repair_design`` (commit ``86e205c``).
-     - R26, a third repair round on R24's top with the fixed order: no
-       slew pin over, but the continued layout failed the routing check;
-       open
+       ``repair_design`` (commit ``86e205c``), kept by their database names
+       and repeated after it, since a repeater ahead of any resizer command
+       stopped the first round with EST-0104 (R27, commit ``9822839``).
+     - R26, a third repair round on R24's top: no slew pin over, but the
+       continued layout failed the routing check; closing run R28
    * - DR-52
      - medium
      - The Liberty views were optimistic against flat timing by up to 35 ps,

@@ -762,11 +762,15 @@ The round repairs slew below the cells' limit by ``block(eco_slew_margin)``,
 changed nets are routed again after the repairs and can come out longer. In
 R17 ``repair_design`` left nets over the limit on the extraction (a register
 input at 350.3 ps), so the round reads the pins over the lowered limit on
-the extraction from ``report_check_types``, before ``repair_design``
-(commit ``86e205c``), and their count must equal the timer's own count of
-slew violations, or the stage stops. Read after ``repair_design``, as up to
-R24, they missed a net whose driver it had sized on placement estimates,
-which then saw 328.8 ps once routed (R24). Each net that holds such a pin gets a
+the extraction from ``report_check_types`` before ``repair_design``, and
+their count must equal the timer's own count of slew violations, or the
+stage stops. Read after ``repair_design``, as up to R24, they missed a net
+whose driver it had sized on placement estimates, which then saw 328.8 ps
+once routed (R24). The nets are kept by their database names and get their
+repeaters after ``repair_design``, because ``insert_buffer`` on the freshly
+extracted database stopped both levels with EST-0104 until the resizer had
+run once, and the timer's names missed nets with escaped brackets (R27).
+Each net that holds such a pin gets a
 ``block(slew_repeater)``, a BUFx4, halfway between its driver and the
 centroid of its loads. Clock nets are left out and reported, since they
 belong to the clock scripts. A driver weaker than the repeater is first

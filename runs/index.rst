@@ -45,4 +45,5 @@ R24   quadrant, make signoff      GDS         +69.5      0          +16.9 FF  66
 R24   top, make signoff           GDS         +64.5      0          +18.0 FF  0          0          3,504
 R25   both, views from R21        views       -          -          -         -          -          see record
 R26   top, third round on R24     GDS         +61.7      0          +18.1 FF  -          fails      see record
+R27   quadrant, make signoff      repair      +21.9      -          +11.2     -          -          stopped, see record
 ====  ==========================  ==========  =========  =========  ========  =========  =========  ==========
