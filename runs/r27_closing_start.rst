@@ -32,12 +32,34 @@ before ``repair_design`` and puts in their repeaters after it. The nets are
 kept by their database names, because a first version that looked them up
 again by the timer's names missed five nets of the quadrant with escaped
 brackets in their names (``g_branch[1].u_delta_expander.issue_record[14]``
-and four more). Rerun on R27's routed quadrant, the round strengthened 16
-drivers and put in 26 repeaters, and the trial on R24's top passed the same
-step. The closing run was started again as R28.
+and four more). Rerun on R27's routed quadrant, the first round
+strengthened 16 drivers and put in 26 repeaters. The closing run was
+started again as R28.
+
+Trial on R24's top
+==================
+
+The fixed round was run at 6 threads on a copy of R24's top from its
+``route.odb``, with the quadrant's views written again by the current
+writer, followed by the final stage, the GDS and the sign-off command on
+the top. The first round put in 35 repeaters and the second 7.
+
+.. code-block:: text
+
+   eco: round 1 starts with 25 slew pins over the limit, setup 59.3 ps, hold 9.9 ps
+   eco: round 2 starts with 2 slew pins over the limit, setup 42.4 ps, hold 16.6 ps
+   electrical slew/func/SS 0 pins over; worst place3860/A 0.2973 ns (at most 0.32)
+   clocks port_skew/func/SS/clk 0.010021 ns (at most 0.05)
+   SIGNOFF FAIL mossbank (not signed off): 29 passed; failed: record
+
+Every check passed except the record check, since this copy had no row in
+``runs/signoff.csv``: setup +59.4 ps at SS, hold +15.6 ps, slew at most
+297.3 ps, DRC, LVS and routing clean. The trial's quadrant is R24's, so it
+shows the round, not a signed-off block.
 
 Not checked
 ===========
 
-The rerun rounds of the quadrant and of R24's top were stopped once they
-had passed the step that had failed, so neither routed its changes.
+The rerun round on R27's quadrant was stopped once it had passed the step
+that had failed, so it routed none of its changes. The trial's own scripts
+(flat timing, views against flat) were not run.
