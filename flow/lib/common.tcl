@@ -436,3 +436,16 @@ proc route_drc_count {report} {
     close $channel
     return $count
 }
+
+# Signal nets named in a detailed router report
+proc route_drc_nets {report} {
+    if {![file exists $report]} { error "flow: $report is missing" }
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    set nets [dict create]
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+        dict set nets $name 1
+    }
+    return [dict keys $nets]
+}

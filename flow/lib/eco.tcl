@@ -276,7 +276,7 @@ for {set eco_round $first_round} {$eco_round < $first_round + $block(eco_rounds)
     set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
     puts "eco: round $eco_round starts with $misses slew pins over the limit, setup [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps"
     set late_ports [expr {$block(port_clock_window) > 0 ? [late_port_registers] : 0}]
-    if {$eco_round > 1 && $misses == 0 && $setup_slack >= $block(eco_setup_margin) && $hold_slack >= 0 && $late_ports == 0} break
+    if {$eco_round > $first_round && $misses == 0 && $setup_slack >= $block(eco_setup_margin) && $hold_slack >= 0 && $late_ports == 0} break
     report_timing_stage eco_before$suffix
     if {$eco_round == $first_round} {
         set before_figures [concat [timing_figures $setup(slow)] [hold_figures]]
@@ -393,6 +393,33 @@ for {set eco_round $first_round} {$eco_round < $first_round + $block(eco_rounds)
     }
     detailed_route -output_drc $output/reports/eco_drc$suffix.rpt -droute_end_iter 20 -verbose 1
     set drc_count [route_drc_count $output/reports/eco_drc$suffix.rpt]
+
+    # Router markers left
+    # The nets of a marker lose their wires and are routed again beside the
+    # others. R28's quadrant kept one M4 spacing marker against an SRAM's
+    # edge after 20 iterations, and its net alone, routed again, came out
+    # clean in 13 minutes.
+    for {set pass 1} {$drc_count > 0 && $pass <= 2} {incr pass} {
+        set marker_nets [route_drc_nets $output/reports/eco_drc$suffix.rpt]
+        if {$marker_nets eq {}} break
+        puts "eco: round $eco_round, $drc_count router markers, [llength $marker_nets] nets routed again: [join $marker_nets]"
+        foreach name $marker_nets {
+            set net [$chip_block findNet $name]
+            if {$net eq "NULL" || $net eq "" || [$net isSpecial]} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL" && $wire ne ""} { odb::dbWire_destroy $wire }
+        }
+        file rename -force $output/reports/eco_drc$suffix.rpt $output/reports/eco_drc${suffix}_before_$pass.rpt
+        detailed_route -output_drc $output/reports/eco_drc$suffix.rpt -droute_end_iter 20 -verbose 1
+        set drc_count [route_drc_count $output/reports/eco_drc$suffix.rpt]
+    }
+    puts "eco: round $eco_round ends with $drc_count router markers"
+
+    # The database is written as routed, because the next round's extraction
+    # drops the router's patches, and a round that finds nothing to repair
+    # stops after it. Written after such a stop, R28's top lost its patches
+    # and failed sign-off with 17,485 minimum area markers.
+    save_stage eco
 }
 
 # ============================================================================
@@ -407,4 +434,3 @@ lappend figures {*}[timing_figures $setup(slow)] {*}[hold_figures]
 lappend figures eco_rounds $rounds_run eco_cells $total_changed_cells eco_changed_nets $total_changed_nets
 lappend figures route_overflow $overflow route_drc $drc_count slvt_share_pct [slvt_share]
 record_figures eco $figures
-save_stage eco
