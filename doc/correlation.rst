@@ -25,9 +25,9 @@ with the platform's layer values and the earlier margins, before the fit,
 and were timed again with the fitted set-up. Section 3 gives the figures of
 the rebuild in R17 (quadrant) and R18 (top), on which the stage margins in
 use were fitted. Section 4 gives the judgement of the set-up on the
-databases of the closing run R24, a ``make signoff`` from a clean checkout
-of commit ``7dd4cd1``, which the values were not fitted on, and the causes
-seen on the earlier closing run R21. All resistance
+databases of the closing runs R24 and R28, each a ``make signoff`` from a
+clean checkout (commits ``7dd4cd1`` and ``9822839``), which the values
+were not fitted on, and the causes seen on R21 and R24. All resistance
 is in ohm/um, capacitance in fF/um and time in ps.
 
 1. Layer RC
@@ -691,67 +691,72 @@ wire load model, and the floorplan spans).
 ==============
 
 ``make layer-rc`` and ``make stage-margins`` ran inside ``make signoff`` on
-the final databases and sign-off parasitics of the closing run R24 (commit
-``7dd4cd1``), with the set-up of sections 3.1 and 3.2, and were run again
-on the same databases with the judges of commits ``79149b4`` (layer RC,
-bootstrap spread of every median) and ``5ee8966`` (stage margins, the rule
-of section 2.1). Neither target holds on every item. The quadrant of R24 is
-the quadrant of R21, built from the same inputs to the same figures.
+the final databases and sign-off parasitics of the latest closing run R28
+(commit ``9822839``), with the set-up of sections 3.1 and 3.2 and the
+judges of commits ``79149b4`` (layer RC, bootstrap spread of every median)
+and ``5ee8966`` (stage margins, the rule of section 2.1). R28 failed
+sign-off on routing faults of its repair round (a router marker in the
+quadrant, the router's patches lost at the top). The patches are short
+metal pieces at vias and line ends, and their loss was not measured
+against the extraction, so the figures below were read on the databases as
+they were. The figures of
+the closing run R24 (commit ``7dd4cd1``) are given beside them. Neither
+target holds on every item.
 
 4.1 Layer RC
 ------------
 
 Every layer's R passes at both levels, within 1%, and so do the signal and
-clock values. C misses on four layers, listed below with the decomposed
+clock values. C misses on the layers listed below, with the decomposed
 value over the nets with half their length on the layer and the median of
 the nets wholly on it, each with its bootstrap spread.
 
-==========  ========  ===================  ====================  ====================
-Level       Layer     Nets (half, alone)   C, decomposed         C, alone
-==========  ========  ===================  ====================  ====================
-quadrant    M5        288, 59              0.938 (1.5%), fails   1.012 (2.2%)
-top         M4        1,330, 446           0.950 (0.6%), fails   0.989 (1.2%)
-top         M5        251, 50              1.021 (2.0%)          1.081 (4.8%), fails
-top         M7        22, 3                0.962 (11.3%), fails  too few nets
-==========  ========  ===================  ====================  ====================
+==========  ========  ===================  ====================  ====================  ========================
+Level       Layer     Nets (half, alone)   C, decomposed         C, alone              R24
+==========  ========  ===================  ====================  ====================  ========================
+quadrant    M5        290, 62              0.944 (1.6%), fails   1.031 (3.3%)          0.938 fails, 1.012
+top         M4        1,292, 424           0.968 (0.7%)          1.011 (1.5%)          0.950 fails, 0.989
+top         M5        237, 53              1.011 (2.9%)          0.972 (6.0%), fails   1.021, 1.081 fails
+top         M6        318, 74              1.018 (2.0%)          0.930 (2.2%), fails   1.009, 0.977
+top         M7        22, 2                0.860 (4.0%), fails   too few nets          0.962 (11.3%) fails
+==========  ========  ===================  ====================  ====================  ========================
 
-The top's M6, which failed on R21 by its nets alone (0.921), passes on R24
-(1.009 and 0.977), and its M4 and M5, which passed on R21, fail. The C that
-a layer's nets ask for moves by more than the 5% limit between two routes
-of the same netlist, because it depends on each net's share of the layer
-and its neighbours (section 4.3). On M7 the top carries too few nets for a
-value to be known within 5%. The set-up's C values are those fitted on R17
-and R18. Three attempts are listed: single values fitted on R09 and R10,
-values per signal layer range fitted on R17 and R18, and a refit on R21
-(section 4.3), which failed the top's M6 and M7 on spread even on the nets
-that it was fitted on. The target stays a listed miss.
+Between R24 and R28 the top's M4 came inside the limit, while its M6 and
+M7 went outside it. The C that a layer's nets ask for moves by more than
+the 5% limit between two routes of the same netlist, because it depends on
+each net's share of the layer and its neighbours (section 4.3). On M5 to
+M7 the top carries too few nets of one kind for a value to be known within
+5%. The set-up's C values are those fitted on R17 and R18. Three attempts
+are listed: single values fitted on R09 and R10, values per signal layer
+range fitted on R17 and R18, and a refit on R21 (section 4.3), which failed
+the top's M6 and M7 on spread even on the nets that it was fitted on. The
+target stays a listed miss.
 
 4.2 Stage margins
 -----------------
 
-The judge's results on R24 are given below, as endpoints outside the
-10 ps limit and the worst difference less margin, positive being
-optimistic. Before is the judgement inside ``make signoff``. Now is the
-judge of commit ``5ee8966``, with the number of endpoints left out in
-parentheses.
+The judge's results are given below, as endpoints outside the 10 ps limit
+and the worst difference less margin, positive being optimistic, with the
+number of endpoints left out in parentheses.
 
-============  ================  ====================  ================  ====================
-Stage         Quadrant before   Quadrant now          Top before        Top now
-============  ================  ====================  ================  ====================
-synthesis     8, +252.4         3, +155.4 (5)         196, +238.2       150, +238.2 (319)
-placement     0, -28.7          0, -178.5 (5)         1, +17.5          0, -62.5 (319)
-clock tree    3, +60.4          0, -74.9 (5)          11, +48.2         7, +37.7 (17)
-global route  3, +49.0          0, -71.0 (5)          5, +31.3          4, +31.3 (15)
-route         3, +48.9          0, -70.9 (5)          5, +31.1          4, +31.1 (15)
-============  ================  ====================  ================  ====================
+============  ====================  ====================  ====================  ====================
+Stage         Quadrant R24          Quadrant R28          Top R24               Top R28
+============  ====================  ====================  ====================  ====================
+synthesis     3, +155.4 (5)         0, -184.9 (13)        150, +238.2 (319)     149, +214.8 (307)
+placement     0, -178.5 (5)         0, -242.1 (13)        0, -62.5 (319)        0, -93.7 (307)
+clock tree    0, -74.9 (5)          0, -86.2 (13)         7, +37.7 (17)         0, +1.6 (9)
+global route  0, -71.0 (5)          0, -78.8 (13)         4, +31.3 (15)         1, +13.0 (8)
+route         0, -70.9 (5)          0, -79.0 (13)         4, +31.1 (15)         1, +12.7 (8)
+============  ====================  ====================  ====================  ====================
 
-The quadrant passes every stage after synthesis. At the top the clock
-tree, global route and route miss on ``held_record`` registers of the link
-transmitters, whose record nets the repair round had buffered on other
-bits (``wire9569`` to ``wire9706``, left out where they lie on the path).
-The paths that remain were not traced cell by cell, so their cause is not
-known. Synthesis remains a listed miss after the three attempts of section
-3.3.
+The quadrant of R28 passes at every stage, synthesis included. At the top
+placement and the clock tree pass, and global route and route miss on one
+endpoint, ``g_link[0].u_link_transmitter.held_record[93]_reg``, the record
+bus endpoint of section 4.5, which is 13.0 ps optimistic beyond the margin.
+The top's R24 misses at the clock tree and the routes came mostly from the
+repair round's new detailed route of unchanged nets (section 4.5), and R28
+shows how much that effect moves between runs. The top's synthesis remains
+a listed miss after the three attempts of section 3.3.
 
 4.3 Refit on R21
 ----------------

@@ -659,3 +659,21 @@ them. The last row is a finding of R21 itself.
        cell (commits ``19e1def`` and ``da1f54d``).
      - ``make view-timing`` on views written again from R21's databases
        (R25, worst +3.4 ps); not yet inside a whole ``make signoff``
+   * - DR-53
+     - high
+     - A repair round that finds nothing to repair stops after its
+       extraction, and the round then wrote ``eco.odb``. OpenRCX drops the
+       router's patches (38,673 patch rectangles on R24's top before, 1,401
+       after), so R26 and R28's top failed sign-off on thousands of minimum
+       area and corner spacing markers, and on wires missing from the GDS.
+     - ``eco.odb`` is written after each round's route, and a first round
+       always runs (commit ``aa21776``).
+     - trial R29 on R28's routed top; open until a closing run
+   * - DR-54
+     - medium
+     - The flow wrote a database on which the detailed router had left a
+       marker: one M4 spacing marker against an SRAM's edge in R28's
+       quadrant, which sign-off failed.
+     - The nets of any marker left after a round's route are routed again,
+       twice at most (commit ``aa21776``).
+     - R28's quadrant routed again on that net: 0 markers; trial R29

@@ -791,6 +791,18 @@ every other net, so that the detailed router takes those nets along their
 old routes. On R09's routed database this ended at -24.9 ps at SS, where
 R09's whole new route had ended at -91.1 ps (R16).
 
+The nets of any marker that the detailed router leaves lose their wires
+and are routed again beside the others, at most twice. In R28 the router
+ended the quadrant's second round with one M4 spacing marker against an
+SRAM's edge, and that net alone, routed again, came out clean. The round
+writes ``eco.odb`` after each of its routes, because OpenRCX drops the
+router's patches (on R24's top, 38,673 patch rectangles before extraction
+and 1,401 after), and a round that finds nothing to repair stops after its
+extraction. Written at the end instead, R26 and R28's top lost their
+patches and failed sign-off on minimum area and corner spacing markers. A
+first round always runs, so that a continued run writes a routed database
+too.
+
 12. Final database, GDS and views
 =================================
 

@@ -19,9 +19,12 @@ Specification.
 
 The block is not signed off. The open items are listed in the pending list
 of the sign-off configuration. Every figure in these notes names the run
-that made it. R24 is the closing build of both levels by ``make signoff``,
-R21 the closing build before it, and R25 wrote the views of both levels
-again from R21's databases with the corrected writer (section 10).
+that made it. R24 and R28 are closing builds of both levels by ``make
+signoff``, R21 the closing build before them, and R25 wrote the views of
+both levels again from R21's databases with the corrected writer (section
+10). R28 failed sign-off on routing faults of its repair round, which
+timing does not see (the Mossbank-CCU Flow, section 11.1), and the figures
+of section 11 are those of R24 unless named otherwise.
 
 The hand-off views are listed below. ``make views`` writes them for both
 levels.
@@ -557,6 +560,12 @@ ring ports each way). The check was seen to fail on the views of R21, on an
 FF view written at the wrong corner, on an SS view relabelled as FF, and on
 constraints without the ring output delays.
 
+Inside the closing run R28 the views of both levels were written by this
+writer from R28's final databases, and the comparison passed again. Its
+largest difference is 3.3 ps, optimistic, on the tile output hold at SS
+(534.0 ps on the view, 530.7 ps flat), and no other figure differs by more
+than 2.6 ps.
+
 10.3 Effect on the quadrant's views
 -----------------------------------
 
@@ -590,8 +599,9 @@ loses 15.2 ps of setup at SS (357.9 to 342.7 ps) and 13.6 ps of hold at FF
 (44.2 to 30.6 ps), and its worst path out of one 6.2 ps of setup at SS and
 2.5 ps of hold at FF (20.2 to 17.7 ps). The top's worst setup and hold
 paths do not touch the quadrant's pins, so its worst slacks do not move in
-that session (84.7 ps of setup at SS, 16.6 ps of hold at FF). The top's
-sign-off on the new views has not been run.
+that session (84.7 ps of setup at SS, 16.6 ps of hold at FF). R28 built
+and signed off the top on the new views, with hold at FF of +15.9 ps at the
+top and in flat timing.
 
 11. Measured figures
 ====================
@@ -622,12 +632,13 @@ setup slack at SS, shift                   quadrant +777.8 ps, top +850.5 ps,   
                                            flat +777.8 ps
 hold slack at FF, both modes               quadrant +16.9 ps, top +18.0 ps,      R24
                                            flat +16.9 ps
-view against flat                          section 10.2, passes                  R25
+view against flat                          section 10.2, passes                  R25, R28
 =========================================  ====================================  ===================
 
-The quadrant is signed off (R24). The top is not: one register input of a
-link transmitter sees 328.8 ps of slew at SS, where 320 ps is allowed
-(R24). Flat timing passes every item. The Liberty views of R24 were written
-by the writer before section 10.1's corrections and are optimistic by up
-to 35.4 ps. The chip must treat these figures as open until the block is
-signed off.
+The quadrant was signed off in R24. The top was not: one register input
+of a link transmitter saw 328.8 ps of slew at SS, where 320 ps is allowed.
+In R28 every timing, electrical and clock item of both levels passed, the
+top's worst slew was 313.9 ps, and the views agreed with flat timing within
+3.3 ps, but both levels failed sign-off on routing faults of the repair
+round. Flat timing passes every item in both runs. The chip must treat
+these figures as open until the block is signed off.

@@ -16,39 +16,39 @@ and four copies of the hardened partition `mossbank_quadrant`, each with four
 
 ![Routed top level](runs/mossbank.png)
 
-The block is **not signed off**. In the closing run R24, `make signoff`
-from a clean checkout of commit `7dd4cd1`, the sign-off command gave
-**SIGNOFF PASS for `mossbank_quadrant`** and failed the top, `mossbank`, on
-one item: the slew at one register input at SS is 328.8 ps, where 320 ps is
-allowed. Every other check of the top passed, clocks, timing and the level
-check on the quadrant included, and flat timing across both levels passed
-all 150 of its items. A third repair round on a copy of R24's top (R26)
-removed the slew miss but left a layout that fails the routing and LVS
-checks, so it gives no signed-off database. The targets and the figures of
-R24 are given below.
+The block is **not signed off**. The latest closing run, R28, was `make
+signoff` from a clean checkout of commit `9822839`. Every timing,
+electrical and clock item of both levels passed in it, flat timing across
+both levels passed all 150 of its items, and the top's Liberty view agreed
+with flat timing within 3.3 ps. Both levels still failed the sign-off
+command, each on a routing fault of the repair round: the quadrant kept one
+M4 spacing marker that the detailed router had left, and the top's
+database was written after an extraction, which drops the router's
+patches. Commit `aa21776` fixes both. TRIAL_SENTENCE The targets and the
+figures of R28 are given below.
 
-| Target | Specification | Measured (R24, commit `7dd4cd1`) |
+| Target | Specification | Measured (R28, commit `9822839`) |
 |---|---|---|
-| Core clock 1.0 GHz at SS, 5% OCV, setup | WNS >= 0 | quadrant +69.5 ps; top +64.5 ps; flat across both levels +62.3 ps |
-| Hold at SS, TT and FF | WNS >= 0 | quadrant +16.9 ps at FF; top +18.0 ps at FF; flat +16.9 ps at FF |
+| Core clock 1.0 GHz at SS, 5% OCV, setup | WNS >= 0 | quadrant +60.2 ps; top +58.5 ps; flat across both levels +60.2 ps |
+| Hold at SS, TT and FF | WNS >= 0 | quadrant +17.5 ps at FF; top +15.9 ps at FF; flat +15.9 ps at FF |
 | Swap latency | at most 6 cycles | 5 cycles at all 8 branches (bench, workload run) |
 | Staging time times branches | at most 16 | 8 cycles x 2 branches = 16 (bench, workload run) |
-| Size | about 101,000 instances | 4 x 22,972 + 23,526 = 115,414 standard cells after layout, without taps and fill |
+| Size | about 101,000 instances | 4 x 22,989 + 23,503 = 115,459 standard cells after layout, without taps and fill |
 | Outline | 3:1 at 53% start | top die 479.952 x 162.000 um, core aspect 3.016 |
 | Channels between quadrants | at most 12 um | 3.024 um, 6.048 um to the image SRAM (target script) |
-| Clock insertion, both levels | at most 600 ps | 487.7 ps at SS, 389.4 at TT, 332.3 at FF (flat) |
-| Clock skew, both levels | at most 100 ps (10 taps, 45 quadrant, 45 top) | 42.6 ps at SS, 40.5 at TT, 45.9 at FF; each quadrant 38.4 ps, top 36.9 ps at SS (flat) |
-| Port skew at port registers | within 50 ps | quadrant 13.2 ps; top 8.7 ps |
-| Slew and capacitance | at most 320 ps | quadrant: no pin over, worst 303.3 ps; top: **1 pin at 328.8 ps** |
-| Clock pin slew | at most 60 ps at TT | quadrant 28.7 ps, top 26.1 ps |
+| Clock insertion, both levels | at most 600 ps | 473.7 ps at SS, 374.6 at TT, 318.5 at FF (flat) |
+| Clock skew, both levels | at most 100 ps (10 taps, 45 quadrant, 45 top) | 44.7 ps at SS, 39.0 at TT, 42.0 at FF; taps 2.4 ps, each quadrant 39.0 ps, top 37.6 ps at SS (flat) |
+| Port skew at port registers | within 50 ps | quadrant 12.9 ps; top 7.9 ps |
+| Slew and capacitance | at most 320 ps | no pin over; worst quadrant 310.1 ps, top 313.9 ps |
+| Clock pin slew | at most 60 ps at TT | quadrant 30.8 ps, top 23.3 ps |
 | Routing layers | quadrant M1-M5, top M1-M7 | held by the flow and the floorplan check of both levels (CI) |
-| Routing, DRC, LVS | clean | 0 router markers, DRC and LVS pass at both levels |
+| Routing, DRC, LVS | clean | **quadrant 1 M4 spacing marker; top 20,457 markers (minimum area, corner spacing), 8 wires missing from its GDS**; fixed in `aa21776` |
 | Static IR drop | 3% a rail, shared by the levels | quadrant 0.48%, top 1.00% |
-| Power on the workload at TT | (estimate) | quadrant 37.2 mW, whole block 180.5 mW |
-| SLVT share | at most 25% | quadrant 0.46%, top 0.37% |
-| Layer RC against extraction | within 5% | every R within 3%, signal and clock values pass; C on M5 in the quadrant (0.938) and on M4 (0.950), M5 (1.081 alone) and M7 (spread 11.3%) at the top **miss** |
-| Stage margins | within 10 ps of sign-off or pessimistic | placement passes at both levels, clock tree and routes in the quadrant; synthesis **misses** at both (+155.4 and +238.2 ps), the top's clock tree (+37.7 ps) and routes (+31.3 ps) on a few link registers (judge of `5ee8966`) |
-| Top Liberty view against flat | within 10 ps (own target) | **missed** by up to 35.4 ps at SS (AXI4 inputs), 16 of 24 figures over, with the writer of `7dd4cd1`; the corrected writer passes on R21's databases, 3.4 ps at most (R25) |
+| Power on the workload at TT | (estimate) | quadrant 37.2 mW, whole block 180.4 mW |
+| SLVT share | at most 25% | quadrant 0.46%, top 0.29% |
+| Layer RC against extraction | within 5% | every R within 1%, signal and clock values pass; C on M5 in the quadrant (0.944) and on M5 (spread 6.0%), M6 (0.930) and M7 (0.860) at the top **miss** |
+| Stage margins | within 10 ps of sign-off or pessimistic | every stage of the quadrant passes, synthesis included; the top passes placement and clock tree, **misses** global route and route on one endpoint (+13.0 ps) and synthesis (+214.8 ps) |
+| Top Liberty view against flat | within 10 ps (own target) | worst +3.3 ps (tile output hold at SS), 24 of 24 figures pass |
 | Mutants | 26 of 30, 14 of 20 control | quadrant 29 of 30, 20 of 20; top 27 of 30, 20 of 20 |
 | Coverage | 90% lines and branches | quadrant 99.1% lines, 98.9% branches; top 99.6%, 99.5% |
 
@@ -67,48 +67,39 @@ Both levels are built by make from synthesis to GDS: scan chains stitched
 by location, clock trees built by script to the latency and skew budget of
 the specification's clocking section, timing repair on the global routes,
 detailed routing, up to two repair rounds on the extracted routed database
-that keep the old routes of unchanged nets, fill and hand-off views. The
+that keep the global routes of unchanged nets, fill and hand-off views. The
 set-up carries layer RC and stage margins fitted to this block's extraction
 (see the correlation record). `flow/lib` names nothing of this block, and
 the flow document says what a new block supplies.
 
-Closed in R24: the quadrant is signed off, and its figures stand in
-`runs/signoff.csv`. At the top, setup and hold at every corner and mode,
-port skew, clock pin slew, capacitance, routing, DRC, LVS, IR drop, power
-and the outline goals pass. The top's clock gates now have groups of their
-own in its clock tree (R23), which took its port skew from 66.4 ps in R21 to
-8.7 ps and the skew of its own registers in flat timing from 98.0 ps to
-36.9 ps. A delay ahead of the ring trunk's split brings the ring node with
-the quadrants' ring registers, which closed flat hold at FF (-4.8 ps in R21,
-+16.9 ps now). Flat timing passes at every corner and mode. Scan shift
-passes through all ten chains on both final databases, and the four-state
-reset check on the RTL and both netlists.
+The quadrant was signed off in R24 (commit `7dd4cd1`), and its figures
+stand in `runs/signoff.csv`. In R24 the top failed one slew pin at
+328.8 ps, because the repair round read the nets over the limit from the
+extraction only after `repair_design` had sized their drivers on placement
+estimates. The round now lists those nets first and repeats them after
+`repair_design` (R27, commit `9822839`), and R28 had no slew pin over at
+either level. The top's clock gates have groups of their own in its clock
+tree (R23), which took its port skew from 66.4 ps in R21 to under 10 ps and
+the skew of its own registers in flat timing from 98.0 ps to 37.6 ps. A
+delay ahead of the ring trunk's split brings the ring node with the
+quadrants' ring registers, which closed flat hold at FF. Scan shift passes
+through all ten chains on both final databases, and the four-state reset
+check on the RTL and both netlists (R28).
 
 Open, each with its figure in `signoff/pending` or below:
 
-- the top's slew at `g_link[0].u_link_transmitter.held_record[142]_reg/D`,
-  328.8 ps at SS (limit 320) in R24. The repair round had read the nets
-  over the limit from the extraction only after `repair_design`, which had
-  sized the driver of this 130 um record net on placement estimates, so
-  the net got no repeater. Commit `86e205c` reads them first.
-  Run as a third round on a copy of R24's top (R26), it cleared the pin and
-  passed the electrical and timing checks, but the continued database failed
-  the routing check (minimum area and corner spacing on M2 to M6) and four
-  of its wires were missing from the GDS, for a cause not yet traced;
-- layer RC: C on M5 in the quadrant and on M4, M5 and M7 at the top, a
-  listed miss after three attempts (the correlation record, section 4.1);
-- stage margins: synthesis at both levels after three estimates, and the
-  top's clock tree and routes on a few link transmitter registers, whose
-  cause has not been traced;
-- the top's Liberty view against flat timing of its interfaces, up to
-  35.4 ps optimistic at SS in R24. The corrected writer (commit `19e1def`)
-  takes the derates, early clock-to-output arcs and input slews into the
-  views and passes on R21's databases (R25), but has not run inside a whole
-  `make signoff`;
-- the release: `signoff run --release` was not run, since the top is not
-  signed off and its miss is neither a fault of the command nor a target
-  that three attempts have missed. Release 1.0 waits for a `make signoff`
-  that passes both levels.
+- sign-off of both levels from one `make signoff` at commit `aa21776` or
+  later, which has not run. R28's two routing faults are fixed there (the
+  flow document, section 11.1);
+- layer RC: C on M5 in the quadrant and on M5 to M7 at the top, a listed
+  miss after three attempts (the correlation record, section 4.1);
+- stage margins: the top's synthesis after three estimates, and its global
+  route and route on one link transmitter register whose record bus nets
+  couple beyond the set-up's M4 value (the correlation record, sections
+  4.2 and 4.5);
+- the release: `signoff run --release` was not run, since neither level
+  of R28 passed. Release 1.0 waits for a `make signoff` that passes both
+  levels.
 
 ## Building and checking
 
@@ -129,14 +120,14 @@ build folder:
 - the floorplan and scan target check on the placed quadrant and the placed
   top.
 
-A clean clone of commit `ae0c0ba` passed `make ci` with an empty HOME in 653
-seconds at 8 threads.
+A clean clone of commit `8832d35` passed `make ci` with an empty HOME in 829
+seconds at 4 threads.
 
 `make signoff` rebuilds both levels from the checkout to GDS, repair rounds
 included, runs `signoff run` whole on the quadrant and then on the top, and
 then the project's own scripts on the final databases, writing each level's
-figures to `runs/signoff.csv`. It took 237 minutes with
-`FLOW_THREADS=8 SIGNOFF_JOBS=12` (R24), and it fails unless both levels
+figures to `runs/signoff.csv`. It took 185 minutes with
+`FLOW_THREADS=10 SIGNOFF_JOBS=12` (R28), and it fails unless both levels
 give SIGNOFF PASS and every own script passes. Other targets are listed below.
 
 | Target | Purpose |
