@@ -50,9 +50,18 @@ and corner-spacing violations on M2 to M6, most of them in the east slice
 Not checked
 ===========
 
-The cause of the routing violations was not traced in this session. R24's
+The cause of the routing violations was not traced in this run. R24's
 own database, which the same final stage and GDS writer turned into a
 clean layout, differs from this one only by the third round, so the
 continuation from a written ``eco.odb`` is the first suspect. The fixed order
 of the slew step has therefore not yet given a clean top, and it has not
 run inside a whole ``make signoff``.
+
+Cause
+=====
+
+R28 met the same failure and traced it. Round 4 found nothing to repair
+and stopped after its extraction, and the round then wrote ``eco.odb``.
+OpenRCX drops the router's patches, so the written database had lost them.
+Commit ``aa21776`` writes ``eco.odb`` after each round's route (R28, and
+section 11.1 of the flow document).
