@@ -668,7 +668,8 @@ them. The last row is a finding of R21 itself.
        area and corner spacing markers, and on wires missing from the GDS.
      - ``eco.odb`` is written after each round's route, and a first round
        always runs (commit ``aa21776``).
-     - trial R29 on R28's routed top; open until a closing run
+     - R29 on R28's routed top: routing, DRC and LVS pass; open until a
+       closing run
    * - DR-54
      - medium
      - The flow wrote a database on which the detailed router had left a
@@ -676,4 +677,5 @@ them. The last row is a finding of R21 itself.
        quadrant, which sign-off failed.
      - The nets of any marker left after a round's route are routed again,
        twice at most (commit ``aa21776``).
-     - R28's quadrant routed again on that net: 0 markers; trial R29
+     - R29 on R28's quadrant: 0 markers, SIGNOFF PASS; open until a
+       closing run

@@ -48,4 +48,5 @@ R26   top, third round on R24     GDS         +61.7      0          +18.1 FF  - 
 R27   quadrant, make signoff      repair      +21.9      -          +11.2     -          -          stopped, see record
 R28   quadrant, make signoff      GDS         +60.2      0          +17.5 FF  77         1          3,625
 R28   top, make signoff           GDS         +58.5      0          +15.9 FF  0          20,457     3,499
+R29   both, round fixes on R28    GDS         +58.5      0          +15.9 FF  0          0          see record
 ====  ==========================  ==========  =========  =========  ========  =========  =========  ==========

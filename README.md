@@ -24,7 +24,10 @@ with flat timing within 3.3 ps. Both levels still failed the sign-off
 command, each on a routing fault of the repair round: the quadrant kept one
 M4 spacing marker that the detailed router had left, and the top's
 database was written after an extraction, which drops the router's
-patches. Commit `aa21776` fixes both. TRIAL_SENTENCE The targets and the
+patches. Commit `aa21776` fixes both. Tried on copies of R28's databases
+(R29), the fixed round gave SIGNOFF PASS for `mossbank_quadrant` and passed
+every check of `mossbank` but the record, which holds no row of the top;
+that run is not a closing run. The targets and the
 figures of R28 are given below.
 
 | Target | Specification | Measured (R28, commit `9822839`) |
@@ -120,8 +123,8 @@ build folder:
 - the floorplan and scan target check on the placed quadrant and the placed
   top.
 
-A clean clone of commit `8832d35` passed `make ci` with an empty HOME in 829
-seconds at 4 threads.
+A clean clone of commit `bf90893` passed `make ci` with an empty HOME in 721
+seconds at 6 threads.
 
 `make signoff` rebuilds both levels from the checkout to GDS, repair rounds
 included, runs `signoff run` whole on the quadrant and then on the top, and
