@@ -123,8 +123,8 @@ build folder:
 - the floorplan and scan target check on the placed quadrant and the placed
   top.
 
-A clean clone of commit `bf90893` passed `make ci` with an empty HOME in 721
-seconds at 6 threads.
+A clean clone of commit `e07c260` passed `make ci` with an empty HOME in 639
+seconds at 8 threads.
 
 `make signoff` rebuilds both levels from the checkout to GDS, repair rounds
 included, runs `signoff run` whole on the quadrant and then on the top, and
