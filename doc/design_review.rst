@@ -12,10 +12,12 @@ Mossbank-CCU Design Review
 The plan was worked through concrete cases of operation, limits, errors,
 resets and budgets, and each finding below has its failing case. The plan and
 the Mossbank-CCU Specification have been fixed for every finding that shows a
-fix. Runs that have not happened yet are named as planned. Testbench runs are
-named by their ``+test`` value, and model runs by their name in the
-Mossbank-CCU Protocol Models. The change from four to two row branches after
-the first synthesis was reviewed in the same way (section 1.5).
+fix. Testbench runs are named by their ``+test`` value, model runs by their
+name in the Mossbank-CCU Protocol Models, and layout runs by their record in
+the Mossbank-CCU Run Table (R01 to R29). A model run that selects an earlier
+rule is named beside the run that finds no error under the fix. Where no run
+shows a fix working, the row says so and why. The change from four to two row
+branches after the first synthesis was reviewed in the same way (section 1.5).
 
 1.1 First reading
 -----------------
@@ -48,8 +50,8 @@ The findings of the first reading are listed below.
        mixes words of A and B.
      - A table of loads in flight replaces the busy bits, and a stage waits
        while any entry targets its slot.
-     - ``loads`` (two loads to one slot with a stage between), credit link
-       model
+     - ``loads`` (two loads to one slot with a stage between), model run
+       ``credit_loads``
    * - DR-3
      - high
      - A length error at record 20 drops the image after records 0 to 19 are
@@ -86,8 +88,9 @@ The findings of the first reading are listed below.
      - A reset of one side starts no crossing, no event is repeated, and each
        reset lasts long enough for the other clock's synchronizer (see also
        DR-15 and DR-21).
-     - ``core_reset`` and ``ring_reset`` (each reset after odd and even
-       numbers of writes, in each cycle of a crossing)
+     - ``core_reset`` and ``ring_reset`` (each reset after odd and even numbers
+       of writes), ``reset_lengths`` (a core reset in each core cycle of a
+       crossing) and ``ring_reset`` (a ring reset in each ring cycle of one)
    * - DR-7
      - high
      - A core reset in mid-burst leaves beats in the AXI slave, which the
@@ -95,8 +98,8 @@ The findings of the first reading are listed below.
        bursts frees the buffer while the second is still arriving.
      - ``rst_n`` is also the AXI port's ARESETn, and an image retires only
        after the rlast of every burst issued for it, errors included.
-     - ``core_reset`` (reset in mid-burst), ``axi`` (an error on each burst
-       of a two-burst image)
+     - ``axi`` (an error on each burst of a two-burst image, and a core reset
+       in mid-burst)
    * - DR-8
      - medium
      - A 6-beat descriptor for a 10-beat image makes the decoder wait forever
@@ -104,8 +107,7 @@ The findings of the first reading are listed below.
        wrap ``axi_arlen`` or the buffer address.
      - A record that ends past the descriptor's last beat is a length error.
        Descriptors of 0 or over 256 beats are refused and counted.
-     - ``images`` (short descriptor), ``loads`` (zero and oversize
-       descriptors)
+     - ``images`` (a short descriptor, then zero and oversize descriptors)
    * - DR-9
      - high
      - With 12 um channels and an 80 um east slice, a quadrant is 88 um wide,
@@ -116,8 +118,9 @@ The findings of the first reading are listed below.
        north band, buses over the SRAMs on M5, and ``ROW_BRANCHES`` = 2 as
        the fallback. Two branches were later chosen for size (DR-29), which
        gives one expander for each facing pair.
-     - first quadrant placement (band utilization, congestion map, layout
-       picture)
+     - R03 (global route of the placed quadrant, 56 of overflow at the channel
+       mouths and on one net), and the quadrant's routing and DRC checks at
+       sign-off, which passed in R21 and R29
    * - DR-10
      - high
      - At the top, the quadrant clock pins that launch the tile ports arrive
@@ -126,7 +129,9 @@ The findings of the first reading are listed below.
      - The top's configuration lists the quadrant clock pins under
        ``[[timing.offset]]`` with that reason, and the flat script holds the
        port registers of both levels to the window.
-     - top sign-off timing run, flat port register script
+     - sign-off port skew of the top (R18 16.5 ps, R28 7.9 ps), ``make
+       flat-timing`` port windows (R18 18.0 ps at the top and 16.6 ps in the
+       quadrant)
    * - DR-11
      - high
      - Unbalanced gated branches (84 ps seen with a trunk of its own), the
@@ -135,14 +140,17 @@ The findings of the first reading are listed below.
      - Skew split 10, 45 and 45 ps (taps, quadrant, top), few clock gates at
        one level above the leaves with balanced subtrees, and the top tap
        matched to quadrant views written without ``set_driving_cell``.
-     - clock tree runs at both levels, flat skew script
+     - R13 (quadrant tree, 32.3 ps of spread at SS), R14 (top groups matched to
+       quadrant views without the driving cell), ``make flat-timing`` (skew
+       across both levels at SS: R18 42.6 ps, R28 44.7 ps)
    * - DR-12
      - medium
      - Clock nets on M5 and above leave the quadrant, whose signals stop at
        M5, without a horizontal clock layer.
      - Quadrant clock on M4 and M5, top clock on M5 to M7 (trunk layer in
        DR-22).
-     - quadrant clock tree run, routing layer check
+     - R13 (quadrant tree routed on M4 and M5), the routing layer item of the
+       floorplan check at both levels (``make ci``)
    * - DR-13
      - low
      - The farthest register is 640 um of Manhattan distance from the clock
@@ -150,7 +158,7 @@ The findings of the first reading are listed below.
        600 ps limit.
      - The estimate is carried as 575 ps, and the trunk taps are measured
        against the built quadrant tree before the top tap is fixed.
-     - flat insertion delay script
+     - ``make flat-timing`` (insertion delay at SS: R18 486.0 ps, R28 473.7 ps)
 
 1.2 Second reading
 ------------------
@@ -172,8 +180,9 @@ The findings of a second reading of the plan are listed below.
        entry stays and the tokens of later loads are matched to it.
      - One closing record to each quadrant for an image dropped on an error
        beat.
-     - ``axi`` (an AXI-error image, then a second load, each completing on
-       its own tokens), model run ``credit_plan_axi``
+     - ``axi`` (an AXI-error image, then a second load, each completing on its
+       own tokens), model runs ``credit_plan_axi`` (the earlier rule fails) and
+       ``credit_loads`` (no error)
    * - DR-15
      - high
      - During a reset of one side, toggles that follow each other rotate and
@@ -190,7 +199,8 @@ The findings of a second reading of the plan are listed below.
      - Closing records go only to the quadrants not yet sent their last
        record.
      - ``images`` (a length error at quadrant 3's last record, then a second
-       load), model run ``credit_plan_length``
+       load), model runs ``credit_plan_length`` (the earlier rule fails) and
+       ``credit_loads`` (no error)
    * - DR-17
      - medium
      - A stage that arrives while another stage waits or is still reading is
@@ -198,7 +208,8 @@ The findings of a second reading of the plan are listed below.
      - It is dropped and counted. The command unit tracks the running stage
        for ``BRANCH_TILES`` cycles from its issue.
      - ``switch`` (stages 1 cycle apart, the second dropped, and 8 cycles
-       apart, both taken), model run ``credit_plan_stage``
+       apart, both taken), model runs ``credit_plan_stage`` (the earlier rule
+       fails) and ``credit_switch`` (no error)
    * - DR-18
      - high
      - A descriptor pushed during a core reset is acknowledged and lost.
@@ -217,7 +228,7 @@ The findings of a second reading of the plan are listed below.
 ------------------------
 
 The findings made while the specification documents were written are listed
-below. Those marked open are not yet settled by a run.
+below.
 
 .. list-table::
    :header-rows: 1
@@ -233,7 +244,9 @@ below. Those marked open are not yet settled by a run.
      - With ``ROW_BRANCHES`` = 3, a branch would own one and a third banks,
        which the bank and branch mapping cannot serve.
      - The accepted values are 2 and 4.
-     - first synthesis (R01 and R02), which set 2
+     - R01 and R02 (synthesis at 4 and at 2 branches, which set 2). No run
+       tries 3, and the RTL has no check that refuses it, so the specification
+       alone holds the rule.
    * - DR-21
      - medium
      - The plan resends every configuration register after either reset. After
@@ -250,7 +263,8 @@ below. Those marked open are not yet settled by a run.
        ASAP7, while the trunk runs east to west along the spine.
      - The trunk's east-west run is on M6, the horizontal layer between the
        quadrants' M5 straps, and its taps drop on M5 and M7.
-     - top clock tree and route runs (R06, R07)
+     - R14 (the trunk routed with no marker), R18 (the four taps within 3.3 ps
+       in flat timing, no router marker)
    * - DR-23
      - medium
      - A stage of a busy slot is sampled at edge n and issued 20 cycles
@@ -261,8 +275,11 @@ below. Those marked open are not yet settled by a run.
      - The spacing is counted from the stage's issue, which for a waiting
        stage is its release: the flag is set when the swap reaches the
        command unit fewer than 4 + ``BRANCH_TILES`` cycles after it.
-     - ``switch`` (a stage of a busy slot, then a swap 12 cycles after it is
-       sampled, ``FLAGS[0]`` set), model run ``credit_swap_sampled``
+     - model runs ``credit_swap_sampled`` (the earlier rule fails) and
+       ``credit_switch`` (no error). The ``switch`` test sends its swap while
+       the stage of a busy slot still waits, which sets ``FLAGS[0]`` under the
+       earlier rule as well, so no testbench run holds a swap just after the
+       release.
    * - DR-24
      - medium
      - A push taken by the top node in the first ring cycles after ``rst_n``
@@ -273,7 +290,8 @@ below. Those marked open are not yet settled by a run.
        the core reset. A push taken in the first 3 ring cycles of a core
        reset is answered as taken and performed once or not at all, which the
        specification states.
-     - ``core_reset`` (pushes in each ring cycle around the assertion)
+     - ``reset_lengths`` (a core reset in each core cycle of a push crossing,
+       from before the top node takes the push to after its acknowledge)
    * - DR-25
      - low
      - No bound is given for the refresh of the status copies, so a test
@@ -282,7 +300,10 @@ below. Those marked open are not yet settled by a run.
      - A copy is at most 6 ring cycles and 4 ``clk`` cycles older than the
        core's value. The error counters add two cycles, since the per-cycle
        sum is registered first.
-     - ``ring``
+     - Not covered. The ``ring`` test accepts a status read that matches any
+       value of the last 150 ns, over twice the bound, because its window was
+       set before the bound was given. It shows that no count is lost, but not
+       the age of a copy.
    * - DR-26
      - low
      - Two records that name one bank word come from two images, and the
@@ -294,9 +315,10 @@ below. Those marked open are not yet settled by a run.
        safe at any depth. The bypass is checked by the expander pipeline
        model and reached by a test at the quadrant's own ports. The coverage
        report of the top-level runs excludes it with this reason.
-     - expander pipeline model, quadrant port test (planned), ``images`` (a
-       length error after a bank's first record, then a load based on that
-       slot)
+     - model run ``expander_pipeline``, the quadrant-level testbench run
+       ``bypass`` (in the quadrant's coverage check, which passed in R28 and
+       R29), ``images`` (a length error after a bank's first record, then a
+       load based on that slot)
 
 1.4 Findings of the models
 --------------------------
@@ -324,7 +346,8 @@ Their other counterexamples belong to DR-14, DR-16, DR-17, DR-23 and DR-26.
        short holds a mix of old and new words, which the specification
        states.
      - ``core_reset`` (a core reset in mid-traffic, then new loads complete),
-       model runs ``credit_top_reset`` and ``credit_quadrant_reset``
+       model runs ``credit_top_reset`` and ``credit_quadrant_reset`` (the
+       earlier rule fails) and ``credit_loads`` (no error)
    * - DR-28
      - high
      - A write queue entry freed as soon as its write is granted is lost to
@@ -332,8 +355,10 @@ Their other counterexamples belong to DR-14, DR-16, DR-17, DR-23 and DR-26.
        write, so the younger record merges onto the old word.
      - An entry stays in the queue until two edges after its grant, and the
        bypass takes the newest entry in any state.
-     - model run ``expander_no_retain``, ``images`` (a length error after a
-       bank's first record, then a load based on that slot)
+     - model runs ``expander_no_retain`` (the earlier rule fails) and
+       ``expander_pipeline`` (no error), the quadrant-level testbench run
+       ``bypass`` (two queued writes to one word, the newer one taken). No run
+       from the top's ports reaches the bypass (DR-26).
 
 1.5 Change to two row branches
 ------------------------------
@@ -370,7 +395,7 @@ findings of the review of that change are listed below.
      - The two banks act as one port toward the expander: a stage read due
        in either bank stalls the branch, so at most one word returns a
        cycle.
-     - expander pipeline model (one port with the bank bit as the top
+     - model run ``expander_pipeline`` (one port with the bank bit as the top
        address bit), ``workload`` (stages during loads)
    * - DR-31
      - high
@@ -416,7 +441,7 @@ same way, and its findings are listed below.
        beside it, and the repair round matches every group on the
        extracted routed clock nets (``clock_match.tcl``). The drift between
        corners is not matched, and is judged by the flat script.
-     - ``make flat-timing`` at SS, TT and FF (R18)
+     - ``make flat-timing`` at SS, TT and FF (R18 and R28, all 150 items)
    * - DR-33
      - high
      - One own tree spanned the spine, so a spine register and its
@@ -425,7 +450,8 @@ same way, and its findings are listed below.
        of a tree balanced at SS grew to 67 to 75 ps at FF.
      - Seven regional own groups, the spine groups fed at the trunk halves
        next to their quadrants.
-     - ``make flat-timing``, sign-off port skew (R18)
+     - ``make flat-timing`` and sign-off port skew (R18: skew across both
+       levels 48.1 ps at FF, port skew 16.5 ps. R28: port skew 7.9 ps)
    * - DR-34
      - medium
      - The trunk's share is 230 ps, and the first routed trunk took 263.6
@@ -433,9 +459,10 @@ same way, and its findings are listed below.
        ps.
      - A trunk of one repeater, a split, two halves and a tap buffer below
        each quadrant pin.
-     - R18: the taps arrive at 233.7 to 235.9 ps on the extraction, still
-       5.9 ps over the trunk's share, while the insertion delay across both
-       levels is 486.0 ps against 600
+     - Not met. The taps arrived at 233.7 to 235.9 ps on R18's extraction and
+       at 234.2 to 236.6 ps in R28's repair round, over the trunk's 230 ps
+       share, which no check judges. The insertion delay across both levels
+       holds (``make flat-timing``: R18 486.0 ps, R28 473.7 ps, against 600).
    * - DR-35
      - low
      - The skew sum of 88 ps holds only when the top's registers lie evenly
@@ -444,7 +471,8 @@ same way, and its findings are listed below.
      - None to the shares. The flat script judges the whole spread across
        both levels against the specification's 100 ps, which is the
        target.
-     - ``make flat-timing`` (R18)
+     - ``make flat-timing`` (skew across both levels at SS: R18 42.6 ps, R28
+       44.7 ps)
    * - DR-36
      - low
      - The quadrant's port budgets leave out the other level's OCV: a tile
@@ -460,7 +488,8 @@ same way, and its findings are listed below.
      - None. The constraints set no slew limit on clock paths, and the
        sign-off limit applies at register and macro clock pins, where the
        quadrant's worst is 32.3 ps.
-     - sign-off clocks check (R17, pass)
+     - sign-off clock pin slew of the quadrant at TT (R21 28.7 ps, R28 30.8
+       ps), with the whole quadrant passing in R21 and R29
    * - DR-38
      - low
      - The flow document cited the quadrant tree's run record, which was
@@ -471,10 +500,10 @@ same way, and its findings are listed below.
 1.7 Findings of the closure
 ---------------------------
 
-The findings made while both levels were routed and closed, from R08 to the
-rebuild of R17 (quadrant) and R18 (top), are listed below, with the
-closing run R21, a ``make signoff`` from a clean checkout, where it covers
-them. The last row is a finding of R21 itself.
+The findings made while both levels were routed and closed, from R08 to
+R29, are listed below. R21, R24 and R28 were closing runs, each a ``make
+signoff`` from a clean checkout, and the rows from DR-49 on are findings of
+those runs.
 
 .. list-table::
    :header-rows: 1
@@ -497,9 +526,11 @@ them. The last row is a finding of R21 itself.
        fit-margins``), first on R09 and R10 and again on R17 and R18, with
        values for each signal layer range (Mossbank-CCU Correlation Record,
        sections 1 to 3).
-     - ``make layer-rc`` and ``make stage-margins`` on R17 and R18, where M7
-       at the top and the synthesis stage of both levels are still listed
-       misses, and the closing run, on which the values were not fitted
+     - ``make layer-rc`` and ``make stage-margins`` on R28: every layer's R and
+       the signal and clock values pass at both levels, and so does every stage
+       of the quadrant. C on M5 in the quadrant and on M5 to M7 at the top, the
+       top's synthesis stage (149 endpoints) and its global route and route
+       (one endpoint, +13.0 ps) are listed misses.
    * - DR-40
      - high
      - The clock had no latency budget. Flat timing of the top of R10 on the
@@ -507,9 +538,11 @@ them. The last row is a finding of R21 itself.
        278.8 ps of skew against 100.
      - A budget in the specification's clocking section, the quadrant tree
        built to it by script (R13), and the top's trunk and own clock groups
-       (R14). The findings on that change are DR-32 to DR-38 (section 1.6).
-     - ``make flat-timing`` on R18 (486.0 ps of insertion delay and 42.6 ps
-       of skew at SS)
+       (R14), whose delay chains the repair round matches on the
+       extraction. The findings on that change are DR-32 to DR-38 (section
+       1.6).
+     - ``make flat-timing`` on R18 (486.0 ps of insertion delay and 42.6 ps of
+       skew at SS) and R28 (473.7 ps and 44.7 ps)
    * - DR-41
      - high
      - The repair round routed the whole design again, because the detailed
@@ -546,8 +579,8 @@ them. The last row is a finding of R21 itself.
        the quadrant halo, and a rail check stops the floorplan when a rail
        lies more than one M5 pitch from a via to the straps (R12: 0.99%
        VDD, 0.92% VSS).
-     - sign-off IR drop check on R18 (1.00%), the rail check failing on the
-       grid of R10's floorplan
+     - sign-off IR drop check on R18 and R28 (1.00%), the rail check failing on
+       the grid of R10's floorplan (R12)
    * - DR-44
      - high
      - The tile outputs of R10 missed their 350 ps budget by 62.1 ps through
@@ -569,8 +602,9 @@ them. The last row is a finding of R21 itself.
        registers of the whole die.
      - The port registers of each interface have their own balanced clock
        group near their pins.
-     - sign-off port skew on R18 (16.5 ps), flat port window of R18 (18.0
-       ps)
+     - sign-off port skew on R18 (16.5 ps) and its flat port window (18.0 ps).
+       R21 missed again (66.4 ps, DR-49), and R23, R24 and R28 gave 11.2, 8.7
+       and 7.9 ps.
    * - DR-46
      - medium
      - In R10, 22 ``ring_clk`` register pins saw up to 158.5 ps of slew at TT
@@ -581,8 +615,8 @@ them. The last row is a finding of R21 itself.
        still gave 80.0 ps on 2 pins, from a low buffer of a small ring group
        that drove registers 146 um apart, so the lowest buffers of the
        groups are now split by span as well.
-     - sign-off clock pin slew on R18 (80.0 ps), R20 (39.9 ps) and R21
-       (24.7 ps at the top, 28.7 ps in the quadrant)
+     - sign-off clock pin slew on R18 (80.0 ps), R20 (39.9 ps), R21 (24.7 ps at
+       the top, 28.7 ps in the quadrant) and R28 (23.3 ps and 30.8 ps)
    * - DR-47
      - medium
      - The top of R10 had 57 pins over the capacitance limit and 193 over
@@ -595,9 +629,9 @@ them. The last row is a finding of R21 itself.
        second round follows where the first one's route leaves a miss.
      - R17 (16 pins over in the quadrant), a repair round with the new step
        on R17's routed database that left none (R19), R18 (4 slew pins
-       over, no capacitance pin or DRC marker), the top trials of R20, and
-       R21 (no slew or capacitance pin over at either level, worst slew
-       303.3 ps)
+       over, no capacitance pin or DRC marker), the top trials of R20, R21
+       (no slew or capacitance pin over at either level, worst slew 303.3
+       ps) and R28 (none over, worst slew 313.9 ps)
    * - DR-48
      - low
      - The floorplan and scan target check ran on the quadrant only, so no
@@ -607,7 +641,8 @@ them. The last row is a finding of R21 itself.
        locked limits and its clocks from the constraints, and CI runs it on
        a top placed on views of the placed quadrant.
      - ``make check-floorplan-faults`` (19 fault inputs of the top, each
-       failing its item), ``make ci``
+       failing its item), ``make ci`` (passed on a clean clone of commit
+       ``e07c260``)
    * - DR-49
      - high
      - In R21 the registers behind the first link transmitter's record
@@ -620,9 +655,10 @@ them. The last row is a finding of R21 itself.
      - Each clock gate is a group of its own, placed at the centre of its
        registers, fed from the trunk part of the regional groups there and
        matched by its own delay chain (commit ``7dd4cd1``).
-     - R23 on R21's placement: own spread after the tree 26.5 ps (61.7),
-       sign-off port skew 11.2 ps, flat skew of the top 31.0 ps at SS;
-       closing run R24
+     - R23 on R21's placement (own spread after the tree 26.5 ps against 61.7,
+       sign-off port skew 11.2 ps, flat skew of the top 31.0 ps at SS), R24
+       (8.7 ps of port skew, 36.9 ps of flat skew of the top) and R28 (7.9 ps
+       and 37.6 ps)
    * - DR-50
      - medium
      - The ring node's group in the east slice arrived 42 ps after the
@@ -634,7 +670,8 @@ them. The last row is a finding of R21 itself.
      - BUFx4 delay buffers between the ring trunk's root and its split bring
        the quadrants and the other ring groups later, and the ring groups are
        matched again (commit ``7dd4cd1``, three buffers in R24).
-     - ``make flat-timing`` on R24: hold at FF +16.9 ps, 150 of 150 items
+     - ``make flat-timing`` on R24 (hold at FF +16.9 ps, 150 of 150 items) and
+       R28 (+15.9 ps, 150 of 150)
    * - DR-51
      - medium
      - The repair round read the nets over the slew limit from the
@@ -646,8 +683,9 @@ them. The last row is a finding of R21 itself.
        ``repair_design`` (commit ``86e205c``), kept by their database names
        and repeated after it, since a repeater ahead of any resizer command
        stopped the first round with EST-0104 (R27, commit ``9822839``).
-     - R26, a third repair round on R24's top: no slew pin over, but the
-       continued layout failed the routing check; closing run R28
+     - the trial of R27 on R24's top (no slew pin over, worst 297.3 ps) and
+       R28, whose electrical check passed at both levels (worst slew 310.1 ps
+       in the quadrant and 313.9 ps at the top)
    * - DR-52
      - medium
      - The Liberty views were optimistic against flat timing by up to 35 ps,
@@ -657,8 +695,9 @@ them. The last row is a finding of R21 itself.
      - Check arcs take the block's derated margins, each clock-to-output arc
        gets an early twin, and inputs take the slews of the SDC's driving
        cell (commits ``19e1def`` and ``da1f54d``).
-     - ``make view-timing`` on views written again from R21's databases
-       (R25, worst +3.4 ps); not yet inside a whole ``make signoff``
+     - ``make view-timing`` on views written again from R21's databases (R25,
+       worst +3.4 ps), and inside ``make signoff`` on R28 (within 3.3 ps on
+       every interface figure)
    * - DR-53
      - high
      - A repair round that finds nothing to repair stops after its
