@@ -10,11 +10,11 @@ Mossbank-CCU Specification
 =========
 
 Mossbank-CCU is the configuration context unit of one 8x8 tile array of the
-inference chip. Every tile holds an active and a shadow configuration word of
+inference chip. Each tile holds an active and a shadow configuration word of
 120 bits. The block fetches compressed context images over a 256-bit AXI4 read
-port, expands them into a store of 64 contexts for every tile, copies one
+port, expands them into a store of 64 contexts for each tile, copies one
 chosen context into all 64 shadow words while the array runs, and then swaps
-shadow and active words in every tile with one strobe.
+shadow and active words in all tiles with one strobe.
 
 The block is built on ASAP7 and closed at 1.0 GHz at the SS corner (0.63 V,
 100 C). It has two levels: the top, ``mossbank``, and four copies of the
@@ -35,19 +35,20 @@ core clock ``clk``               1.0 GHz at SS, 5% OCV       LVT cells
 SLVT share                       at most 25% of instances    1.25% in the quadrant (R17), 0.16%
                                                              at the top (R18)
 ring clock ``ring_clk``          100 MHz, asynchronous
-instances                        about 101,000, 18 SRAMs     82,646 cells at synthesis, 32,876
-                                                             unique
+instances                        about 101,000, 18 SRAMs     82,646 cells at synthesis (R02),
+                                                             32,876 unique
 row branches per quadrant        2 to 4                      2, chosen at the first synthesis
                                                              (R01, R02)
-swap latency                     at most 6 cycles            5 cycles
-staging time                     16 / ``ROW_BRANCHES``       8 cycles
+swap latency                     at most 6 cycles            5 cycles (workload run, R24)
+staging time                     16 / ``ROW_BRANCHES``       8 cycles (workload run, R24)
                                  cycles
 core clock insertion delay       at most 600 ps              230 + 300 ps budget
-core clock skew, both levels     at most 100 ps              10 + 45 + 45 ps
+core clock skew, both levels     at most 100 ps              10 + 45 + 45 ps budget
 starting utilization             53%, 3:1 outline            475.632 x 157.680 um core, 53.3%
-channels between quadrants       at most 12 um               3.024 um
-static IR drop                   3% per rail                 1.5% + 1.5%
-layer RC against extraction      within 5%                   every item but M7 at the top, on
+                                                             (R02)
+channels between quadrants       at most 12 um               3.024 um (R18)
+static IR drop                   3% per rail                 1.5% + 1.5% budget
+layer RC against extraction      within 5%                   all items but M7 at the top, on
                                                              values refitted on the same runs
                                                              (R17, R18), section 8.3
 stage margins                    within 10 ps of sign-off    placement to route pass, synthesis
@@ -74,36 +75,36 @@ returned the image's done token. Descriptors of 0 or more than 256 beats, and
 pushes to a full queue or table, are refused and counted.
 
 The AXI reader fetches one image at a time into a free image buffer, in INCR
-bursts of at most 128 beats that never cross a 4 KB boundary, and retires it
-after the rlast of every burst. The record decoder starts on an image only
-once it is retired, so an error beat drops the image before any record leaves
-the top. The decoder then takes one record a cycle in tile order, checks its
-length against its type, its mask and the descriptor's last beat, and sends it
-over the credit link of the tile's quadrant.
+bursts of at most 128 beats that do not cross a 4 KB boundary, and retires it
+after the rlast of each of its bursts. The record decoder starts on an image
+only once it is retired. An error beat therefore drops the image before any
+record leaves the top. The decoder then takes one record a cycle in tile
+order, checks its length against its type, its mask and the descriptor's last
+beat, and sends it over the credit link of the tile's quadrant.
 
 In the quadrant, the delta expander of the tile's branch reads the base word,
 corrects it, merges the record's bytes, encodes the result and writes it to the
 target slot. When the record flagged ``last`` has been written, the quadrant
-returns a done token. Quadrants handle records in order, so the command unit
-matches the n-th token of every quadrant to the n-th accepted load.
+returns a done token. Because quadrants handle records in order, the command
+unit matches the n-th token of each quadrant to the n-th accepted load.
 
 2.2 Stage
 ---------
 
-The switch command ``stage`` names a slot. Every branch reads its 8 tiles from
+The switch command ``stage`` names a slot. Each branch reads its 8 tiles from
 that slot in turn, bank 0 of the branch first, corrects each word and writes
 one tile's shadow each cycle (``tile_data``, ``tile_select``, ``tile_write``).
 All 8 branches run in the same cycles, so the array is staged in
 16 / ``ROW_BRANCHES`` = 8 cycles, which is ``BRANCH_TILES``. A stage of a busy
 slot waits until no load in flight targets the slot, and then has no fixed
-latency. Stage reads have priority over expander traffic in every branch.
+latency. Stage reads have priority over expander traffic in each branch.
 
 2.3 Swap
 --------
 
 The switch command ``swap`` raises ``tile_swap`` at all 8 row branches in the
 same cycle, a fixed 5 cycles after the command is sampled at its port. A swap
-is never delayed or dropped. A swap that comes before the last ``tile_write``
+is not delayed or dropped. A swap that comes before the last ``tile_write``
 of a stage still fires, and ``FLAGS[0]`` records it. The switch port has no
 ready signal, so a stage that cannot be taken is dropped and counted in
 ``STAGE_DROP_COUNT``.
@@ -136,26 +137,26 @@ The first ``tile_write`` is high after edge n + 8, which is a stage latency of
 n + 7 + ``BRANCH_TILES``, which is n + 15. A swap sampled at edge m raises
 ``tile_swap`` after edge m + 4, a swap latency of 5 cycles against the
 specification's limit of 6. The swap follows the last ``tile_write`` when
-m + 4 > n + 7 + ``BRANCH_TILES``, so the least spacing between a stage and a
-swap at the switch port is 4 + ``BRANCH_TILES`` = 12 cycles. The plan's four
-branches would have given 8 cycles.
+m + 4 > n + 7 + ``BRANCH_TILES``. The least spacing between a stage and a
+swap at the switch port is therefore 4 + ``BRANCH_TILES`` = 12 cycles. Four
+branches, as first planned, would have given 8 cycles.
 
-Every quadrant receives its commands from its own spine register, and the four
-spine registers have the same depth, so ``tile_swap`` rises in the same cycle
-at all 8 branches.
+Each quadrant receives its commands from a separate spine register, and the
+four spine registers have the same depth. ``tile_swap`` therefore rises in the
+same cycle at all 8 branches.
 
 2.5 Errors
 ----------
 
-Every word is stored as a Hsiao (128,120) codeword. A single-bit error is
-corrected on every read and counted. A double error is never turned into a
+Each word is stored as a Hsiao (128,120) codeword. A single-bit error is
+corrected on each read and counted. A double error is never turned into a
 word that reads as good. The expander writes the merged word with check bits
 0 and 1 inverted, so that it still reads as a double error, and a stage
 delivers the data bits as read. Both cases are counted. A ring register in
 each quadrant inverts one or two chosen bits of the next codeword written to a
 chosen bank, so that correction and detection can be tested from the ports.
 
-The outcome of every pair of requests that meet on one slot, word, queue or
+The outcome of each pair of requests that meet on one slot, word, queue or
 port is given in the Mossbank-CCU Interface Specification, section 9.
 
 3. Resets and clock crossings
@@ -165,18 +166,18 @@ port is given in the Mossbank-CCU Interface Specification, section 9.
 ----------------------
 
 ``rst_n`` and ``ring_rst_n`` are asserted asynchronously. The top synchronizes
-each in its own domain with ``mossbank_reset_synchronizer`` (released at edge
-2), passes it through a top register (edge 3) and a spine register for each
-quadrant (edge 4), and the quadrant registers it once more (edge 5). The top's
-own logic takes a fifth register of the same depth. Every core register of
-both levels therefore leaves reset at the same edge, and so does every ring
-register. Every register resets synchronously, so both clocks must run while a
-reset is asserted.
+each in its domain with ``mossbank_reset_synchronizer`` (released at edge 2),
+passes it through a top register (edge 3) and a spine register for each
+quadrant (edge 4), and the quadrant registers it once more (edge 5). The logic
+of the top itself takes a fifth register of the same depth. All core
+registers of both levels therefore leave reset at the same edge, and so do all
+ring registers. Because all registers reset synchronously, both clocks must
+run while a reset is asserted.
 
 The core reset must reach the top and all quadrants in the same cycle. A reset
 of the top alone restores 4 credits while records still sit in the quadrant
 FIFOs, which then overflow. A reset of the quadrants alone loses records and
-credits in flight, so the loads in flight never complete.
+credits in flight, and the loads in flight then do not complete.
 
 3.2 Effect of each reset alone
 ------------------------------
@@ -226,22 +227,22 @@ of each reset alone is given below.
 3.3 Minimum reset length
 ------------------------
 
-A reset must last until the other domain has seen it and both ends of every
+A reset must last until the other domain has seen it and both ends of each
 crossing are stopped. The other domain sees it through a two-flop synchronizer,
-and one more cycle covers a first sample that just misses the change. The ring
-node's needs are given below.
+and one more cycle covers a first sample that just misses the change. The
+needs of the ring node are given below.
 
 ==============  ======================================  =======================
 Reset           Need                                    Made of
 ==============  ======================================  =======================
 ring reset      3 ``ring_clk`` cycles                   2 synchronizer stages,
                                                         1 late first sample
-core reset      3 ``ring_clk`` cycles and 1 ``clk``     as above, and the core
-                cycle                                   side's own clear
+core reset      3 ``ring_clk`` cycles and 1 ``clk``     as above, and the clear
+                cycle                                   on the core side
 ==============  ======================================  =======================
 
-The specification sets one minimum for both resets: 4 ``ring_clk`` cycles and
-16 ``clk`` cycles, whichever is longer. The 4 ring cycles leave one ring cycle
+One minimum is set for both resets, 4 ``ring_clk`` cycles or 16 ``clk``
+cycles, whichever is longer. The 4 ring cycles leave one ring cycle
 of margin. The 16 ``clk`` cycles bind only in shift mode, where both clocks
 run at 10 ns. The resulting minimum is given below for each mode.
 
@@ -259,9 +260,9 @@ The only crossings between ``clk`` and ``ring_clk`` are inside the ring nodes
 (``mossbank_ring_node``), one in each quadrant and one at the top.
 Configuration registers live in the ring domain only. An event write (a
 descriptor push or an injection arm) starts or is refused at the edge of its
-command word. A started event takes a snapshot of its node's configuration
-registers at that edge, which holds every configuration write of an earlier
-frame, and carries it to the core by a request toggle and an acknowledge
+command word. A started event takes a snapshot of the configuration registers
+of its node at that edge, which holds all configuration writes of earlier
+frames, and carries it to the core by a request toggle and an acknowledge
 toggle, each through a two-flop synchronizer, while the snapshot is held
 stable. The core sees the event as a one-cycle pulse, with the snapshot
 stable until the next event. Since the core keeps no copy of the
@@ -270,7 +271,7 @@ configuration, nothing is resent after a reset, and no event is repeated.
 The status registers are copied as one wide snapshot. The core loads all of
 its node's status values into a hold register and toggles a request, and the
 ring side loads all copies at once and answers with its acknowledge. A ring
-read is answered from the copies in the frame's own ring cycle.
+read is answered from the copies in the ring cycle of the frame.
 
 Either reset stops the link at both ends. The signals that carry the stop
 between the domains, and their synchronizers, are never cleared. They are
@@ -290,10 +291,11 @@ Signal               From         Meaning
 ===================  ===========  =============================================
 
 The ring side clears its toggles and their synchronizers only while it sees
-both stops, and the core side clears its own while ``core_stop`` is set. A
-side's toggles therefore change only while the other side ignores them, so a
-reset never looks like a toggle. The status copies are cleared while the ring
-sees the core in reset, because every status value of a core in reset is 0.
+both stops, and the core side clears its toggles while ``core_stop`` is set.
+The toggles of one side therefore change only while the other side ignores
+them, and a reset cannot be taken for a toggle. The status copies are cleared
+while the ring sees the core in reset, because all status values of a core in
+reset are 0.
 During a ring reset they are neither cleared nor refreshed.
 
 The latencies, refusal windows and copy age that follow from this are given
@@ -305,8 +307,8 @@ in the Mossbank-CCU Interface Specification, section 7.2.
 4.1 Top
 -------
 
-The top's units are listed below. Every module is named ``mossbank_<unit>``
-and has its own file.
+The top's units are listed below. Each module is named ``mossbank_<unit>``
+and is held in a file of the same name.
 
 .. list-table::
    :header-rows: 1
@@ -317,7 +319,7 @@ and has its own file.
      - Pipeline
    * - ``axi_reader``
      - descriptor queue of two, one fetch at a time into the free image
-       buffer, AR bursts, retirement after the rlast of every burst, error
+       buffer, AR bursts, retirement after the rlast of each burst, error
        marking, hand-off of the retired image to the decoder
      - next burst planned a cycle ahead, AR outputs registered, R beat
        registered at the port and written in the next cycle
@@ -364,8 +366,8 @@ The quadrant's units are listed below.
      - Pipeline
    * - ``link_receiver``
      - record FIFO with one entry for each of the 4 credits, dispatch to the
-       branch in record order, a ``last`` record held at the head until every
-       branch has drained, credit and done returns
+       branch in record order, a ``last`` record held at the head until all
+       branches have drained, credit and done returns
      - FIFO, registered ``link_credit`` and ``link_done``
    * - ``context_bank`` (4)
      - one 256x128 SRAM per tile row, port registers with stage reads first
@@ -409,9 +411,9 @@ beats read ahead. Two beats in the FIFO or on their way from the SRAM give
 record (18 bytes) needs at one record a cycle.
 
 The FIFO feeds a two-beat window of 64 bytes in which beat k sits in half
-k[0], so byte b of beat k is window byte {k[0], b}. The window never shifts,
+k[0], so byte b of beat k is window byte {k[0], b}. The window does not shift,
 and a half is refilled with beat k + 2 once the offset has left beat k. The
-offset loop is the one path that must close in one cycle. Every window byte is
+offset loop is the one path that must close in one cycle. Each window byte is
 taken as a possible header, and its length field is added to its byte position
 ahead of the loop, so the loop itself is a 64-way select of these sums. Bit 5
 of the selected sum carries into the beat index.
@@ -461,11 +463,11 @@ The pipeline, its stalls and its bypass are defined cycle by cycle in the
 Mossbank-CCU Protocol Models, section 3.
 
 Two records that name one bank word belong to one tile in two images. The
-first image's ``last`` record waits at the FIFO head until every branch has
-drained, and so does a closing record, so the first write is in the SRAM
-before the second record enters its expander. The bypass therefore cannot be
-reached from the top's ports. It is reached by a test at the quadrant's own
-ports, which sends two records for one word with no ``last`` record between
+first image's ``last`` record waits at the FIFO head until all branches have
+drained, and so does a closing record. The first write is therefore in the
+SRAM before the second record enters its expander, and the bypass cannot be
+reached from the top's ports. It is reached by a test at the ports of the
+quadrant, which sends two records for one word with no ``last`` record between
 them, and it is checked by the expander pipeline model.
 
 4.5 Sizing
@@ -474,9 +476,9 @@ them, and it is checked by the expander pipeline model.
 ``ROW_BRANCHES`` in ``mossbank_pkg`` moves the size most, since each branch has
 one expander and one codec while the banks stay one per tile row. It was set
 once, after the first synthesis of both levels, to the value whose total came
-nearest the specification's 101,000 instances, and it is never overridden at
-an instance. The plan took 4. Each branch must own whole banks, so 2 and 4 are
-the only values that the mapping serves.
+nearest the specification's 101,000 instances, and it is not overridden at
+any instance. The plan took 4. Because each branch must own whole banks, 2
+and 4 are the only values that the mapping serves.
 
 The counts of the first synthesis are given below (R01 and R02: First
 Synthesis and Sizing). They are mapped cells before scan flops are swapped in,
@@ -497,18 +499,19 @@ and staging takes 8 cycles. Nothing was padded and no function was cut.
 5. Memories
 ===========
 
-The 18 SRAMs are kit macros, listed below.
+The 18 SRAMs are kit macros, listed below. Their power is an estimate.
 
-==============  =================  ========  =============  ==========  =======
-Memory          Macro              Count     Size (um)      Word        Power
-==============  =================  ========  =============  ==========  =======
+==============  =================  ========  =============  ==========  ==========
+Memory          Macro              Count     Size (um)      Word        Power,
+                                                                        estimate
+==============  =================  ========  =============  ==========  ==========
 image buffer    fakeram7_256x256   2, top    33.25 x 84.0   256 bits    8 mW
 context bank    fakeram_256x128    16        16.72 x 84.0   128 bits    5 mW
-==============  =================  ========  =============  ==========  =======
+==============  =================  ========  =============  ==========  ==========
 
 A context bank word is a codeword {check[7:0], data[119:0]} at address
-{slot[5:0], tile in row[1:0]}. Both macros are single-port, with every signal
-pin on the west edge on M4. They are placed R0 or MY and never rotated. Their
+{slot[5:0], tile in row[1:0]}. Both macros are single-port, with all signal
+pins on the west edge on M4. They are placed R0 or MY and are not rotated. Their
 obstructions stop at M4, so M5 crosses them. Their Liberty is typical only
 (0.218 ns clock to output, 0.050 ns setup), so timing through them carries a
 10% derate, and every figure that rests on them is an estimate. The kit's
@@ -524,8 +527,8 @@ corrected model.
 The die is a 3:1 rectangle sized for 53% starting utilization, counted as the
 synthesized cell area of both levels plus the 18 SRAMs over the core. Both
 outlines sit on a grid of 0.432 um in x (site and M5 track) and 2.16 um in y
-(row and M4 track), so that every quadrant copy keeps its rows and pin tracks
-on the top's grids. The derivation from the sizing run is given below.
+(row and M4 track), so that each quadrant copy keeps its rows and pin tracks
+on the top's grids. The derivation from the sizing run (R02) is given below.
 
 =====================================  =========================================
 Quantity                               Value
@@ -540,12 +543,12 @@ top die                                479.952 x 162.000 um (2.16 um margin)
 =====================================  =========================================
 
 The plan's outline at four branches was about 480 x 160 um, and the first
-synthesis at four branches gave 514.512 x 170.640 um. The figures above are
-from the sizing run, and every build since has kept this outline. In R18 the
-layout targets measured the top core at 3.016:1, with channels of 3.024 um
-between the quadrants and 6.048 um from quadrant 3 to the first image SRAM.
-The quadrant's cells and SRAMs filled 65.2% of its core after placement and
-70.0% in the final database (R17), against 61.0% from the sizing run.
+synthesis at four branches gave 514.512 x 170.640 um (R01). The figures above
+are from the sizing run (R02), and all builds since have kept this outline. In
+R18 the layout targets measured the top core at 3.016:1, with channels of
+3.024 um between the quadrants and 6.048 um from quadrant 3 to the first image
+SRAM. The quadrant's cells and SRAMs filled 65.2% of its core after placement
+and 70.0% in the final database (R17), against 61.0% from the sizing run.
 
 6.2 Placement of the levels
 ---------------------------
@@ -588,7 +591,7 @@ spine                          8.64
 total                          157.68
 =============================  ===========
 
-The quadrant halo takes the lowest 1.08 of the north strip, which keeps
+The quadrant halo takes the lowest 1.08 um of the north strip, which keeps
 twelve rows for the tile port buffers and their hold cells.
 
 The spine carries 4 x 164 link and command wires past the east end of quadrant
@@ -603,7 +606,7 @@ without overflow and without a router marker.
 
 The four copies stand in a row along the north edge, all R0. A quadrant's die
 is 94.608 x 144.72 um and its core 92.448 x 142.56 um, which its cells and
-SRAMs fill to 61.0%. The core has three bands that follow the data flow,
+SRAMs fill to 61.0% (R02). The core has three bands that follow the data flow,
 listed below from south to north.
 
 =========================  ===========  ==========================================
@@ -691,16 +694,16 @@ The clock enters at the southeast corner. The farthest quadrant register is
 about 640 um of Manhattan distance away (about 430 um along the spine to
 quadrant 0's clock pin, 13 um north to it, and about 190 um inside the
 quadrant). The core clock is held to 600 ps of insertion delay and 100 ps of
-skew across both levels, from the ``clk`` pin to every register and SRAM clock
-pin.
+skew across both levels, from the ``clk`` pin to all register and SRAM clock
+pins.
 
 7.1 Latency and skew budget
 ---------------------------
 
-The tree has three parts, and each level builds its own to the budget below.
-Every figure is taken at SS on extracted parasitics, with each clock pin
+The tree has three parts, and each level builds its part to the budget below.
+All figures are taken at SS on extracted parasitics, with each clock pin
 midway between its early and late arrival, as the sign-off measures it, and
-every spread counts the SRAM clock pins. The spreads hold at TT and FF too.
+each spread counts the SRAM clock pins. The spreads hold at TT and FF too.
 
 ==============  ===============================  ===================  =============  ========
 Part            From, to                         Insertion (ps)       Spread (ps)    Level
@@ -737,10 +740,10 @@ The skew shares 10, 45 and 45 ps add up to 100 ps only if the top's
 registers lay wholly beside the quadrants'. Centred on the quadrants' mean,
 they overlap them, which leaves 12 ps. The reserve on insertion delay is
 there for the drift between the estimates of the clock tree stage and
-extraction, which each level closes on its own routed database. With every
-quadrant register within 45 ps of the others, the port registers also stay
+extraction, which each level closes on its routed database. With all
+quadrant registers within 45 ps of each other, the port registers also stay
 within the sign-off window of 50 ps around the quadrant's mean arrival at
-every corner.
+all corners.
 
 7.2 Quadrant tree
 -----------------
@@ -768,9 +771,9 @@ and the second root drives the hubs of the pair channels and the link band.
 The SRAM clock pins sit at the level of the registers, and each clock gate
 stands in its group, one level above its leaves, so that a gated branch and
 an ungated one differ only by the gate. After the tree is built, each level
-is trimmed to its latest sibling by slower cells and delay buffers, so the
-levels come out equal. The ring clock has a root at its west pin, a hub and one level of
-leaves.
+is trimmed to its latest sibling by slower cells and delay buffers, and the
+levels come out equal. The ring clock has a root at its west pin, a hub and
+one level of leaves.
 
 7.3 Top tree
 ------------
@@ -795,17 +798,17 @@ ring clock   a trunk of the same shape from the ``ring_clk`` pin on the west
 
 The wires from the split to every tap are equal, so the four taps match
 without tuning. The east slice and port groups are fed beside the trunk's
-repeater, and the spine groups at the trunk's halves, so every group shares
-part of the trunk with the quadrants beside it. One own tree across the
-spine shared only its input buffer with the quadrants, and balanced at SS
-it spread to 67 to 75 ps at FF (Mossbank-CCU Design Review, section 1.6,
-DR-33). Each group's delay chain is matched to the mean tap
-arrival plus the routed quadrant's mean register latency, which is taken
-from views written from an SDC without ``set_driving_cell``. The match is
-made on placement estimates in the clock tree stage and again on the
+repeater, and the spine groups at the trunk's halves. Each group therefore
+shares part of the trunk with the quadrants beside it. An earlier single tree
+of the top's registers across the spine shared only its input buffer with the
+quadrants, and balanced at SS it spread to 67 to 75 ps at FF (Mossbank-CCU
+Design Review, section 1.6, DR-33). Each group's delay chain is matched to the
+mean tap arrival plus the routed quadrant's mean register latency, which is
+taken from views written from an SDC without ``set_driving_cell``. The match
+is made on placement estimates in the clock tree stage and again on the
 extracted routed clock nets in the repair round. The image SRAMs' clock pins
-hang on their group's tree at the level of its registers, not on a macro
-tree of their own.
+hang on their group's tree at the level of its registers, not on a macro tree
+of their own.
 
 In R18 the four taps arrived at 233.7 to 235.9 ps on the extraction, 5.9 ps
 over the trunk's 230 ps share (Mossbank-CCU Design Review, section 1.6,
@@ -895,7 +898,7 @@ main threshold, and SLVT is held to 25% of instances.
 
 Each flow stage (synthesis, placement, clock tree and routing) carries a setup
 margin. The margins are set by correlation with extracted sign-off timing on
-the 200 worst endpoints, so that each stage's timing with its margin lies
+the 200 worst endpoints, so that the timing of each stage with its margin lies
 within 10 ps of sign-off or is pessimistic to it. The margins in use were
 fitted on R17 and R18, or kept from the earlier fit on R09 and R10 where that
 is larger. They are listed below with the result on the final databases of
@@ -917,17 +920,18 @@ The synthesis margin stays at 150 ps. The fit asks for 245 ps in the
 quadrant and 460 ps at the top, for a few paths that take their form only
 after placement, through hold buffers put in at global route and nets that
 cross the bank band or the die. A margin that large would set the synthesis
-delay target of every path. The
-synthesis stage therefore remains a listed miss after three estimates.
+delay target of all paths. The synthesis stage therefore remains a listed
+miss after three estimates.
 
 The per-layer R and C of the set-up are held to within 5% of OpenRCX
 extraction on the block's routed nets. The values of each signal layer range
 were fitted again on R17 and R18, each level on its own nets. On those runs
-every item of the quadrant passes, and every item of the top but M7, which
+all items of the quadrant pass, and all items of the top but M7, which
 has too few nets to judge its capacitance (18 nets with half their length on
 it, a spread of 10.9%). Both the margins and the layer values are judged
-here on the runs that they were fitted on, so a new build must show that
-they hold. The method and the figures of every item are kept in the
+here on the runs that they were fitted on, and a new build must therefore
+show that they hold. The method and the figures of each item are kept in the
+
 Mossbank-CCU Correlation Record, sections 1 to 3.
 
 9. Power
@@ -938,7 +942,7 @@ their drops add. The quadrant has 1.5% from its supply pins to its cells, and
 the top 1.5% from its pins to its cells and to the quadrant pins.
 
 The SRAM power estimates used for the grid are given below. The power of the
-block is taken from the workload run at TT, with every SRAM at its estimate.
+block is taken from the workload run at TT, with each SRAM at its estimate.
 It was 37.2 mW for each quadrant (R17) and 180.3 mW for the whole block
 (R18). Both figures are estimates, because the SRAMs' part rests on the
 figures below and the activity comes from a run without cell delays, which
@@ -965,9 +969,9 @@ func     0            mission mode, ``clk`` at 1.0 ns, ``ring_clk`` at 10 ns
 shift    1            scan shift, both clocks at 10 ns
 =======  ===========  ==================================================
 
-Every flop is on a scan chain except the first stage of each synchronizer and
+All flops are on scan chains except the first stage of each synchronizer and
 the flops of the reset synchronizers. The second stage of a synchronizer is a
-scan flop, so a chain may pass through it but never ends on a first stage.
+scan flop, and a chain may pass through it, but no chain ends on a first stage.
 No chain mixes the two clock domains. The ten top-level chains are assigned
 as below, with their lengths from the stitched databases of R17 and R18.
 
@@ -1055,8 +1059,8 @@ branches) and ``FIGURE row_branches``. The locked goals bound the swap latency
 to 6 cycles and the product of stage cycles and row branches to 16.
 
 The bypass of section 4.4 cannot be reached from the top's ports. A second
-testbench drives the quadrant's own ports with records that the top never
-sends (runs ``bypass``, ``stage_interleave``, ``link``, ``ecc`` and
+testbench drives the ports of the quadrant with records that the top does not
+send (runs ``bypass``, ``stage_interleave``, ``link``, ``ecc`` and
 ``resets``), and counts for the quadrant's coverage and mutants.
 
 11.2 Protocol models
@@ -1106,7 +1110,9 @@ an earlier or broken rule is a bench test, listed below.
 
 The sign-off command runs on each level with its configuration
 (``signoff/mossbank.toml`` and ``signoff/mossbank_quadrant.toml``). The
-project's own scripts cover what it does not measure, listed below.
+items that it does not measure are held by the project's scripts, listed
+below.
+
 
 .. list-table::
    :header-rows: 1
