@@ -6,11 +6,11 @@
 Mossbank-CCU Interface Specification
 =====================================
 
-Mossbank-CCU feeds one 8x8 tile array with configuration contexts. This
-document gives what is seen at the ports and in the ring registers of both
-levels, fully enough to verify the block from its ports. Widths are given for
-``ROW_BRANCHES`` = 2, the value in ``mossbank_pkg``, with each branch
-serving two banks (8 tiles).
+Mossbank-CCU feeds one 8x8 tile array with configuration contexts. It is
+seen from the chip through its ports and the ring registers of both levels,
+which are defined here fully enough to verify the block from its ports.
+Widths are given for ``ROW_BRANCHES`` = 2, the value in ``mossbank_pkg``,
+with each branch serving two banks (8 tiles).
 
 1. Conventions
 ==============
@@ -18,8 +18,8 @@ serving two banks (8 tiles).
 1.1 Clock cycles
 ----------------
 
-Every core-side port is sampled and driven on the rising edge of ``clk``, and
-every ring port on the rising edge of ``ring_clk``. A latency of N cycles means
+All core-side ports are sampled and driven on the rising edge of ``clk``, and
+all ring ports on the rising edge of ``ring_clk``. A latency of N cycles means
 that an input sampled at edge k causes an output register to change at edge
 k + N - 1, so that a receiver sampling at edge k + N sees the new value.
 Five registers lie between the switch port and ``tile_swap``, which gives the
@@ -44,7 +44,7 @@ tile_select         index of the tile in its     {b[0], c[1:0]} for 2 branches,
                     branch                       c[1:0] for 4
 ==================  ===========================  ============================
 
-``ROW_BRANCHES`` may be 2 or 4, since every branch owns whole banks. A branch
+``ROW_BRANCHES`` may be 2 or 4, since each branch owns whole banks. A branch
 serves 16 / ``ROW_BRANCHES`` tiles (``BRANCH_TILES``), and ``SELECT_BITS`` =
 log2(``BRANCH_TILES``). At the top, branch g = q * ``ROW_BRANCHES`` + branch
 uses ``tile_data[120*g +: 120]``, ``tile_select[SELECT_BITS*g +: SELECT_BITS]``,
@@ -98,8 +98,8 @@ tile_swap                 out    8       swap strobe, one per branch
 ========================  =====  ======  ===================================
 
 Chains 2q and 2q + 1 of the top are the core and ring chains of quadrant q,
-chain 8 is the top's core chain and chain 9 the top's ring chain. In the RTL the scan outputs are driven low, and the chains
-are stitched after placement.
+chain 8 is the top's core chain and chain 9 the top's ring chain. In the RTL
+the scan outputs are driven low, and the chains are stitched after placement.
 
 3. Quadrant ports
 =================
@@ -188,9 +188,9 @@ data           119:0      record bytes, placed at their byte positions
 =============  =========  =============================================
 
 An unchanged record has a mask of 0, a full record a mask of all ones, and a
-delta record its own mask with each delta byte moved to its byte position.
-Data bytes outside the mask are 0 in every record. The quadrant reads the base
-word unless the mask is all ones. The word written is
+delta record the mask that it carries, with each delta byte moved to its byte
+position. Data bytes outside the mask are 0 in all records. The quadrant reads
+the base word unless the mask is all ones. The word written is
 ``(base & ~m) | (data & m)``, where m expands each mask bit to its byte.
 
 A closing record has ``last`` and ``close`` set, a tile field of 15, the
@@ -203,8 +203,8 @@ top sends a record only while it holds a credit. The quadrant pulses
 when it enters the input register of its branch's expander, or a closing
 record when it is consumed.
 
-A record with ``last`` set waits at the head of the FIFO until every branch of
-the quadrant has written all records before it. ``link_done`` then pulses once,
+A record with ``last`` set waits at the head of the FIFO until all branches of
+the quadrant have written all records before it. ``link_done`` then pulses once,
 after the edge at which the SRAM samples the write of that record, or, for a
 closing record, after the edge at which it leaves the FIFO.
 
@@ -228,12 +228,12 @@ delivers, because the load's first bank write comes more than
 4 + ``BRANCH_TILES`` cycles after its acceptance, since its image must first
 be fetched and decoded.
 
-The AXI reader splits an image into INCR bursts of at most 128 beats that never
-cross a 4 KB boundary, and issues them in address order. ``axi_arvalid`` is low
-for at least one cycle after each AR handshake. A burst ends at the beat with
-``axi_rlast`` set, and the number of beats is not checked against
+The AXI reader splits an image into INCR bursts of at most 128 beats that do
+not cross a 4 KB boundary, and issues them in address order. ``axi_arvalid``
+is low for at least one cycle after each AR handshake. A burst ends at the
+beat with ``axi_rlast`` set, and the number of beats is not checked against
 ``axi_arlen``. A beat that arrives while no fetch is active is ignored. The
-image is retired after the rlast of every burst issued for it. It is in error
+image is retired after the rlast of each burst issued for it. It is in error
 if any of its beats was an error beat.
 
 An image in error is dropped. The decoder sends one closing record (``last``
@@ -251,17 +251,18 @@ freed, a few cycles after the error is found.
 
 Quadrants handle records in order. The n-th done token of each quadrant belongs
 to the n-th accepted load, and a load leaves the table when all four tokens are
-in. Loads are applied in the order in which they were accepted, so a load whose
-base slot is an earlier load's target reads the words that the earlier load
-wrote.
+in. Loads are applied in the order in which they were accepted. A load whose
+base slot is an earlier load's target therefore reads the words that the
+earlier load wrote.
 
 6.2 Stage
 ---------
 
 A stage command for an idle slot is issued by the command unit in the cycle
 after it is sampled. A stage command for a busy slot waits until no load in
-flight targets the slot, and is then issued. Once issued, every branch writes its
-tiles in tile_select order, one a cycle, all branches in the same cycles.
+flight targets the slot, and is then issued. Once issued, each branch writes
+its tiles in ``tile_select`` order, one a cycle, all branches in the same
+cycles.
 
 The fixed stage latency is 9 cycles. For a stage sampled at edge n on an idle
 slot, the first ``tile_write`` is high after edge n + 8 and the last after edge
@@ -282,17 +283,18 @@ taken.
 6.3 Swap
 --------
 
-A swap command raises ``tile_swap`` at every branch of every quadrant for one
-cycle, after edge n + 4 for a command sampled at edge n (latency 5). It is never
+A swap command raises ``tile_swap`` at all branches of all quadrants for one
+cycle, after edge n + 4 for a command sampled at edge n (latency 5). It is not
 delayed or dropped. When the swap is sampled fewer than 4 + ``BRANCH_TILES``
 cycles after the last issued stage was sampled (12 cycles for 2 branches), or
-while a stage waits, ``tile_swap`` does not follow the last ``tile_write``, and
-bit 0 of ``FLAGS`` is set. The rule is applied at the command unit, where the
-flag is set when the swap reaches it fewer than 4 + ``BRANCH_TILES`` cycles after the
-last stage was issued, or while a stage waits. For a stage of an idle slot,
-which is issued in the cycle after it is sampled, this is the same as counting
-from the samples at the port. A swap sampled 4 + ``BRANCH_TILES`` or more cycles
-after a stage of an idle slot follows its last ``tile_write``.
+while a stage waits, ``tile_swap`` does not follow the last ``tile_write``,
+and bit 0 of ``FLAGS`` is set. The rule is applied at the command unit, where
+the flag is set when the swap reaches it fewer than 4 + ``BRANCH_TILES``
+cycles after the last stage was issued, or while a stage waits. For a stage of
+an idle slot, which is issued in the cycle after it is sampled, this is the
+same as counting from the samples at the port. A swap sampled 4 +
+``BRANCH_TILES`` or more cycles after a stage of an idle slot follows its last
+``tile_write``.
 
 6.4 Pipelines at the quadrant ports
 -----------------------------------
@@ -303,7 +305,7 @@ command ports. Inside the quadrant, ``command_swap`` sampled at edge k sets
 ``tile_swap`` after edge k + 1. ``command_stage`` sampled at edge k is followed
 by the bank address register (k + 1), the SRAM read (k + 2), the read capture
 register (k + 3), the corrected word register (k + 4) and the row branch
-register (k + 5), so the first ``tile_write`` is high after edge k + 5.
+register (k + 5). The first ``tile_write`` is therefore high after edge k + 5.
 
 The transmitter's record register drives a spine register, which drives
 ``link_valid`` and ``link_record``. ``link_credit`` and ``link_done`` leave the
@@ -315,17 +317,17 @@ quadrant from registers and pass one spine register at the top.
 Words are stored as Hsiao (128,120) codewords {check[7:0], data[119:0]}. The
 column of data bit i has odd weight. It is the i-th 3-of-8 pattern in
 increasing order for i from 0 to 55, the (i-56)-th 5-of-8 pattern for i from
-56 to 111, and the (i-112)-th 7-of-8 pattern for i from 112 to 119. Check bit j is the XOR of the
-data bits whose column has bit j set.
+56 to 111, and the (i-112)-th 7-of-8 pattern for i from 112 to 119. Check bit
+j is the XOR of the data bits whose column has bit j set.
 
 A read with a syndrome of odd weight is corrected and counted in
 ``CORRECTED_COUNT``. A read with a nonzero syndrome of even weight is a double
 error and is counted in ``UNCORRECTABLE_COUNT``. A stage delivers the data bits
 of such a word as read. A record whose base word has a double error writes its
 merged word with check bits 0 and 1 inverted, so that it still reads as a double
-error. Every base read and every stage read is checked, except a base read
-whose word the bypass replaces. The SRAM word there may never have been
-written, so it is neither used nor counted. A count reaches the counter two
+error. All base reads and stage reads are checked, except a base read whose
+word the bypass replaces. The SRAM word there may never have been written,
+and it is neither used nor counted. A count reaches the counter two
 cycles after the read, because the sum of all branches is registered first.
 
 When ``INJECT_ARM`` is written, the next codeword that the expander writes to
@@ -343,8 +345,8 @@ place still gives one injection, with the settings of the second arm.
 
 A frame is a command word and a data word on consecutive ring cycles with
 ``ring_in_valid`` high. The ring runs from ``ring_in`` through quadrant
-nodes 0 to 3 and the top node to ``ring_out``, one ring cycle a node. The top
-registers both of its ring ports, so a frame leaves at ``ring_out`` 7 ring
+nodes 0 to 3 and the top node to ``ring_out``, one ring cycle a node. Because
+the top registers both of its ring ports, a frame leaves at ``ring_out`` 7 ring
 cycles after it entered.
 
 The command word is given below.
@@ -361,45 +363,47 @@ Bits      Field
 ========  ===============================================================
 
 A word with ``ring_in_valid`` high that follows a cycle with it low always
-starts a frame, and while it stays high the words alternate between command and
-data, so frames may follow each other without a gap. A node acts on a write
+starts a frame. While it stays high the words alternate between command and
+data, and frames may follow each other without a gap. A node acts on a write
 to a configuration register at the data word, and on an event write at the
 command word, whose edge also decides the refusal. A frame cut short after its
 command word therefore stores nothing, except an event write, which is started
 or refused as usual.
 
-Every node subtracts one from the hop field as the frame passes. A node takes a
+Each node subtracts one from the hop field as the frame passes. A node takes a
 frame that reaches it with a hop of 0 and answered clear. On a read it replaces
 the data word with the register's value. A read of an unused address returns 0.
 A write to a status register, to ``RING_REFUSED_COUNT`` or to an unused address
-is answered and has no effect.
-A frame that no node takes leaves the ring unanswered.
+is answered and has no effect. A frame that no node takes leaves the ring
+unanswered.
 
 7.2 Crossings
 -------------
 
 Configuration registers live in the ring domain only. An event write carries
-the values of its node's configuration registers, taken at the edge of its
-command word and so holding every configuration write of an earlier frame, to
-the core through a request and acknowledge handshake. An event
+the values of the configuration registers of its node to the core through a
+request and acknowledge handshake. The values are taken at the edge of its
+command word and hold all configuration writes of earlier frames. An event
 write is refused (answered and refused set, ``RING_REFUSED_COUNT`` incremented)
 while the core is in reset or while the node's previous event is still
-crossing. An event is performed once or not at all, and never repeated. The
-core reset reaches the ring domain through a synchronizer, so an event written
-in the first 3 ring cycles of a core reset may be answered as taken and then be
-lost with the rest of the core state, and events are still refused for up to
-4 ring cycles and 3 clk cycles after a core reset ends. An event that is
-answered as taken outside these windows is performed exactly once, 4 clk cycles
-after its command word at most. An event write whose command word follows the
-previous event's command word by 3 ring cycles or more (one idle cycle between
-two event frames) is never refused while the core is out of reset. After a
-ring reset ends, an event write at the first ring edge may be refused.
+crossing. An event is performed once or not at all, and is not repeated.
 
-Every status register has a copy in the ring domain that the core refreshes
+The core reset reaches the ring domain through a synchronizer. An event
+written in the first 3 ring cycles of a core reset may therefore be answered
+as taken and then be lost with the rest of the core state, and events are
+still refused for up to 4 ring cycles and 3 ``clk`` cycles after a core reset
+ends. An event that is answered as taken outside these windows is performed
+once, at most 4 ``clk`` cycles after its command word. An event write whose
+command word follows the previous event's command word by 3 ring cycles or
+more (one idle cycle between two event frames) is not refused while the core
+is out of reset. After a ring reset ends, an event write at the first ring
+edge may be refused.
+
+Each status register has a copy in the ring domain that the core refreshes
 continuously, and a read is answered from that copy. The copy is at most
-6 ring cycles and 4 clk cycles older than the core's value. While the ring
+6 ring cycles and 4 ``clk`` cycles older than the core's value. While the ring
 domain sees the core in reset, the copies read 0. A ring reset neither clears
-nor refreshes them, so a read just after a ring reset may return a value from
+nor refreshes them, and a read just after a ring reset may return a value from
 before it.
 
 7.3 Top node registers (hop 4)
@@ -459,7 +463,7 @@ Address  Name                  Kind     Contents
 =========
 
 Both resets are asserted asynchronously and released through a reset
-synchronizer in their own domain. All core logic of both levels leaves reset at
+synchronizer in their domain. All core logic of both levels leaves reset at
 the same edge, the fifth rising ``clk`` edge at which ``rst_n`` is sampled high.
 A switch command sampled at the sixth edge or later is taken. ``axi_arvalid``
 and ``axi_rready`` are low until then, and ``axi_rready`` is high after the
@@ -470,20 +474,21 @@ sampled high, and a frame word sampled at the sixth edge or later is taken.
 A core reset alone clears the core state, the descriptor queue, the table of
 loads in flight, the link credits and all counters but ``RING_REFUSED_COUNT``.
 A slot whose load is cut short by a core reset holds a mix of old and new
-words.
-A ring reset alone clears the ring registers. Neither starts a crossing. The
-minimum length of each reset is 4 ``ring_clk`` cycles and at least 16 ``clk``
-cycles as well. The design needs 3 ring cycles for a ring reset, and 3 ring
-cycles and one clk cycle for a core reset (two synchronizer stages and one
-cycle for a late first sample), so 4 ring cycles leave one ring cycle of
-margin.
+words. A ring reset alone clears the ring registers. Neither starts a
+crossing.
+
+The minimum length of each reset is 4 ``ring_clk`` cycles and at least 16
+``clk`` cycles as well. The design needs 3 ring cycles for a ring reset, and
+3 ring cycles and one ``clk`` cycle for a core reset (two synchronizer stages
+and one cycle for a late first sample). The 4 ring cycles leave one ring
+cycle of margin.
 
 9. Request conflicts
 ====================
 
-Where two requests meet on one slot, word, queue, register or port, the
-outcome is given in this section. Where the order is free, every outcome
-listed is correct, and a testbench must accept each of them.
+The outcome of two requests that meet on one slot, word, queue, register or
+port is given below for each interface. Where the order is free, each outcome
+listed is correct, and a testbench must accept all of them.
 
 9.1 Switch commands
 -------------------
@@ -547,20 +552,20 @@ The outcomes for descriptors, images and bank accesses are given below.
    * - push, previous event still crossing
      - The push is refused in the same way.
    * - event, reset of either domain in its crossing
-     - The event is performed once or not at all, never twice.
+     - The event is performed once or not at all, not twice.
    * - configuration write, event in its crossing
-     - The event carries the values taken in the ring cycle of its own
+     - The event carries the values taken in the ring cycle of the event
        write. A later configuration write changes only later events.
    * - base read, write in the expander pipeline
-     - The read takes the newest write to the same bank word by bypass, so
-       the newest write wins and loads are applied in the order of their
+     - The read takes the newest write to the same bank word by bypass. The
+       newest write wins, and loads are applied in the order of their
        acceptance.
    * - stage read, expander access in one branch
      - The stage read takes the bank port, and the expander of the branch
        waits while a stage read is due in either of its banks. The stage
        latency is unchanged.
    * - two images with error beats in a row
-     - Each is dropped on its own, with one closing record to each quadrant
+     - Each is dropped separately, with one closing record to each quadrant
        and one count in ``DROPPED_COUNT`` and in ``AXI_ERROR_COUNT``. The
        table entries leave in acceptance order, and the next good load is
        matched to its own done tokens.
@@ -574,8 +579,9 @@ The outcomes for descriptors, images and bank accesses are given below.
        when the arm arrives, the order is free.
 
 A length error at record k sends closing records only to the quadrants that
-have not yet been sent their record with ``last``, as given below. In every
-case each quadrant returns one done token for the image, the target slot's
+have not yet been sent their record with ``last``, as given below. In all
+cases each quadrant returns one done token for the image, the target slot's
+
 bit in ``PARTIAL_SLOTS`` is set and ``DROPPED_COUNT`` is incremented once.
 
 ================  ==============================  ============================
