@@ -460,7 +460,7 @@ writes leave the queue in record order. The merge takes its base word from the
 newest queued write to the same word when there is one (the bypass), and from
 the read otherwise. The expander stops issuing records while it holds three.
 The pipeline, its stalls and its bypass are defined cycle by cycle in the
-Mossbank-CCU Protocol Models, section 3.
+Mossbank-CCU Protocol Models, section 2.
 
 Two records that name one bank word belong to one tile in two images. The
 first image's ``last`` record waits at the FIFO head until all branches have
