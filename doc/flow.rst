@@ -9,9 +9,9 @@ Mossbank-CCU Implementation Flow
 Mossbank-CCU is implemented on ASAP7 as a top, ``mossbank``, and four
 copies of one hardened partition, ``mossbank_quadrant``. The flow is a small
 Tcl library that drives Yosys and OpenROAD, run by make from the project
-root. Every stage reads the database of the stage before it and writes its
-own, ``build/<level>/<stage>.odb``. All numbers in this document are in um,
-ps and fF unless stated.
+root. Each stage reads the database of the stage before it and writes a new
+one, ``build/<level>/<stage>.odb``. Numbers are in um, ps and fF unless
+stated.
 
 1. Structure
 ============
@@ -19,8 +19,8 @@ ps and fF unless stated.
 1.1 Files
 ---------
 
-The library holds the stages that both levels share, and each level keeps
-its own settings and scripts beside it. The files are listed below.
+The library holds the stages common to both levels, and each level keeps
+its settings and scripts beside it. The files are listed below.
 
 =====================================  =========================================
 File                                   Contents
@@ -43,7 +43,7 @@ File                                   Contents
                                        placed level
 ``flow/lib/picture.py``                layout picture of a GDS
 ``flow/lib/common.tcl``                views, constraints, estimates, clock
-                                       helpers, records
+                                       procedures, records
 ``flow/lib/checks.tcl``                checks that stop a stage
 ``flow/lib/case.tcl``                  one fault input on the floorplan
 ``flow/<level>/setup.tcl``             the level's settings by stage
@@ -89,12 +89,12 @@ Target                  Result
                         of the placed quadrant for CI (section 13.2)
 ======================  ====================================================
 
-Every tool runs with ``FLOW_THREADS`` threads (8 by default). A stage reruns
+Each tool runs with ``FLOW_THREADS`` threads (8 by default). A stage reruns
 when the content of its inputs changes. Each has a stamp that holds the hash
 of its committed inputs (RTL as listed in ``designs/<level>.json``, scripts
-and constraints), and the stamp is rewritten only when the hash changes, so
-file dates alone never decide. Generated inputs (the set-up, the netlist, the
-previous database) are ordinary make prerequisites.
+and constraints), and the stamp is rewritten only when the hash changes. File
+dates alone therefore do not decide. Generated inputs (the set-up, the
+netlist, the previous database) are ordinary make prerequisites.
 
 2. Technology set-up
 ====================
@@ -115,7 +115,7 @@ don't-use                  the platform's ``*x1p*`` and ``*xp*`` cells, and
                            beside them flops without a scan twin (DFFHQx4,
                            DFFLQx4, DFFLQN*), SDFL*, latches, ICG*
 synthesis don't-use        the above, with SDFH* (the scan swap places them)
-                           and every SLVT cell
+                           and all SLVT cells
 scan map                   DFFHQNx1, x2, x3 to SDFHx1, x2, x3
 hold cells                 HB1xp67 to HB4xp67 and BUFx2, freed from don't-use
                            only for hold repair
@@ -141,7 +141,7 @@ Synthesis maps to LVT only, and placement repair keeps SLVT on its don't-use
 list, so SLVT enters the design only through timing repair after the clock
 tree. The share is the number of instances whose master ends in
 ``_ASAP7_75t_SL`` over all standard cell instances, taps, fill and decap left
-out. Every stage from placement on measures it, and the flow stops above 25%.
+out. Each stage from placement on measures it, and the flow stops above 25%.
 
 2.2 Layer RC
 ------------
@@ -152,9 +152,9 @@ between the levels, so each signal layer range has its own file
 (``layer_rc_M2-M5.tcl``, ``layer_rc_M2-M7.tcl``) whose values on the layers
 that it routes are fitted to OpenRCX extraction of the block's routed nets
 (``make fit-layer-rc``, runs R17 and R18). ``set_wire_estimates`` sources the
-file of the level's range, and the shared ``layer_rc.tcl``, whose M2 to M7
+file of the level's range, and the common ``layer_rc.tcl``, whose M2 to M7
 values were fitted earlier on R09 and R10, serves any other range. The method,
-the nets left out and the comparison of every layer are given in the
+the nets left out and the comparison of each layer are given in the
 Mossbank-CCU Correlation Record, sections 1 and 3. The values in use are
 listed below.
 
@@ -166,8 +166,8 @@ M2       3.09e-2             0.176                 3.00e-2             0.166
 M3       3.16e-2             0.184                 3.17e-2             0.168
 M4       1.82e-2             0.184                 1.82e-2             0.184
 M5       1.91e-2             0.179                 1.90e-2             0.174
-M6       1.19e-2             0.203 (shared)        1.19e-2             0.188
-M7       1.25e-2             0.121 (shared)        1.25e-2             0.147
+M6       1.19e-2             0.203 (common)        1.19e-2             0.188
+M7       1.25e-2             0.121 (common)        1.25e-2             0.147
 M8       8.4e-3              0.147                 8.4e-3              0.147
 M9       8.9e-3              0.147                 8.9e-3              0.147
 =======  ==================  ====================  ==================  ====================
@@ -176,7 +176,7 @@ The platform sets M1 capacitance to a token positive value because its fit
 gave a negative one. M8 and M9 carry only the top's mesh, and the platform
 gives them no resistance, which stops the grid analysis, so the extraction
 rules' sheet values are used, with the capacitance of the platform's M7.
-Placement estimates use one signal value and one clock value for every net.
+Placement estimates use one signal value and one clock value for all nets.
 The signal value is fitted for each signal layer range, 2.86e-2 kohm/um and
 0.187 fF/um for M2-M5 and 2.50e-2 and 0.181 for M2-M7, and a range without a
 fitted value takes the platform's average (3.23e-2, 0.173). Clock wires take
@@ -216,7 +216,7 @@ hold          -         -         20        hold repair at FF and SS
 The placement margin only labels the placed timing report, so its value
 changes no cell. The clock tree and route margins set how far the repairs
 go. Against R17 and R18 the clock tree margin is 5 ps larger and the route
-margin unchanged. The repair round keeps its own 10 ps margin on the
+margin unchanged. The repair round keeps a separate 10 ps margin on the
 extracted database.
 
 The synthesis margin is not fitted. The fit asks for 245 ps in the
@@ -237,7 +237,7 @@ The RTL instantiates the clock gates (ICGx1) and the SRAMs, which stay as
 black boxes. The top is synthesized with ``mossbank_quadrant`` as a black box,
 and the parameters that the front end passes to its instances are removed.
 
-The first stage of every ``mossbank_synchronizer`` and both flops of each
+The first stage of each ``mossbank_synchronizer`` and both flops of each
 ``mossbank_reset_synchronizer`` are found by their source file and written to
 ``unscanned_flops.txt``, since flattening names a second stage after the net
 that it drives. Only these flops stay off the scan chains. The second stage
@@ -246,7 +246,7 @@ of a synchronizer is an ordinary scan flop.
 4. Scan flops
 =============
 
-At the floorplan, before timing is read, every DFFHQN flop except those of
+At the floorplan, before timing is read, each DFFHQN flop except those of
 ``unscanned_flops.txt`` is replaced by the SDFH flop of the same drive, under
 the same name, with SE on ``scan_en`` and SI on a single tie-low net. The tie
 net is set dont_touch, so that no repair buffers it, and it is replaced when
@@ -263,11 +263,11 @@ The top's core is sized so that the synthesized cell area of both levels and
 the 18 SRAMs fill 53% of it, and it is a 3:1 rectangle. ``make flow-outline``
 computes it. Both outlines sit on a grid of 0.432 in x (a multiple of the
 0.054 site and the 0.048 M5 track) and 2.16 in y (a multiple of the 0.27 row
-and the 0.048 M4 track), so that every quadrant copy keeps its rows and pin
+and the 0.048 M4 track), so that each quadrant copy keeps its rows and pin
 tracks on the top's grids.
 
 The derivation for ``ROW_BRANCHES`` = 2 is given below, from the synthesis
-of both levels.
+of both levels (R02).
 
 =====================================  ==========================================
 Quantity                               Value
@@ -293,7 +293,8 @@ quadrant utilization (synthesized)     (2,421 + 5,618) / 13,179 = 61.0%
 =====================================  ==========================================
 
 The first synthesis, at ``ROW_BRANCHES`` = 4, gave 4,125 um2 of quadrant
-cells and a top core of 514.512 x 170.640. The branch count then moved to 2.
+cells and a top core of 514.512 x 170.640 (R01). The branch count then moved
+to 2.
 
 5.2 Quadrant
 ------------
@@ -312,11 +313,11 @@ north                  43.44        codecs, merge and bypass, row branches
 The four banks are found by query and placed by their bank index, west to
 east, in two facing pairs: bank 0 MY and bank 1 R0, then bank 2 MY and bank
 3 R0. The pins of each pair face each other across a channel of 12.78 (10.62
-of rows once the 1.08 halos are taken), which holds the address, write data
-and read capture registers and the hold buffers of two banks, the two banks
-that one branch serves. The pinless backs
-of banks 1 and 2 meet in the middle, and banks 0 and 3 are flush with the
-core edges, so that no short row stands beside a macro. Soft blockages 3.0
+of rows once the 1.08 halos are taken). The channel holds the address, write
+data and read capture registers and the hold buffers of the two banks that
+one branch serves. The pinless backs of banks 1 and 2 meet in the middle,
+and banks 0 and 3 are flush with the core edges, so that no short row
+stands beside a macro. Soft blockages 3.0
 deep cover each pair channel at both mouths. Taps are placed every 25 in a
 checkerboard, with a minimum row width of one tap so that the channel rows get
 theirs.
@@ -345,9 +346,11 @@ them a strip of 4.32 along the north core edge holds the buffers of the tile
 ports, which would otherwise find no row near their pins. The quadrant halo
 takes the lowest 1.08 of the strip, so twelve rows are left for the port
 buffers and their hold cells (R15). The spine below the quadrants is 8.64
-high, and the channels' mouths toward it get soft blockages. The two image buffers stand in the east slice, flush with the
-north core edge, facing each other across 15.57 for the record decoder:
-buffer 0 MY with its pins east, buffer 1 R0 with its pins west, flush with
+high, and the channels' mouths toward it get soft blockages.
+
+The two image buffers stand in the east slice, flush with the north core
+edge, facing each other across 15.57 for the record decoder. Buffer 0 is
+placed MY with its pins east, and buffer 1 R0 with its pins west, flush with
 the east core edge.
 
 Each tile pin of the top is placed on M5 at the die's north edge, right above
@@ -359,7 +362,7 @@ edge. The ring, its clock and reset, and scan are on the west edge.
 5.4 Macro checks
 ----------------
 
-Every macro must lie inside the core, on its master's grid, in R0 or MY, and
+Each macro must lie inside the core, on its master's grid, in R0 or MY, and
 overlap no other macro. The SRAM grid is the site in x and the M4 track in y,
 since the SRAM pins are M4 stubs on a 0.288 pitch. The quadrant grid is the
 0.432 x 2.16 grid of section 5.1.
@@ -385,38 +388,39 @@ quadrants                                            M6 pins to the M7 straps
 
 The vias from M6 to M7 use a cut pitch of 0.078 and those from M8 to M9 a
 cut pitch of 0.114, because pdngen's default arrays there break the kit's
-via spacing rules. After the grid, every supply pin must be on VDD or VSS
+via spacing rules. After the grid, each supply pin must be on VDD or VSS
 and each net must pass ``check_power_grid``.
 
-At the top, the rows of the port strip and of the spine are found beside
-each quadrant in the database, and the straps are set from them. The M6
-offset centres one pair on the strip's rows, and the M8 offset puts the last
-pair flush with the north core edge over them, so that each row of the strip
+At the top, the rows of the port strip and of the spine are found beside each
+quadrant in the database, and the straps are set from them. The M6 offset
+centres one pair on the strip's rows, and the M8 offset puts the last pair
+flush with the north core edge over them, so that each row of the strip
 reaches M9 through M5, M6, M7 and M8 within a few um. Above and below each
 quadrant the core grid stops half a row short of the placement halo. Cut at
 the halo itself, the M5 straps have no room for their vias onto the rail on
 the halo's edge. In R10 that rail was fed only in the channels between the
-quadrants, 97.6 apart, and dropped 8.4% of VSS. After pdngen, a rail check
-stops the floorplan when any point of a rail lies more than one M5 pitch
-(5.4) from a via to the straps.
+quadrants, 97.6 apart, and dropped an estimated 8.4% of VSS. After pdngen, a
+rail check stops the floorplan when any point of a rail lies more than one M5
+pitch (5.4) from a via to the straps.
 
 Each quadrant draws all of its power through its M6 pins from the M7
 straps above it. The M7 straps are therefore at 5.4 and the M8 straps at
 10.8, twice as dense as in R10. The drop at the quadrant pins fell from
-1.75% of VDD in R10 to 0.99% in R12. M8 and M9 carry no signals at the top,
-and the M7 straps take about a fifth of the M7 tracks.
+1.75% of VDD in R10 to 0.99% in R12. These drops are estimates, because the
+SRAM power that they rest on is an estimate. M8 and M9 carry no signals at
+the top, and the M7 straps take about a fifth of the M7 tracks.
 
 7. Placement
 ============
 
-Placement reads the slow corner only. Every port that switches gets a BUFx2,
+Placement reads the slow corner only. Each port that switches gets a BUFx2,
 the clocks and ``scan_en`` aside. Global placement is timing and routability
 driven at a target density of 0.62 in the quadrant and 0.60 at the top, on
 the signal layers M2 to M5 in the quadrant and M2 to M7 at the top.
 ``repair_design`` then fixes slew, capacitance and fanout with LVT cells, and
 ``detailed_placement`` legalizes. Repair skips a net under case analysis, so
 the case analysis on ``scan_en`` is lifted while it runs, and ``scan_en``
-gets its buffer tree there (4,500 loads in the quadrant).
+gets its buffer tree there (4,500 loads in the quadrant, R03).
 The placed report is taken at SS with the scan flops and clock gates in,
 ideal clocks, 5% derates, the SRAMs' 10% and 30 ps of setup uncertainty.
 
@@ -438,16 +442,16 @@ Clock          func        shift       Setup unc.   Hold unc.
 
 Cells and nets carry 5% derates early and late, and the SRAMs, which have a
 typical view only, 10%. ``scan_en`` is held at 0 in ``func`` and at 1 in
-``shift``. Every lookup in the SDC goes through a helper that stops the read
+``shift``. Each lookup in the SDC goes through a procedure that stops the read
 when a pattern matches nothing. Bus ports are named with a trailing ``*``
 (``link_record*``), because this OpenSTA fails on the pattern ``[*]``.
 
 8.2 Drivers and loads
 ---------------------
 
-The locked limits set no driver or load. Every input, clocks included, is
-driven by a BUFx2_ASAP7_75t_L, the buffer that the flow puts at every port,
-with a drive of 2. Every output is loaded with 4 fF, about one ASAP7 gate
+The locked limits set no driver or load. Each input, clocks included, is
+driven by a BUFx2_ASAP7_75t_L, the buffer that the flow puts at each port,
+with a drive of 2. Each output is loaded with 4 fF, about one ASAP7 gate
 input (0.6) and 20 of M4 or M5 (0.17 per um), which is the load that a
 quadrant pin sees at the top and a short route to a tile. The views of both
 levels are written without the driving cell, with the slews that it gives
@@ -471,7 +475,7 @@ ring scan chains 1, 3, 5, 7, 9      ring_clk  4000        4000
 ==================================  ========  ==========  =======
 
 In ``func`` the core chains keep 150, so that the route from the west edge to
-the far quadrant (about 430 of buffered wire) fits within the quadrant's own
+the far quadrant (about 430 of buffered wire) fits within the quadrant's
 scan budget below.
 
 8.4 Quadrant budgets
@@ -485,8 +489,8 @@ Ports                               Clock     func        shift       Top's shar
 ==================================  ========  ==========  ==========  =============================================
 link and command inputs, ``rst_n``  clk       200         200         spine register clock to output (about 75),
                                                                       20 of route and a buffer (about 45), trunk
-                                                                      tap skew (10), the rest for the quadrant's
-                                                                      own skew
+                                                                      tap skew (10), the rest for the skew inside
+                                                                      the quadrant
 ``link_credit``, ``link_done``      clk       200         200         route to the spine register and a buffer
                                                                       (about 45), its setup (about 36), tap skew
 tile outputs                        clk       400         400         the specification's 350, the top's port
@@ -501,7 +505,7 @@ tile outputs                        clk       400         400         the specif
 ==================================  ========  ==========  ==========  =============================================
 
 The ring budgets add up to more than the period (5000 + 5500), so that two
-neighbours that each meet their own budget also meet the hop between them.
+neighbours that each meet their budget also meet the hop between them.
 
 8.5 Exceptions
 --------------
@@ -512,13 +516,13 @@ The exceptions and their reasons are listed below.
 Exception                                       Reason
 ==============================================  ==========================================
 ``set_case_analysis`` on ``scan_en``            selects the mode
-``set_max_delay 1000 -ignore_clock_latency``    the ring nodes' crossings: toggles pass
-between ``ring_clk`` and ``clk``, both ways     two-flop synchronizers and data is held
-                                                stable, so each crossing is bounded to one
-                                                core period
+``set_max_delay 1000 -ignore_clock_latency``    crossings of the ring nodes, whose toggles
+between ``ring_clk`` and ``clk``, both ways     pass two-flop synchronizers while the data
+                                                is held stable. Each crossing is bounded
+                                                to one core period.
 ``set_false_path -hold`` between the clocks     the clocks have no phase relation
-``set_max_delay 1000`` and                      top only: asynchronous assertion of the
-``set_false_path -hold`` from ``rst_n`` and     reset synchronizers
+``set_max_delay 1000`` and                      at the top only, asynchronous assertion
+``set_false_path -hold`` from ``rst_n`` and     of the reset synchronizers
 ``ring_rst_n``
 ==============================================  ==========================================
 
@@ -529,19 +533,18 @@ After placement, ``flow/lib/scan_chains.tcl`` stitches the scan flops of each
 clock domain into one chain and writes ``scan.odb`` and
 ``reports/scan_chains.txt``. The flops are taken in columns (6.48 um wide in
 the quadrant, 10.8 um at the top), south to north and back in turn, and the
-columns run towards the chain's ``scan_out`` pin, so that the last flop
-stands near it. A first order by rows sent the quadrant's chain from one
-pair channel to the other in every row of the bank band. M2 and M4 are
-blocked over the SRAMs, so each of those links had to go round the banks,
-and three of them were left across the banks with 220 of overflow and 102
-M4 shorts (R05). In columns the chain crosses the bank band only on the
-vertical layers, and global routing of the quadrant ends without overflow
-(R08). The chains of a level and their clocks are its settings of
-section 15.1. The quadrant has
-chain 0 on ``clk`` and chain 1 on ``ring_clk``. The top stitches its own
-chains 8 (``clk``) and 9 (``ring_clk``), and chains 0 to 7 pass through the
-quadrants, chain 2q and 2q + 1 through quadrant q. A chain that holds an odd
-number of flops comes out inverted, because SDFH has only a QN output.
+columns run towards the chain's ``scan_out`` pin, so that the last flop stands
+near it. A first order by rows sent the quadrant's chain from one pair channel
+to the other in every row of the bank band. M2 and M4 are blocked over the
+SRAMs, so each of those links had to go round the banks, and three of them
+were left across the banks with 220 of overflow and 102 M4 shorts (R05). In
+columns the chain crosses the bank band only on the vertical layers, and
+global routing of the quadrant ends without overflow (R08). The chains of a
+level and their clocks are its settings of section 15.1. The quadrant has
+chain 0 on ``clk`` and chain 1 on ``ring_clk``. The top stitches chains 8
+(``clk``) and 9 (``ring_clk``) from its flops, and chains 0 to 7 pass through
+the quadrants, chain 2q and 2q + 1 through quadrant q. A chain that holds an
+odd number of flops comes out inverted, because SDFH has only a QN output.
 
 10. Clock trees
 ===============
@@ -556,13 +559,13 @@ of the SRAMs: the north band above the bank band, the link band below it,
 and the west and east pair channels inside it. The tree is built from the
 leaves up, with the cells and places listed below. A group is split by
 halving it across its longer side until it holds no more than its limit, so
-that every group stays compact.
+that each group stays compact.
 
 ==========  ==============================================================
 Level       Cells and place
 ==========  ==============================================================
 leaf        BUFx16f at the centre of at most 24 register clock pins of one
-            region or one clock gate, and a BUFx16f of its own beside each
+            region or one clock gate, and a separate BUFx16f beside each
             SRAM clock pin
 branch      BUFx24 at the centre of at most 8 leaves of one region. Each
             clock gate is moved to the centre of its leaves, with a BUFx24
@@ -580,7 +583,7 @@ the end of it rather than in the middle of its band, because the wire's
 delay grows with the square of its length. With the spine and the runs to
 the pair channels on one net, the router gave that net another shape than
 the placement estimate had, and the west channel arrived 20 ps early once
-extracted (R13), so those runs have a root of their own. The ring clock
+extracted (R13). Those runs therefore have a separate root. The ring clock
 gets a BUFx24 root at its west pin, a hub at the middle of its leaves and
 one level of leaves.
 
@@ -589,20 +592,19 @@ estimates, with the clock wires estimated on M5. Each driver is timed by the
 latest cluster below it (the highest mean arrival of the pins of one leaf),
 and siblings are trimmed to the one that is latest at the start. An early
 driver takes the next slower cell of its ladder (BUFx16f, BUFx12, BUFx8 for
-leaves, BUFx24, BUFx12, BUFx8 above them), and at the end of it a BUFx4
-ahead of it, which adds 25 to 30 ps, when it is early by more than 14 ps. A
-driver that overshoots takes the next faster cell, and none turns back
-twice. A clock gate is trimmed through its buffer. The levels are trimmed
-in the order leaves within each branch, branches and gates within each hub,
-hubs by delay buffers alone, so that the slew into the branches stays as it
-was, and last the branches and gates of all regions as one group. Leaves
-are not trimmed across branches, because a cell change moves its parent's
-load, and with it every sibling, which a common target cannot follow. A trim
-across branches raised the spread from 18 to 24 ps. The gated branches are balanced by the
-same trim, so ``balance_gated_branches`` is not used. The pin net and the
-spine get a rule of double spacing. Double width as well drew M4 and M5
-shapes that the router's ``Rect Only`` rule and the deck's ``M4.W.3``
-refuse (R05, R07).
+leaves, BUFx24, BUFx12, BUFx8 above them), and at the end of it a BUFx4 ahead
+of it, which adds 25 to 30 ps, when it is early by more than 14 ps. A driver
+that overshoots takes the next faster cell, and none turns back twice. A clock
+gate is trimmed through its buffer. The levels are trimmed in the order leaves
+within each branch, branches and gates within each hub, hubs by delay buffers
+alone, so that the slew into the branches stays as it was, and last the
+branches and gates of all regions as one group. Leaves are not trimmed across
+branches, because a cell change moves its parent's load, and with it all
+siblings, which a common target cannot follow. A trim across branches raised
+the spread from 18 to 24 ps. The gated branches are balanced by the same trim,
+and ``balance_gated_branches`` is not used. The pin net and the spine get a
+rule of double spacing. Double width as well drew M4 and M5 shapes that the
+router's ``Rect Only`` rule and the deck's ``M4.W.3`` refuse (R05, R07).
 
 The trim estimates the clock wires on M5, not with the set-up's fitted clock
 value, which is about 1.6 times M5's resistance. With that value the hub trim
@@ -612,8 +614,8 @@ routed database as well.
 ``scripts/clock_report.tcl`` extracts it with OpenRCX and writes, for the
 corner named in ``CLOCK_CORNER`` (one a session), the mean and latest
 arrival at the registers and the SRAM clock pins, the spread of the
-registers with and without the SRAMs, the offsets of the 878 port registers
-from the registers' mean, and the largest slew at a pin of each clock's
+registers with and without the SRAMs, the offsets of the port registers (878
+in R13) from the registers' mean, and the largest slew at a pin of each clock's
 network, beside the database (``route_clock_SS.txt``). It checks nothing.
 
 The constraints are then read again with ``::clock_tree_built`` set, since
@@ -621,7 +623,7 @@ the port budgets count from the mean arrival at the registers. Setup is
 repaired at SS with the clock tree margin, hold at SS and FF with a 20 ps
 margin and the hold cells freed, and the cells are legalized. Hold repair
 may not take setup slack below zero. Allowed to, it put hold buffers into
-the top's record decoder paths, which then missed setup by 159 ps.
+the top's record decoder paths, which then missed setup by 159 ps (R10).
 
 10.2 Top
 --------
@@ -655,8 +657,8 @@ The wires from the split to every tap are equal, so the taps match without
 tuning. One repeater serves the run to the split, because OpenRCX takes no
 benefit from wider wires and a second stage adds more than it saves. The
 east slice and port groups are fed beside the trunk's repeater, and the
-spine groups at the trunk's halves, so every group shares part of the trunk
-with the quadrants beside it. The port registers of each interface have a
+spine groups at the trunk's halves. Each group therefore shares part of the
+trunk with the quadrants beside it. The port registers of each interface have a
 group of their own near their pins. Each group's delay chain is matched to
 the taps' arrival plus the routed quadrant's mean insertion delay, which
 ``flow/mossbank/quadrant_latency.tcl`` reads from the quadrant timed as its
@@ -669,16 +671,16 @@ range. In R18 the taps arrived at 233.7 to 235.9 ps on the extraction, and
 the flat skew across both levels was 42.6 ps at SS and 48.1 ps at FF.
 
 A clock gate hung inside a regional group is one sink of that group's tree,
-which the builder balances at the gate's input, so the registers behind the
-gate arrive later by the gate's own tree. In R21 the builder had also moved
-the first link transmitter's record gate 99 um west to the centre of its
-registers, away from the ``own_middle`` buffer that fed it, and its 153
+which the builder balances at the gate's input. The registers behind the gate
+therefore arrive later by the delay of the gate's tree. In R21 the builder had
+also moved the first link transmitter's record gate 99 um west to the centre
+of its registers, away from the ``own_middle`` buffer that fed it, and its 153
 registers arrived 35 ps after the group's mean on placement estimates and
-about 100 ps after it once routed. Each gate is therefore a group of its
-own, fed from the trunk part that serves the regional groups around its
-registers, and matched by its own delay chain. On the database of R21's
-placement this brought the spread of the top's own registers after the
-clock tree stage from 61.7 ps to 26.5 ps at SS (run R23).
+about 100 ps after it once routed. Each gate is therefore a group of its own,
+fed from the trunk part that serves the regional groups around its registers,
+and matched by its own delay chain. On the database of R21's placement this
+brought the spread of the top's own registers after the clock tree stage from
+61.7 ps to 26.5 ps at SS (run R23).
 
 The ring node's group in the east slice is fed from the ring trunk's root
 and still arrives after the quadrants' ring registers (42 ps on estimates
@@ -691,13 +693,13 @@ delay buffers between the ring trunk's root and its split therefore bring
 the quadrants and the other ring groups later, and the ring groups are
 matched again. The 10 ns ring period leaves the added latency free.
 
-A small group's tree from the builder has no leaf level of its own, so the
-lowest clock buffers of every group are found by their loads, as the
+A small group's tree from the builder has no separate leaf level. The
+lowest clock buffers of each group are therefore found by their loads, as the
 buffers that drive no other clock buffer, and not only among the builder's
 leaf buffers. Where the sinks of such a buffer span more than 40 um in width
 and height together, they are halved along the longer side until no part
 spans more, and each part but the first gets a copy of the buffer at its
-centre, fed from the buffer's own input net (``split_long_leaves`` in
+centre, fed from the input net of that buffer (``split_long_leaves`` in
 ``clock_groups.tcl``). In R18, where only the leaf buffers were split, one
 buffer of the ring tree drove registers 146 um apart, and their clock pins
 saw 80 ps of slew at TT.
@@ -705,7 +707,7 @@ saw 80 ps of slew at TT.
 11. Routing
 ===========
 
-Global routing leaves 15% of every layer's tracks free for the detailed
+Global routing leaves 15% of each layer's tracks free for the detailed
 router and writes its congestion report where it overflows. The platform's
 25% did not converge on the quadrant's pair channels once the hold buffers
 were in. The bulk of the timing repair is then done on the global routes,
@@ -717,7 +719,7 @@ each of the first two passes the new and resized cells are legalized between
 the changed nets are routed again. These incremental routes may overflow and
 write no congestion report. After the third pass the cells are legalized,
 ``check_placement`` must find the placement legal, and the repaired design
-is routed again in full with its own congestion report
+is routed again in full, with a separate congestion report
 (``reports/congestion_repaired.rpt``). The overflow of that route is the
 stage's ``route_overflow``, the one that detailed routing starts from, and
 the overflow of the first global route is recorded beside it as
@@ -754,7 +756,7 @@ R21, where one port register arrived 66.4 ps after the mean. Tried on R21's
 top (R22), it moved the register twice and stopped before writing its
 database, so it has not yet been judged by sign-off. Nets that the repairs
 change are estimated from placement, because without an estimate the
-resizer falls back to wire load models. Every placed cell is locked while
+resizer falls back to wire load models. All placed cells are locked while
 the new and resized cells are legalized, so that no neighbour moves.
 
 The round repairs slew below the cells' limit by ``block(eco_slew_margin)``,
@@ -763,16 +765,16 @@ changed nets are routed again after the repairs and can come out longer. In
 R17 ``repair_design`` left nets over the limit on the extraction (a register
 input at 350.3 ps), so the round reads the pins over the lowered limit on
 the extraction from ``report_check_types`` before ``repair_design``, and
-their count must equal the timer's own count of slew violations, or the
+their count must equal the timer's count of slew violations, or the
 stage stops. Read after ``repair_design``, as up to R24, they missed a net
 whose driver it had sized on placement estimates, which then saw 328.8 ps
 once routed (R24). The nets are kept by their database names and get their
 repeaters after ``repair_design``, because ``insert_buffer`` on the freshly
 extracted database stopped both levels with EST-0104 until the resizer had
 run once, and the timer's names missed nets with escaped brackets (R27).
-Each net that holds such a pin gets a
-``block(slew_repeater)``, a BUFx4, halfway between its driver and the
-centroid of its loads. Clock nets are left out and reported, since they
+Each net that holds such a pin gets a ``block(slew_repeater)``, a BUFx4,
+halfway between its driver and the centroid of its loads. Clock nets are
+left out and reported, since they
 belong to the clock scripts. A driver weaker than the repeater is first
 replaced by the weakest cell of the same function and flavour that is at
 least as strong. On R17's routed database, before that last step was added,
@@ -781,13 +783,13 @@ were still over on the extraction and got a repeater. The quadrant's slew
 misses at SS went from 16 pins to none, but the repeater halfway along the
 net of an INVx1 still saw 318.5 ps at its input (R19).
 
-The detailed router keeps old wires only on a database where every net is
+The detailed router keeps old wires only on a database where all nets are
 routed. Unchanged, R09's routed quadrant ended its first pass with 10
 markers, but with only the changed nets cleared it routed the whole design
 again over the old wires and ended its first pass with over 500,000 markers
 (R08, R16). The round therefore clears every signal wire, routes the design
 globally once for the changed nets' guides, and puts back the old guides of
-every other net, so that the detailed router takes those nets along their
+all other nets, so that the detailed router takes those nets along their
 old routes. On R09's routed database this ended at -24.9 ps at SS, where
 R09's whole new route had ended at -91.1 ps (R16).
 
@@ -806,32 +808,32 @@ too.
 12. Final database, GDS and views
 =================================
 
-``final.tcl`` reads ``eco.odb``, fills every row with the kit's filler and decap cells, writes
-``final.odb``, ``final.def`` and the netlist ``final.v`` (taps and fill left
-out), and then extracts parasitics with OpenRCX and the platform's rules into
-``final.spef``. The database and the DEF are written first, because
-extraction drops the router's patches.
+``final.tcl`` reads ``eco.odb``, fills all rows with the kit's filler and
+decap cells, writes ``final.odb``, ``final.def`` and the netlist ``final.v``
+(taps and fill left out), and then extracts parasitics with OpenRCX and the
+platform's rules into ``final.spef``. The database and the DEF are written
+first, because extraction drops the router's patches.
 
 ``stream.py`` reads the DEF in KLayout with the platform's layer map and the
-LEF files of the set-up, empties every cell that the DEF made from a LEF,
+LEF files of the set-up, empties each cell that the DEF made from a LEF,
 fills it again from the kit's GDS, and writes ``final.gds`` with the cells as
 instances. The SRAM macros have no GDS and stay empty. At the top the
-quadrant's own ``final.gds`` is read the same way.
+quadrant's ``final.gds`` is read the same way.
 
 A level's LEF and its Liberty at SS, TT and FF are written from the final
-database, each corner in its own session, with the extracted SPEF and with
-the SDC read without a driving cell, which the model would otherwise count
-into every arc. Each input gets instead the slew that the SDC's driving cell
-gives it, measured in a session before the view's own. The model's setup and
-hold arcs are then replaced by the block's margins timed with the SDC's
-derates, which the model writer leaves out, and each clock-to-output arc
+database, each corner in its own session, with the extracted SPEF and with the
+SDC read without a driving cell, which the model would otherwise count into
+each arc. Each input gets instead the slew that the SDC's driving cell gives
+it, measured in a separate session before the view is written. The model's
+setup and hold arcs are then replaced by the block's margins timed with the
+SDC's derates, which the model writer leaves out, and each clock-to-output arc
 gets an early twin (Mossbank-CCU Integration Notes, section 10). The LEF
 writer escapes the brackets of bus bits, so the flow takes the escapes out.
-The Liberty writer groups the bus bits itself. The top is floorplanned,
-placed and timed on the quadrant's views. ``make views`` copies the GDS,
-LEF, Liberty, netlist, SPEF and SDC of both levels to ``build/views``. For
-CI, the quadrant's LEF and SS Liberty are also written from its placed
-database (section 13.2).
+The Liberty writer groups the bus bits itself. The top is floorplanned, placed
+and timed on the quadrant's views. ``make views`` copies the GDS, LEF,
+Liberty, netlist, SPEF and SDC of both levels to ``build/views``. For CI, the
+quadrant's LEF and SS Liberty are also written from its placed database
+(section 13.2).
 
 13. Checks
 ==========
@@ -911,11 +913,11 @@ supply layers          both   both supply nets on every layer above the limit up
 
 The limits are M5 for signals and M6 for supplies in the quadrant, whose
 locked limits name no supply layer, so its pin layer stands for it, and M7
-and M9 at the top. At the top, every tile port must lie within one M5 track
+and M9 at the top. At the top, each tile port must lie within one M5 track
 of the quadrant pin that drives it through its port buffer. The AXI4 and
 switch command ports must lie on the south edge in its east third, the ring,
 its clock and reset and the scan ports on the west edge, and ``clk`` and
-``rst_n`` within 10 of the southeast corner. The channels at the top are the
+``rst_n`` within 10 um of the southeast corner. The channels at the top are the
 gaps east of the quadrants, whose mouths face the spine. The image buffers
 face each other across the record decoder, which is placed between them, so
 that gap is not held as a channel.
@@ -966,10 +968,10 @@ inputs for the quadrant and 19 for the top.
 ==================
 
 The targets that the sign-off command does not measure are held by the
-project's own scripts, which ``make signoff`` runs after the command on the
-final databases. Each prints a PASS or FAIL line for every item and exits
+project's scripts, which ``make signoff`` runs after the command on the
+final databases. Each prints a PASS or FAIL line for each item and exits
 non-zero on any FAIL or on anything that it cannot measure. Their bad inputs
-run with ``make checks-faults``, and every one must fail.
+run with ``make checks-faults``, and each must fail.
 
 14.1 Layout targets
 -------------------
@@ -996,7 +998,7 @@ utilization and the die outline are printed without a limit.
 
 ``scripts/layer_rc.tcl`` (``make layer-rc``) runs the flow's
 ``set_wire_estimates`` and holds the values that it sets against the
-extracted SPEF of the final database. The routed length of every net is
+extracted SPEF of the final database. The routed length of each net is
 decoded per layer from the database, and nets under 10 um are left out. The
 extraction is the total capacitance of the net in the SPEF and its resistor
 sum less its vias at the cut resistance of the database, and the estimate is
@@ -1026,23 +1028,24 @@ unchecked at both levels.
 ------------------
 
 ``scripts/stage_margins.tcl`` (``make stage-margins``) times the extracted
-final database of a level at SS in mode ``func`` and keeps its 1,000
-endpoints of worst setup slack, with the cells and masters of each one's
-worst data path. Each stage database is then timed at these endpoints as
-its own flow script times it, and lists the cells of those paths that it
-lacks or holds with another master. An endpoint whose path holds a cell
-that the route database lacks or holds with another master (put in or
-resized by the repair round), or a hold buffer that the stage database
-lacks, is left out of that stage, because the setup slack that such a cell
-takes is set by the repair that put it in and not by the stage's estimate
-(Mossbank-CCU Correlation Record, section 2.1). Every other later change
-stays in, so synthesis is compared through the placement buffers and scan
-flops that its estimate stands for. Only the cells of the data path are
-compared. The stage slack less the stage margin is compared with the
-extracted slack on the 200 worst endpoints that the stage keeps. A stage passes when no endpoint is more than 10 ps optimistic,
-every endpoint is found and constrained in the stage database, and 200
-remain. The endpoints left out are listed by name with their cells in the
-summary. The stages are timed as listed below, with their margins.
+final database of a level at SS in mode ``func`` and keeps its 1,000 endpoints
+of worst setup slack, with the cells and masters of each one's worst data
+path. Each stage database is then timed at these endpoints as its own flow
+script times it, and lists the cells of those paths that it lacks or holds
+with another master. An endpoint whose path holds a cell that the route
+database lacks or holds with another master (put in or resized by the repair
+round), or a hold buffer that the stage database lacks, is left out of that
+stage, because the setup slack that such a cell takes is set by the repair
+that put it in and not by the stage's estimate (Mossbank-CCU Correlation
+Record, section 2.1). All other later changes stay in, and synthesis is
+therefore compared through the placement buffers and scan flops that its
+estimate stands for. Only the cells of the data path are compared. The stage
+slack less the stage margin is compared with the extracted slack on the 200
+worst endpoints that the stage keeps. A stage passes when no endpoint is more
+than 10 ps optimistic, all endpoints are found and constrained in the stage
+database, and 200 remain. The endpoints left out are listed by name with their
+cells in the summary. The stages are timed as listed below, with their
+margins.
 
 ============  =====================================  ===========================  ======  =================
 Stage         Database                               Parasitics                   Clocks  Margin (ps)
@@ -1064,19 +1067,19 @@ the driver with an Elmore delay to each load, at the set-up's signal R and
 C. The other nets keep the wire load model.
 
 The synthesis and placement stages are timed before the clock tree, so they
-cannot see its insertion delay or the early SRAM clock, and large
-differences are expected there. They are judged all the same. The synthesis
-margin is applied in the flow through ABC's delay target, and OpenSTA on the
-unplaced netlist, with the set-up's wire load model of the level's signal
-layer range and the floorplan spans, only stands in for that model. The comparison leaves out
-hold, the TT and FF corners, the shift mode, the endpoints outside the
-200 that each stage keeps, and the repair round as a stage of its own. On
-R21 both levels took 4 minutes 15 seconds at one session of three threads.
+cannot see its insertion delay or the early SRAM clock, and large differences
+are expected there. They are judged all the same. The synthesis margin is
+applied in the flow through ABC's delay target, and OpenSTA on the unplaced
+netlist, with the set-up's wire load model of the level's signal layer range
+and the floorplan spans, only stands in for that model. The comparison leaves
+out hold, the TT and FF corners, the shift mode, the endpoints outside the 200
+that each stage keeps, and the repair round as a stage of its own. On R21 both
+levels took 4 minutes 15 seconds at one session of three threads.
 
 ``make stage-margins-faults`` compares made-up reports of 240 endpoints.
 The clean case must pass with one endpoint left out at every stage for a
 cell of the repair round and one at synthesis and placement for a hold
-buffer. The 17 bad inputs must each fail with their own message. Among
+buffer. The 17 bad inputs must each fail with a distinct message. Among
 them are an optimistic endpoint that comes in when another is left out, an
 optimistic endpoint at synthesis whose path lacks only a placement buffer
 and the scan flop, a hold buffer that the stage already holds, a cell
@@ -1108,8 +1111,8 @@ port window, quadrant    50 (func)  registers on paths across its boundary,
 =======================  =========  =========================================
 
 The window is 5% of the period or 30 ps, whichever is larger. Setup and hold
-slack must not be negative at any corner. A missing input, a warning while reading, an
-unannotated driver or an unclocked register fails the session.
+slack must not be negative at any corner. A missing input, a warning while
+reading, an unannotated driver or an unclocked register fails the session.
 ``make flat-timing`` writes ``build/flat/summary.txt``. A session takes about
 1.5 minutes and 2.5 GB. ``make flat-timing-faults`` requires four bad inputs
 to fail on their own items.
@@ -1122,7 +1125,7 @@ session for each corner and side. On the view side, the top's Liberty view
 of the corner is linked as the only cell of a wrapper with the top's ports,
 and its operating point must match the corner's cells. On the flat side, the
 netlists and SPEF of both levels are joined as in flat timing. Both read the
-top's SDC of mode func before any clock is propagated, so that every budget
+top's SDC of mode func before any clock is propagated, so that each budget
 counts from the clock edge at the pin. ``scripts/view_compare.tcl`` then
 compares the worst setup and hold slack of each interface, view less flat,
 and the counts of timed ports. The interfaces are the tile outputs, the
@@ -1142,7 +1145,7 @@ FF operating point, and an SDC without the ring output delays.
 ===================
 
 The library in ``flow/lib`` names no unit, net, instance, clock, macro or
-size of a block. Every value of a level is held in its own folder
+size of a block. All values of a level are held in its folder
 ``flow/<level>/``, in its constraints and in the make targets that name it.
 A new block supplies the files listed below for each of its levels.
 
@@ -1170,15 +1173,15 @@ File                                    Content
 The set-up is generated once for all levels. ``flow/flow.mk`` gathers the
 ``block(macro_masters)`` of every level and hands them to
 ``flow/lib/make_setup.tcl``, which adds their kit views. A level that holds
-a hardened block finds that block's views and scan report in the block's
-own build folder beside it.
+a hardened block finds that block's views and scan report in that block's
+build folder beside it.
 
 15.1 Settings
 -------------
 
-The keys of ``block()`` that the library reads are listed below. A level's
-own scripts may read further keys of their own (the quadrant's
-``block(clock_rc_layer)``, for example).
+The keys of ``block()`` that the library reads are listed below. The scripts
+of a level may read further keys (the quadrant's ``block(clock_rc_layer)``,
+for example).
 
 ===========================  ======================================================
 Key                          Use
@@ -1231,7 +1234,7 @@ timing of both Mossbank-CCU levels. The first fit was made on runs R09
 the signal wire values and the stage margins were fitted again on the
 rebuild of runs R17 and R18, each level on its own nets, and the values of
 R09 and R10 remain where no new fit replaced them. A new block keeps them
-until its own routed databases are fitted (``make fit-layer-rc``,
+until its routed databases are fitted (``make fit-layer-rc``,
 ``make fit-margins``). They are listed below, with the figures in sections
 2.2 and 2.3.
 
@@ -1240,10 +1243,11 @@ Value                      Fitted items                                    Runs
 =========================  ==============================================  ==========
 per-layer R and C          R and C of M2 to M5 for range M2-M5, and of M2  R17, R18
                            to M7 for range M2-M7
-shared layer R and C       R and C of M2 to M4, C of M5 to M7, for any     R09, R10
+common layer R and C       R and C of M2 to M4, C of M5 to M7, for any     R09, R10
                            other range
 signal wire                R and C of ranges M2-M5 and M2-M7               R17, R18
-clock wire                 one R and C for every level, still within 2.6%  R09, R10
+clock wire                 one R and C for all levels, still within 2.6%   R09, R10
+
                            on R17 and R18
 wire load model            mean routed length by sinks, M2-M5 and M2-M7,   R09, R10
                            at the signal wire values
