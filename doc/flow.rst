@@ -1247,7 +1247,6 @@ common layer R and C       R and C of M2 to M4, C of M5 to M7, for any     R09, 
                            other range
 signal wire                R and C of ranges M2-M5 and M2-M7               R17, R18
 clock wire                 one R and C for all levels, still within 2.6%   R09, R10
-
                            on R17 and R18
 wire load model            mean routed length by sinks, M2-M5 and M2-M7,   R09, R10
                            at the signal wire values

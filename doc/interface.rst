@@ -581,7 +581,6 @@ The outcomes for descriptors, images and bank accesses are given below.
 A length error at record k sends closing records only to the quadrants that
 have not yet been sent their record with ``last``, as given below. In all
 cases each quadrant returns one done token for the image, the target slot's
-
 bit in ``PARTIAL_SLOTS`` is set and ``DROPPED_COUNT`` is incremented once.
 
 ================  ==============================  ============================

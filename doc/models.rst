@@ -403,7 +403,6 @@ credit_swap_sampled    stage of a busy slot, then a swap sampled   switch
                        ``BRANCH_TILES`` + 4 cycles after the
                        stage command but before its last tile
                        write: bit 0 of ``FLAGS`` is set
-
 credit_top_reset,      core reset with records in all FIFOs and    core_reset
 credit_quadrant_reset  tokens in flight: afterwards each link
                        carries 4 credits and new loads complete

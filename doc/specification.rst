@@ -1113,7 +1113,6 @@ The sign-off command runs on each level with its configuration
 items that it does not measure are held by the project's scripts, listed
 below.
 
-
 .. list-table::
    :header-rows: 1
    :widths: 35 65
