@@ -18,7 +18,7 @@ Specification, and the design is described in the Mossbank-CCU
 Specification.
 
 The block is not signed off. The open items are listed in the pending list
-of the sign-off configuration. Every figure in these notes names the run
+of the sign-off configuration. Each figure in these notes names the run
 that made it. R24 and R28 are closing builds of both levels by ``make
 signoff``, R21 the closing build before them, and R25 wrote the views of
 both levels again from R21's databases with the corrected writer (section
@@ -161,11 +161,10 @@ Port            Requirement
 ``scan_en``     0 in func, 1 in shift
 ==============  ===============================================================
 
-Both resets are synchronized inside the block, so their release may be
-asynchronous. Every register resets synchronously, so both clocks must run
-while a reset is asserted. The memory system's side of the AXI port must be
-reset by the same ``rst_n``, because the block holds no burst across a core
-reset.
+Both resets are synchronized inside the block, which allows an asynchronous
+release. Because all registers reset synchronously, both clocks must run while
+a reset is asserted. The memory system's side of the AXI port must be reset by
+the same ``rst_n``, because the block holds no burst across a core reset.
 
 3.2 Clock latency
 -----------------
@@ -190,8 +189,8 @@ port budgets count. The four quadrant trunk taps lie within 4.2 ps of each
 other at SS, and the top's own registers spread 36.9 ps against their 45 ps
 share (R24).
 The chip's tree should treat ``clk`` as a sink with the mean arrival above
-as its insertion delay, so that the chip's own registers at the block's
-ports are clocked with the block's registers.
+as its insertion delay, so that the chip's registers at the block's ports
+are clocked with the block's registers.
 
 3.3 Ports during reset
 ----------------------
@@ -295,7 +294,7 @@ fixed latency, stage a slot only after its load is complete.
 5.4 Swap
 --------
 
-A swap is one cycle of ``switch_valid`` high with ``switch_op`` = 2. Every
+A swap is one cycle of ``switch_valid`` high with ``switch_op`` = 2. Each
 ``tile_swap`` is high for one cycle, 5 cycles after the command. After a stage
 of an idle slot, send the swap at least 12 cycles after the stage. After a
 stage of a busy slot, send it only once a read of ``COMPLETED_COUNT`` has
@@ -324,10 +323,11 @@ The block's supply pins are vertical M9 straps, 22 for ``VDD`` and 22 for
 ``VSS``, each 1.6 um wide and running from y = 2.151 to 159.849 um (R18
 LEF). Each ``VSS`` strap lies 0.8 um to the left of its ``VDD`` strap, the
 pairs repeat every 21.6 um, and the first ``VSS`` and ``VDD`` straps start at
-x = 3.360 and 5.760 um. The chip's grid must reach every strap of both nets,
+x = 3.360 and 5.760 um. The chip's grid must reach all straps of both nets,
 because the drops of section 6.2 assume a supply at each of them.
-The layers of the top's grid are given below. Each quadrant brings its own
-grid up to pins on M6, which the top's M7 straps cross.
+
+The layers of the top's grid are given below. Each quadrant brings its grid
+up to pins on M6, which the top's M7 straps cross.
 
 =====  ===============  ==========  ============  ==========
 Layer  Use              Width (um)  Spacing (um)  Pitch (um)
@@ -344,9 +344,9 @@ M9     straps, pins     1.600       0.800         21.6
 6.2 Power and IR drop
 ---------------------
 
-The static IR-drop limit is 3% per rail, shared between the levels because
-their drops add: 1.5% for the quadrant from its pins to its cells, and 1.5%
-for the top from its M9 pins to its cells and to the quadrant pins
+The static IR-drop limit is 3% per rail. It is divided between the levels,
+because their drops add. The quadrant has 1.5% from its pins to its cells,
+and the top 1.5% from its M9 pins to its cells and to the quadrant pins
 (Mossbank-CCU Specification, section 9). The sign-off measured the drops
 below, statically, with an ideal supply at the M9 pins, at 0.70 V and with
 the power of the testbench's workload run at TT.
@@ -356,11 +356,11 @@ Level                       ``VDD``      ``VSS``      Share    Run
 ==========================  ===========  ===========  =======  ======
 quadrant                    0.41%        0.48%        1.5%     R24
 top, to the quadrant pins   1.00%        0.96%        1.5%     R24
-block, both levels          1.41%        1.44%        3%
+block, both levels          1.41%        1.44%        3%       R24
 ==========================  ===========  ===========  =======  ======
 
 The top's worst drop lies over ``u_quadrant1``. The block uses 1.41% of the
-3% on ``VDD`` and 1.44% on ``VSS``, so 1.59% and 1.56% remain. The drop in
+3% on ``VDD`` and 1.44% on ``VSS``, which leaves 1.59% and 1.56%. The drop in
 the chip's grid up to the M9 pins is not in these figures and is left to the
 chip. The power of the workload run at TT was 180.5 mW for the whole block,
 of which each quadrant takes 37.2 mW (R24). Both figures and the drops
@@ -372,7 +372,7 @@ rest on the kit's SRAM models and are estimates (section 9).
 The block has full scan with ten chains, which all shift in mode shift with
 ``scan_en`` at 1 and both clocks at 10 ns (100 MHz). In mode func
 ``scan_en`` must be 0. There is no other test mode pin, and ``scan_en``
-also drives the test enable of every clock gate. Every flop is on a chain
+also drives the test enable of all clock gates. All flops are on chains
 except the first stage of each synchronizer and the flops of the reset
 synchronizers. The chains are listed below, with their lengths from the
 scan reports of R17 and R18.
@@ -407,8 +407,8 @@ Specification, section 7.
 9. What the views leave out
 ===========================
 
-The limits of the hand-off views are given below. Each must be covered by
-the chip from the figures of these notes or by timing the netlists.
+The limits of the hand-off views are given below. The chip must make up for
+each from the figures of these notes or by timing the netlists.
 
 ==========  ================================================================
 View        Leaves out
@@ -493,19 +493,21 @@ clock tree path     earliest and latest register clock arrival, not usable
 
 OpenSTA's ``write_timing_model`` takes the derates out of the session while
 it writes. A model of the top written with derates of 0.5 and 1.5 was the
-same to the byte as one written with none, so its own setup and hold arcs
-leave out the block's OCV. It also writes the late clock-to-output arc only.
-The flow therefore times every input again with the derates after the model
-is written, takes them off, reads the early and late arrival at every
-output, and rewrites the arcs. The margins so timed without derates match
-the tool's own to 0.001 ps on all 1,206 setup and hold arcs of the top at
-SS and all 732 of the quadrant at FF. OpenSTA keeps one arc of a type between two pins unless the arcs carry
-conditions, so the late and early clock-to-output arcs carry the conditions
-``1`` and ``!0``, which always hold, and the parent takes the larger arc when
-late and the smaller when early. The model writer groups the bus bits
-itself. The flow's own grouping, written for a writer that did not, left an
-empty second group beside each bus in the views of R21, on which Yosys's
-``read_liberty`` stopped, and it has been taken out.
+same to the byte as one written with none (R25). The model's setup and hold
+arcs therefore leave out the block's OCV. It also writes the late
+clock-to-output arc only. The flow therefore times each input again with
+the derates after the model is written, takes them off, reads the early and
+late arrival at each output, and rewrites the arcs. The margins so timed
+without derates match the tool's own to 0.001 ps on all 1,206 setup and
+hold arcs of the top at SS and all 732 of the quadrant at FF (R25).
+
+OpenSTA keeps one arc of a type between two pins unless the arcs carry
+conditions. The late and early clock-to-output arcs therefore carry the
+conditions ``1`` and ``!0``, which always hold, and the parent takes the
+larger arc when late and the smaller when early. The model writer groups the
+bus bits itself. The flow's earlier grouping, written for a writer that did
+not, left an empty second group beside each bus in the views of R21, on
+which Yosys's ``read_liberty`` stopped, and it has been taken out.
 
 The model has no axis for the input slew, and it counts a driving cell's
 delay into every arc, where the parent adds its own again (about 9 ps at
@@ -513,8 +515,8 @@ the top's ``clk`` at SS). Each input is therefore given the slew that the
 SDC's BUFx2 gives it, measured in a session of its own and set as a bare
 input transition. Written with an ideal slew instead, as before, the top's
 clock-to-output arcs were 6.3 ps short at SS (22 ps of slew at ``clk``),
-and the quadrant's 3.8 ps short against the top's tap buffer (12.7 ps) and
-5.5 ps against a BUFx2 (20 ps).
+and the quadrant's 3.8 ps short against the top's tap buffer (12.7 ps),
+both in R25. Against a BUFx2 (20 ps) the quadrant's arcs were 5.5 ps short.
 
 10.2 Result
 -----------
@@ -593,15 +595,15 @@ Pin and arc                     Cor.   R21               R25
 
 The setup and hold margins of the quadrant's inputs grow by 9 to 35 ps, and
 its late clock-to-output arcs by 6 ps at SS and 3 ps at FF, while the new
-early arcs lie 20 ps (SS) and 12 ps (FF) below the late ones. Timed alone
-with R21's sign-off SPEF in OpenSTA, the top's worst path into a quadrant
-loses 15.2 ps of setup at SS (357.9 to 342.7 ps) and 13.6 ps of hold at FF
-(44.2 to 30.6 ps), and its worst path out of one 6.2 ps of setup at SS and
-2.5 ps of hold at FF (20.2 to 17.7 ps). The top's worst setup and hold
-paths do not touch the quadrant's pins, so its worst slacks do not move in
-that session (84.7 ps of setup at SS, 16.6 ps of hold at FF). R28 built
-and signed off the top on the new views, with hold at FF of +15.9 ps at the
-top and in flat timing.
+early arcs lie 20 ps (SS) and 12 ps (FF) below the late ones. Timed alone with
+R21's sign-off SPEF in OpenSTA, the top's worst path into a quadrant loses
+15.2 ps of setup at SS (357.9 to 342.7 ps) and 13.6 ps of hold at FF (44.2 to
+30.6 ps), and its worst path out of one 6.2 ps of setup at SS and 2.5 ps of
+hold at FF (20.2 to 17.7 ps). The top's worst setup and hold paths do not
+touch the quadrant's pins, and its worst slacks therefore do not move in that
+session (84.7 ps of setup at SS, 16.6 ps of hold at FF). R28 built and signed
+off the top on the new views, with hold at FF of +15.9 ps at the top and in
+flat timing.
 
 11. Measured figures
 ====================
