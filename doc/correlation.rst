@@ -8,7 +8,7 @@ Mossbank-CCU Correlation Record
 
 The flow estimates wire parasitics from the set-up's per-layer R and C until
 the design is routed, and each stage closes setup against the period less the
-uncertainty and its own margin. Both are held to OpenRCX extraction and to
+uncertainty and its margin. Both are held to OpenRCX extraction and to
 extracted sign-off timing. The specification's limits are given below.
 
 ==================  ====================================================  =========
@@ -19,16 +19,13 @@ stage margin        extracted setup slack, 200 worst endpoints a level    10 ps
                                                                           optimistic
 ==================  ====================================================  =========
 
-The figures of sections 1 and 2 are from the quadrant of run R09 and the
-top of run R10, extracted at the final stage. Those databases were built
-with the platform's layer values and the earlier margins, before the fit,
-and were timed again with the fitted set-up. Section 3 gives the figures of
-the rebuild in R17 (quadrant) and R18 (top), on which the stage margins in
-use were fitted. Section 4 gives the judgement of the set-up on the
-databases of the closing runs R24 and R28, each a ``make signoff`` from a
-clean checkout (commits ``7dd4cd1`` and ``9822839``), which the values
-were not fitted on, and the causes seen on R21 and R24. All resistance
-is in ohm/um, capacitance in fF/um and time in ps.
+The first fit was made on the quadrant of R09 and the top of R10, extracted
+at the final stage. Those databases were built with the platform's layer
+values and the earlier margins, before the fit, and were timed again with
+the fitted set-up. The values and margins in use were fitted again on the
+rebuild in R17 (quadrant) and R18 (top), and they are judged on the closing
+runs R24 and R28, which they were not fitted on. Resistance is in ohm/um,
+capacitance in fF/um and time in ps.
 
 1. Layer RC
 ===========
@@ -37,23 +34,23 @@ is in ohm/um, capacitance in fF/um and time in ps.
 ---------------
 
 ``scripts/layer_rc.tcl`` (``make layer-rc``) and ``scripts/fit_layer_rc.tcl``
-(``make fit-layer-rc``) read the nets through one shared file,
-``scripts/rc_nets.tcl``, so the fit and the judgement use the same nets and
-the same ratios. The routed length of every signal and clock net is decoded
-per layer from the final database. The extracted R of a net is its resistor
-sum in the SPEF less its vias at the cut resistance that extraction used,
-and its C is the SPEF's total, coupling counted in full. The estimate of a
-net is its length on each layer times that layer's value, or its whole length
-times the signal or clock value. The signal and clock values pass when the
-median ratio of estimate to extraction over the level's signal or clock nets
-lies within 5% of one, over at least 20 nets.
+(``make fit-layer-rc``) read the nets through one common file,
+``scripts/rc_nets.tcl``, and the fit and the judgement therefore use the same
+nets and the same ratios. The routed length of each signal and clock net is
+decoded per layer from the final database. The extracted R of a net is its
+resistor sum in the SPEF less its vias at the cut resistance that extraction
+used, and its C is the SPEF's total, coupling counted in full. The estimate of
+a net is its length on each layer times that layer's value, or its whole
+length times the signal or clock value. The signal and clock values pass when
+the median ratio of estimate to extraction over the level's signal or clock
+nets lies within 5% of one, over at least 20 nets.
 
 A routing layer is judged on two figures, and both must hold.
 
 * Decomposition. The level's signal nets are taken together, and the values
-  of every layer that carries their wire are solved at once so that the sum
+  of all layers that carry their wire are solved at once so that the sum
   over the nets of the absolute value of estimate over extraction less one is
-  least. This is the median's own criterion, extended to nets that change
+  least. This is the criterion of the median, extended to nets that change
   layers, and it is solved by iteratively reweighted least squares. The
   value in use over the decomposed value must lie within 5% of one. The
   count of a layer is the number of nets with at least half their length on
@@ -93,7 +90,7 @@ must fail it.
 of a layer depends on how densely the level routes its neighbours, and the
 set-up holds one file of layer values for each signal layer range. A layer's
 value is the geometric mean of its decomposed value and the value at which
-the median ratio of its nets alone is exactly one (found by bisection), where
+the median ratio of its nets alone is one (found by bisection), where
 20 or more nets lie on it alone, and the decomposed value otherwise. The two
 differ by up to 8% in C (M5 in the quadrant), and the geometric mean puts
 both figures of the judge within half that difference. The nets alone have
@@ -142,9 +139,9 @@ rows in section 1.5 are not judged.
 -----------------
 
 The values of the first fit (R09, R10) are listed below beside the
-platform's. They remain in the shared file for ranges without their own
-values, and section 3.1 gives the values now in use. The set-up file
-holds R in kohm/um.
+platform's. They remain in the common file, which serves the ranges that
+have no fitted file, and section 3.1 gives the values now in use. The
+set-up file holds R in kohm/um.
 
 =======  ============  ============  ============  ============  =====================
 Item     Platform R    Platform C    Set-up R      Set-up C      Source
@@ -170,10 +167,10 @@ values.
 1.5 Comparison
 --------------
 
-The quadrant's items are compared below. Extracted is the value at which the
-median ratio is one, and Q1 to Q3 its quartiles over the nets. The ratio is
-the set-up's estimate over extraction, for the platform's values (before)
-and for the fitted set-up (now).
+The quadrant's items of R09 are compared below. Extracted is the value at
+which the median ratio is one, and Q1 to Q3 its quartiles over the nets. The
+ratio is the set-up's estimate over extraction, for the platform's values
+(before) and for the fitted set-up (now).
 
 =======  ====  =========  =============  ======  ======  ======  ==========  ===============  ======  ======  ======
 Item     Nets  R extr.    R Q1 to Q3     R set   before  now     C extr.     C Q1 to Q3       C set   before  now
@@ -186,7 +183,7 @@ signal   2738  28.33      23.98, 30.51   28.33   1.141   1.000   0.1875      0.1
 clock    253   30.17      26.33, 31.64   30.50   0.640   1.011   0.1717      0.1583, 0.1883   0.1743  0.999   1.015
 =======  ====  =========  =============  ======  ======  ======  ==========  ===============  ======  ======  ======
 
-The top's items are compared below in the same way.
+The top's items of R10 are compared below in the same way.
 
 =======  ====  =========  =============  ======  ======  ======  ==========  ===============  ======  ======  ======
 Item     Nets  R extr.    R Q1 to Q3     R set   before  now     C extr.     C Q1 to Q3       C set   before  now
@@ -224,7 +221,7 @@ top         M6     10    11.97   0.1791  0.992, 1.131
 
 The median clock net is a leaf net of 10 to 30 um, whose pin access on M2 and
 M3 sets its resistance. The longer nets run on the upper layers, as the
-medians by length below show.
+medians by length below show (quadrant of R09, top of R10).
 
 ==========  ==========  ====  ======  ======
 Level       Length      Nets  R       C
@@ -245,9 +242,9 @@ the global route stage with the layer values, which follow each net.
 ----------
 
 ``make layer-rc``, as it then judged (nets alone only), on the R09 and R10
-extraction with the fitted set-up passes every item that has 20 nets. Every judged median ratio lies within 1.5% of
-one in R and within 4.1% in C. It fails on two items, only for their number
-of nets:
+extraction with the fitted set-up passes all items that have 20 nets. Each
+judged median ratio lies within 1.5% of one in R and within 4.1% in C. It
+fails on two items, only for their number of nets:
 
 .. code-block:: text
 
@@ -285,7 +282,7 @@ named in the judge's report with its cells, and counted, and the stage is
 judged on the next endpoints of the extracted order until 200 are kept.
 A cell that the round's setup repair resized is left out in the same way,
 although it adds slack. No such cell lies on the 1,000 worst paths of R21.
-Every other change after a stage stays in the comparison. The setup
+All other changes after a stage stay in the comparison. The setup
 repairs of the stages are made to add slack, so on the paths that they
 change they leave an earlier stage pessimistic. The buffers and sizes
 that placement and the later stages give a net are what the stage's
@@ -319,7 +316,7 @@ endpoints, rounded up to 5 ps, and the global route and route stages share
 the route margin. ``scripts/fit_margins.tcl`` (``make fit-margins``)
 computes it from the stage reports of ``make stage-margins``, for each
 level and for both together. The maximum is used, not a quantile, because
-the limit holds at every endpoint. The 10 ps that the limit allows is not
+the limit holds at each endpoint. The 10 ps that the limit allows is not
 taken off, because the clock tree and route margins are the targets of the
 setup repairs, and a margin 10 ps short of the largest difference would let
 extracted slack land up to 10 ps below zero. It is left as room for the
@@ -335,28 +332,28 @@ for both levels, the largest difference less 10 ps, over the endpoints
 kept.
 
 In the R09 and R10 fit, an endpoint was left out of a stage's fit when its
-extracted worst path held a hold buffer that the stage database did not.
-Such a buffer is inserted later, by a hold repair or by the repair round,
-and the setup slack that it takes is no error of the stage's estimate. The script
+extracted worst path held a hold buffer that the stage database did not. Such
+a buffer is inserted later, by a hold repair or by the repair round, and the
+setup slack that it takes is no error of the stage's estimate. The script
 finds these by the instance names on each extracted path, and still counts
 them (``held``), but the margins in use are fitted on all of the 200 worst
-endpoints, which gives margins at least as large as a fit on those that
-the judge keeps under section 2.1. None of the 400 worst paths of
-R09 and R10, nor of R17 and R18, passes an SRAM, so no margin figure rests
-on the SRAMs' typical-only timing views.
+endpoints, which gives margins at least as large as a fit on those that the
+judge keeps under section 2.1. None of the 400 worst paths of R09 and R10, nor
+of R17 and R18, passes an SRAM, so no margin figure rests on the SRAMs'
+typical-only timing views.
 
 2.3 Synthesis estimate
 ----------------------
 
 The synthesis margin enters the flow only as ABC's delay target (period less
-uncertainty less margin, 820 ps). The judge stood in for that model by
-timing the synthesized netlist in OpenSTA with no wires and ideal clocks, and
-the quadrant's endpoints then came out 163 ps optimistic at the median. The
+uncertainty less margin, 820 ps). The judge stood in for that model by timing
+the synthesized netlist in OpenSTA with no wires and ideal clocks, and the
+quadrant's endpoints then came out 163 ps optimistic at the median (R09). The
 synthesized netlist is now timed with a wire load model fitted on the routed
-nets: the mean routed length of a net by its number of sinks, at the fitted
-signal R and C of the level's layer range, generated into the set-up. The
-lengths are given below (um). Beyond 20 sinks they rise by 1.24 um a sink in
-M2-M5 and by 0.65 um in M2-M7.
+nets, which gives the mean routed length of a net by its number of sinks at
+the fitted signal R and C of the level's layer range. It is generated into the
+set-up. The lengths are given below (um). Beyond 20 sinks they rise by 1.24 um
+a sink in M2-M5 and by 0.65 um in M2-M7.
 
 =======  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
 Range    1     2     3     4     7     8     9     10    11    13    19    20
@@ -366,7 +363,7 @@ M2-M7    9.5   15.2  18.3  18.3  22.3  22.3  29.2  31.3  39.0  41.1  41.1  43.2
 =======  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
 
 The mean length is held from falling as the sinks rise. The quadrant's
-differences at synthesis are compared below.
+differences at synthesis on R09 are compared below.
 
 =====================  ========  =======  =======  =======  ===========
 Synthesis timing       Median    90%      95%      Max      Outside at
@@ -382,21 +379,21 @@ expanders. Their paths start at the link receiver's ``read_pointer``
 registers, whose fanout placement splits into a buffer tree four levels deep
 (fanouts 36, 108, 48 and 72 in R09), and on the worst of them the launching
 register's clock arrives 94 ps after the capturing one's. No fanout-based
-estimate sees either. A margin that covered them would be 420
-ps, which would set ABC's target to 550 ps for the whole netlist, so the
-synthesis margin stays at 150, and these paths need their cure in the RTL or
-the placement (a replicated ``read_pointer``). At the top, every one of the
-200 endpoints has its extracted path through hold buffers inserted after
-synthesis, so the top's synthesis figures judge the hold repair rather than
-the estimate. Since R17 and R18, the nets that the floorplan stretches are
+estimate sees either. A margin that covered them would be 420 ps, which
+would set ABC's target to 550 ps for the whole netlist. The synthesis margin
+therefore stays at 150, and these paths need their cure in the RTL or the
+placement (a replicated ``read_pointer``). At the top, all 200 endpoints
+have their extracted paths through hold buffers inserted after synthesis,
+and the top's synthesis figures judge the hold repair rather than the
+estimate. Since R17 and R18, the nets that the floorplan stretches are
 given their span as well (section 3.3).
 
 2.4 Margins
 -----------
 
 The differences with the fitted set-up (layer values, wire load model) are
-summarized below, both levels together. Held counts the endpoints left out
-by section 2.2.
+summarized below for R09 and R10 together. Held counts the endpoints left
+out by section 2.2.
 
 ============  =====  ====  ========  =======  =======  ===========
 Stage         Count  Held  Median    90%      Max      Max of kept
@@ -445,8 +442,8 @@ global route  95        29, +203.5          3, +120.7           119, +632.1     
 route         95        30, +203.5          3, +120.6           111, +631.7         52, +561.5
 ============  ========  ==================  ==================  ==================  ==================
 
-Every stage still fails the limit. Apart from the 11 synthesis endpoints of
-section 2.3, every endpoint outside has hold buffers on its extracted path
+All stages still fail the limit. Apart from the 11 synthesis endpoints of
+section 2.3, each endpoint outside has hold buffers on its extracted path
 that the stage database lacks. They are grouped below for the route stage.
 The clock tree and global route stages list the same groups, with 0 and 6
 ``beat_data`` bits.
@@ -465,11 +462,12 @@ top        ``u_axi_reader.beat_data`` bits             5          1
 All of these buffers were inserted by the repair round. Its hold repair may
 not take setup below zero as the round estimates it, yet after the round's
 new route these paths miss setup. The two on the ``tile_data[793]`` path
-cost about 640 ps, one of them driving 31.7 fF with a 610 ps slew. At placement, 143 more
-endpoints at the top are the AXI4 read data inputs, which get their hold
-buffers in the clock tree stage. No margin can cover these paths, so the
-stage margin limit will be met only once hold repair leaves setup paths
-alone, or the repair round checks setup again after its new route.
+cost about 640 ps, one of them driving 31.7 fF with a 610 ps slew. At
+placement, 143 more endpoints at the top are the AXI4 read data inputs,
+which get their hold buffers in the clock tree stage. No margin can hold
+these paths. The stage margin limit will therefore be met only once hold
+repair leaves setup paths alone, or the repair round checks setup again
+after its new route.
 
 3. Rebuild on the fitted set-up
 ===============================
@@ -538,20 +536,19 @@ signal   0.922, 1.043 (4,034),     \-                                    1.000, 
 clock    1.001, 1.005 (327)        \-                                    1.001, 1.005 (327)
 =======  ========================  ====================================  ===================
 
-Every item of the quadrant now passes, M2 on its decomposition. At the top
-every item passes but M7. Only 67 of the counted signal nets touch M7 (2,227 um
-of wire), 18 of them with half their length on it, so its C is known only
-to 10.9% and the judge fails it for both its count and its spread. Its value
-is the decomposed one and is not verified. R holds within 0.6% on every
-layer, since it follows the drawn width. The two figures of a layer differ
+All items of the quadrant now pass, M2 on its decomposition. At the top all
+items pass but M7. Only 67 of the counted signal nets touch M7 (2,227 um of
+wire), and 18 of them have half their length on it. Its C is therefore known
+only to 10.9%, and the judge fails it for both its count and its spread.
+Its value is the decomposed one and is not verified. R holds within 0.6% on
+all layers, since it follows the drawn width. The two figures of a layer differ
 most in C on M5 of the quadrant, where the decomposition asks for 0.1869 and
 the nets alone for 0.1729, so both of its ratios lie near 4% from one.
 
 The top's signal R is set by the median net, and the top's nets split
 between M2 and M3 at about 30 ohm/um and M4 to M7 at 12 to 19 (quartiles
-19.3 and 29.9 in R18), so the median can move by several percent between
-runs. The closing run must show that these values hold on its own
-databases.
+19.3 and 29.9 in R18), and the median can move by several percent between
+runs. The closing run must show that these values hold on its databases.
 
 The effect of the refit on the flow's estimates was measured on the R17 and
 R18 inputs, each stage run once with the earlier values and once with the
@@ -580,7 +577,7 @@ quadrant's change lies within the variation of a new placement. At global
 route the quadrant's higher C on M3 and M5 takes 4 to 15 ps from its worst
 endpoints, on a stage that section 3.2 finds about 50 ps pessimistic, and
 the top moves by a few ps either way. The stage margins were not fitted
-again, and the closing run will give the figures on its own databases.
+again, and the closing run will give the figures on its databases.
 
 3.2 Stage margins
 -----------------
@@ -622,7 +619,7 @@ global route  0, -49.9          0, -49.9          0, -26.6          0, -26.6
 route         0, -49.7          0, -49.7          0, -26.5          0, -26.5
 ============  ================  ================  ================  ================
 
-Every stage but synthesis passes at both levels on R17 and R18. The top's
+All stages but synthesis pass at both levels on R17 and R18. The top's
 placement misses of R18 were the AXI4 read data inputs, whose hold buffers
 come in after placement (section 2.5), and its margin now covers them. The
 closing run shows whether the margins hold on a database that they were
@@ -691,22 +688,22 @@ wire load model, and the floorplan spans).
 ==============
 
 ``make layer-rc`` and ``make stage-margins`` ran inside ``make signoff`` on
-the final databases and sign-off parasitics of the latest closing run R28
-(commit ``9822839``), with the set-up of sections 3.1 and 3.2 and the
+the final databases and sign-off parasitics of the latest closing run R28,
+a ``make signoff`` from a clean checkout of commit ``9822839``, with the
+set-up of sections 3.1 and 3.2 and the
 judges of commits ``79149b4`` (layer RC, bootstrap spread of every median)
 and ``5ee8966`` (stage margins, the rule of section 2.1). R28 failed
 sign-off on routing faults of its repair round (a router marker in the
 quadrant, the router's patches lost at the top). The patches are short
 metal pieces at vias and line ends, and their loss was not measured
 against the extraction, so the figures below were read on the databases as
-they were. The figures of
-the closing run R24 (commit ``7dd4cd1``) are given beside them. Neither
-target holds on every item.
+they were. The figures of the closing run R24, made the same way from commit
+``7dd4cd1``, are given beside them. Neither target holds on all items.
 
 4.1 Layer RC
 ------------
 
-Every layer's R passes at both levels, within 1%, and so do the signal and
+The R of each layer passes at both levels, within 1%, and so do the signal and
 clock values. C misses on the layers listed below, with the decomposed
 value over the nets with half their length on the layer and the median of
 the nets wholly on it, each with its bootstrap spread.
@@ -789,7 +786,7 @@ No signal net carries a non-default rule. The double-spaced
 ``clock_trunk`` rule is held by clock nets only (37 at the top, 2 in the
 quadrant), which are judged by the clock value alone. The spread of the
 nets alone was not judged before, and a median of 60 nets can move by more
-than the limit between runs. The judge now gives every median its
+than the limit between runs. The judge now gives each median its
 bootstrap spread and fails a spread over 5%, as it did for the
 decomposition (section 1.1). On R17 and R18 this fails M5 at both levels
 (5.6% and 6.7%).
@@ -835,12 +832,12 @@ top         M6        1.045 (2.3%)            0.959 (5.7%)            FAIL
 top         M7        1.000 (8.7%)            3 nets, not judged      FAIL
 ==========  ========  ======================  ======================  ========
 
-Every R, signal and clock item passes at both levels. The values were fitted
-on the same nets that judge them, so these passes show only that one value
-can meet both figures on R21. A later run must confirm them. Top M6 fails
+All R, signal and clock items pass at both levels. The values were fitted on
+the same nets that judge them. These passes therefore show only that one value
+can meet both figures on R21, and a later run must confirm them. Top M6 fails
 on the spread of its nets alone and top M7 on the spread of its decomposed
-value. Neither can be met by a value, since each layer carries too few nets
-of one kind to know its C within 5%.
+value. Neither can be met by a value, since each layer carries too few nets of
+one kind to know its C within 5%.
 
 The refitted values were not typed into the set-up. Two of the top's
 layers fail on spread with any value, the quadrant's pass rests on the nets
@@ -878,14 +875,13 @@ extraction with the BUFx4 put back, the endpoint has 150.5 ps of slack, so
 7.6 ps of the difference come from the match and 5.0 ps from the stage's
 estimate. On the signed-off path the placement estimate misses most on the
 nets of ``place4312`` and ``place4311`` (64 and 51 loads), whose route
-guides run 245 and 185 um against 21.5 and 22.4 um of half perimeter. Section 2.1
-gives the reason why the clock paths are not compared. The miss stays
-listed. The fit of section 2.2 (``scripts/fit_margins.tcl``) on R21 gives
-150 ps for the top's clock tree, the largest difference being 147.6 ps at
-this endpoint. The margin has not
-been changed, because it sets the setup target of the repair after the
-tree. The other cure is a match that keeps the setup slack of the paths
-into the groups that it moves.
+guides run 245 and 185 um against 21.5 and 22.4 um of half perimeter.
+Section 2.1 gives the reason why the clock paths are not compared. The miss
+stays listed. The fit of section 2.2 (``scripts/fit_margins.tcl``) on R21
+gives 150 ps for the top's clock tree, the largest difference being
+147.6 ps at this endpoint. The margin has not been changed, because it sets
+the setup target of the repair after the tree. The other cure is a match
+that keeps the setup slack of the paths into the groups that it moves.
 
 At synthesis and placement the rule leaves out 293 of the top's endpoints
 before 200 are kept, 275 of them for hold buffers alone, and the stages
@@ -899,7 +895,7 @@ judged on other endpoints than before, whose worst is
 
 The top's misses after placement in R24 are all ``held_record`` registers
 of link transmitters 0 and 1. Each stage was timed again on the endpoint
-with the judge's own loading, and the route database was also timed on its
+with the judge's loading, and the route database was also timed on its
 own extraction (``route.spef``, written by the repair round before its
 repairs). The difference then splits into the stage's estimate against
 the routed database before the round, and the change of the routed path
@@ -918,9 +914,9 @@ Endpoint (link)            Judge  Estimate      Route before  Signed off
 
 Three of the four, and five of the seven at the clock tree, lost 30 to
 57 ps between the route and the signed-off database while no cell, pin or
-position of their paths changed. The repair round clears the wires of
-every signal net and routes all of them again inside their kept guides, so
-an unchanged net comes back on other tracks beside other neighbours. On
+position of their paths changed. The repair round clears the wires of all
+signal nets and routes them again inside their kept guides. An unchanged
+net therefore comes back on other tracks beside other neighbours. On
 ``held_record[98]`` of link 0 the net ``net4311`` (64 loads) reached the
 input of ``place4311`` through 1623 ohm instead of 1339, and ``net3512``
 gained 5 fF of coupling. Reading the signed-off parasitics of these two nets
@@ -936,12 +932,12 @@ nets are parallel bits of one bus, mostly on M4, and extract at up to
 0.237 fF/um against the set-up's 0.187, 82% of it coupling, which one value
 per layer cannot follow.
 
-The rule of section 2.1 was not widened to these endpoints, because a
-route inside the same guides is what the global route estimate stands for.
-A repair round that kept the detailed wires of the nets that it leaves
-alone would cure it, but the detailed router then routed the whole design
-again and ended its first pass with over 500,000 markers, with the other
-cells locked as well (R08, R16, flow document section 11.1). Margins refitted
+The rule of section 2.1 was not widened to these endpoints, because a route
+inside the same guides is what the global route estimate stands for. A repair
+round that kept the detailed wires of the nets that it leaves alone would cure
+it, but the detailed router then routed the whole design again and ended its
+first pass with over 500,000 markers, with the other cells locked as well
+(R08, R16, Mossbank-CCU Implementation Flow, section 11.1). Margins refitted
 on R24 (130 ps for the routes, 175 ps for the clock tree) would hold the
 change, but they raise the setup target of every repair by 35 to 40 ps and
 were not adopted. These misses stay listed with their cause.
