@@ -222,7 +222,7 @@ extracted database.
 The synthesis margin is not fitted. The fit asks for 245 ps in the
 quadrant and 460 ps at the top because of a few paths that no estimate
 before placement sees (Mossbank-CCU Correlation Record, section 3.3), and a
-margin that large would set ABC's target for every path. The hold margin is not
+margin that large would set ABC's target for all paths. The hold margin is not
 correlated.
 
 3. Synthesis
@@ -978,7 +978,7 @@ run with ``make checks-faults``, and each must fail.
 
 ``scripts/targets.tcl`` reads the final database of a level (``make
 targets``) and judges the items in the table below. Taps, fill and decaps
-are left out of every count and area.
+are left out of all counts and areas.
 
 =================  ==============================================  ==============
 Item               Measured on                                     Limit
@@ -1171,7 +1171,7 @@ File                                    Content
 ======================================  ==========================================
 
 The set-up is generated once for all levels. ``flow/flow.mk`` gathers the
-``block(macro_masters)`` of every level and hands them to
+``block(macro_masters)`` of all levels and hands them to
 ``flow/lib/make_setup.tcl``, which adds their kit views. A level that holds
 a hardened block finds that block's views and scan report in that block's
 build folder beside it.
@@ -1256,6 +1256,6 @@ stage margins              placement, clock tree and route                 R09, 
 
 The synthesis margin of 150 ps was not taken from the fit, which asked for
 460 ps on R18, and the hold margin of 20 ps is not fitted. The method and the
-comparison of every item are given in the Mossbank-CCU Correlation Record,
+comparison of each item are given in the Mossbank-CCU Correlation Record,
 sections 1 and 2, and the refit on R17 and R18, with its effect on the
 estimates, in sections 3.1 and 3.2.

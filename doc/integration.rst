@@ -110,8 +110,8 @@ same in both modes except where the table says otherwise. Each budget is an
 external delay counted from the mean arrival of its clock at the top's own
 registers. An input budget is the time that the chip uses before the pin,
 and an output budget the time that the chip may use after the pin until the
-next clock edge. The block was signed off with a BUFx2 driving every input
-and 4 fF on every output.
+next clock edge. The block was signed off with a BUFx2 driving each input
+and 4 fF on each output.
 
 ===================================  ====================  ======================
 Ports                                Clock                 Budget
@@ -470,7 +470,7 @@ cells and its 5% derate. The slacks therefore differ from those of the
 block's sign-off by about one mean arrival (section 2.3), upwards for input
 setup and output hold and downwards for output setup and input hold. Only
 the difference between the two ways is judged. It must stay within 10 ps
-either way, and every interface must have timed ports on both sides.
+either way, and each interface must have timed ports on both sides.
 
 10.1 View writing
 -----------------
@@ -642,5 +642,5 @@ of a link transmitter saw 328.8 ps of slew at SS, where 320 ps is allowed.
 In R28 every timing, electrical and clock item of both levels passed, the
 top's worst slew was 313.9 ps, and the views agreed with flat timing within
 3.3 ps, but both levels failed sign-off on routing faults of the repair
-round. Flat timing passes every item in both runs. The chip must treat
+round. Flat timing passes all items in both runs. The chip must treat
 these figures as open until the block is signed off.
