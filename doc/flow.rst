@@ -281,7 +281,9 @@ top core, 3:1                          475.632 x 157.680 (1101 x 0.432,
                                        73 x 2.16), 53.3%
 top die                                core and a 2.16 margin: 479.952 x 162.000
 east slice                             85.104 (two SRAMs of 33.25, decoder
-                                       between)
+                                       between), the rest of the core once
+                                       the quadrants are on the grid; the
+                                       outline script reserves 85.536
 channels                               4 x 3.024
 spine under the quadrants              10.80
 strip for the tile port buffers        2.16

@@ -92,7 +92,7 @@ records per image           2 per quadrant    16 per quadrant
 link credits, FIFO entries  2                 4
 slots                       2                 64
 load table                  2                 8
-``BRANCH_TILES``            2                 4
+``BRANCH_TILES``            2                 8
 load numbers                2                 checker only
 ==========================  ================  =================================
 
@@ -409,6 +409,6 @@ credit_quadrant_reset  tokens in flight: afterwards each link
 expander_no_retain     length error after the first record of a    images
                        bank, then a load whose base slot is the
                        dropped load's target: that tile's word is
-                       built on the new word by bypass
+                       built on the dropped load's word
 =====================  ==========================================  ============
 
