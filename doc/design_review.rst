@@ -300,10 +300,12 @@ below.
      - A copy is at most 6 ring cycles and 4 ``clk`` cycles older than the
        core's value. The error counters add two cycles, since the per-cycle
        sum is registered first.
-     - Not covered. The ``ring`` test accepts a status read that matches any
-       value of the last 150 ns, over twice the bound, because its window was
-       set before the bound was given. It shows that no count is lost, but not
-       the age of a copy.
+     - ``ring`` (back-to-back reads of ``STAGE_DROP_COUNT`` and
+       ``CORRECTED_COUNT`` while both change every few cycles). Every status
+       read of every run must match a value that the core held no more than
+       64 ns (66 ns for the error counters) before the data word passed the
+       node. For a count that comes from a load, a stale copy is caught only
+       once the testbench has read that the load completed.
    * - DR-26
      - low
      - Two records that name one bank word come from two images, and the

@@ -1032,8 +1032,9 @@ Specification, tests the quadrant where it stands. Its runs, selected by
        sampled (``FLAGS[0]`` set), stages that wait, ignored operation codes
    * - ``ring``
      - hop addressing, reads and writes of every register, unanswered frames,
-       back-to-back reads of changing status registers, pushes to a full
-       queue, events refused while crossing, events 3 ring cycles apart
+       back-to-back reads of changing status registers within the copy age,
+       pushes to a full queue, events refused while crossing, events 3 ring
+       cycles apart
    * - ``core_reset``
      - a core reset alone in mid-traffic and in mid-burst, then new loads
        complete, pushes in each ring cycle around its assertion, an access in
