@@ -276,10 +276,10 @@ below.
        stage is its release: the flag is set when the swap reaches the
        command unit fewer than 4 + ``BRANCH_TILES`` cycles after it.
      - model runs ``credit_swap_sampled`` (the earlier rule fails) and
-       ``credit_switch`` (no error). The ``switch`` test sends its swap while
-       the stage of a busy slot still waits, which sets ``FLAGS[0]`` under the
-       earlier rule as well, so no testbench run holds a swap just after the
-       release.
+       ``credit_switch`` (no error), ``switch`` (a swap sampled 1, 2, 3 and
+       2 + ``BRANCH_TILES`` cycles after a waiting stage's release sets
+       ``FLAGS[0]``, one sampled 3 + ``BRANCH_TILES`` or 4 + ``BRANCH_TILES``
+       cycles after it leaves the flag clear)
    * - DR-24
      - medium
      - A push taken by the top node in the first ring cycles after ``rst_n``

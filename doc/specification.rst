@@ -1029,7 +1029,9 @@ Specification, tests the quadrant where it stands. Its runs, selected by
      - stage latency, a swap 12 cycles after a stage and one cycle earlier,
        stages 1 cycle apart (the second dropped) and 8 cycles apart (both
        taken), a stage of a busy slot then a swap 12 cycles after it is
-       sampled (``FLAGS[0]`` set), stages that wait, ignored operation codes
+       sampled (``FLAGS[0]`` set), a swap 1 to 3, 10, 11 and 12 cycles after
+       a waiting stage's release (``FLAGS[0]`` set up to 10), stages that
+       wait, ignored operation codes
    * - ``ring``
      - hop addressing, reads and writes of every register, unanswered frames,
        back-to-back reads of changing status registers within the copy age,
