@@ -410,7 +410,8 @@ findings of the review of that change are listed below.
        it, and the credits of the records behind it in the first cycle of
        the close.
      - ``length_errors`` (repeated length errors at every quadrant, then
-       loads and stages of their slots)
+       loads and stages of their slots), ``loads`` (a closing record behind
+       held writes in 12 rounds with no core reset between them)
 
 1.6 Clock latency budget
 ------------------------

@@ -1015,7 +1015,8 @@ Specification, tests the quadrant where it stands. Its runs, selected by
    * - ``loads``
      - queue and table limits, zero and oversize descriptors, a stage in each
        cycle of a load, two loads to one slot with a stage between, loads
-       chained through their base slots
+       chained through their base slots, done tokens and closing records
+       behind writes held by stage reads, with no core reset between rounds
    * - ``images``
      - every record type, short descriptors, length errors at the first, a
        middle and the last record, a length error at quadrant 3's last
