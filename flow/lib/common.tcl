@@ -449,3 +449,35 @@ proc route_drc_nets {report} {
     }
     return [dict keys $nets]
 }
+
+# Nets of the router's markers and every net whose guides come within
+# radius (um) of a marker box
+proc route_drc_neighbours {report radius} {
+    set chip_block [ord::get_db_block]
+    set dbu [$chip_block getDbUnitsPerMicron]
+    set margin [expr {round($radius * $dbu)}]
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    set windows {}
+    foreach {match x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+        lappend windows [list [expr {round($x1 * $dbu) - $margin}] [expr {round($y1 * $dbu) - $margin}] \
+            [expr {round($x2 * $dbu) + $margin}] [expr {round($y2 * $dbu) + $margin}]]
+    }
+    set nets [dict create]
+    foreach name [route_drc_nets $report] { dict set nets $name 1 }
+    if {[dict size $nets] > 0 && $windows eq {}} { error "flow: no marker box read from $report" }
+    foreach net [$chip_block getNets] {
+        if {[$net isSpecial]} continue
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            foreach window $windows {
+                lassign $window x1 y1 x2 y2
+                if {[$box xMax] >= $x1 && [$box xMin] <= $x2 && [$box yMax] >= $y1 && [$box yMin] <= $y2} {
+                    dict set nets [$net getName] 1
+                }
+            }
+        }
+    }
+    return [dict keys $nets]
+}

@@ -397,10 +397,16 @@ for {set eco_round $first_round} {$eco_round < $first_round + $block(eco_rounds)
     # Router markers left
     # The nets of a marker lose their wires and are routed again beside the
     # others. R28's quadrant kept one M4 spacing marker against an SRAM's
-    # edge after 20 iterations, and its net alone, routed again, came out
-    # clean in 13 minutes.
-    for {set pass 1} {$drc_count > 0 && $pass <= 2} {incr pass} {
-        set marker_nets [route_drc_nets $output/reports/eco_drc$suffix.rpt]
+    # edge after 20 iterations, and its net alone, routed again at 6 threads,
+    # came out clean in 13 minutes. At 10 threads (R30) it came back twice
+    # to the same marker, so the third pass also clears every net whose
+    # guides come within 1 um of a marker, which ended clean in 8 minutes.
+    for {set pass 1} {$drc_count > 0 && $pass <= 3} {incr pass} {
+        if {$pass < 3} {
+            set marker_nets [route_drc_nets $output/reports/eco_drc$suffix.rpt]
+        } else {
+            set marker_nets [route_drc_neighbours $output/reports/eco_drc$suffix.rpt 1.0]
+        }
         if {$marker_nets eq {}} break
         puts "eco: round $eco_round, $drc_count router markers, [llength $marker_nets] nets routed again: [join $marker_nets]"
         foreach name $marker_nets {
