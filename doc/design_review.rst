@@ -716,8 +716,12 @@ those runs.
      - medium
      - The flow wrote a database on which the detailed router had left a
        marker: one M4 spacing marker against an SRAM's edge in R28's
-       quadrant, which sign-off failed.
+       quadrant, which sign-off failed. At 10 threads the net alone, routed
+       again, came back to the same marker twice (R30).
      - The nets of any marker left after a round's route are routed again,
-       twice at most (commit ``aa21776``).
-     - R29 on R28's quadrant: 0 markers, SIGNOFF PASS; open until a
+       twice at most (commit ``aa21776``), and a third pass also routes
+       again every net whose guides come within 1 um of a marker (commit
+       ``916c189``).
+     - R29 on R28's quadrant at 6 threads: 0 markers, SIGNOFF PASS. The
+       third pass on R30's database: 0 markers. Open until a
        closing run

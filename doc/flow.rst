@@ -796,9 +796,12 @@ old routes. On R09's routed database this ended at -24.9 ps at SS, where
 R09's whole new route had ended at -91.1 ps (R16).
 
 The nets of any marker that the detailed router leaves lose their wires
-and are routed again beside the others, at most twice. In R28 the router
-ended the quadrant's second round with one M4 spacing marker against an
-SRAM's edge, and that net alone, routed again, came out clean. The round
+and are routed again beside the others, at most twice, and a third pass
+also clears every net whose guides come within 1 um of a marker. In R28 the
+router ended the quadrant's second round with one M4 spacing marker against
+an SRAM's pin edge, and that net alone, routed again at 6 threads, came out
+clean (R29). At 10 threads it came back to the same marker twice (R30),
+while the third pass, on 66 nets, ended with none. The round
 writes ``eco.odb`` after each of its routes, because OpenRCX drops the
 router's patches (on R24's top, 38,673 patch rectangles before extraction
 and 1,401 after), and a round that finds nothing to repair stops after its
