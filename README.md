@@ -104,6 +104,25 @@ Open, each with its figure in `signoff/pending` or below:
   of R28 passed. Release 1.0 waits for a `make signoff` that passes both
   levels.
 
+Weaknesses that the tests or the budget checks leave open:
+
+- `ROW_BRANCHES` = 3 is refused only by the specification. No run tries it,
+  and the RTL has no check that stops it (Mossbank-CCU Design Review, DR-20).
+- The `ring` test holds each status read to the copy age of the Interface
+  Specification, counted from the read's data word. If the node answers at
+  its command word, up to one ring cycle (10 ns) of age is not seen. Counts
+  that come from loads (corrections from base reads, drops,
+  `PARTIAL_SLOTS`, completions) are caught stale only once the testbench has
+  read that the load completed (DR-25).
+- The `loads` test shows a leaked link credit only once all four credits of
+  a link are gone. A single leak only slows the loads, and no test checks
+  their rate.
+- The trunk taps arrive a few picoseconds after the trunk's 230 ps share of
+  the clocking budget (234.2 to 236.6 ps in R28), inside the reserve on
+  insertion delay. No check judges the share (DR-34).
+- Surviving mutants, one in the quadrant and three at the top, are listed
+  with the reason why no test at the ports catches them in run record R11.
+
 ## Building and checking
 
 The project needs the machine's tools as installed: the `signoff` command
@@ -123,8 +142,8 @@ build folder:
 - the floorplan and scan target check on the placed quadrant and the placed
   top.
 
-A clean clone of commit `e07c260` passed `make ci` with an empty HOME in 639
-seconds at 8 threads.
+A clean clone of commit `9430290` passed `make ci` with an empty HOME in 756
+seconds at 4 threads.
 
 `make signoff` rebuilds both levels from the checkout to GDS, repair rounds
 included, runs `signoff run` whole on the quadrant and then on the top, and
