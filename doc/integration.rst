@@ -17,14 +17,15 @@ The port, format and register contract is the Mossbank-CCU Interface
 Specification, and the design is described in the Mossbank-CCU
 Specification.
 
-The block is not signed off. The open items are listed in the pending list
-of the sign-off configuration. Each figure in these notes names the run
-that made it. R24 and R28 are closing builds of both levels by ``make
-signoff``, R21 the closing build before them, and R25 wrote the views of
-both levels again from R21's databases with the corrected writer (section
-10). R28 failed sign-off on routing faults of its repair round, which
-timing does not see (the Mossbank-CCU Flow, section 11.1), and the figures
-of section 11 are those of R24 unless named otherwise.
+Each figure in these notes names the run that made it. R31 is the closing
+build, made by ``make signoff`` from a clean checkout of commit 916c189, and
+both levels passed sign-off in it. R24 and R28 are earlier closing builds
+of both levels, R21 the closing build before them, and R25 wrote the views
+of both levels again from R21's databases with the corrected writer
+(section 10). R28 failed sign-off on routing faults of its repair round,
+which timing does not see (the Mossbank-CCU Flow, section 11.1). The items
+that stay open are listed in the pending list of the sign-off
+configuration and in section 11.
 
 The hand-off views are listed below. ``make views`` writes them for both
 levels.
@@ -127,15 +128,15 @@ Ports                                Clock                 Budget
 ===================================  ====================  ======================
 
 The mean arrivals from which the budgets count are given below, from the
-clock pin to the top's own registers, as the sign-off of R24 measured
+clock pin to the top's own registers, as the sign-off of R31 measured
 them.
 
 ======  ==============  ===============
 Corner  ``clk`` (ps)    ``ring_clk`` (ps)
 ======  ==============  ===============
-SS      467.9           355.9
-TT      361.3           278.7
-FF      299.6           234.2
+SS      458.3           364.5
+TT      353.4           286.1
+FF      292.7           240.5
 ======  ==============  ===============
 
 Note that 14 of the 59 AXI4 outputs are constant and have no
@@ -173,21 +174,21 @@ The core clock's insertion delay inside the block is limited to 600 ps and
 its skew across both levels to 100 ps (Mossbank-CCU Specification, section
 7.1, with a budget of 563 ps). The routed block gives the figures below,
 from the clock pin to every register and SRAM clock pin of both levels, each
-pin midway between its early and late arrival. They are from ``make
-flat-timing`` on the sign-off parasitics of R24.
+pin midway between its early and late arrival, and the arrival at the four
+quadrant clock pins (the trunk taps). They are from ``make flat-timing`` on
+the sign-off parasitics of R31.
 
-======  ================  ================  ==========  ================
-Corner  Earliest (ps)     Insertion (ps)    Skew (ps)   Mean, top (ps)
-======  ================  ================  ==========  ================
-SS      445.1             487.7             42.6        467.9
-TT      348.9             389.4             40.5        361.3
-FF      286.4             332.3             45.9        299.6
-======  ================  ================  ==========  ================
+======  ==============  ==============  =========  ==============  =================
+Corner  Earliest (ps)   Insertion (ps)  Skew (ps)  Mean, top (ps)  Taps (ps)
+======  ==============  ==============  =========  ==============  =================
+SS      435.8           478.9           43.2       458.3           236.5 to 238.4
+TT      341.0           382.0           41.0       353.4           189.1 to 191.2
+FF      278.4           325.3           46.9       292.7           161.4 to 163.6
+======  ==============  ==============  =========  ==============  =================
 
-The last column is the mean over the top's own registers, from which the
-port budgets count. The four quadrant trunk taps lie within 4.2 ps of each
-other at SS, and the top's own registers spread 36.9 ps against their 45 ps
-share (R24).
+The port budgets count from the mean over the top's own registers. The
+four taps lie within 1.9 ps of each other at SS, and the top's own
+registers spread 26.0 ps against their 45 ps share (R31).
 The chip's tree should treat ``clk`` as a sink with the mean arrival above
 as its insertion delay, so that the chip's registers at the block's ports
 are clocked with the block's registers.
@@ -354,16 +355,16 @@ the power of the testbench's workload run at TT.
 ==========================  ===========  ===========  =======  ======
 Level                       ``VDD``      ``VSS``      Share    Run
 ==========================  ===========  ===========  =======  ======
-quadrant                    0.41%        0.48%        1.5%     R24
-top, to the quadrant pins   1.00%        0.96%        1.5%     R24
-block, both levels          1.41%        1.44%        3%       R24
+quadrant                    0.41%        0.48%        1.5%     R31
+top, to the quadrant pins   1.00%        0.96%        1.5%     R31
+block, both levels          1.41%        1.44%        3%       R31
 ==========================  ===========  ===========  =======  ======
 
-The top's worst drop lies over ``u_quadrant1``. The block uses 1.41% of the
-3% on ``VDD`` and 1.44% on ``VSS``, which leaves 1.59% and 1.56%. The drop in
-the chip's grid up to the M9 pins is not in these figures and is left to the
-chip. The power of the workload run at TT was 180.5 mW for the whole block,
-of which each quadrant takes 37.2 mW (R24). Both figures and the drops
+In R31 the top's worst drop lies over ``u_quadrant1``. The block uses 1.41%
+of the 3% on ``VDD`` and 1.44% on ``VSS``, which leaves 1.59% and 1.56%. The
+drop in the chip's grid up to the M9 pins is not in these figures and is
+left to the chip. The power of the workload run at TT was 180.4 mW for the whole block,
+of which each quadrant takes 37.2 mW (R31). Both figures and the drops
 rest on the kit's SRAM models and are estimates (section 9).
 
 7. Scan
@@ -375,7 +376,7 @@ The block has full scan with ten chains, which all shift in mode shift with
 also drives the test enable of all clock gates. All flops are on chains
 except the first stage of each synchronizer and the flops of the reset
 synchronizers. The chains are listed below, with their lengths from the
-scan reports of R17 and R18.
+scan reports of R31, the same as in R17 and R18.
 
 =====  ==============  ==============  ======  ========
 Chain  Level           Clock           Flops   Output
@@ -562,11 +563,11 @@ ring ports each way). The check was seen to fail on the views of R21, on an
 FF view written at the wrong corner, on an SS view relabelled as FF, and on
 constraints without the ring output delays.
 
-Inside the closing run R28 the views of both levels were written by this
-writer from R28's final databases, and the comparison passed again. Its
-largest difference is 3.3 ps, optimistic, on the tile output hold at SS
-(534.0 ps on the view, 530.7 ps flat), and no other figure differs by more
-than 2.6 ps.
+Inside the closing run R31 the views of both levels were written by this
+writer from R31's final databases, and the comparison passed again. Its
+largest difference is 3.4 ps, optimistic, on the tile output hold at SS
+(542.8 ps on the view, 539.4 ps flat), and no other figure differs by more
+than 2.1 ps.
 
 10.3 Effect on the quadrant's views
 -----------------------------------
@@ -601,9 +602,9 @@ R21's sign-off SPEF in OpenSTA, the top's worst path into a quadrant loses
 30.6 ps), and its worst path out of one 6.2 ps of setup at SS and 2.5 ps of
 hold at FF (20.2 to 17.7 ps). The top's worst setup and hold paths do not
 touch the quadrant's pins, and its worst slacks therefore do not move in that
-session (84.7 ps of setup at SS, 16.6 ps of hold at FF). R28 built and signed
-off the top on the new views, with hold at FF of +15.9 ps at the top and in
-flat timing.
+session (84.7 ps of setup at SS, 16.6 ps of hold at FF). R31 built and signed
+off the top on the new views, with hold at FF of +17.3 ps both at the top
+and in flat timing.
 
 11. Measured figures
 ====================
@@ -616,31 +617,36 @@ chosen at the first synthesis of both levels.
 Figure                                     Value                                 Run
 =========================================  ====================================  ===================
 outline and pin positions                  section 2.1                           R18
-standard cells after layout, no taps or    22,972 for each quadrant              R24
+standard cells after layout, no taps or    22,989 for each quadrant              R31
 fill
-standard cells after layout, no taps or    23,526 for the top, 115,414 in all    R24
+standard cells after layout, no taps or    23,607 for the top, 115,563 in all    R31
 fill
-registers                                  4,508 for each quadrant, 4,204 for    R24
+registers                                  4,508 for each quadrant, 4,204 for    R31
                                            the top
-insertion delay and skew of ``clk``        section 3.2                           R24
-swap latency                               5 cycles at all 8 branches            workload run, R24
-staging time                               8 cycles with 2 branches              workload run, R24
-power at TT                                180.5 mW for the block, estimate      R24
-static IR drop                             section 6.2                           R24
-scan chain lengths                         section 7                             R17, R18
-setup slack at SS, func                    quadrant +69.5 ps, top +64.5 ps,      R24
-                                           flat +62.3 ps
-setup slack at SS, shift                   quadrant +777.8 ps, top +850.5 ps,    R24
-                                           flat +777.8 ps
-hold slack at FF, both modes               quadrant +16.9 ps, top +18.0 ps,      R24
-                                           flat +16.9 ps
-view against flat                          section 10.2, passes                  R25, R28
+insertion delay and skew of ``clk``        section 3.2                           R31
+swap latency                               5 cycles at all 8 branches            workload run, R31
+staging time                               8 cycles with 2 branches              workload run, R31
+power at TT                                180.4 mW for the block, estimate      R31
+static IR drop                             section 6.2                           R31
+scan chain lengths                         section 7                             R31
+setup slack at SS, func                    quadrant +57.9 ps, top +59.9 ps,      R31
+                                           flat +56.6 ps
+setup slack at SS, shift                   quadrant +774.6 ps, top +849.0 ps,    R31
+                                           flat +774.6 ps
+hold slack at FF, both modes               quadrant +17.5 ps, top +17.3 ps,      R31
+                                           flat +17.3 ps
+view against flat                          section 10.2, passes                  R25, R31
 =========================================  ====================================  ===================
 
-The quadrant was signed off in R24. The top was not: one register input
-of a link transmitter saw 328.8 ps of slew at SS, where 320 ps is allowed.
-In R28 every timing, electrical and clock item of both levels passed, the
-top's worst slew was 313.9 ps, and the views agreed with flat timing within
-3.3 ps, but both levels failed sign-off on routing faults of the repair
-round. Flat timing passes all items in both runs. The chip must treat
-these figures as open until the block is signed off.
+Both levels passed sign-off in R31 with every timing, electrical and clock
+item, and flat timing passed all 150 of its items. The top's worst slew
+at SS was 294.4 ps, where 320 ps is allowed, and the views agreed with flat
+timing within 3.4 ps. In the earlier closing builds the top failed in R24
+on one register input of a link transmitter, which saw 328.8 ps of slew at
+SS, and both levels failed in R28 on routing faults of the repair round.
+
+Sign-off does not judge the layer RC and stage margin targets of the
+Mossbank-CCU Correlation Record (sections 4.1 and 4.2), and both stay open
+as listed misses. These and the other listed misses are given in the pending
+list of the sign-off configuration and in the Status section of the
+repository's README.

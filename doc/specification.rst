@@ -810,10 +810,11 @@ extracted routed clock nets in the repair round. The image SRAMs' clock pins
 hang on their group's tree at the level of its registers, not on a macro tree
 of their own.
 
-In R18 the four taps arrived at 233.7 to 235.9 ps on the extraction, 5.9 ps
-over the trunk's 230 ps share (Mossbank-CCU Design Review, section 1.6,
-DR-34). Timed flat across both levels at SS, the insertion delay was
-486.0 ps and the skew 42.6 ps, against limits of 600 ps and 100 ps.
+In R31 the four taps arrived at 236.4 to 239.5 ps on the extraction at SS,
+9.5 ps over the trunk's 230 ps share (Mossbank-CCU Design Review, section
+1.6, DR-34). Timed flat across both levels at SS in R31, the insertion
+delay was 478.9 ps and the skew 43.2 ps, against limits of 600 ps and
+100 ps.
 
 Clock gates are few, one for each register group, at one level directly above
 their leaves, and each gated net gets a subtree balanced against the ungated
