@@ -24,7 +24,7 @@ at the final stage. Those databases were built with the platform's layer
 values and the earlier margins, before the fit, and were timed again with
 the fitted set-up. The values and margins in use were fitted again on the
 rebuild in R17 (quadrant) and R18 (top), and they are judged on the closing
-runs R24 and R28, which they were not fitted on. Resistance is in ohm/um,
+runs R24, R28 and R31, which they were not fitted on. Resistance is in ohm/um,
 capacitance in fF/um and time in ps.
 
 1. Layer RC
@@ -688,72 +688,94 @@ wire load model, and the floorplan spans).
 ==============
 
 ``make layer-rc`` and ``make stage-margins`` ran inside ``make signoff`` on
-the final databases and sign-off parasitics of the latest closing run R28,
-a ``make signoff`` from a clean checkout of commit ``9822839``, with the
-set-up of sections 3.1 and 3.2 and the
-judges of commits ``79149b4`` (layer RC, bootstrap spread of every median)
-and ``5ee8966`` (stage margins, the rule of section 2.1). R28 failed
-sign-off on routing faults of its repair round (a router marker in the
-quadrant, the router's patches lost at the top). The patches are short
-metal pieces at vias and line ends, and their loss was not measured
-against the extraction, so the figures below were read on the databases as
-they were. The figures of the closing run R24, made the same way from commit
-``7dd4cd1``, are given beside them. Neither target holds on all items.
+the final databases and sign-off parasitics of the latest closing run R31,
+a ``make signoff`` at 10 threads from a clean checkout of commit
+``916c189``, with the set-up of sections 3.1 and 3.2 and the judges of
+commits ``79149b4`` (layer RC, bootstrap spread of every median) and
+``5ee8966`` (stage margins, the rule of section 2.1). Both levels of R31
+passed sign-off. The figures of the closing run R28, made the same way from
+commit ``9822839`` on databases that failed sign-off on routing faults of
+their repair round, are given beside them. Neither target holds on all
+items in R31.
 
 4.1 Layer RC
 ------------
 
-The R of each layer passes at both levels, within 1%, and so do the signal and
-clock values. C misses on the layers listed below, with the decomposed
-value over the nets with half their length on the layer and the median of
-the nets wholly on it, each with its bootstrap spread.
+In R31 the R of each layer passes at both levels, within 0.2% in the
+quadrant and 0.6% at the top. The signal and clock values pass as well.
 
-==========  ========  ===================  ====================  ====================  ========================
-Level       Layer     Nets (half, alone)   C, decomposed         C, alone              R24
-==========  ========  ===================  ====================  ====================  ========================
-quadrant    M5        290, 62              0.944 (1.6%), fails   1.031 (3.3%)          0.938 fails, 1.012
-top         M4        1,292, 424           0.968 (0.7%)          1.011 (1.5%)          0.950 fails, 0.989
-top         M5        237, 53              1.011 (2.9%)          0.972 (6.0%), fails   1.021, 1.081 fails
-top         M6        318, 74              1.018 (2.0%)          0.930 (2.2%), fails   1.009, 0.977
-top         M7        22, 2                0.860 (4.0%), fails   too few nets          0.962 (11.3%) fails
-==========  ========  ===================  ====================  ====================  ========================
+==========  ======  ==========  ==========
+Level       Item    R median    C median
+==========  ======  ==========  ==========
+quadrant    signal  0.997       1.000
+quadrant    clock   0.980       1.018
+top         signal  1.012       0.988
+top         clock   1.005       1.009
+==========  ======  ==========  ==========
 
-Between R24 and R28 the top's M4 came inside the limit, while its M6 and
-M7 went outside it. The C that a layer's nets ask for moves by more than
-the 5% limit between two routes of the same netlist, because it depends on
-each net's share of the layer and its neighbours (section 4.3). On M5 to
-M7 the top carries too few nets of one kind for a value to be known within
-5%. The set-up's C values are those fitted on R17 and R18. Three attempts
-are listed: single values fitted on R09 and R10, values per signal layer
-range fitted on R17 and R18, and a refit on R21 (section 4.3), which failed
-the top's M6 and M7 on spread even on the nets that it was fitted on. The
-target stays a listed miss.
+C passes on M2 to M4 in the quadrant and on M2 to M6 at the top. The table
+below lists the layers that miss in either run, with the decomposed value
+over the nets with half their length on the layer and the median of the
+nets wholly on it, each with its bootstrap spread.
+
+==========  ========  =============  ====================  ====================  =============================
+Level       Layer     Nets R31       C decomposed, R31     C alone, R31          R28
+==========  ========  =============  ====================  ====================  =============================
+quadrant    M5        290, 62        0.947 (1.6%), fails   1.033 (3.2%)          0.944 (1.6%) fails, 1.031
+top         M5        245, 62        0.984 (1.7%)          0.984 (3.4%)          1.011, 0.972 (6.0%) fails
+top         M6        318, 61        0.995 (1.8%)          0.954 (3.7%)          1.018, 0.930 (2.2%) fails
+top         M7        22, 4          0.971 (9.7%), fails   too few nets          0.860 (4.0%) fails
+==========  ========  =============  ====================  ====================  =============================
+
+The layer RC target does not hold in R31, and it misses on two layers. The
+quadrant's M5 misses by 0.3%, its decomposed value having moved by 0.3% from
+R28. Its value alone passes, and the two
+figures stay about 8% apart, because the C that a net asks for falls as its
+share of the layer rises (section 4.3). The top's M7 now lies within the
+limit at 0.971, but the 22 nets with half their length on it give a spread
+of 9.7%, and the layer fails on spread as it did on R21. The top's M5 and
+M6 pass in R31, the nets alone of M6 by 0.4%, where R28 failed them. The C
+that a layer's nets ask for moves by more than the 5% limit between two
+routes of the same netlist, and on M5 to M7 the top carries too few nets of
+one kind for a value to be known within 5%. The set-up's C values are those
+fitted on R17 and R18. Three attempts are listed: single values fitted on
+R09 and R10, values per signal layer range fitted on R17 and R18, and a
+refit on R21 (section 4.3), which failed the top's M6 and M7 on spread even
+on the nets that it was fitted on. The target stays a listed miss.
 
 4.2 Stage margins
 -----------------
 
 The judge's results are given below, as endpoints outside the 10 ps limit
 and the worst difference less margin, positive being optimistic, with the
-number of endpoints left out in parentheses.
+number of endpoints left out in parentheses. No path of the 517 top and
+213 quadrant endpoints judged in R31 passes an SRAM, so none of these
+figures rests on the SRAMs' typical-only timing views.
 
 ============  ====================  ====================  ====================  ====================
-Stage         Quadrant R24          Quadrant R28          Top R24               Top R28
+Stage         Quadrant R28          Quadrant R31          Top R28               Top R31
 ============  ====================  ====================  ====================  ====================
-synthesis     3, +155.4 (5)         0, -184.9 (13)        150, +238.2 (319)     149, +214.8 (307)
-placement     0, -178.5 (5)         0, -242.1 (13)        0, -62.5 (319)        0, -93.7 (307)
-clock tree    0, -74.9 (5)          0, -86.2 (13)         7, +37.7 (17)         0, +1.6 (9)
-global route  0, -71.0 (5)          0, -78.8 (13)         4, +31.3 (15)         1, +13.0 (8)
-route         0, -70.9 (5)          0, -79.0 (13)         4, +31.1 (15)         1, +12.7 (8)
+synthesis     0, -184.9 (13)        0, -184.8 (13)        149, +214.8 (307)     148, +222.6 (317)
+placement     0, -242.1 (13)        0, -239.9 (13)        0, -93.7 (307)        0, -82.7 (317)
+clock tree    0, -86.2 (13)         0, -84.0 (13)         0, +1.6 (9)           1, +12.1 (10)
+global route  0, -78.8 (13)         0, -80.9 (13)         1, +13.0 (8)          0, +4.7 (9)
+route         0, -79.0 (13)         0, -81.1 (13)         1, +12.7 (8)          0, +4.6 (9)
 ============  ====================  ====================  ====================  ====================
 
-The quadrant of R28 passes at every stage, synthesis included. At the top
-placement and the clock tree pass, and global route and route miss on one
-endpoint, ``g_link[0].u_link_transmitter.held_record[93]_reg``, the record
-bus endpoint of section 4.5, which is 13.0 ps optimistic beyond the margin.
-The top's R24 misses at the clock tree and the routes came mostly from the
-repair round's new detailed route of unchanged nets (section 4.5), and R28
-shows how much that effect moves between runs. The top's synthesis remains
-a listed miss after the three attempts of section 3.3.
+The quadrant of R31 passes at every stage, synthesis included, within
+2.2 ps of R28. At the top placement, global route and route pass in R31.
+The clock tree misses on one endpoint,
+``g_link[0].u_link_transmitter.held_record[98]_reg``, which is 12.1 ps
+optimistic beyond the margin, 2.1 ps over the limit. The same endpoint is
+the worst at global route and route (+4.7 and +4.6 ps). In R24 it lost
+35 ps to the repair round's new detailed route of unchanged nets
+(section 4.5). That loss was not measured on R31. The top's global route
+and route misses of R28 on ``held_record[93]`` are gone in R31
+(section 4.5). The top's synthesis misses on 148 endpoints, the worst being
+``g_link[0].u_link_transmitter.held_record[119]_reg`` at +222.6 ps. It
+remains a listed miss after the three attempts of section 3.3, so the
+stage margin target does not hold in R31 at the top's synthesis and clock
+tree.
 
 4.3 Refit on R21
 ----------------
@@ -941,3 +963,14 @@ first pass with over 500,000 markers, with the other cells locked as well
 on R24 (130 ps for the routes, 175 ps for the clock tree) would hold the
 change, but they raise the setup target of every repair by 35 to 40 ps and
 were not adopted. These misses stay listed with their cause.
+
+In R31 ``held_record[93]`` of link 0 no longer misses. Its extracted slack
+rose from 135.1 ps in R28 to 167.2 ps, which puts it 292nd in the extracted
+order and beyond the 209 endpoints judged at global route and route. Timed
+on those stages all the same, it is 26.5 ps pessimistic at both (235.7 ps
+less the 95 ps margin, against 167.2 ps), where R28 gave 13.0 and 12.7 ps
+optimistic. The stage estimate of its slack moved by 7.4 ps between the
+runs and the extracted slack by 32.1 ps, so the change lies on the routed
+side and the bus coupling above is not cured. Its link 0 neighbour
+``held_record[98]`` is the top's worst endpoint at the clock tree, global
+route and route of R31 (section 4.2).
