@@ -710,8 +710,8 @@ those runs.
        area and corner spacing markers, and on wires missing from the GDS.
      - ``eco.odb`` is written after each round's route, and a first round
        always runs (commit ``aa21776``).
-     - R29 on R28's routed top: routing, DRC and LVS pass; open until a
-       closing run
+     - R29 on R28's routed top: routing, DRC and LVS pass. Closing run
+       R31: both levels pass routing, DRC and LVS.
    * - DR-54
      - medium
      - The flow wrote a database on which the detailed router had left a
@@ -723,5 +723,7 @@ those runs.
        again every net whose guides come within 1 um of a marker (commit
        ``916c189``).
      - R29 on R28's quadrant at 6 threads: 0 markers, SIGNOFF PASS. The
-       third pass on R30's database: 0 markers. Open until a
-       closing run
+       third pass on R30's database: 0 markers. Closing run
+       R31: the router's own check kept the marker through all three
+       passes at 10 threads, and sign-off's routing check passed the
+       quadrant. The two checks disagree on that spot (run record R31).

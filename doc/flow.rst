@@ -800,8 +800,10 @@ and are routed again beside the others, at most twice, and a third pass
 also clears every net whose guides come within 1 um of a marker. In R28 the
 router ended the quadrant's second round with one M4 spacing marker against
 an SRAM's pin edge, and that net alone, routed again at 6 threads, came out
-clean (R29). At 10 threads it came back to the same marker twice (R30),
-while the third pass, on 66 nets, ended with none. The round
+clean (R29). At 10 threads it came back to the same marker twice (R30).
+The third pass, on 66 nets, ended with none on a copy of R30's database,
+but kept the router's own marker in R31, where sign-off's routing check
+found none in the final database. The round
 writes ``eco.odb`` after each of its routes, because OpenRCX drops the
 router's patches (on R24's top, 38,673 patch rectangles before extraction
 and 1,401 after), and a round that finds nothing to repair stops after its

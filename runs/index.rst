@@ -50,4 +50,6 @@ R28   quadrant, make signoff      GDS         +60.2      0          +17.5 FF  77
 R28   top, make signoff           GDS         +58.5      0          +15.9 FF  0          20,457     3,499
 R29   both, round fixes on R28    GDS         +58.5      0          +15.9 FF  0          0          see record
 R30   quadrant, make signoff      repair      +21.9      -          +11.2     77         1          stopped, see record
+R31   quadrant, make signoff      GDS         +57.9      0          +17.5 FF  77         0          3,625
+R31   top, make signoff           GDS         +59.9      0          +17.3 FF  0          0          3,511
 ====  ==========================  ==========  =========  =========  ========  =========  =========  ==========

@@ -7,8 +7,8 @@ R31: make signoff from a Clean Checkout
 ==============================================
 
 ``make signoff FLOW_THREADS=10 SIGNOFF_JOBS=12`` ran in a clean clone of
-commit ``916c189``, with an empty build folder, from 19:12 to @END@ UTC
-(@MINUTES@ minutes). Against R28 the commit brings the repair round fixes of
+commit ``916c189``, with an empty build folder, from 19:12 to 22:44 UTC
+(211 minutes). Against R28 the commit brings the repair round fixes of
 ``aa21776`` (the database written after each route, a first round always,
 marker nets routed again) and the third marker pass of R30, and the
 tightened testbench runs ``ring``, ``switch`` and ``loads``. Both levels gave
@@ -84,9 +84,48 @@ The power figures rest on the typical-only SRAM models and are estimates.
 Own scripts
 ===========
 
-@OWN@
+Scan shift passed through all ten chains on both final databases, the
+four-state check passed on the RTL and both netlists, and the target
+script passed at both levels (SLVT 0.46% and 0.33%, channels 3.024 um).
+Flat timing passed all 150 items, and the top's Liberty view agreed with
+flat timing within 3.4 ps on every interface figure.
+
+.. code-block:: text
+
+   SS  func   PASS  setup slack (ps)                   56.6         >= 0
+   SS  func   PASS  insertion delay (ps)               478.9        <= 600
+   SS  func   PASS  skew, both levels (ps)             43.2         <= 100
+   SS  func   PASS  skew, trunk taps (ps)              1.9          <= 10
+   SS  func   PASS  skew, top (ps)                     26.0         <= 45
+   FF  func   PASS  hold slack (ps)                    17.3         >= 0
+   SS     tile outputs     hold        542.8      539.4       +3.4 1000/1000  PASS
+   view-compare: PASS, tolerance 10 ps
+
+The two correlation scripts failed, so ``make signoff`` ended with an error
+although both levels passed. Layer RC missed C on M5 in the quadrant
+(0.947 over 290 nets) and on M7 at the top (spread 9.7% over 22 nets).
+The top's M5 and M6, which missed in R28, passed. Stage margins passed
+every stage of the quadrant. At the top, placement, global route and route
+passed, the clock tree missed on one endpoint and synthesis on 148
+(correlation record, section 4.2).
+
+.. code-block:: text
+
+   synth               150    200        0      317      517      148    +222.6    +16.9     +108.0  FAIL
+   cts                 135    200        0       10      210        1     +12.1   -141.1     -153.7  FAIL
+   global_route         95    200        0        9      209        0      +4.7    -96.2     -102.1  PASS
+
+Release
+=======
+
+@RELEASE@
 
 Not run
 =======
 
-@NOTRUN@
+A trial of 64 router iterations in each marker pass (commit ``d7d8ce0``)
+ran on a copy of R31's routed quadrant at 10 threads, pinned to five cores
+beside R31. Its first pass kept the marker, and the trial was stopped when
+R31's quadrant had passed sign-off. The change was reverted, so the flow at
+the head of the repository is that of ``916c189``. The cause of the clock
+tree stage's miss at the top (``held_record[98]``) was not measured.

@@ -16,42 +16,41 @@ and four copies of the hardened partition `mossbank_quadrant`, each with four
 
 ![Routed top level](runs/mossbank.png)
 
-The block is **not signed off**. The latest closing run, R28, was `make
-signoff` from a clean checkout of commit `9822839`. Every timing,
-electrical and clock item of both levels passed in it, flat timing across
-both levels passed all 150 of its items, and the top's Liberty view agreed
-with flat timing within 3.3 ps. Both levels still failed the sign-off
-command, each on a routing fault of the repair round: the quadrant kept one
-M4 spacing marker that the detailed router had left, and the top's
-database was written after an extraction, which drops the router's
-patches. Commit `aa21776` fixes both. Tried on copies of R28's databases
-(R29), the fixed round gave SIGNOFF PASS for `mossbank_quadrant` and passed
-every check of `mossbank` but the record, which holds no row of the top;
-that run is not a closing run. The targets and the
-figures of R28 are given below.
+The closing run R31, `make signoff` from a clean checkout of commit
+`916c189`, gave **SIGNOFF PASS** at both levels, `mossbank_quadrant` and
+`mossbank`. Flat timing across both levels passed all 150 of its items,
+scan shift passed through all ten chains on both final databases, the
+four-state reset check passed on the RTL and both netlists, and the top's
+Liberty view agreed with flat timing within 3.4 ps. Release 1.0 was cut
+from that run (see below). The work is still **not complete** by the
+statement of work, which also asks for both correlation targets: layer RC
+misses on C on the upper layers, and the stage margins miss at the top's
+synthesis and on one endpoint of its global route and route. Both are
+listed misses after three attempts, with their figures and causes in the
+correlation record. The targets and the figures of R31 are given below.
 
-| Target | Specification | Measured (R28, commit `9822839`) |
+| Target | Specification | Measured (R31, commit `916c189`) |
 |---|---|---|
-| Core clock 1.0 GHz at SS, 5% OCV, setup | WNS >= 0 | quadrant +60.2 ps; top +58.5 ps; flat across both levels +60.2 ps |
-| Hold at SS, TT and FF | WNS >= 0 | quadrant +17.5 ps at FF; top +15.9 ps at FF; flat +15.9 ps at FF |
+| Core clock 1.0 GHz at SS, 5% OCV, setup | WNS >= 0 | quadrant +57.9 ps; top +59.9 ps; flat across both levels +56.6 ps |
+| Hold at SS, TT and FF | WNS >= 0 | quadrant +17.5 ps at FF; top +17.3 ps at FF; flat +17.3 ps at FF |
 | Swap latency | at most 6 cycles | 5 cycles at all 8 branches (bench, workload run) |
 | Staging time times branches | at most 16 | 8 cycles x 2 branches = 16 (bench, workload run) |
-| Size | about 101,000 instances | 4 x 22,989 + 23,503 = 115,459 standard cells after layout, without taps and fill |
+| Size | about 101,000 instances | 4 x 22,989 + 23,607 = 115,563 standard cells after layout, without taps and fill |
 | Outline | 3:1 at 53% start | top die 479.952 x 162.000 um, core aspect 3.016 |
 | Channels between quadrants | at most 12 um | 3.024 um, 6.048 um to the image SRAM (target script) |
-| Clock insertion, both levels | at most 600 ps | 473.7 ps at SS, 374.6 at TT, 318.5 at FF (flat) |
-| Clock skew, both levels | at most 100 ps (10 taps, 45 quadrant, 45 top) | 44.7 ps at SS, 39.0 at TT, 42.0 at FF; taps 2.4 ps, each quadrant 39.0 ps, top 37.6 ps at SS (flat) |
-| Port skew at port registers | within 50 ps | quadrant 12.9 ps; top 7.9 ps |
-| Slew and capacitance | at most 320 ps | no pin over; worst quadrant 310.1 ps, top 313.9 ps |
-| Clock pin slew | at most 60 ps at TT | quadrant 30.8 ps, top 23.3 ps |
-| Routing layers | quadrant M1-M5, top M1-M7 | held by the flow and the floorplan check of both levels (CI) |
-| Routing, DRC, LVS | clean | **quadrant 1 M4 spacing marker; top 20,457 markers (minimum area, corner spacing), 8 wires missing from its GDS**; fixed in `aa21776` |
+| Clock insertion, both levels | at most 600 ps | 478.9 ps at SS, 382.0 at TT, 325.3 at FF (flat) |
+| Clock skew, both levels | at most 100 ps (10 taps, 45 quadrant, 45 top) | 43.2 ps at SS, 41.0 at TT, 46.9 at FF; taps 1.9 ps, each quadrant 41.2 ps, top 26.0 ps at SS (flat) |
+| Port skew at port registers | within 50 ps | quadrant 14.0 ps; top 9.3 ps |
+| Slew and capacitance | at most 320 ps | no pin over; worst quadrant 310.4 ps, top 294.4 ps |
+| Clock pin slew | at most 60 ps at TT | quadrant 30.9 ps, top 26.7 ps |
+| Routing layers | quadrant M1-M5, top M1-M7 | held by the flow and the floorplan check of both levels (CI); sign-off's top layer item passes |
+| Routing, DRC, LVS | clean | pass at both levels |
 | Static IR drop | 3% a rail, shared by the levels | quadrant 0.48%, top 1.00% |
 | Power on the workload at TT | (estimate) | quadrant 37.2 mW, whole block 180.4 mW |
-| SLVT share | at most 25% | quadrant 0.46%, top 0.29% |
-| Layer RC against extraction | within 5% | every R within 1%, signal and clock values pass; C on M5 in the quadrant (0.944) and on M5 (spread 6.0%), M6 (0.930) and M7 (0.860) at the top **miss** |
-| Stage margins | within 10 ps of sign-off or pessimistic | every stage of the quadrant passes, synthesis included; the top passes placement and clock tree, **misses** global route and route on one endpoint (+13.0 ps) and synthesis (+214.8 ps) |
-| Top Liberty view against flat | within 10 ps (own target) | worst +3.3 ps (tile output hold at SS), 24 of 24 figures pass |
+| SLVT share | at most 25% | quadrant 0.46%, top 0.33% |
+| Layer RC against extraction | within 5% | every R within 1%, signal and clock values pass; C passes on every layer but M5 in the quadrant (0.947) and M7 at the top (spread 9.7% over its 22 nets), which **miss** |
+| Stage margins | within 10 ps of sign-off or pessimistic | every stage of the quadrant passes; the top passes placement, global route and route, and **misses** the clock tree on one endpoint (+12.1 ps) and synthesis (148 endpoints, +222.6 ps) |
+| Top Liberty view against flat | within 10 ps (own target) | worst +3.4 ps (tile output hold at SS), 24 of 24 figures pass |
 | Mutants | 26 of 30, 14 of 20 control | quadrant 29 of 30, 20 of 20; top 27 of 30, 20 of 20 |
 | Coverage | 90% lines and branches | quadrant 99.1% lines, 98.9% branches; top 99.6%, 99.5% |
 
@@ -75,34 +74,32 @@ set-up carries layer RC and stage margins fitted to this block's extraction
 (see the correlation record). `flow/lib` names nothing of this block, and
 the flow document says what a new block supplies.
 
-The quadrant was signed off in R24 (commit `7dd4cd1`), and its figures
-stand in `runs/signoff.csv`. In R24 the top failed one slew pin at
-328.8 ps, because the repair round read the nets over the limit from the
-extraction only after `repair_design` had sized their drivers on placement
-estimates. The round now lists those nets first and repeats them after
-`repair_design` (R27, commit `9822839`), and R28 had no slew pin over at
-either level. The top's clock gates have groups of their own in its clock
-tree (R23), which took its port skew from 66.4 ps in R21 to under 10 ps and
-the skew of its own registers in flat timing from 98.0 ps to 37.6 ps. A
-delay ahead of the ring trunk's split brings the ring node with the
-quadrants' ring registers, which closed flat hold at FF. Scan shift passes
-through all ten chains on both final databases, and the four-state reset
-check on the RTL and both netlists (R28).
+The quadrant was first signed off in R24 (commit `7dd4cd1`). The top
+failed there on one slew pin, because the repair round read the nets over
+the limit from the extraction only after `repair_design` had sized their
+drivers on placement estimates. The round now lists those nets first and
+repeats them after `repair_design` (R27). R28 then failed on two routing
+faults of the round, which are fixed in `aa21776`: the database is written
+after each route, since extraction drops the router's patches, and the nets
+of router markers are routed again, in a third pass with their neighbours
+(R29, R30). R31 passed at both levels with these fixes. The top's clock
+gates have groups of their own in its clock tree (R23), which took its port
+skew from 66.4 ps in R21 to under 10 ps. A delay ahead of the ring trunk's
+split brings the ring node with the quadrants' ring registers, which closed
+flat hold at FF. Since R28 the testbench also holds each status read to the
+copy age of the Interface Specification, a swap just after a waiting
+stage's release, and link credits across dropped images without a reset
+(commits up to `9430290`), and R31 ran with it.
 
-Open, each with its figure in `signoff/pending` or below:
+Open, each with its figure in `signoff/pending` and the correlation record:
 
-- sign-off of both levels from one `make signoff` at commit `aa21776` or
-  later, which has not run. R28's two routing faults are fixed there (the
-  flow document, section 11.1);
-- layer RC: C on M5 in the quadrant and on M5 to M7 at the top, a listed
-  miss after three attempts (the correlation record, section 4.1);
-- stage margins: the top's synthesis after three estimates, and its global
-  route and route on one link transmitter register whose record bus nets
-  couple beyond the set-up's M4 value (the correlation record, sections
-  4.2 and 4.5);
-- the release: `signoff run --release` was not run, since neither level
-  of R28 passed. Release 1.0 waits for a `make signoff` that passes both
-  levels.
+- layer RC: C on M5 in the quadrant (0.947) and on M7 at the top (spread
+  9.7% over 22 nets), a listed miss after three attempts (the correlation
+  record, section 4.1);
+- stage margins: the top's synthesis (148 endpoints, +222.6 ps) after three
+  estimates, and its clock tree stage on one link transmitter register
+  (+12.1 ps), whose cause R31 has not measured (the correlation record,
+  sections 4.2 and 4.5).
 
 Weaknesses that the tests or the budget checks leave open:
 
@@ -117,9 +114,12 @@ Weaknesses that the tests or the budget checks leave open:
 - The `loads` test shows a leaked link credit only once all four credits of
   a link are gone. A single leak only slows the loads, and no test checks
   their rate.
-- The trunk taps arrive a few picoseconds after the trunk's 230 ps share of
-  the clocking budget (234.2 to 236.6 ps in R28), inside the reserve on
-  insertion delay. No check judges the share (DR-34).
+- The trunk taps arrive after the trunk's 230 ps share of the clocking
+  budget (236.4 to 239.5 ps at SS in R31), inside the reserve on insertion
+  delay. No check judges the share (DR-34).
+- In R31 the detailed router's own check ended the quadrant's second repair
+  round with one M4 spacing marker beside bank 2's SRAM, which sign-off's
+  routing check does not report in the final database (run record R31).
 - Surviving mutants, one in the quadrant and three at the top, are listed
   with the reason why no test at the ports catches them in run record R11.
 
@@ -148,9 +148,10 @@ seconds at 4 threads.
 `make signoff` rebuilds both levels from the checkout to GDS, repair rounds
 included, runs `signoff run` whole on the quadrant and then on the top, and
 then the project's own scripts on the final databases, writing each level's
-figures to `runs/signoff.csv`. It took 185 minutes with
-`FLOW_THREADS=10 SIGNOFF_JOBS=12` (R28), and it fails unless both levels
-give SIGNOFF PASS and every own script passes. Other targets are listed below.
+figures to `runs/signoff.csv`. It took 211 minutes with
+`FLOW_THREADS=10 SIGNOFF_JOBS=12` (R31), and it fails unless both levels
+give SIGNOFF PASS and every own script passes. In R31 it failed on the
+layer RC and stage margin scripts alone. Other targets are listed below.
 
 | Target | Purpose |
 |---|---|
