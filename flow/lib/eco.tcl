@@ -396,7 +396,7 @@ for {set eco_round $first_round} {$eco_round < $first_round + $block(eco_rounds)
 
     # Router markers left
     # The nets of a marker lose their wires and are routed again beside the
-    # others. R28's quadrant kept one M4 spacing marker against an SRAM's
+    # others. R28's partition kept one M4 spacing marker against an SRAM's
     # edge after 20 iterations, and its net alone, routed again at 6 threads,
     # came out clean in 13 minutes. At 10 threads (R30) it came back twice
     # to the same marker, so the third pass also clears every net whose

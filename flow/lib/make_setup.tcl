@@ -352,7 +352,7 @@ set layer_rows $fitted_rows
 # A layer's capacitance depends on how densely a level routes its
 # neighbours, so each signal layer range takes its own values on the layers
 # that it routes, the values above serving any other layer and range. They
-# were fitted by make fit-layer-rc on the routed nets of the quadrant (run
+# were fitted by make fit-layer-rc on the routed nets of the partition (run
 # R17, M2-M5) and the top (run R18, M2-M7). Each is the geometric mean of
 # the value decomposed from all signal nets and the value at which the
 # nets lying on that layer alone have a median ratio of one, where at
