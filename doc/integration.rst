@@ -650,6 +650,6 @@ Mossbank-CCU Correlation Record (sections 4.1 and 4.2), and both stay open
 as listed misses. In R31 the layer C missed on M5 in the quadrant (0.947)
 and on M7 at the top (a spread of 9.7% over 22 nets), and the top's stage
 margins missed at synthesis (148 endpoints, up to +222.6 ps) and at the
-clock tree stage (one link transmitter register, +12.1 ps). These and the other listed misses are given in the pending
-list of the sign-off configuration and in the Status section of the
-repository's README.
+clock tree stage (one link transmitter register, +12.1 ps). These and the
+other listed misses are given in the pending list of the sign-off
+configuration and in the Status section of the repository's README.
