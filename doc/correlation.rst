@@ -767,7 +767,10 @@ The quadrant of R31 passes at every stage, synthesis included, within
 The clock tree misses on one endpoint,
 ``g_link[0].u_link_transmitter.held_record[98]_reg``, which is 12.1 ps
 optimistic beyond the margin, 2.1 ps over the limit. The same endpoint is
-the worst at global route and route (+4.7 and +4.6 ps). In R24 it lost
+the worst at global route and route (+4.7 and +4.6 ps). Its slack is
+268.0 ps at the clock tree stage and 220.6 ps at global route, 47.4 ps
+apart where the two margins differ by 40 ps, so the miss lies between the
+placement estimate of its nets and their global routes. In R24 it lost
 35 ps to the repair round's new detailed route of unchanged nets
 (section 4.5). That loss was not measured on R31. The top's global route
 and route misses of R28 on ``held_record[93]`` are gone in R31
