@@ -118,7 +118,14 @@ passed, the clock tree missed on one endpoint and synthesis on 148
 Release
 =======
 
-@RELEASE@
+``signoff run --release -j 4`` ran on each level in R31's clone and build
+once both levels had passed, beside the own scripts, from 22:25 UTC. Both
+passed, with the record compared against the rows that R31 had written.
+
+.. code-block:: text
+
+   SIGNOFF PASS mossbank_quadrant: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS mossbank: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Not run
 =======

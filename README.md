@@ -22,7 +22,8 @@ The closing run R31, `make signoff` from a clean checkout of commit
 scan shift passed through all ten chains on both final databases, the
 four-state reset check passed on the RTL and both netlists, and the top's
 Liberty view agreed with flat timing within 3.4 ps. Release 1.0 was cut
-from that run (see below). The work is still **not complete** by the
+from that run, and `signoff run --release` passed at both levels (see
+below). The work is still **not complete** by the
 statement of work, which also asks for both correlation targets: layer RC
 misses on C on the upper layers, and the stage margins miss at the top's
 synthesis and on one endpoint of its global route and route. Both are
@@ -123,6 +124,21 @@ Weaknesses that the tests or the budget checks leave open:
 - Surviving mutants, one in the quadrant and three at the top, are listed
   with the reason why no test at the ports catches them in run record R11.
 
+## Release 1.0
+
+Release 1.0 is commit `916c189` as built by the closing run R31.
+`signoff run --release` on that run's build gave SIGNOFF PASS for
+`mossbank_quadrant` (28 checks passed) and for `mossbank` (30 passed), with
+the record compared against the rows of `runs/signoff.csv` that R31 wrote.
+`make views` builds the hand-off views of both levels from the final
+databases: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC. The
+Mossbank-CCU Integration Notes give what chip integration needs and what
+the views leave out. Later commits change documents, run records, the
+pending list and two comments of the flow library, and no design, test or
+flow step. The block passes the sign-off command at both levels, but the
+work is not complete by the statement of work while the layer RC and stage
+margin targets miss (see Status).
+
 ## Building and checking
 
 The project needs the machine's tools as installed: the `signoff` command
@@ -142,8 +158,8 @@ build folder:
 - the floorplan and scan target check on the placed quadrant and the placed
   top.
 
-A clean clone of commit `9430290` passed `make ci` with an empty HOME in 756
-seconds at 4 threads.
+A clean clone of commit `6937c49` passed `make ci` with an empty HOME in 709
+seconds at 8 threads.
 
 `make signoff` rebuilds both levels from the checkout to GDS, repair rounds
 included, runs `signoff run` whole on the quadrant and then on the top, and
