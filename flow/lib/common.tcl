@@ -14,6 +14,11 @@ source $::env(FLOW_SETUP)
 source flow/$::env(FLOW_BLOCK)/setup.tcl
 source flow/lib/checks.tcl
 
+# A level's own margin fit replaces the set-up's value
+foreach name [array names block margin,*] {
+    set setup($name) $block($name)
+}
+
 # The kit's Liberty has timing groups on output pins, which OpenSTA ignores.
 suppress_message STA 1212
 file mkdir $output/reports

@@ -17,6 +17,11 @@ source $::env(FLOW_SETUP)
 source flow/$::env(FLOW_BLOCK)/setup.tcl
 file mkdir $output/reports
 
+# A level's own margin fit replaces the set-up's value
+foreach name [array names block margin,*] {
+    set setup($name) $block($name)
+}
+
 set slow_lib $setup(lib,$setup(slow))
 set dont_use {}
 foreach cell $setup(synthesis_dont_use) {
