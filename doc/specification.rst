@@ -159,6 +159,97 @@ chosen bank, so that correction and detection can be tested from the ports.
 The outcome of each pair of requests that meet on one slot, word, queue or
 port is given in the Mossbank-CCU Interface Specification, section 9.
 
+2.6 Load rate
+-------------
+
+The load path is built to decode one record a cycle. The link credits and the
+expanders hold the decoder back in a fixed pattern, so every image of a
+stream of loads takes the same number of cycles. The figures below hold for a
+stream of images of one kind, with the descriptor queue never empty, each AXI
+beat returned as soon as ``axi_rready`` is high, and no stage running. The
+limit of each part of the path is given below.
+
+===============  ===========================  =========================================
+Part             Limit                        Set by
+===============  ===========================  =========================================
+AXI4 port        1 beat a cycle               the 256-bit read data bus
+record decoder   1 record a cycle and 10      the offset loop of stage 0, and for each
+                 cycles an image              image the take, 4 cycles to fill the
+                                              window and 5 to drain stages 1 to 3 and
+                                              free the buffer
+link             4 records in 9 cycles        ``LINK_CREDITS`` = 4 and a credit loop of
+                                              9 cycles
+branch           3 records in 7 cycles, or    ``EXPANDER_DEPTH`` = 3 and the bank
+                 3 full records in 6 cycles   arbitration
+quadrant         6 records in 7 cycles, or    two branches, and a FIFO that takes one
+                 1 full record a cycle        record a cycle
+===============  ===========================  =========================================
+
+A credit that the decoder takes in cycle k can be taken again in cycle k + 9.
+The record reaches the transmitter's record register 3 cycles after stage 0,
+passes the spine register and the quadrant's FIFO, and enters the expander
+input register one cycle later if that register is free. ``link_credit``, the
+top's spine register and the credit counter add one cycle each. A branch
+issues three records that read their base in consecutive cycles, and their
+three writes follow after one idle cycle, because a waiting write goes to the
+bank before the next base read (Mossbank-CCU Protocol Models, section 2.3). A
+full record needs no read, but it is held for 5 cycles from its issue until
+its write reaches the SRAM, so a branch holds three of them in every 6
+cycles. In both cases the three records of a group enter the expander in
+three consecutive cycles.
+
+The decoder sends an image in tile order, so each half of the image goes to
+two quadrants in runs of four records that alternate between them (tiles 0 to
+3 to quadrant 0, tiles 4 to 7 to quadrant 1, and so on). The first quadrant of
+the half needs a new run of credits every 8 cycles, and the credit loop
+returns them every 9, so it waits one cycle before each of its second, third
+and fourth runs. The second quadrant follows it and does not wait. The first
+quadrant's first branch also receives rows 0 and 1 of the half, eight records,
+within 13 cycles. It takes four of them at once into its input register and
+pipeline and the rest at its issue rate, so its eighth record leaves the FIFO
+late, and the credits of row 2 behind it, which goes to the other branch,
+return late too. Stepped through the issue rule, this holds the last record of
+the quadrant's third run for 4 cycles when the records read their base and for
+1 cycle when they are full. The cycles of one image add up as below.
+
+==============================  ============  ==================
+Item                            Full records  Records that read
+                                              their base
+==============================  ============  ==================
+records, one a cycle            64            64
+decoder, image hand-off         10            10
+credit loop, 3 in each half     6             6
+first branch, each half         2             8
+image period                    82            88
+==============================  ============  ==================
+
+Each record but a closing record writes one context word, so a stream writes
+words at the rate at which it takes records. The sustained rates that follow
+from the period are given below.
+
+=============================  ===============  ==================
+Level and figure               Full records     Records that read
+                                                their base
+=============================  ===============  ==================
+top, records a cycle           64 / 82 = 0.780  64 / 88 = 0.727
+top, context words a cycle     0.780            0.727
+top, AXI4 beats a cycle        32 / 82 = 0.390  at most 34 / 88 =
+                                                0.386
+quadrant, records a cycle      0.195            0.182
+branch, records a cycle        0.098            0.091
+=============================  ===============  ==================
+
+At its own ports, with each record sent as soon as a credit is free, a
+quadrant takes records at the limits of its branches. One branch takes its
+first four records at once and then three every 7 cycles, or every 6 for
+full records. Records that alternate between the two branches are taken at 12
+in 14 cycles, and full ones at one a cycle. A stream of N records to one
+branch, with ``last`` on its final record, is written (``link_done``) within
+14 + p(N - 2) / 3 cycles of its first record, with p = 7, or 6 for full
+records. The first record issues 2 cycles after it is sent, the write of the
+second last record reaches the SRAM 5 cycles after its issue, and the final
+record waits for that write and then needs 7 cycles to its own.
+
 3. Resets and clock crossings
 =============================
 
@@ -1010,9 +1101,9 @@ Specification, tests the quadrant where it stands. Its runs, selected by
    * - Run
      - Covers
    * - ``workload``
-     - sustained loads, stages and swaps, throughput, the activity for power,
-       and the figures ``stage_cycles``, ``swap_latency_cycles`` and
-       ``row_branches``
+     - sustained loads, stages and swaps, throughput, the load rate of
+       section 2.6, the activity for power, and the figures
+       ``stage_cycles``, ``swap_latency_cycles`` and ``row_branches``
    * - ``loads``
      - queue and table limits, zero and oversize descriptors, a stage in each
        cycle of a load, two loads to one slot with a stage between, loads
@@ -1063,10 +1154,25 @@ is sampled at its port to the cycle in which ``tile_swap`` is high at all 8
 branches) and ``FIGURE row_branches``. The locked goals bound the swap latency
 to 6 cycles and the product of stage cycles and row branches to 16.
 
+The workload run also measures the load rate of section 2.6 on two streams of
+ten loads, one of a full image and one of a delta image, and prints it as
+``FIGURE load_full_records_per_cycle``, ``load_full_words_per_cycle``,
+``load_delta_records_per_cycle`` and ``load_delta_words_per_cycle``. Records
+are timed by the AXI requests, which follow the decoder's period, and each
+image must take at most one period. Words are timed by two waiting stages,
+released when the third and the last load of the stream complete. They may
+take ``BRANCH_TILES`` cycles more than the periods, because the first of these
+stages holds every bank port for that long, and the words figures include
+those cycles.
+
 The bypass of section 4.4 cannot be reached from the top's ports. A second
 testbench drives the ports of the quadrant with records that the top does not
 send (runs ``bypass``, ``stage_interleave``, ``link``, ``ecc`` and
-``resets``), and counts for the quadrant's coverage and mutants.
+``resets``), and counts for the quadrant's coverage and mutants. Its run
+``link`` also sends streams of 48 records to one branch and to both, and
+checks the quadrant's rates of section 2.6, that a branch takes each group of
+three records in consecutive cycles, and the time to the final record's
+``link_done``.
 
 11.2 Protocol models
 --------------------
