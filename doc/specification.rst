@@ -186,10 +186,12 @@ quadrant         6 records in 7 cycles, or    two branches, and a FIFO that take
 ===============  ===========================  =========================================
 
 A credit that the decoder takes in cycle k can be taken again in cycle k + 9.
-The record reaches the transmitter's record register 3 cycles after stage 0,
-passes the spine register and the quadrant's FIFO, and enters the expander
-input register one cycle later if that register is free. ``link_credit``, the
-top's spine register and the credit counter add one cycle each. A branch
+The record is loaded into the transmitter's record register 3 cycles after
+stage 0, into the spine register and the quadrant's FIFO in the next two, and
+into the expander input register in the next if that register is free, with
+``link_credit`` in the same cycle. The top's spine register and the credit
+counter take one cycle each, and the decoder uses the credit in the cycle
+after. A branch
 issues three records that read their base in consecutive cycles, and their
 three writes follow after one idle cycle, because a waiting write goes to the
 bank before the next base read (Mossbank-CCU Protocol Models, section 2.3). A
