@@ -217,7 +217,7 @@ proc quadrant_instances {} {
 proc quadrant_latency {clock {corner ""}} {
     global setup
     if {$corner eq ""} { set corner $setup(slow) }
-    set path build/mossbank/reports/quadrant_clock.txt
+    set path $::output/reports/quadrant_clock.txt
     if {![file exists $path]} { error "clock: $path is missing" }
     set channel [open $path]
     set text [read $channel]
