@@ -82,35 +82,40 @@ margins-force:
 # A made-up extracted report of 240 endpoints and stage reports that sit
 # exactly on it with a 50 ps margin, except one endpoint at the 10 ps limit
 # and one 40 ps pessimistic. The fifth endpoint's path holds a repeater of
-# the repair round and is 60 ps optimistic at every stage, the tenth holds
-# a hold buffer that synthesis and placement lack and is 40 ps optimistic
-# there. Synthesis lacks every path's placement buffer and holds its
-# launch register before scan. The clean case must pass with those two
-# left out (seven times in all), every other case must fail with the
-# message named beside it.
+# the repair round, the tenth a hold buffer that synthesis and placement
+# lack, and both are 8 ps optimistic there. Synthesis lacks every path's
+# placement buffer and holds its launch register before scan. The clean
+# case must pass on both sets with those two left out of the comparable
+# set (seven times in all). A case named with "fail" must fail with the
+# message beside it, and one named with "note" must pass on the 200 worst
+# endpoints and give the comparable set's note. The synthesis estimate's
+# cases read the quadrant's netlist and floorplan from MARGINS_ROOT.
 MARGINS_FAULTS       := $(MARGINS)/faults
 MARGINS_FAULT_STAGES := synth place cts global_route route
 MARGINS_FAULT_CASES  := \
-    clean:none \
-    optimistic:optimistic \
-    missing_endpoint:missing_endpoint \
-    unconstrained:unconstrained_endpoint \
-    unlisted_endpoint:endpoint_count \
-    short_reference:endpoint_count \
-    garbled_line:unparsed_line \
-    missing_report:missing_input \
-    missing_database:missing_input \
-    missing_floorplan:missing_input \
-    refilled_optimistic:optimistic \
-    foreign_cell:path_cells \
-    synthesis_buffers:optimistic \
-    hold_held:optimistic \
-    missing_paths:path_cells \
-    missing_lacks:path_cells \
-    exhausted_pool:endpoint_count \
-    unsorted_reference:endpoint_order
+    clean:pass:none \
+    optimistic:fail:optimistic \
+    missing_endpoint:fail:missing_endpoint \
+    unconstrained:fail:unconstrained_endpoint \
+    unlisted_endpoint:fail:endpoint_count \
+    short_reference:fail:endpoint_count \
+    garbled_line:fail:unparsed_line \
+    missing_report:fail:missing_input \
+    missing_database:fail:missing_input \
+    missing_floorplan:fail:missing_input \
+    left_out_optimistic:fail:optimistic \
+    refilled_optimistic:note:comparable_optimistic \
+    foreign_cell:fail:path_cells \
+    synthesis_buffers:fail:optimistic \
+    hold_held:fail:comparable_optimistic \
+    missing_paths:fail:path_cells \
+    missing_lacks:fail:path_cells \
+    exhausted_pool:note:comparable_count \
+    unsorted_reference:fail:endpoint_order \
+    foreign_netlist:fail:netlist_mismatch \
+    missing_quadrant_latency:fail:missing_input
 
-stage-margins-faults:
+stage-margins-faults: $(MARGINS)/setup.tcl
 	@rm -rf $(MARGINS_FAULTS)
 	@mkdir -p $(MARGINS_FAULTS)/base
 	@{ printf 'level mossbank_quadrant\nstage final\ncorner SS\nmode func\nmargin_ps 0\nendpoints 240\n'; \
@@ -123,7 +128,7 @@ stage-margins-faults:
 	@for stage in $(MARGINS_FAULT_STAGES); do \
 	  awk -v stage=$$stage 'BEGIN { early = stage == "synth" || stage == "place" } \
 	    $$1 == "stage" { $$2 = stage } $$1 == "margin_ps" { $$2 = 50 } \
-	    $$1 == "endpoint" { count++; offset = count == 1 ? 10 : count == 2 ? -40 : count == 5 ? 60 : count == 10 && early ? 40 : 0; \
+	    $$1 == "endpoint" { count++; offset = count == 1 ? 10 : count == 2 ? -40 : count == 5 ? 8 : count == 10 && early ? 8 : 0; \
 	      $$3 = sprintf("%.1f", $$3 + 50 + offset) } \
 	    $$1 == "path" { line = "lacks " $$2; if (stage == "synth") line = line " " $$3 " DFFHQNx1_ASAP7_75t_L " $$5 " -"; \
 	      for (field = 3; field < NF; field += 2) if ($$field ~ /^slew_repeater/ || ($$field ~ /^hold/ && early)) line = line " " $$field " -"; \
@@ -132,7 +137,8 @@ stage-margins-faults:
 	done
 	@rewrite() { awk "$$2" $$folder/$$1.txt > $$folder/$$1.new && mv $$folder/$$1.new $$folder/$$1.txt; }; \
 	for entry in $(MARGINS_FAULT_CASES); do \
-	  name=$${entry%%:*}; message=$${entry#*:}; folder=$(MARGINS_FAULTS)/$$name; log=$$folder/run.log; \
+	  name=$${entry%%:*}; expect=$${entry#*:}; message=$${expect#*:}; expect=$${expect%%:*}; \
+	  folder=$(MARGINS_FAULTS)/$$name; log=$$folder/run.log; \
 	  cp -r $(MARGINS_FAULTS)/base $$folder; \
 	  case $$name in \
 	    optimistic)          rewrite place '$$1 == "endpoint" && ++count == 37 { $$3 = sprintf("%.1f", $$3 + 10.1) } { print }' ;; \
@@ -142,6 +148,7 @@ stage-margins-faults:
 	    short_reference)     rewrite final '($$1 == "endpoint" || $$1 == "path") && ++count[$$1] > 150 { next } $$1 == "endpoints" { $$2 = 150 } { print }' ;; \
 	    garbled_line)        echo "endpoint fault_word[7]_reg/D slack" >> $$folder/place.txt ;; \
 	    missing_report)      rm $$folder/cts.txt ;; \
+	    left_out_optimistic) rewrite route '$$1 == "endpoint" && ++count == 5 { $$3 = sprintf("%.1f", $$3 + 52) } { print }' ;; \
 	    refilled_optimistic) rewrite route '$$1 == "endpoint" && ++count == 201 { $$3 = sprintf("%.1f", $$3 + 10.1) } { print }' ;; \
 	    foreign_cell)        rewrite route '$$1 == "endpoint" && ++count == 37 { $$3 = sprintf("%.1f", $$3 + 10.1) } \
 	                           $$2 == "fault_word[36]_reg/D" && $$1 == "lacks" { $$0 = $$0 " fault_buffer_99 -" } { print }' ;; \
@@ -153,6 +160,9 @@ stage-margins-faults:
 	                           rewrite $$report '$$2 ~ /^fault_word\[2[0-9][0-9]\]/ { next } $$1 == "endpoints" { $$2 = 200 } { print }'; \
 	                         done ;; \
 	    unsorted_reference)  rewrite final '$$1 == "endpoint" && ++count == 3 { $$3 = "-250.5" } { print }' ;; \
+	    foreign_netlist)     ln -s $(abspath $(MARGINS_ROOT))/mossbank_quadrant/floorplan.odb $$folder/floorplan.odb; \
+	                         sed '0,/^ *DFFHQNx1_ASAP7_75t_L [^ ]*  *($$/s//  DFFHQNx1_ASAP7_75t_L stray_flop (/' \
+	                           $(MARGINS_ROOT)/mossbank_quadrant/synth.v > $$folder/synth.v ;; \
 	  esac; \
 	  if [ $$name = missing_database ]; then \
 	    command="env FLOW_BLOCK=mossbank_quadrant FLOW_OUTPUT=$$folder MARGINS_STAGE=place MARGINS_INPUT=$$folder/none \
@@ -161,22 +171,37 @@ stage-margins-faults:
 	    touch $$folder/synth.v; \
 	    command="env FLOW_BLOCK=mossbank_quadrant FLOW_OUTPUT=$$folder MARGINS_STAGE=synth MARGINS_INPUT=$$folder \
 	      $(OPENROAD) -no_init -threads 1 -exit scripts/stage_margins.tcl"; \
+	  elif [ $$name = foreign_netlist ]; then \
+	    command="env FLOW_SETUP=$(MARGINS)/setup.tcl FLOW_BLOCK=mossbank_quadrant FLOW_OUTPUT=$$folder MARGINS_STAGE=synth \
+	      MARGINS_INPUT=$$folder MARGINS_VIEWS=$(MARGINS_ROOT) $(OPENROAD) -no_init -threads 1 -exit scripts/stage_margins.tcl"; \
+	  elif [ $$name = missing_quadrant_latency ]; then \
+	    touch $$folder/synth.v $$folder/floorplan.odb; \
+	    command="env FLOW_SETUP=$(MARGINS)/setup.tcl FLOW_BLOCK=mossbank FLOW_OUTPUT=$$folder MARGINS_STAGE=synth \
+	      MARGINS_INPUT=$$folder MARGINS_VIEWS=$(MARGINS_ROOT) $(OPENROAD) -no_init -threads 1 -exit scripts/stage_margins.tcl"; \
 	  else \
 	    command="tclsh scripts/stage_margins.tcl $$folder $(MARGINS_FAULT_STAGES)"; \
 	  fi; \
 	  if $$command > $$log 2>&1; then passed=1; else passed=0; fi; \
-	  if [ $$message = none ]; then \
-	    if [ $$passed = 1 ] && ! grep -q MARGIN-CHECK $$log && grep -q "^endpoints left out: 7$$" $$folder/summary.txt; then \
+	  if [ $$expect = pass ]; then \
+	    if [ $$passed = 1 ] && ! grep -q "MARGIN-CHECK\|MARGIN-NOTE" $$log && grep -q "^endpoints left out of the comparable set: 7$$" $$folder/summary.txt; then \
 	      echo "stage-margins-faults: $$name passes as it must, with 7 endpoints left out"; \
 	    else \
 	      echo "stage-margins-faults: $$name failed, but it must pass with 7 endpoints left out, see $$log"; \
 	    fi; \
+	  elif [ $$expect = note ]; then \
+	    if [ $$passed = 0 ]; then \
+	      echo "stage-margins-faults: $$name failed, but it must pass on the 200 worst endpoints, see $$log"; \
+	    elif ! grep -q "MARGIN-NOTE $$message" $$log; then \
+	      echo "stage-margins-faults: $$name passed without the note '$$message', see $$log"; \
+	    else \
+	      echo "stage-margins-faults: $$name passes with its note as it must: $$(grep -m1 "MARGIN-NOTE $$message" $$log)"; \
+	    fi; \
 	  elif [ $$passed = 1 ]; then \
 	    echo "stage-margins-faults: $$name passed, but it must fail"; \
-	  elif ! grep -q "MARGIN-CHECK $$message" $$log; then \
+	  elif ! grep -q "MARGIN-\(CHECK\|NOTE\) $$message" $$log; then \
 	    echo "stage-margins-faults: $$name failed without '$$message', see $$log"; \
 	  else \
-	    echo "stage-margins-faults: $$name fails as it must: $$(grep -m1 "MARGIN-CHECK $$message" $$log)"; \
+	    echo "stage-margins-faults: $$name fails as it must: $$(grep -m1 "MARGIN-\(CHECK\|NOTE\) $$message" $$log)"; \
 	  fi; \
 	done | tee $(MARGINS_FAULTS)/faults.log
-	@! grep -q "must fail\|must pass \|failed without" $(MARGINS_FAULTS)/faults.log
+	@! grep -q "must fail\|must pass \|failed without\|without the note" $(MARGINS_FAULTS)/faults.log

@@ -26,6 +26,11 @@ proc margin_fault {kind message} {
     incr ::faults
 }
 
+# A finding of the comparable set, which does not fail the run
+proc margin_note {kind message} {
+    puts "MARGIN-NOTE $kind: $message"
+}
+
 proc setting {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
         return $::env($name)
@@ -118,6 +123,7 @@ proc median {values} {
 }
 
 proc signed {value} {
+    if {$value eq "" || $value eq "-"} { return - }
     return [format %+.1f $value]
 }
 
@@ -149,15 +155,63 @@ proc stage_lacks {report paths} {
 
 # The difference at an endpoint is the stage slack less the stage margin,
 # less the extracted slack, rounded to 0.1 ps. A positive difference is
-# optimistic.
-#
-# An endpoint is left out at a stage when its worst extracted path holds a
-# cell that the repair round put in or resized (one that the route
-# database lacks or holds with another master), or a hold buffer that the
-# stage database does not hold. Hold buffers are known by the resizer's
-# "hold" prefix, because the hold cell list also holds BUFx2, which
-# placement uses as well. Each stage is judged on the 200 worst extracted
-# endpoints that are not left out.
+# optimistic. "-" where the stage gives no slack.
+proc endpoint_difference {found extracted name margin} {
+    if {![dict exists $found $name] || [lindex [dict get $found $name] 0] ne "endpoint"} { return - }
+    return [expr {round(([lindex [dict get $found $name] 1] - $margin - [dict get $extracted $name]) * 10) / 10.0}]
+}
+
+# Figures of one set of endpoints at one stage
+proc judge_set {names found extracted margin} {
+    set differences {}
+    set missing {}
+    set unconstrained {}
+    set outside 0
+    set worst ""
+    set worst_name ""
+    foreach name $names {
+        if {![dict exists $found $name]} continue
+        set kind [lindex [dict get $found $name] 0]
+        if {$kind eq "missing"} { lappend missing $name }
+        if {$kind eq "unconstrained"} { lappend unconstrained $name }
+        if {$kind ne "endpoint"} continue
+        set difference [endpoint_difference $found $extracted $name $margin]
+        lappend differences $difference
+        if {$difference > $::tolerance_ps} { incr outside }
+        if {$worst eq "" || $difference > $worst} {
+            set worst $difference
+            set worst_name $name
+        }
+    }
+    set timed [llength $differences]
+    set mean [expr {$timed ? [tcl::mathop::+ {*}$differences] / double($timed) : ""}]
+    set middle [expr {$timed ? [median $differences] : ""}]
+    set pass [expr {$timed && $timed == [llength $names] && !$outside}]
+    return [dict create timed $timed missing $missing unconstrained $unconstrained outside $outside \
+        worst $worst worst_name $worst_name mean $mean median $middle pass $pass]
+}
+
+# Columns timed to median of a set, with endpoints that the report lacks
+# counted as untimed
+proc set_columns {figures unlisted} {
+    dict with figures {
+        set untimed [expr {[llength $missing] + [llength $unconstrained] + $unlisted}]
+        if {!$timed} { return [list 0 $untimed - - - -] }
+        return [list $timed $untimed $outside [signed $worst] [signed $mean] [signed $median]]
+    }
+}
+
+set row_format "%-13s %9s %6s %8s %8s %9s %8s %9s %8s   %8s %8s %8s %9s %8s"
+
+# Each stage is judged on the 200 worst extracted endpoints as the
+# specification names them, and this gives the verdict. Beside it stands
+# the comparable set. An endpoint is left out of that set at a stage when
+# its worst extracted path holds a cell that the repair round put in or
+# resized (one that the route database lacks or holds with another master),
+# or a hold buffer that the stage database does not hold, and the set is
+# filled from the next extracted endpoints until 200 remain. Hold buffers
+# are known by the resizer's "hold" prefix, because the hold cell list also
+# holds BUFx2, which placement uses as well.
 proc compare_stages {folder stages} {
     global endpoint_count tolerance_ps
 
@@ -199,27 +253,28 @@ proc compare_stages {folder stages} {
     }
     set round [stage_lacks $routed $paths]
 
+    set named [lrange $names 0 [expr {$endpoint_count - 1}]]
     set rows {}
     set table [dict create]
     set left_rows {}
     set deepest 0
+    set failed_named {}
+    set failed_comparable {}
     foreach stage $stages {
         set report [read_report $folder/$stage.txt]
-        if {![dict size $report]} {
-            lappend rows [format "%-13s %9s %6s %8s %8s %8s %8s %9s %8s %10s  %s" $stage - - - - - - - - - FAIL]
-            continue
-        }
-        if {[dict get $report stage] ne $stage} {
-            margin_fault unparsed_line "$folder/$stage.txt is of stage [dict get $report stage]"
-            lappend rows [format "%-13s %9s %6s %8s %8s %8s %8s %9s %8s %10s  %s" $stage - - - - - - - - - FAIL]
+        if {![dict size $report] || [dict get $report stage] ne $stage} {
+            if {[dict size $report]} {
+                margin_fault unparsed_line "$folder/$stage.txt is of stage [dict get $report stage]"
+            }
+            lappend rows [format $::row_format $stage - - - - - - - FAIL - - - - FAIL]
+            lappend failed_named $stage
+            lappend failed_comparable $stage
             continue
         }
         set margin [dict get $report margin_ps]
         set lacks [expr {$stage eq "route" ? $round : [stage_lacks $report $paths]}]
 
         set found [dict create]
-        set missing {}
-        set unconstrained {}
         set unknown {}
         foreach entry [dict get $report lines] {
             lassign $entry kind name slack
@@ -233,8 +288,11 @@ proc compare_stages {folder stages} {
         foreach name $names {
             if {![dict exists $found $name]} { lappend absent $name }
         }
+        if {[llength $absent] || [llength $unknown]} {
+            margin_fault endpoint_count "$level $stage: extracted endpoints not listed: [llength $absent], names unexpected or repeated: [llength $unknown]"
+        }
 
-        # Endpoints left out, and the 200 judged
+        # Comparable set: the 200 worst that remain after those left out
         set judged {}
         set left_out 0
         set rank 0
@@ -260,77 +318,80 @@ proc compare_stages {folder stages} {
                 continue
             }
             incr left_out
-            set difference -
-            if {[dict exists $found $name] && [lindex [dict get $found $name] 0] eq "endpoint"} {
-                set difference [signed [expr {round(([lindex [dict get $found $name] 1] - $margin - [dict get $extracted $name]) * 10) / 10.0}]]
-                dict set table $name $stage "($difference)"
-            }
-            lappend left_rows [format "%-13s %5d %-60s %9s  %s" $stage $rank $name $difference [join $reasons ", "]]
+            set difference [endpoint_difference $found $extracted $name $margin]
+            if {$difference ne "-"} { dict set table $name $stage "([signed $difference])" }
+            lappend left_rows [format "%-13s %5d %-60s %9s  %s" $stage $rank $name [signed $difference] [join $reasons ", "]]
         }
         set deepest [expr {max($deepest, $rank)}]
-        if {[llength $judged] < $endpoint_count} {
-            margin_fault endpoint_count "$level $stage: [llength $judged] endpoints remain of the [llength $names] extracted after $left_out are left out, $endpoint_count are needed"
+
+        # Named set first, since it gives the verdict
+        set whole [judge_set $named $found $extracted $margin]
+        set part [judge_set $judged $found $extracted $margin]
+        foreach name $named {
+            set difference [endpoint_difference $found $extracted $name $margin]
+            if {$difference ne "-" && ![dict exists $table $name $stage]} { dict set table $name $stage [signed $difference] }
+        }
+        foreach name $judged {
+            set difference [endpoint_difference $found $extracted $name $margin]
+            if {$difference ne "-"} { dict set table $name $stage [signed $difference] }
         }
 
-        set differences {}
-        set outside 0
-        set worst ""
-        set worst_name ""
-        foreach name $judged {
-            if {![dict exists $found $name]} continue
-            lassign [dict get $found $name] kind slack
-            if {$kind eq "missing"} { lappend missing $name }
-            if {$kind eq "unconstrained"} { lappend unconstrained $name }
-            if {$kind ne "endpoint"} continue
-            set difference [expr {round(($slack - $margin - [dict get $extracted $name]) * 10) / 10.0}]
-            lappend differences $difference
-            dict set table $name $stage [signed $difference]
-            if {$difference > $tolerance_ps} { incr outside }
-            if {$worst eq "" || $difference > $worst} {
-                set worst $difference
-                set worst_name $name
+        set pass_named [expr {[dict get $whole pass] && ![llength $absent] && ![llength $unknown]}]
+        dict with whole {
+            if {$outside} {
+                margin_fault optimistic "$level $stage: $outside of the $endpoint_count worst endpoints are more than $tolerance_ps ps optimistic, the worst by [signed $worst] ps at $worst_name"
+            }
+            if {[llength $missing]} {
+                margin_fault missing_endpoint "$level $stage: endpoints not in the stage database: [llength $missing], first [lindex $missing 0]"
+            }
+            if {[llength $unconstrained]} {
+                margin_fault unconstrained_endpoint "$level $stage: endpoints without a setup path: [llength $unconstrained], first [lindex $unconstrained 0]"
             }
         }
 
-        set pass [expr {!$outside && ![llength $missing] && ![llength $unconstrained] && ![llength $absent] \
-            && ![llength $unknown] && [llength $judged] == $endpoint_count && [llength $differences]}]
-        if {$outside} {
-            margin_fault optimistic "$level $stage: $outside of [llength $judged] endpoints are more than $tolerance_ps ps optimistic, the worst by [signed $worst] ps at $worst_name"
+        # The comparable set is reported and does not give the verdict.
+        set pass_comparable [expr {[dict get $part pass] && [llength $judged] == $endpoint_count \
+            && ![llength $absent] && ![llength $unknown]}]
+        if {[llength $judged] < $endpoint_count} {
+            margin_note comparable_count "$level $stage: [llength $judged] endpoints remain of the [llength $names] extracted after $left_out are left out, $endpoint_count are needed"
         }
-        if {[llength $missing]} {
-            margin_fault missing_endpoint "$level $stage: endpoints not in the stage database: [llength $missing], first [lindex $missing 0]"
+        dict with part {
+            if {$outside} {
+                margin_note comparable_optimistic "$level $stage: $outside of the [llength $judged] comparable endpoints are more than $tolerance_ps ps optimistic, the worst by [signed $worst] ps at $worst_name"
+            }
+            if {[llength $missing] || [llength $unconstrained]} {
+                margin_note comparable_untimed "$level $stage: comparable endpoints not in the stage database or without a setup path: [expr {[llength $missing] + [llength $unconstrained]}]"
+            }
         }
-        if {[llength $unconstrained]} {
-            margin_fault unconstrained_endpoint "$level $stage: endpoints without a setup path: [llength $unconstrained], first [lindex $unconstrained 0]"
-        }
-        if {[llength $absent] || [llength $unknown]} {
-            margin_fault endpoint_count "$level $stage: extracted endpoints not listed: [llength $absent], names unexpected or repeated: [llength $unknown]"
-        }
+        if {!$pass_named} { lappend failed_named $stage }
+        if {!$pass_comparable} { lappend failed_comparable $stage }
 
-        set timed [llength $differences]
-        if {$timed} {
-            set mean [expr {[tcl::mathop::+ {*}$differences] / double($timed)}]
-            lappend rows [format "%-13s %9s %6d %8d %8d %8d %8d %9s %8s %10s  %s" $stage [format %g $margin] $timed \
-                [expr {[llength $missing] + [llength $unconstrained] + [llength $absent]}] $left_out $rank $outside \
-                [signed $worst] [signed $mean] [signed [median $differences]] [expr {$pass ? "PASS" : "FAIL"}]]
-        } else {
-            lappend rows [format "%-13s %9s %6d %8s %8d %8d %8s %9s %8s %10s  %s" $stage [format %g $margin] 0 $endpoint_count \
-                $left_out $rank - - - - FAIL]
-        }
+        lappend rows [format $::row_format $stage [format %g $margin] \
+            {*}[set_columns $whole [expr {[llength $absent] + [llength $unknown]}]] [expr {$pass_named ? "PASS" : "FAIL"}] \
+            $left_out $rank [dict get $part outside] [signed [dict get $part worst]] \
+            [expr {$pass_comparable ? "PASS" : "FAIL"}]]
     }
 
     # Summary, endpoints left out and endpoint table
     set lines {}
-    lappend lines "$level, $endpoint_count worst setup endpoints at [dict get $reference corner] in mode [dict get $reference mode] of [llength $names] extracted, tolerance $tolerance_ps ps"
+    lappend lines "$level, setup endpoints at [dict get $reference corner] in mode [dict get $reference mode] of [llength $names] extracted, tolerance $tolerance_ps ps"
     lappend lines "difference = stage slack - margin - extracted slack, positive is optimistic"
-    lappend lines "left out: the worst extracted path holds a cell that the repair round put in or resized, or a hold buffer that the stage lacks"
+    lappend lines "named: the $endpoint_count worst extracted endpoints, none left out, as the specification names them; this set gives the verdict"
+    lappend lines "comparable: the $endpoint_count worst that remain once an endpoint is left out whose worst extracted path holds a cell that"
+    lappend lines "  the repair round put in or resized, or a hold buffer that the stage lacks; reported beside the verdict"
     if {[dict exists $reference annotation] && ![string match "0 unannotated, 0 *" [dict get $reference annotation]]} {
         lappend lines "extracted parasitics: [dict get $reference annotation]"
     }
-    lappend lines [format "%-13s %9s %6s %8s %8s %8s %8s %9s %8s %10s  %s" stage margin_ps timed untimed left_out deepest outside worst_ps mean_ps median_ps verdict]
+    lappend lines [format "%-24s%-65s%s" "" "named, the verdict" "comparable, beside it"]
+    lappend lines [format $::row_format stage margin_ps timed untimed outside worst_ps mean_ps median_ps verdict left_out deepest outside worst_ps verdict]
     lappend lines {*}$rows
     lappend lines ""
-    lappend lines "endpoints left out: [llength $left_rows]"
+    set verdict [expr {[llength $failed_named] ? "FAIL at [join $failed_named {, }]" : "PASS"}]
+    set aside [expr {[llength $failed_comparable] ? "FAIL at [join $failed_comparable {, }]" : "PASS"}]
+    lappend lines "verdict, $level on the $endpoint_count worst endpoints as named: $verdict"
+    lappend lines "beside it, $level on the comparable set: $aside"
+    lappend lines ""
+    lappend lines "endpoints left out of the comparable set: [llength $left_rows]"
     lappend lines [format "%-13s %5s %-60s %9s  %s" stage rank endpoint diff_ps "cells, master in the extracted database"]
     lappend lines {*}$left_rows
     set channel [open $folder/summary.txt w]
@@ -340,10 +401,11 @@ proc compare_stages {folder stages} {
     }
     close $channel
 
-    # Values in parentheses are those of endpoints left out.
+    # Values in parentheses are those of endpoints left out of the
+    # comparable set.
     set channel [open $folder/endpoints.txt w]
     puts $channel [format "%-64s %10s %s" endpoint extracted [join [lmap stage $stages { format %14s $stage }] ""]]
-    foreach name [lrange $names 0 [expr {$deepest - 1}]] {
+    foreach name [lrange $names 0 [expr {max($deepest, [llength $named]) - 1}]] {
         set columns {}
         foreach stage $stages {
             set value -
@@ -425,19 +487,9 @@ if {$stage eq "final"} {
 # clock arrival as timed at the moment it is read.
 switch $stage {
     synth {
-        # The synthesized netlist has no placement, so its nets take the
-        # set-up's wire load model of the level's signal layer range, and
-        # the nets that the floorplan stretches are given their span below.
-        read_physical_views
-        read_timing_views $setup(slow)
-        read_liberty $setup(wire_load)
-        read_verilog $database
-        link_design $block(name)
-        read_constraints func
-        set_wire_load_mode top
-        set_wire_load_model -name $block(signal_layers) -library $setup(wire_load_library)
-        set parasitics "wire load model $block(signal_layers)"
-        set clocks ideal
+        # The synthesized netlist is placed coarsely on its floorplan and
+        # repaired as placement would, with the clocks at their budget.
+        source scripts/synth_estimate.tcl
     }
     place {
         read_db $database
@@ -487,224 +539,6 @@ switch $stage {
     }
 }
 
-# ============================================================================
-# Floorplan spans
-# ============================================================================
-
-# A net between a port, an SRAM or a hardened block and logic near another
-# one crosses the die whatever its fanout. The floorplan fixes those pins
-# before placement, so each standard cell is put at the mean of its
-# neighbours on nets of up to 50 pins with the fixed pins held (a quadratic
-# placement without spreading), and a net whose spanning tree over these
-# positions is longer than its wire load length is given that length.
-if {$stage eq "synth"} {
-    proc box_centre {box unit} {
-        list [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $unit}]
-    }
-
-    # Fixed pins
-    set plan [odb::dbDatabase_create]
-    odb::read_db $plan $floorplan
-    set plan_block [[$plan getChip] getBlock]
-    set plan_unit [expr {double([$plan_block getDbUnitsPerMicron])}]
-    set fixed [dict create]
-    foreach bterm [$plan_block getBTerms] {
-        if {[$bterm getSigType] in {POWER GROUND} || ![llength [$bterm getBPins]]} continue
-        dict set fixed [$bterm getName] [box_centre [$bterm getBBox] $plan_unit]
-    }
-    foreach instance [$plan_block getInsts] {
-        if {![[$instance getMaster] isBlock]} continue
-        foreach iterm [$instance getITerms] {
-            if {[$iterm getSigType] in {POWER GROUND}} continue
-            dict set fixed [$instance getName]/[[$iterm getMTerm] getName] [box_centre [$iterm getBBox] $plan_unit]
-        }
-    }
-    lassign [box_centre [$plan_block getDieArea] $plan_unit] centre_x centre_y
-    odb::dbDatabase_destroy $plan
-    if {[dict size $fixed] < 2} {
-        margin_fault missing_input "$floorplan holds [dict size $fixed] placed pins"
-        exit 1
-    }
-
-    # Nets as driver, loads and the cells that they join. A port or a
-    # macro pin without a place in the floorplan means that the two
-    # databases do not belong together.
-    set span_pins   50
-    set cell_count  0
-    set net_count   0
-    set unplaced    {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        set driver ""
-        set loads {}
-        set movable {}
-        set fixed_x 0.0
-        set fixed_y 0.0
-        foreach bterm [$net getBTerms] {
-            set name [$bterm getName]
-            if {![dict exists $fixed $name]} {
-                lappend unplaced $name
-                continue
-            }
-            lassign [dict get $fixed $name] x y
-            set fixed_x [expr {$fixed_x + $x}]
-            set fixed_y [expr {$fixed_y + $y}]
-            set item [list $name fixed $x $y]
-            if {[$bterm getIoType] eq "INPUT"} { set driver $item } else { lappend loads $item }
-        }
-        foreach iterm [$net getITerms] {
-            set instance [$iterm getInst]
-            set name [$instance getName]/[[$iterm getMTerm] getName]
-            if {[[$instance getMaster] isBlock]} {
-                if {![dict exists $fixed $name]} {
-                    lappend unplaced $name
-                    continue
-                }
-                lassign [dict get $fixed $name] x y
-                set fixed_x [expr {$fixed_x + $x}]
-                set fixed_y [expr {$fixed_y + $y}]
-                set item [list $name fixed $x $y]
-            } else {
-                if {![info exists cell_index($instance)]} {
-                    set cell_index($instance) $cell_count
-                    set cell_nets($cell_count) {}
-                    incr cell_count
-                }
-                lappend movable $cell_index($instance)
-                set item [list $name cell $cell_index($instance)]
-            }
-            if {[$iterm isOutputSignal]} { set driver $item } else { lappend loads $item }
-        }
-        set size [expr {[llength $loads] + ($driver ne "")}]
-        if {$driver eq "" || ![llength $loads]} continue
-        set net_pins($net_count) [list [$net getName] $driver $loads]
-        if {$size <= $span_pins && [llength $movable]} {
-            set net_fixed($net_count) [list $fixed_x $fixed_y]
-            set net_movable($net_count) $movable
-            set net_size($net_count) $size
-            foreach index $movable { lappend cell_nets($index) $net_count }
-        }
-        incr net_count
-    }
-
-    if {[llength $unplaced]} {
-        margin_fault missing_input "$floorplan places no pin for [llength $unplaced] pins of $database, first [lindex $unplaced 0]"
-        exit 1
-    }
-
-    # Cell positions, damped so that the passes do not oscillate
-    for {set index 0} {$index < $cell_count} {incr index} {
-        set cell_x($index) $centre_x
-        set cell_y($index) $centre_y
-    }
-    set span_passes 100
-    for {set pass 0} {$pass < $span_passes} {incr pass} {
-        foreach net [array names net_movable] {
-            lassign $net_fixed($net) sum_x sum_y
-            foreach index $net_movable($net) {
-                set sum_x [expr {$sum_x + $cell_x($index)}]
-                set sum_y [expr {$sum_y + $cell_y($index)}]
-            }
-            set net_x($net) $sum_x
-            set net_y($net) $sum_y
-        }
-        set moved 0.0
-        for {set index 0} {$index < $cell_count} {incr index} {
-            set nets $cell_nets($index)
-            if {![llength $nets]} continue
-            set mean_x 0.0
-            set mean_y 0.0
-            foreach net $nets {
-                set others [expr {$net_size($net) - 1.0}]
-                set mean_x [expr {$mean_x + ($net_x($net) - $cell_x($index)) / $others}]
-                set mean_y [expr {$mean_y + ($net_y($net) - $cell_y($index)) / $others}]
-            }
-            set x [expr {($cell_x($index) + $mean_x / [llength $nets]) / 2.0}]
-            set y [expr {($cell_y($index) + $mean_y / [llength $nets]) / 2.0}]
-            set moved [expr {max($moved, abs($x - $cell_x($index)) + abs($y - $cell_y($index)))}]
-            set next_x($index) $x
-            set next_y($index) $y
-        }
-        array set cell_x [array get next_x]
-        array set cell_y [array get next_y]
-    }
-
-    # Wire load lengths of the level's signal layer range
-    set channel [open $setup(wire_load)]
-    set text [read $channel]
-    close $channel
-    if {![regexp "wire_load \\(\"$block(signal_layers)\"\\) \\{(\[^\}\]*)\\}" $text -> model]
-            || ![regexp {slope : ([0-9.]+)} $model -> slope]} {
-        margin_fault unparsed_line "$setup(wire_load) has no wire load $block(signal_layers)"
-        exit 1
-    }
-    set lengths {}
-    foreach {match fanout length} [regexp -all -inline {fanout_length \((\d+), ([0-9.]+)\)} $model] {
-        lappend lengths $fanout $length
-    }
-    lassign [lrange $lengths end-1 end] last_fanout last_length
-    lassign $setup(signal_rc,$block(signal_layers)) resistance capacitance
-
-    # Spanning tree of every net that its fanout does not describe
-    set spanned 0
-    set longest 0.0
-    for {set net 0} {$net < $net_count} {incr net} {
-        lassign $net_pins($net) name driver loads
-        set fanout [llength $loads]
-        if {$fanout + 1 > 4 * $span_pins} continue
-        set wire_load [expr {[dict exists $lengths $fanout] ? [dict get $lengths $fanout] \
-            : $last_length + $slope * ($fanout - $last_fanout)}]
-        set points {}
-        foreach item [concat [list $driver] $loads] {
-            if {[lindex $item 1] eq "fixed"} {
-                lappend points [lrange $item 2 3]
-            } else {
-                set index [lindex $item 2]
-                lappend points [list $cell_x($index) $cell_y($index)]
-            }
-        }
-        set distance {}
-        foreach point $points { lappend distance Inf }
-        set distance [lreplace $distance 0 0 0.0]
-        set reached [lrepeat [llength $points] 0]
-        set span 0.0
-        for {set step 0} {$step < [llength $points]} {incr step} {
-            set best -1
-            for {set other 0} {$other < [llength $points]} {incr other} {
-                if {[lindex $reached $other]} continue
-                if {$best < 0 || [lindex $distance $other] < [lindex $distance $best]} { set best $other }
-            }
-            lset reached $best 1
-            set span [expr {$span + [lindex $distance $best]}]
-            lassign [lindex $points $best] bx by
-            for {set other 0} {$other < [llength $points]} {incr other} {
-                if {[lindex $reached $other]} continue
-                lassign [lindex $points $other] ox oy
-                set length [expr {abs($ox - $bx) + abs($oy - $by)}]
-                if {$length < [lindex $distance $other]} { lset distance $other $length }
-            }
-        }
-        if {$span <= $wire_load} continue
-
-        # Lumped wire and pin capacitance at the driver, as the wire load
-        # model's balanced tree has it, and an Elmore delay to each load
-        set pin_load [expr {[sta::Net_pin_capacitance [sta::find_net $name] $setup(slow) max] / [sta::unit_scale capacitance]}]
-        set driver_name [lindex $driver 0]
-        sta::set_pi_model $driver_name [expr {$capacitance * $span + $pin_load}] 0 0
-        lassign [lindex $points 0] dx dy
-        foreach item $loads point [lrange $points 1 end] {
-            lassign $point lx ly
-            set length [expr {abs($lx - $dx) + abs($ly - $dy)}]
-            sta::set_elmore $driver_name [lindex $item 0] \
-                [expr {$resistance * $length * ($capacitance * $length / 2.0 + $pin_load / $fanout)}]
-        }
-        incr spanned
-        set longest [expr {max($longest, $span)}]
-    }
-    set parasitics "wire load model $block(signal_layers), $spanned nets of floorplan span up to [format %.0f $longest] um"
-    puts "stage-margins: $spanned of $net_count nets given their floorplan span, the longest [format %.0f $longest] um, cells moved at most [format %.2f $moved] um in the last pass"
-}
-
 if {abs([sta::unit_scale time] - 1e-12) > 1e-18} {
     margin_fault time_unit "the session's time unit is [sta::unit_scale time] s, not 1 ps"
     exit 1
@@ -713,24 +547,21 @@ if {abs([sta::unit_scale time] - 1e-12) > 1e-18} {
 # A driver without parasitics stops the extracted session. Partly annotated
 # drivers are named in the report, because the extraction leaves the clock
 # pins of the top's quadrants without a node.
-set annotation "none"
-if {$stage ne "synth"} {
-    set text [capture_output { report_parasitic_annotation -report_unannotated }]
-    if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated] \
-            || ![regexp {Found (\d+) partially unannotated drivers\.?(.*)$} $text -> partial listing]} {
-        margin_fault unparsed_line "report_parasitic_annotation: $text"
+set text [capture_output { report_parasitic_annotation -report_unannotated }]
+if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated] \
+        || ![regexp {Found (\d+) partially unannotated drivers\.?(.*)$} $text -> partial listing]} {
+    margin_fault unparsed_line "report_parasitic_annotation: $text"
+    exit 1
+}
+set annotation "$unannotated unannotated, $partial partially annotated drivers"
+if {$stage eq "final"} {
+    if {$unannotated} {
+        margin_fault unannotated_nets "$spef leaves $annotation"
         exit 1
     }
-    set annotation "$unannotated unannotated, $partial partially annotated drivers"
-    if {$stage eq "final"} {
-        if {$unannotated} {
-            margin_fault unannotated_nets "$spef leaves $annotation"
-            exit 1
-        }
-        set drivers [regexp -all -inline -line {^ \S+} $listing]
-        if {[llength $drivers]} {
-            append annotation " ([join [lmap driver $drivers { string trim $driver }] {, }])"
-        }
+    set drivers [regexp -all -inline -line {^ \S+} $listing]
+    if {[llength $drivers]} {
+        append annotation " ([join [lmap driver $drivers { string trim $driver }] {, }])"
     }
 }
 
