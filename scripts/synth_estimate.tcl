@@ -89,6 +89,7 @@ if {[llength $strays]} {
 set_dont_use [concat $setup(dont_use) [list $setup(slvt_pattern)]]
 buffer_ports -inputs -outputs -buffer_cell $setup(port_buffer)
 global_placement -density $block(place_density)
+estimate_parasitics -placement
 
 unset_case_analysis [get_ports $block(scan_enable)]
 repair_design
@@ -111,3 +112,4 @@ foreach hard $block(hard_blocks) {
 }
 set parasitics "placement estimates of a coarse placement"
 puts "stage-margins: synthesis estimate placed and repaired, $clocks"
+puts "stage-margins: synthesis estimate [timing_figures $setup(slow)], margin not taken off"
