@@ -88,8 +88,8 @@ margins-force:
 # case must pass on both sets with those two left out of the comparable
 # set (seven times in all). A case named with "fail" must fail with the
 # message beside it, and one named with "note" must pass on the 200 worst
-# endpoints and give the comparable set's note. The synthesis estimate's
-# cases read the quadrant's netlist and floorplan from MARGINS_ROOT.
+# endpoints and give the comparable set's note. The case of a foreign
+# netlist reads the quadrant's netlist and floorplan from MARGINS_ROOT.
 MARGINS_FAULTS       := $(MARGINS)/faults
 MARGINS_FAULT_STAGES := synth place cts global_route route
 MARGINS_FAULT_CASES  := \
