@@ -2,21 +2,16 @@
 # synth_estimate.tcl  Coarse placed timing of the synthesized netlist
 # ============================================================================
 
-# Sourced by the synthesis session of stage_margins.tcl, with the flow
-# library loaded and database, floorplan and input set. It leaves the
-# session timed at SS and sets parasitics and clocks for the report.
+# Sourced by the synthesis session of stage_margins.tcl, which has set
+# database, floorplan and input.
 
 # ============================================================================
 # Clock budget
 # ============================================================================
 
-# Each clock group of core clock sinks takes its latency from the clocking
-# budget. The quadrant is one group, so its latency moves every register and
-# port budget alike. At the top the quadrant clock pins take the trunk's
-# share, and the top's own registers, clock gates and SRAMs the quadrants'
-# mean, which is the trunk's share plus the routed quadrant's mean register
-# latency as the top's clock match reads it. The ring clock stays ideal,
-# because its paths cross to the core clock only under bounds that ignore
+# The top's own sinks are matched to the quadrants' mean, the trunk's share
+# plus the routed quadrant's mean register latency. The ring clock stays
+# ideal, because it crosses to the core clock only under bounds that ignore
 # latency.
 set trunk_latency    230
 set quadrant_latency 300
