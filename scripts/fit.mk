@@ -20,8 +20,8 @@ FIT_MARGINS  ?= build/margins
 # Layer RC
 # ============================================================================
 
-# One session a level writes its nets as the judge selects them, and the
-# fit then reads every level's file and fits each level on its own nets.
+# One session a level writes its direct figures and nets as the judge reads
+# them, and the fit then takes each level's layer values from its own file.
 fit-layer-rc:
 	@mkdir -p $(FIT_DIR)
 	@for level in $(FIT_LEVELS); do \

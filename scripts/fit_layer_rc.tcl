@@ -3,9 +3,9 @@
 # ============================================================================
 
 # Under openroad, with the variables of layer_rc.tcl set, the script writes
-# the nets of one level as the judge selects them to RC_REPORT. Under
-# tclsh, as "tclsh scripts/fit_layer_rc.tcl FOLDER NETS...", it fits each
-# level's values on its own net file and writes FOLDER/fit.txt.
+# the direct figures and the nets of one level, as the judge reads them, to
+# RC_REPORT. Under tclsh, as "tclsh scripts/fit_layer_rc.tcl FOLDER NETS...",
+# it fits each level's values on its own file and writes FOLDER/fit.txt.
 
 set tolerance 0.05
 set minimum_nets 20
@@ -18,6 +18,12 @@ if {[info commands ::ord::get_db] ne ""} {
     if {[catch {
         source scripts/rc_nets.tcl
 
+        # A fit on an extraction that is not the flow's would be no fit
+        if {[llength $missing] || [llength $spef_r_differs] || [llength $spef_c_differs] || [llength $split_differs]} {
+            error "extraction does not match $::env(RC_SPEF): [llength $missing] nets missing,\
+                [llength $spef_r_differs] differ in R, [llength $spef_c_differs] in C, [llength $split_differs] change when split"
+        }
+
         set channel [open $::env(RC_REPORT).new w]
         puts $channel [list level $level]
         puts $channel [list database $::env(RC_ODB)]
@@ -26,7 +32,12 @@ if {[info commands ::ord::get_db] ne ""} {
         puts $channel [list clock_layers $block(clock_layers)]
         puts $channel [list selection $minimum_length $minimum_share]
         puts $channel [list counts routed [llength $routed_nets] short $short \
-            missing [llength $missing] unusable $unusable patches $patches]
+            missing [llength $missing] unusable $unusable]
+        puts $channel [list left_out {*}[array get left_out] unshaped $unshaped(length)]
+        dict for {layer values} $direct {
+            lassign [dict get $stability $layer] r_stability c_stability
+            puts $channel [list direct $layer {*}$values $r_stability $c_stability]
+        }
         foreach layer $routing_layers {
             puts $channel [list in_use $layer $layer_r($layer) $layer_c($layer)]
         }
@@ -41,7 +52,7 @@ if {[info commands ::ord::get_db] ne ""} {
         foreach name [concat $signal_nets $clock_nets] {
             set layer [expr {[info exists counted($name)] ? $counted($name) : "-"}]
             puts $channel [list net $name $wire_type($name) $layer $wire_total($name) \
-                $wire_resistance($name) $spef_capacitance($name) $wire_length($name)]
+                $wire_resistance($name) $wire_capacitance($name) $wire_length($name)]
         }
 
         # Routed length of every signal net by its number of sinks, short
@@ -190,6 +201,7 @@ foreach path [lrange $argv 1 end] {
                 set level [lindex $line 1]
                 lappend levels $level
                 set net($level) [dict create]
+                set direct($level) [dict create]
                 set layers($level) {}
             }
             database - parasitics - signal_layers - clock_layers {
@@ -200,6 +212,13 @@ foreach path [lrange $argv 1 end] {
             }
             counts {
                 set counts($level) [lrange $line 1 end]
+            }
+            left_out {
+                set left_out($level) [lrange $line 1 end]
+            }
+            direct {
+                lassign [lrange $line 1 end] layer length resistance grounded coupling r_stability c_stability
+                dict set direct($level) $layer [list $length $resistance $grounded $coupling $r_stability $c_stability]
             }
             in_use {
                 lassign [lrange $line 1 end] item resistance capacitance
@@ -263,12 +282,10 @@ foreach level $levels {
 
 source [file join [file dirname [info script]] layer_rc_solve.tcl]
 
-# A layer's value is decomposed from all signal nets of the level. Where
-# at least minimum_nets nets lie on the layer alone, the value is the
-# geometric mean of the decomposed value and the value at which those
-# nets' median ratio is one, so that both statistics of the judge are
-# met. The round repeats until no value moves by more than 0.01%, since a
-# net's stretches on other layers count too.
+# A layer's value is its direct figure: the summed R and C of the level's
+# signal wire on the layer over its summed length. A layer without wire
+# keeps the value in use and is marked undecided. The decomposition and the
+# nets alone are worked out beside it as cross-checks.
 foreach level $levels {
     set values $in_use($level)
     set present {}
@@ -286,27 +303,25 @@ foreach level $levels {
             lassign [dict get $net($level) $name] type layer total resistance capacitance lengths
             lappend rows [list [expr {$quantity eq "r" ? $resistance : $capacitance}] $lengths]
         }
-        set decomposed($level,$quantity) [decompose_spread $present $rows]
-    }
-    set fitted_layers($level) [lmap layer $judged($level) { expr {$layer in $present ? $layer : [continue]} }]
-    for {set round 0} {$round < 50} {incr round} {
-        set moved 0.0
-        foreach quantity {r c} {
-            foreach layer $fitted_layers($level) {
-                set nets $members($level,signal,$layer)
-                set new [lindex [dict get $decomposed($level,$quantity) $layer] 0]
-                if {[llength $nets] >= $minimum_nets} {
-                    set own_value [solve [list $level $nets] $quantity $layer]
-                    set new [expr {sqrt($new * $own_value)}]
-                }
-                set old [dict get $values $quantity $layer]
-                dict set values $quantity $layer $new
-                set moved [expr {max($moved, abs($new / $old - 1.0))}]
-            }
+        if {[catch {decompose_spread $present $rows} result]} {
+            puts "fit_layer_rc: $level decomposition of [string toupper $quantity] not formed: $result"
+            set result [dict create]
         }
-        if {$moved < 1e-4} break
+        set decomposed($level,$quantity) $result
     }
-    set rounds($level) [expr {$round + 1}]
+    set fitted_layers($level) {}
+    set undecided($level) {}
+    foreach layer $judged($level) {
+        set length 0.0
+        if {[dict exists $direct($level) $layer]} { lassign [dict get $direct($level) $layer] length resistance grounded coupling }
+        if {$length <= 0.0} {
+            lappend undecided($level) $layer
+            continue
+        }
+        dict set values r $layer [expr {$resistance / $length}]
+        dict set values c $layer [expr {($grounded + $coupling) / $length}]
+        lappend fitted_layers($level) $layer
+    }
     set fitted($level) $values
 }
 
@@ -351,12 +366,13 @@ foreach kind {signal clock} {
 set rule [string repeat = 96]
 set digits {r %8.2f c %8.4f}
 set text "$rule\nLayer RC fitted to OpenRCX extraction\n$rule\n\n"
-append text "R in ohm/um of wire less vias, C in fF/um of total net capacitance. A net\n"
-append text [format "counts when it is routed, at least %.0f um long and found in the SPEF, and lies\n" $minimum_length]
-append text [format "on a layer alone when %.0f%% of its length is on that layer. fit is the value at\n" [expr {100 * $minimum_share}]]
-append text "which the median of estimate over extraction of those nets is one, Q1 to Q3 the\n"
-append text "quartiles of the value that each net alone asks for, ratio the median ratio at\n"
-append text "the value in use, all with the other layers at the values in use.\n\n"
+append text "R in ohm/um of wire less vias, C in fF/um. Each layer is fitted on the direct\n"
+append text "figure of the level's signal wire. In the table of nets below, a net counts\n"
+append text [format "when it is routed and at least %.0f um long, and lies on a layer alone when\n" $minimum_length]
+append text [format "%.0f%% of its length is on that layer. fit is the value at which the median of\n" [expr {100 * $minimum_share}]]
+append text "estimate over extraction of those nets is one, Q1 to Q3 the quartiles of the\n"
+append text "value that each net alone asks for, ratio the median ratio at the value in\n"
+append text "use, all with the other layers at the values in use.\n\n"
 
 foreach level $levels {
     set values $in_use($level)
@@ -417,30 +433,45 @@ foreach level $levels {
     }
     append text "\n"
 
-    # Fitted values and the figures that the judge will find with them
+    # Fitted values beside the cross-checks
     set values $fitted($level)
-    append text "Set-up values fitted on $level ($rounds($level) rounds). decomposed is the value\n"
-    append text "from all signal nets, with its bootstrap spread and the number of nets with at\n"
-    append text "least half their length on the layer. alone is the median ratio of the nets\n"
-    append text "on the layer alone at the fitted value, and in_use/dec the ratio that the\n"
-    append text "judge takes for the decomposition.\n\n"
-    append text [format "%-7s %-2s %9s %9s %7s %6s %9s %8s %5s %8s\n" \
-        item "" in_use fitted in/dec spread major decomp alone ratio]
+    array set lost $left_out($level)
+    append text [format "Signal wire on no layer: vias %.0f ohm and %.3f fF, segments of more than one\n" $lost(via_r) $lost(via_c)]
+    append text [format "layer %.3f fF, nodes on no segment %.3f fF, of %.1f fF in all.\n\n" $lost(mixed_c) $lost(loose_c) $lost(total_c)]
+    append text "Set-up values fitted on $level. direct is the summed R or C of the layer's\n"
+    append text "signal wire over its length, with the relative standard deviation over 30\n"
+    append text "bootstrap resamples of the nets as its stability. decomposed is the value from\n"
+    append text "all signal nets of at least 10 um, with its spread and the nets with half their\n"
+    append text "length on the layer, and alone the value at which the nets wholly on it have a\n"
+    append text "median ratio of one, the other layers at their direct figures.\n\n"
+    append text [format "%-7s %-2s %9s %9s %10s %6s %9s %9s %6s %6s %9s %5s %9s %9s\n" \
+        item "" in_use direct length stab in/dir decomp spread major dec/dir alone value alo/dir]
     foreach layer $fitted_layers($level) {
-        foreach quantity {r c} {
+        lassign [dict get $direct($level) $layer] length resistance grounded coupling r_stability c_stability
+        foreach quantity {r c} stab [list $r_stability $c_stability] {
             set form [dict get $digits $quantity]
-            lassign [dict get $decomposed($level,$quantity) $layer] decomposed_value spread major
             set value [dict get $values $quantity $layer]
+            set row [format "%-7s %-2s $form $form %10.1f %5.1f%% %9.3f" $layer [string toupper $quantity] \
+                [dict get $in_use($level) $quantity $layer] $value $length [expr {100 * $stab}] \
+                [expr {[dict get $in_use($level) $quantity $layer] / $value}]]
+            if {[dict exists $decomposed($level,$quantity) $layer]} {
+                lassign [dict get $decomposed($level,$quantity) $layer] decomposed_value spread major
+                append row [format " $form %5.1f%% %6d %9.3f" $decomposed_value [expr {100 * $spread}] $major [expr {$decomposed_value / $value}]]
+            } else {
+                append row [format " %9s %6s %6s %9s" - - - -]
+            }
             set nets $members($level,signal,$layer)
-            set alone_ratio -
-            if {[llength $nets]} { set alone_ratio [format %.3f [median_ratio $level $nets $quantity $layer $value]] }
-            set remark ""
-            if {$major < $minimum_nets || $spread > $tolerance} { set remark "  undecided" }
-            append text [format "%-7s %-2s $form $form %7.3f %5.1f%% %6d $form %5d %8s%s\n" \
-                $layer [string toupper $quantity] [dict get $in_use($level) $quantity $layer] $value \
-                [expr {$value / $decomposed_value}] [expr {100 * $spread}] $major $decomposed_value \
-                [llength $nets] $alone_ratio $remark]
+            if {[llength $nets]} {
+                set own_value [solve [list $level $nets] $quantity $layer]
+                append row [format " %5d $form %9.3f" [llength $nets] $own_value [expr {$own_value / $value}]]
+            } else {
+                append row [format " %5d %9s %9s" 0 - -]
+            }
+            append text "$row\n"
         }
+    }
+    foreach layer $undecided($level) {
+        append text [format "%-7s    undecided, no signal wire on the layer, the value in use is kept\n" $layer]
     }
     append text "\n"
 }
@@ -521,3 +552,10 @@ puts -nonewline $channel $text
 close $channel
 puts -nonewline $text
 puts "fit_layer_rc: report in $folder/fit.txt"
+foreach level $levels {
+    if {[llength $undecided($level)]} {
+        puts "fit_layer_rc: FAIL $level has no signal wire on [join $undecided($level) {, }], whose values are undecided"
+        set failed 1
+    }
+}
+exit $failed

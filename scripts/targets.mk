@@ -52,7 +52,7 @@ layer-rc:
 	  spef='$(LAYER_RC_SPEF)'; spef=$${spef//%/$$level}; \
 	  log=$(TARGETS_DIR)/layer_rc_$$level.log; \
 	  $(call layer_rc_run,$$level,$$database,$$spef,$(TARGETS_DIR)/layer_rc_$$level.txt,$$log) || status=1; \
-	  grep -E '^(PASS|FAIL|SKIP)  ' $$log || { echo "FAIL  layer_rc  no verdict, see $$log"; status=1; }; \
+	  grep -E '^(PASS|FAIL|SKIP|INFO)  ' $$log || { echo "FAIL  layer_rc  no verdict, see $$log"; status=1; }; \
 	done; \
 	exit $$status
 
@@ -63,6 +63,7 @@ layer-rc:
 QUADRANT_FINAL := $(subst %,mossbank_quadrant,$(TARGETS_FINAL))
 TOP_FINAL      := $(subst %,mossbank,$(TARGETS_FINAL))
 QUADRANT_SPEF  := $(subst %,mossbank_quadrant,$(LAYER_RC_SPEF))
+TOP_SPEF       := $(subst %,mossbank,$(LAYER_RC_SPEF))
 
 # Three in ten standard cells of the quadrant move to their SLVT twins.
 define TARGETS_SLVT_EDIT
@@ -122,7 +123,7 @@ $(TARGETS_FAULTS)/resistance.spef: $(QUADRANT_SPEF) | $(TARGETS_FAULTS)
 	  resistors && NF == 4 { $$4 = $$4 * 1.10 } { print }' $< > $@
 
 # Alternate nets' total capacitance up by 30% and down by 23%, which
-# leaves the median of the nets alone in a gap between two groups
+# leaves a layer's summed capacitance within 5% while every net is wrong
 $(TARGETS_FAULTS)/scatter.spef: $(QUADRANT_SPEF) | $(TARGETS_FAULTS)
 	awk '/^\*D_NET / { $$3 = $$3 * (++nets % 2 ? 1.30 : 0.77) } { print }' $< > $@
 
@@ -130,14 +131,25 @@ $(TARGETS_FAULTS)/scatter.spef: $(QUADRANT_SPEF) | $(TARGETS_FAULTS)
 $(TARGETS_FAULTS)/truncated.spef: $(QUADRANT_SPEF) | $(TARGETS_FAULTS)
 	head -n $$(( $$(wc -l < $<) / 2 )) $< > $@
 
-# A copy of the set-up with the quadrant's M2 capacitance up by 10%. The
-# quadrant has too few nets on M2 alone, so only the decomposition sees it.
+# $(call setup_copy,FOLDER,RANGE,LAYER): a copy of the set-up with the
+# capacitance of one layer of one signal layer range up by 10%
+define setup_copy
+	rm -rf $(1) && mkdir -p $(1)
+	cp $(dir $(TARGETS_SETUP))*.tcl $(1)/
+	ln -s $(abspath $(dir $(TARGETS_SETUP)))/asap7_SS.lib $(1)/asap7_SS.lib
+	awk '$$1 == "set_layer_rc" && $$3 == "$(3)" { $$7 = $$7 * 1.10 } { print }' \
+	  $(dir $(TARGETS_SETUP))layer_rc_$(2).tcl > $(1)/layer_rc_$(2).tcl
+endef
+
+# The quadrant has too few nets on M2 alone for the nets alone to see it.
 $(TARGETS_FAULTS)/setup/setup.tcl: $(TARGETS_SETUP) | $(TARGETS_FAULTS)
-	rm -rf $(@D) && mkdir -p $(@D)
-	cp $(dir $(TARGETS_SETUP))*.tcl $(@D)/
-	ln -s $(abspath $(dir $(TARGETS_SETUP)))/asap7_SS.lib $(@D)/asap7_SS.lib
-	awk '$$1 == "set_layer_rc" && $$3 == "M2" { $$7 = $$7 * 1.10 } { print }' \
-	  $(dir $(TARGETS_SETUP))layer_rc_M2-M5.tcl > $(@D)/layer_rc_M2-M5.tcl
+	$(call setup_copy,$(@D),M2-M5,M2)
+
+# Only about 20 of the top's nets have half their length on M7, too few for
+# the decomposition to judge it, while its direct figure rests on all of
+# the top's M7 signal wire.
+$(TARGETS_FAULTS)/setup_top/setup.tcl: $(TARGETS_SETUP) | $(TARGETS_FAULTS)
+	$(call setup_copy,$(@D),M2-M7,M7)
 
 # $(call recorded,COMMAND,LOG): a run whose exit status is kept in its log
 recorded = status=0; $(1) || status=$$?; echo "exit $$status" >> $(2)
@@ -156,7 +168,8 @@ endef
 
 FAULT_SPEFS := capacitance resistance truncated scatter
 
-targets-faults: $(TARGETS_FAULTS)/slvt.odb $(TARGETS_FAULTS)/channel.odb $(TARGETS_FAULTS)/setup/setup.tcl \
+targets-faults: $(TARGETS_FAULTS)/slvt.odb $(TARGETS_FAULTS)/channel.odb \
+                $(TARGETS_FAULTS)/setup/setup.tcl $(TARGETS_FAULTS)/setup_top/setup.tcl \
                 $(foreach name,$(FAULT_SPEFS),$(TARGETS_FAULTS)/$(name).spef)
 	@rm -f $(TARGETS_FAULTS)/summary.log $(TARGETS_FAULTS)/missing.odb
 	@$(call recorded,$(call targets_run,mossbank_quadrant,$(QUADRANT_FINAL),$(TARGETS_FAULTS)/baseline_quadrant.log),$(TARGETS_FAULTS)/baseline_quadrant.log)
@@ -171,10 +184,13 @@ targets-faults: $(TARGETS_FAULTS)/slvt.odb $(TARGETS_FAULTS)/channel.odb $(TARGE
 	@for name in $(FAULT_SPEFS); do \
 	  $(call recorded,$(call layer_rc_run,mossbank_quadrant,$(QUADRANT_FINAL),$(TARGETS_FAULTS)/$$name.spef,$(TARGETS_FAULTS)/$$name.txt,$(TARGETS_FAULTS)/$$name.log),$(TARGETS_FAULTS)/$$name.log); \
 	done
-	$(call targets_expect,capacitance,$(TARGETS_FAULTS)/capacitance.log,$(TARGETS_FAULTS)/baseline_rc.log,M5 .*C outside)
-	$(call targets_expect,resistance,$(TARGETS_FAULTS)/resistance.log,$(TARGETS_FAULTS)/baseline_rc.log,M5 .*R outside)
-	$(call targets_expect,truncated,$(TARGETS_FAULTS)/truncated.log,$(TARGETS_FAULTS)/baseline_rc.log,spef match)
-	$(call targets_expect,scatter,$(TARGETS_FAULTS)/scatter.log,$(TARGETS_FAULTS)/baseline_rc.log,M3 .*C spread alone)
+	$(call targets_expect,capacitance,$(TARGETS_FAULTS)/capacitance.log,$(TARGETS_FAULTS)/baseline_rc.log,spef match .*C of)
+	$(call targets_expect,resistance,$(TARGETS_FAULTS)/resistance.log,$(TARGETS_FAULTS)/baseline_rc.log,spef match .*R of)
+	$(call targets_expect,truncated,$(TARGETS_FAULTS)/truncated.log,$(TARGETS_FAULTS)/baseline_rc.log,spef match .*not in)
+	$(call targets_expect,scatter,$(TARGETS_FAULTS)/scatter.log,$(TARGETS_FAULTS)/baseline_rc.log,spef match .*C of)
 	@$(call recorded,$(call layer_rc_run,mossbank_quadrant,$(QUADRANT_FINAL),$(QUADRANT_SPEF),$(TARGETS_FAULTS)/setup.txt,$(TARGETS_FAULTS)/setup.log,$(TARGETS_FAULTS)/setup/setup.tcl),$(TARGETS_FAULTS)/setup.log)
-	$(call targets_expect,setup,$(TARGETS_FAULTS)/setup.log,$(TARGETS_FAULTS)/baseline_rc.log,M2 .*C outside 5%)
+	$(call targets_expect,setup,$(TARGETS_FAULTS)/setup.log,$(TARGETS_FAULTS)/baseline_rc.log,M2 .*C outside 5% of the direct)
+	@$(call recorded,$(call layer_rc_run,mossbank,$(TOP_FINAL),$(TOP_SPEF),$(TARGETS_FAULTS)/baseline_rc_top.txt,$(TARGETS_FAULTS)/baseline_rc_top.log),$(TARGETS_FAULTS)/baseline_rc_top.log)
+	@$(call recorded,$(call layer_rc_run,mossbank,$(TOP_FINAL),$(TOP_SPEF),$(TARGETS_FAULTS)/setup_top.txt,$(TARGETS_FAULTS)/setup_top.log,$(TARGETS_FAULTS)/setup_top/setup.tcl),$(TARGETS_FAULTS)/setup_top.log)
+	$(call targets_expect,setup_top,$(TARGETS_FAULTS)/setup_top.log,$(TARGETS_FAULTS)/baseline_rc_top.log,M7 .*C outside 5% of the direct)
 	@! grep -q "not caught\|untouched" $(TARGETS_FAULTS)/summary.log
