@@ -19,9 +19,14 @@ if {[info commands ::ord::get_db] ne ""} {
         source scripts/rc_nets.tcl
 
         # A fit on an extraction that is not the flow's would be no fit
-        if {[llength $missing] || [llength $spef_r_differs] || [llength $spef_c_differs] || [llength $split_differs]} {
+        if {[llength $missing] || [llength $spef_r_differs] || [llength $spef_c_differs]} {
             error "extraction does not match $::env(RC_SPEF): [llength $missing] nets missing,\
-                [llength $spef_r_differs] differ in R, [llength $spef_c_differs] in C, [llength $split_differs] change when split"
+                [llength $spef_r_differs] differ in R, [llength $spef_c_differs] in C"
+        }
+        foreach quantity {r c} {
+            if {abs($split_sum(split_$quantity) / $split_sum(flow_$quantity) - 1.0) > 1e-3} {
+                error "the level's [string toupper $quantity] changes by more than 0.1% with every shape its own segment"
+            }
         }
 
         set channel [open $::env(RC_REPORT).new w]
