@@ -351,41 +351,41 @@ set layer_rows $fitted_rows
 
 # A layer's capacitance depends on how densely a level routes its
 # neighbours, so each signal layer range takes its own values on the layers
-# that it routes, the values above serving any other layer and range. They
-# were fitted by make fit-layer-rc on the routed nets of the partition (run
-# R17, M2-M5) and the top (run R18, M2-M7). Each is the geometric mean of
-# the value decomposed from all signal nets and the value at which the
-# nets lying on that layer alone have a median ratio of one, where at
-# least 20 such nets exist, and the decomposed value otherwise. M7 of the
-# top rests on 18 nets with half their length on it (C spread 10.9%).
+# that it routes, the values above serving any other layer and range. Each
+# is the layer's direct figure, the summed R and C of every extracted
+# segment of the level's routed signal wire on the layer over its length,
+# from make fit-layer-rc on run R32 (make signoff at commit 6c020ed, whose
+# flow is that of 916c189): the partition for M2-M5 on its final database,
+# the top for M2-M7 on its route database, whose final one was not ready.
+# The partition's route database gave figures within 1% of its final ones.
 set range_rc {
     M2-M5 {
-        M2  {3.086E-02  1.756E-01}
-        M3  {3.162E-02  1.835E-01}
-        M4  {1.821E-02  1.840E-01}
-        M5  {1.905E-02  1.794E-01}
+        M2  {3.103E-02  1.831E-01}
+        M3  {3.201E-02  1.791E-01}
+        M4  {1.837E-02  1.853E-01}
+        M5  {1.906E-02  1.937E-01}
     }
     M2-M7 {
-        M2  {2.999E-02  1.657E-01}
-        M3  {3.168E-02  1.679E-01}
-        M4  {1.819E-02  1.844E-01}
-        M5  {1.902E-02  1.741E-01}
-        M6  {1.193E-02  1.876E-01}
-        M7  {1.254E-02  1.471E-01}
+        M2  {3.046E-02  1.744E-01}
+        M3  {3.207E-02  1.597E-01}
+        M4  {1.820E-02  1.956E-01}
+        M5  {1.911E-02  1.705E-01}
+        M6  {1.190E-02  1.970E-01}
+        M7  {1.253E-02  1.830E-01}
     }
 }
 
 # The signal average depends on which layers a level routes on, so it is
-# fitted for each signal layer range (runs R17 and R18), the platform's
-# value serving any other range. At the top the nets split between M2 and
-# M3 at about 30 ohm/um and M4 to M7 at 12 to 19, so its median R can move
-# between runs. One clock average serves every level (runs R09 and R10,
-# still within 2.6% in R17 and R18): the median clock net is a leaf net
-# with its pin access on M2 and M3, at about 31 ohm/um, while nets over
-# 100 um at the top run at about 14.
+# fitted for each signal layer range (run R32, on the same databases as the
+# layer values), the platform's value serving any other range. At the top
+# the nets split between M2 and M3 at about 30 ohm/um and M4 to M7 at 12 to
+# 19, so its median R can move between runs. One clock average serves every
+# level (runs R09 and R10, still within 2.0% in R32): the median clock net
+# is a leaf net with its pin access on M2 and M3, at about 31 ohm/um, while
+# nets over 100 um at the top run at about 14.
 set fitted_signal_rc {
-    M2-M5  {2.856E-02  1.869E-01}
-    M2-M7  {2.501E-02  1.805E-01}
+    M2-M5  {2.867E-02  1.870E-01}
+    M2-M7  {2.474E-02  1.824E-01}
 }
 set clock_rc {3.050E-02 1.743E-01}
 
