@@ -40,7 +40,8 @@ if {[info commands ::ord::get_db] ne ""} {
             missing [llength $missing] unusable $unusable]
         puts $channel [list left_out {*}[array get left_out] unshaped $unshaped(length)]
         dict for {layer values} $direct {
-            lassign [dict get $stability $layer] r_stability c_stability
+            lassign {0.0 0.0} r_stability c_stability
+            if {[dict exists $stability $layer]} { lassign [dict get $stability $layer] r_stability c_stability }
             puts $channel [list direct $layer {*}$values $r_stability $c_stability]
         }
         foreach layer $routing_layers {

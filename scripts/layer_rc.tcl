@@ -128,7 +128,8 @@ proc judge_layer {layer} {
     }
     set r_direct [expr {$resistance / $length}]
     set c_direct [expr {($grounded + $coupling) / $length}]
-    lassign [dict get $stability $layer] r_stability c_stability
+    lassign {0.0 0.0} r_stability c_stability
+    if {[dict exists $stability $layer]} { lassign [dict get $stability $layer] r_stability c_stability }
     set r_ratio [expr {$layer_r($layer) / $r_direct}]
     set c_ratio [expr {$layer_c($layer) / $c_direct}]
     if {abs($r_ratio - 1.0) > $tolerance} { lappend faults "R outside 5% of the direct figure" }

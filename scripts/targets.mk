@@ -145,9 +145,9 @@ endef
 $(TARGETS_FAULTS)/setup/setup.tcl: $(TARGETS_SETUP) | $(TARGETS_FAULTS)
 	$(call setup_copy,$(@D),M2-M5,M2)
 
-# Only about 20 of the top's nets have half their length on M7, too few for
-# the decomposition to judge it, while its direct figure rests on all of
-# the top's M7 signal wire.
+# Few of the top's nets lie on M7 (22 with half their length on it and 4
+# alone in R32), too few for the nets to decide it, while its direct figure
+# rests on all of the top's M7 signal wire.
 $(TARGETS_FAULTS)/setup_top/setup.tcl: $(TARGETS_SETUP) | $(TARGETS_FAULTS)
 	$(call setup_copy,$(@D),M2-M7,M7)
 
