@@ -3,11 +3,12 @@
 # ============================================================================
 
 # Sourced by layer_rc.tcl under openroad and by fit_layer_rc.tcl under
-# tclsh. Each net is one row: its routed length on every layer and its
+# tclsh, for the decomposition that is reported beside each layer's direct
+# figure. Each net is one row: its routed length on every layer and its
 # extracted wire resistance or total capacitance. The per-layer values are
 # those that minimize the sum of |estimate / extraction - 1| over all rows,
-# the median's own criterion, so that a layer is judged by the same
-# statistic as a net set that lies on it alone.
+# the median's own criterion, so that they compare with the median of the
+# nets that lie on a layer alone.
 
 # Solve the square system matrix * x = vector by Gauss elimination with
 # partial pivoting. Both are lists of rows.
