@@ -267,10 +267,14 @@ foreach instance $instances {
         set at [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
         if {![dict exists $at $clock]} continue
         set time [lindex [dict values [dict get $at $clock]] 0]
-        if {$tap eq "" || $time > $tap} { set tap $time }
+        if {$tap eq "" || $time > $tap} {
+            set tap $time
+            set tap_pin $pin
+        }
     }
     if {$tap eq ""} { stop "trunk taps" "no clock arrival behind $instance/clk" }
     dict set tap_of $instance $tap
+    dict set tap_pin_of $instance $tap_pin
     lappend taps $tap
 }
 set tap_spread [ps [expr {[tcl::mathfunc::max {*}$taps] - [tcl::mathfunc::min {*}$taps]}]]
@@ -282,14 +286,92 @@ foreach level [concat $instances top] {
     result [expr {$width <= 45 ? "PASS" : "FAIL"}] "skew, $level (ps)" $width "<= 45"
 }
 
+# ============================================================================
+# Insertion shares
+# ============================================================================
+
+# The clocking budget's insertion shares hold at SS. At the other corners
+# their figures are only listed.
+proc share {item value passed limit} {
+    global corner figures
+    if {$corner eq "SS"} {
+        result [expr {$passed ? "PASS" : "FAIL"}] $item $value $limit
+    } else {
+        puts $figures [format "%-4s  %-34s %-12s %s" INFO $item $value "$limit at SS"]
+    }
+}
+
+# A quadrant's tree counts from its tap, the first cells behind its clock
+# pin, so the few um of the pin net inside the quadrant go to the trunk.
+foreach instance $instances {
+    set tap [dict get $tap_of $instance]
+    set trunk [ps $tap]
+    share "trunk, $instance (ps)" $trunk [expr {$trunk <= 265}] "<= 265"
+    lassign [spread [dict get $sinks $instance]] low high
+    set tree [ps [expr {$high - $tap}]]
+    dict set tree_of $instance $tree
+    share "quadrant tree, $instance (ps)" $tree [expr {$tree <= 265}] "<= 265"
+}
+
+# Means over the registers alone, as the port budgets and the match of the
+# top's groups take them
+set quadrant_entries {}
+foreach instance $instances { lappend quadrant_entries {*}[dict get $sinks $instance] }
+set quadrant_mean [lindex [spread $quadrant_entries 0] 2]
+set top_mean [lindex [spread [dict get $sinks top] 0] 2]
+set mean_offset [ps [expr {$top_mean - $quadrant_mean}]]
+share "top mean against quadrants (ps)" $mean_offset [expr {abs($mean_offset) <= 10}] "within 10"
+
 set channel [open $output/clock.txt w]
-puts $channel [format "%-14s %8s %8s %8s %8s %7s" level tap_ps min_ps max_ps mean_ps sinks]
+puts $channel [format "%-14s %8s %8s %8s %8s %8s %8s %7s" \
+    level tap_ps min_ps max_ps mean_ps reg_ps tree_ps sinks]
 foreach level [concat $instances top] {
     lassign [spread [dict get $sinks $level]] low high mean count
+    set registers [lindex [spread [dict get $sinks $level] 0] 2]
     set tap [expr {[dict exists $tap_of $level] ? [ps [dict get $tap_of $level]] : "-"}]
-    puts $channel [format "%-14s %8s %8s %8s %8s %7d" $level $tap [ps $low] [ps $high] [ps $mean] $count]
+    set tree [expr {[dict exists $tree_of $level] ? [dict get $tree_of $level] : "-"}]
+    puts $channel [format "%-14s %8s %8s %8s %8s %8s %8s %7d" \
+        $level $tap [ps $low] [ps $high] [ps $mean] [ps $registers] $tree $count]
 }
+puts $channel "register mean of the quadrants: [ps $quadrant_mean] ps, of the top: [ps $top_mean] ps"
 puts $channel "latest sink: $latest_pin [ps $latest] ps"
+
+# Trunk stages from the clock pin to each tap
+proc clock_stages {pin} {
+    global clock
+    set stages {}
+    while {$pin ne ""} {
+        set vertex [lindex [$pin vertices] 0]
+        set at [::clock_arrival::at_vertex $vertex rise 1]
+        set time [expr {[dict exists $at $clock] ? [lindex [dict values [dict get $at $clock]] 0] : ""}]
+        set stages [linsert $stages 0 [list [get_full_name $pin] $time]]
+        set pin ""
+        set edges [$vertex in_edge_iterator]
+        while {[$edges has_next]} {
+            set edge [$edges next]
+            if {[$edge role] in {wire combinational}} {
+                set pin [$edge from_pin]
+                break
+            }
+        }
+        $edges finish
+    }
+    return $stages
+}
+foreach instance $instances {
+    puts $channel ""
+    puts $channel [format "%-60s %8s %8s" "trunk to $instance" arrival_ps step_ps]
+    set previous 0.0
+    foreach stage [clock_stages [dict get $tap_pin_of $instance]] {
+        lassign $stage name time
+        if {$time eq ""} {
+            puts $channel [format "%-60s %8s" $name -]
+            continue
+        }
+        puts $channel [format "%-60s %8s %8s" $name [ps $time] [ps [expr {$time - $previous}]]]
+        set previous $time
+    }
+}
 puts $channel ""
 puts $channel [format "%-90s %8s" sink arrival_ps]
 foreach entry [lsort -real -index 1 $everything] {
