@@ -59,6 +59,8 @@ $(FLAT)/%/figures.txt: $(FLAT)/setup.tcl flat-force
 	echo "flat-timing: $* took $$(( $$(date +%s) - start )) s, exit status $$status"
 
 flat-timing: $(FLAT)/setup.tcl
+	@case " $(FLAT_CORNERS) " in *" SS "*) ;; *) \
+	  echo "flat-timing: FAIL, the insertion shares of the clocking budget are judged at SS, which FLAT_CORNERS leaves out"; exit 1;; esac
 	@$(MAKE) -f $(FLAT_MAKEFILE) --no-print-directory -j $(FLAT_JOBS) $(FLAT_RUNS:%=$(FLAT)/%/figures.txt)
 	@for run in $(FLAT_RUNS); do \
 	  file=$(FLAT)/$$run/figures.txt; \
@@ -80,25 +82,56 @@ flat-force:
 # Fault cases
 # ============================================================================
 
-# Each case replaces one input of a TT session in func mode and must fail
-# on the item named beside it (a dot stands for a space), with the text
-# given, while the untouched session does not fail that item.
+# Each case replaces one input of an SS session in func mode and must fail
+# on the items named beside it (a dot stands for a space or a bracket),
+# with the text given, while the untouched session does not fail them. SS
+# is taken because the budget's insertion shares are judged there alone.
 FLAT_FAULTS      := $(FLAT)/faults
-FLAT_FAULT_SPEF  := $(FLAT_PARASITICS)/mossbank/parasitics/TT.spef
+FLAT_FAULT_SPEF  := $(FLAT_PARASITICS)/mossbank/parasitics/SS.spef
 FLAT_FAULT_CASES := \
     missing_spef:inputs:missing.or.empty \
     wrong_level_spef:inputs:extraction.of.mossbank,.not.of.mossbank_quadrant \
     removed_net:unannotated.drivers: \
-    broken_clock:register.clock.pins.unclocked:
+    broken_clock:register.clock.pins.unclocked: \
+    slow_trunk:trunk,.u_quadrant0..ps.: \
+    slow_trunk:trunk,.u_quadrant1..ps.: \
+    slow_trunk:trunk,.u_quadrant2..ps.: \
+    slow_trunk:trunk,.u_quadrant3..ps.: \
+    slow_trunk:insertion.delay..ps.: \
+    slow_tap:skew,.trunk.taps..ps.: \
+    slow_quadrant_root:quadrant.tree,.u_quadrant0..ps.: \
+    slow_quadrant_root:quadrant.tree,.u_quadrant1..ps.: \
+    slow_quadrant_root:quadrant.tree,.u_quadrant2..ps.: \
+    slow_quadrant_root:quadrant.tree,.u_quadrant3..ps.: \
+    slow_quadrant_root:top.mean.against.quadrants..ps.: \
+    slow_quadrant_root:setup.slack..ps.: \
+    slow_quadrant_leaf:skew,.u_quadrant0..ps.: \
+    slow_quadrant_leaf:skew,.u_quadrant1..ps.: \
+    slow_quadrant_leaf:skew,.u_quadrant2..ps.: \
+    slow_quadrant_leaf:skew,.u_quadrant3..ps.: \
+    slow_quadrant_leaf:skew,.both.levels..ps.: \
+    slow_quadrant_leaf:hold.slack..ps.: \
+    slow_top_group:skew,.top..ps.:
+FLAT_FAULT_NAMES := $(sort $(foreach entry,$(FLAT_FAULT_CASES),$(firstword $(subst :, ,$(entry)))))
 
-$(FLAT_FAULTS)/clean/figures.txt:            FLAT_CASE_INPUTS :=
-$(FLAT_FAULTS)/missing_spef/figures.txt:     FLAT_CASE_INPUTS := FLAT_BLOCK_SPEF=$(FLAT_FAULTS)/missing.spef
-$(FLAT_FAULTS)/wrong_level_spef/figures.txt: FLAT_CASE_INPUTS := FLAT_BLOCK_SPEF=$(FLAT_FAULT_SPEF)
-$(FLAT_FAULTS)/removed_net/figures.txt:      FLAT_CASE_INPUTS := FLAT_TOP_SPEF=$(FLAT_FAULTS)/removed_net.spef
-$(FLAT_FAULTS)/broken_clock/figures.txt:     FLAT_CASE_INPUTS := FLAT_TOP_NETLIST=$(FLAT_FAULTS)/broken_clock.v
+$(FLAT_FAULTS)/clean/figures.txt:              FLAT_CASE_INPUTS :=
+$(FLAT_FAULTS)/missing_spef/figures.txt:       FLAT_CASE_INPUTS := FLAT_BLOCK_SPEF=$(FLAT_FAULTS)/missing.spef
+$(FLAT_FAULTS)/wrong_level_spef/figures.txt:   FLAT_CASE_INPUTS := FLAT_BLOCK_SPEF=$(FLAT_FAULT_SPEF)
+$(FLAT_FAULTS)/removed_net/figures.txt:        FLAT_CASE_INPUTS := FLAT_TOP_SPEF=$(FLAT_FAULTS)/removed_net.spef
+$(FLAT_FAULTS)/broken_clock/figures.txt:       FLAT_CASE_INPUTS := FLAT_TOP_NETLIST=$(FLAT_FAULTS)/broken_clock.v
+$(FLAT_FAULTS)/slow_trunk/figures.txt:         FLAT_CASE_INPUTS := FLAT_TOP_NETLIST=$(FLAT_FAULTS)/slow_trunk.v
+$(FLAT_FAULTS)/slow_tap/figures.txt:           FLAT_CASE_INPUTS := FLAT_TOP_NETLIST=$(FLAT_FAULTS)/slow_tap.v
+$(FLAT_FAULTS)/slow_top_group/figures.txt:     FLAT_CASE_INPUTS := FLAT_TOP_NETLIST=$(FLAT_FAULTS)/slow_top_group.v
+$(FLAT_FAULTS)/slow_quadrant_root/figures.txt: FLAT_CASE_INPUTS := FLAT_BLOCK_NETLIST=$(FLAT_FAULTS)/slow_quadrant_root.v
+$(FLAT_FAULTS)/slow_quadrant_leaf/figures.txt: FLAT_CASE_INPUTS := FLAT_BLOCK_NETLIST=$(FLAT_FAULTS)/slow_quadrant_leaf.v
 
-$(FLAT_FAULTS)/removed_net/figures.txt:  $(FLAT_FAULTS)/removed_net.spef
-$(FLAT_FAULTS)/broken_clock/figures.txt: $(FLAT_FAULTS)/broken_clock.v
+$(FLAT_FAULTS)/removed_net/figures.txt:        $(FLAT_FAULTS)/removed_net.spef
+$(FLAT_FAULTS)/broken_clock/figures.txt:       $(FLAT_FAULTS)/broken_clock.v
+$(FLAT_FAULTS)/slow_trunk/figures.txt:         $(FLAT_FAULTS)/slow_trunk.v
+$(FLAT_FAULTS)/slow_tap/figures.txt:           $(FLAT_FAULTS)/slow_tap.v
+$(FLAT_FAULTS)/slow_top_group/figures.txt:     $(FLAT_FAULTS)/slow_top_group.v
+$(FLAT_FAULTS)/slow_quadrant_root/figures.txt: $(FLAT_FAULTS)/slow_quadrant_root.v
+$(FLAT_FAULTS)/slow_quadrant_leaf/figures.txt: $(FLAT_FAULTS)/slow_quadrant_leaf.v
 
 # The top's first driven net is left out of its SPEF.
 $(FLAT_FAULTS)/removed_net.spef: flat-force
@@ -115,17 +148,46 @@ $(FLAT_FAULTS)/broken_clock.v: flat-force
 	@sed 's/^\( *mossbank_quadrant u_quadrant0 (\.clk(\)[^)]*)/\1)/' $(FLAT_TOP_NETLIST) > $@
 	@! cmp -s $@ $(FLAT_TOP_NETLIST) || { echo "flat-timing-faults: broken_clock: the edit did not apply"; exit 1; }
 
+# One clock buffer takes the cell of a hold buffer, which is far slower:
+# $(1) netlist, $(2) instance, $(3) cell. The case is named by the target.
+define flat_slow_cell
+@mkdir -p $(@D)
+@sed 's/^\( *\)[A-Za-z0-9_]* $(2) (/\1$(3) $(2) (/' $(1) > $@
+@test $$(diff $@ $(1) | grep -c '^>') -eq 1 || \
+  { echo "flat-timing-faults: $(basename $(@F)): $(2) was not found once in $(1)"; exit 1; }
+endef
+
+# The trunk's root at the clock pin
+$(FLAT_FAULTS)/slow_trunk.v: flat-force
+	$(call flat_slow_cell,$(FLAT_TOP_NETLIST),clock_trunk_root,HB4xp67_ASAP7_75t_L)
+
+# The tap of the first quadrant alone
+$(FLAT_FAULTS)/slow_tap.v: flat-force
+	$(call flat_slow_cell,$(FLAT_TOP_NETLIST),clock_tap_0,HB4xp67_ASAP7_75t_L)
+
+# The feed of the top's switch command port group alone
+$(FLAT_FAULTS)/slow_top_group.v: flat-force
+	$(call flat_slow_cell,$(FLAT_TOP_NETLIST),clock_own_switch_feed,HB1xp67_ASAP7_75t_L)
+
+# The quadrant's root at its clock pin, in all four quadrants
+$(FLAT_FAULTS)/slow_quadrant_root.v: flat-force
+	$(call flat_slow_cell,$(FLAT_BLOCK_NETLIST),clock_root,HB4xp67_ASAP7_75t_L)
+
+# One register leaf of the quadrant's north band, in all four quadrants
+$(FLAT_FAULTS)/slow_quadrant_leaf.v: flat-force
+	$(call flat_slow_cell,$(FLAT_BLOCK_NETLIST),clock_leaf_north_0,HB4xp67_ASAP7_75t_L)
+
 $(FLAT_FAULTS)/%/figures.txt: $(FLAT)/setup.tcl flat-force
 	@rm -rf $(@D)
 	@mkdir -p $(@D)
 	@status=0; \
-	$(call flat_session,TT,func,$(@D),$(FLAT_CASE_INPUTS)) > $(@D)/flat.log 2>&1 || status=$$?; \
+	$(call flat_session,SS,func,$(@D),$(FLAT_CASE_INPUTS)) > $(@D)/flat.log 2>&1 || status=$$?; \
 	echo $$status > $(@D)/exit_status; \
 	echo "flat-timing-faults: $* ran, exit status $$status"
 
 flat-timing-faults: $(FLAT)/setup.tcl
 	@$(MAKE) -f $(FLAT_MAKEFILE) --no-print-directory -j $(FLAT_JOBS) \
-	  $(FLAT_FAULTS)/clean/figures.txt $(foreach entry,$(FLAT_FAULT_CASES),$(FLAT_FAULTS)/$(firstword $(subst :, ,$(entry)))/figures.txt)
+	  $(FLAT_FAULTS)/clean/figures.txt $(FLAT_FAULT_NAMES:%=$(FLAT_FAULTS)/%/figures.txt)
 	@for entry in $(FLAT_FAULT_CASES); do \
 	  name=$${entry%%:*}; rest=$${entry#*:}; item=$${rest%%:*}; text=$${rest#*:}; \
 	  folder=$(FLAT_FAULTS)/$$name; \
