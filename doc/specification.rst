@@ -794,33 +794,48 @@ pins.
 ---------------------------
 
 The tree has three parts, and each level builds its part to the budget below.
-All figures are taken at SS on extracted parasitics, with each clock pin
-midway between its early and late arrival, as the sign-off measures it, and
-each spread counts the SRAM clock pins. The spreads hold at TT and FF too.
+All figures are taken at SS on the extracted parasitics of both levels timed
+together, with each clock pin midway between its early and late arrival, as
+the sign-off measures it, and each spread counts the SRAM clock pins. The
+spreads hold at TT and FF too.
 
 ==============  ===============================  ===================  =============  ========
 Part            From, to                         Insertion (ps)       Spread (ps)    Level
 ==============  ===============================  ===================  =============  ========
-trunk           top ``clk`` pin to each          at most 230          10 between     top
+trunk           top ``clk`` pin to each          at most 265          10 between     top
                 quadrant ``clk`` pin                                  the four taps
-quadrant tree   quadrant ``clk`` pin to its      at most 300          45             quadrant
+quadrant tree   quadrant ``clk`` pin to its      at most 265          45             quadrant
                 registers and SRAMs
 top own tree    top ``clk`` pin to its           mean within 10 of    45             top
                 registers and SRAMs              the quadrants' mean
 ==============  ===============================  ===================  =============  ========
 
-The quadrant's figures are measured on the quadrant alone, from its clock pin
-driven by the BUFx2 of its constraints. At the top the trunk's tap drives
-that pin, and its delay to the pin is part of the trunk's 230 ps. The
-quadrants' mean is the trunk's mean tap arrival plus the quadrant's mean
-register arrival, which the top takes from the routed quadrant's views.
+The trunk ends, and the quadrant tree begins, at the input of the first cell
+behind the quadrant clock pin, so the few um of the pin net inside the
+quadrant count to the trunk. At the top the trunk's tap drives that pin, not
+the BUFx2 of the quadrant's constraints. The means leave the SRAM clock pins
+out, as the port budgets do. The quadrants' mean is taken over the registers
+of all four quadrants. The top's flow estimates it before extraction as the
+trunk's mean tap arrival plus the quadrant's mean register arrival from the
+routed quadrant's views.
+
+The trunk and the quadrant tree have 530 ps between them, which the sums
+below fix. Their split is derived from R32, the repeat of the closing run
+R31, in which the taps arrived at 236.4 to 239.5 ps and every quadrant tree
+took 240.5 ps behind its tap, 480.0 ps in all. The 530 ps are divided in
+proportion to these two figures and rounded to 5 ps, which gives each part
+265 ps and leaves the trunk 25.5 ps and the quadrant tree 24.5 ps above its
+figure. The earlier split of 230 and 300 ps came from estimates made before
+layout. Every routed trunk has taken more than 230 ps (233.7 ps in R18,
+239.5 ps in R31), while the quadrant tree stayed about 60 ps below its
+300 ps.
 
 The budget adds up as below.
 
 =============================  ===================================  =========
 Figure                         Sum                                  ps
 =============================  ===================================  =========
-latest quadrant register       trunk 230 + quadrant 300             530
+latest quadrant register       trunk 265 + quadrant 265             530
 latest top register            530 + 10 + 45 / 2                    563
 insertion delay                the larger of the two                563
 spread of quadrant registers   taps 10 + quadrant 45                55
