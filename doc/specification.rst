@@ -919,7 +919,7 @@ hang on their group's tree at the level of its registers, not on a macro tree
 of their own.
 
 In R31 the four taps arrived at 236.4 to 239.5 ps on the extraction at SS,
-9.5 ps over the trunk's 230 ps share (Mossbank-CCU Design Review, section
+within the trunk's share of section 7.1 (Mossbank-CCU Design Review, section
 1.6, DR-34). Timed flat across both levels at SS in R31, the insertion
 delay was 478.9 ps and the skew 43.2 ps, against limits of 600 ps and
 100 ps.
