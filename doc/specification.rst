@@ -821,14 +821,14 @@ routed quadrant's views.
 
 The trunk and the quadrant tree have 530 ps between them, which the sums
 below fix. Their split is derived from R32, the repeat of the closing run
-R31, in which the taps arrived at 236.4 to 239.5 ps and every quadrant tree
-took 240.5 ps behind its tap, 480.0 ps in all. The 530 ps are divided in
-proportion to these two figures and rounded to 5 ps, which gives each part
-265 ps and leaves the trunk 25.5 ps and the quadrant tree 24.5 ps above its
-figure. The earlier split of 230 and 300 ps came from estimates made before
-layout. Every routed trunk has taken more than 230 ps (233.7 ps in R18,
-239.5 ps in R31), while the quadrant tree stayed about 60 ps below its
-300 ps.
+R31. Timed flat on its routed databases, the taps arrived at 236.4 to 239.5
+ps and every quadrant tree took 240.5 ps behind its tap, 480.0 ps in all.
+The 530 ps are divided in proportion to these two figures and rounded to 5
+ps, which gives each part 265 ps and leaves the trunk 25.5 ps and the
+quadrant tree 24.5 ps above its figure. The earlier split of 230 and 300 ps
+came from estimates made before layout. Every routed trunk has taken more
+than 230 ps (233.7 ps in R18, 239.5 ps in R31), while the quadrant tree
+stayed about 60 ps below its 300 ps.
 
 The budget adds up as below.
 
