@@ -149,7 +149,7 @@ $(FLAT_FAULTS)/broken_clock.v: flat-force
 	@! cmp -s $@ $(FLAT_TOP_NETLIST) || { echo "flat-timing-faults: broken_clock: the edit did not apply"; exit 1; }
 
 # One clock buffer takes the cell of a hold buffer, which is far slower:
-# $(1) netlist, $(2) instance, $(3) cell. The case is named by the target.
+# $(1) netlist, $(2) instance, $(3) cell.
 define flat_slow_cell
 @mkdir -p $(@D)
 @sed 's/^\( *\)[A-Za-z0-9_]* $(2) (/\1$(3) $(2) (/' $(1) > $@
