@@ -13,8 +13,8 @@
 # plus the routed quadrant's mean register latency. The ring clock stays
 # ideal, because it crosses to the core clock only under bounds that ignore
 # latency.
-set trunk_latency    230
-set quadrant_latency 300
+set trunk_latency    265
+set quadrant_latency 265
 
 if {[llength $block(hard_blocks)]} {
     set latency_report $input/reports/quadrant_clock.txt
