@@ -538,18 +538,12 @@ append text "set setup(lvt_pattern)  *_ASAP7_75t_L\n"
 append text "set setup(slvt_pattern) *_ASAP7_75t_SL\n"
 append text "set setup(slvt_limit)   0.25\n\n"
 
-# Each margin is the largest amount by which the stage's setup slack
-# exceeded extracted slack over the 200 worst extracted endpoints of both
-# levels of the lead block (runs R17 and R18), rounded up to 5 ps (make
-# fit-margins), or the earlier value fitted on R09 and R10 where that is
-# larger. The R17 and R18 fits ask for 110 and 275 ps at placement, 85 and
-# 135 after the clock tree and 50 and 70 at route. A margin is not eased
-# while the block closes, so route keeps 95, which the judge accepts as
-# pessimistic at both levels. The 10 ps that the judge allows is not taken
-# off, because the clock tree and route margins are repair targets. The
-# synthesis margin stays at 150, because the fits ask for 245 and 460 ps,
-# which would set ABC's delay target for every path by a few paths that no
-# estimate before placement sees.
+# Margins of a new block until it is fitted: each is the largest amount by
+# which the stage's setup slack exceeded extracted slack over the 200 worst
+# endpoints of the lead block (runs R17 and R18, or R09 and R10 where that
+# is larger), rounded up to 5 ps. A level's own fit (block(margin,STAGE))
+# replaces them. The 10 ps that the judge allows is not taken off, because
+# the clock tree and route margins are repair targets.
 append text "# Setup margins by stage, ps\n"
 append text "set setup(margin,synthesis)  150\n"
 append text "set setup(margin,placement)  275\n"

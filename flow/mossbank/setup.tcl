@@ -11,6 +11,17 @@ set block(setup_uncertainty)  30
 set block(output_load)        4
 
 # ============================================================================
+# Stage margins
+# ============================================================================
+
+# Fitted on R32 by make fit-margins: the largest difference of stage slack
+# over extracted slack on the 200 worst endpoints, rounded up to 5 ps.
+set block(margin,synthesis)   305
+set block(margin,placement)   295
+set block(margin,clock)       150
+set block(margin,route)       115
+
+# ============================================================================
 # Synthesis
 # ============================================================================
 
