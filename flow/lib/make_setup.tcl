@@ -355,9 +355,8 @@ set layer_rows $fitted_rows
 # is the layer's direct figure, the summed R and C of every extracted
 # segment of the level's routed signal wire on the layer over its length,
 # from make fit-layer-rc on run R32 (make signoff at commit 6c020ed, whose
-# flow is that of 916c189): the partition for M2-M5 on its final database,
-# the top for M2-M7 on its route database, whose final one was not ready.
-# The partition's route database gave figures within 1% of its final ones.
+# flow is that of 916c189), each level on its final database: the
+# partition for M2-M5, the top for M2-M7.
 set range_rc {
     M2-M5 {
         M2  {3.103E-02  1.831E-01}
@@ -366,12 +365,12 @@ set range_rc {
         M5  {1.906E-02  1.937E-01}
     }
     M2-M7 {
-        M2  {3.046E-02  1.744E-01}
-        M3  {3.207E-02  1.597E-01}
-        M4  {1.820E-02  1.956E-01}
-        M5  {1.911E-02  1.705E-01}
-        M6  {1.190E-02  1.970E-01}
-        M7  {1.253E-02  1.830E-01}
+        M2  {3.047E-02  1.743E-01}
+        M3  {3.207E-02  1.600E-01}
+        M4  {1.821E-02  1.960E-01}
+        M5  {1.911E-02  1.710E-01}
+        M6  {1.190E-02  1.986E-01}
+        M7  {1.252E-02  1.830E-01}
     }
 }
 
@@ -385,7 +384,7 @@ set range_rc {
 # nets over 100 um at the top run at about 14.
 set fitted_signal_rc {
     M2-M5  {2.867E-02  1.870E-01}
-    M2-M7  {2.474E-02  1.824E-01}
+    M2-M7  {2.471E-02  1.827E-01}
 }
 set clock_rc {3.050E-02 1.743E-01}
 
