@@ -22,10 +22,13 @@ stage margin        extracted setup slack, 200 worst endpoints a level    10 ps
 The first fit was made on the quadrant of R09 and the top of R10, extracted
 at the final stage. Those databases were built with the platform's layer
 values and the earlier margins, before the fit, and were timed again with
-the fitted set-up. The values and margins in use were fitted again on the
-rebuild in R17 (quadrant) and R18 (top), and they are judged on the closing
-runs R24, R28 and R31, which they were not fitted on. Resistance is in ohm/um,
-capacitance in fF/um and time in ps.
+the fitted set-up. The values and margins were fitted again on the rebuild
+in R17 (quadrant) and R18 (top) and judged on the closing runs R24, R28 and
+R31, which they were not fitted on. The values and margins in use were
+fitted on R32, a repeat of the closing run R31, by the methods of sections
+1 and 2 (section 5). The next clean ``make signoff``, which they are not
+fitted on, is their test. Resistance is in ohm/um, capacitance in fF/um and
+time in ps.
 
 1. Layer RC
 ===========
@@ -34,81 +37,140 @@ capacitance in fF/um and time in ps.
 ---------------
 
 ``scripts/layer_rc.tcl`` (``make layer-rc``) and ``scripts/fit_layer_rc.tcl``
-(``make fit-layer-rc``) read the nets through one common file,
-``scripts/rc_nets.tcl``, and the fit and the judgement therefore use the same
-nets and the same ratios. The routed length of each signal and clock net is
-decoded per layer from the final database. The extracted R of a net is its
-resistor sum in the SPEF less its vias at the cut resistance that extraction
-used, and its C is the SPEF's total, coupling counted in full. The estimate of
-a net is its length on each layer times that layer's value, or its whole
-length times the signal or clock value. The signal and clock values pass when
-the median ratio of estimate to extraction over the level's signal or clock
-nets lies within 5% of one, over at least 20 nets.
+(``make fit-layer-rc``) read the extraction through one common file,
+``scripts/rc_nets.tcl``, so the judge and the fit use the same figures. The
+session reads the level's final database and extracts it with OpenRCX exactly
+as the final stage does (``extract_parasitics`` with the kit's rules and
+default settings). Every routed net's R and C in the session must agree with
+the final stage's SPEF within 0.1% (or 0.01 ohm and 0.001 fF, the printed
+digits), and a net missing from the SPEF fails.
 
-A routing layer is judged on two figures, and both must hold.
+The extracted network is held in the database. Each resistor segment
+(``dbRSeg``) has its resistance and grounded capacitance, and the coupling
+capacitors (``dbCCSeg``) sit on its target node. A segment ends at a wire shape
+whose shape id it carries, and walking each wire path in order gives every
+segment the shapes that it covers. The final stage's extraction merges series
+segments up to 50 ohm, across layer changes as well, so a segment can hold
+wire of two layers (13.9% of the quadrant's signal C in R32). The database is
+therefore extracted a second time with every shape a segment of its own
+(``-max_res 0 -no_merge_via_res``). Merging only sums series segments. The
+level's summed R and C must agree with the first extraction within 0.1%, and
+the nets that move by more than 0.1% are counted with the largest change.
 
-* Decomposition. The level's signal nets are taken together, and the values
-  of all layers that carry their wire are solved at once so that the sum
-  over the nets of the absolute value of estimate over extraction less one is
-  least. This is the criterion of the median, extended to nets that change
-  layers, and it is solved by iteratively reweighted least squares. The
-  value in use over the decomposed value must lie within 5% of one. The
-  count of a layer is the number of nets with at least half their length on
-  it, and at least 20 are needed. The spread is the standard deviation of the
-  decomposed value over 30 bootstrap resamples of the nets, relative to the
-  value, with a fixed seed so that a run repeats. A spread over 5% fails,
-  because a value known less well than the limit cannot be judged.
-* Nets alone. The nets with 90% of their length on the layer must have a
-  median ratio within 5% of one wherever there are 20 of them or more. With
-  fewer, their median is reported and the decomposition alone decides.
+The direct figure of a layer is the sum over every segment of the level's
+routed signal wire on that layer, divided by the summed centre-line length of
+its shapes. R is the segment resistance less the cut resistance of any via in
+the segment, and C is the grounded capacitance plus the coupling capacitance
+of the segment's node, counted in full as the SPEF's total counts it. Nets of
+every length count, because the set-up stands for all of a level's wire. No
+value is solved for. The parts of the network that go to no layer are listed
+below.
 
-Clock nets seldom run on one layer and are judged only by the clock value.
-The judge's settings are listed below.
+==========================  ===========================================  ==================
+Part                        Treatment                                    C in R32
+==========================  ===========================================  ==================
+via segments                R kept apart, OpenRCX gives them no C        0
+pin shapes                  not part of the net's extracted network,     0
+                            a node on no segment would hold their C
+segments of two layers      counted apart, none after the second         0
+                            extraction
+shapes on no segment        counted with their length                    0 (21 shapes of
+                                                                         0.0 um)
+clock nets                  summed and reported, judged by the clock     \-
+                            value alone
+==========================  ===========================================  ==================
 
-=====================================  =========
+A layer passes when the value in use over its direct figure lies within 5% of
+one, for R and for C. A layer of the level's signal range whose figure cannot
+be formed (no signal wire on it) fails as undecided, with the wire length that
+it has. The stability of a figure is the relative standard deviation of the
+direct figure over 30 bootstrap resamples of the level's signal nets, with a
+fixed seed. It says how far the figure would move on another set of nets of
+the same kind, and it is reported, not judged, because the routed nets are
+the whole population that the set-up stands for and no value can change it.
+That a value holds from one route to the next is shown by fitting it on one
+run and judging it on the next.
+
+The signal and clock values are judged as before. The extracted R of a net is
+the sum of its wire segments less cuts and its C the total of its segments and
+nodes, which the SPEF match ties to the final stage's SPEF. The estimate is
+the net's whole length times the signal or clock value, and the median ratio
+of estimate to extraction over the level's signal or clock nets of at least
+10 um must lie within 5% of one, over at least 20 nets. Their bootstrap
+spread is reported.
+
+Two cross-checks are reported beside each layer's verdict. They do not
+decide it.
+
+* Decomposition. The values of all layers are solved at once from the
+  level's signal nets of at least 10 um, so that the sum over the nets of the
+  absolute value of estimate over extraction less one is least (iteratively
+  reweighted least squares), with the bootstrap spread over 30 resamples and
+  the number of nets with half their length on the layer.
+* Nets alone. The value at which the nets with 90% of their length on the
+  layer have a median ratio of one, with the other layers at the values in
+  use. Beside it the report gives the part of the layer's wire that these
+  nets carry and the direct figure of that part alone, which separates a
+  difference of population from one of method.
+
+The report also gives each judged layer's C per um by shape length and the
+direct figures of the clock wire. The judge's settings are listed below.
+
+=====================================  ============================
 Setting                                Value
-=====================================  =========
-net length, least                      10 um
-share of a net on one layer alone      90%
-share counted for the decomposition    50%
-nets per item, least                   20
+=====================================  ============================
+SPEF match per net                     0.1%, or 0.01 ohm, 0.001 fF
+separate segments, level's sums        0.1%
+limit, value in use over direct        5%
+signal and clock nets, least length    10 um
+signal and clock nets, least count     20
 bootstrap resamples                    30
-spread, most                           5%
-limit                                  5%
-=====================================  =========
+cross-check, share alone               90%
+cross-check, share counted             50%
+=====================================  ============================
 
-The decomposition judges M2 in the quadrant and M7 at the top, which carry
-too few nets alone (section 1.3). A wrong value on one layer moves only that
-layer's decomposed ratio. ``make targets-faults`` raises M2 capacitance in
-the quadrant's set-up by 10%, which the nets alone cannot see, and the judge
-must fail it.
+``make targets-faults`` shows the judge failing on bad inputs, against a run
+on the untouched input that passes the same item. The cases are listed below.
+
+=======================================  ==========================================
+Bad input                                Must fail on
+=======================================  ==========================================
+every net's SPEF C up by 10%             SPEF match, C
+every SPEF resistor up by 10%            SPEF match, R
+first half of the SPEF only              SPEF match, nets missing
+alternate nets' SPEF C up by 30% and     SPEF match, C
+down by 23%
+quadrant set-up, M2 C up by 10%          M2, C outside 5% of the direct figure
+top set-up, M7 C up by 10%               M7, C outside 5% of the direct figure
+=======================================  ==========================================
+
+The alternating case leaves a layer's summed C within 5% while every net is
+wrong, which only the per-net match sees. It was built to fail the spread of
+the nets alone, which is no longer a verdict. The top's M7 case shows the
+direct figure deciding a layer that carries few nets (22 with half their
+length on it and 4 alone in R32), which the earlier judge failed on their
+spread.
 
 1.2 Fit
 -------
 
-``make fit-layer-rc`` fits each level on its own nets, since the capacitance
-of a layer depends on how densely the level routes its neighbours, and the
-set-up holds one file of layer values for each signal layer range. A layer's
-value is the geometric mean of its decomposed value and the value at which
-the median ratio of its nets alone is one (found by bisection), where
-20 or more nets lie on it alone, and the decomposed value otherwise. The two
-differ by up to 8% in C (M5 in the quadrant), and the geometric mean puts
-both figures of the judge within half that difference. The nets alone have
-short stretches on other layers, taken at those layers' values, so the
-layers are fitted in turn until no value moves by more than 0.01%.
+``make fit-layer-rc`` fits each level on its own extraction, since the
+capacitance of a layer depends on how densely the level routes its
+neighbours, and the set-up holds one file of layer values for each signal
+layer range (M2-M5 from the quadrant, M2-M7 from the top). Each layer's R and
+C are its direct figure. A layer of the range without signal wire keeps the
+value in use, and the fit fails on it as undecided. The fit fails as well
+when the session's extraction does not match the final stage's SPEF. The
+report gives the decomposed value and the value of the nets alone beside each
+fitted value.
 
-The signal value depends on the layers that a level routes on, so it is
-fitted for each signal layer range (M2-M5 and M2-M7) as the value at which
-the median ratio is one. One clock value serves both levels and is moved
-only when it leaves a level more than 2.5% from one. Before the first fit,
-clocks were estimated with the clock layer's values (M5 in the quadrant, M7
-at the top).
+The signal value is fitted for each signal layer range as the value at which
+the median ratio is one. One clock value serves both levels and is moved only
+when it leaves a level more than 2.5% from one.
 
-The first fit, on R09 and R10, used the nets alone only and one value a
-layer for both levels, each set so that the two levels' median ratios lay
-evenly about one, and it replaced the platform's value only where that was
-more than 2.5% from one. Sections 1.3 to 1.7 give that fit and its figures.
-Section 3.1 gives the refit on R17 and R18 with the method above.
+Sections 1.3 to 1.7 give the first fit, on R09 and R10, and the judge of
+that time, which decided on the nets alone. Sections 3.1, 4.1 and 4.3 give
+the refits on the decomposition, and section 5 the fit on the direct figure.
 
 1.3 Nets left out
 -----------------
@@ -131,8 +193,8 @@ clock nets counted                      253             274
 
 Two layers fall short of the judge's 20 nets alone: M2 in the quadrant (14
 nets) and M7 at the top (13 nets), because few nets run 90% on them. With a
-share of 80% they would have 38 and 129 nets. The decomposition of section
-1.1 judges them. Clock nets seldom run on one layer, and their per-layer
+share of 80% they would have 38 and 129 nets, and the first fit left them
+unjudged (section 1.7). Clock nets seldom run on one layer, and their per-layer
 rows in section 1.5 are not judged.
 
 1.4 Set-up values
@@ -258,39 +320,46 @@ fails on two items, only for their number of nets:
 ---------------
 
 ``scripts/stage_margins.tcl`` (``make stage-margins``) times each stage
-database as the flow does, at SS in mode ``func``, at the 200 endpoints of
-worst extracted setup slack of each level that the stage can be compared
-on. Its stages are described in the Mossbank-CCU Implementation Flow,
-section 14.3. A stage passes when no endpoint's slack less the margin lies
-more than 10 ps above its extracted slack.
+database as the flow does, at SS in mode ``func``, and compares it with the
+extracted sign-off timing of the level's final database. Its stages are
+described in the Mossbank-CCU Implementation Flow, section 14.3.
 
-A stage cannot be compared on an endpoint whose worst extracted path holds
-a cell of one of two kinds:
+Each stage is judged on the 200 endpoints of worst extracted setup slack of
+the level, as the specification names them, and no endpoint is left out of
+that set. These figures give the verdict of ``make stage-margins``. A stage
+passes when no endpoint of the set lies more than 10 ps optimistic and every
+endpoint is found and constrained in the stage database.
+
+Beside the verdict, each stage is given on a comparable set. An endpoint is
+left out of the comparable set at a stage when its worst extracted path
+holds a cell of one of two kinds:
 
 * a cell that the repair round put in or resized, which is one that the
   route database does not hold, or holds with another master;
 * a hold buffer that the stage database does not hold.
 
-The repair round works on the extraction, after the last stage that is
-judged. Its slew and capacitance repairs do not look at setup, and its hold
-repair may spend setup slack down to the round's 10 ps margin. The hold
-repairs of the clock tree and global route stages may spend it down to
-zero on their own estimate. The slack that these cells take is set by the
-step that put them in, not by the accuracy of a stage's estimate, and a
-stage margin cannot hold it. Such an endpoint is left out of that stage,
-named in the judge's report with its cells, and counted, and the stage is
-judged on the next endpoints of the extracted order until 200 are kept.
-A cell that the round's setup repair resized is left out in the same way,
-although it adds slack. No such cell lies on the 1,000 worst paths of R21.
-All other changes after a stage stay in the comparison. The setup
-repairs of the stages are made to add slack, so on the paths that they
-change they leave an earlier stage pessimistic. The buffers and sizes
-that placement and the later stages give a net are what the stage's
-estimate of that net stands for, so at synthesis, where nothing is placed,
-the placement buffers and the scan flops are compared like any other cell
-and the rule does not empty the stage. Hold buffers are known by the
-resizer's ``hold`` prefix, because the set-up's hold cell list also holds
-BUFx2, which placement uses as well.
+The set is then filled from the next endpoints of the extracted order until
+200 remain. The slack that these cells take is set by the step that put them
+in, not by the accuracy of the stage's estimate, so the comparable set shows
+how well the estimate itself follows extraction. Its findings are printed as
+notes (``MARGIN-NOTE``) and do not fail the run. The summary of a level
+gives both sets side by side, as in the lines below (quadrant of R32, on
+its sign-off parasitics).
+
+.. code-block:: text
+
+                            named, the verdict                                               comparable, beside it
+   stage         margin_ps  timed  untimed  outside  worst_ps  mean_ps median_ps  verdict   left_out  deepest  outside  worst_ps  verdict
+   synth               150    200        0        5    +140.5   -218.9    -227.6     FAIL         13      213        0    -172.1     PASS
+   place               275    200        0        0     -17.4   -305.1    -314.9     PASS         13      213        0    -239.9     PASS
+
+The verdict is taken on the named set for two reasons. The target names the
+200 worst endpoints, and the comparable set of a stage is chosen by what
+later steps did to the design, so that it reached down to the 517th
+extracted endpoint at the top's synthesis and placement in R31 and to the
+485th in R32. A stage could pass on it while its worst sign-off paths were
+never compared. An endpoint that a later repair makes slower is a real
+sign-off path, and its miss is listed with its cause (section 5.7).
 
 Only the data path is compared, from the launch register to the endpoint.
 At the top the repair round's clock match resizes the delay chain drivers
@@ -303,9 +372,9 @@ worst endpoints, so comparing clock paths would leave most of the top out.
 The extracted session lists the 1,000 worst endpoints with the cells of
 each one's worst path, and every stage session lists the cells of those
 paths that its database lacks or holds with another master. A stage fails
-when fewer than 200 endpoints remain, when a report lacks these lists, and
-when it lists a cell that is not on the endpoint's extracted path, which
-then leaves nothing out.
+when an endpoint of the named set is missing or unconstrained in its
+database, when a report lacks these lists, and when it lists a cell that is
+not on the endpoint's extracted path, which then leaves nothing out.
 
 2.2 Fit
 -------
@@ -322,14 +391,16 @@ setup repairs, and a margin 10 ps short of the largest difference would let
 extracted slack land up to 10 ps below zero. It is left as room for the
 spread from one build to the next.
 
-Both levels use one set of margins. For each stage it is the larger of
-the two levels' fits, or the earlier R09 and R10 value where that is
-larger, because a margin is not eased while the block closes. Where a
-level's own fit is lower, its stage is pessimistic to sign-off, which the
-limit allows. A new block takes these values until it is fitted. The R09
-and R10 margins of section 2.4 were fitted by the earlier rule: one value
-for both levels, the largest difference less 10 ps, over the endpoints
-kept.
+Since R32 each level has its own margins, fitted on the 200 endpoints that
+the judge names, because the two levels' differences are set by different
+paths. A level's fit replaces the set-up's value where it is larger. Where
+it is lower the set-up's value stays, because a margin is not eased while
+the block closes, and the stage is then pessimistic to sign-off, which the
+limit allows. The set-up's values, which a new block takes until it is
+fitted, are those fitted on R17 and R18 (section 3.2). Until R31 both
+levels used one set, the larger of the two levels' fits. The R09 and R10
+margins of section 2.4 were fitted by an earlier rule: one value for both
+levels, the largest difference less 10 ps, over the endpoints kept.
 
 In the R09 and R10 fit, an endpoint was left out of a stage's fit when its
 extracted worst path held a hold buffer that the stage database did not. Such
@@ -346,47 +417,44 @@ typical-only timing views.
 ----------------------
 
 The synthesis margin enters the flow only as ABC's delay target (period less
-uncertainty less margin, 820 ps). The judge stood in for that model by timing
-the synthesized netlist in OpenSTA with no wires and ideal clocks, and the
-quadrant's endpoints then came out 163 ps optimistic at the median (R09). The
-synthesized netlist is now timed with a wire load model fitted on the routed
-nets, which gives the mean routed length of a net by its number of sinks at
-the fitted signal R and C of the level's layer range. It is generated into the
-set-up. The lengths are given below (um). Beyond 20 sinks they rise by 1.24 um
-a sink in M2-M5 and by 0.65 um in M2-M7.
+uncertainty less margin, 820 ps at a margin of 150 ps). The judge times the
+synthesized netlist as the placement stage first sees it. The netlist, with
+its scan flops swapped and its ties spread, is read from the level's
+floorplan database, in which the SRAMs, the quadrants, the ports and the
+power grid stand where the floorplan puts them. The ports get the placement
+stage's buffers, and the cells are placed by wire length alone at the
+placement density (global placement without timing or routability driving,
+and without legalization). The nets are then repaired by ``repair_design``
+on placement estimates with the set-up's layer values, as the placement
+stage repairs them. The clocks are ideal, with each group of sinks at the
+latency that the clocking budget gives it (Mossbank-CCU Specification,
+section 7.1), as listed below.
 
-=======  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
-Range    1     2     3     4     7     8     9     10    11    13    19    20
-=======  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
-M2-M5    2.9   15.0  15.0  15.0  15.0  17.0  26.4  26.4  26.4  26.4  26.4  50.7
-M2-M7    9.5   15.2  18.3  18.3  22.3  22.3  29.2  31.3  39.0  41.1  41.1  43.2
-=======  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+===========  ===================================  =====================================
+Level        Sinks                                Latency (ps)
+===========  ===================================  =====================================
+quadrant     registers, clock gates and SRAMs     265, the quadrant tree's share
+top          quadrant clock pins                  265, the trunk's share
+top          own registers, clock gates, SRAMs    265 plus the routed quadrant's mean
+                                                  register latency (218.9 at SS, R32)
+both         ``ring_clk`` sinks                   ideal
+===========  ===================================  =====================================
 
-The mean length is held from falling as the sinks rise. The quadrant's
-differences at synthesis on R09 are compared below.
+The quadrant is one group, so its latency moves every register and every
+port budget alike and changes no slack. At the top, the quadrant's mean is
+read from the report that the top's clock tree stage writes from the routed
+quadrant (``reports/quadrant_clock.txt``), which is the figure that the
+clock match of the own groups aims at. The ring clock crosses to the core
+clock only under bounds that ignore latency, and is left ideal. Each
+instance of the synthesized netlist must be in the floorplan database under
+its own master or its scan twin (ties aside), or the session fails.
 
-=====================  ========  =======  =======  =======  ===========
-Synthesis timing       Median    90%      95%      Max      Outside at
-                                                            margin 150
-=====================  ========  =======  =======  =======  ===========
-no wires (before)      +163.2    +242.7   +515.2   +615.4   114
-wire load model (now)  -71.1     +29.7    +355.5   +477.3   11
-=====================  ========  =======  =======  =======  ===========
-
-The wire load model brings the bulk of the endpoints to the pessimistic side.
-The 11 endpoints still outside are the ``input_record`` bits of both delta
-expanders. Their paths start at the link receiver's ``read_pointer``
-registers, whose fanout placement splits into a buffer tree four levels deep
-(fanouts 36, 108, 48 and 72 in R09), and on the worst of them the launching
-register's clock arrives 94 ps after the capturing one's. No fanout-based
-estimate sees either. A margin that covered them would be 420 ps, which
-would set ABC's target to 550 ps for the whole netlist. The synthesis margin
-therefore stays at 150, and these paths need their cure in the RTL or the
-placement (a replicated ``read_pointer``). At the top, all 200 endpoints
-have their extracted paths through hold buffers inserted after synthesis,
-and the top's synthesis figures judge the hold repair rather than the
-estimate. Since R17 and R18, the nets that the floorplan stretches are
-given their span as well (section 3.3).
+The estimate is ``scripts/synth_estimate.tcl``, which the synthesis session
+of ``scripts/stage_margins.tcl`` sources. It takes 20 s for the quadrant and
+30 s for the top at two threads, and a repeat at the same thread count
+gives the same report. The three earlier estimates (no wires, the fitted
+fanout wire load model, and the wire load with floorplan spans) are
+described in section 3.3, and section 5.6 compares all four on R32.
 
 2.4 Margins
 -----------
@@ -977,3 +1045,491 @@ runs and the extracted slack by 32.1 ps, so the change lies on the routed
 side and the bus coupling above is not cured. Its link 0 neighbour
 ``held_record[98]`` is the top's worst endpoint at the clock tree, global
 route and route of R31 (section 4.2).
+
+5. Fit on the Closing Flow
+==========================
+
+The layer values and the stage margins were fitted again on R32, a ``make
+signoff`` from a clean checkout of commit ``6c020ed``, whose flow is that of
+``916c189`` (the closing run R31) but for two comments. R32 repeated R31's
+figures stage by stage. The quadrant was fitted on its final database, the
+final stage's SPEF and sign-off's parasitics, and so was the top, whose
+layer values were first fitted on its route database while its repair
+round ran (within 0.8% of the final figures). The values and
+margins are typed into the set-up with the run named, and they are judged
+on the next clean ``make signoff``, which they were not fitted on.
+
+5.1 Extraction
+--------------
+
+The session's extraction of each database matched the SPEF that the flow
+wrote from it on every routed net. The figures of the extraction are listed
+below. The top's column is that of its route database, on which its values
+were first fitted; the session on its final database also matched the
+final stage's SPEF on every net.
+
+=========================================  ==================  ==================
+Figure                                     Quadrant, final     Top, route
+=========================================  ==================  ==================
+routed signal and clock nets               23,687              25,199
+nets whose R or C differs from the SPEF    0                   0
+signal C on merged segments of two layers  13.9%               9.5%
+nets moved by separate segments (>0.1%)    27, at most 11.0%   30, at most 7.8%
+level's R and C moved by them              +0.002%, +0.002%    +0.002%, +0.001%
+signal C on via segments and pins          0                   0
+signal wire on M1                          0                   0
+session time at one thread                 2 min 15 s          2 min 52 s
+=========================================  ==================  ==================
+
+The merged segments that span a layer change hold 13.9% of the quadrant's
+signal C and 9.5% of the top's, so a figure read from the final stage's own
+segments would have to share that capacitance between layers. With every
+shape a segment of its own, no capacitance is left between layers. The nets
+that move are short. The largest change is 11% on the quadrant's
+``net2884``, a net of 0.26 fF whose merged segment computes a different
+resistance.
+
+5.2 Direct figures and fit
+--------------------------
+
+The direct figures of each level's signal wire are given below with their
+stability, R in ohm/um and C in fF/um. Coupled is the coupling part of C.
+They are the set-up's new layer values, rounded to four digits.
+
+==========  =====  ===========  ========  =========  ========  =========  ========
+Level       Layer  Length (um)  R         Stability  C         Stability  Coupled
+==========  =====  ===========  ========  =========  ========  =========  ========
+quadrant    M2     31,039       31.03     0.0%       0.1831    0.2%       39.8%
+quadrant    M3     69,776       32.01     0.0%       0.1791    0.2%       68.9%
+quadrant    M4     31,639       18.37     0.0%       0.1853    0.3%       55.9%
+quadrant    M5     24,754       19.06     0.0%       0.1937    0.8%       73.3%
+top         M2     53,649       30.47     0.1%       0.1743    0.4%       52.9%
+top         M3     62,534       32.08     0.0%       0.1600    0.3%       58.2%
+top         M4     67,621       18.21     0.0%       0.1960    0.4%       68.9%
+top         M5     28,756       19.11     0.0%       0.1710    0.8%       63.3%
+top         M6     23,396       11.90     0.0%       0.1986    1.3%       63.5%
+top         M7     2,305        12.53     0.0%       0.1830    5.3%       46.7%
+==========  =====  ===========  ========  =========  ========  =========  ========
+
+Every layer of both ranges carries signal wire, so no layer is undecided.
+The top's M7 carries 2,305 um, and its C is known to 5.3% as a figure of
+its nets. The signal value of each range and the clock value were fitted as
+before and are listed below beside the values in use.
+
+=======  ======  ==========  ==============  ==========  ==============
+Range    Item    R in use    R fitted        C in use    C fitted
+=======  ======  ==========  ==============  ==========  ==============
+M2-M5    signal  28.56       28.67           0.1869      0.1870
+M2-M7    signal  25.01       24.71           0.1805      0.1827
+both     clock   30.50       30.50 (kept)    0.1743      0.1743 (kept)
+=======  ======  ==========  ==============  ==========  ==============
+
+The clock value stays, because the value in use leaves no level more than
+2.5% from one (quadrant R 0.980 and C 1.018, top R 1.006 and C 1.020). A
+shared refit would give 30.71 ohm/um and 0.1710 fF/um.
+
+5.3 Judgement on R32
+--------------------
+
+``scripts/layer_rc.tcl`` was run on the databases of section 5 with the
+set-up in use at ``6c020ed`` (before) and with the values fitted on R32
+(after), on the quadrant's and the top's final databases. The table gives
+the value in use over the direct figure, for R and C. The judgement after the fit passes by construction, because the values
+are the figures of the same databases rounded to four digits, so it is no
+test of the values. Their test is the next clean ``make signoff``, which they
+are not fitted on.
+
+==========  =====  ================  ================  ========
+Level       Layer  Before, R and C   After, R and C    Before
+==========  =====  ================  ================  ========
+quadrant    M2     0.994, 0.959      1.000, 1.000      PASS
+quadrant    M3     0.988, 1.024      1.000, 1.000      PASS
+quadrant    M4     0.991, 0.993      1.000, 1.000      PASS
+quadrant    M5     0.999, 0.926      1.000, 1.000      FAIL
+top         M2     0.984, 0.950      1.000, 1.000      PASS
+top         M3     0.988, 1.049      1.000, 1.000      PASS
+top         M4     0.999, 0.941      1.000, 1.000      FAIL
+top         M5     0.995, 1.018      1.000, 1.000      PASS
+top         M6     1.002, 0.944      1.000, 1.000      FAIL
+top         M7     1.001, 0.804      1.000, 1.000      FAIL
+==========  =====  ================  ================  ========
+
+Before the fit the quadrant's M5 fails on C at 0.926, where the earlier
+judge's decomposition gave 0.947 on R31. At the top, where the earlier judge
+passed M2 to M6 on R31, the direct figure fails M4 (0.941), M6 (0.944) and
+M7 (0.804), and M2 and M3 lie at 0.950 and 1.049. The values fitted on R17
+and R18 therefore missed the closing flow's wiring on four layers. The
+signal and clock values pass at both levels before and after, the signal
+values at R 0.996 and C 0.999 in the quadrant and R 1.012 and C 0.988 at the
+top before the fit.
+
+5.4 Cross-checks
+----------------
+
+The decomposition and the nets alone are given below over the direct figure,
+for C. Nets is the number of nets alone, share the part of the layer's
+signal wire that they carry, and own the direct figure of that part alone.
+R of the decomposition lies within 1% of the direct figure on every layer,
+and R of the nets alone within 2.2% (4% on the quadrant's M2, with nine nets
+alone). The cause of the R difference
+was not traced.
+
+==========  =====  ==========  ======  ========  ========  ========
+Level       Layer  Decomposed  Nets    Alone     Share     Own
+==========  =====  ==========  ======  ========  ========  ========
+quadrant    M2     0.960       9       0.803     0.6%      0.911
+quadrant    M3     1.033       307     1.013     10.5%     0.994
+quadrant    M4     1.007       138     1.016     10.3%     1.010
+quadrant    M5     0.978       62      0.896     14.9%     0.892
+top         M2     0.979       82      0.967     9.4%      0.952
+top         M3     1.046       247     1.044     11.9%     0.998
+top         M4     0.987       426     0.956     18.9%     0.964
+top         M5     1.027       62      1.034     21.3%     1.091
+top         M6     0.937       65      0.989     20.3%     0.965
+top         M7     0.918       4       0.816     21.3%     0.880
+==========  =====  ==========  ======  ========  ========  ========
+
+The differences have three causes.
+
+* The nets alone are a population of their own. Where their median (alone)
+  lies near the direct figure of their own wire (own), the difference from
+  the layer's figure is one of population. On the quadrant's M5 the 62 nets
+  alone carry 14.9% of the wire at 0.892 of the layer's figure, against
+  0.896 for their median. Their M5 wire couples 0.116 fF/um to its
+  neighbours against 0.147 for the M5 stretches of the other nets, while
+  the grounded parts are 0.057 and 0.051, so the nets alone run with fewer
+  neighbours.
+* The median weights each net equally, where the direct figure weights wire
+  by length. On the top's M3 the nets alone ask for 1.044 while their own
+  wire sums to 0.998, and the decomposition asks for 1.046. The short
+  shapes of the top's M3 carry more C per um (0.171 under 1 um, 0.150 over
+  20 um), and the median net, which is short, has more of them. This is the
+  end capacitance of short stretches that section 4.3 named.
+* The decomposition leaves out the nets under 10 um, which carry half of the
+  quadrant's M2 wire (49.5%) and a third of the top's M2 and M3 wire, and
+  it solves all layers at once, so a layer with few nets of its own takes up
+  the error of the others (top M6 0.937 and M7 0.918, with 22 nets having
+  half their length on M7).
+
+The C per um of the signal wire by shape length is given below (quadrant of
+R32 final, top of R32 route). Vias and pins add nothing to it, because
+OpenRCX gives via segments no capacitance and the pins hold none. On the
+quadrant's M5 the C per um barely depends on the length of the shape, so the
+cause that section 4.3 gave for the quadrant's M5 is not borne out there.
+
+==========  =====  ==========  ==========  ==========  ==========
+Level       Layer  Under 1 um  1 to 5 um   5 to 20 um  Over 20 um
+==========  =====  ==========  ==========  ==========  ==========
+quadrant    M2     0.1843      0.1848      0.1689      0.1688
+quadrant    M3     0.1824      0.1786      0.1774      0.1751
+quadrant    M4     0.1968      0.1803      0.1832      0.1947
+quadrant    M5     0.1899      0.1954      0.1938      0.1937
+top         M2     0.1835      0.1811      0.1666      0.1645
+top         M3     0.1710      0.1571      0.1535      0.1498
+top         M4     0.2032      0.1978      0.1849      0.1993
+top         M5     0.1600      0.1427      0.1636      0.1787
+top         M6     0.1968      0.1790      0.1904      0.1985
+top         M7     0.1539      0.1479      0.1570      0.1842
+==========  =====  ==========  ==========  ==========  ==========
+
+5.5 Fault cases
+---------------
+
+The fault cases of section 1.1 were run on R32 with ``scripts/layer_rc.tcl``,
+each session on its own and with the same inputs as ``make targets-faults``.
+The SPEF cases and the first set-up case used the quadrant's final database
+and the set-up in use before the fit. Each failed on the item expected,
+where the untouched input passes that item.
+
+==========================  ====================================================
+Bad input                   Verdict
+==========================  ====================================================
+SPEF C up by 10%            FAIL spef match, C of 23,661 nets differs (first
+                            ``_00000_[0]``, 8.561 against 9.417 fF)
+SPEF resistors up by 10%    FAIL spef match, R of 23,687 nets differs
+SPEF first half             FAIL spef match, 13,842 routed nets not in the SPEF
+SPEF C alternating          FAIL spef match, C of 23,687 nets differs
+quadrant M2 C up by 10%     FAIL M2, set-up over direct C 1.055 (values before
+                            the fit), 1.100 (fitted values)
+top M7 C up by 10%          FAIL M7, set-up over direct C 1.100 (fitted values,
+                            top route database)
+==========================  ====================================================
+
+On the values in use before the fit, whose quadrant M2 C lies 4.1% below the
+direct figure, the raised M2 value fails by 0.5% only. ``make
+targets-faults`` was then run as a whole with the fitted set-up, on the
+quadrant's final database and the top's route database in place of its
+final one. It caught all nine cases, the layout cases (SLVT share, channel,
+missing database) included, and took 19 min 56 s at one thread.
+
+5.6 Synthesis estimate on a coarse placement
+--------------------------------------------
+
+The four synthesis estimates were timed on the same extracted endpoints of
+R32, each at the set-up's synthesis margin of 150 ps, before R32's sign-off
+parasitics were written. The quadrant is compared with the extraction of
+its final database that the flow writes (``final.spef``), and the top with
+the repair round's extraction of its route database before any repair
+(``route.spef``), with the route database standing in for the final one.
+The figures below are the named endpoints outside the limit and the worst
+difference less margin, then the worst on the comparable set, positive
+being optimistic. The coarse placement was then timed again on the final
+databases and sign-off's parasitics, with the clocks at the shares of the
+budget as now derived (Mossbank-CCU Specification, section 7.1). The
+quadrant gave the same figures, and the top gave 166 endpoints outside
+with the worst at +153.7 ps, and 142 at +147.3 ps on the comparable set
+(section 5.7).
+
+=========================  ============================  ============================
+Synthesis estimate         Quadrant, R32                 Top, R32
+                           (named; comparable)           (named; comparable)
+=========================  ============================  ============================
+no wires                   7, +386.5; 0, +2.3            198, +460.1; 168, +460.1
+fanout wire load model     6, +269.5; 0, -175.4          197, +302.2; 157, +302.2
+wire load and floorplan    6, +264.0; 0, -184.8          197, +252.4; 157, +252.4
+spans
+coarse placement (now)     5, +140.5; 0, -172.1          162, +138.0; 153, +142.5
+=========================  ============================  ============================
+
+The coarse placement nearly halves the worst difference at both levels. In the
+quadrant the five endpoints outside are ``input_record`` bits 123, 122 and
+19 of branch 1 and bit 53 of both branches. Their extracted paths hold
+repeaters that the repair round put in (section 4.4), and the same three
+bits of branch 1 are the only ones outside at the clock tree and route
+stages (section 5.7). On the comparable set the quadrant's estimate is
+172.1 ps pessimistic or more.
+
+At the top, 135 of the 162 named endpoints outside are AXI4 read data
+registers (``u_axi_reader.beat_data``), whose extracted paths hold one or
+two hold buffers (HB4xp67) that the hold repair after the tree put in
+(section 5.9), 26 are ``held_record`` bits of the link transmitters and one
+is ``beat_last``. The comparable set leaves out 285 endpoints, reaches the
+485th, and still has 153 outside, all of them ``held_record`` bits. The worst
+are ``held_record[96]`` of links 1 and 2 (+138.0 and +142.5 ps). On the
+routed database, link 1's bit is 288.0 ps slower than the estimate has it
+(110.3 against 398.3 ps of slack). Its data path is 202 ps longer (755.1
+against 552.7 ps from clock pin to data pin). It starts at the record
+decoder's ``s3_full`` register, whose fanout the placement stage buffers
+(``place4311``, a BUFx5 at 168.7 ps), and ends through three BUFx2 and BUFx5
+buffers of the placement stage at 90 to 115 ps each, where the estimate's
+repair puts five BUFx6f at about 40 ps each. The capture clock behind the
+transmitter's record gate also arrives 67.3 ps before the launch clock
+(432.7 against 499.9 ps, 13.4 ps of it returned as reconvergence
+pessimism), where the budget gives both own groups the same latency.
+
+Fitted by the rule of section 2.2 on the stand-in parasitics, the synthesis
+margin was 295 ps in the quadrant (290.5 ps at ``input_record[123]`` of
+branch 1) and 290 ps at the top (288.0 ps at ``held_record[96]`` of link
+1). On sign-off's parasitics the fit is 295 ps in the quadrant and 305 ps
+at the top (303.7 ps at ``beat_data[53]``, section 5.8), which the set-up
+now uses. Each level was synthesized once with the stand-in fit's target
+(yosys at two threads) and timed with the estimate, as listed below. Cell area is that of the floorplan database
+(standard cells with scan flops and ties, without SRAMs, quadrants and
+taps). The estimate's WNS is given before the margin is taken off.
+
+==========  ======  ==========  ===============  ============  ===============
+Level       Margin  ABC target  Cell area (um2)  WNS (ps)      WNS less margin
+==========  ======  ==========  ===============  ============  ===============
+quadrant    150     820         2,878.0          +3.9          -146.1
+quadrant    295     675         2,878.8          +28.2         -266.8
+top         150     820         2,608.4          +30.1         -119.9
+top         290     680         2,608.4          +30.1         -259.9
+==========  ======  ==========  ===============  ============  ===============
+
+The lower target costs 0.8 um2 (0.03%) in the quadrant, and at the top ABC
+writes the same netlist for both targets. The margin thus moves the judge's
+subtraction and not the netlist, and the synthesis stage passes on these
+databases at the fitted margins: with 295 ps the quadrant's new netlist
+comes out at -8.0 ps worst, and the top at -2.0 ps. The top synthesized
+again at 305 ps (a target of 665 ps) gave R32's netlist byte for byte. These
+passes rest on the run that fitted them, and the next clean run must
+confirm them.
+
+5.7 Endpoint sets on R32
+------------------------
+
+The judge's figures on both sets are given below for R32's final databases
+and sign-off parasitics, at the margins in use when R32 was built:
+endpoints outside and worst difference less margin on the named set, then
+on the comparable set, with the number of endpoints left out of it.
+
+============  ======  ======================  ======================  ======================  ======================
+Stage         Margin  Quadrant named          Quadrant comparable     Top named               Top comparable
+============  ======  ======================  ======================  ======================  ======================
+synthesis     150     5, +140.5, FAIL         0, -172.1 (13), PASS    166, +153.7, FAIL       142, +147.3 (317), FAIL
+placement     275     0, -17.4, PASS          0, -239.9 (13), PASS    1, +18.2, FAIL          0, -82.7 (317), PASS
+clock tree    135     3, +70.8, FAIL          0, -84.0 (13), PASS     1, +12.1, FAIL          1, +12.1 (10), FAIL
+global route  95      3, +60.6, FAIL          0, -80.9 (13), PASS     2, +15.6, FAIL          0, +4.7 (9), PASS
+route         95      3, +60.5, FAIL          0, -81.1 (13), PASS     2, +15.0, FAIL          0, +4.6 (9), PASS
+============  ======  ======================  ======================  ======================  ======================
+
+The quadrant passes every stage on the comparable set and misses four of
+five on the named set. The three ``input_record`` endpoints of branch 1 that
+decide it are those of section 4.4, whose extracted paths hold repeaters
+that the repair round put in after every judged stage. At the top, the
+named misses at synthesis and placement are led by
+``u_axi_reader.beat_data[53]``, whose extracted path holds three hold
+buffers, and at global route and route by ``beat_data[129]`` and
+``beat_data[53]``, each with a hold buffer that the repair round put in.
+The clock tree stage misses on ``held_record[98]`` of link 0 in both sets,
+as in R31 (section 4.2). The comparable set figures of the top equal
+R31's record, which R32 repeats.
+
+The verdict of ``make stage-margins`` is the named set's. Judged as the
+specification names them, at the margins in use when it was built, R32
+misses at synthesis, clock tree, global route and route in the quadrant,
+and at every stage at the top.
+
+5.8 Margins fitted on R32
+-------------------------
+
+``make stage-margins`` and ``make fit-margins`` ran on R32's stage databases
+and sign-off parasitics, with the synthesis estimate of section 2.3. The
+largest difference on the 200 named endpoints of each level and the margin
+that the rule of section 2.2 takes from it are listed below, with the value
+that each level now uses.
+
+============  ====================  ====================  ==========  ==========
+Stage         Quadrant (largest,    Top (largest,         Quadrant    Top
+              margin)               margin)               in use      in use
+============  ====================  ====================  ==========  ==========
+synthesis     +290.5, 295           +303.7, 305           295         305
+placement     +257.6, 260           +293.2, 295           275         295
+clock tree    +205.8, 210           +147.1, 150           210         150
+global route  +155.6, 160           +110.6, 115           160         115
+route         +155.5, 160           +110.0, 115           160         115
+============  ====================  ====================  ==========  ==========
+
+The quadrant's placement fit lies under the set-up's 275 ps, which it
+keeps, and the top's rises to 295 ps. At the top, synthesis and placement
+are set by ``u_axi_reader.beat_data[53]``, whose extracted path holds three
+hold buffers that the later stages put in (section 5.9), the clock tree by
+``held_record[98]`` of link 0 (section 4.2), and the routes by
+``beat_data[129]``, whose extracted path holds a hold buffer of the repair
+round.
+The quadrant's clock tree and route margins are set by three ``input_record``
+bits of branch 1, whose extracted paths hold the repair round's slew
+repeaters (section 4.4), and by them alone: the 90% quantile of the
+differences is 39.4 ps at the clock tree and 9.6 ps at route. A margin is
+the measured largest difference all the same, because the limit holds at
+every endpoint and the specification names these endpoints. The cure in
+the repair round itself (repeaters that keep setup slack) is not yet made.
+
+The margins set the setup targets of the repairs after the tree and on the
+global routes, and the synthesis margin sets ABC's delay target. Their cost
+was measured at the stages that they act on, from R32's databases at four
+threads. At synthesis the lower target changes the quadrant's area by
+0.03% and leaves the top's netlist unchanged (section 5.6). At the clock
+tree, the quadrant's repair at 210 ps found 1,031 endpoints under the
+margin against 971 at 135 ps and stopped at the same worst slack
+(+97.96 ps), which no repair moves further. It resized 304 cells and put
+in 302 buffers, against 303 and 310, so that the stage ended with 11 cells
+fewer and 1.2 um2 less area, and with the same setup, hold, clock and SLVT
+figures (0.0%). The top's repair at 150 ps resized the same 5 cells as at
+135 ps and stopped at the same endpoint (130.6 ps), and every figure of
+the stage was identical to R32's (run record R32). At global route, the
+quadrant's stage run on the trial's clock tree database with the route
+margin at 160 ps found 886 endpoints under the margin against 29 at 95 ps.
+Its repair resized 752 cells, 667 of them to SLVT, and put in 28 buffers,
+so that the database held 674 SLVT cells (2.95%) against 106 (0.46%), with
+14 cells and 4.6 um2 (0.13%) more, its worst estimated slack at 161.6 ps.
+The SLVT share stays far under the 25% limit, and the leakage that the
+swaps add is measured by the judgement run's power figure. The cost after
+the repair round and the top's route margin at global route were not
+measured.
+
+5.9 Input hold padding at placement
+-----------------------------------
+
+The AXI4 read data registers take their inputs straight from the ports,
+with a minimum input delay of 0 at the port registers' mean arrival. Their
+hold requirement is therefore known before the tree: the budgeted latency
+of their group (448.9 ps at SS in R32), 5% of it early at the launch
+reference and late at the register, 10 ps of hold uncertainty and the
+20 ps hold margin of the repairs. A trial on R32's placed top
+(``place.odb``) set that latency with 5% early and late on the own groups
+and on the trunk, left the hold checks of the 259 registers behind the
+``axi_r*`` inputs as the only ones, and ran ``repair_timing -hold`` with the
+hold cells of the set-up, at SS and FF, followed by the legalizer. It took
+23 s at two threads. The hold slack that the budget gives at placement is
+compared below with the one that R32's tree gives before its repair
+(``cts_tree.odb``, placement estimates).
+
+=====================================  =========  ==========  ==========  ==========
+Timing of the 259 registers            SS worst   SS median   FF worst    FF median
+=====================================  =========  ==========  ==========  ==========
+budgeted latency, placement            -35.3      \-          -46.8       \-
+R32 tree before its hold repair        -51.9      -38.6       -32.2       -22.5
+=====================================  =========  ==========  ==========  ==========
+
+The buffers on the paths from the ``axi_r*`` inputs to their first loads
+(264 paths) are compared below, at placement in the trial and in R32's
+clock tree, global route and repair round databases.
+
+===========================  =======  ============================  ===========================  ==================
+Database                     Buffers  Cells                         Paths with 0, 1, 2, 3        Same count as trial
+===========================  =======  ============================  ===========================  ==================
+trial, placement             488      HB4xp67                       3, 34, 227, 0                \-
+R32 clock tree               473      HB4xp67                       5, 45, 214, 0                249 of 264
+R32 global route             491      426 HB4xp67, 65 BUFx4 (SLVT)  3, 37, 218, 6                253 of 264
+R32 repair round             497      432 HB4xp67, 65 BUFx4 (SLVT)  3, 37, 212, 12               247 of 264
+===========================  =======  ============================  ===========================  ==================
+
+The padding at placement puts in the buffers that the clock tree stage's
+hold repair puts in, path by path within one buffer on 15 of 264 paths. The
+route stage's setup repair later turns 65 of them into SLVT BUFx4, and the
+hold repairs of the route stage and the repair round add a third buffer on
+six and then twelve paths. At placement the padding
+costs setup slack as listed below (ideal clocks and placement estimates, as
+the placement stage times them).
+
+=====================================  =====================  =====================
+Figure at placement                    R32 ``place.odb``      Trial, padded
+=====================================  =====================  =====================
+setup slack of the 259 registers       248.0 worst,           41.5 worst,
+                                       366.2 median           197.0 median
+design WNS, TNS                        139.4, 0.0             41.5, 0.0
+cell area (um2)                        2,829.1                2,879.1 (+1.8%)
+judge, placement, named worst          -8.1                   -61.5
+judge, placement, named mean           -57.8                  -187.2
+=====================================  =====================  =====================
+
+With the padding the placement stage holds these registers' hold buffers
+and is judged on them, 53 ps further on the pessimistic side at its worst
+endpoint. The trial was not carried through the clock tree and routing, so
+its effect on the later repairs and on sign-off was not measured. The
+comparable set at the padded placement leaves out 30 endpoints instead of
+285, but only because some of the trial's buffer names happen to be those of
+R32's, which the rule matches by name.
+
+The same padding was also tried at the end of the synthesis estimate, with
+the FF corner loaded as well. It put in 472 hold buffers and left the
+estimate's WNS at +30.1 ps. The top's synthesis stage then has 26 named
+endpoints outside instead of 162, all of them ``held_record`` bits, with the
+worst at +133.8 ps instead of +138.0 ps and the mean at -58.3 ps instead of
++63.7 ps. The padding therefore takes the AXI4 read data registers out of
+the synthesis misses, and the ``held_record`` paths of section 5.6 remain.
+
+
+These trial figures were taken on the stand-in parasitics of section 5.6.
+On sign-off's parasitics, R32's placement stage misses by +18.2 ps on
+``beat_data[53]`` at the margin of 275 ps (section 5.7).
+
+The margins of section 5.8 were chosen over the padding for the next
+build. At the top's fitted synthesis and placement margins (305 and
+295 ps) the named endpoints of R32 are held. They cost nothing measurable:
+ABC writes the same netlist, and the placement margin only labels the
+placed report. The padding is a change of the placement stage whose effect
+on the tree, the routes and sign-off was not measured, and the next build
+would judge it without a trial. It stays the cure if the fitted margins do
+not hold on that build.
+
+5.10 Status
+-----------
+
+The values and margins of this section are in the set-up at commit
+``e17434c``. On R32, which they were fitted on, they pass by construction.
+The clean ``make signoff`` that judges them has not run, so both
+correlation targets remain open. The synthesis estimate still misses at
+both levels at the margin of 150 ps with its fourth method, and is met
+only by margins fitted on one run.

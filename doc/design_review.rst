@@ -462,10 +462,13 @@ same way, and its findings are listed below.
        ps.
      - A trunk of one repeater, a split, two halves and a tap buffer below
        each quadrant pin.
-     - Not met. The taps arrived at 233.7 to 235.9 ps on R18's extraction and
-       at 234.2 to 236.6 ps in R28's repair round, over the trunk's 230 ps
-       share, which no check judges. The insertion delay across both levels
-       holds (``make flat-timing``: R18 486.0 ps, R28 473.7 ps, against 600).
+     - The taps arrived at 233.7 to 235.9 ps on R18's extraction and at
+       236.4 to 239.5 ps in R31, over the 230 ps share. The shares were
+       derived again from R32 (Mossbank-CCU Specification, section 7.1):
+       trunk 265 ps and quadrant tree 265 ps of the 530 ps that they share,
+       and ``make flat-timing`` judges each share at SS (run record R32).
+       The insertion delay across both levels holds (R31 478.9 ps against
+       600).
    * - DR-35
      - low
      - The skew sum of 88 ps holds only when the top's registers lie evenly

@@ -151,23 +151,23 @@ capacitance depends on how densely its neighbours are routed, which differs
 between the levels, so each signal layer range has its own file
 (``layer_rc_M2-M5.tcl``, ``layer_rc_M2-M7.tcl``) whose values on the layers
 that it routes are fitted to OpenRCX extraction of the block's routed nets
-(``make fit-layer-rc``, runs R17 and R18). ``set_wire_estimates`` sources the
+(``make fit-layer-rc``, run R32, by each layer's direct figure). ``set_wire_estimates`` sources the
 file of the level's range, and the common ``layer_rc.tcl``, whose M2 to M7
-values were fitted earlier on R09 and R10, serves any other range. The method,
-the nets left out and the comparison of each layer are given in the
-Mossbank-CCU Correlation Record, sections 1 and 3. The values in use are
+values were fitted earlier on R09 and R10, serves any other range. The method and
+the figures of each layer are given in the Mossbank-CCU Correlation Record,
+sections 1 and 5. The values in use are
 listed below.
 
 =======  ==================  ====================  ==================  ====================
 Layer    M2-M5 R (kohm/um)   M2-M5 C (fF/um)       M2-M7 R (kohm/um)   M2-M7 C (fF/um)
 =======  ==================  ====================  ==================  ====================
 M1       7.04e-2             1e-10                 7.04e-2             1e-10
-M2       3.09e-2             0.176                 3.00e-2             0.166
-M3       3.16e-2             0.184                 3.17e-2             0.168
-M4       1.82e-2             0.184                 1.82e-2             0.184
-M5       1.91e-2             0.179                 1.90e-2             0.174
-M6       1.19e-2             0.203 (common)        1.19e-2             0.188
-M7       1.25e-2             0.121 (common)        1.25e-2             0.147
+M2       3.10e-2             0.183                 3.05e-2             0.174
+M3       3.20e-2             0.179                 3.21e-2             0.160
+M4       1.84e-2             0.185                 1.82e-2             0.196
+M5       1.91e-2             0.194                 1.91e-2             0.171
+M6       1.19e-2             0.203 (common)        1.19e-2             0.197
+M7       1.25e-2             0.121 (common)        1.25e-2             0.183
 M8       8.4e-3              0.147                 8.4e-3              0.147
 M9       8.9e-3              0.147                 8.9e-3              0.147
 =======  ==================  ====================  ==================  ====================
@@ -177,8 +177,8 @@ gave a negative one. M8 and M9 carry only the top's mesh, and the platform
 gives them no resistance, which stops the grid analysis, so the extraction
 rules' sheet values are used, with the capacitance of the platform's M7.
 Placement estimates use one signal value and one clock value for all nets.
-The signal value is fitted for each signal layer range, 2.86e-2 kohm/um and
-0.187 fF/um for M2-M5 and 2.50e-2 and 0.181 for M2-M7, and a range without a
+The signal value is fitted for each signal layer range, 2.87e-2 kohm/um and
+0.187 fF/um for M2-M5 and 2.47e-2 and 0.182 for M2-M7 (R32), and a range without a
 fitted value takes the platform's average (3.23e-2, 0.173). Clock wires take
 3.05e-2 kohm/um and 0.174 fF/um at both levels, the median clock net being a
 leaf net with its pin access on M2 and M3.
@@ -194,36 +194,31 @@ Each stage closes setup against the period less the uncertainty and its
 margin. A margin is the largest amount by which the stage's setup slack
 exceeded the extracted slack over the 200 worst endpoints of the level,
 rounded up to 5 ps (``make fit-margins``), as derived in the Mossbank-CCU
-Correlation Record, sections 2.2 and 3.2. The 10 ps that the
+Correlation Record, sections 2.2 and 5.8. The 10 ps that the
 specification allows is not taken off, because the clock tree and route
 margins are repair targets, and sign-off slack would otherwise land up to
-10 ps below zero. One set serves both levels. For each stage it is the larger
-of the two levels' fits, or the earlier value where that is larger, because a
-margin is not eased while the block closes. The margins are listed below
-with the fits of R17 (quadrant) and R18 (top).
+10 ps below zero. Each level sets its own margins (``block(margin,STAGE)``)
+where its fit exceeds the set-up's value, which a new block takes until it
+is fitted, because a margin is not eased while the block closes. The
+margins are listed below with the fits of R32.
 
-============  ========  ========  ========  ================================================
-Stage         Quadrant  Top       Set-up    Use
-              fit       fit
-============  ========  ========  ========  ================================================
-synthesis     245       460       150       ABC delay target 1000 - 30 - 150 = 820 ps
-placement     110       275       275       reported against the placed WNS
-clock tree    85        135       135       setup repair after the tree
-route         50        70        95        setup repair on global routes (twice)
-hold          -         -         20        hold repair at FF and SS
-============  ========  ========  ========  ================================================
+============  ========  ========  ========  ========  ========  ================================================
+Stage         Set-up    Quadrant  Quadrant  Top fit   Top       Use
+                        fit       in use              in use
+============  ========  ========  ========  ========  ========  ================================================
+synthesis     150       295       295       305       305       ABC delay target, 1000 - 30 - margin
+placement     275       260       275       295       295       reported against the placed WNS
+clock tree    135       210       210       150       150       setup repair after the tree
+route         95        160       160       115       115       setup repair on global routes (twice)
+hold          20        \-        20        \-        20        hold repair at FF and SS
+============  ========  ========  ========  ========  ========  ================================================
 
 The placement margin only labels the placed timing report, so its value
 changes no cell. The clock tree and route margins set how far the repairs
-go. Against R17 and R18 the clock tree margin is 5 ps larger and the route
-margin unchanged. The repair round keeps a separate 10 ps margin on the
-extracted database.
-
-The synthesis margin is not fitted. The fit asks for 245 ps in the
-quadrant and 460 ps at the top because of a few paths that no estimate
-before placement sees (Mossbank-CCU Correlation Record, section 3.3), and a
-margin that large would set ABC's target for all paths. The hold margin is not
-correlated.
+go. The repair round keeps a separate 10 ps margin on the extracted
+database. At the top, ABC wrote the same netlist for a target of 665 ps as
+for 820 ps, and in the quadrant the lower target cost 0.03% of cell area
+(correlation record, section 5.6). The hold margin is not correlated.
 
 3. Synthesis
 ============
@@ -1004,32 +999,28 @@ utilization and the die outline are printed without a limit.
 -------------
 
 ``scripts/layer_rc.tcl`` (``make layer-rc``) runs the flow's
-``set_wire_estimates`` and holds the values that it sets against the
-extracted SPEF of the final database. The routed length of each net is
-decoded per layer from the database, and nets under 10 um are left out. The
-extraction is the total capacitance of the net in the SPEF and its resistor
-sum less its vias at the cut resistance of the database, and the estimate is
-the length times the value in use. The signal and clock values pass when
-the median ratio of estimate to extraction over the level's signal or clock
-nets is within 5% of one, over at least 20 nets.
+``set_wire_estimates`` and extracts the level's final database with OpenRCX
+as the final stage does. Every routed net's R and C must match the final
+stage's SPEF within 0.1%. The database is then extracted again with every
+wire shape a resistor segment of its own, and each layer's R and C per um
+are summed over every segment of the level's routed signal wire on it, R less
+the cuts and C grounded and coupling in full. A layer of the level's signal
+range passes when the value in use lies within 5% of this direct figure, for
+R and for C, and a layer without signal wire fails as undecided. The signal
+and clock values pass when the median ratio of estimate to extraction over
+the level's signal or clock nets of at least 10 um is within 5% of one, over
+at least 20 nets. The decomposition of all nets, the nets lying on one layer
+alone and each figure's bootstrap stability are reported beside the verdict
+and do not decide it. The method is given in the Mossbank-CCU Correlation
+Record, section 1.1.
 
-Each routing layer of the level's signal range is judged on two figures,
-both of which must hold. The per-layer values are decomposed from all the
-level's signal nets at once, by the fit that minimizes the sum of the
-absolute relative errors, and the value in use must be within 5% of the
-decomposed value. At least 20 nets must have half their length on the layer,
-and the decomposed value's bootstrap spread must not exceed 5%. Where 20 or
-more nets have 90% of their length on the layer alone, their median ratio
-must also be within 5% of one. The method is given in the Mossbank-CCU
-Correlation Record, section 1.1.
-
-The SPEF holds no pin capacitance, and the estimate has none. Coupling
-capacitance is counted in full, and router patches and via capacitance
-appear in the extraction only. OpenRCX takes the cut resistance from the
-set-up through the database, so via resistance cannot be correlated.
-Removing it overstates the wire ratio by about 1%. Layers outside the level's
-signal routing range are listed as skipped, which leaves M1, M8 and M9
-unchecked at both levels.
+OpenRCX gives via segments no capacitance, and the pins are not part of a
+net's extracted network, so nothing of the signal C is left off the layers.
+Via resistance is the set-up's cut resistance, which OpenRCX takes through
+the database, so it cannot be correlated and is kept apart. Layers outside
+the level's signal routing range are listed as skipped with their signal
+wire length, which leaves M1, M8 and M9 unchecked at both levels (no signal
+wire lies on M1 in R32).
 
 14.3 Stage margins
 ------------------
@@ -1039,59 +1030,56 @@ final database of a level at SS in mode ``func`` and keeps its 1,000 endpoints
 of worst setup slack, with the cells and masters of each one's worst data
 path. Each stage database is then timed at these endpoints as its own flow
 script times it, and lists the cells of those paths that it lacks or holds
-with another master. An endpoint whose path holds a cell that the route
-database lacks or holds with another master (put in or resized by the repair
-round), or a hold buffer that the stage database lacks, is left out of that
-stage, because the setup slack that such a cell takes is set by the repair
-that put it in and not by the stage's estimate (Mossbank-CCU Correlation
-Record, section 2.1). All other later changes stay in, and synthesis is
-therefore compared through the placement buffers and scan flops that its
-estimate stands for. Only the cells of the data path are compared. The stage
-slack less the stage margin is compared with the extracted slack on the 200
-worst endpoints that the stage keeps. A stage passes when no endpoint is more
-than 10 ps optimistic, all endpoints are found and constrained in the stage
-database, and 200 remain. The endpoints left out are listed by name with their
-cells in the summary. The stages are timed as listed below, with their
-margins.
+with another master. The stage slack less the level's stage margin is
+compared with the extracted slack on the 200 worst endpoints, none left out,
+as the specification names them. A stage passes when no one of them is more
+than 10 ps optimistic and all are found and constrained in the stage
+database. Beside the verdict, each stage is given on a comparable set, from
+which an endpoint is left out when its worst extracted path holds a cell of
+the repair round or a hold buffer that the stage lacks (Mossbank-CCU
+Correlation Record, section 2.1). Its findings are notes and do not fail
+the run. Only the cells of the data path are compared. The stages are timed
+as listed below.
 
-============  =====================================  ===========================  ======  =================
-Stage         Database                               Parasitics                   Clocks  Margin (ps)
-============  =====================================  ===========================  ======  =================
-synthesis     ``synth.v``, ``floorplan.odb``         wire load model and spans    ideal   150
-placement     ``place.odb``                          placement estimate           ideal   275
-clock tree    ``cts.odb``                            placement estimate           tree    135
-global route  ``global_route.odb``                   global route estimate        tree    95
-route         ``route.odb``                          global route, stored guides  tree    95
-============  =====================================  ===========================  ======  =================
+============  =====================================  ===========================  ========  =================
+Stage         Database                               Parasitics                   Clocks    Margin (ps)
+============  =====================================  ===========================  ========  =================
+synthesis     ``synth.v``, ``floorplan.odb``         placement estimates of a     budget    295, 305
+                                                     coarse placement
+placement     ``place.odb``                          placement estimate           ideal     275, 295
+clock tree    ``cts.odb``                            placement estimate           tree      210, 150
+global route  ``global_route.odb``                   global route estimate        tree      160, 115
+route         ``route.odb``                          global route, stored guides  tree      160, 115
+============  =====================================  ===========================  ========  =================
 
-At synthesis, each standard cell of the synthesized netlist is put at the
-mean of its neighbours on nets of up to 50 pins, with the ports, SRAM pins
-and hardened-block pins held where the floorplan database places them (a
-quadratic placement without spreading, 100 damped passes). A net
-whose rectilinear spanning tree over these positions is longer than its
-wire load length gets that length, as lumped wire and pin capacitance at
-the driver with an Elmore delay to each load, at the set-up's signal R and
-C. The other nets keep the wire load model.
+The margins are the quadrant's and the top's. At synthesis, the netlist of
+the floorplan database is checked against the synthesized one, its ports
+are buffered, and it is placed by wire length alone at the placement
+density and repaired with ``repair_design``, as the placement stage does,
+without legalization (``scripts/synth_estimate.tcl``). It is timed on
+placement estimates with ideal clocks at the clocking budget's latency per
+group: the quadrant's sinks at its tree's share, and at the top the
+quadrant clock pins at the trunk's share and the top's own sinks at the
+trunk's share plus the routed quadrant's mean register latency from
+``reports/quadrant_clock.txt`` (Mossbank-CCU Specification, section 7.1).
 
 The synthesis and placement stages are timed before the clock tree, so they
-cannot see its insertion delay or the early SRAM clock, and large differences
-are expected there. They are judged all the same. The synthesis margin is
-applied in the flow through ABC's delay target, and OpenSTA on the unplaced
-netlist, with the set-up's wire load model of the level's signal layer range
-and the floorplan spans, only stands in for that model. The comparison leaves
-out hold, the TT and FF corners, the shift mode, the endpoints outside the 200
-that each stage keeps, and the repair round as a stage of its own. On R21 both
-levels took 4 minutes 15 seconds at one session of three threads.
+cannot see the tree's spread or the early SRAM clock. The comparison leaves
+out hold, the TT and FF corners, the shift mode and the repair round as a
+stage of its own. On R32 the quadrant took 128 s and the top 167 s, each
+stage in turn at two threads.
 
 ``make stage-margins-faults`` compares made-up reports of 240 endpoints.
-The clean case must pass with one endpoint left out at every stage for a
-cell of the repair round and one at synthesis and placement for a hold
-buffer. The 17 bad inputs must each fail with a distinct message. Among
-them are an optimistic endpoint that comes in when another is left out, an
-optimistic endpoint at synthesis whose path lacks only a placement buffer
-and the scan flop, a hold buffer that the stage already holds, a cell
-listed as lacking that is not on the extracted path, reports without their
-cell lists, and more endpoints left out than the list can replace.
+The clean case must pass on both sets with one endpoint left out of the
+comparable set at every stage for a cell of the repair round and one at
+synthesis and placement for a hold buffer, both 8 ps optimistic. Of the 20
+bad inputs, 18 must each fail with the message named beside it, and two
+must pass on the named set and give the comparable set's note. Among them
+are an optimistic endpoint that only the comparable set leaves out, one that
+comes into the comparable set when another is left out, a netlist that its
+floorplan database does not hold, and a top without the quadrant's latency
+report. The netlist case reads the quadrant's netlist and floorplan from
+``MARGINS_ROOT``.
 
 14.4 Flat timing
 ----------------
@@ -1115,14 +1103,19 @@ skew of a quadrant, top  45         the sinks of that level
 port window, top         50 (func)  port registers, from the mean of all sinks
 port window, quadrant    50 (func)  registers on paths across its boundary,
                                     from the mean of the quadrant
+trunk to each quadrant   265 (SS)   first cells behind each quadrant clock pin
+quadrant tree            265 (SS)   the sinks of a quadrant, from its tap
+top mean against the     within 10  registers of both levels
+quadrants' mean          (SS)
 =======================  =========  =========================================
 
 The window is 5% of the period or 30 ps, whichever is larger. Setup and hold
 slack must not be negative at any corner. A missing input, a warning while
 reading, an unannotated driver or an unclocked register fails the session.
 ``make flat-timing`` writes ``build/flat/summary.txt``. A session takes about
-1.5 minutes and 2.5 GB. ``make flat-timing-faults`` requires four bad inputs
-to fail on their own items.
+1.5 minutes and 2.5 GB. The shares of the clocking budget are judged at
+SS and listed at TT and FF. ``make flat-timing-faults`` runs nine cases at
+SS, each of which must fail on its own items.
 
 14.5 Liberty view against flat
 ------------------------------

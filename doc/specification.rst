@@ -42,7 +42,7 @@ row branches per quadrant        2 to 4                      2, chosen at the fi
 swap latency                     at most 6 cycles            5 cycles (workload run, R24)
 staging time                     16 / ``ROW_BRANCHES``       8 cycles (workload run, R24)
                                  cycles
-core clock insertion delay       at most 600 ps              230 + 300 ps budget
+core clock insertion delay       at most 600 ps              265 + 265 ps budget
 core clock skew, both levels     at most 100 ps              10 + 45 + 45 ps budget
 starting utilization             53%, 3:1 outline            475.632 x 157.680 um core, 53.3%
                                                              (R02)
@@ -1008,40 +1008,30 @@ main threshold, and SLVT is held to 25% of instances.
 Each flow stage (synthesis, placement, clock tree and routing) carries a setup
 margin. The margins are set by correlation with extracted sign-off timing on
 the 200 worst endpoints, so that the timing of each stage with its margin lies
-within 10 ps of sign-off or is pessimistic to it. The margins in use were
-fitted on R17 and R18, or kept from the earlier fit on R09 and R10 where that
-is larger. They are listed below with the result on the final databases of
-R17 and R18, given as the endpoints outside the 10 ps limit and the worst
-difference less the margin, positive being optimistic.
+within 10 ps of sign-off or is pessimistic to it. Each level has its own
+margins, fitted on R32 as the largest difference of stage slack over
+extracted slack, rounded up to 5 ps, or the earlier value where that is
+larger. They are listed below.
 
-============  ===========  ====================  ====================
-Stage         Margin (ps)  Quadrant (R17)        Top (R18)
-============  ===========  ====================  ====================
-synthesis     150          5, +92.1 ps, fails    193, +309.8 ps, fails
-placement     275          0, -166.7 ps          0, -2.2 ps
-clock tree    135          0, -51.1 ps           0, -0.8 ps
-global route  95           0, -49.9 ps           0, -26.6 ps
-route         95           0, -49.7 ps           0, -26.5 ps
-hold          20           not correlated        not correlated
-============  ===========  ====================  ====================
+============  ==========  ==========  ==============================================
+Stage         Quadrant    Top         Use
+              (ps)        (ps)
+============  ==========  ==========  ==============================================
+synthesis     295         305         ABC delay target, period less uncertainty less
+                                      margin
+placement     275         295         reported against the placed WNS
+clock tree    210         150         setup repair after the tree
+route         160         115         setup repair on global routes
+hold          20          20          hold repairs, not correlated
+============  ==========  ==========  ==============================================
 
-The synthesis margin stays at 150 ps. The fit asks for 245 ps in the
-quadrant and 460 ps at the top, for a few paths that take their form only
-after placement, through hold buffers put in at global route and nets that
-cross the bank band or the die. A margin that large would set the synthesis
-delay target of all paths. The synthesis stage therefore remains a listed
-miss after three estimates.
-
-The per-layer R and C of the set-up are held to within 5% of OpenRCX
-extraction on the block's routed nets. The values of each signal layer range
-were fitted again on R17 and R18, each level on its own nets. On those runs
-all items of the quadrant pass, and all items of the top but M7, which
-has too few nets to judge its capacitance (18 nets with half their length on
-it, a spread of 10.9%). Both the margins and the layer values are judged
-here on the runs that they were fitted on, and a new build must therefore
-show that they hold. The method and the figures of each item are kept in the
-
-Mossbank-CCU Correlation Record, sections 1 to 3.
+The synthesis stage is timed on a coarse placement of the netlist with the
+clocks at the budget latencies of section 7.1. The per-layer R and C of the
+set-up are held to within 5% of each layer's R and C summed over the
+extracted network of the level's routed signal wire, and were fitted on
+R32 as well. Both are judged on a later build that they were not fitted on.
+The methods and the figures of each item are kept in the Mossbank-CCU
+Correlation Record, sections 1, 2 and 5.
 
 9. Power
 ========

@@ -18,19 +18,20 @@ It ran beside other jobs on a machine of 15 cores, and its stages took up to
 Repeat
 ======
 
-Every stage of the quadrant gave R31's figures, and the top's clock tree
-stage did as well. The figures at SS are given below as the flow's reports
-give them.
+Every stage of the quadrant gave R31's figures, and the top's final
+database matched R31's in cells (23,607), area and setup slack. The figures
+at SS are given below as the flow's stage reports give them.
 
 ==================  ============  ============  ============  ============
 Stage               Quadrant WNS  Quadrant      Top WNS       Top
                     (ps)          time (s)      (ps)          time (s)
 ==================  ============  ============  ============  ============
-placement           +43.2         95            TOP_PLACE     TOP_PLACE_T
-clock tree          +96.4         331           TOP_CTS       888
-global route,       +50.6         2,293         TOP_ROUTE     2,069
+placement           +43.2         95            +139.4        195
+clock tree          +96.4         331           -12.0         1,465
+global route,       +50.6         2,293         +92.3         2,065
 repaired
-final               +57.9         33            TOP_FINAL     TOP_FINAL_T
+repair round        \-            5,264         \-            4,116
+final               +57.9         33            +64.3         42
 ==================  ============  ============  ============  ============
 
 The quadrant's repair round ended with the same lines as R31's, the
@@ -94,7 +95,45 @@ identical to R32's, down to the 22,962 instances and 0.0% SLVT. At the
 clock tree the higher margin therefore costs nothing on this placement.
 Its cost at global route and in the repair round was not measured.
 
+Fits and judges on R32
+======================
+
+Sign-off's parasitics of both final databases were written by
+``signoff run --only parasitics`` in a separate clone, as soon as each
+level's final stage had ended, so that the fits did not wait for R32's own
+sign-off runs. ``make layer-rc``, ``make fit-layer-rc``, ``make
+stage-margins`` and ``make fit-margins`` then ran on R32's databases at
+commit ``4b9e9c0`` of the new judges. Their figures, the layer values and
+the per-level margins are given in the Mossbank-CCU Correlation Record,
+section 5. Before the fit, layer RC failed C on the quadrant's M5 (0.926)
+and the top's M4, M6 and M7 (0.941, 0.944, 0.804), and the stage margins
+failed on the 200 worst endpoints at synthesis, clock tree and both routes
+in the quadrant and at every stage at the top.
+
+``make flat-timing`` at the same commit, on R32's final netlists and
+sign-off parasitics, passed all 168 items. Its clock figures equal R31's
+(insertion 478.9 ps, skew 43.2 ps, taps 1.9 ps at SS), and the shares that
+it now judges are given below against the shares of the specification's
+section 7.1 as derived again from R32's routed databases.
+
+==================================  ==========  ==========  ==========  ==========
+Share at SS                         Before      Now         R32 final   Verdict
+==================================  ==========  ==========  ==========  ==========
+trunk, to each quadrant             230         265         236.5 to    PASS
+                                                            238.4
+quadrant tree, from its tap         300         265         240.5       PASS
+top mean against quadrants' mean    within 10   within 10   -1.8        PASS
+==================================  ==========  ==========  ==========  ==========
+
+At TT and FF the top's mean lies 9.4 and 13.7 ps below the quadrants' mean,
+listed and not judged, since section 7.1 places the mean among the SS
+figures.
+
 Not run
 =======
 
-RUN_STATUS
+R32's own sign-off runs and own scripts ran on after this record was
+written, and their verdicts are not given here. The cost of the fitted
+margins after the repair round, and in power, was not measured, and the
+values and margins have not been judged on a run that they were not fitted
+on.
