@@ -1407,6 +1407,7 @@ hold buffers that the later stages put in (section 5.9), the clock tree by
 ``held_record[98]`` of link 0 (section 4.2), and the routes by
 ``beat_data[129]``, whose extracted path holds a hold buffer of the repair
 round.
+
 The quadrant's clock tree and route margins are set by three ``input_record``
 bits of branch 1, whose extracted paths hold the repair round's slew
 repeaters (section 4.4), and by them alone: the 90% quantile of the
