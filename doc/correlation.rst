@@ -1433,7 +1433,8 @@ quadrant's stage run on the trial's clock tree database with the route
 margin at 160 ps found 886 endpoints under the margin against 29 at 95 ps.
 Its repair resized 752 cells, 667 of them to SLVT, and put in 28 buffers,
 so that the database held 674 SLVT cells (2.95%) against 106 (0.46%), with
-14 cells and 4.6 um2 (0.13%) more, its worst estimated slack at 161.6 ps.
+14 cells and 4.6 um2 (0.13%) more, its worst estimated slack at 161.6 ps,
+and 48 overflowing edges in its last global route against R32's 57.
 The SLVT share stays far under the 25% limit, and the leakage that the
 swaps add is measured by the judgement run's power figure. The cost after
 the repair round and the top's route margin at global route were not
