@@ -132,7 +132,13 @@ figures.
 Not run
 =======
 
-R32's own sign-off runs and own scripts ran on after this record was
+R32's quadrant passed the sign-off command whole, as in R31:
+
+.. code-block:: text
+
+   SIGNOFF PASS mossbank_quadrant: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The top's sign-off run and R32's own scripts ran on after this record was
 written, and their verdicts are not given here. The cost of the fitted
 margins after the repair round, and in power, was not measured, and the
 values and margins have not been judged on a run that they were not fitted
