@@ -52,7 +52,7 @@ R29   both, round fixes on R28    GDS         +58.5      0          +15.9 FF  0 
 R30   quadrant, make signoff      repair      +21.9      -          +11.2     77         1          stopped, see record
 R31   quadrant, make signoff      GDS         +57.9      0          +17.5 FF  77         0          3,625
 R31   top, make signoff           GDS         +59.9      0          +17.3 FF  0          0          3,511
-R32   quadrant, repeat, fitted    GDS         +57.9      0          see R31   77         -          3,625
-R32   top, repeat, fitted         GDS         +64.3      0          see R31   0          -          3,511
+R32   quadrant, repeat, fitted    GDS         +57.9      0          +17.5 FF  77         0          3,625
+R32   top, repeat, fitted         GDS         +59.9      0          +17.3 FF  0          0          3,511
 R33   both, load rate checks      mutants     -          -          -         -          -          see record
 ====  ==========================  ==========  =========  =========  ========  =========  =========  ==========

@@ -132,14 +132,17 @@ figures.
 Not run
 =======
 
-R32's quadrant passed the sign-off command whole, as in R31:
+Both levels of R32 passed the sign-off command whole, as in R31, and the
+figures that its ``--record`` wrote equal R31's rows of ``runs/signoff.csv``
+line for line, so the committed rows stand.
 
 .. code-block:: text
 
    SIGNOFF PASS mossbank_quadrant: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS mossbank: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-The top's sign-off run and R32's own scripts ran on after this record was
-written, and their verdicts are not given here. The cost of the fitted
+R32's own scripts, at the commit that it built, ran on after this record
+was written, and their verdicts are not given here. The cost of the fitted
 margins after the repair round, and in power, was not measured, and the
 values and margins have not been judged on a run that they were not fitted
 on.
