@@ -103,13 +103,14 @@ copy age of the Interface Specification, a swap just after a waiting
 stage's release, and link credits across dropped images without a reset
 (commits up to `9430290`), and R31 ran with it.
 
-Since R31, R32 repeated R31 from a clean checkout at the same thread count, stage for
-stage, and gave the databases on which the layer values and the margins
-were fitted. The synthesis estimate is now a coarse placement of the
-netlist on the floorplan, timed with the clocking budget's latencies. The
-budget's trunk and quadrant tree shares were derived again from R32 (265
-and 265 ps of the 530 ps that they share), and flat timing now judges each
-share. The specification states the sustained load rate, which the
+Since R31, R32 repeated R31 from a clean checkout at the same thread
+count, stage for stage, passed the sign-off command at both levels with
+R31's figures, and gave the databases on which the layer values and the
+margins were fitted. The synthesis estimate is now a coarse placement of
+the netlist on the floorplan, timed with the clocking budget's latencies.
+The budget's trunk and quadrant tree shares were derived again from R32
+(265 and 265 ps of the 530 ps that they share), and flat timing now judges
+each share. The specification states the sustained load rate, which the
 testbench checks at both levels (R33). The quadrant's last surviving mutant
 is now caught, and a test of a double-error base taken by bypass was added.
 
