@@ -184,8 +184,8 @@ build folder:
 - the floorplan and scan target check on the placed quadrant and the placed
   top.
 
-A clean clone of commit `e17434c` passed `make ci` with an empty HOME in
-1,092 seconds at 6 threads, beside other jobs.
+A clean clone of commit `e27a73a` passed `make ci` with an empty HOME in
+830 seconds at 8 threads.
 
 `make signoff` rebuilds both levels from the checkout to GDS, repair rounds
 included, runs `signoff run` whole on the quadrant and then on the top, and
