@@ -26,9 +26,9 @@ the fitted set-up. The values and margins were fitted again on the rebuild
 in R17 (quadrant) and R18 (top) and judged on the closing runs R24, R28 and
 R31, which they were not fitted on. The values and margins in use were
 fitted on R32, a repeat of the closing run R31, by the methods of sections
-1 and 2 (section 5). The next clean ``make signoff``, which they are not
-fitted on, is their test. Resistance is in ohm/um, capacitance in fF/um and
-time in ps.
+1 and 2 (section 5), and judged on R34, a clean ``make signoff`` of commit
+``558477e`` that they were not fitted on (section 6). Resistance is in
+ohm/um, capacitance in fF/um and time in ps.
 
 1. Layer RC
 ===========
@@ -1531,7 +1531,106 @@ not hold on that build.
 
 The values and margins of this section are in the set-up at commit
 ``e17434c``. On R32, which they were fitted on, they pass by construction.
-The clean ``make signoff`` that judges them has not run, so both
-correlation targets remain open. The synthesis estimate still misses at
-both levels at the margin of 150 ps with its fourth method, and is met
-only by margins fitted on one run.
+They were judged on R34 (section 6).
+
+6. Judgement on R34
+===================
+
+R34 is ``make signoff FLOW_THREADS=10 SIGNOFF_JOBS=12`` from a clean clone
+of commit ``558477e``, the first build on the values and margins of section
+5 (run record R34). ``make layer-rc`` and ``make stage-margins`` ran inside
+it on its final and stage databases and its sign-off parasitics.
+
+6.1 Layer RC
+------------
+
+Every extracted net of both levels matched the flow's extraction within
+0.1%. The set-up over the direct figure of R34 is given below, R then C,
+with R32's direct length beside R34's.
+
+==========  =====  ============  ============  ================  ========
+Level       Layer  Length R34    Length R32    Set-up over       Verdict
+                   (um)          (um)          direct, R and C
+==========  =====  ============  ============  ================  ========
+quadrant    M2     30,044        31,039        0.999, 0.997      PASS
+quadrant    M3     67,723        69,776        1.000, 1.006      PASS
+quadrant    M4     32,041        31,639        1.001, 0.997      PASS
+quadrant    M5     25,971        24,754        1.000, 0.998      PASS
+top         M2     55,011        53,649        1.001, 0.992      PASS
+top         M3     63,466        62,534        1.000, 0.995      PASS
+top         M4     67,702        67,621        1.000, 1.002      PASS
+top         M5     28,260        28,756        1.000, 1.018      PASS
+top         M6     21,744        23,396        1.000, 1.009      PASS
+top         M7     1,788         2,305         0.999, 1.131      FAIL
+==========  =====  ============  ============  ================  ========
+
+Nine of ten layers hold within 1.8%, and the signal and clock values
+within 1.5% and 2.3% at the median. The top's M7 misses on C. It carries
+0.7% of the level's signal wire, on a few nets (15 with half their length
+on it), and its direct C moved from 0.1830 fF/um on R32 to 0.1619 on R34,
+where the other layers moved by at most 1.8%. Its figure is therefore a
+figure of whichever few nets the router puts on M7 in a build, and a value
+fitted on one build does not hold on the next. A value that pooled R32 and
+R34 (0.1738 fF/um) would stand at 1.073 on R34 and 0.950 on R32, outside
+5% on both. The target is missed on this layer after four attempts: single
+values fitted on R09 and R10, values per signal range on R17 and R18, a
+refit on R21 by decomposition and by nets alone, and the direct figure
+fitted on R32 and judged on R34. The best figure on a run that the values
+were not fitted on is R34's 1.131.
+
+6.2 Stage margins
+-----------------
+
+The worst difference on the 200 worst endpoints as named, with the number
+outside the tolerance, is given below with the margins fitted on R32.
+
+============  ======  ==================  ======  ==================
+Stage         Margin  Quadrant            Margin  Top
+============  ======  ==================  ======  ==================
+synthesis     295     0, -125.9, PASS     305     2, +38.0, FAIL
+placement     275     0, -197.0, PASS     295     0, -2.0, PASS
+clock tree    210     0, -184.7, PASS     150     0, +4.9, PASS
+global route  160     0, -132.3, PASS     115     0, -3.1, PASS
+route         160     0, -132.3, PASS     115     0, -2.9, PASS
+============  ======  ==================  ======  ==================
+
+The quadrant passes every stage, pessimistic by at least 125.9 ps: its
+margins were set by the three ``input_record`` endpoints of section 5.8,
+and on R34 the higher repair targets left its extracted slack at
++145.1 ps, against +57.9 ps on R32, so that no endpoint comes near the
+tolerance. The top passes placement, the clock tree and both routes, the
+clock tree at +4.9 ps, optimistic within the tolerance. Its
+synthesis stage misses on ``held_record[4]`` of link 1 (+38.0 ps) and of
+link 0 (+13.4 ps). These are the paths across the die between the record
+decoder and the quadrant pins that section 5.6 names as the ones the
+synthesis estimate misjudges, and the coarse placement of the estimate
+gives them another length in each build. The margin that the rule of
+section 2.2 takes from R34 would be 345 ps. The comparable set gives the
+same verdicts. The target is missed at the top's synthesis stage after four
+estimates (no wires, fanout wire load, wire load with floorplan spans,
+coarse placement with budgeted clock latency) and three fits of the margins
+(R09 and R10, R17 and R18, and R32 judged on R34). Its best figure on a run that the
+margins were not fitted on is R34's 2 endpoints outside, worst +38.0 ps.
+
+6.3 Cost of the margins
+-----------------------
+
+R34 differs from R32 only in the layer values and the margins. The SLVT
+share rose from 0.46% to 1.20% in the quadrant and from 0.33% to 0.86% at
+the top, against the 25% limit. Cell area fell by 0.3% in the quadrant,
+whose global routes met the route margin with 51.8 ps more slack and whose
+repair round changed 193 cells instead of 210, and rose by 0.6% at the top.
+Sign-off's power figures (37.17 mW a quadrant, 180.74 mW in all, against
+37.20 and 180.36 on R32) come from the longer workload run of run record
+R33 and do not isolate the margins' cost.
+
+6.4 Status
+----------
+
+Both correlation targets pass in the quadrant on a run that they were not
+fitted on. At the top, layer RC misses on M7 alone and the stage margins at
+synthesis alone (sections 6.1 and 6.2), and both stay listed as misses.
+R34 is not a signed-off build: the top fails sign-off's routing check on
+one M4 corner spacing marker that the repair round left while its router
+reported none, and flat timing fails each quadrant's skew share (run record
+R34).

@@ -607,7 +607,11 @@ The trim estimates the clock wires on M5, not with the set-up's fitted clock
 value, which is about 1.6 times M5's resistance. With that value the hub trim
 took the north hub down to a BUFx8, which slowed the north band and cost
 setup at global route (R13, version C). The tree is therefore judged on the
-routed database as well.
+routed database as well. In R34 the extraction moved the north hub's
+drivers 9.9 to 12.5 ps later and the others 7.0 to 20.8 ps earlier than this
+estimate, and each quadrant's skew came out at 52.6 ps at SS against its
+45 ps share. A re-trim on global routes, which show the same imbalance, was
+tried and not adopted (run record R34).
 ``scripts/clock_report.tcl`` extracts it with OpenRCX and writes, for the
 corner named in ``CLOCK_CORNER`` (one a session), the mean and latest
 arrival at the registers and the SRAM clock pins, the spread of the

@@ -10,7 +10,7 @@ Each run that decided something is listed below with the stage it reached and
 its figures, newest last. Slack is at SS in mode func, hold is the worst of SS
 and FF, overflow is the global router's total, and area is the standard cell
 area without taps and fill. A dash means that the stage did not produce the
-figure. Each run has a record of its own in this folder.
+figure. Each run has a record of its own in this folder, R35 within R34's.
 
 ====  ==========================  ==========  =========  =========  ========  =========  =========  ==========
 Run   Level and purpose           Stage       WNS (ps)   TNS (ps)   Hold      Overflow   DRC        Area (um2)
@@ -55,4 +55,7 @@ R31   top, make signoff           GDS         +59.9      0          +17.3 FF  0 
 R32   quadrant, repeat, fitted    GDS         +57.9      0          +17.5 FF  77         0          3,625
 R32   top, repeat, fitted         GDS         +59.9      0          +17.3 FF  0          0          3,511
 R33   both, load rate checks      mutants     -          -          -         -          -          see record
+R34   quadrant, judgement run     GDS         +145.1     0          +17.2 FF  47         0          3,614
+R34   top, judgement run          GDS         +69.1      0          +19.1 FF  0          1          3,533
+R35   quadrant, clock re-trim     route       +49.1      0          +13.9     47         0          3,605
 ====  ==========================  ==========  =========  =========  ========  =========  =========  ==========

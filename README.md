@@ -34,11 +34,17 @@ signal wire (the direct figure), and stage margins on the 200 worst
 endpoints as the specification names them, with the synthesis stage timed
 on a coarse placement of the netlist. The layer values and per-level
 margins were fitted by these methods on R32, a repeat of R31 from a clean
-checkout, and are in the set-up. Judged on R32 before the fit, layer RC
-missed C on four layers and the stage margins missed at both levels (see
-below). The next clean `make signoff`, which the values were not fitted on,
-is their test, and it has not yet run. The targets and the figures of R31
-are given below, with the rows that changed since on R32 and R33.
+checkout, and judged on R34, a clean `make signoff` of commit `558477e`
+that they were not fitted on. In R34 both targets pass in the quadrant. At
+the top, layer RC misses on M7 alone (C 1.131, on 0.7% of the level's
+signal wire) and the stage margins at synthesis alone (2 endpoints, worst
++38.0 ps). R34 is not a signed-off build: `mossbank_quadrant` gave
+**SIGNOFF PASS**, but `mossbank` gave **SIGNOFF FAIL** on one M4 corner
+spacing marker that the repair round left while its router reported none,
+and flat timing failed each quadrant's 45 ps skew share (52.6 ps at SS).
+Release 1.1 therefore waits for a build that passes (see Status). The
+targets and the figures of R31 are given below, with the rows that changed
+since on R32, R33 and R34.
 
 | Target | Specification | Measured (R31, commit `916c189`) |
 |---|---|---|
@@ -50,7 +56,7 @@ are given below, with the rows that changed since on R32 and R33.
 | Outline | 3:1 at 53% start | top die 479.952 x 162.000 um, core aspect 3.016 |
 | Channels between quadrants | at most 12 um | 3.024 um, 6.048 um to the image SRAM (target script) |
 | Clock insertion, both levels | at most 600 ps (trunk 265, quadrant tree 265 since R32) | 478.9 ps at SS, 382.0 at TT, 325.3 at FF (flat); trunk 236.5 to 238.4 ps, quadrant tree 240.5 ps, top mean 1.8 ps under the quadrants' at SS (flat, R32) |
-| Clock skew, both levels | at most 100 ps (10 taps, 45 quadrant, 45 top) | 43.2 ps at SS, 41.0 at TT, 46.9 at FF; taps 1.9 ps, each quadrant 41.2 ps, top 26.0 ps at SS (flat) |
+| Clock skew, both levels | at most 100 ps (10 taps, 45 quadrant, 45 top) | 43.2 ps at SS, 41.0 at TT, 46.9 at FF; taps 1.9 ps, each quadrant 41.2 ps, top 26.0 ps at SS (flat). R34: 58.8 ps at SS, taps 3.5 ps, top 42.7 ps, each quadrant 52.6 ps at SS and 48.3 ps at TT, which **misses** its 45 ps share (44.6 ps at FF) |
 | Port skew at port registers | within 50 ps | quadrant 14.0 ps; top 9.3 ps |
 | Slew and capacitance | at most 320 ps | no pin over; worst quadrant 310.4 ps, top 294.4 ps |
 | Clock pin slew | at most 60 ps at TT | quadrant 30.9 ps, top 26.7 ps |
@@ -58,9 +64,9 @@ are given below, with the rows that changed since on R32 and R33.
 | Routing, DRC, LVS | clean | pass at both levels |
 | Static IR drop | 3% a rail, shared by the levels | quadrant 0.48%, top 1.00% |
 | Power on the workload at TT | (estimate) | quadrant 37.2 mW, whole block 180.4 mW |
-| SLVT share | at most 25% | quadrant 0.46%, top 0.33% |
-| Layer RC against extraction | within 5% | R31, decomposed: C **misses** on the quadrant's M5 (0.947) and the top's M7 (spread 9.7%). R32 on the direct figure before the fit: every R within 1.5%, C **misses** on the quadrant's M5 (0.926) and the top's M4, M6 and M7 (0.941, 0.944, 0.804); signal and clock values pass. Values now fitted on R32 (1.000 on the fit run by construction); not yet judged on a later run |
-| Stage margins | within 10 ps of sign-off or pessimistic, 200 worst endpoints | R32 on the 200 worst as named, which decide, at the margins then in use: the quadrant passes placement and **misses** synthesis (5, +140.5 ps), clock tree (3, +70.8 ps) and both routes (3, +60.6 ps); the top passes placement and **misses** synthesis (166, +153.7 ps), placement (1, +18.2 ps), clock tree (1, +12.1 ps) and both routes (2, +15.6 ps). On the comparable set, which leaves out endpoints whose paths hold later cells, the quadrant passes every stage and the top misses synthesis and clock tree. Margins now fitted per level on R32; not yet judged on a later run |
+| SLVT share | at most 25% | quadrant 0.46%, top 0.33%; R34 with the margins fitted on R32: 1.20% and 0.86% |
+| Layer RC against extraction | within 5% | R34, judged on values fitted on R32: the quadrant's M2 to M5 pass (within 0.6%), the top's M2 to M6 pass (within 1.8%), and the top's M7 **misses** C at 1.131 (1,788 um, 0.7% of the top's signal wire, on a few nets whose C moved 13% between R32 and R34); signal and clock values pass. R31 (decomposed) missed C on the quadrant's M5 and the top's M7 |
+| Stage margins | within 10 ps of sign-off or pessimistic, 200 worst endpoints | R34 on the 200 worst as named, at the margins fitted on R32 (quadrant 295, 275, 210, 160 ps; top 305, 295, 150, 115 ps): the quadrant passes every stage (worst -125.9 ps); the top passes placement (-2.0), clock tree (+4.9) and both routes (-3.1, -2.9) and **misses** synthesis on `held_record[4]` of links 1 and 0 (+38.0, +13.4 ps). The comparable set gives the same verdicts. R32 before the fit missed four stages in the quadrant and every stage at the top |
 | Top Liberty view against flat | within 10 ps (own target) | worst +3.4 ps (tile output hold at SS), 24 of 24 figures pass |
 | Mutants | 26 of 30, 14 of 20 control | quadrant 30 of 30, 20 of 20; top 27 of 30, 20 of 20 (R33) |
 | Load rate (specification 2.6) | 82 cycles an image of full records, 88 of records that read their base | 82 and 88 cycles, 0.780 and 0.727 records a cycle (workload run, R33) |
@@ -114,15 +120,34 @@ each share. The specification states the sustained load rate, which the
 testbench checks at both levels (R33). The quadrant's last surviving mutant
 is now caught, and a test of a double-error base taken by bypass was added.
 
-Open, each with its figure in `signoff/pending` and the correlation record:
+R34, `make signoff` from a clean checkout of `558477e` at 10 threads
+(241 minutes), is the judgement run of the values and margins fitted on
+R32 (run record R34, the correlation record, section 6). The quadrant
+passed sign-off, both correlation targets and every own script but flat
+timing. The top passed 28 of 29 sign-off checks, scan shift, four-state,
+the view comparison (within 5.6 ps) and the layout targets. With the
+higher route margin the quadrant's extracted setup slack rose from +57.9
+to +145.1 ps and the top's from +59.9 to +69.1 ps, for SLVT shares of
+1.20% and 0.86%.
 
-- layer RC and stage margins: fitted on R32 and not yet judged on a run
-  that they were not fitted on. That run is the next clean `make signoff`,
-  and release 1.1 waits for it;
-- stage margins at synthesis: on R32 the fourth estimate still missed at
-  both levels at the margin then in use, and the fitted margins (295 ps in
-  the quadrant, 305 ps at the top) pass only on the run that fitted
-  them (the correlation record, sections 5.6 and 5.8).
+Open, each with its figure in `signoff/pending`, the correlation record or
+run record R34:
+
+- the top's routing: sign-off finds one M4 corner spacing marker (`net4450`
+  and `net5007`) that the repair round drew while its router reported none.
+  The flow counts markers from the router's list alone. The router's
+  checker, run on the whole written database in a session of its own,
+  reports 252 markers where sign-off keeps this one, so it cannot serve
+  the flow as it stands, and the cure is not made;
+- each quadrant's clock skew: 52.6 ps at SS and 48.3 ps at TT against its
+  45 ps share. The tree is trimmed on placement estimates with its wires
+  on M5, which put the north hub's side 17 to 33 ps early against the rest
+  once extracted. A re-trim on global routes (R35) took the spread under
+  the share but the latest sink 17 ps later, past the quadrant tree's
+  265 ps share, and is not adopted;
+- layer RC on the top's M7 and stage margins at the top's synthesis, each
+  missed after the attempts listed in the correlation record, section 6.
+- release 1.1 waits for a clean `make signoff` that passes.
 
 Weaknesses that the tests or the budget checks leave open:
 
@@ -140,12 +165,15 @@ Weaknesses that the tests or the budget checks leave open:
 - The quadrant's clock tree and route margins (210 and 160 ps) are set by
   three `input_record` bits whose extracted paths hold the repair round's
   slew repeaters. The round places those repeaters without regard to setup,
-  and that cure is not made (the correlation record, section 5.8).
-- The detailed router's own check reports a marker beside bank 2's SRAM
-  after the quadrant's third marker pass that the written database does not
-  hold (traced in run record R32), and the flow counts it and routes 66 nets
-  again for it. The flow does not yet check a marker's box again on the
-  written database.
+  and that cure is not made (the correlation record, section 5.8). In R34
+  the quadrant's stages are 125.9 ps or more on the pessimistic side.
+- The detailed router's closing list and the written database differ both
+  ways: in R32 the list held a marker that the database did not (the flow
+  routed 66 nets again for it), and in R34 the database held one that the
+  list did not (run record R34).
+- The top's mean clock arrival lies 12.9 and 17.1 ps under the quadrants'
+  at TT and FF in R34, judged at SS only (-5.0 ps), as section 7.1 of the
+  specification places it.
 - Surviving mutants, three at the top and none in the quadrant, are listed
   with the reason why no test at the ports catches them in run records R11
   and R33.
@@ -159,11 +187,12 @@ the record compared against the rows of `runs/signoff.csv` that R31 wrote.
 `make views` builds the hand-off views of both levels from the final
 databases: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC. The
 Mossbank-CCU Integration Notes give what chip integration needs and what
-the views leave out. Later commits change documents, run records, the
-pending list and two comments of the flow library, and no design, test or
-flow step. The block passes the sign-off command at both levels, but the
-work is not complete by the statement of work while the layer RC and stage
-margin targets miss (see Status).
+the views leave out. Release 1.0 passes the sign-off command at both
+levels, but the work is not complete by the statement of work while the
+layer RC and stage margin targets miss (see Status). Commits after it
+change the set-up's layer values and margins, the own judges of both
+targets, flat timing's clock shares and the testbench's load rate checks;
+the first build of them, R34, is not signed off, so release 1.0 stands.
 
 ## Building and checking
 
