@@ -610,8 +610,26 @@ setup at global route (R13, version C). The tree is therefore judged on the
 routed database as well. In R34 the extraction moved the north hub's
 drivers 9.9 to 12.5 ps later and the others 7.0 to 20.8 ps earlier than this
 estimate, and each quadrant's skew came out at 52.6 ps at SS against its
-45 ps share. A re-trim on global routes, which show the same imbalance, was
-tried and not adopted (run record R34).
+45 ps share. The global routes show the same imbalance (every driver within
+a band of 10.8 ps of its extracted arrival).
+
+The tree is therefore trimmed once more at the end of the stage, after its
+repairs, where ``block(clock_retrim)`` lists a clock (the quadrant's
+``clk``). The delay buffers that the trim put ahead of the hubs are taken
+out, the repaired database is routed globally, and on the global routes the
+hubs are trimmed again by delay buffers alone, to the latest of them, and
+then the 30 drivers one level above the leaves (branch buffers and the
+clock gates' buffers) as one group, by the rules above, each pass followed
+by an incremental global route. The route stage then routes the database
+again from the start in a session of its own, since a repair in the session
+that had routed incrementally for the trim stopped with ``EST-0104``. In
+trial R36 on R34's clock tree database this took one of two hub delay
+buffers out for good and left the extracted spread of the route stage at
+25.7 ps at SS and 29.5 ps at FF, against R34's 51.7 and 43.7 ps, with the
+latest sink at 234.8 ps instead of 260.3 ps. A re-trim of the drivers
+alone, with the hub delay buffers kept (trial R35), left the latest sink
+17 ps later. The re-trim is in the flow since R36 and has not yet been
+judged in a clean build (run record R34).
 ``scripts/clock_report.tcl`` extracts it with OpenRCX and writes, for the
 corner named in ``CLOCK_CORNER`` (one a session), the mean and latest
 arrival at the registers and the SRAM clock pins, the spread of the

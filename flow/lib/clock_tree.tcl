@@ -183,7 +183,7 @@ proc clock_subtree_arrivals {instances arrivals} {
 # it. Each level is given by its instances, the ladder of cells, fast to
 # slow, that they may take, and a dict of the parent of each, whose
 # children are siblings.
-proc clock_trim {clock corner levels delay_cell delay_step tolerance {passes 8}} {
+proc clock_trim {clock corner levels delay_cell delay_step tolerance {passes 8} {estimate placement}} {
     set resized 0
     set inserted 0
     foreach {level ladder parents} $levels {
@@ -191,7 +191,7 @@ proc clock_trim {clock corner levels delay_cell delay_step tolerance {passes 8}}
         set direction [dict create]
         set turned [dict create]
         for {set pass 0} {$pass < $passes} {incr pass} {
-            estimate_parasitics -placement
+            estimate_parasitics -$estimate
             set timing [clock_subtree_arrivals $level [clock_sink_arrivals $clock $corner]]
             if {$pass == 0} {
                 foreach instance $level {
@@ -227,11 +227,24 @@ proc clock_trim {clock corner levels delay_cell delay_step tolerance {passes 8}}
                     lappend changes [list $driver [lindex $ladder [expr {$rung - 1}]]]
                 }
             }
+            # On global routes the changed nets are routed again before the
+            # next pass times them.
+            set rerouted [expr {$estimate eq "global_routing" && [llength $delays] + [llength $changes]}]
+            # The legalizer is run once ahead of the insertions, which need it
+            # set up (in a stage that has not legalized yet they stop in it).
+            if {$rerouted} {
+                global_route -start_incremental
+                detailed_placement
+            }
             foreach instance $delays {
                 clock_delay_ahead $instance $delay_cell
             }
             foreach change $changes {
                 replace_cell [[lindex $change 0] getName] [lindex $change 1]
+            }
+            if {$rerouted} {
+                detailed_placement
+                global_route -end_incremental -allow_congestion
             }
             incr inserted [llength $delays]
             incr resized [llength $changes]
@@ -243,6 +256,138 @@ proc clock_trim {clock corner levels delay_cell delay_step tolerance {passes 8}}
         }
     }
     puts "clock: $clock trimmed by $resized cell changes and $inserted delay buffers"
+}
+
+# Re-trim on global routes. The tree is trimmed on placement estimates, on
+# which the long nets of its upper levels take one layer's values. Their
+# routes then run on other layers and around macros: in R34 the extraction
+# moved the quadrant's north hub side 9.9 to 12.5 ps later and the rest 7.0
+# to 20.8 ps earlier than that estimate, and the global routes showed the
+# same imbalance. Before a global route, clock_retrim_hubs takes out the
+# delay buffers that the trim put ahead of the hubs. On the global routes
+# clock_retrim then trims the hubs again by delay buffers alone, and the
+# drivers one level above the leaves (branch buffers and the clock gates'
+# buffers) as one group, each to the latest of its level, by the rules of
+# clock_trim. Delay buffers are walked through, so that a driver is the
+# branch buffer itself.
+proc clock_retrim {clock corner ladder delay_cell delay_step tolerance} {
+    set block [ord::get_db_block]
+    set net [[$block findBTerm $clock] getNet]
+    set drivers [clock_retrim_drivers $net]
+    if {[llength $drivers] < 2} { error "clock: $clock has [llength $drivers] drivers above its leaves, none to re-trim" }
+    set hubs [clock_hubs $drivers]
+    puts "clock: $clock re-trim over [llength $hubs] hubs: [lsort [lmap h $hubs { $h getName }]]"
+    set hub_across [dict create]
+    foreach hub $hubs { dict set hub_across $hub root }
+    clock_trim $clock $corner [list $hubs [list [[[lindex $hubs 0] getMaster] getName]] $hub_across] \
+        $delay_cell $delay_step $tolerance 8 global_routing
+    puts "clock: $clock re-trim over [llength $drivers] drivers above the leaves: [lsort [lmap d $drivers { $d getName }]]"
+    set across [dict create]
+    foreach driver $drivers { dict set across $driver root }
+    clock_trim $clock $corner [list $drivers $ladder $across] $delay_cell $delay_step $tolerance 8 global_routing
+}
+
+# The buffers above the drivers given, through delay buffers and clock gates
+proc clock_hubs {drivers} {
+    set hubs {}
+    set seen [dict create]
+    foreach driver $drivers {
+        set hub [clock_parent $driver]
+        while {$hub ne "NULL" && ([string match clock_delay_* [$hub getName]] || [string match ICG* [[$hub getMaster] getName]])} {
+            set hub [clock_parent $hub]
+        }
+        if {$hub eq "NULL" || [dict exists $seen [$hub getName]]} continue
+        dict set seen [$hub getName] 1
+        lappend hubs $hub
+    }
+    return $hubs
+}
+
+# Before the global route of a re-trim: the delay buffers right ahead of the
+# hubs are taken out
+proc clock_retrim_hubs {clock} {
+    set net [[[ord::get_db_block] findBTerm $clock] getNet]
+    set drivers [clock_retrim_drivers $net]
+    set removed 0
+    foreach hub [clock_hubs $drivers] {
+        while {[string match clock_delay_* [[clock_parent $hub] getName]]} {
+            clock_delay_remove [clock_parent $hub]
+            incr removed
+        }
+    }
+    puts "clock: $clock, $removed delay buffers taken from ahead of its hubs"
+}
+
+# A delay buffer taken out: its loads move to its input net
+proc clock_delay_remove {delay} {
+    set input_net [[$delay findITerm A] getNet]
+    set output_net [[$delay findITerm Y] getNet]
+    foreach iterm [$output_net getITerms] {
+        if {[$iterm getInst] eq $delay} continue
+        $iterm disconnect
+        $iterm connect $input_net
+    }
+    [$delay findITerm A] disconnect
+    [$delay findITerm Y] disconnect
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $output_net
+}
+
+# The drivers one level above the leaves of a clock net, through delay buffers
+proc clock_retrim_drivers {net} {
+    set drivers {}
+    set seen [dict create]
+    foreach iterm [clock_all_loads $net] {
+        set leaf [$iterm getInst]
+        if {![regexp {^BUF} [[$leaf getMaster] getName]]} continue
+        set sinks 0
+        foreach load [clock_loads [[$leaf findITerm Y] getNet]] {
+            if {![regexp {^(BUF|INV|ICG)} [[[$load getInst] getMaster] getName]]} { set sinks 1; break }
+        }
+        if {!$sinks} continue
+        set parent [clock_parent $leaf]
+        while {$parent ne "NULL" && [string match clock_delay_* [$parent getName]]} {
+            set parent [clock_parent $parent]
+        }
+        if {$parent eq "NULL" || ![regexp {^BUF} [[$parent getMaster] getName]]} continue
+        if {[dict exists $seen [$parent getName]]} continue
+        dict set seen [$parent getName] 1
+        lappend drivers $parent
+    }
+    return $drivers
+}
+
+# The instance that drives the clock input of an instance
+proc clock_parent {instance} {
+    set input [lindex [clock_inputs [list $instance]] 0]
+    set net [$input getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return NULL
+}
+
+# Every load pin of a clock below a net, through buffers and clock gates
+proc clock_all_loads {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [clock_loads $net] {
+                lappend found $iterm
+                set instance [$iterm getInst]
+                set master [[$instance getMaster] getName]
+                if {[regexp {^(BUF|INV)} $master]} {
+                    lappend next [[$instance findITerm Y] getNet]
+                } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+                    lappend next [[$instance findITerm GCLK] getNet]
+                }
+            }
+        }
+        set nets $next
+    }
+    return $found
 }
 
 # A clock gate is sized through the buffer that it drives.

@@ -51,6 +51,37 @@ set_dont_use $setup(hold_cells)
 # legalizer searches wider than its default.
 detailed_placement -max_displacement {200 100}
 check_placement -verbose
+
+# ============================================================================
+# Re-trim on global routes
+# ============================================================================
+
+# A block that lists its clocks in block(clock_retrim) has their hubs and
+# their drivers above the leaves trimmed again on a global route of the
+# repaired database (clock_tree.tcl), each clock with its ladder of cells
+# for those drivers, fast to slow, its delay cell and step, and its
+# tolerance in ps. The delay buffers ahead of the hubs are taken out before
+# the global route. The route stage routes the database again from the
+# start, in a session of its own: in a trial (R35) a repair in the session
+# that had routed incrementally for the trim stopped with EST-0104.
+if {[info exists block(clock_retrim)]} {
+    foreach {clock ladder delay_cell delay_step tolerance} $block(clock_retrim) {
+        clock_retrim_hubs $clock
+    }
+    foreach {layers adjustment} $block(route_adjustments) {
+        set_global_routing_layer_adjustment $layers $adjustment
+    }
+    global_route -congestion_iterations 50 -allow_congestion
+    estimate_parasitics -global_routing
+    puts "flow: clock before the re-trim, on global routes: [clock_figures]"
+    foreach {clock ladder delay_cell delay_step tolerance} $block(clock_retrim) {
+        clock_retrim $clock $setup(slow) $ladder $delay_cell $delay_step $tolerance
+        clock_mark_nets [[[ord::get_db_block] findBTerm $clock] getNet]
+    }
+    estimate_parasitics -global_routing
+    puts "flow: clock after the re-trim, on global routes: [clock_figures]"
+    check_placement -verbose
+}
 estimate_parasitics -placement
 
 # ============================================================================

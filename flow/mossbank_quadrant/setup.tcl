@@ -104,3 +104,8 @@ set block(eco_slew_margin)    10
 set block(eco_rounds)         2
 set block(port_clock_window)  0
 set block(slew_repeater)      BUFx4_ASAP7_75t_L
+
+# Clock re-trim on global routes at the end of the clock tree stage
+# (flow/lib/cts.tcl): clock, ladder of the drivers above the leaves from the
+# branch cell to slower ones, delay cell, its step in ps and the tolerance
+set block(clock_retrim)       {clk {BUFx24_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L} BUFx4_ASAP7_75t_L 28 3}
