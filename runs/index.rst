@@ -10,7 +10,7 @@ Each run that decided something is listed below with the stage it reached and
 its figures, newest last. Slack is at SS in mode func, hold is the worst of SS
 and FF, overflow is the global router's total, and area is the standard cell
 area without taps and fill. A dash means that the stage did not produce the
-figure. Each run has a record of its own in this folder, R35 within R34's.
+figure. Each run has a record of its own in this folder, R35 and R36 within R34's.
 
 ====  ==========================  ==========  =========  =========  ========  =========  =========  ==========
 Run   Level and purpose           Stage       WNS (ps)   TNS (ps)   Hold      Overflow   DRC        Area (um2)
@@ -58,4 +58,5 @@ R33   both, load rate checks      mutants     -          -          -         - 
 R34   quadrant, judgement run     GDS         +145.1     0          +17.2 FF  47         0          3,614
 R34   top, judgement run          GDS         +69.1      0          +19.1 FF  0          1          3,533
 R35   quadrant, clock re-trim     route       +49.1      0          +13.9     47         0          3,605
+R36   quadrant, hub re-trim       route       +92.3      0          +14.7     46         0          3,599
 ====  ==========================  ==========  =========  =========  ========  =========  =========  ==========

@@ -170,10 +170,49 @@ more than twice its SLVT cells. At R32's 8.5 ps from the clock pin to the tap, t
 tree would take about 269 ps against its 265 ps share. The trial is
 therefore not adopted. The cause is the north side of the tree: the spine
 and the north hub's delay buffer, which the trim on the M5 estimate put in,
-make that side late once routed, so a re-trim has to speed that side (a
-faster or no delay buffer ahead of the north hub) rather than slow the rest,
-or the spine has to be held to the layer that the estimate takes. Neither
-was tried.
+make that side late once routed, so a re-trim has to speed that side rather
+than slow the rest.
+
+Hub re-trim trial (R36)
+-----------------------
+
+The second trial took out the delay buffers that the trim had put ahead of
+the hubs (``clock_delay_41761`` ahead of the north hub and
+``clock_delay_51762`` ahead of the south hub) on R34's ``cts.odb``, routed
+globally, trimmed the four hubs again by delay buffers alone to the latest
+of them on the global routes (one BUFx4 went back ahead of the south hub),
+and then the 30 drivers above the leaves as in R35 (30 resized, 14 delay
+buffers). It ran from a test script with the procedures that commit
+``200ad9b`` puts at the end of the clock tree stage, at 4 threads, and the
+route stage then ran on its database in a session of its own at 14 threads
+(1,043 s). The figures are given below.
+
+===================================  ==========  ===========  ==========
+Figure                               R34         R36          Limit
+===================================  ==========  ===========  ==========
+global routes, before: spread at SS  52.2        52.2 (hub    \-
+(ps)                                             buffers in)
+global routes, after: spread at SS,  \-          20.7, 263.4  \-
+latest sink (ps)
+route stage, extracted: spread at    51.7        25.7         45
+SS (ps)
+route stage, extracted: spread at    43.7        29.5         45
+FF (ps)
+route stage, extracted: latest       260.3       234.8        265 less
+sink at SS (ps)                                               the tap
+route stage: setup WNS, global       +102.4      +92.3        \-
+routes (ps)
+route stage: hold WNS (ps)           +13.7       +14.7        \-
+route stage: SLVT share              1.2%        2.2%         25%
+route stage: cell area (um2)         3,593.5     3,599.2      \-
+===================================  ==========  ===========  ==========
+
+The spread falls to about half at both corners and the latest sink comes
+25 ps earlier, for 10 ps of setup slack at global route and one point of
+SLVT share. Commit ``200ad9b`` puts the re-trim into the quadrant's clock
+tree stage. The repair round, the final stage and flat timing were not run
+on R36, so its figures are those of the route stage, and the re-trim is
+judged only by the next clean ``make signoff``.
 
 Own scripts
 ===========

@@ -140,11 +140,14 @@ run record R34:
   reports 252 markers where sign-off keeps this one, so it cannot serve
   the flow as it stands, and the cure is not made;
 - each quadrant's clock skew: 52.6 ps at SS and 48.3 ps at TT against its
-  45 ps share. The tree is trimmed on placement estimates with its wires
-  on M5, which put the north hub's side 17 to 33 ps early against the rest
-  once extracted. A re-trim on global routes (R35) took the spread under
-  the share but the latest sink 17 ps later, past the quadrant tree's
-  265 ps share, and is not adopted;
+  45 ps share in R34. The tree is trimmed on placement estimates with its
+  wires on M5, which put the north hub's side 17 to 33 ps early against the
+  rest once extracted. Since commit `200ad9b` the clock tree stage takes out
+  the delay buffers ahead of the hubs and trims the hubs and the drivers
+  above the leaves again on global routes. On R34's database (trial R36)
+  that left the route stage's extracted spread at 25.7 ps at SS and
+  29.5 ps at FF, with the latest sink 25 ps earlier. It is not yet judged in
+  a clean build;
 - layer RC on the top's M7 and stage margins at the top's synthesis, each
   missed after the attempts listed in the correlation record, section 6.
 - release 1.1 waits for a clean `make signoff` that passes.
