@@ -216,16 +216,18 @@ build folder:
 - the floorplan and scan target check on the placed quadrant and the placed
   top.
 
-A clean clone of commit `e27a73a` passed `make ci` with an empty HOME in
-830 seconds at 8 threads.
+A clean clone of commit `200ad9b` passed `make ci` with an empty HOME in
+554 seconds at 8 threads.
 
 `make signoff` rebuilds both levels from the checkout to GDS, repair rounds
 included, runs `signoff run` whole on the quadrant and then on the top, and
 then the project's own scripts on the final databases, writing each level's
 figures to `runs/signoff.csv`. It took 211 minutes with
-`FLOW_THREADS=10 SIGNOFF_JOBS=12` (R31), and it fails unless both levels
-give SIGNOFF PASS and every own script passes. In R31 it failed on the
-layer RC and stage margin scripts alone. Other targets are listed below.
+`FLOW_THREADS=10 SIGNOFF_JOBS=12` (R31; 241 minutes in R34), and it fails
+unless both levels give SIGNOFF PASS and every own script passes. In R31
+it failed on the layer RC and stage margin scripts alone, and in R34 on the
+top's routing check, flat timing's quadrant skew share and the top's items
+of both correlation scripts. Other targets are listed below.
 
 | Target | Purpose |
 |---|---|
