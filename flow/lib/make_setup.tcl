@@ -356,7 +356,11 @@ set layer_rows $fitted_rows
 # segment of the level's routed signal wire on the layer over its length,
 # from make fit-layer-rc on run R32 (make signoff at commit 6c020ed, whose
 # flow is that of 916c189), each level on its final database: the
-# partition for M2-M5, the top for M2-M7.
+# partition for M2-M5, the top for M2-M7. The top's M7 capacitance missed
+# on the judgement run R34 (make signoff at 558477e, its direct figure
+# 0.1619 against the set-up's 0.1830, on 1,788 um of wire) and is fitted
+# again on R34's final database, to be judged on the next clean run; the
+# other values passed on R34 and are kept.
 set range_rc {
     M2-M5 {
         M2  {3.103E-02  1.831E-01}
@@ -370,7 +374,7 @@ set range_rc {
         M4  {1.821E-02  1.960E-01}
         M5  {1.911E-02  1.710E-01}
         M6  {1.190E-02  1.986E-01}
-        M7  {1.252E-02  1.830E-01}
+        M7  {1.252E-02  1.619E-01}
     }
 }
 

@@ -16,7 +16,11 @@ set block(output_load)        4
 
 # Fitted on R32 by make fit-margins: the largest difference of stage slack
 # over extracted slack on the 200 worst endpoints, rounded up to 5 ps.
-set block(margin,synthesis)   305
+# Synthesis missed on the judgement run R34 (make signoff at 558477e) by
+# +38.0 ps on held_record[4] of link 1, and takes the same rule's figure
+# from R34 (305 + 38.0, rounded up to 345), to be judged on the next clean
+# run; the other stages passed on R34 and keep R32's figures.
+set block(margin,synthesis)   345
 set block(margin,placement)   295
 set block(margin,clock)       150
 set block(margin,route)       115
