@@ -27,8 +27,10 @@ in R17 (quadrant) and R18 (top) and judged on the closing runs R24, R28 and
 R31, which they were not fitted on. The values and margins in use were
 fitted on R32, a repeat of the closing run R31, by the methods of sections
 1 and 2 (section 5), and judged on R34, a clean ``make signoff`` of commit
-``558477e`` that they were not fitted on (section 6). Resistance is in
-ohm/um, capacitance in fF/um and time in ps.
+``558477e`` that they were not fitted on (section 6). The two items that
+missed on R34 were fitted again on R34 and judged on R37, the closing run
+of release 1.1 (section 7). Resistance is in ohm/um, capacitance in fF/um
+and time in ps.
 
 1. Layer RC
 ===========
@@ -1634,3 +1636,113 @@ R34 is not a signed-off build: the top fails sign-off's routing check on
 one M4 corner spacing marker that the repair round left while its router
 reported none, and flat timing fails each quadrant's skew share (run record
 R34).
+
+7. Judgement on R37
+===================
+
+R37 is ``make signoff FLOW_THREADS=10 SIGNOFF_JOBS=12`` from a clean clone
+of commit ``0d2d79e`` (run record R37). The items that missed on R34 were
+fitted again on R34 by the rules of sections 1 and 2: the top's M7
+capacitance took R34's direct figure (0.1619 fF/um), and the top's
+synthesis margin took R34's largest difference rounded up to 5 ps
+(345 ps). Every value and margin that passed on R34 kept its fit on R32.
+The quadrant's clock tree stage also changed (the re-trim on global routes
+of the Mossbank-CCU Flow, section 10.1). Both levels passed sign-off in
+R37.
+
+7.1 Layer RC
+------------
+
+Every extracted net of both levels matched the flow's extraction within
+0.1%. The set-up over the direct figure of R37 is given below, R then C.
+
+==========  =====  ============  ============  ================  ========
+Level       Layer  Length R37    Direct C R37  Set-up over       Verdict
+                   (um)          (fF/um)       direct, R and C
+==========  =====  ============  ============  ================  ========
+quadrant    M2     30,761        0.1833        1.000, 0.999      PASS
+quadrant    M3     69,175        0.1785        1.000, 1.004      PASS
+quadrant    M4     31,445        0.1835        1.001, 1.010      PASS
+quadrant    M5     24,408        0.1923        1.000, 1.007      PASS
+top         M2     55,905        0.1761        1.001, 0.990      PASS
+top         M3     63,123        0.1613        1.000, 0.992      PASS
+top         M4     65,749        0.1944        1.000, 1.008      PASS
+top         M5     28,938        0.1683        1.000, 1.016      PASS
+top         M6     23,195        0.2009        1.000, 0.989      PASS
+top         M7     2,295         0.1750        0.999, 0.925      FAIL
+==========  =====  ============  ============  ================  ========
+
+Nine of ten layers pass for the second run in a row, within 1.6%, and the
+signal and clock values pass at both levels. The top's M7 misses again,
+now on the other side: R34's figure sits 7.5% under R37's, as R32's sat
+13% over R34's. Over the three runs the direct C spans 0.1619 to
+0.1830 fF/um (0.1830 on R32, 0.1619 on R34, 0.1750 on R37), and no single
+value lies within 5% of all three (the middle of the span, 0.1725, stands
+6.5% over R34's figure). The layer carries 1.0% of the top's signal wire
+(2,295 um), 21 nets having half their length on it, so its figure follows
+the few nets that the router puts on it in each build. The target is missed on this layer after five
+attempts: single values fitted on R09 and R10, values per signal range on
+R17 and R18, a refit on R21 by decomposition and by nets alone, the direct
+figure fitted on R32 and judged on R34, and the direct figure fitted on
+R34 and judged on R37. The best figure on a run that the value was not
+fitted on is R37's 0.925.
+
+7.2 Stage margins
+-----------------
+
+The worst difference on the 200 worst endpoints as named, with the number
+outside the tolerance, is given below.
+
+============  ======  ==================  ======  ==================
+Stage         Margin  Quadrant            Margin  Top
+============  ======  ==================  ======  ==================
+synthesis     295     0, -135.1, PASS     345     0, -37.5, PASS
+placement     275     0, -210.1, PASS     295     2, +13.8, FAIL
+clock tree    210     0, -164.1, PASS     150     0, -26.1, PASS
+global route  160     0, -143.6, PASS     115     0, +8.3, PASS
+route         160     0, -143.5, PASS     115     0, +7.2, PASS
+============  ======  ==================  ======  ==================
+
+The quadrant passes every stage again, by at least 135.1 ps. The top's
+synthesis stage passes at the margin fitted on R34, 37.5 ps on the
+pessimistic side, and its worst endpoints are now the AXI4 read data
+registers of section 5.9 rather than the ``held_record`` paths. The top's
+placement stage, which passed on R34 at -2.0 ps, misses on
+``beat_data[5]`` (+13.8 ps) and ``beat_data[221]`` (+10.9 ps). Each of
+their extracted paths holds three hold buffers that the placed netlist
+lacks: two from the clock tree stage's hold repair and one HB4xp67 from the
+repair round. Which of these buffers R34's paths held was not traced. The
+comparable set, which leaves out
+endpoints whose paths hold such cells, passes at every stage at both
+levels (top placement -135.0 ps).
+
+The rule of section 2.2 would take the top's placement margin to 310 ps
+from R37. Section 5.9 gives the other cure, the input hold padding at
+placement, which puts these buffers into the stage that is judged on them.
+Neither was built, so the target stays missed at the top's placement
+stage. Its attempts are the margins fitted on R09 and R10, on R17 and R18,
+on R32 (judged on R34) and, for synthesis alone, on R34 (judged on R37).
+The best figure on a run that the margins were not fitted on is R34's, in
+which placement passed, and at the current margins R37's 2 endpoints
+outside, worst +13.8 ps.
+
+7.3 Cost
+--------
+
+R37 differs from R34 in the quadrant's clock re-trim as well, so its cost
+figures mix the two changes. The SLVT share rose from 1.20% to 2.17% in the
+quadrant, most of it at the route stage's setup repair after the re-trim
+(2.2% against 1.2%, as in trial R36), and from 0.86% to 1.23% at the top,
+against the 25% limit. Cell area moved by +0.1% in the quadrant and +0.2%
+at the top, and power on the same workload by +0.05 mW a quadrant and
++0.25 mW in all (37.22 and 180.99 mW).
+
+7.4 Status
+----------
+
+On R37 both correlation targets pass in the quadrant, for the second run
+in a row. At the top layer RC misses on M7 alone and the stage margins at
+placement alone, and both stay listed as misses with the figures and
+attempts above. R37 passed sign-off at both levels with every own script
+but these two judges, and release 1.1 was cut from it.
+

@@ -628,8 +628,10 @@ buffers out for good and left the extracted spread of the route stage at
 25.7 ps at SS and 29.5 ps at FF, against R34's 51.7 and 43.7 ps, with the
 latest sink at 234.8 ps instead of 260.3 ps. A re-trim of the drivers
 alone, with the hub delay buffers kept (trial R35), left the latest sink
-17 ps later. The re-trim is in the flow since R36 and has not yet been
-judged in a clean build (run record R34).
+17 ps later. In the closing run R37 the re-trim took the register skew
+on global routes from 40.2 to 20.7 ps at SS, and flat timing of the
+extracted block gave each quadrant 25.8 ps at SS and 29.2 ps at FF, with
+the quadrant tree at 225.7 ps (run record R37).
 ``scripts/clock_report.tcl`` extracts it with OpenRCX and writes, for the
 corner named in ``CLOCK_CORNER`` (one a session), the mean and latest
 arrival at the registers and the SRAM clock pins, the spread of the

@@ -59,4 +59,6 @@ R34   quadrant, judgement run     GDS         +145.1     0          +17.2 FF  47
 R34   top, judgement run          GDS         +69.1      0          +19.1 FF  0          1          3,533
 R35   quadrant, clock re-trim     route       +49.1      0          +13.9     47         0          3,605
 R36   quadrant, hub re-trim       route       +92.3      0          +14.7     46         0          3,599
+R37   quadrant, closing run 1.1   GDS         +147.7     0          +17.2 FF  46         0          3,617
+R37   top, closing run 1.1        GDS         +57.0      0          +15.7 FF  0          0          3,541
 ====  ==========================  ==========  =========  =========  ========  =========  =========  ==========
