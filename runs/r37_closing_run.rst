@@ -8,9 +8,10 @@ R37: Closing Run of Release 1.1
 
 ``make signoff FLOW_THREADS=10 SIGNOFF_JOBS=12`` ran in a clean clone of
 commit ``0d2d79e``, with an empty build folder, from 17:55 to 20:58 UTC
-(182 minutes), alone on the machine of 15 cores but for a sign-off preview
-of the quadrant and a router experiment of 4 threads on R34's databases
-(below). It exited with status 2, because ``make layer-rc`` and
+(182 minutes), on the machine of 15 cores beside a router experiment of 4
+threads on R34's databases (below) during the quadrant's stages, a
+sign-off run of the quadrant's final database at 4 jobs during the top's
+stages, and the quadrant's release run at 6 jobs during the own scripts. It exited with status 2, because ``make layer-rc`` and
 ``make stage-margins`` each miss one item at the top. Against R34 it
 carries two changes:
 
@@ -91,6 +92,10 @@ its clone, with R37's rows in ``runs/signoff.csv``:
 .. code-block:: text
 
    SIGNOFF PASS mossbank_quadrant: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS mossbank: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Each release run counts the ``record`` check, which the recording run did
+not apply.
 
 Quadrant clock skew
 ===================

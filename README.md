@@ -16,60 +16,48 @@ and four copies of the hardened partition `mossbank_quadrant`, each with four
 
 ![Routed top level](runs/mossbank.png)
 
-The closing run R31, `make signoff` from a clean checkout of commit
-`916c189`, gave **SIGNOFF PASS** at both levels, `mossbank_quadrant` and
-`mossbank`. Flat timing across both levels passed all 150 of its items,
+The closing run R37, `make signoff` from a clean checkout of commit
+`0d2d79e`, gave **SIGNOFF PASS** at both levels, `mossbank_quadrant` and
+`mossbank`. Flat timing across both levels passed all 168 of its items,
 scan shift passed through all ten chains on both final databases, the
-four-state reset check passed on the RTL and both netlists, and the top's
-Liberty view agreed with flat timing within 3.4 ps. Release 1.0 was cut
-from that run, and `signoff run --release` passed at both levels (see
-below). The work is still **not complete** by the statement of work, which
-also asks for both correlation targets. On R31 layer RC missed C on the
-quadrant's M5 and the top's M7, and the stage margins missed at the top's
-synthesis and on one endpoint of its clock tree stage.
+four-state reset check passed on the RTL and both netlists, the top's
+Liberty view agreed with flat timing within 3.2 ps, and the layout targets
+passed. Release 1.1 was cut from that run, and `signoff run --release`
+passed at both levels (see below). The work is still **not complete** by
+the statement of work, because each correlation target misses on one item
+at the top. Both pass in the quadrant. At the top, layer RC misses C on M7
+(set-up over extraction 0.925, on 1.0% of the level's signal wire whose
+figure moved between 0.1619 and 0.1830 fF/um over three builds), and the
+stage margins miss at the placement stage on two AXI4 read data registers
+whose extracted paths hold hold buffers that the placed netlist lacks
+(worst +13.8 ps beyond the 10 ps tolerance). Both stay listed as misses
+after the attempts in the correlation record, section 7. The targets are
+given below with the figures of R37.
 
-Since R31 both targets are judged and fitted anew. Layer RC is judged on
-each layer's R and C summed over the extracted network of all of a level's
-signal wire (the direct figure), and stage margins on the 200 worst
-endpoints as the specification names them, with the synthesis stage timed
-on a coarse placement of the netlist. The layer values and per-level
-margins were fitted by these methods on R32, a repeat of R31 from a clean
-checkout, and judged on R34, a clean `make signoff` of commit `558477e`
-that they were not fitted on. In R34 both targets pass in the quadrant. At
-the top, layer RC misses on M7 alone (C 1.131, on 0.7% of the level's
-signal wire) and the stage margins at synthesis alone (2 endpoints, worst
-+38.0 ps). R34 is not a signed-off build: `mossbank_quadrant` gave
-**SIGNOFF PASS**, but `mossbank` gave **SIGNOFF FAIL** on one M4 corner
-spacing marker that the repair round left while its router reported none,
-and flat timing failed each quadrant's 45 ps skew share (52.6 ps at SS).
-Release 1.1 therefore waits for a build that passes (see Status). The
-targets and the figures of R31 are given below, with the rows that changed
-since on R32, R33 and R34.
-
-| Target | Specification | Measured (R31, commit `916c189`) |
+| Target | Specification | Measured (R37, commit `0d2d79e`) |
 |---|---|---|
-| Core clock 1.0 GHz at SS, 5% OCV, setup | WNS >= 0 | quadrant +57.9 ps; top +59.9 ps; flat across both levels +56.6 ps |
-| Hold at SS, TT and FF | WNS >= 0 | quadrant +17.5 ps at FF; top +17.3 ps at FF; flat +17.3 ps at FF |
+| Core clock 1.0 GHz at SS, 5% OCV, setup | WNS >= 0 | quadrant +147.7 ps; top +57.0 ps; flat across both levels +56.9 ps |
+| Hold at SS, TT and FF | WNS >= 0 | quadrant +17.2 ps at FF; top +15.7 ps at FF; flat +17.2 ps at FF |
 | Swap latency | at most 6 cycles | 5 cycles at all 8 branches (bench, workload run) |
 | Staging time times branches | at most 16 | 8 cycles x 2 branches = 16 (bench, workload run) |
-| Size | about 101,000 instances | 4 x 22,989 + 23,607 = 115,563 standard cells after layout, without taps and fill |
+| Size | about 101,000 instances | 4 x 22,937 + 23,775 = 115,523 standard cells after layout, without taps and fill |
 | Outline | 3:1 at 53% start | top die 479.952 x 162.000 um, core aspect 3.016 |
 | Channels between quadrants | at most 12 um | 3.024 um, 6.048 um to the image SRAM (target script) |
-| Clock insertion, both levels | at most 600 ps (trunk 265, quadrant tree 265 since R32) | 478.9 ps at SS, 382.0 at TT, 325.3 at FF (flat); trunk 236.5 to 238.4 ps, quadrant tree 240.5 ps, top mean 1.8 ps under the quadrants' at SS (flat, R32) |
-| Clock skew, both levels | at most 100 ps (10 taps, 45 quadrant, 45 top) | 43.2 ps at SS, 41.0 at TT, 46.9 at FF; taps 1.9 ps, each quadrant 41.2 ps, top 26.0 ps at SS (flat). R34: 58.8 ps at SS, taps 3.5 ps, top 42.7 ps, each quadrant 52.6 ps at SS and 48.3 ps at TT, which **misses** its 45 ps share (44.6 ps at FF) |
-| Port skew at port registers | within 50 ps | quadrant 14.0 ps; top 9.3 ps |
-| Slew and capacitance | at most 320 ps | no pin over; worst quadrant 310.4 ps, top 294.4 ps |
-| Clock pin slew | at most 60 ps at TT | quadrant 30.9 ps, top 26.7 ps |
+| Clock insertion, both levels | at most 600 ps (trunk 265, quadrant tree 265) | 467.1 ps at SS, 370.6 at TT, 317.5 at FF; trunk 233.2 to 237.6 ps, quadrant tree 225.7 ps, top mean 1.4 ps under the quadrants' at SS (flat) |
+| Clock skew, both levels | at most 100 ps (10 taps, 45 quadrant, 45 top) | 38.9 ps at SS, 38.1 at TT, 44.1 at FF; taps 4.4 ps, each quadrant 25.8 ps, top 38.9 ps at SS; at FF each quadrant 29.2 ps, top 42.3 ps (flat). In R34 each quadrant missed its share at 52.6 ps |
+| Port skew at port registers | within 50 ps | quadrant 13.7 ps; top 14.7 ps (worst corner, FF) |
+| Slew and capacitance | at most 320 ps | no pin over; worst quadrant 301.4 ps, top 318.1 ps (`held_record[39]` of link 0) |
+| Clock pin slew | at most 60 ps at TT | quadrant 40.0 ps, top 29.2 ps |
 | Routing layers | quadrant M1-M5, top M1-M7 | held by the flow and the floorplan check of both levels (CI); sign-off's top layer item passes |
 | Routing, DRC, LVS | clean | pass at both levels |
 | Static IR drop | 3% a rail, shared by the levels | quadrant 0.48%, top 1.00% |
-| Power on the workload at TT | (estimate) | quadrant 37.2 mW, whole block 180.4 mW |
-| SLVT share | at most 25% | quadrant 0.46%, top 0.33%; R34 with the margins fitted on R32: 1.20% and 0.86% |
-| Layer RC against extraction | within 5% | R34, judged on values fitted on R32: the quadrant's M2 to M5 pass (within 0.6%), the top's M2 to M6 pass (within 1.8%), and the top's M7 **misses** C at 1.131 (1,788 um, 0.7% of the top's signal wire, on a few nets whose C moved 13% between R32 and R34); signal and clock values pass. R31 (decomposed) missed C on the quadrant's M5 and the top's M7 |
-| Stage margins | within 10 ps of sign-off or pessimistic, 200 worst endpoints | R34 on the 200 worst as named, at the margins fitted on R32 (quadrant 295, 275, 210, 160 ps; top 305, 295, 150, 115 ps): the quadrant passes every stage (worst -125.9 ps); the top passes placement (-2.0), clock tree (+4.9) and both routes (-3.1, -2.9) and **misses** synthesis on `held_record[4]` of links 1 and 0 (+38.0, +13.4 ps). The comparable set gives the same verdicts. R32 before the fit missed four stages in the quadrant and every stage at the top |
-| Top Liberty view against flat | within 10 ps (own target) | worst +3.4 ps (tile output hold at SS), 24 of 24 figures pass |
-| Mutants | 26 of 30, 14 of 20 control | quadrant 30 of 30, 20 of 20; top 27 of 30, 20 of 20 (R33) |
-| Load rate (specification 2.6) | 82 cycles an image of full records, 88 of records that read their base | 82 and 88 cycles, 0.780 and 0.727 records a cycle (workload run, R33) |
+| Power on the workload at TT | (estimate) | quadrant 37.2 mW, whole block 181.0 mW (workload run of R33, 28,333 cycles) |
+| SLVT share | at most 25% | quadrant 2.17%, top 1.23% |
+| Layer RC against extraction | within 5% | the quadrant's M2 to M5 pass (within 1.0%), the top's M2 to M6 pass (within 1.6%), and the top's M7 **misses** C at 0.925 (2,295 um, 1.0% of the top's signal wire; its direct C was 0.1830 on R32, 0.1619 on R34 and 0.1750 fF/um on R37, and the set-up holds R34's); signal and clock values pass |
+| Stage margins | within 10 ps of sign-off or pessimistic, 200 worst endpoints | on the 200 worst as named (margins quadrant 295, 275, 210, 160 ps; top 345, 295, 150, 115 ps): the quadrant passes every stage (worst -135.1 ps); the top passes synthesis (-37.5), clock tree (-26.1) and both routes (+8.3, +7.2) and **misses** placement on `beat_data[5]` and `beat_data[221]` of the AXI4 reader (+13.8, +10.9 ps), whose extracted paths hold three hold buffers each. The comparable set, which leaves such endpoints out, passes at every stage |
+| Top Liberty view against flat | within 10 ps (own target) | worst +3.2 ps (tile output hold at SS), 24 of 24 figures pass |
+| Mutants | 26 of 30, 14 of 20 control | quadrant 30 of 30, 20 of 20; top 27 of 30, 20 of 20 |
+| Load rate (specification 2.6) | 82 cycles an image of full records, 88 of records that read their base | 82 and 88 cycles, 0.780 and 0.727 records a cycle (workload run) |
 | Coverage | 90% lines and branches | quadrant 99.1% lines, 98.9% branches; top 99.6%, 99.5% |
 
 ## Status
@@ -130,27 +118,34 @@ higher route margin the quadrant's extracted setup slack rose from +57.9
 to +145.1 ps and the top's from +59.9 to +69.1 ps, for SLVT shares of
 1.20% and 0.86%.
 
-Open, each with its figure in `signoff/pending`, the correlation record or
-run record R34:
+R34 missed each quadrant's skew share (52.6 ps at SS), because the
+quadrant's tree was trimmed on placement estimates with its wires on M5,
+and its top failed sign-off on one M4 corner spacing marker that the
+repair round drew while its router reported none. Since commit `200ad9b`
+the quadrant's clock tree stage takes out the delay buffers ahead of the
+hubs and trims the hubs and the 30 drivers above the leaves again on
+global routes (the Mossbank-CCU Flow, section 10.1). Commit `0d2d79e`
+fitted the two items that missed on R34 again on R34: the top's M7
+capacitance and the top's synthesis margin.
 
-- the top's routing: sign-off finds one M4 corner spacing marker (`net4450`
-  and `net5007`) that the repair round drew while its router reported none.
-  The flow counts markers from the router's list alone. The router's
-  checker, run on the whole written database in a session of its own,
-  reports 252 markers where sign-off keeps this one, so it cannot serve
-  the flow as it stands, and the cure is not made;
-- each quadrant's clock skew: 52.6 ps at SS and 48.3 ps at TT against its
-  45 ps share in R34. The tree is trimmed on placement estimates with its
-  wires on M5, which put the north hub's side 17 to 33 ps early against the
-  rest once extracted. Since commit `200ad9b` the clock tree stage takes out
-  the delay buffers ahead of the hubs and trims the hubs and the drivers
-  above the leaves again on global routes. On R34's database (trial R36)
-  that left the route stage's extracted spread at 25.7 ps at SS and
-  29.5 ps at FF, with the latest sink 25 ps earlier. It is not yet judged in
-  a clean build;
-- layer RC on the top's M7 and stage margins at the top's synthesis, each
-  missed after the attempts listed in the correlation record, section 6.
-- release 1.1 waits for a clean `make signoff` that passes.
+R37, `make signoff` from a clean checkout of `0d2d79e` at 10 threads
+(182 minutes), is the closing run of release 1.1 (run record R37, the
+correlation record, section 7). Both levels passed sign-off and every own
+script but the two correlation judges. Each quadrant's skew fell to 25.8 ps
+at SS (29.2 ps at FF), and the quadrant tree to 225.7 ps. The top's
+routing passed, and its repair router again reported no marker.
+
+Open, each with its figure in `signoff/pending`, the correlation record or
+run record R37:
+
+- layer RC on the top's M7, missed after five attempts (correlation
+  record, section 7.1). No single value lies within 5% of the layer's
+  direct C on all of R32, R34 and R37;
+- stage margins at the top's placement stage, on two AXI4 read data
+  registers whose extracted paths hold hold buffers that the placed
+  netlist lacks (correlation record, section 7.2). The rule of section 2.2
+  would give a placement margin of 310 ps, and the input hold padding at
+  placement of section 5.9 is the other cure. Neither has been built.
 
 Weaknesses that the tests or the budget checks leave open:
 
@@ -168,18 +163,46 @@ Weaknesses that the tests or the budget checks leave open:
 - The quadrant's clock tree and route margins (210 and 160 ps) are set by
   three `input_record` bits whose extracted paths hold the repair round's
   slew repeaters. The round places those repeaters without regard to setup,
-  and that cure is not made (the correlation record, section 5.8). In R34
-  the quadrant's stages are 125.9 ps or more on the pessimistic side.
+  and that cure is not made (the correlation record, section 5.8). In R37
+  the quadrant's stages are 135.1 ps or more on the pessimistic side.
 - The detailed router's closing list and the written database differ both
   ways: in R32 the list held a marker that the database did not (the flow
   routed 66 nets again for it), and in R34 the database held one that the
-  list did not (run record R34).
-- The top's mean clock arrival lies 12.9 and 17.1 ps under the quadrants'
-  at TT and FF in R34, judged at SS only (-5.0 ps), as section 7.1 of the
-  specification places it.
+  list did not, which failed the top's sign-off. R37 passed, but the cause
+  is not found and the flow has no check of the written database that it
+  can act on (run records R34 and R37).
+- The top's worst slew, 318.1 ps on `held_record[39]` of link 0 in R37,
+  lies 1.9 ps under the 320 ps limit.
+- The top's mean clock arrival lies 8.8 and 13.3 ps under the quadrants'
+  at TT and FF in R37, judged at SS only (-1.4 ps), as section 7.1 of the
+  specification places it. The top's skew at FF (42.3 ps) is the closest
+  of the skew shares to its 45 ps.
 - Surviving mutants, three at the top and none in the quadrant, are listed
   with the reason why no test at the ports catches them in run records R11
   and R33.
+
+## Release 1.1
+
+Release 1.1 is commit `0d2d79e` as built by the closing run R37.
+`signoff run --release` on that run's build gave SIGNOFF PASS for
+`mossbank_quadrant` (28 checks passed) and for `mossbank` (30 passed),
+with the record compared against the rows of `runs/signoff.csv` that R37
+wrote. `make views` wrote the hand-off views of both levels (GDS, LEF,
+Liberty at SS, TT and FF, netlist, SPEF and SDC) from R37's final
+databases, and the Mossbank-CCU Integration Notes give R37's figures. The correlation targets still miss on one item each at the top
+(see Status), so the work is not complete by the statement of work.
+
+Against release 1.0 it changes the following:
+
+| Area | Change |
+|---|---|
+| Set-up | layer values per signal range and per-level stage margins fitted on the closing flow's databases (R32, and on R34 for the top's M7 and synthesis margin) |
+| Synthesis estimate | the netlist placed coarsely on the floorplan and timed with the clocking budget's latencies |
+| Quadrant clock tree | hubs and the drivers above the leaves trimmed again on global routes; each quadrant's skew 41.2 ps (R31) to 25.8 ps at SS |
+| Clock budget | trunk and quadrant tree shares derived again (265 and 265 ps), each judged by flat timing |
+| Own judges | layer RC on each layer's direct figure from the extracted network; stage margins on the 200 worst endpoints as named, with the comparable set beside them |
+| Testbench and specification | sustained load rate stated (section 2.6) and checked at both levels; a test of a double-error base taken by bypass |
+| Figures | setup at SS quadrant +57.9 to +147.7 ps, top +59.9 to +57.0 ps; SLVT 0.46% to 2.17% and 0.33% to 1.23%; standard cells 115,563 to 115,523 |
 
 ## Release 1.0
 
@@ -194,8 +217,8 @@ the views leave out. Release 1.0 passes the sign-off command at both
 levels, but the work is not complete by the statement of work while the
 layer RC and stage margin targets miss (see Status). Commits after it
 change the set-up's layer values and margins, the own judges of both
-targets, flat timing's clock shares and the testbench's load rate checks;
-the first build of them, R34, is not signed off, so release 1.0 stands.
+targets, flat timing's clock shares and the testbench's load rate checks,
+and release 1.1 replaces it.
 
 ## Building and checking
 
@@ -216,18 +239,16 @@ build folder:
 - the floorplan and scan target check on the placed quadrant and the placed
   top.
 
-A clean clone of commit `200ad9b` passed `make ci` with an empty HOME in
-554 seconds at 8 threads.
+A clean clone of commit `0d2d79e` (release 1.1) passed `make ci` with an
+empty HOME in 675 seconds at 8 threads, beside the top's release run.
 
 `make signoff` rebuilds both levels from the checkout to GDS, repair rounds
 included, runs `signoff run` whole on the quadrant and then on the top, and
 then the project's own scripts on the final databases, writing each level's
-figures to `runs/signoff.csv`. It took 211 minutes with
-`FLOW_THREADS=10 SIGNOFF_JOBS=12` (R31; 241 minutes in R34), and it fails
-unless both levels give SIGNOFF PASS and every own script passes. In R31
-it failed on the layer RC and stage margin scripts alone, and in R34 on the
-top's routing check, flat timing's quadrant skew share and the top's items
-of both correlation scripts. Other targets are listed below.
+figures to `runs/signoff.csv`. It took 182 minutes with
+`FLOW_THREADS=10 SIGNOFF_JOBS=12` (R37), and it fails unless both levels
+give SIGNOFF PASS and every own script passes. In R37 it failed on the
+top's items of the layer RC and stage margin scripts alone. Other targets are listed below.
 
 | Target | Purpose |
 |---|---|
