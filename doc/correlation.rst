@@ -1746,3 +1746,15 @@ placement alone, and both stay listed as misses with the figures and
 attempts above. R37 passed sign-off at both levels with every own script
 but these two judges, and release 1.1 was cut from it.
 
+7.5 Set-up for the next build
+-----------------------------
+
+Commit ``8aa0000`` changes two items of the set-up after release 1.1, to be
+judged on the next clean ``make signoff``. The top's placement margin takes
+the rule's figure from R37 (295 ps plus 13.8 ps, rounded up to 310 ps).
+The top's M7 capacitance, which a value fitted on one build missed on the
+next twice, takes the direct figure pooled over the M7 wire of R32, R34 and
+R37 (6,388 um), 0.1742 fF/um. Against the three builds this stands at
+0.952, 1.076 and 0.995 of their direct figures, so it would have passed on
+two of them. Every other value and margin is unchanged.
+

@@ -356,11 +356,13 @@ set layer_rows $fitted_rows
 # segment of the level's routed signal wire on the layer over its length,
 # from make fit-layer-rc on run R32 (make signoff at commit 6c020ed, whose
 # flow is that of 916c189), each level on its final database: the
-# partition for M2-M5, the top for M2-M7. The top's M7 capacitance missed
-# on the judgement run R34 (make signoff at 558477e, its direct figure
-# 0.1619 against the set-up's 0.1830, on 1,788 um of wire) and is fitted
-# again on R34's final database, to be judged on the next clean run; the
-# other values passed on R34 and are kept.
+# partition for M2-M5, the top for M2-M7. The top's M7 carries about 1% of
+# the level's signal wire, and its direct C moved with the few nets on it:
+# 0.1830 on R32, 0.1619 on R34 and 0.1750 fF/um on R37 (2,305, 1,788 and
+# 2,295 um). A value fitted on one build missed on the next twice, so M7's
+# C is the direct figure pooled over the M7 wire of all three builds, their
+# C summed over their length. The other values passed on R34 and R37 and
+# keep R32's fit.
 set range_rc {
     M2-M5 {
         M2  {3.103E-02  1.831E-01}
@@ -374,7 +376,7 @@ set range_rc {
         M4  {1.821E-02  1.960E-01}
         M5  {1.911E-02  1.710E-01}
         M6  {1.190E-02  1.986E-01}
-        M7  {1.252E-02  1.619E-01}
+        M7  {1.252E-02  1.742E-01}
     }
 }
 

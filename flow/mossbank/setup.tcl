@@ -18,10 +18,14 @@ set block(output_load)        4
 # over extracted slack on the 200 worst endpoints, rounded up to 5 ps.
 # Synthesis missed on the judgement run R34 (make signoff at 558477e) by
 # +38.0 ps on held_record[4] of link 1, and takes the same rule's figure
-# from R34 (305 + 38.0, rounded up to 345), to be judged on the next clean
-# run; the other stages passed on R34 and keep R32's figures.
+# from R34 (305 + 38.0, rounded up to 345); it passed on R37. Placement
+# missed on R37 (make signoff at 0d2d79e) by +13.8 ps on the AXI4 reader's
+# beat_data[5], whose extracted path holds hold buffers that the placed
+# netlist lacks, and takes the rule's figure from R37 (295 + 13.8, rounded
+# up to 310), to be judged on the next clean run. The other stages keep
+# R32's figures.
 set block(margin,synthesis)   345
-set block(margin,placement)   295
+set block(margin,placement)   310
 set block(margin,clock)       150
 set block(margin,route)       115
 
