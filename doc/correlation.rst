@@ -1749,7 +1749,7 @@ but these two judges, and release 1.1 was cut from it.
 7.5 Set-up for the next build
 -----------------------------
 
-Commit ``8aa0000`` changes two items of the set-up after release 1.1, to be
+Commit ``b285899`` changes two items of the set-up after release 1.1, to be
 judged on the next clean ``make signoff``. The top's placement margin takes
 the rule's figure from R37 (295 ps plus 13.8 ps, rounded up to 310 ps).
 The top's M7 capacitance, which a value fitted on one build missed on the
