@@ -147,6 +147,11 @@ run record R37:
   would give a placement margin of 310 ps, and the input hold padding at
   placement of section 5.9 is the other cure. Neither has been built.
 
+Commit `b285899`, after release 1.1, sets the top's placement margin to
+that rule's 310 ps and the top's M7 capacitance to its direct figure pooled
+over R32, R34 and R37 (0.1742 fF/um, correlation record, section 7.5).
+Both wait for the next clean `make signoff` to be judged.
+
 Weaknesses that the tests or the budget checks leave open:
 
 - `ROW_BRANCHES` = 3 is refused only by the specification. No run tries it,
