@@ -145,7 +145,7 @@ run record R37:
   registers whose extracted paths hold hold buffers that the placed
   netlist lacks (correlation record, section 7.2). The rule of section 2.2
   would give a placement margin of 310 ps, and the input hold padding at
-  placement of section 5.9 is the other cure. Neither has been built.
+  placement of section 5.9 is the other cure. Neither was in R37.
 
 Commit `b285899`, after release 1.1, sets the top's placement margin to
 that rule's 310 ps and the top's M7 capacitance to its direct figure pooled
