@@ -245,7 +245,8 @@ build folder:
   top.
 
 A clean clone of commit `0d2d79e` (release 1.1) passed `make ci` with an
-empty HOME in 675 seconds at 8 threads, beside the top's release run.
+empty HOME in 675 seconds at 8 threads, beside the top's release run, and
+one of `b285899`, the last change to the flow, in 552 seconds.
 
 `make signoff` rebuilds both levels from the checkout to GDS, repair rounds
 included, runs `signoff run` whole on the quadrant and then on the top, and
