@@ -231,6 +231,15 @@ databases, outside the build, found no cure that the flow can take:
   ``eco.odb`` and were routed again at 4 threads. The router's first pass
   reported 165 markers across the die and its second pass 159, at about
   10 minutes a pass, so the probe was stopped without a result.
+- R37's quadrant ``global_route.odb`` was routed again at 8 threads
+  (830 s), and the router closed it with 0 markers. The router's checker,
+  run in the same session straight after, reported 251 markers (172
+  ``Lef58EolKeepOut``, 39 ``Metal Spacing``, 20 ``Corner Spacing``, 14
+  ``Lef58SpacingEndOfLine``, 6 ``Min Width``), and the same 251 in a fresh
+  session on the written database. On R37's signed-off quadrant
+  ``final.odb`` it reported 260. The checker's extra markers are therefore
+  its own and not an effect of writing and reading the database, and a
+  check in the router's session would be as noisy as one after it.
 
 The marker's shapes are a VIA45 of ``net4450`` beside an off-grid pin
 access (a 3 nm M4 stub between a VIA34 at x 94.905 um and the VIA45 at
