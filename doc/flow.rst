@@ -32,10 +32,14 @@ File                                   Contents
                                        grid
 ``flow/lib/scan.tcl``                  swap of flops to scan flops
 ``flow/lib/place.tcl``                 global placement, repair, legalization
+``flow/lib/hold_padding.tcl``          hold buffers on the top's AXI4 read
+                                       data registers after placement
 ``flow/lib/scan_chains.tcl``           chains stitched by location
 ``flow/lib/cts.tcl``                   clock tree, repair, legalization
 ``flow/lib/clock_tree.tcl``            clusters, clock drivers, trim, figures
-``flow/lib/route.tcl``                 global route, repair, detailed route
+``flow/lib/route.tcl``                 global route and repairs on it
+``flow/lib/upper_layers.tcl``          long nets routed again on M6 and M7
+``flow/lib/detail_route.tcl``          antenna check, detailed route
 ``flow/lib/eco.tcl``                   repair round on the routed database
 ``flow/lib/final.tcl``                 fill, final database, netlist, SPEF
 ``flow/lib/stream.py``                 GDS from the DEF and the kit's layouts
@@ -125,7 +129,8 @@ clock cells                BUFx4, x8, x12, x16f, x24 and INVx2, x4, x8, x13,
 layer RC                   per-layer R and C (``layer_rc.tcl``,
                            ``layer_rc.txt``), table in section 2.2
 ``wire_load.lib``          wire load model of each signal layer range
-margins                    setup margins by stage, section 2.3
+margins                    setup margins by stage, section 2.3, and slew
+                           and capacitance margins, section 2.4
 =========================  ===================================================
 
 RVT is not read. The block is closed at SS at 1.0 GHz, where RVT only adds
@@ -219,6 +224,37 @@ go. The repair round keeps a separate 10 ps margin on the extracted
 database. At the top, ABC wrote the same netlist for a target of 665 ps as
 for 820 ps, and in the quadrant the lower target cost 0.03% of cell area
 (correlation record, section 5.6). The hold margin is not correlated.
+
+2.4 Slew and capacitance margins
+--------------------------------
+
+The repairs before the repair round (``repair_design`` at placement, after
+the clock tree and twice on the global routes) aim 20% under the cells'
+slew and capacitance limits (``setup(margin,slew)`` and
+``setup(margin,capacitance)``), that is at 256 ps against the 320 ps slew
+limit. They act on estimates, which read slew low on exactly the long nets
+that the repairs leave near the limit. On the routed databases of R37,
+input pins whose slew the global route estimate put between 200 and 320 ps
+read higher once extracted, as listed below.
+
+==========  ======  ================  ================  ================
+Level       Pins    Median ratio      90% quantile      Largest ratio
+                    (extracted over
+                    estimate)
+==========  ======  ================  ================  ================
+quadrant    332     1.06              1.23              1.38
+top         349     1.19              1.41              1.46
+==========  ======  ================  ================  ================
+
+With the repairs aimed at the limit itself, R37's repair round started with
+35 pins over 320 ps in the quadrant and 53 at the top, and its last round
+left the top's worst at 318.1 ps. The margin of 20% covers the top's median
+ratio (a limit of 269 ps would) and is taken for both levels and for
+capacitance alike. The repair round times the extraction itself and keeps
+its own 10% (``block(eco_slew_margin)``, section 11.1), because only the
+nets that it routes again can move there. On R37's top floorplan the margin
+added 74 buffers at placement (18,367 instances against 18,293) and
+3.8 um2 of cell area (trial R39).
 
 3. Synthesis
 ============
@@ -420,6 +456,27 @@ the case analysis on ``scan_en`` is lifted while it runs, and ``scan_en``
 gets its buffer tree there (4,500 loads in the quadrant, R03).
 The placed report is taken at SS with the scan flops and clock gates in,
 ideal clocks, 5% derates, the SRAMs' 10% and 30 ps of setup uncertainty.
+
+At the top the AXI4 read data registers then take their hold buffers
+(``flow/lib/hold_padding.tcl``, in a session of its own with SS and FF).
+They capture the ``axi_r*`` inputs straight from the ports at a minimum
+input delay of 0, so their hold requirement is known before the tree: 5% of
+the clock latency early at the reference register and 5% late at theirs,
+10 ps of hold uncertainty and the 20 ps hold margin of the repairs. Before,
+the hold repair after the tree put these buffers in (two or three on most
+of these paths), so that the placed database timed the registers without
+them, and the placement stage read up to 13.8 ps too optimistic at the
+correlation judge (Mossbank-CCU Correlation Record, section 7.2). The
+latency is the budget of the top's own tree (section 8.3), the trunk's 265
+ps plus the routed quadrant's mean register latency, 478.6 ps at SS on R37.
+It is scaled to FF by the quadrant's own ratio (138.8 over 213.6 ps), giving
+311.0 ps, because FF binds: the padding is set for FF, and SS then holds
+with room. The session lifts every other hold check (registers, SRAMs,
+quadrants and the other inputs as start points) while it repairs, and
+restores them for its report. On R37's placed top the padding put in 435
+HB cells on 232 endpoints and took the placed WNS from 145.3 to 73.8 ps and
+the cell area from 2,832.0 to 2,876.4 um2 (+1.6%, trial R39). Without a
+routed quadrant, in CI, the budget's quadrant share of 265 ps stands in.
 
 8. Constraints
 ==============
@@ -744,7 +801,30 @@ is routed again in full, with a separate congestion report
 (``reports/congestion_repaired.rpt``). The overflow of that route is the
 stage's ``route_overflow``, the one that detailed routing starts from, and
 the overflow of the first global route is recorded beside it as
-``global_route_overflow``. The kit's technology LEF has no antenna rules, so
+``global_route_overflow``.
+
+At the top the nets whose pins span 100 um or more (half perimeter) are then
+routed again on M6 and M7 alone (``flow/lib/upper_layers.tcl``). The router
+has no layer range for a single net, so these nets are routed by themselves
+with ``set_nets_to_route`` under the range M6-M7, which replaces their
+guides and leaves the others' as they were. Pins below the range are
+reached by via stacks at the pins. Most of them are the record decoder's
+fanout to the link transmitters' ``held_record`` registers, 150 to 220 um
+across the spine with three loads, which the full route had put largely on
+M2 and M4 (one at 335 ps of slew on the estimate), and the rest are
+repeated segments of the record and status buses and the scan feeds. On
+R37's global routes 564 nets took 76,409 um on M6 and M7 without overflow,
+the worst estimated slew fell from 335 to 302 ps and setup rose from 110.2
+to 117.3 ps (trial R39). Nets on a macro, a quadrant or a port keep the full
+range, because the router reaches their pins only through the block's own
+layers. After this the router holds only the long nets' routes, and the
+estimates of the others come from the guides in a new session, so the
+detailed route runs in ``flow/lib/detail_route.tcl``, whose first report
+(``global_route_guides``) times the guides as the detailed router reads
+them. The nets that the repair round changes are routed again over the full
+range.
+
+The kit's technology LEF has no antenna rules, so
 the antenna check has nothing to find and no diode is inserted. Detailed
 routing stops after 20 passes, because past that it spent a minute a pass
 on a few stubborn markers, and its remaining markers are written to

@@ -142,13 +142,22 @@ $(TOP)/floorplan.odb: $(TOP)/floorplan.stamp $(TOP)/synth.v $(QUADRANT_VIEWS)
 	$(call run_logged,$(TOP),floorplan,env $(flow_environment) FLOW_BLOCK=mossbank \
 	  FLOW_OUTPUT=$(TOP) $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/lib/floorplan.tcl)
 
-$(TOP)/place.stamp: $(FLOW_LIBRARY) flow/lib/place.tcl flow/mossbank/setup.tcl \
-    constraints/mossbank_func.sdc flow-force
+$(TOP)/place.stamp: $(FLOW_LIBRARY) flow/lib/place.tcl flow/lib/hold_padding.tcl flow/mossbank/setup.tcl \
+    flow/mossbank/quadrant_latency.tcl constraints/mossbank_func.sdc flow-force
 	$(content_stamp)
 
-$(TOP)/place.odb: $(TOP)/place.stamp $(TOP)/floorplan.odb
+# The AXI4 read data registers take their hold buffers in a second session,
+# with both corners loaded and the clock at the budget latency, which needs
+# the routed quadrant's mean register latency.
+$(TOP)/place.odb: $(TOP)/place.stamp $(TOP)/floorplan.odb $(QUADRANT)/final.odb
 	$(call run_logged,$(TOP),place,env $(flow_environment) FLOW_BLOCK=mossbank \
 	  FLOW_OUTPUT=$(TOP) $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/lib/place.tcl)
+	@mkdir -p $(TOP)/reports
+	$(call run_logged,$(TOP),quadrant_latency,env $(flow_environment) FLOW_BLOCK=mossbank_quadrant FLOW_OUTPUT=$(QUADRANT) \
+	  QUADRANT_LATENCY_OUTPUT=$(TOP)/reports/quadrant_clock.txt \
+	  $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/mossbank/quadrant_latency.tcl)
+	$(call run_logged,$(TOP),hold_padding,env $(flow_environment) FLOW_BLOCK=mossbank \
+	  FLOW_OUTPUT=$(TOP) $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/lib/hold_padding.tcl)
 
 # ============================================================================
 # Scan chains, clock tree, routing and GDS of either level
@@ -194,12 +203,15 @@ $(TOP)/cts.odb: $(TOP)/cts.stamp $(TOP)/scan.odb $(QUADRANT)/final.odb
 	$(call run_logged,$(TOP),clock_tap,env $(flow_environment) FLOW_BLOCK=mossbank FLOW_OUTPUT=$(TOP) \
 	  $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/mossbank/clock_tap.tcl)
 
-build/%/route.stamp: $(FLOW_LIBRARY) flow/lib/route.tcl flow/%/setup.tcl constraints/%_func.sdc flow-force
+build/%/route.stamp: $(FLOW_LIBRARY) flow/lib/route.tcl flow/lib/upper_layers.tcl flow/lib/detail_route.tcl \
+    flow/%/setup.tcl constraints/%_func.sdc flow-force
 	$(content_stamp)
 
 build/%/route.odb: build/%/route.stamp build/%/cts.odb
 	$(call run_logged,build/$*,route,env $(flow_environment) FLOW_BLOCK=$* FLOW_OUTPUT=build/$* \
 	  $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/lib/route.tcl)
+	$(call run_logged,build/$*,detail_route,env $(flow_environment) FLOW_BLOCK=$* FLOW_OUTPUT=build/$* \
+	  $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/lib/detail_route.tcl)
 
 # One repair round on the extracted parasitics of the routed database, and
 # the changed nets routed again
@@ -315,15 +327,16 @@ $(CI_QUADRANT)/views/mossbank_quadrant.lef: $(QUADRANT)/views.stamp $(CI_QUADRAN
 	  FLOW_OUTPUT=$(CI_QUADRANT) FLOW_CORNER=LEF FLOW_VIEW_STAGE=scan \
 	  $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/lib/abstract.tcl)
 
-# The top's floorplan and placement read the slow corner only.
-$(CI_QUADRANT)/views/mossbank_quadrant_SS.slews: $(QUADRANT)/views.stamp $(CI_QUADRANT)/scan.odb
-	$(call run_logged,$(CI_QUADRANT),views_SS_slews,env $(flow_environment) FLOW_BLOCK=mossbank_quadrant \
-	  FLOW_OUTPUT=$(CI_QUADRANT) FLOW_CORNER=SS FLOW_VIEW_STAGE=scan FLOW_VIEW_STEP=slews \
+# The top's floorplan and placement read the slow corner, and its hold
+# padding the fast one too.
+$(CI_QUADRANT)/views/mossbank_quadrant_%.slews: $(QUADRANT)/views.stamp $(CI_QUADRANT)/scan.odb
+	$(call run_logged,$(CI_QUADRANT),views_$*_slews,env $(flow_environment) FLOW_BLOCK=mossbank_quadrant \
+	  FLOW_OUTPUT=$(CI_QUADRANT) FLOW_CORNER=$* FLOW_VIEW_STAGE=scan FLOW_VIEW_STEP=slews \
 	  $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/lib/abstract.tcl)
 
-$(CI_QUADRANT)/views/mossbank_quadrant_SS.lib: $(CI_QUADRANT)/views/mossbank_quadrant_SS.slews
-	$(call run_logged,$(CI_QUADRANT),views_SS,env $(flow_environment) FLOW_BLOCK=mossbank_quadrant \
-	  FLOW_OUTPUT=$(CI_QUADRANT) FLOW_CORNER=SS FLOW_VIEW_STAGE=scan \
+$(CI_QUADRANT)/views/mossbank_quadrant_%.lib: $(CI_QUADRANT)/views/mossbank_quadrant_%.slews
+	$(call run_logged,$(CI_QUADRANT),views_$*,env $(flow_environment) FLOW_BLOCK=mossbank_quadrant \
+	  FLOW_OUTPUT=$(CI_QUADRANT) FLOW_CORNER=$* FLOW_VIEW_STAGE=scan \
 	  $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/lib/abstract.tcl)
 
 $(CI_TOP)/synth.v: $(TOP)/synth.v
@@ -335,9 +348,11 @@ $(CI_TOP)/floorplan.odb: $(TOP)/floorplan.stamp $(CI_TOP)/synth.v \
 	$(call run_logged,$(CI_TOP),floorplan,env $(flow_environment) FLOW_BLOCK=mossbank \
 	  FLOW_OUTPUT=$(CI_TOP) $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/lib/floorplan.tcl)
 
-$(CI_TOP)/place.odb: $(TOP)/place.stamp $(CI_TOP)/floorplan.odb
+$(CI_TOP)/place.odb: $(TOP)/place.stamp $(CI_TOP)/floorplan.odb $(CI_QUADRANT)/views/mossbank_quadrant_FF.lib
 	$(call run_logged,$(CI_TOP),place,env $(flow_environment) FLOW_BLOCK=mossbank \
 	  FLOW_OUTPUT=$(CI_TOP) $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/lib/place.tcl)
+	$(call run_logged,$(CI_TOP),hold_padding,env $(flow_environment) FLOW_BLOCK=mossbank \
+	  FLOW_OUTPUT=$(CI_TOP) $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/lib/hold_padding.tcl)
 
 $(CI_TOP)/scan.odb: $(CI_TOP)/place.odb $(CI_QUADRANT)/scan.odb flow/lib/scan_chains.tcl flow/mossbank/setup.tcl
 	$(call run_logged,$(CI_TOP),scan,env $(flow_environment) FLOW_BLOCK=mossbank FLOW_OUTPUT=$(CI_TOP) \

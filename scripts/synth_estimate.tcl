@@ -87,7 +87,7 @@ global_placement -density $block(place_density)
 estimate_parasitics -placement
 
 unset_case_analysis [get_ports $block(scan_enable)]
-repair_design
+repair_design -slew_margin $setup(margin,slew) -cap_margin $setup(margin,capacitance)
 set_case_analysis 0 [get_ports $block(scan_enable)]
 estimate_parasitics -placement
 

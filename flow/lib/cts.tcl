@@ -37,7 +37,7 @@ write_db $output/cts_tree.odb
 
 # SLVT is allowed from here on, and the share is checked at the end.
 set_dont_use $setup(dont_use)
-repair_design
+repair_design -slew_margin $setup(margin,slew) -cap_margin $setup(margin,capacitance)
 repair_timing -setup -setup_margin $setup(margin,clock) -repair_tns 100
 
 # Hold buffers may not cost setup slack. Allowed to, they went into setup

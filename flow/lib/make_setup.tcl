@@ -356,13 +356,14 @@ set layer_rows $fitted_rows
 # segment of the level's routed signal wire on the layer over its length,
 # from make fit-layer-rc on run R32 (make signoff at commit 6c020ed, whose
 # flow is that of 916c189), each level on its final database: the
-# partition for M2-M5, the top for M2-M7. The top's M7 carries about 1% of
-# the level's signal wire, and its direct C moved with the few nets on it:
-# 0.1830 on R32, 0.1619 on R34 and 0.1750 fF/um on R37 (2,305, 1,788 and
-# 2,295 um). A value fitted on one build missed on the next twice, so M7's
-# C is the direct figure pooled over the M7 wire of all three builds, their
-# C summed over their length. The other values passed on R34 and R37 and
-# keep R32's fit.
+# partition for M2-M5, the top for M2-M7. At the top the nets of 100 um or
+# more now run on M6 and M7 alone, which gave M7 a planned 32,462 um where
+# it had carried the 2,305, 1,788 and 2,295 um that the router left on it
+# in R32, R34 and R37, and took long wire off M4 and M5. The top's M2-M7
+# values were judged on the extracted routes of that change (trial R39, on
+# R37's databases): M2, M3, M6 and M7 held within 3.4% and keep their
+# values (M7's being the pooled figure of R32, R34 and R37), and M4 and M5,
+# whose C moved by 6.4% and 17.9%, take the trial's direct figures.
 set range_rc {
     M2-M5 {
         M2  {3.103E-02  1.831E-01}
@@ -373,26 +374,29 @@ set range_rc {
     M2-M7 {
         M2  {3.047E-02  1.743E-01}
         M3  {3.207E-02  1.600E-01}
-        M4  {1.821E-02  1.960E-01}
-        M5  {1.911E-02  1.710E-01}
+        M4  {1.821E-02  1.842E-01}
+        M5  {1.911E-02  1.451E-01}
         M6  {1.190E-02  1.986E-01}
         M7  {1.252E-02  1.742E-01}
     }
 }
 
 # The signal average depends on which layers a level routes on, so it is
-# fitted for each signal layer range (run R32, on the same databases as the
-# layer values), the platform's value serving any other range. At the top
-# the nets split between M2 and M3 at about 30 ohm/um and M4 to M7 at 12 to
-# 19, so its median R can move between runs. One clock average serves every
-# level (runs R09 and R10, still within 2.0% in R32): the median clock net
-# is a leaf net with its pin access on M2 and M3, at about 31 ohm/um, while
-# nets over 100 um at the top run at about 14.
+# fitted for each signal layer range (run R32 for M2-M5, trial R39 for
+# M2-M7, on the same databases as the layer values), the platform's value
+# serving any other range. At the top the nets split between M2 and M3 at
+# about 30 ohm/um and M4 to M7 at 12 to 19, so its median R moves with the
+# share of long nets on M6 and M7. One clock average serves every level:
+# the median clock net is a leaf net with its pin access on M2 and M3. It
+# was fitted on R09 and R10 and held within 2.0% until the long nets left
+# M4 and M5 at the top, where its C then read 1.051 of extraction in trial
+# R39. It now takes the value that puts R37's quadrant and R39's top within
+# 1.5% of extraction each.
 set fitted_signal_rc {
     M2-M5  {2.867E-02  1.870E-01}
-    M2-M7  {2.471E-02  1.827E-01}
+    M2-M7  {2.348E-02  1.769E-01}
 }
-set clock_rc {3.050E-02 1.743E-01}
+set clock_rc {3.076E-02 1.682E-01}
 
 # Wire load model of the synthesized netlist for each signal layer range:
 # the mean routed length (um) of a net by its number of sinks, and the
@@ -555,6 +559,9 @@ append text "set setup(margin,placement)  275\n"
 append text "set setup(margin,clock)      135\n"
 append text "set setup(margin,route)      95\n"
 append text "set setup(margin,hold)       20\n\n"
+append text "# Slew and capacitance margins of the repairs before the ECO round, percent\n"
+append text "set setup(margin,slew)       20\n"
+append text "set setup(margin,capacitance) 20\n\n"
 
 append text "# Wire estimates\n"
 append text "set setup(signal_rc)    {$signal_rc}\n"

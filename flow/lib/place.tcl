@@ -34,7 +34,7 @@ set global_figures [timing_figures $setup(slow)]
 # scan_en is held by case analysis, which repair skips, so the hold is
 # lifted while the net gets its buffer tree.
 unset_case_analysis [get_ports $block(scan_enable)]
-repair_design
+repair_design -slew_margin $setup(margin,slew) -cap_margin $setup(margin,capacitance)
 set_case_analysis 0 [get_ports $block(scan_enable)]
 detailed_placement
 check_placement -verbose

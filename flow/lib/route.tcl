@@ -1,8 +1,9 @@
 # ============================================================================
-# route.tcl  Global route, repair, antenna check, detailed route
+# route.tcl  Global route and repairs on its parasitics
 # ============================================================================
 
 source flow/lib/common.tcl
+source flow/lib/upper_layers.tcl
 
 read_db $output/cts.odb
 read_timing_views [list $setup(slow) $setup(fast)]
@@ -39,7 +40,7 @@ set global_figures [concat [timing_figures $setup(slow)] [hold_figures]]
 # overflow while it does so: without -allow_congestion the third pass stopped
 # a partition with GRT-0232 once 325 hold buffers were in.
 set_dont_use $setup(dont_use)
-repair_design
+repair_design -slew_margin $setup(margin,slew) -cap_margin $setup(margin,capacitance)
 global_route -start_incremental
 detailed_placement -max_displacement {200 100}
 global_route -end_incremental -allow_congestion
@@ -60,7 +61,7 @@ estimate_parasitics -global_routing
 # The incremental routes write no congestion report, so the repaired
 # database is routed once more in full, and that report gives the overflow
 # that detailed routing starts from.
-repair_design
+repair_design -slew_margin $setup(margin,slew) -cap_margin $setup(margin,capacitance)
 repair_timing -setup -setup_margin $setup(margin,route) -repair_tns 100
 detailed_placement -max_displacement {200 100}
 check_placement -verbose
@@ -70,37 +71,28 @@ set overflow [route_overflow $output/reports/congestion_repaired.rpt]
 estimate_parasitics -global_routing
 report_timing_stage global_route_repaired
 set repaired_figures [concat [timing_figures $setup(slow)] [hold_figures]]
-save_stage global_route
 
 # ============================================================================
-# Antennas
+# Long nets on the upper layers
 # ============================================================================
 
-# The kit's technology LEF has no antenna rules, so the check can only
-# confirm that nothing is flagged, and no diode is inserted.
-set antenna_violations [check_antennas]
+# After this the router holds the routes of the long nets alone, and the
+# estimates of the other nets come only from the guides in a new session,
+# so the detailed route runs in a session of its own.
+set upper_figures {}
+if {[info exists block(upper_layers)]} {
+    lassign [route_upper_layers $block(upper_min_span) $block(upper_layers) $block(signal_layers) $block(clock_layers)] \
+        upper_nets upper_length
+    set upper_overflow [route_overflow $output/reports/congestion_upper.rpt]
+    puts "flow: $upper_nets nets of $block(upper_min_span) um or more routed on $block(upper_layers), $upper_length um, overflow $upper_overflow"
+    set upper_figures [list upper_nets $upper_nets upper_length_um $upper_length upper_overflow $upper_overflow]
+}
 
-# ============================================================================
-# Detailed route
-# ============================================================================
-
-# Past its 20th pass the router took a minute a pass over some 16 stubborn
-# markers, so it stops there and the rest are left to the ECO round.
-detailed_route -output_drc $output/reports/route_drc.rpt -droute_end_iter 20 -verbose 1
-set drc_count [route_drc_count $output/reports/route_drc.rpt]
-
-# ============================================================================
-# Reports
-# ============================================================================
-
-estimate_parasitics -global_routing
-report_timing_stage route
 set figures [instance_figures]
-lappend figures {*}[timing_figures $setup(slow)] {*}[hold_figures]
-lappend figures route_overflow $overflow antenna_violations $antenna_violations route_drc $drc_count
-lappend figures slvt_share_pct [slvt_share]
-lappend figures global_route_overflow $global_overflow
+lappend figures global_route_overflow $global_overflow route_overflow $overflow
 foreach {name value} $global_figures { lappend figures global_route_$name $value }
 foreach {name value} $repaired_figures { lappend figures global_repaired_$name $value }
-record_figures route $figures
-save_stage route
+lappend figures {*}$upper_figures
+lappend figures slvt_share_pct [slvt_share]
+record_figures global_route $figures
+save_stage global_route

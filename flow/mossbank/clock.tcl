@@ -487,5 +487,5 @@ set ::clock_tree_built 1
 read_constraints func
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $setup(margin,slew) -cap_margin $setup(margin,capacitance)
 detailed_placement -max_displacement {200 100}

@@ -93,11 +93,23 @@ set block(signal_layers)      M2-M7
 set block(clock_layers)       M5-M7
 set block(place_density)      0.60
 
+# The AXI4 read data registers take their hold buffers at placement, from
+# the clock budget's trunk and quadrant shares.
+set block(hold_padding_inputs) {axi_rid* axi_rdata* axi_rresp* axi_rlast axi_rvalid}
+set block(trunk_budget)       265
+set block(quadrant_budget)    265
+
 # ============================================================================
 # Routing
 # ============================================================================
 
 set block(route_adjustments)  {M2-M7 0.15}
+
+# Nets whose pins span 100 um or more are routed on M6 and M7 alone, which
+# takes the resistance off the record buses across the die and gives M7 a
+# known share of the wire.
+set block(upper_layers)       M6-M7
+set block(upper_min_span)     100
 
 # ============================================================================
 # Repair round
