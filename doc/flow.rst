@@ -156,7 +156,10 @@ capacitance depends on how densely its neighbours are routed, which differs
 between the levels, so each signal layer range has its own file
 (``layer_rc_M2-M5.tcl``, ``layer_rc_M2-M7.tcl``) whose values on the layers
 that it routes are fitted to OpenRCX extraction of the block's routed nets
-(``make fit-layer-rc``, run R32, by each layer's direct figure). ``set_wire_estimates`` sources the
+(``make fit-layer-rc``, run R32, by each layer's direct figure). At the top,
+M7's C is the direct figure pooled over R32, R34 and R37, and M4 and M5 took
+the direct figures of trial R39 once the long nets ran on M6 and M7
+(section 11). ``set_wire_estimates`` sources the
 file of the level's range, and the common ``layer_rc.tcl``, whose M2 to M7
 values were fitted earlier on R09 and R10, serves any other range. The method and
 the figures of each layer are given in the Mossbank-CCU Correlation Record,
@@ -169,10 +172,10 @@ Layer    M2-M5 R (kohm/um)   M2-M5 C (fF/um)       M2-M7 R (kohm/um)   M2-M7 C (
 M1       7.04e-2             1e-10                 7.04e-2             1e-10
 M2       3.10e-2             0.183                 3.05e-2             0.174
 M3       3.20e-2             0.179                 3.21e-2             0.160
-M4       1.84e-2             0.185                 1.82e-2             0.196
-M5       1.91e-2             0.194                 1.91e-2             0.171
-M6       1.19e-2             0.203 (common)        1.19e-2             0.197
-M7       1.25e-2             0.121 (common)        1.25e-2             0.183
+M4       1.84e-2             0.185                 1.82e-2             0.184
+M5       1.91e-2             0.194                 1.91e-2             0.145
+M6       1.19e-2             0.203 (common)        1.19e-2             0.199
+M7       1.25e-2             0.121 (common)        1.25e-2             0.174
 M8       8.4e-3              0.147                 8.4e-3              0.147
 M9       8.9e-3              0.147                 8.9e-3              0.147
 =======  ==================  ====================  ==================  ====================
@@ -183,10 +186,11 @@ gives them no resistance, which stops the grid analysis, so the extraction
 rules' sheet values are used, with the capacitance of the platform's M7.
 Placement estimates use one signal value and one clock value for all nets.
 The signal value is fitted for each signal layer range, 2.87e-2 kohm/um and
-0.187 fF/um for M2-M5 and 2.47e-2 and 0.182 for M2-M7 (R32), and a range without a
-fitted value takes the platform's average (3.23e-2, 0.173). Clock wires take
-3.05e-2 kohm/um and 0.174 fF/um at both levels, the median clock net being a
-leaf net with its pin access on M2 and M3.
+0.187 fF/um for M2-M5 (R32) and 2.35e-2 and 0.177 for M2-M7 (trial R39), and a
+range without a fitted value takes the platform's average (3.23e-2, 0.173).
+Clock wires take 3.08e-2 kohm/um and 0.168 fF/um at both levels (R37's
+quadrant and trial R39's top), the median clock net being a leaf net with
+its pin access on M2 and M3.
 
 The set-up also holds a wire load model for each signal layer range (mean
 routed length by number of sinks), with which the synthesized netlist is
@@ -205,14 +209,15 @@ margins are repair targets, and sign-off slack would otherwise land up to
 10 ps below zero. Each level sets its own margins (``block(margin,STAGE)``)
 where its fit exceeds the set-up's value, which a new block takes until it
 is fitted, because a margin is not eased while the block closes. The
-margins are listed below with the fits of R32.
+margins are listed below with the fits of R32, the top's synthesis margin
+fitted again on R34 and its placement margin on R37.
 
 ============  ========  ========  ========  ========  ========  ================================================
 Stage         Set-up    Quadrant  Quadrant  Top fit   Top       Use
                         fit       in use              in use
 ============  ========  ========  ========  ========  ========  ================================================
-synthesis     150       295       295       305       305       ABC delay target, 1000 - 30 - margin
-placement     275       260       275       295       295       reported against the placed WNS
+synthesis     150       295       295       345       345       ABC delay target, 1000 - 30 - margin
+placement     275       260       275       310       310       reported against the placed WNS
 clock tree    135       210       210       150       150       setup repair after the tree
 route         95        160       160       115       115       setup repair on global routes (twice)
 hold          20        \-        20        \-        20        hold repair at FF and SS
