@@ -29,8 +29,11 @@ fitted on R32, a repeat of the closing run R31, by the methods of sections
 1 and 2 (section 5), and judged on R34, a clean ``make signoff`` of commit
 ``558477e`` that they were not fitted on (section 6). The two items that
 missed on R34 were fitted again on R34 and judged on R37, the closing run
-of release 1.1 (section 7). Resistance is in ohm/um, capacitance in fF/um
-and time in ps.
+of release 1.1 (section 7). Commit ``b285899`` then set the top's
+placement margin and M7 capacitance again, and R38 judged them (section 8).
+At the top M7 missed once more, and its cure by a designed use of M6 and M7
+is given in section 9. Resistance is in ohm/um, capacitance in fF/um and
+time in ps.
 
 1. Layer RC
 ===========
@@ -1757,4 +1760,120 @@ next twice, takes the direct figure pooled over the M7 wire of R32, R34 and
 R37 (6,388 um), 0.1742 fF/um. Against the three builds this stands at
 0.952, 1.076 and 0.995 of their direct figures, so it would have passed on
 two of them. Every other value and margin is unchanged.
+
+
+8. Judgement on R38
+===================
+
+R38 is ``make signoff FLOW_THREADS=10 SIGNOFF_JOBS=12`` from a clean clone
+of commit ``bf89d5c``, whose flow and set-up are those of ``b285899``
+(section 7.5, run record R38). The quadrant's build repeated R37's to the
+figure, so its layer values and margins pass on it as on R37. Both levels
+passed sign-off.
+
+8.1 Layer RC
+------------
+
+The top's figures are given below, R then C, with R37's direct C beside
+them.
+
+=====  ============  ============  ============  ================  ========
+Layer  Length R38    Direct C R38  Direct C R37  Set-up over       Verdict
+       (um)          (fF/um)       (fF/um)       direct, R and C
+=====  ============  ============  ============  ================  ========
+M2     55,301        0.1748        0.1761        1.001, 0.997      PASS
+M3     62,930        0.1610        0.1613        1.000, 0.994      PASS
+M4     65,938        0.1942        0.1944        1.000, 1.009      PASS
+M5     28,191        0.1692        0.1683        1.000, 1.011      PASS
+M6     23,611        0.2014        0.2009        1.000, 0.986      PASS
+M7     2,680         0.1849        0.1750        1.000, 0.942      FAIL
+=====  ============  ============  ============  ================  ========
+
+The signal values pass at 0.991 (R) and 1.007 (C) and the clock value at
+1.003 and 1.010. M2 to M6 moved by 0.7% at most between R37 and R38, while
+M7's direct C moved by 5.7%, to the highest of the four builds (0.1830,
+0.1619, 0.1750 and 0.1849 fF/um on R32, R34, R37 and R38). The pooled value
+stands 5.8% under R38's figure. Four builds show that no value set for the
+layer holds, because the router leaves a different handful of nets on it
+each time (2,305, 1,788, 2,295 and 2,680 um), so that attempt closes here
+and section 9 takes up the cause.
+
+8.2 Stage margins
+-----------------
+
+The worst difference on the 200 worst endpoints as named, with the number
+outside the tolerance, is given below for the top.
+
+============  ======  ==================  ==================
+Stage         Margin  Top R38             Top R37
+============  ======  ==================  ==================
+synthesis     345     0, -10.8, PASS      0, -37.5, PASS
+placement     310     0, -6.9, PASS       2, +13.8, FAIL
+clock tree    150     0, -25.1, PASS      0, -26.1, PASS
+global route  115     0, +0.7, PASS       0, +8.3, PASS
+route         115     0, -0.4, PASS       0, +7.2, PASS
+============  ======  ==================  ==================
+
+Every stage passes at both levels, and the comparable set passes too (top
+placement -134.8 ps). The placement margin of 310 ps holds by 16.9 ps
+within the tolerance. The worst endpoints at synthesis and placement are
+still the AXI4 read data registers, whose extracted paths hold the hold
+buffers of the clock tree stage and the repair round (``beat_data[221]``,
+``beat_data[224]``). The target is thus met by a margin set from the
+largest difference seen, which a build whose hold repair puts more buffers
+on one of these paths can still cross. Section 9.2 puts those buffers into
+the placement stage.
+
+9. Cures at the cause after R38
+===============================
+
+Commit ``07ae0ad`` changes the top's routing, the top's placement and the
+repairs of both levels, and fits the layer values that these changes move
+on trial R39 (run record R39). Run R40, a clean ``make signoff`` of that
+commit, judges them.
+
+9.1 M6 and M7 by design
+-----------------------
+
+The top's longest nets run along the spine between the record decoder and
+the link transmitters: each bit of the decoded record feeds the
+``held_record`` register of links 0 to 2, 150 to 220 um apart, and
+repeated segments of the record and status buses and the scan feeds follow.
+The full route put them largely on M2 and M4, and they set the top's worst
+slew (318.1 ps in R37). They are now routed on M6 and M7 alone, chosen by
+the span of their pins (100 um or more), after the last global route
+(Mossbank-CCU Implementation Flow, section 11). M7 then carries the
+vertical runs of some 560 nets in a known pattern under the M8 straps
+instead of the few that the router left on it.
+
+On R37's databases (trial R39) M7 took 32,462 um, 14 times its earlier
+share, and its direct C came out at 0.1726 fF/um, at which the pooled value
+stands at 1.009. The change moved other layers: M4 and M5 lost long wire
+and read 1.064 and 1.179 of their direct figures, the top's signal average
+R 1.052 and the shared clock average C 1.051. These were fitted on the
+trial by the rules of section 1 (M4 C 0.1842, M5 C 0.1451, top signal
+2.348e-2 kohm/um and 0.1769 fF/um, clock 3.076e-2 kohm/um and 0.1682
+fF/um, which puts R37's quadrant at 0.985 and the trial's top at 1.015).
+M2, M3, M6 and M7 passed and keep their values. The trial's database is
+the route stage's, before the repair round and fill.
+
+9.2 Hold buffers at placement
+-----------------------------
+
+The AXI4 read data registers now take their hold buffers at placement
+(section 5.9, and the Mossbank-CCU Implementation Flow, section 7), set
+for FF at the budget latency scaled from SS by the routed quadrant's ratio
+(311.0 ps on R37's quadrant), with 5% early and late, 10 ps of hold
+uncertainty and the repairs' 20 ps hold margin. On R37's placed top the
+padding put in 435 buffers on 232 endpoints, took the placed WNS from
+145.3 to 73.8 ps and added 1.6% of cell area (trial R39). The placement
+margin stays at 310 ps.
+
+9.3 Slew and capacitance margin
+-------------------------------
+
+The repairs before the repair round now aim 20% under the slew and
+capacitance limits (Mossbank-CCU Implementation Flow, section 2.4). This
+acts on the estimates, so it moves every level's netlist from placement on,
+and the stage margins are judged on the new netlists in R40.
 

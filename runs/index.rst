@@ -61,5 +61,7 @@ R35   quadrant, clock re-trim     route       +49.1      0          +13.9     47
 R36   quadrant, hub re-trim       route       +92.3      0          +14.7     46         0          3,599
 R37   quadrant, closing run 1.1   GDS         +147.7     0          +17.2 FF  46         0          3,617
 R37   top, closing run 1.1        GDS         +57.0      0          +15.7 FF  0          0          3,541
+R38   quadrant, judgement run     GDS         +147.7     0          +17.2 FF  46         0          3,617
+R38   top, judgement run 1.2      GDS         +62.7      0          +17.2 FF  0          0          3,541
 R39   top, cure trials on R37     route       +98.8      0          -         0          0          see record
 ====  ==========================  ==========  =========  =========  ========  =========  =========  ==========

@@ -7,21 +7,21 @@ mossbank,bench_load_full_words_per_cycle,0.77
 mossbank,bench_row_branches,2
 mossbank,bench_stage_cycles,8
 mossbank,bench_swap_latency_cycles,5
-mossbank,cell_area_um2,3541.37
+mossbank,cell_area_um2,3541.12
 mossbank,core_area_um2,74997.7
 mossbank,core_aspect_ratio,3.01644
 mossbank,die_area_um2,77752.2
 mossbank,excepted_endpoints,872
 mossbank,exceptions,18
-mossbank,hold_slack_ns,0.015691
+mossbank,hold_slack_ns,0.017189
 mossbank,max_delays_ns,1
 mossbank,period_ns,1
-mossbank,power_mw,180.991
-mossbank,setup_slack_ns,0.056997
+mossbank,power_mw,180.96
+mossbank,setup_slack_ns,0.062654
 mossbank,staging_cycles_times_branches,16
 mossbank,synth_cells,16305
 mossbank,timed_endpoints,21476
-mossbank,wire_length_um,251694
+mossbank,wire_length_um,251139
 mossbank_quadrant,bench_cycles,28333
 mossbank_quadrant,bench_load_delta_records_per_cycle,0.727
 mossbank_quadrant,bench_load_delta_words_per_cycle,0.719
