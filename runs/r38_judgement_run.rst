@@ -127,5 +127,9 @@ Release 1.2
 -----------
 
 ``signoff run signoff/LEVEL.toml --release -j 6`` ran on R38's build in its
-clone, with R38's rows in ``runs/signoff.csv``. Its result is given in the
-README's release section.
+clone, with R38's rows in ``runs/signoff.csv``, beside run R40:
+
+.. code-block:: text
+
+   SIGNOFF PASS mossbank_quadrant: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS mossbank: 30 passed; not applicable: frozen, antenna, rebuilt, faults

@@ -16,46 +16,43 @@ and four copies of the hardened partition `mossbank_quadrant`, each with four
 
 ![Routed top level](runs/mossbank.png)
 
-The closing run R37, `make signoff` from a clean checkout of commit
-`0d2d79e`, gave **SIGNOFF PASS** at both levels, `mossbank_quadrant` and
+The judgement run R38, `make signoff` from a clean checkout of commit
+`bf89d5c`, gave **SIGNOFF PASS** at both levels, `mossbank_quadrant` and
 `mossbank`. Flat timing across both levels passed all 168 of its items,
 scan shift passed through all ten chains on both final databases, the
 four-state reset check passed on the RTL and both netlists, the top's
-Liberty view agreed with flat timing within 3.2 ps, and the layout targets
-passed. Release 1.1 was cut from that run, and `signoff run --release`
-passed at both levels (see below). The work is still **not complete** by
-the statement of work, because each correlation target misses on one item
-at the top. Both pass in the quadrant. At the top, layer RC misses C on M7
-(set-up over extraction 0.925, on 1.0% of the level's signal wire whose
-figure moved between 0.1619 and 0.1830 fF/um over three builds), and the
-stage margins miss at the placement stage on two AXI4 read data registers
-whose extracted paths hold hold buffers that the placed netlist lacks
-(worst +13.8 ps beyond the 10 ps tolerance). Both stay listed as misses
-after the attempts in the correlation record, section 7. The targets are
-given below with the figures of R37.
+Liberty view agreed with flat timing within 3.3 ps, the layout targets
+passed, and the stage margins passed at every stage of both levels.
+Release 1.2 was cut from that run (see below). The work is still **not
+complete** by the statement of work, because the layer RC target misses on
+one item: the top's M7 capacitance (set-up over extraction 0.942, on 1.1%
+of the level's signal wire, whose direct figure has moved between 0.1619
+and 0.1849 fF/um over four builds). Commit `07ae0ad` cures it at the cause
+by routing the top's long nets on M6 and M7, and the clean run R40 judges
+that (see Status). The targets are given below with the figures of R38.
 
-| Target | Specification | Measured (R37, commit `0d2d79e`) |
+| Target | Specification | Measured (R38, commit `bf89d5c`) |
 |---|---|---|
-| Core clock 1.0 GHz at SS, 5% OCV, setup | WNS >= 0 | quadrant +147.7 ps; top +57.0 ps; flat across both levels +56.9 ps |
-| Hold at SS, TT and FF | WNS >= 0 | quadrant +17.2 ps at FF; top +15.7 ps at FF; flat +17.2 ps at FF |
+| Core clock 1.0 GHz at SS, 5% OCV, setup | WNS >= 0 | quadrant +147.7 ps; top +62.7 ps; flat across both levels +62.8 ps |
+| Hold at SS, TT and FF | WNS >= 0 | quadrant +17.2 ps at FF; top +17.2 ps at FF; flat +17.2 ps at FF |
 | Swap latency | at most 6 cycles | 5 cycles at all 8 branches (bench, workload run) |
 | Staging time times branches | at most 16 | 8 cycles x 2 branches = 16 (bench, workload run) |
-| Size | about 101,000 instances | 4 x 22,937 + 23,775 = 115,523 standard cells after layout, without taps and fill |
+| Size | about 101,000 instances | 4 x 22,937 + 23,766 = 115,514 standard cells after layout, without taps and fill |
 | Outline | 3:1 at 53% start | top die 479.952 x 162.000 um, core aspect 3.016 |
 | Channels between quadrants | at most 12 um | 3.024 um, 6.048 um to the image SRAM (target script) |
-| Clock insertion, both levels | at most 600 ps (trunk 265, quadrant tree 265) | 467.1 ps at SS, 370.6 at TT, 317.5 at FF; trunk 233.2 to 237.6 ps, quadrant tree 225.7 ps, top mean 1.4 ps under the quadrants' at SS (flat) |
-| Clock skew, both levels | at most 100 ps (10 taps, 45 quadrant, 45 top) | 38.9 ps at SS, 38.1 at TT, 44.1 at FF; taps 4.4 ps, each quadrant 25.8 ps, top 38.9 ps at SS; at FF each quadrant 29.2 ps, top 42.3 ps (flat). In R34 each quadrant missed its share at 52.6 ps |
-| Port skew at port registers | within 50 ps | quadrant 13.7 ps; top 14.7 ps (worst corner, FF) |
-| Slew and capacitance | at most 320 ps | no pin over; worst quadrant 301.4 ps, top 318.1 ps (`held_record[39]` of link 0) |
-| Clock pin slew | at most 60 ps at TT | quadrant 40.0 ps, top 29.2 ps |
+| Clock insertion, both levels | at most 600 ps (trunk 265, quadrant tree 265) | 471.4 ps at SS, 375.0 at TT, 321.6 at FF; trunk 233.7 to 242.4 ps, quadrant tree 225.8 ps, top mean 1.3 ps under the quadrants' at SS (flat) |
+| Clock skew, both levels | at most 100 ps (10 taps, 45 quadrant, 45 top) | 37.8 ps at SS, 40.3 at TT, 49.0 at FF; taps 8.7 ps, each quadrant 25.8 ps, top 37.0 ps at SS; at FF each quadrant 29.2 ps, top 42.9 ps (flat). In R34 each quadrant missed its share at 52.6 ps |
+| Port skew at port registers | within 50 ps | quadrant 13.7 ps; top 16.8 ps (worst corner, FF) |
+| Slew and capacitance | at most 320 ps | no pin over; worst quadrant 301.4 ps, top 299.3 ps (`held_record[22]` of link 0) |
+| Clock pin slew | at most 60 ps at TT | quadrant 40.0 ps, top 26.3 ps |
 | Routing layers | quadrant M1-M5, top M1-M7 | held by the flow and the floorplan check of both levels (CI); sign-off's top layer item passes |
 | Routing, DRC, LVS | clean | pass at both levels |
 | Static IR drop | 3% a rail, shared by the levels | quadrant 0.48%, top 1.00% |
-| Power on the workload at TT | (estimate) | quadrant 37.2 mW, whole block 181.0 mW (workload run of R33, 28,333 cycles) |
-| SLVT share | at most 25% | quadrant 2.17%, top 1.23% |
-| Layer RC against extraction | within 5% | the quadrant's M2 to M5 pass (within 1.0%), the top's M2 to M6 pass (within 1.6%), and the top's M7 **misses** C at 0.925 (2,295 um, 1.0% of the top's signal wire; its direct C was 0.1830 on R32, 0.1619 on R34 and 0.1750 fF/um on R37, and the set-up holds R34's); signal and clock values pass |
-| Stage margins | within 10 ps of sign-off or pessimistic, 200 worst endpoints | on the 200 worst as named (margins quadrant 295, 275, 210, 160 ps; top 345, 295, 150, 115 ps): the quadrant passes every stage (worst -135.1 ps); the top passes synthesis (-37.5), clock tree (-26.1) and both routes (+8.3, +7.2) and **misses** placement on `beat_data[5]` and `beat_data[221]` of the AXI4 reader (+13.8, +10.9 ps), whose extracted paths hold three hold buffers each. The comparable set, which leaves such endpoints out, passes at every stage |
-| Top Liberty view against flat | within 10 ps (own target) | worst +3.2 ps (tile output hold at SS), 24 of 24 figures pass |
+| Power on the workload at TT | (estimate) | quadrant 37.2 mW, whole block 181.0 mW (180.96, workload run of R33, 28,333 cycles) |
+| SLVT share | at most 25% | quadrant 2.17%, top 1.24% |
+| Layer RC against extraction | within 5% | the quadrant's M2 to M5 pass (within 1.0%), the top's M2 to M6 pass (within 1.4%), and the top's M7 **misses** C at 0.942 (2,680 um, 1.1% of the top's signal wire; its direct C was 0.1830 on R32, 0.1619 on R34, 0.1750 on R37 and 0.1849 fF/um on R38, and the set-up holds their pool over the first three); signal and clock values pass |
+| Stage margins | within 10 ps of sign-off or pessimistic, 200 worst endpoints | on the 200 worst as named (margins quadrant 295, 275, 210, 160 ps; top 345, 310, 150, 115 ps) every stage passes: the quadrant by 135.1 ps or more, the top at synthesis -10.8, placement -6.9, clock tree -25.1, global route +0.7 and route -0.4 ps. The comparable set passes too |
+| Top Liberty view against flat | within 10 ps (own target) | worst +3.3 ps (tile output hold at SS), 24 of 24 figures pass |
 | Mutants | 26 of 30, 14 of 20 control | quadrant 30 of 30, 20 of 20; top 27 of 30, 20 of 20 |
 | Load rate (specification 2.6) | 82 cycles an image of full records, 88 of records that read their base | 82 and 88 cycles, 0.780 and 0.727 records a cycle (workload run) |
 | Coverage | 90% lines and branches | quadrant 99.1% lines, 98.9% branches; top 99.6%, 99.5% |
@@ -135,22 +132,39 @@ script but the two correlation judges. Each quadrant's skew fell to 25.8 ps
 at SS (29.2 ps at FF), and the quadrant tree to 225.7 ps. The top's
 routing passed, and its repair router again reported no marker.
 
-Open, each with its figure in `signoff/pending`, the correlation record or
-run record R37:
+Commit `b285899` set the top's placement margin to 310 ps (the rule of the
+correlation record, section 2.2, on R37) and the top's M7 capacitance to
+its direct figure pooled over R32, R34 and R37. R38, `make signoff` from a
+clean checkout of `bf89d5c` at 10 threads (203 minutes beside other runs),
+judged them (run record R38, the correlation record, section 8). Both
+levels passed sign-off and every own script but the layer RC judge. The
+stage margins now pass at every stage of both levels, and the top's worst
+slew came out at 299.3 ps. The quadrant's build repeated R37's to the
+figure. Release 1.2 was cut from R38.
 
-- layer RC on the top's M7, missed after five attempts (correlation
-  record, section 7.1). No single value lies within 5% of the layer's
-  direct C on all of R32, R34 and R37;
-- stage margins at the top's placement stage, on two AXI4 read data
-  registers whose extracted paths hold hold buffers that the placed
-  netlist lacks (correlation record, section 7.2). The rule of section 2.2
-  would give a placement margin of 310 ps, and the input hold padding at
-  placement of section 5.9 is the other cure. Neither was in R37.
+Open, with its figure in `signoff/pending` and the correlation record:
 
-Commit `b285899`, after release 1.1, sets the top's placement margin to
-that rule's 310 ps and the top's M7 capacitance to its direct figure pooled
-over R32, R34 and R37 (0.1742 fF/um, correlation record, section 7.5).
-Both wait for the next clean `make signoff` to be judged.
+- layer RC on the top's M7, missed on R38 at 0.942 after six attempts by
+  value (correlation record, section 8.1). The router leaves a different
+  handful of nets on the layer in each build (1,788 to 2,680 um), and its
+  direct C has moved between 0.1619 and 0.1849 fF/um.
+
+Commit `07ae0ad`, after release 1.2, takes the M7 item up at its cause
+and also carries two changes that R37 and R38 pointed to (run record R39,
+correlation record, section 9):
+
+- the top's nets whose pins span 100 um or more are routed on M6 and M7
+  alone after the last global route, so that M7 carries a planned share
+  (32,462 um in trial R39, at set-up over extraction 1.009), and the layer
+  values that this moves (the top's M4 and M5 C, the top's signal average
+  and the shared clock average) are fitted on that trial;
+- the AXI4 read data registers take their hold buffers at placement, from
+  the clocking budget's latency, instead of after the tree;
+- the repairs before the repair round aim 20% under the slew and
+  capacitance limits (the flow document, section 2.4).
+
+Run R40, `make signoff` from a clean checkout of `07ae0ad`, judges these
+changes.
 
 Weaknesses that the tests or the budget checks leave open:
 
@@ -169,22 +183,49 @@ Weaknesses that the tests or the budget checks leave open:
   three `input_record` bits whose extracted paths hold the repair round's
   slew repeaters. The round places those repeaters without regard to setup,
   and that cure is not made (the correlation record, section 5.8). In R37
-  the quadrant's stages are 135.1 ps or more on the pessimistic side.
+  and R38 the quadrant's stages are 135.1 ps or more on the pessimistic
+  side.
 - The detailed router's closing list and the written database differ both
   ways: in R32 the list held a marker that the database did not (the flow
   routed 66 nets again for it), and in R34 the database held one that the
-  list did not, which failed the top's sign-off. R37 passed, but the cause
-  is not found and the flow has no check of the written database that it
-  can act on (run records R34 and R37).
-- The top's worst slew, 318.1 ps on `held_record[39]` of link 0 in R37,
-  lies 1.9 ps under the 320 ps limit.
-- The top's mean clock arrival lies 8.8 and 13.3 ps under the quadrants'
-  at TT and FF in R37, judged at SS only (-1.4 ps), as section 7.1 of the
-  specification places it. The top's skew at FF (42.3 ps) is the closest
-  of the skew shares to its 45 ps.
+  list did not, which failed the top's sign-off. R37 and R38 passed, but
+  the cause is not found and the flow has no check of the written database
+  that it can act on (run records R34 and R37).
+- The top's worst slew was 318.1 ps in R37 and 299.3 ps in R38 with the
+  same flow, so it moves by about 20 ps from build to build. Release 1.2
+  has no margin in the repairs that holds it, which commit `07ae0ad` adds.
+- The stage margins pass on R38 at margins set from the largest difference
+  seen on earlier builds. The top's worst endpoints at synthesis and
+  placement are still AXI4 read data registers whose hold buffers come
+  after the tree in release 1.2 (6.9 ps inside the tolerance at placement).
+- The top's mean clock arrival lies 9.7 and 14.7 ps under the quadrants'
+  at TT and FF in R38, judged at SS only (-1.3 ps), as section 7.1 of the
+  specification places it. The top's skew at FF (42.9 ps) and the trunk's
+  taps (8.7 ps against 10) are the closest of the clock shares to their
+  limits.
 - Surviving mutants, three at the top and none in the quadrant, are listed
   with the reason why no test at the ports catches them in run records R11
   and R33.
+
+## Release 1.2
+
+Release 1.2 is commit `bf89d5c` as built by the judgement run R38.
+`signoff run --release -j 6` on that run's build gave SIGNOFF PASS for
+`mossbank_quadrant` (28 checks passed) and for `mossbank` (30 passed),
+with the record compared against the rows of `runs/signoff.csv` that R38
+wrote. `make views` writes the hand-off views of both levels (GDS,
+LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC) from the final
+databases, and the Mossbank-CCU Integration Notes give R38's figures. The
+quadrant's build is R37's to the figure. The layer RC target still
+misses on the top's M7 (see Status), so the work is not complete by the
+statement of work.
+
+Against release 1.1 it changes the following:
+
+| Area | Change |
+|---|---|
+| Set-up | the top's placement margin 295 to 310 ps (rule on R37); the top's M7 C 0.1619 to 0.1742 fF/um (pooled over R32, R34 and R37) |
+| Figures | top setup at SS +57.0 to +62.7 ps, hold at FF +15.7 to +17.2 ps, worst slew 318.1 to 299.3 ps, standard cells 23,775 to 23,766; stage margins pass at every stage of both levels; the quadrant unchanged |
 
 ## Release 1.1
 
@@ -194,8 +235,8 @@ Release 1.1 is commit `0d2d79e` as built by the closing run R37.
 with the record compared against the rows of `runs/signoff.csv` that R37
 wrote. `make views` wrote the hand-off views of both levels (GDS, LEF,
 Liberty at SS, TT and FF, netlist, SPEF and SDC) from R37's final
-databases, and the Mossbank-CCU Integration Notes give R37's figures. The correlation targets still miss on one item each at the top
-(see Status), so the work is not complete by the statement of work.
+databases, and the Mossbank-CCU Integration Notes give R37's figures. The correlation targets missed on one item each at the top,
+and release 1.2 replaces it.
 
 Against release 1.0 it changes the following:
 
@@ -252,9 +293,10 @@ one of `b285899`, the last change to the flow, in 552 seconds.
 included, runs `signoff run` whole on the quadrant and then on the top, and
 then the project's own scripts on the final databases, writing each level's
 figures to `runs/signoff.csv`. It took 182 minutes with
-`FLOW_THREADS=10 SIGNOFF_JOBS=12` (R37), and it fails unless both levels
-give SIGNOFF PASS and every own script passes. In R37 it failed on the
-top's items of the layer RC and stage margin scripts alone. Other targets are listed below.
+`FLOW_THREADS=10 SIGNOFF_JOBS=12` on an otherwise quiet machine (R37) and
+203 minutes beside other runs (R38), and it fails unless both levels give
+SIGNOFF PASS and every own script passes. In R38 it failed on the top's M7
+item of the layer RC script alone. Other targets are listed below.
 
 | Target | Purpose |
 |---|---|
