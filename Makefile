@@ -68,7 +68,9 @@ signoff:
 	done
 	@$(MAKE) -k signoff-scripts || echo "own scripts: FAIL" >> $(SIGNOFF_LOG)
 	@cat $(SIGNOFF_LOG)
-	@! grep -v "SIGNOFF PASS" $(SIGNOFF_LOG) | grep -q .
+	@! grep -v -x '.*: SIGNOFF PASS .*\|own scripts: PASS' $(SIGNOFF_LOG) | grep -q . \
+	  && grep -q -x 'own scripts: PASS' $(SIGNOFF_LOG) \
+	  && test $$(grep -c ': SIGNOFF PASS ' $(SIGNOFF_LOG)) -eq $(words $(LEVELS))
 
 # The project's own scripts on the final databases, each a target of its
 # own so that make -k runs them all
