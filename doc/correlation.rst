@@ -32,7 +32,8 @@ missed on R34 were fitted again on R34 and judged on R37, the closing run
 of release 1.1 (section 7). Commit ``b285899`` then set the top's
 placement margin and M7 capacitance again, and R38 judged them (section 8).
 At the top M7 missed once more, and its cure by a designed use of M6 and M7
-is given in section 9. Resistance is in ohm/um, capacitance in fF/um and
+is given in section 9, with its judgement on R40, where both targets pass
+at both levels. Resistance is in ohm/um, capacitance in fF/um and
 time in ps.
 
 1. Layer RC
@@ -1876,4 +1877,59 @@ The repairs before the repair round now aim 20% under the slew and
 capacitance limits (Mossbank-CCU Implementation Flow, section 2.4). This
 acts on the estimates, so it moves every level's netlist from placement on,
 and the stage margins are judged on the new netlists in R40.
+
+9.4 Judgement on R40
+--------------------
+
+R40 is ``make signoff FLOW_THREADS=10 SIGNOFF_JOBS=12`` from a clean clone
+of commit ``07ae0ad`` (run record R40). Both levels passed sign-off, and
+both correlation judges passed at both levels. The quadrant's figures are
+given below, R then C for each layer.
+
+==========  =====  ============  ============  ================  ========
+Level       Layer  Length R40    Direct C R40  Set-up over       Verdict
+                   (um)          (fF/um)       direct, R and C
+==========  =====  ============  ============  ================  ========
+quadrant    M2     30,649        0.1839        0.999, 0.996      PASS
+quadrant    M3     69,656        0.1786        1.000, 1.003      PASS
+quadrant    M4     31,562        0.1834        1.000, 1.010      PASS
+quadrant    M5     24,516        0.1931        1.000, 1.003      PASS
+top         M2     42,909        0.1704        0.995, 1.023      PASS
+top         M3     50,707        0.1562        0.995, 1.024      PASS
+top         M4     49,507        0.1830        0.997, 1.007      PASS
+top         M5     10,720        0.1452        0.988, 0.999      PASS
+top         M6     52,672        0.1909        1.000, 1.040      PASS
+top         M7     33,954        0.1778        0.999, 0.980      PASS
+==========  =====  ============  ============  ================  ========
+
+The signal values pass at 1.003 and 0.999 (quadrant) and 1.009 and 0.999
+(top), and the shared clock value at 0.985 and 0.983 (quadrant) and 1.010
+and 1.006 (top). M7 now holds 33,954 um, within 4.6% of the trial's
+32,462 um, and its direct C lies within 3.0% of the trial's 0.1726 fF/um,
+so the layer's figure follows the planned nets rather than a chance
+handful. M6 at 1.040 is the closest item to the limit, and the top's M2
+and M3 moved by 2.5% and 3.0% against R38 as the long nets left them.
+
+The stage margins are given below on the 200 worst endpoints as named,
+with the comparable set beside them.
+
+============  ======  ===================  ======  ===================  =====================
+Stage         Margin  Quadrant             Margin  Top                  Top comparable
+============  ======  ===================  ======  ===================  =====================
+synthesis     295     0, -43.2, PASS       345     0, +3.5, PASS        3, +23.7 (316), FAIL
+placement     275     0, -145.6, PASS      310     0, -129.1, PASS      0, -129.1 (238), PASS
+clock tree    210     0, -100.2, PASS      150     0, -2.8, PASS        0, -8.7 (79), PASS
+global route  160     0, -140.8, PASS      115     0, -14.7, PASS       0, -56.3 (46), PASS
+route         160     0, -140.7, PASS      115     0, -14.4, PASS       0, -57.1 (46), PASS
+============  ======  ===================  ======  ===================  =====================
+
+With its hold buffers in place, the top's placement stage is 129.1 ps on
+the pessimistic side, against 6.9 ps in R38, so the AXI4 read data
+registers no longer decide it. The top's synthesis stage passes at
++3.5 ps, 6.5 ps inside the tolerance, on the margin fitted on R34. The
+comparable set, which is reported beside the verdict, misses at synthesis
+on 3 endpoints (worst +23.7 ps) once 316 are left out. The synthesis
+estimate pads no hold, and its margin was fitted before the M6 and M7
+routes, so it is the next item to fit again. The quadrant's stages stay
+43.2 ps or more on the pessimistic side.
 

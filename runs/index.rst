@@ -64,4 +64,6 @@ R37   top, closing run 1.1        GDS         +57.0      0          +15.7 FF  0 
 R38   quadrant, judgement run     GDS         +147.7     0          +17.2 FF  46         0          3,617
 R38   top, judgement run 1.2      GDS         +62.7      0          +17.2 FF  0          0          3,541
 R39   top, cure trials on R37     route       +98.8      0          -         0          0          see record
+R40   quadrant, cure run          GDS         +138.5     0          +17.0 FF  67         0          3,638
+R40   top, cure run               GDS         +64.8      0          +15.0 FF  0          0          3,530
 ====  ==========================  ==========  =========  =========  ========  =========  =========  ==========

@@ -7,21 +7,21 @@ mossbank,bench_load_full_words_per_cycle,0.77
 mossbank,bench_row_branches,2
 mossbank,bench_stage_cycles,8
 mossbank,bench_swap_latency_cycles,5
-mossbank,cell_area_um2,3541.12
+mossbank,cell_area_um2,3530.4
 mossbank,core_area_um2,74997.7
 mossbank,core_aspect_ratio,3.01644
 mossbank,die_area_um2,77752.2
 mossbank,excepted_endpoints,872
 mossbank,exceptions,18
-mossbank,hold_slack_ns,0.017189
+mossbank,hold_slack_ns,0.015004
 mossbank,max_delays_ns,1
 mossbank,period_ns,1
-mossbank,power_mw,180.96
-mossbank,setup_slack_ns,0.062654
+mossbank,power_mw,180.919
+mossbank,setup_slack_ns,0.064793
 mossbank,staging_cycles_times_branches,16
 mossbank,synth_cells,16305
 mossbank,timed_endpoints,21476
-mossbank,wire_length_um,251139
+mossbank,wire_length_um,252817
 mossbank_quadrant,bench_cycles,28333
 mossbank_quadrant,bench_load_delta_records_per_cycle,0.727
 mossbank_quadrant,bench_load_delta_words_per_cycle,0.719
@@ -30,16 +30,16 @@ mossbank_quadrant,bench_load_full_words_per_cycle,0.77
 mossbank_quadrant,bench_row_branches,2
 mossbank_quadrant,bench_stage_cycles,8
 mossbank_quadrant,bench_swap_latency_cycles,5
-mossbank_quadrant,cell_area_um2,3616.64
+mossbank_quadrant,cell_area_um2,3638.29
 mossbank_quadrant,core_area_um2,13179.4
 mossbank_quadrant,die_area_um2,13691.7
 mossbank_quadrant,excepted_endpoints,228
 mossbank_quadrant,exceptions,10
-mossbank_quadrant,hold_slack_ns,0.017192
+mossbank_quadrant,hold_slack_ns,0.016956
 mossbank_quadrant,max_delays_ns,1
 mossbank_quadrant,period_ns,1
-mossbank_quadrant,power_mw,37.2171
-mossbank_quadrant,setup_slack_ns,0.147728
+mossbank_quadrant,power_mw,37.2134
+mossbank_quadrant,setup_slack_ns,0.138469
 mossbank_quadrant,synth_cells,16918
 mossbank_quadrant,timed_endpoints,19696
-mossbank_quadrant,wire_length_um,162792
+mossbank_quadrant,wire_length_um,163400
