@@ -88,21 +88,21 @@ top, four-state passed on the RTL and the netlists, the view comparison
 passed within 3.3 ps, and the layout targets passed (SLVT 2.17% and
 1.24%). Flat timing passed all 168 items.
 
-=====================================  ==========  ==========  ==========
-Flat timing figure (ps)                R38         R37         Limit
-=====================================  ==========  ==========  ==========
-each quadrant's skew, SS / FF          25.8 / 29.2 25.8 / 29.2 45
-trunk, SS                              233.7 to    233.2 to    265
-                                       242.4       237.6
-trunk taps skew, SS                    8.7         4.4         10
-top skew, SS / FF                      37.0 / 42.9 38.9 / 42.3 45
-insertion delay, SS                    471.4       467.1       600
-top mean against the quadrants, SS     -1.3        -1.4        within 10
-top mean against the quadrants,        -9.7 /      -8.8 /      SS only
-TT / FF                                -14.7       -13.3
-setup slack, SS                        +62.8       +56.9       >= 0
-hold slack, FF                         +17.2       +17.2       >= 0
-=====================================  ==========  ==========  ==========
+=====================================  ============  ============  ============
+Flat timing figure (ps)                R38           R37           Limit
+=====================================  ============  ============  ============
+each quadrant's skew, SS / FF          25.8 / 29.2   25.8 / 29.2   45
+trunk, SS                              233.7 to      233.2 to      265
+                                       242.4         237.6
+trunk taps skew, SS                    8.7           4.4           10
+top skew, SS / FF                      37.0 / 42.9   38.9 / 42.3   45
+insertion delay, SS                    471.4         467.1         600
+top mean against the quadrants, SS     -1.3          -1.4          within 10
+top mean against the quadrants,        -9.7 /        -8.8 /        SS only
+TT / FF                                -14.7         -13.3
+setup slack, SS                        +62.8         +56.9         >= 0
+hold slack, FF                         +17.2         +17.2         >= 0
+=====================================  ============  ============  ============
 
 The trunk's taps spread over 8.7 ps against 4.4 ps in R37, within the
 10 ps share, with the same trunk scripts: the taps follow the routes of the
