@@ -16,43 +16,44 @@ and four copies of the hardened partition `mossbank_quadrant`, each with four
 
 ![Routed top level](runs/mossbank.png)
 
-The judgement run R38, `make signoff` from a clean checkout of commit
-`bf89d5c`, gave **SIGNOFF PASS** at both levels, `mossbank_quadrant` and
-`mossbank`. Flat timing across both levels passed all 168 of its items,
-scan shift passed through all ten chains on both final databases, the
-four-state reset check passed on the RTL and both netlists, the top's
-Liberty view agreed with flat timing within 3.3 ps, the layout targets
-passed, and the stage margins passed at every stage of both levels.
-Release 1.2 was cut from that run (see below). The work is still **not
-complete** by the statement of work, because the layer RC target misses on
-one item: the top's M7 capacitance (set-up over extraction 0.942, on 1.1%
-of the level's signal wire, whose direct figure has moved between 0.1619
-and 0.1849 fF/um over four builds). Commit `07ae0ad` cures it at the cause
-by routing the top's long nets on M6 and M7, and the clean run R40 judges
-that (see Status). The targets are given below with the figures of R38.
+The run R40, `make signoff` from a clean checkout of commit `07ae0ad`,
+gave **SIGNOFF PASS** at both levels, `mossbank_quadrant` and `mossbank`,
+and every one of the project's own scripts passed: scan shift through all
+ten chains, the four-state reset check on the RTL and both netlists, flat
+timing across both levels (168 of 168 items), the top's Liberty view
+against flat timing (within 3.2 ps), the layout targets, and both
+correlation targets, layer RC and stage margins, at both levels. By the
+statement of work the block is therefore **signed off** on R40, and the
+pending list is empty. One fault remains in the project's own make target:
+`make signoff` exited with status 2 on R40, because its closing verdict
+counted the summary line `own scripts: PASS` as a miss. Commit `aafad00`
+corrects that line alone; it was checked on the saved summaries of R38
+and R40, and no `make signoff` has yet run to exit 0 with it. Release 1.3
+is cut from R40 (see below). The targets are given below with the figures
+of R40.
 
-| Target | Specification | Measured (R38, commit `bf89d5c`) |
+| Target | Specification | Measured (R40, commit `07ae0ad`) |
 |---|---|---|
-| Core clock 1.0 GHz at SS, 5% OCV, setup | WNS >= 0 | quadrant +147.7 ps; top +62.7 ps; flat across both levels +62.8 ps |
-| Hold at SS, TT and FF | WNS >= 0 | quadrant +17.2 ps at FF; top +17.2 ps at FF; flat +17.2 ps at FF |
+| Core clock 1.0 GHz at SS, 5% OCV, setup | WNS >= 0 | quadrant +138.5 ps; top +64.8 ps; flat across both levels +62.1 ps |
+| Hold at SS, TT and FF | WNS >= 0 | quadrant +17.0 ps at FF; top +15.0 ps at FF; flat +15.0 ps at FF |
 | Swap latency | at most 6 cycles | 5 cycles at all 8 branches (bench, workload run) |
 | Staging time times branches | at most 16 | 8 cycles x 2 branches = 16 (bench, workload run) |
-| Size | about 101,000 instances | 4 x 22,937 + 23,766 = 115,514 standard cells after layout, without taps and fill |
+| Size | about 101,000 instances | 4 x 23,083 + 23,826 = 116,158 standard cells after layout, without taps and fill |
 | Outline | 3:1 at 53% start | top die 479.952 x 162.000 um, core aspect 3.016 |
 | Channels between quadrants | at most 12 um | 3.024 um, 6.048 um to the image SRAM (target script) |
-| Clock insertion, both levels | at most 600 ps (trunk 265, quadrant tree 265) | 471.4 ps at SS, 375.0 at TT, 321.6 at FF; trunk 233.7 to 242.4 ps, quadrant tree 225.8 ps, top mean 1.3 ps under the quadrants' at SS (flat) |
-| Clock skew, both levels | at most 100 ps (10 taps, 45 quadrant, 45 top) | 37.8 ps at SS, 40.3 at TT, 49.0 at FF; taps 8.7 ps, each quadrant 25.8 ps, top 37.0 ps at SS; at FF each quadrant 29.2 ps, top 42.9 ps (flat). In R34 each quadrant missed its share at 52.6 ps |
-| Port skew at port registers | within 50 ps | quadrant 13.7 ps; top 16.8 ps (worst corner, FF) |
-| Slew and capacitance | at most 320 ps | no pin over; worst quadrant 301.4 ps, top 299.3 ps (`held_record[22]` of link 0) |
-| Clock pin slew | at most 60 ps at TT | quadrant 40.0 ps, top 26.3 ps |
+| Clock insertion, both levels | at most 600 ps (trunk 265, quadrant tree 265) | 468.6 ps at SS, 375.4 at TT, 323.1 at FF; trunk 235.2 to 236.5 ps, quadrant tree 230.6 ps, top mean 2.3 ps under the quadrants' at SS (flat) |
+| Clock skew, both levels | at most 100 ps (10 taps, 45 quadrant, 45 top) | 37.5 ps at SS, 42.5 at TT, 47.9 at FF; taps 1.2 ps, each quadrant 22.3 ps, top 37.5 ps at SS; at FF each quadrant 33.8 ps, top 38.4 ps (flat) |
+| Port skew at port registers | within 50 ps | quadrant 17.1 ps; top 12.4 ps (worst corner) |
+| Slew and capacitance | at most 320 ps | no pin over; worst quadrant 314.4 ps (a capture clock gate's enable), top 285.7 ps |
+| Clock pin slew | at most 60 ps at TT | quadrant 41.5 ps, top 24.4 ps |
 | Routing layers | quadrant M1-M5, top M1-M7 | held by the flow and the floorplan check of both levels (CI); sign-off's top layer item passes |
 | Routing, DRC, LVS | clean | pass at both levels |
 | Static IR drop | 3% a rail, shared by the levels | quadrant 0.48%, top 1.00% |
-| Power on the workload at TT | (estimate) | quadrant 37.2 mW, whole block 181.0 mW (180.96, workload run of R33, 28,333 cycles) |
-| SLVT share | at most 25% | quadrant 2.17%, top 1.24% |
-| Layer RC against extraction | within 5% | the quadrant's M2 to M5 pass (within 1.0%), the top's M2 to M6 pass (within 1.4%), and the top's M7 **misses** C at 0.942 (2,680 um, 1.1% of the top's signal wire; its direct C was 0.1830 on R32, 0.1619 on R34, 0.1750 on R37 and 0.1849 fF/um on R38, and the set-up holds their pool over the first three); signal and clock values pass |
-| Stage margins | within 10 ps of sign-off or pessimistic, 200 worst endpoints | on the 200 worst as named (margins quadrant 295, 275, 210, 160 ps; top 345, 310, 150, 115 ps) every stage passes: the quadrant by 135.1 ps or more, the top at synthesis -10.8, placement -6.9, clock tree -25.1, global route +0.7 and route -0.4 ps. The comparable set passes too |
-| Top Liberty view against flat | within 10 ps (own target) | worst +3.3 ps (tile output hold at SS), 24 of 24 figures pass |
+| Power on the workload at TT | (estimate) | quadrant 37.2 mW, whole block 180.9 mW (workload run of R33, 28,333 cycles) |
+| SLVT share | at most 25% | quadrant 2.64%, top 0.69% |
+| Layer RC against extraction | within 5% | every layer passes at both levels: the quadrant's M2 to M5 within 1.0%, the top's M2 to M7 within 4.0% (M7 at 0.980 on 33,954 um, M6 at 1.040); signal and clock values within 1.7% |
+| Stage margins | within 10 ps of sign-off or pessimistic, 200 worst endpoints | on the 200 worst as named every stage passes at both levels (margins quadrant 295, 275, 210, 160 ps; top 345, 310, 150, 115 ps): the quadrant by 43.2 ps or more, the top at synthesis +3.5, placement -129.1, clock tree -2.8, global route -14.7 and route -14.4 ps. On the comparable set, reported beside the verdict, the top's synthesis stage misses (3 endpoints, +23.7 ps) |
+| Top Liberty view against flat | within 10 ps (own target) | worst 3.2 ps, 24 of 24 figures pass |
 | Mutants | 26 of 30, 14 of 20 control | quadrant 30 of 30, 20 of 20; top 27 of 30, 20 of 20 |
 | Load rate (specification 2.6) | 82 cycles an image of full records, 88 of records that read their base | 82 and 88 cycles, 0.780 and 0.727 records a cycle (workload run) |
 | Coverage | 90% lines and branches | quadrant 99.1% lines, 98.9% branches; top 99.6%, 99.5% |
@@ -142,29 +143,29 @@ stage margins now pass at every stage of both levels, and the top's worst
 slew came out at 299.3 ps. The quadrant's build repeated R37's to the
 figure. Release 1.2 was cut from R38.
 
-Open, with its figure in `signoff/pending` and the correlation record:
-
-- layer RC on the top's M7, missed on R38 at 0.942 after six attempts by
-  value (correlation record, section 8.1). The router leaves a different
-  handful of nets on the layer in each build (1,788 to 2,680 um), and its
-  direct C has moved between 0.1619 and 0.1849 fF/um.
-
-Commit `07ae0ad`, after release 1.2, takes the M7 item up at its cause
+Commit `07ae0ad`, after release 1.2, took the M7 item up at its cause
 and also carries two changes that R37 and R38 pointed to (run record R39,
-correlation record, section 9):
+the correlation record, section 9):
 
 - the top's nets whose pins span 100 um or more are routed on M6 and M7
   alone after the last global route, so that M7 carries a planned share
-  (32,462 um in trial R39, at set-up over extraction 1.009), and the layer
-  values that this moves (the top's M4 and M5 C, the top's signal average
-  and the shared clock average) are fitted on that trial;
+  (32,462 um in trial R39), and the layer values that this moves (the
+  top's M4 and M5 C, the top's signal average and the shared clock
+  average) were fitted on that trial;
 - the AXI4 read data registers take their hold buffers at placement, from
   the clocking budget's latency, instead of after the tree;
 - the repairs before the repair round aim 20% under the slew and
   capacitance limits (the flow document, section 2.4).
 
-Run R40, `make signoff` from a clean checkout of `07ae0ad`, judges these
-changes.
+R40, `make signoff` from a clean checkout of `07ae0ad` at 10 threads
+(227 minutes, beside R38 and its release run), judged them (run record
+R40, the correlation record, section 9.4). Both levels passed sign-off and
+every own script. M7 held 33,954 um at 0.980 of its direct figure, every
+other layer and value passed, and every stage margin passed at both
+levels, the top's placement by 129.1 ps now that its hold buffers are in
+place. The top's repair round needed one round of 166 cells (R37: two, of
+340 and 45), and the top's worst slew fell to 285.7 ps. Nothing stands in
+`signoff/pending`.
 
 Weaknesses that the tests or the budget checks leave open:
 
@@ -182,30 +183,68 @@ Weaknesses that the tests or the budget checks leave open:
 - The quadrant's clock tree and route margins (210 and 160 ps) are set by
   three `input_record` bits whose extracted paths hold the repair round's
   slew repeaters. The round places those repeaters without regard to setup,
-  and that cure is not made (the correlation record, section 5.8). In R37
-  and R38 the quadrant's stages are 135.1 ps or more on the pessimistic
-  side.
+  and that cure is not made (the correlation record, section 5.8). In R40
+  the quadrant's stages are 43.2 ps or more on the pessimistic side.
 - The detailed router's closing list and the written database differ both
   ways: in R32 the list held a marker that the database did not (the flow
   routed 66 nets again for it), and in R34 the database held one that the
-  list did not, which failed the top's sign-off. R37 and R38 passed, but
-  the cause is not found and the flow has no check of the written database
-  that it can act on (run records R34 and R37).
-- The top's worst slew was 318.1 ps in R37 and 299.3 ps in R38 with the
-  same flow, so it moves by about 20 ps from build to build. Release 1.2
-  has no margin in the repairs that holds it, which commit `07ae0ad` adds.
-- The stage margins pass on R38 at margins set from the largest difference
-  seen on earlier builds. The top's worst endpoints at synthesis and
-  placement are still AXI4 read data registers whose hold buffers come
-  after the tree in release 1.2 (6.9 ps inside the tolerance at placement).
-- The top's mean clock arrival lies 9.7 and 14.7 ps under the quadrants'
-  at TT and FF in R38, judged at SS only (-1.3 ps), as section 7.1 of the
-  specification places it. The top's skew at FF (42.9 ps) and the trunk's
-  taps (8.7 ps against 10) are the closest of the clock shares to their
-  limits.
+  list did not, which failed the top's sign-off. R37, R38 and R40 passed,
+  but the cause is not found and the flow has no check of the written
+  database that it can act on (run records R34 and R37).
+- `make signoff` has not yet exited 0: its closing verdict line was
+  corrected after R40 (commit `aafad00`) and checked on saved summaries
+  only.
+- The quadrant's worst slew in R40 is 314.4 ps, 5.6 ps under the limit,
+  on the enable pin of a context bank's capture clock gate. The repair
+  round aims at 288 ps but stops once no pin is over 320 ps, so a pin
+  between the two is left as it is. The top's worst moved from 318.1 ps
+  (R37) to 299.3 ps (R38) with the same flow, and was 285.7 ps in R40.
+- The top's synthesis stage passes at +3.5 ps, 6.5 ps inside the
+  tolerance, on a margin fitted on R34 before the M6 and M7 routes, and
+  the comparable set beside the verdict misses there on 3 endpoints
+  (+23.7 ps). The synthesis estimate pads no hold (correlation record,
+  section 9.4).
+- The top's M6 passes layer RC at 1.040, the closest layer to the 5%
+  limit.
+- The top's mean clock arrival lies 12.0 and 17.4 ps under the quadrants'
+  at TT and FF in R40, judged at SS only (-2.3 ps), as section 7.1 of the
+  specification places it. Each quadrant's skew at FF (33.8 ps) is now
+  the closest of the skew shares to its 45 ps.
+- The count of long nets that the route stage prints (576 in R40) is the
+  count chosen. In trial R39 the router's own segments named 556 of the
+  564 chosen, and the other 8 kept their full-range guides. The printed
+  figure is not checked against the segments.
 - Surviving mutants, three at the top and none in the quadrant, are listed
   with the reason why no test at the ports catches them in run records R11
   and R33.
+
+## Release 1.3
+
+Release 1.3 is commit `07ae0ad` as built by the run R40, the first build
+in which both levels pass sign-off and every own script, both correlation
+targets included. `signoff run --release -j 6` on R40's build gave
+SIGNOFF PASS for `mossbank_quadrant` (28 checks passed). The top's release
+run was first started beside the quadrant's and failed its `levels` and
+`record` checks, because it read the quadrant's run folder while that run
+rewrote it (no run of the quadrant had judged its GDS, and the top's power
+came out at 32.07 mW, without the quadrants, against the recorded
+180.92 mW). Run again after the quadrant's, at 10 jobs, it gave SIGNOFF PASS
+for `mossbank` (30 checks passed), with the record compared against the
+rows of `runs/signoff.csv` that R40 wrote. `make views` wrote the hand-off views of both
+levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC) from
+R40's final databases, and the Mossbank-CCU Integration Notes give R40's
+figures. Commit `aafad00` after it corrects only the closing verdict line
+of `make signoff`.
+
+Against release 1.2 it changes the following:
+
+| Area | Change |
+|---|---|
+| Top routing | nets whose pins span 100 um or more routed on M6 and M7 alone after the last global route (576 nets, 79,110 um in R40); detailed route in a session of its own |
+| Top placement | hold buffers of the AXI4 read data registers at placement, from the clocking budget's latency (450 in R40) |
+| Repairs | slew and capacitance repairs before the repair round aimed 20% under the limits, at both levels |
+| Set-up | the top's M4 and M5 C, the top's signal average and the shared clock average fitted on trial R39 |
+| Figures | layer RC passes on every layer (top M7 0.942 to 0.980); quadrant setup +147.7 to +138.5 ps, top +62.7 to +64.8 ps; hold at FF +17.2 to +17.0 and +15.0 ps; standard cells 115,514 to 116,158; top worst slew 299.3 to 285.7 ps |
 
 ## Release 1.2
 
@@ -218,7 +257,7 @@ LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC) from the final
 databases, and the Mossbank-CCU Integration Notes give R38's figures. The
 quadrant's build is R37's to the figure. The layer RC target still
 misses on the top's M7 (see Status), so the work is not complete by the
-statement of work.
+statement of work, and release 1.3 replaces it.
 
 Against release 1.1 it changes the following:
 
@@ -285,18 +324,20 @@ build folder:
 - the floorplan and scan target check on the placed quadrant and the placed
   top.
 
-A clean clone of commit `0d2d79e` (release 1.1) passed `make ci` with an
-empty HOME in 675 seconds at 8 threads, beside the top's release run, and
-one of `b285899`, the last change to the flow, in 552 seconds.
+A clean clone of commit `07ae0ad` (release 1.3, the last change to the
+flow) passed `make ci` with an empty HOME in 715 seconds at 8 threads, at
+low priority beside two `make signoff` runs. Later commits change only the
+closing verdict of `make signoff`, which CI does not run, and documents.
 
 `make signoff` rebuilds both levels from the checkout to GDS, repair rounds
 included, runs `signoff run` whole on the quadrant and then on the top, and
 then the project's own scripts on the final databases, writing each level's
 figures to `runs/signoff.csv`. It took 182 minutes with
-`FLOW_THREADS=10 SIGNOFF_JOBS=12` on an otherwise quiet machine (R37) and
-203 minutes beside other runs (R38), and it fails unless both levels give
-SIGNOFF PASS and every own script passes. In R38 it failed on the top's M7
-item of the layer RC script alone. Other targets are listed below.
+`FLOW_THREADS=10 SIGNOFF_JOBS=12` on an otherwise quiet machine (R37), and
+203 (R38) and 227 minutes (R40) beside other runs. It fails unless both
+levels give SIGNOFF PASS and every own script passes. In R40 both levels
+passed and every script passed, and the target still exited 2 on its
+closing verdict line, which commit `aafad00` corrects. Other targets are listed below.
 
 | Target | Purpose |
 |---|---|
