@@ -337,6 +337,28 @@ the two inversions cancel and the codeword is written unchanged. The bank and
 bit numbers are copied at the arm. A second arm before the injection has taken
 place still gives one injection, with the settings of the second arm.
 
+From release 1.4 (ECO 1) each quadrant node also captures the first
+uncorrectable word that it meets after a clear, in
+``UNCORRECTABLE_CAPTURE``. Its bits are given below. The register reads
+0x0000 after a core reset and after ``CAPTURE_CLEAR``.
+
+=====  ==========  ==========================================================
+Bits   Field       Meaning
+=====  ==========  ==========================================================
+7:0    address     bank word address {slot[5:0], tile in row[1:0]}
+9:8    bank        bank of the word, 0 to 3
+12     source      0 for a stage read, 1 for a base read
+14     further     a further uncorrectable word was met and not captured
+15     valid       the fields hold a captured word
+=====  ==========  ==========================================================
+
+The capture takes exactly the words that ``UNCORRECTABLE_COUNT`` counts. A
+word is captured when ``valid`` is clear, and otherwise sets ``further``. It
+is captured one cycle before ``UNCORRECTABLE_COUNT`` counts it. The words of
+a stage take the stage's slot, and a base read takes the record's base slot.
+When both branches meet a word in one cycle with ``valid`` clear, the word of
+the lower bank is captured and ``further`` is set.
+
 7. Register ring
 ================
 
@@ -453,9 +475,13 @@ Address  Name                  Kind     Contents
 0x01     INJECT_BIT_0          config   [6:0] codeword bit to invert
 0x02     INJECT_BIT_1          config   [6:0] second codeword bit
 0x08     INJECT_ARM            event    arm the injection, reads 0
+0x09     CAPTURE_CLEAR         event    clear ``UNCORRECTABLE_CAPTURE``,
+                                        reads 0 (from release 1.4)
 0x10     CORRECTED_COUNT       status   single errors corrected
 0x11     UNCORRECTABLE_COUNT   status   double errors detected
 0x12     INJECT_STATUS         status   [0] injection armed
+0x13     UNCORRECTABLE_CAPTURE status   first uncorrectable word, section
+                                        6.5 (from release 1.4)
 0x1F     RING_REFUSED_COUNT    ring     event writes refused by this node
 =======  ====================  =======  =====================================
 
@@ -617,3 +643,47 @@ The outcomes for ring frames are given below.
      - A frame word sampled before the sixth ``ring_clk`` edge after the
        release of ``ring_rst_n`` is ignored, and a frame in the ring when the
        reset is asserted is lost (section 8).
+
+9.4 Uncorrectable word capture
+------------------------------
+
+The outcomes for ``UNCORRECTABLE_CAPTURE`` and ``CAPTURE_CLEAR`` are given
+below. A clear is performed at the core in the cycle in which its event
+arrives there, at most 4 ``clk`` cycles after its command word
+(section 7.2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Requests
+     - Outcome
+   * - uncorrectable words on two banks in one cycle
+     - With ``valid`` clear, the word of the lower bank is captured and
+       ``further`` is set. With ``valid`` set, ``further`` is set. Both are
+       counted in ``UNCORRECTABLE_COUNT``.
+   * - further word, full capture
+     - The capture is kept and ``further`` is set. A later word leaves it
+       set.
+   * - clear, capture in the same cycle
+     - The clear acts first, so the word of that cycle is captured with
+       ``further`` clear (set if two banks met a word in that cycle). No
+       word met after the clear is lost.
+   * - status read, capture just before it
+     - The read may return the value from before the capture until the copy
+       is next refreshed (section 7.2), and a read may show the capture with
+       ``UNCORRECTABLE_COUNT`` from before the word.
+   * - clear, injection arm
+     - Both are events of the node and share its crossing. One written while
+       the other is still crossing is refused (section 7.2). A clear leaves
+       the armed injection and its settings as they are, and an arm leaves
+       the capture as it is.
+   * - core reset, traffic in flight
+     - The capture reads 0x0000 after the reset, and a word met before the
+       reset is not kept. A clear answered as taken in the first 3 ring
+       cycles of the reset may be lost, which leaves the same result.
+   * - ring reset alone, traffic in flight
+     - The capture is core state and is kept, and words met during the ring
+       reset are captured or set ``further`` as usual. A clear in its
+       crossing is performed once or not at all. A read just after the ring
+       reset may return a value from before it (section 7.2).

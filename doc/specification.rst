@@ -1254,3 +1254,158 @@ below.
    * - stage margin correlation
      - each stage within 10 ps of sign-off or pessimistic on the 200 worst
        endpoints
+
+12. Changes after release
+=========================
+
+12.1 Capture of the first uncorrectable word (ECO 1)
+----------------------------------------------------
+
+``UNCORRECTABLE_COUNT`` tells software that a quadrant has met a double
+error, but not which context holds it, so all 64 slots must be read back to
+find it. ECO 1 adds a capture register to each quadrant node. It holds the
+first uncorrectable word that a stage read or an expander base read meets
+after the capture was last cleared, and software reads it over the ring. The
+registers, their bits and the outcome of each pair of requests that can meet
+are given in the Mossbank-CCU Interface Specification, sections 6.5, 7.4 and
+9.4.
+
+The change is inside the quadrant and is made as an ECO on the layout of
+release 1.3. The top's netlist and layout, and the quadrant's ports, pins and
+outline, are unchanged. The RTL and testbench of release 1.3 stay as they
+are, and the change is kept as patches that the build applies to copies of
+them.
+
+12.2 Logic
+----------
+
+The capture takes exactly the words that ``UNCORRECTABLE_COUNT`` counts. The
+logic added is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 52 13 13
+
+   * - Unit
+     - Change
+     - Flops (clk)
+     - Flops (ring)
+   * - ``delta_expander`` (2)
+     - source, bank, tile and slot of the word checked at the read capture,
+       registered beside the ``uncorrectable`` flag; the slot is the stage
+       slot for a stage read and the record's base slot for a base read
+     - 2 x 10
+     -
+   * - quadrant stage sequencer
+     - the requested slot delayed by three registers, so that it reaches
+       the expanders with the read capture of its stage read
+     - 18
+     -
+   * - quadrant capture register
+     - valid, further-word bit, source, bank and word address, loaded from
+       the expanders' flags, cleared by the clear event and the core reset
+     - 13
+     -
+   * - ``ring_node``
+     - a second event address (0x09) that shares the event crossing, with
+       the event's kind carried beside the configuration word; a fourth
+       status register
+     - 1 + 13
+     - 1 + 13
+
+The 79 new flops make the quadrant's core chain 4,450 flops long and its
+ring chain 130. Since the chains of the four quadrants have the same length,
+the longest chain of the top grows by the same amount and sets the shift
+length at 4,450 cycles.
+
+The second event address is a parameter of ``ring_node`` that the top node
+does not set, so the top's logic is unchanged. The ring side loads the
+configuration word only for an arm, and an injection setting is copied into
+the core at every event, so a clear performs no change to the injection
+settings. The event kind crosses with the configuration word and is
+qualified by the same request toggle.
+
+The capture is loaded at the edge at which the per-cycle sums enter their
+register, one cycle before ``UNCORRECTABLE_COUNT`` counts the word. The
+capture register and the new status bits lie off the read, correct and merge
+path. The flags that load the capture come from registers, so the added
+logic has about a full cycle.
+
+12.3 Layout
+-----------
+
+The ECO is a scripted stage on the quadrant's released final database. The
+kit's spare cells are not placed in the design, so every layer may change.
+The steps and their reasons are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - Step
+     - Action
+     - Reason
+   * - functional patch
+     - The patched RTL is synthesized with the script of release 1.3. The
+       registers that are new, and those whose fan-in cone differs from the
+       released synthesized netlist, have their cones copied into the
+       database down to registers, ports and macros, matched by register
+       name. Old gates left without a load are removed.
+     - No tool computes a patch, and register names are kept by synthesis.
+       The equivalence check against the patched synthesized netlist proves
+       the result.
+   * - placement
+     - Fillers are removed. Each new cell is placed at the centre of the
+       cells that it connects to, and the detailed placer legalizes with
+       every start cell locked.
+     - Start cells and the clock tree stay where they are.
+   * - scan
+     - Each new flop is inserted in the chain of its clock between the two
+       consecutive flops where it adds the least wire. The chain report is
+       written again.
+     - Chains are stitched by location, as in the flow, without reordering
+       the released chain.
+   * - clock
+     - Each new flop's clock pin joins the nearest leaf net of its clock's
+       tree that is not behind a clock gate.
+     - The tree's cells and places are kept, and a few added sinks move one
+       leaf's arrival by a few ps, which the clocks check judges.
+   * - repair
+     - ``repair_design`` on the new nets, then setup and hold repair with
+       the flow's margins. New buffers are legalized with the start cells
+       locked.
+     - The copied cones are unsized.
+   * - routing
+     - Incremental global routing with the wires of the new and changed
+       nets removed, then detailed routing. Nets on which the router finds
+       no pin access have their wires removed and are routed again. The
+       flow's repair rounds follow on the changed nets.
+     - Unchanged nets keep their wiring.
+   * - fill and views
+     - Fillers, final extraction, GDS and each corner's view in a session
+       of its own.
+     - As for the released database.
+
+The top is not rebuilt. Its released final database is judged with the
+ECO'd quadrant's views, and its GDS is streamed again with the ECO'd
+quadrant's GDS.
+
+12.4 Bounds
+-----------
+
+The bounds that the ECO's sign-off holds are derived from the change. The
+plan estimates 79 new flops and about 520 gates for their cones and for the
+cones copied again (the read data of 14 ``ring_out_data`` bits, the 16-bit
+refused counter, the event toggle and the arm), about 600 cells in all, and
+about 330 old gates left without a load. Each bound is 1.5 times its
+estimate, as listed below.
+
+===========================  =========  ==========================================
+Figure                       Bound      Derived from
+===========================  =========  ==========================================
+cells added                  900        600 new cells
+cells removed                500        330 dead gates
+start cells moved            0          every start cell locked
+nets rerouted                2,000      about 700 new and changed nets, their
+                                        neighbours and the clock leaves touched
+===========================  =========  ==========================================
