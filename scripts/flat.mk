@@ -8,6 +8,8 @@ FLAT_SETUP         ?= build/setup/setup.tcl
 FLAT_TOP_NETLIST   ?= build/mossbank/final.v
 FLAT_BLOCK_NETLIST ?= build/mossbank_quadrant/final.v
 FLAT_PARASITICS    ?= build/signoff
+FLAT_TOP_RUN       ?= $(FLAT_PARASITICS)/mossbank
+FLAT_BLOCK_RUN     ?= $(FLAT_PARASITICS)/mossbank_quadrant
 FLAT_CORNERS       ?= SS TT FF
 FLAT_MODES         ?= func shift
 FLAT_JOBS          ?= 4
@@ -42,8 +44,8 @@ $(FLAT)/setup.tcl: flat-force
 # $(3) output folder, $(4) inputs that replace the defaults.
 flat_session = env FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_OUTPUT=$(3) FLAT_SETUP=$(FLAT)/setup.tcl \
     FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_BLOCK_NETLIST=$(FLAT_BLOCK_NETLIST) \
-    FLAT_TOP_SPEF=$(FLAT_PARASITICS)/mossbank/parasitics/$(1).spef \
-    FLAT_BLOCK_SPEF=$(FLAT_PARASITICS)/mossbank_quadrant/parasitics/$(1).spef \
+    FLAT_TOP_SPEF=$(FLAT_TOP_RUN)/parasitics/$(1).spef \
+    FLAT_BLOCK_SPEF=$(FLAT_BLOCK_RUN)/parasitics/$(1).spef \
     FLAT_THREADS=$(FLAT_THREADS) FLAT_PYTHON=$(FLAT_PYTHON) $(4) \
     $(STA) -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl
 
@@ -222,8 +224,8 @@ VIEW_LIBRARY       ?= build/mossbank/views
 view_session = env VIEW_SIDE=$(1) VIEW_CORNER=$(2) VIEW_OUTPUT=$(3) VIEW_SETUP=$(FLAT)/setup.tcl \
     VIEW_TOP_NETLIST=$(FLAT_TOP_NETLIST) VIEW_BLOCK_NETLIST=$(FLAT_BLOCK_NETLIST) \
     VIEW_LIBERTY=$(VIEW_LIBRARY)/mossbank_$(2).lib \
-    VIEW_TOP_SPEF=$(FLAT_PARASITICS)/mossbank/parasitics/$(2).spef \
-    VIEW_BLOCK_SPEF=$(FLAT_PARASITICS)/mossbank_quadrant/parasitics/$(2).spef \
+    VIEW_TOP_SPEF=$(FLAT_TOP_RUN)/parasitics/$(2).spef \
+    VIEW_BLOCK_SPEF=$(FLAT_BLOCK_RUN)/parasitics/$(2).spef \
     VIEW_THREADS=$(VIEW_THREADS) VIEW_PYTHON=$(FLAT_PYTHON) $(4) \
     $(STA) -no_init -no_splash -threads $(VIEW_THREADS) -exit scripts/view_timing.tcl
 

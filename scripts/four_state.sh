@@ -3,7 +3,7 @@
 # four_state.sh  Icarus run of the top from an unknown start
 # ============================================================================
 #
-# Usage: scripts/four_state.sh [rtl|synth] [PATCH]
+# Usage: scripts/four_state.sh [rtl|synth|eco-rtl|eco-synth] [PATCH]
 # A patch from tests/cases/checks is applied to a copy of the RTL first.
 set -euo pipefail
 
@@ -27,9 +27,17 @@ files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])
 # Design under test
 # ============================================================================
 
+# The eco kinds run the design of ECO 1: its patched RTL, or its
+# synthesized quadrant with the released top.
+rtl=rtl
+quadrant_netlist=build/mossbank_quadrant/synth.v
 case $source_kind in
+  eco-rtl)   rtl=build/eco/rtl ;;
+  eco-synth) quadrant_netlist=build/eco/mossbank_quadrant/synth.v ;;
+esac
+
+case ${source_kind#eco-} in
   rtl)
-    rtl=rtl
     if [ -n "$patch_name" ]; then
       mkdir -p "$work/rtl"
       cp rtl/*.sv "$work/rtl/"
@@ -46,9 +54,9 @@ case $source_kind in
     cells=$checks/asap7_cells.v
     scripts/cell_models.sh "$cells" || fail "no cell models"
     sources=$cells
-    for level in mossbank_quadrant mossbank; do
-      [ -f "build/$level/synth.v" ] || fail "no build/$level/synth.v"
-      sources="$sources build/$level/synth.v"
+    for netlist in $quadrant_netlist build/mossbank/synth.v; do
+      [ -f "$netlist" ] || fail "no $netlist"
+      sources="$sources $netlist"
     done
     ;;
   *)
@@ -62,7 +70,7 @@ esac
 
 start=$(date +%s)
 # The bench comes first, so that its timescale holds for every file.
-iverilog -g2012 -o "$work/four_state.vvp" -s four_state_tb -I rtl \
+iverilog -g2012 -o "$work/four_state.vvp" -s four_state_tb -I "$rtl" \
   tb/four_state/four_state_tb.sv $models $sources > "$work/iverilog.log" 2>&1 \
   || fail "Icarus did not build the bench, see $work/iverilog.log"
 timeout 600 vvp -n "$work/four_state.vvp" > "$work/simulation.log" 2>&1 || true

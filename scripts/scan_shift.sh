@@ -26,8 +26,9 @@ scripts/cell_models.sh "$cells" || fail "no cell models"
 # Netlists
 # ============================================================================
 
-# The databases are the stitched copies of the placed ones, or with
-# SCAN_STAGE=final the flow's routed and repaired databases.
+# The databases are the stitched copies of the placed ones, with
+# SCAN_STAGE=final the flow's routed and repaired databases, and with
+# SCAN_STAGE=eco those of ECO 1.
 stage=${SCAN_STAGE:-copy}
 case $stage in
   copy)  quadrant_odb=$checks/mossbank_quadrant/scan.odb
@@ -36,6 +37,9 @@ case $stage in
   final) quadrant_odb=build/mossbank_quadrant/final.odb
          top_odb=build/mossbank/final.odb
          reports=build ;;
+  eco)   quadrant_odb=build/eco/mossbank_quadrant/final.odb
+         top_odb=build/eco/mossbank/final.odb
+         reports=build/eco ;;
   *)     fail "unknown SCAN_STAGE $stage" ;;
 esac
 
