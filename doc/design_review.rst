@@ -730,3 +730,99 @@ those runs.
        R31: the router's own check kept the marker through all three
        passes at 10 threads, and sign-off's routing check passed the
        quadrant. The two checks disagree on that spot (run record R31).
+
+1.8 ECO 1
+---------
+
+The plan of ECO 1 (Mossbank-CCU Specification, section 12, and the new
+registers and conflict rules of the Mossbank-CCU Interface Specification)
+was reviewed before its patch was written, in the same way as the first
+plan. The findings and the fixes made to the plan are listed below. The
+covering runs are named once they have been made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 33 32 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-55
+     - medium
+     - The 65 new core flops make each quadrant core chain 4,450 flops long,
+       an even number, so top chains 0, 2, 4 and 6 change from inverted to
+       true output. A test program written for release 1.3 fails every bit
+       of them.
+     - The change of polarity is stated in the plan, the chain table and
+       the integration notes, and the scan shift check takes each chain's
+       polarity from the stitched chain report.
+     - not yet run: scan shift through all 10 chains on the ECO'd design
+   * - DR-56
+     - medium
+     - The plan loaded the capture one cycle before the count from
+       registered flags, while the interface placed the count two cycles
+       after "the read". Read one way, the capture enable comes off the read
+       capture register through the decoder, on the critical path.
+     - The edges are stated once: read capture e, the expander's flag and
+       fields e + 1, capture and per-cycle sums e + 2, count e + 3. The
+       capture is loaded from registers only.
+     - not yet run: ECO sign-off timing into the capture register, and
+       ``capture`` (a double error in each cycle of a stage)
+   * - DR-57
+     - medium
+     - Placing each new cell at the centre of its neighbours gives no place
+       to cells joined only to new cells, and the centres of the cones that
+       span the link and north bands fall over the SRAMs, next to the pair
+       channels.
+     - New cells are placed in rounds from the placed neighbours, the
+       detailed placer legalizes them with start cells locked and the pair
+       channels blocked, and each displacement is reported.
+     - not yet run: the ECO stage's placement report
+   * - DR-58
+     - low
+     - The nearest-leaf rule has no capacity limit, so a cluster of up to 18
+       new flops can push a leaf past the tree's 24 sinks, and leaves that
+       clock port registers would move the port arrivals that the top was
+       matched to.
+     - A new flop joins the nearest ungated leaf that clocks no port
+       register and keeps at most 24 sinks, and the sinks of every leaf
+       touched are reported.
+     - not yet run: the ECO stage's clock report, and the clocks check of
+       both ECO configurations
+   * - DR-59
+     - low
+     - The bound on rerouted nets was not 1.5 times its estimate, fillers
+       removed and put back would count against the cell bounds, and repair
+       could resize released cells unbounded.
+     - Bounds derived again from counted net classes, fillers and taps left
+       out, start cells and unchanged nets dont_touch during repair, and a
+       bound of 0 on resized cells.
+     - not yet run: the goals of the ECO's quadrant configuration
+   * - DR-60
+     - low
+     - A clear copied the injection settings from the ring side again. If
+       that copy were ever cleared, an armed injection would move to bank 0,
+       bit 0.
+     - The core copies the injection settings only for an arm, and the
+       interface states that a clear carries no values.
+     - not yet run: ``capture`` (arm, ring reset, clear, then the injected
+       bank)
+   * - DR-61
+     - low
+     - New registers come from synthesis as plain flops, and a structural
+       compare of cones after synthesis again can flag unchanged logic.
+     - New registers come in as scan flops. The registers patched are the
+       plan's list, the structural compare is reported beside it, and the
+       equivalence check against the patched netlist proves the result.
+     - not yet run: equivalence of the ECO's quadrant configuration
+   * - DR-62
+     - low
+     - Nothing stated whether a double error mark passes through the bypass,
+       so a poisoned base could be written as a good codeword that no later
+       read counts or captures.
+     - The released design carries the mark through the bypass, and the
+       interface now states it.
+     - quadrant ``ecc`` (a delta on a marked word taken by bypass), which
+       the released bench already runs

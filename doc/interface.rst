@@ -325,10 +325,13 @@ A read with a syndrome of odd weight is corrected and counted in
 error and is counted in ``UNCORRECTABLE_COUNT``. A stage delivers the data bits
 of such a word as read. A record whose base word has a double error writes its
 merged word with check bits 0 and 1 inverted, so that it still reads as a double
-error. All base reads and stage reads are checked, except a base read whose
-word the bypass replaces. The SRAM word there may never have been written,
-and it is neither used nor counted. A count reaches the counter two
-cycles after the read, because the sum of all branches is registered first.
+error. A base taken by bypass from a queued write keeps that write's double
+error mark, so the record's word is marked in the same way. All base reads and
+stage reads are checked, except a base read whose word the bypass replaces.
+The SRAM word there may never have been written, and it is neither used nor
+counted. A word whose read capture register is loaded at edge e reaches
+the counter at edge e + 3, because the expander's flag and then the sum of
+all branches are registered first.
 
 When ``INJECT_ARM`` is written, the next codeword that the expander writes to
 the bank named in ``INJECT_CONTROL`` has bit ``INJECT_BIT_0`` inverted, and bit
@@ -354,7 +357,8 @@ Bits   Field       Meaning
 
 The capture takes exactly the words that ``UNCORRECTABLE_COUNT`` counts. A
 word is captured when ``valid`` is clear, and otherwise sets ``further``. It
-is captured one cycle before ``UNCORRECTABLE_COUNT`` counts it. The words of
+is captured at edge e + 2, one edge before ``UNCORRECTABLE_COUNT`` counts
+it. The words of
 a stage take the stage's slot, and a base read takes the record's base slot.
 When both branches meet a word in one cycle with ``valid`` clear, the word of
 the lower bank is captured and ``further`` is set.
@@ -405,7 +409,9 @@ unanswered.
 Configuration registers live in the ring domain only. An event write carries
 the values of the configuration registers of its node to the core through a
 request and acknowledge handshake. The values are taken at the edge of its
-command word and hold all configuration writes of earlier frames. An event
+command word and hold all configuration writes of earlier frames. A
+``CAPTURE_CLEAR`` of a quadrant node uses the same handshake and carries no
+values. An event
 write is refused (answered and refused set, ``RING_REFUSED_COUNT`` incremented)
 while the core is in reset or while the node's previous event is still
 crossing. An event is performed once or not at all, and is not repeated.

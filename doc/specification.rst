@@ -1083,6 +1083,9 @@ Chain       Level           Domain        Flops   Output
 9           top             ``ring_clk``  352     true
 ==========  ==============  ============  ======  ========
 
+From release 1.4 (ECO 1, section 12.2) the quadrant chains 2q hold 4,450
+flops and come out true, and the chains 2q + 1 hold 130 flops.
+
 ASAP7's scan flops have no asynchronous reset, so all state uses synchronous
 reset. They have only an inverted output, so a chain with an odd number of
 flops comes out inverted. Clock gates are ICGx1 cells behind
@@ -1303,7 +1306,8 @@ logic added is listed below.
      -
    * - quadrant capture register
      - valid, further-word bit, source, bank and word address, loaded from
-       the expanders' flags, cleared by the clear event and the core reset
+       the expanders' flags and fields, cleared by the clear event and the
+       core reset
      - 13
      -
    * - ``ring_node``
@@ -1313,23 +1317,33 @@ logic added is listed below.
      - 1 + 13
      - 1 + 13
 
-The 79 new flops make the quadrant's core chain 4,450 flops long and its
-ring chain 130. Since the chains of the four quadrants have the same length,
-the longest chain of the top grows by the same amount and sets the shift
-length at 4,450 cycles.
+The edges of one word are given below, with e the edge at which its read
+capture register is loaded (k + 3 for a stage sampled at edge k).
+
+======  ===========================================================
+Edge    Registers loaded
+======  ===========================================================
+e       read capture register of the bank
+e + 1   ``uncorrectable`` flag and the word's fields in its expander
+e + 2   capture register and the per-cycle sums
+e + 3   ``UNCORRECTABLE_COUNT``
+======  ===========================================================
+
+The capture register is loaded from registers only, so its logic has a full
+cycle and lies off the read, correct and merge path.
 
 The second event address is a parameter of ``ring_node`` that the top node
 does not set, so the top's logic is unchanged. The ring side loads the
-configuration word only for an arm, and an injection setting is copied into
-the core at every event, so a clear performs no change to the injection
-settings. The event kind crosses with the configuration word and is
-qualified by the same request toggle.
+configuration word only for an arm, and the core copies the injection
+settings only for an arm, so a clear leaves the armed injection and its
+settings as they are whatever the ring side holds. The event kind crosses
+with the configuration word and is qualified by the same request toggle.
 
-The capture is loaded at the edge at which the per-cycle sums enter their
-register, one cycle before ``UNCORRECTABLE_COUNT`` counts the word. The
-capture register and the new status bits lie off the read, correct and merge
-path. The flags that load the capture come from registers, so the added
-logic has about a full cycle.
+The 79 new flops make the quadrant's core chain 4,450 flops long and its
+ring chain 130. Since a scan flop has only an inverted output, the core
+chains of the quadrants (top chains 0, 2, 4 and 6) change from inverted to
+true output, and the ring chains stay true. The longest chain of the top
+sets the shift length at 4,450 cycles.
 
 12.3 Layout
 -----------
@@ -1347,18 +1361,26 @@ The steps and their reasons are listed below.
      - Reason
    * - functional patch
      - The patched RTL is synthesized with the script of release 1.3. The
-       registers that are new, and those whose fan-in cone differs from the
-       released synthesized netlist, have their cones copied into the
-       database down to registers, ports and macros, matched by register
-       name. Old gates left without a load are removed.
-     - No tool computes a patch, and register names are kept by synthesis.
-       The equivalence check against the patched synthesized netlist proves
-       the result.
+       new registers, and the existing registers whose next state the RTL
+       change alters (the 14 ``ring_out_data`` bits, the 16-bit refused
+       counter, the event toggle, the arm and the 17 injection settings),
+       have their cones copied from the patched netlist into the database
+       down to registers, ports and macros, matched by register name. New
+       registers come in as the scan flops of the flow, with their test
+       enable on ``scan_en``. Old gates left without a load are removed.
+       The registers whose cone differs structurally from the released
+       netlist are reported beside the list.
+     - No tool computes a patch, and register names are kept by
+       synthesis. The equivalence check against the patched synthesized
+       netlist proves the result, and fails if the list misses a change.
    * - placement
-     - Fillers are removed. Each new cell is placed at the centre of the
-       cells that it connects to, and the detailed placer legalizes with
-       every start cell locked.
-     - Start cells and the clock tree stay where they are.
+     - Fillers are removed. The new cells are placed in rounds, each at the
+       centre of its neighbours that are already placed, starting from the
+       cells joined to start cells. The detailed placer legalizes them with
+       every start cell locked and the pair channels blocked. Each new
+       cell's distance from its computed position is reported.
+     - Start cells and the clock tree stay where they are, and the pair
+       channels keep their rows for the bank interface.
    * - scan
      - Each new flop is inserted in the chain of its clock between the two
        consecutive flops where it adds the least wire. The chain report is
@@ -1367,20 +1389,25 @@ The steps and their reasons are listed below.
        the released chain.
    * - clock
      - Each new flop's clock pin joins the nearest leaf net of its clock's
-       tree that is not behind a clock gate.
-     - The tree's cells and places are kept, and a few added sinks move one
-       leaf's arrival by a few ps, which the clocks check judges.
+       tree that is not behind a clock gate, clocks no port register and
+       keeps at most 24 sinks with it. The sinks of each leaf touched are
+       reported.
+     - The tree's cells and places are kept. A leaf keeps the tree's own
+       fanout limit, and the port registers keep the arrival that the top
+       was matched to.
    * - repair
-     - ``repair_design`` on the new nets, then setup and hold repair with
-       the flow's margins. New buffers are legalized with the start cells
-       locked.
-     - The copied cones are unsized.
+     - ``repair_design`` and setup and hold repair with the flow's margins,
+       with every start cell and unchanged net set dont_touch. New buffers
+       are legalized with the start cells locked.
+     - The copied cones are unsized, and repair must buffer new loads
+       rather than resize or move released cells.
    * - routing
      - Incremental global routing with the wires of the new and changed
        nets removed, then detailed routing. Nets on which the router finds
        no pin access have their wires removed and are routed again. The
        flow's repair rounds follow on the changed nets.
-     - Unchanged nets keep their wiring.
+     - Other nets keep their wiring unless the router must move one to
+       reach a new pin.
    * - fill and views
      - Fillers, final extraction, GDS and each corner's view in a session
        of its own.
@@ -1393,19 +1420,22 @@ quadrant's GDS.
 12.4 Bounds
 -----------
 
-The bounds that the ECO's sign-off holds are derived from the change. The
-plan estimates 79 new flops and about 520 gates for their cones and for the
-cones copied again (the read data of 14 ``ring_out_data`` bits, the 16-bit
-refused counter, the event toggle and the arm), about 600 cells in all, and
-about 330 old gates left without a load. Each bound is 1.5 times its
-estimate, as listed below.
+The bounds that the ECO's sign-off holds are derived from the change, with
+fillers and tap cells left out of the counts. The plan estimates 79 new flops
+and about 420 gates for their cones and the cones copied again, about 550
+cells with the repair buffers, and about 300 old gates left without a load.
+The nets rerouted are the about 600 nets of the new cells, about 150 nets
+that gain a sink at the boundary of a copied cone, about 150 that lose one
+to a removed gate, 160 scan nets split by the 79 new flops, and up to 10 clock
+leaves, about 1,070 in all. Each bound is 1.5 times its estimate, as listed
+below.
 
 ===========================  =========  ==========================================
 Figure                       Bound      Derived from
 ===========================  =========  ==========================================
-cells added                  900        600 new cells
-cells removed                500        330 dead gates
+cells added                  900        about 600 new cells
+cells removed                500        about 330 dead gates
+cells resized                0          start cells dont_touch in repair
 start cells moved            0          every start cell locked
-nets rerouted                2,000      about 700 new and changed nets, their
-                                        neighbours and the clock leaves touched
+nets rerouted                1,600      about 1,070 new and changed nets
 ===========================  =========  ==========================================
