@@ -322,6 +322,22 @@ error. ``INJECT_STATUS`` (0x12) shows the injection armed, and
 that find it. Arming again before the injection has happened changes its
 settings but still gives one injection.
 
+5.6 Uncorrectable word capture
+------------------------------
+
+From release 1.4 (ECO 1) each quadrant node holds the first double error that
+it meets in ``UNCORRECTABLE_CAPTURE`` (0x13), so that software can find the
+damaged context without reading all slots back. A handler polls or reads
+the register of quadrant q. When bit 15 is set, bits [9:8] give the bank and
+bits [7:0] the word address {slot, tile in row}, and bit 12 tells whether a
+stage or a base read met the word. Bit 14 means that at least one more
+double error was met after it. The handler then writes ``CAPTURE_CLEAR``
+(0x09). The clear is an event and can be refused like ``INJECT_ARM``, in
+which case the frame comes back with the refused bit and the write must be
+repeated. The tile of the array is given by the bank, the tile in row and
+the quadrant, as the Mossbank-CCU Interface Specification, section 1.2,
+lists.
+
 6. Power
 ========
 

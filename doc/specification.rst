@@ -1083,7 +1083,7 @@ Chain       Level           Domain        Flops   Output
 9           top             ``ring_clk``  352     true
 ==========  ==============  ============  ======  ========
 
-From release 1.4 (ECO 1, section 12.2) the quadrant chains 2q hold 4,450
+From release 1.4 (ECO 1, section 12.2) the quadrant chains 2q hold 4,456
 flops and come out true, and the chains 2q + 1 hold 130 flops.
 
 ASAP7's scan flops have no asynchronous reset, so all state uses synchronous
@@ -1296,13 +1296,16 @@ logic added is listed below.
    * - ``delta_expander`` (2)
      - source, bank, tile and slot of the word checked at the read capture,
        registered beside the ``uncorrectable`` flag; the slot is the stage
-       slot for a stage read and the record's base slot for a base read
-     - 2 x 10
+       slot for a stage read and the record's base slot for a base read,
+       whose register in the record pipeline (6 flops), unread in release
+       1.3 and removed by synthesis, is kept again
+     - 2 x 16
      -
    * - quadrant stage sequencer
-     - the requested slot delayed by three registers, so that it reaches
-       the expanders with the read capture of its stage read
-     - 18
+     - the requested slot delayed to the read capture of its stage read:
+       ``stage_slot`` already holds the slot requested in the cycle before,
+       and two registers follow it
+     - 12
      -
    * - quadrant capture register
      - valid, further-word bit, source, bank and word address, loaded from
@@ -1339,11 +1342,11 @@ settings only for an arm, so a clear leaves the armed injection and its
 settings as they are whatever the ring side holds. The event kind crosses
 with the configuration word and is qualified by the same request toggle.
 
-The 79 new flops make the quadrant's core chain 4,450 flops long and its
-ring chain 130. Since a scan flop has only an inverted output, the core
-chains of the quadrants (top chains 0, 2, 4 and 6) change from inverted to
-true output, and the ring chains stay true. The longest chain of the top
-sets the shift length at 4,450 cycles.
+The 85 new flops (71 on ``clk`` and 14 on ``ring_clk``) make the quadrant's
+core chain 4,456 flops long and its ring chain 130. Since a scan flop has
+only an inverted output, the core chains of the quadrants (top chains 0, 2, 4
+and 6) change from inverted to true output, and the ring chains stay true.
+The longest chain of the top sets the shift length at 4,456 cycles.
 
 12.3 Layout
 -----------
@@ -1421,12 +1424,12 @@ quadrant's GDS.
 -----------
 
 The bounds that the ECO's sign-off holds are derived from the change, with
-fillers and tap cells left out of the counts. The plan estimates 79 new flops
+fillers and tap cells left out of the counts. The plan estimates 85 new flops
 and about 420 gates for their cones and the cones copied again, about 550
 cells with the repair buffers, and about 300 old gates left without a load.
 The nets rerouted are the about 600 nets of the new cells, about 150 nets
 that gain a sink at the boundary of a copied cone, about 150 that lose one
-to a removed gate, 160 scan nets split by the 79 new flops, and up to 10 clock
+to a removed gate, 170 scan nets split by the 85 new flops, and up to 10 clock
 leaves, about 1,070 in all. Each bound is 1.5 times its estimate, as listed
 below.
 
