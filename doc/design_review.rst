@@ -753,8 +753,8 @@ covering runs are named once they have been made.
      - medium
      - The new core flops make each quadrant core chain 4,456 flops long
        (4,450 in the reviewed plan), an even number, so top chains 0, 2, 4
-       and 6 change from inverted to true output. A test program written for release 1.3 fails every bit
-       of them.
+       and 6 change from inverted to true output. A test program written
+       for release 1.3 fails every bit of them.
      - The change of polarity is stated in the plan, the chain table and
        the integration notes, and the scan shift check takes each chain's
        polarity from the stitched chain report.
