@@ -82,6 +82,24 @@ signoff:
 	  && grep -q -x 'own scripts: PASS' $(SIGNOFF_LOG) \
 	  && test $$(grep -c ': SIGNOFF PASS ' $(SIGNOFF_LOG)) -eq $(words $(LEVELS) $(ECO_LEVELS))
 
+# Hand-off views and layout pictures of the design of ECO 1
+.PHONY: eco-views eco-pictures
+
+eco-views: eco-quadrant-views eco-top
+	@mkdir -p build/eco/views
+	@for level in mossbank_quadrant mossbank; do \
+	  for kind in gds v spef; do cp build/eco/$$level/final.$$kind build/eco/views/$$level.$$kind; done; \
+	  cp build/eco/$$level/views/$$level.lef build/eco/views/; \
+	  for corner in $(CORNERS); do cp build/eco/$$level/views/$${level}_$$corner.lib build/eco/views/; done; \
+	  for mode in func shift; do cp constraints/$${level}_$$mode.sdc build/eco/views/; done; \
+	done
+	@echo "eco: hand-off views in build/eco/views"
+
+eco-pictures: eco-views
+	for level in mossbank_quadrant mossbank; do \
+	  $(KLAYOUT) -zz -r flow/lib/picture.py -rd gds=build/eco/$$level/final.gds -rd png=runs/$${level}_eco.png -rd width=800; \
+	done
+
 # The project's own scripts on the final databases, each a target of its
 # own so that make -k runs them all
 OWN_SCRIPTS := scan-shift-final-mossbank_quadrant scan-shift-final-mossbank \

@@ -355,8 +355,9 @@ Bits   Field       Meaning
 15     valid       the fields hold a captured word
 =====  ==========  ==========================================================
 
-The capture takes exactly the words that ``UNCORRECTABLE_COUNT`` counts. A
-word is captured when ``valid`` is clear, and otherwise sets ``further``. It
+The capture takes exactly the words that ``UNCORRECTABLE_COUNT`` counts, also
+once the counter has saturated. A word is captured when ``valid`` is clear,
+and otherwise sets ``further``. It
 is captured at edge e + 2, one edge before ``UNCORRECTABLE_COUNT`` counts
 it. The words of
 a stage take the stage's slot, and a base read takes the record's base slot.
