@@ -1157,6 +1157,12 @@ Specification, tests the quadrant where it stands. Its runs, selected by
    * - ``length_errors``
      - repeated length errors at every quadrant, each followed by loads and
        stages of the same slots, so that a lost link credit shows as a hang
+   * - ``capture``
+     - from release 1.4 (ECO 1): the capture of a stage and of a base read,
+       the first word held, ``further``, the clear, two banks in one cycle,
+       the clear swept across a word's edges and the status read across the
+       copy age, clear against arm, a ring reset and a core reset alone in
+       mid-traffic, a double error in reachable read cycles of a stage
 
 The workload run prints ``FIGURE stage_cycles`` (first to last ``tile_write``
 of one stage), ``FIGURE swap_latency_cycles`` (from the cycle in which the swap
@@ -1177,8 +1183,12 @@ those cycles.
 
 The bypass of section 4.4 cannot be reached from the top's ports. A second
 testbench drives the ports of the quadrant with records that the top does not
-send (runs ``bypass``, ``stage_interleave``, ``link``, ``ecc`` and
-``resets``), and counts for the quadrant's coverage and mutants. Its run
+send (runs ``bypass``, ``stage_interleave``, ``link``, ``ecc``,
+``resets`` and, from release 1.4, ``capture``), and counts for the
+quadrant's coverage and mutants. Its ``capture`` run adds base reads of both
+branches in one cycle, the bypass rule for the capture and a double error in
+each of the 16 read cycles of a stage (DR-56), which the top reaches only in
+read cycles 0 and 4 of each branch. Its run
 ``link`` also sends streams of 48 records to one branch and to both, and
 checks the quadrant's rates of section 2.6, that a branch takes each group of
 three records in consecutive cycles, and the time to the final record's
