@@ -23,9 +23,10 @@ report = "build/signoff/mossbank_quadrant_eco/report.json"
 # ============================================================================
 
 # The top's netlist, placement, wiring and fill on every layer are those of
-# release 1.3.
+# release 1.3. Its database is the released one byte for byte, which the
+# command does not take as a start, so the released DEF is the start.
 [frozen]
-start  = "build/mossbank/final.odb"
+start  = "build/mossbank/final.def"
 keep   = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "via"]
+layers = ["V0", "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 reason = "ECO 1 changes only the inside of the quadrant"
