@@ -758,7 +758,8 @@ covering runs are named once they have been made.
      - The change of polarity is stated in the plan, the chain table and
        the integration notes, and the scan shift check takes each chain's
        polarity from the stitched chain report.
-     - not yet run: scan shift through all 10 chains on the ECO'd design
+     - ECO stage chain report, R41 (4,456 and 130 flops, both true); not
+       yet run: scan shift through all 10 chains on the ECO'd design
    * - DR-56
      - medium
      - The plan loaded the capture one cycle before the count from
@@ -768,8 +769,9 @@ covering runs are named once they have been made.
      - The edges are stated once: read capture e, the expander's flag and
        fields e + 1, capture and per-cycle sums e + 2, count e + 3. The
        capture is loaded from registers only.
-     - not yet run: ECO sign-off timing into the capture register, and
-       ``capture`` (a double error in each cycle of a stage)
+     - ``capture`` at the quadrant (a double error in each of the 16 read
+       cycles of a stage) and at the top (read cycles 0 and 4); not yet
+       run: ECO sign-off timing into the capture register
    * - DR-57
      - medium
      - Placing each new cell at the centre of its neighbours gives no place
@@ -779,7 +781,8 @@ covering runs are named once they have been made.
      - New cells are placed in rounds from the placed neighbours, the
        detailed placer legalizes them with start cells locked and the pair
        channels blocked, and each displacement is reported.
-     - not yet run: the ECO stage's placement report
+     - the ECO stage's placement report, R41 (71 of 420 cells legalized
+       more than 10 um away, the capture flops 43 um)
    * - DR-58
      - low
      - The nearest-leaf rule has no capacity limit, so a cluster of up to 18
@@ -789,8 +792,9 @@ covering runs are named once they have been made.
      - A new flop joins the nearest ungated leaf that clocks no port
        register and keeps at most 24 sinks, and the sinks of every leaf
        touched are reported.
-     - not yet run: the ECO stage's clock report, and the clocks check of
-       both ECO configurations
+     - the ECO stage's clock report, R41 (no leaf over 24 sinks, 6 twin
+       leaf buffers where no leaf within 15 um had room); not yet run: the
+       clocks check of both ECO configurations
    * - DR-59
      - low
      - The bound on rerouted nets was not 1.5 times its estimate, fillers
@@ -807,8 +811,8 @@ covering runs are named once they have been made.
        bit 0.
      - The core copies the injection settings only for an arm, and the
        interface states that a clear carries no values.
-     - not yet run: ``capture`` (arm, ring reset, clear, then the injected
-       bank)
+     - ``capture`` at both levels (arm, ring reset alone, clear, then the
+       injected bank and bank 0)
    * - DR-61
      - low
      - New registers come from synthesis as plain flops, and a structural
@@ -816,7 +820,9 @@ covering runs are named once they have been made.
      - New registers come in as scan flops. The registers patched are the
        plan's list, the structural compare is reported beside it, and the
        equivalence check against the patched netlist proves the result.
-     - not yet run: equivalence of the ECO's quadrant configuration
+     - R41: the changed registers found by random simulation of both
+       netlists equal the plan's 49; not yet run: equivalence of the
+       ECO's quadrant configuration
    * - DR-62
      - low
      - Nothing stated whether a double error mark passes through the bypass,

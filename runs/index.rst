@@ -66,4 +66,5 @@ R38   top, judgement run 1.2      GDS         +62.7      0          +17.2 FF  0 
 R39   top, cure trials on R37     route       +98.8      0          -         0          0          see record
 R40   quadrant, cure run          GDS         +138.5     0          +17.0 FF  67         0          3,638
 R40   top, cure run               GDS         +64.8      0          +15.0 FF  0          0          3,530
+R41   quadrant, ECO 1 run 2       round       -4.4       -          +14.4 FF  -          3          see record
 ====  ==========================  ==========  =========  =========  ========  =========  =========  ==========

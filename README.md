@@ -217,6 +217,65 @@ Weaknesses that the tests or the budget checks leave open:
 - Surviving mutants, three at the top and none in the quadrant, are listed
   with the reason why no test at the ports catches them in run records R11
   and R33.
+- The flow's GDS script (`flow/lib/stream.py`) ends its own checks with
+  `sys.exit("message")`, which KLayout's batch mode ends with status 0, so
+  such a failure would not stop make. Sign-off's DRC and LVS would then
+  fail on the GDS. The script is part of release 1.3's frozen flow and is
+  left as it is. The released top GDS also holds each kit cell's layout
+  twice, once from the kit and once from the quadrant's GDS, which DRC and
+  LVS passed.
+- ECO 1: a clear that acts after a word met in its own cycle, against the
+  interface's rule, is not caught by any port test, since it behaves like
+  a clear one cycle later within the 4-cycle window of section 7.2. The
+  quadrant's control mutant 93 survives for the reason given in run record
+  R41. The ECO's new flops that found no leaf with room within 15 um join
+  twin leaf buffers beside a released leaf, which adds cells to the clock
+  tree that the plan did not foresee.
+
+## ECO 1: capture of the first uncorrectable word
+
+A change asked for after release 1.3 is made as an ECO on its layout. Each
+quadrant node gains `UNCORRECTABLE_CAPTURE` (0x13), which holds the bank,
+word address and source (stage or base read) of the first double error met
+after a `CAPTURE_CLEAR` (0x09), with a bit for a further one. The plan,
+its review findings (DR-55 to DR-62) and the fixes are in the
+specification's section 12, the interface's sections 6.5, 7.4 and 9.4 and
+the design review's section 1.8. The change is inside the quadrant: the
+top's netlist and layout, and the quadrant's ports, pins and outline, stay
+as released.
+
+`rtl/` and `tb/` are those of release 1.3. The change is kept as
+`eco/rtl.patch` and `eco/tb.patch`, which `make eco-sources` applies to
+copies in `build/eco/`. The ECO itself is a scripted stage on the
+quadrant's released `final.odb` (`flow/lib/functional_eco.tcl` with
+`flow/lib/eco_cones.py`, targets in `flow/eco.mk`): the changed and new
+registers' cones are copied from the patched synthesized netlist, new
+cells are placed around their placed neighbours with every start cell
+locked, the new flops are stitched into their domain's chain and joined to
+a near clock leaf, repaired, routed incrementally and passed through the
+flow's repair round, fill and GDS. The top's released database is judged
+with the ECO'd quadrant's views and its GDS takes the ECO'd quadrant's.
+`signoff/mossbank_quadrant_eco.toml` and `signoff/mossbank_eco.toml` are
+the ECO's sign-off configurations, with the locked limits, a `[frozen]`
+table on the released layout and the plan's bounds (specification 12.4).
+
+Status of ECO 1 at this commit:
+
+| Item | Result |
+|---|---|
+| Patched synthesis | 85 new flops (71 `clk`, 14 `ring_clk`), 17,113 cells against 16,922 (R41) |
+| Changed registers | 49, the plan's list exactly, found by random simulation of both netlists (R41) |
+| Bench, both levels | every run passes on the patched RTL, `capture` included |
+| Coverage | quadrant 99.2% lines, 99.0% branches; top 99.6%, 99.5% |
+| Mutants | quadrant 30 of 30, 19 of 20 control; top 27 of 30, 20 of 20 |
+| Chains after the stage | 4,456 flops on `clk` and 130 on `ring_clk`, both true (R41 run 2) |
+| Layout | not through: run 3 routed 921 nets with 1 router marker, extracted setup +63.2 ps, hold +12.7 ps at FF, 44 slew pins over the limit before the repair round, whose route then stopped on a fault of the script (run record R41) |
+| Sign-off of the ECO configurations | not run, since no run has written the ECO's `final.odb` |
+
+ECO 1 is therefore **not signed off**, no release of it exists, and the
+release that it will give is numbered 1.4, since 1.3 is already the
+released base. `make signoff` now rebuilds release 1.3 and then makes the
+ECO, and it fails until both ECO configurations pass.
 
 ## Release 1.3
 
@@ -324,14 +383,17 @@ build folder:
 - the floorplan and scan target check on the placed quadrant and the placed
   top.
 
-A clean clone of commit `07ae0ad` (release 1.3, the last change to the
-flow) passed `make ci` with an empty HOME in 715 seconds at 8 threads, at
-low priority beside two `make signoff` runs. Later commits change only the
-closing verdict of `make signoff`, which CI does not run, and documents.
+`make ci` also runs `signoff run --only lock,design,bench,coverage,mutants`
+on both ECO configurations, on the copies that `make eco-sources` patches.
+A clean clone of the ECO's files as of 08:30 UTC on 2026-12-28 (the ECO
+stage scripts then in progress, otherwise this commit's code) passed
+`make ci` with an empty HOME in 1,240 seconds at low priority beside an ECO
+stage run.
 
 `make signoff` rebuilds both levels from the checkout to GDS, repair rounds
-included, runs `signoff run` whole on the quadrant and then on the top, and
-then the project's own scripts on the final databases, writing each level's
+included, makes ECO 1 on the released quadrant, runs `signoff run` whole
+on the quadrant and the top of both designs, and then the project's own
+scripts on both designs, writing each level's
 figures to `runs/signoff.csv`. It took 182 minutes with
 `FLOW_THREADS=10 SIGNOFF_JOBS=12` on an otherwise quiet machine (R37), and
 203 (R38) and 227 minutes (R40) beside other runs. It fails unless both
