@@ -33,9 +33,8 @@ patch copied 420 gates and removed 165 released gates left without a load.
 Its connection check was seen to fail on a patch with one gate input
 dropped (``eco: input eco_cell_0/A is open``).
 
-The testbench patch, written from the Interface Specification by another
-engineer than the RTL's, passes every run at both levels on the patched
-RTL. The signoff runs below (``--only lock,design,bench,coverage,mutants``)
+The testbench patch, written from the Interface Specification and not
+from the patched RTL, passes every run at both levels on the patched RTL. The signoff runs below (``--only lock,design,bench,coverage,mutants``)
 judged the patched design.
 
 ==================  ===============  ===============  ============  ============
