@@ -385,10 +385,9 @@ build folder:
 
 `make ci` also runs `signoff run --only lock,design,bench,coverage,mutants`
 on both ECO configurations, on the copies that `make eco-sources` patches.
-A clean clone of the ECO's files as of 08:30 UTC on 2026-12-28 (the ECO
-stage scripts then in progress, otherwise this commit's code) passed
-`make ci` with an empty HOME in 1,240 seconds at low priority beside an ECO
-stage run.
+A clean clone of commit `28f45a6` passed `make ci` with an empty HOME in
+980 seconds at low priority beside an ECO stage run. Later commits change
+only documents.
 
 `make signoff` rebuilds both levels from the checkout to GDS, repair rounds
 included, makes ECO 1 on the released quadrant, runs `signoff run` whole
