@@ -954,6 +954,12 @@ if {$step eq "repair"} {
 # by an incremental global route, which tracks only the edits made between
 # its start and end, so the router runs once over the design and the old
 # guides of the unchanged nets are put back.
+# The detailed route as the flow runs it. tee takes the options of a
+# command given to it as its own, so the command goes in a procedure.
+proc route_details {report} {
+    detailed_route -output_drc $report -droute_end_iter 20 -verbose 1
+}
+
 proc route_changed {label changed} {
     global output block chip_block
     set names [dict create]
@@ -997,7 +1003,7 @@ proc route_changed {label changed} {
     set report $output/reports/${label}_drc.rpt
     set router_log $output/logs/${label}_detailed_route.log
     for {set attempt 1} {1} {incr attempt} {
-        if {![catch {tee -file $router_log detailed_route -output_drc $report -droute_end_iter 20 -verbose 1} message]} break
+        if {![catch {tee -file $router_log [list route_details $report]} message]} break
         if {$attempt > 3 || ![string match *DRT-1231* $message]} { error "eco: detailed route stopped: $message" }
         set channel [open $router_log]
         set text [read $channel]
@@ -1042,7 +1048,7 @@ proc route_changed {label changed} {
             lappend rerouted $name
         }
         file rename -force $report [file rootname $report]_before_$pass.rpt
-        detailed_route -output_drc $report -droute_end_iter 20 -verbose 1
+        route_details $report
         set drc_count [route_drc_count $report]
     }
     set channel [open $output/reports/eco_rerouted.txt a]
