@@ -67,10 +67,15 @@ ci: signoff-lock mutants mutants-eco quadrant-scan early ci-top-place
 # all four configurations give SIGNOFF PASS and every script passes.
 SIGNOFF_LOG := build/signoff_summary.txt
 
+# The released quadrant comes first. The released top's flow and the
+# quadrant's ECO stage then run side by side, since neither reads the
+# other (ECO_THREADS beside FLOW_THREADS), and the ECO'd top last, on the
+# released top and the ECO'd quadrant.
 signoff:
 	@mkdir -p build
 	@rm -f $(SIGNOFF_LOG)
-	$(MAKE) views flow-pictures
+	$(MAKE) quadrant-final quadrant-views
+	$(MAKE) -j2 signoff-released eco-quadrant-views eco-except-check
 	$(MAKE) eco-views eco-pictures
 	@for level in $(LEVELS) $(ECO_LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record 2>&1 | tee build/signoff_$$level.log || true; \
@@ -81,6 +86,9 @@ signoff:
 	@! grep -v -x '.*: SIGNOFF PASS .*\|own scripts: PASS' $(SIGNOFF_LOG) | grep -q . \
 	  && grep -q -x 'own scripts: PASS' $(SIGNOFF_LOG) \
 	  && test $$(grep -c ': SIGNOFF PASS ' $(SIGNOFF_LOG)) -eq $(words $(LEVELS) $(ECO_LEVELS))
+
+.PHONY: signoff-released
+signoff-released: views flow-pictures
 
 # Hand-off views and layout pictures of the design of ECO 1
 .PHONY: eco-views eco-pictures

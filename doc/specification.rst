@@ -1402,25 +1402,41 @@ The steps and their reasons are listed below.
        the released chain.
    * - clock
      - Each new flop's clock pin joins the nearest leaf net of its clock's
-       tree that is not behind a clock gate, clocks no port register and
-       keeps at most 24 sinks with it. The sinks of each leaf touched are
-       reported.
-     - The tree's cells and places are kept. A leaf keeps the tree's own
-       fanout limit, and the port registers keep the arrival that the top
-       was matched to.
+       tree that lies within 15 um of the flop, is not behind a clock
+       gate, clocks no port register and keeps at most 24 sinks with it.
+       Where no leaf qualifies, a twin of the nearest leaf's buffer, the
+       same cell fed from the same net, is placed beside the flops and
+       clocks them. The sinks of each leaf touched are reported, and the
+       twins are listed among the exceptions of the ECO's sign-off.
+     - The released tree's cells and places are kept. A leaf keeps the
+       tree's own fanout limit, and the port registers keep the arrival
+       that the top was matched to. The first run of the stage joined a
+       flop to the nearest leaf with room, 142 ps of clock wire away, and
+       its hold read -84.4 ps; a twin keeps every new sink near its
+       leaf, at the cost of new tree cells.
    * - repair
      - ``repair_design`` and setup and hold repair with the flow's margins,
        with every start cell and unchanged net set dont_touch. New buffers
-       are legalized with the start cells locked.
+       are legalized with the start cells locked. The nets over the slew
+       limit less the round's margin are then repaired again on
+       global-route parasitics, first by ``repair_design`` and then by a
+       repeater halfway to their late loads, in up to three passes while
+       the count falls, and the guides of those routes are dropped.
      - The copied cones are unsized, and repair must buffer new loads
-       rather than resize or move released cells.
+       rather than resize or move released cells. On placement estimates
+       the third run met every slew limit, and its extraction read 44 pins
+       over the limit, up to 698 ps, on nets that ran round the banks.
    * - routing
      - Incremental global routing with the wires of the new and changed
        nets removed, then detailed routing. Nets on which the router finds
-       no pin access have their wires removed and are routed again. The
-       flow's repair rounds follow on the changed nets.
+       no pin access have their wires removed and are routed again, and
+       the nets within 1 um of a router marker are routed again while the
+       markers fall. A repair round on the extraction follows where slew,
+       setup or hold misses its margin; with setup and hold met it only
+       puts repeaters on the nets over the slew limit.
      - Other nets keep their wiring unless the router must move one to
-       reach a new pin.
+       reach a new pin. In the first runs the round's resizes, taken back
+       afterwards, left a start flop's pin without router access.
    * - fill and views
      - Fillers, final extraction, GDS and each corner's view in a session
        of its own.

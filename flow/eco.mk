@@ -31,7 +31,12 @@ define eco_stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
 
-eco_environment = FLOW_SETUP=$(ECO)/setup/setup.tcl FLOW_THREADS=$(FLOW_THREADS)
+# The ECO runs at a thread count of its own, pinned so that its routes
+# repeat exactly. make signoff runs it beside the released top's flow at
+# FLOW_THREADS=10, and 10 and 6 threads together fill the 15 cores of the
+# machine that the runs were made on without oversubscribing them.
+ECO_THREADS ?= 6
+eco_environment = FLOW_SETUP=$(ECO)/setup/setup.tcl FLOW_THREADS=$(ECO_THREADS)
 
 # ============================================================================
 # Patched sources
@@ -86,7 +91,7 @@ $(ECO_QUADRANT)/synth.v: $(ECO_QUADRANT)/synth.stamp $(ECO)/sources.done $(ECO)/
 # Quadrant ECO stage
 # ============================================================================
 
-eco-quadrant: $(ECO_QUADRANT)/final.odb $(ECO_QUADRANT)/final.gds
+eco-quadrant: $(ECO_QUADRANT)/final.odb $(ECO_QUADRANT)/final.gds eco-except-check
 
 $(ECO_QUADRANT)/eco.stamp: $(ECO_STAGE_SCRIPTS) $(ECO_QUADRANT)/synth.v flow-force
 	$(call eco_stamp,$(RELEASED_QUADRANT))
@@ -97,7 +102,7 @@ ECO_STEPS := patch place repair route extract round
 
 eco_step = $(call run_logged,$(ECO_QUADRANT),eco_$(1),env $(eco_environment) FLOW_BLOCK=mossbank_quadrant \
   FLOW_OUTPUT=$(ECO_QUADRANT) FLOW_ECO_START=$(QUADRANT)/final.odb FLOW_ECO_PATCH=$(ECO_QUADRANT)/eco_patch.tcl \
-  FLOW_ECO_STEP=$(1) $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/lib/functional_eco.tcl)
+  FLOW_ECO_STEP=$(1) $(OPENROAD) -no_init -threads $(ECO_THREADS) -exit flow/lib/functional_eco.tcl)
 
 $(ECO_QUADRANT)/eco_patch.tcl: $(ECO_QUADRANT)/eco.stamp
 	@for file in $(RELEASED_QUADRANT); do test -f $$file || { echo "eco: released $$file is missing"; exit 1; }; done
@@ -126,11 +131,29 @@ $(ECO_QUADRANT)/eco_route.spef: $(ECO_QUADRANT)/eco_route.odb
 $(ECO_QUADRANT)/eco.odb: $(ECO_QUADRANT)/eco_route.spef
 	$(call eco_step,round)
 
+# The exceptions of the [frozen] check (new flops, twin leaves, removed
+# gates) are generated from the stage's patch and clock reports. The list
+# that the sign-off configuration includes is committed, so the check
+# fails when the stage gives another list; eco-except writes it again.
+ECO_EXCEPT := signoff/mossbank_quadrant_eco.except.toml
+
+$(ECO_QUADRANT)/except.toml: $(ECO_QUADRANT)/eco.odb flow/lib/eco_except.py
+	$(PYTHON) flow/lib/eco_except.py $(ECO_QUADRANT)/reports/eco_patch.txt $(ECO_QUADRANT)/reports/eco_clock.txt > $@.partial
+	mv $@.partial $@
+
+.PHONY: eco-except eco-except-check
+eco-except: $(ECO_QUADRANT)/except.toml
+	cp $< $(ECO_EXCEPT)
+
+eco-except-check: $(ECO_QUADRANT)/except.toml
+	@if cmp -s $< $(ECO_EXCEPT); then echo "eco: $(ECO_EXCEPT) is the stage's list"; \
+	 else echo "eco: $(ECO_EXCEPT) is not the stage's list (make eco-except writes it):"; diff $(ECO_EXCEPT) $< | head -20; exit 1; fi
+
 # Fill, DEF, netlist and SPEF by the flow's final stage, the GDS by its
 # stream script, both pointed at the ECO's folder
 $(ECO_QUADRANT)/final.odb: $(ECO_QUADRANT)/eco.odb flow/lib/final.tcl
 	$(call run_logged,$(ECO_QUADRANT),final,env $(eco_environment) FLOW_BLOCK=mossbank_quadrant \
-	  FLOW_OUTPUT=$(ECO_QUADRANT) $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/lib/final.tcl)
+	  FLOW_OUTPUT=$(ECO_QUADRANT) $(OPENROAD) -no_init -threads $(ECO_THREADS) -exit flow/lib/final.tcl)
 
 $(ECO_QUADRANT)/final.gds: $(ECO_QUADRANT)/final.odb flow/lib/stream.py
 	$(call run_logged,$(ECO_QUADRANT),stream,$(KLAYOUT) -zz -r flow/lib/stream.py -rd level=mossbank_quadrant \
@@ -146,7 +169,7 @@ ECO_QUADRANT_VIEWS := $(ECO_QUADRANT)/views/mossbank_quadrant.lef \
 eco-quadrant-views: $(ECO_QUADRANT_VIEWS)
 
 eco_view = env $(eco_environment) FLOW_BLOCK=mossbank_quadrant FLOW_OUTPUT=$(ECO_QUADRANT) \
-  $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/lib/abstract.tcl
+  $(OPENROAD) -no_init -threads $(ECO_THREADS) -exit flow/lib/abstract.tcl
 
 $(ECO_QUADRANT)/views/mossbank_quadrant.lef: $(ECO_QUADRANT)/final.odb flow/lib/abstract.tcl
 	$(call run_logged,$(ECO_QUADRANT),views_lef,FLOW_CORNER=LEF $(eco_view))
@@ -162,18 +185,35 @@ $(ECO_QUADRANT)/views/mossbank_quadrant_%.lib: $(ECO_QUADRANT)/views/mossbank_qu
 # Top on the ECO'd quadrant
 # ============================================================================
 
-# The top is not rebuilt. Its released outputs are copied, its chain report
-# takes the quadrant chains' new lengths, and its GDS is the released one
-# with the quadrant cell's layout replaced.
-eco-top: $(ECO_TOP)/final.gds $(ECO_TOP)/reports/scan_chains.txt
+# The top is not rebuilt. Its released database, netlist and parasitics
+# are copied, its views are written again on the ECO'd quadrant's views,
+# its chain report takes the quadrant chains' new lengths, and its GDS is
+# the released one with the quadrant cell's layout replaced.
+ECO_TOP_VIEWS := $(ECO_TOP)/views/mossbank.lef $(foreach corner,$(CORNERS),$(ECO_TOP)/views/mossbank_$(corner).lib)
+
+eco-top: $(ECO_TOP)/final.gds $(ECO_TOP)/reports/scan_chains.txt $(ECO_TOP_VIEWS)
 
 $(ECO_TOP)/release.stamp: flow-force
 	$(call eco_stamp,$(RELEASED_TOP))
 
 $(ECO_TOP)/final.odb: $(ECO_TOP)/release.stamp
-	@mkdir -p $(ECO_TOP)/views
+	@mkdir -p $(ECO_TOP)
 	cp $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef $(ECO_TOP)/
-	cp $(TOP)/views/mossbank.lef $(foreach corner,$(CORNERS),$(TOP)/views/mossbank_$(corner).lib) $(ECO_TOP)/views/
+
+# The top's timing views run through the quadrants' pins, so they are
+# written by the flow's view script with the ECO'd quadrant's views, which
+# it reads from the folder beside the top's output.
+eco_top_view = env $(eco_environment) FLOW_BLOCK=mossbank FLOW_OUTPUT=$(ECO_TOP) \
+  $(OPENROAD) -no_init -threads $(ECO_THREADS) -exit flow/lib/abstract.tcl
+
+$(ECO_TOP)/views/mossbank.lef: $(ECO_TOP)/final.odb $(ECO_QUADRANT_VIEWS) flow/lib/abstract.tcl
+	$(call run_logged,$(ECO_TOP),views_lef,FLOW_CORNER=LEF $(eco_top_view))
+
+$(ECO_TOP)/views/mossbank_%.slews: $(ECO_TOP)/final.odb $(ECO_QUADRANT_VIEWS) flow/lib/abstract.tcl
+	$(call run_logged,$(ECO_TOP),views_$*_slews,FLOW_CORNER=$* FLOW_VIEW_STEP=slews $(eco_top_view))
+
+$(ECO_TOP)/views/mossbank_%.lib: $(ECO_TOP)/views/mossbank_%.slews
+	$(call run_logged,$(ECO_TOP),views_$*,FLOW_CORNER=$* $(eco_top_view))
 
 $(ECO_TOP)/final.gds: $(ECO_TOP)/final.odb $(ECO_QUADRANT)/final.gds flow/lib/eco_gds.py
 	$(call run_logged,$(ECO_TOP),stream,$(KLAYOUT) -zz -r flow/lib/eco_gds.py -rd released=$(TOP)/final.gds \

@@ -2,7 +2,8 @@
 # mossbank_quadrant_eco.toml  Sign-off of the quadrant after ECO 1
 # ============================================================================
 
-include = ["signoff/mossbank_quadrant.limits.toml", "signoff/mossbank_quadrant.common.toml"]
+include = ["signoff/mossbank_quadrant.limits.toml", "signoff/mossbank_quadrant.common.toml",
+           "signoff/mossbank_quadrant_eco.except.toml"]
 design  = "designs/mossbank_quadrant_eco.json"
 
 [files]
@@ -16,12 +17,16 @@ gds   = "build/eco/mossbank_quadrant/final.gds"
 
 # Every start cell keeps its place and the clock tree its cells. The new
 # flops join the tree as sinks, and the gates of the old cones that the
-# patch leaves without a load are removed.
+# patch leaves without a load are removed. Where no released leaf within
+# 15 um of a new flop had room under the plan's 24 sinks, a twin of the
+# nearest leaf's buffer, fed from the same net, clocks it, which adds
+# clock-tree cells (Mossbank-CCU Specification, section 12.3). The list of
+# exceptions is generated from the stage's reports (its own file, included
+# above), and make signoff fails if the stage's reports give another list.
 [frozen]
 start  = "build/mossbank_quadrant/final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "ECO 1 adds the capture flops, which join the nearest clock leaf and their domain's chain, and removes the old gates of the cones that it copies again"
+reason = "ECO 1 adds the capture flops, which join the nearest clock leaf (or a twin of its buffer) and their domain's chain, and removes the old gates of the cones that it copies again"
 
 # ============================================================================
 # Crossings of ECO 1
@@ -47,12 +52,16 @@ figure = "cells_removed"
 max    = 500
 
 [[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
 figure = "cells_moved"
 max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 2000
+max    = 1600
 
 # ============================================================================
 # Quadrant-level bench

@@ -126,7 +126,13 @@ proc legalize {movable {block_channels 0}} {
             $instance setLocation [$box xMin] $y
         }
     }
+    # A new cell keeps a site free on either side. A repair buffer set
+    # against a start flop left its SE pin without an access point
+    # (DRT-1231) however often the net was routed again.
+    set padded [get_cells -quiet $movable]
+    if {[llength $padded]} { set_placement_padding -instances $padded -left 1 -right 1 }
     detailed_placement -max_displacement {60 20}
+    if {[llength $padded]} { set_placement_padding -instances $padded -left 0 -right 0 }
     foreach instance $locked { $instance setPlacementStatus PLACED }
     foreach blockage $blockages { odb::dbBlockage_destroy $blockage }
     check_placement -verbose
@@ -918,6 +924,118 @@ proc repair_changed {setup_margin} {
     check_start_places
 }
 
+# The guides of every signal net but those named, by net name
+proc save_guides {skip} {
+    set chip_block [ord::get_db_block]
+    set kept [dict create]
+    foreach net [$chip_block getNets] {
+        if {[$net isSpecial] || [dict exists $skip [$net getName]]} continue
+        set guides {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+                [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+        }
+        dict set kept [$net getName] $guides
+    }
+    return $kept
+}
+
+# Each net saved gets its saved guides back, and a net made since then
+# loses the guides that a route gave it.
+proc restore_guides {kept} {
+    set chip_block [ord::get_db_block]
+    foreach net [$chip_block getNets] {
+        if {[$net isSpecial]} continue
+        if {![dict exists $kept [$net getName]]} { $net clearGuides }
+    }
+    dict for {name guides} $kept {
+        set net [$chip_block findNet $name]
+        if {$net eq "NULL"} continue
+        $net clearGuides
+        foreach guide $guides {
+            lassign $guide layer via_layer x1 y1 x2 y2 congested
+            odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested
+        }
+    }
+}
+
+# The nets of the pins over the slew limit (database name to timing net),
+# read from the timer's report and counted against the timer's own count,
+# so that no line goes unread
+proc slew_violator_nets {} {
+    set nets [dict create]
+    set late [dict create]
+    set found 0
+    foreach line [split [capture_output {report_check_types -max_slew -violators}] "\n"] {
+        if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+        incr found
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL" || $pin eq ""} { error "eco: no pin found for $name" }
+        set timing_net [$pin net]
+        set key [[sta::sta_to_db_net $timing_net] getName]
+        dict set nets $key $timing_net
+        if {![dict exists $late $key]} { dict set late $key {} }
+        if {[$pin is_load]} { dict lappend late $key $name }
+    }
+    set expected [sta::max_slew_violation_count]
+    if {$found != $expected} {
+        error "eco: read $found slew violations from the report, the timer counts $expected"
+    }
+    # Each entry: the timing net and its load pins over the limit
+    set result [dict create]
+    dict for {key timing_net} $nets { dict set result $key [list $timing_net [dict get $late $key]] }
+    return $result
+}
+
+# A repeater on each net over the slew limit, halfway between its driver
+# and the loads over the limit (every load when only the driver's pin is
+# over it), as the flow's repair round puts them. Returns their count.
+set eco_repeater_count 0
+proc insert_slew_repeaters {violators prefix} {
+    global block
+    set chip_block [ord::get_db_block]
+    set dbu [$chip_block getDbUnitsPerMicron]
+    set inserted 0
+    dict for {name entry} $violators {
+        lassign $entry timing_net late_pins
+        set net [$chip_block findNet $name]
+        if {[$net getSigType] eq "CLOCK"} { error "eco: clock net $name is over the slew limit" }
+        # On a shared net the centroid of all loads sat by the driver,
+        # and the far scan input kept its 379 ps in run 5's first try.
+        set late [dict create]
+        foreach pin $late_pins { dict set late $pin 1 }
+        set driver {}
+        set loads {}
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            set point [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+            set pin_name [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+            if {[$iterm isOutputSignal]} {
+                set driver $point
+            } elseif {![dict size $late] || [dict exists $late $pin_name]} {
+                lappend loads $point
+            }
+        }
+        if {$driver eq {} || $loads eq {}} { error "eco: net $name has no driver or no load" }
+        set x 0.0
+        set y 0.0
+        foreach point $loads {
+            set x [expr {$x + [lindex $point 0]}]
+            set y [expr {$y + [lindex $point 1]}]
+        }
+        set x [expr {([lindex $driver 0] + $x / [llength $loads]) / 2.0 / $dbu}]
+        set y [expr {([lindex $driver 1] + $y / [llength $loads]) / 2.0 / $dbu}]
+        incr ::eco_repeater_count
+        set options [list -buffer_cell $block(slew_repeater) -net $timing_net -location [list $x $y] \
+            -buffer_name ${prefix}_$::eco_repeater_count -net_name ${prefix}_net_$::eco_repeater_count]
+        if {[llength $late_pins]} { lappend options -load_pins [lmap pin $late_pins {sta::find_pin $pin}] }
+        insert_buffer {*}$options
+        incr inserted
+    }
+    return $inserted
+}
+
 # ============================================================================
 # Repair on placement estimates
 # ============================================================================
@@ -940,6 +1058,78 @@ if {$step eq "repair"} {
     set figures {}
     foreach {name value} $before { lappend figures placed_$name $value }
     lappend figures {*}[timing_figures $setup(slow)] {*}[hold_figures] slvt_share_pct [slvt_share]
+
+    # Slew on global routes
+    # Run 3 met every slew limit on placement estimates, and its extraction
+    # then read 44 pins over the limit, up to 698 ps: nets of 90 um from the
+    # capture registers to the ring node ran about 200 um round the banks.
+    # So the changed nets are repaired once more on global-route parasitics,
+    # as the flow repairs after its global route, and the new cells are
+    # legalized with the start cells locked. The guides that these routes
+    # writes are not kept: every net gets back the guides it had, since the
+    # route step keeps the released guides of the unchanged nets.
+    set guides [save_guides {}]
+    foreach {layers adjustment} $block(route_adjustments) {
+        set_global_routing_layer_adjustment $layers $adjustment
+    }
+    global_route -congestion_iterations 50 -allow_congestion
+    estimate_parasitics -global_routing
+    # The global routes are held to the round's limit, block(eco_slew_margin)
+    # under the cells' own: run 4's extraction read five pins up to 31 ps
+    # over the limit that its global routes had left under it.
+    set cell_slew_limit [sta::max_slew_check_limit]
+    set_max_transition [expr {$cell_slew_limit * (1.0 - $block(eco_slew_margin) / 100.0)}] [current_design]
+    set routed_misses [sta::max_slew_violation_count]
+    puts "eco: $routed_misses slew pins over the limit on global routes"
+    # Up to three passes, each on the nets over the limit alone, while the
+    # count falls: repair_design first, then a repeater halfway between
+    # driver and loads, as the flow's repair round does, since run 4's
+    # repair_design left a 2-pin net between two of its own repeaters at
+    # 594 ps (its buffering reads placement lengths, not the route's).
+    set before_cells [dict create]
+    foreach instance [$chip_block getInsts] { dict set before_cells [$instance getName] [[$instance getMaster] getName] }
+    set misses $routed_misses
+    set repeaters 0
+    for {set pass 1} {$misses > 0 && $pass <= 3} {incr pass} {
+        # Only the nets over the limit are free: repair_design on every
+        # changed net stopped on a start flop's net whose global route it
+        # could not rebuild (RSZ-0074), a net that met its limit.
+        set violators [slew_violator_nets]
+        set held [hold_start_design [lmap name [dict keys $violators] {$chip_block findNet $name}]]
+        set_dont_use $setup(dont_use)
+        if {$pass == 1} {
+            repair_design -slew_margin $setup(margin,slew) -cap_margin $setup(margin,capacitance)
+        } else {
+            incr repeaters [insert_slew_repeaters $violators eco_repeater]
+        }
+        set movable {}
+        foreach instance [$chip_block getInsts] {
+            set name [$instance getName]
+            if {![dict exists $before_cells $name] || ([dict get $before_cells $name] ne [[$instance getMaster] getName] && [$start_block findInst $name] eq "NULL")} {
+                lappend movable $name
+            }
+        }
+        release_start_design $held
+        restore_start_sizes
+        if {[llength $movable]} { legalize $movable }
+        # The repair runs outside an incremental route, as the flow's route
+        # stage runs it: inside one, repair_design stopped on a start flop's
+        # net (RSZ-0074). The check after it reads a global route made
+        # again over the whole design.
+        global_route -congestion_iterations 50 -allow_congestion
+        estimate_parasitics -global_routing
+        set count [sta::max_slew_violation_count]
+        puts "eco: pass $pass on global routes, [llength $movable] cells added or resized so far, $count slew pins over the limit"
+        if {$count >= $misses} { set misses $count; break }
+        set misses $count
+    }
+    set repaired_misses $misses
+    puts "eco: $repeaters repeaters, $repaired_misses slew pins over the limit on global routes"
+    report_timing_stage eco_global_route
+    check_start_places
+    restore_guides $guides
+    lappend figures routed_slew_misses $routed_misses routed_cells [llength $movable] routed_repeaters $repeaters \
+        repaired_slew_misses $repaired_misses {*}[timing_figures $setup(slow)] slvt_share_pct [slvt_share]
     record_figures eco_repair $figures
     save_stage eco_repair
     exit
@@ -968,17 +1158,7 @@ proc route_changed {label changed} {
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
-    set kept_guides [dict create]
-    foreach net [$chip_block getNets] {
-        if {[$net isSpecial] || [dict exists $names [$net getName]]} continue
-        set guides {}
-        foreach guide [$net getGuides] {
-            set box [$guide getBox]
-            lappend guides [list [$guide getLayer] [$guide getViaLayer] \
-                [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
-        }
-        dict set kept_guides [$net getName] $guides
-    }
+    set kept_guides [save_guides $names]
     foreach {layers adjustment} $block(route_adjustments) {
         set_global_routing_layer_adjustment $layers $adjustment
     }
@@ -1017,6 +1197,10 @@ proc route_changed {label changed} {
             if {$net ne "NULL"} { lappend stuck [$net getName] }
         }
         if {![llength $stuck]} { error "eco: DRT-1231 names no pin in $router_log" }
+        if {[info exists last_stuck] && [lsort $stuck] eq $last_stuck} {
+            error "eco: DRT-1231 again on [join $stuck], whose pin access a routed-again wire does not restore"
+        }
+        set last_stuck [lsort $stuck]
         puts "eco: DRT-1231, [llength $stuck] nets routed again: [join $stuck]"
         foreach name $stuck {
             set net [$chip_block findNet $name]
@@ -1029,15 +1213,16 @@ proc route_changed {label changed} {
     set drc_count [route_drc_count $report]
 
     # Router markers left
-    # As in the flow's repair round: the marker nets are routed again twice,
-    # and a third pass takes every net within 1 um of a marker. A pass that
-    # leaves no fewer markers ends the loop, since on the first run of this
-    # change the passes went from 2 to 4, 6 and 19 markers at 7 to 25
-    # minutes each.
+    # Every pass takes the nets whose guides come within 1 um of a marker,
+    # the cure of run record R30 for a marker on bank 2's SRAM pin edge,
+    # where this stage's markers lie too. The marker nets alone, as the
+    # flow's round takes them first, went from 2 to 4 and 6 markers in run
+    # 1 and from 4 to 8 in run 4. A pass that leaves no fewer markers ends
+    # the loop.
     set previous_count [expr {$drc_count + 1}]
     for {set pass 1} {$drc_count > 0 && $drc_count < $previous_count && $pass <= 3} {incr pass} {
         set previous_count $drc_count
-        set marker_nets [expr {$pass < 3 ? [route_drc_nets $report] : [route_drc_neighbours $report 1.0]}]
+        set marker_nets [route_drc_neighbours $report 1.0]
         if {$marker_nets eq {}} break
         puts "eco: $drc_count router markers, [llength $marker_nets] nets routed again"
         foreach name $marker_nets {
@@ -1111,8 +1296,20 @@ if {$step eq "round"} {
     lappend figures extracted_slew_misses $misses
     puts "eco: extracted, $misses slew pins over the limit, setup [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps"
 
+    # The round's route does not work yet, so the round is not run and
+    # what the extraction misses stays open. In runs 3, 4 and 5 the
+    # router, started in this session of its own on the routed database,
+    # found no access point on a start flop's scan enable pin (DRT-1231),
+    # which no other route had reported, and after routing that net again
+    # started from 2,264, 379 and 1,357 markers on 93, 26 and 18 changed
+    # nets, and did not come down (884 and 168 after 20 iterations). The
+    # passes of the route step, in the router's own session, never did so.
+    set round_routes 0
     set round_run 0
-    if {$misses > 0 || $setup_slack < $block(eco_setup_margin) || $hold_slack < 0} {
+    if {!$round_routes && ($misses > 0 || $setup_slack < $block(eco_setup_margin) || $hold_slack < 0)} {
+        puts "eco: the round is not run; $misses slew pins over the limit, setup [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps stay as extracted"
+    }
+    if {$round_routes && ($misses > 0 || $setup_slack < $block(eco_setup_margin) || $hold_slack < 0)} {
         set round_run 1
         set pins_before [dict create]
         foreach net [$chip_block getNets] { dict set pins_before [$net getName] [net_pins $net] }
@@ -1123,7 +1320,24 @@ if {$step eq "round"} {
         set_max_transition [expr {$cell_slew_limit * (1.0 - $block(eco_slew_margin) / 100.0)}] [current_design]
 
         # The fill was taken out at placement and is still out here.
-        repair_changed $block(eco_setup_margin)
+        # Where setup and hold meet the round's margins, the slew misses get
+        # repeaters alone, with no resize: in runs 3 and 4 the round's
+        # repair_design resized start cells, which were then taken back,
+        # and the router stopped on a start flop's pin with no access point
+        # (DRT-1231) and ended with 884 and over 160 markers.
+        if {$setup_slack >= $block(eco_setup_margin) && $hold_slack >= 0} {
+            set inserted [insert_slew_repeaters [slew_violator_nets] eco_round_repeater]
+            set movable {}
+            foreach instance [$chip_block getInsts] {
+                if {![dict exists $cells_before [$instance getName]]} { lappend movable [$instance getName] }
+            }
+            legalize $movable
+            check_start_places
+            puts "eco: round, $inserted slew repeaters"
+            lappend figures round_repeaters $inserted
+        } else {
+            repair_changed $block(eco_setup_margin)
+        }
         set changed {}
         foreach net [$chip_block getNets] {
             if {[$net isSpecial]} continue
