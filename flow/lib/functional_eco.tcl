@@ -669,9 +669,15 @@ if {$step eq "place"} {
         lassign $best net from to end
         set qn [$flop findITerm QN]
         if {[$qn getNet] eq "NULL"} { $qn connect [odb::dbNet_create $chip_block "scan_chain_${chain}_[$flop getId]"] }
-        $to disconnect
-        $to connect [$qn getNet]
-        [$flop findITerm SI] connect $net
+        # Only the next member's SI pin moves, onto the new flop's output,
+        # and the new flop takes the net that fed that pin. A hold buffer on
+        # the way may also feed the logic: run 5 moved the buffer's input
+        # instead, and the equivalence check found two registers and two
+        # SRAM address inputs fed from the new flops.
+        set end_net [$end getNet]
+        $end disconnect
+        $end connect [$qn getNet]
+        [$flop findITerm SI] connect $end_net
         incr scan_inserted
     }
 
