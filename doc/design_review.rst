@@ -758,8 +758,9 @@ covering runs are named once they have been made.
      - The change of polarity is stated in the plan, the chain table and
        the integration notes, and the scan shift check takes each chain's
        polarity from the stitched chain report.
-     - ECO stage chain report, R41 (4,456 and 130 flops, both true); not
-       yet run: scan shift through all 10 chains on the ECO'd design
+     - ECO stage chain report, R41 and R42 (4,456 and 130 flops, both
+       true); scan shift on the ECO'd design, R42 run 6: PASS at the
+       quadrant and at the top
    * - DR-56
      - medium
      - The plan loaded the capture one cycle before the count from
@@ -770,8 +771,9 @@ covering runs are named once they have been made.
        fields e + 1, capture and per-cycle sums e + 2, count e + 3. The
        capture is loaded from registers only.
      - ``capture`` at the quadrant (a double error in each of the 16 read
-       cycles of a stage) and at the top (read cycles 0 and 4); not yet
-       run: ECO sign-off timing into the capture register
+       cycles of a stage) and at the top (read cycles 0 and 4); the
+       quadrant ECO configuration's slack check, R42 run 6 (36 of 36, setup
+       +82.8 ps at SS)
    * - DR-57
      - medium
      - Placing each new cell at the centre of its neighbours gives no place
@@ -792,9 +794,9 @@ covering runs are named once they have been made.
      - A new flop joins the nearest ungated leaf that clocks no port
        register and keeps at most 24 sinks, and the sinks of every leaf
        touched are reported.
-     - the ECO stage's clock report, R41 (no leaf over 24 sinks, 6 twin
-       leaf buffers where no leaf within 15 um had room); not yet run: the
-       clocks check of both ECO configurations
+     - the ECO stage's clock report, R41 and R42 (no leaf over 24 sinks, 6
+       twin leaf buffers where no leaf within 15 um had room); the clocks
+       check of the quadrant ECO configuration, R42 run 6 (16 of 16)
    * - DR-59
      - low
      - The bound on rerouted nets was not 1.5 times its estimate, fillers
@@ -803,7 +805,9 @@ covering runs are named once they have been made.
      - Bounds derived again from counted net classes, fillers and taps left
        out, start cells and unchanged nets dont_touch during repair, and a
        bound of 0 on resized cells.
-     - not yet run: the goals of the ECO's quadrant configuration
+     - the goals of the ECO's quadrant configuration, R42 run 6: cells
+       added 673, removed 165, resized 0, moved 0 pass; nets rerouted 1,689
+       misses the bound of 1,600 (pending)
    * - DR-60
      - low
      - A clear copied the injection settings from the ring side again. If
@@ -821,8 +825,10 @@ covering runs are named once they have been made.
        plan's list, the structural compare is reported beside it, and the
        equivalence check against the patched netlist proves the result.
      - R41: the changed registers found by random simulation of both
-       netlists equal the plan's 49; not yet run: equivalence of the
-       ECO's quadrant configuration
+       netlists equal the plan's 49; equivalence of the ECO's quadrant
+       configuration, R42: failed on run 5 (a scan stitching fault that
+       fed two registers and two SRAM address inputs from new flops),
+       passed on run 6 after the fix (6 of 6)
    * - DR-62
      - low
      - Nothing stated whether a double error mark passes through the bypass,

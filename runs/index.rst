@@ -67,4 +67,6 @@ R39   top, cure trials on R37     route       +98.8      0          -         0 
 R40   quadrant, cure run          GDS         +138.5     0          +17.0 FF  67         0          3,638
 R40   top, cure run               GDS         +64.8      0          +15.0 FF  0          0          3,530
 R41   quadrant, ECO 1 run 2       round       -4.4       -          +14.4 FF  -          3          see record
+R42   quadrant, ECO 1 run 5       route       +65.0      0          +16.4 FF  -          5          see record
+R42   quadrant, ECO 1 run 6       GDS         +82.8      0          +14.3 FF  -          10         3,715
 ====  ==========================  ==========  =========  =========  ========  =========  =========  ==========
