@@ -177,6 +177,15 @@ What the runs show
 - The round's route in a session of its own fails (runs 3 to 5), so
   nothing repairs what the extraction misses.
 
+Exception list check
+====================
+
+``make eco-except-check`` compares the committed exception list with the
+one that ``flow/lib/eco_except.py`` writes from the stage's reports. With
+one new flop (``capture_valid_reg``) taken out of a copy of the committed
+list it failed and printed the missing line; with the committed list it
+passed on run 6.
+
 Not run
 =======
 
