@@ -212,11 +212,16 @@ each reset alone.
 Ports        Core reset                                  Ring reset
 ===========  ==========================================  ===========================
 AXI4         ``axi_arvalid`` and ``axi_rready`` low      run on
+             from the assertion
 switch       commands ignored                            run on
 ring         frames pass, event writes refused           ``ring_out_valid`` low,
-                                                         ``ring_in`` ignored
+                                                         ``ring_in`` ignored, from
+                                                         the fourth rising
+                                                         ``ring_clk`` edge after
+                                                         the assertion
 tile         ``tile_select``, ``tile_write`` and         run on
-             ``tile_swap`` 0
+             ``tile_swap`` 0 from the fourth rising
+             ``clk`` edge after the assertion
 ===========  ==========================================  ===========================
 
 4. Reset sequence
@@ -270,25 +275,30 @@ read quadrant q register at a         0x2000 q + a
 
 A context image is loaded into slot s, with slot b as its base, as follows.
 
-1. Optionally read ``LOAD_STATUS`` (0x10) and check that the queue
-   occupancy is below 2 and the loads in flight below 8.
+1. Once the previous push frame has returned, read ``LOAD_STATUS`` (0x10),
+   and go on only while the queue occupancy (bits [1:0]) is below 2 and the
+   loads in flight (bits [7:4]) below 8. The core cannot refuse such a push
+   with a length of 1 to 256 beats.
 2. Write ``DESCRIPTOR_ADDRESS_0`` to ``DESCRIPTOR_ADDRESS_2`` (0x00 to 0x02)
    with the image address, ``DESCRIPTOR_LENGTH`` (0x03) with the length of 1
    to 256 beats, and ``DESCRIPTOR_SLOTS`` (0x04) with s in bits [5:0] and b
    in bits [13:8].
-3. Write ``DESCRIPTOR_PUSH`` (0x08). If the returned frame has the refused
-   bit set, write the push again later. The configuration registers keep their
-   values, so only the push frame is resent.
-4. Read ``REFUSED_COUNT`` (0x11) or ``LOAD_STATUS`` to confirm that the core
-   took the descriptor. A status read may lag an event written just before
-   it, so read again if the count has not moved.
-5. The load is complete when ``COMPLETED_COUNT`` (0x15) has moved. A drop
-   shows in ``DROPPED_COUNT`` and ``AXI_ERROR_COUNT``, and a slot left partly
-   written in ``PARTIAL_SLOTS_0`` to ``PARTIAL_SLOTS_3``.
+3. Write ``DESCRIPTOR_PUSH`` (0x08). The descriptor is taken unless the
+   returned frame has the refused bit set, in which case the push is written
+   again later. The configuration registers keep their values, so only the
+   push frame is resent.
+4. The load is complete once ``LOAD_STATUS[7:4]``, read after the last push
+   frame has returned, shows no more loads in flight than were taken after
+   it, since loads leave the table in the order in which they were taken. A
+   drop shows in ``DROPPED_COUNT`` (0x12) and ``AXI_ERROR_COUNT`` (0x13),
+   and a slot left partly written in ``PARTIAL_SLOTS_0`` to
+   ``PARTIAL_SLOTS_3``. A counter at 65,535 has saturated and shows no
+   further drop until a core reset.
 
 The image must be laid out as in the Mossbank-CCU Interface Specification,
 section 4. Slot s is busy from the moment the core takes the descriptor, so a
-stage of s sent after step 4 waits for the load.
+stage of s sent after the push frame of step 3 has returned waits for the
+load.
 
 5.3 Stage
 ---------
@@ -306,8 +316,8 @@ fixed latency, stage a slot only after its load is complete.
 A swap is one cycle of ``switch_valid`` high with ``switch_op`` = 2. Each
 ``tile_swap`` is high for one cycle, 5 cycles after the command. After a stage
 of an idle slot, send the swap at least 12 cycles after the stage. After a
-stage of a busy slot, send it only once a read of ``COMPLETED_COUNT`` has
-shown the load complete. ``FLAGS[0]`` (0x16) is set by a swap that came
+stage of a busy slot, send it only once ``LOAD_STATUS`` has shown the load
+complete (section 5.2, step 4). ``FLAGS[0]`` (0x16) is set by a swap that came
 before the end of staging.
 
 5.5 Error injection
@@ -325,7 +335,7 @@ settings but still gives one injection.
 5.6 Uncorrectable word capture
 ------------------------------
 
-From release 1.4 (ECO 1) each quadrant node holds the first double error that
+With ECO 1 each quadrant node holds the first double error that
 it meets in ``UNCORRECTABLE_CAPTURE`` (0x13), so that software can find the
 damaged context without reading all slots back. A handler polls or reads
 the register of quadrant q. When bit 15 is set, bits [9:8] give the bank and

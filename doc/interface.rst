@@ -217,9 +217,10 @@ closing record, after the edge at which it leaves the FIFO.
 A descriptor push is accepted when its length is 1 to 256 beats, the descriptor
 queue (two entries) has room and the table of loads in flight (8 entries) has
 room. Otherwise it is refused and counted in ``REFUSED_COUNT``. A descriptor
-leaves the queue, and the occupancy in ``LOAD_STATUS``, when its fetch starts.
-Fetches run one at a time, and a fetch starts only when an image buffer is free
-and the decoder has taken the previous image.
+leaves the queue, and the occupancy in ``LOAD_STATUS``, when its fetch starts,
+two cycles before its first ``axi_arvalid``. Fetches run one at a time, and a
+fetch starts only when an image buffer is free and the decoder has taken the
+previous image.
 
 From its acceptance until all four quadrants have returned its done token, the
 load is in flight and its target slot is busy. A load accepted while a stage
@@ -228,13 +229,14 @@ delivers, because the load's first bank write comes more than
 4 + ``BRANCH_TILES`` cycles after its acceptance, since its image must first
 be fetched and decoded.
 
-The AXI reader splits an image into INCR bursts of at most 128 beats that do
-not cross a 4 KB boundary, and issues them in address order. ``axi_arvalid``
-is low for at least one cycle after each AR handshake. A burst ends at the
-beat with ``axi_rlast`` set, and the number of beats is not checked against
-``axi_arlen``. A beat that arrives while no fetch is active is ignored. The
-image is retired after the rlast of each burst issued for it. It is in error
-if any of its beats was an error beat.
+The AXI reader splits an image into INCR bursts and issues them in address
+order. Each burst runs to the end of its 4 KB page (at most 128 beats) or of
+the image, whichever comes first. ``axi_arvalid`` is low for at least one
+cycle after each AR handshake. A burst ends at the beat with ``axi_rlast``
+set, and the number of beats is not checked against ``axi_arlen``. A beat that
+arrives while no fetch is active is ignored. The image is retired after the
+rlast of each burst issued for it. It is in error if any of its beats was an
+error beat.
 
 An image in error is dropped. The decoder sends one closing record (``last``
 and ``close`` set) to each of the four quadrants, so that each returns one done
@@ -323,11 +325,12 @@ j is the XOR of the data bits whose column has bit j set.
 A read with a syndrome of odd weight is corrected and counted in
 ``CORRECTED_COUNT``. A read with a nonzero syndrome of even weight is a double
 error and is counted in ``UNCORRECTABLE_COUNT``. A stage delivers the data bits
-of such a word as read. A record whose base word has a double error writes its
-merged word with check bits 0 and 1 inverted, so that it still reads as a double
-error. A base taken by bypass from a queued write keeps that write's double
-error mark, so the record's word is marked in the same way. All base reads and
-stage reads are checked, except a base read whose word the bypass replaces.
+of such a word as read. A record whose base word has a double error merges onto
+the base word's data bits as read, and writes the merged word with check bits 0
+and 1 inverted, so that it still reads as a double error. A base taken by
+bypass from a queued write keeps that write's double error mark, so the
+record's word is marked in the same way. All base reads and stage reads are
+checked, except a base read whose word the bypass replaces.
 The SRAM word there may never have been written, and it is neither used nor
 counted. A word whose read capture register is loaded at edge e reaches
 the counter at edge e + 3, because the expander's flag and then the sum of
@@ -340,7 +343,7 @@ the two inversions cancel and the codeword is written unchanged. The bank and
 bit numbers are copied at the arm. A second arm before the injection has taken
 place still gives one injection, with the settings of the second arm.
 
-From release 1.4 (ECO 1) each quadrant node also captures the first
+With ECO 1 each quadrant node also captures the first
 uncorrectable word that it meets after a clear, in
 ``UNCORRECTABLE_CAPTURE``. Its bits are given below. The register reads
 0x0000 after a core reset and after ``CAPTURE_CLEAR``.
@@ -399,10 +402,11 @@ or refused as usual.
 
 Each node subtracts one from the hop field as the frame passes. A node takes a
 frame that reaches it with a hop of 0 and answered clear. On a read it replaces
-the data word with the register's value. A read of an unused address returns 0.
-A write to a status register, to ``RING_REFUSED_COUNT`` or to an unused address
-is answered and has no effect. A frame that no node takes leaves the ring
-unanswered.
+the data word with the register's value at the edge of that data word. Every
+data word that a read does not replace passes unchanged. A read of an unused
+address returns 0. A write to a status register, to ``RING_REFUSED_COUNT`` or
+to an unused address is answered and has no effect. A frame that no node takes
+leaves the ring unanswered.
 
 7.2 Crossings
 -------------
@@ -438,9 +442,9 @@ before it.
 7.3 Top node registers (hop 4)
 ------------------------------
 
-The top node's registers are listed below. All are 16 bits wide. Counters
-saturate at 65,535 and are cleared by a core reset, except
-``RING_REFUSED_COUNT``, which a ring reset clears.
+The top node's registers are listed below. All are 16 bits wide. A counter
+stops at 65,535 and then shows no further event until a core reset clears it.
+``RING_REFUSED_COUNT`` is cleared by a ring reset instead.
 
 =======  ====================  =======  =====================================
 Address  Name                  Kind     Contents
@@ -483,12 +487,12 @@ Address  Name                  Kind     Contents
 0x02     INJECT_BIT_1          config   [6:0] second codeword bit
 0x08     INJECT_ARM            event    arm the injection, reads 0
 0x09     CAPTURE_CLEAR         event    clear ``UNCORRECTABLE_CAPTURE``,
-                                        reads 0 (from release 1.4)
+                                        reads 0 (ECO 1)
 0x10     CORRECTED_COUNT       status   single errors corrected
 0x11     UNCORRECTABLE_COUNT   status   double errors detected
 0x12     INJECT_STATUS         status   [0] injection armed
 0x13     UNCORRECTABLE_CAPTURE status   first uncorrectable word, section
-                                        6.5 (from release 1.4)
+                                        6.5 (ECO 1)
 0x1F     RING_REFUSED_COUNT    ring     event writes refused by this node
 =======  ====================  =======  =====================================
 
@@ -503,6 +507,16 @@ and ``axi_rready`` are low until then, and ``axi_rready`` is high after the
 sixth edge, so the first beat can be taken at the seventh. All ring logic
 leaves reset at the fifth rising ``ring_clk`` edge at which ``ring_rst_n`` is
 sampled high, and a frame word sampled at the sixth edge or later is taken.
+The first word taken after a ring reset starts a frame, whatever came at the
+fifth edge.
+
+``axi_arvalid`` and ``axi_rready`` are gated by the core reset synchronizer
+and go low at the assertion of ``rst_n``. The rest of the logic sees each reset
+three registers after its synchronizer, so the tile and ring ports run on
+through the third rising edge of their clock after the assertion, and the
+ring nodes still act on frames at those edges. From the fourth edge
+``tile_select``, ``tile_write`` and ``tile_swap`` are 0 during a core reset,
+and ``ring_out_valid`` is low and ``ring_in`` ignored during a ring reset.
 
 A core reset alone clears the core state, the descriptor queue, the table of
 loads in flight, the link credits and all counters but ``RING_REFUSED_COUNT``.
@@ -648,8 +662,9 @@ The outcomes for ring frames are given below.
        the reset or the value after reset.
    * - frame, ring reset
      - A frame word sampled before the sixth ``ring_clk`` edge after the
-       release of ``ring_rst_n`` is ignored, and a frame in the ring when the
-       reset is asserted is lost (section 8).
+       release of ``ring_rst_n`` is ignored. A frame in the ring when the
+       reset is asserted is lost, except for words driven on ``ring_out`` by
+       the third ``ring_clk`` edge after the assertion (section 8).
 
 9.4 Uncorrectable word capture
 ------------------------------

@@ -264,8 +264,13 @@ passes it through a top register (edge 3) and a spine register for each
 quadrant (edge 4), and the quadrant registers it once more (edge 5). The logic
 of the top itself takes a fifth register of the same depth. All core
 registers of both levels therefore leave reset at the same edge, and so do all
-ring registers. Because all registers reset synchronously, both clocks must
-run while a reset is asserted.
+ring registers. An assertion passes the synchronizer at once and then the
+same three registers, so the logic runs on through the third rising edge
+after it and is reset from the fourth. Only ``axi_arvalid`` and
+``axi_rready`` are gated by the core synchronizer's output itself, so they go
+low at the assertion of ``rst_n``, which is also the AXI port's ARESETn. Because
+all registers reset synchronously, both clocks must run while a reset is
+asserted.
 
 The core reset must reach the top and all quadrants in the same cycle. A reset
 of the top alone restores 4 credits while records still sit in the quadrant
@@ -304,17 +309,19 @@ of each reset alone is given below.
      - performed once or not at all
      - performed once or not at all
    * - AXI port
-     - ``axi_arvalid`` and ``axi_rready`` low, memory side reset through
-       ARESETn
+     - ``axi_arvalid`` and ``axi_rready`` low from the assertion, memory
+       side reset through ARESETn
      - runs on
    * - switch port
      - commands ignored
      - runs on
    * - ring port
      - frames pass, event writes refused
-     - ``ring_out_valid`` low, ``ring_in`` ignored
+     - ``ring_out_valid`` low, ``ring_in`` ignored, from the fourth rising
+       ``ring_clk`` edge after the assertion
    * - tile port
-     - ``tile_select``, ``tile_write`` and ``tile_swap`` 0
+     - ``tile_select``, ``tile_write`` and ``tile_swap`` 0 from the fourth
+       rising ``clk`` edge after the assertion
      - runs on
 
 3.3 Minimum reset length
@@ -1083,7 +1090,7 @@ Chain       Level           Domain        Flops   Output
 9           top             ``ring_clk``  352     true
 ==========  ==============  ============  ======  ========
 
-From release 1.4 (ECO 1, section 12.2) the quadrant chains 2q hold 4,456
+With ECO 1 (section 12.2) the quadrant chains 2q hold 4,456
 flops and come out true, and the chains 2q + 1 hold 130 flops.
 
 ASAP7's scan flops have no asynchronous reset, so all state uses synchronous
@@ -1158,7 +1165,7 @@ Specification, tests the quadrant where it stands. Its runs, selected by
      - repeated length errors at every quadrant, each followed by loads and
        stages of the same slots, so that a lost link credit shows as a hang
    * - ``capture``
-     - from release 1.4 (ECO 1): the capture of a stage and of a base read,
+     - with ECO 1: the capture of a stage and of a base read,
        the first word held, ``further``, the clear, two banks in one cycle,
        the clear swept across a word's edges and the status read across the
        copy age, clear against arm, a ring reset and a core reset alone in
@@ -1184,7 +1191,7 @@ those cycles.
 The bypass of section 4.4 cannot be reached from the top's ports. A second
 testbench drives the ports of the quadrant with records that the top does not
 send (runs ``bypass``, ``stage_interleave``, ``link``, ``ecc``,
-``resets`` and, from release 1.4, ``capture``), and counts for the
+``resets`` and, with ECO 1, ``capture``), and counts for the
 quadrant's coverage and mutants. Its ``capture`` run adds base reads of both
 branches in one cycle, the bypass rule for the capture and a double error in
 each of the 16 read cycles of a stage (DR-56), which the top reaches only in
@@ -1285,9 +1292,9 @@ are given in the Mossbank-CCU Interface Specification, sections 6.5, 7.4 and
 
 The change is inside the quadrant and is made as an ECO on the layout of
 release 1.3. The top's netlist and layout, and the quadrant's ports, pins and
-outline, are unchanged. The RTL and testbench of release 1.3 stay as they
-are, and the change is kept as patches that the build applies to copies of
-them.
+outline, are unchanged. The change is kept as patches to the RTL and
+testbench of release 1.3. ECO 1 is deferred, so the current design does not
+contain the capture register.
 
 12.2 Logic
 ----------
