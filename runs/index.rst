@@ -69,4 +69,5 @@ R40   top, cure run               GDS         +64.8      0          +15.0 FF  0 
 R41   quadrant, ECO 1 run 2       round       -4.4       -          +14.4 FF  -          3          see record
 R42   quadrant, ECO 1 run 5       route       +65.0      0          +16.4 FF  -          5          see record
 R42   quadrant, ECO 1 run 6       GDS         +82.8      0          +14.3 FF  -          10         3,715
+R43   quadrant, mended RTL        clock tree  -          -          -         1,463      -          see record
 ====  ==========================  ==========  =========  =========  ========  =========  =========  ==========

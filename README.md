@@ -16,6 +16,16 @@ and four copies of the hardened partition `mossbank_quadrant`, each with four
 
 ![Routed top level](runs/mossbank.png)
 
+The RTL at this commit holds two mends to release 1.3 (see Release 1.3):
+every stage read of a damaged word is counted, and `axi_arvalid` and
+`axi_rready` are low at every edge at which `rst_n` is low. Both levels pass
+lock, design, bench, coverage and mutants with them, and the testbench
+checks both rules. The mended RTL is **not yet laid out or signed off**.
+Its first build, R43, stopped in the quadrant's clock tree stage, whose
+re-trim on global routes did not converge on a routing overflow of the new
+netlist (run record R43). Release 1.3, the last design laid out and signed
+off, is described below with its figures.
+
 The run R40, `make signoff` from a clean checkout of commit `07ae0ad`,
 gave **SIGNOFF PASS** at both levels, `mossbank_quadrant` and `mossbank`,
 and every one of the project's own scripts passed: scan shift through all
@@ -167,16 +177,24 @@ place. The top's repair round needed one round of 166 cells (R37: two, of
 340 and 45), and the top's worst slew fell to 285.7 ps. Nothing stands in
 `signoff/pending`.
 
+Release 1.3 has two faults of the RTL (see Release 1.3), mended in commit
+`e50f7a6`, with a test of each in the testbench that fails on release
+1.3's RTL. R43, `make signoff` from a clean checkout of that commit at 10
+threads, did not finish. The mended quadrant synthesizes to 17,149 cells
+against 16,922, and the global routes of its placed netlist ask for 8.3%
+more tracks than release 1.3's. The global routes of its clock tree stage overflowed in the pair
+channels' north ends (1,463 after 5 iterations, against 8 for release
+1.3's netlist), and each buffer that the re-trim then put in started a
+global reroute of the overflowed nets, so that the stage was stopped after
+140 minutes. The cure is not made (run record R43).
+
 Weaknesses that the tests or the budget checks leave open:
 
 - `ROW_BRANCHES` = 3 is refused only by the specification. No run tries it,
   and the RTL has no check that stops it (Mossbank-CCU Design Review, DR-20).
-- The `ring` test holds each status read to the copy age of the Interface
-  Specification, counted from the read's data word. If the node answers at
-  its command word, up to one ring cycle (10 ns) of age is not seen. Counts
-  that come from loads (corrections from base reads, drops,
-  `PARTIAL_SLOTS`, completions) are caught stale only once the testbench has
-  read that the load completed (DR-25).
+- In the `ring` test, counts that come from loads (corrections from base
+  reads, drops, `PARTIAL_SLOTS`, completions) are caught stale only once
+  the testbench has read that the load completed (DR-25).
 - The load rate of the specification's section 2.6 is checked on streams of
   full and of delta images only. Images that mix them have no derived
   period (R33).
@@ -224,94 +242,46 @@ Weaknesses that the tests or the budget checks leave open:
   left as it is. The released top GDS also holds each kit cell's layout
   twice, once from the kit and once from the quadrant's GDS, which DRC and
   LVS passed.
-- ECO 1: a clear that acts after a word met in its own cycle, against the
-  interface's rule, is not caught by any port test, since it behaves like
-  a clear one cycle later within the 4-cycle window of section 7.2. The
-  quadrant's control mutant 93 survives for the reason given in run record
-  R41. The ECO's new flops that found no leaf with room within 15 um join
-  twin leaf buffers beside a released leaf, which adds cells to the clock
-  tree that the plan did not foresee.
 
 ## ECO 1: capture of the first uncorrectable word
 
-A change asked for after release 1.3 is made as an ECO on its layout. Each
-quadrant node gains `UNCORRECTABLE_CAPTURE` (0x13), which holds the bank,
-word address and source (stage or base read) of the first double error met
-after a `CAPTURE_CLEAR` (0x09), with a bit for a further one. The plan,
-its review findings (DR-55 to DR-62) and the fixes are in the
-specification's section 12, the interface's sections 6.5, 7.4 and 9.4 and
-the design review's section 1.8. The change is inside the quadrant: the
-top's netlist and layout, and the quadrant's ports, pins and outline, stay
-as released.
+ECO 1 adds `UNCORRECTABLE_CAPTURE` (0x13) and `CAPTURE_CLEAR` (0x09) to
+each quadrant node as an ECO on release 1.3's layout. Its plan, review
+findings (DR-55 to DR-62) and register rules are in the specification's
+section 12, the interface's sections 6.5, 7.4 and 9.4 and the design
+review's section 1.8. ECO 1 is deferred and is not part of the current
+design, of `make ci` or of `make signoff`. Its patches (`eco/rtl.patch`,
+`eco/tb.patch`), its stage (`flow/eco.mk`, `flow/lib/functional_eco.tcl`,
+`flow/lib/eco_cones.py`, `flow/lib/eco_chains.py`, `flow/lib/eco_gds.py`,
+`flow/lib/eco_except.py`), its configurations
+(`signoff/mossbank_quadrant_eco.toml`, `signoff/mossbank_eco.toml`,
+`signoff/mossbank_quadrant_eco.except.toml`, `designs/*_eco.json`) and
+the ECO modes of the own scripts stay in the tree. They run at commit
+`13d6c77` on release 1.3's build (R40), where `make eco-views` makes the
+stage and `make mutants-eco` checks the patched design. They are not run
+on the current RTL.
 
-`rtl/` and `tb/` are those of release 1.3. The change is kept as
-`eco/rtl.patch` and `eco/tb.patch`, which `make eco-sources` applies to
-copies in `build/eco/`. The ECO itself is a scripted stage on the
-quadrant's released `final.odb` (`flow/lib/functional_eco.tcl` with
-`flow/lib/eco_cones.py`, targets in `flow/eco.mk`): the changed and new
-registers' cones are copied from the patched synthesized netlist, new
-cells are placed around their placed neighbours with every start cell
-locked, the new flops are stitched into their domain's chain and joined to
-a near clock leaf (or a twin of its buffer), repaired on placement
-estimates and again on global routes, routed incrementally with the
-unchanged nets' wires kept, and filled and streamed by the flow's own
-final stage and GDS script. The repair round on the extraction is written
-but does not route: its route, in a session of its own on the routed
-database, failed in runs 3 to 5 (run record R42). The top's released
-database is judged with the ECO'd quadrant's views, its views are written
-again on them, and its GDS takes the ECO'd quadrant's.
-`signoff/mossbank_quadrant_eco.toml` and `signoff/mossbank_eco.toml` are
-the ECO's sign-off configurations, with the locked limits, a `[frozen]`
-table on the released layout (its exceptions, the 85 new flops, 6 twin
-leaf buffers and 165 removed gates, generated by `flow/lib/eco_except.py`
-into `signoff/mossbank_quadrant_eco.except.toml`, which `make signoff`
-checks against the stage's reports) and the plan's bounds (specification
-12.4). The ECO runs at 6 threads (`ECO_THREADS`), beside the released
-top's flow.
-
-Status of ECO 1 at this commit:
-
-| Item | Result |
-|---|---|
-| Patched synthesis | 85 new flops (71 `clk`, 14 `ring_clk`), 17,113 cells against 16,922 (R41) |
-| Changed registers | 49, the plan's list exactly, found by random simulation of both netlists (R41) |
-| Bench, both levels | every run passes on the patched RTL, `capture` included |
-| Coverage | quadrant 99.2% lines, 99.0% branches; top 99.6%, 99.5% (R41) |
-| Mutants | quadrant 30 of 30, 19 of 20 control; top 27 of 30, 20 of 20 (R41) |
-| Four-state check on the patched RTL and synthesis | PASS both (R42) |
-| Chains after the stage | 4,456 flops on `clk` and 130 on `ring_clk`, both true (R42 run 6) |
-| Layout, run 5 (R42) | 1,079 nets routed, 5 router markers on bank 2's SRAM edges, extracted setup +65.0 ps, hold +16.4 ps, 2 slew pins over the limit |
-| Sign-off of run 5's quadrant | SIGNOFF FAIL, 22 passed: equivalence found 2 registers and 2 SRAM address inputs fed from new flops (a fault of the scan stitching, fixed in `6d5a0a2`), and with it gate simulation, rtl, power and IR; routing 2 markers, electrical 2 slew pins; frozen and goals pass |
-| Run 6 at `6d5a0a2` (R42) | `make eco-views`: 673 cells added, 165 removed, 0 resized, 0 moved; 1,085 nets routed by the stage, 10 router markers on bank 2's SRAM; extracted setup +82.8 ps at SS, hold +14.3 ps at FF, 10 slew pins over the limit |
-| Sign-off of run 6's quadrant | SIGNOFF FAIL, 25 passed: equivalence, rtl, gate simulation, frozen, clocks, slack, power, IR, DRC pass; routing (10 markers, 3 shorts), LVS (the 2 shorts), electrical (10 slew pins) and goals (1,689 nets rerouted against 1,600) fail and are listed in `signoff/pending` |
-| Sign-off of the top on run 6 | SIGNOFF FAIL, 29 passed: every check passes (frozen 28 of 28: the top unchanged on every layer; equivalence, timing, routing, DRC, LVS, power 181.72 mW against 180.92 mW) but levels, which reads the quadrant's FAIL |
-| Own scripts on run 6 | scan shift PASS at both levels (chains 4,456 and 130, both true), four-state PASS on the patched RTL and synthesis; flat timing PASS 168 of 168 (setup +58.2 ps, hold +22.3 ps at SS, each quadrant's skew 23.1 ps, both levels 42.5 ps), the top's views against flat timing PASS within 10 ps, layout targets PASS |
-
-The ECO'd quadrant of run 6 against release 1.3 (R40), as the sign-off
-command measured each (`build/signoff/mossbank_quadrant_eco` of R42 run 6
-at commit `6d5a0a2`, `build/signoff/mossbank_quadrant` of R40 at
-`07ae0ad`):
-
-| Figure | Release 1.3 (R40) | ECO 1 run 6 (R42) |
-|---|---|---|
-| Placed cells, as the command counts them (fill left out) | 23,083 | 23,591 |
-| Standard cell area | 3,638.3 um2 | 3,715.0 um2 |
-| Setup slack, func, SS / TT / FF | +138.5 / +279.5 / +312.0 ps | +82.8 / +263.8 / +290.9 ps |
-| Hold slack, func, SS / TT / FF | +42.1 / +27.8 / +17.0 ps | +40.7 / +25.5 / +14.3 ps |
-| Power on the workload | 37.21 mW | 37.41 mW |
-| Signal wire length | 163,400 um | 176,250 um |
-| Nets rerouted | - | 1,689 (bound 1,600) |
-| Core chain (`clk`) / ring chain | 4,385 inverted / 116 true | 4,456 true / 130 true |
-
-ECO 1 is therefore **not signed off**, no release of it exists, and the
-release that it will give is numbered 1.4, since 1.3 is already the
-released base. `make signoff` rebuilds release 1.3 and then makes the ECO,
-and it fails until both ECO configurations pass. Open causes: router
-markers against bank 2's SRAM beside the capture registers placed over
-its north-east corner, the extraction's slew misses that the round would
-repair if its route worked, and the round's route itself.
+At `13d6c77` ECO 1 is not signed off. Its last run (R42 run 6) passed
+equivalence, gate simulation, the `[frozen]` comparison, timing, power, IR
+and DRC, and failed routing (10 router markers, 3 shorts on bank 2's
+SRAM), LVS (2 of those shorts), electrical (10 slew pins over 320 ps after
+extraction) and the plan's bound on rerouted nets (1,689 against 1,600).
+The causes are in run record R42. A clear that acts after a word met in
+its own cycle is not caught by any port test of the patched bench, and the
+quadrant's control mutant 93 survives on it (run record R41).
 
 ## Release 1.3
+
+Release 1.3 has two faults of the RTL, which release 1.4 mends:
+
+- A stage read of a word with a single or a double error is not counted in
+  `CORRECTED_COUNT` or `UNCORRECTABLE_COUNT` when the expander's write
+  queue holds a write to the stale base address of the record in its
+  access stage (an in-place record's own write, or the previous image's
+  write to a closing record's base slot). The data are delivered right.
+- `axi_arvalid` and `axi_rready` stay high through the third `clk` edge
+  after the assertion of `rst_n`, which is also the port's ARESETn, and a
+  burst can be issued at those edges.
 
 Release 1.3 is commit `07ae0ad` as built by the run R40, the first build
 in which both levels pass sign-off and every own script, both correlation
@@ -417,22 +387,17 @@ build folder:
 - the floorplan and scan target check on the placed quadrant and the placed
   top.
 
-`make ci` also runs `signoff run --only lock,design,bench,coverage,mutants`
-on both ECO configurations, on the copies that `make eco-sources` patches.
-A clean clone of commit `28f45a6` passed `make ci` with an empty HOME in
-980 seconds at low priority beside an ECO stage run. Later commits change
-only documents.
+A clean clone of commit `41c8caa` passed `make ci` with an empty HOME in
+727 seconds. Later commits change only documents and run records.
 
 `make signoff` rebuilds both levels from the checkout to GDS, repair rounds
-included, makes ECO 1 on the released quadrant, runs `signoff run` whole
-on the quadrant and the top of both designs, and then the project's own
-scripts on both designs, writing each level's
-figures to `runs/signoff.csv`. It took 182 minutes with
-`FLOW_THREADS=10 SIGNOFF_JOBS=12` on an otherwise quiet machine (R37), and
-203 (R38) and 227 minutes (R40) beside other runs. It fails unless both
-levels give SIGNOFF PASS and every own script passes. In R40 both levels
-passed and every script passed, and the target still exited 2 on its
-closing verdict line, which commit `aafad00` corrects. Other targets are listed below.
+included, writes the hand-off views and layout pictures, runs `signoff run`
+whole on the quadrant and then the top, writing each level's figures to
+`runs/signoff.csv`, and then runs the project's own scripts. It fails
+unless both levels give SIGNOFF PASS and every own script passes.
+It took 182 minutes with `FLOW_THREADS=10 SIGNOFF_JOBS=12` on an otherwise
+quiet machine (R37), and 227 minutes beside other runs (R40). On the
+mended RTL it has not finished (R43). Other targets are listed below.
 
 | Target | Purpose |
 |---|---|
@@ -455,7 +420,8 @@ closing verdict line, which commit `aafad00` corrects. Other targets are listed 
 | `tb/` | the top-level testbench and reference model, the quadrant bench, scan and four-state benches |
 | `model/` | Murphi models of the credit link and the expander pipeline |
 | `constraints/` | SDC for each level and mode |
-| `flow/` | Tcl flow library and per-block set-up, floorplan, power, clock and ECO files |
+| `flow/` | Tcl flow library and per-block set-up, floorplan, power, clock and repair round files, and ECO 1's stage |
+| `eco/` | ECO 1's RTL and testbench patches (run at `13d6c77`, outside the build) |
 | `scripts/` | own checks: floorplan and scan targets, scan shift, four-state, flat timing, layout targets, layer RC, stage margins; the layer RC and margin fits |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, protocol models, flow, correlation record, design review |
