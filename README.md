@@ -242,6 +242,21 @@ Weaknesses that the tests or the budget checks leave open:
   left as it is. The released top GDS also holds each kit cell's layout
   twice, once from the kit and once from the quadrant's GDS, which DRC and
   LVS passed.
+- The top's testbench still waits for a load's completion on
+  `COMPLETED_COUNT`, which saturates, where the Integration Notes (5.2) now
+  program on `LOAD_STATUS`. At the bench's lengths no counter nears 65,535.
+- The top's testbench judges `axi_arvalid` and `axi_rready` from the first
+  edge after the assertion of `rst_n`. An assertion in the same time step
+  as a rising edge is judged from the next edge, since the two race in
+  simulation. The check has not yet run in gate simulation, which only a
+  whole sign-off run of a laid-out design makes.
+- The quadrant's testbench runs inside the coverage and mutant checks,
+  since the command's bench check runs the top's testbench alone.
+- The Interface Specification (7.2) keeps events refused for up to 4 ring
+  cycles and 3 `clk` cycles after a core reset ends. A window counted from
+  the release of `rst_n` would be too short: a simulation of the top's
+  reset chain and the ring node saw a refusal 45.5 ns after the release
+  with one late synchronizer sample.
 
 ## ECO 1: capture of the first uncorrectable word
 
