@@ -402,8 +402,8 @@ build folder:
 - the floorplan and scan target check on the placed quadrant and the placed
   top.
 
-A clean clone of commit `41c8caa` passed `make ci` with an empty HOME in
-727 seconds. Later commits change only documents and run records.
+A clean clone of commit `34e01ba` passed `make ci` with an empty HOME in
+737 seconds. Later commits change only this file.
 
 `make signoff` rebuilds both levels from the checkout to GDS, repair rounds
 included, writes the hand-off views and layout pictures, runs `signoff run`
