@@ -88,10 +88,19 @@ set block(place_density)      0.62
 # Routing
 # ============================================================================
 
-# Global route keeps 15% of every layer free for the detailed router. The
+# Global route keeps 5% of every layer free for the detailed router. The
 # platform's 25% left the clock tree's database crowded at the pair
-# channels, where global routing did not converge.
-set block(route_adjustments)  {M2-M5 0.15}
+# channels, where global routing did not converge, and so did 15% on the
+# mended RTL's netlist (run record R43): its demand at the pair channels'
+# north ends, where the branch logic that the channels cannot hold meets
+# them, lies about 10% over the tracks that 15% leaves, and some twenty nets
+# between the channels were then sent over the banks, whose horizontal
+# capacity is zero. On R43's repaired database the clock tree stage's
+# global route (50 iterations, 10 threads) gave an overflow of 1,588 at
+# 15%, 418 at 10% and none at 5%. Signal use is 27% of the derated
+# tracks over the whole quadrant, so the smaller reserve matters only at
+# the channel mouths.
+set block(route_adjustments)  {M2-M5 0.05}
 
 # ============================================================================
 # Repair round
