@@ -790,10 +790,24 @@ saw 80 ps of slew at TT.
 11. Routing
 ===========
 
-Global routing leaves 15% of each layer's tracks free for the detailed
-router and writes its congestion report where it overflows. The platform's
-25% did not converge on the quadrant's pair channels once the hold buffers
-were in. The bulk of the timing repair is then done on the global routes,
+Global routing leaves part of each layer's tracks free for the detailed
+router (``route_adjustments``) and writes its congestion report where it
+overflows: 15% at the top, 5% in the quadrant. The platform's 25% did not
+converge on the quadrant's pair channels once the hold buffers were in, and
+15% did not converge on the mended RTL's netlist (R43): its demand at the
+pair channels' north ends, where the branch logic that the channels cannot
+hold meets them, lies about 10% over the tracks that 15% leaves, and some
+twenty nets between the two channels were then sent over the banks, whose
+horizontal capacity is zero. On R43's repaired database the clock tree
+stage's global route (50 iterations) overflowed by 1,588 at
+15% (8 threads), by 418 at 10% (4 threads) and not at all at 5% (4 and
+10 threads). The quadrant's signal wires take
+27% of the derated tracks in all, so the smaller reserve is felt only at
+the channel mouths. It is felt there: in R44 the 5% route had no overflow, but
+the detailed router left 15 markers and the repair round 30 and more,
+most of them between wires and banks 1 and 2 at their inner north corners,
+where the 15% had kept tracks free. The mended quadrant closes at neither
+value, and the cure is open (run record R44). The bulk of the timing repair is then done on the global routes,
 in three passes: slew and capacitance, setup with the route margin and hold
 with a 20 ps margin, and slew and setup once more, because the router takes
 some changed nets around the crowded channels between the banks (R16). After

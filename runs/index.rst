@@ -70,4 +70,5 @@ R41   quadrant, ECO 1 run 2       round       -4.4       -          +14.4 FF  - 
 R42   quadrant, ECO 1 run 5       route       +65.0      0          +16.4 FF  -          5          see record
 R42   quadrant, ECO 1 run 6       GDS         +82.8      0          +14.3 FF  -          10         3,715
 R43   quadrant, mended RTL        clock tree  -          -          -         1,463      -          see record
+R44   quadrant, mended, 5% free   repair      +115.5     0          +13.0     0          45         see record
 ====  ==========================  ==========  =========  =========  ========  =========  =========  ==========

@@ -96,10 +96,14 @@ set block(place_density)      0.62
 # them, lies about 10% over the tracks that 15% leaves, and some twenty nets
 # between the channels were then sent over the banks, whose horizontal
 # capacity is zero. On R43's repaired database the clock tree stage's
-# global route (50 iterations, 10 threads) gave an overflow of 1,588 at
-# 15%, 418 at 10% and none at 5%. Signal use is 27% of the derated
+# global route (50 iterations) gave an overflow of 1,588 at
+# 15% (8 threads), 418 at 10% (4 threads) and none at 5% (4 and 10). Signal use is 27% of the derated
 # tracks over the whole quadrant, so the smaller reserve matters only at
 # the channel mouths.
+# R44 then routed without overflow, but the detailed router left 15
+# markers and the repair round 30 and more, against the banks' inner north
+# corners at the channel mouths, which the 15% had kept clear: the mended
+# quadrant does not close at either value (run record R44).
 set block(route_adjustments)  {M2-M5 0.05}
 
 # ============================================================================

@@ -23,7 +23,11 @@ lock, design, bench, coverage and mutants with them, and the testbench
 checks both rules. The mended RTL is **not yet laid out or signed off**.
 Its first build, R43, stopped in the quadrant's clock tree stage, whose
 re-trim on global routes did not converge on a routing overflow of the new
-netlist (run record R43). Release 1.3, the last design laid out and signed
+netlist (run record R43). Its second, R44, kept 5% of each layer free for
+the detailed router instead of 15%: the global routes then had no
+overflow, but the quadrant's detailed route and repair round left router
+markers against banks 1 and 2 at the pair channels' north ends, and the
+run was stopped in the repair round (run record R44). Release 1.3, the last design laid out and signed
 off, is described below with its figures.
 
 The run R40, `make signoff` from a clean checkout of commit `07ae0ad`,
@@ -186,7 +190,14 @@ more tracks than release 1.3's. The global routes of its clock tree stage overfl
 channels' north ends (1,463 after 5 iterations, against 8 for release
 1.3's netlist), and each buffer that the re-trim then put in started a
 global reroute of the overflowed nets, so that the stage was stopped after
-140 minutes. The cure is not made (run record R43).
+140 minutes (run record R43). R44 (commit `f147949`) kept 5% of each
+layer free in the quadrant's global routes instead of 15%, which on R43's
+database took the stage's overflow from 1,588 to 0. Its clock tree stage
+finished, and the route stage had no overflow, but detailed routing ended
+at 15 markers and the repair round's passes over the marker nets rose to
+30 and then 45, most of them wires against banks 1 and 2 at their inner
+north corners. The run was stopped after 64 minutes in the round. The
+cure is not made (run record R44).
 
 Weaknesses that the tests or the budget checks leave open:
 
@@ -250,6 +261,11 @@ Weaknesses that the tests or the budget checks leave open:
   as a rising edge is judged from the next edge, since the two race in
   simulation. The check has not yet run in gate simulation, which only a
   whole sign-off run of a laid-out design makes.
+- The quadrant's set-up now keeps 5% of each layer free in global
+  routing (commit `f147949`), where release 1.3 was built with 15%. No
+  run has closed the quadrant at 5% (R44), and the tree no longer rebuilds
+  release 1.3's layout as it was built; release 1.3 stays at commit
+  `07ae0ad`.
 - The quadrant's testbench runs inside the coverage and mutant checks,
   since the command's bench check runs the top's testbench alone.
 - The Interface Specification (7.2) keeps events refused for up to 4 ring
@@ -412,7 +428,7 @@ whole on the quadrant and then the top, writing each level's figures to
 unless both levels give SIGNOFF PASS and every own script passes.
 It took 182 minutes with `FLOW_THREADS=10 SIGNOFF_JOBS=12` on an otherwise
 quiet machine (R37), and 227 minutes beside other runs (R40). On the
-mended RTL it has not finished (R43). Other targets are listed below.
+mended RTL it has not finished (R43, R44). Other targets are listed below.
 
 | Target | Purpose |
 |---|---|
