@@ -418,8 +418,8 @@ build folder:
 - the floorplan and scan target check on the placed quadrant and the placed
   top.
 
-A clean clone of commit `34e01ba` passed `make ci` with an empty HOME in
-737 seconds. Later commits change only this file.
+A clean clone of commit `22d32dc` passed `make ci` with an empty HOME in
+632 seconds. Later commits change only this file.
 
 `make signoff` rebuilds both levels from the checkout to GDS, repair rounds
 included, writes the hand-off views and layout pictures, runs `signoff run`
