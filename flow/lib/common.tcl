@@ -133,6 +133,46 @@ proc soft_blockage {x1 y1 x2 y2} {
 }
 
 # ============================================================================
+# Global route adjustments
+# ============================================================================
+
+# Each macro's pin column gets a reserve on one layer in the gcells beside
+# it, over the top of its span, where the column meets a channel mouth whose
+# vertical tracks the global route otherwise fills (run record R45).
+proc set_route_adjustments {} {
+    global block
+    foreach {layers adjustment} $block(route_adjustments) {
+        set_global_routing_layer_adjustment $layers $adjustment
+    }
+    if {![info exists block(pin_edge_reserve)]} return
+    lassign $block(pin_edge_reserve) layer adjustment depth span
+    set dbu [[ord::get_db_block] getDefUnits]
+    foreach instance [[ord::get_db_block] getInsts] {
+        if {![[$instance getMaster] isBlock]} continue
+        set pin_x 0.0
+        set pins 0
+        foreach iterm [$instance getITerms] {
+            if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK} || [$iterm getNet] eq "NULL"} continue
+            set pin_box [$iterm getBBox]
+            set pin_x [expr {$pin_x + ([$pin_box xMin] + [$pin_box xMax]) / 2.0}]
+            incr pins
+        }
+        if {!$pins} continue
+        set box [$instance getBBox]
+        set x_min [expr {[$box xMin] / double($dbu)}]
+        set x_max [expr {[$box xMax] / double($dbu)}]
+        set y_max [expr {[$box yMax] / double($dbu)}]
+        if {$pin_x / $pins - [$box xMin] < [$box xMax] - $pin_x / $pins} {
+            set region [list [expr {$x_min - $depth}] [expr {$y_max - $span}] $x_min $y_max]
+        } else {
+            set region [list $x_max [expr {$y_max - $span}] [expr {$x_max + $depth}] $y_max]
+        }
+        set_global_routing_region_adjustment $region -layer $layer -adjustment $adjustment
+        puts "flow: $layer reserve of $adjustment beside [$instance getName] in [join $region { }]"
+    }
+}
+
+# ============================================================================
 # Clock tree helpers
 # ============================================================================
 

@@ -27,9 +27,7 @@ set antenna_violations [check_antennas]
 # Detailed route
 # ============================================================================
 
-# Past its 20th pass the router took a minute a pass over some 16 stubborn
-# markers, so it stops there and the rest are left to the ECO round.
-detailed_route -output_drc $output/reports/route_drc.rpt -droute_end_iter 20 -verbose 1
+detailed_route -output_drc $output/reports/route_drc.rpt -droute_end_iter $block(route_passes) -verbose 1
 set drc_count [route_drc_count $output/reports/route_drc.rpt]
 
 # ============================================================================

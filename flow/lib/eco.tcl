@@ -376,9 +376,7 @@ for {set eco_round $first_round} {$eco_round < $first_round + $block(eco_rounds)
         }
         dict set kept_guides [$net getName] $guides
     }
-    foreach {layers adjustment} $block(route_adjustments) {
-        set_global_routing_layer_adjustment $layers $adjustment
-    }
+    set_route_adjustments
     file delete -force $output/reports/congestion_eco$suffix.rpt
     global_route -congestion_iterations 50 -allow_congestion \
         -congestion_report_file $output/reports/congestion_eco$suffix.rpt
@@ -391,7 +389,7 @@ for {set eco_round $first_round} {$eco_round < $first_round + $block(eco_rounds)
             odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested
         }
     }
-    detailed_route -output_drc $output/reports/eco_drc$suffix.rpt -droute_end_iter 20 -verbose 1
+    detailed_route -output_drc $output/reports/eco_drc$suffix.rpt -droute_end_iter $block(route_passes) -verbose 1
     set drc_count [route_drc_count $output/reports/eco_drc$suffix.rpt]
 
     # Router markers left
@@ -416,7 +414,7 @@ for {set eco_round $first_round} {$eco_round < $first_round + $block(eco_rounds)
             if {$wire ne "NULL" && $wire ne ""} { odb::dbWire_destroy $wire }
         }
         file rename -force $output/reports/eco_drc$suffix.rpt $output/reports/eco_drc${suffix}_before_$pass.rpt
-        detailed_route -output_drc $output/reports/eco_drc$suffix.rpt -droute_end_iter 20 -verbose 1
+        detailed_route -output_drc $output/reports/eco_drc$suffix.rpt -droute_end_iter $block(route_passes) -verbose 1
         set drc_count [route_drc_count $output/reports/eco_drc$suffix.rpt]
     }
     puts "eco: round $eco_round ends with $drc_count router markers"

@@ -16,9 +16,7 @@ set_wire_estimates
 # Global route
 # ============================================================================
 
-foreach {layers adjustment} $block(route_adjustments) {
-    set_global_routing_layer_adjustment $layers $adjustment
-}
+set_route_adjustments
 # The router writes its congestion report only where it overflows.
 file delete -force $output/reports/congestion.rpt $output/reports/congestion_repaired.rpt
 global_route -congestion_iterations 50 -allow_congestion \

@@ -105,6 +105,10 @@ set block(quadrant_budget)    265
 
 set block(route_adjustments)  {M2-M7 0.15}
 
+# Past its 20th pass the router took a minute a pass over some 16 stubborn
+# markers, so it stops there and the rest are left to the repair round.
+set block(route_passes)       20
+
 # Nets whose pins span 100 um or more are routed on M6 and M7 alone, which
 # takes the resistance off the record buses across the die and gives M7 a
 # known share of the wire.

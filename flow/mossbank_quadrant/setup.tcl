@@ -106,6 +106,16 @@ set block(place_density)      0.62
 # quadrant does not close at either value (run record R44).
 set block(route_adjustments)  {M2-M5 0.05}
 
+# Half of M3 is kept free over the top 20 um of each bank's pin column, in
+# the gcell beside it: R44's markers lay there, where the mouth's vertical
+# wires left no room for the access vias of the write data, address and
+# control pins.
+set block(pin_edge_reserve)   {M3 0.5 0.6 20}
+
+# R44's detailed route still lost markers at its 20th pass (35, 25, 15, 15),
+# so the quadrant's router runs up to 40.
+set block(route_passes)       40
+
 # ============================================================================
 # Repair round
 # ============================================================================
