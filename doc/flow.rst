@@ -807,7 +807,14 @@ the channel mouths. It is felt there: in R44 the 5% route had no overflow, but
 the detailed router left 15 markers and the repair round 30 and more,
 most of them between wires and banks 1 and 2 at their inner north corners,
 where the 15% had kept tracks free. The mended quadrant closes at neither
-value, and the cure is open (run record R44). The bulk of the timing repair is then done on the global routes,
+value alone (run record R44). The route stage and the repair round
+therefore also keep half of M3 free in the gcells beside the top 20 um of
+each bank's pin column (``block(pin_edge_reserve)``), where the access vias
+of the write data, address and control pins need room beside a mouth whose
+vertical tracks are otherwise full. With it and 40 router passes, R45's
+detailed route ended at 1 marker against R44's 15, although its global
+routes overflowed by 83, mostly over the south ends of banks 0 and 3 (run
+record R45). The bulk of the timing repair is then done on the global routes,
 in three passes: slew and capacitance, setup with the route margin and hold
 with a 20 ps margin, and slew and setup once more, because the router takes
 some changed nets around the crowded channels between the banks (R16). After
@@ -845,9 +852,10 @@ range.
 
 The kit's technology LEF has no antenna rules, so
 the antenna check has nothing to find and no diode is inserted. Detailed
-routing stops after 20 passes, because past that it spent a minute a pass
-on a few stubborn markers, and its remaining markers are written to
-``reports/route_drc.rpt``.
+routing stops after ``block(route_passes)`` passes, 20 at the top, because
+past that it spent a minute a pass on a few stubborn markers, and 40 in the
+quadrant, whose R44 route was still losing markers at its 20th pass. The
+remaining markers are written to ``reports/route_drc.rpt``.
 
 11.1 Repair round
 -----------------

@@ -27,7 +27,12 @@ netlist (run record R43). Its second, R44, kept 5% of each layer free for
 the detailed router instead of 15%: the global routes then had no
 overflow, but the quadrant's detailed route and repair round left router
 markers against banks 1 and 2 at the pair channels' north ends, and the
-run was stopped in the repair round (run record R44). Release 1.3, the last design laid out and signed
+run was stopped in the repair round (run record R44). In R45 the route
+stage also keeps half of M3 free beside the top of each bank's pin column
+and runs the detailed router for 40 passes: it ended at 1 marker, against
+R44's 15, with 83 of global-route overflow that the detailed router
+resolved (run record R45). Its repair round, the views, the top and
+sign-off were not run. Release 1.3, the last design laid out and signed
 off, is described below with its figures.
 
 The run R40, `make signoff` from a clean checkout of commit `07ae0ad`,
@@ -196,8 +201,16 @@ database took the stage's overflow from 1,588 to 0. Its clock tree stage
 finished, and the route stage had no overflow, but detailed routing ended
 at 15 markers and the repair round's passes over the marker nets rose to
 30 and then 45, most of them wires against banks 1 and 2 at their inner
-north corners. The run was stopped after 64 minutes in the round. The
-cure is not made (run record R44).
+north corners. The run was stopped after 64 minutes in the round (run
+record R44). R45 (commit `6cc2186`, route stage on the clock tree
+database of the same content) kept half of M3 free in the gcells beside
+the top 20 um of each bank's pin column and let the quadrant's detailed
+router run 40 passes. Detailed routing then ended at 1 marker (an M4
+spacing marker between the clock root net and bank 1, below the reserved
+span), with setup at +151.3 ps and hold at +16.1 ps on the global routes.
+Its global routes overflowed by 83, mostly over the south ends of banks 0
+and 3, for a cause not yet found (run record R45). The repair round and
+everything after it are still to run.
 
 Weaknesses that the tests or the budget checks leave open:
 
@@ -263,7 +276,7 @@ Weaknesses that the tests or the budget checks leave open:
   whole sign-off run of a laid-out design makes.
 - The quadrant's set-up now keeps 5% of each layer free in global
   routing (commit `f147949`), where release 1.3 was built with 15%. No
-  run has closed the quadrant at 5% (R44), and the tree no longer rebuilds
+  run has closed the quadrant at 5% (R44, R45), and the tree no longer rebuilds
   release 1.3's layout as it was built; release 1.3 stays at commit
   `07ae0ad`.
 - The quadrant's testbench runs inside the coverage and mutant checks,
@@ -418,8 +431,9 @@ build folder:
 - the floorplan and scan target check on the placed quadrant and the placed
   top.
 
-A clean clone of commit `22d32dc` passed `make ci` with an empty HOME in
-632 seconds. Later commits change only this file.
+A clean clone of commit `6cc2186` passed `make ci` with an empty HOME in
+1,074 seconds, at low priority beside the route stage of R45. Later commits
+change only documents.
 
 `make signoff` rebuilds both levels from the checkout to GDS, repair rounds
 included, writes the hand-off views and layout pictures, runs `signoff run`
@@ -428,7 +442,7 @@ whole on the quadrant and then the top, writing each level's figures to
 unless both levels give SIGNOFF PASS and every own script passes.
 It took 182 minutes with `FLOW_THREADS=10 SIGNOFF_JOBS=12` on an otherwise
 quiet machine (R37), and 227 minutes beside other runs (R40). On the
-mended RTL it has not finished (R43, R44). Other targets are listed below.
+mended RTL it has not finished (R43, R44, R45). Other targets are listed below.
 
 | Target | Purpose |
 |---|---|
