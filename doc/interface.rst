@@ -424,8 +424,8 @@ crossing. An event is performed once or not at all, and is not repeated.
 The core reset reaches the ring domain through a synchronizer. An event
 written in the first 3 ring cycles of a core reset may therefore be answered
 as taken and then be lost with the rest of the core state, and events are
-still refused for up to 4 ring cycles and 3 ``clk`` cycles after a core reset
-ends. An event that is answered as taken outside these windows is performed
+still refused for up to 4 ring cycles and 3 ``clk`` cycles after the core
+logic leaves reset (section 8). An event that is answered as taken outside these windows is performed
 once, at most 4 ``clk`` cycles after its command word. An event write whose
 command word follows the previous event's command word by 3 ring cycles or
 more (one idle cycle between two event frames) is not refused while the core

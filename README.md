@@ -281,11 +281,6 @@ Weaknesses that the tests or the budget checks leave open:
   `07ae0ad`.
 - The quadrant's testbench runs inside the coverage and mutant checks,
   since the command's bench check runs the top's testbench alone.
-- The Interface Specification (7.2) keeps events refused for up to 4 ring
-  cycles and 3 `clk` cycles after a core reset ends. A window counted from
-  the release of `rst_n` would be too short: a simulation of the top's
-  reset chain and the ring node saw a refusal 45.5 ns after the release
-  with one late synchronizer sample.
 
 ## ECO 1: capture of the first uncorrectable word
 
