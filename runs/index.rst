@@ -72,4 +72,5 @@ R42   quadrant, ECO 1 run 6       GDS         +82.8      0          +14.3 FF  - 
 R43   quadrant, mended RTL        clock tree  -          -          -         1,463      -          see record
 R44   quadrant, mended, 5% free   repair      +115.5     0          +13.0     0          45         see record
 R45   quadrant, pin-edge reserve  route       +151.3 GR  0          +16.1     83         1          3,679
+R45   quadrant, repair round 1    repair      +132.7     0          +16.2     -          11         see record
 ====  ==========================  ==========  =========  =========  ========  =========  =========  ==========

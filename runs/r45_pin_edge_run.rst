@@ -81,9 +81,99 @@ the two channel mouths. The reserve is 7 um or more from the corners, so
 the cause of the corner overflow was not found; the detailed router
 resolved it.
 
+Repair round
+============
+
+The repair round (``make quadrant-eco FLOW_THREADS=10``) ran in a later
+session on the same machine, on R45's routed database, from 14:22 UTC.
+The build folder had kept every database and content stamp, and ``make``
+started at the repair round. The figures below are from the stage's log
+(``logs/eco.log``) and its marker reports (``reports/eco_drc*.rpt``).
+
+Round 1 started on the extraction of the routed database with 35 slew
+pins over the limit, setup +130.2 ps and hold +11.1 ps. It changed 172
+cells and routed the whole database again on the kept guides, with 317
+nets on new guides. That detailed route took about 1.7 hours (14:32 to
+16:15 UTC) and ended at 4 markers after 39 passes:
+
+.. code-block:: text
+
+   11438  3237  2997  1565  1072  927  850  798  729  517  323  113  57  43
+   41  31  31  45  25  21  20  19  8  8  8  8  8  8  8  8  8  9  9  6  4  4
+   4  4  4
+
+The round's three marker passes then made the count worse, as in R44:
+
+=====================================  ===========  ============
+Pass                                   Nets routed  Markers after
+=====================================  ===========  ============
+detailed route of the round            all          4
+marker pass 1 (marker nets)            4            7
+marker pass 2 (marker nets)            4            9
+marker pass 3 (nets within 1 um)       276          11
+=====================================  ===========  ============
+
+The round wrote ``eco.odb`` with 11 markers:
+
+- 8 on ``clock_root_net`` on M4 against bank 1's pin edge (x 30.56 um, y
+  76.0, 79.2, 82.9 and 89.6 um), metal spacing and end-of-line spacing,
+  one of them also against VSS;
+- 2 on M2 signal wires against the same edge (``net2046`` at y 76.1 um,
+  ``_07291_`` at y 84.1 um);
+- 1 M3 spacing marker between VSS and ``net2483`` at (71.63, 92.88) um.
+
+The first three groups lie on bank 1's pin column between 10 and 24 um
+below the bank's top, partly below the reserved span. The VSS marker and
+the ``net2046`` marker came out of the round's first route and no marker
+pass moved them; a marker pass skips special nets, so VSS keeps its
+shapes.
+
+Round 2 started, since the extraction of round 1's database still had 5
+slew pins over the limit (setup +132.7 ps, hold +16.2 ps). It changed 44
+cells and began a new whole detailed route (11,830 markers at its first
+pass). It was stopped before the session's landing, so no round 2 figure
+exists. The build folder's ``eco.odb`` of round 1 was renamed
+``eco_round1.odb``, so that ``make`` does not take it for the stage's
+output.
+
+The clock root's route
+======================
+
+``clock_root_net`` runs from the root buffer at (45.6, 1.6) um, next to the
+``clk`` pin at x 46.4 um, to the north hub at (45.6, 102.1) um. The clock
+tree stage places the hub above the pin so that the net can run straight
+north on M5 over the seam of banks 1 and 2. In R45's routed database it
+runs instead through the south band to x 29.6 um and north on M5 through
+pair channel 0, on the track at x 30.49 um next to bank 1's pin edge from
+y 73 um to the bank's top, and back east on M4 above the banks. Its
+markers in R45 and in the repair round lie on that track.
+
+A probe ran the global route alone (50 congestion iterations, the stage's
+adjustments and reserve) on the clock tree database, once with the net's
+double-spacing rule and once without it. Both routes took the net west
+and north through pair channel 0 (M5 guides at x 25.7 to 28.5 um), and
+neither ran it over the banks. The detour is therefore not caused by the
+rule. The global router sees the M5 edges over the banks as too full for
+the net, since every other net between the south and north bands that
+crosses a bank has only M5 there. This was not measured further.
+
 What was not run
 ================
 
-The repair round, fill, GDS, views, the top level and both sign-off runs
-were not reached in this session. The session's time ran out while the
-detailed route ran, so the ECO stage was not started.
+Fill, GDS, views, the top level and both sign-off runs were not reached.
+The session of the route stage ran out of time while the detailed route
+ran, and the session of the repair round ran out of time in its second
+round.
+
+What is open
+============
+
+- The repair round does not close: its whole detailed route ends at a few
+  markers, and the marker passes, which route the marker nets again on
+  their kept guides, add markers on the same pin column. A clock root
+  whose guides follow bank 1's pin edge cannot be moved off it by those
+  passes.
+- Round 1 took 3.6 hours on this machine (14:22 to 18:00; the whole
+  detailed route about 1.7 hours at 40 passes and the marker passes about
+  1.75 hours), so two rounds, the top level and sign-off do not fit one
+  session.

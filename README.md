@@ -31,9 +31,12 @@ run was stopped in the repair round (run record R44). In R45 the route
 stage also keeps half of M3 free beside the top of each bank's pin column
 and runs the detailed router for 40 passes: it ended at 1 marker, against
 R44's 15, with 83 of global-route overflow that the detailed router
-resolved (run record R45). Its repair round, the views, the top and
-sign-off were not run. Release 1.3, the last design laid out and signed
-off, is described below with its figures.
+resolved (run record R45). Its repair round then ended its first round
+at 11 markers, 8 of them on the clock root net, whose global route runs
+beside bank 1's pin edge through a pair channel instead of over the banks;
+the second round, the views, the top and sign-off were not run. Release
+1.3, the last design laid out and signed off, is described below with its
+figures.
 
 The run R40, `make signoff` from a clean checkout of commit `07ae0ad`,
 gave **SIGNOFF PASS** at both levels, `mossbank_quadrant` and `mossbank`,
@@ -209,8 +212,18 @@ router run 40 passes. Detailed routing then ended at 1 marker (an M4
 spacing marker between the clock root net and bank 1, below the reserved
 span), with setup at +151.3 ps and hold at +16.1 ps on the global routes.
 Its global routes overflowed by 83, mostly over the south ends of banks 0
-and 3, for a cause not yet found (run record R45). The repair round and
-everything after it are still to run.
+and 3, for a cause not yet found (run record R45). The repair round's
+first round, on R45's routed database, routed the whole database again in
+1.7 hours and ended at 4 markers, and its three marker passes, which route
+the marker nets again on their kept guides, raised that to 11: 8 on the
+clock root net on M4 against bank 1's pin edge, 2 on M2 against the same
+edge and 1 between VSS and a signal net. The clock root, meant to run
+north on M5 over the seam of banks 1 and 2, is routed through pair channel
+0 on the track beside bank 1's pin edge; a global route of the clock tree
+database alone gave the same detour with and without its double-spacing
+rule. The second round was stopped unfinished. Round 1 took 3.6 hours, so
+the repair round, the top and sign-off do not fit one session at this
+speed (run record R45).
 
 Weaknesses that the tests or the budget checks leave open:
 
@@ -279,6 +292,10 @@ Weaknesses that the tests or the budget checks leave open:
   run has closed the quadrant at 5% (R44, R45), and the tree no longer rebuilds
   release 1.3's layout as it was built; release 1.3 stays at commit
   `07ae0ad`.
+- The repair round's marker passes route a marker's nets again on their
+  kept guides. On the mended quadrant they raised the markers in both runs
+  that reached them (R44 and R45: 4 to 11 in R45's first round), since a
+  net whose guides follow a bank's pin edge stays on them.
 - The quadrant's testbench runs inside the coverage and mutant checks,
   since the command's bench check runs the top's testbench alone.
 
