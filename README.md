@@ -443,8 +443,8 @@ build folder:
 - the floorplan and scan target check on the placed quadrant and the placed
   top.
 
-A clean clone of commit `6cc2186` passed `make ci` with an empty HOME in
-1,074 seconds, at low priority beside the route stage of R45. Later commits
+A clean clone of commit `df6a353` passed `make ci` with an empty HOME in
+968 seconds, at low priority beside the repair round of R45. Later commits
 change only documents.
 
 `make signoff` rebuilds both levels from the checkout to GDS, repair rounds
