@@ -153,9 +153,20 @@ adjustments and reserve) on the clock tree database, once with the net's
 double-spacing rule and once without it. Both routes took the net west
 and north through pair channel 0 (M5 guides at x 25.7 to 28.5 um), and
 neither ran it over the banks. The detour is therefore not caused by the
-rule. The global router sees the M5 edges over the banks as too full for
-the net, since every other net between the south and north bands that
-crosses a bank has only M5 there. This was not measured further.
+rule. The route stage's own global route also gave the rule up for this
+net (``GRT-0273``, after repair).
+
+A count of the M5 guides of R45's global-route database across the row at
+y 50 um, in 0.57 um gcells, found none over any bank (x 1.1 to 17.8, 30.6
+to 64.0 and 76.8 to 93.5 um), and 1 to 7 in each gcell column of the
+pair channels. A third probe printed the router's resource table: M5 is
+derated by 8.94% in total (M2 9.09%, M3 6.93%, M4 8.22%), which the
+layers' 5% adjustment and the power straps account for. So the router
+has M5 capacity over the banks but routes no net there, and every
+north-south net of the quadrant crosses the bank rows in the two pair
+channels or the outer columns. Why it does not use that M5 was not found.
+If it is a fault of the set-up, it would also explain the pair channels'
+congestion since the mended netlist (R43 to R45).
 
 What was not run
 ================
