@@ -131,8 +131,9 @@ shapes.
 Round 2 started, since the extraction of round 1's database still had 5
 slew pins over the limit (setup +132.7 ps, hold +16.2 ps). It changed 44
 cells and began a new whole detailed route (11,830 markers at its first
-pass). It was stopped before the session's landing, so no round 2 figure
-exists. The build folder's ``eco.odb`` of round 1 was renamed
+pass). It was stopped before the session's landing, after 19 passes at
+41 markers (R45's own detailed route had 33 after as many), so no
+database of round 2 exists. The build folder's ``eco.odb`` of round 1 was renamed
 ``eco_round1.odb``, so that ``make`` does not take it for the stage's
 output.
 
