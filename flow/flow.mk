@@ -179,7 +179,7 @@ build/%/scan.odb: build/%/scan.stamp build/%/place.odb
 	  FLOW_SCAN_INPUT=build/$*/place.odb FLOW_SCAN_OUTPUT=build/$*/scan.odb \
 	  $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/lib/scan_chains.tcl)
 
-build/%/cts.stamp: $(FLOW_LIBRARY) flow/lib/cts.tcl flow/lib/clock_tree.tcl flow/%/setup.tcl flow/%/clock.tcl \
+build/%/cts.stamp: $(FLOW_LIBRARY) flow/lib/cts.tcl flow/lib/clock_tree.tcl flow/lib/route_ceiling.tcl flow/%/setup.tcl flow/%/clock.tcl \
     constraints/%_func.sdc flow-force
 	$(content_stamp)
 
@@ -203,7 +203,7 @@ $(TOP)/cts.odb: $(TOP)/cts.stamp $(TOP)/scan.odb $(QUADRANT)/final.odb
 	$(call run_logged,$(TOP),clock_tap,env $(flow_environment) FLOW_BLOCK=mossbank FLOW_OUTPUT=$(TOP) \
 	  $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/mossbank/clock_tap.tcl)
 
-build/%/route.stamp: $(FLOW_LIBRARY) flow/lib/route.tcl flow/lib/upper_layers.tcl flow/lib/detail_route.tcl \
+build/%/route.stamp: $(FLOW_LIBRARY) flow/lib/route.tcl flow/lib/upper_layers.tcl flow/lib/route_ceiling.tcl flow/lib/detail_route.tcl \
     flow/%/setup.tcl constraints/%_func.sdc flow-force
 	$(content_stamp)
 
@@ -218,7 +218,7 @@ build/%/route.odb: build/%/route.stamp build/%/cts.odb
 # The top's round matches its own clock groups first.
 $(TOP)/eco.stamp: flow/mossbank/clock_match.tcl flow/mossbank/clock_groups.tcl
 
-build/%/eco.stamp: $(FLOW_LIBRARY) flow/lib/eco.tcl flow/%/setup.tcl flow/%/eco.tcl constraints/%_func.sdc flow-force
+build/%/eco.stamp: $(FLOW_LIBRARY) flow/lib/eco.tcl flow/lib/route_ceiling.tcl flow/%/setup.tcl flow/%/eco.tcl constraints/%_func.sdc flow-force
 	$(content_stamp)
 
 build/%/eco.odb: build/%/eco.stamp build/%/route.odb

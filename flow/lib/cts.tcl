@@ -4,6 +4,7 @@
 
 source flow/lib/common.tcl
 source flow/lib/clock_tree.tcl
+source flow/lib/route_ceiling.tcl
 
 read_db $output/scan.odb
 read_timing_views [list $setup(slow) $setup(fast)]
@@ -71,6 +72,7 @@ if {[info exists block(clock_retrim)]} {
     foreach {layers adjustment} $block(route_adjustments) {
         set_global_routing_layer_adjustment $layers $adjustment
     }
+    set_route_ceiling
     global_route -congestion_iterations 50 -allow_congestion
     estimate_parasitics -global_routing
     puts "flow: clock before the re-trim, on global routes: [clock_figures]"
@@ -78,6 +80,7 @@ if {[info exists block(clock_retrim)]} {
         clock_retrim $clock $setup(slow) $ladder $delay_cell $delay_step $tolerance
         clock_mark_nets [[[ord::get_db_block] findBTerm $clock] getNet]
     }
+    clear_route_ceiling
     estimate_parasitics -global_routing
     puts "flow: clock after the re-trim, on global routes: [clock_figures]"
     check_placement -verbose

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/lib/common.tcl
+source flow/lib/route_ceiling.tcl
 
 # A repair pass on a repaired database starts from eco.odb, with its rounds
 # numbered on from the earlier ones.
@@ -377,9 +378,11 @@ for {set eco_round $first_round} {$eco_round < $first_round + $block(eco_rounds)
         dict set kept_guides [$net getName] $guides
     }
     set_route_adjustments
+    set_route_ceiling
     file delete -force $output/reports/congestion_eco$suffix.rpt
     global_route -congestion_iterations 50 -allow_congestion \
         -congestion_report_file $output/reports/congestion_eco$suffix.rpt
+    clear_route_ceiling
     set overflow [route_overflow $output/reports/congestion_eco$suffix.rpt]
     dict for {name guides} $kept_guides {
         set net [$chip_block findNet $name]

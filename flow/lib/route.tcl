@@ -4,6 +4,7 @@
 
 source flow/lib/common.tcl
 source flow/lib/upper_layers.tcl
+source flow/lib/route_ceiling.tcl
 
 read_db $output/cts.odb
 read_timing_views [list $setup(slow) $setup(fast)]
@@ -17,6 +18,7 @@ set_wire_estimates
 # ============================================================================
 
 set_route_adjustments
+set_route_ceiling
 # The router writes its congestion report only where it overflows.
 file delete -force $output/reports/congestion.rpt $output/reports/congestion_repaired.rpt
 global_route -congestion_iterations 50 -allow_congestion \
@@ -86,6 +88,7 @@ if {[info exists block(upper_layers)]} {
     set upper_figures [list upper_nets $upper_nets upper_length_um $upper_length upper_overflow $upper_overflow]
 }
 
+clear_route_ceiling
 set figures [instance_figures]
 lappend figures global_route_overflow $global_overflow route_overflow $overflow
 foreach {name value} $global_figures { lappend figures global_route_$name $value }
