@@ -39,6 +39,8 @@ File                                   Contents
 ``flow/lib/clock_tree.tcl``            clusters, clock drivers, trim, figures
 ``flow/lib/route.tcl``                 global route and repairs on it
 ``flow/lib/upper_layers.tcl``          long nets routed again on M6 and M7
+``flow/lib/route_ceiling.tcl``         global router's layer range over kit
+                                       macros (section 11)
 ``flow/lib/detail_route.tcl``          antenna check, detailed route
 ``flow/lib/eco.tcl``                   repair round on the routed database
 ``flow/lib/final.tcl``                 fill, final database, netlist, SPEF
@@ -814,7 +816,22 @@ of the write data, address and control pins need room beside a mouth whose
 vertical tracks are otherwise full. With it and 40 router passes, R45's
 detailed route ended at 1 marker against R44's 15, although its global
 routes overflowed by 83, mostly over the south ends of banks 0 and 3 (run
-record R45). The bulk of the timing repair is then done on the global routes,
+record R45).
+
+The global router keeps no capacity on the top layer of its range over a
+macro whose obstructions cover the layer below it. With the quadrant's range
+of M2 to M5 it therefore held M5 over all four SRAMs as full, although
+their obstructions stop at M4, and sent every north-south net, the clock
+root among them, through the pair channels and the outer columns. The
+clock tree stage's re-trim, the route stage and the repair round therefore
+route globally on M2 to M6 with M6 derated in full, on any block whose kit
+macros have obstructions up to the layer just below its top signal layer
+(``route_ceiling.tcl``); no guide lands on M6, and the block's range is set
+again before detailed routing. The top's SRAMs stop at M4 under a range
+that ends at M7, so the top is not changed. In R46 the quadrant's global
+routes did not overflow (R45: 66, then 83 after repair), the route stage
+took 643 s instead of 5,757 s, and the clock root runs straight north on
+M5 over bank 1 (run record R46). The bulk of the timing repair is then done on the global routes,
 in three passes: slew and capacitance, setup with the route margin and hold
 with a 20 ps margin, and slew and setup once more, because the router takes
 some changed nets around the crowded channels between the banks (R16). After

@@ -73,4 +73,5 @@ R43   quadrant, mended RTL        clock tree  -          -          -         1,
 R44   quadrant, mended, 5% free   repair      +115.5     0          +13.0     0          45         see record
 R45   quadrant, pin-edge reserve  route       +151.3 GR  0          +16.1     83         1          3,679
 R45   quadrant, repair round 1    repair      +132.7     0          +16.2     -          11         see record
+R46   quadrant, M5 over banks     GDS         +150.4     0          +14.7     0          3          see record
 ====  ==========================  ==========  =========  =========  ========  =========  =========  ==========

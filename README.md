@@ -34,7 +34,14 @@ R44's 15, with 83 of global-route overflow that the detailed router
 resolved (run record R45). Its repair round then ended its first round
 at 11 markers, 8 of them on the clock root net, whose global route runs
 beside bank 1's pin edge through a pair channel instead of over the banks;
-the second round, the views, the top and sign-off were not run. Release
+the second round, the views, the top and sign-off were not run. The global
+router held M5 over the banks as full, since the SRAMs' obstructions reach
+the layer below the top of its range; with its range taken to M6, derated
+in full, R46's global routes had no overflow, its route stage took 643 s
+instead of 5,757 s, and the quadrant reached fill, views and GDS with 3
+router markers after the repair round (setup +150.4 ps, hold +14.7 ps); the
+top stopped in its clock tree stage, and neither level was signed off on it
+(run record R46). Release
 1.3, the last design laid out and signed off, is described below with its
 figures.
 
