@@ -450,9 +450,9 @@ build folder:
 - the floorplan and scan target check on the placed quadrant and the placed
   top.
 
-A clean clone of commit `df6a353` passed `make ci` with an empty HOME in
-968 seconds, at low priority beside the repair round of R45. Later commits
-change only documents.
+A clean clone of commit `bc9df25` passed `make ci` with an empty HOME in
+1,021 seconds, at low priority beside the clock tree stage of R46. Later
+commits change only documents.
 
 `make signoff` rebuilds both levels from the checkout to GDS, repair rounds
 included, writes the hand-off views and layout pictures, runs `signoff run`
