@@ -43,6 +43,7 @@ File                                   Contents
                                        macros (section 11)
 ``flow/lib/detail_route.tcl``          antenna check, detailed route
 ``flow/lib/eco.tcl``                   repair round on the routed database
+``flow/lib/markers.tcl``               marker stage after the repair round
 ``flow/lib/final.tcl``                 fill, final database, netlist, SPEF
 ``flow/lib/stream.py``                 GDS from the DEF and the kit's layouts
 ``flow/lib/abstract.tcl``              LEF and Liberty views of a routed or
@@ -80,6 +81,7 @@ Target                  Result
 ``quadrant-cts``        ``cts.odb``, clock tree and repair
 ``quadrant-route``      ``route.odb``, routed
 ``quadrant-eco``        ``eco.odb``, the repair round of section 11.1
+``quadrant-markers``    ``markers.odb``, the marker stage of section 11.2
 ``quadrant-final``      ``final.odb`` and ``final.gds``, with ``final.def``,
                         ``final.v`` and ``final.spef``
 ``quadrant-views``      ``views/``: LEF, Liberty at SS, TT and FF
@@ -955,10 +957,37 @@ patches and failed sign-off on minimum area and corner spacing markers. A
 first round always runs, so that a continued run writes a routed database
 too.
 
+11.2 Marker stage
+-----------------
+
+``flow/lib/markers.tcl`` reads ``eco.odb`` and the marker report of the
+round's last route (``reports/eco_drc.rpt``, or ``eco_drc_N.rpt`` of a
+later round), whose count must equal the round's ``route_drc`` figure, or
+the stage stops. It writes ``markers.odb``, on which the final stage works.
+
+A marker that the repair round leaves on the mended quadrant lies between a
+net and a context bank at the bank's pin edge. Such a net has a guide on a
+vertical layer in the gcell column that holds the edge, along the bank's
+height: in R46 and R47 ``net1922`` had one M5 guide at x 63.84 to 64.41 um,
+88 um long, against bank 2's edge at 64.024 um. The bank's pin access vias
+take that column's tracks, so the net drops to M2 in the 0.39 um left beside
+the bank and meets its obstruction, and a marker pass that routes the net
+again on the same guides comes back to it (run record R47). For each net of
+a marker, the stage moves every guide on a vertical layer whose column
+straddles a macro's west or east edge, and overlaps the macro in y, by one
+gcell away from the macro, and adds a guide on the layer below at each of
+the column's two end rows that spans the old and the new column, so that
+the net's other guides still join it. The marker nets then lose their
+wires and are routed again among the other nets' wires, for
+``block(route_passes)`` passes, into ``reports/markers_drc.rpt``. The stage
+records ``markers_before``, ``guides_moved``, ``markers_nets`` and the
+markers left (``route_drc``) in ``reports/markers_figures.txt``. It does
+not extract, so the other nets keep their wires and patches.
+
 12. Final database, GDS and views
 =================================
 
-``final.tcl`` reads ``eco.odb``, fills all rows with the kit's filler and
+``final.tcl`` reads ``markers.odb``, fills all rows with the kit's filler and
 decap cells, writes ``final.odb``, ``final.def`` and the netlist ``final.v``
 (taps and fill left out), and then extracts parasitics with OpenRCX and the
 platform's rules into ``final.spef``. The database and the DEF are written

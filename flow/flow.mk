@@ -26,8 +26,8 @@ TOP_SOURCES      ?= $(call design_files,designs/mossbank.json)
 FLOW_LIBRARY := flow/lib/common.tcl flow/lib/checks.tcl
 
 .PHONY: setup quadrant-synth quadrant-floorplan quadrant-place \
-        quadrant-scan quadrant-cts quadrant-route quadrant-eco quadrant-final quadrant-views \
-        top-synth top-floorplan top-place top-scan top-cts top-route top-eco top-final \
+        quadrant-scan quadrant-cts quadrant-route quadrant-eco quadrant-markers quadrant-final quadrant-views \
+        top-synth top-floorplan top-place top-scan top-cts top-route top-eco top-markers top-final \
         views flow-pictures flow-outline flow-checks flow-force
 
 # ============================================================================
@@ -85,6 +85,7 @@ quadrant-scan:      $(QUADRANT)/scan.odb
 quadrant-cts:       $(QUADRANT)/cts.odb
 quadrant-route:     $(QUADRANT)/route.odb
 quadrant-eco:       $(QUADRANT)/eco.odb
+quadrant-markers:   $(QUADRANT)/markers.odb
 quadrant-final:     $(QUADRANT)/final.odb $(QUADRANT)/final.gds
 quadrant-views:     $(QUADRANT_VIEWS)
 
@@ -123,6 +124,7 @@ top-scan:      $(TOP)/scan.odb
 top-cts:       $(TOP)/cts.odb
 top-route:     $(TOP)/route.odb
 top-eco:       $(TOP)/eco.odb
+top-markers:   $(TOP)/markers.odb
 top-final:     $(TOP)/final.odb $(TOP)/final.gds
 
 
@@ -165,8 +167,8 @@ $(TOP)/place.odb: $(TOP)/place.stamp $(TOP)/floorplan.odb $(QUADRANT)/final.odb
 
 # These stages are the same at both levels: build/LEVEL/STAGE.odb from the
 # stage before, the level's own settings in flow/LEVEL/.
-.PRECIOUS: build/%/scan.odb build/%/scan.stamp build/%/cts.odb build/%/route.odb build/%/eco.odb build/%/final.odb build/%/final.gds \
-           build/%/cts.stamp build/%/route.stamp build/%/eco.stamp build/%/final.stamp build/%/views.stamp
+.PRECIOUS: build/%/scan.odb build/%/scan.stamp build/%/cts.odb build/%/route.odb build/%/eco.odb build/%/markers.odb build/%/final.odb build/%/final.gds \
+           build/%/cts.stamp build/%/route.stamp build/%/eco.stamp build/%/markers.stamp build/%/final.stamp build/%/views.stamp
 
 # Chains are stitched by location on the placed database. The top lists the
 # quadrant's chains in its own report, so it waits for the quadrant's.
@@ -225,11 +227,19 @@ build/%/eco.odb: build/%/eco.stamp build/%/route.odb
 	$(call run_logged,build/$*,eco,env $(flow_environment) FLOW_BLOCK=$* FLOW_OUTPUT=build/$* \
 	  $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/lib/eco.tcl)
 
+# Router markers that the repair round leaves, cleared on its database
+build/%/markers.stamp: $(FLOW_LIBRARY) flow/lib/markers.tcl flow/%/setup.tcl constraints/%_func.sdc flow-force
+	$(content_stamp)
+
+build/%/markers.odb: build/%/markers.stamp build/%/eco.odb
+	$(call run_logged,build/$*,markers,env $(flow_environment) FLOW_BLOCK=$* FLOW_OUTPUT=build/$* \
+	  $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/lib/markers.tcl)
+
 build/%/final.stamp: $(FLOW_LIBRARY) flow/lib/final.tcl flow/lib/stream.py flow/%/setup.tcl flow-force
 	$(content_stamp)
 
 # Fill, the final database, its DEF, netlist and extracted SPEF
-build/%/final.odb: build/%/final.stamp build/%/eco.odb
+build/%/final.odb: build/%/final.stamp build/%/markers.odb
 	$(call run_logged,build/$*,final,env $(flow_environment) FLOW_BLOCK=$* FLOW_OUTPUT=build/$* \
 	  $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/lib/final.tcl)
 

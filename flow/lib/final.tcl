@@ -4,7 +4,7 @@
 
 source flow/lib/common.tcl
 
-read_db $output/eco.odb
+read_db $output/markers.odb
 
 # ============================================================================
 # Fill
