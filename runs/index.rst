@@ -74,4 +74,6 @@ R44   quadrant, mended, 5% free   repair      +115.5     0          +13.0     0 
 R45   quadrant, pin-edge reserve  route       +151.3 GR  0          +16.1     83         1          3,679
 R45   quadrant, repair round 1    repair      +132.7     0          +16.2     -          11         see record
 R46   quadrant, M5 over banks     GDS         +150.4     0          +14.7     0          3          see record
+R47   quadrant, repeat of R46     route       +161.8 GR  0          +17.0     0          1          see record
+R48   quadrant, marker stage      GDS         +142.2     0          +45.7 SS  0          0          3,698
 ====  ==========================  ==========  =========  =========  ========  =========  =========  ==========

@@ -14,52 +14,25 @@ at the SS corner as a top level, `mossbank`, holding two 256x256 image SRAMs
 and four copies of the hardened partition `mossbank_quadrant`, each with four
 256x128 context SRAMs.
 
-![Routed top level](runs/mossbank.png)
+![Routed top level of release 1.3 (R40)](runs/mossbank.png)
 
-The RTL at this commit holds two mends to release 1.3 (see Release 1.3):
-every stage read of a damaged word is counted, and `axi_arvalid` and
-`axi_rready` are low at every edge at which `rst_n` is low. Both levels pass
-lock, design, bench, coverage and mutants with them, and the testbench
-checks both rules. The mended RTL is **not yet laid out or signed off**.
-Its first build, R43, stopped in the quadrant's clock tree stage, whose
-re-trim on global routes did not converge on a routing overflow of the new
-netlist (run record R43). Its second, R44, kept 5% of each layer free for
-the detailed router instead of 15%: the global routes then had no
-overflow, but the quadrant's detailed route and repair round left router
-markers against banks 1 and 2 at the pair channels' north ends, and the
-run was stopped in the repair round (run record R44). In R45 the route
-stage also keeps half of M3 free beside the top of each bank's pin column
-and runs the detailed router for 40 passes: it ended at 1 marker, against
-R44's 15, with 83 of global-route overflow that the detailed router
-resolved (run record R45). Its repair round then ended its first round
-at 11 markers, 8 of them on the clock root net, whose global route runs
-beside bank 1's pin edge through a pair channel instead of over the banks;
-the second round, the views, the top and sign-off were not run. The global
-router held M5 over the banks as full, since the SRAMs' obstructions reach
-the layer below the top of its range; with its range taken to M6, derated
-in full, R46's global routes had no overflow, its route stage took 643 s
-instead of 5,757 s, and the quadrant reached fill, views and GDS with 3
-router markers after the repair round (setup +150.4 ps, hold +14.7 ps); the
-top stopped in its clock tree stage, and neither level was signed off on it
-(run record R46). Release
-1.3, the last design laid out and signed off, is described below with its
-figures.
+**The current RTL is not laid out to the end or signed off.** It holds two
+mends to release 1.3 (see Release 1.3): every stage read of a damaged word
+is counted, and `axi_arvalid` and `axi_rready` are low at every edge at
+which `rst_n` is low. Release 1.3, commit `07ae0ad` as built by the run
+R40, is the last finished layout and the last design signed off, and it
+has both faults. The Status section says how far the layout of the
+current RTL has come.
 
-The run R40, `make signoff` from a clean checkout of commit `07ae0ad`,
-gave **SIGNOFF PASS** at both levels, `mossbank_quadrant` and `mossbank`,
-and every one of the project's own scripts passed: scan shift through all
-ten chains, the four-state reset check on the RTL and both netlists, flat
+On R40, `make signoff` from a clean checkout of `07ae0ad` gave
+**SIGNOFF PASS** at both levels, `mossbank_quadrant` and `mossbank`, and
+every one of the project's own scripts passed: scan shift through all ten
+chains, the four-state reset check on the RTL and both netlists, flat
 timing across both levels (168 of 168 items), the top's Liberty view
 against flat timing (within 3.2 ps), the layout targets, and both
-correlation targets, layer RC and stage margins, at both levels. By the
-statement of work the block is therefore **signed off** on R40, and the
-pending list is empty. One fault remains in the project's own make target:
-`make signoff` exited with status 2 on R40, because its closing verdict
-counted the summary line `own scripts: PASS` as a miss. Commit `aafad00`
-corrects that line alone; it was checked on the saved summaries of R38
-and R40, and no `make signoff` has yet run to exit 0 with it. Release 1.3
-is cut from R40 (see below). The targets are given below with the figures
-of R40.
+correlation targets, layer RC and stage margins, at both levels. The
+targets below are release 1.3's figures, measured on R40; they are not
+figures of the current RTL.
 
 | Target | Specification | Measured (R40, commit `07ae0ad`) |
 |---|---|---|
@@ -89,148 +62,50 @@ of R40.
 
 ## Status
 
-The RTL of both levels is complete at full size, with `ROW_BRANCHES` = 2
-chosen at the first synthesis. **RTL freeze** is declared at commit
-`d30ce46`. Later RTL changes need a reason from a report, a review or a
-failing test. One such change followed: commit `da5cd4a` gives the upper
-bank of each branch four copies of its `read_valid` register, because that
-register started the quadrant's worst setup paths in R09 (264 gate pins on
-one flop); bench, coverage, mutants, equivalence and the four-state check
-were run again on it (R11).
+**RTL.** Both levels are complete at full size, with `ROW_BRANCHES` = 2.
+RTL freeze is declared at commit `d30ce46`; a later change needs a reason
+from a report, a review or a failing test. Two changes followed it:
+commit `da5cd4a` gives the upper bank of each branch four copies of its
+`read_valid` register, which started the quadrant's worst setup paths
+(R09, R11), and commit `e50f7a6` mends release 1.3's two faults. The
+testbench's tests of the mends (commits `41c8caa` and `0fcda1b`) fail on
+commit `13d6c77` and pass on the mend. Both levels pass lock, design,
+bench, coverage and mutants on the current RTL in `make ci`.
 
-Both levels are built by make from synthesis to GDS: scan chains stitched
-by location, clock trees built by script to the latency and skew budget of
-the specification's clocking section, timing repair on the global routes,
-detailed routing, up to two repair rounds on the extracted routed database
-that keep the global routes of unchanged nets, fill and hand-off views. The
-set-up carries layer RC and stage margins fitted to this block's extraction
-(see the correlation record). `flow/lib` names nothing of this block, and
-the flow document says what a new block supplies.
+**Flow.** Both levels are built by make from synthesis to GDS: scan chains
+stitched by location, clock trees built by script to the latency and skew
+budget of the specification's clocking section, timing repair on the
+global routes, detailed routing, up to two repair rounds on the extracted
+routed database, a marker stage that clears the router markers the round
+leaves, fill and hand-off views (the Mossbank-CCU Flow). The set-up carries
+layer RC and stage margins fitted to this block's extraction (the
+correlation record). `flow/lib` names nothing of this block, and the flow
+document says what a new block supplies.
 
-The quadrant was first signed off in R24 (commit `7dd4cd1`). The top
-failed there on one slew pin, because the repair round read the nets over
-the limit from the extraction only after `repair_design` had sized their
-drivers on placement estimates. The round now lists those nets first and
-repeats them after `repair_design` (R27). R28 then failed on two routing
-faults of the round, which are fixed in `aa21776`: the database is written
-after each route, since extraction drops the router's patches, and the nets
-of router markers are routed again, in a third pass with their neighbours
-(R29, R30). R31 passed at both levels with these fixes. The top's clock
-gates have groups of their own in its clock tree (R23), which took its port
-skew from 66.4 ps in R21 to under 10 ps. A delay ahead of the ring trunk's
-split brings the ring node with the quadrants' ring registers, which closed
-flat hold at FF. Since R28 the testbench also holds each status read to the
-copy age of the Interface Specification, a swap just after a waiting
-stage's release, and link credits across dropped images without a reset
-(commits up to `9430290`), and R31 ran with it.
+**Layout of the current RTL.** The mended quadrant synthesizes to 17,149
+cells (release 1.3: 16,922) and needs more tracks at the pair channels'
+north ends, so its set-up keeps 5% of each layer free in global routing
+(release 1.3: 15%), keeps half of M3 free beside the top of each bank's pin
+column, and routes globally on M2 to M6 with M6 derated in full so that M5
+over the banks is usable (run records R43 to R46). With these the
+quadrant's global routes have no overflow and its detailed route ends at 1
+marker (R46, repeated to the figure by R47). The repair round left 3
+router markers in R46, between nets whose M5 guide straddles bank 2's pin
+edge and that bank (run record R47); the marker stage moves such guides
+off the edge. In R48, from the flow of commit `63460c1`, the
+marker stage cleared those 3 markers, and the quadrant reached fill, views
+and GDS; its final stage gave setup +142.2 ps and hold +45.7 ps at SS on
+its extraction (run record R48).
 
-Since R31, R32 repeated R31 from a clean checkout at the same thread
-count, stage for stage, passed the sign-off command at both levels with
-R31's figures, and gave the databases on which the layer values and the
-margins were fitted. The synthesis estimate is now a coarse placement of
-the netlist on the floorplan, timed with the clocking budget's latencies.
-The budget's trunk and quadrant tree shares were derived again from R32
-(265 and 265 ps of the 530 ps that they share), and flat timing now judges
-each share. The specification states the sustained load rate, which the
-testbench checks at both levels (R33). The quadrant's last surviving mutant
-is now caught, and a test of a double-error base taken by bypass was added.
-
-R34, `make signoff` from a clean checkout of `558477e` at 10 threads
-(241 minutes), is the judgement run of the values and margins fitted on
-R32 (run record R34, the correlation record, section 6). The quadrant
-passed sign-off, both correlation targets and every own script but flat
-timing. The top passed 28 of 29 sign-off checks, scan shift, four-state,
-the view comparison (within 5.6 ps) and the layout targets. With the
-higher route margin the quadrant's extracted setup slack rose from +57.9
-to +145.1 ps and the top's from +59.9 to +69.1 ps, for SLVT shares of
-1.20% and 0.86%.
-
-R34 missed each quadrant's skew share (52.6 ps at SS), because the
-quadrant's tree was trimmed on placement estimates with its wires on M5,
-and its top failed sign-off on one M4 corner spacing marker that the
-repair round drew while its router reported none. Since commit `200ad9b`
-the quadrant's clock tree stage takes out the delay buffers ahead of the
-hubs and trims the hubs and the 30 drivers above the leaves again on
-global routes (the Mossbank-CCU Flow, section 10.1). Commit `0d2d79e`
-fitted the two items that missed on R34 again on R34: the top's M7
-capacitance and the top's synthesis margin.
-
-R37, `make signoff` from a clean checkout of `0d2d79e` at 10 threads
-(182 minutes), is the closing run of release 1.1 (run record R37, the
-correlation record, section 7). Both levels passed sign-off and every own
-script but the two correlation judges. Each quadrant's skew fell to 25.8 ps
-at SS (29.2 ps at FF), and the quadrant tree to 225.7 ps. The top's
-routing passed, and its repair router again reported no marker.
-
-Commit `b285899` set the top's placement margin to 310 ps (the rule of the
-correlation record, section 2.2, on R37) and the top's M7 capacitance to
-its direct figure pooled over R32, R34 and R37. R38, `make signoff` from a
-clean checkout of `bf89d5c` at 10 threads (203 minutes beside other runs),
-judged them (run record R38, the correlation record, section 8). Both
-levels passed sign-off and every own script but the layer RC judge. The
-stage margins now pass at every stage of both levels, and the top's worst
-slew came out at 299.3 ps. The quadrant's build repeated R37's to the
-figure. Release 1.2 was cut from R38.
-
-Commit `07ae0ad`, after release 1.2, took the M7 item up at its cause
-and also carries two changes that R37 and R38 pointed to (run record R39,
-the correlation record, section 9):
-
-- the top's nets whose pins span 100 um or more are routed on M6 and M7
-  alone after the last global route, so that M7 carries a planned share
-  (32,462 um in trial R39), and the layer values that this moves (the
-  top's M4 and M5 C, the top's signal average and the shared clock
-  average) were fitted on that trial;
-- the AXI4 read data registers take their hold buffers at placement, from
-  the clocking budget's latency, instead of after the tree;
-- the repairs before the repair round aim 20% under the slew and
-  capacitance limits (the flow document, section 2.4).
-
-R40, `make signoff` from a clean checkout of `07ae0ad` at 10 threads
-(227 minutes, beside R38 and its release run), judged them (run record
-R40, the correlation record, section 9.4). Both levels passed sign-off and
-every own script. M7 held 33,954 um at 0.980 of its direct figure, every
-other layer and value passed, and every stage margin passed at both
-levels, the top's placement by 129.1 ps now that its hold buffers are in
-place. The top's repair round needed one round of 166 cells (R37: two, of
-340 and 45), and the top's worst slew fell to 285.7 ps. Nothing stands in
-`signoff/pending`.
-
-Release 1.3 has two faults of the RTL (see Release 1.3), mended in commit
-`e50f7a6`, with a test of each in the testbench that fails on release
-1.3's RTL. R43, `make signoff` from a clean checkout of that commit at 10
-threads, did not finish. The mended quadrant synthesizes to 17,149 cells
-against 16,922, and the global routes of its placed netlist ask for 8.3%
-more tracks than release 1.3's. The global routes of its clock tree stage overflowed in the pair
-channels' north ends (1,463 after 5 iterations, against 8 for release
-1.3's netlist), and each buffer that the re-trim then put in started a
-global reroute of the overflowed nets, so that the stage was stopped after
-140 minutes (run record R43). R44 (commit `f147949`) kept 5% of each
-layer free in the quadrant's global routes instead of 15%, which on R43's
-database took the stage's overflow from 1,588 to 0. Its clock tree stage
-finished, and the route stage had no overflow, but detailed routing ended
-at 15 markers and the repair round's passes over the marker nets rose to
-30 and then 45, most of them wires against banks 1 and 2 at their inner
-north corners. The run was stopped after 64 minutes in the round (run
-record R44). R45 (commit `6cc2186`, route stage on the clock tree
-database of the same content) kept half of M3 free in the gcells beside
-the top 20 um of each bank's pin column and let the quadrant's detailed
-router run 40 passes. Detailed routing then ended at 1 marker (an M4
-spacing marker between the clock root net and bank 1, below the reserved
-span), with setup at +151.3 ps and hold at +16.1 ps on the global routes.
-Its global routes overflowed by 83, mostly over the south ends of banks 0
-and 3, for a cause not yet found (run record R45). The repair round's
-first round, on R45's routed database, routed the whole database again in
-1.7 hours and ended at 4 markers, and its three marker passes, which route
-the marker nets again on their kept guides, raised that to 11: 8 on the
-clock root net on M4 against bank 1's pin edge, 2 on M2 against the same
-edge and 1 between VSS and a signal net. The clock root, meant to run
-north on M5 over the seam of banks 1 and 2, is routed through pair channel
-0 on the track beside bank 1's pin edge; a global route of the clock tree
-database alone gave the same detour with and without its double-spacing
-rule. The second round was stopped unfinished. Round 1 took 3.6 hours, so
-the repair round, the top and sign-off do not fit one session at this
-speed (run record R45).
+The sign-off command gave **SIGNOFF FAIL** for the mended quadrant on R48:
+26 checks passed, routing, DRC, LVS and timing among them, and `clocks`
+failed on clock pin slew at TT, 110.9 ps against 60 ps on 20 register
+pins of one ring clock leaf whose 24 registers are spread over most of the
+quadrant (run record R48). The top level has not been built on the mended
+quadrant, no own script has run on the current RTL, and release 1.4 is not
+cut. **The current layout is therefore not finished or signed off**, and
+release 1.3 (commit `07ae0ad`, built by R40) stays the last finished
+layout, with the two faults listed under Release 1.3.
 
 Weaknesses that the tests or the budget checks leave open:
 
@@ -294,15 +169,24 @@ Weaknesses that the tests or the budget checks leave open:
   as a rising edge is judged from the next edge, since the two race in
   simulation. The check has not yet run in gate simulation, which only a
   whole sign-off run of a laid-out design makes.
-- The quadrant's set-up now keeps 5% of each layer free in global
-  routing (commit `f147949`), where release 1.3 was built with 15%. No
-  run has closed the quadrant at 5% (R44, R45), and the tree no longer rebuilds
-  release 1.3's layout as it was built; release 1.3 stays at commit
-  `07ae0ad`.
+- The quadrant's set-up keeps 5% of each layer free in global routing
+  (commit `f147949`), where release 1.3 was built with 15%, so the tree
+  no longer rebuilds release 1.3's layout as it was built; release 1.3
+  stays at commit `07ae0ad`.
 - The repair round's marker passes route a marker's nets again on their
-  kept guides. On the mended quadrant they raised the markers in both runs
-  that reached them (R44 and R45: 4 to 11 in R45's first round), since a
-  net whose guides follow a bank's pin edge stays on them.
+  kept guides, and on the mended quadrant they raised the markers in every
+  run that reached them (R44 to R47: 1 to 3 in R46), since a net whose
+  guide straddles a bank's pin edge stays on it. The marker stage after the
+  round moves such a guide; it acts only on guides that straddle a macro's
+  edge, and other markers are only routed again.
+- The repair round clears every signal wire and routes the whole design
+  again, because a detailed route after OpenRCX in the same session does
+  not keep the old wires; on the mended quadrant it takes about 2.5 hours
+  (R48: 9,213 s). A trial with the extraction in a session of its own
+  still routed the whole design and is not adopted (run records R47 and
+  R48).
+- The marker stage's first pass routes over the whole design, and in R48
+  it raised the count from 3 to 39 before its later passes cleared it.
 - The quadrant's testbench runs inside the coverage and mutant checks,
   since the command's bench check runs the top's testbench alone.
 
@@ -450,9 +334,9 @@ build folder:
 - the floorplan and scan target check on the placed quadrant and the placed
   top.
 
-A clean clone of commit `bc9df25` passed `make ci` with an empty HOME in
-1,021 seconds, at low priority beside the clock tree stage of R46. Later
-commits change only documents.
+A clean clone of commit `63460c1` passed `make ci` with an empty HOME in
+1,148 seconds, at low priority beside R48's marker stage. Later commits
+change only documents.
 
 `make signoff` rebuilds both levels from the checkout to GDS, repair rounds
 included, writes the hand-off views and layout pictures, runs `signoff run`
