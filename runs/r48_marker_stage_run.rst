@@ -89,10 +89,14 @@ A read of the final database found the pin's net: ``clock_ring_leaf_4_net``,
 driven by the ring clock's leaf buffer ``clock_ring_leaf_4`` (a BUFx16f at
 (28.5, 49.7) um), with 24 register clock pins spread over x 12.7 to 78.2 um
 and y 14.1 to 116.1 um. One leaf drives ring registers across most of the
-quadrant, so its far pins see 110.9 ps at TT. Why the ring tree has such a
-leaf on the mended netlist, and whether the repair round or the clock tree
-stage made it, is not yet found: no sign-off ran on R46 or R47, and the
-clock tree stage's figures judge register skew, not clock pin slew.
+quadrant, so its far pins see 110.9 ps at TT. The clock tree stage's
+database (``cts.odb``) already has this leaf with the same 24 registers
+and spread, so the stage made it, not the repair round. Its other four
+ring leaves hold 24 registers each within y 3.0 to 14.1 um; leaf 4 takes
+those left over, from y 14.1 to 116.1 um. Why the mended netlist's ring
+registers lie so far apart, and how the ring tree should cluster them, is
+not yet found; the clock tree stage's figures judge register skew, not
+clock pin slew, and no sign-off ran on R46 or R47.
 
 Trial: extraction in a session of its own
 =========================================

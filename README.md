@@ -100,8 +100,8 @@ its extraction (run record R48).
 The sign-off command gave **SIGNOFF FAIL** for the mended quadrant on R48:
 26 checks passed, routing, DRC, LVS and timing among them, and `clocks`
 failed on clock pin slew at TT, 110.9 ps against 60 ps on 20 register
-pins of one ring clock leaf whose 24 registers are spread over most of the
-quadrant (run record R48). The top level has not been built on the mended
+pins of one ring clock leaf, built by the clock tree stage, whose 24
+registers are spread over most of the quadrant (run record R48). The top level has not been built on the mended
 quadrant, no own script has run on the current RTL, and release 1.4 is not
 cut. **The current layout is therefore not finished or signed off**, and
 release 1.3 (commit `07ae0ad`, built by R40) stays the last finished
