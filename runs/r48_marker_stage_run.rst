@@ -93,9 +93,11 @@ quadrant, so its far pins see 110.9 ps at TT. The clock tree stage's
 database (``cts.odb``) already has this leaf with the same 24 registers
 and spread, so the stage made it, not the repair round. Its other four
 ring leaves hold 24 registers each within y 3.0 to 14.1 um; leaf 4 takes
-those left over, from y 14.1 to 116.1 um. Why the mended netlist's ring
-registers lie so far apart, and how the ring tree should cluster them, is
-not yet found; the clock tree stage's figures judge register skew, not
+those left over, from y 14.1 to 116.1 um. The quadrant's clock script
+builds the ring tree on the premise that the ring registers sit in the
+link band at the south edge, and on the mended netlist's placement some of
+them lie far north of it. Why placement puts them there, and whether the
+cure lies in placement or in the ring tree's clusters, is not yet found; the clock tree stage's figures judge register skew, not
 clock pin slew, and no sign-off ran on R46 or R47.
 
 Trial: extraction in a session of its own
