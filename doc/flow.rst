@@ -647,8 +647,13 @@ delay grows with the square of its length. With the spine and the runs to
 the pair channels on one net, the router gave that net another shape than
 the placement estimate had, and the west channel arrived 20 ps early once
 extracted (R13). Those runs therefore have a separate root. The ring clock
-gets a BUFx24 root at its west pin, a hub at the middle of its leaves and
-one level of leaves.
+gets a BUFx24 root at its west pin, a hub and one level of leaves. Its
+registers are sorted into the same four regions, and each region's
+registers get leaves of their own: most sit in the link band, and a few
+stand beside the logic they feed, in the west pair channel and the north
+band, so that a leaf shared with the link band would run across the bank
+band. The hub stands at the middle of the leaves, held in the link band so
+that it never lands on a bank.
 
 The cells are then legalized and the tree is trimmed at SS on placement
 estimates, with the clock wires estimated on M5. Each driver is timed by the
@@ -704,6 +709,11 @@ arrival at the registers and the SRAM clock pins, the spread of the
 registers with and without the SRAMs, the offsets of the port registers (878
 in R13) from the registers' mean, and the largest slew at a pin of each clock's
 network, beside the database (``route_clock_SS.txt``). It checks nothing.
+``scripts/clock_slew_estimate.tcl`` prints, for each clock port, the worst
+slew at its register and SRAM clock pins and the count over 60 ps, on
+placement estimates at ``CLOCK_CORNER``, for a clock tree database before
+routing (``cts.odb`` by default). It checks nothing either, and its
+estimate reads lower than the extraction.
 
 The constraints are then read again with ``::clock_tree_built`` set, since
 the port budgets count from the mean arrival at the registers. Setup is

@@ -150,13 +150,26 @@ adopt $root $hubs
 # Ring clock
 # ============================================================================
 
-# The ring registers sit in the link band, most of them far from the west
-# pin, so a root at the pin drives a hub at the middle of the leaves. Driven
-# from the pin, the farthest leaf saw 98 ps of slew at TT.
+# Most ring registers sit in the link band, far from the west pin, and the
+# rest beside the logic they feed, in the west pair channel and the north
+# band. The registers of each region get leaves of their own, so that no
+# leaf net runs from the link band across the bank band. The root at the pin
+# drives a hub at the middle of the leaves, held in the link band so that it
+# never lands on a bank. Driven from the pin, the farthest leaf saw 98 ps of
+# slew at TT.
 set ring_net [[$chip_block findBTerm ring_clk] getNet]
 lassign [clock_point [$chip_block findBTerm ring_clk]] ring_x ring_y
-set ring_leaves [clock_clusters clock_ring_leaf $leaf_cell [clock_loads $ring_net] $leaf_size]
+foreach region $regions { set ring_registers($region) {} }
+foreach iterm [clock_loads $ring_net] {
+    lappend ring_registers([quadrant_region {*}[clock_point $iterm]]) $iterm
+}
+set ring_leaves {}
+foreach region $regions {
+    if {![llength $ring_registers($region)]} continue
+    lappend ring_leaves {*}[clock_clusters clock_ring_leaf_$region $leaf_cell $ring_registers($region) $leaf_size]
+}
 lassign [clock_centre [lmap leaf $ring_leaves { clock_point [$leaf findITerm A] }]] x y
+set y [expr {min($y, $band_low - 2.0)}]
 set ring_hub [clock_buffer clock_ring_hub $hub_cell $x $y [clock_inputs $ring_leaves]]
 set ring_root [clock_buffer clock_ring_root $setup(clock_root) [expr {$ring_x + 1.5}] $ring_y [clock_inputs [list $ring_hub]]]
 [$ring_root findITerm A] connect $ring_net
