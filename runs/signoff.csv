@@ -53,19 +53,19 @@ mossbank_quadrant,bench_load_full_words_per_cycle,0.77
 mossbank_quadrant,bench_row_branches,2
 mossbank_quadrant,bench_stage_cycles,8
 mossbank_quadrant,bench_swap_latency_cycles,5
-mossbank_quadrant,cell_area_um2,3697.49
+mossbank_quadrant,cell_area_um2,3699.08
 mossbank_quadrant,core_area_um2,13179.4
 mossbank_quadrant,die_area_um2,13691.7
 mossbank_quadrant,excepted_endpoints,228
 mossbank_quadrant,exceptions,10
-mossbank_quadrant,hold_slack_ns,0.009577
+mossbank_quadrant,hold_slack_ns,0.01707
 mossbank_quadrant,max_delays_ns,1
 mossbank_quadrant,period_ns,1
-mossbank_quadrant,power_mw,37.2868
-mossbank_quadrant,setup_slack_ns,0.142168
+mossbank_quadrant,power_mw,37.2774
+mossbank_quadrant,setup_slack_ns,0.13769
 mossbank_quadrant,synth_cells,17145
 mossbank_quadrant,timed_endpoints,19696
-mossbank_quadrant,wire_length_um,168999
+mossbank_quadrant,wire_length_um,169174
 mossbank_quadrant_eco,bench_cycles,28333
 mossbank_quadrant_eco,bench_load_delta_records_per_cycle,0.727
 mossbank_quadrant_eco,bench_load_delta_words_per_cycle,0.719

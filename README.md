@@ -87,25 +87,26 @@ cells (release 1.3: 16,922) and needs more tracks at the pair channels'
 north ends, so its set-up keeps 5% of each layer free in global routing
 (release 1.3: 15%), keeps half of M3 free beside the top of each bank's pin
 column, and routes globally on M2 to M6 with M6 derated in full so that M5
-over the banks is usable (run records R43 to R46). With these the
-quadrant's global routes have no overflow and its detailed route ends at 1
-marker (R46, repeated to the figure by R47). The repair round left 3
-router markers in R46, between nets whose M5 guide straddles bank 2's pin
-edge and that bank (run record R47); the marker stage moves such guides
-off the edge. In R48, from the flow of commit `63460c1`, the
-marker stage cleared those 3 markers, and the quadrant reached fill, views
-and GDS; its final stage gave setup +142.2 ps and hold +45.7 ps at SS on
-its extraction (run record R48).
+over the banks is usable (run records R43 to R46). A net whose M5 guide
+straddles a bank's pin edge can end the repair round with router markers
+against that bank; the marker stage after the round moves such a guide off
+the edge (run record R47). The clock script gives the ring registers of
+each region leaves of their own, since a few of them stand beside the core
+logic they feed, in the west pair channel and the north band (run record
+R49).
 
-The sign-off command gave **SIGNOFF FAIL** for the mended quadrant on R48:
-26 checks passed, routing, DRC, LVS and timing among them, and `clocks`
-failed on clock pin slew at TT, 110.9 ps against 60 ps on 20 register
-pins of one ring clock leaf, built by the clock tree stage, whose 24
-registers are spread over most of the quadrant (run record R48). The top level has not been built on the mended
-quadrant, no own script has run on the current RTL, and release 1.4 is not
-cut. **The current layout is therefore not finished or signed off**, and
-release 1.3 (commit `07ae0ad`, built by R40) stays the last finished
-layout, with the two faults listed under Release 1.3.
+In R49, from commit `934aad8` on an empty build folder, the quadrant
+reached fill, views and GDS: 1 overflow on the global routes at bank 1's
+west edge, 0 markers after the detailed route, 4 after the repair round
+and 0 after the marker stage, and setup +137.7 ps and hold +44.7 ps at SS
+on the final stage's extraction. The sign-off command gave **SIGNOFF
+PASS** for the mended quadrant on R49, 27 checks passed, with the worst
+clock pin slew at TT at 34.9 ps (limit 60) on a ring register (run record
+R49). The top level has not been built on the mended quadrant, no own
+script has run on the current RTL, and release 1.4 is not cut. **The
+current layout is therefore not finished or signed off**, and release 1.3
+(commit `07ae0ad`, built by R40) stays the last finished layout, with the
+two faults listed under Release 1.3.
 
 Weaknesses that the tests or the budget checks leave open:
 
@@ -175,18 +176,29 @@ Weaknesses that the tests or the budget checks leave open:
   stays at commit `07ae0ad`.
 - The repair round's marker passes route a marker's nets again on their
   kept guides, and on the mended quadrant they raised the markers in every
-  run that reached them (R44 to R47: 1 to 3 in R46), since a net whose
+  run that reached them (R44 to R49: 1 to 4 in R49), since a net whose
   guide straddles a bank's pin edge stays on it. The marker stage after the
   round moves such a guide; it acts only on guides that straddle a macro's
   edge, and other markers are only routed again.
 - The repair round clears every signal wire and routes the whole design
   again, because a detailed route after OpenRCX in the same session does
-  not keep the old wires; on the mended quadrant it takes about 2.5 hours
-  (R48: 9,213 s). A trial with the extraction in a session of its own
+  not keep the old wires; on the mended quadrant it takes 1.6 to 2.6
+  hours (R49: 5,868 s; R48: 9,213 s). A trial with the extraction in a session of its own
   still routed the whole design and is not adopted (run records R47 and
   R48).
-- The marker stage's first pass routes over the whole design, and in R48
-  it raised the count from 3 to 39 before its later passes cleared it.
+- The marker stage's first pass routes over the whole design, and it
+  raised the count from 3 to 39 in R48 and from 4 to 30 in R49 before its
+  later passes cleared it.
+- No stage of the flow checks clock pin slew: the clock tree stage's
+  figures judge latency and register skew, and
+  `scripts/clock_slew_estimate.tcl` prints each clock's worst sink slew on
+  placement estimates without judging it (R49: 30.5 ps for `ring_clk` on
+  estimates, 34.9 ps at sign-off). The ring leaves follow the regions, so
+  a ring register placed far from the others of its region still shares
+  their leaf; in R49 the west channel's ring leaf spans y 33 to 74 um.
+- In R49 the route stage's global routes ended with an overflow of 1, in a
+  gcell of no capacity on bank 1's west edge, and the flow went on to the
+  detailed route, which ended at 0 markers.
 - The quadrant's testbench runs inside the coverage and mutant checks,
   since the command's bench check runs the top's testbench alone.
 
@@ -334,8 +346,8 @@ build folder:
 - the floorplan and scan target check on the placed quadrant and the placed
   top.
 
-A clean clone of commit `63460c1` passed `make ci` with an empty HOME in
-1,148 seconds, at low priority beside R48's marker stage. Later commits
+A clean clone of commit `934aad8` passed `make ci` with an empty HOME in
+1,360 seconds, at low priority beside R49's clock tree stage. Later commits
 change only documents.
 
 `make signoff` rebuilds both levels from the checkout to GDS, repair rounds
@@ -370,7 +382,7 @@ mended RTL it has not finished (R43, R44, R45). Other targets are listed below.
 | `constraints/` | SDC for each level and mode |
 | `flow/` | Tcl flow library and per-block set-up, floorplan, power, clock and repair round files, and ECO 1's stage |
 | `eco/` | ECO 1's RTL and testbench patches (run at `13d6c77`, outside the build) |
-| `scripts/` | own checks: floorplan and scan targets, scan shift, four-state, flat timing, layout targets, layer RC, stage margins; the layer RC and margin fits |
+| `scripts/` | own checks: floorplan and scan targets, scan shift, four-state, flat timing, layout targets, layer RC, stage margins; the layer RC and margin fits; clock reports that check nothing |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, protocol models, flow, correlation record, design review |
 | `runs/` | run table, run records and layout pictures |
