@@ -1933,3 +1933,59 @@ estimate pads no hold, and its margin was fitted before the M6 and M7
 routes, so it is the next item to fit again. The quadrant's stages stay
 43.2 ps or more on the pessimistic side.
 
+
+9.5 Judgement on R50
+--------------------
+
+R50 is ``make signoff FLOW_THREADS=10 SIGNOFF_JOBS=12`` on a clean
+checkout of commit ``3adc5fd``, the first build of both levels on the
+mended RTL, whose quadrant stages are R49's (run record R50). Both levels
+passed sign-off, and both correlation judges failed. The figures of each
+layer are given below.
+
+==========  =====  ============  ============  ================  ========
+Level       Layer  Length R50    Direct C R50  Set-up over       Verdict
+                   (um)          (fF/um)       direct, R and C
+==========  =====  ============  ============  ================  ========
+quadrant    M2     31,403        0.1828        1.000, 1.002      PASS
+quadrant    M3     63,755        0.1755        0.999, 1.020      PASS
+quadrant    M4     28,378        0.1838        1.000, 1.008      PASS
+quadrant    M5     38,110        0.1792        1.002, 1.081      FAIL
+top         M2     42,970        0.1714        0.995, 1.017      PASS
+top         M3     49,242        0.1561        0.994, 1.025      PASS
+top         M4     47,582        0.1834        0.997, 1.004      PASS
+top         M5     11,529        0.1412        0.990, 1.028      PASS
+top         M6     52,620        0.1919        1.000, 1.035      PASS
+top         M7     33,946        0.1873        1.000, 0.930      FAIL
+==========  =====  ============  ============  ================  ========
+
+The signal values pass at 0.991 and 1.017 (quadrant) and 1.028 and 0.999
+(top), and the shared clock value at 0.979 and 0.989 (quadrant) and 1.008
+and 1.003 (top). The quadrant's M5 holds 38,110 um against R40's 24,516
+um, because the mended quadrant's global routes use M5 over the banks,
+where a wire has no M4 neighbours, and its direct C fell by 7.2%. The
+top's M7 holds the same length as in R40 and its direct C rose by 5.3%,
+for a reason not yet found. Both layers need their C fitted again, which
+changes an input of every stage, so the fit waits for a build of both
+levels.
+
+The stage margins are given below on the 200 worst endpoints as named,
+with the comparable set beside them (endpoints outside, worst in ps,
+verdict).
+
+============  ======  ===================  ======  ===================  =====================
+Stage         Margin  Quadrant             Margin  Top                  Top comparable
+============  ======  ===================  ======  ===================  =====================
+synthesis     295     0, -412.8, PASS      345     0, -36.9, PASS       0, -91.2 (297), PASS
+placement     275     0, -258.6, PASS      310     0, -96.8, PASS       0, -145.6 (241), PASS
+clock tree    210     0, -196.8, PASS      150     0, -43.9, PASS       0, -58.9 (11), PASS
+global route  160     0, -130.3, PASS      115     1, +17.9, FAIL       0, -82.4 (1), PASS
+route         160     0, -130.4, PASS      115     1, +17.9, FAIL       0, -82.9 (1), PASS
+============  ======  ===================  ======  ===================  =====================
+
+The one endpoint outside is ``u_axi_reader.beat_data[128]_reg/D``. Its
+extracted path holds the hold buffer ``hold9903`` that the repair round
+put in, which the route stage's database lacks, so the stage is 17.9 ps
+optimistic there. Every other endpoint of the top lies 82 ps or more on
+the pessimistic side at those stages. The quadrant's stages lie 130.3 ps
+or more on the pessimistic side.

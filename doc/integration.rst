@@ -17,20 +17,25 @@ The port, format and register contract is the Mossbank-CCU Interface
 Specification, and the design is described in the Mossbank-CCU
 Specification.
 
-Each figure in these notes names the run that made it. R40 is the closing
-build of release 1.3, made by ``make signoff`` from a clean checkout of
-commit 07ae0ad. Both levels passed sign-off in it, and every one of the
-project's own scripts passed. The target still exited with status 2,
-because its closing verdict line counted ``own scripts: PASS`` as a miss.
-Commit aafad00 corrects that line only, so the build and figures of R40
-stand (section 11). R38 (commit bf89d5c), R37 (commit 0d2d79e) and R31
-(commit 916c189), made the same way, are the closing builds of releases
-1.2, 1.1 and 1.0. R24 and R28 are earlier closing builds of both levels,
-R21 the closing build before them, and R25 wrote the views of both levels
-again from R21's databases with the corrected writer (section 10). R28 failed
-sign-off on routing faults of its repair round, which timing does not see
-(the Mossbank-CCU Flow, section 11.1). The pending list of the sign-off
-configuration is empty after R40 (section 11).
+Each figure in these notes names the run that made it. R50 is the closing
+build of release 1.4, made by ``make signoff`` from a clean checkout of
+commit 3adc5fd. The quadrant's stages were not run again in R50, because
+the content of their inputs was unchanged, so the quadrant of R50 is the
+build of R49 (commit 934aad8, the same flow and RTL). R50 built the top
+from synthesis to GDS on R49's quadrant views. Both levels passed sign-off
+in R50, but two of the project's own scripts failed, so the block is not
+signed off (section 11). Release 1.4 mends two faults of release 1.3.
+Every stage read of a damaged word is now counted (Mossbank-CCU Interface
+Specification, section 6.5), and ``axi_arvalid`` and ``axi_rready`` are
+low at every edge at which ``rst_n`` is low.
+
+The earlier closing builds, made the same way, are R40 (commit 07ae0ad)
+for release 1.3, R38 (commit bf89d5c) for 1.2, R37 (commit 0d2d79e) for
+1.1 and R31 (commit 916c189) for 1.0. R24 and R28 are earlier closing
+builds of both levels, R21 the closing build before them, and R25 wrote
+the views of both levels again from R21's databases with the corrected
+writer (section 10). R28 failed sign-off on routing faults of its repair
+round, which timing does not see (the Mossbank-CCU Flow, section 11.1).
 
 The hand-off views are listed below. ``make views`` writes them for both
 levels.
@@ -57,8 +62,8 @@ The top's outline is 479.952 x 162.000 um, with a core of 475.632 x
 below by edge and port group. Positions are pin centres, measured from the
 lower left corner of the outline, along x on the north and south edges and
 along y on the west and east edges, as read from the top's LEF of R18.
-The LEF of R40 gives the same pin figures here and in section 2.2, and the
-sign-off of R40 the same outline and core size.
+The LEF of R50 gives the same pin figures here and in section 2.2, and the
+sign-off of R50 the same outline and core size.
 
 =====  ===================================================  =====  =====  ====================
 Edge   Ports                                                Pins   Layer  Span (um)
@@ -135,15 +140,15 @@ Ports                                Clock                 Budget
 ===================================  ====================  ======================
 
 The mean arrivals from which the budgets count are given below, from the
-clock pin to the top's own registers, as the sign-off of R40 measured
+clock pin to the top's own registers, as the sign-off of R50 measured
 them.
 
 ======  ==============  =================
 Corner  ``clk`` (ps)    ``ring_clk`` (ps)
 ======  ==============  =================
-SS      453.8           362.6
-TT      348.7           283.9
-FF      288.3           238.4
+SS      463.7           345.3
+TT      356.6           272.5
+FF      294.5           230.2
 ======  ==============  =================
 
 Note that 14 of the 59 AXI4 outputs are constant and have no
@@ -183,20 +188,20 @@ its skew across both levels to 100 ps (Mossbank-CCU Specification, section
 from the clock pin to every register and SRAM clock pin of both levels, each
 pin midway between its early and late arrival, and the arrival at the four
 quadrant clock pins (the trunk taps). They are from ``make flat-timing`` on
-the sign-off parasitics of R40.
+the sign-off parasitics of R50.
 
 ======  ==============  ==============  =========  ==============  =================
 Corner  Earliest (ps)   Insertion (ps)  Skew (ps)  Mean, top (ps)  Taps (ps)
 ======  ==============  ==============  =========  ==============  =================
-SS      431.1           468.6           37.5       453.8           235.2 to 236.5
-TT      332.9           375.4           42.5       348.7           188.6 to 190.0
-FF      275.2           323.1           47.9       288.3           161.5 to 162.8
+SS      436.5           486.7           50.2       463.7           233.4 to 237.5
+TT      337.8           383.9           46.1       356.6           187.3 to 191.0
+FF      280.4           323.8           43.4       294.5           160.3 to 163.6
 ======  ==============  ==============  =========  ==============  =================
 
 The port budgets count from the mean over the top's own registers. The
-four taps lie within 1.2 ps of each other at SS, each quadrant's registers
-spread 22.3 ps and the top's own registers 37.5 ps, against shares of 10,
-45 and 45 ps (R40).
+four taps lie within 4.1 ps of each other at SS, each quadrant's registers
+spread 37.9 ps and the top's own registers 40.5 ps, against shares of 10,
+45 and 45 ps (R50).
 The chip's tree should treat ``clk`` as a sink with the mean arrival above
 as its insertion delay, so that the chip's registers at the block's ports
 are clocked with the block's registers.
@@ -356,7 +361,7 @@ lists.
 
 The block's supply pins are vertical M9 straps, 22 for ``VDD`` and 22 for
 ``VSS``, each 1.6 um wide and running from y = 2.151 to 159.849 um (R18
-LEF, the same in R40). Each ``VSS`` strap lies 0.8 um to the left of its
+LEF, the same in R50). Each ``VSS`` strap lies 0.8 um to the left of its
 ``VDD`` strap, the pairs repeat every 21.6 um, and the first ``VSS`` and
 ``VDD`` straps start at x = 3.360 and 5.760 um. The chip's grid must reach
 all straps of both nets, because the drops of section 6.2 assume a supply
@@ -385,22 +390,22 @@ because their drops add. The quadrant has 1.5% from its pins to its cells,
 and the top 1.5% from its M9 pins to its cells and to the quadrant pins
 (Mossbank-CCU Specification, section 9). The sign-off measured the drops
 below, statically, with an ideal supply at the M9 pins, at 0.70 V and with
-the power of the testbench's workload run at TT. In R40 that run is the
+the power of the testbench's workload run at TT. In R50 that run is the
 longer one of run record R33 (28,333 cycles).
 
 ==========================  ===========  ===========  =======  ======
 Level                       ``VDD``      ``VSS``      Share    Run
 ==========================  ===========  ===========  =======  ======
-quadrant                    0.48%        0.43%        1.5%     R40
-top, to the quadrant pins   1.00%        0.96%        1.5%     R40
-block, both levels          1.48%        1.39%        3%       R40
+quadrant                    0.41%        0.48%        1.5%     R50
+top, to the quadrant pins   1.00%        0.96%        1.5%     R50
+block, both levels          1.41%        1.44%        3%       R50
 ==========================  ===========  ===========  =======  ======
 
-In R40 the top's worst drop again lies over ``u_quadrant1``. The block
-uses 1.48% of the 3% on ``VDD`` and 1.39% on ``VSS``, which leaves 1.52%
-and 1.61%. The drop in the chip's grid up to the M9 pins is not in these
+In R50 the top's worst drop again lies over ``u_quadrant1``. The block
+uses 1.41% of the 3% on ``VDD`` and 1.44% on ``VSS``, which leaves 1.59%
+and 1.56%. The drop in the chip's grid up to the M9 pins is not in these
 figures and is left to the chip. The power of the workload run at TT was
-180.92 mW for the whole block, of which each quadrant takes 37.21 mW (R40).
+181.06 mW for the whole block, of which each quadrant takes 37.28 mW (R50).
 Both figures and the drops rest on the kit's SRAM models and are estimates
 (section 9).
 
@@ -413,7 +418,7 @@ The block has full scan with ten chains, which all shift in mode shift with
 also drives the test enable of all clock gates. All flops are on chains
 except the first stage of each synchronizer and the flops of the reset
 synchronizers. The chains are listed below, with their lengths from the
-scan reports of R40, the same as in R17, R18, R31, R37 and R38.
+scan reports of R50, the same as in R17, R18, R31, R37, R38 and R40.
 
 =====  ==============  ==============  ======  ========
 Chain  Level           Clock           Flops   Output
@@ -427,7 +432,7 @@ Chain  Level           Clock           Flops   Output
 A load of all chains takes 4,385 shift cycles (43.85 us at 100 MHz). The
 core chains invert because ASAP7's scan flops have only an inverted output.
 The shift through all ten chains was simulated on the final databases of
-both levels (R17, R18), and again on those of R40, where it passed.
+both levels (R17, R18), and again on those of R50, where it passed.
 
 8. Register ring
 ================
@@ -600,11 +605,11 @@ ring ports each way). The check was seen to fail on the views of R21, on an
 FF view written at the wrong corner, on an SS view relabelled as FF, and on
 constraints without the ring output delays.
 
-Inside the closing run R40 the views of both levels were written by this
-writer from R40's final databases, and the comparison passed again on all
-24 figures. Its largest difference is 3.2 ps, optimistic, on the tile
-output hold at SS (523.1 ps on the view, 519.9 ps flat), and no other
-figure differs by more than 2.0 ps.
+In the closing run R50 the top's views were written by this writer from
+R50's final database and the quadrant's from R49's, and the comparison
+passed again on all 24 figures. Its largest difference is 3.2 ps,
+optimistic, on the tile output hold at SS (524.6 ps on the view, 521.4 ps
+flat), and no other figure differs by more than 2.2 ps.
 
 10.3 Effect on the quadrant's views
 -----------------------------------
@@ -639,9 +644,9 @@ R21's sign-off SPEF in OpenSTA, the top's worst path into a quadrant loses
 30.6 ps), and its worst path out of one 6.2 ps of setup at SS and 2.5 ps of
 hold at FF (20.2 to 17.7 ps). The top's worst setup and hold paths do not
 touch the quadrant's pins, and its worst slacks therefore do not move in that
-session (84.7 ps of setup at SS, 16.6 ps of hold at FF). R40 built and signed
-off the top on the new views, with hold at FF of +15.0 ps both at the top and
-in flat timing.
+session (84.7 ps of setup at SS, 16.6 ps of hold at FF). R50 built the top on
+the new views, and its sign-off passed with hold at FF of +17.0 ps both at the
+top and in flat timing.
 
 11. Measured figures
 ====================
@@ -653,61 +658,76 @@ chosen at the first synthesis of both levels.
 =========================================  =====================================  ===================
 Figure                                     Value                                  Run
 =========================================  =====================================  ===================
-outline and pin positions                  section 2.1                            R18
-standard cells after layout, no taps or    23,083 for each quadrant               R40
-fill
-standard cells after layout, no taps or    23,826 for the top, 116,158 in all     R40
-fill
-registers                                  4,508 for each quadrant, 4,204 for     R40
+outline and pin positions                  section 2.1                            R18, R50
+standard cells after layout                23,783 for each quadrant and 23,889    R50
+                                           for the top, 119,021 in all, no taps
+                                           or fill
+registers                                  4,508 for each quadrant, 4,204 for     R50
                                            the top
-insertion delay and skew of ``clk``        section 3.2                            R40
-swap latency                               5 cycles at all 8 branches             workload run, R40
-staging time                               8 cycles with 2 branches               workload run, R40
-power at TT                                180.92 mW for the block, 37.21 mW for  workload run, R40
+insertion delay and skew of ``clk``        section 3.2                            R50
+swap latency                               5 cycles at all 8 branches             workload run, R50
+staging time                               8 cycles with 2 branches               workload run, R50
+power at TT                                181.06 mW for the block, 37.28 mW for  workload run, R50
                                            each quadrant, estimate
-static IR drop                             section 6.2                            R40
-scan chain lengths                         section 7                              R40
-setup slack at SS, func                    quadrant +138.5 ps, top +64.8 ps,      R40
-                                           flat +62.1 ps
-setup slack at SS, shift                   quadrant +781.5 ps, top +821.8 ps,     R40
-                                           flat +781.5 ps
-hold slack at FF, both modes               quadrant +17.0 ps, top +15.0 ps,       R40
-                                           flat +15.0 ps
-view against flat                          section 10.2, passes                   R25, R40
+static IR drop                             section 6.2                            R50
+scan chain lengths                         section 7                              R50
+setup slack at SS, func                    quadrant +137.7 ps, top +42.2 ps,      R50
+                                           flat +40.0 ps
+setup slack at SS, shift                   quadrant +749.5 ps, top +847.7 ps,     R50
+                                           flat +749.5 ps
+hold slack at FF, both modes               quadrant +17.1 ps, top +17.0 ps,       R50
+                                           flat +17.0 ps
+view against flat                          section 10.2, passes                   R25, R50
 =========================================  =====================================  ===================
 
-Both levels passed sign-off in R40 with every timing, electrical and clock
+Both levels passed sign-off in R50 with every timing, electrical and clock
 item, and flat timing passed all 168 of its items. Where 320 ps of slew is
-allowed, the top's worst at SS was 285.7 ps, on a buffer that the placement
-repairs put on the AXI reader's ``beat_data[96]`` (``place3890/A``), and
-the quadrant's 314.4 ps, on the enable pin of a context bank's capture
-clock gate. The views agreed with flat timing within 3.2 ps. In R38 the
-top's worst slew was 299.3 ps and in R37 318.1 ps, both on a register
-input of a link transmitter. Of the earlier closing builds, the top failed
-in R24 on one register input of a link transmitter, which saw 328.8 ps of
-slew at SS, and both levels failed in R28 on routing faults of the repair
-round.
+allowed, the top's worst at SS was 291.9 ps, on a register input of a link
+transmitter (``g_link[0].u_link_transmitter.held_record[127]_reg/D``), and
+the quadrant's 282.5 ps, on a logic gate input (``_16140_/A2``). The views
+agreed with flat timing within 3.2 ps. The top's worst slew was 285.7 ps
+in R40, 299.3 ps in R38 and 318.1 ps in R37. Of the earlier closing
+builds, the top failed in R24 on one register input of a link transmitter,
+which saw 328.8 ps of slew at SS, and both levels failed in R28 on routing
+faults of the repair round.
 
 Sign-off does not judge the layer RC and stage margin targets of the
 Mossbank-CCU Correlation Record (sections 1 and 2). The project's own
-scripts judge them in ``make signoff``, and in R40 both targets pass at
-both levels. Layer RC passes on every layer of both levels. The top's M7,
-which missed C in R38 at 0.942 on 2,680 um of wire, passes at 0.980 on
-33,954 um, because since commit 07ae0ad the top's nets whose pins span
-100 um or more are routed on M6 and M7 alone. The stage margins pass at
-every stage of both levels. On the 200 worst endpoints of the top, where a
-positive difference is optimistic, synthesis with its margin of 345 ps
-differs by +3.5 ps at worst, placement (310 ps) by -129.1 ps, the clock
-tree stage (150 ps) by -2.8 ps, global route (115 ps) by -14.7 ps and
-route (115 ps) by -14.4 ps. The placement stage lies far on the
-pessimistic side (-6.9 ps in R38), because the top's AXI4 read data
-registers now get their hold buffers at placement. The pending list of the
-sign-off configuration is therefore empty, and the correlation record gives
-the detail (section 9.4).
+scripts judge them in ``make signoff``. In R50 layer RC fails at both
+levels and the stage margins fail at the top, so ``make signoff`` exited
+with status 2. Every other own script passed, and both misses stand in the
+pending list of the sign-off configuration.
 
-Although both levels and all of the project's scripts passed, ``make
-signoff`` exited with status 2 in R40, because its closing verdict line
-counted the summary line ``own scripts: PASS`` as a miss. Commit aafad00
-corrects that line only. The flow and the checks did not change, so the
-build and figures of R40 stand, but no ``make signoff`` has yet run to exit
-0 with the corrected line.
+Layer RC fails on C on one layer of each level. The failing layers are
+given below with the set-up's figure over the direct extraction, which
+must lie within 5%, and with R40's figures of the same layers (the
+correlation record, section 9.4).
+
+=========  =====  =========  ===========  ===========  ======
+Level      Layer  Wire (um)  Direct C     Set-up over  Run
+                             (fF/um)      direct, C
+=========  =====  =========  ===========  ===========  ======
+quadrant   M5     38,110     0.1792       1.081        R50
+quadrant   M5     24,516     0.1931       1.003        R40
+top        M7     33,946     0.1873       0.930        R50
+top        M7     33,954     0.1778       0.980        R40
+=========  =====  =========  ===========  ===========  ======
+
+The quadrant's M5 carries 55% more wire than in R40, at 7% less C, since
+the mended quadrant's global routes use M5 over the banks (run records R43
+to R46). The top's M7 holds nearly the same wire as in R40, but its direct
+C is 5.3% higher, and the cause has not been found. Every other layer
+passes at both levels, with R within 1.0% and C within 3.5%, and so do the
+signal and clock values.
+
+The stage margins pass at every stage of the quadrant, 130.3 ps or more on
+the pessimistic side. On the 200 worst endpoints of the top, where a
+positive difference is optimistic, synthesis with its margin of 345 ps
+differs by -36.9 ps at worst, placement (310 ps) by -96.8 ps, the clock
+tree stage (150 ps) by -43.9 ps, and global route and route (115 ps) by
++17.9 ps, which is outside the tolerance of 10 ps. The one endpoint
+outside it is ``u_axi_reader.beat_data[128]_reg/D``, the top's worst setup
+endpoint in sign-off, whose extracted path holds a hold buffer that the
+repair round put in (``hold9903``). On the comparable set, which leaves
+such endpoints out, global route and route differ by -82.4 and -82.9 ps
+and pass.

@@ -77,4 +77,5 @@ R46   quadrant, M5 over banks     GDS         +150.4     0          +14.7     0 
 R47   quadrant, repeat of R46     route       +161.8 GR  0          +17.0     0          1          see record
 R48   quadrant, marker stage      GDS         +142.2     0          +45.7 SS  0          0          3,698
 R49   quadrant, ring leaves       GDS         +137.7     0          +44.7 SS  1          0          3,699
+R50   top, make signoff on R49    GDS         +42.2      0          +17.0 FF  0          0          3,526
 ====  ==========================  ==========  =========  =========  ========  =========  =========  ==========

@@ -7,21 +7,21 @@ mossbank,bench_load_full_words_per_cycle,0.77
 mossbank,bench_row_branches,2
 mossbank,bench_stage_cycles,8
 mossbank,bench_swap_latency_cycles,5
-mossbank,cell_area_um2,3530.4
+mossbank,cell_area_um2,3526.46
 mossbank,core_area_um2,74997.7
 mossbank,core_aspect_ratio,3.01644
 mossbank,die_area_um2,77752.2
 mossbank,excepted_endpoints,872
 mossbank,exceptions,18
-mossbank,hold_slack_ns,0.015004
+mossbank,hold_slack_ns,0.017013
 mossbank,max_delays_ns,1
 mossbank,period_ns,1
-mossbank,power_mw,180.919
-mossbank,setup_slack_ns,0.064793
+mossbank,power_mw,181.06
+mossbank,setup_slack_ns,0.042162
 mossbank,staging_cycles_times_branches,16
-mossbank,synth_cells,16305
+mossbank,synth_cells,16297
 mossbank,timed_endpoints,21476
-mossbank,wire_length_um,252817
+mossbank,wire_length_um,250034
 mossbank_eco,bench_cycles,28333
 mossbank_eco,bench_load_delta_records_per_cycle,0.727
 mossbank_eco,bench_load_delta_words_per_cycle,0.719
