@@ -14,47 +14,46 @@ at the SS corner as a top level, `mossbank`, holding two 256x256 image SRAMs
 and four copies of the hardened partition `mossbank_quadrant`, each with four
 256x128 context SRAMs.
 
-![Routed top level of release 1.3 (R40)](runs/mossbank.png)
+![Routed top level of release 1.4 (R50)](runs/mossbank.png)
 
-**The current RTL is not laid out to the end or signed off.** It holds two
-mends to release 1.3 (see Release 1.3): every stage read of a damaged word
-is counted, and `axi_arvalid` and `axi_rready` are low at every edge at
-which `rst_n` is low. Release 1.3, commit `07ae0ad` as built by the run
-R40, is the last finished layout and the last design signed off, and it
-has both faults. The Status section says how far the layout of the
-current RTL has come.
+Release 1.4, commit `3adc5fd` as built by the run R50, is the current
+release. It mends the two faults of release 1.3 (see Release 1.3): every
+stage read of a damaged word is counted, and `axi_arvalid` and
+`axi_rready` are low at every edge at which `rst_n` is low.
 
-On R40, `make signoff` from a clean checkout of `07ae0ad` gave
+On R50, `make signoff` from a clean checkout of `3adc5fd` gave
 **SIGNOFF PASS** at both levels, `mossbank_quadrant` and `mossbank`, and
-every one of the project's own scripts passed: scan shift through all ten
-chains, the four-state reset check on the RTL and both netlists, flat
-timing across both levels (168 of 168 items), the top's Liberty view
-against flat timing (within 3.2 ps), the layout targets, and both
-correlation targets, layer RC and stage margins, at both levels. The
-targets below are release 1.3's figures, measured on R40; they are not
-figures of the current RTL.
+these own scripts passed: scan shift through all ten chains, the
+four-state reset check on the RTL and both netlists, flat timing across
+both levels (168 of 168 items), the top's Liberty view against flat
+timing (within 3.2 ps) and the layout targets. **Both correlation targets
+miss**, so release 1.4 is not signed off by the statement of work: layer
+RC misses C on the quadrant's M5 and the top's M7, and the stage margins
+miss at the top's global route and route stages on one endpoint. Both
+stand in the pending list (see Status). The targets below are measured on
+R50.
 
-| Target | Specification | Measured (R40, commit `07ae0ad`) |
+| Target | Specification | Measured (R50, commit `3adc5fd`) |
 |---|---|---|
-| Core clock 1.0 GHz at SS, 5% OCV, setup | WNS >= 0 | quadrant +138.5 ps; top +64.8 ps; flat across both levels +62.1 ps |
-| Hold at SS, TT and FF | WNS >= 0 | quadrant +17.0 ps at FF; top +15.0 ps at FF; flat +15.0 ps at FF |
+| Core clock 1.0 GHz at SS, 5% OCV, setup | WNS >= 0 | quadrant +137.7 ps; top +42.2 ps; flat across both levels +40.0 ps |
+| Hold at SS, TT and FF | WNS >= 0 | quadrant +17.1 ps at FF; top +17.0 ps at FF; flat +17.0 ps at FF |
 | Swap latency | at most 6 cycles | 5 cycles at all 8 branches (bench, workload run) |
 | Staging time times branches | at most 16 | 8 cycles x 2 branches = 16 (bench, workload run) |
-| Size | about 101,000 instances | 4 x 23,083 + 23,826 = 116,158 standard cells after layout, without taps and fill |
+| Size | about 101,000 instances | 4 x 23,783 + 23,889 = 119,021 standard cells after layout, without taps and fill |
 | Outline | 3:1 at 53% start | top die 479.952 x 162.000 um, core aspect 3.016 |
 | Channels between quadrants | at most 12 um | 3.024 um, 6.048 um to the image SRAM (target script) |
-| Clock insertion, both levels | at most 600 ps (trunk 265, quadrant tree 265) | 468.6 ps at SS, 375.4 at TT, 323.1 at FF; trunk 235.2 to 236.5 ps, quadrant tree 230.6 ps, top mean 2.3 ps under the quadrants' at SS (flat) |
-| Clock skew, both levels | at most 100 ps (10 taps, 45 quadrant, 45 top) | 37.5 ps at SS, 42.5 at TT, 47.9 at FF; taps 1.2 ps, each quadrant 22.3 ps, top 37.5 ps at SS; at FF each quadrant 33.8 ps, top 38.4 ps (flat) |
-| Port skew at port registers | within 50 ps | quadrant 17.1 ps; top 12.4 ps (worst corner) |
-| Slew and capacitance | at most 320 ps | no pin over; worst quadrant 314.4 ps (a capture clock gate's enable), top 285.7 ps |
-| Clock pin slew | at most 60 ps at TT | quadrant 41.5 ps, top 24.4 ps |
+| Clock insertion, both levels | at most 600 ps (trunk 265, quadrant tree 265) | 486.7 ps at SS, 383.9 at TT, 323.8 at FF; trunk 233.4 to 237.5 ps, quadrant tree 249.2 ps, top mean 0.9 ps under the quadrants' at SS (flat) |
+| Clock skew, both levels | at most 100 ps (10 taps, 45 quadrant, 45 top) | 50.2 ps at SS, 46.1 at TT, 43.4 at FF; taps 4.1 ps, each quadrant 37.9 ps, top 40.5 ps at SS; at FF each quadrant 29.4 ps, top 40.0 ps (flat) |
+| Port skew at port registers | within 50 ps | quadrant 14.5 ps; top 12.1 ps (worst corner) |
+| Slew and capacitance | at most 320 ps | no pin over; worst quadrant 285.3 ps, top 292.7 ps (both at FF) |
+| Clock pin slew | at most 60 ps at TT | quadrant 34.9 ps, top 32.9 ps |
 | Routing layers | quadrant M1-M5, top M1-M7 | held by the flow and the floorplan check of both levels (CI); sign-off's top layer item passes |
 | Routing, DRC, LVS | clean | pass at both levels |
 | Static IR drop | 3% a rail, shared by the levels | quadrant 0.48%, top 1.00% |
-| Power on the workload at TT | (estimate) | quadrant 37.2 mW, whole block 180.9 mW (workload run of R33, 28,333 cycles) |
-| SLVT share | at most 25% | quadrant 2.64%, top 0.69% |
-| Layer RC against extraction | within 5% | every layer passes at both levels: the quadrant's M2 to M5 within 1.0%, the top's M2 to M7 within 4.0% (M7 at 0.980 on 33,954 um, M6 at 1.040); signal and clock values within 1.7% |
-| Stage margins | within 10 ps of sign-off or pessimistic, 200 worst endpoints | on the 200 worst as named every stage passes at both levels (margins quadrant 295, 275, 210, 160 ps; top 345, 310, 150, 115 ps): the quadrant by 43.2 ps or more, the top at synthesis +3.5, placement -129.1, clock tree -2.8, global route -14.7 and route -14.4 ps. On the comparable set, reported beside the verdict, the top's synthesis stage misses (3 endpoints, +23.7 ps) |
+| Power on the workload at TT | (estimate) | quadrant 37.3 mW, whole block 181.1 mW (workload run of R33, 28,333 cycles) |
+| SLVT share | at most 25% | quadrant 2.27%, top 0.99% |
+| Layer RC against extraction | within 5% | **misses** on two layers: the quadrant's M5 C at 1.081 (38,110 um) and the top's M7 C at 0.930 (33,946 um); the quadrant's M2 to M4 pass within 2.0%, the top's M2 to M6 within 3.5% (M6 at 1.035); signal and clock values within 2.8% |
+| Stage margins | within 10 ps of sign-off or pessimistic, 200 worst endpoints | **misses** at the top's global route and route stages, +17.9 ps on one endpoint (`u_axi_reader.beat_data[128]_reg/D`, behind a hold buffer of the repair round); the top passes at synthesis -36.9, placement -96.8 and clock tree -43.9 ps, and the quadrant at every stage by 130.3 ps or more (margins quadrant 295, 275, 210, 160 ps; top 345, 310, 150, 115 ps). The comparable set, reported beside the verdict, passes at every stage of both levels |
 | Top Liberty view against flat | within 10 ps (own target) | worst 3.2 ps, 24 of 24 figures pass |
 | Mutants | 26 of 30, 14 of 20 control | quadrant 30 of 30, 20 of 20; top 27 of 30, 20 of 20 |
 | Load rate (specification 2.6) | 82 cycles an image of full records, 88 of records that read their base | 82 and 88 cycles, 0.780 and 0.727 records a cycle (workload run) |
@@ -82,31 +81,35 @@ layer RC and stage margins fitted to this block's extraction (the
 correlation record). `flow/lib` names nothing of this block, and the flow
 document says what a new block supplies.
 
-**Layout of the current RTL.** The mended quadrant synthesizes to 17,149
-cells (release 1.3: 16,922) and needs more tracks at the pair channels'
-north ends, so its set-up keeps 5% of each layer free in global routing
-(release 1.3: 15%), keeps half of M3 free beside the top of each bank's pin
-column, and routes globally on M2 to M6 with M6 derated in full so that M5
-over the banks is usable (run records R43 to R46). A net whose M5 guide
-straddles a bank's pin edge can end the repair round with router markers
-against that bank; the marker stage after the round moves such a guide off
-the edge (run record R47). The clock script gives the ring registers of
-each region leaves of their own, since a few of them stand beside the core
-logic they feed, in the west pair channel and the north band (run record
-R49).
+**Layout.** The mended quadrant synthesizes to 17,149 cells (release 1.3:
+16,922) and needs more tracks at the pair channels' north ends, so its
+set-up keeps 5% of each layer free in global routing (release 1.3: 15%),
+keeps half of M3 free beside the top of each bank's pin column, and routes
+globally on M2 to M6 with M6 derated in full so that M5 over the banks is
+usable (run records R43 to R46). A net whose M5 guide straddles a bank's
+pin edge can end the repair round with router markers against that bank,
+and the marker stage after the round moves such a guide off the edge (run
+record R47). The clock script gives the ring registers of each region
+leaves of their own, since a few of them stand beside the core logic they
+feed, in the west pair channel and the north band (run record R49).
 
-In R49, from commit `934aad8` on an empty build folder, the quadrant
-reached fill, views and GDS: 1 overflow on the global routes at bank 1's
-west edge, 0 markers after the detailed route, 4 after the repair round
-and 0 after the marker stage, and setup +137.7 ps and hold +44.7 ps at SS
-on the final stage's extraction. The sign-off command gave **SIGNOFF
-PASS** for the mended quadrant on R49, 27 checks passed, with the worst
-clock pin slew at TT at 34.9 ps (limit 60) on a ring register (run record
-R49). The top level has not been built on the mended quadrant, no own
-script has run on the current RTL, and release 1.4 is not cut. **The
-current layout is therefore not finished or signed off**, and release 1.3
-(commit `07ae0ad`, built by R40) stays the last finished layout, with the
-two faults listed under Release 1.3.
+R49 built the quadrant from commit `934aad8` on an empty build folder, and
+R50 (`make signoff` on a clean checkout of `3adc5fd`) took its stages as
+they were, since their inputs' content is unchanged, and built the top on
+its views. Both levels give **SIGNOFF PASS** on R50 (quadrant 27 checks
+passed, top 29), and `signoff run --release` passes at both levels (run
+record R50). Two own scripts fail on R50, and both misses stand in the
+pending list with their figures and causes:
+
+- Layer RC misses C on the quadrant's M5 (set-up over direct 1.081), whose
+  global routes now cross the banks, where a wire has no M4 neighbours,
+  and on the top's M7 (0.930), whose direct C rose by 5.3% on the same
+  length as R40's for a reason not yet found. A refit changes an input of
+  every stage, so it needs both levels built again.
+- The stage margins miss at the top's global route and route stages, which
+  are 17.9 ps optimistic on `u_axi_reader.beat_data[128]_reg/D`. Its path
+  holds a hold buffer that the repair round put in, after the round's
+  extraction read hold at -3.4 ps.
 
 Weaknesses that the tests or the budget checks leave open:
 
@@ -121,34 +124,31 @@ Weaknesses that the tests or the budget checks leave open:
 - The quadrant's clock tree and route margins (210 and 160 ps) are set by
   three `input_record` bits whose extracted paths hold the repair round's
   slew repeaters. The round places those repeaters without regard to setup,
-  and that cure is not made (the correlation record, section 5.8). In R40
-  the quadrant's stages are 43.2 ps or more on the pessimistic side.
+  and that cure is not made (the correlation record, section 5.8). In R50
+  the quadrant's stages are 130.3 ps or more on the pessimistic side.
 - The detailed router's closing list and the written database differ both
   ways: in R32 the list held a marker that the database did not (the flow
   routed 66 nets again for it), and in R34 the database held one that the
-  list did not, which failed the top's sign-off. R37, R38 and R40 passed,
-  but the cause is not found and the flow has no check of the written
+  list did not, which failed the top's sign-off. The sign-off runs since
+  R37 passed routing, but the cause is not found and the flow has no check of the written
   database that it can act on (run records R34 and R37).
-- `make signoff` has not yet exited 0: its closing verdict line was
-  corrected after R40 (commit `aafad00`) and checked on saved summaries
-  only.
-- The quadrant's worst slew in R40 is 314.4 ps, 5.6 ps under the limit,
-  on the enable pin of a context bank's capture clock gate. The repair
-  round aims at 288 ps but stops once no pin is over 320 ps, so a pin
-  between the two is left as it is. The top's worst moved from 318.1 ps
-  (R37) to 299.3 ps (R38) with the same flow, and was 285.7 ps in R40.
-- The top's synthesis stage passes at +3.5 ps, 6.5 ps inside the
-  tolerance, on a margin fitted on R34 before the M6 and M7 routes, and
-  the comparable set beside the verdict misses there on 3 endpoints
-  (+23.7 ps). The synthesis estimate pads no hold (correlation record,
-  section 9.4).
-- The top's M6 passes layer RC at 1.040, the closest layer to the 5%
-  limit.
-- The top's mean clock arrival lies 12.0 and 17.4 ps under the quadrants'
-  at TT and FF in R40, judged at SS only (-2.3 ps), as section 7.1 of the
-  specification places it. Each quadrant's skew at FF (33.8 ps) is now
-  the closest of the skew shares to its 45 ps.
-- The count of long nets that the route stage prints (576 in R40) is the
+- `make signoff` has not yet exited 0. In R50 it ended with status 2 on
+  the two own scripts that failed, and its closing verdict line (corrected
+  after R40 in commit `aafad00`) has not yet met a summary that passes.
+- The repair round aims at 288 ps of slew but stops once no pin is over
+  320 ps, so a pin between the two is left as it is. In R50 the top's
+  worst is 292.7 ps and the quadrant's 285.3 ps, both at FF.
+- The repair round repairs hold without weighing setup. In R50 its hold
+  repair put an HB4xp67 on the input path of `axi_rdata[128]`, which
+  placement had already padded, and the top's setup fell from +95.4 to
+  +42.1 ps in the round (run record R50).
+- The top's M6 passes layer RC at 1.035, the closest passing layer to the
+  5% limit.
+- The top's mean clock arrival lies 7.6 and 11.6 ps under the quadrants'
+  at TT and FF in R50, judged at SS only (-0.9 ps), as section 7.1 of the
+  specification places it. The top's skew at SS (40.5 ps) is the closest
+  of the skew shares to its 45 ps.
+- The count of long nets that the route stage prints (576 in R50) is the
   count chosen. In trial R39 the router's own segments named 556 of the
   564 chosen, and the other 8 kept their full-range guides. The printed
   figure is not checked against the segments.
@@ -158,8 +158,8 @@ Weaknesses that the tests or the budget checks leave open:
 - The flow's GDS script (`flow/lib/stream.py`) ends its own checks with
   `sys.exit("message")`, which KLayout's batch mode ends with status 0, so
   such a failure would not stop make. Sign-off's DRC and LVS would then
-  fail on the GDS. The script is part of release 1.3's frozen flow and is
-  left as it is. The released top GDS also holds each kit cell's layout
+  fail on the GDS. The script is part of the released flow and is left as
+  it is. The released top GDS also holds each kit cell's layout
   twice, once from the kit and once from the quadrant's GDS, which DRC and
   LVS passed.
 - The top's testbench still waits for a load's completion on
@@ -168,8 +168,8 @@ Weaknesses that the tests or the budget checks leave open:
 - The top's testbench judges `axi_arvalid` and `axi_rready` from the first
   edge after the assertion of `rst_n`. An assertion in the same time step
   as a rising edge is judged from the next edge, since the two race in
-  simulation. The check has not yet run in gate simulation, which only a
-  whole sign-off run of a laid-out design makes.
+  simulation. R50's sign-off ran the check in gate simulation on the
+  laid-out top, where it passed.
 - The quadrant's set-up keeps 5% of each layer free in global routing
   (commit `f147949`), where release 1.3 was built with 15%, so the tree
   no longer rebuilds release 1.3's layout as it was built; release 1.3
@@ -229,6 +229,31 @@ The causes are in run record R42. A clear that acts after a word met in
 its own cycle is not caught by any port test of the patched bench, and the
 quadrant's control mutant 93 survives on it (run record R41).
 
+## Release 1.4
+
+Release 1.4 is commit `3adc5fd` as built by the run R50, the first build
+of both levels on the mended RTL. `make signoff` on a clean checkout gave
+SIGNOFF PASS at both levels and ended with status 2, because layer RC and
+the stage margins miss (see Status). `signoff run --release` on R50's
+build, each level with its own output folder and the quadrant's run
+first, gave SIGNOFF PASS for `mossbank_quadrant` (28 checks passed) and
+for `mossbank` (30 passed), with the record compared against the rows of
+`runs/signoff.csv` that R50 wrote. `make views` wrote the hand-off views
+of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC)
+from R50's final databases, and the Mossbank-CCU Integration Notes give
+R50's figures. The correlation targets miss, so the work is not complete
+by the statement of work.
+
+Against release 1.3 it changes the following:
+
+| Area | Change |
+|---|---|
+| RTL | a stage read of a damaged word is counted unless it is a base read whose word the bypass replaces; `axi_arvalid` and `axi_rready` are gated by the core reset synchronizer's output (commit `e50f7a6`, tests in commits `41c8caa` and `0fcda1b`) |
+| Quadrant routing | 5% of each layer kept free in global routing (was 15%), half of M3 kept free beside the top of each bank's pin column, global routes on M2 to M6 with M6 derated in full (R43 to R46) |
+| Repair | a marker stage after the repair round moves a guide that straddles a macro's edge (R47) |
+| Quadrant clock | the ring registers of each region get clock leaves of their own (R49) |
+| Figures | setup at SS quadrant +138.5 to +137.7 ps, top +64.8 to +42.2 ps; hold at FF +17.0 to +17.1 and +15.0 to +17.0 ps; standard cells 116,158 to 119,021; power 180.92 to 181.06 mW; layer RC now misses on the quadrant's M5 and the top's M7, and the stage margins at the top's global route and route stages |
+
 ## Release 1.3
 
 Release 1.3 has two faults of the RTL, which release 1.4 mends:
@@ -254,8 +279,8 @@ came out at 32.07 mW, without the quadrants, against the recorded
 for `mossbank` (30 checks passed), with the record compared against the
 rows of `runs/signoff.csv` that R40 wrote. `make views` wrote the hand-off views of both
 levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC) from
-R40's final databases, and the Mossbank-CCU Integration Notes give R40's
-figures. Commit `aafad00` after it corrects only the closing verdict line
+R40's final databases, and the Mossbank-CCU Integration Notes of that
+commit give R40's figures. Commit `aafad00` after it corrects only the closing verdict line
 of `make signoff`.
 
 Against release 1.2 it changes the following:
@@ -356,8 +381,10 @@ whole on the quadrant and then the top, writing each level's figures to
 `runs/signoff.csv`, and then runs the project's own scripts. It fails
 unless both levels give SIGNOFF PASS and every own script passes.
 It took 182 minutes with `FLOW_THREADS=10 SIGNOFF_JOBS=12` on an otherwise
-quiet machine (R37), and 227 minutes beside other runs (R40). On the
-mended RTL it has not finished (R43, R44, R45). Other targets are listed below.
+quiet machine (R37), and 227 minutes beside other runs (R40). In R50 it
+took 254 minutes with the quadrant's stages taken from R49's build; the
+mended quadrant's own stages took about 4 hours in R49, its repair round
+alone 5,868 s. Other targets are listed below.
 
 | Target | Purpose |
 |---|---|
