@@ -371,9 +371,9 @@ build folder:
 - the floorplan and scan target check on the placed quadrant and the placed
   top.
 
-A clean clone of commit `934aad8` passed `make ci` with an empty HOME in
-1,360 seconds, at low priority beside R49's clock tree stage. Later commits
-change only documents.
+A clean clone of commit `7c2dc16` passed `make ci` with an empty HOME in
+1,716 seconds, at low priority beside the top's release run of R50. Later
+commits change only documents.
 
 `make signoff` rebuilds both levels from the checkout to GDS, repair rounds
 included, writes the hand-off views and layout pictures, runs `signoff run`
